@@ -1,0 +1,335 @@
+Data formats and unit interfaces
+================================
+
+This chapter fixes every format that crosses a unit boundary, so that the RTL, the
+reference model and the testbench agree bit for bit. The SystemVerilog types are in
+``rtl/common/pet_pkg.sv`` and the C++ types in ``refmodel/formats.h``. Where the two
+disagree with this chapter, this chapter is right. SystemVerilog reserves ``time``, so
+the RTL names every time field ``stamp``.
+
+Scanner numbers
+---------------
+
+=========================  =========================================================
+Quantity                   Value
+=========================  =========================================================
+Modules                    16, one per sector concentrator (module number = link number)
+Blocks per module          64
+Crystals per block         32
+Crystal number             11 bits, block = crystal[10:5]
+Fine time unit             31.25 ps (8 ns coarse tick / 256)
+Internal time              32 bits (24 coarse + 8 fine), wraps every 134.2 ms
+Epoch                      48-bit coarse time from the time markers
+``NFOV_MAX``               3 at release 1.0 (7 partners, 56 pairs), 5 after widening
+=========================  =========================================================
+
+Times are compared modulo 2^32: ``a`` is older than ``b`` when ``$signed(a - b) < 0``.
+Every stored time that can go stale has a valid bit. Items are totally ordered on the
+key ``{time, module}``: first by time (modulo compare), then by module number.
+
+Link framing
+------------
+
+Each link is 8b/10b at 500 Mb/s (50 M characters/s), bit ``a`` of each code group
+first. Bytes within a frame are sent most significant first.
+
+==========  =================================================  ==========
+Frame       Characters                                         Length
+==========  =================================================  ==========
+single      K28.1, 7 payload bytes, 2 CRC bytes                10
+marker      K28.2, 6 payload bytes, 2 CRC bytes                9
+idle        K28.5 D16.2 pairs                                  2 each
+==========  =================================================  ==========
+
+Single payload (56 bits):
+
+=========  =======  ===========================================
+Bits       Field    Meaning
+=========  =======  ===========================================
+55         pileup   concentrator pile-up flag
+54:44      crystal  crystal number in the module
+43:32      energy   raw energy, 12 bits
+31:0       time     24 coarse + 8 fine bits
+=========  =======  ===========================================
+
+Marker payload (48 bits): the coarse time ``T``. A marker promises that no later
+frame on its link carries a time older than ``T * 256``, so a concentrator with a
+sorting delay must send the marker time less that delay.
+
+The CRC is CRC-16 with polynomial 0x1021, initial value 0xFFFF, no reflection and no
+final XOR, computed over the payload bytes only (not the K character), and sent most
+significant byte first. A frame with a CRC error, a code error or a disparity error is
+discarded and counted.
+
+The concentrator sends a marker after 512 ns without a frame and at least every 64 us,
+and follows every marker with at least 8 idle characters. A healthy link never goes
+more than 692 ns without a valid frame.
+
+Receiver rules
+~~~~~~~~~~~~~~
+
+The receiver keeps ``last_time``, the newest time seen on the link (a marker counts as
+``T * 256``), with a valid bit cleared on lock loss. A single older than
+``last_time`` is dropped and counted as an order error. A marker older than
+``last_time`` is dropped and counted the same way. After lock the receiver forwards
+nothing until the first valid marker, which it forwards as the lane's rejoin point.
+
+Lane FIFO item (link to core)
+-----------------------------
+
+Each lane FIFO word is 72 bits (two 36-bit EBR words, 256 deep in one EBR).
+
+========  ==========  =================================================================
+Bits      Field       Meaning
+========  ==========  =================================================================
+71:70     kind        0 single, 1 marker, 2 loss, 3 reserved
+69:0      payload     by kind, below
+========  ==========  =================================================================
+
+=======  ====================================================================
+Kind     Payload bits
+=======  ====================================================================
+single   [55] pileup, [54:44] crystal, [43:32] raw energy, [31:0] time
+marker   [47:0] coarse time
+loss     [1:0] cause: 0 timeout, 1 link reset, 2 late lane, 3 code errors
+=======  ====================================================================
+
+A link-domain reset looks like a loss on each of its eight lanes. The core side of the
+FIFO inserts the loss item itself when it sees the write side in reset, because the
+write side cannot.
+
+The receiver also publishes ``rx_newest``, its ``last_time`` with valid bit, to the
+core through a four-phase handshake refreshed at least every 16 link cycles. The core
+uses it for the late-lane rule.
+
+Conditioned lane item (conditioning to merge)
+---------------------------------------------
+
+``lane_item_t``, one per lane, valid/ready.
+
+=========  ======  ===========================================================
+Field      Bits    Meaning
+=========  ======  ===========================================================
+kind       2       0 single, 1 token, 2 marker, 3 loss
+module     4       lane number
+time       32      corrected time (``time + offset[module]``)
+crystal    11      single only
+energy     10      corrected energy, single only
+epoch_hi   24      marker only: coarse time bits 47:24
+=========  ======  ===========================================================
+
+A token is a single dropped in conditioning, reduced to its corrected time. A marker
+keeps ``T * 256 + offset`` as its time. Conditioning never reorders a lane.
+
+Corrected energy is ``min(1023, (raw * gain[crystal]) >> 14)`` with an 18-bit unsigned
+gain (1.0 is 16384). A single is dropped (and becomes a token) when its pileup flag is
+set or its corrected energy lies outside ``[e_low, e_high]``. The time offset is a
+16-bit signed register per module, in fine units, sign-extended and added modulo 2^32.
+
+Merged item (merge to coincidence and delay line)
+-------------------------------------------------
+
+``merged_item_t``, one stream, at most one item per core cycle, in key order.
+
+=========  ======  ===========================================================
+Field      Bits    Meaning
+=========  ======  ===========================================================
+single     1       1 single, 0 token or marker
+module     4
+time       32
+crystal    11
+energy     10
+coarse_hi  24      coarse time bits 47:24 of this item's time
+=========  ======  ===========================================================
+
+The root keeps the epoch of the newest marker that has passed it. For an item of time
+``t``, ``coarse_hi`` is that epoch's bits 47:24, plus one when ``t[31:8]`` is below the
+marker's coarse bits 23:0 (the low half wrapped since the marker).
+
+Pair acceptance and pair index
+------------------------------
+
+Module ``i`` accepts module ``j`` when ``d = (j - i) mod 16`` lies in
+``[8 - nfov, 8 + nfov]``, with ``nfov <= NFOV_MAX``. The pair's first module ``f`` and
+distance ``D`` are fixed by the pair: if ``d < 8`` then ``f = i`` and ``D = d``; if
+``d > 8`` then ``f = j`` and ``D = 16 - d``; if ``d = 8`` then ``f = min(i, j)`` and
+``D = 8``. The second module is ``s = (f + D) mod 16``.
+
+=================  ===============================
+Distance           Pair index
+=================  ===============================
+``D = 8``          ``f`` (0 to 7)
+``D = 8 - k``      ``8 + 16 (k - 1) + f``
+=================  ===============================
+
+This gives 56 pairs for ``NFOV_MAX = 3`` and 88 pairs for 5, in a 7-bit index.
+
+Prompt record and list-mode packets
+-----------------------------------
+
+A prompt joins the window opener ``a`` and its one member ``b``.
+
+======  ==========  ==========================================================
+Bits    Field       Meaning
+======  ==========  ==========================================================
+39:36   module_a    opener module
+35:25   crystal_a   opener crystal
+24:21   delta       ``(module_b - module_a) mod 16``, the partner in the accepted set
+20:10   crystal_b   member crystal
+9:0     dt          ``time_b - time_a`` in fine units, 0 to 1023
+======  ==========  ==========================================================
+
+``dt`` is unsigned because the opener is the older single of the pair and ``tau`` is
+at most 512 units. The coarse time of the event is its opener's 48-bit coarse time.
+
+A list-mode packet is: K28.3, a count byte (1 to 16), the 48-bit coarse time of its
+first event's opener (6 bytes), ``count`` events of 5 bytes, and a CRC-16 (as for the
+links) over the count, time and event bytes. Idle between packets is K28.5 D16.2 pairs.
+Packets go to lanes 0, 1, 2, 3, 0, ... in turn, so the receiver restores their order
+by lane rotation.
+
+A packet closes, in data time, on the first of: it holds 16 events; a prompt arrives
+whose opener coarse time is 125 or more ticks (1 us) after the packet's first event;
+any merged item passes coincidence whose coarse time is 125 or more ticks after the
+packet's first event. Packetization therefore depends only on the data, and the
+reference model reproduces every packet.
+
+Coincidence window
+------------------
+
+Singles and tokens arrive in key order. A single that arrives while no window is open
+opens a window at ``t_open``. A later single with ``time - t_open <= tau`` is a
+member. The window closes at the first item (single or token) with
+``time - t_open > tau``. That item is then processed as if no window were open, so a
+single can close one window and open the next.
+
+=========  =====================================================================
+Members    Outcome
+=========  =====================================================================
+0          empty-window opener, sent to the estimator
+1          prompt if the pair is accepted, else counted as rejected by acceptance
+2 or more  multiple, rejected and counted
+=========  =====================================================================
+
+Every opener is sent to the estimator as ``{time, module, block, empty}``.
+
+Delayed-window estimator
+------------------------
+
+The delay line holds ``{module, block, time}`` of every live single and releases it
+when the live stream's key passes ``time + D`` (register ``delay``). The delayed stream
+is the live singles shifted by ``D``, in key order.
+
+For every opener ``a`` the delayed interval holds the delayed singles ``d`` whose
+shifted key ``{t_d + D, m_d}`` follows ``{t_a, m_a}`` and with ``t_d + D - t_a <= tau``,
+the same bounds as the live window.
+
+The delayed stream runs the same window process as the live stream: a delayed single
+opens a delayed window when none is open, and the window covers shifted times up to
+``t_open + D + tau``. Opener ``a`` is *clear* when no delayed window is open at its key,
+that is, no delayed opener ``o`` has a shifted key before ``{t_a, m_a}`` with
+``t_a - (t_o + D) <= tau``. This mirrors the live rule, in which ``a`` opens a window
+only when no live window is open.
+
+The estimator keeps three outcomes per opener:
+
+=====================================================  ===============================
+Condition                                              Action
+=====================================================  ===============================
+every opener                                           ``openers`` + 1
+``a`` clear, delayed interval empty                    ``openers_empty_delayed`` + 1
+``a`` an empty-window opener, clear, exactly one       increment the bin of ``{a, d}``
+delayed single ``d`` in the interval, ``d`` accepted
+with ``a``
+=====================================================  ===============================
+
+The bin's blocks are ordered by the pair's first module, whichever single opened the
+window. The randoms estimate for a bin is its count times ``openers`` over
+``openers_empty_delayed``, both counted per frame.
+
+Histogram increments and bin address
+------------------------------------
+
+The estimator sends ``hist_cmd_t`` items to the eight banks, in order per bank.
+
+======  =======  ===========================================================
+Field   Bits     Meaning
+======  =======  ===========================================================
+fence   1        1 parity fence, 0 increment
+parity  1        frame half of the increment, or the half the fence closes
+addr    19       address in the SRAM device
+======  =======  ===========================================================
+
+The global bin number ``g`` is 20 bits. In the clinical image
+``g = {parity, pair[6:0], block_f[5:0], block_s[5:0]}``, where ``block_f`` belongs to
+the pair's first module. In the service image ``g = {parity, pair[6:0], sign, k[10:0]}``.
+
+``bank = g[2:0] ^ g[8:6] ^ g[14:12]`` (0 to 7); the port (SRAM device) is
+``bank[2]``; the address in the device is ``{g[19:3], g[1:0]}``. Bit ``g[2]`` is
+recovered from the bank, ``g[8]`` and ``g[14]``.
+
+An SRAM word is 36 bits: ``[31:0]`` the count, saturating at 2^32 - 1, and ``[35:32]``
+even parity of bytes 3 to 0 of the count. A read with a parity mismatch is counted and
+its count is used as read.
+
+Interfaces between clock domains
+--------------------------------
+
+==================  ===========  ===========  ===========================================
+Crossing            From         To           Structure
+==================  ===========  ===========  ===========================================
+lane FIFO (x16)     link_left/   core         async FIFO, Gray pointers, 256 x 72
+                    link_right
+``rx_newest`` (x16) link         core         four-phase handshake, 33 bits
+increment (x8)      core         sram         async FIFO, Gray pointers
+readout data (x2)   sram         core         async FIFO, Gray pointers
+swap status         sram         core         two-flop synchronizer (levels)
+prompt packets (x4) core         lane         async FIFO, Gray pointers
+Ethernet receive    eth_rx       eth_tx       async FIFO, Gray pointers (frames)
+register bus        eth_tx       core         four-phase handshake
+readout stream      core         eth_tx       async FIFO, Gray pointers
+register bus        core         link, sram   four-phase handshake
+==================  ===========  ===========  ===========================================
+
+Streams inside one domain use ``valid`` and ``ready``: a transfer happens on a rising
+edge with both high, and ``valid`` and the data hold while ``ready`` is low. Every
+reset is synchronous and active high (``reset_<domain>``), and a port whose logic is in
+reset keeps ``ready`` low.
+
+Frame bus
+---------
+
+The frame controller drives ``frame_bus_t`` to every core unit. A boundary ``B`` is a
+fine time aligned to a coarse tick. While ``gate_active`` is high, conditioning holds
+any item whose time is not older than ``gate_stamp``, so no single stamped at or after
+a pending boundary passes before the boundary is decided. The controller then either
+commits it (``armed`` rises with ``boundary = B`` as ``gate_active`` falls) or
+postpones it to a later ``gate_stamp``. Once armed, an item older than ``boundary``
+uses the ``older`` settings and the half ``parity_before``; every other item uses
+``newer`` and the other half. Every unit therefore splits frames at the same data
+time, whatever its pipeline depth. The shadowed settings are ``tau``, ``delay``,
+``nfov``, ``e_low`` and ``e_high``.
+
+Register bus
+------------
+
+The register bus runs in the core domain with 20-bit word addresses and 32-bit data.
+A request is held with ``reg_valid`` until the addressed unit answers with a one-cycle
+``reg_ready``, carrying ``reg_rdata`` for a read. A unit answers every address of its
+own range, unused addresses reading zero.
+
+=====================  =========================================
+Address                Unit
+=====================  =========================================
+0x00000 to 0x00FFF     control, frame controller, clock and reset
+0x01000 to 0x01FFF     link receivers (bridged to the link domains)
+0x02000 to 0x02FFF     conditioning (offsets, counters)
+0x03000 to 0x03FFF     merge
+0x04000 to 0x04FFF     coincidence
+0x05000 to 0x05FFF     delay line and estimator, or sweep
+0x06000 to 0x06FFF     histogram banks (bridged to the sram domain)
+0x07000 to 0x07FFF     list-mode framer
+0x08000 to 0x08FFF     Ethernet
+0x09000 to 0x09FFF     monitors
+0x10000 to 0x17FFF     gain tables, ``{module, crystal}``
+=====================  =========================================
