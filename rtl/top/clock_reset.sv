@@ -23,6 +23,7 @@ module clock_reset #(
   output logic       reset_sram,
   output logic       reset_eth_tx,
   output logic       reset_eth_rx,
+  output logic       board_reset_core,
   output logic [3:0] pll_locked
 );
 
@@ -149,6 +150,13 @@ module clock_reset #(
     .clock(eth_rx_clock),
     .reset_in(!board_reset_n || !lock_upper_left || reset_request[REQUEST_ETH]),
     .reset_out(reset_eth_rx)
+  );
+
+  // configuration registers see only the board reset and the core PLL
+  domain_reset release_board (
+    .clock(core_clock),
+    .reset_in(!board_reset_n || !lock_lower_left),
+    .reset_out(board_reset_core)
   );
 
 endmodule

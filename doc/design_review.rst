@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by working
+concrete cases through it and recomputing its budgets. Each fault found is listed with
+the case that shows it, its severity, the fix and the test or run that covers it. A
+row's status is *open* until that test exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 8 30 25 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A lane's watermark taken from a marker or from the newest queued single is not a
+       lower bound: with ``offset[3] = -64``, lane 3's next single lands 44 units before
+       an item already emitted, and lane 4's 105 overtakes lane 3's 103 still in the
+       FIFO read pipeline.
+     - serious
+     - Markers travel in-band through the FIFO and conditioning and get the offset. The
+       watermark is the head's key, else the last passed key. Order is total on
+       ``(time, module)``.
+     - ``formal/murphi/merge.m``; top-level test ``negative_offsets``
+     - open
+   * - R2
+     - Rejoin: a node has popped lane 1's single at 1,000 while the root emits 990, and
+       lane 0 rejoins with 995. A lane with 3.5 us latency relocks and every head is
+       older than the output, so it is dropped for good.
+     - serious
+     - The lane re-enters at its first marker with that time as watermark. Singles
+       older than the tree front are dropped and counted as late. The rejoin completes
+       when its watermark passes the front.
+     - ``formal/murphi/merge.m``; top-level test ``relock_slowest_lane``
+     - open
+   * - R3
+     - 64 M/s with 4 M true pairs/s, tau 4 ns: the estimator counts true pairs inside
+       the delayed interval and is 12% high.
+     - serious
+     - Count only a delayed interval with exactly one single, accepted. Count openers
+       and openers with an empty delayed interval. Estimate is count x ratio.
+     - ``tests/stats`` randoms checks (uncorrelated and mixed, tau 1 and 4 ns)
+     - open
+   * - R4
+     - tau = 128 units: the live window admits same-tick singles, the delayed interval
+       ``(t_a, t_a + tau]`` does not, 0.39% low.
+     - serious
+     - Both paths use the ``(time, module)`` order and the same closed upper bound.
+     - ``tests/stats`` randoms checks at tau 1 and 4 ns; ``tests/model`` window cases
+     - open
+   * - R5
+     - An increment of an opener at B - 2 ns reaches its bank about 5 us after the
+       boundary while the old half is being read and cleared. A short frame, a dropped
+       datagram or a reset during readout loses or carries counts.
+     - serious
+     - In-order parity fence. A bank reads the old half only after the fence and with
+       no old-parity entry in flight. Readout and clear are separate passes, the clear
+       starts after the host's acknowledge, a swap into an uncleared half waits and the
+       frame is extended and flagged. Frames overlapping a reset are flagged.
+     - ``formal/murphi/histogram.m``; top-level tests ``short_frames``,
+       ``dropped_datagram``, ``reset_during_readout``
+     - open
+   * - R6
+     - A 1 s outage as one 32-bit interval wraps to 60.5 ms and is booked to the rejoin
+       frame.
+     - serious
+     - Dead time per module per frame in coarse ticks, split at every boundary.
+     - top-level test ``outage_across_frames``; ``tests/model`` dead-time case
+     - open
+   * - R7
+     - Bins keyed by the opener's block mix the lines of response ``(0:3, 8:40)`` and
+       ``(8:3, 0:40)``.
+     - serious
+     - The bin orders blocks by the pair's first module.
+     - ``tests/stats`` hot-block check; top-level test ``hot_block``
+     - open
+   * - R8
+     - A module whose singles are all outside the energy window advances its watermark
+       only on markers, so the merge holds every lane for about 110 us.
+     - serious
+     - A dropped single leaves a time token. The timeout is measured at the receiver
+       on validated frames.
+     - top-level test ``closed_energy_window``
+     - open
+   * - R9
+     - After a 100 ms outage of every link, or a core reset, stale merge times make
+       every head look older, and 34 ms of data are dropped.
+     - serious
+     - Valid bits on stored times. The front is unset after a core reset or with no
+       lane live, and the first lane to join seeds it.
+     - ``formal/murphi/merge.m``; top-level test ``full_outage``
+     - open
+   * - R10
+     - SRAM A pins in bank 4 lie about 110 tiles from its bank-6 pins.
+     - moderate
+     - SRAM A in banks 6 and 7, SRAM B in banks 3, 2 and 4, lanes on bank 2 A/B pairs.
+     - ``tools/pinplan.py`` checks and the pack run; SRAM budget from routed delays
+     - open
+   * - R11
+     - tau 1 ns with 90% of singles in pairs gives 26 M prompts/s against 24.75 M
+       events/s of lane capacity.
+     - moderate
+     - Packets with 5-byte events carry 35.5 M events/s on four lanes.
+     - Verilator rate run with trues only at 64 M singles/s
+     - open
+   * - R12
+     - tau written during acquisition lands at an undefined data time.
+     - moderate
+     - tau, delay, nfov and the energy window are shadowed and switch at the next
+       boundary. Offsets change only with the lane out of the merge or acquisition
+       stopped.
+     - top-level test ``register_write_mid_frame``
+     - open
+   * - R13
+     - lane_timeout at 2 us plus 0.17 us of detection excludes the lane at 2.17 us.
+     - moderate
+     - Limit 1.8 us, measured at the receiver.
+     - top-level test ``timeout_at_limit``
+     - open
+   * - R14
+     - 512 entries of 56 bits do not fit one EBR.
+     - moderate
+     - 256 entries of two 36-bit words in one EBR.
+     - utilization of the first full place and route
+     - open
+   * - R15
+     - 20% of singles in pairs, mean pair spread 0.5 ns, tau 4 ns: a delayed single
+       whose partner fell just before the interval is counted, a case that the live
+       rule excludes, and the estimate is about 1.5% high.
+     - serious
+     - The delayed stream runs the live window process, and only clear openers count
+       in the bins and in the empty-interval total.
+     - ``tests/stats`` case (c), current and older rule
+     - open
+   * - R16
+     - A lane offered 5.5 M/s on its 5 M/s link falls behind gradually while its
+       watermark stays within about 1 us of the newest, so a 6 us rule never fires and
+       the other FIFOs overflow.
+     - serious
+     - Lag is measured against the newest time received on any lane ahead of the
+       FIFOs, with a limit of at most 12 us derived from the 20 us latency budget.
+     - top-level test ``late_lane``
+     - open
+   * - R17
+     - An sram reset flushes a parity fence still in a FIFO, the bank never reads its
+       half, and frames stop for good.
+     - serious
+     - The swap state survives core and sram resets, the pending fence is sent again
+       to every bank, an interrupted clear restarts, and banks ignore a repeated fence.
+     - ``formal/murphi/histogram.m``; top-level test ``sram_reset_at_fence``
+     - open
+   * - R18
+     - A marker sent with the present time while older singles are still queued in the
+       concentrator lets the merge release their partners first.
+     - serious
+     - A marker is a lower bound on every later frame of its link. The receiver drops
+       and counts any frame older than the newest time on its link.
+     - link receiver unit test; top-level test ``marker_order``
+     - open
+   * - R19
+     - Read data captured on the shifted clock and used on the sram clock is a 36-bit
+       crossing that no tool times.
+     - moderate
+     - Capture on the sram clock. The shifted output drives only the SRAM clock pins
+       and enters the SRAM budget.
+     - SRAM interface budget; crossing list
+     - open
+   * - R20
+     - When a swap must wait, one lane's single at B + 0.1 us gets the old energy
+       window and another's at the same time the new one.
+     - moderate
+     - One frame controller holds every item at or after a pending boundary at the
+       conditioning inputs until it commits or postpones the boundary, and broadcasts
+       one boundary time.
+     - frame controller unit test; top-level test ``swap_wait``
+     - open

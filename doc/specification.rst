@@ -1,0 +1,207 @@
+PET coincidence processor specification
+=======================================
+
+Design
+------
+
+The processor receives time-stamped singles from sixteen sector concentrators over
+500 Mb/s LVDS links, corrects their energy and time, sorts them into one stream in
+time order and finds coincidences in it. Prompts leave as list mode on four LVDS
+lanes. A delayed copy of the stream feeds a randoms estimator that counts delayed
+coincidences per block pair in two external synchronous SRAMs, double-buffered by
+acquisition frame. Control and histogram readout use gigabit Ethernet.
+
+Two images are built from one SystemVerilog source with the top-level parameter
+``IMAGE``. The clinical image (``IMAGE = 0``) contains the randoms estimator. The
+service image (``IMAGE = 1``) replaces it with a delay sweep that histograms
+coincidences against delay for each module pair, finds each pair's peak and derives
+the module time offsets that the clinical image loads. The shell (clocks, I/O cells,
+link receivers, list-mode serializers, SRAM ports and the RGMII layer) is the same in
+both images and is placed from one locked placement.
+
+The device is one LFE5U-85F-8 in the CABGA554 package. The data formats that cross
+unit boundaries are fixed in the chapter *Data formats and unit interfaces*
+(``doc/formats.rst``). Port and register behaviour seen from outside is in the
+*Interface specification* (``doc/interface.rst``).
+
+Data path
+---------
+
+============================  =====  ==========  =========================================
+Unit                          Count  Clock       Function
+============================  =====  ==========  =========================================
+Link receiver                 16     link        phase alignment, 4:1 gearing, word alignment,
+                                                 8b/10b, CRC, order check, lock, loss, lane FIFO
+Singles conditioning          16     core        energy gain, energy window, pile-up, time offset
+Time-order merge              1      core        16-to-1 tournament tree with watermarks
+Prompt coincidence            1      core        windows, acceptance, multiples, prompts, openers
+Delay line and estimator      1      core        delayed-window randoms (clinical image)
+Delay sweep                   1      core        delay histograms, peak finder, offset solver
+                                                 (service image)
+Histogram bank                8      core, sram  read-modify-write with forwarding, frame halves
+SRAM port                     2      sram        pipelined synchronous SRAM access
+List-mode framer              1      core, lane  packets on four lanes
+Ethernet                      1      eth         RGMII, MAC, ARP, UDP, register and readout
+Frame controller              1      core        frame boundaries, shadow settings
+Monitors                      1      core        rates, losses, dead time, high-water marks
+Clock and reset               1      all         four PLLs, edge clocks, per-domain resets
+============================  =====  ==========  =========================================
+
+Clocks
+------
+
+===========  =========  ================================================================
+Domain       Frequency  Source
+===========  =========  ================================================================
+ref          125 MHz    scanner reference, LVDS on the upper-left PLL input (bank 7)
+link_left    125 MHz    divide-by-2 of the 250 MHz left edge clock (upper-left PLL)
+link_right   125 MHz    divide-by-2 of the 250 MHz right edge clock (upper-right PLL),
+                        also clocks the list-mode lanes
+core         90 MHz     lower-left PLL
+sram         100 MHz    lower-right PLL, with a phase-shifted copy for the SRAM clock pins
+eth_tx       125 MHz    upper-left PLL, with a 90 degree copy for TXC
+eth_rx       125 MHz    PHY RXC on a primary clock pin of bank 0
+===========  =========  ================================================================
+
+The links and the list-mode lanes run from the scanner's reference, so every link has a
+known frequency and an unknown, slowly drifting phase. A unit on a divided clock takes
+that clock at its port, never the edge clock with an enable.
+
+The SRAM read data is captured by registers clocked by the sram clock itself. The
+phase-shifted PLL output drives only the SRAM clock pins, so no crossing between the
+two phases exists inside the device, and the shift appears only in the SRAM interface
+budget.
+
+Resets
+------
+
+Every domain has its own synchronous reset, asserted at once and released after its PLL
+has locked and its input has been quiet for 16 cycles. A register raises the reset of
+one domain alone. No port accepts a transfer while the logic behind it is in reset, and
+an async FIFO is flushed on both sides when either side resets.
+
+=============  ===========================================================================
+Reset          Effect
+=============  ===========================================================================
+link_left,     The eight receivers lose lock. The core side of each lane FIFO inserts a loss
+link_right     item, so each lane leaves the merge and books dead time. The lanes rejoin at
+               their first marker after relock, without any other reset.
+core           Clears the datapath, the merge tree, the coincidence window, the delay line
+               and the estimator queues, and unsets the merge front. Configuration registers,
+               gain tables and the swap state are kept. The receivers drop and count singles
+               while the lane FIFOs are held. The frame in progress is flagged invalid.
+sram           Clears the in-flight tables and flushes the increment and readout FIFOs. The
+               swap state is kept. The pending parity fence is sent again to every bank
+               before new increments, and an interrupted clear restarts from its first
+               address. The frame in progress and any frame being read are flagged invalid.
+eth            Aborts the register transaction in flight without a partial write and drops
+               the readout datagram in flight. The host repeats the request. A frame being
+               read is flagged invalid.
+=============  ===========================================================================
+
+Sizes and margins
+-----------------
+
+Link. A single takes 10 characters at 50 M characters/s, 200 ns, so a link carries at
+most 5.0 M singles/s. The required 4 M/s is 80% of the line, a margin of 1.25.
+
+Merge and coincidence. The root of the merge emits at most one item per core cycle,
+90 M items/s against 64 M singles/s in aggregate, a margin of 1.41.
+
+Estimator. Live openers and delayed singles each arrive at up to 64 M/s and the
+estimator takes one of each per cycle, a margin of 1.41 on each stream.
+
+Delay line. At the worst merge output of 90 M/s and the longest delay of 50 us the line
+holds 4,500 entries. It is 6,144 deep, a margin of 1.37.
+
+Lane FIFO. A lane must absorb its line rate while the merge holds it. The hold is the
+largest lane lag that the late-lane rule allows (12 us at the register's limit) plus
+the 692 ns longest marker gap, and a stall of 2 us is added, so a FIFO fills at most
+5 M/s x 14.7 us = 74 entries. It is 256 deep in one EBR (two 36-bit words per item),
+a margin of 3.5.
+
+Histogram increments. With ``n = 64 M/s x tau`` singles expected in a window, about
+``64 M / (1 + n)`` openers arrive per second, a fraction ``e^-n`` of them have an empty
+window and ``n e^-n`` of the delayed intervals hold one single, of which 7 in 16 are
+accepted at ``nfov = 3``. At ``tau = 4 ns`` (``n = 0.256``) that is about 3.4 M
+increments/s before the clear condition, against 70 M/s that the two SRAMs serve at
+70% efficiency, a margin above 20.
+
+SRAM bandwidth. An SRAM runs at 100 MHz with one access per cycle and two accesses per
+increment, 50 M increments/s per device, 35 M/s at the required 70% efficiency and
+70 M/s for both.
+
+SRAM capacity. 88 pairs (``NFOV_MAX = 5``) x 4,096 block pairs x 2 halves / 2 devices is
+360,448 words per 512K x 36 device. The 19-bit device address covers 128 pair indices,
+so ``nfov`` up to 7 fits.
+
+Readout. A half holds 229,376 bins at ``nfov = 3`` (917 KB) and 360,448 bins at
+``nfov = 5`` (1.44 MB). At 110 MB/s of payload that takes 8.4 ms and 13.1 ms. The clear
+pass writes one word per SRAM cycle in each device, 1.8 ms for 180,224 words. The
+shortest frame that never waits is therefore 20 ms at ``nfov = 5`` with 5 ms of host
+latency allowed.
+
+List mode. Sixteen events take 90 characters (start, count, 6 time bytes, 80 event
+bytes, 2 CRC bytes), so four lanes at 50 M characters/s carry 35.5 M events/s. Each
+prompt consumes two singles, so 64 M singles/s give at most 32 M prompts/s, a margin
+of 1.11.
+
+Prompt latency. A prompt must leave within 20 us of its later single's arrival at the
+pins.
+
+========================================  =========
+Stage                                     Latency
+========================================  =========
+link receiver and FIFO write              0.4 us
+clock crossing into the core              0.2 us
+merge hold: lane lag limit plus marker    12.7 us
+gap (12 us + 0.7 us, at the register's
+limit; 4.7 us at the 4 us skew that the
+concentrators are specified for)
+coincidence window                        0.1 us
+packet closure                            1.0 us
+list-mode queue                           4.0 us
+serializer                                0.4 us
+Total at the lag limit                    18.8 us
+Total at 4 us skew                        10.8 us
+========================================  =========
+
+The lag limit register is therefore capped at 12 us, which keeps the worst case below
+20 us with 1.2 us to spare.
+
+Lane timeout. The register ``lane_timeout`` is limited to 1.8 us, measured at the
+receiver from the last validated frame. The CRC verdict, the synchronizer and the tree
+levels add about 0.2 us, so a lost lane leaves the merge within 2.0 us. A healthy link
+never goes more than 692 ns without a valid frame, so the default of 1.5 us never fires
+on a healthy link.
+
+Randoms estimator
+-----------------
+
+Consider an opener ``a`` in the live stream. A random prompt arises when its window
+holds exactly one single and that single is not ``a``'s partner. Let ``q`` be the
+probability that ``a``'s partner is not in its window, and ``P_k`` the probability that
+the window of an opener holds ``k`` singles of the rest of the stream. Over ``N``
+openers the expected random prompts of a pair are ``N q P_1 f`` and the expected empty
+windows ``N q P_0``, where ``f`` is the fraction of those singles that the pair accepts.
+
+The delayed stream carries the same singles shifted by ``D``, so it holds nothing that
+is correlated with ``a``. Running the live window process on it and keeping only the
+clear openers imposes the same condition that made ``a`` an opener, so for a clear
+opener the delayed interval holds ``k`` singles with the same probabilities ``P_k``.
+With ``c`` the probability that an opener is clear:
+
+=================================  ===========================
+Quantity                           Expectation
+=================================  ===========================
+bin count of the pair              ``N q P_0 x c P_1 f``
+``openers``                        ``N``
+``openers_empty_delayed``          ``N c P_0``
+estimate                           ``N q P_1 f``
+=================================  ===========================
+
+The estimate (count x openers / openers_empty_delayed) therefore equals the expected
+random prompts, for any true fraction and any ``tau``. Without the clear condition the
+delayed interval of an opener can hold a single whose partner fell just before the
+interval, a case that the live rule excludes because the partner's window would still
+be open at ``a``. The older rule is then biased high whenever true pairs are present.
