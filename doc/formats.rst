@@ -115,11 +115,13 @@ module     4       lane number
 time       32      corrected time (``time + offset[module]``)
 crystal    11      single only
 energy     10      corrected energy, single only
-epoch_hi   24      marker only: coarse time bits 47:24
+epoch_hi   24      marker only: bits 47:24 of the corrected coarse time
 =========  ======  ===========================================================
 
 A token is a single dropped in conditioning, reduced to its corrected time. A marker
-keeps ``T * 256 + offset`` as its time. Conditioning never reorders a lane.
+keeps ``T * 256 + offset`` as its time, and its ``epoch_hi`` is bits 47:24 of the
+corrected coarse time ``(T * 256 + offset) >> 8`` computed in 56 bits, so that a
+negative offset that borrows across bit 24 is carried into the epoch. Conditioning never reorders a lane.
 
 Corrected energy is ``min(1023, (raw * gain[crystal]) >> 14)`` with an 18-bit unsigned
 gain (1.0 is 16384). A single is dropped (and becomes a token) when its pileup flag is
@@ -142,9 +144,22 @@ energy     10
 coarse_hi  24      coarse time bits 47:24 of this item's time
 =========  ======  ===========================================================
 
-The root keeps the epoch of the newest marker that has passed it. For an item of time
-``t``, ``coarse_hi`` is that epoch's bits 47:24, plus one when ``t[31:8]`` is below the
-marker's coarse bits 23:0 (the low half wrapped since the marker).
+The root keeps the corrected coarse time of the newest marker that has passed it. For
+an item of time ``t``, ``coarse_hi`` is that marker's bits 47:24, plus one when
+``t[31:8]`` is below the marker's corrected coarse bits 23:0 (the low half wrapped since
+the marker).
+
+A live lane whose ``rx_newest`` trails the newest ``rx_newest`` of any live lane by more
+than ``lag_limit`` (default 10 us, at most 12 us) is cut with loss cause 2 and rejoins at
+its first marker that no longer trails by that much. Both times are raw link times
+taken ahead of the lane FIFOs.
+
+When no lane is live the merge front becomes unset, and the first item after the front
+is seeded again is preceded by a flush: coincidence closes any open window with the
+members it has, the list-mode framer closes its packet, the delay line drops its
+entries (counted) and the estimator resets its delayed window. Times on either side of
+a full outage are never compared, because the outage can exceed the 67 ms range of the
+modulo compare. A core reset has the same effect.
 
 Pair acceptance and pair index
 ------------------------------
@@ -199,7 +214,7 @@ Coincidence window
 
 Singles and tokens arrive in key order. A single that arrives while no window is open
 opens a window at ``t_open``. A later single with ``time - t_open <= tau`` is a
-member. The window closes at the first item (single or token) with
+member. The window closes at the first item (single, token or marker) with
 ``time - t_open > tau``. That item is then processed as if no window were open, so a
 single can close one window and open the next.
 
@@ -218,11 +233,15 @@ Delayed-window estimator
 
 The delay line holds ``{module, block, time}`` of every live single and releases it
 when the live stream's key passes ``time + D`` (register ``delay``). The delayed stream
-is the live singles shifted by ``D``, in key order.
+is the live singles shifted by ``D``, in key order. Each single is released exactly
+once, with the ``D`` in force for the live key at which it is released, and its shifted
+time is ``time + D`` with that ``D``. A delay change at a boundary therefore neither
+repeats nor skips a single.
 
 For every opener ``a`` the delayed interval holds the delayed singles ``d`` whose
 shifted key ``{t_d + D, m_d}`` follows ``{t_a, m_a}`` and with ``t_d + D - t_a <= tau``,
-the same bounds as the live window.
+the same bounds as the live window. A delayed single whose shifted key equals the
+opener's key follows it, as a live single of equal key arriving later would.
 
 The delayed stream runs the same window process as the live stream: a delayed single
 opens a delayed window when none is open, and the window covers shifted times up to
