@@ -154,7 +154,7 @@ than ``lag_limit`` (default 10 us, at most 12 us) is cut with loss cause 2 and r
 its first marker that no longer trails by that much. Both times are raw link times
 taken ahead of the lane FIFOs.
 
-When no lane is live the merge front becomes unset, and the first item after the front
+When no lane is live or rejoining, the merge front becomes unset, and the first item after the front
 is seeded again is preceded by a flush: coincidence closes any open window with the
 members it has, the list-mode framer closes its packet, the delay line drops its
 entries (counted) and the estimator resets its delayed window. Times on either side of
@@ -233,10 +233,12 @@ Delayed-window estimator
 
 The delay line holds ``{module, block, time}`` of every live single and releases it
 when the live stream's key passes ``time + D`` (register ``delay``). The delayed stream
-is the live singles shifted by ``D``, in key order. Each single is released exactly
+is the live singles shifted by ``D``, in key order. Each single is released at most
 once, with the ``D`` in force for the live key at which it is released, and its shifted
-time is ``time + D`` with that ``D``. A delay change at a boundary therefore neither
-repeats nor skips a single.
+time is ``time + D`` with that ``D``. The delayed stream stays in key order: after a
+decrease of ``D``, a single whose shifted key would fall before the last released
+shifted key is dropped and counted (``delay_skipped``). After an increase the delayed
+stream pauses for the difference.
 
 For every opener ``a`` the delayed interval holds the delayed singles ``d`` whose
 shifted key ``{t_d + D, m_d}`` follows ``{t_a, m_a}`` and with ``t_d + D - t_a <= tau``,

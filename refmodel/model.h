@@ -1,0 +1,270 @@
+#pragma once
+
+#include <array>
+#include <climits>
+#include <cstdint>
+#include <functional>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "formats.h"
+
+namespace pet {
+
+enum class Image : uint8_t { clinical, service };
+
+// clear: the rule of the specification. legacy: no clear condition, and the
+// denominator counts openers whose delayed interval is empty.
+enum class EstimatorRule : uint8_t { clear, legacy };
+
+struct SweepSettings {
+  uint32_t start = 0;           // fine units, first delay D_0
+  uint32_t step = 32;           // fine units, delay step and test width
+  uint32_t count = 64;          // number of delays, at most 2048
+  uint64_t dwell = 1250;        // coarse ticks on each delay
+  int64_t origin = 0;           // coarse tick at which step 0 begins
+};
+
+// lag_limit register: 10 us by default, at most 12 us
+constexpr uint32_t kLagLimitDefault = 320000;
+constexpr uint32_t kLagLimitMax = 384000;
+
+struct LinkRules {
+  uint32_t timeout_chars = 75;     // lane_timeout 1.5 us in character times
+  uint32_t lock_idles = 8;         // clean idle characters that declare lock
+  uint32_t code_error_limit = 8;   // code or disparity errors since the last valid frame
+  uint32_t late_lane_fine = kLagLimitDefault;  // lag_limit in fine units
+};
+
+struct FrameChange {
+  int frame = 0;  // first frame that uses the settings
+  Settings settings;
+};
+
+// Lane state events as the hardware reports them. Times are extended fine times
+// of the lane's own (corrected) items.
+//   leave: the lane's items after its last item with time <= time are excluded
+//   join: the lane's marker with this time starts its rejoin
+//   complete: the lane's first item at or after this time completes the rejoin;
+//             items from the join marker up to it are dropped as late
+//   flush: the merge was emptied and its front unset (core reset, or no lane in
+//          the merge); every lane leaves after its last item with time <= time,
+//          lanes come back only through join and complete, and the merged stream
+//          is flushed before its next item. No lane number.
+enum class LaneEventType : uint8_t { leave, join, complete, flush };
+
+struct LaneEvent {
+  LaneEventType type = LaneEventType::leave;
+  unsigned lane = 0;
+  ExtTime time = 0;
+  LossCause cause = LossCause::timeout;  // leave only
+};
+
+struct ModelConfig {
+  Image image = Image::clinical;
+  EstimatorRule rule = EstimatorRule::clear;
+  unsigned nfov_max = kNfovRelease;
+
+  Settings settings;                  // frame 0
+  std::vector<FrameChange> changes;   // later frames, in frame order
+
+  // Boundaries between frames in coarse ticks, increasing. Frame 0 is
+  // everything before the first. Without a list, frame_ticks > 0 predicts
+  // them every frame_ticks from frame_origin.
+  std::vector<int64_t> boundaries;
+  int64_t frame_ticks = 0;
+  int64_t frame_origin = 0;
+  int64_t acquisition_start = 0;      // coarse tick where dead time of unjoined lanes begins
+  int64_t stop_coarse = INT64_MAX;    // merged items at or after this tick are not processed
+
+  std::array<int16_t, kModules> offsets{};
+  std::vector<uint32_t> gain;         // kModules * kCrystals, empty means unit gain
+
+  SweepSettings sweep;
+  LinkRules link;
+
+  bool keep_prompts = true;
+  bool keep_packets = true;
+  bool keep_merged = false;
+  bool keep_openers = false;
+  bool keep_increments = false;
+  bool keep_delayed = false;
+};
+
+struct LinkMonitors {
+  uint64_t characters = 0;
+  uint64_t frames = 0;          // valid frames
+  uint64_t singles = 0;         // forwarded
+  uint64_t markers = 0;         // forwarded
+  uint64_t crc_errors = 0;
+  uint64_t code_errors = 0;     // characters
+  uint64_t disparity_errors = 0;  // characters
+  uint64_t framing_errors = 0;  // frames cut by a control character
+  uint64_t order_errors = 0;
+  uint64_t unjoined_drops = 0;  // valid frames between lock and the first marker
+  uint64_t locks = 0;
+  std::array<uint64_t, 4> losses{};  // by LossCause
+};
+
+struct FrameMonitors {
+  uint64_t openers = 0;
+  uint64_t openers_empty_delayed = 0;
+  uint64_t empty_openers = 0;       // live empty-window openers
+  uint64_t prompts = 0;
+  uint64_t multiples = 0;
+  uint64_t acceptance_rejects = 0;
+  uint64_t increments = 0;
+  uint64_t saturated = 0;
+  std::array<uint64_t, kModules> singles{};      // merged singles
+  std::array<uint64_t, kModules> tokens{};
+  std::array<uint64_t, kModules> drop_pileup{};
+  std::array<uint64_t, kModules> drop_energy_low{};
+  std::array<uint64_t, kModules> drop_energy_high{};
+  std::array<uint64_t, kModules> late{};
+  std::array<uint64_t, kModules> dead_ticks{};
+  // flushes booked to the frame of the last item before each
+  uint64_t flushes = 0;
+  uint64_t delay_line_flushed = 0;  // singles still held in the delay line
+};
+
+struct PeakResult {
+  unsigned pair = 0;
+  bool valid = false;   // false when every bin of the pair is zero
+  bool sign = false;
+  unsigned step = 0;
+  uint32_t count = 0;
+  int64_t delta = 0;    // fine units, time of second module minus first
+};
+
+struct SolverResult {
+  bool valid = false;
+  unsigned pairs_used = 0;
+  std::array<double, kModules> delay{};         // fine units, module 0 is 0
+  std::array<int32_t, kModules> delay_rounded{};
+  std::array<int32_t, kModules> offset_register{};  // current offset less the rounded delay
+  double rms_residual = 0;
+};
+
+struct FrameResult {
+  int index = 0;
+  bool parity = false;
+  int64_t start_coarse = 0;   // INT64_MIN for frame 0
+  int64_t end_coarse = 0;     // INT64_MAX for the last frame
+  Settings settings;
+  FrameMonitors monitors;
+  std::vector<std::pair<uint32_t, uint32_t>> bins;  // {bin g, count}, nonzero, by g
+  std::vector<PeakResult> peaks;                    // service image
+  SolverResult solver;                              // service image
+};
+
+// records with the generator's single ids (0 when unknown)
+struct PromptRecord {
+  Prompt prompt;
+  ExtTime time_a = 0;
+  uint64_t id_a = 0;
+  uint64_t id_b = 0;
+  int frame = 0;
+  uint32_t bin = 0;  // clinical bin of the pair in the opener's frame half
+};
+
+struct OpenerInfo {
+  OpenerRecord record;
+  ExtTime time = 0;
+  uint64_t id = 0;
+  int frame = 0;
+  bool clear = false;
+  unsigned delayed_count = 0;  // singles in the delayed interval, saturates at 2
+};
+
+struct IncrementRecord {
+  uint32_t bin = 0;
+  int frame = 0;
+  ExtTime time_opener = 0;
+  uint64_t id_opener = 0;
+  uint64_t id_delayed = 0;
+};
+
+// a single as it leaves the delay line
+struct DelayedRecord {
+  ExtTime time = 0;      // live time
+  ExtTime shifted = 0;   // time + delay of the releasing frame
+  uint64_t id = 0;
+  uint8_t module = 0;
+  uint8_t block = 0;
+  int frame = 0;         // frame of the live key that released it
+};
+
+struct FifoRecord {
+  FifoItem item;
+  int64_t char_index = 0;  // last character of the frame, or the character that declared the loss
+};
+
+struct MergedRecord {
+  MergedItem item;
+  uint64_t id = 0;
+};
+
+class Model {
+ public:
+  explicit Model(const ModelConfig& config);
+  ~Model();
+  Model(const Model&) = delete;
+  Model& operator=(const Model&) = delete;
+
+  // Link level, batch: give every link's character stream (one code group per
+  // character time, character n at phase_ps + n * 20 ns), then finish().
+  void add_link_stream(unsigned link, std::vector<uint16_t> codes, int64_t phase_ps = 0);
+  void set_lane_events(const std::vector<LaneEvent>& events);  // replaces the prediction
+
+  // Data level, streaming: raw singles of every module in non-decreasing raw
+  // time, with all lanes live. Conditioning, offsets and tokens apply.
+  void push_single(unsigned module, const LinkSingle& single, ExtTime raw_time, uint64_t id = 0);
+
+  // Merged level, streaming: items in key order.
+  void push_merged(const MergedItem& item, uint64_t id = 0);
+
+  // The merge front was unset: the next item pushed is preceded by a flush, and
+  // its time need not follow the items before. At the data level the items
+  // pushed so far are merged first.
+  void push_flush();
+
+  // Resolves everything that the input decides. Windows still open and the
+  // last packet stay unresolved, as in hardware.
+  void finish();
+
+  // hooks, called as results appear
+  std::function<void(const PromptRecord&)> on_prompt;
+  std::function<void(const OpenerInfo&)> on_opener;
+  std::function<void(const IncrementRecord&)> on_increment;
+  std::function<void(const DelayedRecord&)> on_delayed;
+
+  const ModelConfig& config() const;
+  const std::vector<PromptRecord>& prompts() const;
+  const std::vector<Packet>& packets() const;
+  const std::vector<FrameResult>& frames() const;
+  const std::vector<OpenerInfo>& openers() const;
+  const std::vector<IncrementRecord>& increments() const;
+  const std::vector<MergedRecord>& merged() const;
+  const std::vector<DelayedRecord>& delayed() const;
+  const std::array<LinkMonitors, kModules>& links() const;
+  const std::vector<LaneEvent>& lane_events() const;   // used: predicted or injected
+  const std::vector<int64_t>& boundaries() const;      // used
+  const std::array<std::vector<FifoRecord>, kModules>& fifo_items() const;  // link level
+  uint64_t coarse_hi_mismatches() const;  // root epoch rule against lane epochs
+
+ private:
+  struct State;
+  std::unique_ptr<State> state_;
+};
+
+// service image, on one frame's histogram
+std::vector<PeakResult> find_peaks(const std::vector<std::pair<uint32_t, uint32_t>>& bins,
+                                   const SweepSettings& sweep, unsigned nfov);
+SolverResult solve_offsets(const std::vector<PeakResult>& peaks,
+                           const std::array<int16_t, kModules>& current_offsets);
+
+// randoms estimate of a bin: count * openers / openers_empty_delayed
+double randoms_estimate(uint32_t count, const FrameMonitors& monitors);
+
+}  // namespace pet
