@@ -1,0 +1,283 @@
+module coincidence
+  import pet_pkg::*;
+#(
+  parameter int NFOV_MAX = 3
+) (
+  input  logic                      clock,
+  input  logic                      reset,
+  input  frame_bus_t                frame_bus,
+
+  input  logic                      item_valid,
+  output logic                      item_ready,
+  input  merged_item_t              item,
+
+  output logic                      opener_valid,
+  input  logic                      opener_ready,
+  output opener_t                   opener,
+
+  output logic                      prompt_valid,
+  output prompt_t                   prompt,
+  output logic                      passed_valid,
+  output logic [47:0]               passed_coarse,
+
+  input  logic                      reg_valid,
+  input  logic                      reg_write,
+  input  logic [REG_ADDR_BITS-1:0]  reg_address,
+  input  logic [31:0]               reg_wdata,
+  output logic                      reg_ready,
+  output logic [31:0]               reg_rdata
+);
+
+  localparam int OPENER_SLOTS = 4;
+
+  function automatic logic older_than(input logic [31:0] stamp, input logic [31:0] reference);
+    logic [31:0] difference;
+    difference = stamp - reference;
+    return difference[31];
+  endfunction
+
+  function automatic logic in_window(input logic [31:0] stamp, input logic [31:0] start,
+                                  input logic [9:0] tau);
+    logic [31:0] difference;
+    difference = stamp - start;
+    return (difference[31:10] == '0) && (difference[9:0] <= tau);
+  endfunction
+
+  logic advance;
+  logic opener_full;
+
+  assign advance = !opener_full;
+  assign item_ready = !reset && advance;
+
+  // input stage, with the settings of the item's own frame
+  logic         a_valid;
+  merged_item_t a_item;
+  logic [9:0]   a_tau;
+  logic [2:0]   a_nfov;
+
+  shadow_cfg_t input_cfg;
+  logic [2:0]  input_nfov;
+
+  always_comb begin
+    input_cfg = (frame_bus.armed && older_than(item.stamp, frame_bus.boundary))
+                ? frame_bus.older : frame_bus.newer;
+    input_nfov = (input_cfg.nfov > 3'(NFOV_MAX)) ? 3'(NFOV_MAX) : input_cfg.nfov;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      a_valid <= 1'b0;
+    end else if (advance) begin
+      a_valid <= item_valid;
+    end
+    if (advance) begin
+      a_item <= item;
+      a_tau  <= input_cfg.tau;
+      a_nfov <= input_nfov;
+    end
+  end
+
+  // window state
+  logic         window_open;
+  logic [31:0]  open_stamp;
+  logic [3:0]   open_module;
+  logic [10:0]  open_crystal;
+  logic [23:0]  open_coarse_hi;
+  logic [9:0]   open_tau;
+  logic [2:0]   open_nfov;
+  logic [1:0]   members;
+  logic [3:0]   member_delta;
+  logic [10:0]  member_crystal;
+  logic [9:0]   member_dt;
+  logic         member_accepted;
+
+  // decision stage; both window tests are prepared one cycle ahead
+  logic         b_valid;
+  merged_item_t b_item;
+  logic [9:0]   b_tau;
+  logic [2:0]   b_nfov;
+  logic         b_within_kept;
+  logic         b_within_new;
+  logic         b_after_open;
+
+  logic b_within;
+  logic b_closes;
+  logic b_opens;
+  logic b_member;
+
+  always_comb begin
+    b_within = window_open && (b_after_open ? b_within_new : b_within_kept);
+    b_closes = b_valid && window_open && !b_within;
+    b_opens  = b_valid && b_item.single && !b_within;
+    b_member = b_valid && b_item.single && b_within;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      b_valid <= 1'b0;
+    end else if (advance) begin
+      b_valid <= a_valid;
+    end
+    if (advance) begin
+      b_item        <= a_item;
+      b_tau         <= a_tau;
+      b_nfov        <= a_nfov;
+      b_within_kept <= in_window(a_item.stamp, open_stamp, open_tau);
+      b_within_new  <= in_window(a_item.stamp, b_item.stamp, b_tau);
+      b_after_open  <= b_opens;
+    end
+  end
+
+  // window update
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      window_open <= 1'b0;
+      members     <= 2'd0;
+    end else if (advance) begin
+      if (b_opens) begin
+        window_open <= 1'b1;
+        members     <= 2'd0;
+      end else if (b_closes) begin
+        window_open <= 1'b0;
+        members     <= 2'd0;
+      end else if (b_member && members != 2'd2) begin
+        members <= members + 2'd1;
+      end
+    end
+    if (advance && b_opens) begin
+      open_stamp     <= b_item.stamp;
+      open_module    <= b_item.module_id;
+      open_crystal   <= b_item.crystal;
+      open_coarse_hi <= b_item.coarse_hi;
+      open_tau       <= b_tau;
+      open_nfov      <= b_nfov;
+    end
+    if (advance && b_member && members == 2'd0) begin
+      member_delta    <= b_item.module_id - open_module;
+      member_crystal  <= b_item.crystal;
+      member_dt       <= b_item.stamp[9:0] - open_stamp[9:0];
+      member_accepted <= accepted(open_module, b_item.module_id, open_nfov);
+    end
+  end
+
+  // outcomes
+  logic    closed_valid;
+  opener_t closed_opener;
+  logic    close_empty;
+  logic    close_prompt;
+  logic    close_reject;
+  logic    close_multiple;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      closed_valid   <= 1'b0;
+      prompt_valid   <= 1'b0;
+      passed_valid   <= 1'b0;
+      close_empty    <= 1'b0;
+      close_prompt   <= 1'b0;
+      close_reject   <= 1'b0;
+      close_multiple <= 1'b0;
+    end else begin
+      closed_valid   <= advance && b_closes;
+      prompt_valid   <= advance && b_closes && members == 2'd1 && member_accepted;
+      passed_valid   <= advance && b_valid;
+      close_empty    <= advance && b_closes && members == 2'd0;
+      close_prompt   <= advance && b_closes && members == 2'd1 && member_accepted;
+      close_reject   <= advance && b_closes && members == 2'd1 && !member_accepted;
+      close_multiple <= advance && b_closes && members == 2'd2;
+    end
+    if (advance && b_closes) begin
+      closed_opener.stamp     <= open_stamp;
+      closed_opener.module_id <= open_module;
+      closed_opener.block     <= open_crystal[10:5];
+      closed_opener.empty     <= members == 2'd0;
+      closed_opener.coarse_hi <= open_coarse_hi;
+      prompt.event_bits.module_a  <= open_module;
+      prompt.event_bits.crystal_a <= open_crystal;
+      prompt.event_bits.delta     <= member_delta;
+      prompt.event_bits.crystal_b <= member_crystal;
+      prompt.event_bits.dt        <= member_dt;
+      prompt.coarse_time          <= {open_coarse_hi, open_stamp[31:8]};
+    end
+    if (advance && b_valid) begin
+      passed_coarse <= {b_item.coarse_hi, b_item.stamp[31:8]};
+    end
+  end
+
+  // opener queue towards the estimator; one slot stays free for the record in flight
+  opener_t opener_slots [OPENER_SLOTS];
+  logic [$clog2(OPENER_SLOTS)-1:0] opener_head;
+  logic [$clog2(OPENER_SLOTS)-1:0] opener_tail;
+  logic [$clog2(OPENER_SLOTS):0]   opener_count;
+  logic opener_pop;
+
+  assign opener_pop   = opener_valid && opener_ready;
+  assign opener_valid = opener_count != '0;
+  assign opener       = opener_slots[opener_head];
+  assign opener_full  = opener_count >= ($clog2(OPENER_SLOTS)+1)'(OPENER_SLOTS - 1);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      opener_head  <= '0;
+      opener_tail  <= '0;
+      opener_count <= '0;
+    end else begin
+      if (closed_valid) opener_tail <= opener_tail + 1'b1;
+      if (opener_pop) opener_head <= opener_head + 1'b1;
+      opener_count <= opener_count + $bits(opener_count)'(closed_valid)
+                                   - $bits(opener_count)'(opener_pop);
+    end
+    if (closed_valid) opener_slots[opener_tail] <= closed_opener;
+  end
+
+  // counters
+  logic [31:0] count_openers;
+  logic [31:0] count_empty;
+  logic [31:0] count_prompts;
+  logic [31:0] count_multiples;
+  logic [31:0] count_rejects;
+  logic [31:0] count_items;
+  logic [31:0] count_singles;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      count_openers   <= '0;
+      count_empty     <= '0;
+      count_prompts   <= '0;
+      count_multiples <= '0;
+      count_rejects   <= '0;
+      count_items     <= '0;
+      count_singles   <= '0;
+    end else begin
+      if (closed_valid)   count_openers   <= count_openers + 1'b1;
+      if (close_empty)    count_empty     <= count_empty + 1'b1;
+      if (close_prompt)   count_prompts   <= count_prompts + 1'b1;
+      if (close_multiple) count_multiples <= count_multiples + 1'b1;
+      if (close_reject)   count_rejects   <= count_rejects + 1'b1;
+      if (advance && b_valid) count_items <= count_items + 1'b1;
+      if (advance && b_valid && b_item.single) count_singles <= count_singles + 1'b1;
+    end
+  end
+
+  // register bus, 0x04000 to 0x04fff
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reg_ready <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_ready <= reg_valid && reg_address[19:12] == 8'h04 && !reg_ready;
+      case (reg_address[11:0])
+        12'h000: reg_rdata <= count_openers;
+        12'h001: reg_rdata <= count_empty;
+        12'h002: reg_rdata <= count_prompts;
+        12'h003: reg_rdata <= count_multiples;
+        12'h004: reg_rdata <= count_rejects;
+        12'h005: reg_rdata <= count_items;
+        12'h006: reg_rdata <= count_singles;
+        default: reg_rdata <= '0;
+      endcase
+    end
+  end
+
+
+endmodule

@@ -1,0 +1,265 @@
+module conditioning
+  import pet_pkg::*;
+#(
+  parameter logic [3:0] MODULE_ID = 4'd0
+) (
+  input  logic        clock,
+  input  logic        reset,
+  input  logic        board_reset,
+  input  frame_bus_t  frame_bus,
+  input  logic        acquire,
+  input  logic        lane_in_merge,
+
+  input  logic        word_valid,
+  output logic        word_ready,
+  input  fifo_word_t  word,
+
+  output logic        item_valid,
+  input  logic        item_ready,
+  output lane_item_t  item,
+
+  input  logic        config_valid,
+  input  logic        config_write,
+  input  logic        config_table,
+  input  logic [10:0] config_index,
+  input  logic [31:0] config_wdata,
+  output logic [31:0] config_rdata
+);
+
+  function automatic logic older_than(input logic [31:0] stamp, input logic [31:0] reference);
+    logic [31:0] difference;
+    difference = stamp - reference;
+    return difference[31];
+  endfunction
+
+  logic move;
+
+  // time offset, applied only while the lane is out of the merge or acquisition is stopped
+  logic [15:0] offset_written;
+  logic [15:0] offset;
+
+  always_ff @(posedge clock) begin
+    if (config_valid && config_write && !config_table && config_index[3:0] == 4'd0)
+      offset_written <= config_wdata[15:0];
+    if (!acquire || !lane_in_merge)
+      offset <= offset_written;
+    if (board_reset) begin
+      offset_written <= '0;
+      offset <= '0;
+    end
+  end
+
+  // gain table: port a for the register bus, port b for the datapath. A gain written
+  // while its crystal is being read may give either value, which saves a second pair of EBR.
+  (* no_rw_check *) logic [17:0] gain_table [2048];
+  logic [17:0] gain_read;
+  logic [17:0] config_gain;
+
+  initial for (int index = 0; index < 2048; index++) gain_table[index] = '0;
+
+  always_ff @(posedge clock) begin
+    if (config_valid && config_write && config_table)
+      gain_table[config_index] <= config_wdata[17:0];
+    config_gain <= gain_table[config_index];
+  end
+
+  always_ff @(posedge clock)
+    if (move) gain_read <= gain_table[word.payload[54:44]];
+
+  // stage 1: word fields, gain being read
+  logic        s1_valid;
+  fifo_kind_e  s1_kind;
+  logic [69:0] s1_payload;
+
+  always_ff @(posedge clock) begin
+    if (reset) s1_valid <= 1'b0;
+    else if (move) s1_valid <= word_valid && word.kind != 2'd3;
+    if (move) begin
+      s1_kind    <= fifo_kind_e'(word.kind);
+      s1_payload <= word.payload;
+    end
+  end
+
+  // stage 2: corrected time
+  logic        s2_valid;
+  item_kind_e  s2_kind;
+  logic        s2_pileup;
+  logic [10:0] s2_crystal;
+  logic [11:0] s2_raw;
+  logic [17:0] s2_gain;
+  logic [31:0] s2_stamp;
+  logic [23:0] s2_epoch_hi;
+  logic [55:0] marker_time;
+
+  assign marker_time = {s1_payload[47:0], 8'h00} + {{40{offset[15]}}, offset};
+
+  always_ff @(posedge clock) begin
+    if (reset) s2_valid <= 1'b0;
+    else if (move) s2_valid <= s1_valid;
+    if (move) begin
+      s2_pileup   <= s1_payload[55];
+      s2_crystal  <= s1_payload[54:44];
+      s2_raw      <= s1_payload[43:32];
+      s2_gain     <= gain_read;
+      s2_epoch_hi <= marker_time[55:32];
+      unique case (s1_kind)
+        FIFO_SINGLE: begin
+          s2_kind  <= ITEM_SINGLE;
+          s2_stamp <= s1_payload[31:0] + {{16{offset[15]}}, offset};
+        end
+        FIFO_MARKER: begin
+          s2_kind  <= ITEM_MARKER;
+          s2_stamp <= marker_time[31:0];
+        end
+        default: begin
+          s2_kind  <= ITEM_LOSS;
+          s2_stamp <= '0;
+        end
+      endcase
+    end
+  end
+
+  // stage 3: product
+  logic        s3_valid;
+  item_kind_e  s3_kind;
+  logic        s3_pileup;
+  logic [10:0] s3_crystal;
+  logic [29:0] s3_product;
+  logic [31:0] s3_stamp;
+  logic [23:0] s3_epoch_hi;
+
+  always_ff @(posedge clock) begin
+    if (reset) s3_valid <= 1'b0;
+    else if (move) s3_valid <= s2_valid;
+    if (move) begin
+      s3_kind     <= s2_kind;
+      s3_pileup   <= s2_pileup;
+      s3_crystal  <= s2_crystal;
+      s3_product  <= s2_raw * s2_gain;
+      s3_stamp    <= s2_stamp;
+      s3_epoch_hi <= s2_epoch_hi;
+    end
+  end
+
+  // stage 4: corrected energy
+  logic        s4_valid;
+  item_kind_e  s4_kind;
+  logic        s4_pileup;
+  logic [10:0] s4_crystal;
+  logic [9:0]  s4_energy;
+  logic [31:0] s4_stamp;
+  logic [23:0] s4_epoch_hi;
+
+  always_ff @(posedge clock) begin
+    if (reset) s4_valid <= 1'b0;
+    else if (move) s4_valid <= s3_valid;
+    if (move) begin
+      s4_kind     <= s3_kind;
+      s4_pileup   <= s3_pileup;
+      s4_crystal  <= s3_crystal;
+      s4_energy   <= (s3_product[29:24] != '0) ? 10'd1023 : s3_product[23:14];
+      s4_stamp    <= s3_stamp;
+      s4_epoch_hi <= s3_epoch_hi;
+    end
+  end
+
+  // frame gate and energy window, decided as the item enters the output register
+  logic held;
+  logic output_free;
+  logic use_older;
+  logic below_window;
+  logic above_window;
+  logic dropped;
+
+  always_comb begin
+    held = s4_valid && s4_kind != ITEM_LOSS && frame_bus.gate_active
+           && !older_than(s4_stamp, frame_bus.gate_stamp);
+    output_free = !item_valid || item_ready;
+    move = output_free && !held;
+    use_older = frame_bus.armed && older_than(s4_stamp, frame_bus.boundary);
+    below_window = use_older ? s4_energy < frame_bus.older.energy_low
+                             : s4_energy < frame_bus.newer.energy_low;
+    above_window = use_older ? s4_energy > frame_bus.older.energy_high
+                             : s4_energy > frame_bus.newer.energy_high;
+    dropped = s4_pileup || below_window || above_window;
+  end
+
+  assign word_ready = !reset && move;
+
+  logic count_single;
+  logic count_pileup;
+  logic count_low;
+  logic count_high;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      item_valid   <= 1'b0;
+      count_single <= 1'b0;
+      count_pileup <= 1'b0;
+      count_low    <= 1'b0;
+      count_high   <= 1'b0;
+    end else begin
+      if (output_free) item_valid <= s4_valid && !held;
+      count_single <= move && s4_valid && s4_kind == ITEM_SINGLE;
+      count_pileup <= move && s4_valid && s4_kind == ITEM_SINGLE && s4_pileup;
+      count_low    <= move && s4_valid && s4_kind == ITEM_SINGLE && !s4_pileup && below_window;
+      count_high   <= move && s4_valid && s4_kind == ITEM_SINGLE && !s4_pileup && above_window;
+    end
+    if (move) begin
+      item.module_id <= MODULE_ID;
+      item.stamp     <= s4_stamp;
+      item.epoch_hi  <= (s4_kind == ITEM_MARKER) ? s4_epoch_hi : '0;
+      if (s4_kind == ITEM_SINGLE && dropped) begin
+        item.kind    <= ITEM_TOKEN;
+        item.crystal <= '0;
+        item.energy  <= '0;
+      end else begin
+        item.kind    <= s4_kind;
+        item.crystal <= (s4_kind == ITEM_SINGLE) ? s4_crystal : '0;
+        item.energy  <= (s4_kind == ITEM_SINGLE) ? s4_energy : '0;
+      end
+    end
+  end
+
+  // counters
+  logic [31:0] singles_in;
+  logic [31:0] pileup_drops;
+  logic [31:0] energy_low_drops;
+  logic [31:0] energy_high_drops;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      singles_in        <= '0;
+      pileup_drops      <= '0;
+      energy_low_drops  <= '0;
+      energy_high_drops <= '0;
+    end else begin
+      if (count_single) singles_in        <= singles_in + 1'b1;
+      if (count_pileup) pileup_drops      <= pileup_drops + 1'b1;
+      if (count_low)    energy_low_drops  <= energy_low_drops + 1'b1;
+      if (count_high)   energy_high_drops <= energy_high_drops + 1'b1;
+    end
+  end
+
+  // configuration read, two cycles after the request
+  logic        config_was_table;
+  logic [3:0]  config_register;
+
+  always_ff @(posedge clock) begin
+    config_was_table <= config_table;
+    config_register  <= config_index[3:0];
+    if (config_was_table) config_rdata <= {14'd0, config_gain};
+    else begin
+      unique case (config_register)
+        4'd0:    config_rdata <= {{16{offset_written[15]}}, offset_written};
+        4'd1:    config_rdata <= {{16{offset[15]}}, offset};
+        4'd2:    config_rdata <= singles_in;
+        4'd3:    config_rdata <= pileup_drops;
+        4'd4:    config_rdata <= energy_low_drops;
+        4'd5:    config_rdata <= energy_high_drops;
+        default: config_rdata <= '0;
+      endcase
+    end
+  end
+
+endmodule

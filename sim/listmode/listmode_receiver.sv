@@ -1,0 +1,349 @@
+`timescale 1ps/1ps
+
+module listmode_receiver #(
+  parameter int LANES = 4,
+  parameter int BIT_PS = 2000
+) (
+  input logic [LANES-1:0] lane_pins
+);
+
+  localparam logic [7:0] K28_3 = 8'h7C;
+  localparam logic [7:0] K28_5 = 8'hBC;
+  localparam logic [7:0] D16_2 = 8'h50;
+
+  typedef struct packed {
+    logic         good;
+    logic [1:0]   lane;
+    logic [4:0]   count;
+    logic [47:0]  coarse;
+    logic [639:0] events;
+  } packet_t;
+
+  packet_t lane_packets [LANES][$];
+  longint  lane_times [LANES][$];
+  packet_t ordered [$];
+  longint  ordered_times [$];
+  int      next_lane = 0;
+
+  int characters [LANES];
+  int idle_pairs [LANES];
+  int packets = 0;
+  int crc_errors = 0;
+  int code_errors = 0;
+  int disparity_errors = 0;
+  int framing_errors = 0;
+  int idle_errors = 0;
+  int realignments = 0;
+
+  function automatic logic [15:0] crc16(input logic [15:0] crc, input logic [7:0] data);
+    logic [15:0] value;
+    value = crc ^ {data, 8'h00};
+    repeat (8) value = value[15] ? ((value << 1) ^ 16'h1021) : (value << 1);
+    return value;
+  endfunction
+
+  // decode one code group, bit a in bit 9, against the running disparity before it;
+  // returns {disparity after, code error, disparity error, control, data}
+  function automatic logic [11:0] decode(input logic [9:0] code, input logic disparity);
+    logic [5:0] six;
+    logic [3:0] four;
+    logic [4:0] x;
+    logic [2:0] y;
+    logic       control;
+    logic       code_error;
+    logic       disparity_error;
+    logic       middle;
+    six = code[9:4];
+    four = code[3:0];
+    code_error = 1'b0;
+    disparity_error = 1'b0;
+    control = 1'b0;
+    x = 5'd0;
+    y = 3'd0;
+
+    case (six)
+      6'b100111, 6'b011000: x = 5'd0;
+      6'b011101, 6'b100010: x = 5'd1;
+      6'b101101, 6'b010010: x = 5'd2;
+      6'b110001:            x = 5'd3;
+      6'b110101, 6'b001010: x = 5'd4;
+      6'b101001:            x = 5'd5;
+      6'b011001:            x = 5'd6;
+      6'b111000, 6'b000111: x = 5'd7;
+      6'b111001, 6'b000110: x = 5'd8;
+      6'b100101:            x = 5'd9;
+      6'b010101:            x = 5'd10;
+      6'b110100:            x = 5'd11;
+      6'b001101:            x = 5'd12;
+      6'b101100:            x = 5'd13;
+      6'b011100:            x = 5'd14;
+      6'b010111, 6'b101000: x = 5'd15;
+      6'b011011, 6'b100100: x = 5'd16;
+      6'b100011:            x = 5'd17;
+      6'b010011:            x = 5'd18;
+      6'b110010:            x = 5'd19;
+      6'b001011:            x = 5'd20;
+      6'b101010:            x = 5'd21;
+      6'b011010:            x = 5'd22;
+      6'b111010, 6'b000101: x = 5'd23;
+      6'b110011, 6'b001100: x = 5'd24;
+      6'b100110:            x = 5'd25;
+      6'b010110:            x = 5'd26;
+      6'b110110, 6'b001001: x = 5'd27;
+      6'b001110:            x = 5'd28;
+      6'b101110, 6'b010001: x = 5'd29;
+      6'b011110, 6'b100001: x = 5'd30;
+      6'b101011, 6'b010100: x = 5'd31;
+      6'b001111, 6'b110000: begin x = 5'd28; control = 1'b1; end
+      default: code_error = 1'b1;
+    endcase
+
+    if ($countones(six) == 4 || six == 6'b111000) begin
+      if (disparity) disparity_error = 1'b1;
+    end else if ($countones(six) == 2 || six == 6'b000111) begin
+      if (!disparity) disparity_error = 1'b1;
+    end
+    middle = ($countones(six) == 3) ? disparity : ($countones(six) == 4);
+
+    if (control) begin
+      case (six == 6'b001111 ? four : ~four)
+        4'b0100: y = 3'd0;
+        4'b1001: y = 3'd1;
+        4'b0101: y = 3'd2;
+        4'b0011: y = 3'd3;
+        4'b0010: y = 3'd4;
+        4'b1010: y = 3'd5;
+        4'b0110: y = 3'd6;
+        4'b1000: y = 3'd7;
+        default: code_error = 1'b1;
+      endcase
+    end else begin
+      case (four)
+        4'b1011, 4'b0100: y = 3'd0;
+        4'b1001:          y = 3'd1;
+        4'b0101:          y = 3'd2;
+        4'b1100, 4'b0011: y = 3'd3;
+        4'b1101, 4'b0010: y = 3'd4;
+        4'b1010:          y = 3'd5;
+        4'b0110:          y = 3'd6;
+        4'b1110, 4'b0001: begin
+          y = 3'd7;
+          if ((!middle && (x == 5'd17 || x == 5'd18 || x == 5'd20))
+              || (middle && (x == 5'd11 || x == 5'd13 || x == 5'd14))) code_error = 1'b1;
+        end
+        4'b0111, 4'b1000: begin
+          y = 3'd7;
+          if (!((!middle && (x == 5'd17 || x == 5'd18 || x == 5'd20))
+                || (middle && (x == 5'd11 || x == 5'd13 || x == 5'd14)))) code_error = 1'b1;
+        end
+        default: code_error = 1'b1;
+      endcase
+    end
+
+    if ($countones(four) == 3 || four == 4'b1100) begin
+      if (middle) disparity_error = 1'b1;
+    end else if ($countones(four) == 1 || four == 4'b0011) begin
+      if (!middle) disparity_error = 1'b1;
+    end
+    return {($countones(four) == 2) ? middle : ($countones(four) == 3), code_error, disparity_error,
+            control, y, x};
+  endfunction
+
+  // rotation order
+  function automatic int available();
+    while (lane_packets[next_lane].size() != 0) begin
+      ordered.push_back(lane_packets[next_lane].pop_front());
+      ordered_times.push_back(lane_times[next_lane].pop_front());
+      next_lane = (next_lane + 1) % LANES;
+    end
+    return ordered.size();
+  endfunction
+
+  // time in ps at which the packet returned by the next call of next_packet ended
+  function automatic longint next_time();
+    return ordered_times[0];
+  endfunction
+
+  function automatic packet_t next_packet();
+    void'(ordered_times.pop_front());
+    return ordered.pop_front();
+  endfunction
+
+  // drops everything received and expects the next packet on first_lane, for use while
+  // every lane is idle after a reset
+  function automatic void restart(int first_lane);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_packets[lane].delete();
+      lane_times[lane].delete();
+    end
+    ordered.delete();
+    ordered_times.delete();
+    next_lane = first_lane;
+  endfunction
+
+  function automatic void clear_counts();
+    packets = 0;
+    crc_errors = 0;
+    code_errors = 0;
+    disparity_errors = 0;
+    framing_errors = 0;
+    idle_errors = 0;
+    realignments = 0;
+  endfunction
+
+  // each lane recovers its own bit phase from the transitions, four samples a bit
+  logic sample_clock = 1'b0;
+
+  initial begin
+    #(BIT_PS / 16);
+    forever #(BIT_PS / 8) sample_clock = ~sample_clock;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+    typedef enum int {
+      HUNT,
+      IDLE_SECOND,
+      COUNT,
+      STAMP,
+      EVENTS,
+      CRC_HIGH,
+      CRC_LOW
+    } parse_e;
+
+    logic       previous = 1'b0;
+    int         phase = 0;
+    logic [9:0] window = '0;
+    bit         aligned = 0;
+    int         bits_in_character = 0;
+    logic       disparity = 1'b0;
+    parse_e     state = HUNT;
+    packet_t    packet;
+    int         remaining;
+    logic [15:0] crc;
+    logic [15:0] received_crc;
+
+    function automatic void finish_packet(bit complete);
+      packet.good = complete && crc == received_crc;
+      packet.lane = 2'(lane);
+      if (complete && crc != received_crc) crc_errors++;
+      packets++;
+      lane_packets[lane].push_back(packet);
+      lane_times[lane].push_back(longint'($time));
+    endfunction
+
+    function automatic void character(logic [10:0] decoded);
+      logic       control;
+      logic [7:0] value;
+      control = decoded[8];
+      value = decoded[7:0];
+      characters[lane]++;
+      if (decoded[10]) code_errors++;
+      if (decoded[9]) disparity_errors++;
+
+      if (decoded[10]) begin
+        if (state != HUNT && state != IDLE_SECOND) begin
+          framing_errors++;
+          finish_packet(0);
+        end
+        state = HUNT;
+        return;
+      end
+
+      if (control && state != HUNT && state != IDLE_SECOND) begin
+        framing_errors++;
+        finish_packet(0);
+        state = HUNT;
+      end else if (!control && state == HUNT) begin
+        idle_errors++;
+      end
+
+      if (control) begin
+        if (value == K28_3) begin
+          state = COUNT;
+          packet = '0;
+          crc = 16'hFFFF;
+        end else if (value == K28_5) begin
+          if (state == IDLE_SECOND) idle_errors++;
+          state = IDLE_SECOND;
+        end else begin
+          idle_errors++;
+          state = HUNT;
+        end
+        return;
+      end
+
+      case (state)
+        IDLE_SECOND: begin
+          if (value != D16_2) idle_errors++;
+          else idle_pairs[lane]++;
+          state = HUNT;
+        end
+        COUNT: begin
+          crc = crc16(crc, value);
+          if (value == 8'd0 || value > 8'd16) begin
+            framing_errors++;
+            finish_packet(0);
+            state = HUNT;
+          end else begin
+            packet.count = value[4:0];
+            remaining = 6;
+            state = STAMP;
+          end
+        end
+        STAMP: begin
+          crc = crc16(crc, value);
+          packet.coarse = {packet.coarse[39:0], value};
+          remaining--;
+          if (remaining == 0) begin
+            remaining = 5 * int'(packet.count);
+            state = EVENTS;
+          end
+        end
+        EVENTS: begin
+          int index;
+          crc = crc16(crc, value);
+          index = 5 * int'(packet.count) - remaining;
+          packet.events[40 * (index / 5) + 8 * (4 - index % 5) +: 8] = value;
+          remaining--;
+          if (remaining == 0) state = CRC_HIGH;
+        end
+        CRC_HIGH: begin
+          received_crc[15:8] = value;
+          state = CRC_LOW;
+        end
+        CRC_LOW: begin
+          received_crc[7:0] = value;
+          finish_packet(1);
+          state = HUNT;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    always @(posedge sample_clock) begin
+      logic bit_value;
+      bit_value = lane_pins[lane];
+      if (bit_value !== previous) phase = 0;
+      else phase = (phase + 1) % 4;
+      previous = bit_value;
+      if (phase == 2) begin
+        window = {window[8:0], bit_value === 1'b1};
+        bits_in_character++;
+        if (window[9:3] == 7'b0011111 || window[9:3] == 7'b1100000) begin
+          if (aligned && bits_in_character != 10) realignments++;
+          if (!aligned) disparity = window[9];
+          aligned = 1;
+          bits_in_character = 10;
+        end
+        if (aligned && bits_in_character == 10) begin
+          logic [11:0] decoded;
+          decoded = decode(window, disparity);
+          disparity = decoded[11];
+          character(decoded[10:0]);
+          bits_in_character = 0;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,490 @@
+`timescale 1ns/1ps
+
+module tb_coincidence;
+  import pet_pkg::*;
+
+  parameter int NFOV_MAX = 3;
+
+  logic clock = 1'b0;
+  logic reset = 1'b1;
+  always #5 clock = ~clock;
+
+  frame_bus_t   frame_bus;
+  logic         item_valid;
+  logic         item_ready;
+  merged_item_t item;
+  logic         opener_valid;
+  logic         opener_ready;
+  opener_t      opener;
+  logic         prompt_valid;
+  prompt_t      prompt;
+  logic         passed_valid;
+  logic [47:0]  passed_coarse;
+  logic         reg_valid;
+  logic         reg_write;
+  logic [19:0]  reg_address;
+  logic [31:0]  reg_wdata;
+  logic         reg_ready;
+  logic [31:0]  reg_rdata;
+
+  coincidence #(.NFOV_MAX(NFOV_MAX)) dut (.*);
+
+  // random numbers
+  longint unsigned rng_state = 64'h9E3779B97F4A7C15;
+
+  function automatic longint unsigned next_random();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state;
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    return int'(next_random() % longint'(limit));
+  endfunction
+
+  // reference
+  typedef struct {
+    longint unsigned ext;
+    logic [3:0]      module_id;
+    logic            single;
+    logic [10:0]     crystal;
+  } stimulus_t;
+
+  typedef struct packed {
+    logic [31:0] openers;
+    logic [31:0] empty;
+    logic [31:0] prompts;
+    logic [31:0] multiples;
+    logic [31:0] rejects;
+    logic [31:0] items;
+    logic [31:0] singles;
+  } counts_t;
+
+  stimulus_t   stimulus [$];
+  opener_t     expect_openers [$];
+  prompt_t     expect_prompts [$];
+  logic [47:0] expect_passed [$];
+  counts_t     expect_counts;
+
+  opener_t     got_openers [$];
+  prompt_t     got_prompts [$];
+  logic [47:0] got_passed [$];
+
+  function automatic merged_item_t to_item(stimulus_t s);
+    merged_item_t m;
+    m.single    = s.single;
+    m.module_id = s.module_id;
+    m.stamp     = s.ext[31:0];
+    m.crystal   = s.single ? s.crystal : 11'd0;
+    m.energy    = s.single ? 10'd300 : 10'd0;
+    m.coarse_hi = s.ext[55:32];
+    return m;
+  endfunction
+
+  function automatic shadow_cfg_t settings_of(logic [31:0] stamp);
+    logic [31:0] difference;
+    difference = stamp - frame_bus.boundary;
+    return (frame_bus.armed && difference[31]) ? frame_bus.older : frame_bus.newer;
+  endfunction
+
+  function automatic logic accepts(logic [3:0] module_i, logic [3:0] module_j, int nfov);
+    int distance;
+    distance = int'(4'(module_j - module_i));
+    return distance >= 8 - nfov && distance <= 8 + nfov;
+  endfunction
+
+  task automatic reference();
+    bit          open;
+    merged_item_t opener_item;
+    int          tau_open;
+    int          nfov_open;
+    merged_item_t members [$];
+    expect_openers.delete();
+    expect_prompts.delete();
+    expect_passed.delete();
+    expect_counts = '0;
+    open = 0;
+    foreach (stimulus[index]) begin
+      merged_item_t x;
+      bit consumed;
+      x = to_item(stimulus[index]);
+      consumed = 0;
+      if (open) begin
+        logic [31:0] difference;
+        difference = x.stamp - opener_item.stamp;
+        if (difference <= 32'(tau_open)) begin
+          consumed = 1;
+          if (x.single) members.push_back(x);
+        end else begin
+          opener_t record;
+          record.stamp = opener_item.stamp;
+          record.module_id = opener_item.module_id;
+          record.block = opener_item.crystal[10:5];
+          record.empty = members.size() == 0;
+          record.coarse_hi = opener_item.coarse_hi;
+          expect_openers.push_back(record);
+          expect_counts.openers++;
+          if (members.size() == 0) expect_counts.empty++;
+          else if (members.size() > 1) expect_counts.multiples++;
+          else if (accepts(opener_item.module_id, members[0].module_id, nfov_open)) begin
+            prompt_t p;
+            p.event_bits.module_a = opener_item.module_id;
+            p.event_bits.crystal_a = opener_item.crystal;
+            p.event_bits.delta = members[0].module_id - opener_item.module_id;
+            p.event_bits.crystal_b = members[0].crystal;
+            p.event_bits.dt = 10'(members[0].stamp - opener_item.stamp);
+            p.coarse_time = {opener_item.coarse_hi, opener_item.stamp[31:8]};
+            expect_prompts.push_back(p);
+            expect_counts.prompts++;
+          end else begin
+            expect_counts.rejects++;
+          end
+          open = 0;
+        end
+      end
+      if (!consumed && x.single) begin
+        shadow_cfg_t cfg;
+        cfg = settings_of(x.stamp);
+        open = 1;
+        opener_item = x;
+        tau_open = int'(cfg.tau);
+        nfov_open = cfg.nfov > NFOV_MAX ? NFOV_MAX : int'(cfg.nfov);
+        members.delete();
+      end
+      expect_passed.push_back({x.coarse_hi, x.stamp[31:8]});
+      expect_counts.items++;
+      if (x.single) expect_counts.singles++;
+    end
+  endtask
+
+  // monitors
+  always @(posedge clock) begin
+    if (!reset) begin
+      if (opener_valid && opener_ready) got_openers.push_back(opener);
+      if (prompt_valid) got_prompts.push_back(prompt);
+      if (passed_valid) got_passed.push_back(passed_coarse);
+    end
+  end
+
+  // drivers
+  int gap_percent;
+  int stall_percent;
+  int stalled_cycles;
+
+  always @(posedge clock) begin
+    opener_ready <= random_below(100) >= stall_percent;
+  end
+
+  // driven at the falling edge, so ready is stable when it is sampled
+  task automatic drive_stimulus();
+    int index;
+    bit taken;
+    index = 0;
+    stalled_cycles = 0;
+    while (index < stimulus.size()) begin
+      if (!item_valid) begin
+        if (random_below(100) >= gap_percent) begin
+          item_valid = 1'b1;
+          item = to_item(stimulus[index]);
+        end
+      end
+      #1 taken = item_valid && item_ready;
+      if (item_valid && !item_ready) stalled_cycles++;
+      @(negedge clock);
+      if (taken) begin
+        index++;
+        item_valid = 1'b0;
+      end
+    end
+    repeat (20) @(negedge clock);
+  endtask
+
+  task automatic reg_read(input logic [19:0] address, output logic [31:0] data);
+    @(negedge clock);
+    reg_address = address;
+    reg_write = 1'b0;
+    reg_valid = 1'b1;
+    do @(negedge clock); while (!reg_ready);
+    data = reg_rdata;
+    reg_valid = 1'b0;
+    @(negedge clock);
+  endtask
+
+  task automatic apply_reset();
+    @(negedge clock);
+    reset = 1'b1;
+    item_valid = 1'b0;
+    repeat (4) @(negedge clock);
+    // the first item is offered in the first cycle after the reset ends
+    reset = 1'b0;
+    got_openers.delete();
+    got_prompts.delete();
+    got_passed.delete();
+  endtask
+
+  int passed_count = 0;
+  int failed_count = 0;
+
+  task automatic check_run(string name, int want_openers, int want_empty, int want_prompts,
+                           int want_multiples, int want_rejects);
+    counts_t got;
+    int errors;
+    errors = 0;
+    reference();
+    reg_read(20'h04000, got.openers);
+    reg_read(20'h04001, got.empty);
+    reg_read(20'h04002, got.prompts);
+    reg_read(20'h04003, got.multiples);
+    reg_read(20'h04004, got.rejects);
+    reg_read(20'h04005, got.items);
+    reg_read(20'h04006, got.singles);
+    if (want_openers >= 0 && (expect_counts.openers != 32'(want_openers) ||
+        expect_counts.empty != 32'(want_empty) || expect_counts.prompts != 32'(want_prompts) ||
+        expect_counts.multiples != 32'(want_multiples) ||
+        expect_counts.rejects != 32'(want_rejects))) begin
+      $display("%s: reference disagrees with the case: %0d %0d %0d %0d %0d", name,
+               expect_counts.openers, expect_counts.empty, expect_counts.prompts,
+               expect_counts.multiples, expect_counts.rejects);
+      errors++;
+    end
+    if (got != expect_counts) begin
+      $display("%s: counters %p, expected %p", name, got, expect_counts);
+      errors++;
+    end
+    if (got_openers.size() != expect_openers.size()) begin
+      $display("%s: %0d openers, expected %0d", name, got_openers.size(), expect_openers.size());
+      errors++;
+    end else begin
+      foreach (expect_openers[index])
+        if (got_openers[index] != expect_openers[index]) begin
+          if (errors < 5) $display("%s: opener %0d is %p, expected %p", name, index,
+                                   got_openers[index], expect_openers[index]);
+          errors++;
+        end
+    end
+    if (got_prompts.size() != expect_prompts.size()) begin
+      $display("%s: %0d prompts, expected %0d", name, got_prompts.size(), expect_prompts.size());
+      errors++;
+    end else begin
+      foreach (expect_prompts[index])
+        if (got_prompts[index] != expect_prompts[index]) begin
+          if (errors < 5) $display("%s: prompt %0d is %h, expected %h", name, index,
+                                   got_prompts[index], expect_prompts[index]);
+          errors++;
+        end
+    end
+    if (got_passed.size() != expect_passed.size()) begin
+      $display("%s: %0d passed items, expected %0d", name, got_passed.size(), expect_passed.size());
+      errors++;
+    end else begin
+      foreach (expect_passed[index])
+        if (got_passed[index] != expect_passed[index]) begin
+          if (errors < 5) $display("%s: passed item %0d is %h, expected %h", name, index,
+                                   got_passed[index], expect_passed[index]);
+          errors++;
+        end
+    end
+    if (errors == 0) passed_count++;
+    else begin
+      failed_count++;
+      $display("FAIL %s (gaps %0d%%, estimator stalls %0d%%, armed %0d)", name, gap_percent, stall_percent, frame_bus.armed);
+    end
+  endtask
+
+  // directed cases
+  longint unsigned base_time = 64'h0000_0012_FFFF_FFC0;
+
+  task automatic add(int offset, int module_id, bit single = 1, int crystal = 100);
+    stimulus_t s;
+    s.ext = base_time + longint'(offset);
+    s.module_id = 4'(module_id);
+    s.single = single;
+    s.crystal = 11'(crystal);
+    stimulus.push_back(s);
+  endtask
+
+  task automatic set_settings(int tau, int nfov);
+    frame_bus = '0;
+    frame_bus.newer.tau = 10'(tau);
+    frame_bus.newer.nfov = 3'(nfov);
+    frame_bus.older = frame_bus.newer;
+  endtask
+
+  task automatic directed(string name, int want_openers, int want_empty, int want_prompts,
+                          int want_multiples, int want_rejects);
+    // a far token closes the last window
+    add(100000, 0, 0);
+    apply_reset();
+    drive_stimulus();
+    check_run(name, want_openers, want_empty, want_prompts, want_multiples, want_rejects);
+    stimulus.delete();
+  endtask
+
+  task automatic run_directed();
+    gap_percent = 0;
+    stall_percent = 0;
+    set_settings(128, 3);
+
+    add(0, 2);
+    directed("empty window", 1, 1, 0, 0, 0);
+
+    add(0, 2, 1, 37); add(40, 10, 1, 1500);
+    directed("one member accepted", 1, 0, 1, 0, 0);
+
+    add(0, 2); add(40, 3);
+    directed("one member rejected", 1, 0, 0, 0, 1);
+
+    add(0, 2); add(40, 10); add(50, 11);
+    directed("multiple", 1, 0, 0, 1, 0);
+
+    add(0, 2); add(0, 9); add(0, 10);
+    directed("equal stamps, module order", 1, 0, 0, 1, 0);
+
+    add(500, 3); add(500, 11);
+    directed("equal stamps, one member", 1, 0, 1, 0, 0);
+
+    add(0, 2); add(128, 10);
+    directed("exactly tau apart", 1, 0, 1, 0, 0);
+
+    add(0, 2); add(129, 10);
+    directed("tau plus one", 2, 2, 0, 0, 0);
+
+    add(0, 2); add(129, 10, 0); add(130, 10);
+    directed("token closes the window", 2, 2, 0, 0, 0);
+
+    add(0, 2); add(100, 10, 0); add(128, 10);
+    directed("token inside the window", 1, 0, 1, 0, 0);
+
+    add(0, 2); add(60, 10); add(129, 4); add(200, 12);
+    directed("back-to-back windows", 2, 0, 2, 0, 0);
+
+    add(0, 2); add(60, 10); add(188, 4); add(189, 12);
+    directed("closing single opens the next window", 2, 0, 2, 0, 0);
+
+    add(0, 0); add(10, 5); add(300, 0); add(310, 11); add(600, 0); add(610, 4);
+    add(900, 0); add(910, 12);
+    directed("nfov 3 edges", 4, 0, 2, 0, 2);
+
+    set_settings(128, 0);
+    add(0, 0); add(10, 8); add(300, 0); add(310, 9);
+    directed("nfov 0", 2, 0, 1, 0, 1);
+
+    set_settings(128, 7);
+    add(0, 0); add(10, 5); add(300, 0); add(310, 11); add(600, 0); add(610, 4);
+    add(900, 0); add(910, 3); add(1200, 0); add(1210, 2);
+    directed("nfov above the build limit", 5, 0, NFOV_MAX == 5 ? 4 : 2, 0, NFOV_MAX == 5 ? 1 : 3);
+
+    set_settings(0, 3);
+    add(0, 2); add(0, 10); add(1, 11);
+    directed("tau zero", 2, 1, 1, 0, 0);
+
+    set_settings(128, 3);
+    add(-100, 2); add(-20, 10); add(50, 3); add(60, 12);
+    directed("window across the 32-bit wrap", 2, 0, 2, 0, 0);
+
+    // frame split: the opener's time selects the settings of the whole window
+    frame_bus = '0;
+    frame_bus.older.tau = 10'd50;
+    frame_bus.older.nfov = 3'd3;
+    frame_bus.newer.tau = 10'd200;
+    frame_bus.newer.nfov = 3'd1;
+    frame_bus.armed = 1'b1;
+    frame_bus.boundary = 32'(base_time + 1000);
+    add(900, 2); add(960, 10); add(1100, 5); add(1160, 13); add(1400, 2); add(1590, 12);
+    directed("frame boundary settings", 4, 2, 1, 0, 1);
+  endtask
+
+  // random streams against the reference
+  task automatic random_stream(int count, int tau, int nfov, int boundary_at);
+    longint unsigned ext;
+    int last_module;
+    stimulus.delete();
+    ext = base_time - longint'(random_below(200000));
+    last_module = 0;
+    for (int index = 0; index < count; index++) begin
+      stimulus_t s;
+      int gap;
+      int choice;
+      choice = random_below(100);
+      if (choice < 25) gap = 0;
+      else if (choice < 70) gap = random_below(tau + 2);
+      else gap = random_below(4 * tau + 600);
+      if (gap == 0 && last_module == 15) gap = 1;
+      ext += longint'(gap);
+      s.ext = ext;
+      s.module_id = (gap == 0) ? 4'(last_module + 1 + random_below(15 - last_module))
+                               : 4'(random_below(16));
+      last_module = int'(s.module_id);
+      s.single = random_below(100) < 85;
+      s.crystal = 11'(random_below(2048));
+      stimulus.push_back(s);
+      if (index == boundary_at) frame_bus.boundary = s.ext[31:0] + 32'd1;
+    end
+    frame_bus.older.tau = 10'(tau);
+    frame_bus.older.nfov = 3'(nfov);
+    frame_bus.newer.tau = 10'(random_below(513));
+    frame_bus.newer.nfov = 3'(random_below(8));
+    frame_bus.armed = boundary_at >= 0;
+  endtask
+
+  int seed;
+  int random_runs;
+  int throughput_errors;
+
+  initial begin
+    frame_bus = '0;
+    item_valid = 1'b0;
+    item = '0;
+    reg_valid = 1'b0;
+    reg_write = 1'b0;
+    reg_address = '0;
+    reg_wdata = '0;
+    opener_ready = 1'b1;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("runs=%d", random_runs)) random_runs = 12;
+    rng_state = 64'h9E3779B97F4A7C15 ^ (longint'(seed) * 64'hD1B54A32D192ED03);
+    repeat (3) void'(next_random());
+
+    run_directed();
+
+    // full rate with a ready estimator: no input stall at all
+    gap_percent = 0;
+    stall_percent = 0;
+    frame_bus = '0;
+    random_stream(4000, 128, 3, -1);
+    apply_reset();
+    drive_stimulus();
+    throughput_errors = stalled_cycles;
+    check_run("full rate", -1, 0, 0, 0, 0);
+    if (throughput_errors != 0) begin
+      $display("FAIL full rate: input stalled for %0d cycles", throughput_errors);
+      failed_count++;
+    end else passed_count++;
+
+    for (int run = 0; run < random_runs; run++) begin
+      string name;
+      frame_bus = '0;
+      gap_percent = random_below(3) * 20;
+      stall_percent = random_below(3) * 30;
+      random_stream(3000, 1 + random_below(512), random_below(8),
+                    random_below(2) ? int'(random_below(3000)) : -1);
+      apply_reset();
+      drive_stimulus();
+      name = $sformatf("random seed %0d run %0d", seed, run);
+      check_run(name, -1, 0, 0, 0, 0);
+    end
+
+    $display("%0d passed, %0d failed", passed_count, failed_count);
+    if (failed_count != 0) $fatal(1);
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("timeout");
+    $display("%0d passed, %0d failed", passed_count, failed_count + 1);
+    $fatal(1);
+  end
+
+endmodule

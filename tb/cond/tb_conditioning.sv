@@ -1,0 +1,602 @@
+`timescale 1ns/1ps
+
+module tb_conditioning;
+  import pet_pkg::*;
+
+  localparam int LANES = 16;
+
+  logic clock = 1'b0;
+  logic reset = 1'b1;
+  logic board_reset = 1'b1;
+  always #5 clock = ~clock;
+
+  frame_bus_t       frame_bus;
+  logic             acquire;
+  logic [LANES-1:0] lane_in_merge;
+  logic [LANES-1:0] word_valid;
+  logic [LANES-1:0] word_ready;
+  fifo_word_t       word [LANES];
+  logic [LANES-1:0] item_valid;
+  logic [LANES-1:0] item_ready;
+  lane_item_t       item [LANES];
+  logic             reg_valid;
+  logic             reg_write;
+  logic [19:0]      reg_address;
+  logic [31:0]      reg_wdata;
+  logic             reg_ready;
+  logic [31:0]      reg_rdata;
+
+  conditioning_array #(.LANES(LANES)) dut (.*);
+
+  longint unsigned rng_state;
+
+  function automatic longint unsigned next_random();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state;
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    return int'(next_random() % longint'(limit));
+  endfunction
+
+  int passed_count = 0;
+  int failed_count = 0;
+  int errors = 0;
+
+  task automatic verdict(string name);
+    if (errors == 0) passed_count++;
+    else begin
+      failed_count++;
+      $display("FAIL %s (%0d errors)", name, errors);
+    end
+    errors = 0;
+  endtask
+
+  // register bus
+  task automatic reg_access(input bit write, input logic [19:0] address, input logic [31:0] data,
+                            output logic [31:0] result);
+    @(negedge clock);
+    reg_address = address;
+    reg_write = write;
+    reg_wdata = data;
+    reg_valid = 1'b1;
+    do @(negedge clock); while (!reg_ready);
+    result = reg_rdata;
+    reg_valid = 1'b0;
+  endtask
+
+  task automatic reg_put(logic [19:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    reg_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic reg_expect(string what, logic [19:0] address, logic [31:0] want);
+    logic [31:0] got;
+    reg_access(1'b0, address, '0, got);
+    if (got !== want) begin
+      $display("%s: register %h reads %h, expected %h", what, address, got, want);
+      errors++;
+    end
+  endtask
+
+  // model state
+  logic [17:0]  gain [LANES][2048];
+  logic [15:0]  offset [LANES];
+  shadow_cfg_t  settings_before;
+  shadow_cfg_t  settings_after;
+  bit           committed;
+  logic [31:0]  boundary;
+
+  typedef struct packed {
+    logic [31:0] singles;
+    logic [31:0] pileup;
+    logic [31:0] low;
+    logic [31:0] high;
+  } counts_t;
+  counts_t expect_counts [LANES];
+
+  fifo_word_t  stimulus [LANES][$];
+  fifo_word_t  sent [LANES][$];
+  int          received [LANES];
+
+  function automatic logic older_than(logic [31:0] stamp, logic [31:0] reference);
+    logic [31:0] difference;
+    difference = stamp - reference;
+    return difference[31];
+  endfunction
+
+  function automatic logic [31:0] corrected_stamp(int lane, fifo_word_t w);
+    logic [31:0] raw;
+    raw = (w.kind == FIFO_MARKER) ? {w.payload[23:0], 8'h00} : w.payload[31:0];
+    return raw + {{16{offset[lane][15]}}, offset[lane]};
+  endfunction
+
+  function automatic lane_item_t model_item(int lane, fifo_word_t w);
+    lane_item_t m;
+    logic [63:0] product;
+    logic [55:0] marker_time;
+    shadow_cfg_t cfg;
+    m = '0;
+    m.module_id = 4'(lane);
+    case (w.kind)
+      FIFO_SINGLE: begin
+        m.stamp = w.payload[31:0] + {{16{offset[lane][15]}}, offset[lane]};
+        product = 64'(w.payload[43:32]) * 64'(gain[lane][w.payload[54:44]]);
+        product = product >> 14;
+        m.energy = product > 1023 ? 10'd1023 : product[9:0];
+        cfg = (committed && !older_than(m.stamp, boundary)) ? settings_after : settings_before;
+        if (committed && !older_than(m.stamp, boundary)) items_after++;
+        else items_before++;
+        expect_counts[lane].singles++;
+        if (w.payload[55]) expect_counts[lane].pileup++;
+        else if (m.energy < cfg.energy_low) expect_counts[lane].low++;
+        else if (m.energy > cfg.energy_high) expect_counts[lane].high++;
+        if (w.payload[55] || m.energy < cfg.energy_low || m.energy > cfg.energy_high) begin
+          m.kind = ITEM_TOKEN;
+          m.energy = '0;
+        end else begin
+          m.kind = ITEM_SINGLE;
+          m.crystal = w.payload[54:44];
+        end
+      end
+      FIFO_MARKER: begin
+        marker_time = {w.payload[47:0], 8'h00} + {{40{offset[lane][15]}}, offset[lane]};
+        m.kind = ITEM_MARKER;
+        m.stamp = marker_time[31:0];
+        m.epoch_hi = marker_time[55:32];
+      end
+      default: m.kind = ITEM_LOSS;
+    endcase
+    return m;
+  endfunction
+
+  // drivers and monitors, one per lane
+  int gap_percent;
+  int stall_percent;
+  int input_transfers [LANES];
+  int first_transfer_cycle [LANES];
+  int last_transfer_cycle [LANES];
+  int cycle = 0;
+  int held_cycles;
+  int items_before;
+  int items_after;
+
+  always @(posedge clock) cycle <= cycle + 1;
+
+  bit   taken [LANES];
+  event preload;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+    always @(negedge clock) begin
+      if (reset) begin
+        word_valid[lane] = 1'b0;
+        taken[lane] = 1'b0;
+      end else begin
+        if (taken[lane]) begin
+          word_valid[lane] = 1'b0;
+          taken[lane] = 1'b0;
+        end
+        if (!word_valid[lane] && stimulus[lane].size() != 0 && random_below(100) >= gap_percent) begin
+          word[lane] = stimulus[lane].pop_front();
+          word_valid[lane] = 1'b1;
+        end
+        item_ready[lane] = random_below(100) >= stall_percent;
+      end
+    end
+
+    always @(preload)
+      for (int crystal = 0; crystal < 2048; crystal++)
+        dut.lanes[lane].conditioning.gain_table[crystal] = gain[lane][crystal];
+
+    always @(posedge clock) begin
+      if (!reset && word_valid[lane] && word_ready[lane]) begin
+        taken[lane] = 1'b1;
+        if (word[lane].kind != 2'd3) sent[lane].push_back(word[lane]);
+        if (input_transfers[lane] == 0) first_transfer_cycle[lane] = cycle;
+        last_transfer_cycle[lane] = cycle;
+        input_transfers[lane]++;
+      end
+      if (!reset && dut.lanes[lane].conditioning.held) held_cycles++;
+      if (!reset && item_valid[lane] && frame_bus.gate_active && item[lane].kind != ITEM_LOSS
+          && !older_than(item[lane].stamp, frame_bus.gate_stamp)) begin
+        $display("lane %0d: item at %h passes the gate at %h", lane, item[lane].stamp,
+                 frame_bus.gate_stamp);
+        errors++;
+      end
+      if (!reset && item_valid[lane] && item_ready[lane]) begin
+        lane_item_t want;
+        if (sent[lane].size() == 0) begin
+          $display("lane %0d: unexpected item %p", lane, item[lane]);
+          errors++;
+        end else begin
+          want = model_item(lane, sent[lane].pop_front());
+          if (item[lane] != want) begin
+            if (errors < 8) $display("lane %0d item %0d: %p, expected %p", lane,
+                                     received[lane], item[lane], want);
+            errors++;
+          end
+        end
+        received[lane]++;
+      end
+    end
+  end
+
+  task automatic apply_reset();
+    @(negedge clock);
+    reset = 1'b1;
+    repeat (4) @(negedge clock);
+    reset = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      sent[lane].delete();
+      received[lane] = 0;
+      input_transfers[lane] = 0;
+      expect_counts[lane] = '0;
+    end
+  endtask
+
+  task automatic wait_drained(int limit);
+    int idle;
+    idle = 0;
+    while (idle < 20 && limit > 0) begin
+      bit busy;
+      @(negedge clock);
+      busy = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (stimulus[lane].size() != 0 || sent[lane].size() != 0 || word_valid[lane]) busy = 1;
+      idle = busy ? 0 : idle + 1;
+      limit--;
+    end
+    if (limit == 0) begin
+      $display("timed out with items in flight");
+      errors++;
+    end
+  endtask
+
+  task automatic check_counters(string name);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_expect(name, 20'h02000 + 20'(16 * lane) + 20'd2, expect_counts[lane].singles);
+      reg_expect(name, 20'h02000 + 20'(16 * lane) + 20'd3, expect_counts[lane].pileup);
+      reg_expect(name, 20'h02000 + 20'(16 * lane) + 20'd4, expect_counts[lane].low);
+      reg_expect(name, 20'h02000 + 20'(16 * lane) + 20'd5, expect_counts[lane].high);
+    end
+  endtask
+
+  function automatic fifo_word_t single_word(bit pileup, int crystal, int energy, logic [31:0] stamp);
+    fifo_word_t w;
+    w = '0;
+    w.kind = FIFO_SINGLE;
+    w.payload[55] = pileup;
+    w.payload[54:44] = 11'(crystal);
+    w.payload[43:32] = 12'(energy);
+    w.payload[31:0] = stamp;
+    return w;
+  endfunction
+
+  function automatic fifo_word_t marker_word(logic [47:0] coarse);
+    fifo_word_t w;
+    w = '0;
+    w.kind = FIFO_MARKER;
+    w.payload[47:0] = coarse;
+    return w;
+  endfunction
+
+  function automatic fifo_word_t loss_word(int cause);
+    fifo_word_t w;
+    w = '0;
+    w.kind = FIFO_LOSS;
+    w.payload[1:0] = 2'(cause);
+    return w;
+  endfunction
+
+  task automatic load_gains(bit unit_only);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int crystal = 0; crystal < 2048; crystal++) begin
+        int value;
+        if (unit_only) value = 16384;
+        else begin
+          int choice;
+          choice = random_below(100);
+          if (choice < 5) value = 0;
+          else if (choice < 10) value = 262143;
+          else value = 8192 + random_below(24576);
+        end
+        gain[lane][crystal] = 18'(value);
+      end
+  endtask
+
+  // the gain tables are written through the register bus for a few crystals and
+  // preset directly for the rest, to keep the run short
+  task automatic write_gains(int through_bus);
+    @(negedge clock);
+    -> preload;
+    @(negedge clock);
+    for (int count = 0; count < through_bus; count++) begin
+      int lane;
+      int crystal;
+      lane = random_below(LANES);
+      crystal = random_below(2048);
+      gain[lane][crystal] = 18'(random_below(262144));
+      reg_put(20'h10000 + 20'({lane[3:0], crystal[10:0]}), {14'h3FFF, gain[lane][crystal]});
+      reg_expect("gain readback", 20'h10000 + 20'({lane[3:0], crystal[10:0]}),
+                 {14'd0, gain[lane][crystal]});
+    end
+  endtask
+
+  task automatic set_offsets(bit zero);
+    for (int lane = 0; lane < LANES; lane++) begin
+      offset[lane] = zero ? 16'd0 : 16'(random_below(65536));
+      reg_put(20'h02000 + 20'(16 * lane), {16'hABCD, offset[lane]});
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_expect("offset", 20'h02000 + 20'(16 * lane), {{16{offset[lane][15]}}, offset[lane]});
+      reg_expect("offset in effect", 20'h02000 + 20'(16 * lane) + 20'd1,
+                 {{16{offset[lane][15]}}, offset[lane]});
+    end
+  endtask
+
+  function automatic void make_stream(int lane, int count, logic [47:0] start_coarse);
+    logic [55:0] now;
+    now = {start_coarse, 8'h00};
+    for (int index = 0; index < count; index++) begin
+      int choice;
+      choice = random_below(100);
+      now += 56'(random_below(3000));
+      if (choice < 8) stimulus[lane].push_back(marker_word(now[55:8]));
+      else if (choice < 10) stimulus[lane].push_back(loss_word(random_below(4)));
+      else if (choice < 11) begin
+        fifo_word_t w;
+        w = '0;
+        w.kind = fifo_kind_e'(2'd3);
+        w.payload = 70'(next_random());
+        stimulus[lane].push_back(w);
+      end else begin
+        stimulus[lane].push_back(single_word(random_below(100) < 10, random_below(2048),
+                                             random_below(4096), now[31:0]));
+      end
+    end
+  endfunction
+
+  // directed: energy arithmetic at the clamp and window edges, pile-up
+  task automatic directed_energy();
+    frame_bus = '0;
+    frame_bus.newer.energy_low = 10'd100;
+    frame_bus.newer.energy_high = 10'd900;
+    settings_before = frame_bus.newer;
+    committed = 0;
+    gap_percent = 0;
+    stall_percent = 0;
+    load_gains(1);
+    gain[3][5] = 18'd16384;
+    gain[3][6] = 18'd262143;
+    gain[3][7] = 18'd8192;
+    write_gains(0);
+    set_offsets(1);
+    apply_reset();
+    stimulus[3].push_back(single_word(0, 5, 100, 32'd1000));
+    stimulus[3].push_back(single_word(0, 5, 99, 32'd1001));
+    stimulus[3].push_back(single_word(0, 5, 900, 32'd1002));
+    stimulus[3].push_back(single_word(0, 5, 901, 32'd1003));
+    stimulus[3].push_back(single_word(0, 6, 4095, 32'd1004));
+    stimulus[3].push_back(single_word(0, 6, 64, 32'd1005));
+    stimulus[3].push_back(single_word(0, 7, 201, 32'd1006));
+    stimulus[3].push_back(single_word(1, 5, 500, 32'd1007));
+    stimulus[3].push_back(single_word(1, 5, 50, 32'd1008));
+    wait_drained(2000);
+    if (expect_counts[3] != {32'd9, 32'd2, 32'd1, 32'd3}) begin
+      $display("energy edges: reference counts %p", expect_counts[3]);
+      errors++;
+    end
+    check_counters("energy edges");
+    verdict("energy window edges, clamp and pile-up");
+  endtask
+
+  // directed: an offset written during acquisition waits until the lane leaves the merge
+  task automatic directed_offset();
+    logic [15:0] old_offset;
+    frame_bus = '0;
+    frame_bus.newer.energy_high = 10'd1023;
+    settings_before = frame_bus.newer;
+    committed = 0;
+    load_gains(1);
+    write_gains(0);
+    set_offsets(0);
+    apply_reset();
+    acquire = 1'b1;
+    lane_in_merge = '1;
+    old_offset = offset[9];
+    reg_put(20'h02090, 32'h0000_8001);
+    reg_expect("offset pending", 20'h02090, 32'hFFFF_8001);
+    reg_expect("offset held", 20'h02091, {{16{old_offset[15]}}, old_offset});
+    stimulus[9].push_back(single_word(0, 1, 1000, 32'h0000_1000));
+    stimulus[9].push_back(marker_word(48'h0000_0100_0000));
+    wait_drained(2000);
+    lane_in_merge[9] = 1'b0;
+    @(negedge clock);
+    @(negedge clock);
+    offset[9] = 16'h8001;
+    reg_expect("offset applied", 20'h02091, 32'hFFFF_8001);
+    stimulus[9].push_back(single_word(0, 1, 1000, 32'h0000_2000));
+    stimulus[9].push_back(marker_word(48'h0000_0100_0000));
+    wait_drained(2000);
+    lane_in_merge = '1;
+    acquire = 1'b0;
+    verdict("offset change waits for the lane to leave the merge");
+  endtask
+
+  // directed: the gate holds markers and tokens as well as singles, and loss items
+  // queue behind them
+  task automatic directed_gate();
+    frame_bus = '0;
+    frame_bus.newer.energy_low = 10'd0;
+    frame_bus.newer.energy_high = 10'd1023;
+    settings_before = frame_bus.newer;
+    settings_after = frame_bus.newer;
+    settings_after.energy_low = 10'd600;
+    committed = 0;
+    gap_percent = 0;
+    stall_percent = 0;
+    load_gains(1);
+    write_gains(0);
+    set_offsets(1);
+    apply_reset();
+    frame_bus.gate_active = 1'b1;
+    frame_bus.gate_stamp = 32'd2000;
+    stimulus[2].push_back(single_word(0, 1, 500, 32'd1000));
+    stimulus[2].push_back(marker_word(48'd8));
+    stimulus[2].push_back(single_word(0, 2, 500, 32'd3000));
+    stimulus[4].push_back(single_word(0, 1, 500, 32'd1999));
+    stimulus[4].push_back(single_word(1, 3, 500, 32'd2000));
+    stimulus[4].push_back(loss_word(1));
+    stimulus[5].push_back(single_word(0, 1, 700, 32'd2001));
+    repeat (40) @(negedge clock);
+    if (received[2] != 1 || received[4] != 1 || received[5] != 0) begin
+      $display("gate: %0d, %0d and %0d items passed, expected 1, 1 and 0", received[2],
+               received[4], received[5]);
+      errors++;
+    end
+    boundary = 32'd2000;
+    frame_bus.older = settings_before;
+    frame_bus.newer = settings_after;
+    frame_bus.boundary = boundary;
+    frame_bus.armed = 1'b1;
+    frame_bus.gate_active = 1'b0;
+    committed = 1;
+    wait_drained(2000);
+    if (received[2] != 3 || received[4] != 3 || received[5] != 1) begin
+      $display("gate: %0d, %0d and %0d items after the commit", received[2], received[4],
+               received[5]);
+      errors++;
+    end
+    verdict("frame gate holds every timed item");
+  endtask
+
+  // directed: one item per cycle
+  task automatic directed_rate();
+    frame_bus = '0;
+    frame_bus.newer.energy_high = 10'd1023;
+    settings_before = frame_bus.newer;
+    committed = 0;
+    gap_percent = 0;
+    stall_percent = 0;
+    apply_reset();
+    for (int index = 0; index < 300; index++)
+      stimulus[0].push_back(single_word(0, index, 500, 32'(index * 7)));
+    wait_drained(4000);
+    if (last_transfer_cycle[0] - first_transfer_cycle[0] != 299) begin
+      $display("rate: 300 words took %0d cycles", last_transfer_cycle[0] - first_transfer_cycle[0] + 1);
+      errors++;
+    end
+    verdict("one item per cycle");
+  endtask
+
+  // random traffic on all lanes, with a frame gate and a boundary commit
+  task automatic random_run(int run, int seed);
+    int gate_cycles;
+    int start_cycle;
+    bit gate_done;
+    frame_bus = '0;
+    settings_before.energy_low = 10'(random_below(300));
+    settings_before.energy_high = 10'(600 + random_below(424));
+    settings_after.energy_low = 10'(random_below(300));
+    settings_after.energy_high = 10'(500 + random_below(524));
+    frame_bus.newer = settings_before;
+    committed = 0;
+    gap_percent = random_below(4) * 20;
+    stall_percent = random_below(4) * 20;
+    load_gains(0);
+    write_gains(8);
+    set_offsets(0);
+    apply_reset();
+    held_cycles = 0;
+    items_before = 0;
+    items_after = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      make_stream(lane, 1500, 48'h00A0_FFFF_FF00 + 48'(random_below(2000)));
+    gate_cycles = 100 + random_below(200);
+    start_cycle = cycle;
+    gate_done = 0;
+    while (!gate_done) begin
+      @(negedge clock);
+      if (cycle - start_cycle == 200 && !frame_bus.gate_active) begin
+        logic [31:0] newest;
+        newest = 32'hFFFF_F000;
+        for (int lane = 0; lane < LANES; lane++)
+          if (item_valid[lane] && item[lane].kind != ITEM_LOSS
+              && older_than(newest, item[lane].stamp)) newest = item[lane].stamp;
+        for (int lane = 0; lane < LANES; lane++)
+          foreach (sent[lane][index])
+            if (sent[lane][index].kind != FIFO_LOSS)
+              if (older_than(newest, corrected_stamp(lane, sent[lane][index])))
+                newest = corrected_stamp(lane, sent[lane][index]);
+        frame_bus.gate_active = 1'b1;
+        frame_bus.gate_stamp = newest + 32'(random_below(4000));
+      end
+      if (cycle - start_cycle == 200 + gate_cycles) begin
+        boundary = frame_bus.gate_stamp;
+        frame_bus.older = settings_before;
+        frame_bus.newer = settings_after;
+        frame_bus.boundary = boundary;
+        frame_bus.armed = 1'b1;
+        frame_bus.gate_active = 1'b0;
+        committed = 1;
+        gate_done = 1;
+      end
+    end
+    wait_drained(40000);
+    if (held_cycles == 0 || items_after == 0 || items_before == 0) begin
+      $display("run %0d: gate held %0d lane cycles, %0d singles before and %0d after the boundary",
+               run, held_cycles, items_before, items_after);
+      errors++;
+    end
+    check_counters($sformatf("random seed %0d run %0d", seed, run));
+    verdict($sformatf("random seed %0d run %0d (gaps %0d%%, stalls %0d%%)", seed, run,
+                      gap_percent, stall_percent));
+  endtask
+
+  int seed;
+  int runs;
+
+  initial begin
+    frame_bus = '0;
+    acquire = 1'b0;
+    lane_in_merge = '1;
+    word_valid = '0;
+    item_ready = '1;
+    for (int lane = 0; lane < LANES; lane++) word[lane] = '0;
+    reg_valid = 1'b0;
+    reg_write = 1'b0;
+    reg_address = '0;
+    reg_wdata = '0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("runs=%d", runs)) runs = 6;
+    rng_state = 64'h9E3779B97F4A7C15 ^ (longint'(seed) * 64'hD1B54A32D192ED03);
+    repeat (3) void'(next_random());
+    repeat (4) @(negedge clock);
+    board_reset = 1'b0;
+    reset = 1'b0;
+
+    reg_expect("unused conditioning address", 20'h02F00, 32'd0);
+    reg_expect("unused lane register", 20'h0203F, 32'd0);
+    verdict("register map");
+
+    directed_energy();
+    directed_offset();
+    directed_gate();
+    directed_rate();
+    for (int run = 0; run < runs; run++) random_run(run, seed);
+
+    $display("%0d passed, %0d failed", passed_count, failed_count);
+    if (failed_count != 0) $fatal(1);
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("timeout");
+    $display("%0d passed, %0d failed", passed_count, failed_count + 1);
+    $fatal(1);
+  end
+
+endmodule

@@ -1,0 +1,619 @@
+`timescale 1ps/1ps
+
+module tb_listmode;
+  import pet_pkg::*;
+  import listmode_pkg::*;
+
+  localparam int CORE_HALF_PS = 5556;
+  localparam int EDGE_HALF_PS = 2000;
+
+  logic core_clock = 1'b0;
+  logic edge_clock = 1'b0;
+  logic lane_clock;
+  logic reset_core = 1'b1;
+  logic reset_lane = 1'b1;
+
+  always #(CORE_HALF_PS) core_clock = ~core_clock;
+  always #(EDGE_HALF_PS) edge_clock = ~edge_clock;
+
+  CLKDIVF #(.DIV("2.0")) divider (.CLKI(edge_clock), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(lane_clock));
+
+  logic             prompt_valid;
+  prompt_t          prompt;
+  logic             passed_valid;
+  logic [47:0]      passed_coarse;
+  logic             reg_valid;
+  logic             reg_write;
+  logic [19:0]      reg_address;
+  logic [31:0]      reg_wdata;
+  logic             reg_ready;
+  logic [31:0]      reg_rdata;
+  logic [LANES-1:0] lane_pins;
+
+  listmode_output dut (
+    .core_clock, .reset_core, .lane_clock, .edge_clock, .reset_lane,
+    .prompt_valid, .prompt, .passed_valid, .passed_coarse,
+    .reg_valid, .reg_write, .reg_address, .reg_wdata, .reg_ready, .reg_rdata,
+    .lane_pins);
+
+  listmode_receiver #(.LANES(LANES)) receiver (.lane_pins);
+
+  longint unsigned rng_state;
+
+  function automatic longint unsigned next_random();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state;
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    return int'(next_random() % longint'(limit));
+  endfunction
+
+  int passed_count = 0;
+  int failed_count = 0;
+  int errors = 0;
+
+  task automatic verdict(string name);
+    if (errors == 0) passed_count++;
+    else begin
+      failed_count++;
+      $display("FAIL %s (%0d errors)", name, errors);
+    end
+    errors = 0;
+  endtask
+
+  // the second of two closes in one cycle waits in pending; it must never meet a third,
+  // and the descriptor queue is sized by reservation, so a write never finds it full
+  always @(posedge core_clock)
+    if (!reset_core) begin
+      if (dut.framer.pending_valid && dut.framer.close_before) begin
+        $display("framer: close while a packet descriptor is pending");
+        errors++;
+      end
+      if (dut.framer.packet_write && !dut.framer.packet_queue.write_ready) begin
+        $display("framer: packet descriptor written into a full queue");
+        errors++;
+      end
+    end
+
+  // the serializer precodes the CRC bytes a cycle after the CRC register changes, which
+  // holds only while characters move at most every other cycle
+  for (genvar index = 0; index < LANES; index++) begin : crc_timing
+    logic taken_before = 1'b0;
+    always @(posedge lane_clock) begin
+      if (!reset_lane && dut.lanes[index].serializer.precode_take
+          && dut.lanes[index].serializer.byte_valid
+          && dut.lanes[index].serializer.byte_kind == 2'd2 && taken_before) begin
+        $display("lane %0d: CRC byte precoded one cycle after the CRC changed", index);
+        errors++;
+      end
+      taken_before = !reset_lane && dut.lanes[index].serializer.precode_take
+                     && dut.lanes[index].serializer.byte_valid;
+    end
+  end
+
+  // stimulus bundles, one per core cycle, and the reference packets
+  typedef struct packed {
+    logic        prompt_valid;
+    prompt_t     prompt;
+    logic        passed_valid;
+    logic [47:0] passed_coarse;
+  } bundle_t;
+
+  typedef struct packed {
+    logic         good;
+    logic [1:0]   lane;
+    logic [4:0]   count;
+    logic [47:0]  coarse;
+    logic [639:0] events;
+  } packet_t;
+
+  bundle_t bundles [$];
+  packet_t expected [$];
+  int      closed_at [$];
+  int      packets_before = 0;
+  longint  drive_start;
+  longint  worst_latency;
+
+  task automatic reference(input bundle_t list [$]);
+    bit          open;
+    logic [47:0] first;
+    packet_t     packet;
+    open = 0;
+    foreach (list[index]) begin
+      bundle_t b;
+      b = list[index];
+      if (b.prompt_valid) begin
+        if (open && $signed(b.prompt.coarse_time - first) >= 48'sd125) begin
+          expected.push_back(packet);
+          closed_at.push_back(index);
+          open = 0;
+        end
+        if (!open) begin
+          open = 1;
+          first = b.prompt.coarse_time;
+          packet = '0;
+          packet.good = 1'b1;
+          packet.lane = 2'(packets_before + expected.size());
+          packet.coarse = first;
+        end
+        packet.events[40 * packet.count +: 40] = b.prompt.event_bits;
+        packet.count++;
+        if (packet.count == 5'd16) begin
+          expected.push_back(packet);
+          closed_at.push_back(index);
+          open = 0;
+        end
+      end
+      if (b.passed_valid && open && $signed(b.passed_coarse - first) >= 48'sd125) begin
+        expected.push_back(packet);
+        closed_at.push_back(index);
+        open = 0;
+      end
+    end
+  endtask
+
+  // data time runs at about ticks_per_cycle coarse ticks per core cycle, and a prompt
+  // comes with an item at most every other cycle at the given rate
+  logic [47:0] data_time;
+  logic [47:0] last_opener;
+
+  function automatic void generate_bundles(int cycles, int prompt_per_mille, int ticks_per_thousand,
+                                           int idle_per_cent);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      bundle_t b;
+      b = '0;
+      if (random_below(100) >= idle_per_cent) begin
+        data_time += 48'(random_below(2 * ticks_per_thousand + 1) / 1000);
+        if (random_below(1000) < 5) data_time += 48'(random_below(400));
+        b.passed_valid = 1'b1;
+        b.passed_coarse = data_time;
+        if (random_below(1000) < prompt_per_mille
+            && !(bundles.size() != 0 && bundles[$].prompt_valid)) begin
+          logic [47:0] opener;
+          opener = data_time - 48'(random_below(2));
+          if ($signed(opener - last_opener) < 0) opener = last_opener;
+          last_opener = opener;
+          b.prompt_valid = 1'b1;
+          b.prompt.coarse_time = opener;
+          b.prompt.event_bits = 40'(next_random());
+        end
+      end
+      bundles.push_back(b);
+    end
+  endfunction
+
+  // a trailing item far ahead closes the last packet
+  function automatic void close_last();
+    bundle_t b;
+    b = '0;
+    data_time += 48'd1000;
+    b.passed_valid = 1'b1;
+    b.passed_coarse = data_time;
+    bundles.push_back(b);
+  endfunction
+
+  task automatic drive();
+    @(negedge core_clock);
+    drive_start = longint'($time) + CORE_HALF_PS;
+    foreach (bundles[index]) begin
+      if (index != 0) @(negedge core_clock);
+      prompt_valid = bundles[index].prompt_valid;
+      prompt = bundles[index].prompt;
+      passed_valid = bundles[index].passed_valid;
+      passed_coarse = bundles[index].passed_coarse;
+    end
+    @(negedge core_clock);
+    prompt_valid = 1'b0;
+    passed_valid = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [19:0] address, output logic [31:0] data);
+    @(negedge core_clock);
+    reg_address = address;
+    reg_write = 1'b0;
+    reg_valid = 1'b1;
+    do @(negedge core_clock); while (!reg_ready);
+    data = reg_rdata;
+    reg_valid = 1'b0;
+  endtask
+
+  // compares what the receiver has against the reference, waiting up to timeout_ns
+  task automatic collect(string name, int timeout_ns);
+    int waited;
+    int compared;
+    waited = 0;
+    compared = 0;
+    while (compared < expected.size() && waited < timeout_ns) begin
+      if (receiver.available() != 0) begin
+        packet_t got;
+        longint  latency;
+        latency = receiver.next_time() - drive_start - 2 * CORE_HALF_PS * longint'(closed_at[compared]);
+        if (latency > worst_latency) worst_latency = latency;
+        got = receiver.next_packet();
+        if (got != expected[compared]) begin
+          if (errors < 6)
+            $display("%s: packet %0d on lane %0d: good %0d count %0d time %h, expected count %0d time %h",
+                     name, compared, got.lane, got.good, got.count, got.coarse,
+                     expected[compared].count, expected[compared].coarse);
+          errors++;
+        end
+        compared++;
+      end else begin
+        #1000;
+        waited++;
+      end
+    end
+    if (compared != expected.size()) begin
+      $display("%s: %0d of %0d packets arrived", name, compared, expected.size());
+      errors++;
+    end
+    packets_before += compared;
+    #20000;
+    if (receiver.available() != 0) begin
+      $display("%s: %0d packets more than expected", name, receiver.available());
+      errors++;
+    end
+  endtask
+
+  task automatic check_clean_line(string name);
+    if (receiver.crc_errors != 0 || receiver.code_errors != 0 || receiver.disparity_errors != 0
+        || receiver.framing_errors != 0 || receiver.idle_errors != 0 || receiver.realignments != 0) begin
+      $display("%s: line errors crc %0d code %0d disparity %0d framing %0d idle %0d realign %0d", name,
+               receiver.crc_errors, receiver.code_errors, receiver.disparity_errors,
+               receiver.framing_errors, receiver.idle_errors, receiver.realignments);
+      errors++;
+    end
+  endtask
+
+  task automatic check_no_drops(string name);
+    logic [31:0] dropped;
+    reg_read(20'h07001, dropped);
+    if (dropped != 0) begin
+      $display("%s: %0d prompts dropped", name, dropped);
+      errors++;
+    end
+  endtask
+
+  task automatic start_run();
+    bundles.delete();
+    expected.delete();
+    closed_at.delete();
+    last_opener = data_time;
+    worst_latency = 0;
+  endtask
+
+  // data time at the real rate, 125 ticks per 90 core cycles, with per_90 prompts per 90 cycles
+  function automatic void generate_rate(int cycles, int per_90);
+    logic [47:0] origin;
+    origin = data_time;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      bundle_t b;
+      b = '0;
+      data_time = origin + 48'((longint'(cycle) * 125) / 90);
+      b.passed_valid = 1'b1;
+      b.passed_coarse = data_time;
+      if (((cycle + 1) * per_90) / 90 != (cycle * per_90) / 90) begin
+        b.prompt_valid = 1'b1;
+        b.prompt.coarse_time = data_time;
+        b.prompt.event_bits = 40'(next_random());
+      end
+      bundles.push_back(b);
+    end
+  endfunction
+
+  task automatic read_register(input logic [19:0] address, output logic [31:0] data);
+    reg_read(address, data);
+  endtask
+
+  // 8b/10b and CRC against known values and the receiver's own decoder
+  task automatic check_line_code();
+    logic [10:0] result;
+    logic [11:0] decoded;
+    logic [7:0]  check_bytes [9] = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
+    logic [15:0] crc;
+    struct packed { logic [7:0] value; logic control; logic disparity; logic [9:0] code; } known [12] = '{
+      '{8'hBC, 1'b1, 1'b0, 10'b0011111010}, '{8'hBC, 1'b1, 1'b1, 10'b1100000101},
+      '{8'h7C, 1'b1, 1'b0, 10'b0011110011}, '{8'h3C, 1'b1, 1'b0, 10'b0011111001},
+      '{8'h50, 1'b0, 1'b0, 10'b0110110101}, '{8'h50, 1'b0, 1'b1, 10'b1001000101},
+      '{8'h00, 1'b0, 1'b0, 10'b1001110100}, '{8'hB5, 1'b0, 1'b0, 10'b1010101010},
+      '{8'hE7, 1'b0, 1'b0, 10'b1110001110}, '{8'hF1, 1'b0, 1'b0, 10'b1000110111},
+      '{8'hEB, 1'b0, 1'b1, 10'b1101001000}, '{8'hF7, 1'b0, 1'b0, 10'b1110100001}};
+    foreach (known[index]) begin
+      result = encode_8b10b(known[index].value, known[index].control, known[index].disparity);
+      if (result[9:0] != known[index].code) begin
+        $display("8b/10b: %h control %0d disparity %0d gives %b, expected %b", known[index].value,
+                 known[index].control, known[index].disparity, result[9:0], known[index].code);
+        errors++;
+      end
+    end
+    for (int disparity = 0; disparity < 2; disparity++)
+      for (int value = 0; value < 264; value++) begin
+        logic [7:0] data;
+        logic       control;
+        control = value >= 256;
+        data = control ? 8'(8'h1C + 8'h20 * (value - 256)) : 8'(value);
+        result = encode_8b10b(data, control, 1'(disparity));
+        decoded = receiver.decode(result[9:0], 1'(disparity));
+        if (decoded[10:9] != 2'b00 || decoded[8] != control || decoded[7:0] != data
+            || decoded[11] != result[10] || $countones(result[9:0]) < 4
+            || $countones(result[9:0]) > 6) begin
+          $display("8b/10b: %h control %0d disparity %0d encodes to %b, decodes to %b", data, control,
+                   disparity, result[9:0], decoded);
+          errors++;
+        end
+      end
+    crc = 16'hFFFF;
+    foreach (check_bytes[index]) crc = crc16_byte(crc, check_bytes[index]);
+    if (crc != 16'h29B1) begin
+      $display("crc: check value %h, expected 29b1", crc);
+      errors++;
+    end
+    verdict("8b/10b code groups and CRC-16");
+  endtask
+
+  int seed;
+  int cycle_count = 0;
+  always @(posedge core_clock) cycle_count <= cycle_count + 1;
+
+  initial begin
+    logic [31:0] value;
+    prompt_valid = 1'b0;
+    prompt = '0;
+    passed_valid = 1'b0;
+    passed_coarse = '0;
+    reg_valid = 1'b0;
+    reg_write = 1'b0;
+    reg_address = '0;
+    reg_wdata = '0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng_state = 64'h9E3779B97F4A7C15 ^ (longint'(seed) * 64'hD1B54A32D192ED03);
+    repeat (3) void'(next_random());
+    data_time = 48'h0000_12FF_FF00 + 48'(random_below(1 << 16));
+
+    check_line_code();
+
+    repeat (10) @(negedge core_clock);
+    reset_core = 1'b0;
+    reset_lane = 1'b0;
+    #2us;
+
+    // directed closes
+    start_run();
+    begin
+      bundle_t b;
+      logic [47:0] t;
+      t = data_time;
+      // sixteen prompts fill a packet, the seventeenth starts the next
+      for (int index = 0; index < 17; index++) begin
+        b = '0;
+        b.passed_valid = 1'b1;
+        b.passed_coarse = t + 48'(index);
+        b.prompt_valid = 1'b1;
+        b.prompt.coarse_time = t + 48'(index);
+        b.prompt.event_bits = 40'(index);
+        bundles.push_back(b);
+        bundles.push_back('{default: '0});
+      end
+      // an item 124 ticks after the first event keeps the packet open, 125 closes it
+      t = t + 48'd16;
+      b = '0;
+      b.passed_valid = 1'b1;
+      b.passed_coarse = t + 48'd124;
+      bundles.push_back(b);
+      b.passed_coarse = t + 48'd125;
+      bundles.push_back(b);
+      // a prompt 125 ticks after the first closes the packet and opens the next; the item
+      // that produced it closes that one at once
+      t = t + 48'd200;
+      b = '0;
+      b.passed_valid = 1'b1;
+      b.passed_coarse = t;
+      b.prompt_valid = 1'b1;
+      b.prompt.coarse_time = t;
+      b.prompt.event_bits = 40'hA1;
+      bundles.push_back(b);
+      b.passed_coarse = t + 48'd300;
+      b.prompt.coarse_time = t + 48'd125;
+      b.prompt.event_bits = 40'hA2;
+      bundles.push_back(b);
+      // the same, in back-to-back cycles
+      b.passed_coarse = t + 48'd600;
+      b.prompt.coarse_time = t + 48'd450;
+      b.prompt.event_bits = 40'hA3;
+      bundles.push_back(b);
+      b.passed_coarse = t + 48'd900;
+      b.prompt.coarse_time = t + 48'd700;
+      b.prompt.event_bits = 40'hA4;
+      bundles.push_back(b);
+      // a prompt 124 ticks after the first joins
+      b.passed_coarse = t + 48'd1000;
+      b.prompt.coarse_time = t + 48'd1000;
+      b.prompt.event_bits = 40'hA5;
+      bundles.push_back(b);
+      b.passed_coarse = t + 48'd1124;
+      b.prompt.coarse_time = t + 48'd1124;
+      b.prompt.event_bits = 40'hA6;
+      bundles.push_back(b);
+      data_time = t + 48'd1124;
+    end
+    close_last();
+    reference(bundles);
+    if (expected.size() != 7) begin
+      $display("directed closes: reference gives %0d packets, expected 7", expected.size());
+      errors++;
+    end
+    drive();
+    collect("directed closes", 5000);
+    check_clean_line("directed closes");
+    check_no_drops("directed closes");
+    verdict("packet close rules");
+
+    // random data densities
+    for (int run = 0; run < 4; run++) begin
+      start_run();
+      generate_bundles(3000, 100 + random_below(400), 50 + random_below(3000), random_below(50));
+      close_last();
+      reference(bundles);
+      drive();
+      collect($sformatf("random seed %0d run %0d", seed, run), 5000);
+      check_clean_line("random");
+      check_no_drops("random");
+      verdict($sformatf("random packets, seed %0d run %0d", seed, run));
+    end
+
+    // 32 M prompts/s sustained, and a burst at the 45 M/s ceiling before it
+    begin
+      logic [31:0] high_water;
+      logic [31:0] value;
+      start_run();
+      generate_rate(1044, 45);
+      generate_rate(13500, 32);
+      close_last();
+      reference(bundles);
+      drive();
+      collect("burst then sustained", 20000);
+      check_clean_line("burst then sustained");
+      check_no_drops("burst then sustained");
+      reg_read(20'h07004, high_water);
+      $display("burst of 11.6 us at 45 M/s then 150 us at 32 M/s: %0d packets, queue high water %0d events, worst close-to-arrival latency %0d ns",
+               expected.size(), high_water, worst_latency / 1000);
+      verdict("45 M/s burst and 32 M/s sustained without loss");
+    end
+
+    // overload: the lanes saturate and the queue overflows, and every drop is counted
+    begin
+      logic [31:0] prompts_in;
+      logic [31:0] dropped;
+      logic [31:0] sent;
+      int          events_received;
+      int          window_events;
+      longint      window_start;
+      longint      window_end;
+      int          count_before;
+      logic [31:0] prompts_before;
+      logic [31:0] dropped_before;
+      logic [31:0] sent_before;
+      count_before = receiver.packets;
+      reg_read(20'h07000, prompts_before);
+      reg_read(20'h07001, dropped_before);
+      reg_read(20'h07003, sent_before);
+      start_run();
+      generate_rate(13500, 45);
+      close_last();
+      drive();
+      #40us;
+      events_received = 0;
+      window_events = 0;
+      window_start = drive_start + 40_000_000;
+      window_end = drive_start + 140_000_000;
+      while (receiver.available() != 0) begin
+        packet_t got;
+        longint  at;
+        at = receiver.next_time();
+        got = receiver.next_packet();
+        if (!got.good) errors++;
+        events_received += int'(got.count);
+        if (at > window_start && at <= window_end) window_events += int'(got.count);
+      end
+      reg_read(20'h07000, prompts_in);
+      reg_read(20'h07001, dropped);
+      reg_read(20'h07003, sent);
+      prompts_in -= prompts_before;
+      dropped -= dropped_before;
+      sent -= sent_before;
+      $display("overload at 45 M/s: %0d prompts, %0d dropped, %0d received, lanes carry %0d.%0d M events/s",
+               prompts_in, dropped, events_received, window_events / 100, window_events % 100);
+      if (dropped == 0 || 32'(events_received) + dropped != prompts_in || sent != 32'(events_received)) begin
+        $display("overload: counts do not add up");
+        errors++;
+      end
+      if (window_events < 3500) begin
+        $display("overload: lanes carry less than 35.0 M events/s");
+        errors++;
+      end
+      check_clean_line("overload");
+      verdict("overload counts drops and saturates the lanes");
+    end
+
+    // core reset in mid-traffic: the framer restarts at lane 0 and cut packets are dropped
+    begin
+      logic [31:0] underruns;
+      start_run();
+      generate_rate(4000, 40);
+      close_last();
+      fork
+        drive();
+        begin
+          repeat (2500) @(negedge core_clock);
+          reset_core = 1'b1;
+          repeat (8) @(negedge core_clock);
+          reset_core = 1'b0;
+        end
+      join
+      #40us;
+      reg_read(20'h07006, underruns);
+      $display("core reset: %0d packets cut, underrun flags %b", receiver.framing_errors, underruns[3:0]);
+      if (receiver.crc_errors != 0 || receiver.code_errors != 0 || receiver.disparity_errors != 0) errors++;
+      receiver.restart(int'(dut.framer.lane));
+      receiver.clear_counts();
+      packets_before = int'(dut.framer.lane);
+      start_run();
+      generate_bundles(3000, 300, 1000, 10);
+      close_last();
+      reference(bundles);
+      drive();
+      collect("after core reset", 5000);
+      check_clean_line("after core reset");
+      check_no_drops("after core reset");
+      verdict("core reset in mid-traffic");
+    end
+
+    // lane reset in mid-traffic: the lanes restart from idle and the rotation goes on
+    begin
+      start_run();
+      generate_rate(4000, 40);
+      close_last();
+      fork
+        drive();
+        begin
+          repeat (2500) @(negedge core_clock);
+          @(negedge lane_clock);
+          reset_lane = 1'b1;
+          repeat (8) @(negedge lane_clock);
+          reset_lane = 1'b0;
+        end
+      join
+      #40us;
+      $display("lane reset: %0d packets cut, %0d code errors while the lanes restarted",
+               receiver.framing_errors, receiver.code_errors);
+      if (receiver.crc_errors != 0) errors++;
+      receiver.restart(int'(dut.framer.lane));
+      receiver.clear_counts();
+      packets_before = int'(dut.framer.lane);
+      start_run();
+      generate_bundles(3000, 300, 1000, 10);
+      close_last();
+      reference(bundles);
+      drive();
+      collect("after lane reset", 5000);
+      check_clean_line("after lane reset");
+      check_no_drops("after lane reset");
+      verdict("lane reset in mid-traffic");
+    end
+
+    $display("%0d passed, %0d failed", passed_count, failed_count);
+    if (failed_count != 0) $fatal(1);
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("timeout");
+    $display("%0d passed, %0d failed", passed_count, failed_count + 1);
+    $fatal(1);
+  end
+
+endmodule
