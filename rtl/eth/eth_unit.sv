@@ -1,0 +1,226 @@
+module eth_unit
+  import eth_pkg::*;
+#(
+  parameter logic [47:0] DEFAULT_MAC = 48'h02_50_45_54_00_01,
+  parameter logic [31:0] DEFAULT_IP = 32'hC0A8_0132,
+  parameter logic [15:0] DEFAULT_PORT = 16'h5045,
+  parameter int          TIMEOUT_BITS = 16
+) (
+  // eth_rx: bytes from the rgmii layer
+  input  logic             eth_rx_clock,
+  input  logic             reset_eth_rx,
+  input  logic [7:0]       rx_data,
+  input  logic             rx_valid,
+  input  logic             rx_error,
+
+  // eth_tx: bytes to the rgmii layer
+  input  logic             eth_tx_clock,
+  input  logic             reset_eth_tx,
+  output logic [7:0]       tx_data,
+  output logic             tx_valid,
+
+  // core: register bus master
+  input  logic             core_clock,
+  input  logic             reset_core,
+  output logic             reg_valid,
+  output logic             reg_write,
+  output logic [19:0]      reg_address,
+  output logic [31:0]      reg_wdata,
+  input  logic             reg_ready,
+  input  logic [31:0]      reg_rdata,
+
+  // core: histogram readout
+  output logic             readout_request_valid,
+  output readout_request_t readout_request,
+  input  logic             readout_request_ready,
+  input  logic             readout_data_valid,
+  output logic             readout_data_ready,
+  input  readout_word_t    readout_data,
+  output logic             readout_reset
+);
+
+  // receive path
+  logic             mac_valid;
+  logic             mac_ready;
+  rx_word_t         mac_word;
+  logic             parser_valid;
+  logic             parser_ready;
+  rx_word_t         parser_word;
+
+  // control
+  logic             command_valid;
+  command_t         command;
+  logic             count_frame;
+  logic             count_crc_error;
+  logic             count_drop;
+  logic [47:0]      our_mac;
+  logic [31:0]      our_ip;
+  logic [15:0]      our_port;
+  logic             bus_valid;
+  bus_request_t     bus_request;
+  bus_request_t     core_request;
+  logic             bus_ready;
+  logic             bus_aborted;
+  logic [31:0]      bus_rdata;
+
+  // readout
+  logic             job_start;
+  logic             job_half;
+  logic [18:0]      job_first;
+  logic [19:0]      job_count;
+  logic             acknowledge_start;
+  logic             acknowledge_half;
+  logic [31:0]      acknowledge_frame;
+  logic             acknowledge_done;
+  logic [7:0]       acknowledge_status;
+  logic [31:0]      header_frame;
+  logic [3:0]       header_flags;
+  logic [47:0]      header_boundary;
+  logic             datagram_ready;
+  logic             datagram_select;
+  logic [18:0]      datagram_first;
+  logic [8:0]       datagram_bins;
+  logic [7:0]       datagram_status;
+  logic [31:0]      datagram_frame;
+  logic [3:0]       datagram_flags;
+  logic [47:0]      datagram_boundary;
+  logic             datagram_taken;
+  logic             datagram_sent;
+  logic [8:0]       buffer_address;
+  logic [31:0]      buffer_data;
+  logic             request_valid;
+  readout_request_t request;
+  logic             request_ready;
+  logic             stream_valid;
+  logic             stream_ready;
+  readout_word_t    stream_word;
+  logic             request_aborted;
+  logic             unused_response;
+  logic [4:0]       unused_readout_count;
+  logic             unused_readout_write_flushing;
+  logic             unused_readout_read_flushing;
+  logic             unused_readout_peer_reset;
+  logic [5:0]       unused_receive_count;
+  logic             unused_receive_write_flushing;
+  logic             unused_receive_write_peer_reset;
+  logic             unused_receive_read_flushing;
+  logic             unused_receive_read_peer_reset;
+
+  // transmitter
+  logic             tx_start;
+  logic             tx_arp;
+  logic [47:0]      tx_host_mac;
+  logic [31:0]      tx_host_ip;
+  logic [15:0]      tx_host_port;
+  logic [7:0]       tx_opcode;
+  logic [7:0]       tx_status;
+  logic [15:0]      tx_sequence;
+  logic [31:0]      tx_argument0;
+  logic [31:0]      tx_argument1;
+  logic [31:0]      tx_frame;
+  logic [7:0]       tx_half;
+  logic [7:0]       tx_flags;
+  logic [47:0]      tx_boundary;
+  logic [8:0]       tx_bins;
+  logic             tx_buffer_select;
+  logic             tx_busy;
+  logic             tx_count_frame;
+
+  // eth_rx
+  eth_rx_mac rx_mac (
+    .clock(eth_rx_clock), .reset(reset_eth_rx),
+    .rx_data, .rx_valid, .rx_error,
+    .out_valid(mac_valid), .out_ready(mac_ready), .out_word(mac_word)
+  );
+
+  async_fifo #(.WIDTH($bits(rx_word_t)), .DEPTH_LOG2(5)) receive_fifo (
+    .write_clock(eth_rx_clock), .write_reset(reset_eth_rx),
+    .write_valid(mac_valid), .write_ready(mac_ready), .write_data(mac_word),
+    .write_count(unused_receive_count), .write_flushing(unused_receive_write_flushing),
+    .write_peer_reset(unused_receive_write_peer_reset),
+    .read_clock(eth_tx_clock), .read_reset(reset_eth_tx),
+    .read_valid(parser_valid), .read_ready(parser_ready), .read_pause(1'b0), .read_data(parser_word),
+    .read_flushing(unused_receive_read_flushing), .read_peer_reset(unused_receive_read_peer_reset)
+  );
+
+  // eth_tx
+  eth_rx_parser parser (
+    .clock(eth_tx_clock), .reset(reset_eth_tx),
+    .in_valid(parser_valid), .in_ready(parser_ready), .in_word(parser_word),
+    .our_mac, .our_ip, .our_port,
+    .command_valid, .command, .count_frame, .count_crc_error, .count_drop
+  );
+
+  eth_control #(.DEFAULT_MAC(DEFAULT_MAC), .DEFAULT_IP(DEFAULT_IP), .DEFAULT_PORT(DEFAULT_PORT)) control (
+    .clock(eth_tx_clock), .reset(reset_eth_tx),
+    .command_valid, .command, .count_frame, .count_crc_error, .count_drop,
+    .our_mac, .our_ip, .our_port,
+    .bus_valid, .bus_request, .bus_ready, .bus_aborted, .bus_rdata,
+    .job_start, .job_half, .job_first, .job_count,
+    .acknowledge_start, .acknowledge_half, .acknowledge_frame, .acknowledge_done, .acknowledge_status,
+    .header_frame, .header_flags, .header_boundary,
+    .datagram_ready, .datagram_select, .datagram_first, .datagram_bins, .datagram_status, .datagram_frame,
+    .datagram_flags, .datagram_boundary, .datagram_taken, .datagram_sent,
+    .tx_start, .tx_arp, .tx_host_mac, .tx_host_ip, .tx_host_port, .tx_opcode, .tx_status, .tx_sequence,
+    .tx_argument0, .tx_argument1, .tx_frame, .tx_half, .tx_flags, .tx_boundary, .tx_bins, .tx_buffer_select,
+    .tx_busy, .tx_count_frame
+  );
+
+  eth_readout #(.TIMEOUT_BITS(TIMEOUT_BITS)) readout (
+    .clock(eth_tx_clock), .reset(reset_eth_tx),
+    .job_start, .job_half, .job_first, .job_count,
+    .acknowledge_start, .acknowledge_half, .acknowledge_frame, .acknowledge_done, .acknowledge_status,
+    .header_frame, .header_flags, .header_boundary,
+    .datagram_ready, .datagram_select, .datagram_first, .datagram_bins, .datagram_status, .datagram_frame,
+    .datagram_flags, .datagram_boundary, .datagram_taken, .datagram_sent,
+    .buffer_address, .buffer_data,
+    .request_valid, .request, .request_ready, .request_aborted,
+    .data_valid(stream_valid), .data_ready(stream_ready), .data_word(stream_word)
+  );
+
+  eth_tx_frame transmitter (
+    .clock(eth_tx_clock), .reset(reset_eth_tx),
+    .start(tx_start), .arp(tx_arp), .our_mac, .our_ip, .our_port,
+    .host_mac(tx_host_mac), .host_ip(tx_host_ip), .host_port(tx_host_port),
+    .opcode(tx_opcode), .status(tx_status), .sequence_number(tx_sequence),
+    .argument0(tx_argument0), .argument1(tx_argument1), .frame(tx_frame), .half(tx_half),
+    .flags(tx_flags), .boundary(tx_boundary), .bin_count(tx_bins), .buffer_select(tx_buffer_select),
+    .busy(tx_busy), .buffer_address, .buffer_data,
+    .tx_data, .tx_valid, .count_frame(tx_count_frame)
+  );
+
+  // crossings into the core domain
+  eth_bridge #(.REQUEST_WIDTH($bits(bus_request_t)), .RESPONSE_WIDTH(32)) register_bridge (
+    .source_clock(eth_tx_clock), .source_reset(reset_eth_tx),
+    .source_valid(bus_valid), .source_ready(bus_ready), .source_aborted(bus_aborted),
+    .source_request(bus_request), .source_response(bus_rdata),
+    .destination_clock(core_clock), .destination_reset(reset_core),
+    .destination_valid(reg_valid), .destination_ready(reg_ready), .destination_request(core_request),
+    .destination_response(reg_rdata)
+  );
+
+  assign reg_write = core_request.write;
+  assign reg_address = core_request.address;
+  assign reg_wdata = core_request.data;
+
+  eth_bridge #(.REQUEST_WIDTH($bits(readout_request_t)), .RESPONSE_WIDTH(1)) readout_bridge (
+    .source_clock(eth_tx_clock), .source_reset(reset_eth_tx),
+    .source_valid(request_valid), .source_ready(request_ready), .source_aborted(request_aborted),
+    .source_request(request), .source_response(unused_response),
+    .destination_clock(core_clock), .destination_reset(reset_core),
+    .destination_valid(readout_request_valid), .destination_ready(readout_request_ready),
+    .destination_request(readout_request), .destination_response(1'b0)
+  );
+
+  // the write side reports the ethernet reset to the histogram side, which flags the frame it reads
+  async_fifo #(.WIDTH($bits(readout_word_t)), .DEPTH_LOG2(4)) readout_fifo (
+    .write_clock(core_clock), .write_reset(reset_core),
+    .write_valid(readout_data_valid), .write_ready(readout_data_ready), .write_data(readout_data),
+    .write_count(unused_readout_count), .write_flushing(unused_readout_write_flushing),
+    .write_peer_reset(readout_reset),
+    .read_clock(eth_tx_clock), .read_reset(reset_eth_tx),
+    .read_valid(stream_valid), .read_ready(stream_ready), .read_pause(1'b0), .read_data(stream_word),
+    .read_flushing(unused_readout_read_flushing), .read_peer_reset(unused_readout_peer_reset)
+  );
+
+endmodule
