@@ -1,0 +1,1 @@
+FREQUENCY PORT "ref_clock" 125 MHZ;
