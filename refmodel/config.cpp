@@ -70,7 +70,8 @@ void apply_setting(CaseConfig& config, const std::string& key, const std::string
   ModelConfig& model = config.model;
   unsigned index = 0;
 
-  if (key.compare(0, 5, "check") == 0) {
+  // keys of the statistical checks and of the top-level testbench are kept for them
+  if (key.compare(0, 5, "check") == 0 || key.compare(0, 4, "top.") == 0) {
     config.checks.emplace_back(key, value);
     return;
   }

@@ -10,8 +10,8 @@
 namespace pet {
 
 // One test case file drives both the generator and the model. Lines are
-// key = value; '#' starts a comment. Keys that begin with "check" belong to the
-// statistical checks and are kept, in file order, in checks. Any other unknown
+// key = value; '#' starts a comment. Keys that begin with "check" or "top." belong to the
+// statistical checks or the top-level testbench and are kept, in file order, in checks. Any other unknown
 // key or a bad value throws std::runtime_error with the file and line.
 struct CaseConfig {
   GenConfig gen;
