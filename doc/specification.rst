@@ -205,3 +205,72 @@ random prompts, for any true fraction and any ``tau``. Without the clear conditi
 delayed interval of an opener can hold a single whose partner fell just before the
 interval, a case that the live rule excludes because the partner's window would still
 be open at ``a``. The older rule is then biased high whenever true pairs are present.
+
+Link receiver
+-------------
+
+The receiver aligns its sampling phase with a DELAYF per link, gears the 500 Mb/s
+stream 4:1 in an IDDRX2F on the side's 250 MHz edge clock, and assembles 10-bit code
+groups at the 125 MHz link clock. It locks after 8 consecutive clean idle characters
+in comma alignment. After lock it forwards nothing until the first valid time marker,
+which marks the lane's rejoin point, and valid singles before it are counted as
+unjoined drops.
+
+A frame is valid when every character decodes without code or disparity error, the
+frame is complete and the CRC matches. Code and disparity errors are counted per
+character, CRC errors per frame, and a control character that cuts a frame counts as a
+framing error. An invalid code sets the running disparity from its own ones count.
+
+The link is lost when no valid frame has ended for ``lane_timeout`` (default 75
+characters, 1.5 us, limit 90 characters, 1.8 us), or after 8 code or disparity errors
+since the last valid frame. A loss item is written only if the lane had forwarded its
+marker since lock, so a lane that never joined never leaves.
+
+Singles conditioning
+--------------------
+
+Conditioning corrects one lane item per core cycle. The gain table read, the multiply
+and the energy window take one pipeline stage each. The energy window and the frame
+gate are applied as the item enters the output register, using the frame-bus setting
+selected by the item's corrected time. Pile-up takes precedence over the energy window
+in the counters, and energy drops are counted separately below and above the window. A
+reserved FIFO kind is discarded. The offset in effect is the one latched when the lane
+was last out of the merge or acquisition was stopped.
+
+The gain tables are kept through a core reset and start at zero after power-up, so a
+module whose table has not been loaded drops every single and sends tokens only.
+
+Prompt coincidence
+------------------
+
+A window uses the ``tau`` and ``nfov`` selected by its opener's time. ``nfov`` above
+``NFOV_MAX`` is clamped to ``NFOV_MAX``. A token or marker inside the window neither
+joins nor closes it, and the first item beyond ``t_open + tau`` closes it. The opener
+record goes to the estimator when the window closes, so openers leave in key order.
+Every item that passes coincidence is also reported to the list-mode framer with its
+48-bit coarse time, which closes packets in data time.
+
+List-mode framer
+----------------
+
+A prompt produced by a closing item is placed in the open packet before that item is
+tested against the packet's 125-tick limit, so one cycle can close two packets. The
+difference is signed 48-bit and a negative one never closes a packet. A full packet
+closes at once. An open packet stays open while no data arrives.
+
+The event queue holds 512 events in two EBR and the packet-header queue 64 packets. At
+32 M prompts/s the backlog after the merge releases a 4.7 us hold peaks near 155
+events, a margin of 3.3 before the lane FIFOs are counted. A prompt that finds either
+queue full is dropped and counted.
+
+Ethernet
+--------
+
+The Ethernet unit answers ARP for its IPv4 address and serves one UDP port with
+register reads and writes, histogram readout and the readout acknowledge. It sends the
+UDP checksum as zero and ignores the checksum of received datagrams, since the frame
+check sequence covers both. One request is served at a time, one more may wait, and a
+third arriving meanwhile is dropped and counted. A register request repeating the
+sequence number, opcode, address and data of the last one that succeeded is answered
+from memory without a second bus access, so hosts must change the sequence number on
+every new request.
