@@ -1,0 +1,17 @@
+`timescale 1ps/1ps
+module ECLKSYNCB (
+  input  ECLKI,
+  input  STOP,
+  output ECLKO
+);
+
+  reg stopped;
+
+  initial stopped = 1'b0;
+
+  always @(negedge ECLKI)
+    stopped <= STOP;
+
+  assign ECLKO = ECLKI & ~stopped;
+
+endmodule

@@ -1,0 +1,100 @@
+# link receiver unit tests, out-of-context timing and the C/D pin check
+ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BUILD := $(ROOT)/build/link
+SEEDS ?= 1 2 3 4 5 6
+
+ECP5_MODELS := $(addprefix $(ROOT)/sim/ecp5/,DELAYF.v IDDRX2F.v ECLKSYNCB.v CLKDIVF.v EHXPLLL.v)
+COMMON      := $(addprefix $(ROOT)/rtl/common/,pet_pkg.sv sync_bits.sv reset_sync.sv async_fifo.sv handshake_word.sv)
+LINK_RTL    := $(addprefix $(ROOT)/rtl/link/,link_gearbox.sv link_decoder.sv link_parser.sv link_tracker.sv \
+               link_counters.sv lane_fifo.sv link_rx.sv)
+RECEIVER    := $(LINK_RTL) $(addprefix $(ROOT)/rtl/link/,link_phy.sv link_receiver.sv)
+TB          := $(addprefix $(ROOT)/sim/link/,link_tb_pkg.sv link_driver.sv link_rx_tb.sv)
+VERILATOR   := verilator --binary --timing -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style
+
+.PHONY: all lint decoder fifo link icarus speed ooc pins clean
+
+all: lint decoder fifo link icarus
+
+# the vendor cell stubs stand in for the I/O primitives
+CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+lint:
+	verilator --lint-only -Wall --top-module link_receiver $(ROOT)/sim/link/lint.vlt $(CELLS) $(COMMON) $(RECEIVER)
+	verilator --lint-only -Wall --top-module reset_sync $(ROOT)/sim/link/lint.vlt $(COMMON)
+	verilator --lint-only -Wall --top-module handshake_word $(ROOT)/sim/link/lint.vlt $(COMMON)
+	verilator --lint-only -Wall --top-module async_fifo -GSPLIT=1 $(ROOT)/sim/link/lint.vlt $(COMMON)
+	verilator --lint-only -Wall --top-module async_fifo -GSPLIT=2 $(ROOT)/sim/link/lint.vlt $(COMMON)
+
+$(BUILD)/decoder/sim: $(ROOT)/rtl/link/link_decoder.sv $(ROOT)/sim/link/link_tb_pkg.sv $(ROOT)/sim/link/link_decoder_tb.sv
+	$(VERILATOR) --top-module link_decoder_tb -Mdir $(BUILD)/decoder -o sim $^
+
+decoder: $(BUILD)/decoder/sim
+	$<
+
+$(BUILD)/fifo/sim: $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/async_fifo.sv $(ROOT)/sim/link/async_fifo_tb.sv
+	$(VERILATOR) --top-module async_fifo_tb -Mdir $(BUILD)/fifo -o sim $^
+
+# write and read clocks of 125 and 90 MHz, both ways, equal, and far apart
+fifo: $(BUILD)/fifo/sim
+	cd $(BUILD)/fifo && \
+	  ( ./sim +seed=1 > r1.log & ./sim +seed=2 > r2.log & \
+	    ./sim +seed=3 +write_period=11111 +read_period=8000 > r3.log & \
+	    ./sim +seed=4 +write_period=10000 +read_period=10000 > r4.log & \
+	    ./sim +seed=5 +write_period=8000 +read_period=37000 > r5.log & \
+	    ./sim +seed=6 +write_period=37000 +read_period=8000 > r6.log & wait ) ; \
+	  tail -qn1 r?.log ; ! grep -L "^[0-9]* passed, 0 failed" r?.log | grep .
+
+$(BUILD)/link1/sim: $(ECP5_MODELS) $(COMMON) $(RECEIVER) $(TB)
+	$(VERILATOR) --top-module link_rx_tb -Mdir $(BUILD)/link1 -o sim $^
+
+$(BUILD)/link2/sim: $(ECP5_MODELS) $(COMMON) $(RECEIVER) $(TB)
+	$(VERILATOR) --top-module link_rx_tb -GLINKS=2 -Mdir $(BUILD)/link2 -o sim $^
+
+# random seeds on one and two links, falling and rising phase ramps, and resets in mid-traffic
+link: $(BUILD)/link1/sim $(BUILD)/link2/sim
+	cd $(BUILD) && rm -f link1/*.log link2/*.log && \
+	  ( for s in $(SEEDS); do link1/sim +seed=$$s > link1/s$$s.log & link2/sim +seed=$$s > link2/s$$s.log & done ; \
+	    link1/sim +seed=7 +ramp=-4 > link1/ramp_down.log & link2/sim +seed=9 +ramp=-4 > link2/ramp_down.log & \
+	    link1/sim +seed=11 +ramp=4 > link1/ramp_up.log & link2/sim +seed=8 +resets > link2/resets.log & \
+	    link1/sim +seed=10 +resets > link1/resets.log & link2/sim +seed=12 +jitter=100 +delayf_tap_ps=22 > link2/spread.log & \
+	    wait ) ; \
+	  grep -H "^[0-9]* passed" link1/*.log link2/*.log ; ! grep -L "^[0-9]* passed, 0 failed" link1/*.log link2/*.log | grep .
+
+# short four-state runs
+icarus:
+	mkdir -p $(BUILD)/icarus
+	rm -f $(BUILD)/icarus/*.log
+	iverilog -g2012 -o $(BUILD)/icarus/link1.vvp -s link_rx_tb $(ECP5_MODELS) $(COMMON) $(RECEIVER) $(TB) 2> $(BUILD)/icarus/build.txt
+	iverilog -g2012 -o $(BUILD)/icarus/link2.vvp -s link_rx_tb -P link_rx_tb.LINKS=2 $(ECP5_MODELS) $(COMMON) $(RECEIVER) $(TB) 2>> $(BUILD)/icarus/build.txt
+	iverilog -g2012 -o $(BUILD)/icarus/fifo.vvp $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/async_fifo.sv $(ROOT)/sim/link/async_fifo_tb.sv 2>> $(BUILD)/icarus/build.txt
+	cd $(BUILD)/icarus && \
+	  ( vvp -n link1.vvp +seed=1 +run_us=120 > link1.log & vvp -n link2.vvp +seed=2 +run_us=150 +resets > link2.log & \
+	    vvp -n fifo.vvp +run_us=100 > fifo.log & wait ) ; \
+	  grep -H "^[0-9]* passed" *.log ; ! grep -L "^[0-9]* passed, 0 failed" *.log | grep .
+
+$(BUILD)/link16/sim: $(ECP5_MODELS) $(COMMON) $(RECEIVER) $(TB)
+	$(VERILATOR) --top-module link_rx_tb -GLINKS=16 -Mdir $(BUILD)/link16 -o sim $^
+
+# sixteen links for 100 us, the size of the top-level run
+speed: $(BUILD)/link16/sim
+	cd $(BUILD)/link16 && ./sim +seed=3 +run_us=100 | tee speed.log | tail -4 ; grep -q "^[0-9]* passed, 0 failed" speed.log
+
+# one receiver and eight on one clock, out of context, seeds 1 to 4 side by side
+ooc:
+	mkdir -p $(BUILD)/ooc
+	cd $(BUILD)/ooc && yosys -q -l rx1.log -p "read_slang $(COMMON) $(LINK_RTL) --top link_rx; synth_ecp5 -nowidelut -top link_rx -json rx1.json"
+	cd $(BUILD)/ooc && yosys -q -l rx8.log -p "read_slang $(COMMON) $(LINK_RTL) --top link_rx; read_verilog $(ROOT)/sim/link/ooc/link_rx8.v; synth_ecp5 -nowidelut -top link_rx8 -json rx8.json"
+	cd $(BUILD)/ooc && \
+	  ( for s in 1 2 3 4; do \
+	      nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json rx1.json \
+	        --pre-pack $(ROOT)/sim/link/ooc/clocks.py --seed $$s --report rx1_s$$s.json > rx1_s$$s.log 2>&1 & \
+	      nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json rx8.json \
+	        --pre-pack $(ROOT)/sim/link/ooc/clocks.py --seed $$s --report rx8_s$$s.json > rx8_s$$s.log 2>&1 & \
+	    done ; wait ) ; \
+	  grep -H "Max frequency for clock" rx?_s?.log | tail -n +1 ; grep -H "Total LUT4s\|Total DFFs\|DP16KD:" rx1_s1.log rx8_s1.log
+
+pins:
+	$(ROOT)/sim/link/ooc/pins_cd.sh $(BUILD)/pins
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,882 @@
+`timescale 1ps/1ps
+module link_rx_tb #(
+  parameter int LINKS = 1
+);
+  import pet_pkg::*;
+  import link_tb_pkg::*;
+
+  localparam int ENTRIES = 16384;
+  localparam int KIND_SINGLE = 0;
+  localparam int KIND_MARKER = 1;
+  localparam int KIND_EVENT = 2;
+  localparam int FLAW_NONE = 0;
+  localparam int FLAW_CRC = 1;
+  localparam int FLAW_CODE = 2;
+  localparam int FLAW_DISPARITY = 3;
+  localparam realtime RESYNC_LIMIT = 80.0e6;
+
+  // run settings
+  int unsigned seed = 1;
+  int          run_us = 1000;
+  int          drift_max = 4;
+  int          jitter = 60;
+  bit          wrap_run = 1'b0;
+  int          ramp = 0;
+  bit          reset_run = 1'b0;
+  bit          verbose = 1'b0;
+  bit          settings_ready = 1'b0;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string message);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      if (failed <= 30)
+        $display("%0t ps FAIL: %s", $realtime, message);
+    end
+  endtask
+
+  function automatic int unsigned step(input int unsigned state);
+    int unsigned value;
+    value = state ^ (state << 13);
+    value = value ^ (value >> 17);
+    return value ^ (value << 5);
+  endfunction
+
+  // clocks from the 125 MHz reference, as on the board
+  logic reference = 1'b0;
+  logic link_pll_clock;
+  logic link_pll_lock;
+  logic edge_clock;
+  logic link_clock;
+  logic core_clock;
+  logic core_pll_lock;
+
+  always #4000 reference = ~reference;
+
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(2), .CLKOP_DIV(2), .CLKOP_CPHASE(1), .FEEDBK_PATH("CLKOP")
+  ) link_pll (
+    .CLKI(reference), .CLKFB(link_pll_clock), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+    .ENCLKOP(1'b1), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(link_pll_clock), .CLKOS(), .CLKOS2(), .CLKOS3(), .LOCK(link_pll_lock),
+    .INTLOCK(), .REFCLK(), .CLKINTFB());
+
+  ECLKSYNCB edge_sync (.ECLKI(link_pll_clock), .STOP(1'b0), .ECLKO(edge_clock));
+
+  CLKDIVF #(.DIV("2.0")) divider (.CLKI(edge_clock), .RST(!link_pll_lock), .ALIGNWD(1'b0), .CDIVX(link_clock));
+
+  EHXPLLL #(
+    .CLKI_DIV(25), .CLKFB_DIV(18), .CLKOP_DIV(8), .CLKOP_CPHASE(7), .FEEDBK_PATH("CLKOP")
+  ) core_pll (
+    .CLKI(reference), .CLKFB(core_clock), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+    .ENCLKOP(1'b1), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(core_clock), .CLKOS(), .CLKOS2(), .CLKOS3(), .LOCK(core_pll_lock),
+    .INTLOCK(), .REFCLK(), .CLKINTFB());
+
+  // resets
+  logic link_reset_request = 1'b0;
+  logic core_reset_request = 1'b0;
+  logic link_reset;
+  logic core_reset;
+
+  reset_sync link_reset_sync (.clock(link_clock), .reset_in(!link_pll_lock || link_reset_request), .reset_out(link_reset));
+  reset_sync core_reset_sync (.clock(core_clock), .reset_in(!core_pll_lock || core_reset_request), .reset_out(core_reset));
+
+  logic [7:0] lane_timeout = 8'd188;
+
+  // the expected stream of every link, with loss events in place
+  int          sent_count [LINKS];
+  int          sent_kind [LINKS][ENTRIES];
+  logic [55:0] sent_payload [LINKS][ENTRIES];
+  int          sent_flaw [LINKS][ENTRIES];
+  int          sent_cause [LINKS][ENTRIES];
+  bit          sent_exact [LINKS][ENTRIES];
+  realtime     sent_time [LINKS][ENTRIES];
+  int          pending_event [LINKS];
+
+  // scoreboard state, on the core side
+  int          check_pointer [LINKS];
+  bit          check_live [LINKS];
+  bit          check_exact [LINKS];
+  logic [31:0] check_last [LINKS];
+  bit          check_last_valid [LINKS];
+  realtime     resync_start [LINKS];
+  realtime     resync_worst [LINKS];
+  int          singles_checked [LINKS];
+  int          markers_checked [LINKS];
+  int          losses_checked [LINKS];
+  int          skipped_crc [LINKS];
+  int          skipped_code [LINKS];
+  int          skipped_order [LINKS];
+  int          planted_crc [LINKS];
+  int          planted_code [LINKS];
+  int          planted_order [LINKS];
+  int          planted_cuts [LINKS];
+  int          newest_interval_worst [LINKS];
+  int          probe_violations [LINKS];
+  int          wraps [LINKS];
+  int          unknown_outputs [LINKS];
+  realtime     probe_slack [LINKS];
+  int          exhaustions [LINKS];
+  int          surveys [LINKS];
+  int          tap_low [LINKS];
+  int          tap_high [LINKS];
+
+  function automatic logic [31:0] entry_time(input int kind, input logic [55:0] payload);
+    return (kind == KIND_MARKER) ? {payload[23:0], 8'h00} : payload[31:0];
+  endfunction
+
+  function automatic bit older(input logic [31:0] value, input logic [31:0] reference_time);
+    logic [31:0] difference;
+    difference = value - reference_time;
+    return difference[31];
+  endfunction
+
+  function automatic int record(input int link, input int kind, input logic [55:0] payload,
+                                input int flaw, input int cause, input bit exact);
+    int index;
+    index = sent_count[link];
+    sent_kind[link][index] = kind;
+    sent_payload[link][index] = payload;
+    sent_flaw[link][index] = flaw;
+    sent_cause[link][index] = cause;
+    sent_exact[link][index] = exact;
+    sent_time[link][index] = $realtime;
+    sent_count[link] = index + 1;
+    return index;
+  endfunction
+
+  // one item out of the lane FIFO against the stream that was sent
+  task automatic check_item(input int link, input logic [71:0] item);
+    int          kind;
+    int          j;
+    bit          found;
+    logic [31:0] time_value;
+    kind = int'(item[71:70]);
+
+    if (kind == int'(FIFO_LOSS) && ramp > 0 && item[1:0] == LOSS_CODE_ERRORS) begin
+      check(check_live[link], $sformatf("link %0d: loss on a lane that is not live", link));
+      check_live[link] = 1'b0;
+      check_exact[link] = 1'b0;
+      check_last_valid[link] = 1'b0;
+      resync_start[link] = $realtime;
+      exhaustions[link]++;
+      losses_checked[link]++;
+      return;
+    end
+
+    if (kind == int'(FIFO_LOSS)) begin
+      check(check_live[link], $sformatf("link %0d: loss on a lane that is not live", link));
+      j = check_pointer[link];
+      while (j < sent_count[link] && sent_kind[link][j] != KIND_EVENT) begin
+        if (sent_flaw[link][j] == FLAW_NONE && item[1:0] != LOSS_LINK_RESET
+            && !(check_last_valid[link] && older(entry_time(sent_kind[link][j], sent_payload[link][j]), check_last[link]))) begin
+          check(1'b0, $sformatf("link %0d: frame %0d missing before a loss", link, j));
+          break;
+        end
+        j++;
+      end
+      check(j < sent_count[link], $sformatf("link %0d: loss with no cause", link));
+      if (j < sent_count[link]) begin
+        check(sent_cause[link][j] == int'(item[1:0]),
+              $sformatf("link %0d: loss cause %0d, expected %0d", link, item[1:0], sent_cause[link][j]));
+        check_exact[link] = sent_exact[link][j];
+        if (sent_cause[link][j] != int'(LOSS_TIMEOUT))
+          check_last_valid[link] = 1'b0;
+        resync_start[link] = sent_time[link][j];
+        check_pointer[link] = j + 1;
+      end
+      check_live[link] = 1'b0;
+      losses_checked[link]++;
+      return;
+    end
+
+    check(kind == int'(FIFO_SINGLE) || kind == int'(FIFO_MARKER), $sformatf("link %0d: item kind %0d", link, kind));
+    time_value = (kind == int'(FIFO_MARKER)) ? {item[23:0], 8'h00} : item[31:0];
+
+    if (!check_live[link]) begin
+      check(kind == int'(FIFO_MARKER), $sformatf("link %0d: single before the rejoin marker", link));
+      found = 1'b0;
+      for (j = check_pointer[link]; j < sent_count[link]; j++) begin
+        if (sent_kind[link][j] == KIND_EVENT) begin
+          check_exact[link] = 1'b0;
+          if (sent_cause[link][j] != int'(LOSS_TIMEOUT))
+            check_last_valid[link] = 1'b0;
+          continue;
+        end
+        if (sent_kind[link][j] != KIND_MARKER || sent_flaw[link][j] != FLAW_NONE)
+          continue;
+        if (check_last_valid[link] && older(entry_time(KIND_MARKER, sent_payload[link][j]), check_last[link]))
+          continue;
+        if (check_exact[link] || sent_payload[link][j][47:0] == item[47:0]) begin
+          found = 1'b1;
+          break;
+        end
+      end
+      check(found && sent_payload[link][j][47:0] == item[47:0],
+            $sformatf("link %0d: rejoin marker %h not found", link, item[47:0]));
+      if (found) begin
+        if (sent_time[link][j] - resync_start[link] > resync_worst[link])
+          resync_worst[link] = sent_time[link][j] - resync_start[link];
+        check(sent_time[link][j] - resync_start[link] < RESYNC_LIMIT,
+              $sformatf("link %0d: rejoin took %0.1f us", link, (sent_time[link][j] - resync_start[link]) / 1.0e6));
+        check_pointer[link] = j + 1;
+      end
+      check_live[link] = 1'b1;
+      check_last[link] = time_value;
+      check_last_valid[link] = 1'b1;
+      markers_checked[link]++;
+      return;
+    end
+
+    found = 1'b0;
+    for (j = check_pointer[link]; j < sent_count[link]; j++) begin
+      if (sent_kind[link][j] == KIND_EVENT) begin
+        check(1'b0, $sformatf("link %0d: data past loss event %0d", link, j));
+        break;
+      end
+      if (sent_flaw[link][j] == FLAW_CRC) begin
+        skipped_crc[link]++;
+        continue;
+      end
+      if (sent_flaw[link][j] != FLAW_NONE) begin
+        skipped_code[link]++;
+        continue;
+      end
+      if (check_last_valid[link] && older(entry_time(sent_kind[link][j], sent_payload[link][j]), check_last[link])) begin
+        skipped_order[link]++;
+        continue;
+      end
+      found = 1'b1;
+      break;
+    end
+    if (found) begin
+      check(sent_kind[link][j] == ((kind == int'(FIFO_MARKER)) ? KIND_MARKER : KIND_SINGLE)
+            && (kind == int'(FIFO_MARKER) ? sent_payload[link][j][47:0] == item[47:0] : sent_payload[link][j] == item[55:0])
+            && item[69:56] == '0 && (kind == int'(FIFO_SINGLE) || item[55:48] == '0),
+            $sformatf("link %0d: item %h, expected entry %0d %h", link, item, j, sent_payload[link][j]));
+      if (verbose && !(sent_kind[link][j] == ((kind == int'(FIFO_MARKER)) ? KIND_MARKER : KIND_SINGLE)
+            && (kind == int'(FIFO_MARKER) ? sent_payload[link][j][47:0] == item[47:0] : sent_payload[link][j] == item[55:0])))
+        for (int k = (j > 3 ? j - 3 : 0); k < j + 20 && k < sent_count[link]; k++)
+          $display("  entry %0d kind %0d flaw %0d payload %h time %0.3f us", k, sent_kind[link][k], sent_flaw[link][k],
+                   sent_payload[link][k], sent_time[link][k] / 1.0e6);
+      check_pointer[link] = j + 1;
+      check_last[link] = time_value;
+      check_last_valid[link] = 1'b1;
+      if (kind == int'(FIFO_MARKER))
+        markers_checked[link]++;
+      else
+        singles_checked[link]++;
+    end else begin
+      check(1'b0, $sformatf("link %0d: item %h with nothing left to send", link, item));
+    end
+  endtask
+
+  // links
+  logic [LINKS-1:0]        pins;
+  logic [LINKS-1:0]        windows;
+  logic [LINKS-1:0]        windows_delayed;
+  logic [LINKS-1:0]        lane_valid;
+  logic [LINKS-1:0]        lane_ready;
+  logic [LINKS-1:0][71:0]  lane_data;
+  logic [LINKS-1:0]        newest_update;
+  logic [LINKS-1:0][32:0]  newest;
+  logic [LINKS-1:0]        locked;
+  logic [LINKS-1:0]        live;
+  logic [31:0]             crc_errors [LINKS];
+  logic [31:0]             code_errors [LINKS];
+  logic [31:0]             order_errors [LINKS];
+  logic [31:0]             frames [LINKS];
+  logic [31:0]             losses [LINKS];
+  logic [31:0]             relocks [LINKS];
+  logic [31:0]             drops [LINKS];
+  logic [LINKS-1:0][2:0]   counter_select;
+  logic [LINKS-1:0]        counter_read;
+  logic [LINKS-1:0]        counter_valid;
+  logic [LINKS-1:0][31:0]  counter_value;
+  bit                      counters_done [LINKS];
+  event                    read_counters_now;
+  logic [LINKS-1:0][6:0]   taps;
+  logic [LINKS-1:0][8:0]   fifo_levels;
+  int                      tap_mismatches [LINKS];
+
+  generate
+    for (genvar i = 0; i < LINKS; i++) begin : link
+
+      link_driver driver (.pin(pins[i]), .window(windows[i]));
+
+      link_receiver receiver (
+        .clock(link_clock), .edge_clock(edge_clock), .reset(link_reset), .pin(pins[i]),
+        .lane_timeout(lane_timeout),
+        .locked(locked[i]), .live(live[i]), .tap(taps[i]), .fifo_level(fifo_levels[i]),
+        .counter_select(counter_select[i]), .counter_read(counter_read[i]),
+        .counter_valid(counter_valid[i]), .counter_value(counter_value[i]),
+        .core_clock(core_clock), .core_reset(core_reset),
+        .lane_valid(lane_valid[i]), .lane_ready(lane_ready[i]), .lane_data(lane_data[i]),
+        .rx_newest_update(newest_update[i]), .rx_newest(newest[i]));
+
+      // the idle window flag seen through the same delay as the data
+      DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(40)) window_delay (
+        .A(windows[i]), .LOADN(receiver.delay_loadn), .MOVE(receiver.delay_move),
+        .DIRECTION(receiver.delay_direction), .Z(windows_delayed[i]), .CFLAG());
+
+      // no sample may be taken off the data-time tap outside an idle window
+      int base_tap;
+      always @(posedge receiver.rx.tracker.excursion)
+        base_tap = receiver.phy.delay.tap;
+
+      // slack between the last displaced sample and the end of its idle window
+      realtime displaced_last;
+      initial displaced_last = 0.0;
+      always @(negedge windows_delayed[i]) begin
+        if (displaced_last > 0.0 && ($realtime - displaced_last) < probe_slack[i])
+          probe_slack[i] = $realtime - displaced_last;
+        displaced_last = 0.0;
+      end
+
+      always @(posedge edge_clock or negedge edge_clock) begin
+        if (receiver.rx.tracker.excursion === 1'b1 && receiver.phy.delay.tap != base_tap)
+          displaced_last = $realtime;
+        if (receiver.rx.tracker.excursion === 1'b1 && receiver.phy.delay.tap != base_tap && windows_delayed[i] !== 1'b1) begin
+          probe_violations[i]++;
+          if (probe_violations[i] <= 3)
+            $display("%0t ps link %0d: probe sample outside the idle window (tap %0d, base %0d)",
+                     $realtime, i, receiver.phy.delay.tap, base_tap);
+        end
+      end
+
+      logic       loadn_before;
+      logic [2:0] state_before;
+      always @(posedge link_clock) begin
+        if (verbose && receiver.rx.tracker.state != state_before)
+          $display("%0t ps link %0d: tracker state %0d tap %0d best %0d+%0d", $realtime, i,
+                   receiver.rx.tracker.state, receiver.tap, receiver.rx.tracker.best_start, receiver.rx.tracker.best_length);
+        state_before = receiver.rx.tracker.state;
+      end
+      always @(posedge link_clock) begin
+        if (receiver.delay_loadn === 1'b0 && receiver.locked === 1'b1) begin
+          wraps[i]++;
+          if (windows_delayed[i] !== 1'b1) begin
+            probe_violations[i]++;
+            $display("%0t ps link %0d: wrap outside the idle window", $realtime, i);
+          end
+        end
+        if (receiver.rx.tracker.verdict_pending && !receiver.rx.tracker.excursion && !receiver.rx.tracker.window_active
+            && receiver.rx.tracker.window_probe && receiver.rx.tracker.window_bad)
+          surveys[i]++;
+        if (verbose && receiver.rx.tracker.verdict_pending && !receiver.rx.tracker.excursion && !receiver.rx.tracker.window_active)
+          $display("%0t ps link %0d: window %s%s tap %0d up %b bad %b", $realtime, i,
+                   receiver.rx.tracker.window_probe ? "probe" : "", receiver.rx.tracker.window_wrap ? "wrap" : "",
+                   receiver.tap, receiver.rx.tracker.probe_up, receiver.rx.tracker.window_bad);
+        if (verbose && receiver.rx.counted_error)
+          $display("%0t ps link %0d: code error counted, window %b, data %h k %b error %b misaligned %b", $realtime, i,
+                   receiver.rx.tracker.window_active, receiver.rx.char_data, receiver.rx.char_k, receiver.rx.char_error,
+                   receiver.rx.comma_misaligned);
+        if (verbose && receiver.rx.tracker.lock_lost)
+          $display("%0t ps link %0d: lock lost, tap %0d", $realtime, i, receiver.tap);
+        if (receiver.delay_loadn === 1'b1 && loadn_before === 1'b1 && int'(receiver.tap) != receiver.phy.delay.tap)
+          tap_mismatches[i]++;
+        loadn_before = receiver.delay_loadn;
+        if (receiver.locked === 1'b1) begin
+          if (int'(receiver.tap) < tap_low[i])
+            tap_low[i] = int'(receiver.tap);
+          if (int'(receiver.tap) > tap_high[i])
+            tap_high[i] = int'(receiver.tap);
+        end
+      end
+
+      // consumer with random stalls; ready is high in the first cycle after a core reset
+      int unsigned consumer_state;
+      int          stall_cycles;
+      initial begin
+        stall_cycles = 0;
+        wait (settings_ready);
+        consumer_state = seed * 7919 + i * 104729 + 1;
+      end
+
+      always @(posedge core_clock) begin
+        if (core_reset) begin
+          lane_ready[i] <= 1'b1;
+          check_live[i] = 1'b0;
+          check_exact[i] = 1'b0;
+          resync_start[i] = $realtime;
+        end else begin
+          if (lane_valid[i] && lane_ready[i])
+            check_item(i, lane_data[i]);
+          if (stall_cycles > 0) begin
+            stall_cycles--;
+            lane_ready[i] <= 1'b0;
+          end else begin
+            consumer_state = step(consumer_state);
+            if (consumer_state % 4000 == 0) begin
+              stall_cycles = 100 + int'((consumer_state >> 12) % 300);
+              lane_ready[i] <= 1'b0;
+            end else begin
+              lane_ready[i] <= (consumer_state % 100) < 75;
+            end
+          end
+        end
+      end
+
+      // counters through the read port: CRC, code, order, frames, losses, relocks, drops
+      initial begin
+        counter_read[i] = 1'b0;
+        counter_select[i] = '0;
+        counters_done[i] = 1'b0;
+      end
+      always @(read_counters_now) begin
+        logic [31:0] value [7];
+        for (int c = 0; c < 7; c++) begin
+          @(negedge link_clock);
+          counter_select[i] = 3'(c);
+          counter_read[i] = 1'b1;
+          @(negedge link_clock);
+          counter_read[i] = 1'b0;
+          while (counter_valid[i] !== 1'b1)
+            @(negedge link_clock);
+          value[c] = counter_value[i];
+        end
+        crc_errors[i] = value[0];
+        code_errors[i] = value[1];
+        order_errors[i] = value[2];
+        frames[i] = value[3];
+        losses[i] = value[4];
+        relocks[i] = value[5];
+        drops[i] = value[6];
+        counters_done[i] = 1'b1;
+      end
+
+      // no output is unknown from a few cycles after either reset
+      int link_quiet;
+      int core_quiet;
+      initial begin
+        link_quiet = 0;
+        core_quiet = 0;
+      end
+      always @(posedge link_clock) begin
+        link_quiet = link_reset ? 0 : link_quiet + 1;
+        // a reduction over the outputs is unknown when any bit is
+        if (link_quiet > 4 && ((^{locked[i], live[i], taps[i], fifo_levels[i], counter_valid[i]}) === 1'bx
+                               || (counter_valid[i] === 1'b1 && (^counter_value[i]) === 1'bx))) begin
+          if (unknown_outputs[i] == 0)
+            $display("%0t ps link %0d: unknown link output: locked %b live %b tap %b level %b counter %b %h",
+                     $realtime, i, locked[i], live[i], taps[i], fifo_levels[i], counter_valid[i], counter_value[i]);
+          unknown_outputs[i]++;
+        end
+      end
+      always @(posedge core_clock) begin
+        core_quiet = core_reset ? 0 : core_quiet + 1;
+        if (core_quiet > 4 && ((^{lane_valid[i], newest_update[i], newest[i][32]}) === 1'bx
+                               || (lane_valid[i] === 1'b1 && (^lane_data[i]) === 1'bx))) begin
+          if (unknown_outputs[i] == 0)
+            $display("%0t ps link %0d: unknown core output: valid %b update %b newest %b data %h", $realtime, i,
+                     lane_valid[i], newest_update[i], newest[i][32], lane_data[i]);
+          unknown_outputs[i]++;
+        end
+      end
+
+      // rx_newest refresh interval in link cycles
+      realtime last_update;
+      initial last_update = 0.0;
+      always @(posedge core_clock) begin
+        if (newest_update[i] && !core_reset && !link_reset) begin
+          if (last_update > 0.0 && int'(($realtime - last_update) / 8000.0) > newest_interval_worst[i])
+            newest_interval_worst[i] = int'(($realtime - last_update) / 8000.0);
+          last_update = $realtime;
+        end
+        if (core_reset || link_reset)
+          last_update = 0.0;
+      end
+
+      // traffic
+      int unsigned generator_state;
+      logic [31:0] stream_time;
+      logic [31:0] time_base;
+      realtime     time_origin;
+      logic [23:0] marker_low;
+      logic [23:0] epoch_high;
+      realtime     last_frame;
+      realtime     next_marker;
+
+      task automatic wait_queue();
+        while (link[i].driver.queued() > 24)
+          #(10000);
+      endtask
+
+      // a flawed frame only follows a recent clean one, so no run of bad frames reaches the lane timeout
+      int quiet_chars;
+
+      task automatic idle_pairs(input int pairs, input logic window_flag);
+        quiet_chars += 2 * pairs;
+        for (int p = 0; p < pairs; p++) begin
+          wait_queue();
+          link[i].driver.push(char_entry(1'b1, K28_5, 1'b0, window_flag), -1);
+          link[i].driver.push(char_entry(1'b0, D16_2, 1'b0, window_flag), -1);
+        end
+      endtask
+
+      task automatic flush_event();
+        if (pending_event[i] >= 0) begin
+          void'(record(i, KIND_EVENT, '0, FLAW_NONE, pending_event[i], 1'b0));
+          pending_event[i] = -1;
+        end
+      endtask
+
+      task automatic send_frame(input bit marker, input logic [55:0] payload, input int flaw);
+        logic [7:0]  frame_bytes [9];
+        logic [15:0] crc;
+        int          length;
+        int          index;
+        int          position;
+        int unsigned draw;
+        wait_queue();
+        flush_event();
+        if (quiet_chars > 10)
+          flaw = FLAW_NONE;
+        length = marker ? 6 : 7;
+        crc = 16'hFFFF;
+        for (int b = 0; b < length; b++) begin
+          frame_bytes[b] = payload[8 * (length - 1 - b) +: 8];
+          crc = crc_update(crc, frame_bytes[b]);
+        end
+        roll(draw);
+        if (flaw == FLAW_CRC)
+          crc = crc ^ (16'h0001 << (draw % 16));
+        frame_bytes[length] = crc[15:8];
+        frame_bytes[length + 1] = crc[7:0];
+        index = record(i, marker ? KIND_MARKER : KIND_SINGLE, payload, flaw, 0, 1'b0);
+        roll(draw);
+        position = int'(draw % (length + 2));
+        link[i].driver.push(char_entry(1'b1, marker ? K28_2 : K28_1, 1'b0, 1'b0), index);
+        for (int b = 0; b < length + 2; b++) begin
+          if (flaw == FLAW_CODE && b == position)
+            link[i].driver.push(code_error_entry(), -1);
+          else if (flaw == FLAW_DISPARITY && b == position)
+            link[i].driver.push(char_entry(1'b0, 8'h00, 1'b1, 1'b0), -1);
+          else
+            link[i].driver.push(char_entry(1'b0, frame_bytes[b], 1'b0, 1'b0), -1);
+        end
+        if (flaw == FLAW_CRC)
+          planted_crc[i]++;
+        else if (flaw != FLAW_NONE)
+          planted_code[i]++;
+        if (verbose && flaw != FLAW_NONE)
+          $display("%0t ps link %0d: planted flaw %0d in entry %0d", $realtime, i, flaw, index);
+        quiet_chars = (flaw == FLAW_NONE) ? 0 : quiet_chars + length + 3;
+        if (marker)
+          idle_pairs(4, 1'b1);
+        last_frame = $realtime;
+      endtask
+
+      // concentrator time follows simulation time; markers and singles never step back on their own
+      function automatic logic [31:0] now_fine();
+        return time_base + 32'(longint'(($realtime - time_origin) / 31.25));
+      endfunction
+
+      function automatic logic [31:0] later_of(input logic [31:0] a, input logic [31:0] b);
+        logic [31:0] difference;
+        difference = a - b;
+        return difference[31] ? b : a;
+      endfunction
+
+      task automatic send_marker(input int flaw);
+        logic [31:0] floor_time;
+        logic [23:0] low;
+        logic [47:0] coarse;
+        int unsigned draw;
+        floor_time = later_of(now_fine(), stream_time + 32'd255);
+        low = floor_time[31:8];
+        if (low < marker_low)
+          epoch_high = epoch_high + 1'b1;
+        marker_low = low;
+        coarse = {epoch_high, low};
+        stream_time = {low, 8'h00};
+        send_frame(1'b1, {8'd0, coarse}, flaw);
+        roll(draw);
+        next_marker = $realtime + 1.0e6 * (1 + draw % 4);
+      endtask
+
+      task automatic send_single(input int flaw);
+        logic [55:0] payload;
+        logic [31:0] single_time;
+        logic [31:0] previous;
+        int unsigned draw;
+        roll(draw);
+        previous = stream_time;
+        stream_time = later_of(stream_time, now_fine() - draw % 64);
+        single_time = stream_time;
+        roll(draw);
+        if (draw % 50 == 0 && flaw == FLAW_NONE) begin
+          single_time = previous - 1 - (draw >> 8) % 4000;
+          stream_time = previous;
+          planted_order[i]++;
+        end
+        roll(draw);
+        payload = {draw[0], draw[11:1], draw[23:12], single_time};
+        send_frame(1'b0, payload, flaw);
+      endtask
+
+      task automatic roll(output int unsigned value);
+        generator_state = step(generator_state);
+        value = generator_state;
+      endtask
+
+      task automatic pick_flaw(output int flaw);
+        int unsigned draw;
+        roll(draw);
+        draw = draw % 200;
+        if (draw < 4)
+          flaw = FLAW_CRC;
+        else if (draw < 6)
+          flaw = FLAW_CODE;
+        else if (draw < 8)
+          flaw = FLAW_DISPARITY;
+        else
+          flaw = FLAW_NONE;
+      endtask
+
+      // frames at a mean rate in singles per second; markers after 512 ns without a frame
+      task automatic traffic(input realtime end_time, input int rate_per_ms);
+        int gap_pairs;
+        int mean_pairs;
+        int flaw;
+        int unsigned draw;
+        mean_pairs = (1000000 / rate_per_ms - 200) / 40;
+        if (mean_pairs < 1)
+          mean_pairs = 1;
+        while ($realtime < end_time) begin
+          if ($realtime >= next_marker) begin
+            pick_flaw(flaw);
+            send_marker(flaw);
+          end
+          pick_flaw(flaw);
+          send_single(flaw);
+          roll(draw);
+          gap_pairs = int'(draw % (2 * mean_pairs + 1));
+          if (gap_pairs * 40 > 512) begin
+            idle_pairs(13, 1'b0);
+            send_marker(FLAW_NONE);
+            gap_pairs = gap_pairs - 13 - 13;
+            if (gap_pairs > 0)
+              idle_pairs(gap_pairs, 1'b0);
+          end else begin
+            idle_pairs(gap_pairs, 1'b0);
+          end
+        end
+      endtask
+
+      task automatic quiet(input realtime end_time);
+        int unsigned draw;
+        while ($realtime < end_time) begin
+          send_marker(FLAW_NONE);
+          roll(draw);
+          idle_pairs(10 + int'(draw % 8), 1'b0);
+        end
+      endtask
+
+      initial begin
+        real drift;
+        realtime start;
+        int unsigned draw;
+        wait (settings_ready);
+        quiet_chars = 0;
+        generator_state = seed * 2654435761 + i * 40503 + 17;
+        pending_event[i] = -1;
+        sent_count[i] = 0;
+        check_pointer[i] = 0;
+        check_live[i] = 1'b0;
+        check_exact[i] = 1'b0;
+        check_last_valid[i] = 1'b0;
+        resync_start[i] = 0.0;
+        resync_worst[i] = 0.0;
+        tap_low[i] = 127;
+        tap_high[i] = 0;
+        for (int k = 0; k < 16; k++)
+          generator_state = step(generator_state);
+
+        // phase, drift and jitter of this link
+        roll(draw);
+        driver.phase_ps = real'(draw % 2000);
+        roll(draw);
+        drift = real'(int'(draw % (2 * drift_max + 1)) - drift_max);
+        if (wrap_run) begin
+          driver.drift_ps_per_us = real'(ramp);
+          driver.drift_span_ps = 0.0;
+        end else begin
+          driver.drift_ps_per_us = drift;
+          driver.drift_span_ps = 600.0;
+        end
+        driver.jitter_ps = jitter;
+        roll(draw);
+        time_base = 32'hFFFF_0000 + draw % 32'h8000;
+        time_origin = $realtime;
+        stream_time = time_base;
+        marker_low = time_base[31:8];
+        roll(draw);
+        epoch_high = draw[23:0];
+        next_marker = 0.0;
+        $display("link %0d: phase %0.0f ps, drift %0.1f ps/us over %0.0f ps, jitter %0d ps", i,
+                 driver.phase_ps, driver.drift_ps_per_us, driver.drift_span_ps, jitter);
+
+        wait (link_pll_lock === 1'b1);
+        #(1.0e6);
+        driver.enable = 1'b1;
+        start = $realtime;
+
+        quiet(start + 20.0e6);
+        traffic(start + 0.3e6 * run_us, 2000);
+
+        // a quiet link with idle only: the lane must time out
+        if (!wrap_run) begin
+          wait_queue();
+          pending_event[i] = int'(LOSS_TIMEOUT);
+          flush_event();
+          sent_exact[i][sent_count[i] - 1] = 1'b1;
+          idle_pairs(70, 1'b0);
+        end
+
+        traffic(start + 0.5e6 * run_us, 4000);
+
+        // a cut link: lock is lost and taken again
+        if (!wrap_run) begin
+          wait_queue();
+          pending_event[i] = int'(LOSS_CODE_ERRORS);
+          flush_event();
+          planted_cuts[i]++;
+          link[i].driver.push(cut_entry(150, 1'(i)), -1);
+        end
+
+        traffic(start + 0.75e6 * run_us, 3000);
+        traffic(start + real'(run_us - 40) * 1.0e6, 1000);
+        quiet(start + real'(run_us + 10) * 1.0e6);
+      end
+    end
+  endgenerate
+
+  // resets in mid-traffic, and the end of the run
+  initial begin
+    realtime start;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("run_us=%d", run_us));
+    void'($value$plusargs("drift=%d", drift_max));
+    void'($value$plusargs("jitter=%d", jitter));
+    wrap_run = $value$plusargs("ramp=%d", ramp) && ramp != 0;
+    reset_run = $test$plusargs("resets");
+    verbose = $test$plusargs("verbose");
+    settings_ready = 1'b1;
+    if ($test$plusargs("trace")) begin
+      $dumpfile("link_rx_tb.vcd");
+      $dumpvars(0, link_rx_tb);
+    end
+    for (int i = 0; i < LINKS; i++) begin
+      planted_crc[i] = 0;
+      planted_code[i] = 0;
+      planted_order[i] = 0;
+      planted_cuts[i] = 0;
+      probe_violations[i] = 0;
+      newest_interval_worst[i] = 0;
+      wraps[i] = 0;
+      unknown_outputs[i] = 0;
+      probe_slack[i] = 1.0e9;
+      exhaustions[i] = 0;
+      surveys[i] = 0;
+      tap_mismatches[i] = 0;
+      singles_checked[i] = 0;
+      markers_checked[i] = 0;
+      losses_checked[i] = 0;
+      skipped_crc[i] = 0;
+      skipped_code[i] = 0;
+      skipped_order[i] = 0;
+    end
+    $display("seed %0d, %0d links, %0d us%s%s", seed, LINKS, run_us, wrap_run ? $sformatf(", ramp %0d ps/us", ramp) : "",
+             reset_run ? ", resets" : "");
+
+    wait (link_pll_lock === 1'b1);
+    #(1.0e6);
+    start = $realtime;
+
+    if (reset_run) begin
+      #(0.6e6 * run_us - ($realtime - start));
+      @(posedge link_clock);
+      for (int i = 0; i < LINKS; i++)
+        void'(record(i, KIND_EVENT, '0, FLAW_NONE, int'(LOSS_LINK_RESET), 1'b0));
+      link_reset_request <= 1'b1;
+      #(200000);
+      @(posedge link_clock);
+      link_reset_request <= 1'b0;
+
+      #(0.85e6 * run_us - ($realtime - start));
+      @(posedge core_clock);
+      core_reset_request <= 1'b1;
+      #(200000);
+      @(posedge core_clock);
+      core_reset_request <= 1'b0;
+    end
+
+    #(real'(run_us) * 1.0e6 - ($realtime - start));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int j;
+    -> read_counters_now;
+    for (int i = 0; i < LINKS; i++)
+      wait (counters_done[i]);
+    for (int i = 0; i < LINKS; i++) begin
+      // everything sent well before the end has arrived
+      for (j = check_pointer[i]; j < sent_count[i]; j++) begin
+        if (sent_time[i][j] > $realtime - 10.0e6)
+          break;
+        if (sent_kind[i][j] != KIND_EVENT && sent_flaw[i][j] == FLAW_NONE
+            && !(check_last_valid[i] && older(entry_time(sent_kind[i][j], sent_payload[i][j]), check_last[i]))) begin
+          check(1'b0, $sformatf("link %0d: entry %0d never arrived", i, j));
+          break;
+        end
+      end
+      check(check_live[i], $sformatf("link %0d: lane not live at the end", i));
+      check(singles_checked[i] > run_us / 2, $sformatf("link %0d: only %0d singles checked", i, singles_checked[i]));
+      check(unknown_outputs[i] == 0, $sformatf("link %0d: %0d cycles with an unknown output after reset", i, unknown_outputs[i]));
+      check(tap_mismatches[i] == 0, $sformatf("link %0d: tap count differs from the delay line %0d times", i, tap_mismatches[i]));
+      check(probe_violations[i] == 0, $sformatf("link %0d: %0d probe samples outside idle windows", i, probe_violations[i]));
+      check(newest_interval_worst[i] <= 16, $sformatf("link %0d: rx_newest refresh %0d link cycles", i, newest_interval_worst[i]));
+      if (ramp < 0)
+        check(wraps[i] > 0, $sformatf("link %0d: no wrap on a falling ramp", i));
+      if (ramp > 0)
+        check(exhaustions[i] > 0, $sformatf("link %0d: the delay line never ran out on a rising ramp", i));
+      if (!reset_run) begin
+        check(int'(crc_errors[i]) >= skipped_crc[i] && int'(crc_errors[i]) <= planted_crc[i],
+              $sformatf("link %0d: %0d CRC errors counted, %0d to %0d expected", i, crc_errors[i], skipped_crc[i], planted_crc[i]));
+        check(int'(code_errors[i]) >= skipped_code[i] && int'(code_errors[i]) <= planted_code[i] + 16 * planted_cuts[i],
+              $sformatf("link %0d: %0d code errors counted, %0d to %0d expected", i, code_errors[i], skipped_code[i], planted_code[i] + 16 * planted_cuts[i]));
+        check(int'(order_errors[i]) >= skipped_order[i] && int'(order_errors[i]) <= planted_order[i],
+              $sformatf("link %0d: %0d order errors counted, %0d to %0d expected", i, order_errors[i], skipped_order[i], planted_order[i]));
+        check(int'(losses[i]) == losses_checked[i],
+              $sformatf("link %0d: %0d losses counted, %0d seen", i, losses[i], losses_checked[i]));
+        check(int'(relocks[i]) == planted_cuts[i] + exhaustions[i],
+              $sformatf("link %0d: %0d relocks counted, %0d cuts", i, relocks[i], planted_cuts[i]));
+        check(int'(frames[i]) >= singles_checked[i] + markers_checked[i],
+              $sformatf("link %0d: %0d frames counted", i, frames[i]));
+        check(int'(drops[i]) == 0, $sformatf("link %0d: %0d drops", i, drops[i]));
+      end
+      $display("link %0d: %0d singles, %0d markers, %0d losses checked; skipped %0d CRC, %0d code, %0d order",
+               i, singles_checked[i], markers_checked[i], losses_checked[i], skipped_crc[i], skipped_code[i], skipped_order[i]);
+      $display("link %0d: counters crc %0d code %0d order %0d frames %0d losses %0d relocks %0d drops %0d",
+               i, crc_errors[i], code_errors[i], order_errors[i], frames[i],
+               losses[i], relocks[i], drops[i]);
+      $display("link %0d: taps %0d to %0d, final %0d, %0d wraps, %0d range relocks, %0d recentres, worst rejoin %0.1f us, rx_newest every %0d cycles at most, probe slack %0.1f ns",
+               i, tap_low[i], tap_high[i], taps[i], wraps[i], exhaustions[i], surveys[i], resync_worst[i] / 1.0e6, newest_interval_worst[i],
+               probe_slack[i] / 1000.0);
+    end
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "link receiver test failed");
+    $finish;
+  endtask
+
+endmodule
