@@ -232,13 +232,14 @@ Delayed-window estimator
 ------------------------
 
 The delay line holds ``{module, block, time}`` of every live single and releases it
-when the live stream's key passes ``time + D`` (register ``delay``). The delayed stream
-is the live singles shifted by ``D``, in key order. Each single is released at most
-once, with the ``D`` in force for the live key at which it is released, and its shifted
-time is ``time + D`` with that ``D``. The delayed stream stays in key order: after a
-decrease of ``D``, a single whose shifted key would fall before the last released
-shifted key is dropped and counted (``delay_skipped``). After an increase the delayed
-stream pauses for the difference.
+when the live key passes ``time + D``, where ``D`` is the delay in force for the frame of
+that live key. The single keeps that ``D``, so its shifted time is ``time + D``, and it is
+released exactly once. After an increase of ``D`` the delayed stream pauses for the
+difference. After a decrease, the first live key past the boundary releases at once
+every single whose new shifted time it has passed, so the delayed stream steps back in
+time by up to the decrease. An opener sees only the delayed singles released before its
+own window closed, and a delayed window uses the ``tau`` of the frame that released its
+opener.
 
 For every opener ``a`` the delayed interval holds the delayed singles ``d`` whose
 shifted key ``{t_d + D, m_d}`` follows ``{t_a, m_a}`` and with ``t_d + D - t_a <= tau``,

@@ -112,7 +112,8 @@ Estimator. Live openers and delayed singles each arrive at up to 64 M/s and the
 estimator takes one of each per cycle, a margin of 1.41 on each stream.
 
 Delay line. At the worst merge output of 90 M/s and the longest delay of 50 us the line
-holds 4,500 entries. It is 6,144 deep, a margin of 1.37.
+holds 4,500 entries. It is 8,192 deep in 16 EBR (a 25-bit stamp, module and block in
+36 bits), a margin of 1.82.
 
 Lane FIFO. A lane must absorb its line rate while the merge holds it. The hold is the
 largest lane lag that the late-lane rule allows (12 us at the register's limit) plus

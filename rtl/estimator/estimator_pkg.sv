@@ -1,0 +1,57 @@
+package estimator_pkg;
+
+  // a flush of the merge starts a new generation; at most two coexist
+  typedef struct packed {
+    logic        generation;
+    logic [31:0] stamp;
+    logic [3:0]  module_id;
+  } key_t;
+
+  typedef struct packed {
+    logic        generation;
+    logic [31:0] stamp;
+    logic [3:0]  module_id;
+    logic [5:0]  block;
+    logic        parity;
+    logic        late;
+  } delayed_t;
+
+  typedef struct packed {
+    logic        generation;
+    logic [31:0] stamp;
+    logic [3:0]  module_id;
+    logic [5:0]  block;
+    logic        parity;
+    logic        late;
+    logic [31:0] cover_end;
+  } windowed_t;
+
+  typedef struct packed {
+    logic       fence;
+    logic       parity;
+    logic       clear;
+    logic [1:0] count;
+    logic       empty;
+    logic [3:0] opener_module;
+    logic [5:0] opener_block;
+    logic [3:0] delayed_module;
+    logic [5:0] delayed_block;
+    logic [2:0] nfov;
+  } outcome_t;
+
+  localparam int AGE_LIMIT_LOG2 = 23;
+
+  function automatic logic time_before(input logic [31:0] time_a, input logic [31:0] time_b);
+    logic [31:0] difference;
+    difference = time_a - time_b;
+    return difference[31];
+  endfunction
+
+  // generation-aware key order; the generation that differs from current is the older one
+  function automatic logic earlier(input key_t a, input key_t b, input logic current);
+    if (a.generation != b.generation)
+      return a.generation != current;
+    return pet_pkg::key_before(a.stamp, a.module_id, b.stamp, b.module_id);
+  endfunction
+
+endpackage

@@ -1,0 +1,411 @@
+module frame_controller
+  import pet_pkg::*;
+#(
+  parameter int          NFOV_MAX = 3,
+  parameter logic [19:0] BASE = 20'h00100,
+  parameter int          PULSE_CYCLES = 90,
+  parameter int          GATE_TIMEOUT_LOG2 = 16
+) (
+  input  logic         clock,
+  input  logic         reset,
+
+  input  logic         core_in_reset,
+  input  logic         sram_reset,
+  input  logic         eth_reset,
+  input  logic [1:0]   half_cleared,
+  output logic [1:0]   clear_request,
+
+  input  logic         merged_valid,
+  input  logic         merged_ready,
+  input  merged_item_t merged_item,
+
+  input  logic         fence_issued,
+  input  logic         boundary_passed,
+  input  logic         estimator_overflow,
+
+  output frame_bus_t   frame_bus,
+  output logic [55:0]  boundary_time,
+  output logic [18:0]  frame_tag,
+  output logic         pending_fence_valid,
+  output logic         pending_fence_parity,
+  output logic [18:0]  pending_fence_tag,
+  output logic         sram_in_reset,
+  output logic         frame_pulse,
+
+  input  logic         reg_valid,
+  input  logic         reg_write,
+  input  logic [19:0]  reg_addr,
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_ready,
+  output logic [31:0]  reg_rdata
+);
+
+  localparam logic [20:0] DELAY_LIMIT = 21'd1600000;
+  localparam logic [9:0]  TAU_LIMIT = 10'd512;
+  localparam logic [55:0] ARM_WINDOW = 56'd1 << 30;
+  localparam logic [55:0] COMMIT_MARGIN = 56'd1 << 23;
+
+  typedef enum logic [1:0] {
+    HALF_CLEAR    = 2'd0,
+    HALF_ACCUM    = 2'd1,
+    HALF_READOUT  = 2'd2,
+    HALF_CLEARING = 2'd3
+  } half_state_e;
+
+  typedef enum logic [1:0] {
+    IDLE  = 2'd0,
+    WAIT  = 2'd1,
+    GATE  = 2'd2,
+    ARMED = 2'd3
+  } boundary_state_e;
+
+  typedef struct packed {
+    logic [31:0] number;
+    logic [47:0] start;
+    logic [47:0] finish;
+    logic        extended;
+    logic        invalid;
+    logic        closed;
+  } frame_record_t;
+
+  // levels from the sram and eth domains
+  logic       sram_synced;
+  logic       eth_synced;
+  logic [1:0] cleared_synced;
+
+  sync_bits #(.WIDTH(4)) level_sync (
+    .clock(clock),
+    .reset(reset),
+    .data_in({half_cleared, eth_reset, sram_reset}),
+    .data_out({cleared_synced, eth_synced, sram_synced})
+  );
+
+  assign sram_in_reset = sram_synced;
+
+  // settings: pending copy written by the host, newer latched at commit, older in force
+  shadow_cfg_t pending;
+  shadow_cfg_t older;
+  shadow_cfg_t newer;
+
+  // newest time of the live stream
+  logic        newest_valid;
+  logic [55:0] newest;
+  logic [55:0] item_time;
+  logic        item_seen;
+
+  assign item_time = {merged_item.coarse_hi, merged_item.stamp};
+  assign item_seen = merged_valid && merged_ready;
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      newest_valid <= 1'b0;
+    else if (item_seen) begin
+      newest_valid <= 1'b1;
+      newest <= item_time;
+    end
+  end
+
+  // boundary schedule
+  boundary_state_e state;
+  logic [47:0]     next_boundary;
+  logic [47:0]     explicit_boundary;
+  logic            explicit_valid;
+  logic [31:0]     frame_length;
+  logic            armed;
+  logic            parity;
+  logic            gate_active;
+  logic [31:0]     frame_number;
+  logic            first_seen;
+  logic [GATE_TIMEOUT_LOG2:0] quiet;
+  logic            late_sticky;
+  logic            refused_sticky;
+  logic [47:0]     boundary_seen;
+
+  logic [55:0] boundary_fine;
+  logic [55:0] ahead;
+  logic        within_arm;
+  logic        too_close;
+  logic        reached;
+  logic        settled;
+
+  // the distance to the boundary is judged a cycle late, and not in the cycle after the
+  // boundary moves
+  assign boundary_fine = {next_boundary, 8'h00};
+  assign ahead = boundary_fine - newest;
+
+  assign settled = boundary_seen == next_boundary;
+
+  always_ff @(posedge clock) begin
+    within_arm <= !ahead[55] && (ahead <= ARM_WINDOW);
+    too_close <= ahead[55] || (ahead <= COMMIT_MARGIN);
+    reached <= ahead[55] || (ahead == 0);
+  end
+
+  // halves
+  half_state_e   half [0:1];
+  frame_record_t record [0:1];
+  logic [1:0]    dirty;
+  logic          fence_valid;
+  logic          fence_parity;
+  logic [18:0]   fence_tag;
+  logic          boundary_crossed;
+  logic [$clog2(PULSE_CYCLES + 1)-1:0] pulse_count;
+
+  // register writes
+  logic        write_strobe;
+  logic [11:0] offset;
+
+  assign offset = reg_addr[11:0];
+  assign write_strobe = reg_valid && reg_write && !reg_ready && (reg_addr[19:8] == BASE[19:8]);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      pending <= '{tau: 10'd128, delay: 21'd1600000, nfov: 3'(NFOV_MAX), energy_low: 10'd0,
+                   energy_high: 10'd1023};
+      older <= '{tau: 10'd128, delay: 21'd1600000, nfov: 3'(NFOV_MAX), energy_low: 10'd0,
+                 energy_high: 10'd1023};
+      newer <= '{tau: 10'd128, delay: 21'd1600000, nfov: 3'(NFOV_MAX), energy_low: 10'd0,
+                 energy_high: 10'd1023};
+      state <= IDLE;
+      frame_length <= 32'd2500000;
+      explicit_valid <= 1'b0;
+      armed <= 1'b0;
+      parity <= 1'b0;
+      gate_active <= 1'b0;
+      frame_number <= '0;
+      first_seen <= 1'b0;
+      quiet <= '0;
+      late_sticky <= 1'b0;
+      refused_sticky <= 1'b0;
+      half[0] <= HALF_ACCUM;
+      half[1] <= HALF_CLEARING;
+      clear_request <= 2'b10;
+      record[0] <= '{number: 32'd0, start: 48'd0, finish: 48'd0, extended: 1'b0, invalid: 1'b1,
+                     closed: 1'b0};
+      record[1] <= '0;
+      dirty <= 2'b00;
+      fence_valid <= 1'b0;
+      boundary_crossed <= 1'b0;
+      pulse_count <= '0;
+    end else begin
+      // host writes
+      if (write_strobe) begin
+        case (offset[7:0])
+          8'h00: frame_length <= reg_wdata;
+          8'h01: explicit_boundary[31:0] <= reg_wdata;
+          8'h02: begin
+            explicit_boundary[47:32] <= reg_wdata[15:0];
+            explicit_valid <= 1'b1;
+          end
+          // values beyond the specification's limits are held at the limit
+          8'h03: pending.tau <= (reg_wdata > 32'(TAU_LIMIT)) ? TAU_LIMIT : reg_wdata[9:0];
+          8'h04: pending.delay <= (reg_wdata > 32'(DELAY_LIMIT)) ? DELAY_LIMIT : reg_wdata[20:0];
+          8'h05: pending.nfov <= (reg_wdata > 32'(NFOV_MAX)) ? 3'(NFOV_MAX) : reg_wdata[2:0];
+          8'h06: pending.energy_low <= reg_wdata[9:0];
+          8'h07: pending.energy_high <= reg_wdata[9:0];
+          8'h08:
+            for (int h = 0; h < 2; h++)
+              if (reg_wdata[h]) begin
+                // a half is acknowledged only while it waits for the host
+                if (half[h] == HALF_READOUT && !cleared_synced[h]) begin
+                  half[h] <= HALF_CLEARING;
+                  clear_request[h] <= 1'b1;
+                end else
+                  refused_sticky <= 1'b1;
+              end
+          8'h09: begin
+            if (reg_wdata[12]) refused_sticky <= 1'b0;
+            if (reg_wdata[13]) late_sticky <= 1'b0;
+          end
+          default: ;
+        endcase
+      end
+
+      // a half is clear once the sram side reports it; the request then drops
+      for (int h = 0; h < 2; h++)
+        if (half[h] == HALF_CLEARING && clear_request[h] && cleared_synced[h]) begin
+          half[h] <= HALF_CLEAR;
+          clear_request[h] <= 1'b0;
+        end
+
+      // the first item starts frame 0
+      if (item_seen && !first_seen) begin
+        first_seen <= 1'b1;
+        record[0].start <= item_time[55:8];
+        if (frame_length != 0) begin
+          next_boundary <= item_time[55:8] + 48'(frame_length);
+          state <= WAIT;
+        end
+      end
+
+      quiet <= item_seen ? '0 : (quiet[GATE_TIMEOUT_LOG2] ? quiet : quiet + 1'b1);
+      boundary_seen <= next_boundary;
+
+      case (state)
+        IDLE:
+          if (explicit_valid && first_seen) begin
+            next_boundary <= explicit_boundary;
+            explicit_valid <= 1'b0;
+            state <= WAIT;
+          end
+        WAIT:
+          if (explicit_valid) begin
+            next_boundary <= explicit_boundary;
+            explicit_valid <= 1'b0;
+          end else if (!settled) begin
+          end else if (newest_valid && too_close) begin
+            if (frame_length != 0) begin
+              next_boundary <= next_boundary + 48'(frame_length);
+              record[parity].extended <= 1'b1;
+            end else begin
+              late_sticky <= 1'b1;
+              state <= IDLE;
+            end
+          end else if (newest_valid && within_arm && !quiet[GATE_TIMEOUT_LOG2]) begin
+            // after a time-out the gate stays down until the stream moves again
+            gate_active <= 1'b1;
+            state <= GATE;
+          end
+        GATE:
+          if (explicit_valid) begin
+            next_boundary <= explicit_boundary;
+            explicit_valid <= 1'b0;
+            gate_active <= 1'b0;
+            state <= WAIT;
+          end else if (!settled) begin
+          end else if (!too_close && half[!parity] == HALF_CLEAR && !cleared_synced[!parity]) begin
+            // commit: the settings written so far take effect at this boundary
+            armed <= 1'b1;
+            gate_active <= 1'b0;
+            newer <= pending;
+            half[!parity] <= HALF_ACCUM;
+            record[!parity] <= '{number: frame_number + 1'b1, start: next_boundary, finish: 48'd0,
+                                 extended: 1'b0, invalid: dirty[!parity], closed: 1'b0};
+            dirty[!parity] <= 1'b0;
+            boundary_crossed <= 1'b0;
+            state <= ARMED;
+          end else if (too_close || quiet[GATE_TIMEOUT_LOG2]) begin
+            // the half is not clear in time: the frame goes on and the gate lets the stream pass
+            gate_active <= 1'b0;
+            state <= WAIT;
+          end
+        ARMED:
+          if (boundary_passed) begin
+            armed <= 1'b0;
+            older <= newer;
+            parity <= !parity;
+            frame_number <= frame_number + 1'b1;
+            record[parity].finish <= next_boundary;
+            record[parity].closed <= 1'b1;
+            if (explicit_valid) begin
+              next_boundary <= explicit_boundary;
+              explicit_valid <= 1'b0;
+              state <= WAIT;
+            end else if (frame_length != 0) begin
+              next_boundary <= next_boundary + 48'(frame_length);
+              state <= WAIT;
+            end else
+              state <= IDLE;
+          end
+        default: state <= IDLE;
+      endcase
+
+      // the fence closes the half of the frame before the boundary
+      if (fence_issued && armed) begin
+        fence_valid <= 1'b1;
+        fence_parity <= parity;
+        fence_tag <= frame_number[18:0];
+        if (half[parity] == HALF_ACCUM)
+          half[parity] <= HALF_READOUT;
+      end
+
+      // a reset overlapping a frame's accumulation or readout marks it
+      for (int h = 0; h < 2; h++) begin
+        if (half[h] == HALF_ACCUM && (core_in_reset || sram_synced || estimator_overflow))
+          record[h].invalid <= 1'b1;
+        if (half[h] == HALF_READOUT && (sram_synced || eth_synced))
+          record[h].invalid <= 1'b1;
+        if (half[h] == HALF_CLEARING && sram_synced)
+          dirty[h] <= 1'b1;
+      end
+
+      // a pulse as the live stream crosses the committed boundary
+      if (pulse_count != 0)
+        pulse_count <= pulse_count - 1'b1;
+      if (armed && settled && !boundary_crossed && newest_valid && reached) begin
+        boundary_crossed <= 1'b1;
+        pulse_count <= ($bits(pulse_count))'(PULSE_CYCLES);
+      end
+    end
+  end
+
+  assign frame_pulse = pulse_count != 0;
+
+  // frame bus
+  always_comb begin
+    frame_bus.older = older;
+    frame_bus.newer = armed ? newer : older;
+    frame_bus.armed = armed;
+    frame_bus.boundary = boundary_fine[31:0];
+    frame_bus.parity_before = parity;
+    frame_bus.gate_active = gate_active;
+    frame_bus.gate_stamp = boundary_fine[31:0];
+  end
+
+  assign boundary_time = boundary_fine;
+  assign frame_tag = frame_number[18:0];
+  assign pending_fence_valid = fence_valid
+                               && (half[fence_parity] == HALF_READOUT
+                                   || half[fence_parity] == HALF_CLEARING);
+  assign pending_fence_parity = fence_parity;
+  assign pending_fence_tag = fence_tag;
+
+  // register reads
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    case (offset[7:0])
+      8'h00: read_value = frame_length;
+      8'h01: read_value = explicit_boundary[31:0];
+      8'h02: read_value = {16'd0, explicit_boundary[47:32]};
+      8'h03: read_value = 32'(pending.tau);
+      8'h04: read_value = 32'(pending.delay);
+      8'h05: read_value = 32'(pending.nfov);
+      8'h06: read_value = 32'(pending.energy_low);
+      8'h07: read_value = 32'(pending.energy_high);
+      8'h09: read_value = {17'd0, explicit_valid, late_sticky, refused_sticky, fence_parity,
+                           pending_fence_valid, half[1], half[0], 1'b0, state, gate_active, armed,
+                           parity};
+      8'h0A: read_value = newest[39:8];
+      8'h0B: read_value = {16'd0, newest[55:40]};
+      8'h0C: read_value = next_boundary[31:0];
+      8'h0D: read_value = {16'd0, next_boundary[47:32]};
+      8'h0E: read_value = frame_number;
+      8'h10, 8'h18: read_value = record[offset[3]].number;
+      8'h11, 8'h19: read_value = record[offset[3]].start[31:0];
+      8'h12, 8'h1A: read_value = {16'd0, record[offset[3]].start[47:32]};
+      8'h13, 8'h1B: read_value = record[offset[3]].finish[31:0];
+      8'h14, 8'h1C: read_value = {16'd0, record[offset[3]].finish[47:32]};
+      8'h15, 8'h1D: read_value = {27'd0, half[offset[3]], record[offset[3]].closed,
+                                  record[offset[3]].invalid, record[offset[3]].extended};
+      8'h20: read_value = 32'(older.tau);
+      8'h21: read_value = 32'(older.delay);
+      8'h22: read_value = 32'(older.nfov);
+      8'h23: read_value = 32'(older.energy_low);
+      8'h24: read_value = 32'(older.energy_high);
+      default: read_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      reg_ready <= 1'b0;
+    else begin
+      reg_ready <= reg_valid && !reg_ready && (reg_addr[19:8] == BASE[19:8]);
+      if (reg_valid && !reg_ready)
+        reg_rdata <= reg_write ? '0 : read_value;
+    end
+  end
+
+endmodule
