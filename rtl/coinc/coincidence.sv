@@ -10,10 +10,18 @@ module coincidence
   input  logic                      item_valid,
   output logic                      item_ready,
   input  merged_item_t              item,
+  input  logic                      item_flush,
 
   output logic                      opener_valid,
   input  logic                      opener_ready,
   output opener_t                   opener,
+  output logic                      opener_segment,
+
+  output logic                      front_valid,
+  output logic [31:0]               front_stamp,
+  output logic [3:0]                front_module,
+  output logic [23:0]               front_coarse_hi,
+  output logic                      front_segment,
 
   output logic                      prompt_valid,
   output prompt_t                   prompt,
@@ -45,13 +53,15 @@ module coincidence
 
   logic advance;
   logic opener_full;
+  logic flush_wait;
 
-  assign advance = !opener_full;
+  assign advance = !opener_full && !flush_wait;
   assign item_ready = !reset && advance;
 
   // input stage, with the settings of the item's own frame
   logic         a_valid;
   merged_item_t a_item;
+  logic         a_flush;
   logic [9:0]   a_tau;
   logic [2:0]   a_nfov;
 
@@ -72,12 +82,14 @@ module coincidence
     end
     if (advance) begin
       a_item <= item;
+      a_flush <= item_flush;
       a_tau  <= input_cfg.tau;
       a_nfov <= input_nfov;
     end
   end
 
   // window state
+  logic         segment;
   logic         window_open;
   logic [31:0]  open_stamp;
   logic [3:0]   open_module;
@@ -94,6 +106,7 @@ module coincidence
   // decision stage; both window tests are prepared one cycle ahead
   logic         b_valid;
   merged_item_t b_item;
+  logic         b_flush;
   logic [9:0]   b_tau;
   logic [2:0]   b_nfov;
   logic         b_within_kept;
@@ -105,8 +118,10 @@ module coincidence
   logic b_opens;
   logic b_member;
 
+  // a flushed item closes the open window whatever its time, because times on either
+  // side of a flush are never compared
   always_comb begin
-    b_within = window_open && (b_after_open ? b_within_new : b_within_kept);
+    b_within = window_open && !b_flush && (b_after_open ? b_within_new : b_within_kept);
     b_closes = b_valid && window_open && !b_within;
     b_opens  = b_valid && b_item.single && !b_within;
     b_member = b_valid && b_item.single && b_within;
@@ -120,11 +135,34 @@ module coincidence
     end
     if (advance) begin
       b_item        <= a_item;
+      b_flush       <= a_flush;
       b_tau         <= a_tau;
       b_nfov        <= a_nfov;
       b_within_kept <= in_window(a_item.stamp, open_stamp, open_tau);
       b_within_new  <= in_window(a_item.stamp, b_item.stamp, b_tau);
       b_after_open  <= b_opens;
+    end
+  end
+
+  // segment and last item; the first item after a reset starts segment 0 without a toggle,
+  // as the delay line does
+  logic         last_valid;
+  logic [31:0]  last_stamp;
+  logic [3:0]   last_module;
+  logic [23:0]  last_coarse_hi;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      segment    <= 1'b0;
+      last_valid <= 1'b0;
+    end else if (advance && b_valid) begin
+      if (b_flush && last_valid) segment <= !segment;
+      last_valid <= 1'b1;
+    end
+    if (advance && b_valid) begin
+      last_stamp     <= b_item.stamp;
+      last_module    <= b_item.module_id;
+      last_coarse_hi <= b_item.coarse_hi;
     end
   end
 
@@ -163,6 +201,7 @@ module coincidence
   // outcomes
   logic    closed_valid;
   opener_t closed_opener;
+  logic    closed_segment;
   logic    close_empty;
   logic    close_prompt;
   logic    close_reject;
@@ -192,6 +231,7 @@ module coincidence
       closed_opener.block     <= open_crystal[10:5];
       closed_opener.empty     <= members == 2'd0;
       closed_opener.coarse_hi <= open_coarse_hi;
+      closed_segment          <= segment;
       prompt.event_bits.module_a  <= open_module;
       prompt.event_bits.crystal_a <= open_crystal;
       prompt.event_bits.delta     <= member_delta;
@@ -206,6 +246,7 @@ module coincidence
 
   // opener queue towards the estimator; one slot stays free for the record in flight
   opener_t opener_slots [OPENER_SLOTS];
+  logic [OPENER_SLOTS-1:0] slot_segment;
   logic [$clog2(OPENER_SLOTS)-1:0] opener_head;
   logic [$clog2(OPENER_SLOTS)-1:0] opener_tail;
   logic [$clog2(OPENER_SLOTS):0]   opener_count;
@@ -214,6 +255,7 @@ module coincidence
   assign opener_pop   = opener_valid && opener_ready;
   assign opener_valid = opener_count != '0;
   assign opener       = opener_slots[opener_head];
+  assign opener_segment = slot_segment[opener_head];
   assign opener_full  = opener_count >= ($clog2(OPENER_SLOTS)+1)'(OPENER_SLOTS - 1);
 
   always_ff @(posedge clock) begin
@@ -227,7 +269,47 @@ module coincidence
       opener_count <= opener_count + $bits(opener_count)'(closed_valid)
                                    - $bits(opener_count)'(opener_pop);
     end
-    if (closed_valid) opener_slots[opener_tail] <= closed_opener;
+    if (closed_valid) begin
+      opener_slots[opener_tail] <= closed_opener;
+      slot_segment[opener_tail] <= closed_segment;
+    end
+  end
+
+  // A flushed item waits until every opener before it has left. The segment bit of the
+  // front and of the queued openers then never spans more than two segments, so a segment
+  // without openers cannot be skipped and alias the one after it.
+  assign flush_wait = b_valid && b_flush && (opener_count != '0 || closed_valid);
+
+  // Front: the oldest opener not yet transferred, else the open window, else the last item.
+  // Every later opener comes from an item at or after the last one, so the value stays a
+  // lower bound in the cycle after it is registered.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      front_valid <= 1'b0;
+    end else begin
+      front_valid <= last_valid;
+    end
+    if (opener_count != '0) begin
+      front_stamp     <= opener.stamp;
+      front_module    <= opener.module_id;
+      front_coarse_hi <= opener.coarse_hi;
+      front_segment   <= opener_segment;
+    end else if (closed_valid) begin
+      front_stamp     <= closed_opener.stamp;
+      front_module    <= closed_opener.module_id;
+      front_coarse_hi <= closed_opener.coarse_hi;
+      front_segment   <= closed_segment;
+    end else if (window_open) begin
+      front_stamp     <= open_stamp;
+      front_module    <= open_module;
+      front_coarse_hi <= open_coarse_hi;
+      front_segment   <= segment;
+    end else begin
+      front_stamp     <= last_stamp;
+      front_module    <= last_module;
+      front_coarse_hi <= last_coarse_hi;
+      front_segment   <= segment;
+    end
   end
 
   // counters

@@ -1,5 +1,5 @@
 ROOT := $(abspath ../..)
-BUILD := $(ROOT)/build/core_units/coinc
+BUILD ?= $(ROOT)/build/core_units/coinc
 SEEDS ?= 1 2 3 4
 NFOV_MAX ?= 3
 VERILATOR ?= verilator

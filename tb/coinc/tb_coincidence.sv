@@ -13,9 +13,16 @@ module tb_coincidence;
   logic         item_valid;
   logic         item_ready;
   merged_item_t item;
+  logic         item_flush;
   logic         opener_valid;
   logic         opener_ready;
   opener_t      opener;
+  logic         opener_segment;
+  logic         front_valid;
+  logic [31:0]  front_stamp;
+  logic [3:0]   front_module;
+  logic [23:0]  front_coarse_hi;
+  logic         front_segment;
   logic         prompt_valid;
   prompt_t      prompt;
   logic         passed_valid;
@@ -49,6 +56,7 @@ module tb_coincidence;
     logic [3:0]      module_id;
     logic            single;
     logic [10:0]     crystal;
+    logic            flush;
   } stimulus_t;
 
   typedef struct packed {
@@ -63,11 +71,16 @@ module tb_coincidence;
 
   stimulus_t   stimulus [$];
   opener_t     expect_openers [$];
+  int          expect_opener_segment [$];
+  int          expect_last_segment;
+  logic [55:0] expect_front_time;
+  logic [3:0]  expect_front_module;
   prompt_t     expect_prompts [$];
   logic [47:0] expect_passed [$];
   counts_t     expect_counts;
 
   opener_t     got_openers [$];
+  logic        got_opener_segment [$];
   prompt_t     got_prompts [$];
   logic [47:0] got_passed [$];
 
@@ -100,20 +113,27 @@ module tb_coincidence;
     int          tau_open;
     int          nfov_open;
     merged_item_t members [$];
+    int          segment;
+    bit          have_last;
     expect_openers.delete();
+    expect_opener_segment.delete();
     expect_prompts.delete();
     expect_passed.delete();
     expect_counts = '0;
     open = 0;
+    segment = 0;
+    have_last = 0;
     foreach (stimulus[index]) begin
       merged_item_t x;
       bit consumed;
+      bit flushed;
       x = to_item(stimulus[index]);
       consumed = 0;
+      flushed = stimulus[index].flush && have_last;
       if (open) begin
         logic [31:0] difference;
         difference = x.stamp - opener_item.stamp;
-        if (difference <= 32'(tau_open)) begin
+        if (!flushed && difference <= 32'(tau_open)) begin
           consumed = 1;
           if (x.single) members.push_back(x);
         end else begin
@@ -124,6 +144,7 @@ module tb_coincidence;
           record.empty = members.size() == 0;
           record.coarse_hi = opener_item.coarse_hi;
           expect_openers.push_back(record);
+          expect_opener_segment.push_back(segment);
           expect_counts.openers++;
           if (members.size() == 0) expect_counts.empty++;
           else if (members.size() > 1) expect_counts.multiples++;
@@ -143,6 +164,8 @@ module tb_coincidence;
           open = 0;
         end
       end
+      if (flushed) segment++;
+      have_last = 1;
       if (!consumed && x.single) begin
         shadow_cfg_t cfg;
         cfg = settings_of(x.stamp);
@@ -156,14 +179,92 @@ module tb_coincidence;
       expect_counts.items++;
       if (x.single) expect_counts.singles++;
     end
+    expect_last_segment = segment;
+    if (open) begin
+      expect_front_time = {opener_item.coarse_hi, opener_item.stamp};
+      expect_front_module = opener_item.module_id;
+    end else if (stimulus.size() != 0) begin
+      expect_front_time = stimulus[stimulus.size() - 1].ext[55:0];
+      expect_front_module = stimulus[stimulus.size() - 1].module_id;
+    end
   endtask
 
   // monitors
   always @(posedge clock) begin
     if (!reset) begin
-      if (opener_valid && opener_ready) got_openers.push_back(opener);
+      if (opener_valid && opener_ready) begin
+        got_openers.push_back(opener);
+        got_opener_segment.push_back(opener_segment);
+      end
       if (prompt_valid) got_prompts.push_back(prompt);
       if (passed_valid) got_passed.push_back(passed_coarse);
+    end
+  end
+
+  // front: the segment of each presented front is counted from its bit changes, and every
+  // opener must be at or after the newest front of its own segment seen up to its transfer
+  function automatic bit key_older(logic [55:0] time_a, logic [3:0] module_a,
+                                   logic [55:0] time_b, logic [3:0] module_b);
+    return time_a < time_b || (time_a == time_b && module_a < module_b);
+  endfunction
+
+  int          front_epoch;
+  bit          front_seen;
+  logic [55:0] front_max_time [int];
+  logic [3:0]  front_max_module [int];
+  int          front_errors;
+  int          cover_front_checked = 0;
+  int          cover_flush_window = 0;
+  int          cover_flush_wait = 0;
+
+  task automatic clear_front_checks();
+    front_epoch = 0;
+    front_seen = 0;
+    front_max_time.delete();
+    front_max_module.delete();
+    front_errors = 0;
+  endtask
+
+  always @(posedge clock) begin
+    if (!reset) begin
+      if (dut.b_valid && dut.b_flush && dut.window_open && dut.advance) cover_flush_window++;
+      if (dut.flush_wait) cover_flush_wait++;
+      if (front_valid) begin
+        logic [55:0] presented;
+        presented = {front_coarse_hi, front_stamp};
+        if (front_seen && front_segment != front_epoch[0]) front_epoch++;
+        if (!front_seen && front_segment != 1'b0) begin
+          if (front_errors < 5) $display("first front of segment bit %0d", front_segment);
+          front_errors++;
+        end
+        front_seen = 1;
+        if (!front_max_time.exists(front_epoch) ||
+            key_older(front_max_time[front_epoch], front_max_module[front_epoch],
+                      presented, front_module)) begin
+          front_max_time[front_epoch] = presented;
+          front_max_module[front_epoch] = front_module;
+        end
+      end
+      if (opener_valid && opener_ready && got_openers.size() < expect_opener_segment.size()) begin
+        int segment;
+        segment = expect_opener_segment[got_openers.size()];
+        if (front_seen && segment < front_epoch) begin
+          if (front_errors < 5)
+            $display("opener %0d of segment %0d after a front of segment %0d",
+                     got_openers.size(), segment, front_epoch);
+          front_errors++;
+        end else if (front_max_time.exists(segment)) begin
+          cover_front_checked++;
+          if (key_older({opener.coarse_hi, opener.stamp}, opener.module_id,
+                        front_max_time[segment], front_max_module[segment])) begin
+            if (front_errors < 5)
+              $display("opener %0d at %h/%0d is older than the front %h/%0d of its segment %0d",
+                       got_openers.size(), {opener.coarse_hi, opener.stamp}, opener.module_id,
+                       front_max_time[segment], front_max_module[segment], segment);
+            front_errors++;
+          end
+        end
+      end
     end
   end
 
@@ -187,6 +288,7 @@ module tb_coincidence;
         if (random_below(100) >= gap_percent) begin
           item_valid = 1'b1;
           item = to_item(stimulus[index]);
+          item_flush = stimulus[index].flush;
         end
       end
       #1 taken = item_valid && item_ready;
@@ -195,6 +297,7 @@ module tb_coincidence;
       if (taken) begin
         index++;
         item_valid = 1'b0;
+        item_flush = 1'b0;
       end
     end
     repeat (20) @(negedge clock);
@@ -216,9 +319,12 @@ module tb_coincidence;
     reset = 1'b1;
     item_valid = 1'b0;
     repeat (4) @(negedge clock);
+    reference();
+    clear_front_checks();
     // the first item is offered in the first cycle after the reset ends
     reset = 1'b0;
     got_openers.delete();
+    got_opener_segment.delete();
     got_prompts.delete();
     got_passed.delete();
   endtask
@@ -232,6 +338,8 @@ module tb_coincidence;
     int errors;
     errors = 0;
     reference();
+    for (int wait_cycles = 0; opener_valid && wait_cycles < 1000; wait_cycles++)
+      @(negedge clock);
     reg_read(20'h04000, got.openers);
     reg_read(20'h04001, got.empty);
     reg_read(20'h04002, got.prompts);
@@ -257,11 +365,24 @@ module tb_coincidence;
       errors++;
     end else begin
       foreach (expect_openers[index])
-        if (got_openers[index] != expect_openers[index]) begin
-          if (errors < 5) $display("%s: opener %0d is %p, expected %p", name, index,
-                                   got_openers[index], expect_openers[index]);
+        if (got_openers[index] != expect_openers[index] ||
+            got_opener_segment[index] != expect_opener_segment[index][0]) begin
+          if (errors < 5) $display("%s: opener %0d is %p segment %0d, expected %p segment %0d",
+                                   name, index, got_openers[index], got_opener_segment[index],
+                                   expect_openers[index], expect_opener_segment[index]);
           errors++;
         end
+    end
+    if (front_errors != 0) begin
+      $display("%s: %0d front errors", name, front_errors);
+      errors++;
+    end
+    if (!front_valid || opener_valid || front_epoch != expect_last_segment ||
+        {front_coarse_hi, front_stamp} != expect_front_time || front_module != expect_front_module) begin
+      $display("%s: final front %0d %h/%0d of segment %0d, expected %h/%0d of segment %0d", name,
+               front_valid, {front_coarse_hi, front_stamp}, front_module, front_epoch,
+               expect_front_time, expect_front_module, expect_last_segment);
+      errors++;
     end
     if (got_prompts.size() != expect_prompts.size()) begin
       $display("%s: %0d prompts, expected %0d", name, got_prompts.size(), expect_prompts.size());
@@ -295,13 +416,18 @@ module tb_coincidence;
   // directed cases
   longint unsigned base_time = 64'h0000_0012_FFFF_FFC0;
 
-  task automatic add(int offset, int module_id, bit single = 1, int crystal = 100);
+  task automatic add(int offset, int module_id, bit single = 1, int crystal = 100, bit flush = 0);
     stimulus_t s;
     s.ext = base_time + longint'(offset);
     s.module_id = 4'(module_id);
     s.single = single;
     s.crystal = 11'(crystal);
+    s.flush = flush;
     stimulus.push_back(s);
+  endtask
+
+  task automatic add_flush(int offset, int module_id, bit single = 1, int crystal = 100);
+    add(offset, module_id, single, crystal, 1);
   endtask
 
   task automatic set_settings(int tau, int nfov);
@@ -393,23 +519,69 @@ module tb_coincidence;
     frame_bus.boundary = 32'(base_time + 1000);
     add(900, 2); add(960, 10); add(1100, 5); add(1160, 13); add(1400, 2); add(1590, 12);
     directed("frame boundary settings", 4, 2, 1, 0, 1);
+
+    // flushes
+    set_settings(128, 3);
+    add(0, 2); add(40, 10); add_flush(60, 11);
+    directed("flush closes an open window", 2, 1, 1, 0, 0);
+
+    add(0, 2); add(40, 10); add_flush(-3000, 5); add(-2950, 13);
+    directed("flush with the time going back", 2, 0, 2, 0, 0);
+
+    add(0, 2); add(200, 0, 0); add_flush(210, 9, 0); add(220, 3); add(230, 11);
+    directed("flush with no window open", 2, 1, 1, 0, 0);
+
+    add(0, 2); add_flush(0, 2);
+    directed("flush at the opener's own key", 2, 2, 0, 0, 0);
+
+    add_flush(0, 2); add(40, 10);
+    directed("flush on the first item after reset", 1, 0, 1, 0, 0);
+
+    // estimator stalls keep openers queued across the flushes; the token segment has no
+    // opener, so a front that skipped it would alias the segment after it
+    stall_percent = 80;
+    add(0, 2); add(40, 10); add_flush(50, 3); add_flush(60, 11); add_flush(70, 4, 0);
+    add_flush(80, 12); add(90, 4); add_flush(100, 6); add(110, 14);
+    directed("back-to-back flushes", 5, 2, 3, 0, 0);
+
+    add(0, 2); add(10, 10); add(20, 11); add_flush(30, 3, 0); add_flush(40, 5, 0);
+    add_flush(50, 7, 0); add(60, 1); add(70, 9);
+    directed("back-to-back flushed tokens", 2, 0, 1, 1, 0);
+    stall_percent = 0;
   endtask
 
   // random streams against the reference
-  task automatic random_stream(int count, int tau, int nfov, int boundary_at);
+  // a flush comes alone or in a burst, and the time may jump either way across it
+  task automatic random_stream(int count, int tau, int nfov, int boundary_at,
+                               int flush_permille = 0);
     longint unsigned ext;
     int last_module;
+    int burst;
     stimulus.delete();
     ext = base_time - longint'(random_below(200000));
     last_module = 0;
+    burst = 0;
     for (int index = 0; index < count; index++) begin
       stimulus_t s;
       int gap;
       int choice;
+      s.flush = 1'b0;
+      if (burst > 0) begin
+        s.flush = 1'b1;
+        burst--;
+      end else if (flush_permille > 0 && (index == 0 ? random_below(2) == 0
+                                                      : random_below(1000) < flush_permille)) begin
+        s.flush = 1'b1;
+        burst = random_below(4) == 0 ? random_below(4) : 0;
+      end
       choice = random_below(100);
       if (choice < 25) gap = 0;
       else if (choice < 70) gap = random_below(tau + 2);
       else gap = random_below(4 * tau + 600);
+      if (s.flush && random_below(2) == 0) begin
+        ext = base_time + longint'(random_below(4000000)) - 64'd2000000;
+        gap = 1;
+      end
       if (gap == 0 && last_module == 15) gap = 1;
       ext += longint'(gap);
       s.ext = ext;
@@ -436,6 +608,7 @@ module tb_coincidence;
     frame_bus = '0;
     item_valid = 1'b0;
     item = '0;
+    item_flush = 1'b0;
     reg_valid = 1'b0;
     reg_write = 1'b0;
     reg_address = '0;
@@ -468,13 +641,19 @@ module tb_coincidence;
       gap_percent = random_below(3) * 20;
       stall_percent = random_below(3) * 30;
       random_stream(3000, 1 + random_below(512), random_below(8),
-                    random_below(2) ? int'(random_below(3000)) : -1);
+                    random_below(2) ? int'(random_below(3000)) : -1, 4);
       apply_reset();
       drive_stimulus();
       name = $sformatf("random seed %0d run %0d", seed, run);
       check_run(name, -1, 0, 0, 0, 0);
     end
 
+    $display("openers checked against a front %0d, flushes closing a window %0d, cycles waiting at a flush %0d",
+             cover_front_checked, cover_flush_window, cover_flush_wait);
+    if (cover_front_checked < 1000 || cover_flush_window == 0 || cover_flush_wait == 0) begin
+      $display("FAIL coverage of the flush and front checks");
+      failed_count++;
+    end else passed_count++;
     $display("%0d passed, %0d failed", passed_count, failed_count);
     if (failed_count != 0) $fatal(1);
     $finish;
