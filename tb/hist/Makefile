@@ -1,0 +1,68 @@
+ROOT := $(abspath ../..)
+BUILD ?= $(ROOT)/build/hist
+VERILATOR ?= verilator
+IVERILOG ?= iverilog
+VVP ?= vvp
+YOSYS ?= yosys
+NEXTPNR ?= nextpnr-ecp5
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+
+PACKAGES := $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/eth/eth_pkg.sv $(ROOT)/rtl/hist/hist_pkg.sv
+DEVICE := $(ROOT)/rtl/hist/hist_bank.sv $(ROOT)/rtl/hist/hist_reader.sv $(ROOT)/rtl/hist/hist_device.sv
+HIST := $(DEVICE) $(ROOT)/rtl/hist/hist_control.sv $(ROOT)/rtl/hist/hist_unit.sv
+COMMON := $(ROOT)/rtl/common/async_fifo.sv $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/handshake_word.sv \
+  $(ROOT)/rtl/common/reset_sync.sv
+SRAM := $(ROOT)/rtl/sram/sram_port.sv $(ROOT)/rtl/sram/sram_pins.sv $(ROOT)/rtl/sram/sram_interface.sv
+PRIMITIVES := $(ROOT)/sim/ecp5/OFS1P3DX.v $(ROOT)/sim/ecp5/IFS1P3DX.v $(ROOT)/sim/ecp5/TRELLIS_IO.v \
+  $(ROOT)/sim/ecp5/ODDRX1F.v
+MODEL := $(ROOT)/sim/sram/zbt_sram.sv
+TB := $(ROOT)/tb/hist/hist_tb.sv
+SOURCES := $(PACKAGES) $(HIST) $(COMMON) $(SRAM) $(PRIMITIVES) $(MODEL) $(TB)
+
+# four-state run in Icarus
+test: $(SOURCES)
+	@mkdir -p $(BUILD)
+	$(IVERILOG) -g2012 -o $(BUILD)/hist_tb.vvp -s hist_tb $(SOURCES) 2>&1 | { grep -v "sorry: constant selects" || true; }
+	$(VVP) -n $(BUILD)/hist_tb.vvp > $(BUILD)/test.log 2>&1; status=$$?; tail -3 $(BUILD)/test.log; exit $$status
+	@grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(BUILD)/test.log | tail -1 | grep -q " 0 failed$$"
+
+test-verilator: $(SOURCES)
+	@mkdir -p $(BUILD)/verilator
+	$(VERILATOR) --binary --timing -j 8 --Mdir $(BUILD)/verilator --top-module hist_tb -Wno-fatal -Wno-lint \
+	  -Wno-style --timescale 1ps/1ps -O2 $(ROOT)/tb/hist/lint.vlt $(SOURCES) > $(BUILD)/verilate.log 2>&1 \
+	  || { tail -40 $(BUILD)/verilate.log; exit 1; }
+	$(BUILD)/verilator/Vhist_tb > $(BUILD)/test_verilator.log 2>&1; status=$$?; tail -3 $(BUILD)/test_verilator.log; \
+	  exit $$status
+	@grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(BUILD)/test_verilator.log | tail -1 | grep -q " 0 failed$$"
+
+lint:
+	$(VERILATOR) --lint-only -Wall --timescale 1ps/1ps --top-module hist_unit $(ROOT)/tb/hist/lint.vlt \
+	  $(PACKAGES) $(HIST) $(COMMON)
+	$(VERILATOR) --lint-only -Wall --timescale 1ps/1ps --top-module sram_interface $(ROOT)/tb/hist/lint.vlt \
+	  $(SRAM) $(PRIMITIVES)
+
+# one port with its four banks, out of context a third faster than the sram clock
+$(BUILD)/hist_port_ooc.json: $(PACKAGES) $(DEVICE) $(ROOT)/rtl/sram/sram_port.sv $(ROOT)/tb/hist/hist_port_ooc.sv
+	@mkdir -p $(BUILD)
+	$(YOSYS) -q -l $(BUILD)/yosys_port.log -p "read_slang $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/hist/hist_pkg.sv \
+	  $(DEVICE) $(ROOT)/rtl/sram/sram_port.sv $(ROOT)/tb/hist/hist_port_ooc.sv --top hist_port_ooc; \
+	  synth_ecp5 -nowidelut -top hist_port_ooc -json $@; tee -o $(BUILD)/port_utilization.txt stat"
+
+timing: $(BUILD)/hist_port_ooc.json
+	$(NEXTPNR) --85k --package CABGA554 --speed 8 --out-of-context --seed $(SEED) --json $< \
+	  --pre-pack $(ROOT)/tb/hist/ooc_clocks.py --report $(BUILD)/port_report_$(SEED).json \
+	  --log $(BUILD)/port_nextpnr_$(SEED).log
+
+timing-seeds: $(BUILD)/hist_port_ooc.json
+	@status=0; for seed in $(SEEDS); do \
+	  $(NEXTPNR) --85k --package CABGA554 --speed 8 --out-of-context --seed $$seed --json $< \
+	    --pre-pack $(ROOT)/tb/hist/ooc_clocks.py --log $(BUILD)/port_nextpnr_$$seed.log > /dev/null 2>&1 \
+	    & done; wait; \
+	for seed in $(SEEDS); do \
+	  line=$$(grep "Max frequency for clock" $(BUILD)/port_nextpnr_$$seed.log | tail -1); \
+	  echo "seed $$seed: $${line:-no timing report}"; \
+	  echo "$$line" | grep -q PASS || status=1; \
+	done; exit $$status
+
+.PHONY: test test-verilator lint timing timing-seeds
