@@ -4,10 +4,10 @@ ABS_BUILD = $(abspath $(BUILD))
 export TMPDIR ?= /tmp
 
 .PHONY: test pins refmodel-test model-test stats-short unit-tests tools-test \
-        model stats-long clean
+        synth pack model stats-long clean
 
 # the CI subset, run by .ci/run
-test: pins refmodel-test model-test stats-short unit-tests tools-test
+test: pins refmodel-test model-test stats-short unit-tests tools-test pack
 	@echo "test: every check passed"
 
 pins:
@@ -30,9 +30,21 @@ unit-tests:
 	$(MAKE) -C tb/cond test
 	$(MAKE) -C tb/listmode test
 	$(MAKE) -C tb/eth test
+	$(MAKE) -C tb/estimator test
+	$(MAKE) -C tb/frame test
+	$(MAKE) -C tb/hist test
 
 tools-test:
 	python3 tests/tools/run_tests.py --build $(ABS_BUILD)/tools/tests
+
+# whole clinical image: synthesis, then packing onto the device cells
+synth:
+	flow/synth.sh 0 3 $(BUILD)/synth/clinical
+
+pack: synth
+	python3 tools/io_check.py $(BUILD)/synth/clinical/pet_top.json constraints/pins.lpf constraints/clocks.lpf --top pet_top
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(BUILD)/synth/clinical/pet_top.json \
+	  --lpf constraints/pins.lpf --lpf constraints/clocks.lpf --pack-only --log $(BUILD)/synth/clinical/pack.log
 
 # outside CI
 model:

@@ -1,0 +1,415 @@
+module pet_top #(
+  parameter int IMAGE = 0,
+  parameter int NFOV_MAX = 3
+) (
+  input  logic        ref_clock,
+  input  logic        board_reset_n,
+  input  logic [15:0] link_in,
+  output logic [3:0]  lane_out,
+
+  output logic        sram_a_clock,
+  output logic        sram_a_ce_n,
+  output logic        sram_a_we_n,
+  output logic        sram_a_oe_n,
+  output logic [18:0] sram_a_address,
+  inout  wire  [35:0] sram_a_data,
+
+  output logic        sram_b_clock,
+  output logic        sram_b_ce_n,
+  output logic        sram_b_we_n,
+  output logic        sram_b_oe_n,
+  output logic [18:0] sram_b_address,
+  inout  wire  [35:0] sram_b_data,
+
+  input  logic        rgmii_rxc,
+  input  logic        rgmii_rx_ctl,
+  input  logic [3:0]  rgmii_rxd,
+  output logic        rgmii_txc,
+  output logic        rgmii_tx_ctl,
+  output logic [3:0]  rgmii_txd,
+  output logic        phy_mdc,
+  inout  wire         phy_mdio,
+  output logic        phy_reset_n,
+
+  output logic        frame_pulse,
+  output logic        error_led,
+  output logic [15:0] link_led
+);
+
+  import pet_pkg::*;
+
+  localparam int LINKS = 16;
+  localparam int SIDE_LINKS = 8;
+
+  // clocks and resets
+  logic       edge_clock_left;
+  logic       link_left_clock;
+  logic       edge_clock_right;
+  logic       link_right_clock;
+  logic       core_clock;
+  logic       sram_clock;
+  logic       sram_clock_shifted;
+  logic       eth_tx_clock;
+  logic       eth_tx_clock_90;
+  logic       eth_rx_clock;
+  logic       reset_link_left;
+  logic       reset_link_right;
+  logic       reset_core;
+  logic       reset_sram;
+  logic       reset_eth_tx;
+  logic       reset_eth_rx;
+  logic       board_reset_core;
+  logic [3:0] pll_locked;
+  logic [4:0] reset_request;
+  logic       acquire;
+
+  clock_reset clocks (
+    .ref_clock, .board_reset_n, .eth_rx_clock, .reset_request,
+    .edge_clock_left, .link_left_clock, .edge_clock_right, .link_right_clock,
+    .core_clock, .sram_clock, .sram_clock_shifted, .eth_tx_clock, .eth_tx_clock_90,
+    .reset_link_left, .reset_link_right, .reset_core, .reset_sram, .reset_eth_tx,
+    .reset_eth_rx, .board_reset_core, .pll_locked
+  );
+
+  // register bus
+  localparam int TARGET_CONTROL = 0;
+  localparam int TARGET_FRAME = 1;
+  localparam int TARGET_LINK_LEFT = 2;
+  localparam int TARGET_LINK_RIGHT = 3;
+  localparam int TARGET_CONDITIONING = 4;
+  localparam int TARGET_MERGE = 5;
+  localparam int TARGET_COINCIDENCE = 6;
+  localparam int TARGET_ESTIMATOR = 7;
+  localparam int TARGET_HISTOGRAM = 8;
+  localparam int TARGET_LISTMODE = 9;
+  localparam int TARGETS = 10;
+
+  logic                bus_valid;
+  logic                bus_write;
+  logic [19:0]         bus_address;
+  logic [31:0]         bus_wdata;
+  logic                bus_ready;
+  logic [31:0]         bus_rdata;
+  logic [TARGETS-1:0]  target_select;
+  logic [TARGETS-1:0]  target_valid;
+  logic                target_write;
+  logic [19:0]         target_address;
+  logic [31:0]         target_wdata;
+  logic [TARGETS-1:0]  target_ready;
+  logic [31:0]         target_rdata [TARGETS];
+
+  always_comb begin
+    target_select = '0;
+    if (bus_address[19:16] == 4'h1)
+      target_select[TARGET_CONDITIONING] = 1'b1;
+    else if (bus_address[19:16] == 4'h0)
+      case (bus_address[15:12])
+        4'h0: target_select[bus_address[11:8] == 4'h0 ? TARGET_CONTROL : TARGET_FRAME] = 1'b1;
+        4'h1: target_select[bus_address[7] ? TARGET_LINK_RIGHT : TARGET_LINK_LEFT] = 1'b1;
+        4'h2: target_select[TARGET_CONDITIONING] = 1'b1;
+        4'h3: target_select[TARGET_MERGE] = 1'b1;
+        4'h4: target_select[TARGET_COINCIDENCE] = 1'b1;
+        4'h5: target_select[TARGET_ESTIMATOR] = 1'b1;
+        4'h6: target_select[TARGET_HISTOGRAM] = 1'b1;
+        4'h7: target_select[TARGET_LISTMODE] = 1'b1;
+        default: ;
+      endcase
+  end
+
+  register_fabric #(.TARGETS(TARGETS)) fabric (
+    .clock(core_clock), .reset(reset_core),
+    .master_valid(bus_valid), .master_write(bus_write), .master_address(bus_address),
+    .master_wdata(bus_wdata), .master_ready(bus_ready), .master_rdata(bus_rdata),
+    .target_select, .target_valid, .target_write, .target_address, .target_wdata,
+    .target_ready, .target_rdata
+  );
+
+  control_regs #(.IMAGE(IMAGE), .NFOV_MAX(NFOV_MAX)) control (
+    .clock(core_clock), .board_reset(board_reset_core),
+    .reg_valid(target_valid[TARGET_CONTROL]), .reg_write(target_write),
+    .reg_address(target_address[7:0]), .reg_wdata(target_wdata),
+    .reg_ready(target_ready[TARGET_CONTROL]), .reg_rdata(target_rdata[TARGET_CONTROL]),
+    .pll_locked, .acquire, .reset_request
+  );
+
+  // link receivers, eight on each side
+  logic [LINKS-1:0] lane_valid;
+  logic [LINKS-1:0] lane_ready;
+  fifo_word_t       lane_word [LINKS];
+  logic [LINKS-1:0] rx_newest_update;
+  logic [32:0]      rx_newest [LINKS];
+  logic [LINKS-1:0] link_locked;
+  logic [LINKS-1:0] link_live;
+  logic [6:0]       link_tap [LINKS];
+  logic [8:0]       link_fifo_level [LINKS];
+  logic [LINKS-1:0] counter_read;
+  logic [LINKS-1:0] counter_valid;
+  logic [31:0]      counter_value [LINKS];
+  logic [2:0]       counter_select [2];
+  logic [7:0]       lane_timeout [2];
+
+  for (genvar link = 0; link < LINKS; link++) begin : link_rx
+    localparam int SIDE = link / SIDE_LINKS;
+    logic [71:0] data;
+
+    link_receiver receiver (
+      .clock(SIDE == 0 ? link_left_clock : link_right_clock),
+      .edge_clock(SIDE == 0 ? edge_clock_left : edge_clock_right),
+      .reset(SIDE == 0 ? reset_link_left : reset_link_right),
+      .pin(link_in[link]),
+      .lane_timeout(lane_timeout[SIDE]),
+      .locked(link_locked[link]), .live(link_live[link]), .tap(link_tap[link]),
+      .fifo_level(link_fifo_level[link]),
+      .counter_select(counter_select[SIDE]), .counter_read(counter_read[link]),
+      .counter_valid(counter_valid[link]), .counter_value(counter_value[link]),
+      .core_clock, .core_reset(reset_core),
+      .lane_valid(lane_valid[link]), .lane_ready(lane_ready[link]), .lane_data(data),
+      .rx_newest_update(rx_newest_update[link]), .rx_newest(rx_newest[link])
+    );
+
+    assign lane_word[link] = fifo_word_t'(data);
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : link_bus
+    localparam int FIRST = side * SIDE_LINKS;
+    logic [31:0] side_counter_value [SIDE_LINKS];
+    logic [6:0]  side_tap [SIDE_LINKS];
+    logic [8:0]  side_fifo_level [SIDE_LINKS];
+
+    for (genvar index = 0; index < SIDE_LINKS; index++) begin : slice
+      assign side_counter_value[index] = counter_value[FIRST + index];
+      assign side_tap[index] = link_tap[FIRST + index];
+      assign side_fifo_level[index] = link_fifo_level[FIRST + index];
+    end
+
+    link_registers #(.LINKS(SIDE_LINKS)) registers (
+      .core_clock, .core_reset(reset_core),
+      .reg_valid(target_valid[TARGET_LINK_LEFT + side]), .reg_write(target_write),
+      .reg_timeout(target_address[8]), .reg_link(target_address[6:4]),
+      .reg_index(target_address[3:0]), .reg_wdata(target_wdata[7:0]),
+      .reg_ready(target_ready[TARGET_LINK_LEFT + side]),
+      .reg_rdata(target_rdata[TARGET_LINK_LEFT + side]),
+      .link_clock(side == 0 ? link_left_clock : link_right_clock),
+      .link_reset(side == 0 ? reset_link_left : reset_link_right),
+      .lane_timeout(lane_timeout[side]), .counter_select(counter_select[side]),
+      .counter_read(counter_read[FIRST +: SIDE_LINKS]),
+      .counter_valid(counter_valid[FIRST +: SIDE_LINKS]),
+      .counter_value(side_counter_value),
+      .locked(link_locked[FIRST +: SIDE_LINKS]), .live(link_live[FIRST +: SIDE_LINKS]),
+      .tap(side_tap), .fifo_level(side_fifo_level)
+    );
+  end
+
+  // conditioning
+  frame_bus_t       frame_bus;
+  logic [LINKS-1:0] lane_in_merge;
+  logic [LINKS-1:0] item_valid;
+  logic [LINKS-1:0] item_ready;
+  lane_item_t       item [LINKS];
+
+  conditioning_array conditioning (
+    .clock(core_clock), .reset(reset_core), .board_reset(board_reset_core),
+    .frame_bus, .acquire, .lane_in_merge,
+    .word_valid(lane_valid), .word_ready(lane_ready), .word(lane_word),
+    .item_valid, .item_ready, .item,
+    .reg_valid(target_valid[TARGET_CONDITIONING]), .reg_write(target_write),
+    .reg_address(target_address), .reg_wdata(target_wdata),
+    .reg_ready(target_ready[TARGET_CONDITIONING]), .reg_rdata(target_rdata[TARGET_CONDITIONING])
+  );
+
+  // merge
+  logic         merged_valid;
+  logic         merged_ready;
+  merged_item_t merged;
+  logic         merged_flush;
+  logic         merge_frame_closed;
+  logic [31:0]  rx_newest_time [LINKS];
+
+  for (genvar link = 0; link < LINKS; link++) begin : newest
+    assign rx_newest_time[link] = rx_newest[link][31:0];
+  end
+
+  merge merge_tree (
+    .clock(core_clock), .reset(reset_core), .board_reset(board_reset_core), .frame_bus,
+    .item_valid, .item_ready, .item,
+    .rx_valid(rx_newest_update), .rx_newest(rx_newest_time),
+    .merged_valid, .merged_ready, .merged, .merged_flush,
+    .lane_in_merge, .frame_closed(merge_frame_closed),
+    .reg_valid(target_valid[TARGET_MERGE]), .reg_write(target_write),
+    .reg_address(target_address), .reg_wdata(target_wdata),
+    .reg_ready(target_ready[TARGET_MERGE]), .reg_rdata(target_rdata[TARGET_MERGE])
+  );
+
+  assign link_led = lane_in_merge;
+
+  // prompt coincidence
+  logic        front_valid;
+  logic [31:0] front_stamp;
+  logic [3:0]  front_module;
+  logic [23:0] front_coarse_hi;
+  logic        front_segment;
+  logic        opener_segment;
+  logic         coincidence_ready;
+  logic         estimator_merged_ready;
+  logic         opener_valid;
+  logic         opener_ready;
+  opener_t      opener;
+  logic         prompt_valid;
+  prompt_t      prompt;
+  logic         passed_valid;
+  logic [47:0]  passed_coarse;
+
+  // the merged stream goes to coincidence and the delay line together
+  assign merged_ready = coincidence_ready && estimator_merged_ready;
+
+  coincidence #(.NFOV_MAX(NFOV_MAX)) coincidence_unit (
+    .clock(core_clock), .reset(reset_core), .frame_bus,
+    .item_valid(merged_valid && estimator_merged_ready), .item_ready(coincidence_ready), .item(merged),
+    .item_flush(merged_flush),
+    .opener_valid, .opener_ready, .opener, .opener_segment,
+    .front_valid, .front_stamp, .front_module, .front_coarse_hi, .front_segment,
+    .prompt_valid, .prompt, .passed_valid, .passed_coarse,
+    .reg_valid(target_valid[TARGET_COINCIDENCE]), .reg_write(target_write),
+    .reg_address(target_address), .reg_wdata(target_wdata),
+    .reg_ready(target_ready[TARGET_COINCIDENCE]), .reg_rdata(target_rdata[TARGET_COINCIDENCE])
+  );
+
+  // list mode, on the right edge clock
+  listmode_output listmode (
+    .core_clock, .reset_core, .lane_clock(link_right_clock), .edge_clock(edge_clock_right),
+    .reset_lane(reset_link_right),
+    .prompt_valid, .prompt, .passed_valid, .passed_coarse,
+    .reg_valid(target_valid[TARGET_LISTMODE]), .reg_write(target_write),
+    .reg_address(target_address), .reg_wdata(target_wdata),
+    .reg_ready(target_ready[TARGET_LISTMODE]), .reg_rdata(target_rdata[TARGET_LISTMODE]),
+    .lane_pins(lane_out)
+  );
+
+  // ethernet
+  logic [7:0] rx_data;
+  logic       rx_valid;
+  logic       rx_error;
+  logic [7:0] tx_data;
+  logic       tx_valid;
+  logic                       readout_request_valid;
+  logic                       readout_request_ready;
+  eth_pkg::readout_request_t  readout_request;
+  logic                       readout_data_valid;
+  logic                       readout_data_ready;
+  eth_pkg::readout_word_t     readout_data;
+  logic                       readout_reset;
+
+  eth_rgmii rgmii (
+    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
+    .eth_rx_clock, .rx_data, .rx_valid, .rx_error,
+    .eth_tx_clock, .eth_tx_clock_90, .tx_data, .tx_valid
+  );
+
+  eth_unit ethernet (
+    .eth_rx_clock, .reset_eth_rx, .rx_data, .rx_valid, .rx_error,
+    .eth_tx_clock, .reset_eth_tx, .tx_data, .tx_valid,
+    .core_clock, .reset_core,
+    .reg_valid(bus_valid), .reg_write(bus_write), .reg_address(bus_address), .reg_wdata(bus_wdata),
+    .reg_ready(bus_ready), .reg_rdata(bus_rdata),
+    .readout_request_valid, .readout_request, .readout_request_ready,
+    .readout_data_valid, .readout_data_ready, .readout_data, .readout_reset
+  );
+
+  // phy management is left to the host software: reset released with the board
+  assign phy_mdc = 1'b0;
+  assign phy_mdio = 1'bz;
+  assign phy_reset_n = board_reset_n;
+
+  // frame controller
+  logic         swap_ready;
+  logic         current_half;
+  logic [55:0]  boundary_time;
+  logic         boundary_extended;
+  logic [18:0]  frame_tag;
+  logic         pending_fence_valid;
+  logic         pending_fence_parity;
+  logic [18:0]  pending_fence_tag;
+  logic         sram_in_reset;
+  logic         fence_issued;
+  logic         boundary_passed;
+  logic         estimator_overflow;
+
+  frame_controller #(.NFOV_MAX(NFOV_MAX)) frames (
+    .clock(core_clock), .reset(reset_core),
+    .core_in_reset(reset_core), .swap_ready, .current_half,
+    .merged_valid, .merged_ready, .merged_item(merged),
+    .boundary_passed, .estimator_overflow,
+    .frame_bus, .boundary_time, .boundary_extended, .frame_tag, .frame_pulse,
+    .reg_valid(target_valid[TARGET_FRAME]), .reg_write(target_write),
+    .reg_addr(target_address), .reg_wdata(target_wdata),
+    .reg_ready(target_ready[TARGET_FRAME]), .reg_rdata(target_rdata[TARGET_FRAME])
+  );
+
+  // delay line and estimator
+  logic [7:0]  bank_valid;
+  logic [7:0]  bank_ready;
+  hist_cmd_t   bank_command [0:7];
+
+  estimator delayed_window (
+    .clock(core_clock), .reset(reset_core),
+    .merged_valid(merged_valid && coincidence_ready), .merged_ready(estimator_merged_ready),
+    .merged_item(merged), .merged_flush,
+    .opener_valid, .opener_ready, .opener, .opener_segment,
+    .front_valid, .front_stamp, .front_module, .front_coarse_hi, .front_segment,
+    .frame_bus, .boundary_time, .frame_tag,
+    .pending_fence_valid, .pending_fence_parity, .pending_fence_tag, .sram_in_reset,
+    .fence_issued, .boundary_passed, .overflow(estimator_overflow),
+    .bank_valid, .bank_ready, .bank_command,
+    .reg_valid(target_valid[TARGET_ESTIMATOR]), .reg_write(target_write),
+    .reg_addr(target_address), .reg_wdata(target_wdata),
+    .reg_ready(target_ready[TARGET_ESTIMATOR]), .reg_rdata(target_rdata[TARGET_ESTIMATOR])
+  );
+
+  // histogram banks and sram ports
+  hist_pkg::access_t port_access [2];
+  logic [35:0]       port_read_data [2];
+
+  hist_unit #(.NFOV_MAX(NFOV_MAX)) histogram (
+    .core_clock, .reset_core, .board_reset_core, .sram_clock, .reset_sram,
+    .fence_issued, .fence_issued_parity(frame_bus.parity_before), .fence_issued_tag(frame_tag),
+    .bank_valid, .bank_ready, .bank_command,
+    .pending_fence_valid, .pending_fence_parity, .pending_fence_tag, .sram_in_reset,
+    .boundary_time(boundary_time[47:0]), .boundary_extended, .swap_ready, .current_half,
+    .readout_request_valid, .readout_request_ready, .readout_request,
+    .readout_data_valid, .readout_data_ready, .readout_data, .readout_reset,
+    .reg_valid(target_valid[TARGET_HISTOGRAM]), .reg_write(target_write),
+    .reg_addr(target_address), .reg_wdata(target_wdata),
+    .reg_ready(target_ready[TARGET_HISTOGRAM]), .reg_rdata(target_rdata[TARGET_HISTOGRAM]),
+    .port_access, .port_read_data
+  );
+
+  sram_interface sram_a (
+    .clock(sram_clock), .clock_shifted(sram_clock_shifted), .reset(reset_sram),
+    .access_valid(port_access[0].valid), .access_write(port_access[0].write),
+    .access_address(port_access[0].address), .access_data(port_access[0].data),
+    .read_data(port_read_data[0]),
+    .sram_address(sram_a_address), .sram_clock(sram_a_clock), .sram_ce_n(sram_a_ce_n),
+    .sram_we_n(sram_a_we_n), .sram_oe_n(sram_a_oe_n), .sram_data(sram_a_data)
+  );
+
+  sram_interface sram_b (
+    .clock(sram_clock), .clock_shifted(sram_clock_shifted), .reset(reset_sram),
+    .access_valid(port_access[1].valid), .access_write(port_access[1].write),
+    .access_address(port_access[1].address), .access_data(port_access[1].data),
+    .read_data(port_read_data[1]),
+    .sram_address(sram_b_address), .sram_clock(sram_b_clock), .sram_ce_n(sram_b_ce_n),
+    .sram_we_n(sram_b_we_n), .sram_oe_n(sram_b_oe_n), .sram_data(sram_b_data)
+  );
+
+  // status pins
+  logic error_seen;
+
+  always_ff @(posedge core_clock)
+    if (board_reset_core)
+      error_seen <= 1'b0;
+    else if (estimator_overflow || sram_in_reset)
+      error_seen <= 1'b1;
+
+  assign error_led = error_seen;
+
+endmodule
