@@ -10,26 +10,22 @@ module frame_controller
   input  logic         reset,
 
   input  logic         core_in_reset,
-  input  logic         sram_reset,
-  input  logic         eth_reset,
-  input  logic [1:0]   half_cleared,
-  output logic [1:0]   clear_request,
+
+  // swap state of the histogram unit
+  input  logic         swap_ready,
+  input  logic         current_half,
 
   input  logic         merged_valid,
   input  logic         merged_ready,
   input  merged_item_t merged_item,
 
-  input  logic         fence_issued,
   input  logic         boundary_passed,
   input  logic         estimator_overflow,
 
   output frame_bus_t   frame_bus,
   output logic [55:0]  boundary_time,
+  output logic         boundary_extended,
   output logic [18:0]  frame_tag,
-  output logic         pending_fence_valid,
-  output logic         pending_fence_parity,
-  output logic [18:0]  pending_fence_tag,
-  output logic         sram_in_reset,
   output logic         frame_pulse,
 
   input  logic         reg_valid,
@@ -44,13 +40,6 @@ module frame_controller
   localparam logic [9:0]  TAU_LIMIT = 10'd512;
   localparam logic [55:0] ARM_WINDOW = 56'd1 << 30;
   localparam logic [55:0] COMMIT_MARGIN = 56'd1 << 23;
-
-  typedef enum logic [1:0] {
-    HALF_CLEAR    = 2'd0,
-    HALF_ACCUM    = 2'd1,
-    HALF_READOUT  = 2'd2,
-    HALF_CLEARING = 2'd3
-  } half_state_e;
 
   typedef enum logic [1:0] {
     IDLE  = 2'd0,
@@ -68,19 +57,14 @@ module frame_controller
     logic        closed;
   } frame_record_t;
 
-  // levels from the sram and eth domains
-  logic       sram_synced;
-  logic       eth_synced;
-  logic [1:0] cleared_synced;
+  // swap state, sampled together so that the pair is always one snapshot
+  logic swap_seen;
+  logic current_seen;
 
-  sync_bits #(.WIDTH(4)) level_sync (
-    .clock(clock),
-    .reset(reset),
-    .data_in({half_cleared, eth_reset, sram_reset}),
-    .data_out({cleared_synced, eth_synced, sram_synced})
-  );
-
-  assign sram_in_reset = sram_synced;
+  always_ff @(posedge clock) begin
+    swap_seen <= swap_ready;
+    current_seen <= current_half;
+  end
 
   // settings: pending copy written by the host, newer latched at commit, older in force
   shadow_cfg_t pending;
@@ -112,13 +96,13 @@ module frame_controller
   logic            explicit_valid;
   logic [31:0]     frame_length;
   logic            armed;
+  logic            passed;
   logic            parity;
   logic            gate_active;
   logic [31:0]     frame_number;
   logic            first_seen;
   logic [GATE_TIMEOUT_LOG2:0] quiet;
   logic            late_sticky;
-  logic            refused_sticky;
   logic [47:0]     boundary_seen;
 
   logic [55:0] boundary_fine;
@@ -141,13 +125,8 @@ module frame_controller
     reached <= ahead[55] || (ahead == 0);
   end
 
-  // halves
-  half_state_e   half [0:1];
+  // frame log, one record per half
   frame_record_t record [0:1];
-  logic [1:0]    dirty;
-  logic          fence_valid;
-  logic          fence_parity;
-  logic [18:0]   fence_tag;
   logic          boundary_crossed;
   logic [$clog2(PULSE_CYCLES + 1)-1:0] pulse_count;
 
@@ -170,21 +149,15 @@ module frame_controller
       frame_length <= 32'd2500000;
       explicit_valid <= 1'b0;
       armed <= 1'b0;
+      passed <= 1'b0;
       parity <= 1'b0;
       gate_active <= 1'b0;
       frame_number <= '0;
       first_seen <= 1'b0;
       quiet <= '0;
       late_sticky <= 1'b0;
-      refused_sticky <= 1'b0;
-      half[0] <= HALF_ACCUM;
-      half[1] <= HALF_CLEARING;
-      clear_request <= 2'b10;
-      record[0] <= '{number: 32'd0, start: 48'd0, finish: 48'd0, extended: 1'b0, invalid: 1'b1,
-                     closed: 1'b0};
+      record[0] <= '0;
       record[1] <= '0;
-      dirty <= 2'b00;
-      fence_valid <= 1'b0;
       boundary_crossed <= 1'b0;
       pulse_count <= '0;
     end else begin
@@ -203,35 +176,19 @@ module frame_controller
           8'h05: pending.nfov <= (reg_wdata > 32'(NFOV_MAX)) ? 3'(NFOV_MAX) : reg_wdata[2:0];
           8'h06: pending.energy_low <= reg_wdata[9:0];
           8'h07: pending.energy_high <= reg_wdata[9:0];
-          8'h08:
-            for (int h = 0; h < 2; h++)
-              if (reg_wdata[h]) begin
-                // a half is acknowledged only while it waits for the host
-                if (half[h] == HALF_READOUT && !cleared_synced[h]) begin
-                  half[h] <= HALF_CLEARING;
-                  clear_request[h] <= 1'b1;
-                end else
-                  refused_sticky <= 1'b1;
-              end
-          8'h09: begin
-            if (reg_wdata[12]) refused_sticky <= 1'b0;
-            if (reg_wdata[13]) late_sticky <= 1'b0;
-          end
+          8'h09: if (reg_wdata[13]) late_sticky <= 1'b0;
           default: ;
         endcase
       end
 
-      // a half is clear once the sram side reports it; the request then drops
-      for (int h = 0; h < 2; h++)
-        if (half[h] == HALF_CLEARING && clear_request[h] && cleared_synced[h]) begin
-          half[h] <= HALF_CLEAR;
-          clear_request[h] <= 1'b0;
-        end
+      // the histogram unit decides the half of the frame in progress
+      if (!armed)
+        parity <= current_seen;
 
       // the first item starts frame 0
       if (item_seen && !first_seen) begin
         first_seen <= 1'b1;
-        record[0].start <= item_time[55:8];
+        record[parity].start <= item_time[55:8];
         if (frame_length != 0) begin
           next_boundary <= item_time[55:8] + 48'(frame_length);
           state <= WAIT;
@@ -273,27 +230,32 @@ module frame_controller
             gate_active <= 1'b0;
             state <= WAIT;
           end else if (!settled) begin
-          end else if (!too_close && half[!parity] == HALF_CLEAR && !cleared_synced[!parity]) begin
-            // commit: the settings written so far take effect at this boundary
+          end else if (!too_close && swap_seen && current_seen == parity) begin
+            // commit into the half that the histogram unit reports clear
             armed <= 1'b1;
             gate_active <= 1'b0;
             newer <= pending;
-            half[!parity] <= HALF_ACCUM;
             record[!parity] <= '{number: frame_number + 1'b1, start: next_boundary, finish: 48'd0,
-                                 extended: 1'b0, invalid: dirty[!parity], closed: 1'b0};
-            dirty[!parity] <= 1'b0;
+                                 extended: 1'b0, invalid: 1'b0, closed: 1'b0};
             boundary_crossed <= 1'b0;
             state <= ARMED;
           end else if (too_close || quiet[GATE_TIMEOUT_LOG2]) begin
-            // the half is not clear in time: the frame goes on and the gate lets the stream pass
+            // no swap in time: the frame goes on and the gate lets the stream pass
             gate_active <= 1'b0;
             state <= WAIT;
           end
-        ARMED:
-          if (boundary_passed) begin
+        ARMED: begin
+          if (boundary_passed)
+            passed <= 1'b1;
+
+          // the boundary retires only once the histogram unit has taken the fence and moved
+          // to the newer half, which also holds boundary_time and boundary_extended for as
+          // long as that unit samples them
+          if ((boundary_passed || passed) && current_seen != parity) begin
             armed <= 1'b0;
+            passed <= 1'b0;
             older <= newer;
-            parity <= !parity;
+            parity <= current_seen;
             frame_number <= frame_number + 1'b1;
             record[parity].finish <= next_boundary;
             record[parity].closed <= 1'b1;
@@ -307,26 +269,15 @@ module frame_controller
             end else
               state <= IDLE;
           end
+        end
         default: state <= IDLE;
       endcase
 
-      // the fence closes the half of the frame before the boundary
-      if (fence_issued && armed) begin
-        fence_valid <= 1'b1;
-        fence_parity <= parity;
-        fence_tag <= frame_number[18:0];
-        if (half[parity] == HALF_ACCUM)
-          half[parity] <= HALF_READOUT;
-      end
-
-      // a reset overlapping a frame's accumulation or readout marks it
-      for (int h = 0; h < 2; h++) begin
-        if (half[h] == HALF_ACCUM && (core_in_reset || sram_synced || estimator_overflow))
-          record[h].invalid <= 1'b1;
-        if (half[h] == HALF_READOUT && (sram_synced || eth_synced))
-          record[h].invalid <= 1'b1;
-        if (half[h] == HALF_CLEARING && sram_synced)
-          dirty[h] <= 1'b1;
+      // a core reset or an estimator overflow marks every frame taking data
+      if (first_seen && (core_in_reset || estimator_overflow)) begin
+        record[parity].invalid <= 1'b1;
+        if (armed)
+          record[!parity].invalid <= 1'b1;
       end
 
       // a pulse as the live stream crosses the committed boundary
@@ -353,12 +304,8 @@ module frame_controller
   end
 
   assign boundary_time = boundary_fine;
+  assign boundary_extended = record[parity].extended;
   assign frame_tag = frame_number[18:0];
-  assign pending_fence_valid = fence_valid
-                               && (half[fence_parity] == HALF_READOUT
-                                   || half[fence_parity] == HALF_CLEARING);
-  assign pending_fence_parity = fence_parity;
-  assign pending_fence_tag = fence_tag;
 
   // register reads
   logic [31:0] read_value;
@@ -374,9 +321,8 @@ module frame_controller
       8'h05: read_value = 32'(pending.nfov);
       8'h06: read_value = 32'(pending.energy_low);
       8'h07: read_value = 32'(pending.energy_high);
-      8'h09: read_value = {17'd0, explicit_valid, late_sticky, refused_sticky, fence_parity,
-                           pending_fence_valid, half[1], half[0], 1'b0, state, gate_active, armed,
-                           parity};
+      8'h09: read_value = {14'd0, passed, current_seen, swap_seen, explicit_valid, late_sticky,
+                           8'd0, state, gate_active, armed, parity};
       8'h0A: read_value = newest[39:8];
       8'h0B: read_value = {16'd0, newest[55:40]};
       8'h0C: read_value = next_boundary[31:0];
@@ -387,8 +333,8 @@ module frame_controller
       8'h12, 8'h1A: read_value = {16'd0, record[offset[3]].start[47:32]};
       8'h13, 8'h1B: read_value = record[offset[3]].finish[31:0];
       8'h14, 8'h1C: read_value = {16'd0, record[offset[3]].finish[47:32]};
-      8'h15, 8'h1D: read_value = {27'd0, half[offset[3]], record[offset[3]].closed,
-                                  record[offset[3]].invalid, record[offset[3]].extended};
+      8'h15, 8'h1D: read_value = {29'd0, record[offset[3]].closed, record[offset[3]].invalid,
+                                  record[offset[3]].extended};
       8'h20: read_value = 32'(older.tau);
       8'h21: read_value = 32'(older.delay);
       8'h22: read_value = 32'(older.nfov);

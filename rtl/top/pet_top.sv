@@ -334,8 +334,9 @@ module pet_top #(
   logic         boundary_passed;
   logic         estimator_overflow;
 
+  // the frame controller follows the histogram unit's swap state, which only the board reset clears
   frame_controller #(.NFOV_MAX(NFOV_MAX)) frames (
-    .clock(core_clock), .reset(reset_core),
+    .clock(core_clock), .reset(board_reset_core),
     .core_in_reset(reset_core), .swap_ready, .current_half,
     .merged_valid, .merged_ready, .merged_item(merged),
     .boundary_passed, .estimator_overflow,
@@ -374,7 +375,7 @@ module pet_top #(
     .fence_issued, .fence_issued_parity(frame_bus.parity_before), .fence_issued_tag(frame_tag),
     .bank_valid, .bank_ready, .bank_command,
     .pending_fence_valid, .pending_fence_parity, .pending_fence_tag, .sram_in_reset,
-    .boundary_time(boundary_time[47:0]), .boundary_extended, .swap_ready, .current_half,
+    .boundary_time(boundary_time[55:8]), .boundary_extended, .swap_ready, .current_half,
     .readout_request_valid, .readout_request_ready, .readout_request,
     .readout_data_valid, .readout_data_ready, .readout_data, .readout_reset,
     .reg_valid(target_valid[TARGET_HISTOGRAM]), .reg_write(target_write),

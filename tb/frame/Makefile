@@ -1,8 +1,8 @@
 ROOT := $(abspath ../..)
-BUILD := $(ROOT)/build/estimator/frame
+BUILD ?= $(ROOT)/build/frame
 VERILATOR ?= verilator
 VFLAGS := --binary --timing --timescale 1ns/1ps -j 0 -Wno-fatal -Wno-lint -Wno-style -O2 -CFLAGS -O2
-RTL := $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/frame/frame_controller.sv
+RTL ?= $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/frame/frame_controller.sv
 SOURCES := $(RTL) frame_tb.sv
 
 test: $(BUILD)/Vframe_tb

@@ -19,23 +19,17 @@ module frame_tb;
   logic         clock = 0;
   logic         reset = 1;
   logic         core_in_reset = 0;
-  logic         sram_reset = 0;
-  logic         eth_reset = 0;
-  logic [1:0]   half_cleared = 0;
-  logic [1:0]   clear_request;
+  logic         swap_ready;
+  logic         current_half;
   logic         merged_valid = 0;
   logic         merged_ready = 1;
   merged_item_t merged_item;
-  logic         fence_issued = 0;
   logic         boundary_passed = 0;
   logic         estimator_overflow = 0;
   frame_bus_t   frame_bus;
   logic [55:0]  boundary_time;
+  logic         boundary_extended;
   logic [18:0]  frame_tag;
-  logic         pending_fence_valid;
-  logic         pending_fence_parity;
-  logic [18:0]  pending_fence_tag;
-  logic         sram_in_reset;
   logic         frame_pulse;
   logic         reg_valid = 0;
   logic         reg_write = 0;
@@ -49,38 +43,170 @@ module frame_tb;
 
   always #5 clock = !clock;
 
-  // sram side: clears a half on request and answers with a level, four-phase
-  int clear_delay = 20;
-  bit clear_enabled = 1;
-  always @(posedge clock)
-    for (int h = 0; h < 2; h++) begin
-      static int wait_count [2] = '{0, 0};
-      if (clear_request[h] && !half_cleared[h] && clear_enabled) begin
-        wait_count[h]++;
-        if (wait_count[h] >= clear_delay) begin
-          half_cleared[h] <= 1;
-          wait_count[h] = 0;
-        end
-      end else if (!clear_request[h])
-        half_cleared[h] <= 0;
-    end
+  // estimator: issues the fence once the stream is past the boundary, then reports the
+  // boundary passed, as a level or as a single cycle
+  logic        fence_issued = 0;
+  logic        fence_issued_parity = 0;
+  logic [18:0] fence_issued_tag = 0;
+  int          fences = 0;
+  longint      newest = 0;
+  bit          fenced = 0;
+  bit          passed_once = 0;
+  bit          passed_pulse = 0;
 
-  // estimator: issues the fence once the stream is past the boundary, then passes it
-  int fences = 0;
-  longint newest = 0;
-  bit fenced = 0;
   always @(posedge clock) begin
     fence_issued <= 0;
     if (!frame_bus.armed) begin
       boundary_passed <= 0;
       fenced = 0;
+      passed_once = 0;
     end else if (newest >= longint'(boundary_time) + 5000) begin
       if (!fenced) begin
         fence_issued <= 1;
+        fence_issued_parity <= frame_bus.parity_before;
+        fence_issued_tag <= frame_tag;
         fenced = 1;
         fences++;
+      end else if (passed_pulse) begin
+        boundary_passed <= !passed_once;
+        passed_once = 1;
       end else
         boundary_passed <= 1;
+    end
+  end
+
+  // histogram side: the swap state as the histogram unit keeps it
+  typedef enum logic [1:0] {FREE, FENCING, READOUT, CLEARING} control_e;
+
+  control_e    control = FREE;
+  bit          current = 0;
+  bit          initialized = 0;
+  int          init_count = 0;
+  int          fence_latency = 3;
+  bit          latency_random = 1;
+  int          drain_delay = 5;
+  int          clear_delay = 20;
+  bit          clear_hold = 0;
+  bit          acknowledge_request = 0;
+  bit          acknowledge_refused = 0;
+  bit          side_reset_request = 0;
+  bit          agreement_checked = 1;
+
+  int          delivery = 0;
+  bit          delivering = 0;
+  bit          delivery_parity;
+  logic [18:0] delivery_tag;
+  int          drain_count = 0;
+  int          clear_count = 0;
+  bit          taken = 0;
+  bit          armed_previous = 0;
+  longint      committed_boundary = 0;
+  int          fences_taken = 0;
+  int          fence_violations = 0;
+  int          disagreements = 0;
+  int          bad_commits = 0;
+  int          moved_boundaries = 0;
+  longint      taken_boundary = 0;
+  bit          taken_extended = 0;
+  logic [18:0] taken_tag = 0;
+  int          armed_at_take = 0;
+
+  assign swap_ready = control == FREE && initialized;
+  assign current_half = current;
+
+  always @(posedge clock) begin
+    // the two units agree on the half: the current half is the one before an armed
+    // boundary until the histogram unit takes its fence, and the newer one after
+    if (agreement_checked && !reset) begin
+      if (frame_bus.armed && taken ? current == frame_bus.parity_before
+                                   : current != frame_bus.parity_before) begin
+        disagreements++;
+        if (disagreements <= 5)
+          $display("FAIL: halves disagree at %0t: current %0d, parity before %0d, armed %0d",
+                   $time, current, frame_bus.parity_before, frame_bus.armed);
+      end
+    end
+
+    // a commit goes only into the half reported clear
+    armed_previous <= frame_bus.armed;
+    if (frame_bus.armed && !armed_previous) begin
+      committed_boundary = longint'(boundary_time);
+      if (!(control == FREE && initialized && !taken && current == frame_bus.parity_before)) begin
+        bad_commits++;
+        $display("FAIL: commit at %0t with the next half not clear", $time);
+      end
+    end
+    if (!frame_bus.armed)
+      taken = 0;
+
+    // fences reach the controller a few cycles after the estimator issues them
+    if (fence_issued) begin
+      delivering = 1;
+      delivery = latency_random ? $urandom_range(1, 8) : fence_latency;
+      delivery_parity = fence_issued_parity;
+      delivery_tag = fence_issued_tag;
+    end
+    if (delivering) begin
+      if (delivery > 1)
+        delivery--;
+      else begin
+        delivering = 0;
+        taken_boundary = longint'(boundary_time[55:8]);
+        taken_extended = boundary_extended;
+        taken_tag = delivery_tag;
+        if (frame_bus.armed)
+          armed_at_take++;
+        if (longint'(boundary_time) != committed_boundary)
+          moved_boundaries++;
+        if (control == FREE && delivery_parity == current) begin
+          control <= FENCING;
+          current <= !delivery_parity;
+          drain_count = drain_delay;
+          taken = 1;
+          fences_taken++;
+        end else begin
+          fence_violations++;
+          $display("FAIL: fence of half %0d refused at %0t", delivery_parity, $time);
+        end
+      end
+    end
+
+    // drain, host acknowledge and clear
+    acknowledge_refused <= 0;
+    if (control == FENCING) begin
+      if (drain_count > 1)
+        drain_count--;
+      else
+        control <= READOUT;
+    end
+    if (acknowledge_request) begin
+      acknowledge_request = 0;
+      if (control == READOUT) begin
+        control <= CLEARING;
+        clear_count = clear_delay;
+      end else
+        acknowledge_refused <= 1;
+    end
+    if (control == CLEARING) begin
+      if (clear_count > 1)
+        clear_count--;
+      else if (!clear_hold)
+        control <= FREE;
+    end
+
+    // the banks clear both halves after power-up
+    if (reset) begin
+      initialized <= 0;
+      init_count = 0;
+    end else if (init_count < 50)
+      init_count++;
+    else
+      initialized <= 1;
+
+    if (side_reset_request) begin
+      side_reset_request = 0;
+      control <= FREE;
+      current <= 0;
     end
   end
 
@@ -131,21 +257,26 @@ module frame_tb;
     repeat (cycles) @(posedge clock);
   endtask
 
-  task automatic acknowledge(input int half);
-    write_register(8'h08, 32'(1 << half));
+  // the host acknowledges the half it has read, as the readout request does
+  task automatic acknowledge();
+    for (int i = 0; i < 40 && control == FENCING; i++)
+      @(negedge clock);
+    @(negedge clock);
+    acknowledge_request = 1;
+    idle(2);
   endtask
 
-  function automatic logic [1:0] half_state(input logic [31:0] status, input int half);
-    return half ? status[9:8] : status[7:6];
-  endfunction
-
   task automatic acknowledge_waiting();
-    logic [31:0] status;
-    read_register(8'h09, status);
-    for (int h = 0; h < 2; h++)
-      if (half_state(status, h) == 2'd2)
-        acknowledge(h);
-    idle(40);
+    if (control == FENCING || control == READOUT)
+      acknowledge();
+    idle(clear_delay + 20);
+  endtask
+
+  task automatic check_fence(input longint boundary, input bit extended, input int tag,
+                             input string name);
+    check(taken_boundary == (boundary >> 8) && taken_extended == extended && taken_tag == 19'(tag),
+          $sformatf("%s: fence took boundary %0d extended %0d tag %0d, expected %0d %0d %0d", name,
+                    taken_boundary, taken_extended, taken_tag, boundary >> 8, extended, tag));
   endtask
 
   // pulse of a frame boundary crossing
@@ -167,6 +298,8 @@ module frame_tb;
     logic [31:0] status;
     longint start;
     longint boundary;
+    int fences_before;
+    bit half_before;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
 
@@ -174,11 +307,14 @@ module frame_tb;
     @(negedge clock);
     reset = 0;
 
-    // the power-up clear of half 1, and registers held at their limits
+    // no swap before the banks are initialized, and registers held at their limits
+    idle(10);
+    read_register(8'h09, status);
+    check(!status[15] && !status[16] && !frame_bus.parity_before,
+          $sformatf("status before initialization %08h", status));
     idle(60);
     read_register(8'h09, status);
-    check(half_state(status, 0) == 2'd1 && half_state(status, 1) == 2'd0,
-          $sformatf("halves after power-up %0d %0d", half_state(status, 0), half_state(status, 1)));
+    check(status[15] && !status[16], $sformatf("status after initialization %08h", status));
     write_register(8'h03, 5000);
     read_register(8'h03, value);
     check(value == 512, $sformatf("tau held at %0d", value));
@@ -191,6 +327,11 @@ module frame_tb;
     read_register(8'hFE, value);
     check(value == 0, "unused address reads zero");
 
+    // the acknowledge register is gone: it reads zero and a write changes nothing
+    write_register(8'h08, 3);
+    read_register(8'h08, value);
+    check(value == 0 && control == FREE, "offset 0x08 not inert");
+
     // frames of 100,000 coarse ticks from the first item
     write_register(8'h00, 100000);
     write_register(8'h03, 100);
@@ -201,7 +342,6 @@ module frame_tb;
     send(start);
     idle(3);
     read_register(8'h0C, value);
-    boundary = {16'd0, value} * 256 + ((start >> 8) & ~64'hFFFF_FFFF) * 256;
     boundary = ((start >> 8) + 100000) * 256;
     check(value == 32'(((start >> 8) + 100000)), $sformatf("first boundary %0d", value));
 
@@ -217,27 +357,26 @@ module frame_tb;
     check(frame_bus.older.tau == 128, $sformatf("older tau %0d before the boundary",
                                                 frame_bus.older.tau));
     check(!frame_bus.gate_active, "gate falls at commit");
+    check(!boundary_extended, "first boundary flagged extended");
 
     // a write after the commit waits for the boundary after
     write_register(8'h03, 200);
     idle(2);
     check(frame_bus.newer.tau == 100, "write after commit changed the committed boundary");
 
-    // the stream passes the boundary; the estimator fences and passes it
+    // the stream passes the boundary; the histogram unit takes the fence
     run_to(boundary + 20000, 20000);
-    idle(10);
+    idle(20);
     check(!frame_bus.armed, "boundary not retired after it passed");
     check(frame_bus.older.tau == 100 && frame_bus.parity_before == 1,
           "older settings and half after the boundary");
     check(pulses == 1, $sformatf("%0d frame pulses", pulses));
-    read_register(8'h09, status);
-    check(half_state(status, 0) == 2'd2 && half_state(status, 1) == 2'd1,
-          $sformatf("halves after the boundary %0d %0d", half_state(status, 0),
-                    half_state(status, 1)));
-    check(pending_fence_valid && pending_fence_parity == 0 && pending_fence_tag == 0,
-          "pending fence of half 0");
+    check(fences_taken == 1 && current == 1 && control == READOUT,
+          $sformatf("histogram side after the boundary: %0d fences, half %0d, state %s",
+                    fences_taken, current, control.name()));
+    check_fence(boundary, 0, 0, "first boundary");
     read_register(8'h15, value);
-    check(value[2] && value[1], "frame 0 closed and invalid (power-up contents)");
+    check(value[2] && !value[1] && !value[0], $sformatf("frame 0 record flags %0h", value));
     read_register(8'h13, value);
     check(value == 32'(boundary >> 8), "frame 0 finish");
     read_register(8'h19, value);
@@ -264,39 +403,30 @@ module frame_tb;
     check(value == 32'((boundary + length_fine) >> 8), $sformatf("postponed boundary %0d", value));
     read_register(8'h1D, value);
     check(value[0], "frame 1 not flagged extended");
-
-    // an acknowledge of a half that is not waiting is refused
-    acknowledge(1);
+    check(boundary_extended, "extended flag not offered to the histogram unit");
     read_register(8'h09, status);
-    check(status[12], "acknowledge of the accumulating half not refused");
-    write_register(8'h09, 32'h1000);
+    check(!status[15] && status[16] && status[12:5] == 0,
+          $sformatf("status while half 0 waits %08h", status));
 
-    // the host reads half 0 and acknowledges; an eth reset during the readout marks it
-    @(negedge clock);
-    eth_reset = 1;
-    idle(4);
-    @(negedge clock);
-    eth_reset = 0;
-    acknowledge(0);
-    idle(40);
-    check(!pending_fence_valid, "fence still pending after the clear");
+    // the host acknowledges half 0; the postponed boundary commits once it is clear and its
+    // fence carries the extended flag
+    acknowledge();
+    idle(clear_delay + 10);
     check(frame_bus.armed && boundary_time == 56'(boundary + length_fine),
           "postponed boundary not committed once the half was clear");
-    read_register(8'h1D, value);
-    check(!value[1], "an eth reset marked the accumulating frame");
-
-    // the postponed boundary commits once the half is clear
     boundary = boundary + length_fine;
     run_to(boundary + 20000, 20000);
-    idle(10);
+    idle(20);
     check(frame_bus.parity_before == 0 && frame_bus.older.tau == 200,
           "postponed boundary passed with the later setting");
+    check_fence(boundary, 1, 1, "postponed boundary");
+    check(!boundary_extended, "extended flag kept into the next frame");
     read_register(8'h1B, value);
     check(value == 32'(boundary >> 8), "extended frame keeps its true boundary");
     read_register(8'h10, value);
     check(value == 2, $sformatf("frame in half 0 is number %0d", value));
 
-    // a core reset during accumulation marks the frame in progress
+    // a core reset during accumulation marks the frame in progress only
     @(negedge clock);
     core_in_reset = 1;
     idle(3);
@@ -304,23 +434,76 @@ module frame_tb;
     core_in_reset = 0;
     read_register(8'h15, value);
     check(value[1], "core reset did not mark the frame in progress");
+    read_register(8'h1D, value);
+    check(!value[1], "core reset marked the closed frame");
 
-    // an sram reset during a readout marks the frame being read
+    // swap_ready stays low past the boundary because the clear is slow: the boundary is
+    // postponed, then committed when the clear ends, and the fence carries the flag
+    boundary = boundary + length_fine;
+    clear_hold = 1;
+    acknowledge();
+    check(control == CLEARING, "acknowledge of half 1 refused");
+    run_to(boundary - (64'd1 << 23) + 20000, 20000);
+    idle(5);
+    check(!frame_bus.armed && !swap_ready, "committed while the clear was running");
+    read_register(8'h0C, value);
+    check(value == 32'((boundary + length_fine) >> 8), $sformatf("slow clear: boundary %0d", value));
+    read_register(8'h15, value);
+    check(value[0] && value[1], $sformatf("slow clear: frame 2 flags %0h", value));
+    check(boundary_extended, "slow clear: extended flag not offered");
+    run_to(boundary + 20000, 20000);
+    idle(5);
+    check(!frame_bus.armed && frame_bus.parity_before == 0 && fences_taken == 2,
+          "slow clear: the stream passed the old boundary into a new frame");
+    clear_hold = 0;
+    idle(10);
+    check(frame_bus.armed && boundary_time == 56'(boundary + length_fine),
+          "slow clear: postponed boundary not committed when the clear ended");
+    boundary = boundary + length_fine;
+    run_to(boundary + 20000, 20000);
+    idle(20);
+    check_fence(boundary, 1, 2, "slow clear");
+    check(frame_bus.parity_before == 1 && frame_tag == 3, "slow clear: frame 3 not in half 1");
+
+    // a late fence and a one-cycle boundary_passed: the controller stays armed on the older
+    // half, with the boundary held, until the histogram unit has taken the fence
+    acknowledge();
+    idle(clear_delay + 10);
+    boundary = boundary + length_fine;
+    latency_random = 0;
+    fence_latency = 40;
+    passed_pulse = 1;
+    fences_before = fences;
+    run_to(boundary - 20000, 20000);
+    check(frame_bus.armed, "late fence: boundary not committed");
+    for (int i = 0; i < 100 && fences == fences_before; i++)
+      send(newest + 1000);
+    idle(20);
     read_register(8'h09, status);
-    check(half_state(status, 1) == 2'd2, "half 1 not waiting for the host");
-    read_register(8'h1D, value);
-    check(!value[1], "frame 1 already marked");
+    check(frame_bus.armed && frame_bus.parity_before == 1 && current == 1 && status[17]
+          && boundary_time == 56'(boundary),
+          $sformatf("late fence: retired early (status %08h)", status));
+    idle(30);
+    check(!frame_bus.armed && frame_bus.parity_before == 0 && current == 0,
+          "late fence: not retired after the fence was taken");
+    check_fence(boundary, 0, 3, "late fence");
+    latency_random = 1;
+    passed_pulse = 0;
+
+    // an estimator overflow marks the frame in progress only
+    read_register(8'h15, value);
+    check(!value[1], "frame 4 marked before the overflow");
     @(negedge clock);
-    sram_reset = 1;
-    idle(4);
+    estimator_overflow = 1;
     @(negedge clock);
-    sram_reset = 0;
+    estimator_overflow = 0;
+    read_register(8'h15, value);
+    check(value[1], "overflow did not mark the frame in progress");
     read_register(8'h1D, value);
-    check(value[1], "sram reset did not mark the frame being read");
-    check(sram_in_reset == 0, "sram reset level");
+    check(!value[1], "overflow marked the closed frame");
 
     // explicit boundary with no frame length: one boundary, then none
-    acknowledge(1);
+    acknowledge();
     idle(40);
     write_register(8'h00, 0);
     run_to(newest + 2 * length_fine, 40000);
@@ -336,7 +519,7 @@ module frame_tb;
     check(value == 32'(boundary >> 8), "explicit boundary scheduled");
     value[0] = frame_bus.parity_before;
     run_to(boundary + 40000, 40000);
-    idle(10);
+    idle(20);
     check(frame_bus.parity_before != value[0], "explicit boundary passed");
     read_register(8'h09, status);
     check(status[4:3] == 2'd0, "no boundary after an explicit one without a length");
@@ -348,10 +531,45 @@ module frame_tb;
     run_to(newest + 200000, 20000);
     read_register(8'h09, status);
     check(status[13], "late explicit boundary not flagged");
+    write_register(8'h09, 32'h2000);
+    read_register(8'h09, status);
+    check(!status[13], "late flag not cleared");
+
+    // the histogram unit is the authority on the current half: when it restarts in half 0
+    // while a boundary waits at the gate, the bus follows it before the commit
+    acknowledge_waiting();
+    fences_before = fences_taken;
+    boundary = ((newest >> 8) + 100000) * 256;
+    write_register(8'h01, 32'(boundary >> 8));
+    write_register(8'h02, 32'(boundary >> 40));
+    run_to(boundary + 20000, 20000);
+    idle(20);
+    check(frame_bus.parity_before == 1 && current == 1 && control == READOUT,
+          $sformatf("restart: frame not in half 1 (parity %0d, half %0d, state %s)",
+                    frame_bus.parity_before, current, control.name()));
+    boundary = ((newest >> 8) + 100000) * 256;
+    write_register(8'h01, 32'(boundary >> 8));
+    write_register(8'h02, 32'(boundary >> 40));
+    idle(5);
+    check(frame_bus.gate_active && !frame_bus.armed, "restart: boundary not at the gate");
+    agreement_checked = 0;
+    @(negedge clock);
+    side_reset_request = 1;
+    idle(4);
+    agreement_checked = 1;
+    idle(2);
+    check(frame_bus.parity_before == 0 && frame_bus.armed,
+          $sformatf("restart: bus did not follow the histogram unit's half (parity %0d, armed %0d)",
+                    frame_bus.parity_before, frame_bus.armed));
+    read_register(8'h19, value);
+    check(value == 32'(boundary >> 8), "restart: newer frame not logged in half 1");
+    run_to(boundary + 20000, 20000);
+    idle(20);
+    check(fences_taken == fences_before + 2 && frame_bus.parity_before == 1 && current == 1,
+          "restart: boundary not fenced from half 0");
 
     // a frame longer than 2^30 units is armed only within 2^30 of the newest time
     acknowledge_waiting();
-    write_register(8'h09, 32'h2000);
     write_register(8'h00, 32'd40000000);
     boundary = ((newest >> 8) + 40000000) * 256;
     write_register(8'h01, 32'(boundary >> 8));
@@ -363,6 +581,16 @@ module frame_tb;
     run_to(boundary - (64'd1 << 29), 5000000);
     idle(5);
     check(frame_bus.armed, "not armed within 2^30 of the newest time");
+
+    // invariants kept over the whole run
+    check(disagreements == 0, $sformatf("halves disagreed on %0d cycles", disagreements));
+    check(bad_commits == 0, $sformatf("%0d commits into a half not clear", bad_commits));
+    check(fence_violations == 0, $sformatf("%0d fences refused", fence_violations));
+    check(moved_boundaries == 0, $sformatf("boundary moved before %0d fences were taken",
+                                           moved_boundaries));
+    check(armed_at_take == fences_taken && fences_taken == fences,
+          $sformatf("%0d fences issued, %0d taken, %0d while armed", fences, fences_taken,
+                    armed_at_take));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
