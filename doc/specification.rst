@@ -275,3 +275,61 @@ third arriving meanwhile is dropped and counted. A register request repeating th
 sequence number, opcode, address and data of the last one that succeeded is answered
 from memory without a second bus access, so hosts must change the sequence number on
 every new request.
+
+Delay line and estimator
+------------------------
+
+The delay line is 8,192 entries of 36 bits in 16 EBR (module, block and a 25-bit stamp).
+Input stalls if the oldest entry ages past 2^23 units, and a full line drops singles and
+counts them rather than stalling the merged stream. The estimator compares each opener
+against a short buffer of delayed singles in four comparison slots, one opener and one
+delayed single per cycle at most. It needs a lower bound on the key of every opener
+not yet delivered (the coincidence front, which includes the openers still queued
+between the units) to release delayed singles through long stretches without openers.
+Both units carry a segment bit that toggles at every flush, so the two sides of a full
+outage are never compared.
+
+The parity fence is sent once every opener before the boundary has been evaluated. A
+fence carries the closing frame's number in its address field, so a bank recognises and
+ignores a repeated fence. The estimator sends the pending fence again after its own
+reset and when an sram reset ends. Increments offered during an sram reset are dropped
+and counted.
+
+Frame controller
+----------------
+
+A boundary is armed only within 2^30 units of the newest time, and commits only when the
+histogram unit reports the next half free (``swap_ready``), its ``current_half`` agrees
+with the frame bus, and the newest time is at least 2^23 units before the boundary.
+Otherwise the boundary moves on by one frame length and the frame is flagged extended.
+The gate drops after 2^16 quiet cycles. A committed boundary retires only after the
+estimator has passed it and the histogram unit has taken the fence, which also holds
+``boundary_time`` and ``boundary_extended`` stable until the histogram unit has sampled
+them. Settings are clamped at the register: ``tau`` to 512 units, ``delay`` to
+1,600,000 units and ``nfov`` to ``NFOV_MAX``.
+
+Histogram banks
+---------------
+
+Each SRAM port serves four banks on a fixed schedule of eight phases. Phases 0 to 3 are
+the read slots of banks 0 to 3 and phases 4 to 7 their write slots. A read slot carries
+the queue head's increment, else a clear write. A write slot carries the oldest computed
+write-back, else a clear write. A slot that its bank leaves unused carries the next
+readout read. A port therefore serves 50 M increments/s with every bank busy, a single
+hot bank 12.5 M/s, and a clear pass writes one word per cycle.
+
+The read latency is 8 sram cycles from a bank's decision to the data back at the bank
+(bank access register, port access register, output register, two device stages, input
+register, retiming register, receive register). The in-flight table holds 2 entries. An
+entry stays in the table 4 cycles after its write is issued, and a read returning for a
+bin with an entry in the table takes the entry's count (forwarding). The design never
+relies on the SRAM returning a word written in the same pipeline window.
+
+A bank that takes a fence drains its old-parity entries and then reports ready. The old
+half opens for readout when all eight banks are ready. The clear pass starts only after
+the host acknowledges the frame by number, and a bank reports its half clear only after
+its last clear write has landed. The swap state (current half, the fence or clear still
+owed, the per-bank half states and the last fence's frame number) is cleared only by the
+board reset, so a core or sram reset neither loses a fence nor blocks the next swap.
+After the board reset both halves are cleared before the first increment, because the
+SRAM contents at power-up are random.
