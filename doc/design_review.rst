@@ -26,7 +26,7 @@ row's status is *open* until that test exists and passes.
        watermark is the head's key, else the last passed key. Order is total on
        ``(time, module)``.
      - ``formal/murphi/merge.m``; top-level test ``negative_offsets``
-     - open
+     - open: model clean, top-level test not passing yet
    * - R2
      - Rejoin: a node has popped lane 1's single at 1,000 while the root emits 990, and
        lane 0 rejoins with 995. A lane with 3.5 us latency relocks and every head is
@@ -36,7 +36,7 @@ row's status is *open* until that test exists and passes.
        older than the tree front are dropped and counted as late. The rejoin completes
        when its watermark passes the front.
      - ``formal/murphi/merge.m``; top-level test ``relock_slowest_lane``
-     - open
+     - open: model clean, top-level test not passing yet
    * - R3
      - 64 M/s with 4 M true pairs/s, tau 4 ns: the estimator counts true pairs inside
        the delayed interval and is 12% high.
@@ -44,14 +44,14 @@ row's status is *open* until that test exists and passes.
      - Count only a delayed interval with exactly one single, accepted. Count openers
        and openers with an empty delayed interval. Estimate is count x ratio.
      - ``tests/stats`` randoms checks (uncorrelated and mixed, tau 1 and 4 ns)
-     - open
+     - met on the reference model (long statistical run); RTL comparison open
    * - R4
      - tau = 128 units: the live window admits same-tick singles, the delayed interval
        ``(t_a, t_a + tau]`` does not, 0.39% low.
      - serious
      - Both paths use the ``(time, module)`` order and the same closed upper bound.
      - ``tests/stats`` randoms checks at tau 1 and 4 ns; ``tests/model`` window cases
-     - open
+     - met on the reference model (long statistical run and directed model tests); RTL comparison open
    * - R5
      - An increment of an opener at B - 2 ns reaches its bank about 5 us after the
        boundary while the old half is being read and cleared. A short frame, a dropped
@@ -63,21 +63,21 @@ row's status is *open* until that test exists and passes.
        frame is extended and flagged. Frames overlapping a reset are flagged.
      - ``formal/murphi/histogram.m``; top-level tests ``short_frames``,
        ``dropped_datagram``, ``reset_during_readout``
-     - open
+     - open: model clean and histogram unit test passes, top-level tests not passing yet
    * - R6
      - A 1 s outage as one 32-bit interval wraps to 60.5 ms and is booked to the rejoin
        frame.
      - serious
      - Dead time per module per frame in coarse ticks, split at every boundary.
      - top-level test ``outage_across_frames``; ``tests/model`` dead-time case
-     - open
+     - open: directed model test passes, top-level test not passing yet
    * - R7
      - Bins keyed by the opener's block mix the lines of response ``(0:3, 8:40)`` and
        ``(8:3, 0:40)``.
      - serious
      - The bin orders blocks by the pair's first module.
      - ``tests/stats`` hot-block check; top-level test ``hot_block``
-     - open
+     - met on the reference model (hot-block run); top-level test open
    * - R8
      - A module whose singles are all outside the energy window advances its watermark
        only on markers, so the merge holds every lane for about 110 us.
@@ -93,13 +93,13 @@ row's status is *open* until that test exists and passes.
      - Valid bits on stored times. The front is unset after a core reset or with no
        lane live, and the first lane to join seeds it.
      - ``formal/murphi/merge.m``; top-level test ``full_outage``
-     - open
+     - open: model clean, top-level test not passing yet
    * - R10
      - SRAM A pins in bank 4 lie about 110 tiles from its bank-6 pins.
      - moderate
      - SRAM A in banks 6 and 7, SRAM B in banks 3, 2 and 4, lanes on bank 2 A/B pairs.
      - ``tools/pinplan.py`` checks and the pack run; SRAM budget from routed delays
-     - open
+     - open: pin plan check and pack pass, SRAM budget from routed delays not yet made
    * - R11
      - tau 1 ns with 90% of singles in pairs gives 26 M prompts/s against 24.75 M
        events/s of lane capacity.
@@ -126,7 +126,7 @@ row's status is *open* until that test exists and passes.
      - moderate
      - 256 entries of two 36-bit words in one EBR.
      - utilization of the first full place and route
-     - open
+     - open: synthesis maps each lane FIFO to one EBR (16 in all), full place and route not yet complete
    * - R15
      - 20% of singles in pairs, mean pair spread 0.5 ns, tau 4 ns: a delayed single
        whose partner fell just before the interval is counted, a case that the live
@@ -135,7 +135,7 @@ row's status is *open* until that test exists and passes.
      - The delayed stream runs the live window process, and only clear openers count
        in the bins and in the empty-interval total.
      - ``tests/stats`` case (c), current and older rule
-     - open
+     - met on the reference model (long statistical run, case c: current rule -0.057% +- 0.095%, rule without the clear condition +1.46%); RTL comparison open
    * - R16
      - A lane offered 5.5 M/s on its 5 M/s link falls behind gradually while its
        watermark stays within about 1 us of the newest, so a 6 us rule never fires and
@@ -144,7 +144,7 @@ row's status is *open* until that test exists and passes.
      - Lag is measured against the newest time received on any lane ahead of the
        FIFOs, with a limit of at most 12 us derived from the 20 us latency budget.
      - top-level test ``late_lane``
-     - open
+     - open: merge RTL measures lag ahead of the FIFOs, top-level test not passing yet
    * - R17
      - An sram reset flushes a parity fence still in a FIFO, the bank never reads its
        half, and frames stop for good.
@@ -152,7 +152,7 @@ row's status is *open* until that test exists and passes.
      - The swap state survives core and sram resets, the pending fence is sent again
        to every bank, an interrupted clear restarts, and banks ignore a repeated fence.
      - ``formal/murphi/histogram.m``; top-level test ``sram_reset_at_fence``
-     - open
+     - open: model shows the unfixed variant fails and the fix passes, histogram unit test passes, top-level test not passing yet
    * - R18
      - A marker sent with the present time while older singles are still queued in the
        concentrator lets the merge release their partners first.
@@ -160,7 +160,7 @@ row's status is *open* until that test exists and passes.
      - A marker is a lower bound on every later frame of its link. The receiver drops
        and counts any frame older than the newest time on its link.
      - link receiver unit test; top-level test ``marker_order``
-     - open
+     - open: link receiver unit test passes, top-level test not passing yet
    * - R19
      - Read data captured on the shifted clock and used on the sram clock is a 36-bit
        crossing that no tool times.
@@ -168,7 +168,7 @@ row's status is *open* until that test exists and passes.
      - Capture on the sram clock. The shifted output drives only the SRAM clock pins
        and enters the SRAM budget.
      - SRAM interface budget; crossing list
-     - open
+     - open: capture is on the sram clock in sram_pins, SRAM budget not yet made
    * - R20
      - When a swap must wait, one lane's single at B + 0.1 us gets the old energy
        window and another's at the same time the new one.
@@ -177,4 +177,4 @@ row's status is *open* until that test exists and passes.
        conditioning inputs until it commits or postpones the boundary, and broadcasts
        one boundary time.
      - frame controller unit test; top-level test ``swap_wait``
-     - open
+     - open: frame controller unit test passes, top-level test not passing yet
