@@ -33,6 +33,7 @@ unit-tests:
 	$(MAKE) -C tb/estimator test
 	$(MAKE) -C tb/frame test
 	$(MAKE) -C tb/hist test
+	$(MAKE) -C tb/merge test
 
 tools-test:
 	python3 tests/tools/run_tests.py --build $(ABS_BUILD)/tools/tests
