@@ -28,12 +28,77 @@ ecppack, Verilator 5, Icarus Verilog, g++ and Python 3. Build output goes to `bu
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
 | `make stats-long` | the long statistical checks of the reference model |
 
+## Layout
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog of every unit and the top level `rtl/top/pet_top.sv` |
+| `constraints/` | pins and I/O types (generated), clock constraints |
+| `flow/` | synthesis and place-and-route scripts, shell regions, source list |
+| `refmodel/` | bit-exact C++ reference model and singles generator |
+| `formal/murphi/` | protocol models of the merge lanes and the histogram pipeline |
+| `sim/` | behavioral models of the ECP5 primitives, SRAM, RGMII PHY, link driver and list-mode receiver |
+| `tb/` | unit testbenches and the top-level testbench (`tb/top`) |
+| `tests/` | statistical and directed checks of the model, flow-tool tests, test cases |
+| `tools/` | pin plan, timing summary, crossing trace, I/O check, placement picture, planted bugs |
+| `runs/` | records of the runs that decided something |
+
 ## Status
 
-Figures below name the run record in `runs/` and the commit they come from.
+Figures below name their run record in `runs/`. Those records name the commit or
+working tree they come from.
 
 ### Met
 
+- Reference model and generator: 23 unit tests, 13 model cases replayed with reported
+  events, 145 spec-based directed tests (`make test`).
+- Randoms estimate against the labelled random prompts at 64 M singles/s, tau 1 and
+  4 ns, uncorrelated and with 20 to 30% of singles in true pairs: within 0.7 sigma in
+  every case (`runs/2026-12-20-stats-long.md`, commit 3be6adf). The rule without the
+  clear condition is 1.46% high on the same input.
+- Sweep recovers planted module offsets within one delay step (worst 0.35 step), and
+  hot-block bins are keyed by the pair's first module (same record).
+- Murphi models: merge lane protocol and histogram read-modify-write pipeline, each
+  clean, each shown to catch planted faults (`make model`).
+- Every unit is written at full count and width, with a passing unit testbench:
+  link receiver, conditioning, merge, coincidence, delay line and estimator, frame
+  controller, histogram banks and SRAM ports, list-mode framer, Ethernet.
+- The clinical top level synthesizes (43,053 LUT4, 8,149 CCU2C, 46,050 FF, 73 EBR,
+  16 multipliers), packs, and every port has its pin and I/O type
+  (`runs/2026-12-20-clinical-pnr-1.md`).
+
 ### Open
 
+- Full place and route of the clinical image: no legal placement at 79% LUT use
+  (`runs/2026-12-20-clinical-pnr-1.md`).
+- Top-level self-checking testbench against the model: written in `tb/top`, runs on
+  the real `pet_top`, not yet passing, so it is not in CI.
+- Service image (sweep, peak finder, offset solver in RTL), monitors unit, shell lock,
+  timing closure on four seeds, crossing and I/O budgets, coverage, netlist smoke test,
+  four-state top-level run, planted bugs in the design.
+
 ## Known issues
+
+| Item | Reason |
+|---|---|
+| Clinical image does not place | 79% of LUT sites used, against an estimate of 65%. See the area rows below. |
+| Link receiver area 1,266 LUTs per link against 700 | per-link phase tracker and counters in LUT RAM |
+| Conditioning 9,565 LUTs against 7,200 | 64 per-module counters and their read-back |
+| Merge 11,478 LUTs against 6,000 | event log, dead time and late books inside the merge |
+| List-mode output about 3,300 LUTs against 2,500 | lane FIFOs in LUT RAM |
+| Out-of-context timing misses its third-faster aim | eight link receivers 136 to 156 MHz (aim 167), estimator 94 to 98 (aim 120), histogram unit 109 to 119 core and 117 to 134 sram (aims 120 and 133), merge 118 to 123 (aim 120), Ethernet transmit 165.4 on one seed (aim 167); every unit meets its real clock alone (`runs/2026-12-20-unit-timing.md`) |
+| Top-level testbench fails | mismatches against the model remain on the real top level |
+| No planted bugs in the design yet | the framework (`tools/mutate.py`) is tested on fixtures, the table for the design is empty, so CI does not yet plant bugs |
+| Service image not built | the model has the sweep, peak finder and solver, the RTL does not |
+| Monitors unit not built | counters live in each unit; no rate or live-time monitor and no top-level FIFO high-water register |
+| Loss cause not carried through conditioning | the merge logs every link loss as a timeout |
+| Dead time of a lane that never joined | the model counts it from `acquisition_start`, the merge from the first seed |
+| Late singles at acquisition start | singles of lanes that join after the first lane seeds the front are counted as late |
+| List-mode lane order after a reset | packets carry no sequence number, so a receiver cannot restore rotation order after a core or lane reset |
+| Estimator after start-up or a flush | openers whose delayed stream is not yet complete count as clear and empty, a small low bias that model and RTL share |
+| Merge rejoin guard | covered by the Murphi model only; the RTL testbench does not catch a guard of 2 |
+| Lane FIFO flush ordering | clearing the write pointer before the read side acknowledges is a skew race that zero-delay simulation cannot show; argued, not tested |
+| DELAYF move rate | one move per two link cycles is assumed, not documented by the vendor tools here |
+| Phase range exhausted at the low end | the receiver drops lock and relocks (loss cause 3) instead of wrapping |
+| PHY management | MDC and MDIO are not driven |
+| Icarus four-state run of the top | Icarus cannot parse assignment patterns in the frame controller and member selects of unpacked struct arrays |
