@@ -333,3 +333,63 @@ owed, the per-bank half states and the last fence's frame number) is cleared onl
 board reset, so a core or sram reset neither loses a fence nor blocks the next swap.
 After the board reset both halves are cleared before the first increment, because the
 SRAM contents at power-up are random.
+
+Time-order merge
+----------------
+
+A lane's view is the newest timed item it has loaded: its head if present, else the
+last item passed or dropped. A node's view is its head key, else the older of its
+inputs' views of the previous cycle. One 36-bit subtraction orders two keys, which is
+exact while their times differ by less than 2^31 units. A lane stage turns over every
+third cycle (30 M items/s against at most 5 M/s on a link), the two lower tree levels
+hold one item per node and the two upper levels two, and the root emits up to one item
+per cycle.
+
+A lane rejoins at its first marker after a loss, or after a late cut once its lag is
+back within the limit. It presents its own watermark, not the front, so the merge waits
+for it. Items behind the front are dropped and only singles count as late. The rejoin
+completes at the lane's first item at or after the front. The first compare against the
+front waits 13 cycles (``LANES / 2 + 5``): the front's own latency of ``LANES / 2 + 3``
+cycles, one for the registered compare and one spare.
+
+The front is the newest key pushed by each first-level node, folded in by a scan. It is
+unset only when no lane is in the tree, the tree is drained and the front pipeline is
+empty. One lane seeds it per cycle, lowest index first, and the first item after a seed
+carries ``merged_flush``.
+
+A dead interval runs from the lane's last passed item to the item that completes its
+rejoin, and is booked in 48-bit coarse ticks split at the committed boundary. A flush
+opens an interval for every lane not already dead, at the time of the last emitted item.
+A frame's books close when the output passes its boundary by 2,048 ticks (16.4 us), and
+late singles found after that go to the next frame. A late cut waits until the lane's
+head is strictly newer than its last passed item, so that the leave time separates the
+lane's items unambiguously.
+
+Protocol models
+---------------
+
+Two Murphi models (``formal/murphi``, run by ``make model``) were written before the RTL
+of the units they cover.
+
+The merge model has three lanes in a two-level tree with every register of the RTL. It
+checks output order between flushes, that every item is emitted or dropped exactly once,
+that each dead interval opens and closes once and contains every drop, that the front is
+unset only with the tree empty, that the root emits within three ready cycles whenever
+it holds the oldest item, and that a rejoining lane holds back everything newer than its
+own watermark. It runs times 0 to 1 with a stalling output and 0 to 2 without, and leaves
+out frames, the books, the event log and the registered pops and front compare. Writing
+it settled three rules: the front may be unset only once the tree has drained (unsetting
+it while a lost lane's item was still in the tree let a reseeding lane overtake it), a
+dead interval ends at the admitted item rather than at the front, and the rejoin guard
+above.
+
+The histogram model has one port with two banks (two bins in bank 0 and one in bank 1),
+a one-place queue per bank, counts saturating at 2 and instant resets, cycle by cycle
+through the read latency, the in-flight table, forwarding, the fence, readout,
+acknowledge, clear and swap. It checks one owner of each bin's value, complete counts at
+readout, clear only after acknowledge, no swap into an uncleared half, and that frames
+keep advancing. It leaves out the frame-number compares, the start-up clear, the readout
+data path and byte parity. Writing it settled the entry hold of 4 cycles after the write
+(3 loses an update), the table depth of 2, the resend of both the fence and the clear
+after a reset, and that a bank reports its half clear only after its last clear write
+has landed.
