@@ -4,7 +4,7 @@ ABS_BUILD = $(abspath $(BUILD))
 export TMPDIR ?= /tmp
 
 .PHONY: test pins refmodel-test model-test stats-short unit-tests tools-test \
-        synth pack model stats-long clean
+        synth pack top-test model stats-long clean
 
 # the CI subset, run by .ci/run
 test: pins refmodel-test model-test stats-short unit-tests tools-test pack
@@ -48,6 +48,9 @@ pack: synth
 	  --lpf constraints/pins.lpf --lpf constraints/clocks.lpf --pack-only --log $(BUILD)/synth/clinical/pack.log
 
 # outside CI
+top-test:
+	$(MAKE) -C tb/top ci
+
 model:
 	$(MAKE) -C formal/murphi BUILD=$(ABS_BUILD)/murphi
 

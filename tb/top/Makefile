@@ -1,0 +1,111 @@
+ROOT := $(abspath ../..)
+BUILD ?= $(ROOT)/build/top
+VERILATOR ?= verilator
+IMAGE ?= 0
+NFOV_MAX ?= 3
+JOBS ?= 4
+PET_TOP ?= $(ROOT)/rtl/top/pet_top.sv
+
+FIRST_PACKAGES := $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/eth/eth_pkg.sv
+PACKAGES := $(FIRST_PACKAGES) $(filter-out $(FIRST_PACKAGES),$(sort $(wildcard $(ROOT)/rtl/*/*_pkg.sv)))
+RTL := $(filter-out $(PACKAGES) $(ROOT)/rtl/top/pet_top.sv,$(wildcard $(ROOT)/rtl/*/*.sv)) $(PET_TOP)
+MODELS := $(wildcard $(ROOT)/sim/ecp5/*.v) $(ROOT)/sim/link/link_tb_pkg.sv $(ROOT)/sim/link/link_driver.sv \
+          $(ROOT)/sim/listmode/listmode_receiver.sv $(ROOT)/sim/sram/zbt_sram.sv
+BENCH := $(ROOT)/tb/top/tb_top.sv
+CPP := $(ROOT)/tb/top/tb_top.cpp $(ROOT)/sim/eth/rgmii_host.cpp
+HEADERS := $(ROOT)/tb/top/registers.h $(ROOT)/sim/eth/rgmii_host.h $(wildcard $(ROOT)/refmodel/*.h)
+REFMODEL := $(BUILD)/refmodel/librefmodel.a
+
+VFLAGS := --cc --exe --build --timing -j 0 --timescale 1ps/1ps -Wall -Wno-fatal -Wno-lint -Wno-style \
+          -Wno-UNOPTFLAT -O3 --top-module tb_top -GIMAGE=$(IMAGE) -GNFOV_MAX=$(NFOV_MAX) \
+          -CFLAGS "-O2 -std=c++17 -I$(ROOT)/refmodel -I$(ROOT)/sim/eth -I$(ROOT)/tb/top" \
+          -LDFLAGS "$(REFMODEL)"
+
+RUNS ?= $(BUILD)/runs
+SIM := $(BUILD)/sim/Vtb_top
+COVERAGE_SIM := $(BUILD)/coverage/Vtb_top
+
+# short runs for CI, and the directed cases of the design review
+CI_CASES := top_ci
+REVIEW_CASES := top_negative_offsets top_relock_slowest_lane top_closed_energy_window top_full_outage \
+                top_timeout_at_limit top_outage_across_frames top_register_write_mid_frame top_short_frames \
+                top_dropped_datagram top_reset_during_readout top_late_lane top_sram_reset_at_fence \
+                top_marker_order top_swap_wait top_hot_block top_reset_link_left top_reset_link_right \
+                top_reset_core top_reset_sram top_reset_eth top_gain_tables
+ALL_CASES := $(CI_CASES) $(REVIEW_CASES)
+
+ci: $(SIM) self-check
+	@$(MAKE) --no-print-directory run CASES="$(CI_CASES)" BINARY=$(SIM)
+
+all: $(SIM)
+	@$(MAKE) --no-print-directory run CASES="$(ALL_CASES)" BINARY=$(SIM)
+
+# one case: make case CASE=top_ci
+case: $(SIM)
+	@$(MAKE) --no-print-directory run CASES="$(CASE)" BINARY=$(SIM)
+
+run:
+	@mkdir -p $(RUNS)
+	@printf '%s\n' $(CASES) | xargs -P $(JOBS) -I NAME sh -c \
+	  '$(BINARY) $(ROOT)/tests/cases/NAME.cfg $(RUNS)/NAME > $(RUNS)/NAME.log 2>&1; echo $$? > $(RUNS)/NAME.status'
+	@status=0; \
+	for name in $(CASES); do \
+	  result=$$(grep -xE '[0-9]+ passed, [0-9]+ failed' $(RUNS)/$$name.log | tail -n 1); \
+	  if [ "$$(cat $(RUNS)/$$name.status)" = 0 ] && echo "$$result" | grep -q ' 0 failed$$'; then \
+	    echo "$$name: $$result"; \
+	  else echo "$$name FAILED: $${result:-no result line}"; grep -E '^FAIL' $(RUNS)/$$name.log | head -n 8; status=1; fi; \
+	done; exit $$status
+
+$(REFMODEL): $(wildcard $(ROOT)/refmodel/*.cpp) $(wildcard $(ROOT)/refmodel/*.h)
+	$(MAKE) -C $(ROOT)/refmodel BUILD=$(BUILD)/refmodel $(REFMODEL)
+
+$(SIM): $(PACKAGES) $(RTL) $(MODELS) $(BENCH) $(CPP) $(HEADERS) $(REFMODEL)
+	@mkdir -p $(BUILD)/sim
+	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/sim $(PACKAGES) $(RTL) $(MODELS) $(BENCH) $(CPP) \
+	  > $(BUILD)/sim.log 2>&1 || { grep -E '%Error' $(BUILD)/sim.log | head -n 30; tail -n 20 $(BUILD)/sim.log; exit 1; }
+
+# the comparisons alone, on results taken from the model: clean must pass, planted must fail
+self-check: $(SIM)
+	@mkdir -p $(RUNS)
+	@$(SIM) $(ROOT)/tests/cases/top_ci.cfg $(RUNS)/self_clean --self-check clean > $(RUNS)/self_clean.log 2>&1; \
+	clean=$$?; $(SIM) $(ROOT)/tests/cases/top_ci.cfg $(RUNS)/self_planted --self-check planted > $(RUNS)/self_planted.log 2>&1; \
+	planted=$$?; tail -n 1 $(RUNS)/self_clean.log; tail -n 1 $(RUNS)/self_planted.log; \
+	if [ $$clean -eq 0 ] && [ $$planted -ne 0 ] && [ $$(grep -c '^FAIL' $(RUNS)/self_planted.log) -ge 4 ]; then \
+	  echo "self-check: clean passes, planted faults caught"; else echo "self-check FAILED"; exit 1; fi
+
+# line coverage of the RTL over every case
+$(COVERAGE_SIM): $(PACKAGES) $(RTL) $(MODELS) $(BENCH) $(CPP) $(HEADERS) $(REFMODEL)
+	@mkdir -p $(BUILD)/coverage
+	$(VERILATOR) $(VFLAGS) --coverage-line --Mdir $(BUILD)/coverage $(PACKAGES) $(RTL) $(MODELS) $(BENCH) $(CPP) \
+	  > $(BUILD)/coverage.log 2>&1 || { grep -E '%Error' $(BUILD)/coverage.log | head -n 30; exit 1; }
+
+# the target is met or missed on what the cases reach, so a failing case does not stop it
+coverage: $(COVERAGE_SIM)
+	-@$(MAKE) --no-print-directory run CASES="$(ALL_CASES)" BINARY=$(COVERAGE_SIM) RUNS=$(BUILD)/coverage_runs
+	verilator_coverage --write-info $(BUILD)/coverage.info $(BUILD)/coverage_runs/*/coverage.dat
+	python3 $(ROOT)/tb/top/coverage_summary.py $(BUILD)/coverage.info $(ROOT)/rtl 90
+
+# smoke test of a synthesized netlist: make netlist NETLIST=pet_top.json (or a Verilog netlist);
+# the ECP5 cells come from the yosys simulation library and sim/ecp5
+NETLIST ?=
+YOSYS_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5
+NETLIST_MODELS ?= $(YOSYS_CELLS)/cells_sim.v \
+                  $(filter-out %/TRELLIS_IO.v %/IFS1P3DX.v %/OFS1P3DX.v,$(wildcard $(ROOT)/sim/ecp5/*.v))
+NETLIST_SIM := $(BUILD)/netlist/Vtb_top
+
+netlist: $(REFMODEL)
+	@test -n "$(NETLIST)" && test -f "$(NETLIST)" || { echo "netlist: NETLIST=<synthesized pet_top> is required"; \
+	  echo "0 passed, 1 failed"; exit 1; }
+	@mkdir -p $(BUILD)/netlist
+	@case "$(NETLIST)" in \
+	  *.json) yosys -q -p "read_json $(NETLIST); write_verilog -noattr $(BUILD)/netlist/pet_top_netlist.v" ;; \
+	  *) cp $(NETLIST) $(BUILD)/netlist/pet_top_netlist.v ;; esac
+	$(VERILATOR) $(VFLAGS) -DPET_NETLIST +incdir+$(YOSYS_CELLS) --Mdir $(BUILD)/netlist \
+	  $(BUILD)/netlist/pet_top_netlist.v $(NETLIST_MODELS) $(filter-out %.v,$(MODELS)) $(BENCH) $(CPP) \
+	  > $(BUILD)/netlist.log 2>&1 || { grep -E '%Error' $(BUILD)/netlist.log | head -n 30; echo "0 passed, 1 failed"; exit 1; }
+	@$(MAKE) --no-print-directory run CASES="top_netlist_smoke" BINARY=$(NETLIST_SIM)
+
+clean:
+	rm -rf $(BUILD)
+
+.PHONY: ci all case run self-check coverage netlist clean

@@ -1,0 +1,120 @@
+#pragma once
+
+#include <cstdint>
+#include <string>
+
+namespace top {
+
+// word addresses on the register bus; kMissing marks a register that pet_top does not
+// have yet, and any test that needs one fails on it
+constexpr uint32_t kMissing = 0xFFFFFFFF;
+
+struct Register {
+  const char* name;
+  uint32_t address;
+};
+
+// control
+constexpr Register kId{"id", 0x00000};
+constexpr Register kVersion{"version", 0x00001};
+constexpr Register kControl{"control", 0x00002};  // bit 0 acquire
+constexpr Register kReset{"reset", 0x00003};      // link_left, link_right, core, sram, eth
+constexpr Register kStatus{"status", 0x00004};    // pll locks
+constexpr Register kScratch{"scratch", 0x00005};
+
+// frame controller: frame length in coarse ticks, an explicit boundary (taken when its high
+// half is written), and the pending copies of the shadowed settings
+constexpr Register kFrameTicks{"frame_ticks", 0x00100};
+constexpr Register kFrameOriginLow{"frame_origin_low", 0x00101};
+constexpr Register kFrameOriginHigh{"frame_origin_high", 0x00102};
+constexpr Register kTau{"tau", 0x00103};
+constexpr Register kDelay{"delay", 0x00104};
+constexpr Register kNfov{"nfov", 0x00105};
+constexpr Register kEnergyLow{"e_low", 0x00106};
+constexpr Register kEnergyHigh{"e_high", 0x00107};
+constexpr Register kFrameStatus{"frame_status", 0x00109};
+constexpr Register kFrameNumber{"frame_number", 0x0010E};
+constexpr uint32_t kSettingsInForce = 0x00120;  // tau, delay, nfov, e_low, e_high
+
+// frame records, one per half at 0x00110 and 0x00118: number, start low and high, finish
+// low and high (coarse ticks), flags (extended, invalid, closed)
+constexpr uint32_t kFrameRecords = 0x00110;
+
+// link receivers: 0x01000, then 0x80 for the right side, 16 * link within the side, and
+// counters crc, code, order, frames, losses, relocks, drops, then the status word;
+// lane_timeout at 0x01100 and 0x01180, in link clock cycles
+constexpr uint32_t kLinkBase = 0x01000;
+inline uint32_t link_register(unsigned link, unsigned index) {
+  return kLinkBase + (link / 8) * 0x80 + (link % 8) * 16 + index;
+}
+constexpr Register kLaneTimeoutLeft{"lane_timeout_left", 0x01100};
+constexpr Register kLaneTimeoutRight{"lane_timeout_right", 0x01180};
+constexpr const char* kLinkCounters[] = {"crc_errors", "code_errors", "order_errors", "frames", "losses",
+                                         "relocks", "drops"};
+
+// merge: lag limit in fine units, status, then the lane event log
+constexpr Register kLagLimit{"lag_limit", 0x03000};
+
+// conditioning: 0x02000 + 16 * module + register, gains at 0x10000 + 2048 * module + crystal
+constexpr uint32_t kConditioningBase = 0x02000;
+constexpr uint32_t kOffsetWritten = 0;
+constexpr uint32_t kOffsetApplied = 1;
+constexpr uint32_t kSinglesIn = 2;
+constexpr uint32_t kPileupDrops = 3;
+constexpr uint32_t kEnergyLowDrops = 4;
+constexpr uint32_t kEnergyHighDrops = 5;
+constexpr uint32_t kGainBase = 0x10000;
+
+// lane event log: entries waiting, then word 0 (type, lane, cause, coarse_hi) and word 1
+// (time), whose read pops the entry
+constexpr Register kEventCount{"event_count", 0x03002};
+constexpr Register kEventWord0{"event_word0", 0x03003};
+constexpr Register kEventWord1{"event_word1", 0x03004};
+constexpr Register kEventsLost{"events_lost", 0x03005};
+
+// coincidence, cumulative since the core reset
+constexpr uint32_t kCoincidenceBase = 0x04000;  // openers, empty, prompts, multiples, rejects, items, singles
+
+// estimator, cumulative: increments, dropped increments, fences, flushed delay-line
+// entries, occupancy peak, input stalls, flushes, overflows
+constexpr uint32_t kEstimatorBase = 0x05000;
+constexpr Register kIncrements{"increments", 0x05008};
+constexpr Register kIncrementsDropped{"increments_dropped", 0x05009};
+constexpr Register kDelayOccupancyPeak{"delay_occupancy_peak", 0x0500C};
+constexpr Register kEstimatorStalls{"estimator_stalls", 0x0500D};
+constexpr Register kEstimatorFlushes{"estimator_flushes", 0x0500F};
+constexpr Register kEstimatorOverflows{"estimator_overflows", 0x05010};
+
+// histogram device errors: parity and protocol errors of ports A and B
+constexpr Register kHistParityA{"hist_parity_a", 0x06003};
+constexpr Register kHistParityB{"hist_parity_b", 0x06004};
+constexpr Register kHistProtocolA{"hist_protocol_a", 0x06005};
+constexpr Register kHistProtocolB{"hist_protocol_b", 0x06006};
+
+// histogram unit: status bit 7 every bank initialized, then readout parity errors and
+// refused fences
+constexpr Register kHistStatus{"hist_status", 0x06000};
+constexpr Register kHistParityErrors{"hist_parity_errors", 0x06007};
+constexpr Register kHistFenceViolations{"hist_fence_violations", 0x06008};
+
+// highest lane FIFO level of any link since the last read
+constexpr Register kLaneFifoHighWater{"lane_fifo_high_water", kMissing};
+
+// Ethernet unit
+constexpr Register kEthMacHigh{"eth_mac_high", 0x08000};
+
+// list-mode framer
+constexpr uint32_t kListBase = 0x07000;  // prompts in, dropped, packets, events, event and packet high water
+
+// monitors of the last completed frame, latched at each committed boundary: word 0 the
+// frame's index, words 1 to 10 the frame counts below, then 8 words per module
+constexpr uint32_t kFrameMonitorBase = kMissing;
+constexpr const char* kFrameCounts[] = {"openers", "openers_empty_delayed", "empty_openers", "prompts", "multiples",
+                                        "acceptance_rejects", "increments", "saturated", "flushes",
+                                        "delay_line_flushed"};
+constexpr const char* kModuleCounts[] = {"singles", "tokens", "drop_pileup", "drop_energy_low", "drop_energy_high",
+                                         "late", "dead_ticks"};
+
+inline bool present(const Register& reg) { return reg.address != kMissing; }
+
+}  // namespace top

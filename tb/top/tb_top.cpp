@@ -1,0 +1,1847 @@
+#include <algorithm>
+#include <chrono>
+#include <cinttypes>
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <filesystem>
+#include <fstream>
+#include <functional>
+#include <map>
+#include <memory>
+#include <set>
+#include <sstream>
+#include <stdexcept>
+#include <string>
+#include <vector>
+
+#include "Vtb_top.h"
+#include "Vtb_top__Dpi.h"
+#include "svdpi.h"
+#include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
+
+#include "config.h"
+#include "formats.h"
+#include "generator.h"
+#include "model.h"
+#include "registers.h"
+#include "rgmii_host.h"
+#include "streams.h"
+
+namespace {
+
+int g_argc = 0;
+char** g_argv = nullptr;
+
+constexpr int64_t kNs = 1000;
+constexpr int64_t kUs = 1000 * kNs;
+constexpr int64_t kCharPs = pet::kCharPs;
+
+// domains in the reset register
+const char* const kDomains[] = {"link_left", "link_right", "core", "sram", "eth"};
+
+int domain_bit(const std::string& name) {
+  for (int i = 0; i < 5; ++i)
+    if (name == kDomains[i]) return i;
+  throw std::runtime_error("unknown domain " + name);
+}
+
+std::vector<std::string> split(const std::string& text) {
+  std::istringstream stream(text);
+  std::vector<std::string> words;
+  std::string word;
+  while (stream >> word) words.push_back(word);
+  return words;
+}
+
+std::string trim(const std::string& text) {
+  size_t begin = text.find_first_not_of(" \t\r");
+  if (begin == std::string::npos) return "";
+  size_t end = text.find_last_not_of(" \t\r");
+  return text.substr(begin, end - begin + 1);
+}
+
+std::string hex(uint64_t value) {
+  char text[24];
+  std::snprintf(text, sizeof text, "0x%" PRIx64, value);
+  return text;
+}
+
+// test settings
+
+struct Action {
+  double at_us = 0;
+  std::vector<std::string> words;
+  bool done = false;
+};
+
+struct Options {
+  std::string gain_load = "backdoor";  // backdoor, ethernet or none
+  std::vector<unsigned> gain_ethernet;  // modules whose whole table goes over Ethernet
+  unsigned gain_sample = 32;           // entries also written and read back over Ethernet
+  double drift_ps_per_us = 1;
+  double drift_span_ps = 600;
+  int jitter_ps = 0;
+  int64_t rx_period_ps = 7999;
+  unsigned readout_bins = 256;
+  double latency_limit_us = 20;
+  double tail_us = 25;
+  double poll_us = 4;
+  double max_us = 20000;
+  double trailing_idle_us = 2.4;
+  bool hardware_events = true;
+  bool wait_initialized = true;
+  int sram_seed = 12345;
+  std::vector<Action> actions;
+  std::map<int, std::vector<std::string>> readout_actions;
+  std::map<int, std::vector<std::string>> boundary_actions;
+  std::vector<std::vector<std::string>> expects;
+  struct Quiet {
+    unsigned link;
+    double start_us;
+    double end_us;
+  };
+  std::vector<Quiet> quiet;
+};
+
+struct TopCase {
+  std::string name;
+  pet::CaseConfig config;
+  Options options;
+};
+
+void apply_option(Options& options, const std::string& key, const std::string& value) {
+  if (key == "gain_load") options.gain_load = value;
+  else if (key == "gain_sample") options.gain_sample = static_cast<unsigned>(std::stoul(value));
+  else if (key == "gain_ethernet")
+    for (const std::string& word : split(value)) options.gain_ethernet.push_back(static_cast<unsigned>(std::stoul(word)));
+  else if (key == "drift_ps_per_us") options.drift_ps_per_us = std::stod(value);
+  else if (key == "drift_span_ps") options.drift_span_ps = std::stod(value);
+  else if (key == "jitter_ps") options.jitter_ps = std::stoi(value);
+  else if (key == "rx_period_ps") options.rx_period_ps = std::stoll(value);
+  else if (key == "readout_bins") options.readout_bins = static_cast<unsigned>(std::stoul(value));
+  else if (key == "latency_limit_us") options.latency_limit_us = std::stod(value);
+  else if (key == "tail_us") options.tail_us = std::stod(value);
+  else if (key == "poll_us") options.poll_us = std::stod(value);
+  else if (key == "max_us") options.max_us = std::stod(value);
+  else if (key == "trailing_idle_us") options.trailing_idle_us = std::stod(value);
+  else if (key == "events") options.hardware_events = value == "hardware";
+  else if (key == "wait_initialized") options.wait_initialized = value == "on";
+  else if (key == "sram_seed") options.sram_seed = std::stoi(value);
+  else if (key == "at") {
+    std::vector<std::string> words = split(value);
+    if (words.size() < 2) throw std::runtime_error("at = TIME_US ACTION ...");
+    Action action;
+    action.at_us = std::stod(words[0]);
+    action.words.assign(words.begin() + 1, words.end());
+    options.actions.push_back(action);
+  } else if (key == "at_readout" || key == "at_boundary") {
+    std::vector<std::string> words = split(value);
+    if (words.size() < 2) throw std::runtime_error(key + " = INDEX ACTION ...");
+    std::vector<std::string> rest(words.begin() + 1, words.end());
+    (key == "at_readout" ? options.readout_actions : options.boundary_actions)[std::stoi(words[0])] = rest;
+  } else if (key == "quiet") {
+    std::vector<std::string> words = split(value);
+    if (words.size() != 3) throw std::runtime_error("quiet = LINK START_US END_US");
+    options.quiet.push_back({static_cast<unsigned>(std::stoul(words[0])), std::stod(words[1]), std::stod(words[2])});
+  } else if (key == "expect") {
+    std::vector<std::string> words = split(value);
+    if (words.size() != 3) throw std::runtime_error("expect = NAME OP VALUE");
+    options.expects.push_back(words);
+  } else {
+    throw std::runtime_error("unknown testbench key " + key);
+  }
+}
+
+// CASE.cfg holds the generator and model settings; CASE.bench next to it, when present,
+// holds the testbench's own settings as key = value lines
+TopCase load_case(const std::string& path, const std::vector<std::string>& overrides) {
+  TopCase result;
+  result.name = std::filesystem::path(path).stem().string();
+  result.config = pet::load_case(path);
+  std::string bench = (std::filesystem::path(path).parent_path() / (result.name + ".bench")).string();
+  std::ifstream file(bench);
+  std::string line;
+  int number = 0;
+  while (file && std::getline(file, line)) {
+    ++number;
+    size_t hash = line.find('#');
+    if (hash != std::string::npos) line.erase(hash);
+    line = trim(line);
+    if (line.empty()) continue;
+    size_t equal = line.find('=');
+    if (equal == std::string::npos) throw std::runtime_error(bench + ":" + std::to_string(number) + ": no '='");
+    try {
+      apply_option(result.options, trim(line.substr(0, equal)), trim(line.substr(equal + 1)));
+    } catch (const std::exception& error) {
+      throw std::runtime_error(bench + ":" + std::to_string(number) + ": " + error.what());
+    }
+  }
+  for (const std::string& text : overrides) {
+    size_t equal = text.find('=');
+    if (equal == std::string::npos) throw std::runtime_error("--set needs key=value");
+    std::string key = text.substr(0, equal);
+    if (key.compare(0, 6, "bench.") == 0) apply_option(result.options, key.substr(6), text.substr(equal + 1));
+    else pet::apply_setting(result.config, key, text.substr(equal + 1));
+  }
+  return result;
+}
+
+// results
+
+struct Tally {
+  int passed = 0;
+  int failed = 0;
+  int printed = 0;
+  std::vector<std::string> notes;
+
+  void check(bool condition, const std::string& message) {
+    if (condition) {
+      ++passed;
+      return;
+    }
+    ++failed;
+    if (printed++ < 100) std::printf("FAIL %s\n", message.c_str());
+  }
+  void pass(int count = 1) { passed += count; }
+  void note(const std::string& message) {
+    std::printf("note %s\n", message.c_str());
+    notes.push_back(message);
+  }
+};
+
+// simulation
+
+class Bench {
+ public:
+  explicit Bench(const Options& options)
+      : context_(std::make_unique<VerilatedContext>()),
+        top_(std::make_unique<Vtb_top>(context_.get(), "top")),
+        phy({&top_->rgmii_rxc, &top_->rgmii_rx_ctl, &top_->rgmii_rxd, &top_->rgmii_txc, &top_->rgmii_tx_ctl,
+             &top_->rgmii_txd},
+            options.rx_period_ps, 3100),
+        host(phy, [this](int64_t ps) { advance(ps); }) {
+    top_->board_reset_n = 0;
+    context_->time(0);
+    context_->commandArgs(g_argc, g_argv);
+    top_->eval();
+    svSetScope(svGetScopeFromName("top.tb_top"));
+    wall_start_ = std::chrono::steady_clock::now();
+  }
+
+  ~Bench() { top_->final(); }
+
+  Vtb_top* top() { return top_.get(); }
+  VerilatedContext* context() { return context_.get(); }
+  int64_t now() const { return now_; }
+
+  void advance(int64_t duration) {
+    int64_t end = now_ + duration;
+    for (;;) {
+      int64_t next = phy.next_event();
+      if (top_->eventsPending()) next = std::min<int64_t>(next, static_cast<int64_t>(top_->nextTimeSlot()));
+      if (next > end) break;
+      if (next > now_) {
+        now_ = next;
+        context_->time(static_cast<uint64_t>(now_));
+      }
+      phy.drive(now_);
+      top_->eval();
+      phy.sample(now_);
+      watch_pins();
+      if (context_->gotFinish()) throw std::runtime_error("$finish called");
+    }
+    now_ = end;
+    context_->time(static_cast<uint64_t>(now_));
+  }
+
+  // frame_pulse rises at every committed boundary, link_led follows each lane in the merge
+  void watch_pins() {
+    uint8_t pulse = top_->frame_pulse;
+    if (pulse && !last_pulse_) frame_pulses.push_back(now_);
+    last_pulse_ = pulse;
+    uint16_t leds = top_->link_led;
+    if (leds != last_leds_) {
+      for (unsigned link = 0; link < 16; ++link)
+        if (((leds ^ last_leds_) >> link) & 1) (((leds >> link) & 1) ? led_rises : led_falls)[link].push_back(now_);
+      last_leds_ = leds;
+    }
+  }
+
+  std::vector<int64_t> frame_pulses;
+  std::array<std::vector<int64_t>, 16> led_rises;
+  std::array<std::vector<int64_t>, 16> led_falls;
+
+  double wall_seconds() const {
+    return std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start_).count();
+  }
+
+ private:
+  std::unique_ptr<VerilatedContext> context_;
+  std::unique_ptr<Vtb_top> top_;
+  int64_t now_ = 0;
+  uint8_t last_pulse_ = 0;
+  uint16_t last_leds_ = 0;
+  std::chrono::steady_clock::time_point wall_start_;
+
+ public:
+  eth_sim::RgmiiPhy phy;
+  eth_sim::EthHost host;
+};
+
+// register access over Ethernet; a register that pet_top lacks fails the test once
+
+class Device {
+ public:
+  Device(Bench& bench, Tally& tally) : bench_(bench), tally_(tally) {}
+
+  bool available(const top::Register& reg) {
+    if (top::present(reg)) return true;
+    if (missing_.insert(reg.name).second) tally_.check(false, std::string("register ") + reg.name + " is not in the map");
+    return false;
+  }
+
+  bool write(uint32_t address, uint32_t value, const std::string& what) {
+    ++writes;
+    bool ok = bench_.host.register_write(address, value);
+    tally_.check(ok, "write of " + what + " at " + hex(address));
+    return ok;
+  }
+
+  bool read(uint32_t address, uint32_t& value, const std::string& what) {
+    ++reads;
+    bool ok = bench_.host.register_read(address, value);
+    tally_.check(ok, "read of " + what + " at " + hex(address));
+    return ok;
+  }
+
+  bool write(const top::Register& reg, uint32_t value) {
+    return available(reg) && write(reg.address, value, reg.name);
+  }
+
+  bool read(const top::Register& reg, uint32_t& value) { return available(reg) && read(reg.address, value, reg.name); }
+
+  int reads = 0;
+  int writes = 0;
+
+ private:
+  Bench& bench_;
+  Tally& tally_;
+  std::set<std::string> missing_;
+};
+
+// what the hardware reported
+
+struct HalfRecord {
+  int index = 0;
+  int half = 0;
+  uint32_t frame = 0;
+  uint8_t flags = 0;
+  uint64_t boundary = 0;
+  int64_t ready_ps = 0;
+  std::map<uint32_t, uint32_t> bins;  // bin g, count
+  int parity_errors = 0;
+  int ethernet_mismatches = 0;
+  bool reset_in_readout = false;
+};
+
+struct HwPacket {
+  unsigned lane = 0;
+  bool good = false;
+  unsigned count = 0;
+  uint64_t coarse = 0;
+  int64_t end_ps = 0;
+  std::vector<uint64_t> events;
+};
+
+struct ResetRecord {
+  std::string domain;
+  int64_t start_ps = 0;
+};
+
+struct Truth {
+  struct Single {
+    int64_t char_index;
+    pet::ExtTime stamp;
+  };
+  // {module, crystal} -> singles of that crystal
+  std::map<std::pair<unsigned, unsigned>, std::vector<Single>> singles;
+};
+
+std::vector<uint16_t> with_trailing_idles(const std::vector<uint16_t>& codes, unsigned pairs) {
+  std::vector<uint16_t> out = codes;
+  int disparity = -1;
+  for (uint16_t code : codes) pet::decode_8b10b(code, disparity);
+  // the driver starts its own idles at negative disparity
+  for (unsigned i = 0; i < pairs; ++i) {
+    out.push_back(pet::encode_8b10b(pet::kK28_5, true, disparity));
+    out.push_back(pet::encode_8b10b(pet::kD16_2, false, disparity));
+  }
+  if (disparity > 0) out.push_back(pet::encode_8b10b(pet::kK28_5, true, disparity));
+  return out;
+}
+
+// the concentrator sends idle only over [first, last), as when it stops sending frames but
+// keeps the line; the span grows by a character when needed to meet the disparity that follows
+void quiet_span(std::vector<uint16_t>& codes, size_t first, size_t last) {
+  last = std::min(last, codes.size());
+  if (first >= last) return;
+  std::vector<int> before(codes.size() + 1);
+  int disparity = -1;
+  for (size_t i = 0; i < codes.size(); ++i) {
+    before[i] = disparity;
+    pet::decode_8b10b(codes[i], disparity);
+  }
+  before[codes.size()] = disparity;
+  while (last < codes.size() && (((last - first) % 2 == 1) != (before[first] != before[last]))) ++last;
+  disparity = before[first];
+  for (size_t i = first; i < last; ++i) {
+    bool comma = (i - first) % 2 == 0;
+    codes[i] = pet::encode_8b10b(comma ? pet::kK28_5 : pet::kD16_2, comma, disparity);
+  }
+}
+
+class Run {
+ public:
+  Run(const TopCase& test, const std::string& output, const std::string& self_check)
+      : test_(test), options_(test.options), output_(output), self_check_(self_check) {}
+
+  int execute();
+
+ private:
+  void prepare_streams();
+  void reset_board();
+  void configure();
+  void load_gains();
+  void wait_initialized();
+  void start();
+  void run_traffic();
+  void finish();
+  void compare();
+
+  void perform(Action& action);
+  void first_cycle(const std::string& domain);
+  void raise_reset(const std::string& domain);
+  void check_configuration_kept();
+  void poll_readout();
+  void reset_during_readout(const std::vector<std::string>& words, HalfRecord& record);
+  void poll_events();
+  void poll_boundaries();
+  void poll_frame_monitors();
+  void compare_frame_monitors(const pet::Model& model);
+  void drain_packets();
+  bool read_counters(std::map<std::string, uint64_t>& counters);
+
+  void compare_packets(const pet::Model& model);
+  void compare_bins(const pet::Model& model);
+  void compare_counters(const pet::Model& model);
+  void check_expectations();
+  void measure_events(const pet::Model& model);
+  uint64_t joined_singles(const pet::Model& model, unsigned lane) const;
+  bool in_loss_window(uint64_t coarse) const;
+
+  void fabricate();
+  double stream_start(unsigned link) const {
+    return self_check_.empty() ? tb_stream_time_ps(static_cast<int>(link), 0) : 0.0;
+  }
+
+  const TopCase& test_;
+  const Options& options_;
+  std::string output_;
+  std::string self_check_;
+  Tally tally_;
+  std::unique_ptr<Bench> bench_;
+  std::unique_ptr<Device> device_;
+
+  pet::LinkRun run_;
+  std::array<std::vector<uint16_t>, pet::kModules> sent_;
+  Truth truth_;
+  int64_t go_ps_ = 0;
+  double go_wall_ = 0;
+  int64_t streams_end_ps_ = 0;
+
+  int next_half_ = 0;
+  bool hold_acknowledge_ = false;
+  std::set<int> drop_next_readout_;
+  std::vector<HalfRecord> halves_;
+  std::vector<pet::LaneEvent> events_;
+  std::vector<int64_t> boundaries_log_;
+  std::map<uint32_t, int64_t> frame_finish_;
+  std::map<uint32_t, uint32_t> frame_flags_;
+  bool final_poll_ = false;
+  bool events_read_ = false;
+  bool boundaries_read_ = false;
+  std::vector<HwPacket> packets_;
+  std::vector<ResetRecord> resets_;
+  struct Change {
+    int frame;
+    std::string key;
+    uint32_t value;
+    int64_t at_ps;
+  };
+  std::vector<Change> changes_;
+  std::set<int> boundary_done_;
+  pet::Settings start_settings_;
+  bool start_settings_read_ = false;
+  size_t monitors_seen_ = 0;
+  std::map<uint32_t, std::map<std::string, uint64_t>> frame_monitors_;
+  std::map<std::string, uint64_t> baseline_;
+  std::map<std::string, uint64_t> final_;
+  std::map<std::string, double> measured_;
+  int64_t last_poll_ps_ = 0;
+  std::string packet_file_;
+};
+
+void Run::prepare_streams() {
+  pet::Generator generator(test_.config.gen);
+  run_ = generator.generate_links();
+  unsigned pairs = static_cast<unsigned>(std::ceil(options_.trailing_idle_us * kUs / (2.0 * kCharPs)));
+  std::filesystem::create_directories(output_ + "/streams");
+  for (const Options::Quiet& quiet : options_.quiet) {
+    const pet::LinkStream& stream = run_.links[quiet.link];
+    auto index = [&](double us) {
+      return static_cast<size_t>(std::max(0.0, (us * kUs - static_cast<double>(stream.phase_ps)) / kCharPs));
+    };
+    quiet_span(run_.links[quiet.link].codes, index(quiet.start_us), index(quiet.end_us));
+  }
+  for (unsigned link = 0; link < pet::kModules; ++link) {
+    const pet::LinkStream& stream = run_.links[link];
+    sent_[link] = with_trailing_idles(stream.codes, pairs);
+    pet::LinkStream copy = stream;
+    copy.codes = sent_[link];
+    pet::write_link_stream(output_ + "/streams/" + pet::link_stream_name(link), copy);
+    for (uint16_t code : sent_[link]) tb_stream_push(static_cast<int>(link), code);
+  }
+  pet::write_truth(output_ + "/streams/truth.txt", run_, test_.config.gen);
+  for (const pet::TruthSingle& single : run_.singles)
+    if (single.status == pet::SingleStatus::sent)
+      truth_.singles[{single.module, single.crystal}].push_back({single.char_index, single.stamp});
+
+  // per-link phase, and a slow triangle drift whose slope differs from link to link
+  for (unsigned link = 0; link < pet::kModules; ++link) {
+    double phase = static_cast<double>(run_.links[link].phase_ps % kCharPs);
+    double slope = options_.drift_ps_per_us * (0.5 + 0.5 * ((link * 7) % 16) / 15.0);
+    tb_link_setup(static_cast<int>(link), phase, slope, options_.drift_span_ps, options_.jitter_ps);
+  }
+}
+
+void Run::reset_board() {
+  tb_sram_fill(options_.sram_seed);
+  bench_->advance(2 * kUs);
+  bench_->top()->board_reset_n = 1;
+  bench_->advance(3 * kUs);
+
+  // the first answer may take a while, the clocks lock after the reset
+  uint32_t id = 0;
+  bool answered = false;
+  for (int attempt = 0; attempt < 20 && !answered; ++attempt) {
+    bench_->host.timeout_ps = 20 * kUs;
+    answered = bench_->host.register_read(top::kId.address, id);
+  }
+  bench_->host.timeout_ps = 200 * kUs;
+  tally_.check(answered, "no answer to the identification read after the board reset");
+  tally_.check((id >> 16) == 0x5045 && ((id >> 8) & 0xFF) == 0 && (id & 0xFF) == test_.config.model.nfov_max,
+               "identification " + hex(id));
+  uint32_t status = 0;
+  if (device_->read(top::kStatus, status)) tally_.check((status & 0xF) == 0xF, "pll locks " + hex(status));
+
+  eth_sim::MacAddress mac{};
+  bench_->host.send_arp(bench_->host.device_ip);
+  tally_.check(bench_->host.wait_arp(mac, 50 * kUs) && mac == bench_->host.device_mac, "arp reply");
+  std::printf("reset done at %.1f us\n", bench_->now() / 1e6);
+}
+
+void Run::configure() {
+  const pet::ModelConfig& model = test_.config.model;
+  const pet::Settings& settings = model.settings;
+  device_->write(top::kTau, settings.tau);
+  device_->write(top::kDelay, settings.delay);
+  device_->write(top::kNfov, settings.nfov);
+  device_->write(top::kEnergyLow, settings.energy_low);
+  device_->write(top::kEnergyHigh, settings.energy_high);
+  if (model.frame_ticks > 0) {
+    device_->write(top::kFrameTicks, static_cast<uint32_t>(model.frame_ticks));
+    device_->write(top::kFrameOriginLow, static_cast<uint32_t>(model.frame_origin));
+    device_->write(top::kFrameOriginHigh, static_cast<uint32_t>(model.frame_origin >> 32));
+  }
+  uint32_t timeout_cycles = static_cast<uint32_t>(std::lround(model.link.timeout_chars * 20.0 / 8.0));
+  device_->write(top::kLaneTimeoutLeft, timeout_cycles);
+  device_->write(top::kLaneTimeoutRight, timeout_cycles);
+  device_->write(top::kLagLimit, model.link.late_lane_fine);
+  for (unsigned module = 0; module < pet::kModules; ++module) {
+    uint32_t address = top::kConditioningBase + 16 * module + top::kOffsetWritten;
+    uint32_t value = static_cast<uint32_t>(static_cast<int32_t>(model.offsets[module])) & 0xFFFF;
+    device_->write(address, value, "offset." + std::to_string(module));
+    uint32_t back = 0;
+    if (device_->read(address + (top::kOffsetApplied - top::kOffsetWritten), back, "applied offset"))
+      tally_.check(back == static_cast<uint32_t>(static_cast<int32_t>(model.offsets[module])),
+                   "applied offset of module " + std::to_string(module) + " reads " + hex(back));
+  }
+}
+
+void Run::load_gains() {
+  const std::vector<uint32_t>& gains = test_.config.model.gain;
+  auto gain_of = [&](unsigned module, unsigned crystal) {
+    return gains.empty() ? pet::kUnitGain : gains[module * pet::kCrystals + crystal];
+  };
+
+  // measure single-register writes over Ethernet on a sample spread over the tables
+  int64_t start = bench_->now();
+  double wall = bench_->wall_seconds();
+  if (options_.gain_load == "none") return;
+  unsigned sample = options_.gain_load == "ethernet" ? pet::kModules * pet::kCrystals : options_.gain_sample;
+  std::vector<std::pair<unsigned, unsigned>> written;
+  for (unsigned i = 0; i < sample; ++i) {
+    unsigned index = options_.gain_load == "ethernet" ? i : (i * 7919u) % (pet::kModules * pet::kCrystals);
+    unsigned module = index / pet::kCrystals;
+    unsigned crystal = index % pet::kCrystals;
+    device_->write(top::kGainBase + index, gain_of(module, crystal), "gain");
+    written.emplace_back(module, crystal);
+  }
+  if (sample) {
+    double per_write_us = (bench_->now() - start) / 1e6 / sample;
+    double per_write_wall = (bench_->wall_seconds() - wall) / sample;
+    measured_["gain_write_us"] = per_write_us;
+    tally_.note("gain load over single-register writes: " + std::to_string(per_write_us) + " us simulated and " +
+                std::to_string(per_write_wall * 1e3) + " ms wall per entry, so 32768 entries take " +
+                std::to_string(per_write_us * 32768 / 1e3) + " ms simulated and " +
+                std::to_string(per_write_wall * 32768 / 60) + " min wall");
+  }
+
+  // testbench-only backdoor into the conditioning gain tables, see tb_top.sv, except for
+  // modules whose whole table is written over Ethernet
+  if (options_.gain_load == "backdoor") {
+    for (unsigned module = 0; module < pet::kModules; ++module) {
+      bool ethernet = std::find(options_.gain_ethernet.begin(), options_.gain_ethernet.end(), module) !=
+                      options_.gain_ethernet.end();
+      for (unsigned crystal = 0; crystal < pet::kCrystals; ++crystal)
+        if (ethernet)
+          device_->write(top::kGainBase + module * pet::kCrystals + crystal, gain_of(module, crystal), "gain");
+        else
+          tb_gain_backdoor(static_cast<int>(module), static_cast<int>(crystal),
+                           static_cast<int>(gain_of(module, crystal)));
+    }
+  }
+
+  // read back a sample over Ethernet, written either way
+  for (unsigned i = 0; i < 16; ++i) {
+    unsigned index = (i * 2053u + 11u) % (pet::kModules * pet::kCrystals);
+    uint32_t value = 0;
+    if (device_->read(top::kGainBase + index, value, "gain"))
+      tally_.check(value == gain_of(index / pet::kCrystals, index % pet::kCrystals),
+                   "gain " + std::to_string(index) + " reads " + hex(value));
+  }
+}
+
+void Run::wait_initialized() {
+  if (!options_.wait_initialized || !device_->available(top::kHistStatus)) return;
+  int64_t start = bench_->now();
+  uint32_t status = 0;
+  while (bench_->now() - start < 10000 * kUs) {
+    if (!device_->read(top::kHistStatus, status)) return;
+    if (status & 0x80) break;
+    bench_->advance(50 * kUs);
+  }
+  tally_.check(status & 0x80, "histogram halves not initialized after 10 ms");
+  measured_["initialized_at_us"] = bench_->now() / 1e6;
+  std::printf("histogram ready at %.1f us\n", bench_->now() / 1e6);
+}
+
+bool Run::read_counters(std::map<std::string, uint64_t>& counters) {
+  bool ok = true;
+  uint32_t value = 0;
+  for (unsigned module = 0; module < pet::kModules; ++module) {
+    const std::pair<const char*, uint32_t> list[] = {{"singles_in", top::kSinglesIn},
+                                                     {"pileup_drops", top::kPileupDrops},
+                                                     {"energy_low_drops", top::kEnergyLowDrops},
+                                                     {"energy_high_drops", top::kEnergyHighDrops}};
+    for (const auto& entry : list) {
+      ok &= device_->read(top::kConditioningBase + 16 * module + entry.second, value, entry.first);
+      counters[std::string(entry.first) + "." + std::to_string(module)] = value;
+    }
+  }
+  const char* coincidence[] = {"openers", "empty_openers", "prompts", "multiples", "acceptance_rejects", "items",
+                               "merged_singles"};
+  for (unsigned i = 0; i < 7; ++i) {
+    ok &= device_->read(top::kCoincidenceBase + i, value, coincidence[i]);
+    counters[coincidence[i]] = value;
+  }
+  const char* list_mode[] = {"prompts_in", "prompts_dropped", "packets_sent", "events_sent", "events_high_water",
+                             "packets_high_water", "lane_underrun"};
+  for (unsigned i = 0; i < 7; ++i) {
+    ok &= device_->read(top::kListBase + i, value, list_mode[i]);
+    counters[list_mode[i]] = value;
+  }
+  const top::Register* single[] = {&top::kHistParityErrors,   &top::kHistFenceViolations, &top::kLaneFifoHighWater,
+                                   &top::kIncrements,         &top::kIncrementsDropped,   &top::kDelayOccupancyPeak,
+                                   &top::kEstimatorStalls,    &top::kEstimatorFlushes,    &top::kEstimatorOverflows,
+                                   &top::kHistParityA,        &top::kHistParityB,         &top::kHistProtocolA,
+                                   &top::kHistProtocolB};
+  for (const top::Register* reg : single)
+    if (device_->read(*reg, value)) counters[reg->name] = value;
+  for (unsigned l = 0; l < pet::kModules; ++l)
+    for (unsigned i = 0; i < 7; ++i) {
+      ok &= device_->read(top::link_register(l, i), value, top::kLinkCounters[i]);
+      counters[std::string("link.") + top::kLinkCounters[i] + "." + std::to_string(l)] = value;
+    }
+  if (device_->read(top::kEventsLost, value)) counters["events_lost"] = value;
+  return ok;
+}
+
+void Run::start() {
+  // the links lock on idle first, then the counters are taken as a baseline
+  tb_links_enable();
+  bench_->advance(30 * kUs);
+  uint32_t unlocked = 0xFFFF;
+  for (int attempt = 0; attempt < 10 && unlocked; ++attempt) {
+    for (unsigned link = 0; link < pet::kModules; ++link) {
+      uint32_t status = 0;
+      if ((unlocked >> link) & 1 && device_->read(top::link_register(link, 7), status, "link status") &&
+          ((status >> 23) & 1))
+        unlocked &= ~(1u << link);
+    }
+    if (unlocked) bench_->advance(10 * kUs);
+  }
+  tally_.check(unlocked == 0, "links " + hex(unlocked) + " not locked on idle before the streams");
+  read_counters(baseline_);
+
+  // the settings written before the start must be those in force for the first frame
+  const pet::Settings& wanted = test_.config.model.settings;
+  uint32_t value[5] = {};
+  bool read = true;
+  for (uint32_t i = 0; i < 5; ++i) read &= device_->read(top::kSettingsInForce + i, value[i], "setting in force");
+  if (read) {
+    start_settings_.tau = static_cast<uint16_t>(value[0]);
+    start_settings_.delay = value[1];
+    start_settings_.nfov = static_cast<uint8_t>(value[2]);
+    start_settings_.energy_low = static_cast<uint16_t>(value[3]);
+    start_settings_.energy_high = static_cast<uint16_t>(value[4]);
+    start_settings_read_ = true;
+    tally_.check(start_settings_ == wanted,
+                 "settings in force at the start are tau " + std::to_string(value[0]) + " delay " +
+                     std::to_string(value[1]) + " nfov " + std::to_string(value[2]) + " e_low " +
+                     std::to_string(value[3]) + " e_high " + std::to_string(value[4]) + ", not those written");
+  }
+  device_->write(top::kControl, 1);
+  tb_streams_start();
+  go_ps_ = bench_->now();
+  go_wall_ = bench_->wall_seconds();
+  int64_t longest = 0;
+  for (const auto& codes : sent_) longest = std::max<int64_t>(longest, static_cast<int64_t>(codes.size()));
+  streams_end_ps_ = go_ps_ + (longest + 4) * kCharPs + 2 * kCharPs;
+  std::printf("streams start at %.1f us, %" PRId64 " characters on the longest link\n", go_ps_ / 1e6, longest);
+}
+
+bool Run::in_loss_window(uint64_t coarse) const {
+  // items in flight at a core or link reset are lost; a window of data time around it
+  int64_t origin_coarse = static_cast<int64_t>(test_.config.gen.time_origin_ns / 8.0);
+  for (const ResetRecord& reset : resets_) {
+    int64_t at = origin_coarse + (reset.start_ps - go_ps_) / 8000;
+    if (static_cast<int64_t>(coarse) >= at - 30 * 125 && static_cast<int64_t>(coarse) <= at + 10 * 125)
+      return true;
+  }
+  return false;
+}
+
+void Run::perform(Action& action) {
+  const std::vector<std::string>& words = action.words;
+  const std::string& verb = words[0];
+  std::printf("action at %.2f us: %s\n", (bench_->now() - go_ps_) / 1e6, verb.c_str());
+  if (verb == "reset" && words.size() == 2) {
+    resets_.push_back({words[1], bench_->now()});
+    raise_reset(words[1]);
+  } else if (verb == "write" && words.size() == 3) {
+    uint32_t value = static_cast<uint32_t>(std::stoul(words[2], nullptr, 0));
+    const top::Register* table[] = {&top::kTau, &top::kDelay, &top::kNfov, &top::kEnergyLow, &top::kEnergyHigh};
+    bool found = false;
+    for (const top::Register* reg : table)
+      if (words[1] == reg->name) {
+        // a shadowed setting takes effect in the frame after the next committed boundary
+        size_t committed = bench_->frame_pulses.size();
+        device_->write(*reg, value);
+        changes_.push_back({static_cast<int>(committed) + 1, words[1], value, bench_->now()});
+        found = true;
+      }
+    if (!found) device_->write(static_cast<uint32_t>(std::stoul(words[1], nullptr, 0)), value, words[1]);
+  } else if (verb == "first_cycle" && words.size() == 2) {
+    first_cycle(words[1]);
+  } else if (verb == "drop_datagram" && words.size() == 2) {
+    drop_next_readout_.insert(std::stoi(words[1]));
+  } else if (verb == "hold_acknowledge" && words.size() == 2) {
+    hold_acknowledge_ = words[1] == "on";
+  } else {
+    throw std::runtime_error("unknown action");
+  }
+}
+
+// The specification does not say whether the write that raises a reset is answered when the
+// reset takes down the path of its answer, so a missing answer is only recorded.
+void Run::raise_reset(const std::string& domain) {
+  eth_sim::EthHost& host = bench_->host;
+  if (domain == "eth") host.broken_allowed_until_ps = bench_->now() + 30 * kUs;
+  uint16_t number = host.sequence++;
+  host.send_request(eth_sim::WRITE, 0, number, top::kReset.address, 1u << domain_bit(domain));
+  eth_sim::Response response;
+  bool answered = false;
+  int64_t start = bench_->now();
+  while (!answered && bench_->now() - start < 30 * kUs) {
+    if (!host.wait_response(response, 30 * kUs)) break;
+    answered = response.sequence == number;
+  }
+  if (!answered) measured_["reset_write_unanswered." + domain] += 1;
+  bench_->advance(5 * kUs);
+  host.poll();
+  host.responses.clear();
+
+  if (domain == "core") {
+    check_configuration_kept();
+  }
+}
+
+// a core reset keeps the configuration registers
+void Run::check_configuration_kept() {
+  const pet::ModelConfig& model = test_.config.model;
+  const std::pair<const top::Register*, uint32_t> kept[] = {
+      {&top::kTau, model.settings.tau},           {&top::kDelay, model.settings.delay},
+      {&top::kNfov, model.settings.nfov},         {&top::kEnergyLow, model.settings.energy_low},
+      {&top::kEnergyHigh, model.settings.energy_high}, {&top::kFrameTicks, static_cast<uint32_t>(model.frame_ticks)},
+      {&top::kLagLimit, model.link.late_lane_fine}};
+  for (const auto& entry : kept) {
+    uint32_t value = 0;
+    if (changes_.empty() && device_->read(*entry.first, value))
+      tally_.check(value == entry.second, std::string(entry.first->name) + " reads " + std::to_string(value) +
+                                              " after a core reset, " + std::to_string(entry.second) + " was written");
+  }
+  uint32_t value = 0;
+  uint32_t offset = static_cast<uint32_t>(static_cast<int32_t>(model.offsets[5])) & 0xFFFF;
+  if (device_->read(top::kConditioningBase + 16 * 5 + top::kOffsetWritten, value, "offset.5"))
+    tally_.check((value & 0xFFFF) == offset, "offset.5 reads " + hex(value) + " after a core reset");
+}
+
+// The reset write is followed on the wire, after a gap, by a request to a port behind the
+// domain in reset. The port must hold it until the reset ends and then serve it whole. The
+// gap is swept so that one attempt meets the first cycle after the reset.
+void Run::first_cycle(const std::string& domain) {
+  eth_sim::EthHost& host = bench_->host;
+  int bit = domain_bit(domain);
+  const uint32_t scratch = 0x5A5A0000u | static_cast<uint32_t>(bit);
+  if (domain == "core") device_->write(top::kScratch, scratch);
+  uint32_t address = domain == "core" ? top::kScratch.address
+                   : domain == "eth"  ? top::kEthMacHigh.address
+                   : top::link_register(domain == "link_left" ? 0 : 8, 3);
+  for (int attempt = 0; attempt < 8; ++attempt) {
+    resets_.push_back({domain, bench_->now()});
+    host.broken_allowed_until_ps = domain == "eth" ? bench_->now() + 40 * kUs : -1;
+    eth_sim::SendOptions options;
+    options.gap = 12 + 12 * attempt;
+    uint16_t write_number = host.sequence++;
+    host.send_request(eth_sim::WRITE, 0, write_number, top::kReset.address, 1u << bit, options);
+    uint16_t number = host.sequence++;
+    if (domain == "sram") host.send_request(eth_sim::READOUT, static_cast<uint8_t>(next_half_), number, 0, 1);
+    else host.send_request(eth_sim::READ, 0, number, address, 0);
+    bench_->advance(30 * kUs);
+    host.poll();
+    bool answered = false;
+    for (const eth_sim::Response& response : host.responses) {
+      if (response.sequence != number) continue;
+      answered = true;
+      if (domain == "sram")
+        tally_.check(response.opcode == (eth_sim::READOUT | eth_sim::RESPONSE),
+                     "readout behind an sram reset answered with opcode " + hex(response.opcode));
+      else
+        tally_.check(response.opcode == (eth_sim::READ | eth_sim::RESPONSE) && response.status == eth_sim::OK &&
+                         response.argument0 == address &&
+                         (domain != "core" || response.argument1 == scratch) &&
+                         (domain != "eth" || response.argument1 == 0x0250),
+                     "read behind a " + domain + " reset answered " + hex(response.argument1) + " status " +
+                         std::to_string(response.status));
+    }
+    host.responses.clear();
+    // an Ethernet reset may drop the request whole, never answer it wrongly
+    tally_.check(answered || domain == "eth", "request behind a " + domain + " reset was lost, attempt " +
+                                                  std::to_string(attempt));
+    measured_["first_cycle_answered"] += answered;
+    uint32_t value = 0;
+    device_->read(top::kScratch, value);
+  }
+}
+
+// the half that the next frame closes: readable once its fence has passed every bank
+void Run::poll_readout() {
+  eth_sim::EthHost& host = bench_->host;
+  std::vector<eth_sim::Response> datagrams;
+  bool done = host.readout(next_half_, 0, 1, datagrams);
+  if (!done || datagrams.empty()) {
+    tally_.check(done, "readout poll of half " + std::to_string(next_half_) + " got no answer");
+    return;
+  }
+  const eth_sim::Response& header = datagrams.front();
+  if (header.status == eth_sim::NOT_READY || !(header.flags & 1)) return;
+
+  HalfRecord record;
+  record.index = static_cast<int>(halves_.size());
+  record.half = next_half_;
+  record.frame = header.frame;
+  record.flags = header.flags;
+  record.boundary = header.boundary;
+  record.ready_ps = bench_->now();
+  std::string label = "frame " + std::to_string(record.index);
+
+  std::string dump = output_ + "/half_" + std::to_string(record.index) + ".txt";
+  int words = tb_sram_dump(dump.c_str(), next_half_);
+  tally_.check(words >= 0, "cannot write " + dump);
+  std::ifstream file(dump);
+  unsigned port = 0;
+  std::string address_text;
+  uint32_t value = 0;
+  int parity = 0;
+  while (file >> port >> address_text >> value >> parity) {
+    uint32_t address = static_cast<uint32_t>(std::stoul(address_text, nullptr, 16));
+    record.bins[pet::bin_from_device(port << 2, address)] = value;
+    if (!parity) ++record.parity_errors;
+  }
+  auto memory = [&](uint32_t position) {
+    auto found = record.bins.find((static_cast<uint32_t>(next_half_) << 19) | position);
+    return found == record.bins.end() ? 0u : found->second;
+  };
+
+  // bins over Ethernet against the memory, from the first bin in use
+  uint32_t first = 0;
+  unsigned pairs = pet::pair_count(test_.config.model.nfov_max);
+  for (const auto& bin : record.bins)
+    if ((bin.first >> 19) == static_cast<uint32_t>(next_half_) && ((bin.first >> 12) & 0x7F) < pairs) {
+      first = (bin.first & 0x7FFFF) & ~255u;
+      break;
+    }
+  if (options_.readout_bins) {
+    bool ok = host.readout(next_half_, first, options_.readout_bins, datagrams, drop_next_readout_);
+    uint32_t expected_datagrams = (options_.readout_bins + 255) / 256 - static_cast<uint32_t>(drop_next_readout_.size());
+    tally_.check(ok && datagrams.size() == expected_datagrams,
+                 label + ": readout of " + std::to_string(options_.readout_bins) + " bins gave " +
+                     std::to_string(datagrams.size()) + " datagrams");
+    for (const eth_sim::Response& datagram : datagrams) {
+      tally_.check(datagram.status == eth_sim::OK && (datagram.flags & 1) && datagram.frame == record.frame,
+                   label + ": readout datagram status " + std::to_string(datagram.status));
+      for (size_t i = 0; i < datagram.bins.size(); ++i)
+        if (datagram.bins[i] != memory(datagram.argument0 + static_cast<uint32_t>(i)) && record.ethernet_mismatches++ < 4)
+          std::printf("bin %s over Ethernet %u, in memory %u\n",
+                      hex((static_cast<uint32_t>(next_half_) << 19) | (datagram.argument0 + static_cast<uint32_t>(i))).c_str(),
+                      datagram.bins[i], memory(datagram.argument0 + static_cast<uint32_t>(i)));
+    }
+    // a dropped datagram is asked for again
+    for (int index : drop_next_readout_) {
+      std::vector<eth_sim::Response> again;
+      uint32_t start = first + static_cast<uint32_t>(index) * 256;
+      ok = host.readout(next_half_, start, 256, again);
+      tally_.check(ok && again.size() == 1 && again[0].status == eth_sim::OK && (again[0].flags & 1),
+                   label + ": range of the dropped datagram not sent again");
+      if (ok && again.size() == 1)
+        for (size_t i = 0; i < again[0].bins.size(); ++i)
+          if (again[0].bins[i] != memory(start + static_cast<uint32_t>(i))) ++record.ethernet_mismatches;
+      measured_["datagrams_dropped"] += 1;
+    }
+    drop_next_readout_.clear();
+    tally_.check(record.ethernet_mismatches == 0,
+                 label + ": " + std::to_string(record.ethernet_mismatches) + " bins over Ethernet differ from the memory");
+  }
+
+  // a reset in the middle of the readout, then the half is read again
+  auto action = options_.readout_actions.find(record.index);
+  if (action != options_.readout_actions.end()) {
+    reset_during_readout(action->second, record);
+  }
+
+  // the record of this frame is closed now, and is kept until the half is cleared
+  poll_boundaries();
+
+  std::printf("half %d ready at %.1f us: frame %u flags %x boundary %" PRIu64 ", %zu bins\n", next_half_,
+              (bench_->now() - go_ps_) / 1e6, record.frame, record.flags, record.boundary, record.bins.size());
+  halves_.push_back(std::move(record));
+
+  if (hold_acknowledge_) return;
+  eth_sim::Response response;
+  bool ok = host.acknowledge(next_half_, halves_.back().frame, response);
+  tally_.check(ok && response.status == eth_sim::OK,
+               "acknowledge of half " + std::to_string(next_half_) + " status " + std::to_string(response.status) +
+                   " flags " + hex(response.flags));
+  next_half_ ^= 1;
+}
+
+// a long readout is started, the reset lands after its first datagram, and the half must
+// then report itself invalid
+void Run::reset_during_readout(const std::vector<std::string>& words, HalfRecord& record) {
+  eth_sim::EthHost& host = bench_->host;
+  if (words.size() != 2 || words[0] != "reset") throw std::runtime_error("at_readout takes reset DOMAIN");
+  int bit = domain_bit(words[1]);
+  uint16_t number = host.sequence++;
+  host.send_request(eth_sim::READOUT, static_cast<uint8_t>(record.half), number, 0, 32 * 256);
+  eth_sim::Response response;
+  bool first = host.wait_response(response, 200 * kUs);
+  tally_.check(first && response.sequence == number, "no first datagram of the long readout");
+  resets_.push_back({words[1], bench_->now()});
+  host.send_request(eth_sim::WRITE, 0, host.sequence++, top::kReset.address, 1u << bit);
+  if (words[1] == "eth") host.broken_allowed_until_ps = bench_->now() + 30 * kUs;
+  bench_->advance(60 * kUs);
+  host.poll();
+  host.responses.clear();
+  std::printf("%s reset during the readout of frame %d at %.1f us\n", words[1].c_str(), record.index,
+              (bench_->now() - go_ps_) / 1e6);
+
+  std::vector<eth_sim::Response> datagrams;
+  bool ok = false;
+  for (int attempt = 0; attempt < 5 && !ok; ++attempt) ok = host.readout(record.half, 0, 1, datagrams);
+  tally_.check(ok && !datagrams.empty(), "no answer after the reset during readout");
+  if (ok && !datagrams.empty()) {
+    record.flags = datagrams.front().flags;
+    tally_.check((record.flags & 3) == 3, "frame " + std::to_string(record.index) + " read across a " + words[1] +
+                                              " reset has flags " + hex(record.flags) + ", expected complete and invalid");
+  }
+  record.reset_in_readout = true;
+}
+
+void Run::poll_events() {
+  if (!device_->available(top::kEventCount)) return;
+  events_read_ = true;
+  uint32_t count = 0;
+  if (!device_->read(top::kEventCount, count)) return;
+  for (uint32_t i = 0; i < count; ++i) {
+    uint32_t word0 = 0;
+    uint32_t word1 = 0;
+    if (!device_->read(top::kEventWord0, word0) || !device_->read(top::kEventWord1, word1)) return;
+    pet::LaneEvent event;
+    event.type = static_cast<pet::LaneEventType>((word0 >> 30) & 3);
+    event.lane = (word0 >> 26) & 15;
+    event.cause = static_cast<pet::LossCause>((word0 >> 24) & 3);
+    event.time = pet::ext_time(word0 & 0xFFFFFF, word1);
+    events_.push_back(event);
+  }
+}
+
+// the two frame records; a closed record gives the boundary that ended its frame
+void Run::poll_boundaries() {
+  boundaries_read_ = true;
+  for (uint32_t half = 0; half < 2; ++half) {
+    uint32_t word[6] = {};
+    bool ok = true;
+    for (uint32_t i = 0; i < 6; ++i) ok &= device_->read(top::kFrameRecords + 8 * half + i, word[i], "frame record");
+    if (!ok) return;
+    if (!(word[5] & 4)) continue;
+    int64_t finish = (static_cast<int64_t>(word[4] & 0xFFFF) << 32) | word[3];
+    auto found = frame_finish_.find(word[0]);
+    if (found != frame_finish_.end())
+      tally_.check(found->second == finish, "frame " + std::to_string(word[0]) + " record changed its boundary");
+    frame_finish_[word[0]] = finish;
+    frame_flags_[word[0]] = word[5];
+  }
+}
+
+// the monitor block of the frame that the last committed boundary closed
+void Run::poll_frame_monitors() {
+  if (bench_->frame_pulses.size() <= monitors_seen_) return;
+  monitors_seen_ = bench_->frame_pulses.size();
+  if (top::kFrameMonitorBase == top::kMissing) {
+    device_->available(top::Register{"frame monitors", top::kMissing});
+    return;
+  }
+  uint32_t index = 0;
+  if (!device_->read(top::kFrameMonitorBase, index, "frame monitor index")) return;
+  std::map<std::string, uint64_t>& counts = frame_monitors_[index];
+  uint32_t value = 0;
+  for (unsigned i = 0; i < 10; ++i)
+    if (device_->read(top::kFrameMonitorBase + 1 + i, value, top::kFrameCounts[i])) counts[top::kFrameCounts[i]] = value;
+  for (unsigned module = 0; module < pet::kModules; ++module)
+    for (unsigned i = 0; i < 7; ++i)
+      if (device_->read(top::kFrameMonitorBase + 16 + 8 * module + i, value, top::kModuleCounts[i]))
+        counts[std::string(top::kModuleCounts[i]) + "." + std::to_string(module)] = value;
+}
+
+void Run::compare_frame_monitors(const pet::Model& model) {
+  for (const auto& entry : frame_monitors_) {
+    std::string label = "frame " + std::to_string(entry.first);
+    if (entry.first >= model.frames().size()) {
+      tally_.check(false, label + " monitors have no model frame");
+      continue;
+    }
+    bool reset_overlap = false;
+    for (const HalfRecord& record : halves_)
+      if (record.index == static_cast<int>(entry.first) && (record.flags & 2)) reset_overlap = true;
+    if (reset_overlap) continue;
+    const pet::FrameMonitors& m = model.frames()[entry.first].monitors;
+    const uint64_t frame_counts[] = {m.openers, m.openers_empty_delayed, m.empty_openers, m.prompts, m.multiples,
+                                     m.acceptance_rejects, m.increments, m.saturated, m.flushes,
+                                     m.delay_line_flushed};
+    for (unsigned i = 0; i < 10; ++i) {
+      auto found = entry.second.find(top::kFrameCounts[i]);
+      if (found != entry.second.end())
+        tally_.check(found->second == (frame_counts[i] & 0xFFFFFFFF), label + " " + top::kFrameCounts[i] + " is " +
+                                                                          std::to_string(found->second) + ", model " +
+                                                                          std::to_string(frame_counts[i]));
+    }
+    for (unsigned module = 0; module < pet::kModules; ++module) {
+      const uint64_t module_counts[] = {m.singles[module], m.tokens[module], m.drop_pileup[module],
+                                        m.drop_energy_low[module], m.drop_energy_high[module], m.late[module],
+                                        m.dead_ticks[module]};
+      for (unsigned i = 0; i < 7; ++i) {
+        std::string name = std::string(top::kModuleCounts[i]) + "." + std::to_string(module);
+        auto found = entry.second.find(name);
+        if (found != entry.second.end())
+          tally_.check(found->second == (module_counts[i] & 0xFFFFFFFF), label + " " + name + " is " +
+                                                                             std::to_string(found->second) +
+                                                                             ", model " + std::to_string(module_counts[i]));
+      }
+    }
+  }
+}
+
+void Run::drain_packets() {
+  int count = tb_packets_drain(packet_file_.c_str());
+  tally_.check(count >= 0, "cannot append to " + packet_file_);
+}
+
+void Run::run_traffic() {
+  packet_file_ = output_ + "/packets_hw.txt";
+  std::filesystem::remove(packet_file_);
+  start();
+  std::vector<Action> actions = options_.actions;
+  last_poll_ps_ = bench_->now();
+  int64_t limit = go_ps_ + static_cast<int64_t>(options_.max_us * kUs);
+  for (;;) {
+    double elapsed_us = (bench_->now() - go_ps_) / 1e6;
+    for (Action& action : actions)
+      if (!action.done && elapsed_us >= action.at_us) {
+        action.done = true;
+        perform(action);
+      }
+    for (auto& entry : options_.boundary_actions)
+      if (!boundary_done_.count(entry.first) && bench_->frame_pulses.size() > static_cast<size_t>(entry.first)) {
+        boundary_done_.insert(entry.first);
+        Action action;
+        action.words = entry.second;
+        perform(action);
+      }
+    if (bench_->now() - last_poll_ps_ >= static_cast<int64_t>(options_.poll_us * kUs)) {
+      last_poll_ps_ = bench_->now();
+      poll_readout();
+      poll_events();
+      poll_frame_monitors();
+      drain_packets();
+    }
+    bench_->advance(kUs / 4);
+    bool streams_done = true;
+    for (unsigned link = 0; link < pet::kModules; ++link)
+      streams_done &= tb_stream_time_ps(static_cast<int>(link), 1) >= 0;
+    if (streams_done && bench_->now() >= streams_end_ps_ + static_cast<int64_t>(options_.tail_us * kUs)) break;
+    if (bench_->now() > limit) {
+      tally_.check(false, "run longer than max_us");
+      break;
+    }
+  }
+}
+
+void Run::finish() {
+  if (bench_->now() > go_ps_) {
+    measured_["traffic_us_per_wall_s"] = (bench_->now() - go_ps_) / 1e6 / (bench_->wall_seconds() - go_wall_);
+    std::printf("traffic phase: %.1f us in %.1f s wall, %.2f us per wall second\n", (bench_->now() - go_ps_) / 1e6,
+                bench_->wall_seconds() - go_wall_, measured_["traffic_us_per_wall_s"]);
+  }
+  final_poll_ = true;
+  uint32_t frame_status = 0;
+  uint32_t frame_number = 0;
+  uint32_t hist_status = 0;
+  uint32_t words[4] = {};
+  if (device_->read(top::kFrameStatus, frame_status) && device_->read(top::kFrameNumber, frame_number) &&
+      device_->read(top::kHistStatus, hist_status) && device_->read(top::kFrameStatus.address + 1, words[0], "newest") &&
+      device_->read(top::kFrameStatus.address + 2, words[1], "newest") &&
+      device_->read(top::kFrameStatus.address + 3, words[2], "next boundary") &&
+      device_->read(top::kFrameStatus.address + 4, words[3], "next boundary"))
+    std::printf("at the end: frame status %s, frame number %u, histogram status %s, %zu boundaries committed, "
+                "newest coarse %" PRIu64 ", next boundary %" PRIu64 "\n",
+                hex(frame_status).c_str(), frame_number, hex(hist_status).c_str(), bench_->frame_pulses.size(),
+                (static_cast<uint64_t>(words[1] & 0xFFFF) << 32) | words[0],
+                (static_cast<uint64_t>(words[3] & 0xFFFF) << 32) | words[2]);
+  poll_readout();
+  poll_events();
+  poll_boundaries();
+  device_->write(top::kControl, 0);
+  read_counters(final_);
+  drain_packets();
+
+  // packets as the receiver saw them
+  std::ifstream file(packet_file_);
+  std::string line;
+  while (std::getline(file, line)) {
+    std::istringstream words(line);
+    HwPacket packet;
+    int good = 0;
+    std::string coarse;
+    words >> packet.lane >> good >> packet.count >> coarse >> packet.end_ps;
+    packet.good = good != 0;
+    packet.coarse = std::stoull(coarse, nullptr, 16);
+    std::string event;
+    while (words >> event) packet.events.push_back(std::stoull(event, nullptr, 16));
+    if (packet.good) {
+      packets_.push_back(std::move(packet));
+      continue;
+    }
+    // a packet cut short is allowed only while a reset takes down its lane or its queue
+    bool in_reset = false;
+    for (const ResetRecord& reset : resets_)
+      in_reset |= (reset.domain == "core" || reset.domain == "link_right") && packet.end_ps >= reset.start_ps &&
+                  packet.end_ps <= reset.start_ps + 10 * kUs;
+    tally_.check(in_reset, "damaged packet on lane " + std::to_string(packet.lane) + " ended " +
+                               std::to_string((packet.end_ps - go_ps_) / 1e6) + " us after the start");
+  }
+
+  // Packets go to the lanes in rotation and start with their first event's time, which never
+  // goes back, so the lanes' lists merge by that time into the order they were sent in.
+  std::stable_sort(packets_.begin(), packets_.end(), [](const HwPacket& a, const HwPacket& b) {
+    return a.coarse != b.coarse ? a.coarse < b.coarse : a.end_ps < b.end_ps;
+  });
+  int rotation_breaks = 0;
+  for (size_t i = 1; i < packets_.size(); ++i) {
+    if (packets_[i].lane == (packets_[i - 1].lane + 1) % 4) continue;
+    bool in_reset = false;
+    for (const ResetRecord& reset : resets_)
+      in_reset |= (reset.domain == "core" || reset.domain == "link_right") &&
+                  packets_[i].end_ps >= reset.start_ps && packets_[i - 1].end_ps <= reset.start_ps + 30 * kUs;
+    if (!in_reset && rotation_breaks++ < 3)
+      tally_.check(false, "packet on lane " + std::to_string(packets_[i].lane) + " follows one on lane " +
+                              std::to_string(packets_[i - 1].lane) + ", coarse " + std::to_string(packets_[i].coarse));
+  }
+  tally_.check(rotation_breaks <= 3, std::to_string(rotation_breaks) + " breaks of the lane rotation in all");
+  const char* names[] = {"crc", "code", "disparity", "framing", "idle", "realignment"};
+  for (int i = 0; i < 6; ++i) measured_[std::string("lane_") + names[i] + "_errors"] = tb_lane_errors(i);
+  measured_["sram_coherence_reads"] = tb_sram_coherence_reads();
+  for (int domain = 0; domain < 5; ++domain)
+    measured_[std::string("first_cycle_hits.") + kDomains[domain]] = tb_first_cycle_hits(domain);
+}
+
+void Run::compare_packets(const pet::Model& model) {
+  const std::vector<pet::Packet>& expected = model.packets();
+  const std::vector<pet::PromptRecord>& prompts = model.prompts();
+
+  // prompt records by packet, in order
+  std::vector<size_t> first_prompt(expected.size() + 1, 0);
+  for (size_t i = 0; i < expected.size(); ++i) first_prompt[i + 1] = first_prompt[i] + expected[i].events.size();
+
+  auto same = [](const HwPacket& hw, const pet::Packet& packet) {
+    if (!hw.good || hw.count != packet.events.size() || hw.coarse != packet.coarse_time) return false;
+    for (size_t e = 0; e < packet.events.size(); ++e)
+      if (hw.events[e] != packet.events[e].bits()) return false;
+    return true;
+  };
+
+  size_t j = 0;
+  int matched = 0;
+  int events = 0;
+  int lost = 0;
+  int mismatched = 0;
+  double worst_latency = 0;
+  int latency_checked = 0;
+  int latency_unmatched = 0;
+  int latency_failures = 0;
+  for (size_t i = 0; i < packets_.size(); ++i) {
+    // two packets that start at the same time may have been merged the other way round
+    if (j + 1 < expected.size() && i + 1 < packets_.size() && !same(packets_[i], expected[j]) &&
+        same(packets_[i + 1], expected[j]) && same(packets_[i], expected[j + 1]))
+      std::swap(packets_[i], packets_[i + 1]);
+    const HwPacket& hw = packets_[i];
+    if (j < expected.size() && same(hw, expected[j])) {
+      ++matched;
+      events += static_cast<int>(hw.count);
+      if (resets_.empty()) tally_.check(hw.lane == expected[j].lane, "packet " + std::to_string(i) + " on lane " +
+                                                                         std::to_string(hw.lane));
+      // latency from the later single's last character at the pin to the packet's end at the lane pins
+      for (size_t e = 0; e < expected[j].events.size(); ++e) {
+        const pet::PromptRecord& record = prompts[first_prompt[j] + e];
+        const pet::PromptEvent& event = record.prompt.event;
+        unsigned module_b = (event.module_a + event.delta) & 15;
+        pet::ExtTime time_b = record.time_a + event.dt;
+        int64_t arrival = -1;
+        bool found_both = true;
+        for (int side = 0; side < 2; ++side) {
+          unsigned module = side ? module_b : event.module_a;
+          unsigned crystal = side ? event.crystal_b : event.crystal_a;
+          pet::ExtTime time = side ? time_b : record.time_a;
+          auto list = truth_.singles.find({module, crystal});
+          bool found = false;
+          if (list != truth_.singles.end())
+            for (const Truth::Single& single : list->second)
+              if (single.stamp + test_.config.model.offsets[module] == time) {
+                double start = stream_start(module);
+                arrival = std::max<int64_t>(arrival, static_cast<int64_t>(start) + 2000 +
+                                                         (single.char_index + pet::kSingleChars) * kCharPs);
+                found = true;
+                break;
+              }
+          found_both &= found;
+        }
+        if (!found_both) {
+          ++latency_unmatched;
+          continue;
+        }
+        double latency_us = (hw.end_ps - arrival) / 1e6;
+        worst_latency = std::max(worst_latency, latency_us);
+        ++latency_checked;
+        bool ok = latency_us <= options_.latency_limit_us && latency_us > 0;
+        if (ok) {
+          tally_.pass();
+        } else if (latency_failures++ < 3) {
+          tally_.check(false, "prompt latency " + std::to_string(latency_us) + " us in packet " + std::to_string(i) +
+                                  " (coarse " + std::to_string(hw.coarse) + ", ended " +
+                                  std::to_string((hw.end_ps - go_ps_) / 1e6) + " us after the start)");
+        }
+      }
+      ++j;
+      continue;
+    }
+    // a packet the model has that the hardware lost in a reset
+    size_t k = j;
+    while (k < expected.size() && !same(hw, expected[k]) && in_loss_window(expected[k].coarse_time)) ++k;
+    if (k < expected.size() && k > j && same(hw, expected[k])) {
+      lost += static_cast<int>(k - j);
+      j = k;
+      --i;
+      continue;
+    }
+    if (in_loss_window(hw.coarse) && !hw.good) continue;
+    ++mismatched;
+    tally_.check(false, "packet " + std::to_string(i) + " (coarse " + std::to_string(hw.coarse) + ", " +
+                            std::to_string(hw.count) + " events, good " + std::to_string(hw.good) +
+                            ") differs from model packet " + std::to_string(j) +
+                            (j < expected.size() ? " (coarse " + std::to_string(expected[j].coarse_time) + ", " +
+                                                       std::to_string(expected[j].events.size()) + " events)"
+                                                 : " (none left)"));
+    // resynchronize on the next model packet with this start time
+    size_t look = j;
+    while (look < expected.size() && look < j + 64 && expected[look].coarse_time != hw.coarse) ++look;
+    if (look < expected.size() && look < j + 64) j = look + 1;
+  }
+  while (j < expected.size() && in_loss_window(expected[j].coarse_time)) {
+    ++lost;
+    ++j;
+  }
+  tally_.check(j == expected.size(), std::to_string(expected.size() - j) + " model packets never arrived, first coarse " +
+                                         (j < expected.size() ? std::to_string(expected[j].coarse_time) : "-"));
+  tally_.pass(matched);
+  tally_.check(latency_unmatched == 0, std::to_string(latency_unmatched) + " prompts without both singles in the truth");
+  tally_.check(latency_failures <= 3, std::to_string(latency_failures) + " prompts over the latency limit in all");
+  measured_["packets_matched"] = matched;
+  measured_["events_matched"] = events;
+  measured_["packets_lost_in_resets"] = lost;
+  measured_["packets_model"] = static_cast<double>(expected.size());
+  measured_["worst_latency_us"] = worst_latency;
+  measured_["latency_checked"] = latency_checked;
+  std::printf("packets: %zu received, %zu expected, %d matched (%d events), %d lost in resets, %d differ; worst "
+              "latency %.2f us over %d prompts\n",
+              packets_.size(), expected.size(), matched, events, lost, mismatched, worst_latency, latency_checked);
+}
+
+void Run::compare_bins(const pet::Model& model) {
+  const std::vector<pet::FrameResult>& frames = model.frames();
+  int compared = 0;
+  for (const HalfRecord& record : halves_) {
+    std::string label = "frame " + std::to_string(record.frame);
+    tally_.check(record.frame == static_cast<uint32_t>(record.index),
+                 "readout " + std::to_string(record.index) + " is of frame " + std::to_string(record.frame));
+    tally_.check(record.parity_errors == 0, label + ": " + std::to_string(record.parity_errors) + " words with bad parity");
+    if (record.frame >= frames.size()) {
+      tally_.check(false, label + " has no model frame");
+      continue;
+    }
+    const pet::FrameResult& frame = frames[record.frame];
+    tally_.check(frame.parity == (record.half != 0), label + " half " + std::to_string(record.half) + " against parity " +
+                                                         std::to_string(frame.parity));
+    bool invalid = record.flags & 2;
+    if (invalid) {
+      tally_.check(!resets_.empty(), label + " flagged invalid without a reset");
+      continue;
+    }
+    std::map<uint32_t, uint32_t> expected(frame.bins.begin(), frame.bins.end());
+    int differ = 0;
+    int matched = 0;
+    // words of pairs beyond NFOV_MAX are never cleared or written and keep their power-up contents
+    unsigned pairs = pet::pair_count(test_.config.model.nfov_max);
+    auto in_use = [&](uint32_t bin) { return ((bin >> 12) & 0x7F) < pairs; };
+    for (const auto& bin : expected) {
+      auto found = record.bins.find(bin.first);
+      uint32_t got = found == record.bins.end() ? 0 : found->second;
+      if (got != bin.second) {
+        if (differ++ < 5)
+          tally_.check(false, label + " bin " + hex(bin.first) + " holds " + std::to_string(got) + ", model " +
+                                  std::to_string(bin.second));
+      } else {
+        ++matched;
+      }
+    }
+    for (const auto& bin : record.bins)
+      if (in_use(bin.first) && !expected.count(bin.first) && differ++ < 5)
+        tally_.check(false, label + " bin " + hex(bin.first) + " holds " + std::to_string(bin.second) + ", model 0");
+    if (differ > 5) tally_.check(false, label + ": " + std::to_string(differ) + " bins differ in all");
+    tally_.pass(matched);
+    ++compared;
+    size_t held = std::count_if(record.bins.begin(), record.bins.end(), [&](const auto& bin) { return in_use(bin.first); });
+    std::printf("%s: %zu bins expected, %zu held, %d differ\n", label.c_str(), expected.size(), held, differ);
+  }
+  measured_["frames_compared"] = compared;
+}
+
+// Singles the receiver forwards to conditioning: from a marker at which the lane joined
+// after a loss of the link, up to the next such loss. A late lane is cut in the merge, so
+// its receiver goes on forwarding.
+uint64_t Run::joined_singles(const pet::Model& model, unsigned lane) const {
+  std::vector<pet::LaneEvent> events;
+  for (const pet::LaneEvent& event : events_)
+    if (event.lane == lane &&
+        (event.type == pet::LaneEventType::join ||
+         (event.type == pet::LaneEventType::leave && event.cause != pet::LossCause::late_lane)))
+      events.push_back(event);
+  size_t next = 0;
+  uint64_t count = 0;
+  bool joined = false;
+  pet::ExtTime epoch = 0;
+  for (const pet::FifoRecord& record : model.fifo_items()[lane]) {
+    pet::ExtTime time = 0;
+    if (record.item.kind == pet::FifoKind::marker) {
+      epoch = static_cast<pet::ExtTime>(record.item.marker_coarse) * pet::kFinePerCoarse;
+      time = epoch + test_.config.model.offsets[lane];
+    } else if (record.item.kind == pet::FifoKind::single) {
+      time = epoch + static_cast<int32_t>(record.item.single.time - pet::low_time(epoch)) +
+             test_.config.model.offsets[lane];
+    } else {
+      joined = false;
+      continue;
+    }
+    while (next < events.size() && (events[next].type == pet::LaneEventType::leave ? time > events[next].time
+                                                                                     : joined)) {
+      joined = events[next].type == pet::LaneEventType::join && joined;
+      ++next;
+    }
+    if (!joined && record.item.kind == pet::FifoKind::marker && next < events.size() &&
+        events[next].type == pet::LaneEventType::join && events[next].time == time) {
+      joined = true;
+      ++next;
+    }
+    if (joined && record.item.kind == pet::FifoKind::single) ++count;
+  }
+  return count;
+}
+
+void Run::compare_counters(const pet::Model& model) {
+  auto delta = [&](const std::string& name) -> int64_t {
+    if (!final_.count(name)) return -1;
+    return static_cast<int64_t>(final_[name]) - static_cast<int64_t>(baseline_.count(name) ? baseline_[name] : 0);
+  };
+  bool core_reset = std::any_of(resets_.begin(), resets_.end(), [](const ResetRecord& r) { return r.domain == "core"; });
+
+  pet::FrameMonitors total;
+  for (const pet::FrameResult& frame : model.frames()) {
+    const pet::FrameMonitors& m = frame.monitors;
+    total.openers += m.openers;
+    total.empty_openers += m.empty_openers;
+    total.prompts += m.prompts;
+    total.multiples += m.multiples;
+    total.acceptance_rejects += m.acceptance_rejects;
+    for (unsigned module = 0; module < pet::kModules; ++module) {
+      total.singles[module] += m.singles[module];
+      total.tokens[module] += m.tokens[module];
+      total.drop_pileup[module] += m.drop_pileup[module];
+      total.drop_energy_low[module] += m.drop_energy_low[module];
+      total.drop_energy_high[module] += m.drop_energy_high[module];
+      total.late[module] += m.late[module];
+    }
+  }
+  if (core_reset) {
+    tally_.note("cumulative core counters are not compared across a core reset");
+    return;
+  }
+  auto expect = [&](const std::string& name, uint64_t value) {
+    int64_t got = delta(name);
+    tally_.check(got == static_cast<int64_t>(value),
+                 "counter " + name + " is " + std::to_string(got) + ", model " + std::to_string(value));
+  };
+  uint64_t increments = 0;
+  uint64_t flushes = 0;
+  for (const pet::FrameResult& frame : model.frames()) {
+    increments += frame.monitors.increments;
+    flushes += frame.monitors.flushes;
+  }
+  expect("increments", increments);
+  expect("estimator_flushes", flushes);
+  expect("openers", total.openers);
+  expect("empty_openers", total.empty_openers);
+  expect("prompts", total.prompts);
+  expect("multiples", total.multiples);
+  expect("acceptance_rejects", total.acceptance_rejects);
+  uint64_t singles = 0;
+  for (unsigned module = 0; module < pet::kModules; ++module) singles += total.singles[module];
+  expect("merged_singles", singles);
+  expect("prompts_in", model.prompts().size());
+  expect("packets_sent", model.packets().size());
+  expect("prompts_dropped", 0);
+  // link receivers, from the baseline taken on idle just before the streams
+  bool link_reset = std::any_of(resets_.begin(), resets_.end(), [](const ResetRecord& r) {
+    return r.domain == "link_left" || r.domain == "link_right";
+  });
+  for (unsigned link = 0; link < pet::kModules && !link_reset; ++link) {
+    const pet::LinkMonitors& m = model.links()[link];
+    std::string l = "." + std::to_string(link);
+    uint64_t losses = m.losses[0] + m.losses[1] + m.losses[2] + m.losses[3];
+    expect("link.losses" + l, losses);
+    measured_["link.code_errors" + l] = static_cast<double>(delta("link.code_errors" + l));
+    measured_["model.code_errors" + l] = static_cast<double>(m.code_errors + m.disparity_errors);
+    // the receiver counts a frame cut by a control character as a CRC error
+    uint64_t crc_errors = m.crc_errors + m.framing_errors;
+    if (losses <= 1) {
+      expect("link.crc_errors" + l, crc_errors);
+      expect("link.order_errors" + l, m.order_errors);
+      expect("link.frames" + l, m.frames);
+      continue;
+    }
+    // After a loss the model locks on its eighth clean idle, the receiver only once its
+    // phase search is done, so frames in between are counted by the model alone.
+    auto at_most = [&](const std::string& name, uint64_t value) {
+      int64_t got = delta(name);
+      tally_.check(got >= 0 && got <= static_cast<int64_t>(value),
+                   "counter " + name + " is " + std::to_string(got) + ", model at most " + std::to_string(value));
+      measured_[name + "_short"] = static_cast<double>(static_cast<int64_t>(value) - got);
+    };
+    at_most("link.crc_errors" + l, crc_errors);
+    at_most("link.order_errors" + l, m.order_errors);
+    at_most("link.frames" + l, m.frames);
+  }
+  if (final_.count("events_lost")) tally_.check(final_["events_lost"] == 0, "lane event log lost " +
+                                                                               std::to_string(final_["events_lost"]));
+  for (unsigned module = 0; module < pet::kModules; ++module) {
+    std::string m = "." + std::to_string(module);
+    expect("pileup_drops" + m, total.drop_pileup[module]);
+    expect("energy_low_drops" + m, total.drop_energy_low[module]);
+    expect("energy_high_drops" + m, total.drop_energy_high[module]);
+    expect("singles_in" + m, joined_singles(model, module));
+  }
+  for (const char* name : {"hist_parity_errors", "hist_fence_violations", "increments_dropped", "estimator_overflows",
+                           "hist_parity_a", "hist_parity_b", "hist_protocol_a", "hist_protocol_b"})
+    if (final_.count(name)) tally_.check(final_[name] == 0, std::string(name) + " " + std::to_string(final_[name]));
+  for (const char* name : {"delay_occupancy_peak", "estimator_stalls"})
+    if (final_.count(name)) measured_[name] = static_cast<double>(final_[name]);
+  if (final_.count("lane_fifo_high_water")) measured_["lane_fifo_high_water"] = static_cast<double>(final_["lane_fifo_high_water"]);
+  measured_["events_high_water"] = static_cast<double>(final_["events_high_water"]);
+  measured_["packets_high_water"] = static_cast<double>(final_["packets_high_water"]);
+}
+
+void Run::measure_events(const pet::Model& model) {
+  for (const pet::LaneEvent& event : model.lane_events()) {
+    std::string name = std::string("event_") + pet::event_name(event.type);
+    measured_[name] += 1;
+    if (event.type != pet::LaneEventType::flush) measured_[name + "." + std::to_string(event.lane)] += 1;
+    if (event.type == pet::LaneEventType::leave) measured_[name + "_" + pet::cause_name(event.cause)] += 1;
+  }
+  uint64_t late = 0;
+  for (const pet::FrameResult& frame : model.frames())
+    for (uint64_t count : frame.monitors.late) late += count;
+  measured_["model_late"] = static_cast<double>(late);
+  measured_["frame_pulses"] = static_cast<double>(bench_->frame_pulses.size());
+  for (int64_t pulse : bench_->frame_pulses) std::printf("frame_pulse at %.2f us\n", (pulse - go_ps_) / 1e6);
+  for (unsigned link = 0; link < 16; ++link) {
+    measured_["led_falls." + std::to_string(link)] = static_cast<double>(bench_->led_falls[link].size());
+    if (!bench_->led_falls[link].empty())
+      std::printf("link %u left the merge %zu times, first at %.2f us\n", link, bench_->led_falls[link].size(),
+                  (bench_->led_falls[link].front() - go_ps_) / 1e6);
+  }
+  int extended = 0;
+  int invalid = 0;
+  for (const HalfRecord& record : halves_) {
+    extended += (record.flags >> 2) & 1;
+    invalid += (record.flags >> 1) & 1;
+  }
+  measured_["frames_read"] = static_cast<double>(halves_.size());
+  measured_["frames_extended"] = extended;
+  measured_["frames_invalid"] = invalid;
+
+  // cut to exclusion: from the end of the last frame before the quiet span to link_led
+  // falling; a span shorter than the timeout must leave the lane in the merge
+  for (const Options::Quiet& quiet : options_.quiet) {
+    if (!self_check_.empty()) break;
+    bool short_span = (quiet.end_us - quiet.start_us) * 1000 < test_.config.model.link.timeout_chars * 20.0;
+    const pet::LinkStream& stream = run_.links[quiet.link];
+    int64_t first = static_cast<int64_t>(std::max(0.0, (quiet.start_us * kUs - static_cast<double>(stream.phase_ps)) / kCharPs));
+    int64_t last_frame = -1;
+    for (const pet::FifoRecord& record : model.fifo_items()[quiet.link])
+      if (record.char_index < first && record.item.kind != pet::FifoKind::loss) last_frame = record.char_index;
+    double start = stream_start(quiet.link) + 2000;
+    int64_t cut = static_cast<int64_t>(start) + (last_frame + 1) * kCharPs;
+    int64_t fall = -1;
+    for (int64_t time : bench_->led_falls[quiet.link])
+      if (time >= cut) {
+        fall = time;
+        break;
+      }
+    double exclusion = fall < 0 ? 1e9 : (fall - cut) / 1e6;
+    if (short_span) {
+      tally_.check(exclusion > (quiet.end_us - quiet.start_us) + 2.0,
+                   "lane " + std::to_string(quiet.link) + " left the merge in a gap shorter than the timeout");
+      continue;
+    }
+    std::string name = "exclusion_us." + std::to_string(quiet.link);
+    measured_[name] = exclusion;
+    tally_.check(fall >= 0 && exclusion <= 2.0, "lane " + std::to_string(quiet.link) + " left the merge " +
+                                                    std::to_string(exclusion) + " us after its last frame");
+    std::printf("lane %u: cut to exclusion %.3f us\n", quiet.link, exclusion);
+  }
+}
+
+void Run::check_expectations() {
+  if (!self_check_.empty()) return;
+  for (const std::vector<std::string>& expect : options_.expects) {
+    auto found = measured_.find(expect[0]);
+    if (found == measured_.end()) {
+      tally_.check(false, "expectation on unknown measure " + expect[0]);
+      continue;
+    }
+    double value = std::stod(expect[2]);
+    double got = found->second;
+    bool ok = expect[1] == "<=" ? got <= value
+            : expect[1] == ">=" ? got >= value
+            : expect[1] == "==" ? got == value
+            : expect[1] == "<"  ? got < value
+            : expect[1] == ">"  ? got > value
+                                : false;
+    tally_.check(ok, expect[0] + " is " + std::to_string(got) + ", expected " + expect[1] + " " + expect[2]);
+  }
+}
+
+// Self-check of the comparisons without a simulation: the hardware results are taken from
+// the model itself, and with "planted" four of them are spoiled, each of which must fail.
+void Run::fabricate() {
+  pet::Model model(test_.config.model);
+  for (unsigned link = 0; link < pet::kModules; ++link)
+    model.add_link_stream(link, sent_[link], run_.links[link].phase_ps);
+  model.finish();
+  events_ = model.lane_events();
+  events_read_ = true;
+  boundaries_log_ = model.boundaries();
+  boundaries_read_ = true;
+
+  const std::vector<pet::Packet>& packets = model.packets();
+  const std::vector<pet::PromptRecord>& prompts = model.prompts();
+  size_t prompt = 0;
+  for (const pet::Packet& packet : packets) {
+    HwPacket hw;
+    hw.lane = packet.lane;
+    hw.good = true;
+    hw.count = static_cast<unsigned>(packet.events.size());
+    hw.coarse = packet.coarse_time;
+    int64_t latest = 0;
+    for (const pet::PromptEvent& event : packet.events) {
+      hw.events.push_back(event.bits());
+      const pet::PromptRecord& record = prompts[prompt++];
+      for (int side = 0; side < 2; ++side) {
+        unsigned module = side ? (event.module_a + event.delta) & 15 : event.module_a;
+        unsigned crystal = side ? event.crystal_b : event.crystal_a;
+        pet::ExtTime time = side ? record.time_a + event.dt : record.time_a;
+        for (const Truth::Single& single : truth_.singles[{module, crystal}])
+          if (single.stamp + test_.config.model.offsets[module] == time)
+            latest = std::max<int64_t>(latest, 2000 + (single.char_index + pet::kSingleChars) * kCharPs);
+      }
+    }
+    hw.end_ps = latest + 5 * kUs;
+    packets_.push_back(hw);
+  }
+  const std::vector<pet::FrameResult>& frames = model.frames();
+  for (size_t i = 0; i + 1 < frames.size(); ++i) {
+    HalfRecord record;
+    record.index = static_cast<int>(i);
+    record.frame = static_cast<uint32_t>(i);
+    record.half = frames[i].parity ? 1 : 0;
+    record.flags = 1;
+    record.boundary = static_cast<uint64_t>(boundaries_log_[i]);
+    record.bins.insert(frames[i].bins.begin(), frames[i].bins.end());
+    halves_.push_back(record);
+  }
+  measured_["sram_coherence_reads"] = 0;
+  if (self_check_ != "planted") return;
+
+  // a lost packet, a wrong event, a wrong bin and a late packet
+  if (packets_.size() > 8) {
+    packets_.erase(packets_.begin() + static_cast<long>(packets_.size() / 2));
+    packets_[packets_.size() / 3].events[0] ^= 1;
+    packets_[1].end_ps += 30 * kUs;
+  }
+  for (HalfRecord& record : halves_)
+    if (!record.bins.empty()) {
+      record.bins.begin()->second += 1;
+      break;
+    }
+}
+
+void Run::compare() {
+  pet::ModelConfig config = test_.config.model;
+  // boundaries in frame order, each from its frame's record; every committed one must be known
+  std::vector<int64_t> boundaries = boundaries_log_;
+  if (self_check_.empty()) {
+    boundaries.clear();
+    for (uint32_t frame = 0; frame_finish_.count(frame); ++frame) boundaries.push_back(frame_finish_[frame]);
+    tally_.check(boundaries.size() == frame_finish_.size(), "frame records do not run from frame 0 without a gap");
+    tally_.check(boundaries.size() + 1 >= bench_->frame_pulses.size(),
+                 std::to_string(bench_->frame_pulses.size()) + " boundaries committed, " +
+                     std::to_string(boundaries.size()) + " known");
+    for (const HalfRecord& record : halves_)
+      if (record.frame < boundaries.size())
+        tally_.check(static_cast<int64_t>(record.boundary) == boundaries[record.frame],
+                     "readout of frame " + std::to_string(record.frame) + " gives boundary " +
+                         std::to_string(record.boundary) + ", its record " + std::to_string(boundaries[record.frame]));
+  }
+  if (boundaries_read_) {
+    config.boundaries = boundaries;
+    config.frame_ticks = 0;
+  }
+  if (start_settings_read_ && !(start_settings_ == config.settings)) {
+    // follow the hardware so that the rest can still be compared; the check above has failed
+    pet::Settings written = config.settings;
+    config.settings = start_settings_;
+    if (config.changes.empty() || config.changes.front().frame != 1)
+      config.changes.insert(config.changes.begin(), pet::FrameChange{1, written});
+  }
+  if (!changes_.empty()) {
+    // settings per frame: those of the case file, then the writes made during the run
+    int last_frame = static_cast<int>(boundaries.size()) + 1;
+    for (const Change& change : changes_) last_frame = std::max(last_frame, change.frame);
+    std::vector<pet::Settings> per_frame(static_cast<size_t>(last_frame) + 1, config.settings);
+    for (const pet::FrameChange& change : config.changes)
+      for (int f = change.frame; f <= last_frame; ++f) per_frame[static_cast<size_t>(f)] = change.settings;
+    for (const Change& change : changes_) {
+      for (int f = change.frame; f <= last_frame; ++f) {
+        pet::Settings& settings = per_frame[static_cast<size_t>(f)];
+        if (change.key == "tau") settings.tau = static_cast<uint16_t>(change.value);
+        else if (change.key == "delay") settings.delay = change.value;
+        else if (change.key == "nfov") settings.nfov = static_cast<uint8_t>(change.value);
+        else if (change.key == "e_low") settings.energy_low = static_cast<uint16_t>(change.value);
+        else if (change.key == "e_high") settings.energy_high = static_cast<uint16_t>(change.value);
+      }
+      // a write close to a commit leaves its frame open to doubt
+      for (int64_t pulse : bench_->frame_pulses)
+        tally_.check(std::llabs(pulse - change.at_ps) > 3 * kUs,
+                     "write of " + change.key + " within 3 us of a committed boundary");
+    }
+    config.changes.clear();
+    for (int f = 1; f <= last_frame; ++f)
+      if (!(per_frame[static_cast<size_t>(f)] == per_frame[static_cast<size_t>(f) - 1]))
+        config.changes.push_back({f, per_frame[static_cast<size_t>(f)]});
+  }
+  config.keep_merged = std::getenv("TOP_KEEP_MERGED") != nullptr;
+  pet::Model model(config);
+  for (unsigned link = 0; link < pet::kModules; ++link)
+    model.add_link_stream(link, sent_[link], run_.links[link].phase_ps);
+  if (options_.hardware_events) {
+    tally_.check(events_read_, "lane events were not read from the hardware");
+    if (events_read_) model.set_lane_events(events_);
+  }
+  model.finish();
+  std::filesystem::create_directories(output_ + "/model");
+  pet::write_model_outputs(output_ + "/model", model);
+  {
+    std::ofstream file(output_ + "/events_hw.txt");
+    pet::write_lane_events(file, events_);
+  }
+  {
+    std::ofstream file(output_ + "/boundaries_hw.txt");
+    pet::write_boundaries(file, boundaries);
+  }
+
+  compare_packets(model);
+  compare_bins(model);
+  if (self_check_.empty()) compare_counters(model);
+  compare_frame_monitors(model);
+  measure_events(model);
+
+  tally_.check(measured_["sram_coherence_reads"] == 0,
+               std::to_string(measured_["sram_coherence_reads"]) + " SRAM reads depended on a write still in flight");
+  bool lane_reset = std::any_of(resets_.begin(), resets_.end(),
+                                [](const ResetRecord& r) { return r.domain == "link_right" || r.domain == "core"; });
+  if (!lane_reset) {
+    for (const char* name : {"lane_crc_errors", "lane_code_errors", "lane_disparity_errors", "lane_framing_errors",
+                             "lane_idle_errors", "lane_realignment_errors"})
+      tally_.check(measured_[name] == 0, std::string(name) + " " + std::to_string(measured_[name]));
+  }
+  tally_.check(bench_->host.errors.empty(), std::to_string(bench_->host.errors.size()) + " malformed Ethernet frames");
+  check_expectations();
+}
+
+int Run::execute() {
+  std::filesystem::create_directories(output_);
+  bench_ = std::make_unique<Bench>(options_);
+  device_ = std::make_unique<Device>(*bench_, tally_);
+  try {
+    prepare_streams();
+    if (!self_check_.empty()) {
+      fabricate();
+      compare();
+      throw std::runtime_error("");
+    }
+    reset_board();
+    configure();
+    load_gains();
+    wait_initialized();
+    run_traffic();
+    finish();
+    compare();
+  } catch (const std::exception& error) {
+    if (self_check_.empty() || std::strlen(error.what()) != 0) tally_.check(false, std::string("aborted: ") + error.what());
+  }
+
+  double simulated_us = bench_->now() / 1e6;
+  double wall = bench_->wall_seconds();
+  measured_["simulated_us"] = simulated_us;
+  measured_["wall_s"] = wall;
+  std::printf("simulated %.1f us in %.1f s wall, %.2f us per wall second; %d register reads, %d writes\n",
+              simulated_us, wall, simulated_us / wall, device_->reads, device_->writes);
+  {
+    std::ofstream file(output_ + "/measured.txt");
+    for (const auto& entry : measured_) file << entry.first << ' ' << entry.second << '\n';
+  }
+#if VM_COVERAGE
+  bench_->context()->coveragep()->write((output_ + "/coverage.dat").c_str());
+#endif
+  std::printf("%d passed, %d failed\n", tally_.passed, tally_.failed);
+  return tally_.failed ? 1 : 0;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  g_argc = argc;
+  g_argv = argv;
+  std::setvbuf(stdout, nullptr, _IOLBF, 0);
+  std::vector<std::string> positional;
+  std::vector<std::string> overrides;
+  for (int i = 1; i < argc; ++i) {
+    if (std::strcmp(argv[i], "--set") == 0 && i + 1 < argc) overrides.push_back(argv[++i]);
+    else if (argv[i][0] != '+') positional.push_back(argv[i]);
+  }
+  std::string self_check;
+  for (size_t i = 0; i + 1 < positional.size(); ++i)
+    if (positional[i] == "--self-check") {
+      self_check = positional[i + 1];
+      positional.erase(positional.begin() + static_cast<long>(i), positional.begin() + static_cast<long>(i) + 2);
+      break;
+    }
+  if (positional.size() != 2 || (!self_check.empty() && self_check != "clean" && self_check != "planted")) {
+    std::fprintf(stderr, "usage: tb_top CASE.cfg OUTPUT_DIRECTORY [--set key=value]... [--self-check clean|planted]"
+                         " [+plusargs]\n");
+    std::printf("0 passed, 1 failed\n");
+    return 2;
+  }
+  try {
+    TopCase test = load_case(positional[0], overrides);
+    std::printf("case %s\n", test.name.c_str());
+    Run run(test, positional[1], self_check);
+    return run.execute();
+  } catch (const std::exception& error) {
+    std::printf("tb_top: %s\n0 passed, 1 failed\n", error.what());
+    return 1;
+  }
+}

@@ -1,0 +1,382 @@
+`timescale 1ps/1ps
+`ifndef PET_GAIN_TABLE
+`define PET_GAIN_TABLE(m) dut.conditioning.lanes[m].conditioning.gain_table
+`endif
+
+module tb_top
+  import link_tb_pkg::*;
+#(
+  parameter int IMAGE = 0,
+  parameter int NFOV_MAX = 3
+) (
+  input  logic        board_reset_n,
+
+  input  logic        rgmii_rxc,
+  input  logic        rgmii_rx_ctl,
+  input  logic [3:0]  rgmii_rxd,
+  output logic        rgmii_txc,
+  output logic        rgmii_tx_ctl,
+  output logic [3:0]  rgmii_txd,
+
+  output logic        frame_pulse,
+  output logic        error_led,
+  output logic [15:0] link_led
+);
+
+  // scanner reference
+  logic ref_clock = 1'b0;
+
+  always #4000 ref_clock = ~ref_clock;
+
+  // pins
+  logic [15:0] link_in;
+  logic [15:0] link_window;
+  logic [3:0]  lane_out;
+  logic        sram_a_clock, sram_a_ce_n, sram_a_we_n, sram_a_oe_n;
+  logic        sram_b_clock, sram_b_ce_n, sram_b_we_n, sram_b_oe_n;
+  logic [18:0] sram_a_address, sram_b_address;
+  wire  [35:0] sram_a_data, sram_b_data;
+  logic        phy_mdc, phy_reset_n;
+  wire         phy_mdio;
+
+  pullup (phy_mdio);
+
+  // a synthesized netlist has its parameters fixed
+`ifdef PET_NETLIST
+  pet_top dut (
+`else
+  pet_top #(.IMAGE(IMAGE), .NFOV_MAX(NFOV_MAX)) dut (
+`endif
+    .ref_clock, .board_reset_n, .link_in, .lane_out,
+    .sram_a_clock, .sram_a_ce_n, .sram_a_we_n, .sram_a_oe_n, .sram_a_address, .sram_a_data,
+    .sram_b_clock, .sram_b_ce_n, .sram_b_we_n, .sram_b_oe_n, .sram_b_address, .sram_b_data,
+    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
+    .phy_mdc, .phy_mdio, .phy_reset_n,
+    .frame_pulse, .error_led, .link_led);
+
+  // memories
+  zbt_sram sram_a (
+    .clock(sram_a_clock), .ce_n(sram_a_ce_n), .we_n(sram_a_we_n), .oe_n(sram_a_oe_n),
+    .address(sram_a_address), .data(sram_a_data));
+
+  zbt_sram sram_b (
+    .clock(sram_b_clock), .ce_n(sram_b_ce_n), .we_n(sram_b_we_n), .oe_n(sram_b_oe_n),
+    .address(sram_b_address), .data(sram_b_data));
+
+  // list-mode lanes
+  listmode_receiver #(.LANES(4)) lanes (.lane_pins(lane_out));
+
+  // link streams, loaded from the host side before the start
+  logic [9:0]  stream [16][$];
+  real         link_phase [16];
+  real         link_drift [16];
+  real         link_span [16];
+  int          link_jitter [16];
+  bit          links_on = 1'b0;
+  bit          streams_go = 1'b0;
+  int          streams_pushed [16];
+  realtime     stream_first [16];
+  realtime     stream_last [16];
+
+  for (genvar link = 0; link < 16; link++) begin : links
+    link_driver #(.QUEUE_DEPTH(4096)) driver (.pin(link_in[link]), .window(link_window[link]));
+
+    // the line stays low until the host turns the links on shortly before the streams, so
+    // the phase drifts only from then; the first and last characters of the stream carry
+    // tags that time their departure
+    initial begin
+      streams_pushed[link] = 0;
+      stream_first[link] = -1.0;
+      stream_last[link] = -1.0;
+      wait (links_on);
+      driver.phase_ps = link_phase[link];
+      driver.drift_ps_per_us = link_drift[link];
+      driver.drift_span_ps = link_span[link];
+      driver.jitter_ps = link_jitter[link];
+      driver.enable = 1'b1;
+      wait (streams_go);
+      foreach (stream[link][index]) begin
+        driver.push(raw_entry(stream[link][index], 1'b0),
+                    index == 0 ? link : index == stream[link].size() - 1 ? 16 + link : -1);
+        streams_pushed[link]++;
+      end
+      wait (driver.head == driver.tail);
+      stream_first[link] = driver.tag_time[link];
+      stream_last[link] = driver.tag_time[16 + link];
+
+      // without markers the receiver cannot follow the phase, so it stops where it is
+      driver.phase_ps = driver.current_phase();
+      driver.drift_ps_per_us = 0.0;
+    end
+  end
+
+  // host interface, called from the C++ side
+  export "DPI-C" function tb_stream_push;
+  export "DPI-C" function tb_link_setup;
+  export "DPI-C" function tb_links_enable;
+  export "DPI-C" function tb_streams_start;
+  export "DPI-C" function tb_stream_time_ps;
+  export "DPI-C" function tb_sram_fill;
+  export "DPI-C" function tb_sram_dump;
+  export "DPI-C" function tb_sram_coherence_reads;
+  export "DPI-C" function tb_packets_drain;
+  export "DPI-C" function tb_lane_errors;
+  export "DPI-C" function tb_gain_backdoor;
+
+  function void tb_stream_push(input int link, input int code);
+    stream[link].push_back(10'(code));
+  endfunction
+
+  function void tb_link_setup(input int link, input real phase_ps, input real drift_ps_per_us,
+                              input real drift_span_ps, input int jitter_ps);
+    link_phase[link] = phase_ps;
+    link_drift[link] = drift_ps_per_us;
+    link_span[link] = drift_span_ps;
+    link_jitter[link] = jitter_ps;
+  endfunction
+
+  function void tb_links_enable();
+    links_on = 1'b1;
+  endfunction
+
+  function void tb_streams_start();
+    streams_go = 1'b1;
+  endfunction
+
+  // departure of the first (which 0) or last (which 1) stream character, -1 until every
+  // character of the link has left
+  function real tb_stream_time_ps(input int link, input int which);
+    return which == 0 ? stream_first[link] : stream_last[link];
+  endfunction
+
+  // power-up contents: random counts with good parity, so a missed clear shows as a wrong bin
+  function automatic logic [35:0] sram_word(input logic [31:0] count);
+    return {^count[31:24], ^count[23:16], ^count[15:8], ^count[7:0], count};
+  endfunction
+
+  function void tb_sram_fill(input int seed);
+    int unsigned state;
+    state = 32'(seed) | 32'h1;
+    for (int address = 0; address < (1 << 19); address++) begin
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      sram_a.memory[address] = sram_word(state);
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      sram_b.memory[address] = sram_word(state);
+    end
+  endfunction
+
+  // one half of both devices: "port address count parity_ok" for every word that is not zero
+  function int tb_sram_dump(input string path, input int half);
+    int file;
+    int words;
+    logic [35:0] word;
+    words = 0;
+    file = $fopen(path, "w");
+    if (file == 0)
+      return -1;
+    for (int low = 0; low < (1 << 18); low++) begin
+      word = sram_a.memory[{1'(half), 18'(low)}];
+      if (word[31:0] !== 32'd0) begin
+        $fwrite(file, "0 %05x %0d %0d\n", {1'(half), 18'(low)}, word[31:0], word == sram_word(word[31:0]));
+        words++;
+      end
+      word = sram_b.memory[{1'(half), 18'(low)}];
+      if (word[31:0] !== 32'd0) begin
+        $fwrite(file, "1 %05x %0d %0d\n", {1'(half), 18'(low)}, word[31:0], word == sram_word(word[31:0]));
+        words++;
+      end
+    end
+    $fclose(file);
+    return words;
+  endfunction
+
+  function int tb_sram_coherence_reads();
+    return int'(sram_a.coherence_reads + sram_b.coherence_reads);
+  endfunction
+
+  // packets as each lane received them: "lane good count coarse end_ps event..." appended to
+  // path; the host restores their order, which survives a reset that restarts the rotation
+  function int tb_packets_drain(input string path);
+    int file;
+    int count;
+    longint ended;
+    logic [695:0] packet;
+    count = 0;
+    file = $fopen(path, "a");
+    if (file == 0)
+      return -1;
+    for (int lane = 0; lane < 4; lane++)
+      while (lanes.lane_packets[lane].size() != 0) begin
+        packet = lanes.lane_packets[lane].pop_front();
+        ended = lanes.lane_times[lane].pop_front();
+        // {good, lane, count, coarse, events}
+        $fwrite(file, "%0d %0d %0d %012x %0d", packet[694:693], packet[695], packet[692:688], packet[687:640],
+                ended);
+        for (int index = 0; index < int'(packet[692:688]) && index < 16; index++)
+          $fwrite(file, " %010x", packet[40 * index +: 40]);
+        $fwrite(file, "\n");
+        count++;
+      end
+    $fclose(file);
+    return count;
+  endfunction
+
+  // receiver error counts: crc, code, disparity, framing, idle, realignments
+  function int tb_lane_errors(input int which);
+    case (which)
+      0: return lanes.crc_errors;
+      1: return lanes.code_errors;
+      2: return lanes.disparity_errors;
+      3: return lanes.framing_errors;
+      4: return lanes.idle_errors;
+      5: return lanes.realignments;
+      default: return lanes.packets;
+    endcase
+  endfunction
+
+`ifndef PET_NETLIST
+  // debugging aid: +merged_dump=FILE writes every item that leaves the merge, in the format
+  // of the model's merged.txt
+  int merged_file = 0;
+
+  initial begin
+    string path;
+    if ($value$plusargs("merged_dump=%s", path))
+      merged_file = $fopen(path, "w");
+  end
+
+  // +stall_watch reports every stretch of more than 1 us in which the merged stream waits
+  bit      stall_watch = 1'b0;
+  realtime stall_start = -1.0;
+  logic    stall_coincidence;
+  logic    stall_estimator;
+
+  initial stall_watch = $test$plusargs("stall_watch");
+
+  always @(posedge dut.core_clock)
+    if (stall_watch) begin
+      if (dut.merged_valid && !dut.merged_ready) begin
+        if (stall_start < 0) begin
+          stall_start = $realtime;
+          stall_coincidence = dut.coincidence_ready;
+          stall_estimator = dut.estimator_merged_ready;
+        end
+      end else if (stall_start >= 0) begin
+        if ($realtime - stall_start > 1.0e6)
+          $display("%0t merged stream waited %0.2f us from %0t, at its start coincidence ready %0d, estimator ready %0d, delay line ready %0d, occupancy %0d",
+                   $realtime, ($realtime - stall_start) / 1.0e6, stall_start, stall_coincidence, stall_estimator,
+                   dut.delayed_window.line_ready, dut.delayed_window.occupancy);
+        stall_start = -1.0;
+      end
+    end
+
+  // +sram_watch=PORT_ADDRESS (port in bit 19) reports every command at that word and every
+  // change of its contents
+  int          watch = -1;
+  logic [35:0] watch_value;
+  int          watch_follow = 0;
+
+  initial begin
+    if (!$value$plusargs("sram_watch=%h", watch))
+      watch = -1;
+  end
+
+  always @(posedge sram_a_clock)
+    if (watch >= 0) begin
+      if (watch[19] == 1'b0 && !sram_a_ce_n && sram_a_address == watch[18:0])
+        $display("%0t sram a %s %05x", $realtime, sram_a_we_n ? "read" : "write", watch[18:0]);
+      if (watch[19] == 1'b1 && !sram_b_ce_n && sram_b_address == watch[18:0]) begin
+        $display("%0t sram b %s %05x", $realtime, sram_b_we_n ? "read" : "write", watch[18:0]);
+        watch_follow = 5;
+      end
+      if (watch_follow > 0) begin
+        watch_follow--;
+        $display("%0t   sram b pins: ce_n %0d we_n %0d address %05x data %09x, port read_data %09x", $realtime,
+                 sram_b_ce_n, sram_b_we_n, sram_b_address, sram_b_data, dut.sram_b.read_data);
+      end
+      if ((watch[19] ? sram_b.memory[watch[18:0]] : sram_a.memory[watch[18:0]]) !== watch_value) begin
+        watch_value = watch[19] ? sram_b.memory[watch[18:0]] : sram_a.memory[watch[18:0]];
+        $display("%0t sram word %05x now %0d", $realtime, watch[18:0], watch_value[31:0]);
+      end
+    end
+
+  always @(posedge dut.core_clock)
+    if (merged_file != 0 && dut.merged_valid && dut.merged_ready)
+      $fwrite(merged_file, "%0d %0d %08x %0d %0d %06x\n", dut.merged.single, dut.merged.module_id,
+              dut.merged.stamp, dut.merged.crystal, dut.merged.energy, dut.merged.coarse_hi);
+`endif
+
+`ifndef PET_NETLIST
+  // a transfer offered in the first cycle after each domain reset ends: the register bus
+  // (core), the receive bytes (eth), the SRAM commands (sram) and the lane FIFO writes (links)
+  int first_cycle_hits [5];
+  logic [4:0] reset_seen;
+
+  initial for (int domain = 0; domain < 5; domain++) first_cycle_hits[domain] = 0;
+
+  always @(posedge dut.link_left_clock) begin
+    if (reset_seen[0] && !dut.reset_link_left && dut.link_rx[0].receiver.rx.item_valid) first_cycle_hits[0]++;
+    reset_seen[0] <= dut.reset_link_left;
+  end
+  always @(posedge dut.link_right_clock) begin
+    if (reset_seen[1] && !dut.reset_link_right && dut.link_rx[8].receiver.rx.item_valid) first_cycle_hits[1]++;
+    reset_seen[1] <= dut.reset_link_right;
+  end
+  always @(posedge dut.core_clock) begin
+    if (reset_seen[2] && !dut.reset_core && dut.bus_valid) first_cycle_hits[2]++;
+    reset_seen[2] <= dut.reset_core;
+  end
+  always @(posedge dut.sram_clock) begin
+    if (reset_seen[3] && !dut.reset_sram && (dut.port_access[0].valid || dut.port_access[1].valid))
+      first_cycle_hits[3]++;
+    reset_seen[3] <= dut.reset_sram;
+  end
+  always @(posedge dut.eth_rx_clock) begin
+    if (reset_seen[4] && !dut.reset_eth_rx && dut.rx_valid) first_cycle_hits[4]++;
+    reset_seen[4] <= dut.reset_eth_rx;
+  end
+`endif
+
+  export "DPI-C" function tb_first_cycle_hits;
+
+  function int tb_first_cycle_hits(input int domain);
+`ifdef PET_NETLIST
+    return -1;
+`else
+    return first_cycle_hits[domain];
+`endif
+  endfunction
+
+  // Testbench only: loads a gain table entry straight into the conditioning memory.
+  // Single-register writes over Ethernet would take tens of milliseconds of
+  // simulated time for all 32,768 entries.
+  function void tb_gain_backdoor(input int module_id, input int crystal, input int value);
+`ifdef PET_NETLIST
+    $fatal(1, "the gain backdoor needs the RTL");
+`else
+    case (module_id)
+      0: `PET_GAIN_TABLE(0)[crystal] = 18'(value);
+      1: `PET_GAIN_TABLE(1)[crystal] = 18'(value);
+      2: `PET_GAIN_TABLE(2)[crystal] = 18'(value);
+      3: `PET_GAIN_TABLE(3)[crystal] = 18'(value);
+      4: `PET_GAIN_TABLE(4)[crystal] = 18'(value);
+      5: `PET_GAIN_TABLE(5)[crystal] = 18'(value);
+      6: `PET_GAIN_TABLE(6)[crystal] = 18'(value);
+      7: `PET_GAIN_TABLE(7)[crystal] = 18'(value);
+      8: `PET_GAIN_TABLE(8)[crystal] = 18'(value);
+      9: `PET_GAIN_TABLE(9)[crystal] = 18'(value);
+      10: `PET_GAIN_TABLE(10)[crystal] = 18'(value);
+      11: `PET_GAIN_TABLE(11)[crystal] = 18'(value);
+      12: `PET_GAIN_TABLE(12)[crystal] = 18'(value);
+      13: `PET_GAIN_TABLE(13)[crystal] = 18'(value);
+      14: `PET_GAIN_TABLE(14)[crystal] = 18'(value);
+      default: `PET_GAIN_TABLE(15)[crystal] = 18'(value);
+    endcase
+`endif
+  endfunction
+
+endmodule

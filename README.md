@@ -25,6 +25,7 @@ ecppack, Verilator 5, Icarus Verilog, g++ and Python 3. Build output goes to `bu
 | Command | What it runs |
 |---|---|
 | `make test` | the CI subset (the test command of `.ci/run`) |
+| `make top-test` | the top-level testbench against the model, short case (not yet passing) |
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
 | `make stats-long` | the long statistical checks of the reference model |
 
