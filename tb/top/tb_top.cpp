@@ -843,12 +843,15 @@ void Run::first_cycle(const std::string& domain) {
     uint16_t number = host.sequence++;
     if (domain == "sram") host.send_request(eth_sim::READOUT, static_cast<uint8_t>(next_half_), number, 0, 1);
     else host.send_request(eth_sim::READ, 0, number, address, 0);
+    int64_t sent = bench_->now();
     bench_->advance(30 * kUs);
     host.poll();
     bool answered = false;
+    int64_t answered_at = 0;
     for (const eth_sim::Response& response : host.responses) {
       if (response.sequence != number) continue;
       answered = true;
+      answered_at = response.start_ps;
       if (domain == "sram")
         tally_.check(response.opcode == (eth_sim::READOUT | eth_sim::RESPONSE),
                      "readout behind an sram reset answered with opcode " + hex(response.opcode));
@@ -865,6 +868,15 @@ void Run::first_cycle(const std::string& domain) {
     tally_.check(answered || domain == "eth", "request behind a " + domain + " reset was lost, attempt " +
                                                   std::to_string(attempt));
     measured_["first_cycle_answered"] += answered;
+
+    // The request had arrived and was waiting when the reset ended, or for Ethernet its first
+    // byte met the first receive cycles. Both frames are 72 bytes with the gap between them.
+    double released = tb_reset_released_ps(bit);
+    double request_start = static_cast<double>(sent) + (72.0 + options.gap) * 8000.0;
+    double request_end = request_start + 72.0 * 8000.0;
+    bool met = domain == "eth" ? std::fabs(request_start - released) <= 16000.0
+                               : request_end < released && (!answered || static_cast<double>(answered_at) > released);
+    measured_["first_cycle_waiting"] += met;
     uint32_t value = 0;
     device_->read(top::kScratch, value);
   }
@@ -1216,8 +1228,7 @@ void Run::finish() {
   const char* names[] = {"crc", "code", "disparity", "framing", "idle", "realignment"};
   for (int i = 0; i < 6; ++i) measured_[std::string("lane_") + names[i] + "_errors"] = tb_lane_errors(i);
   measured_["sram_coherence_reads"] = tb_sram_coherence_reads();
-  for (int domain = 0; domain < 5; ++domain)
-    measured_[std::string("first_cycle_hits.") + kDomains[domain]] = tb_first_cycle_hits(domain);
+
 }
 
 void Run::compare_packets(const pet::Model& model) {

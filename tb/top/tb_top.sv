@@ -310,45 +310,23 @@ module tb_top
               dut.merged.stamp, dut.merged.crystal, dut.merged.energy, dut.merged.coarse_hi);
 `endif
 
+  // time at which each domain's reset last ended, to tell whether a request was waiting then
+  realtime reset_released [5];
+
+  initial for (int domain = 0; domain < 5; domain++) reset_released[domain] = -1.0;
+
 `ifndef PET_NETLIST
-  // a transfer offered in the first cycle after each domain reset ends: the register bus
-  // (core), the receive bytes (eth), the SRAM commands (sram) and the lane FIFO writes (links)
-  int first_cycle_hits [5];
-  logic [4:0] reset_seen;
-
-  initial for (int domain = 0; domain < 5; domain++) first_cycle_hits[domain] = 0;
-
-  always @(posedge dut.link_left_clock) begin
-    if (reset_seen[0] && !dut.reset_link_left && dut.link_rx[0].receiver.rx.item_valid) first_cycle_hits[0]++;
-    reset_seen[0] <= dut.reset_link_left;
-  end
-  always @(posedge dut.link_right_clock) begin
-    if (reset_seen[1] && !dut.reset_link_right && dut.link_rx[8].receiver.rx.item_valid) first_cycle_hits[1]++;
-    reset_seen[1] <= dut.reset_link_right;
-  end
-  always @(posedge dut.core_clock) begin
-    if (reset_seen[2] && !dut.reset_core && dut.bus_valid) first_cycle_hits[2]++;
-    reset_seen[2] <= dut.reset_core;
-  end
-  always @(posedge dut.sram_clock) begin
-    if (reset_seen[3] && !dut.reset_sram && (dut.port_access[0].valid || dut.port_access[1].valid))
-      first_cycle_hits[3]++;
-    reset_seen[3] <= dut.reset_sram;
-  end
-  always @(posedge dut.eth_rx_clock) begin
-    if (reset_seen[4] && !dut.reset_eth_rx && dut.rx_valid) first_cycle_hits[4]++;
-    reset_seen[4] <= dut.reset_eth_rx;
-  end
+  always @(negedge dut.reset_link_left) reset_released[0] = $realtime;
+  always @(negedge dut.reset_link_right) reset_released[1] = $realtime;
+  always @(negedge dut.reset_core) reset_released[2] = $realtime;
+  always @(negedge dut.reset_sram) reset_released[3] = $realtime;
+  always @(negedge dut.reset_eth_rx) reset_released[4] = $realtime;
 `endif
 
-  export "DPI-C" function tb_first_cycle_hits;
+  export "DPI-C" function tb_reset_released_ps;
 
-  function int tb_first_cycle_hits(input int domain);
-`ifdef PET_NETLIST
-    return -1;
-`else
-    return first_cycle_hits[domain];
-`endif
+  function real tb_reset_released_ps(input int domain);
+    return reset_released[domain];
   endfunction
 
   // Testbench only: loads a gain table entry straight into the conditioning memory.
