@@ -4,11 +4,13 @@ VERILATOR ?= verilator
 IMAGE ?= 0
 NFOV_MAX ?= 3
 JOBS ?= 4
-PET_TOP ?= $(ROOT)/rtl/top/pet_top.sv
+# RTL_DIR may name a copy of rtl/ with a planted fault
+RTL_DIR ?= $(ROOT)/rtl
+PET_TOP ?= $(RTL_DIR)/top/pet_top.sv
 
-FIRST_PACKAGES := $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/eth/eth_pkg.sv
-PACKAGES := $(FIRST_PACKAGES) $(filter-out $(FIRST_PACKAGES),$(sort $(wildcard $(ROOT)/rtl/*/*_pkg.sv)))
-RTL := $(filter-out $(PACKAGES) $(ROOT)/rtl/top/pet_top.sv,$(wildcard $(ROOT)/rtl/*/*.sv)) $(PET_TOP)
+FIRST_PACKAGES := $(RTL_DIR)/common/pet_pkg.sv $(RTL_DIR)/eth/eth_pkg.sv
+PACKAGES := $(FIRST_PACKAGES) $(filter-out $(FIRST_PACKAGES),$(sort $(wildcard $(RTL_DIR)/*/*_pkg.sv)))
+RTL := $(filter-out $(PACKAGES) $(RTL_DIR)/top/pet_top.sv,$(wildcard $(RTL_DIR)/*/*.sv)) $(PET_TOP)
 MODELS := $(wildcard $(ROOT)/sim/ecp5/*.v) $(ROOT)/sim/link/link_tb_pkg.sv $(ROOT)/sim/link/link_driver.sv \
           $(ROOT)/sim/listmode/listmode_receiver.sv $(ROOT)/sim/sram/zbt_sram.sv
 BENCH := $(ROOT)/tb/top/tb_top.sv
@@ -83,7 +85,7 @@ $(COVERAGE_SIM): $(PACKAGES) $(RTL) $(MODELS) $(BENCH) $(CPP) $(HEADERS) $(REFMO
 coverage: $(COVERAGE_SIM)
 	-@$(MAKE) --no-print-directory run CASES="$(ALL_CASES)" BINARY=$(COVERAGE_SIM) RUNS=$(BUILD)/coverage_runs
 	verilator_coverage --write-info $(BUILD)/coverage.info $(BUILD)/coverage_runs/*/coverage.dat
-	python3 $(ROOT)/tb/top/coverage_summary.py $(BUILD)/coverage.info $(ROOT)/rtl 90
+	python3 $(ROOT)/tb/top/coverage_summary.py $(BUILD)/coverage.info $(RTL_DIR) 90
 
 # smoke test of a synthesized netlist: make netlist NETLIST=pet_top.json (or a Verilog netlist);
 # the ECP5 cells come from the yosys simulation library and sim/ecp5

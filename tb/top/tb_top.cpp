@@ -693,22 +693,6 @@ bool Run::read_counters(std::map<std::string, uint64_t>& counters) {
 }
 
 void Run::start() {
-  // the links lock on idle first, then the counters are taken as a baseline
-  tb_links_enable();
-  bench_->advance(30 * kUs);
-  uint32_t unlocked = 0xFFFF;
-  for (int attempt = 0; attempt < 10 && unlocked; ++attempt) {
-    for (unsigned link = 0; link < pet::kModules; ++link) {
-      uint32_t status = 0;
-      if ((unlocked >> link) & 1 && device_->read(top::link_register(link, 7), status, "link status") &&
-          ((status >> 23) & 1))
-        unlocked &= ~(1u << link);
-    }
-    if (unlocked) bench_->advance(10 * kUs);
-  }
-  tally_.check(unlocked == 0, "links " + hex(unlocked) + " not locked on idle before the streams");
-  read_counters(baseline_);
-
   // the settings written before the start must be those in force for the first frame
   const pet::Settings& wanted = test_.config.model.settings;
   uint32_t value[5] = {};
@@ -726,6 +710,24 @@ void Run::start() {
                      std::to_string(value[1]) + " nfov " + std::to_string(value[2]) + " e_low " +
                      std::to_string(value[3]) + " e_high " + std::to_string(value[4]) + ", not those written");
   }
+  // Counters are taken as a baseline while the link pins are still low. The links then lock
+  // on idle, and the streams start soon after, because without markers the receivers cannot
+  // follow a drifting phase.
+  read_counters(baseline_);
+  tb_links_enable();
+  bench_->advance(30 * kUs);
+  uint32_t unlocked = 0xFFFF;
+  for (int attempt = 0; attempt < 10 && unlocked; ++attempt) {
+    for (unsigned link = 0; link < pet::kModules; ++link) {
+      uint32_t status = 0;
+      if ((unlocked >> link) & 1 && device_->read(top::link_register(link, 7), status, "link status") &&
+          ((status >> 23) & 1))
+        unlocked &= ~(1u << link);
+    }
+    if (unlocked) bench_->advance(10 * kUs);
+  }
+  tally_.check(unlocked == 0, "links " + hex(unlocked) + " not locked on idle before the streams");
+
   device_->write(top::kControl, 1);
   tb_streams_start();
   go_ps_ = bench_->now();
@@ -833,11 +835,18 @@ void Run::first_cycle(const std::string& domain) {
   uint32_t address = domain == "core" ? top::kScratch.address
                    : domain == "eth"  ? top::kEthMacHigh.address
                    : top::link_register(domain == "link_left" ? 0 : 8, 3);
+  double release_offset = -1;
   for (int attempt = 0; attempt < 8; ++attempt) {
     resets_.push_back({domain, bench_->now()});
     host.broken_allowed_until_ps = domain == "eth" ? bench_->now() + 40 * kUs : -1;
+    // the first attempt finds how long the reset takes from the write being sent; the others
+    // place the request around the end of the reset, a byte time (8 ns) apart
     eth_sim::SendOptions options;
-    options.gap = 12 + 12 * attempt;
+    options.gap = 12;
+    if (attempt > 0 && release_offset > 0) {
+      double target = domain == "eth" ? release_offset : release_offset - 72.0 * 8000.0;
+      options.gap = std::max(12, static_cast<int>(std::lround((target - 72.0 * 8000.0) / 8000.0)) + attempt - 4);
+    }
     uint16_t write_number = host.sequence++;
     host.send_request(eth_sim::WRITE, 0, write_number, top::kReset.address, 1u << bit, options);
     uint16_t number = host.sequence++;
@@ -872,11 +881,15 @@ void Run::first_cycle(const std::string& domain) {
     // The request had arrived and was waiting when the reset ended, or for Ethernet its first
     // byte met the first receive cycles. Both frames are 72 bytes with the gap between them.
     double released = tb_reset_released_ps(bit);
+    if (attempt == 0) release_offset = released - static_cast<double>(sent);
     double request_start = static_cast<double>(sent) + (72.0 + options.gap) * 8000.0;
     double request_end = request_start + 72.0 * 8000.0;
     bool met = domain == "eth" ? std::fabs(request_start - released) <= 16000.0
                                : request_end < released && (!answered || static_cast<double>(answered_at) > released);
     measured_["first_cycle_waiting"] += met;
+
+    // each reset of a lane domain or the core logs a few dozen lane events
+    poll_events();
     uint32_t value = 0;
     device_->read(top::kScratch, value);
   }
@@ -1255,6 +1268,7 @@ void Run::compare_packets(const pet::Model& model) {
   int latency_checked = 0;
   int latency_unmatched = 0;
   int latency_failures = 0;
+  int partial = 0;
   for (size_t i = 0; i < packets_.size(); ++i) {
     // two packets that start at the same time may have been merged the other way round
     if (j + 1 < expected.size() && i + 1 < packets_.size() && !same(packets_[i], expected[j]) &&
@@ -1319,7 +1333,11 @@ void Run::compare_packets(const pet::Model& model) {
       --i;
       continue;
     }
-    if (in_loss_window(hw.coarse) && !hw.good) continue;
+    // a packet closed early by the flush of a core reset holds only part of the model's
+    if (in_loss_window(hw.coarse)) {
+      ++partial;
+      continue;
+    }
     ++mismatched;
     tally_.check(false, "packet " + std::to_string(i) + " (coarse " + std::to_string(hw.coarse) + ", " +
                             std::to_string(hw.count) + " events, good " + std::to_string(hw.good) +
@@ -1344,6 +1362,7 @@ void Run::compare_packets(const pet::Model& model) {
   measured_["packets_matched"] = matched;
   measured_["events_matched"] = events;
   measured_["packets_lost_in_resets"] = lost;
+  measured_["packets_partial_in_resets"] = partial;
   measured_["packets_model"] = static_cast<double>(expected.size());
   measured_["worst_latency_us"] = worst_latency;
   measured_["latency_checked"] = latency_checked;
@@ -1428,7 +1447,7 @@ uint64_t Run::joined_singles(const pet::Model& model, unsigned lane) const {
       continue;
     }
     while (next < events.size() && (events[next].type == pet::LaneEventType::leave ? time > events[next].time
-                                                                                     : joined)) {
+                                                                                     : joined && time >= events[next].time)) {
       joined = events[next].type == pet::LaneEventType::join && joined;
       ++next;
     }
@@ -1466,6 +1485,10 @@ void Run::compare_counters(const pet::Model& model) {
       total.late[module] += m.late[module];
     }
   }
+  if (final_.count("events_lost")) {
+    measured_["events_lost"] = static_cast<double>(final_["events_lost"]);
+    tally_.check(final_["events_lost"] == 0, "lane event log lost " + std::to_string(final_["events_lost"]));
+  }
   if (core_reset) {
     tally_.note("cumulative core counters are not compared across a core reset");
     return;
@@ -1481,7 +1504,8 @@ void Run::compare_counters(const pet::Model& model) {
     increments += frame.monitors.increments;
     flushes += frame.monitors.flushes;
   }
-  expect("increments", increments);
+  bool sram_reset = std::any_of(resets_.begin(), resets_.end(), [](const ResetRecord& r) { return r.domain == "sram"; });
+  if (!sram_reset) expect("increments", increments);
   expect("estimator_flushes", flushes);
   expect("openers", total.openers);
   expect("empty_openers", total.empty_openers);
@@ -1507,7 +1531,22 @@ void Run::compare_counters(const pet::Model& model) {
     measured_["model.code_errors" + l] = static_cast<double>(m.code_errors + m.disparity_errors);
     // the receiver counts a frame cut by a control character as a CRC error
     uint64_t crc_errors = m.crc_errors + m.framing_errors;
-    if (losses <= 1) {
+    // a link that joined at a later marker than the model's first had to search its phase again
+    pet::ExtTime first_join = -1;
+    for (const pet::LaneEvent& event : events_)
+      if (event.type == pet::LaneEventType::join && event.lane == link) {
+        first_join = event.time;
+        break;
+      }
+    pet::ExtTime first_marker = -1;
+    for (const pet::FifoRecord& record : model.fifo_items()[link])
+      if (record.item.kind == pet::FifoKind::marker) {
+        first_marker = static_cast<pet::ExtTime>(record.item.marker_coarse) * pet::kFinePerCoarse +
+                       test_.config.model.offsets[link];
+        break;
+      }
+    if (first_join != first_marker) measured_["late_first_join." + std::to_string(link)] = 1;
+    if (losses <= 1 && first_join == first_marker) {
       expect("link.crc_errors" + l, crc_errors);
       expect("link.order_errors" + l, m.order_errors);
       expect("link.frames" + l, m.frames);
@@ -1525,16 +1564,34 @@ void Run::compare_counters(const pet::Model& model) {
     at_most("link.order_errors" + l, m.order_errors);
     at_most("link.frames" + l, m.frames);
   }
-  if (final_.count("events_lost")) tally_.check(final_["events_lost"] == 0, "lane event log lost " +
-                                                                               std::to_string(final_["events_lost"]));
   for (unsigned module = 0; module < pet::kModules; ++module) {
     std::string m = "." + std::to_string(module);
-    expect("pileup_drops" + m, total.drop_pileup[module]);
-    expect("energy_low_drops" + m, total.drop_energy_low[module]);
-    expect("energy_high_drops" + m, total.drop_energy_high[module]);
-    expect("singles_in" + m, joined_singles(model, module));
+    // a link-domain reset is not in the streams, and its losses may be reported as late lanes
+    bool side_reset = std::any_of(resets_.begin(), resets_.end(), [&](const ResetRecord& r) {
+      return r.domain == (module < 8 ? "link_left" : "link_right");
+    });
+    if (!side_reset) expect("singles_in" + m, joined_singles(model, module));
+
+    // The model conditions every single after its first marker, the hardware only those that
+    // its receiver forwards, which differ on a lane that had to search its phase again.
+    bool exact = !side_reset && !measured_.count("late_first_join." + std::to_string(module)) &&
+                 !measured_.count("link.frames." + std::to_string(module) + "_short");
+    auto drops = [&](const std::string& name, uint64_t value) {
+      if (exact) {
+        expect(name, value);
+        return;
+      }
+      int64_t got = delta(name);
+      tally_.check(got >= 0 && got <= static_cast<int64_t>(value),
+                   "counter " + name + " is " + std::to_string(got) + ", model at most " + std::to_string(value));
+    };
+    drops("pileup_drops" + m, total.drop_pileup[module]);
+    drops("energy_low_drops" + m, total.drop_energy_low[module]);
+    drops("energy_high_drops" + m, total.drop_energy_high[module]);
   }
-  for (const char* name : {"hist_parity_errors", "hist_fence_violations", "increments_dropped", "estimator_overflows",
+  if (!sram_reset && final_.count("increments_dropped"))
+    tally_.check(final_["increments_dropped"] == 0, "increments_dropped " + std::to_string(final_["increments_dropped"]));
+  for (const char* name : {"hist_parity_errors", "hist_fence_violations", "estimator_overflows",
                            "hist_parity_a", "hist_parity_b", "hist_protocol_a", "hist_protocol_b"})
     if (final_.count(name)) tally_.check(final_[name] == 0, std::string(name) + " " + std::to_string(final_[name]));
   for (const char* name : {"delay_occupancy_peak", "estimator_stalls"})

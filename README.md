@@ -88,7 +88,17 @@ working tree they come from.
 | Merge 11,478 LUTs against 6,000 | event log, dead time and late books inside the merge |
 | List-mode output about 3,300 LUTs against 2,500 | lane FIFOs in LUT RAM |
 | Out-of-context timing misses its third-faster aim | eight link receivers 136 to 156 MHz (aim 167), estimator 94 to 98 (aim 120), histogram unit 109 to 119 core and 117 to 134 sram (aims 120 and 133), merge 118 to 123 (aim 120), Ethernet transmit 165.4 on one seed (aim 167); every unit meets its real clock alone (`runs/2026-12-20-unit-timing.md`) |
-| Top-level testbench fails | mismatches against the model remain on the real top level |
+| Top-level testbench fails | every case fails on the real top level (`make -C tb/top all`); line coverage of the RTL is 96.2% of 4,029 lines. Causes found so far are the rows below marked "top level" |
+| Settings written before acquisition (top level) | frame 0 runs with the reset defaults of tau, delay and the energy window instead of the written values |
+| Second increment of a bin lost (top level) | bins the model counts as 2 hold 1; the histogram read latency constant is suspected not to match the pin and SRAM path, and the Ethernet readout returns adjacent bins exchanged, probably the same cause |
+| Stall at a large delay decrease (top level) | coincidence stops for 36.9 us at the boundary, so prompt latency reaches 40 to 47 us against the 20 us limit |
+| Lane exclusion at the timeout limit (top level) | 2.031 to 2.036 us after the last frame, against 2 us (design review R13) |
+| Loss causes (top level) | code errors and link resets are reported as timeouts, and a lane can be cut as late right after it rejoins |
+| Link-domain reset (top level) | `lane_timeout` returns to its default, and a lane can miss its first markers after relock |
+| Disparity after an invalid code (top level) | the receiver updates running disparity per sub-block and the model per code group, so the receiver drops the frame after a code-error frame |
+| Missing registers for the testbench | a lane FIFO high-water register and a per-frame monitor block, so R6 cannot be checked at the top level |
+| Gain tables in the testbench | loaded through a testbench-only backdoor, because 32,768 single-register writes take about 15 minutes of simulation; one case loads two tables over Ethernet |
+| Netlist smoke test | no simulation models of MULT18X18D and DP16KD in `sim/ecp5` |
 | No planted bugs in the design yet | the framework (`tools/mutate.py`) is tested on fixtures, the table for the design is empty, so CI does not yet plant bugs |
 | Service image not built | the model has the sweep, peak finder and solver, the RTL does not |
 | Monitors unit not built | counters live in each unit; no rate or live-time monitor and no top-level FIFO high-water register |
