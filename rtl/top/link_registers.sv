@@ -48,27 +48,23 @@ module link_registers #(
   logic [31:0] response_out;
   logic [31:0] response_in;
   logic     busy;
-  logic     sent;
   logic [$clog2(WAIT_LIMIT + 1) - 1:0] waited;
 
   // core side: one request at a time, answered with zero if the link side is in reset
   assign request_out = '{write: reg_write, timeout: reg_timeout, link: reg_link, index: reg_index, data: reg_wdata};
-  assign request_valid = reg_valid && !busy;
+  assign request_valid = reg_valid && !busy && !reg_ready;
 
   always_ff @(posedge core_clock) begin
     reg_ready <= 1'b0;
     if (core_reset) begin
       busy <= 1'b0;
-      sent <= 1'b0;
-    end else if (!busy && reg_valid && request_ready && !reg_ready) begin
+    end else if (request_valid && request_ready) begin
       busy <= 1'b1;
-      sent <= 1'b1;
       waited <= '0;
     end else if (busy) begin
       waited <= waited + 1'b1;
       if (response_arrived || waited == WAIT_LIMIT[$bits(waited) - 1:0]) begin
         busy <= 1'b0;
-        sent <= 1'b0;
         reg_ready <= 1'b1;
         reg_rdata <= response_arrived ? response_in : 32'd0;
       end
@@ -77,7 +73,7 @@ module link_registers #(
 
   handshake_word #(.WIDTH($bits(request_t))) request_crossing (
     .source_clock(core_clock), .source_reset(core_reset),
-    .source_valid(request_valid && !sent), .source_ready(request_ready), .source_data(request_out),
+    .source_valid(request_valid), .source_ready(request_ready), .source_data(request_out),
     .destination_clock(link_clock), .destination_reset(link_reset),
     .destination_valid(request_arrived), .destination_data(request_in));
 
