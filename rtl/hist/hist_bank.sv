@@ -9,7 +9,9 @@ module hist_bank
   input  logic        reset,
   input  logic        keep_reset,
 
+  input  logic        return_next,
   input  logic        read_slot,
+  input  logic        select_slot,
   input  logic        write_slot,
 
   // increment queue head
@@ -71,16 +73,23 @@ module hist_bank
   logic        take_increment;
   logic        clear_in_read_slot;
 
-  // write slot
+  // write slot, chosen a cycle ahead
+  logic        ready_now;
+  logic        index_now;
   logic        write_ready;
   logic        write_index;
+  logic [18:0] write_address;
+  logic [31:0] write_value;
   logic        write_back;
   logic        clear_in_write_slot;
   logic        write_issued;
 
-  // read return
+  // read return, decoded a cycle ahead
+  logic        return_index_now;
+  logic        forward_now;
   logic        return_index;
   logic        forward;
+  logic [31:0] forward_value;
   logic [31:0] base;
   logic [31:0] incremented;
 
@@ -113,16 +122,27 @@ module hist_bank
 
   // write slot: oldest entry with data, else a clear address
   always_comb begin
-    write_ready = 1'b0;
-    write_index = older;
+    ready_now = 1'b0;
+    index_now = older;
     if (entry_valid[older] && entry_state[older] == ENTRY_DATA) begin
-      write_ready = 1'b1;
+      ready_now = 1'b1;
     end else if (entry_valid[!older] && entry_state[!older] == ENTRY_DATA
                  && !(entry_valid[older] && entry_state[older] == ENTRY_WAIT)) begin
-      write_ready = 1'b1;
-      write_index = !older;
+      ready_now = 1'b1;
+      index_now = !older;
     end
   end
+
+  // The write-back is chosen in the cycle before the write slot and registered.
+  // The table cannot change between the two cycles, because read data returns and
+  // entries are taken and retired only in the bank's read slot, four cycles away.
+  always_ff @(posedge clock)
+    if (select_slot) begin
+      write_ready <= ready_now && !reset;
+      write_index <= index_now;
+      write_address <= entry_address[index_now];
+      write_value <= entry_value[index_now];
+    end
 
   assign write_back = write_slot && !reset && write_ready;
   assign clear_in_write_slot = write_slot && !reset && !write_ready && clearing && !clear_done;
@@ -137,18 +157,28 @@ module hist_bank
     if (take_increment) begin
       access.address <= queue_command.addr;
     end else if (write_back) begin
-      access.address <= entry_address[write_index];
-      access.data <= sram_word(entry_value[write_index]);
+      access.address <= write_address;
+      access.data <= sram_word(write_value);
     end else begin
       access.address <= clear_address;
     end
   end
 
   // read return: the waiting entry takes the older entry's value for the same bin
-  // in place of the SRAM data; the bins were compared when the entry was allocated
-  assign return_index = !(entry_valid[0] && entry_state[0] == ENTRY_WAIT);
-  assign forward = same_bin && entry_valid[!return_index] && entry_state[!return_index] != ENTRY_WAIT;
-  assign base = forward ? entry_value[!return_index] : return_data[31:0];
+  // in place of the SRAM data; the bins were compared when the entry was allocated.
+  // Data returns only in the read slot and the table holds still in the cycle before,
+  // so the entry and the forwarding are chosen there.
+  assign return_index_now = !(entry_valid[0] && entry_state[0] == ENTRY_WAIT);
+  assign forward_now = same_bin && entry_valid[!return_index_now] && entry_state[!return_index_now] != ENTRY_WAIT;
+
+  always_ff @(posedge clock)
+    if (return_next) begin
+      return_index <= return_index_now;
+      forward <= forward_now;
+      forward_value <= entry_value[!return_index_now];
+    end
+
+  assign base = forward ? forward_value : return_data[31:0];
   assign incremented = &base ? base : base + 32'd1;
 
   always_ff @(posedge clock) begin

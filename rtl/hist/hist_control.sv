@@ -182,8 +182,10 @@ module hist_control
   end
 
   // readout engine: header words, then the bins merged from the two ports in bin order
-  // the port bit of the bin's bank
-  assign bin_port = position[2] ^ position[8] ^ position[14];
+  // the port of the bin's bank is kept in a register beside the bin
+  logic [18:0] position_next;
+  assign position_next = position + 19'd1;
+
   readout_data_t port_word;
   readout_data_t other_word;
   assign port_word = port_data[bin_port];
@@ -271,6 +273,7 @@ module hist_control
           command.first <= held.first;
           command.count <= held.count;
           position <= held.first;
+          bin_port <= held.first[2] ^ held.first[8] ^ held.first[14];
           left <= held.count;
           if (flags[FLAG_COMPLETE] && held.count != '0)
             engine <= ENGINE_COMMAND;
@@ -301,7 +304,8 @@ module hist_control
             data_word.kind <= READOUT_BIN;
             data_word.data <= port_word.count;
           end
-          position <= position + 19'd1;
+          position <= position_next;
+          bin_port <= position_next[2] ^ position_next[8] ^ position_next[14];
           left <= left - 9'd1;
           if (left == 9'd1)
             engine <= ENGINE_IDLE;

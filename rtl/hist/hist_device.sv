@@ -70,7 +70,9 @@ module hist_device
   for (genvar b = 0; b < 4; b++) begin : bank
     hist_bank #(.LOCAL(2'(b)), .PAIRS(PAIRS)) unit (
       .clock, .reset, .keep_reset,
+      .return_next(phase == 3'(b + 7)),
       .read_slot(phase == {1'b0, 2'(b)}),
+      .select_slot(phase == 3'(3 + b)),
       .write_slot(phase == {1'b1, 2'(b)}),
       .queue_valid(queue_valid[b]), .queue_command(queue_command[b]), .queue_pop(queue_pop[b]),
       .clear_valid, .clear_half(command.half), .clear_tag(command.frame_tag),

@@ -5,7 +5,9 @@ package hist_pkg;
 
   // cycles from a bank's decision to the read data back at the bank: bank access
   // register, port access register, output register, two device stages, input
-  // register, retiming register, receive register
+  // register, retiming register, receive register. The device stages start one edge
+  // after the output register, which holds only with the SRAM clock pins 2.5 ns ahead
+  // of the sram clock; with no lead the device takes the address at once.
   localparam int READ_LATENCY = 8;
 
   // cycles a written entry stays in the table, for the read that was issued one

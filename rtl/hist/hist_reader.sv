@@ -36,6 +36,8 @@ module hist_reader
   logic        own_bin;
 
   logic        candidate_valid;
+  logic        spare_valid;
+  logic [18:0] spare_address;
   logic        taken;
   logic        taken_last;
   logic        load;
@@ -50,7 +52,8 @@ module hist_reader
     credit <= 32'(fifo_count) + 32'(outstanding) + 32'd3 < (1 << FIFO_LOG2) - 1;
   end
   assign taken = read_taken;
-  assign load = active && remaining != '0 && (!candidate_valid || taken);
+  // the scan fills a spare register, so a free slot's take reaches only the candidate
+  assign load = active && remaining != '0 && !spare_valid;
 
   assign bin = {half, next_bin};
   // the port bit of the bin's bank
@@ -59,18 +62,21 @@ module hist_reader
   assign read_valid = candidate_valid && credit;
 
   always_ff @(posedge clock) begin
-    if (taken)
-      candidate_valid <= 1'b0;
+    if (!candidate_valid || taken) begin
+      candidate_valid <= spare_valid;
+      read_address <= spare_address;
+      spare_valid <= 1'b0;
+    end
 
     // scan the chunk and keep the bins of this port
     if (load) begin
       next_bin <= next_bin + 19'd1;
       remaining <= remaining - 9'd1;
       if (own_bin) begin
-        candidate_valid <= 1'b1;
-        read_address <= device_address(bin);
+        spare_valid <= 1'b1;
+        spare_address <= device_address(bin);
       end
-    end else if (active && remaining == '0 && !candidate_valid) begin
+    end else if (active && remaining == '0 && !spare_valid && !candidate_valid) begin
       active <= 1'b0;
     end
 
@@ -82,11 +88,13 @@ module hist_reader
       remaining <= command.count;
       tag <= command.tag;
       candidate_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end
 
     if (reset || fifo_flushing) begin
       active <= 1'b0;
       candidate_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end
   end
 

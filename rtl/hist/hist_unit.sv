@@ -78,6 +78,9 @@ module hist_unit
   logic [1:0]    fifo_ready;
   logic [READOUT_LOG2:0] fifo_count [2];
   logic [1:0]    fifo_flushing;
+  logic [1:0]    queue_out_valid;
+  logic [1:0]    queue_out_ready;
+  readout_data_t queue_out_data [2];
   logic [1:0]    port_valid;
   logic [1:0]    port_ready;
   readout_data_t port_data [2];
@@ -97,7 +100,13 @@ module hist_unit
   logic [63:0]   error_gray_core;
   logic [15:0]   error_core [4];
 
-  // fences entering the queues, registered on their way to the controller
+  // fences entering the queues, registered twice on their way to the controller
+  logic [7:0]    fence_entered;
+  logic [7:0]    entered_parity;
+  logic [18:0]   entered_tag [8];
+  logic          issued;
+  logic          issued_parity;
+  logic [18:0]   issued_tag;
   logic          fence_seen;
   logic          fence_seen_parity;
   logic [18:0]   fence_seen_tag;
@@ -116,8 +125,15 @@ module hist_unit
 
   for (genvar k = 0; k < 8; k++) begin : queue
     logic [QUEUE_LOG2:0] unused_count;
-    logic                unused_read_flushing;
+    logic                read_flushing;
     logic                unused_read_peer_reset;
+    logic                queued_valid;
+    logic                queued_pop;
+    hist_cmd_t           queued_command;
+    logic                head_valid;
+    hist_cmd_t           head_command;
+    logic                spare_valid;
+    hist_cmd_t           spare_command;
 
     async_fifo #(.WIDTH($bits(hist_cmd_t)), .DEPTH_LOG2(QUEUE_LOG2)) fifo (
       .write_clock(core_clock), .write_reset(reset_core),
@@ -125,31 +141,76 @@ module hist_unit
       .write_count(unused_count), .write_flushing(queue_write_flushing[k]),
       .write_peer_reset(queue_peer_reset[k]),
       .read_clock(sram_clock), .read_reset(reset_sram),
-      .read_valid(queue_valid[k]), .read_ready(queue_pop[k]), .read_pause(1'b0),
-      .read_data(queue_command[k]),
-      .read_flushing(unused_read_flushing), .read_peer_reset(unused_read_peer_reset)
+      .read_valid(queued_valid), .read_ready(queued_pop), .read_pause(1'b0),
+      .read_data(queued_command),
+      .read_flushing, .read_peer_reset(unused_read_peer_reset)
     );
+
+    // output register with a spare word, so that the bank's pop never reaches into the
+    // fifo's read logic; it is flushed with the fifo
+    assign queued_pop = !spare_valid;
+    assign queue_valid[k] = head_valid;
+    assign queue_command[k] = head_command;
+
+    always_ff @(posedge sram_clock) begin
+      if (!head_valid || queue_pop[k]) begin
+        if (spare_valid) begin
+          head_command <= spare_command;
+          head_valid <= 1'b1;
+          spare_valid <= 1'b0;
+        end else begin
+          head_command <= queued_command;
+          head_valid <= queued_valid;
+        end
+      end else if (queued_valid && !spare_valid) begin
+        spare_command <= queued_command;
+        spare_valid <= 1'b1;
+      end
+      if (reset_sram || read_flushing) begin
+        head_valid <= 1'b0;
+        spare_valid <= 1'b0;
+      end
+    end
+
+    hist_cmd_t   arriving;
+    logic        entered;
+    logic        arrived_parity;
+    logic [18:0] arrived_tag;
+
+    assign arriving = bank_command[k];
+    assign fence_entered[k] = entered;
+    assign entered_parity[k] = arrived_parity;
+    assign entered_tag[k] = arrived_tag;
+
+    always_ff @(posedge core_clock) begin
+      entered <= bank_valid[k] && bank_ready[k] && arriving.fence;
+      arrived_parity <= arriving.parity;
+      arrived_tag <= arriving.addr;
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    issued <= fence_issued;
+    issued_parity <= fence_issued_parity;
+    issued_tag <= fence_issued_tag;
   end
 
   always_comb begin
     fence_seen = 1'b0;
     fence_seen_parity = 1'b0;
     fence_seen_tag = '0;
-    for (int k = 7; k >= 0; k--) begin
-      hist_cmd_t entering;
-      entering = bank_command[k];
-      if (bank_valid[k] && bank_ready[k] && entering.fence) begin
+    for (int k = 7; k >= 0; k--)
+      if (fence_entered[k]) begin
         fence_seen = 1'b1;
-        fence_seen_parity = entering.parity;
-        fence_seen_tag = entering.addr;
+        fence_seen_parity = entered_parity[k];
+        fence_seen_tag = entered_tag[k];
       end
-    end
   end
 
   always_ff @(posedge core_clock) begin
-    fence_valid <= fence_issued || fence_seen;
-    fence_parity <= fence_issued ? fence_issued_parity : fence_seen_parity;
-    fence_tag <= fence_issued ? fence_issued_tag : fence_seen_tag;
+    fence_valid <= issued || fence_seen;
+    fence_parity <= issued ? issued_parity : fence_seen_parity;
+    fence_tag <= issued ? issued_tag : fence_seen_tag;
   end
 
   sync_bits sram_reset_sync (.clock(core_clock), .reset(1'b0), .data_in(reset_sram), .data_out(sram_reset_core));
@@ -190,10 +251,41 @@ module hist_unit
       .write_count(fifo_count[p]), .write_flushing(write_flushing),
       .write_peer_reset(unused_write_peer_reset),
       .read_clock(core_clock), .read_reset(reset_core),
-      .read_valid(port_valid[p]), .read_ready(port_ready[p]), .read_pause(1'b0), .read_data(port_data[p]),
+      .read_valid(queue_out_valid[p]), .read_ready(queue_out_ready[p]), .read_pause(1'b0),
+      .read_data(queue_out_data[p]),
       .read_flushing(unused_read_flushing), .read_peer_reset(unused_read_peer_reset)
     );
     assign fifo_flushing[p] = write_flushing;
+
+    // output register with a spare word, so that the merge never reaches into the fifo's read logic
+    logic          head_valid;
+    readout_data_t head_data;
+    logic          spare_valid;
+    readout_data_t spare_data;
+
+    assign queue_out_ready[p] = !spare_valid;
+    assign port_valid[p] = head_valid;
+    assign port_data[p] = head_data;
+
+    always_ff @(posedge core_clock) begin
+      if (!head_valid || port_ready[p]) begin
+        if (spare_valid) begin
+          head_data <= spare_data;
+          head_valid <= 1'b1;
+          spare_valid <= 1'b0;
+        end else begin
+          head_data <= queue_out_data[p];
+          head_valid <= queue_out_valid[p];
+        end
+      end else if (queue_out_valid[p] && !spare_valid) begin
+        spare_data <= queue_out_data[p];
+        spare_valid <= 1'b1;
+      end
+      if (reset_core) begin
+        head_valid <= 1'b0;
+        spare_valid <= 1'b0;
+      end
+    end
 
     // error counts
     always_ff @(posedge sram_clock) begin

@@ -38,7 +38,9 @@ module sram_pins (
     IFS1P3DX in_register (.D(in_raw), .SP(1'b1), .SCLK(clock), .CD(1'b0), .Q(pad_data_in[i]));
   end
 
-  // the shifted copy of the sram clock goes only to the pin
+  // The shifted copy of the sram clock goes only to the pin. It must lead by 2.5 ns, so
+  // that the device takes each word on the edge after the one that launched it; the
+  // read latency of the histogram banks counts on this.
   ODDRX1F clock_out (.SCLK(clock_shifted), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sram_clock));
 
 endmodule

@@ -1,6 +1,6 @@
 module clock_reset #(
-  parameter int SRAM_SHIFT_CPHASE = 2,
-  parameter int SRAM_SHIFT_FPHASE = 0
+  parameter int SRAM_SHIFT_CPHASE = 0,
+  parameter int SRAM_SHIFT_FPHASE = 4
 ) (
   input  logic       ref_clock,
   input  logic       board_reset_n,

@@ -7,23 +7,29 @@ YOSYS ?= yosys
 NEXTPNR ?= nextpnr-ecp5
 SEED ?= 1
 SEEDS ?= 1 2 3 4
+# RTL_DIR may name a copy of rtl/, for instance one with a planted fault
+RTL_DIR ?= $(ROOT)/rtl
 
-PACKAGES := $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/eth/eth_pkg.sv $(ROOT)/rtl/hist/hist_pkg.sv
-DEVICE := $(ROOT)/rtl/hist/hist_bank.sv $(ROOT)/rtl/hist/hist_reader.sv $(ROOT)/rtl/hist/hist_device.sv
-HIST := $(DEVICE) $(ROOT)/rtl/hist/hist_control.sv $(ROOT)/rtl/hist/hist_unit.sv
-COMMON := $(ROOT)/rtl/common/async_fifo.sv $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/handshake_word.sv \
-  $(ROOT)/rtl/common/reset_sync.sv
-SRAM := $(ROOT)/rtl/sram/sram_port.sv $(ROOT)/rtl/sram/sram_pins.sv $(ROOT)/rtl/sram/sram_interface.sv
+PACKAGES := $(RTL_DIR)/common/pet_pkg.sv $(RTL_DIR)/eth/eth_pkg.sv $(RTL_DIR)/hist/hist_pkg.sv
+DEVICE := $(RTL_DIR)/hist/hist_bank.sv $(RTL_DIR)/hist/hist_reader.sv $(RTL_DIR)/hist/hist_device.sv
+HIST := $(DEVICE) $(RTL_DIR)/hist/hist_control.sv $(RTL_DIR)/hist/hist_unit.sv
+COMMON := $(RTL_DIR)/common/async_fifo.sv $(RTL_DIR)/common/sync_bits.sv $(RTL_DIR)/common/handshake_word.sv \
+  $(RTL_DIR)/common/reset_sync.sv
+SRAM := $(RTL_DIR)/sram/sram_port.sv $(RTL_DIR)/sram/sram_pins.sv $(RTL_DIR)/sram/sram_interface.sv
+# the testbench takes its clocks from the real PLL setup, phase of the SRAM clock pins included
+CLOCKS := $(RTL_DIR)/top/clock_reset.sv $(RTL_DIR)/top/domain_reset.sv
 PRIMITIVES := $(ROOT)/sim/ecp5/OFS1P3DX.v $(ROOT)/sim/ecp5/IFS1P3DX.v $(ROOT)/sim/ecp5/TRELLIS_IO.v \
-  $(ROOT)/sim/ecp5/ODDRX1F.v
+  $(ROOT)/sim/ecp5/ODDRX1F.v $(ROOT)/sim/ecp5/EHXPLLL.v $(ROOT)/sim/ecp5/ECLKSYNCB.v $(ROOT)/sim/ecp5/CLKDIVF.v
 MODEL := $(ROOT)/sim/sram/zbt_sram.sv
 TB := $(ROOT)/tb/hist/hist_tb.sv
-SOURCES := $(PACKAGES) $(HIST) $(COMMON) $(SRAM) $(PRIMITIVES) $(MODEL) $(TB)
+SOURCES := $(PACKAGES) $(HIST) $(COMMON) $(SRAM) $(CLOCKS) $(PRIMITIVES) $(MODEL) $(TB)
 
 # four-state run in Icarus
 test: $(SOURCES)
 	@mkdir -p $(BUILD)
-	$(IVERILOG) -g2012 -o $(BUILD)/hist_tb.vvp -s hist_tb $(SOURCES) 2>&1 | { grep -v "sorry: constant selects" || true; }
+	rm -f $(BUILD)/hist_tb.vvp
+	$(IVERILOG) -g2012 -o $(BUILD)/hist_tb.vvp -s hist_tb $(SOURCES) > $(BUILD)/iverilog.log 2>&1; status=$$?; \
+	  grep -v "sorry: constant selects" $(BUILD)/iverilog.log; exit $$status
 	$(VVP) -n $(BUILD)/hist_tb.vvp > $(BUILD)/test.log 2>&1; status=$$?; tail -3 $(BUILD)/test.log; exit $$status
 	@grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(BUILD)/test.log | tail -1 | grep -q " 0 failed$$"
 
@@ -65,4 +71,23 @@ timing-seeds: $(BUILD)/hist_port_ooc.json
 	  echo "$$line" | grep -q PASS || status=1; \
 	done; exit $$status
 
-.PHONY: test test-verilator lint timing timing-seeds
+# the whole unit with both clocks
+$(BUILD)/hist_unit.json: $(PACKAGES) $(HIST) $(COMMON)
+	@mkdir -p $(BUILD)
+	$(YOSYS) -q -l $(BUILD)/yosys_unit.log -p "read_slang $(PACKAGES) $(HIST) $(COMMON) --top hist_unit; \
+	  synth_ecp5 -nowidelut -top hist_unit -json $@; tee -o $(BUILD)/unit_utilization.txt stat"
+
+timing-unit-seeds: $(BUILD)/hist_unit.json
+	@status=0; for seed in $(SEEDS); do \
+	  $(NEXTPNR) --85k --package CABGA554 --speed 8 --out-of-context --seed $$seed --json $< \
+	    --pre-pack $(ROOT)/tb/hist/unit_clocks.py --log $(BUILD)/unit_nextpnr_$$seed.log > /dev/null 2>&1 \
+	    & done; wait; \
+	for seed in $(SEEDS); do \
+	  for clock in sram_clock core_clock; do \
+	    line=$$(grep "Max frequency for clock '$$clock'" $(BUILD)/unit_nextpnr_$$seed.log | tail -1); \
+	    echo "seed $$seed: $${line:-no timing report for $$clock}"; \
+	    echo "$$line" | grep -q PASS || status=1; \
+	  done; \
+	done; exit $$status
+
+.PHONY: test test-verilator lint timing timing-seeds timing-unit-seeds

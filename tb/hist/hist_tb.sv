@@ -6,17 +6,22 @@ module hist_tb;
 
   localparam int BINS = 256;
 
-  // clocks: the shifted sram clock leads by 1 ns, so that with ideal output
-  // registers each address reaches the device on the next edge, as on the board
-  logic core_clock = 1'b0;
-  logic sram_clock = 1'b0;
-  logic sram_clock_shifted = 1'b0;
-  always #5556 core_clock = !core_clock;
-  always #5000 sram_clock = !sram_clock;
-  initial begin
-    #4000 sram_clock_shifted = 1'b1;
-    forever #5000 sram_clock_shifted = !sram_clock_shifted;
-  end
+  // clocks from the real PLLs, so the SRAM clock pins get the board's phase
+  logic       reference_clock = 1'b0;
+  wire        core_clock;
+  wire        sram_clock;
+  wire        sram_clock_shifted;
+  wire [3:0]  pll_locked;
+
+  always #4000 reference_clock = !reference_clock;
+
+  clock_reset clocks (
+    .ref_clock(reference_clock), .board_reset_n(1'b1), .eth_rx_clock(reference_clock), .reset_request(5'd0),
+    .edge_clock_left(), .link_left_clock(), .edge_clock_right(), .link_right_clock(),
+    .core_clock, .sram_clock, .sram_clock_shifted, .eth_tx_clock(), .eth_tx_clock_90(),
+    .reset_link_left(), .reset_link_right(), .reset_core(), .reset_sram(), .reset_eth_tx(),
+    .reset_eth_rx(), .board_reset_core(), .pll_locked
+  );
 
   logic             board_reset_core = 1'b1;
   logic             reset_core = 1'b1;
@@ -96,15 +101,89 @@ module hist_tb;
     .address(sram_address[1]), .data(sram_data_b)
   );
 
-  // an increment at the head of its queue never waits for a table entry
+  // every read that returns to a bank or the reader carries the word that the
+  // device read for it: this checks the read latency against the pins and the model
+  int          return_errors = 0;
+  int          returns_checked = 0;
+  logic [35:0] fetched_a [$];
+  logic [35:0] fetched_b [$];
+
+  int unsigned seen_a = 0;
+  int unsigned seen_b = 0;
+
+  task automatic check_return(input int p, input logic [35:0] word, input bit present,
+                              input logic [35:0] expected_word);
+    if (!present) begin
+      return_errors++;
+      if (return_errors <= 4)
+        $display("FAIL at %0t ns: port %0d read returns before the device read it", $time / 1000, p);
+    end else begin
+      returns_checked++;
+      if (word !== expected_word) begin
+        return_errors++;
+        if (return_errors <= 4)
+          $display("FAIL at %0t ns: port %0d read returns %09x, device read %09x", $time / 1000, p,
+                   word, expected_word);
+      end
+    end
+  endtask
+
+  always @(posedge sram_clock) begin
+    bit          present;
+    logic [35:0] word;
+    while (seen_a != device_a.reads) begin
+      fetched_a.push_back(device_a.read_history[seen_a % 16]);
+      seen_a++;
+    end
+    while (seen_b != device_b.reads) begin
+      fetched_b.push_back(device_b.read_history[seen_b % 16]);
+      seen_b++;
+    end
+    if (reset_sram) begin
+      fetched_a.delete();
+      fetched_b.delete();
+    end else begin
+      if (dut.port[0].device.returning.valid) begin
+        present = fetched_a.size() != 0;
+        word = present ? fetched_a.pop_front() : 36'd0;
+        check_return(0, dut.port[0].device.return_data, present, word);
+      end
+      if (dut.port[1].device.returning.valid) begin
+        present = fetched_b.size() != 0;
+        word = present ? fetched_b.pop_front() : 36'd0;
+        check_return(1, dut.port[1].device.return_data, present, word);
+      end
+    end
+  end
+
+  // an increment at the head of its queue never waits for a table entry, and the
+  // write-back and the return entry chosen a cycle ahead are those the table holds
+  // in the write slot and the read slot
   int table_stalls = 0;
+  int selection_errors = 0;
 
   for (genvar p = 0; p < 2; p++) begin : port_monitor
     for (genvar b = 0; b < 4; b++) begin : bank_monitor
-      always @(posedge sram_clock)
+      always @(posedge sram_clock) begin
         if (dut.port[p].device.bank[b].unit.read_slot && dut.port[p].device.bank[b].unit.initialized
             && dut.port[p].device.bank[b].unit.head_increment && !dut.port[p].device.bank[b].unit.free_entry)
           table_stalls++;
+        if (dut.port[p].device.bank[b].unit.write_slot && !reset_sram
+            && (dut.port[p].device.bank[b].unit.write_ready !== dut.port[p].device.bank[b].unit.ready_now
+                || (dut.port[p].device.bank[b].unit.ready_now
+                    && (dut.port[p].device.bank[b].unit.write_index !== dut.port[p].device.bank[b].unit.index_now
+                        || dut.port[p].device.bank[b].unit.write_value
+                           !== dut.port[p].device.bank[b].unit.entry_value[
+                                 dut.port[p].device.bank[b].unit.index_now]))))
+          selection_errors++;
+        if (dut.port[p].device.bank[b].unit.return_valid
+            && (dut.port[p].device.bank[b].unit.return_index !== dut.port[p].device.bank[b].unit.return_index_now
+                || dut.port[p].device.bank[b].unit.forward !== dut.port[p].device.bank[b].unit.forward_now
+                || (dut.port[p].device.bank[b].unit.forward_now
+                    && dut.port[p].device.bank[b].unit.forward_value
+                       !== dut.port[p].device.bank[b].unit.entry_value[!dut.port[p].device.bank[b].unit.return_index_now])))
+          selection_errors++;
+      end
     end
   end
 
@@ -417,6 +496,7 @@ module hist_tb;
         expected[h][g] = 0;
 
     // start-up clear
+    wait (&pll_locked);
     repeat (20) @(negedge core_clock);
     board_reset_core = 1'b0;
     reset_core = 1'b0;
@@ -550,9 +630,16 @@ module hist_tb;
     check(dut.error_core[0] + dut.error_core[2] == 16'd1,
           $sformatf("one parity error counted, %0d", dut.error_core[0] + dut.error_core[2]));
 
+    check(device_a.timing_violations == 0 && device_b.timing_violations == 0,
+          $sformatf("setup and hold met at the SRAM pins, %0d violations",
+                    device_a.timing_violations + device_b.timing_violations));
+    check(return_errors == 0 && returns_checked > 0,
+          $sformatf("every read returns the word that the device read, %0d of %0d wrong",
+                    return_errors, returns_checked));
     check(device_a.coherence_reads == 0 && device_b.coherence_reads == 0,
           "no read of a word whose write data was still on its way");
     check(dut.controller.fence_violations == 0, "no fence against the swap state");
+    check(selection_errors == 0, $sformatf("write-back and return entry chosen ahead match the table, %0d differ", selection_errors));
     check(table_stalls == 0, $sformatf("no increment waits for a table entry, %0d waited", table_stalls));
     check(dut.error_core[1] == 0 && dut.error_core[3] == 0, "no increment behind a fence, no fence refused");
 

@@ -1241,6 +1241,7 @@ void Run::finish() {
   const char* names[] = {"crc", "code", "disparity", "framing", "idle", "realignment"};
   for (int i = 0; i < 6; ++i) measured_[std::string("lane_") + names[i] + "_errors"] = tb_lane_errors(i);
   measured_["sram_coherence_reads"] = tb_sram_coherence_reads();
+  measured_["sram_timing_violations"] = tb_sram_timing_violations();
 
 }
 
@@ -1731,6 +1732,7 @@ void Run::fabricate() {
     halves_.push_back(record);
   }
   measured_["sram_coherence_reads"] = 0;
+  measured_["sram_timing_violations"] = 0;
   if (self_check_ != "planted") return;
 
   // a lost packet, a wrong event, a wrong bin and a late packet
@@ -1828,6 +1830,8 @@ void Run::compare() {
 
   tally_.check(measured_["sram_coherence_reads"] == 0,
                std::to_string(measured_["sram_coherence_reads"]) + " SRAM reads depended on a write still in flight");
+  tally_.check(measured_["sram_timing_violations"] == 0,
+               std::to_string(measured_["sram_timing_violations"]) + " setup or hold violations at the SRAM pins");
   bool lane_reset = std::any_of(resets_.begin(), resets_.end(),
                                 [](const ResetRecord& r) { return r.domain == "link_right" || r.domain == "core"; });
   if (!lane_reset) {

@@ -119,6 +119,7 @@ module tb_top
   export "DPI-C" function tb_sram_fill;
   export "DPI-C" function tb_sram_dump;
   export "DPI-C" function tb_sram_coherence_reads;
+  export "DPI-C" function tb_sram_timing_violations;
   export "DPI-C" function tb_packets_drain;
   export "DPI-C" function tb_lane_errors;
   export "DPI-C" function tb_gain_backdoor;
@@ -196,6 +197,10 @@ module tb_top
 
   function int tb_sram_coherence_reads();
     return int'(sram_a.coherence_reads + sram_b.coherence_reads);
+  endfunction
+
+  function int tb_sram_timing_violations();
+    return int'(sram_a.timing_violations + sram_b.timing_violations);
   endfunction
 
   // packets as each lane received them: "lane good count coarse end_ps event..." appended to
