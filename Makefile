@@ -4,7 +4,7 @@ ABS_BUILD = $(abspath $(BUILD))
 export TMPDIR ?= /tmp
 
 .PHONY: test pins refmodel-test model-test stats-short unit-tests tools-test \
-        synth pack top-test model stats-long clean
+        synth pack pnr top-test model stats-long clean
 
 # the CI subset, run by .ci/run
 test: pins refmodel-test model-test stats-short unit-tests tools-test pack
@@ -34,6 +34,7 @@ unit-tests:
 	$(MAKE) -C tb/frame test
 	$(MAKE) -C tb/hist test
 	$(MAKE) -C tb/merge test
+	$(MAKE) -C tb/monitor test
 
 tools-test:
 	python3 tests/tools/run_tests.py --build $(ABS_BUILD)/tools/tests
@@ -48,6 +49,26 @@ pack: synth
 	  --lpf constraints/pins.lpf --lpf constraints/clocks.lpf --pack-only --log $(BUILD)/synth/clinical/pack.log
 
 # outside CI
+
+# full place and route on four seeds side by side; seed 1 is the committed one
+SEEDS := 1 2 3 4
+CLOCKS := --clock core=90 --clock sram=100 --clock eth_tx=125 --clock eth_rx@rgmii_rxc=125 \
+          --clock link_left=125 --clock link_right=125 --clock edge_clock_left=250 --clock edge_clock_right=250
+
+pnr: synth
+	mkdir -p $(BUILD)/pnr
+	for seed in $(SEEDS); do \
+	  flow/pnr.sh $(BUILD)/synth/clinical $$seed $(BUILD)/pnr/clinical-s$$seed > $(BUILD)/pnr/clinical-s$$seed.out 2>&1 & \
+	done; wait
+	status=0; for seed in $(SEEDS); do \
+	  python3 tools/timing_summary.py --report $(BUILD)/pnr/clinical-s$$seed/report.json \
+	    --log $(BUILD)/pnr/clinical-s$$seed/pnr.log --routed $(BUILD)/pnr/clinical-s$$seed/routed.json $(CLOCKS) \
+	    --title "Clinical image, seed $$seed" --output $(BUILD)/pnr/clinical-s$$seed/summary.md || status=1; \
+	  python3 tools/placement_png.py $(BUILD)/pnr/clinical-s$$seed/routed.json \
+	    $(BUILD)/pnr/clinical-s$$seed/placement.png --units flow/placement_units.txt \
+	    --title "clinical image, seed $$seed" || status=1; \
+	done; exit $$status
+
 top-test:
 	$(MAKE) -C tb/top ci
 

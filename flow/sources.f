@@ -24,6 +24,7 @@ rtl/link/link_rx.sv
 rtl/link/link_receiver.sv
 rtl/cond/conditioning.sv
 rtl/cond/conditioning_array.sv
+rtl/monitor/monitors.sv
 rtl/merge/merge_node.sv
 rtl/merge/merge_front.sv
 rtl/merge/merge_lag.sv

@@ -18,12 +18,16 @@ module conditioning
   input  logic        item_ready,
   output lane_item_t  item,
 
+  output logic        single_seen,
+  output logic [1:0]  single_outcome,
+  output logic        single_half,
+
   input  logic        config_valid,
   input  logic        config_write,
   input  logic        config_table,
   input  logic [10:0] config_index,
   input  logic [31:0] config_wdata,
-  output logic [31:0] config_rdata
+  output logic [17:0] config_rdata
 );
 
   function automatic logic older_than(input logic [31:0] stamp, input logic [31:0] reference);
@@ -98,7 +102,7 @@ module conditioning
     else if (move) s2_valid <= s1_valid;
     if (move) begin
       s2_pileup   <= s1_payload[55];
-      s2_crystal  <= s1_payload[54:44];
+      s2_crystal  <= (s1_kind == FIFO_SINGLE) ? s1_payload[54:44] : {9'd0, s1_payload[1:0]};
       s2_raw      <= s1_payload[43:32];
       s2_gain     <= gain_read;
       s2_epoch_hi <= marker_time[55:32];
@@ -186,24 +190,13 @@ module conditioning
 
   assign word_ready = !reset && move;
 
-  logic count_single;
-  logic count_pileup;
-  logic count_low;
-  logic count_high;
-
   always_ff @(posedge clock) begin
     if (reset) begin
-      item_valid   <= 1'b0;
-      count_single <= 1'b0;
-      count_pileup <= 1'b0;
-      count_low    <= 1'b0;
-      count_high   <= 1'b0;
+      item_valid  <= 1'b0;
+      single_seen <= 1'b0;
     end else begin
       if (output_free) item_valid <= s4_valid && !held;
-      count_single <= move && s4_valid && s4_kind == ITEM_SINGLE;
-      count_pileup <= move && s4_valid && s4_kind == ITEM_SINGLE && s4_pileup;
-      count_low    <= move && s4_valid && s4_kind == ITEM_SINGLE && !s4_pileup && below_window;
-      count_high   <= move && s4_valid && s4_kind == ITEM_SINGLE && !s4_pileup && above_window;
+      single_seen <= move && s4_valid && s4_kind == ITEM_SINGLE;
     end
     if (move) begin
       item.module_id <= MODULE_ID;
@@ -215,51 +208,25 @@ module conditioning
         item.energy  <= '0;
       end else begin
         item.kind    <= s4_kind;
-        item.crystal <= (s4_kind == ITEM_SINGLE) ? s4_crystal : '0;
+        item.crystal <= (s4_kind == ITEM_SINGLE || s4_kind == ITEM_LOSS) ? s4_crystal : '0;
         item.energy  <= (s4_kind == ITEM_SINGLE) ? s4_energy : '0;
       end
     end
-  end
 
-  // counters
-  logic [31:0] singles_in;
-  logic [31:0] pileup_drops;
-  logic [31:0] energy_low_drops;
-  logic [31:0] energy_high_drops;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      singles_in        <= '0;
-      pileup_drops      <= '0;
-      energy_low_drops  <= '0;
-      energy_high_drops <= '0;
-    end else begin
-      if (count_single) singles_in        <= singles_in + 1'b1;
-      if (count_pileup) pileup_drops      <= pileup_drops + 1'b1;
-      if (count_low)    energy_low_drops  <= energy_low_drops + 1'b1;
-      if (count_high)   energy_high_drops <= energy_high_drops + 1'b1;
-    end
+    // outcome for the monitors; pile-up is reported ahead of the energy window
+    single_outcome <= s4_pileup ? 2'd1 : below_window ? 2'd2 : above_window ? 2'd3 : 2'd0;
+    single_half    <= frame_bus.parity_before ^ (frame_bus.armed && !use_older);
   end
 
   // configuration read, two cycles after the request
-  logic        config_was_table;
-  logic [3:0]  config_register;
+  logic config_was_table;
+  logic config_register;
 
   always_ff @(posedge clock) begin
     config_was_table <= config_table;
-    config_register  <= config_index[3:0];
-    if (config_was_table) config_rdata <= {14'd0, config_gain};
-    else begin
-      unique case (config_register)
-        4'd0:    config_rdata <= {{16{offset_written[15]}}, offset_written};
-        4'd1:    config_rdata <= {{16{offset[15]}}, offset};
-        4'd2:    config_rdata <= singles_in;
-        4'd3:    config_rdata <= pileup_drops;
-        4'd4:    config_rdata <= energy_low_drops;
-        4'd5:    config_rdata <= energy_high_drops;
-        default: config_rdata <= '0;
-      endcase
-    end
+    config_register  <= config_index[0];
+    if (config_was_table) config_rdata <= config_gain;
+    else config_rdata <= {2'd0, config_register ? offset : offset_written};
   end
 
 endmodule

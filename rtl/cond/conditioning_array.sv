@@ -18,6 +18,10 @@ module conditioning_array
   input  logic [LANES-1:0]          item_ready,
   output lane_item_t                item [LANES],
 
+  output logic [LANES-1:0]          single_seen,
+  output logic [1:0]                single_outcome [LANES],
+  output logic [LANES-1:0]          single_half,
+
   input  logic                      reg_valid,
   input  logic                      reg_write,
   input  logic [REG_ADDR_BITS-1:0]  reg_address,
@@ -26,7 +30,7 @@ module conditioning_array
   output logic [31:0]               reg_rdata
 );
 
-  // register bus: 0x02000 + 16 * module + register, and the gain tables at 0x10000
+  // register bus: offsets at 0x02000 + 16 * module, gain tables at 0x10000
   logic             request;
   logic             in_lanes;
   logic             in_tables;
@@ -36,9 +40,11 @@ module conditioning_array
   logic             config_table;
   logic [10:0]      config_index;
   logic [31:0]      config_wdata;
-  logic [31:0]      config_rdata [LANES];
+  logic [17:0]      config_rdata [LANES];
   logic [3:0]       answer_module;
   logic             answer_zero;
+  logic             answer_table;
+  logic [17:0]      answer;
   logic [2:0]       wait_count;
   logic             busy;
 
@@ -47,6 +53,7 @@ module conditioning_array
   assign request   = reg_valid && !busy && !reg_ready
                      && (reg_address[19:12] == 8'h02 || in_tables);
   assign request_module = in_tables ? reg_address[14:11] : reg_address[7:4];
+  assign answer = config_rdata[answer_module];
 
   always_ff @(posedge clock) begin
     config_valid <= '0;
@@ -55,7 +62,9 @@ module conditioning_array
       busy          <= 1'b1;
       wait_count    <= 3'd3;
       answer_module <= request_module;
-      answer_zero   <= !(in_lanes || in_tables) || 32'(request_module) >= LANES;
+      answer_zero   <= !(in_tables || (in_lanes && reg_address[3:1] == 3'd0))
+                       || 32'(request_module) >= LANES;
+      answer_table  <= in_tables;
       config_valid  <= (in_lanes || in_tables) ? LANES'(1) << request_module : '0;
       config_write  <= reg_write;
       config_table  <= in_tables;
@@ -66,7 +75,9 @@ module conditioning_array
       if (wait_count == 3'd1) begin
         busy      <= 1'b0;
         reg_ready <= 1'b1;
-        reg_rdata <= answer_zero ? '0 : config_rdata[answer_module];
+        if (answer_zero) reg_rdata <= '0;
+        else if (answer_table) reg_rdata <= {14'd0, answer};
+        else reg_rdata <= {{16{answer[15]}}, answer[15:0]};
       end
     end
     if (board_reset) begin
@@ -90,6 +101,9 @@ module conditioning_array
       .item_valid(item_valid[lane]),
       .item_ready(item_ready[lane]),
       .item(item[lane]),
+      .single_seen(single_seen[lane]),
+      .single_outcome(single_outcome[lane]),
+      .single_half(single_half[lane]),
       .config_valid(config_valid[lane]),
       .config_write,
       .config_table,

@@ -82,7 +82,8 @@ module pet_top #(
   localparam int TARGET_ESTIMATOR = 7;
   localparam int TARGET_HISTOGRAM = 8;
   localparam int TARGET_LISTMODE = 9;
-  localparam int TARGETS = 10;
+  localparam int TARGET_MONITORS = 10;
+  localparam int TARGETS = 11;
 
   logic                bus_valid;
   logic                bus_write;
@@ -112,6 +113,7 @@ module pet_top #(
         4'h5: target_select[TARGET_ESTIMATOR] = 1'b1;
         4'h6: target_select[TARGET_HISTOGRAM] = 1'b1;
         4'h7: target_select[TARGET_LISTMODE] = 1'b1;
+        4'h9: target_select[TARGET_MONITORS] = 1'b1;
         default: ;
       endcase
   end
@@ -206,12 +208,16 @@ module pet_top #(
   logic [LINKS-1:0] item_valid;
   logic [LINKS-1:0] item_ready;
   lane_item_t       item [LINKS];
+  logic [LINKS-1:0] single_seen;
+  logic [1:0]       single_outcome [LINKS];
+  logic [LINKS-1:0] single_half;
 
   conditioning_array conditioning (
     .clock(core_clock), .reset(reset_core), .board_reset(board_reset_core),
     .frame_bus, .acquire, .lane_in_merge,
     .word_valid(lane_valid), .word_ready(lane_ready), .word(lane_word),
     .item_valid, .item_ready, .item,
+    .single_seen, .single_outcome, .single_half,
     .reg_valid(target_valid[TARGET_CONDITIONING]), .reg_write(target_write),
     .reg_address(target_address), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_CONDITIONING]), .reg_rdata(target_rdata[TARGET_CONDITIONING])
@@ -344,6 +350,15 @@ module pet_top #(
     .reg_valid(target_valid[TARGET_FRAME]), .reg_write(target_write),
     .reg_addr(target_address), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_FRAME]), .reg_rdata(target_rdata[TARGET_FRAME])
+  );
+
+  // per-module counts
+  monitors monitors (
+    .clock(core_clock), .reset(reset_core), .frame_bus, .frame_tag,
+    .single_seen, .single_outcome, .single_half,
+    .reg_valid(target_valid[TARGET_MONITORS]), .reg_write(target_write),
+    .reg_address(target_address), .reg_wdata(target_wdata),
+    .reg_ready(target_ready[TARGET_MONITORS]), .reg_rdata(target_rdata[TARGET_MONITORS])
   );
 
   // delay line and estimator

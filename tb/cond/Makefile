@@ -1,10 +1,11 @@
 ROOT := $(abspath ../..)
-BUILD := $(ROOT)/build/core_units/cond
+BUILD ?= $(ROOT)/build/cond/tb
 SEEDS ?= 1 2 3 4
 VERILATOR ?= verilator
 VFLAGS := --binary --timing --timescale 1ns/1ps -j 0 -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
           -O2 -CFLAGS -O2 -Wno-lint -Wno-style
-SOURCES := $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/cond/conditioning.sv $(ROOT)/rtl/cond/conditioning_array.sv tb_conditioning.sv
+RTL ?= $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/cond/conditioning.sv $(ROOT)/rtl/cond/conditioning_array.sv
+SOURCES := $(RTL) tb_conditioning.sv
 
 test: $(BUILD)/Vtb_conditioning
 	@cd $(BUILD) && status=0; \
@@ -24,20 +25,20 @@ clean:
 
 .PHONY: test clean
 
-# out-of-context timing of one lane, four seeds side by side
+# out-of-context timing of the sixteen lanes, four seeds side by side
 FREQ ?= 120
 OOC := $(BUILD)/ooc
 
-timing: $(OOC)/conditioning.json
+timing: $(OOC)/conditioning_array.json
 	@cd $(OOC) && status=0; \
-	for seed in $(SEEDS); do ( nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
-	  --json conditioning.json --freq $(FREQ) --seed $$seed > pnr$$seed.log 2>&1; echo $$? > pnr$$seed.status ) & done; wait; \
+	for seed in $(SEEDS); do ( nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	  --json conditioning_array.json --freq $(FREQ) --seed $$seed > pnr$$seed.log 2>&1; echo $$? > pnr$$seed.status ) & done; wait; \
 	for seed in $(SEEDS); do echo "seed $$seed: $$(grep 'Max frequency' pnr$$seed.log | tail -n 1 | sed 's/Info: //')"; \
 	  [ "$$(cat pnr$$seed.status)" = 0 ] || status=1; done; \
 	grep -E '^Info:[[:space:]]+(TRELLIS_(COMB|FF|RAMW)|DP16KD|MULT18X18D):' pnr1.log | sed -E 's/Info:[[:space:]]+/  /'; exit $$status
 
-$(OOC)/conditioning.json: $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/cond/conditioning.sv
+$(OOC)/conditioning_array.json: $(RTL)
 	@mkdir -p $(OOC)
-	yosys -q -l $(OOC)/synth.log -p "read_slang $^ --top conditioning; synth_ecp5 -nowidelut -top conditioning -json $@"
+	yosys -q -l $(OOC)/synth.log -p "read_slang $^ --top conditioning_array; synth_ecp5 -nowidelut -top conditioning_array -json $@"
 
 .PHONY: timing

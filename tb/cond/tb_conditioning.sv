@@ -19,6 +19,9 @@ module tb_conditioning;
   logic [LANES-1:0] item_valid;
   logic [LANES-1:0] item_ready;
   lane_item_t       item [LANES];
+  logic [LANES-1:0] single_seen;
+  logic [1:0]       single_outcome [LANES];
+  logic [LANES-1:0] single_half;
   logic             reg_valid;
   logic             reg_write;
   logic [19:0]      reg_address;
@@ -96,6 +99,14 @@ module tb_conditioning;
     logic [31:0] high;
   } counts_t;
   counts_t expect_counts [LANES];
+  counts_t seen_counts [LANES];
+
+  // outcome and half reported for the monitors, waiting for their item
+  typedef struct packed {
+    logic [1:0] outcome;
+    logic       half;
+  } report_t;
+  report_t reports [LANES][$];
 
   fifo_word_t  stimulus [LANES][$];
   fifo_word_t  sent [LANES][$];
@@ -115,6 +126,7 @@ module tb_conditioning;
 
   function automatic lane_item_t model_item(int lane, fifo_word_t w);
     lane_item_t m;
+    logic [1:0] outcome;
     logic [63:0] product;
     logic [55:0] marker_time;
     shadow_cfg_t cfg;
@@ -130,9 +142,32 @@ module tb_conditioning;
         if (committed && !older_than(m.stamp, boundary)) items_after++;
         else items_before++;
         expect_counts[lane].singles++;
-        if (w.payload[55]) expect_counts[lane].pileup++;
-        else if (m.energy < cfg.energy_low) expect_counts[lane].low++;
-        else if (m.energy > cfg.energy_high) expect_counts[lane].high++;
+        outcome = 2'd0;
+        if (w.payload[55]) begin
+          expect_counts[lane].pileup++;
+          outcome = 2'd1;
+        end else if (m.energy < cfg.energy_low) begin
+          expect_counts[lane].low++;
+          outcome = 2'd2;
+        end else if (m.energy > cfg.energy_high) begin
+          expect_counts[lane].high++;
+          outcome = 2'd3;
+        end
+        if (reports[lane].size() == 0) begin
+          $display("lane %0d: single at %h was not reported to the monitors", lane, m.stamp);
+          errors++;
+        end else begin
+          report_t want;
+          report_t got;
+          want.outcome = outcome;
+          want.half = frame_bus.parity_before ^ (committed && !older_than(m.stamp, boundary));
+          got = reports[lane].pop_front();
+          if (got != want) begin
+            if (errors < 8) $display("lane %0d: single at %h reported as outcome %0d half %0d, expected %0d and %0d",
+                                     lane, m.stamp, got.outcome, got.half, want.outcome, want.half);
+            errors++;
+          end
+        end
         if (w.payload[55] || m.energy < cfg.energy_low || m.energy > cfg.energy_high) begin
           m.kind = ITEM_TOKEN;
           m.energy = '0;
@@ -147,7 +182,10 @@ module tb_conditioning;
         m.stamp = marker_time[31:0];
         m.epoch_hi = marker_time[55:32];
       end
-      default: m.kind = ITEM_LOSS;
+      default: begin
+        m.kind = ITEM_LOSS;
+        m.crystal = {9'd0, w.payload[1:0]};
+      end
     endcase
     return m;
   endfunction
@@ -205,6 +243,16 @@ module tb_conditioning;
                  frame_bus.gate_stamp);
         errors++;
       end
+      if (!reset && single_seen[lane]) begin
+        reports[lane].push_back('{outcome: single_outcome[lane], half: single_half[lane]});
+        seen_counts[lane].singles++;
+        case (single_outcome[lane])
+          2'd1: seen_counts[lane].pileup++;
+          2'd2: seen_counts[lane].low++;
+          2'd3: seen_counts[lane].high++;
+          default: ;
+        endcase
+      end
       if (!reset && item_valid[lane] && item_ready[lane]) begin
         lane_item_t want;
         if (sent[lane].size() == 0) begin
@@ -233,6 +281,8 @@ module tb_conditioning;
       received[lane] = 0;
       input_transfers[lane] = 0;
       expect_counts[lane] = '0;
+      seen_counts[lane] = '0;
+      reports[lane].delete();
     end
   endtask
 
@@ -254,12 +304,16 @@ module tb_conditioning;
     end
   endtask
 
+  // every single is reported once to the monitors, and registers 2 to 5 no longer exist
   task automatic check_counters(string name);
     for (int lane = 0; lane < LANES; lane++) begin
-      reg_expect(name, 20'h02000 + 20'(16 * lane) + 20'd2, expect_counts[lane].singles);
-      reg_expect(name, 20'h02000 + 20'(16 * lane) + 20'd3, expect_counts[lane].pileup);
-      reg_expect(name, 20'h02000 + 20'(16 * lane) + 20'd4, expect_counts[lane].low);
-      reg_expect(name, 20'h02000 + 20'(16 * lane) + 20'd5, expect_counts[lane].high);
+      if (seen_counts[lane] != expect_counts[lane] || reports[lane].size() != 0) begin
+        $display("%s: lane %0d reported %p with %0d unmatched, expected %p", name, lane, seen_counts[lane],
+                 reports[lane].size(), expect_counts[lane]);
+        errors++;
+      end
+      for (int register = 2; register < 6; register++)
+        reg_expect(name, 20'h02000 + 20'(16 * lane) + 20'(register), 32'd0);
     end
   endtask
 
@@ -497,6 +551,7 @@ module tb_conditioning;
     int start_cycle;
     bit gate_done;
     frame_bus = '0;
+    frame_bus.parity_before = 1'(random_below(2));
     settings_before.energy_low = 10'(random_below(300));
     settings_before.energy_high = 10'(600 + random_below(424));
     settings_after.energy_low = 10'(random_below(300));

@@ -59,10 +59,16 @@ constexpr Register kLagLimit{"lag_limit", 0x03000};
 constexpr uint32_t kConditioningBase = 0x02000;
 constexpr uint32_t kOffsetWritten = 0;
 constexpr uint32_t kOffsetApplied = 1;
-constexpr uint32_t kSinglesIn = 2;
-constexpr uint32_t kPileupDrops = 3;
-constexpr uint32_t kEnergyLowDrops = 4;
-constexpr uint32_t kEnergyHighDrops = 5;
+
+// monitors: per-module counts of each half at 0x09000 + 256 * half (word 0 the frame number,
+// 0x10 + 8 * module + count), and since the core reset at 0x09200 + 8 * module + count
+constexpr uint32_t kMonitorHalfBase = 0x09000;
+constexpr uint32_t kMonitorTotalBase = 0x09200;
+constexpr uint32_t kSinglesIn = 0;
+constexpr uint32_t kTokens = 1;
+constexpr uint32_t kPileupDrops = 2;
+constexpr uint32_t kEnergyLowDrops = 3;
+constexpr uint32_t kEnergyHighDrops = 4;
 constexpr uint32_t kGainBase = 0x10000;
 
 // lane event log: entries waiting, then word 0 (type, lane, cause, coarse_hi) and word 1

@@ -660,7 +660,7 @@ bool Run::read_counters(std::map<std::string, uint64_t>& counters) {
                                                      {"energy_low_drops", top::kEnergyLowDrops},
                                                      {"energy_high_drops", top::kEnergyHighDrops}};
     for (const auto& entry : list) {
-      ok &= device_->read(top::kConditioningBase + 16 * module + entry.second, value, entry.first);
+      ok &= device_->read(top::kMonitorTotalBase + 8 * module + entry.second, value, entry.first);
       counters[std::string(entry.first) + "." + std::to_string(module)] = value;
     }
   }
