@@ -26,6 +26,7 @@ stats-short:
 	$(MAKE) -C tests/stats short planted
 
 unit-tests:
+	$(MAKE) -C sim/link lint decoder fifo link
 	$(MAKE) -C tb/coinc test
 	$(MAKE) -C tb/cond test
 	$(MAKE) -C tb/listmode test

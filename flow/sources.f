@@ -13,6 +13,7 @@ rtl/top/clock_reset.sv
 rtl/top/control_regs.sv
 rtl/top/register_fabric.sv
 rtl/top/link_registers.sv
+rtl/link/link_pkg.sv
 rtl/link/lane_fifo.sv
 rtl/link/link_counters.sv
 rtl/link/link_decoder.sv
@@ -20,7 +21,9 @@ rtl/link/link_gearbox.sv
 rtl/link/link_parser.sv
 rtl/link/link_phy.sv
 rtl/link/link_tracker.sv
+rtl/link/link_window.sv
 rtl/link/link_rx.sv
+rtl/link/link_side.sv
 rtl/link/link_receiver.sv
 rtl/cond/conditioning.sv
 rtl/cond/conditioning_array.sv

@@ -1,4 +1,6 @@
-module link_decoder (
+module link_decoder
+  import pet_pkg::*;
+(
   input  logic       clock,
   input  logic       reset,
   input  logic       code_valid,
@@ -8,223 +10,162 @@ module link_decoder (
   output logic       char_k,
   output logic       char_error,
   output logic       char_single_start,
-  output logic       char_marker_start
+  output logic       char_marker_start,
+  output logic       char_idle
 );
 
-  // sub-block disparity classes
-  localparam logic [1:0] NEUTRAL = 2'd0;
-  localparam logic [1:0] POSITIVE = 2'd1;
-  localparam logic [1:0] NEGATIVE = 2'd2;
+  function automatic int ones(input logic [9:0] value, input int width);
+    int count;
+    count = 0;
+    for (int i = 0; i < width; i++)
+      count += int'(value[i]);
+    return count;
+  endfunction
 
-  typedef struct packed {
-    logic       valid;
-    logic [4:0] value;
-    logic [1:0] disparity;
-    logic       minus_only;
-    logic       plus_only;
-  } block_t;
-
-  // abcdei, bit a first on the line and at index 5
-  function automatic block_t decode_six(input logic [5:0] six);
-    block_t b;
-    b = '0;
-    b.valid = 1'b1;
-    b.disparity = NEUTRAL;
+  // abcdei (bit a at index 5) to its 5-bit value, both disparity forms
+  function automatic logic [4:0] six_value(input logic [5:0] six);
     case (six)
-      6'b100111: begin b.value = 5'd0;  b.disparity = POSITIVE; end
-      6'b011000: begin b.value = 5'd0;  b.disparity = NEGATIVE; end
-      6'b011101: begin b.value = 5'd1;  b.disparity = POSITIVE; end
-      6'b100010: begin b.value = 5'd1;  b.disparity = NEGATIVE; end
-      6'b101101: begin b.value = 5'd2;  b.disparity = POSITIVE; end
-      6'b010010: begin b.value = 5'd2;  b.disparity = NEGATIVE; end
-      6'b110001: b.value = 5'd3;
-      6'b110101: begin b.value = 5'd4;  b.disparity = POSITIVE; end
-      6'b001010: begin b.value = 5'd4;  b.disparity = NEGATIVE; end
-      6'b101001: b.value = 5'd5;
-      6'b011001: b.value = 5'd6;
-      6'b111000: begin b.value = 5'd7;  b.minus_only = 1'b1; end
-      6'b000111: begin b.value = 5'd7;  b.plus_only = 1'b1; end
-      6'b111001: begin b.value = 5'd8;  b.disparity = POSITIVE; end
-      6'b000110: begin b.value = 5'd8;  b.disparity = NEGATIVE; end
-      6'b100101: b.value = 5'd9;
-      6'b010101: b.value = 5'd10;
-      6'b110100: b.value = 5'd11;
-      6'b001101: b.value = 5'd12;
-      6'b101100: b.value = 5'd13;
-      6'b011100: b.value = 5'd14;
-      6'b010111: begin b.value = 5'd15; b.disparity = POSITIVE; end
-      6'b101000: begin b.value = 5'd15; b.disparity = NEGATIVE; end
-      6'b011011: begin b.value = 5'd16; b.disparity = POSITIVE; end
-      6'b100100: begin b.value = 5'd16; b.disparity = NEGATIVE; end
-      6'b100011: b.value = 5'd17;
-      6'b010011: b.value = 5'd18;
-      6'b110010: b.value = 5'd19;
-      6'b001011: b.value = 5'd20;
-      6'b101010: b.value = 5'd21;
-      6'b011010: b.value = 5'd22;
-      6'b111010: begin b.value = 5'd23; b.disparity = POSITIVE; end
-      6'b000101: begin b.value = 5'd23; b.disparity = NEGATIVE; end
-      6'b110011: begin b.value = 5'd24; b.disparity = POSITIVE; end
-      6'b001100: begin b.value = 5'd24; b.disparity = NEGATIVE; end
-      6'b100110: b.value = 5'd25;
-      6'b010110: b.value = 5'd26;
-      6'b110110: begin b.value = 5'd27; b.disparity = POSITIVE; end
-      6'b001001: begin b.value = 5'd27; b.disparity = NEGATIVE; end
-      6'b001110: b.value = 5'd28;
-      6'b101110: begin b.value = 5'd29; b.disparity = POSITIVE; end
-      6'b010001: begin b.value = 5'd29; b.disparity = NEGATIVE; end
-      6'b011110: begin b.value = 5'd30; b.disparity = POSITIVE; end
-      6'b100001: begin b.value = 5'd30; b.disparity = NEGATIVE; end
-      6'b101011: begin b.value = 5'd31; b.disparity = POSITIVE; end
-      6'b010100: begin b.value = 5'd31; b.disparity = NEGATIVE; end
-      6'b001111: begin b.value = 5'd28; b.disparity = POSITIVE; end
-      6'b110000: begin b.value = 5'd28; b.disparity = NEGATIVE; end
-      default: b.valid = 1'b0;
+      6'b100111, 6'b011000: return 5'd0;
+      6'b011101, 6'b100010: return 5'd1;
+      6'b101101, 6'b010010: return 5'd2;
+      6'b110001: return 5'd3;
+      6'b110101, 6'b001010: return 5'd4;
+      6'b101001: return 5'd5;
+      6'b011001: return 5'd6;
+      6'b111000, 6'b000111: return 5'd7;
+      6'b111001, 6'b000110: return 5'd8;
+      6'b100101: return 5'd9;
+      6'b010101: return 5'd10;
+      6'b110100: return 5'd11;
+      6'b001101: return 5'd12;
+      6'b101100: return 5'd13;
+      6'b011100: return 5'd14;
+      6'b010111, 6'b101000: return 5'd15;
+      6'b011011, 6'b100100: return 5'd16;
+      6'b100011: return 5'd17;
+      6'b010011: return 5'd18;
+      6'b110010: return 5'd19;
+      6'b001011: return 5'd20;
+      6'b101010: return 5'd21;
+      6'b011010: return 5'd22;
+      6'b111010, 6'b000101: return 5'd23;
+      6'b110011, 6'b001100: return 5'd24;
+      6'b100110: return 5'd25;
+      6'b010110: return 5'd26;
+      6'b110110, 6'b001001: return 5'd27;
+      6'b001110: return 5'd28;
+      6'b101110, 6'b010001: return 5'd29;
+      6'b011110, 6'b100001: return 5'd30;
+      6'b101011, 6'b010100: return 5'd31;
+      default: return 5'd28;
     endcase
-    return b;
   endfunction
 
-  // fghj, bit f first
-  function automatic block_t decode_four(input logic [3:0] four);
-    block_t b;
-    b = '0;
-    b.valid = 1'b1;
-    b.disparity = NEUTRAL;
+  // fghj, with the group after the positive K28 form (110000) inverted first
+  function automatic logic [2:0] four_value(input logic [3:0] four);
     case (four)
-      4'b1011: begin b.value = 5'd0; b.disparity = POSITIVE; end
-      4'b0100: begin b.value = 5'd0; b.disparity = NEGATIVE; end
-      4'b1001: b.value = 5'd1;
-      4'b0101: b.value = 5'd2;
-      4'b1100: begin b.value = 5'd3; b.minus_only = 1'b1; end
-      4'b0011: begin b.value = 5'd3; b.plus_only = 1'b1; end
-      4'b1101: begin b.value = 5'd4; b.disparity = POSITIVE; end
-      4'b0010: begin b.value = 5'd4; b.disparity = NEGATIVE; end
-      4'b1010: b.value = 5'd5;
-      4'b0110: b.value = 5'd6;
-      4'b1110: begin b.value = 5'd7; b.disparity = POSITIVE; end
-      4'b0001: begin b.value = 5'd7; b.disparity = NEGATIVE; end
-      4'b0111: begin b.value = 5'd7; b.disparity = POSITIVE; end
-      4'b1000: begin b.value = 5'd7; b.disparity = NEGATIVE; end
-      default: begin
-        b.valid = 1'b0;
-        b.disparity = (four == 4'b1111) ? POSITIVE : NEGATIVE;
-      end
+      4'b1011, 4'b0100: return 3'd0;
+      4'b1001:          return 3'd1;
+      4'b0101:          return 3'd2;
+      4'b1100, 4'b0011: return 3'd3;
+      4'b1101, 4'b0010: return 3'd4;
+      4'b1010:          return 3'd5;
+      4'b0110:          return 3'd6;
+      default:          return 3'd7;
     endcase
-    return b;
   endfunction
 
-  typedef struct packed {
-    logic [1:0] disparity;
-    logic       minus_only;
-    logic       plus_only;
-  } balance_t;
-
-  function automatic logic block_legal(input balance_t b, input logic positive);
-    if (b.disparity == POSITIVE || b.minus_only)
-      return !positive;
-    if (b.disparity == NEGATIVE || b.plus_only)
-      return positive;
-    return 1'b1;
-  endfunction
-
-  function automatic logic next_disparity(input balance_t b, input logic positive);
-    if (b.disparity == POSITIVE || b.plus_only)
-      return 1'b1;
-    if (b.disparity == NEGATIVE || b.minus_only)
-      return 1'b0;
-    return positive;
-  endfunction
-
-  // first stage: the two sub-blocks and the groups that decide the special cases
+  // first stage: sub-block classes, independent of the running disparity
   logic       staged_valid;
-  block_t     six_block;
-  block_t     four_block;
-  logic [3:0] four;
-  logic       k28_positive;
-  logic       k28_negative;
-  logic       kx7_positive;
-  logic       kx7_negative;
-  logic       alternate_when_negative;
-  logic       alternate_when_positive;
+  logic [9:0] staged_code;
+  logic [4:0] low;
+  logic [2:0] high;
+  logic       six_valid;
+  logic       six_unbalanced;
+  logic       six_positive;
+  logic       six_needs_minus;
+  logic       six_needs_plus;
+  logic       six_k28;
+  logic       four_valid;
+  logic       four_needs_minus;
+  logic       four_needs_plus;
+  logic       primary_seven;
+  logic       alternate_seven;
+  logic       control_seven;
+  logic       alternate_at_minus;
+  logic       alternate_at_plus;
+  logic       total_balanced;
+  logic       total_positive;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    logic [5:0] six;
+    logic [3:0] four;
+    logic [2:0] six_ones;
+    logic [2:0] four_ones;
+    six = code[9:4];
+    four = code[3:0];
+    six_ones = 3'(ones({4'd0, six}, 6));
+    four_ones = 3'(ones({6'd0, four}, 4));
+    if (reset)
       staged_valid <= 1'b0;
-    end else begin
-      staged_valid <= code_valid;
-      six_block <= decode_six(code[9:4]);
-      four_block <= decode_four(code[3:0]);
-      four <= code[3:0];
-      k28_positive <= code[9:4] == 6'b001111;
-      k28_negative <= code[9:4] == 6'b110000;
-      kx7_positive <= code[9:4] == 6'b111010 || code[9:4] == 6'b110110 || code[9:4] == 6'b101110 || code[9:4] == 6'b011110;
-      kx7_negative <= code[9:4] == 6'b000101 || code[9:4] == 6'b001001 || code[9:4] == 6'b010001 || code[9:4] == 6'b100001;
-      alternate_when_negative <= code[9:4] == 6'b100011 || code[9:4] == 6'b010011 || code[9:4] == 6'b001011;
-      alternate_when_positive <= code[9:4] == 6'b110100 || code[9:4] == 6'b101100 || code[9:4] == 6'b011100;
-    end
-  end
-
-  logic       is_k28;
-  logic       is_kx7;
-  logic       alternate_seven;
-  logic       primary_seven;
-  logic       k28_valid;
-  logic [2:0] k28_high;
-  logic [2:0] high;
-
-  // K28 takes the balanced fghj groups inverted against data, and never the primary D.x.7 group
-  always_comb begin
-    is_k28 = k28_positive || k28_negative;
-    is_kx7 = (kx7_positive && four == 4'b1000) || (kx7_negative && four == 4'b0111);
-    alternate_seven = four == 4'b0111 || four == 4'b1000;
-    primary_seven = four == 4'b1110 || four == 4'b0001;
-    case (k28_negative ? ~four : four)
-      4'b1001: k28_high = 3'd1;
-      4'b0101: k28_high = 3'd2;
-      4'b0011: k28_high = 3'd3;
-      4'b0010: k28_high = 3'd4;
-      4'b1010: k28_high = 3'd5;
-      4'b0110: k28_high = 3'd6;
-      4'b1000: k28_high = 3'd7;
-      default: k28_high = 3'd0;
-    endcase
-    k28_valid = four_block.valid
-             && !(k28_positive ? four == 4'b0001 || four == 4'b1011 || four == 4'b1101 || four == 4'b1110 || four == 4'b1100 || four == 4'b0111
-                               : four == 4'b1110 || four == 4'b0100 || four == 4'b0010 || four == 4'b0001 || four == 4'b0011 || four == 4'b1000);
-    high = is_k28 ? k28_high : four_block.value[2:0];
-  end
-
-  // second stage: disparity; characters are at least a cycle apart, so the running value is current
-  logic     running_positive;
-  logic     middle_positive;
-  balance_t six_balance;
-  balance_t four_balance;
-
-  assign six_balance = {six_block.disparity, six_block.minus_only, six_block.plus_only};
-  assign four_balance = {four_block.disparity, four_block.minus_only, four_block.plus_only};
-
-  logic alternate_needed;
-  logic combination_valid;
-  logic legal;
-
-  always_comb begin
-    middle_positive = next_disparity(six_balance, running_positive);
-    alternate_needed = (alternate_when_negative && !middle_positive) || (alternate_when_positive && middle_positive);
-    if (is_k28)
-      combination_valid = k28_valid;
-    else if (is_kx7)
-      combination_valid = 1'b1;
-    else if (alternate_seven)
-      combination_valid = alternate_needed;
-    else if (primary_seven)
-      combination_valid = !alternate_needed;
     else
-      combination_valid = 1'b1;
-    legal = block_legal(six_balance, running_positive) && block_legal(four_balance, middle_positive);
+      staged_valid <= code_valid;
+    staged_code <= code;
+    six_k28 <= six == 6'b001111 || six == 6'b110000;
+    six_valid <= six_ones >= 3'd2 && six_ones <= 3'd4 && six != 6'b111100 && six != 6'b000011;
+    six_unbalanced <= six_ones != 3'd3;
+    six_positive <= six_ones > 3'd3;
+    six_needs_minus <= six_ones == 3'd4 || six == 6'b111000;
+    six_needs_plus <= six_ones == 3'd2 || six == 6'b000111;
+    four_valid <= four != 4'b0000 && four != 4'b1111;
+    four_needs_minus <= four_ones == 3'd3 || four == 4'b1100;
+    four_needs_plus <= four_ones == 3'd1 || four == 4'b0011;
+    primary_seven <= four == 4'b1110 || four == 4'b0001;
+    alternate_seven <= four == 4'b0111 || four == 4'b1000;
+    control_seven <= ((six == 6'b111010 || six == 6'b110110 || six == 6'b101110 || six == 6'b011110) && four == 4'b1000)
+                  || ((six == 6'b000101 || six == 6'b001001 || six == 6'b010001 || six == 6'b100001) && four == 4'b0111);
+    alternate_at_minus <= six == 6'b100011 || six == 6'b010011 || six == 6'b001011;
+    alternate_at_plus <= six == 6'b110100 || six == 6'b101100 || six == 6'b011100;
+    total_balanced <= 4'(six_ones) + 4'(four_ones) == 4'd5;
+    total_positive <= 4'(six_ones) + 4'(four_ones) > 4'd5;
   end
 
-  // code and disparity errors are reported together; frame starts are flagged here to keep
-  // the parser shallow
+  // whether the code group is legal at either starting disparity
+  function automatic logic legal_at(input logic positive);
+    logic middle;
+    logic alternate_needed;
+    logic combination;
+    middle = six_unbalanced ? six_positive : positive;
+    alternate_needed = middle ? alternate_at_plus : alternate_at_minus;
+    if (six_k28)
+      combination = !primary_seven;
+    else if (alternate_seven)
+      combination = alternate_needed || control_seven;
+    else if (primary_seven)
+      combination = !alternate_needed;
+    else
+      combination = 1'b1;
+    return six_valid && four_valid && combination
+        && !(positive ? six_needs_minus : six_needs_plus)
+        && !(middle ? four_needs_minus : four_needs_plus);
+  endfunction
+
+  // second stage: a code legal only at the other disparity is a disparity error and takes
+  // that disparity; an unbalanced code of either kind then sets it from its own ones count
+  logic running_positive;
+  logic legal_here;
+  logic legal_there;
+  logic start_positive;
+
+  // the value is decoded a stage later, from the registered code group
+  always_comb begin
+    low = six_value(staged_code[9:4]);
+    high = four_value(six_k28 && staged_code[9] ? ~staged_code[3:0] : staged_code[3:0]);
+    legal_here = legal_at(running_positive);
+    legal_there = legal_at(!running_positive);
+    start_positive = (!legal_here && legal_there) ? !running_positive : running_positive;
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       running_positive <= 1'b0;
@@ -233,12 +174,13 @@ module link_decoder (
     end else begin
       char_valid <= staged_valid;
       if (staged_valid) begin
-        char_data <= {high, six_block.value};
-        char_k <= is_k28 || is_kx7;
-        char_error <= !six_block.valid || !four_block.valid || !combination_valid || !legal;
-        char_single_start <= is_k28 && high == 3'd1;
-        char_marker_start <= is_k28 && high == 3'd2;
-        running_positive <= next_disparity(four_balance, middle_positive);
+        char_data <= {high, low};
+        char_k <= six_k28 || control_seven;
+        char_error <= !legal_here;
+        char_single_start <= six_k28 && high == 3'd1;
+        char_marker_start <= six_k28 && high == 3'd2;
+        char_idle <= (six_k28 && high == 3'd5) || (!six_k28 && !control_seven && {high, low} == D16_2);
+        running_positive <= total_balanced ? start_positive : total_positive;
       end
     end
   end

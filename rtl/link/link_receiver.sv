@@ -1,43 +1,45 @@
-module link_receiver
-  import pet_pkg::*;
-#(
+module link_receiver #(
+  parameter int LINKS = 8,
   parameter int HOME_TAP = 40,
   parameter int WRAP_TAP = 120,
   parameter int PROBE_REACH = 3
 ) (
-  input  logic        clock,
-  input  logic        edge_clock,
-  input  logic        reset,
-  input  logic        pin,
-  input  logic [7:0]  lane_timeout,
+  input  logic              clock,
+  input  logic              edge_clock,
+  input  logic              reset,
+  input  logic [LINKS-1:0]  pins,
 
-  output logic        locked,
-  output logic        live,
-  output logic [6:0]  tap,
-  output logic [8:0]  fifo_level,
-  input  logic [2:0]  counter_select,
-  input  logic        counter_read,
-  output logic        counter_valid,
-  output logic [31:0] counter_value,
+  input  logic              core_clock,
+  input  logic              core_reset,
+  input  logic              board_reset,
+  input  logic              reg_valid,
+  input  logic              reg_write,
+  input  logic              reg_timeout,
+  input  logic [2:0]        reg_link,
+  input  logic [3:0]        reg_index,
+  input  logic [7:0]        reg_wdata,
+  output logic              reg_ready,
+  output logic [31:0]       reg_rdata,
 
-  input  logic        core_clock,
-  input  logic        core_reset,
-  output logic        lane_valid,
-  input  logic        lane_ready,
-  output logic [71:0] lane_data,
-  output logic        rx_newest_update,
-  output logic [32:0] rx_newest
+  output logic [LINKS-1:0]  lane_valid,
+  input  logic [LINKS-1:0]  lane_ready,
+  output logic [71:0]       lane_data [LINKS],
+  output logic [LINKS-1:0]  rx_newest_update,
+  output logic [32:0]       rx_newest [LINKS]
 );
 
-  logic       delay_loadn;
-  logic       delay_move;
-  logic       delay_direction;
-  logic [3:0] sampled;
+  logic [3:0]       sampled [LINKS];
+  logic [LINKS-1:0] delay_loadn;
+  logic [LINKS-1:0] delay_move;
+  logic [LINKS-1:0] delay_direction;
 
-  link_phy #(.HOME_TAP(HOME_TAP)) phy (
-    .pin, .edge_clock, .clock, .reset,
-    .delay_loadn, .delay_move, .delay_direction, .sampled);
+  for (genvar l = 0; l < LINKS; l++) begin : pin
+    link_phy #(.HOME_TAP(HOME_TAP)) phy (
+      .pin(pins[l]), .edge_clock, .clock, .reset,
+      .delay_loadn(delay_loadn[l]), .delay_move(delay_move[l]), .delay_direction(delay_direction[l]),
+      .sampled(sampled[l]));
+  end
 
-  link_rx #(.HOME_TAP(HOME_TAP), .WRAP_TAP(WRAP_TAP), .PROBE_REACH(PROBE_REACH)) rx (.*);
+  link_side #(.LINKS(LINKS), .HOME_TAP(HOME_TAP), .WRAP_TAP(WRAP_TAP), .PROBE_REACH(PROBE_REACH)) side (.*);
 
 endmodule

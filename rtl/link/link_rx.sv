@@ -1,38 +1,39 @@
 module link_rx
   import pet_pkg::*;
+  import link_pkg::*;
 #(
   parameter int HOME_TAP = 40,
-  parameter int WRAP_TAP = 120,
   parameter int PROBE_REACH = 3
 ) (
-  input  logic        clock,
-  input  logic        reset,
-  input  logic [3:0]  sampled,
-  output logic        delay_loadn,
-  output logic        delay_move,
-  output logic        delay_direction,
-  input  logic [7:0]  lane_timeout,
+  input  logic         clock,
+  input  logic         reset,
+  input  logic [3:0]   sampled,
+  output logic         delay_loadn,
+  output logic         delay_move,
+  output logic         delay_direction,
+  input  logic [7:0]   lane_timeout,
 
-  output logic        locked,
-  output logic        live,
-  output logic [6:0]  tap,
-  output logic [8:0]  fifo_level,
-  input  logic [2:0]  counter_select,
-  input  logic        counter_read,
-  output logic        counter_valid,
-  output logic [31:0] counter_value,
+  input  logic         sample,
+  output window_view_t view,
+  input  logic         command_valid,
+  input  command_t     command,
 
-  input  logic        core_clock,
-  input  logic        core_reset,
-  output logic        lane_valid,
-  input  logic        lane_ready,
-  output logic [71:0] lane_data,
-  output logic        rx_newest_update,
-  output logic [32:0] rx_newest
+  output logic         locked,
+  output logic         live,
+  output logic [6:0]   tap,
+  output logic [8:0]   fifo_level,
+  output logic [8:0]   high_water,
+  input  logic         high_water_clear,
+  output logic [6:0]   events,
+
+  input  logic         core_clock,
+  input  logic         core_reset,
+  output logic         lane_valid,
+  input  logic         lane_ready,
+  output logic [71:0]  lane_data,
+  output logic         rx_newest_update,
+  output logic [32:0]  rx_newest
 );
-
-  // 1.8 us at 125 MHz
-  localparam logic [7:0] TIMEOUT_LIMIT = 8'd225;
 
   // characters
   logic       realign;
@@ -55,21 +56,19 @@ module link_rx
 
   link_decoder decoder (
     .clock, .reset, .code_valid, .code,
-    .char_valid, .char_data, .char_k, .char_error, .char_single_start, .char_marker_start);
+    .char_valid, .char_data, .char_k, .char_error, .char_single_start, .char_marker_start,
+    .char_idle);
 
-  assign char_idle = (char_k && char_data == K28_5) || (!char_k && char_data == D16_2);
-
-  // phase tracking and lock
+  // phase tracking: windows and the delay line here, decisions in the side's shared engine
   logic window_active;
   logic marker_end;
   logic lock_lost;
 
-  link_tracker #(
-    .HOME_TAP(HOME_TAP), .WRAP_TAP(WRAP_TAP), .PROBE_REACH(PROBE_REACH)
-  ) tracker (
+  link_window #(.HOME_TAP(HOME_TAP), .PROBE_REACH(PROBE_REACH)) window (
     .clock, .reset,
     .char_valid_in(char_valid), .char_error_in(char_error), .char_idle_in(char_idle),
-    .comma_aligned_in(comma_aligned), .comma_misaligned_in(comma_misaligned), .realigned_in(realigned), .marker_end,
+    .comma_aligned_in(comma_aligned), .comma_misaligned_in(comma_misaligned), .realigned_in(realigned),
+    .marker_end, .sample, .view, .command_valid, .command,
     .delay_loadn, .delay_move, .delay_direction, .realign,
     .locked, .window_active, .lock_lost, .tap, .excursion());
 
@@ -96,7 +95,6 @@ module link_rx
   loss_cause_e loss_cause;
   logic        count_drops;
   logic [7:0]  quiet_cycles;
-  logic [7:0]  timeout_cycles;
   logic        timed_out;
   logic        ever_locked;
   logic        locked_before;
@@ -106,8 +104,10 @@ module link_rx
   logic        forward_marker;
   logic        forward_single;
   logic        dropped_frame;
+  logic        lost;
 
-  // the order compare takes its own cycle; frames are at least 18 cycles apart
+  // the order compare takes its own cycle; frames are at least 18 cycles apart, but the next
+  // frame's start character can already have changed frame_marker, so the time is held
   logic        frame_done;
   logic        frame_is_marker;
 
@@ -124,9 +124,15 @@ module link_rx
     end
   end
 
-  assign timeout_cycles = (lane_timeout > TIMEOUT_LIMIT) ? TIMEOUT_LIMIT
-                        : (lane_timeout == 8'd0) ? 8'd1 : lane_timeout;
-  assign timed_out = live && quiet_cycles >= timeout_cycles;
+  // the quiet count starts at the CRC verdict, a cycle ahead of the order compare
+  always_ff @(posedge clock) begin
+    if (reset || frame_valid || !live)
+      quiet_cycles <= '0;
+    else if (quiet_cycles != 8'hFF)
+      quiet_cycles <= quiet_cycles + 1'b1;
+    timed_out <= !reset && live && !frame_valid && 9'(quiet_cycles) + 9'd1 >= 9'(lane_timeout);
+  end
+
   assign counted_error = locked && !window_active && ((char_valid && char_error) || comma_misaligned);
 
   // a marker rejoins only behind any loss still waiting for the FIFO
@@ -136,22 +142,17 @@ module link_rx
                        && !item_valid;
   assign dropped_frame = frame_done && !frame_older && !forward_marker && !forward_single
                       && (live || count_drops || frame_is_marker);
+  assign lost = timed_out || (dropped_frame && live && !fifo_flushing);
 
-  // counters: CRC errors, code errors, order errors, frames, losses, relocks, drops
-  logic       relock_event;
-  logic       loss_event;
-  logic [6:0] counter_events;
+  // counter events: CRC errors, code errors, order errors, frames, losses, relocks, drops
+  logic relock_event;
+  logic loss_event;
 
-  assign counter_events = {dropped_frame, relock_event, loss_event, frame_done, frame_done && frame_older,
-                           counted_error, frame_crc_error};
-
-  link_counters counters (
-    .clock, .reset, .events(counter_events),
-    .read_select(counter_select), .read_request(counter_read),
-    .read_valid(counter_valid), .read_value(counter_value));
+  assign events = {dropped_frame, relock_event, loss_event, frame_done, frame_done && frame_older,
+                   counted_error, frame_crc_error};
 
   assign relock_event = locked && !locked_before && ever_locked;
-  assign loss_event = (lock_lost && live) || (!lock_lost && (timed_out || (dropped_frame && live && !fifo_flushing)));
+  assign loss_event = live && (lock_lost || lost);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -162,19 +163,12 @@ module link_rx
       item_data <= '0;
       loss_pending <= 1'b0;
       count_drops <= 1'b0;
-      quiet_cycles <= '0;
       ever_locked <= 1'b0;
       locked_before <= 1'b0;
     end else begin
       locked_before <= locked;
       if (locked)
         ever_locked <= 1'b1;
-
-      // lane timeout counts from the last frame with a good CRC
-      if (frame_done || !live)
-        quiet_cycles <= '0;
-      else if (quiet_cycles != 8'hFF)
-        quiet_cycles <= quiet_cycles + 1'b1;
 
       // only the kind and cause bits of a loss item are defined, so the payload path needs no zeroing
       if (forward_marker || forward_single) begin
@@ -194,7 +188,8 @@ module link_rx
         loss_pending <= 1'b0;
       end
 
-      // losses, from the most serious cause down
+      // losses, from the most serious cause down; a lock loss or a timeout forgets the newest
+      // time, so the first marker after it rejoins whatever its time, as in the reference model
       if (lock_lost) begin
         last_time_valid <= 1'b0;
         count_drops <= 1'b0;
@@ -203,16 +198,15 @@ module link_rx
           loss_pending <= 1'b1;
           loss_cause <= LOSS_CODE_ERRORS;
         end
-      end else if (timed_out) begin
+      end else if (live && lost) begin
         live <= 1'b0;
+        if (timed_out)
+          last_time_valid <= 1'b0;
         loss_pending <= 1'b1;
         loss_cause <= LOSS_TIMEOUT;
-      end else if (dropped_frame && live && !fifo_flushing) begin
         // no room: the lane is reported lost and must rejoin at a marker
-        live <= 1'b0;
-        count_drops <= 1'b1;
-        loss_pending <= 1'b1;
-        loss_cause <= LOSS_TIMEOUT;
+        if (!timed_out)
+          count_drops <= 1'b1;
       end
 
       // a flush from either side empties the lane, so it restarts at the next marker
@@ -226,7 +220,7 @@ module link_rx
     end
   end
 
-  // lane FIFO into the core
+  // lane FIFO into the core, and its high-water mark since the last read
   lane_fifo fifo (
     .write_clock(clock),
     .write_reset(reset),
@@ -240,6 +234,13 @@ module link_rx
     .read_valid(lane_valid),
     .read_ready(lane_ready),
     .read_data(lane_data));
+
+  always_ff @(posedge clock) begin
+    if (reset || high_water_clear)
+      high_water <= fifo_level;
+    else if (fifo_level > high_water)
+      high_water <= fifo_level;
+  end
 
   // newest time on the link, for the core's late-lane rule
   handshake_word #(.WIDTH(33)) newest (

@@ -1,40 +1,27 @@
-module link_tracker #(
+module link_tracker
+  import link_pkg::*;
+#(
+  parameter int LINKS = 8,
   parameter int HOME_TAP = 40,
   parameter int WRAP_TAP = 120,
   parameter int PROBE_REACH = 3,
-  parameter int PROBE_DWELL = 1,
   parameter int RECENTRE_GUARD = 4,
   parameter int SCAN_STEP = 4,
-  parameter int SCAN_SETTLE = 12,
+  parameter int SCAN_SETTLE = 2,
   parameter int SCAN_DWELL = 16,
   parameter int MIN_RUN = 3,
-  parameter int VERIFY_CHARS = 32,
-  parameter int WINDOW_CHARS = 8
+  parameter int VERIFY_CHARS = 32
 ) (
-  input  logic       clock,
-  input  logic       reset,
-
-  input  logic       char_valid_in,
-  input  logic       char_error_in,
-  input  logic       char_idle_in,
-  input  logic       comma_aligned_in,
-  input  logic       comma_misaligned_in,
-  input  logic       realigned_in,
-  input  logic       marker_end,
-
-  output logic       delay_loadn,
-  output logic       delay_move,
-  output logic       delay_direction,
-  output logic       realign,
-
-  output logic       locked,
-  output logic       window_active,
-  output logic       lock_lost,
-  output logic [6:0] tap,
-  output logic       excursion
+  input  logic             clock,
+  input  logic             reset,
+  output logic [LINKS-1:0] sample,
+  input  window_view_t     view [LINKS],
+  output logic [LINKS-1:0] command_valid,
+  output command_t         command
 );
 
   localparam int TAP_MAX = 127;
+  localparam int INDEX_BITS = $clog2(LINKS);
 
   typedef enum logic [2:0] {
     HOME,
@@ -45,369 +32,337 @@ module link_tracker #(
     LOCKED
   } state_e;
 
-  state_e state;
+  // per-link state, one record per link in distributed RAM
+  typedef struct packed {
+    state_e     state;
+    logic [2:0] timer;
+    logic [4:0] dwell;
+    logic       position_bad;
+    logic [6:0] run_start;
+    logic [5:0] run_length;
+    logic [6:0] best_start;
+    logic [5:0] best_length;
+    logic [9:0] verify_count;
+    logic [5:0] verify_good;
+    logic       verify_comma;
+    logic [6:0] target;
+    logic [6:0] recentre_step;
+    logic [6:0] low_threshold;
+    logic [6:0] high_threshold;
+    logic [5:0] score;
+    logic       probe_up;
+    logic       favour_up;
+    logic       favour_valid;
+    logic [1:0] probe_turn;
+    logic [2:0] wrap_offset;
+  } record_t;
 
-  // character events are registered here; only the window start is taken at once
-  logic char_valid;
-  logic char_error;
-  logic char_idle;
-  logic comma_aligned;
-  logic comma_misaligned;
-  logic realigned;
+  record_t record_memory [LINKS];
 
+  // one link per cycle: look, prepare, decide and write back; a link comes round again every
+  // LINKS cycles, after its record and its order have both landed
+  logic [INDEX_BITS-1:0] visit;
+  logic [INDEX_BITS-1:0] decide_link;
+  logic [LINKS-1:0]      known;
+  logic [INDEX_BITS-1:0] prepare_link;
+  logic                  prepare_valid;
+  logic                  decide_valid;
+  record_t               fetched;
+  window_view_t          viewed;
+  record_t               looked;
+  window_view_t          seen;
+  logic                  tap_at_bottom;
+  logic                  scan_last;
+  logic                  tap_below_low;
+  logic                  tap_below_high;
+  logic                  tap_at_wrap;
+  logic [6:0]            tap_to_target;
+  logic [6:0]            tap_to_reach;
+  logic [6:0]            tap_to_top;
+
+  always_comb
+    for (int i = 0; i < LINKS; i++)
+      sample[i] = visit == INDEX_BITS'(i) && !reset;
+
+  // look: the record and the link's view
   always_ff @(posedge clock) begin
-    char_valid <= char_valid_in && !reset;
-    char_error <= char_error_in;
-    char_idle <= char_idle_in;
-    comma_aligned <= comma_aligned_in && !reset;
-    comma_misaligned <= comma_misaligned_in && !reset;
-    realigned <= realigned_in && !reset;
-  end
-
-  // delay line mover, one tap per two cycles
-  logic [6:0] move_pending;
-  logic       move_up;
-  logic       mover_idle;
-
-  assign mover_idle = move_pending == '0;
-  assign delay_direction = !move_up;
-
-  // MOVE rises with the request and falls a cycle later, so DIRECTION is settled a cycle before
-  task automatic request_move(input logic up, input logic [6:0] count);
-    move_pending <= count;
-    move_up <= up;
-    delay_move <= count != '0;
-  endtask
-
-  // acquisition
-  logic       error_event;
-  logic [4:0] timer;
-  logic [5:0] dwell_count;
-  logic       position_bad;
-  logic [6:0] run_start;
-  logic [5:0] run_length;
-  logic [6:0] best_start;
-  logic [5:0] best_length;
-  logic [9:0] verify_count;
-  logic [5:0] verify_good;
-  logic       verify_comma;
-  logic [6:0] center;
-  logic [6:0] raw_center;
-  logic       scan_good;
-  logic       scan_last;
-  logic [6:0] candidate_start;
-  logic [5:0] candidate_length;
-  logic       closing;
-  logic [6:0] closed_start;
-  logic [5:0] closed_length;
-  logic [6:0] recentre_step;
-  logic [6:0] target;
-  logic [6:0] low_threshold;
-  logic [6:0] high_threshold;
-  logic       tap_at_bottom;
-  logic       tap_below_low;
-  logic       tap_below_high;
-
-  // tracking
-  logic [5:0] score;
-  logic [3:0] window_chars;
-  logic       window_bad;
-  logic       window_probe;
-  logic       window_wrap;
-  logic       verdict_pending;
-  logic       probe_up;
-  logic       favour_up;
-  logic       favour_valid;
-  logic [1:0] probe_turn;
-  logic       probe_returning;
-  logic [1:0] probe_dwell;
-  logic       wrap_pending;
-  logic [2:0] wrap_offset;
-
-  assign error_event = (char_valid && char_error) || comma_misaligned || realigned;
-
-  always_ff @(posedge clock)
-    realign <= !reset && (state == VERIFY || state == SCAN_DWELL_STATE || state == SCAN_SETTLE_STATE
-                          || (window_active && window_wrap));
-
-  // run bookkeeping, and the run centre folded into the range from which a wrap is possible
-  always_comb begin
-    scan_good = !position_bad;
-    candidate_start = (run_length == '0) ? tap : run_start;
-    candidate_length = run_length + 6'(scan_good);
-    center = raw_center;
-    if (raw_center < 7'(HOME_TAP))
-      center = raw_center + 7'(WRAP_TAP - HOME_TAP);
-    else if (raw_center >= 7'(WRAP_TAP))
-      center = raw_center - 7'(WRAP_TAP - HOME_TAP);
-  end
-
-  always_ff @(posedge clock) begin
+    window_view_t v;
+    record_t r;
+    v = view[visit];
+    r = record_memory[visit];
     if (reset) begin
-      state <= HOME;
-      locked <= 1'b0;
-      tap <= 7'(HOME_TAP);
-      delay_loadn <= 1'b0;
-      move_pending <= '0;
-      delay_move <= 1'b0;
-      lock_lost <= 1'b0;
-      window_active <= 1'b0;
-      verdict_pending <= 1'b0;
-      excursion <= 1'b0;
-      timer <= '0;
-      score <= '0;
+      visit <= '0;
+      prepare_valid <= 1'b0;
+      decide_valid <= 1'b0;
     end else begin
-      delay_loadn <= 1'b1;
-      lock_lost <= 1'b0;
+      visit <= visit + 1'b1;
+      prepare_valid <= 1'b1;
+      decide_valid <= prepare_valid;
+    end
+    prepare_link <= visit;
+    decide_link <= prepare_link;
+    fetched <= r;
+    if (!known[visit])
+      fetched.state <= HOME;
+    if (!known[visit])
+      fetched.timer <= '0;
+    viewed <= v;
+  end
 
-      // the tap count follows the falling edges of MOVE and the LOADN pulses
-      if (move_pending != '0) begin
-        delay_move <= !delay_move;
-        if (delay_move) begin
-          move_pending <= move_pending - 1'b1;
-          tap <= move_up ? tap + 1'b1 : tap - 1'b1;
+  // prepare: the sums and compares of the decision, each from registers
+  logic [6:0]  score_up;
+  logic [6:0]  score_down;
+  logic [6:0]  good_sum;
+  logic [10:0] count_sum;
+  logic        dwell_done;
+  logic        scan_good;
+  logic [6:0]  candidate_start;
+  logic [5:0]  candidate_length;
+  logic        candidate_better;
+  logic [6:0]  raw_center;
+  logic [6:0]  center;
+  logic [6:0]  opening_step;
+  logic [6:0]  low_from_step;
+  logic [6:0]  high_from_step;
+  logic        run_short;
+
+  always_ff @(posedge clock) begin
+    logic       good;
+    logic [5:0] length;
+    looked <= fetched;
+    seen <= viewed;
+    tap_at_bottom <= viewed.tap <= 7'(2 * PROBE_REACH);
+    scan_last <= viewed.tap > 7'(TAP_MAX - SCAN_STEP);
+    tap_below_low <= viewed.tap < fetched.low_threshold;
+    tap_below_high <= viewed.tap <= fetched.high_threshold;
+    tap_at_wrap <= viewed.tap >= 7'(WRAP_TAP);
+    tap_to_target <= viewed.tap - fetched.target;
+    tap_to_reach <= viewed.tap - 7'(PROBE_REACH);
+    tap_to_top <= 7'(TAP_MAX - PROBE_REACH) - viewed.tap;
+
+    score_up <= 7'(fetched.score) + {1'b0, viewed.errors, 3'b000};
+    score_down <= 7'(fetched.score) - 7'(viewed.chars);
+    good_sum <= 7'(fetched.verify_good) + 7'(viewed.chars);
+    count_sum <= 11'(fetched.verify_count) + 11'(viewed.chars);
+    dwell_done <= 5'(viewed.chars) >= fetched.dwell;
+    good = !(fetched.position_bad || viewed.errors != '0);
+    length = fetched.run_length + 6'(good);
+    scan_good <= good;
+    candidate_start <= (fetched.run_length == '0) ? viewed.tap : fetched.run_start;
+    candidate_length <= length;
+    candidate_better <= length > fetched.best_length;
+    raw_center <= fetched.best_start + 7'(fetched.best_length - 1'b1) * 7'(SCAN_STEP / 2);
+    // the run centre folded into the range from which a wrap is possible
+    center <= fetched.target;
+    if (fetched.target < 7'(HOME_TAP))
+      center <= fetched.target + 7'(WRAP_TAP - HOME_TAP);
+    else if (fetched.target >= 7'(WRAP_TAP))
+      center <= fetched.target - 7'(WRAP_TAP - HOME_TAP);
+    // half the measured opening less the probe reach and a guard brings a tap that found an
+    // edge back to about the centre
+    opening_step <= 7'(fetched.best_length) * 7'(SCAN_STEP / 2) - 7'(PROBE_REACH + RECENTRE_GUARD);
+    low_from_step <= fetched.recentre_step + 7'(PROBE_REACH);
+    high_from_step <= 7'(TAP_MAX - PROBE_REACH) - fetched.recentre_step;
+    run_short <= fetched.best_length < 6'(MIN_RUN);
+  end
+
+  // decide
+  record_t    next;
+  command_t   order;
+  logic       error_seen;
+
+  always_comb begin
+    next = looked;
+    order = '0;
+    error_seen = seen.errors != '0;
+
+    case (looked.state)
+      // acquisition scans every SCAN_STEP taps from 0 up and keeps the longest clean run
+      HOME: begin
+        if (looked.timer == 3'd0 && seen.mover_idle) begin
+          order.load = 1'b1;
+          next.timer = 3'd1;
+        end else if (looked.timer == 3'd1) begin
+          order.move = 1'b1;
+          order.up = 1'b0;
+          order.count = 7'(HOME_TAP);
+          next.run_length = '0;
+          next.best_length = '0;
+          next.timer = 3'd2;
+        end else if (looked.timer == 3'd2 && seen.mover_idle) begin
+          next.timer = 3'(SCAN_SETTLE);
+          next.state = SCAN_SETTLE_STATE;
         end
       end
-      if (!delay_loadn)
-        tap <= 7'(HOME_TAP);
 
-      // tap comparisons are registered; the tap is still when a verdict uses them
-      tap_at_bottom <= tap <= 7'(2 * PROBE_REACH);
-      scan_last <= tap > 7'(TAP_MAX - SCAN_STEP);
-      tap_below_low <= tap < low_threshold;
-      tap_below_high <= tap <= high_threshold;
-
-      // a closed run is compared with the best one a cycle later
-      closing <= 1'b0;
-      if (closing && closed_length > best_length) begin
-        best_start <= closed_start;
-        best_length <= closed_length;
+      SCAN_SETTLE_STATE: begin
+        if (seen.mover_idle) begin
+          if (looked.timer != '0) begin
+            next.timer = looked.timer - 1'b1;
+          end else begin
+            next.dwell = 5'(SCAN_DWELL);
+            next.position_bad = 1'b0;
+            next.state = SCAN_DWELL_STATE;
+          end
+        end
       end
 
-      case (state)
-        // acquisition scans every SCAN_STEP taps from 0 up and keeps the longest clean run
-        HOME: begin
-          if (delay_loadn && mover_idle && timer == '0) begin
-            delay_loadn <= 1'b0;
-            timer <= 5'd1;
-          end else if (timer == 5'd1) begin
-            request_move(1'b0, 7'(HOME_TAP));
-            run_length <= '0;
-            best_length <= '0;
-            closing <= 1'b0;
-            timer <= 5'd2;
-          end else if (timer == 5'd2 && mover_idle) begin
-            timer <= 5'(SCAN_SETTLE);
-            state <= SCAN_SETTLE_STATE;
+      SCAN_DWELL_STATE: begin
+        next.position_bad = !scan_good;
+        next.dwell = looked.dwell - 5'(seen.chars);
+        if (dwell_done) begin
+          if (scan_good && looked.run_length == '0)
+            next.run_start = seen.tap;
+          next.run_length = scan_good ? looked.run_length + 1'b1 : '0;
+          if ((!scan_good || scan_last) && candidate_better) begin
+            next.best_start = candidate_start;
+            next.best_length = candidate_length;
+          end
+          if (scan_last) begin
+            next.timer = '0;
+            next.state = CENTER;
+          end else begin
+            order.move = 1'b1;
+            order.up = 1'b1;
+            order.count = 7'(SCAN_STEP);
+            next.timer = 3'(SCAN_SETTLE);
+            next.state = SCAN_SETTLE_STATE;
           end
         end
+      end
 
-        SCAN_SETTLE_STATE: begin
-          if (mover_idle) begin
-            if (timer != '0) begin
-              timer <= timer - 1'b1;
+      // the centre and the recentre thresholds are registered first, then the move is made
+      CENTER: begin
+        if (seen.mover_idle) begin
+          if (looked.timer == 3'd0) begin
+            next.timer = 3'd3;
+          end else if (looked.timer == 3'd3) begin
+            next.target = raw_center;
+            next.timer = 3'd2;
+          end else if (run_short) begin
+            next.timer = '0;
+            next.state = HOME;
+          end else if (looked.timer == 3'd2) begin
+            next.target = center;
+            next.recentre_step = opening_step;
+            next.timer = 3'd1;
+          end else begin
+            order.move = 1'b1;
+            order.up = 1'b0;
+            order.count = tap_to_target;
+            next.low_threshold = low_from_step;
+            next.high_threshold = high_from_step;
+            next.verify_count = '0;
+            next.verify_good = '0;
+            next.verify_comma = 1'b0;
+            next.state = VERIFY;
+          end
+        end
+      end
+
+      VERIFY: begin
+        if (seen.mover_idle) begin
+          next.verify_comma = looked.verify_comma || seen.comma;
+          if (error_seen)
+            next.verify_good = '0;
+          else
+            next.verify_good = (good_sum >= 7'(VERIFY_CHARS)) ? 6'(VERIFY_CHARS) : good_sum[5:0];
+          next.verify_count = count_sum[9:0];
+          if (looked.verify_good == 6'(VERIFY_CHARS) && looked.verify_comma) begin
+            order.lock = 1'b1;
+            order.set_probe = 1'b1;
+            order.probe_up = 1'b1;
+            next.state = LOCKED;
+            next.score = '0;
+            next.probe_up = 1'b1;
+            next.favour_valid = 1'b0;
+            next.probe_turn = '0;
+          end else if (count_sum[10]) begin
+            next.timer = '0;
+            next.state = HOME;
+          end
+        end
+      end
+
+      default: begin
+        // bursts of code errors outside the probe windows mean the lock is gone
+        if (error_seen)
+          next.score = (score_up >= 7'd32) ? 6'd32 : score_up[5:0];
+        else
+          next.score = score_down[6] ? 6'd0 : score_down[5:0];
+
+        // window verdict: an edge within reach sends the tap back to about the centre
+        if (seen.verdict_ready) begin
+          order.take_verdict = 1'b1;
+          if (seen.window_wrap) begin
+            if (looked.wrap_offset != '0) begin
+              order.move = 1'b1;
+              order.up = 1'b1;
+              order.count = 7'(looked.wrap_offset);
+            end
+          end else if (seen.window_probe) begin
+            // under drift the edge that came close is probed three windows in four
+            next.probe_turn = looked.probe_turn + 1'b1;
+            order.set_probe = 1'b1;
+            order.probe_up = looked.probe_up;
+            if (seen.window_bad) begin
+              next.favour_up = looked.probe_up;
+              next.favour_valid = 1'b1;
+            end else if (looked.favour_valid) begin
+              order.probe_up = (looked.probe_turn == 2'd3) ? !looked.favour_up : looked.favour_up;
             end else begin
-              dwell_count <= 6'(SCAN_DWELL);
-              position_bad <= 1'b0;
-              state <= SCAN_DWELL_STATE;
+              order.probe_up = !looked.probe_up;
             end
-          end
-        end
-
-        SCAN_DWELL_STATE: begin
-          if (error_event)
-            position_bad <= 1'b1;
-          if (char_valid)
-            dwell_count <= dwell_count - 1'b1;
-          if (dwell_count == '0) begin
-            if (scan_good && run_length == '0)
-              run_start <= tap;
-            run_length <= scan_good ? run_length + 1'b1 : '0;
-            closing <= !scan_good || scan_last;
-            closed_start <= candidate_start;
-            closed_length <= candidate_length;
-            if (scan_last) begin
-              timer <= '0;
-              state <= CENTER;
-            end else begin
-              request_move(1'b1, 7'(SCAN_STEP));
-              timer <= 5'(SCAN_SETTLE);
-              state <= SCAN_SETTLE_STATE;
-            end
-          end
-        end
-
-        // the centre and the recentre thresholds are registered first, then the move is made
-        CENTER: begin
-          if (mover_idle && timer == '0) begin
-            timer <= 5'd3;
-          end else if (mover_idle && timer == 5'd3) begin
-            raw_center <= best_start + 7'(best_length - 1'b1) * 7'(SCAN_STEP / 2);
-            timer <= 5'd2;
-          end else if (mover_idle) begin
-            if (best_length < 6'(MIN_RUN)) begin
-              timer <= '0;
-              state <= HOME;
-            end else if (timer == 5'd2) begin
-              target <= center;
-              // half the measured opening less the probe reach and a guard brings a tap
-              // that found an edge back to about the centre
-              recentre_step <= 7'(best_length) * 7'(SCAN_STEP / 2) - 7'(PROBE_REACH + RECENTRE_GUARD);
-              timer <= 5'd1;
-            end else begin
-              request_move(1'b0, tap - target);
-              low_threshold <= recentre_step + 7'(PROBE_REACH);
-              high_threshold <= 7'(TAP_MAX - PROBE_REACH) - recentre_step;
-              verify_count <= '0;
-              verify_good <= '0;
-              verify_comma <= 1'b0;
-              state <= VERIFY;
-            end
-          end
-        end
-
-        VERIFY: begin
-          if (mover_idle) begin
-            if (comma_aligned)
-              verify_comma <= 1'b1;
-            if (error_event)
-              verify_good <= '0;
-            else if (char_valid && verify_good != 6'(VERIFY_CHARS))
-              verify_good <= verify_good + 1'b1;
-            if (char_valid)
-              verify_count <= verify_count + 1'b1;
-            if (verify_good == 6'(VERIFY_CHARS) && verify_comma) begin
-              state <= LOCKED;
-              locked <= 1'b1;
-              score <= '0;
-              probe_up <= 1'b1;
-              favour_valid <= 1'b0;
-              probe_turn <= '0;
-              wrap_pending <= 1'b0;
-            end else if (verify_count == '1) begin
-              timer <= '0;
-              state <= HOME;
-            end
-          end
-        end
-
-        default: begin
-          // bursts of code errors outside the probe windows mean the lock is gone
-          if (!window_active) begin
-            if (error_event)
-              score <= (score >= 6'd24) ? 6'd32 : score + 6'd8;
-            else if (char_valid && score != '0)
-              score <= score - 1'b1;
-          end
-
-          // a window opens on the last character of a code-clean marker
-          if (marker_end && !window_active && !verdict_pending) begin
-            window_active <= 1'b1;
-            window_chars <= '0;
-            window_bad <= 1'b0;
-            window_probe <= 1'b0;
-            window_wrap <= 1'b0;
-            if (mover_idle) begin
-              if (wrap_pending) begin
-                delay_loadn <= 1'b0;
-                window_wrap <= 1'b1;
-                wrap_pending <= 1'b0;
+            next.probe_up = order.probe_up;
+            if (seen.window_bad && looked.probe_up) begin
+              if (tap_at_bottom) begin
+                // the line is out of delay at its low end: relock one unit interval higher
+                order.lose = 1'b1;
+                next.timer = '0;
+                next.state = HOME;
               end else begin
-                request_move(probe_up, 7'(PROBE_REACH));
-                window_probe <= 1'b1;
-                probe_returning <= 1'b0;
-                probe_dwell <= 2'(PROBE_DWELL);
-                excursion <= 1'b1;
+                order.move = 1'b1;
+                order.up = 1'b0;
+                order.count = tap_below_low ? tap_to_reach : looked.recentre_step;
               end
+            end else if (seen.window_bad) begin
+              order.move = 1'b1;
+              order.up = 1'b1;
+              order.count = tap_below_high ? looked.recentre_step : tap_to_top;
             end
-          end
-
-          // out, a short dwell at the far tap, and back
-          if (window_probe && excursion && !probe_returning && mover_idle) begin
-            if (probe_dwell != '0) begin
-              probe_dwell <= probe_dwell - 1'b1;
-            end else begin
-              request_move(!probe_up, 7'(PROBE_REACH));
-              probe_returning <= 1'b1;
-            end
-          end else if (window_probe && excursion && probe_returning && mover_idle) begin
-            excursion <= 1'b0;
-          end
-
-          if (window_active) begin
-            if ((char_valid && (char_error || !char_idle)) || comma_misaligned)
-              window_bad <= 1'b1;
-            if (char_valid && window_chars == 4'(WINDOW_CHARS - 1)) begin
-              window_active <= 1'b0;
-              verdict_pending <= 1'b1;
-            end
-            if (char_valid)
-              window_chars <= window_chars + 1'b1;
-          end
-
-          // window verdict: an edge within reach sends the tap back to about the centre
-          if (verdict_pending && !excursion && !window_active) begin
-            verdict_pending <= 1'b0;
-            if (window_wrap) begin
-              if (wrap_offset != '0)
-                request_move(1'b1, 7'(wrap_offset));
-            end else if (window_probe) begin
-              // under drift the edge that came close is probed three windows in four
-              probe_turn <= probe_turn + 1'b1;
-              if (window_bad) begin
-                favour_up <= probe_up;
-                favour_valid <= 1'b1;
-                probe_up <= probe_up;
-              end else if (favour_valid) begin
-                probe_up <= (probe_turn == 2'd3) ? !favour_up : favour_up;
-              end else begin
-                probe_up <= !probe_up;
-              end
-              if (window_bad && probe_up) begin
-                if (tap_at_bottom) begin
-                  // the line is out of delay at its low end: relock one unit interval higher
-                  move_pending <= '0;
-                  lock_lost <= 1'b1;
-                  timer <= '0;
-                  state <= HOME;
-                  locked <= 1'b0;
-                end else if (tap_below_low) begin
-                  request_move(1'b0, tap - 7'(PROBE_REACH));
-                end else begin
-                  request_move(1'b0, recentre_step);
-                end
-              end else if (window_bad) begin
-                if (tap_below_high)
-                  request_move(1'b1, recentre_step);
-                else
-                  request_move(1'b1, 7'(TAP_MAX - PROBE_REACH) - tap);
-              end
-            end
-          end
-
-          // a wrap is taken in the next window, one unit interval lower with a word realignment
-          if (!marker_end && !window_active && !verdict_pending && mover_idle && tap >= 7'(WRAP_TAP)) begin
-            wrap_pending <= 1'b1;
-            wrap_offset <= 3'(tap - 7'(WRAP_TAP));
-          end
-
-          if (score >= 6'd32) begin
-            move_pending <= '0;
-            delay_move <= 1'b0;
-            lock_lost <= 1'b1;
-            timer <= '0;
-            state <= HOME;
-            locked <= 1'b0;
           end
         end
-      endcase
 
-      if (state != LOCKED) begin
-        window_active <= 1'b0;
-        verdict_pending <= 1'b0;
-        excursion <= 1'b0;
+        // a wrap is taken in the next window, one unit interval lower with a word realignment
+        if (!seen.window_busy && seen.mover_idle && tap_at_wrap) begin
+          order.set_wrap = 1'b1;
+          next.wrap_offset = seen.tap[2:0] - 3'(WRAP_TAP);
+        end
+
+        if (next.score >= 6'd32) begin
+          order.lose = 1'b1;
+          next.timer = '0;
+          next.state = HOME;
+        end
+      end
+    endcase
+  end
+
+  // write back and send the order
+  always_ff @(posedge clock) begin
+    if (decide_valid && !reset)
+      record_memory[decide_link] <= next;
+    if (reset) begin
+      known <= '0;
+      command_valid <= '0;
+    end else begin
+      command_valid <= '0;
+      if (decide_valid) begin
+        known[decide_link] <= 1'b1;
+        command_valid[decide_link] <= order != '0;
       end
     end
+    command <= order;
   end
 
 endmodule

@@ -1,40 +1,45 @@
 module link_registers #(
   parameter int LINKS = 8,
   parameter logic [7:0] DEFAULT_TIMEOUT = 8'd188,
+  parameter logic [7:0] TIMEOUT_LIMIT = 8'd212,
   parameter int WAIT_LIMIT = 255
 ) (
-  input  logic                    core_clock,
-  input  logic                    core_reset,
-  input  logic                    reg_valid,
-  input  logic                    reg_write,
-  input  logic                    reg_timeout,
-  input  logic [2:0]              reg_link,
-  input  logic [3:0]              reg_index,
-  input  logic [7:0]              reg_wdata,
-  output logic                    reg_ready,
-  output logic [31:0]             reg_rdata,
+  input  logic                     core_clock,
+  input  logic                     core_reset,
+  input  logic                     board_reset,
+  input  logic                     reg_valid,
+  input  logic                     reg_write,
+  input  logic                     reg_timeout,
+  input  logic [2:0]               reg_link,
+  input  logic [3:0]               reg_index,
+  input  logic [7:0]               reg_wdata,
+  output logic                     reg_ready,
+  output logic [31:0]              reg_rdata,
 
-  input  logic                    link_clock,
-  input  logic                    link_reset,
-  output logic [7:0]              lane_timeout,
-  output logic [2:0]              counter_select,
-  output logic [LINKS-1:0]        counter_read,
-  input  logic [LINKS-1:0]        counter_valid,
-  input  logic [31:0]             counter_value [LINKS],
-  input  logic [LINKS-1:0]        locked,
-  input  logic [LINKS-1:0]        live,
-  input  logic [6:0]              tap [LINKS],
-  input  logic [8:0]              fifo_level [LINKS]
+  input  logic                     link_clock,
+  input  logic                     link_reset,
+  output logic [7:0]               lane_timeout,
+  output logic                     counter_read,
+  output logic [$clog2(LINKS)-1:0] counter_link,
+  output logic [2:0]               counter_select,
+  input  logic                     counter_valid,
+  input  logic [31:0]              counter_value,
+  input  logic [LINKS-1:0]         locked,
+  input  logic [LINKS-1:0]         live,
+  input  logic [6:0]               tap [LINKS],
+  input  logic [8:0]               fifo_level [LINKS],
+  input  logic [8:0]               high_water [LINKS],
+  output logic [LINKS-1:0]         high_water_clear
 );
 
   localparam int STATUS = 7;
+  localparam int HIGH_WATER = 8;
+  localparam int LINK_BITS = $clog2(LINKS);
 
   typedef struct packed {
     logic       write;
-    logic       timeout;
     logic [2:0] link;
     logic [3:0] index;
-    logic [7:0] data;
   } request_t;
 
   logic     request_valid;
@@ -50,14 +55,32 @@ module link_registers #(
   logic     busy;
   logic [$clog2(WAIT_LIMIT + 1) - 1:0] waited;
 
+  // lane_timeout is kept here in the core domain, through core and link resets, and sent to
+  // the link side continuously, so a link reset never loses a written value
+  logic [7:0] timeout_setting;
+  logic [7:0] timeout_written;
+
+  assign timeout_written = (reg_wdata > TIMEOUT_LIMIT) ? TIMEOUT_LIMIT
+                         : (reg_wdata == 8'd0) ? 8'd1 : reg_wdata;
+
+  always_ff @(posedge core_clock) begin
+    if (board_reset)
+      timeout_setting <= DEFAULT_TIMEOUT;
+    else if (!core_reset && reg_valid && reg_timeout && reg_write && !reg_ready)
+      timeout_setting <= timeout_written;
+  end
+
   // core side: one request at a time, answered with zero if the link side is in reset
-  assign request_out = '{write: reg_write, timeout: reg_timeout, link: reg_link, index: reg_index, data: reg_wdata};
-  assign request_valid = reg_valid && !busy && !reg_ready;
+  assign request_out = '{write: reg_write, link: reg_link, index: reg_index};
+  assign request_valid = reg_valid && !reg_timeout && !busy && !reg_ready;
 
   always_ff @(posedge core_clock) begin
     reg_ready <= 1'b0;
     if (core_reset) begin
       busy <= 1'b0;
+    end else if (reg_valid && reg_timeout && !reg_ready) begin
+      reg_ready <= 1'b1;
+      reg_rdata <= {24'd0, reg_write ? timeout_written : timeout_setting};
     end else if (request_valid && request_ready) begin
       busy <= 1'b1;
       waited <= '0;
@@ -83,41 +106,62 @@ module link_registers #(
     .destination_clock(core_clock), .destination_reset(core_reset),
     .destination_valid(response_arrived), .destination_data(response_in));
 
-  // link side
-  logic waiting_counter;
-  logic [2:0] pending_link;
+  logic       timeout_arrived;
+  logic [7:0] timeout_in;
+
+  handshake_word #(.WIDTH(8)) timeout_crossing (
+    .source_clock(core_clock), .source_reset(board_reset),
+    .source_valid(1'b1), .source_ready(), .source_data(timeout_setting),
+    .destination_clock(link_clock), .destination_reset(link_reset),
+    .destination_valid(timeout_arrived), .destination_data(timeout_in));
+
+  // the link copy has no reset; no lane is live until long after the first refresh
+  always_ff @(posedge link_clock)
+    if (timeout_arrived)
+      lane_timeout <= timeout_in;
+
+  // link side; the request is registered before the link's status is picked
+  logic                 waiting_counter;
+  logic                 request_held;
+  request_t             request;
+  logic [LINK_BITS-1:0] link;
+
+  assign link = request.link[LINK_BITS-1:0];
 
   always_ff @(posedge link_clock) begin
-    counter_read <= '0;
+    counter_read <= 1'b0;
+    high_water_clear <= '0;
+    request <= request_in;
+    request_held <= request_arrived && !link_reset;
     if (link_reset) begin
-      lane_timeout <= DEFAULT_TIMEOUT;
       waiting_counter <= 1'b0;
       response_valid <= 1'b0;
     end else begin
       if (response_valid && response_ready)
         response_valid <= 1'b0;
 
-      if (request_arrived) begin
-        if (request_in.timeout) begin
-          if (request_in.write)
-            lane_timeout <= request_in.data;
-          response_out <= {24'd0, request_in.write ? request_in.data : lane_timeout};
+      if (request_held) begin
+        if (request.index == 4'(STATUS) || request.write) begin
+          response_out <= {7'd0, live[link], locked[link], tap[link], 7'd0, fifo_level[link]};
           response_valid <= 1'b1;
-        end else if (request_in.index == 4'(STATUS) || request_in.write) begin
-          response_out <= {7'd0, live[request_in.link], locked[request_in.link],
-                           tap[request_in.link], 7'd0, fifo_level[request_in.link]};
+        end else if (request.index == 4'(HIGH_WATER)) begin
+          response_out <= {23'd0, high_water[link]};
           response_valid <= 1'b1;
-        end else begin
-          counter_select <= request_in.index[2:0];
-          counter_read[request_in.link] <= 1'b1;
-          pending_link <= request_in.link;
+          high_water_clear[link] <= 1'b1;
+        end else if (request.index < 4'(STATUS)) begin
+          counter_select <= request.index[2:0];
+          counter_link <= link;
+          counter_read <= 1'b1;
           waiting_counter <= 1'b1;
+        end else begin
+          response_out <= '0;
+          response_valid <= 1'b1;
         end
       end
 
-      if (waiting_counter && counter_valid[pending_link]) begin
+      if (waiting_counter && counter_valid) begin
         waiting_counter <= 1'b0;
-        response_out <= counter_value[pending_link];
+        response_out <= counter_value;
         response_valid <= 1'b1;
       end
     end

@@ -134,72 +134,37 @@ module pet_top #(
     .pll_locked, .acquire, .reset_request
   );
 
-  // link receivers, eight on each side
+  // link receivers, eight on each side with one shared tracker engine and counter store each
   logic [LINKS-1:0] lane_valid;
   logic [LINKS-1:0] lane_ready;
   fifo_word_t       lane_word [LINKS];
   logic [LINKS-1:0] rx_newest_update;
   logic [32:0]      rx_newest [LINKS];
-  logic [LINKS-1:0] link_locked;
-  logic [LINKS-1:0] link_live;
-  logic [6:0]       link_tap [LINKS];
-  logic [8:0]       link_fifo_level [LINKS];
-  logic [LINKS-1:0] counter_read;
-  logic [LINKS-1:0] counter_valid;
-  logic [31:0]      counter_value [LINKS];
-  logic [2:0]       counter_select [2];
-  logic [7:0]       lane_timeout [2];
-
-  for (genvar link = 0; link < LINKS; link++) begin : link_rx
-    localparam int SIDE = link / SIDE_LINKS;
-    logic [71:0] data;
-
-    link_receiver receiver (
-      .clock(SIDE == 0 ? link_left_clock : link_right_clock),
-      .edge_clock(SIDE == 0 ? edge_clock_left : edge_clock_right),
-      .reset(SIDE == 0 ? reset_link_left : reset_link_right),
-      .pin(link_in[link]),
-      .lane_timeout(lane_timeout[SIDE]),
-      .locked(link_locked[link]), .live(link_live[link]), .tap(link_tap[link]),
-      .fifo_level(link_fifo_level[link]),
-      .counter_select(counter_select[SIDE]), .counter_read(counter_read[link]),
-      .counter_valid(counter_valid[link]), .counter_value(counter_value[link]),
-      .core_clock, .core_reset(reset_core),
-      .lane_valid(lane_valid[link]), .lane_ready(lane_ready[link]), .lane_data(data),
-      .rx_newest_update(rx_newest_update[link]), .rx_newest(rx_newest[link])
-    );
-
-    assign lane_word[link] = fifo_word_t'(data);
-  end
 
   for (genvar side = 0; side < 2; side++) begin : link_bus
     localparam int FIRST = side * SIDE_LINKS;
-    logic [31:0] side_counter_value [SIDE_LINKS];
-    logic [6:0]  side_tap [SIDE_LINKS];
-    logic [8:0]  side_fifo_level [SIDE_LINKS];
+    logic [71:0] data [SIDE_LINKS];
+    logic [32:0] newest [SIDE_LINKS];
 
-    for (genvar index = 0; index < SIDE_LINKS; index++) begin : slice
-      assign side_counter_value[index] = counter_value[FIRST + index];
-      assign side_tap[index] = link_tap[FIRST + index];
-      assign side_fifo_level[index] = link_fifo_level[FIRST + index];
-    end
-
-    link_registers #(.LINKS(SIDE_LINKS)) registers (
-      .core_clock, .core_reset(reset_core),
+    link_receiver #(.LINKS(SIDE_LINKS)) receiver (
+      .clock(side == 0 ? link_left_clock : link_right_clock),
+      .edge_clock(side == 0 ? edge_clock_left : edge_clock_right),
+      .reset(side == 0 ? reset_link_left : reset_link_right),
+      .pins(link_in[FIRST +: SIDE_LINKS]),
+      .core_clock, .core_reset(reset_core), .board_reset(board_reset_core),
       .reg_valid(target_valid[TARGET_LINK_LEFT + side]), .reg_write(target_write),
       .reg_timeout(target_address[8]), .reg_link(target_address[6:4]),
       .reg_index(target_address[3:0]), .reg_wdata(target_wdata[7:0]),
       .reg_ready(target_ready[TARGET_LINK_LEFT + side]),
       .reg_rdata(target_rdata[TARGET_LINK_LEFT + side]),
-      .link_clock(side == 0 ? link_left_clock : link_right_clock),
-      .link_reset(side == 0 ? reset_link_left : reset_link_right),
-      .lane_timeout(lane_timeout[side]), .counter_select(counter_select[side]),
-      .counter_read(counter_read[FIRST +: SIDE_LINKS]),
-      .counter_valid(counter_valid[FIRST +: SIDE_LINKS]),
-      .counter_value(side_counter_value),
-      .locked(link_locked[FIRST +: SIDE_LINKS]), .live(link_live[FIRST +: SIDE_LINKS]),
-      .tap(side_tap), .fifo_level(side_fifo_level)
+      .lane_valid(lane_valid[FIRST +: SIDE_LINKS]), .lane_ready(lane_ready[FIRST +: SIDE_LINKS]),
+      .lane_data(data), .rx_newest_update(rx_newest_update[FIRST +: SIDE_LINKS]), .rx_newest(newest)
     );
+
+    for (genvar index = 0; index < SIDE_LINKS; index++) begin : slice
+      assign lane_word[FIRST + index] = fifo_word_t'(data[index]);
+      assign rx_newest[FIRST + index] = newest[index];
+    end
   end
 
   // conditioning

@@ -5,8 +5,9 @@ SEEDS ?= 1 2 3 4 5 6
 
 ECP5_MODELS := $(addprefix $(ROOT)/sim/ecp5/,DELAYF.v IDDRX2F.v ECLKSYNCB.v CLKDIVF.v EHXPLLL.v)
 COMMON      := $(addprefix $(ROOT)/rtl/common/,pet_pkg.sv sync_bits.sv reset_sync.sv async_fifo.sv handshake_word.sv)
-LINK_RTL    := $(addprefix $(ROOT)/rtl/link/,link_gearbox.sv link_decoder.sv link_parser.sv link_tracker.sv \
-               link_counters.sv lane_fifo.sv link_rx.sv)
+LINK_RTL    := $(ROOT)/rtl/link/link_pkg.sv \
+               $(addprefix $(ROOT)/rtl/link/,link_gearbox.sv link_decoder.sv link_parser.sv link_window.sv \
+               link_tracker.sv link_counters.sv lane_fifo.sv link_rx.sv link_side.sv) $(ROOT)/rtl/top/link_registers.sv
 RECEIVER    := $(LINK_RTL) $(addprefix $(ROOT)/rtl/link/,link_phy.sv link_receiver.sv)
 TB          := $(addprefix $(ROOT)/sim/link/,link_tb_pkg.sv link_driver.sv link_rx_tb.sv)
 VERILATOR   := verilator --binary --timing -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style
@@ -25,7 +26,7 @@ lint:
 	verilator --lint-only -Wall --top-module async_fifo -GSPLIT=1 $(ROOT)/sim/link/lint.vlt $(COMMON)
 	verilator --lint-only -Wall --top-module async_fifo -GSPLIT=2 $(ROOT)/sim/link/lint.vlt $(COMMON)
 
-$(BUILD)/decoder/sim: $(ROOT)/rtl/link/link_decoder.sv $(ROOT)/sim/link/link_tb_pkg.sv $(ROOT)/sim/link/link_decoder_tb.sv
+$(BUILD)/decoder/sim: $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/link/link_decoder.sv $(ROOT)/sim/link/link_tb_pkg.sv $(ROOT)/sim/link/link_decoder_tb.sv
 	$(VERILATOR) --top-module link_decoder_tb -Mdir $(BUILD)/decoder -o sim $^
 
 decoder: $(BUILD)/decoder/sim
@@ -79,19 +80,17 @@ $(BUILD)/link16/sim: $(ECP5_MODELS) $(COMMON) $(RECEIVER) $(TB)
 speed: $(BUILD)/link16/sim
 	cd $(BUILD)/link16 && ./sim +seed=3 +run_us=100 | tee speed.log | tail -4 ; grep -q "^[0-9]* passed, 0 failed" speed.log
 
-# one receiver and eight on one clock, out of context, seeds 1 to 4 side by side
+# eight receivers on one clock with their shared engine, counters and register bridge, as on
+# one side of the device, out of context, seeds 1 to 4 side by side
 ooc:
 	mkdir -p $(BUILD)/ooc
-	cd $(BUILD)/ooc && yosys -q -l rx1.log -p "read_slang $(COMMON) $(LINK_RTL) --top link_rx; synth_ecp5 -nowidelut -top link_rx -json rx1.json"
-	cd $(BUILD)/ooc && yosys -q -l rx8.log -p "read_slang $(COMMON) $(LINK_RTL) --top link_rx; read_verilog $(ROOT)/sim/link/ooc/link_rx8.v; synth_ecp5 -nowidelut -top link_rx8 -json rx8.json"
+	cd $(BUILD)/ooc && yosys -q -l side.log -p "read_slang $(COMMON) $(LINK_RTL) --top link_side; synth_ecp5 -nowidelut -top link_side -json side.json"
 	cd $(BUILD)/ooc && \
 	  ( for s in 1 2 3 4; do \
-	      nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json rx1.json \
-	        --pre-pack $(ROOT)/sim/link/ooc/clocks.py --seed $$s --report rx1_s$$s.json > rx1_s$$s.log 2>&1 & \
-	      nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json rx8.json \
-	        --pre-pack $(ROOT)/sim/link/ooc/clocks.py --seed $$s --report rx8_s$$s.json > rx8_s$$s.log 2>&1 & \
+	      nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json side.json --placer static \
+	        --pre-pack $(ROOT)/sim/link/ooc/clocks.py --seed $$s --report side_s$$s.json > side_s$$s.log 2>&1 & \
 	    done ; wait ) ; \
-	  grep -H "Max frequency for clock" rx?_s?.log | tail -n +1 ; grep -H "Total LUT4s\|Total DFFs\|DP16KD:" rx1_s1.log rx8_s1.log
+	  grep -H "Max frequency for clock" side_s?.log ; grep -H "TRELLIS_COMB:\|TRELLIS_FF:\|TRELLIS_RAMW:\|DP16KD:" side_s1.log
 
 pins:
 	$(ROOT)/sim/link/ooc/pins_cd.sh $(BUILD)/pins

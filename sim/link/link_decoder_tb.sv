@@ -12,6 +12,7 @@ module link_decoder_tb;
   logic       char_error;
   logic       char_single_start;
   logic       char_marker_start;
+  logic       char_idle;
 
   int passed = 0;
   int failed = 0;
@@ -30,9 +31,12 @@ module link_decoder_tb;
     end
   endtask
 
-  // drive one code at a known running disparity, inputs change on the falling edge
-  task automatic decode_one(input logic [9:0] value, input logic positive,
-                            output logic [7:0] data, output logic k, output logic error);
+  // drive one code at a known running disparity, inputs change on the falling edge; a K28.5
+  // sent after it at the given disparity shows which disparity the code left behind
+  task automatic decode_one(input logic [9:0] value, input logic positive, input logic after,
+                            output logic [7:0] data, output logic k, output logic error,
+                            output logic probe_error);
+    logic [10:0] probe;
     @(negedge clock);
     reset = 1'b1;
     code_valid = 1'b0;
@@ -46,12 +50,28 @@ module link_decoder_tb;
     code_valid = 1'b1;
     code = value;
     @(negedge clock);
-    code_valid = 1'b0;
+    probe = encode(8'hBC, 1'b1, after);
+    code = probe[9:0];
     @(negedge clock);
+    code_valid = 1'b0;
     data = char_data;
     k = char_k;
     error = char_error;
+    @(negedge clock);
+    probe_error = char_error;
   endtask
+
+  // the reference model's rule: a code legal at the other disparity takes that one, and an
+  // unbalanced group of any kind then sets the disparity from its own ones count
+  function automatic logic disparity_after(input logic [9:0] value, input logic positive);
+    logic start;
+    int   count;
+    start = (!accepted[positive][value] && accepted[!positive][value]) ? !positive : positive;
+    count = count_ones(value, 10);
+    if (count == 5)
+      return start;
+    return count > 5;
+  endfunction
 
   function automatic bit legal_k(input logic [7:0] value);
     return value == 8'h1C || value == 8'h3C || value == 8'h5C || value == 8'h7C || value == 8'h9C
@@ -67,6 +87,8 @@ module link_decoder_tb;
     logic [7:0] data;
     logic       k;
     logic       error;
+    logic       probe_error;
+    logic       after;
     int         run;
     int         longest;
     logic [19:0] pair;
@@ -100,15 +122,20 @@ module link_decoder_tb;
       end
     end
 
-    // the decoder accepts exactly those words, at the same disparity, and returns the source
+    // the decoder accepts exactly those words, at the same disparity, and returns the source;
+    // the disparity it keeps is checked from both sides
     for (int positive = 0; positive < 2; positive++) begin
       for (int value = 0; value < 1024; value++) begin
-        decode_one(10'(value), positive[0], data, k, error);
+        after = disparity_after(10'(value), positive[0]);
+        decode_one(10'(value), positive[0], after, data, k, error, probe_error);
         if (accepted[positive][value])
           check(!error && {k, data} == source[positive][value],
                 $sformatf("code %b at %0d decodes to %b %h", 10'(value), positive, k, data));
         else
           check(error, $sformatf("code %b at %0d not flagged", 10'(value), positive));
+        check(!probe_error, $sformatf("code %b at %0d leaves the wrong disparity", 10'(value), positive));
+        decode_one(10'(value), positive[0], !after, data, k, error, probe_error);
+        check(probe_error, $sformatf("code %b at %0d leaves no disparity", 10'(value), positive));
       end
     end
 

@@ -109,8 +109,8 @@ module link_driver
         case (int'(entry[31:29]))
           ENTRY_CHAR: send_character(entry[7:0], entry[8], entry[9], entry[12]);
           ENTRY_RAW: send_bits(entry[9:0], entry[12], 1'b0);
-          // an invalid abcdei with an fghj group that leaves the disparity where the encoder has it
-          ENTRY_CODE_ERROR: send_bits({6'b110111, positive ? 4'b1011 : 4'b0100}, 1'b0, 1'b0);
+          // an invalid group whose ones count leaves the disparity where the encoder has it
+          ENTRY_CODE_ERROR: send_bits(positive ? 10'b1101111011 : 10'b0010000100, 1'b0, 1'b0);
           ENTRY_CUT: begin
             count = int'(entry[15:0]);
             for (int i = 0; i < count; i++)

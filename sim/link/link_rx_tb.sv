@@ -2,6 +2,7 @@
 module link_rx_tb #(
   parameter int LINKS = 1
 );
+  localparam int SIDE_LINKS = 8;
   import pet_pkg::*;
   import link_tb_pkg::*;
 
@@ -88,7 +89,46 @@ module link_rx_tb #(
   reset_sync link_reset_sync (.clock(link_clock), .reset_in(!link_pll_lock || link_reset_request), .reset_out(link_reset));
   reset_sync core_reset_sync (.clock(core_clock), .reset_in(!core_pll_lock || core_reset_request), .reset_out(core_reset));
 
-  logic [7:0] lane_timeout = 8'd188;
+  logic board_reset;
+
+  reset_sync board_reset_sync (.clock(core_clock), .reset_in(!core_pll_lock), .reset_out(board_reset));
+
+  // lane_timeout as written by the run, and its limit
+  localparam int TIMEOUT_SETTING = 160;
+  localparam int TIMEOUT_LIMIT = 212;
+
+  // register port, one access at a time
+  logic        reg_valid = 1'b0;
+  logic        reg_write = 1'b0;
+  logic        reg_timeout = 1'b0;
+  logic [2:0]  reg_link = '0;
+  logic [3:0]  reg_index = '0;
+  logic [7:0]  reg_wdata = '0;
+  logic        reg_ready;
+  logic [31:0] reg_rdata;
+  bit          bus_busy = 1'b0;
+
+  task automatic register_access(input bit write, input bit timeout, input int link, input int index,
+                                 input int data, output logic [31:0] value);
+    while (bus_busy)
+      @(negedge core_clock);
+    bus_busy = 1'b1;
+    @(negedge core_clock);
+    reg_valid = 1'b1;
+    reg_write = write;
+    reg_timeout = timeout;
+    reg_link = 3'(link);
+    reg_index = 4'(index);
+    reg_wdata = 8'(data);
+    forever begin
+      @(negedge core_clock);
+      if (reg_ready === 1'b1)
+        break;
+    end
+    value = reg_rdata;
+    reg_valid = 1'b0;
+    bus_busy = 1'b0;
+  endtask
 
   // the expected stream of every link, with loss events in place
   int          sent_count [LINKS];
@@ -279,14 +319,14 @@ module link_rx_tb #(
   endtask
 
   // links
-  logic [LINKS-1:0]        pins;
+  logic [SIDE_LINKS-1:0]   pins;
   logic [LINKS-1:0]        windows;
   logic [LINKS-1:0]        windows_delayed;
-  logic [LINKS-1:0]        lane_valid;
-  logic [LINKS-1:0]        lane_ready;
-  logic [LINKS-1:0][71:0]  lane_data;
-  logic [LINKS-1:0]        newest_update;
-  logic [LINKS-1:0][32:0]  newest;
+  logic [SIDE_LINKS-1:0]   lane_valid;
+  logic [SIDE_LINKS-1:0]   lane_ready;
+  logic [71:0]             lane_data [SIDE_LINKS];
+  logic [SIDE_LINKS-1:0]   newest_update;
+  logic [32:0]             newest [SIDE_LINKS];
   logic [LINKS-1:0]        locked;
   logic [LINKS-1:0]        live;
   logic [31:0]             crc_errors [LINKS];
@@ -296,40 +336,55 @@ module link_rx_tb #(
   logic [31:0]             losses [LINKS];
   logic [31:0]             relocks [LINKS];
   logic [31:0]             drops [LINKS];
-  logic [LINKS-1:0][2:0]   counter_select;
-  logic [LINKS-1:0]        counter_read;
-  logic [LINKS-1:0]        counter_valid;
-  logic [LINKS-1:0][31:0]  counter_value;
   bit                      counters_done [LINKS];
   event                    read_counters_now;
   logic [LINKS-1:0][6:0]   taps;
   logic [LINKS-1:0][8:0]   fifo_levels;
   int                      tap_mismatches [LINKS];
+  realtime                 timeout_pipeline [LINKS];
+
+  // one side of the device: eight receivers and their shared engine; links above LINKS stay quiet
+  link_receiver #(.LINKS(SIDE_LINKS)) receiver (
+    .clock(link_clock), .edge_clock(edge_clock), .reset(link_reset), .pins,
+    .core_clock, .core_reset, .board_reset,
+    .reg_valid, .reg_write, .reg_timeout, .reg_link, .reg_index, .reg_wdata, .reg_ready, .reg_rdata,
+    .lane_valid, .lane_ready, .lane_data, .rx_newest_update(newest_update), .rx_newest(newest));
+
+  for (genvar i = LINKS; i < SIDE_LINKS; i++) begin : unused
+    assign pins[i] = 1'b0;
+    assign lane_ready[i] = 1'b1;
+  end
 
   generate
     for (genvar i = 0; i < LINKS; i++) begin : link
 
       link_driver driver (.pin(pins[i]), .window(windows[i]));
 
-      link_receiver receiver (
-        .clock(link_clock), .edge_clock(edge_clock), .reset(link_reset), .pin(pins[i]),
-        .lane_timeout(lane_timeout),
-        .locked(locked[i]), .live(live[i]), .tap(taps[i]), .fifo_level(fifo_levels[i]),
-        .counter_select(counter_select[i]), .counter_read(counter_read[i]),
-        .counter_valid(counter_valid[i]), .counter_value(counter_value[i]),
-        .core_clock(core_clock), .core_reset(core_reset),
-        .lane_valid(lane_valid[i]), .lane_ready(lane_ready[i]), .lane_data(lane_data[i]),
-        .rx_newest_update(newest_update[i]), .rx_newest(newest[i]));
+      logic       delay_loadn;
+      logic       delay_move;
+      logic [6:0] receiver_tap;
+      logic       excursion;
+      int         line_tap;
+
+      assign delay_loadn = receiver.delay_loadn[i];
+      assign delay_move = receiver.delay_move[i];
+      assign locked[i] = receiver.side.lane[i].rx.locked;
+      assign live[i] = receiver.side.lane[i].rx.live;
+      assign taps[i] = receiver.side.lane[i].rx.tap;
+      assign fifo_levels[i] = receiver.side.lane[i].rx.fifo_level;
+      assign receiver_tap = receiver.side.lane[i].rx.tap;
+      assign excursion = receiver.side.lane[i].rx.window.excursion;
+      assign line_tap = receiver.pin[i].phy.delay.tap;
 
       // the idle window flag seen through the same delay as the data
       DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(40)) window_delay (
-        .A(windows[i]), .LOADN(receiver.delay_loadn), .MOVE(receiver.delay_move),
-        .DIRECTION(receiver.delay_direction), .Z(windows_delayed[i]), .CFLAG());
+        .A(windows[i]), .LOADN(receiver.delay_loadn[i]), .MOVE(receiver.delay_move[i]),
+        .DIRECTION(receiver.delay_direction[i]), .Z(windows_delayed[i]), .CFLAG());
 
       // no sample may be taken off the data-time tap outside an idle window
       int base_tap;
-      always @(posedge receiver.rx.tracker.excursion)
-        base_tap = receiver.phy.delay.tap;
+      always @(posedge excursion)
+        base_tap = line_tap;
 
       // slack between the last displaced sample and the end of its idle window
       realtime displaced_last;
@@ -341,53 +396,41 @@ module link_rx_tb #(
       end
 
       always @(posedge edge_clock or negedge edge_clock) begin
-        if (receiver.rx.tracker.excursion === 1'b1 && receiver.phy.delay.tap != base_tap)
+        if (excursion === 1'b1 && line_tap != base_tap)
           displaced_last = $realtime;
-        if (receiver.rx.tracker.excursion === 1'b1 && receiver.phy.delay.tap != base_tap && windows_delayed[i] !== 1'b1) begin
+        if (excursion === 1'b1 && line_tap != base_tap && windows_delayed[i] !== 1'b1) begin
           probe_violations[i]++;
           if (probe_violations[i] <= 3)
             $display("%0t ps link %0d: probe sample outside the idle window (tap %0d, base %0d)",
-                     $realtime, i, receiver.phy.delay.tap, base_tap);
+                     $realtime, i, line_tap, base_tap);
         end
       end
 
-      logic       loadn_before;
-      logic [2:0] state_before;
+      logic loadn_before;
       always @(posedge link_clock) begin
-        if (verbose && receiver.rx.tracker.state != state_before)
-          $display("%0t ps link %0d: tracker state %0d tap %0d best %0d+%0d", $realtime, i,
-                   receiver.rx.tracker.state, receiver.tap, receiver.rx.tracker.best_start, receiver.rx.tracker.best_length);
-        state_before = receiver.rx.tracker.state;
-      end
-      always @(posedge link_clock) begin
-        if (receiver.delay_loadn === 1'b0 && receiver.locked === 1'b1) begin
+        if (delay_loadn === 1'b0 && locked[i] === 1'b1) begin
           wraps[i]++;
           if (windows_delayed[i] !== 1'b1) begin
             probe_violations[i]++;
             $display("%0t ps link %0d: wrap outside the idle window", $realtime, i);
           end
         end
-        if (receiver.rx.tracker.verdict_pending && !receiver.rx.tracker.excursion && !receiver.rx.tracker.window_active
-            && receiver.rx.tracker.window_probe && receiver.rx.tracker.window_bad)
+        if (receiver.side.lane[i].rx.window.view.verdict_ready && receiver.side.command_valid[i]
+            && receiver.side.command.take_verdict && receiver.side.lane[i].rx.window.window_probe
+            && receiver.side.lane[i].rx.window.window_bad)
           surveys[i]++;
-        if (verbose && receiver.rx.tracker.verdict_pending && !receiver.rx.tracker.excursion && !receiver.rx.tracker.window_active)
-          $display("%0t ps link %0d: window %s%s tap %0d up %b bad %b", $realtime, i,
-                   receiver.rx.tracker.window_probe ? "probe" : "", receiver.rx.tracker.window_wrap ? "wrap" : "",
-                   receiver.tap, receiver.rx.tracker.probe_up, receiver.rx.tracker.window_bad);
-        if (verbose && receiver.rx.counted_error)
-          $display("%0t ps link %0d: code error counted, window %b, data %h k %b error %b misaligned %b", $realtime, i,
-                   receiver.rx.tracker.window_active, receiver.rx.char_data, receiver.rx.char_k, receiver.rx.char_error,
-                   receiver.rx.comma_misaligned);
-        if (verbose && receiver.rx.tracker.lock_lost)
-          $display("%0t ps link %0d: lock lost, tap %0d", $realtime, i, receiver.tap);
-        if (receiver.delay_loadn === 1'b1 && loadn_before === 1'b1 && int'(receiver.tap) != receiver.phy.delay.tap)
+        if (verbose && receiver.side.lane[i].rx.counted_error)
+          $display("%0t ps link %0d: code error counted", $realtime, i);
+        if (verbose && receiver.side.lane[i].rx.lock_lost)
+          $display("%0t ps link %0d: lock lost, tap %0d", $realtime, i, receiver_tap);
+        if (delay_loadn === 1'b1 && loadn_before === 1'b1 && int'(receiver_tap) != line_tap)
           tap_mismatches[i]++;
-        loadn_before = receiver.delay_loadn;
-        if (receiver.locked === 1'b1) begin
-          if (int'(receiver.tap) < tap_low[i])
-            tap_low[i] = int'(receiver.tap);
-          if (int'(receiver.tap) > tap_high[i])
-            tap_high[i] = int'(receiver.tap);
+        loadn_before = delay_loadn;
+        if (locked[i] === 1'b1) begin
+          if (int'(receiver_tap) < tap_low[i])
+            tap_low[i] = int'(receiver_tap);
+          if (int'(receiver_tap) > tap_high[i])
+            tap_high[i] = int'(receiver_tap);
         end
       end
 
@@ -424,24 +467,12 @@ module link_rx_tb #(
         end
       end
 
-      // counters through the read port: CRC, code, order, frames, losses, relocks, drops
-      initial begin
-        counter_read[i] = 1'b0;
-        counter_select[i] = '0;
-        counters_done[i] = 1'b0;
-      end
+      // counters through the register port: CRC, code, order, frames, losses, relocks, drops
+      initial counters_done[i] = 1'b0;
       always @(read_counters_now) begin
         logic [31:0] value [7];
-        for (int c = 0; c < 7; c++) begin
-          @(negedge link_clock);
-          counter_select[i] = 3'(c);
-          counter_read[i] = 1'b1;
-          @(negedge link_clock);
-          counter_read[i] = 1'b0;
-          while (counter_valid[i] !== 1'b1)
-            @(negedge link_clock);
-          value[c] = counter_value[i];
-        end
+        for (int c = 0; c < 7; c++)
+          register_access(1'b0, 1'b0, i, c, 0, value[c]);
         crc_errors[i] = value[0];
         code_errors[i] = value[1];
         order_errors[i] = value[2];
@@ -462,11 +493,10 @@ module link_rx_tb #(
       always @(posedge link_clock) begin
         link_quiet = link_reset ? 0 : link_quiet + 1;
         // a reduction over the outputs is unknown when any bit is
-        if (link_quiet > 4 && ((^{locked[i], live[i], taps[i], fifo_levels[i], counter_valid[i]}) === 1'bx
-                               || (counter_valid[i] === 1'b1 && (^counter_value[i]) === 1'bx))) begin
+        if (link_quiet > 4 && (^{locked[i], live[i], taps[i], fifo_levels[i]}) === 1'bx) begin
           if (unknown_outputs[i] == 0)
-            $display("%0t ps link %0d: unknown link output: locked %b live %b tap %b level %b counter %b %h",
-                     $realtime, i, locked[i], live[i], taps[i], fifo_levels[i], counter_valid[i], counter_value[i]);
+            $display("%0t ps link %0d: unknown link output: locked %b live %b tap %b level %b",
+                     $realtime, i, locked[i], live[i], taps[i], fifo_levels[i]);
           unknown_outputs[i]++;
         end
       end
@@ -492,6 +522,20 @@ module link_rx_tb #(
         end
         if (core_reset || link_reset)
           last_update = 0.0;
+      end
+
+      // from the end of the last clean frame at the pin to the live flag, less the timeout itself
+      int  timeout_frame;
+      bit  timeout_watch;
+      initial timeout_watch = 1'b0;
+      always @(negedge live[i]) begin
+        realtime frame_end;
+        if (timeout_watch) begin
+          timeout_watch = 1'b0;
+          frame_end = link[i].driver.tag_time[timeout_frame % 65536]
+                    + ((sent_kind[i][timeout_frame] == KIND_MARKER) ? 9 : 10) * 20000.0 + link[i].driver.current_phase();
+          timeout_pipeline[i] = $realtime - frame_end - real'(TIMEOUT_SETTING) * 8000.0;
+        end
       end
 
       // traffic
@@ -738,6 +782,10 @@ module link_rx_tb #(
           pending_event[i] = int'(LOSS_TIMEOUT);
           flush_event();
           sent_exact[i][sent_count[i] - 1] = 1'b1;
+          timeout_frame = sent_count[i] - 2;
+          while (timeout_frame > 0 && sent_flaw[i][timeout_frame] != FLAW_NONE)
+            timeout_frame--;
+          timeout_watch = 1'b1;
           idle_pairs(70, 1'b0);
         end
 
@@ -798,6 +846,8 @@ module link_rx_tb #(
              reset_run ? ", resets" : "");
 
     wait (link_pll_lock === 1'b1);
+    wait (board_reset === 1'b0);
+    timeout_settings();
     #(1.0e6);
     start = $realtime;
 
@@ -810,6 +860,8 @@ module link_rx_tb #(
       #(200000);
       @(posedge link_clock);
       link_reset_request <= 1'b0;
+      #(2.0e6);
+      timeout_kept("link reset");
 
       #(0.85e6 * run_us - ($realtime - start));
       @(posedge core_clock);
@@ -817,10 +869,78 @@ module link_rx_tb #(
       #(200000);
       @(posedge core_clock);
       core_reset_request <= 1'b0;
+      #(2.0e6);
+      timeout_kept("core reset");
     end
 
     #(real'(run_us) * 1.0e6 - ($realtime - start));
     finish_run();
+  end
+
+  // writes above the limit are clamped, zero becomes one, and the setting reaches the link side
+  task automatic timeout_settings();
+    logic [31:0] value;
+    register_access(1'b1, 1'b1, 0, 0, 255, value);
+    register_access(1'b0, 1'b1, 0, 0, 0, value);
+    check(value == TIMEOUT_LIMIT, $sformatf("lane_timeout written 255 reads %0d", value));
+    register_access(1'b1, 1'b1, 0, 0, 0, value);
+    register_access(1'b0, 1'b1, 0, 0, 0, value);
+    check(value == 1, $sformatf("lane_timeout written 0 reads %0d", value));
+    register_access(1'b1, 1'b1, 0, 0, TIMEOUT_SETTING, value);
+    register_access(1'b0, 1'b1, 0, 0, 0, value);
+    check(value == TIMEOUT_SETTING, $sformatf("lane_timeout written %0d reads %0d", TIMEOUT_SETTING, value));
+    #(1.0e6);
+    check(receiver.side.lane_timeout == TIMEOUT_SETTING,
+          $sformatf("link side uses lane_timeout %0d", receiver.side.lane_timeout));
+  endtask
+
+  task automatic timeout_kept(input string after);
+    logic [31:0] value;
+    register_access(1'b0, 1'b1, 0, 0, 0, value);
+    check(value == TIMEOUT_SETTING, $sformatf("lane_timeout reads %0d after a %s", value, after));
+    check(receiver.side.lane_timeout == TIMEOUT_SETTING,
+          $sformatf("link side uses lane_timeout %0d after a %s", receiver.side.lane_timeout, after));
+  endtask
+
+  // link 0's high-water register against the levels seen meanwhile: at least the highest level
+  // between the previous read's answer and this read's request, at most the highest between
+  // the previous request and this answer
+  int high_water_reads = 0;
+  int high_water_highest = 0;
+  int level_since_request = 0;
+  int level_since_answer = 0;
+
+  always @(posedge link_clock) begin
+    if (int'(fifo_levels[0]) > level_since_request)
+      level_since_request = int'(fifo_levels[0]);
+    if (int'(fifo_levels[0]) > level_since_answer)
+      level_since_answer = int'(fifo_levels[0]);
+  end
+
+  initial begin
+    logic [31:0] value;
+    int          upper;
+    int          lower;
+    wait (settings_ready);
+    wait (link_pll_lock === 1'b1);
+    #(30.0e6);
+    register_access(1'b0, 1'b0, 0, 8, 0, value);
+    level_since_answer = int'(fifo_levels[0]);
+    while (!reset_run && $realtime < real'(run_us - 20) * 1.0e6) begin
+      #(20.0e6);
+      upper = level_since_request;
+      lower = level_since_answer;
+      level_since_request = int'(fifo_levels[0]);
+      register_access(1'b0, 1'b0, 0, 8, 0, value);
+      if (level_since_request > upper)
+        upper = level_since_request;
+      level_since_answer = int'(fifo_levels[0]);
+      check(int'(value) >= lower && int'(value) <= upper,
+            $sformatf("FIFO high water %0d, levels %0d to %0d seen", value, lower, upper));
+      high_water_reads++;
+      if (int'(value) > high_water_highest)
+        high_water_highest = int'(value);
+    end
   end
 
   task automatic finish_run();
@@ -845,6 +965,10 @@ module link_rx_tb #(
       check(tap_mismatches[i] == 0, $sformatf("link %0d: tap count differs from the delay line %0d times", i, tap_mismatches[i]));
       check(probe_violations[i] == 0, $sformatf("link %0d: %0d probe samples outside idle windows", i, probe_violations[i]));
       check(newest_interval_worst[i] <= 16, $sformatf("link %0d: rx_newest refresh %0d link cycles", i, newest_interval_worst[i]));
+      if (!wrap_run)
+        check(timeout_pipeline[i] > 0.0 && timeout_pipeline[i] <= 120000.0,
+              $sformatf("link %0d: %0.1f ns from the last frame at the pin to the live flag, beyond the timeout",
+                        i, timeout_pipeline[i] / 1000.0));
       if (ramp < 0)
         check(wraps[i] > 0, $sformatf("link %0d: no wrap on a falling ramp", i));
       if (ramp > 0)
@@ -873,6 +997,13 @@ module link_rx_tb #(
                i, tap_low[i], tap_high[i], taps[i], wraps[i], exhaustions[i], surveys[i], resync_worst[i] / 1.0e6, newest_interval_worst[i],
                probe_slack[i] / 1000.0);
     end
+    if (!reset_run) begin
+      check(high_water_reads > 0 && high_water_highest > 0,
+            $sformatf("FIFO high water read %0d times, at most %0d", high_water_reads, high_water_highest));
+      $display("link 0: FIFO high water read %0d times, at most %0d", high_water_reads, high_water_highest);
+    end
+    for (int i = 0; i < LINKS; i++)
+      $display("link %0d: timeout pipeline %0.1f ns", i, timeout_pipeline[i] / 1000.0);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "link receiver test failed");
