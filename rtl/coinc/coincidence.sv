@@ -36,7 +36,13 @@ module coincidence
   output logic [31:0]               reg_rdata
 );
 
-  localparam int OPENER_SLOTS = 4;
+  // The opener queue rides out the estimator's wait at a large delay decrease (up to 50 us of
+  // delayed singles at one per cycle), so the merged stream is not held. An entry keeps the low
+  // 24 stamp bits and takes the rest from the newest item of its segment.
+  localparam int QUEUE_LOG2 = 12;
+  localparam int QUEUE_DEPTH = 1 << QUEUE_LOG2;
+  localparam int LOW_BITS = 24;
+  localparam int AGE_LIMIT_LOG2 = 22;
 
   function automatic logic older_than(input logic [31:0] stamp, input logic [31:0] reference);
     logic [31:0] difference;
@@ -54,8 +60,9 @@ module coincidence
   logic advance;
   logic opener_full;
   logic flush_wait;
+  logic age_hold;
 
-  assign advance = !opener_full && !flush_wait;
+  assign advance = !opener_full && !flush_wait && !age_hold;
   assign item_ready = !reset && advance;
 
   // input stage, with the settings of the item's own frame
@@ -64,13 +71,15 @@ module coincidence
   logic         a_flush;
   logic [9:0]   a_tau;
   logic [2:0]   a_nfov;
+  logic         a_half;
 
   shadow_cfg_t input_cfg;
   logic [2:0]  input_nfov;
+  logic        input_before;
 
   always_comb begin
-    input_cfg = (frame_bus.armed && older_than(item.stamp, frame_bus.boundary))
-                ? frame_bus.older : frame_bus.newer;
+    input_before = frame_bus.armed && older_than(item.stamp, frame_bus.boundary);
+    input_cfg = input_before ? frame_bus.older : frame_bus.newer;
     input_nfov = (input_cfg.nfov > 3'(NFOV_MAX)) ? 3'(NFOV_MAX) : input_cfg.nfov;
   end
 
@@ -85,6 +94,8 @@ module coincidence
       a_flush <= item_flush;
       a_tau  <= input_cfg.tau;
       a_nfov <= input_nfov;
+      a_half <= (frame_bus.armed && !input_before) ? !frame_bus.parity_before
+                                                   : frame_bus.parity_before;
     end
   end
 
@@ -97,6 +108,7 @@ module coincidence
   logic [23:0]  open_coarse_hi;
   logic [9:0]   open_tau;
   logic [2:0]   open_nfov;
+  logic         open_half;
   logic [1:0]   members;
   logic [3:0]   member_delta;
   logic [10:0]  member_crystal;
@@ -109,6 +121,7 @@ module coincidence
   logic         b_flush;
   logic [9:0]   b_tau;
   logic [2:0]   b_nfov;
+  logic         b_half;
   logic         b_within_kept;
   logic         b_within_new;
   logic         b_after_open;
@@ -138,6 +151,7 @@ module coincidence
       b_flush       <= a_flush;
       b_tau         <= a_tau;
       b_nfov        <= a_nfov;
+      b_half        <= a_half;
       b_within_kept <= in_window(a_item.stamp, open_stamp, open_tau);
       b_within_new  <= in_window(a_item.stamp, b_item.stamp, b_tau);
       b_after_open  <= b_opens;
@@ -151,6 +165,8 @@ module coincidence
   logic [3:0]   last_module;
   logic [23:0]  last_coarse_hi;
 
+  logic [55:0]  previous_last;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       segment    <= 1'b0;
@@ -159,6 +175,8 @@ module coincidence
       if (b_flush && last_valid) segment <= !segment;
       last_valid <= 1'b1;
     end
+    if (advance && b_valid && b_flush && last_valid)
+      previous_last <= {last_coarse_hi, last_stamp};
     if (advance && b_valid) begin
       last_stamp     <= b_item.stamp;
       last_module    <= b_item.module_id;
@@ -189,6 +207,7 @@ module coincidence
       open_coarse_hi <= b_item.coarse_hi;
       open_tau       <= b_tau;
       open_nfov      <= b_nfov;
+      open_half      <= b_half;
     end
     if (advance && b_member && members == 2'd0) begin
       member_delta    <= b_item.module_id - open_module;
@@ -202,6 +221,7 @@ module coincidence
   logic    closed_valid;
   opener_t closed_opener;
   logic    closed_segment;
+  logic    closed_half;
   logic    close_empty;
   logic    close_prompt;
   logic    close_reject;
@@ -232,6 +252,7 @@ module coincidence
       closed_opener.empty     <= members == 2'd0;
       closed_opener.coarse_hi <= open_coarse_hi;
       closed_segment          <= segment;
+      closed_half             <= open_half;
       prompt.event_bits.module_a  <= open_module;
       prompt.event_bits.crystal_a <= open_crystal;
       prompt.event_bits.delta     <= member_delta;
@@ -244,35 +265,106 @@ module coincidence
     end
   end
 
-  // opener queue towards the estimator; one slot stays free for the record in flight
-  opener_t opener_slots [OPENER_SLOTS];
-  logic [OPENER_SLOTS-1:0] slot_segment;
-  logic [$clog2(OPENER_SLOTS)-1:0] opener_head;
-  logic [$clog2(OPENER_SLOTS)-1:0] opener_tail;
-  logic [$clog2(OPENER_SLOTS):0]   opener_count;
-  logic opener_pop;
+  // opener queue towards the estimator; one place stays free for the record in flight
+  typedef struct packed {
+    logic                segment;
+    logic                empty;
+    logic [3:0]          module_id;
+    logic [5:0]          block;
+    logic [LOW_BITS-1:0] low;
+  } queued_t;
 
-  assign opener_pop   = opener_valid && opener_ready;
-  assign opener_valid = opener_count != '0;
-  assign opener       = opener_slots[opener_head];
-  assign opener_segment = slot_segment[opener_head];
-  assign opener_full  = opener_count >= ($clog2(OPENER_SLOTS)+1)'(OPENER_SLOTS - 1);
+  queued_t                 queue_memory [0:QUEUE_DEPTH-1];
+  queued_t                 queue_word;
+  logic [QUEUE_LOG2:0]     write_pointer;
+  logic [QUEUE_LOG2:0]     read_pointer;
+  logic [QUEUE_LOG2:0]     opener_count;
+  logic                    fetch;
+  logic                    fetched;
+  logic [1:0]              head_count;
+  opener_t                 head [0:1];
+  logic                    head_segment [0:1];
+  logic                    opener_pop;
+
+  always_ff @(posedge clock) begin
+    if (closed_valid)
+      queue_memory[write_pointer[QUEUE_LOG2-1:0]] <= {closed_segment, closed_opener.empty,
+                                                      closed_opener.module_id, closed_opener.block,
+                                                      closed_opener.stamp[LOW_BITS-1:0]};
+    if (fetch)
+      queue_word <= queue_memory[read_pointer[QUEUE_LOG2-1:0]];
+  end
+
+  assign opener_pop     = opener_valid && opener_ready;
+  assign opener_valid   = head_count != 2'd0;
+  assign opener         = head[0];
+  assign opener_segment = head_segment[0];
+  assign opener_full    = opener_count >= (QUEUE_LOG2 + 1)'(QUEUE_DEPTH - 1);
+  assign fetch = (read_pointer != write_pointer)
+                 && (3'(head_count) + 3'(fetched) - 3'(opener_pop) < 3'd2);
+
+  // the stamp's upper bits and the coarse time come from the newest item of the entry's
+  // segment, which is never older than the entry
+  opener_t     fetched_opener;
+  logic [55:0] reference;
+  logic [55:0] restored;
+
+  always_comb begin
+    reference = (queue_word.segment == segment) ? {last_coarse_hi, last_stamp} : previous_last;
+    restored[LOW_BITS-1:0] = queue_word.low;
+    restored[55:LOW_BITS] = reference[55:LOW_BITS]
+                            - ((queue_word.low > reference[LOW_BITS-1:0]) ? 1'b1 : 1'b0);
+    fetched_opener.stamp = restored[31:0];
+    fetched_opener.coarse_hi = restored[55:32];
+    fetched_opener.module_id = queue_word.module_id;
+    fetched_opener.block = queue_word.block;
+    fetched_opener.empty = queue_word.empty;
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      opener_head  <= '0;
-      opener_tail  <= '0;
-      opener_count <= '0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      opener_count  <= '0;
+      fetched       <= 1'b0;
+      head_count    <= 2'd0;
     end else begin
-      if (closed_valid) opener_tail <= opener_tail + 1'b1;
-      if (opener_pop) opener_head <= opener_head + 1'b1;
-      opener_count <= opener_count + $bits(opener_count)'(closed_valid)
-                                   - $bits(opener_count)'(opener_pop);
+      if (closed_valid) write_pointer <= write_pointer + 1'b1;
+      if (fetch) read_pointer <= read_pointer + 1'b1;
+      fetched <= fetch;
+      opener_count <= opener_count + (QUEUE_LOG2 + 1)'(closed_valid)
+                                   - (QUEUE_LOG2 + 1)'(opener_pop);
+      head_count <= head_count + 2'(fetched) - 2'(opener_pop);
     end
-    if (closed_valid) begin
-      opener_slots[opener_tail] <= closed_opener;
-      slot_segment[opener_tail] <= closed_segment;
+
+    // two head places, the first one presented
+    if (opener_pop) begin
+      head[0] <= head[1];
+      head_segment[0] <= head_segment[1];
     end
+    if (fetched) begin
+      if (head_count == 2'd0 || (head_count == 2'd1 && opener_pop)) begin
+        head[0] <= fetched_opener;
+        head_segment[0] <= queue_word.segment;
+      end else begin
+        head[1] <= fetched_opener;
+        head_segment[1] <= queue_word.segment;
+      end
+    end
+  end
+
+  // An opener that stays queued for 2^22 units holds the input, so that its time is always
+  // restored without doubt. Only an estimator far behind its budget gets there.
+  logic [31:0] head_age;
+
+  assign head_age = last_stamp - opener.stamp;
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      age_hold <= 1'b0;
+    else
+      age_hold <= opener_valid && head_segment[0] == segment
+                  && head_age[31:AGE_LIMIT_LOG2] != '0;
   end
 
   // A flushed item waits until every opener before it has left. The segment bit of the
@@ -282,18 +374,21 @@ module coincidence
 
   // Front: the oldest opener not yet transferred, else the open window, else the last item.
   // Every later opener comes from an item at or after the last one, so the value stays a
-  // lower bound in the cycle after it is registered.
+  // lower bound in the cycle after it is registered. While queued openers are still on their
+  // way to the head places the front holds, since it was taken from the oldest of them or
+  // from an item before it.
   always_ff @(posedge clock) begin
     if (reset) begin
       front_valid <= 1'b0;
     end else begin
       front_valid <= last_valid;
     end
-    if (opener_count != '0) begin
+    if (opener_valid) begin
       front_stamp     <= opener.stamp;
       front_module    <= opener.module_id;
       front_coarse_hi <= opener.coarse_hi;
       front_segment   <= opener_segment;
+    end else if (opener_count != '0) begin
     end else if (closed_valid) begin
       front_stamp     <= closed_opener.stamp;
       front_module    <= closed_opener.module_id;
@@ -341,7 +436,57 @@ module coincidence
     end
   end
 
+  // Counters per frame half, in LUT RAM: openers in one word per half, the four outcomes in
+  // {half, outcome} words in register order (empty, prompt, multiple, reject). A half is marked clear when a boundary commits into it, and its
+  // first count after that starts from zero.
+  logic [31:0] half_openers [0:1];
+  logic [31:0] half_outcomes [0:7];
+  logic [1:0]  openers_clear;
+  logic [7:0]  outcomes_clear;
+  logic [2:0]  outcome_index;
+  logic        outcome_seen;
+  logic        armed_previous;
+
+  assign outcome_seen = close_empty || close_prompt || close_reject || close_multiple;
+  assign outcome_index = {closed_half, close_reject ? 2'd3 : close_multiple ? 2'd2
+                                       : close_prompt ? 2'd1 : 2'd0};
+
+  always_ff @(posedge clock) begin
+    if (closed_valid)
+      half_openers[closed_half] <= (openers_clear[closed_half] ? 32'd0 : half_openers[closed_half])
+                                   + 1'b1;
+    if (outcome_seen)
+      half_outcomes[outcome_index] <= (outcomes_clear[outcome_index] ? 32'd0
+                                                                     : half_outcomes[outcome_index])
+                                      + 1'b1;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      openers_clear  <= 2'b11;
+      outcomes_clear <= 8'hFF;
+      armed_previous <= 1'b0;
+    end else begin
+      armed_previous <= frame_bus.armed;
+      if (closed_valid)
+        openers_clear[closed_half] <= 1'b0;
+      if (outcome_seen)
+        outcomes_clear[outcome_index] <= 1'b0;
+      if (frame_bus.armed && !armed_previous) begin
+        openers_clear[!frame_bus.parity_before] <= 1'b1;
+        for (int k = 0; k < 4; k++)
+          outcomes_clear[{!frame_bus.parity_before, 2'(k)}] <= 1'b1;
+      end
+    end
+  end
+
   // register bus, 0x04000 to 0x04fff
+  logic       read_half;
+  logic [2:0] read_index;
+
+  assign read_half = reg_address[3];
+  assign read_index = {read_half, 2'(reg_address[2:0] - 3'd1)};
+
   always_ff @(posedge clock) begin
     if (reset) begin
       reg_ready <= 1'b0;
@@ -356,6 +501,10 @@ module coincidence
         12'h004: reg_rdata <= count_rejects;
         12'h005: reg_rdata <= count_items;
         12'h006: reg_rdata <= count_singles;
+        12'h010, 12'h018:
+          reg_rdata <= openers_clear[read_half] ? 32'd0 : half_openers[read_half];
+        12'h011, 12'h012, 12'h013, 12'h014, 12'h019, 12'h01A, 12'h01B, 12'h01C:
+          reg_rdata <= outcomes_clear[read_index] ? 32'd0 : half_outcomes[read_index];
         default: reg_rdata <= '0;
       endcase
     end

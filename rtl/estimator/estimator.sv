@@ -144,6 +144,7 @@ module estimator
 
   logic [31:0] openers [0:1];
   logic [31:0] openers_empty_delayed [0:1];
+  logic [31:0] increments_half [0:1];
   logic [31:0] increments;
   logic [31:0] increments_dropped;
   logic [31:0] fences;
@@ -183,6 +184,7 @@ module estimator
     .fence_pushed(fence_pushed),
     .openers(openers),
     .openers_empty_delayed(openers_empty_delayed),
+    .increments_half(increments_half),
     .increments(increments),
     .increments_dropped(increments_dropped),
     .fences(fences)
@@ -244,8 +246,10 @@ module estimator
     case (offset)
       12'h000: read_value = openers[0];
       12'h001: read_value = openers_empty_delayed[0];
+      12'h002: read_value = increments_half[0];
       12'h004: read_value = openers[1];
       12'h005: read_value = openers_empty_delayed[1];
+      12'h006: read_value = increments_half[1];
       12'h008: read_value = increments;
       12'h009: read_value = increments_dropped;
       12'h00A: read_value = fences;

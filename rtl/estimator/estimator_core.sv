@@ -108,15 +108,13 @@ module estimator_core
       marked_valid <= 1'b0;
     else if (raw_take) begin
       marked_valid <= 1'b1;
-      marked <= '{generation: raw_segment, coarse_hi: raw_opener.coarse_hi,
-                  stamp: raw_opener.stamp, module_id: raw_opener.module_id,
-                  block: raw_opener.block, empty: raw_opener.empty,
-                  parity: (!frame_bus.armed || raw_from_boundary[55]) ? frame_bus.parity_before
-                                                                      : !frame_bus.parity_before,
-                  older_end: raw_opener.stamp + 32'(frame_bus.older.tau),
-                  newer_end: raw_opener.stamp + 32'(frame_bus.newer.tau),
-                  older_nfov: frame_bus.older.nfov, newer_nfov: frame_bus.newer.nfov,
-                  use_older: !frame_bus.armed || raw_from_boundary[55]};
+      marked <= '{raw_segment, raw_opener.coarse_hi, raw_opener.stamp, raw_opener.module_id,
+                  raw_opener.block, raw_opener.empty,
+                  (!frame_bus.armed || raw_from_boundary[55]) ? frame_bus.parity_before
+                                                              : !frame_bus.parity_before,
+                  raw_opener.stamp + 32'(frame_bus.older.tau),
+                  raw_opener.stamp + 32'(frame_bus.newer.tau), frame_bus.older.nfov,
+                  frame_bus.newer.nfov, !frame_bus.armed || raw_from_boundary[55]};
     end else if (marked_take)
       marked_valid <= 1'b0;
   end
@@ -132,7 +130,7 @@ module estimator_core
     else if ((!opener_valid || opener_ready) && front_valid
              && (front_segment == generation || older_present)) begin
       front_key_valid <= 1'b1;
-      front_key <= '{generation: front_segment, stamp: front_stamp, module_id: front_module};
+      front_key <= key_of(front_segment, front_stamp, front_module);
       front_time <= {front_coarse_hi, front_stamp};
     end
   end
@@ -148,19 +146,17 @@ module estimator_core
       prepared_valid <= 1'b0;
     else if (marked_take) begin
       prepared_valid <= 1'b1;
-      prepared <= '{generation: marked.generation, coarse_hi: marked.coarse_hi,
-                    stamp: marked.stamp, module_id: marked.module_id, block: marked.block,
-                    empty: marked.empty,
-                    interval_end: marked.use_older ? marked.older_end : marked.newer_end,
-                    nfov: marked.use_older ? marked.older_nfov : marked.newer_nfov,
-                    parity: marked.parity};
+      prepared <= '{marked.generation, marked.coarse_hi, marked.stamp, marked.module_id,
+                    marked.block, marked.empty,
+                    marked.use_older ? marked.older_end : marked.newer_end,
+                    marked.use_older ? marked.older_nfov : marked.newer_nfov, marked.parity};
     end else if (prepared_take)
       prepared_valid <= 1'b0;
   end
 
   // opener queue, then the next opener in a register so that its relations are computed ahead
   localparam int QUEUE_LOG2 = 2;
-  prepared_t             queue [0:(1 << QUEUE_LOG2)-1];
+  prepared_t [(1 << QUEUE_LOG2)-1:0] queue;
   logic [QUEUE_LOG2-1:0] queue_head;
   logic [QUEUE_LOG2-1:0] queue_tail;
   logic [QUEUE_LOG2:0]   queue_count;
@@ -245,10 +241,9 @@ module estimator_core
 
       if (stage_take) begin
         windowed_valid <= 1'b1;
-        windowed <= '{generation: stage_item.generation, stamp: stage_item.stamp,
-                      module_id: stage_item.module_id, block: stage_item.block,
-                      parity: stage_item.parity, late: stage_item.late,
-                      cover_end: member ? window_end : stage_cover};
+        windowed <= '{stage_item.generation, stage_item.stamp, stage_item.module_id,
+                      stage_item.block, stage_item.parity, stage_item.late,
+                      member ? window_end : stage_cover};
         window_valid <= 1'b1;
         window_generation <= stage_item.generation;
         window_end <= member ? window_end : stage_cover;
@@ -276,18 +271,15 @@ module estimator_core
   always_comb begin
     if (windowed_valid) begin
       candidate_valid = 1'b1;
-      candidate = '{generation: windowed.generation, stamp: windowed.stamp,
-                    module_id: windowed.module_id};
+      candidate = key_of(windowed.generation, windowed.stamp, windowed.module_id);
       candidate_late = windowed.late;
     end else if (stage_valid) begin
       candidate_valid = 1'b1;
-      candidate = '{generation: stage_item.generation, stamp: stage_item.stamp,
-                    module_id: stage_item.module_id};
+      candidate = key_of(stage_item.generation, stage_item.stamp, stage_item.module_id);
       candidate_late = stage_item.late;
     end else if (arrival_valid) begin
       candidate_valid = 1'b1;
-      candidate = '{generation: arrival.generation, stamp: arrival.stamp,
-                    module_id: arrival.module_id};
+      candidate = key_of(arrival.generation, arrival.stamp, arrival.module_id);
       candidate_late = arrival.late;
     end else begin
       candidate_valid = watermark_valid;
@@ -298,7 +290,7 @@ module estimator_core
 
 
   // slots, history and the opener under evaluation
-  windowed_t        slot [0:SLOTS-1];
+  windowed_t [SLOTS-1:0] slot;
   logic [SLOTS-1:0] slot_valid;
   logic             history_valid;
   logic             history_generation;
@@ -313,7 +305,7 @@ module estimator_core
   logic [5:0] gathered_block;
 
   key_t held_key;
-  assign held_key = '{generation: held.generation, stamp: held.stamp, module_id: held.module_id};
+  assign held_key = key_of(held.generation, held.stamp, held.module_id);
 
   // an opener of the older frame whose window closed before the boundary was crossed never
   // sees the singles that the crossing released with the shorter delay
@@ -331,8 +323,7 @@ module estimator_core
   endfunction
 
   function automatic logic [1:0] place(input key_t key, input prepared_t opening);
-    return {earlier(key, '{generation: opening.generation, stamp: opening.stamp,
-                           module_id: opening.module_id}, generation),
+    return {earlier(key, key_of(opening.generation, opening.stamp, opening.module_id), generation),
             past_end_of(key, opening)};
   endfunction
 
@@ -348,9 +339,8 @@ module estimator_core
     key_t opening_key;
     logic single_before;
     logic single_beyond;
-    single_key = '{generation: single.generation, stamp: single.stamp, module_id: single.module_id};
-    opening_key = '{generation: opening.generation, stamp: opening.stamp,
-                    module_id: opening.module_id};
+    single_key = key_of(single.generation, single.stamp, single.module_id);
+    opening_key = key_of(opening.generation, opening.stamp, opening.module_id);
     single_before = earlier(single_key, opening_key, generation);
     if (single.generation != opening.generation)
       single_beyond = !single_before && (opening.generation != generation);
@@ -495,20 +485,17 @@ module estimator_core
       pending_key_now = held_key;
       pending_time_now = {held.coarse_hi, held.stamp};
     end else if (next_valid) begin
-      pending_key_now = '{generation: next.generation, stamp: next.stamp,
-                          module_id: next.module_id};
+      pending_key_now = key_of(next.generation, next.stamp, next.module_id);
       pending_time_now = {next.coarse_hi, next.stamp};
     end else if (queue_count != 0) begin
-      pending_key_now = '{generation: queue[queue_head].generation,
-                          stamp: queue[queue_head].stamp, module_id: queue[queue_head].module_id};
+      pending_key_now = key_of(queue[queue_head].generation, queue[queue_head].stamp,
+                               queue[queue_head].module_id);
       pending_time_now = {queue[queue_head].coarse_hi, queue[queue_head].stamp};
     end else if (prepared_valid) begin
-      pending_key_now = '{generation: prepared.generation, stamp: prepared.stamp,
-                          module_id: prepared.module_id};
+      pending_key_now = key_of(prepared.generation, prepared.stamp, prepared.module_id);
       pending_time_now = {prepared.coarse_hi, prepared.stamp};
     end else if (marked_valid) begin
-      pending_key_now = '{generation: marked.generation, stamp: marked.stamp,
-                          module_id: marked.module_id};
+      pending_key_now = key_of(marked.generation, marked.stamp, marked.module_id);
       pending_time_now = {marked.coarse_hi, marked.stamp};
     end else begin
       pending_valid_now = front_key_valid && !raw_valid;
@@ -579,8 +566,8 @@ module estimator_core
   // will be first then
   function automatic logic drains(input windowed_t single);
     return pending_valid && (!single.late || late_visible)
-           && earlier('{generation: single.generation, stamp: single.stamp,
-                        module_id: single.module_id}, pending_key, generation);
+           && earlier(key_of(single.generation, single.stamp,
+                             single.module_id), pending_key, generation);
   endfunction
 
   always_ff @(posedge clock) begin
@@ -599,6 +586,7 @@ module estimator_core
     lookahead_t       result;
     logic [SLOTS-1:0] leading;
     logic [SLOTS-1:0] valid;
+    logic [SLOTS:0]   ends;
     logic             accept;
     logic             early;
     accept = windowed_valid && (!slot_valid[SLOTS-1] || shift);
@@ -627,10 +615,11 @@ module estimator_core
       leading[i] = valid[i] && related[2] && !(late && early);
     end
     for (int i = 0; i <= SLOTS; i++) begin
-      result.ends[i] = (i == SLOTS) || !leading[i % SLOTS];
+      ends[i] = (i == SLOTS) || !leading[i % SLOTS];
       for (int j = 0; j < i; j++)
-        result.ends[i] = result.ends[i] && leading[j];
+        ends[i] = ends[i] && leading[j];
     end
+    result.ends = ends;
     return result;
   endfunction
 
@@ -642,7 +631,7 @@ module estimator_core
   always_ff @(posedge clock) begin
     if (reset) begin
       slot_valid <= '0;
-      ahead <= '{ends: (SLOTS + 1)'(1)};
+      ahead <= (SLOTS + 1)'(1);
       history_valid <= 1'b0;
       opener_held <= 1'b0;
       clear_latched <= 1'b0;
@@ -725,13 +714,12 @@ module estimator_core
       // outcome
       if (fence_send) begin
         outcome_valid <= 1'b1;
-        outcome <= '{fence: 1'b1, parity: frame_bus.parity_before, default: '0};
+        outcome <= '{1'b1, frame_bus.parity_before, '0, '0, '0, '0, '0, '0, '0, '0};
         fence_done <= 1'b1;
       end else if (evaluate) begin
         outcome_valid <= 1'b1;
-        outcome <= '{fence: 1'b0, parity: held.parity, clear: clear_now, count: interval_count,
-                     empty: held.empty, opener_module: held.module_id, opener_block: held.block,
-                     delayed_module: first_module, delayed_block: first_block, nfov: held.nfov};
+        outcome <= '{1'b0, held.parity, clear_now, interval_count, held.empty, held.module_id,
+                     held.block, first_module, first_block, held.nfov};
       end else if (outcome_ready)
         outcome_valid <= 1'b0;
 

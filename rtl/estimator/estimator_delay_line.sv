@@ -110,9 +110,8 @@ module estimator_delay_line
   assign write_enable = input_accept && input_item.single
                         && (occupancy < (DEPTH_LOG2 + 1)'(DEPTH - 1));
   assign overflow = input_accept && input_item.single && !write_enable;
-  assign write_word = '{generation: write_generation, module_id: input_item.module_id,
-                        block: input_item.crystal[10:5],
-                        low: input_item.stamp[LOW_BITS-1:0]};
+  assign write_word = '{write_generation, input_item.module_id, input_item.crystal[10:5],
+                        input_item.stamp[LOW_BITS-1:0]};
   assign last_stamp = last_key.stamp;
 
   always_ff @(posedge clock) begin
@@ -123,8 +122,7 @@ module estimator_delay_line
       crossed <= 1'b0;
     end else begin
       if (input_accept) begin
-        live_key <= '{generation: write_generation, stamp: input_item.stamp,
-                      module_id: input_item.module_id};
+        live_key <= key_of(write_generation, input_item.stamp, input_item.module_id);
         live_valid <= 1'b1;
         if (new_generation) begin
           generation <= !generation;
@@ -138,8 +136,7 @@ module estimator_delay_line
           crossed <= 1'b1;
           last_key <= live_key;
           last_valid <= live_valid;
-          cross_key <= '{generation: write_generation, stamp: input_item.stamp,
-                         module_id: input_item.module_id};
+          cross_key <= key_of(write_generation, input_item.stamp, input_item.module_id);
         end
       end
       if (!frame_bus.armed)
@@ -220,10 +217,8 @@ module estimator_delay_line
   key_t newer_key;
   logic classify_older;
 
-  assign older_key = '{generation: shift_item.generation, stamp: shift_item.shifted_older,
-                       module_id: shift_item.module_id};
-  assign newer_key = '{generation: shift_item.generation, stamp: shift_item.shifted_newer,
-                       module_id: shift_item.module_id};
+  assign older_key = key_of(shift_item.generation, shift_item.shifted_older, shift_item.module_id);
+  assign newer_key = key_of(shift_item.generation, shift_item.shifted_newer, shift_item.module_id);
 
   always_comb begin
     if (!frame_bus.armed || !crossed)
@@ -284,22 +279,17 @@ module estimator_delay_line
     generation_seen <= generation;
     parity_seen <= frame_bus.parity_before;
     word <= read_word;
-    restore_item <= '{generation: word.generation,
-                      stamp: reference - {{(32 - LOW_BITS){1'b0}}, reference_distance},
-                      module_id: word.module_id, block: word.block};
-    shift_item <= '{generation: restore_item.generation, stamp: restore_item.stamp,
-                    shifted_older: restore_item.stamp + 32'(frame_bus.older.delay),
-                    shifted_newer: restore_item.stamp + 32'(frame_bus.newer.delay),
-                    module_id: restore_item.module_id, block: restore_item.block};
-    class_item <= '{generation: shift_item.generation,
-                    older_generation: shift_item.generation != generation,
-                    stamp: shift_item.stamp,
-                    key: classify_older ? older_key : newer_key,
-                    shifted_newer: shift_item.shifted_newer,
-                    module_id: shift_item.module_id, block: shift_item.block,
-                    older: classify_older,
-                    late: !classify_older && earlier(newer_key, cross_key, generation),
-                    parity: classify_older ? frame_bus.parity_before : !frame_bus.parity_before};
+    restore_item <= '{word.generation, reference - {{(32 - LOW_BITS){1'b0}}, reference_distance},
+                      word.module_id, word.block};
+    shift_item <= '{restore_item.generation, restore_item.stamp,
+                    restore_item.stamp + 32'(frame_bus.older.delay),
+                    restore_item.stamp + 32'(frame_bus.newer.delay), restore_item.module_id,
+                    restore_item.block};
+    class_item <= '{shift_item.generation, shift_item.generation != generation, shift_item.stamp,
+                    classify_older ? older_key : newer_key, shift_item.shifted_newer,
+                    shift_item.module_id, shift_item.block, classify_older,
+                    !classify_older && earlier(newer_key, cross_key, generation),
+                    classify_older ? frame_bus.parity_before : !frame_bus.parity_before};
   end
 
   // release when the live key passes the entry's key; an entry from before a flush that its
@@ -331,9 +321,8 @@ module estimator_delay_line
       end
       if (out_load) begin
         out_valid <= 1'b1;
-        out_item <= '{generation: head.generation, stamp: head.key.stamp,
-                      module_id: head.module_id, block: head.block, parity: head.parity,
-                      late: head.late};
+        out_item <= '{head.generation, head.key.stamp, head.module_id, head.block, head.parity,
+                      head.late};
         out_original <= head.stamp;
       end else if (delayed_ready)
         out_valid <= 1'b0;
@@ -356,7 +345,7 @@ module estimator_delay_line
   assign pending = (read_pointer != write_pointer) || (in_flight != 0) || (queue_count != 0);
   assign shrinking = frame_bus.armed && (frame_bus.newer.delay < frame_bus.older.delay);
   assign late_possible = shrinking && !head.older_generation && (!crossed || head.older);
-  assign late_bound = '{generation: head.generation, stamp: head.shifted_newer, module_id: 4'd0};
+  assign late_bound = key_of(head.generation, head.shifted_newer, 4'd0);
   assign oldest_valid = out_valid ? (out_item.generation == generation)
                                   : (head_valid && head.generation == generation);
   assign oldest_stamp = out_valid ? out_original : head.stamp;
@@ -373,8 +362,7 @@ module estimator_delay_line
       watermark_late <= 1'b0;
       if (out_valid) begin
         watermark_valid <= !shrinking || head_valid || !pending;
-        watermark <= '{generation: out_item.generation, stamp: out_item.stamp,
-                       module_id: out_item.module_id};
+        watermark <= key_of(out_item.generation, out_item.stamp, out_item.module_id);
         watermark_late <= out_item.late;
       end else if (head_valid && !head.older_generation && !refetch) begin
         watermark_valid <= 1'b1;

@@ -26,6 +26,7 @@ module estimator_output
   output logic             fence_pushed,
   output logic [31:0]      openers [0:1],
   output logic [31:0]      openers_empty_delayed [0:1],
+  output logic [31:0]      increments_half [0:1],
   output logic [31:0]      increments,
   output logic [31:0]      increments_dropped,
   output logic [31:0]      fences
@@ -75,7 +76,7 @@ module estimator_output
     push_command = staged_command;
     if (resend_now) begin
       push = 8'hFF;
-      push_command = '{fence: 1'b1, parity: pending_fence_parity, addr: pending_fence_tag};
+      push_command = {1'b1, pending_fence_parity, pending_fence_tag};
     end else if (staged_done && !sram_in_reset) begin
       if (staged_fence)
         push = 8'hFF;
@@ -111,6 +112,7 @@ module estimator_output
       for (int h = 0; h < 2; h++) begin
         openers[h] <= '0;
         openers_empty_delayed[h] <= '0;
+        increments_half[h] <= '0;
       end
       increments <= '0;
       increments_dropped <= '0;
@@ -127,8 +129,8 @@ module estimator_output
         staged_valid <= outcome.fence || increment;
         staged_fence <= outcome.fence;
         staged_command <= outcome.fence
-                          ? '{fence: 1'b1, parity: outcome.parity, addr: frame_tag}
-                          : '{fence: 1'b0, parity: outcome.parity, addr: device_address(bin)};
+                          ? {1'b1, outcome.parity, frame_tag}
+                          : {1'b0, outcome.parity, device_address(bin)};
         staged_bank <= bank_index(bin);
       end else if (staged_done)
         staged_valid <= 1'b0;
@@ -140,8 +142,10 @@ module estimator_output
           fences <= fences + 1'b1;
         end else if (sram_in_reset)
           increments_dropped <= increments_dropped + 1'b1;
-        else
+        else begin
           increments <= increments + 1'b1;
+          increments_half[staged_command.parity] <= increments_half[staged_command.parity] + 1'b1;
+        end
       end
       if (!frame_bus.armed)
         fence_pushed <= 1'b0;
@@ -156,6 +160,7 @@ module estimator_output
       if (frame_bus.armed && !armed_previous) begin
         openers[!frame_bus.parity_before] <= '0;
         openers_empty_delayed[!frame_bus.parity_before] <= '0;
+        increments_half[!frame_bus.parity_before] <= '0;
       end
     end
   end

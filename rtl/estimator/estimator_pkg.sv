@@ -41,6 +41,15 @@ package estimator_pkg;
 
   localparam int AGE_LIMIT_LOG2 = 23;
 
+  function automatic key_t key_of(input logic generation, input logic [31:0] stamp,
+                                  input logic [3:0] module_id);
+    key_t key;
+    key.generation = generation;
+    key.stamp = stamp;
+    key.module_id = module_id;
+    return key;
+  endfunction
+
   function automatic logic time_before(input logic [31:0] time_a, input logic [31:0] time_b);
     logic [31:0] difference;
     difference = time_a - time_b;

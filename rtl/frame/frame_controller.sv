@@ -41,21 +41,15 @@ module frame_controller
   localparam logic [55:0] ARM_WINDOW = 56'd1 << 30;
   localparam logic [55:0] COMMIT_MARGIN = 56'd1 << 23;
 
+  // tau, delay, nfov, e_low, e_high
+  localparam shadow_cfg_t DEFAULTS = {10'd128, 21'd1600000, 3'(NFOV_MAX), 10'd0, 10'd1023};
+
   typedef enum logic [1:0] {
     IDLE  = 2'd0,
     WAIT  = 2'd1,
     GATE  = 2'd2,
     ARMED = 2'd3
   } boundary_state_e;
-
-  typedef struct packed {
-    logic [31:0] number;
-    logic [47:0] start;
-    logic [47:0] finish;
-    logic        extended;
-    logic        invalid;
-    logic        closed;
-  } frame_record_t;
 
   // swap state, sampled together so that the pair is always one snapshot
   logic swap_seen;
@@ -70,6 +64,7 @@ module frame_controller
   shadow_cfg_t pending;
   shadow_cfg_t older;
   shadow_cfg_t newer;
+  shadow_cfg_t written;
 
   // newest time of the live stream
   logic        newest_valid;
@@ -126,8 +121,13 @@ module frame_controller
   end
 
   // frame log, one record per half
-  frame_record_t record [0:1];
-  logic          boundary_crossed;
+  logic [31:0] record_number [0:1];
+  logic [47:0] record_start [0:1];
+  logic [47:0] record_finish [0:1];
+  logic        record_extended [0:1];
+  logic        record_invalid [0:1];
+  logic        record_closed [0:1];
+  logic        boundary_crossed;
   logic [$clog2(PULSE_CYCLES + 1)-1:0] pulse_count;
 
   // register writes
@@ -137,14 +137,25 @@ module frame_controller
   assign offset = reg_addr[11:0];
   assign write_strobe = reg_valid && reg_write && !reg_ready && (reg_addr[19:8] == BASE[19:8]);
 
+  // values beyond the specification's limits are held at the limit
+  always_comb begin
+    written = pending;
+    if (write_strobe)
+      case (offset[7:0])
+        8'h03: written.tau = (reg_wdata > 32'(TAU_LIMIT)) ? TAU_LIMIT : reg_wdata[9:0];
+        8'h04: written.delay = (reg_wdata > 32'(DELAY_LIMIT)) ? DELAY_LIMIT : reg_wdata[20:0];
+        8'h05: written.nfov = (reg_wdata > 32'(NFOV_MAX)) ? 3'(NFOV_MAX) : reg_wdata[2:0];
+        8'h06: written.energy_low = reg_wdata[9:0];
+        8'h07: written.energy_high = reg_wdata[9:0];
+        default: ;
+      endcase
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
-      pending <= '{tau: 10'd128, delay: 21'd1600000, nfov: 3'(NFOV_MAX), energy_low: 10'd0,
-                   energy_high: 10'd1023};
-      older <= '{tau: 10'd128, delay: 21'd1600000, nfov: 3'(NFOV_MAX), energy_low: 10'd0,
-                 energy_high: 10'd1023};
-      newer <= '{tau: 10'd128, delay: 21'd1600000, nfov: 3'(NFOV_MAX), energy_low: 10'd0,
-                 energy_high: 10'd1023};
+      pending <= DEFAULTS;
+      older <= DEFAULTS;
+      newer <= DEFAULTS;
       state <= IDLE;
       frame_length <= 32'd2500000;
       explicit_valid <= 1'b0;
@@ -156,8 +167,14 @@ module frame_controller
       first_seen <= 1'b0;
       quiet <= '0;
       late_sticky <= 1'b0;
-      record[0] <= '0;
-      record[1] <= '0;
+      for (int h = 0; h < 2; h++) begin
+        record_number[h] <= '0;
+        record_start[h] <= '0;
+        record_finish[h] <= '0;
+        record_extended[h] <= 1'b0;
+        record_invalid[h] <= 1'b0;
+        record_closed[h] <= 1'b0;
+      end
       boundary_crossed <= 1'b0;
       pulse_count <= '0;
     end else begin
@@ -170,15 +187,17 @@ module frame_controller
             explicit_boundary[47:32] <= reg_wdata[15:0];
             explicit_valid <= 1'b1;
           end
-          // values beyond the specification's limits are held at the limit
-          8'h03: pending.tau <= (reg_wdata > 32'(TAU_LIMIT)) ? TAU_LIMIT : reg_wdata[9:0];
-          8'h04: pending.delay <= (reg_wdata > 32'(DELAY_LIMIT)) ? DELAY_LIMIT : reg_wdata[20:0];
-          8'h05: pending.nfov <= (reg_wdata > 32'(NFOV_MAX)) ? 3'(NFOV_MAX) : reg_wdata[2:0];
-          8'h06: pending.energy_low <= reg_wdata[9:0];
-          8'h07: pending.energy_high <= reg_wdata[9:0];
           8'h09: if (reg_wdata[13]) late_sticky <= 1'b0;
           default: ;
         endcase
+      end
+
+      // Before the first item of the run no frame has started, so a setting written then is
+      // in force at once. Later writes wait for the next committed boundary.
+      pending <= written;
+      if (!first_seen) begin
+        older <= written;
+        newer <= written;
       end
 
       // the histogram unit decides the half of the frame in progress
@@ -188,7 +207,7 @@ module frame_controller
       // the first item starts frame 0
       if (item_seen && !first_seen) begin
         first_seen <= 1'b1;
-        record[parity].start <= item_time[55:8];
+        record_start[parity] <= item_time[55:8];
         if (frame_length != 0) begin
           next_boundary <= item_time[55:8] + 48'(frame_length);
           state <= WAIT;
@@ -213,7 +232,7 @@ module frame_controller
           end else if (newest_valid && too_close) begin
             if (frame_length != 0) begin
               next_boundary <= next_boundary + 48'(frame_length);
-              record[parity].extended <= 1'b1;
+              record_extended[parity] <= 1'b1;
             end else begin
               late_sticky <= 1'b1;
               state <= IDLE;
@@ -235,8 +254,12 @@ module frame_controller
             armed <= 1'b1;
             gate_active <= 1'b0;
             newer <= pending;
-            record[!parity] <= '{number: frame_number + 1'b1, start: next_boundary, finish: 48'd0,
-                                 extended: 1'b0, invalid: 1'b0, closed: 1'b0};
+            record_number[!parity] <= frame_number + 1'b1;
+            record_start[!parity] <= next_boundary;
+            record_finish[!parity] <= 48'd0;
+            record_extended[!parity] <= 1'b0;
+            record_invalid[!parity] <= 1'b0;
+            record_closed[!parity] <= 1'b0;
             boundary_crossed <= 1'b0;
             state <= ARMED;
           end else if (too_close || quiet[GATE_TIMEOUT_LOG2]) begin
@@ -257,8 +280,8 @@ module frame_controller
             older <= newer;
             parity <= current_seen;
             frame_number <= frame_number + 1'b1;
-            record[parity].finish <= next_boundary;
-            record[parity].closed <= 1'b1;
+            record_finish[parity] <= next_boundary;
+            record_closed[parity] <= 1'b1;
             if (explicit_valid) begin
               next_boundary <= explicit_boundary;
               explicit_valid <= 1'b0;
@@ -275,9 +298,9 @@ module frame_controller
 
       // a core reset or an estimator overflow marks every frame taking data
       if (first_seen && (core_in_reset || estimator_overflow)) begin
-        record[parity].invalid <= 1'b1;
+        record_invalid[parity] <= 1'b1;
         if (armed)
-          record[!parity].invalid <= 1'b1;
+          record_invalid[!parity] <= 1'b1;
       end
 
       // a pulse as the live stream crosses the committed boundary
@@ -304,7 +327,7 @@ module frame_controller
   end
 
   assign boundary_time = boundary_fine;
-  assign boundary_extended = record[parity].extended;
+  assign boundary_extended = record_extended[parity];
   assign frame_tag = frame_number[18:0];
 
   // register reads
@@ -328,13 +351,13 @@ module frame_controller
       8'h0C: read_value = next_boundary[31:0];
       8'h0D: read_value = {16'd0, next_boundary[47:32]};
       8'h0E: read_value = frame_number;
-      8'h10, 8'h18: read_value = record[offset[3]].number;
-      8'h11, 8'h19: read_value = record[offset[3]].start[31:0];
-      8'h12, 8'h1A: read_value = {16'd0, record[offset[3]].start[47:32]};
-      8'h13, 8'h1B: read_value = record[offset[3]].finish[31:0];
-      8'h14, 8'h1C: read_value = {16'd0, record[offset[3]].finish[47:32]};
-      8'h15, 8'h1D: read_value = {29'd0, record[offset[3]].closed, record[offset[3]].invalid,
-                                  record[offset[3]].extended};
+      8'h10, 8'h18: read_value = record_number[offset[3]];
+      8'h11, 8'h19: read_value = record_start[offset[3]][31:0];
+      8'h12, 8'h1A: read_value = {16'd0, record_start[offset[3]][47:32]};
+      8'h13, 8'h1B: read_value = record_finish[offset[3]][31:0];
+      8'h14, 8'h1C: read_value = {16'd0, record_finish[offset[3]][47:32]};
+      8'h15, 8'h1D: read_value = {29'd0, record_closed[offset[3]], record_invalid[offset[3]],
+                                  record_extended[offset[3]]};
       8'h20: read_value = 32'(older.tau);
       8'h21: read_value = 32'(older.delay);
       8'h22: read_value = 32'(older.nfov);

@@ -78,6 +78,7 @@ module tb_coincidence;
   prompt_t     expect_prompts [$];
   logic [47:0] expect_passed [$];
   counts_t     expect_counts;
+  int          expect_half [2][5];
 
   opener_t     got_openers [$];
   logic        got_opener_segment [$];
@@ -101,6 +102,14 @@ module tb_coincidence;
     return (frame_bus.armed && difference[31]) ? frame_bus.older : frame_bus.newer;
   endfunction
 
+  // half of an opener: the older frame's before the boundary once it is armed
+  function automatic bit half_of(logic [31:0] stamp);
+    logic [31:0] difference;
+    difference = stamp - frame_bus.boundary;
+    if (!frame_bus.armed) return frame_bus.parity_before;
+    return difference[31] ? frame_bus.parity_before : !frame_bus.parity_before;
+  endfunction
+
   function automatic logic accepts(logic [3:0] module_i, logic [3:0] module_j, int nfov);
     int distance;
     distance = int'(4'(module_j - module_i));
@@ -115,11 +124,13 @@ module tb_coincidence;
     merged_item_t members [$];
     int          segment;
     bit          have_last;
+    bit          half_open;
     expect_openers.delete();
     expect_opener_segment.delete();
     expect_prompts.delete();
     expect_passed.delete();
     expect_counts = '0;
+    foreach (expect_half[h, n]) expect_half[h][n] = 0;
     open = 0;
     segment = 0;
     have_last = 0;
@@ -146,6 +157,12 @@ module tb_coincidence;
           expect_openers.push_back(record);
           expect_opener_segment.push_back(segment);
           expect_counts.openers++;
+          expect_half[half_open][0]++;
+          if (members.size() == 0) expect_half[half_open][1]++;
+          else if (members.size() > 1) expect_half[half_open][3]++;
+          else if (accepts(opener_item.module_id, members[0].module_id, nfov_open))
+            expect_half[half_open][2]++;
+          else expect_half[half_open][4]++;
           if (members.size() == 0) expect_counts.empty++;
           else if (members.size() > 1) expect_counts.multiples++;
           else if (accepts(opener_item.module_id, members[0].module_id, nfov_open)) begin
@@ -172,6 +189,7 @@ module tb_coincidence;
         open = 1;
         opener_item = x;
         tau_open = int'(cfg.tau);
+        half_open = half_of(x.stamp);
         nfov_open = cfg.nfov > NFOV_MAX ? NFOV_MAX : int'(cfg.nfov);
         members.delete();
       end
@@ -273,8 +291,10 @@ module tb_coincidence;
   int stall_percent;
   int stalled_cycles;
 
+  bit hold_openers = 0;
+
   always @(posedge clock) begin
-    opener_ready <= random_below(100) >= stall_percent;
+    opener_ready <= !hold_openers && random_below(100) >= stall_percent;
   end
 
   // driven at the falling edge, so ready is stable when it is sampled
@@ -338,7 +358,7 @@ module tb_coincidence;
     int errors;
     errors = 0;
     reference();
-    for (int wait_cycles = 0; opener_valid && wait_cycles < 1000; wait_cycles++)
+    for (int wait_cycles = 0; opener_valid && wait_cycles < 20000; wait_cycles++)
       @(negedge clock);
     reg_read(20'h04000, got.openers);
     reg_read(20'h04001, got.empty);
@@ -360,6 +380,16 @@ module tb_coincidence;
       $display("%s: counters %p, expected %p", name, got, expect_counts);
       errors++;
     end
+    for (int h = 0; h < 2; h++)
+      for (int n = 0; n < 5; n++) begin
+        logic [31:0] value;
+        reg_read(20'h04010 + 20'(8 * h + n), value);
+        if (value != 32'(expect_half[h][n])) begin
+          $display("%s: half %0d counter %0d is %0d, expected %0d", name, h, n, value,
+                   expect_half[h][n]);
+          errors++;
+        end
+      end
     if (got_openers.size() != expect_openers.size()) begin
       $display("%s: %0d openers, expected %0d", name, got_openers.size(), expect_openers.size());
       errors++;
@@ -634,6 +664,67 @@ module tb_coincidence;
       $display("FAIL full rate: input stalled for %0d cycles", throughput_errors);
       failed_count++;
     end else passed_count++;
+
+    // the estimator takes no opener for 50 us at a large delay decrease; the queue holds the
+    // openers and the input never waits
+    frame_bus = '0;
+    random_stream(5000, 128, 3, -1);
+    apply_reset();
+    hold_openers = 1;
+    fork
+      begin
+        repeat (4500) @(negedge clock);
+        hold_openers = 0;
+      end
+      drive_stimulus();
+    join
+    throughput_errors = stalled_cycles;
+    $display("openers held back: %0d", dut.opener_count);
+    check_run("estimator away for 4500 cycles", -1, 0, 0, 0, 0);
+    if (throughput_errors != 0) begin
+      $display("FAIL estimator away: input stalled for %0d cycles", throughput_errors);
+      failed_count++;
+    end else passed_count++;
+
+    // a commit into half 1 clears it and keeps half 0
+    begin
+      logic [31:0] earlier_counts [2][5];
+      logic [31:0] value;
+      int errors;
+      errors = 0;
+      frame_bus.armed = 1'b0;
+      frame_bus.parity_before = 1'b0;
+      random_stream(2000, 128, 3, 1000);
+      apply_reset();
+      drive_stimulus();
+      check_run("counts in both halves", -1, 0, 0, 0, 0);
+      for (int h = 0; h < 2; h++)
+        for (int n = 0; n < 5; n++)
+          reg_read(20'h04010 + 20'(8 * h + n), earlier_counts[h][n]);
+      @(negedge clock);
+      frame_bus.armed = 1'b0;
+      repeat (2) @(negedge clock);
+      frame_bus.armed = 1'b1;
+      repeat (2) @(negedge clock);
+      for (int h = 0; h < 2; h++)
+        for (int n = 0; n < 5; n++) begin
+          reg_read(20'h04010 + 20'(8 * h + n), value);
+          if (value != (h == 1 ? 32'd0 : earlier_counts[h][n])) begin
+            $display("half %0d counter %0d reads %0d after a commit into half 1, %0d before", h, n,
+                     value, earlier_counts[h][n]);
+            errors++;
+          end
+        end
+      if (earlier_counts[1][0] == 0 || earlier_counts[0][0] == 0) begin
+        $display("a half had no openers before the commit");
+        errors++;
+      end
+      if (errors == 0) passed_count++;
+      else begin
+        $display("FAIL commit clears its half");
+        failed_count++;
+      end
+    end
 
     for (int run = 0; run < random_runs; run++) begin
       string name;

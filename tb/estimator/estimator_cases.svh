@@ -540,6 +540,8 @@
       check(value == dut.out.openers[h], $sformatf("openers[%0d] read %0d", h, value));
       read_register(20'h05001 + 20'(4 * h), value);
       check(value == dut.out.openers_empty_delayed[h], $sformatf("empty[%0d] read %0d", h, value));
+      read_register(20'h05002 + 20'(4 * h), value);
+      check(value == dut.out.increments_half[h], $sformatf("increments[%0d] read %0d", h, value));
     end
     read_register(20'h05008, value);
     check(value == 32'(expected_increments), $sformatf("increments read %0d", value));

@@ -66,6 +66,7 @@ module estimator_tb;
   int       expected_openers[$];
   int       expected_empty[$];
   int       expected_increments;
+  int       expected_frame_increments[$];
   int       expected_dropped;
   int       verdict_next;
   int       release_next;
@@ -201,6 +202,7 @@ module estimator_tb;
       expected[bank].push_back('{fence: 0, parity: 1'(f % 2),
                                  addr: 19'(((bin >> 3) << 2) | (bin & 3))});
       expected_increments++;
+      expected_frame_increments[f]++;
     end
   endfunction
 
@@ -221,9 +223,11 @@ module estimator_tb;
     front_segment_after.delete();
     expected_openers.delete();
     expected_empty.delete();
+    expected_frame_increments.delete();
     foreach (frames[f]) begin
       expected_openers.push_back(0);
       expected_empty.push_back(0);
+      expected_frame_increments.push_back(0);
     end
     expected_increments = 0;
     expected_dropped = 0;
@@ -440,6 +444,9 @@ module estimator_tb;
     check(dut.out.openers_empty_delayed[half] == 32'(expected_empty[f]),
           $sformatf("frame %0d empty-delayed %0d expected %0d", f,
                     dut.out.openers_empty_delayed[half], expected_empty[f]));
+    check(dut.out.increments_half[half] == 32'(expected_frame_increments[f]),
+          $sformatf("frame %0d increments %0d expected %0d", f, dut.out.increments_half[half],
+                    expected_frame_increments[f]));
     counter_checks++;
   endtask
 

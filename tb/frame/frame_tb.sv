@@ -332,15 +332,29 @@ module frame_tb;
     read_register(8'h08, value);
     check(value == 0 && control == FREE, "offset 0x08 not inert");
 
-    // frames of 100,000 coarse ticks from the first item
+    // frames of 100,000 coarse ticks from the first item; settings written before the first
+    // item are in force for frame 0
     write_register(8'h00, 100000);
-    write_register(8'h03, 100);
+    write_register(8'h03, 90);
     write_register(8'h04, 20000);
     write_register(8'h05, 2);
+    write_register(8'h06, 300);
+    write_register(8'h07, 800);
+    idle(2);
+    check(frame_bus.older.tau == 90 && frame_bus.older.delay == 20000 && frame_bus.older.nfov == 2
+          && frame_bus.older.energy_low == 300 && frame_bus.older.energy_high == 800
+          && frame_bus.newer == frame_bus.older,
+          $sformatf("settings written before the first item not in force: tau %0d delay %0d",
+                    frame_bus.older.tau, frame_bus.older.delay));
+    read_register(8'h20, value);
+    check(value == 90, $sformatf("tau in force reads %0d before the first item", value));
+    read_register(8'h21, value);
+    check(value == 20000, $sformatf("delay in force reads %0d before the first item", value));
     length_fine = 100000 * 256;
     start = (64'd3 << 40) + 77 * 256 + 13;
     send(start);
     idle(3);
+
     read_register(8'h0C, value);
     boundary = ((start >> 8) + 100000) * 256;
     check(value == 32'(((start >> 8) + 100000)), $sformatf("first boundary %0d", value));
@@ -352,23 +366,24 @@ module frame_tb;
     check(boundary_time == 56'(boundary), $sformatf("boundary time %0d expected %0d",
                                                     boundary_time, boundary));
     check(frame_bus.boundary == boundary[31:0], "32-bit boundary");
-    check(frame_bus.newer.tau == 100 && frame_bus.newer.delay == 20000 && frame_bus.newer.nfov == 2,
+    check(frame_bus.newer.tau == 90 && frame_bus.newer.delay == 20000 && frame_bus.newer.nfov == 2,
           "newer settings are the pending ones at commit");
-    check(frame_bus.older.tau == 128, $sformatf("older tau %0d before the boundary",
-                                                frame_bus.older.tau));
+    check(frame_bus.older.tau == 90, $sformatf("older tau %0d before the boundary",
+                                               frame_bus.older.tau));
     check(!frame_bus.gate_active, "gate falls at commit");
     check(!boundary_extended, "first boundary flagged extended");
 
-    // a write after the commit waits for the boundary after
+    // a write in the middle of frame 0, after the commit, waits for the boundary after
     write_register(8'h03, 200);
     idle(2);
-    check(frame_bus.newer.tau == 100, "write after commit changed the committed boundary");
+    check(frame_bus.newer.tau == 90 && frame_bus.older.tau == 90,
+          "write after commit changed the settings of the frame or of the committed boundary");
 
     // the stream passes the boundary; the histogram unit takes the fence
     run_to(boundary + 20000, 20000);
     idle(20);
     check(!frame_bus.armed, "boundary not retired after it passed");
-    check(frame_bus.older.tau == 100 && frame_bus.parity_before == 1,
+    check(frame_bus.older.tau == 90 && frame_bus.parity_before == 1,
           "older settings and half after the boundary");
     check(pulses == 1, $sformatf("%0d frame pulses", pulses));
     check(fences_taken == 1 && current == 1 && control == READOUT,
