@@ -38,6 +38,7 @@ rtl/coinc/coincidence.sv
 rtl/listmode/listmode_fifo.sv
 rtl/listmode/listmode_framer.sv
 rtl/listmode/listmode_lane.sv
+rtl/listmode/listmode_lane_fifo.sv
 rtl/listmode/listmode_output.sv
 rtl/frame/frame_controller.sv
 rtl/estimator/estimator_skid.sv

@@ -73,6 +73,13 @@ module eth_tx_frame
   logic [31:0] crc;
 
   assign buffer_address = {buffer_select, word_address};
+
+  // The buffer's block RAM is mapped without its output register, and its clock-to-output
+  // leaves little of the cycle. A register here lets the one behind the RAM sit next to it.
+  logic [31:0] buffer_word;
+
+  always_ff @(posedge clock)
+    buffer_word <= buffer_data;
   assign header_done = position == 7'(arp ? ARP_HEADER_END : UDP_HEADER_END);
 
   // header in 32-bit groups: ethernet, then ipv4 and udp or the arp reply, then the response header
@@ -155,7 +162,8 @@ module eth_tx_frame
           stage_crc <= 1'b1;
           position <= position + 1'b1;
           if (header_done) begin
-            payload_word <= buffer_data;
+            payload_word <= buffer_word;
+            word_address <= 8'd1;
             words_loaded <= 9'd1;
             byte_index <= '0;
             if (!arp && bin_count != 9'd0)
@@ -177,13 +185,13 @@ module eth_tx_frame
           endcase
           stage_crc <= 1'b1;
           byte_index <= byte_index + 1'b1;
-          // two cycles of buffer read latency
-          if (byte_index == 2'd0)
-            word_address <= word_address + 1'b1;
+          // three cycles from address to buffer_word, so the next address goes out with the
+          // last byte of a word
           if (byte_index == 2'd3) begin
+            word_address <= word_address + 1'b1;
             if (words_loaded == bin_count)
               phase <= FCS;
-            payload_word <= buffer_data;
+            payload_word <= buffer_word;
             words_loaded <= words_loaded + 1'b1;
           end
         end

@@ -3,7 +3,8 @@ module listmode_framer
   import listmode_pkg::*;
 #(
   parameter int EVENT_DEPTH_LOG2 = 9,
-  parameter int PACKET_DEPTH_LOG2 = 6
+  parameter int PACKET_DEPTH_LOG2 = 6,
+  parameter int RESTART_WAIT_LOG2 = 6
 ) (
   input  logic                      clock,
   input  logic                      reset,
@@ -16,6 +17,7 @@ module listmode_framer
   output logic [LANES-1:0]          lane_valid,
   input  logic [LANES-1:0]          lane_ready,
   output lane_word_t                lane_word,
+  input  logic                      lane_clearing,
   input  logic [LANES-1:0]          lane_underrun,
 
   input  logic                      reg_valid,
@@ -98,10 +100,12 @@ module listmode_framer
   packet_t     pending;
   logic        packet_room;
 
+  // signed difference of at least 125, tested on its bits so that only the subtraction
+  // takes a carry chain
   function automatic logic late(input logic [47:0] coarse, input logic [47:0] first);
     logic [47:0] difference;
     difference = coarse - first;
-    return $signed(difference) >= 48'sd125;
+    return !difference[47] && (|difference[46:7] || difference[6:0] >= 7'd125);
   endfunction
 
   logic        starts_new;
@@ -194,11 +198,22 @@ module listmode_framer
     packet_in     <= close_packet;
   end
 
-  // distributor: whole packets to lanes 0, 1, 2, 3 in turn
+  // distributor: whole packets to lanes 0, 1, 2, 3 in turn, numbered by epoch
   logic [1:0] lane;
   logic       sending_events;
   logic [4:0] events_to_send;
   logic       lane_accept;
+  logic       restart;
+  logic [RESTART_WAIT_LOG2-1:0] restart_wait;
+  logic       discarding;
+  logic       event_taken;
+
+  // The epoch counts restarts of the rotation and is kept through a core reset, so a receiver
+  // can tell the packets on either side of one. A restart waits until every lane has been
+  // quiet for the restart time, so each packet of an epoch ends before the next epoch begins.
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] epoch = 3'd0;
+  /* verilator lint_on PROCASSINIT */
 
   always_comb begin
     lane_word = '0;
@@ -206,29 +221,47 @@ module listmode_framer
       lane_word.data[39:0] = event_data;
     end else begin
       lane_word.header = 1'b1;
+      lane_word.epoch  = epoch;
       lane_word.count  = packet_out.count;
       lane_word.data   = packet_out.coarse;
     end
+    discarding = sending_events && restart;
     lane_valid = '0;
-    lane_valid[lane] = sending_events ? event_valid : packet_valid;
+    if (!discarding)
+      lane_valid[lane] = sending_events ? event_valid : packet_valid && !restart;
     lane_accept = lane_valid[lane] && lane_ready[lane];
+    event_taken = sending_events && (lane_accept || (discarding && event_valid));
     packet_pop = !sending_events && lane_accept;
-    event_pop  = sending_events && lane_accept;
+    event_pop  = event_taken;
   end
 
   always_ff @(posedge clock) begin
+    if (reset || lane_clearing) begin
+      restart <= 1'b1;
+      restart_wait <= '1;
+    end else if (restart && !sending_events) begin
+      restart_wait <= restart_wait - 1'b1;
+      if (restart_wait == '0) begin
+        restart <= 1'b0;
+        epoch <= epoch + 1'b1;
+      end
+    end
+
     if (reset) begin
       lane <= '0;
       sending_events <= 1'b0;
-    end else if (lane_accept) begin
-      if (!sending_events) begin
+    end else begin
+      if (restart)
+        lane <= '0;
+      if (packet_pop) begin
         sending_events <= 1'b1;
         events_to_send <= packet_out.count;
-      end else begin
+      end else if (event_taken) begin
         events_to_send <= events_to_send - 1'b1;
         if (events_to_send == 5'd1) begin
           sending_events <= 1'b0;
-          lane <= lane + 1'b1;
+          if (!restart)
+            lane <= lane + 1'b1;
         end
       end
     end
@@ -254,7 +287,7 @@ module listmode_framer
       if (in_prompt_valid) prompts_in <= prompts_in + 1'b1;
       if (drop_prompt) prompts_dropped <= prompts_dropped + 1'b1;
       if (packet_pop) packets_sent <= packets_sent + 1'b1;
-      if (event_pop) events_sent <= events_sent + 1'b1;
+      if (event_pop && !discarding) events_sent <= events_sent + 1'b1;
       if (events_stored > events_high_water) events_high_water <= events_stored;
       if (packets_stored > packets_high_water) packets_high_water <= packets_stored;
     end
@@ -275,6 +308,7 @@ module listmode_framer
         12'h004: reg_rdata <= 32'(events_high_water);
         12'h005: reg_rdata <= 32'(packets_high_water);
         12'h006: reg_rdata <= {28'd0, lane_underrun};
+        12'h007: reg_rdata <= {28'd0, restart, epoch};
         default: reg_rdata <= '0;
       endcase
     end

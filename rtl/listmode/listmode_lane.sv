@@ -23,57 +23,52 @@ module listmode_lane
     CRC_LOW
   } sequence_e;
 
-  typedef enum logic [1:0] {
-    PLAIN,
-    CHECKED,
-    CRC_FIRST,
-    CRC_SECOND
-  } byte_kind_e;
+  // Two characters leave in every five cycles. Bytes are chosen at the ends of phases 4
+  // and 1, looked up in the code tables in the next cycle, precoded in the one after, and
+  // finished at the ends of phases 2 and 4, when the pair also enters the output register.
+  // Each lane keeps its own one-hot phase, which keeps the enables local.
+  logic [4:0] phase;
+  logic       slot;
+  logic       checked_slot;
+  logic       precode_slot;
 
-  // character stage
-  logic       byte_valid;
-  logic [7:0] byte_data;
-  logic       byte_control;
-  byte_kind_e byte_kind;
-  logic       byte_take;
+  always_ff @(posedge clock) begin
+    if (reset)
+      phase <= 5'b10000;
+    else
+      phase <= {phase[3:0], phase[4]};
+  end
 
-  // precode stage, where the CRC is folded in and its two bytes are filled
-  logic       precode_valid;
-  precode_t   precoded;
-  logic       precode_take;
-  logic [15:0] crc;
-
-  // code stage
-  logic       code_valid;
-  logic [9:0] code;
-  logic       disparity;
-  logic       code_take;
+  assign slot = phase[4] || phase[1];
+  assign checked_slot = phase[0] || phase[2];
+  assign precode_slot = phase[1] || phase[3];
 
   // byte sequence of a packet
   sequence_e   state;
+  logic [47:0] hold;
+  logic [7:0]  count_byte;
   logic [4:0]  events_left;
   logic [2:0]  byte_index;
-  logic [47:0] stamp;
-  logic [39:0] event_bits;
-  logic [4:0]  packet_count;
+  logic [15:0] crc;
 
   logic       next_control;
+  logic       next_checked;
   logic [7:0] next_data;
-  byte_kind_e next_kind;
   logic       pop;
   logic       start_packet;
   logic       event_missing;
 
   always_comb begin
     next_control = 1'b0;
-    next_data = 8'h00;
-    next_kind = PLAIN;
+    next_checked = 1'b1;
+    next_data = hold[8 * byte_index +: 8];
     pop = 1'b0;
     start_packet = 1'b0;
     event_missing = 1'b0;
     unique case (state)
       PAIR_START: begin
         next_control = 1'b1;
+        next_checked = 1'b0;
         if (word_valid && word.header) begin
           next_data = K28_3;
           pop = 1'b1;
@@ -83,37 +78,37 @@ module listmode_lane
           pop = word_valid;
         end
       end
-      PAIR_END: next_data = D16_2;
-      COUNT: begin
-        next_data = {3'd0, packet_count};
-        next_kind = CHECKED;
+      PAIR_END: begin
+        next_checked = 1'b0;
+        next_data = D16_2;
       end
-      STAMP: begin
-        next_data = stamp[8 * byte_index +: 8];
-        next_kind = CHECKED;
-      end
+      COUNT: next_data = count_byte;
+      STAMP: ;
       EVENT: begin
         if (byte_index == 3'd4) begin
           if (word_valid && !word.header) begin
             next_data = word.data[39:32];
-            next_kind = CHECKED;
             pop = 1'b1;
           end else begin
             next_control = 1'b1;
+            next_checked = 1'b0;
             next_data = K28_5;
             event_missing = 1'b1;
           end
-        end else begin
-          next_data = event_bits[8 * byte_index +: 8];
-          next_kind = CHECKED;
         end
       end
-      CRC_HIGH: next_kind = CRC_FIRST;
-      default:  next_kind = CRC_SECOND;
+      CRC_HIGH: begin
+        next_checked = 1'b0;
+        next_data = crc[15:8];
+      end
+      default: begin
+        next_checked = 1'b0;
+        next_data = crc[7:0];
+      end
     endcase
   end
 
-  assign word_ready = !reset && byte_take && pop;
+  assign word_ready = !reset && slot && pop;
 
   // a missing event can only follow a reset on the core side: the packet is cut by an idle
   // pair, and the receiver drops it on the control character
@@ -121,13 +116,13 @@ module listmode_lane
     if (reset) begin
       state <= PAIR_START;
       underrun <= 1'b0;
-    end else if (byte_take) begin
+    end else if (slot) begin
       unique case (state)
         PAIR_START: begin
           if (start_packet) begin
             state <= COUNT;
-            packet_count <= word.count;
-            stamp <= word.data;
+            count_byte <= {word.epoch, word.count};
+            hold <= word.data;
           end else begin
             state <= PAIR_END;
           end
@@ -136,7 +131,7 @@ module listmode_lane
         COUNT: begin
           state <= STAMP;
           byte_index <= 3'd5;
-          events_left <= packet_count;
+          events_left <= count_byte[4:0];
         end
         STAMP: begin
           if (byte_index == 3'd0) begin
@@ -151,7 +146,7 @@ module listmode_lane
             state <= PAIR_END;
             underrun <= 1'b1;
           end else begin
-            if (byte_index == 3'd4) event_bits <= word.data[39:0];
+            if (byte_index == 3'd4) hold[39:0] <= word.data[39:0];
             if (byte_index == 3'd0) begin
               byte_index <= 3'd4;
               events_left <= events_left - 1'b1;
@@ -167,99 +162,91 @@ module listmode_lane
     end
   end
 
-  assign byte_take = !byte_valid || precode_take;
+  // character register; the CRC takes each checked byte in the cycle after it is chosen, so
+  // it is complete before the slot that sends it, at least two cycles later
+  logic       byte_control;
+  logic       byte_checked;
+  logic [7:0] byte_data;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
-      byte_valid <= 1'b0;
-    end else if (byte_take) begin
-      byte_valid   <= 1'b1;
-      byte_data    <= next_data;
+    if (slot) begin
       byte_control <= next_control;
-      byte_kind    <= next_kind;
+      byte_checked <= next_checked;
+      byte_data <= next_data;
+    end
+
+    if (checked_slot) begin
+      if (byte_control) crc <= 16'hFFFF;
+      else if (byte_checked) crc <= crc16_byte(crc, byte_data);
     end
   end
 
-  // The CRC bytes are precoded from the CRC register a cycle after it changes. The last
-  // data byte and the first CRC byte are at least two cycles apart, because the gearbox
-  // takes a character at most every other cycle once the stages are full.
-  precode_t crc_high_precode;
-  precode_t crc_low_precode;
-  precode_t next_precode;
+  // code tables in two steps: the six-bit group and the alternate-x.7 conditions, then the
+  // four-bit group
+  logic [7:0] table_six;
+  logic [2:0] table_y;
+  logic       table_control;
+  logic [4:0] table_x;
+  precode_t   precoded;
 
   always_ff @(posedge clock) begin
-    crc_high_precode <= precode_8b10b(crc[15:8], 1'b0);
-    crc_low_precode  <= precode_8b10b(crc[7:0], 1'b0);
-  end
+    if (checked_slot) begin
+      table_six <= six_bits(byte_data[4:0], byte_control);
+      table_y <= byte_data[7:5];
+      table_control <= byte_control;
+      // stands for x in the four-bit table, which only tests it against these six values
+      if (byte_data[4:0] == 5'd17 || byte_data[4:0] == 5'd18 || byte_data[4:0] == 5'd20)
+        table_x <= 5'd17;
+      else if (byte_data[4:0] == 5'd11 || byte_data[4:0] == 5'd13 || byte_data[4:0] == 5'd14)
+        table_x <= 5'd11;
+      else
+        table_x <= 5'd0;
+    end
 
-  always_comb begin
-    unique case (byte_kind)
-      CRC_FIRST:  next_precode = crc_high_precode;
-      CRC_SECOND: next_precode = crc_low_precode;
-      default:    next_precode = precode_8b10b(byte_data, byte_control);
-    endcase
-  end
-
-  assign precode_take = !precode_valid || code_take || !code_valid;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      precode_valid <= 1'b0;
-    end else if (precode_take) begin
-      precode_valid <= byte_valid;
-      if (byte_valid) begin
-        precoded <= next_precode;
-        // every control character clears the CRC, so a packet starts from its K28.3
-        if (byte_control) crc <= 16'hFFFF;
-        else if (byte_kind == CHECKED) crc <= crc16_byte(crc, byte_data);
-      end
+    if (precode_slot) begin
+      precoded.six <= table_six[7:2];
+      precoded.odd_six <= table_six[1];
+      precoded.flip_six <= table_six[0];
+      {precoded.four_negative, precoded.four_positive, precoded.odd_four}
+        <= four_bits(table_y, table_x, table_control);
     end
   end
 
-  // encoder
+  // encoder and output pair, bit a first
   logic [10:0] encoded;
+  logic [9:0]  first_code;
+  logic        disparity;
+  logic [19:0] pair;
+
+  function automatic logic [9:0] line_order(input logic [9:0] code);
+    for (int index = 0; index < 10; index++)
+      line_order[index] = code[9 - index];
+  endfunction
 
   assign encoded = finish_8b10b(precoded, disparity);
 
+  // the line shows an idle pair (K28.5 D16.2 from negative disparity) until the first chosen
+  // pair has been coded
+  logic primed;
+
   always_ff @(posedge clock) begin
     if (reset) begin
-      code_valid <= 1'b0;
-      disparity  <= 1'b0;
-    end else if (!code_valid || code_take) begin
-      code_valid <= precode_valid;
-      if (precode_valid) begin
-        code      <= encoded[9:0];
+      primed <= 1'b0;
+      disparity <= 1'b0;
+      pair <= {line_order(10'b1001000101), line_order(10'b0011111010)};
+      serial <= '0;
+    end else begin
+      if (phase[2]) begin
+        primed <= 1'b1;
+        first_code <= encoded[9:0];
         disparity <= encoded[10];
       end
-    end
-  end
-
-  // 10-to-4 gearbox, bit a first
-  logic [12:0] buffer;
-  logic [3:0]  filled;
-  logic [12:0] merged;
-  logic [4:0]  total;
-  logic [9:0]  line_order;
-
-  always_comb begin
-    for (int index = 0; index < 10; index++)
-      line_order[index] = code[9 - index];
-    code_take = filled < 4'd4 && code_valid;
-    merged = code_take ? (buffer | (13'(line_order) << filled)) : buffer;
-    total = code_take ? 5'(filled) + 5'd10 : 5'(filled);
-  end
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      buffer <= '0;
-      filled <= '0;
-      serial <= '0;
-    end else if (total >= 5'd4) begin
-      serial <= merged[3:0];
-      buffer <= merged >> 4;
-      filled <= 4'(total - 5'd4);
-    end else begin
-      serial <= '0;
+      if (phase[4] && primed) begin
+        pair <= {line_order(encoded[9:0]), line_order(first_code)};
+        disparity <= encoded[10];
+      end
+      serial <= ({4{phase[0]}} & pair[3:0]) | ({4{phase[1]}} & pair[7:4]) | ({4{phase[2]}} & pair[11:8])
+                | ({4{phase[3]}} & pair[15:12]) | ({4{phase[4]}} & pair[19:16]);
     end
   end
 

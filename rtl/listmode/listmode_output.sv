@@ -4,7 +4,7 @@ module listmode_output
 #(
   parameter int EVENT_DEPTH_LOG2 = 9,
   parameter int PACKET_DEPTH_LOG2 = 6,
-  parameter int LANE_DEPTH_LOG2 = 5
+  parameter int LANE_DEPTH_LOG2 = 7
 ) (
   input  logic                      core_clock,
   input  logic                      reset_core,
@@ -30,6 +30,7 @@ module listmode_output
   logic [LANES-1:0] lane_valid;
   logic [LANES-1:0] lane_ready;
   lane_word_t       lane_word;
+  logic             lane_clearing;
   logic [LANES-1:0] underrun;
   logic [LANES-1:0] underrun_core;
 
@@ -46,6 +47,7 @@ module listmode_output
     .lane_valid,
     .lane_ready,
     .lane_word,
+    .lane_clearing,
     .lane_underrun(underrun_core),
     .reg_valid,
     .reg_write,
@@ -58,37 +60,34 @@ module listmode_output
   sync_bits #(.WIDTH(LANES)) underrun_sync (
     .clock(core_clock), .reset(reset_core), .data_in(underrun), .data_out(underrun_core));
 
-  for (genvar index = 0; index < LANES; index++) begin : lanes
-    logic       word_valid;
-    logic       word_ready;
-    lane_word_t word;
-    logic [3:0] serial;
+  // core to lane crossing, one block RAM for the four lanes
+  logic [LANES-1:0]                     word_valid;
+  logic [LANES-1:0]                     word_ready;
+  logic [LANES-1:0][LANE_WORD_BITS-1:0] words;
 
-    async_fifo #(.WIDTH(LANE_WORD_BITS), .DEPTH_LOG2(LANE_DEPTH_LOG2)) crossing (
-      .write_clock(core_clock),
-      .write_reset(reset_core),
-      .write_valid(lane_valid[index]),
-      .write_ready(lane_ready[index]),
-      .write_data(lane_word),
-      .write_count(),
-      .write_flushing(),
-      .write_peer_reset(),
-      .read_clock(lane_clock),
-      .read_reset(reset_lane),
-      .read_valid(word_valid),
-      .read_ready(word_ready),
-      .read_pause(1'b0),
-      .read_data(word),
-      .read_flushing(),
-      .read_peer_reset()
-    );
+  listmode_lane_fifo #(.LANES(LANES), .WIDTH(LANE_WORD_BITS), .DEPTH_LOG2(LANE_DEPTH_LOG2)) crossing (
+    .write_clock(core_clock),
+    .write_reset(reset_core),
+    .write_valid(lane_valid),
+    .write_ready(lane_ready),
+    .write_data(lane_word),
+    .write_clearing(lane_clearing),
+    .read_clock(lane_clock),
+    .read_reset(reset_lane),
+    .read_valid(word_valid),
+    .read_ready(word_ready),
+    .read_data(words)
+  );
+
+  for (genvar index = 0; index < LANES; index++) begin : lanes
+    logic [3:0] serial;
 
     listmode_lane serializer (
       .clock(lane_clock),
       .reset(reset_lane),
-      .word_valid,
-      .word_ready,
-      .word,
+      .word_valid(word_valid[index]),
+      .word_ready(word_ready[index]),
+      .word(lane_word_t'(words[index])),
       .serial,
       .underrun(underrun[index])
     );

@@ -4,11 +4,12 @@ package listmode_pkg;
   localparam int PACKET_EVENTS = 16;
   localparam int PACKET_TIMEOUT_TICKS = 125;
 
-  // lane word: a header {count, coarse time} or one event, flagged in the top bit
-  localparam int LANE_WORD_BITS = 54;
+  // lane word: a header {epoch, count, coarse time} or one event, flagged in the top bit
+  localparam int LANE_WORD_BITS = 57;
 
   typedef struct packed {
     logic        header;
+    logic [2:0]  epoch;
     logic [4:0]  count;
     logic [47:0] data;
   } lane_word_t;

@@ -11,7 +11,9 @@ module listmode_receiver #(
   localparam logic [7:0] K28_5 = 8'hBC;
   localparam logic [7:0] D16_2 = 8'h50;
 
+  // the epoch leads so that the fields below keep their bit positions for readers of them
   typedef struct packed {
+    logic [2:0]   epoch;
     logic         good;
     logic [1:0]   lane;
     logic [4:0]   count;
@@ -24,6 +26,15 @@ module listmode_receiver #(
   packet_t ordered [$];
   longint  ordered_times [$];
   int      next_lane = 0;
+
+  // order restoration: packets of one epoch follow the lane rotation from lane 0, and every
+  // packet of an epoch has ended before the first packet of a later epoch ends
+  int           epoch = -1;
+  bit [LANES-1:0] lane_done = '0;
+  int           newest_epoch = -1;
+  int           epoch_errors = 0;
+  int           epoch_changes = 0;
+  int           skipped_slots = 0;
 
   int characters [LANES];
   int idle_pairs [LANES];
@@ -149,9 +160,65 @@ module listmode_receiver #(
             control, y, x};
   endfunction
 
-  // rotation order
+  // how far epoch b lies after epoch a, 0 to 7
+  function automatic int epoch_distance(int a, int b);
+    return (b - a + 8) % 8;
+  endfunction
+
+  function automatic bit later_epoch_waiting();
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (lane_packets[lane][index])
+        if (lane_packets[lane][index].good && int'(lane_packets[lane][index].epoch) != epoch)
+          return 1;
+    return 0;
+  endfunction
+
+  // rotation order within an epoch; a lane whose head is of a later epoch, or that is empty
+  // once a later epoch has begun, has no more packets of this one
   function automatic int available();
-    while (lane_packets[next_lane].size() != 0) begin
+    forever begin
+      packet_t head;
+      bit      closed;
+      if (epoch < 0) begin
+        if (lane_packets[0].size() == 0) break;
+        epoch = int'(lane_packets[0][0].epoch);
+        next_lane = 0;
+        lane_done = '0;
+      end
+      if (&lane_done) begin
+        int nearest;
+        nearest = 8;
+        for (int lane = 0; lane < LANES; lane++)
+          if (lane_packets[lane].size() != 0 && lane_packets[lane][0].good
+              && epoch_distance(epoch, int'(lane_packets[lane][0].epoch)) != 0
+              && epoch_distance(epoch, int'(lane_packets[lane][0].epoch)) < nearest)
+            nearest = epoch_distance(epoch, int'(lane_packets[lane][0].epoch));
+        if (nearest == 8) break;
+        epoch = (epoch + nearest) % 8;
+        epoch_changes++;
+        next_lane = 0;
+        lane_done = '0;
+      end
+      if (lane_done[next_lane]) begin
+        next_lane = (next_lane + 1) % LANES;
+        continue;
+      end
+      closed = later_epoch_waiting();
+      if (lane_packets[next_lane].size() == 0) begin
+        if (!closed) break;
+        lane_done[next_lane] = 1'b1;
+        if (!(&lane_done)) skipped_slots++;
+        next_lane = (next_lane + 1) % LANES;
+        continue;
+      end
+      head = lane_packets[next_lane][0];
+      // a damaged packet ends its lane's share of the epoch it was cut from
+      if (head.good && int'(head.epoch) != epoch) begin
+        lane_done[next_lane] = 1'b1;
+        if (!(&lane_done)) skipped_slots++;
+        next_lane = (next_lane + 1) % LANES;
+        continue;
+      end
       ordered.push_back(lane_packets[next_lane].pop_front());
       ordered_times.push_back(lane_times[next_lane].pop_front());
       next_lane = (next_lane + 1) % LANES;
@@ -169,18 +236,6 @@ module listmode_receiver #(
     return ordered.pop_front();
   endfunction
 
-  // drops everything received and expects the next packet on first_lane, for use while
-  // every lane is idle after a reset
-  function automatic void restart(int first_lane);
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_packets[lane].delete();
-      lane_times[lane].delete();
-    end
-    ordered.delete();
-    ordered_times.delete();
-    next_lane = first_lane;
-  endfunction
-
   function automatic void clear_counts();
     packets = 0;
     crc_errors = 0;
@@ -189,6 +244,9 @@ module listmode_receiver #(
     framing_errors = 0;
     idle_errors = 0;
     realignments = 0;
+    epoch_errors = 0;
+    epoch_changes = 0;
+    skipped_slots = 0;
   endfunction
 
   // each lane recovers its own bit phase from the transitions, four samples a bit
@@ -226,6 +284,13 @@ module listmode_receiver #(
       packet.good = complete && crc == received_crc;
       packet.lane = 2'(lane);
       if (complete && crc != received_crc) crc_errors++;
+      // a packet may not end after one of a later epoch has ended
+      if (packet.good) begin
+        if (newest_epoch >= 0 && epoch_distance(int'(packet.epoch), newest_epoch) inside {[1:3]})
+          epoch_errors++;
+        else
+          newest_epoch = int'(packet.epoch);
+      end
       packets++;
       lane_packets[lane].push_back(packet);
       lane_times[lane].push_back(longint'($time));
@@ -280,11 +345,12 @@ module listmode_receiver #(
         end
         COUNT: begin
           crc = crc16(crc, value);
-          if (value == 8'd0 || value > 8'd16) begin
+          if (value[4:0] == 5'd0 || value[4:0] > 5'd16) begin
             framing_errors++;
             finish_packet(0);
             state = HUNT;
           end else begin
+            packet.epoch = value[7:5];
             packet.count = value[4:0];
             remaining = 6;
             state = STAMP;

@@ -1,11 +1,11 @@
 ROOT := $(abspath ../..)
-BUILD := $(ROOT)/build/core_units/listmode
+BUILD ?= $(ROOT)/build/core_units/listmode
 SEEDS ?= 1 2 3 4
 VERILATOR ?= verilator
 VFLAGS := --binary --timing --timescale 1ps/1ps -j 0 -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
           -Wno-UNUSEDPARAM -O2 -CFLAGS -O2 -Wno-lint -Wno-style
 SOURCES := $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/listmode/listmode_pkg.sv \
-           $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/async_fifo.sv \
+           $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/listmode/listmode_lane_fifo.sv \
            $(ROOT)/rtl/listmode/listmode_fifo.sv $(ROOT)/rtl/listmode/listmode_framer.sv \
            $(ROOT)/rtl/listmode/listmode_lane.sv $(ROOT)/rtl/listmode/listmode_output.sv \
            $(ROOT)/sim/ecp5/ODDRX2F.v $(ROOT)/sim/ecp5/CLKDIVF.v \
@@ -29,29 +29,40 @@ clean:
 
 .PHONY: test clean
 
-# out-of-context timing: the framer in the core domain, one lane serializer in the lane
-# domain (its ODDRX2F needs a pin, so it is timed in the full design only)
-CORE_FREQ ?= 120
-LANE_FREQ ?= 167
+# out-of-context timing and area of the whole list-mode output: the framer on the core clock,
+# the lane crossing and the serializers on the lane clock; the gearing is a stand-in because
+# an ODDRX2F must drive a pin
 OOC := $(BUILD)/ooc
 UNIT_SOURCES := $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/listmode/listmode_pkg.sv \
+                $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/listmode/listmode_lane_fifo.sv \
                 $(ROOT)/rtl/listmode/listmode_fifo.sv $(ROOT)/rtl/listmode/listmode_framer.sv \
-                $(ROOT)/rtl/listmode/listmode_lane.sv
+                $(ROOT)/rtl/listmode/listmode_lane.sv $(ROOT)/rtl/listmode/listmode_output.sv \
+                ooc_gearing.sv
 
-timing: $(OOC)/listmode_framer.json $(OOC)/listmode_lane.json
+timing: $(OOC)/listmode_output.json
 	@cd $(OOC) && status=0; \
 	for seed in $(SEEDS); do \
-	  ( nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json listmode_framer.json \
-	    --freq $(CORE_FREQ) --seed $$seed > framer$$seed.log 2>&1; echo $$? > framer$$seed.status ) & \
-	  ( nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json listmode_lane.json \
-	    --freq $(LANE_FREQ) --seed $$seed > lane$$seed.log 2>&1; echo $$? > lane$$seed.status ) & done; wait; \
-	for unit in framer lane; do for seed in $(SEEDS); do \
-	  echo "$$unit seed $$seed: $$(grep 'Max frequency' $$unit$$seed.log | tail -n 1 | sed 's/Info: //')"; \
-	  [ "$$(cat $$unit$$seed.status)" = 0 ] || status=1; done; \
-	  grep -E '^Info:[[:space:]]+(TRELLIS_(COMB|FF|RAMW)|DP16KD|MULT18X18D):' $${unit}1.log | sed -E 's/Info:[[:space:]]+/  /'; done; exit $$status
+	  ( nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json listmode_output.json \
+	    --pre-pack $(CURDIR)/ooc_clocks.py --seed $$seed > output$$seed.log 2>&1; echo $$? > output$$seed.status ) & \
+	done; wait; \
+	for seed in $(SEEDS); do \
+	  echo "seed $$seed: $$(grep 'Max frequency' output$$seed.log | tail -n 2 | sed 's/Info: //' | tr -s ' ' | tr '\n' ' ')"; \
+	  [ "$$(cat output$$seed.status)" = 0 ] || status=1; done; \
+	grep -E '^Info:[[:space:]]+(TRELLIS_(COMB|FF|RAMW)|DP16KD):' output$(firstword $(SEEDS)).log | sed -E 's/Info:[[:space:]]+/  /'; \
+	exit $$status
 
-$(OOC)/%.json: $(UNIT_SOURCES)
+# area against the budget of 2,500 LUTs and 8 block RAMs, after packing
+area: $(OOC)/listmode_output.json
+	@nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json $(OOC)/listmode_output.json \
+	  --pack-only --log $(OOC)/pack.log > /dev/null 2>&1 || { echo "pack failed"; exit 1; }
+	@comb=$$(sed -nE 's/^Info:[[:space:]]+TRELLIS_COMB:[[:space:]]+([0-9]+)\/.*/\1/p' $(OOC)/pack.log); \
+	ebr=$$(sed -nE 's/^Info:[[:space:]]+DP16KD:[[:space:]]+([0-9]+)\/.*/\1/p' $(OOC)/pack.log); \
+	echo "list-mode output: $$comb LUT4 (TRELLIS_COMB), $$ebr EBR"; \
+	[ -n "$$comb" ] && [ -n "$$ebr" ] && [ $$comb -le 2500 ] && [ $$ebr -le 8 ]
+
+$(OOC)/listmode_output.json: $(UNIT_SOURCES)
 	@mkdir -p $(OOC)
-	yosys -q -l $(OOC)/synth_$*.log -p "read_slang $(UNIT_SOURCES) --top $*; synth_ecp5 -nowidelut -top $* -json $@"
+	yosys -q -l $(OOC)/synth.log -p "read_slang $(UNIT_SOURCES) --top listmode_output; \
+	  synth_ecp5 -nowidelut -top listmode_output -json $@"
 
-.PHONY: timing
+.PHONY: timing area

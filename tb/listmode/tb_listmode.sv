@@ -78,21 +78,21 @@ module tb_listmode;
       end
     end
 
-  // the serializer precodes the CRC bytes a cycle after the CRC register changes, which
-  // holds only while characters move at most every other cycle
-  for (genvar index = 0; index < LANES; index++) begin : crc_timing
-    logic taken_before = 1'b0;
-    always @(posedge lane_clock) begin
-      if (!reset_lane && dut.lanes[index].serializer.precode_take
-          && dut.lanes[index].serializer.byte_valid
-          && dut.lanes[index].serializer.byte_kind == 2'd2 && taken_before) begin
-        $display("lane %0d: CRC byte precoded one cycle after the CRC changed", index);
-        errors++;
-      end
-      taken_before = !reset_lane && dut.lanes[index].serializer.precode_take
-                     && dut.lanes[index].serializer.byte_valid;
+  // the shared read port of the lane crossing loads a lane's output register only when it is
+  // empty or being taken, and the framer never writes a lane that is not ready
+  always @(posedge lane_clock)
+    if (!reset_lane && dut.crossing.fetched
+        && dut.crossing.read_valid[dut.crossing.fetched_lane]
+        && !dut.crossing.read_ready[dut.crossing.fetched_lane]) begin
+      $display("lane crossing: word loaded over an untaken word on lane %0d", dut.crossing.fetched_lane);
+      errors++;
     end
-  end
+
+  always @(posedge core_clock)
+    if (|(dut.lane_valid & ~dut.lane_ready) && dut.framer.lane_accept) begin
+      $display("framer: lane word taken without ready");
+      errors++;
+    end
 
   // stimulus bundles, one per core cycle, and the reference packets
   typedef struct packed {
@@ -103,6 +103,7 @@ module tb_listmode;
   } bundle_t;
 
   typedef struct packed {
+    logic [2:0]   epoch;
     logic         good;
     logic [1:0]   lane;
     logic [4:0]   count;
@@ -113,7 +114,6 @@ module tb_listmode;
   bundle_t bundles [$];
   packet_t expected [$];
   int      closed_at [$];
-  int      packets_before = 0;
   longint  drive_start;
   longint  worst_latency;
 
@@ -136,7 +136,6 @@ module tb_listmode;
           first = b.prompt.coarse_time;
           packet = '0;
           packet.good = 1'b1;
-          packet.lane = 2'(packets_before + expected.size());
           packet.coarse = first;
         end
         packet.events[40 * packet.count +: 40] = b.prompt.event_bits;
@@ -221,6 +220,8 @@ module tb_listmode;
   endtask
 
   // compares what the receiver has against the reference, waiting up to timeout_ns
+  logic [2:0] run_epoch;
+
   task automatic collect(string name, int timeout_ns);
     int waited;
     int compared;
@@ -233,6 +234,14 @@ module tb_listmode;
         latency = receiver.next_time() - drive_start - 2 * CORE_HALF_PS * longint'(closed_at[compared]);
         if (latency > worst_latency) worst_latency = latency;
         got = receiver.next_packet();
+        if (compared == 0) run_epoch = got.epoch;
+        if (got.epoch != run_epoch) begin
+          if (errors < 6) $display("%s: packet %0d of epoch %0d in a run of epoch %0d", name, compared,
+                                   got.epoch, run_epoch);
+          errors++;
+        end
+        got.epoch = expected[compared].epoch;
+        got.lane = expected[compared].lane;
         if (got != expected[compared]) begin
           if (errors < 6)
             $display("%s: packet %0d on lane %0d: good %0d count %0d time %h, expected count %0d time %h",
@@ -250,7 +259,6 @@ module tb_listmode;
       $display("%s: %0d of %0d packets arrived", name, compared, expected.size());
       errors++;
     end
-    packets_before += compared;
     #20000;
     if (receiver.available() != 0) begin
       $display("%s: %0d packets more than expected", name, receiver.available());
@@ -352,6 +360,93 @@ module tb_listmode;
       errors++;
     end
     verdict("8b/10b code groups and CRC-16");
+  endtask
+
+  task automatic drive_now();
+    drive_start = longint'($time) + CORE_HALF_PS;
+    foreach (bundles[index]) begin
+      if (index != 0) @(negedge core_clock);
+      prompt_valid = bundles[index].prompt_valid;
+      prompt = bundles[index].prompt;
+      passed_valid = bundles[index].passed_valid;
+      passed_coarse = bundles[index].passed_coarse;
+    end
+    @(negedge core_clock);
+    prompt_valid = 1'b0;
+    passed_valid = 1'b0;
+  endtask
+
+  task automatic check_epochs(string name, int changes);
+    if (receiver.epoch_errors != 0 || receiver.epoch_changes != changes) begin
+      $display("%s: %0d epoch errors, %0d epoch changes, expected %0d", name, receiver.epoch_errors,
+               receiver.epoch_changes, changes);
+      errors++;
+    end
+    receiver.clear_counts();
+  endtask
+
+  // Across a reset the receiver's order must keep every event in the order it was driven:
+  // the survivors of the old epoch, then the new epoch without a gap up to the last prompt.
+  task automatic check_across_reset(string name);
+    int         position [logic [39:0]];
+    int         prompts;
+    int         last;
+    int         events;
+    int         first_new;
+    logic [2:0] old_epoch;
+    prompts = 0;
+    foreach (bundles[index])
+      if (bundles[index].prompt_valid) position[bundles[index].prompt.event_bits] = prompts++;
+    last = -1;
+    events = 0;
+    first_new = -1;
+    void'(receiver.available());
+    old_epoch = receiver.ordered.size() != 0 ? receiver.ordered[0].epoch : 3'd0;
+    while (receiver.available() != 0) begin
+      packet_t got;
+      bit      new_epoch;
+      got = receiver.next_packet();
+      if (!got.good) continue;
+      new_epoch = got.epoch != old_epoch;
+      for (int e = 0; e < int'(got.count); e++) begin
+        logic [39:0] bits;
+        int          at;
+        bits = got.events[40 * e +: 40];
+        at = position.exists(bits) ? position[bits] : -1;
+        if (new_epoch && first_new < 0) first_new = at;
+        if (at <= last || (new_epoch && at != first_new && at != last + 1)) begin
+          if (errors < 6) $display("%s: event %0d is prompt %0d after prompt %0d (epoch %0d, lane %0d)", name,
+                                   events, at, last, got.epoch, got.lane);
+          errors++;
+        end
+        if (at > last) last = at;
+        events++;
+      end
+    end
+    if (first_new < 0 || receiver.epoch_changes == 0 || receiver.epoch_errors != 0) begin
+      $display("%s: new epoch from prompt %0d, %0d epoch changes, %0d epoch errors", name, first_new,
+               receiver.epoch_changes, receiver.epoch_errors);
+      errors++;
+    end
+    if (last != prompts - 1) begin
+      $display("%s: the last event received is prompt %0d of %0d", name, last, prompts);
+      errors++;
+    end
+    $display("%s: %0d events of %0d prompts received, the new epoch from prompt %0d, %0d lane slots lost",
+             name, events, prompts, first_new, receiver.skipped_slots);
+  endtask
+
+  // with no reference to the framer's state, the next run must come out whole and in order
+  task automatic after_reset_run(string name);
+    start_run();
+    generate_bundles(3000, 300, 1000, 10);
+    close_last();
+    reference(bundles);
+    drive();
+    collect(name, 5000);
+    check_clean_line(name);
+    check_no_drops(name);
+    check_epochs(name, 0);
   endtask
 
   int seed;
@@ -538,7 +633,8 @@ module tb_listmode;
       verdict("overload counts drops and saturates the lanes");
     end
 
-    // core reset in mid-traffic: the framer restarts at lane 0 and cut packets are dropped
+    // core reset in mid-traffic: the packets cut are dropped, the rotation restarts at lane 0
+    // in a new epoch, and the receiver restores the order on its own
     begin
       logic [31:0] underruns;
       start_run();
@@ -557,21 +653,33 @@ module tb_listmode;
       reg_read(20'h07006, underruns);
       $display("core reset: %0d packets cut, underrun flags %b", receiver.framing_errors, underruns[3:0]);
       if (receiver.crc_errors != 0 || receiver.code_errors != 0 || receiver.disparity_errors != 0) errors++;
-      receiver.restart(int'(dut.framer.lane));
+      check_across_reset("core reset");
       receiver.clear_counts();
-      packets_before = int'(dut.framer.lane);
+      after_reset_run("after core reset");
+      verdict("core reset in mid-traffic");
+
+      // a prompt in the first cycle after the reset ends
       start_run();
-      generate_bundles(3000, 300, 1000, 10);
+      generate_bundles(600, 300, 1000, 10);
+      bundles[0].prompt_valid = 1'b1;
+      bundles[0].passed_valid = 1'b1;
+      bundles[0].prompt.coarse_time = bundles[0].passed_coarse;
       close_last();
       reference(bundles);
-      drive();
-      collect("after core reset", 5000);
-      check_clean_line("after core reset");
-      check_no_drops("after core reset");
-      verdict("core reset in mid-traffic");
+      @(negedge core_clock);
+      reset_core = 1'b1;
+      repeat (16) @(negedge core_clock);
+      reset_core = 1'b0;
+      drive_now();
+      collect("first cycle after core reset", 5000);
+      check_clean_line("first cycle after core reset");
+      check_no_drops("first cycle after core reset");
+      check_epochs("first cycle after core reset", 1);
+      verdict("prompt in the first cycle after a core reset");
     end
 
-    // lane reset in mid-traffic: the lanes restart from idle and the rotation goes on
+    // lane reset in mid-traffic: the lanes restart from idle, the framer drops the rest of the
+    // packet it was handing over and restarts the rotation in a new epoch
     begin
       start_run();
       generate_rate(4000, 40);
@@ -582,7 +690,7 @@ module tb_listmode;
           repeat (2500) @(negedge core_clock);
           @(negedge lane_clock);
           reset_lane = 1'b1;
-          repeat (8) @(negedge lane_clock);
+          repeat (16) @(negedge lane_clock);
           reset_lane = 1'b0;
         end
       join
@@ -590,18 +698,60 @@ module tb_listmode;
       $display("lane reset: %0d packets cut, %0d code errors while the lanes restarted",
                receiver.framing_errors, receiver.code_errors);
       if (receiver.crc_errors != 0) errors++;
-      receiver.restart(int'(dut.framer.lane));
+      check_across_reset("lane reset");
       receiver.clear_counts();
-      packets_before = int'(dut.framer.lane);
+      after_reset_run("after lane reset");
+      verdict("lane reset in mid-traffic");
+
+      // packets waiting in the queue when the lane reset ends
       start_run();
-      generate_bundles(3000, 300, 1000, 10);
+      generate_rate(900, 40);
       close_last();
       reference(bundles);
-      drive();
-      collect("after lane reset", 5000);
-      check_clean_line("after lane reset");
-      check_no_drops("after lane reset");
-      verdict("lane reset in mid-traffic");
+      @(negedge lane_clock);
+      reset_lane = 1'b1;
+      fork
+        drive();
+        begin
+          repeat (300) @(negedge lane_clock);
+          reset_lane = 1'b0;
+          // the line is low during the reset, which the receiver counts as code errors
+          #100ns;
+          receiver.clear_counts();
+        end
+      join
+      collect("queue waiting for a lane reset", 8000);
+      check_clean_line("queue waiting for a lane reset");
+      check_no_drops("queue waiting for a lane reset");
+      check_epochs("queue waiting for a lane reset", 1);
+      verdict("packets queued through a lane reset");
+
+      // both resets overlapping, and a second core reset before the new epoch has sent a packet
+      start_run();
+      generate_rate(3000, 40);
+      close_last();
+      fork
+        drive();
+        begin
+          repeat (1500) @(negedge core_clock);
+          reset_lane = 1'b1;
+          repeat (4) @(negedge core_clock);
+          reset_core = 1'b1;
+          repeat (20) @(negedge core_clock);
+          reset_lane = 1'b0;
+          repeat (10) @(negedge core_clock);
+          reset_core = 1'b0;
+          repeat (20) @(negedge core_clock);
+          reset_core = 1'b1;
+          repeat (16) @(negedge core_clock);
+          reset_core = 1'b0;
+        end
+      join
+      #40us;
+      check_across_reset("overlapping resets");
+      receiver.clear_counts();
+      after_reset_run("after overlapping resets");
+      verdict("overlapping core and lane resets");
     end
 
     $display("%0d passed, %0d failed", passed_count, failed_count);
