@@ -29,7 +29,6 @@ rtl/cond/conditioning.sv
 rtl/cond/conditioning_array.sv
 rtl/monitor/monitors.sv
 rtl/merge/merge_node.sv
-rtl/merge/merge_front.sv
 rtl/merge/merge_lag.sv
 rtl/merge/merge_lane.sv
 rtl/merge/merge_books.sv

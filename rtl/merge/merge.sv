@@ -1,10 +1,7 @@
 module merge
   import pet_pkg::*, merge_pkg::*;
 #(
-  parameter int LANES = MODULES,
-  // a rejoining lane compares with the front only once every key that entered before it
-  // joined has reached the front, which takes up to LANES / 2 + 3 cycles; two to spare
-  parameter int GUARD = LANES / 2 + 5
+  parameter int LANES = MODULES
 ) (
   input  logic                      clock,
   input  logic                      reset,
@@ -38,57 +35,53 @@ module merge
 
   // heap-numbered tree: node n takes 2n and 2n+1, lane l sits at LANES + l, the root is 1
   logic       valid [2*LANES];
+  logic       empty [2*LANES];
   tree_item_t node_item [2*LANES];
-  view_t      view [2*LANES];
   logic       pop [2*LANES];
   logic       push [LANES];
   tree_item_t push_item [LANES];
 
   logic        front_valid;
-  logic [31:0] front_stamp;
-  logic [3:0]  front_module;
-  logic        front_busy;
   logic        boundary_valid;
-  logic [23:0] boundary_coarse;
+  logic [31:0] boundary;
+  logic        late_hold;
   logic [18:0] lag_limit;
   logic        events_idle;
   logic        unset;
 
   logic [LANES-1:0] late;
+  logic [LANES-1:0] cut_request;
   logic [LANES-1:0] live;
   logic [LANES-1:0] in_tree;
   logic [LANES-1:0] seed_request;
   logic [LANES-1:0] seed_grant;
   logic [LANES-1:0] joining;
+  logic [LANES-1:0] rejoin_lost;
+  logic [LANES-1:0] complete;
+  logic             marker_pending [LANES];
   logic [LANES-1:0] event_valid;
-  event_type_e      event_type [LANES];
-  logic [LANES-1:0] event_seed;
-  logic [1:0]       event_cause [LANES];
+  logic [2:0]       event_code [LANES];
   logic [31:0]      event_stamp [LANES];
-  logic [LANES-1:0] event_before;
   logic [LANES-1:0] event_taken;
-  logic [LANES-1:0] late_drop;
-  logic [LANES-1:0] late_drop_next;
   logic [LANES-1:0] dead_drop;
 
   // lanes
   for (genvar l = 0; l < LANES; l++) begin : lanes
-    merge_lane #(.MODULE_ID(4'(l)), .GUARD(GUARD)) lane (
+    merge_lane #(.MODULE_ID(4'(l))) lane (
       .clock, .reset,
       .in_valid(item_valid[l]), .in_ready(item_ready[l]), .in_item(item[l]),
-      .late(late[l]),
-      .front_valid(front_valid && !unset), .front_stamp, .front_module,
-      .boundary_valid, .boundary_coarse,
+      .late(late[l]), .cut_request(cut_request[l]),
+      .front_valid(front_valid && !unset),
       .seed_allowed(events_idle),
-      .seed_request(seed_request[l]), .seed_grant(seed_grant[l]),
-      .head_valid(valid[LANES + l]), .head_item(node_item[LANES + l]), .head_view(view[LANES + l]),
+      .seed_request(seed_request[l]), .seed_grant(seed_grant[l]), .complete(complete[l]),
+      .marker_in_flight(marker_pending[l]),
+      .head_valid(valid[LANES + l]), .head_empty(empty[LANES + l]), .head_item(node_item[LANES + l]),
       .head_pop(pop[LANES + l]),
-      .in_tree(in_tree[l]), .live(live[l]), .joining(joining[l]),
-      .event_valid(event_valid[l]), .event_type(event_type[l]), .event_seed(event_seed[l]),
-      .event_cause(event_cause[l]), .event_stamp(event_stamp[l]), .event_before(event_before[l]),
-      .event_taken(event_taken[l]),
-      .late_drop(late_drop[l]), .late_drop_next(late_drop_next[l]), .dead_drop(dead_drop[l])
+      .in_tree(in_tree[l]), .live(live[l]), .joining(joining[l]), .rejoin_lost(rejoin_lost[l]),
+      .event_valid(event_valid[l]), .event_code(event_code[l]), .event_taken(event_taken[l]),
+      .dead_drop(dead_drop[l])
     );
+    assign event_stamp[l] = node_item[LANES + l].stamp;
   end
 
   assign lane_in_merge = in_tree;
@@ -98,25 +91,17 @@ module merge
   for (genvar n = 1; n < LANES; n++) begin : nodes
     merge_node #(.DEPTH(n < LANES / 4 ? 2 : 1), .FIRST_LEVEL(n >= LANES / 2)) node (
       .clock, .reset,
-      .a_valid(valid[2*n]), .a_item(node_item[2*n]), .a_view(view[2*n]), .a_pop(pop[2*n]),
-      .b_valid(valid[2*n+1]), .b_item(node_item[2*n+1]), .b_view(view[2*n+1]), .b_pop(pop[2*n+1]),
-      .out_valid(valid[n]), .out_item(node_item[n]), .out_view(view[n]), .out_pop(pop[n]),
+      .a_valid(valid[2*n]), .a_empty(empty[2*n]), .a_item(node_item[2*n]), .a_pop(pop[2*n]),
+      .b_valid(valid[2*n+1]), .b_empty(empty[2*n+1]), .b_item(node_item[2*n+1]), .b_pop(pop[2*n+1]),
+      .out_valid(valid[n]), .out_empty(empty[n]), .out_item(node_item[n]), .out_pop(pop[n]),
       .push(push[n]), .push_item(push_item[n])
     );
   end
 
-  // front over the keys that enter the first level
-  logic [ENTRIES-1:0] entry_valid;
-  view_t              entry_view [ENTRIES];
-  logic               tree_empty;
-  logic               seed;
-  logic [3:0]         seed_module;
+  logic tree_empty;
+  logic seed;
 
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      entry_valid[i] = push[ENTRIES + i];
-      entry_view[i] = item_view(push_item[ENTRIES + i]);
-    end
     tree_empty = 1'b1;
     for (int n = 1; n < LANES; n++)
       tree_empty = tree_empty && !valid[n];
@@ -128,81 +113,141 @@ module merge
   always_ff @(posedge clock)
     seed_grant <= reset ? '0 : seed_request & (~seed_request + 1'b1);
 
-  // with no lane in the tree and the tree drained the front is unset; unset any earlier,
+  // With no lane in the tree and the tree drained the merge is unset; unset any earlier,
   // a lane could seed it behind items still in the tree. The decision is registered, and
   // no lane joins in the cycle it takes effect.
-  always_ff @(posedge clock)
-    unset <= !reset && !unset && front_valid && in_tree == '0 && joining == '0 && tree_empty && !front_busy;
-
-  // the seed's value is taken in the cycle of the grant and reaches the front two cycles
-  // later, long before anything compares with it
-  localparam int GROUPS = LANES / 4;
-  logic        seed_step;
-  logic        seed_taken;
-  logic [55:0] seed_group [GROUPS];
-  logic [55:0] seed_value;
-  logic [31:0] seed_stamp_held;
-  logic [23:0] seed_epoch_held;
-  logic [3:0]  seed_module_held;
-
   always_ff @(posedge clock) begin
-    seed_step <= seed && !reset;
-    seed_taken <= seed_step && !reset;
-    for (int g = 0; g < GROUPS; g++) begin
-      seed_group[g] <= '0;
-      for (int l = 4 * g; l < 4 * g + 4; l++)
-        if (seed_grant[l])
-          seed_group[g] <= {node_item[LANES + l].payload, node_item[LANES + l].stamp};
-    end
+    unset <= !reset && !unset && front_valid && in_tree == '0 && joining == '0 && tree_empty;
     if (seed)
-      seed_module_held <= seed_module;
-    if (seed_step)
-      {seed_epoch_held, seed_stamp_held} <= seed_value;
+      front_valid <= 1'b1;
+    else if (unset)
+      front_valid <= 1'b0;
+    if (reset)
+      front_valid <= 1'b0;
   end
-
-  always_comb begin
-    seed_value = '0;
-    for (int g = 0; g < GROUPS; g++)
-      seed_value = seed_value | seed_group[g];
-    seed_module = '0;
-    for (int l = 0; l < LANES; l++)
-      if (seed_grant[l])
-        seed_module = 4'(l);
-  end
-
-  merge_front #(.ENTRIES(ENTRIES)) front (
-    .clock, .reset,
-    .entry_valid, .entry_view,
-    .seed, .seed_taken, .seed_stamp(seed_stamp_held), .seed_module(seed_module_held),
-    .unset,
-    .front_valid, .front_stamp, .front_module, .busy(front_busy)
-  );
 
   merge_lag #(.LANES(LANES)) lag (
     .clock, .reset,
     .rx_valid, .rx_newest, .live, .lag_limit,
-    .late
+    .late, .cut_request
   );
 
-  // root output, with the coarse time of the newest marker that has left the root
-  logic        out_accept;
+  // The root emits in key order. A rejoining lane's item that would leave behind the
+  // last key emitted is dropped, a single counted as late; its first item that does not
+  // completes the rejoin. A lane's state here follows its own items through the tree:
+  // the join marker starts the rejoin, and a loss before completion abandons it.
+  typedef enum logic [1:0] {
+    ROOT_DONE      = 2'd0,
+    ROOT_REJOINING = 2'd1,
+    ROOT_ABANDONED = 2'd2
+  } root_state_e;
+
+  root_state_e root_state [LANES];
+  logic        abandon_pending [LANES];
+
   tree_item_t  root;
+  root_state_e root_lane_state;
+  logic        last_valid;
+  logic [31:0] last_stamp;
+  logic [3:0]  last_module;
+  logic        behind_last;
+  logic        drop;
+  logic        completes;
+  logic        blocked;
+  logic        emit;
+  logic        out_accept;
+  logic        complete_valid;
+  logic [3:0]  complete_lane;
+  logic [31:0] complete_stamp;
+  logic        complete_taken;
+  logic        late_step;
+  logic [3:0]  late_lane;
+  logic        late_side;
+
+  assign root = node_item[1];
+  assign root_lane_state = root.first ? (abandon_pending[root.module_id] ? ROOT_ABANDONED : ROOT_REJOINING)
+                                      : root_state[root.module_id];
+  assign behind_last = last_valid && key_older(root.stamp, root.module_id, last_stamp, last_module);
+  assign drop = root.rejoining && (root_lane_state == ROOT_ABANDONED
+                                   || (root_lane_state == ROOT_REJOINING && behind_last));
+  assign completes = root.rejoining && root_lane_state == ROOT_REJOINING && !behind_last;
+
+  // a complete waits until the books have taken the one before, and a late single waits
+  // while a close moves the late banks; both from registers, to keep the pop short
+  assign blocked = (completes && complete_valid) || (drop && root.kind == ITEM_SINGLE && late_hold);
+  assign out_accept = !merged_valid || merged_ready;
+  assign pop[1] = valid[1] && !blocked && (drop || out_accept);
+  assign emit = pop[1] && !drop;
+
+  logic       complete_step;
+  logic [3:0] completed_lane;
+
+  for (genvar l = 0; l < LANES; l++) begin : completes_to_lanes
+    assign complete[l] = complete_step && completed_lane == 4'(l);
+  end
+
+  always_ff @(posedge clock) begin
+    complete_step <= pop[1] && completes;
+    completed_lane <= root.module_id;
+    late_step <= pop[1] && drop && root.kind == ITEM_SINGLE;
+    late_lane <= root.module_id;
+    late_side <= boundary_valid && !key_older(root.stamp, root.module_id, boundary, 4'd0);
+    if (complete_taken)
+      complete_valid <= 1'b0;
+    if (pop[1] && completes) begin
+      complete_valid <= 1'b1;
+      complete_lane <= root.module_id;
+      complete_stamp <= root.stamp;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      automatic root_state_e next_state = root_state[l];
+      automatic logic        next_marker = marker_pending[l];
+      automatic logic        next_abandon = abandon_pending[l];
+      if (pop[1] && root.rejoining && root.module_id == 4'(l)) begin
+        next_state = completes ? ROOT_DONE : root_lane_state;
+        if (root.first) begin
+          next_marker = 1'b0;
+          next_abandon = 1'b0;
+        end
+      end
+      if (rejoin_lost[l]) begin
+        if (next_marker)
+          next_abandon = 1'b1;
+        else if (next_state == ROOT_REJOINING)
+          next_state = ROOT_ABANDONED;
+      end
+      if (joining[l])
+        next_marker = 1'b1;
+      root_state[l] <= next_state;
+      marker_pending[l] <= next_marker;
+      abandon_pending[l] <= next_abandon;
+    end
+    if (reset) begin
+      complete_valid <= 1'b0;
+      complete_step <= 1'b0;
+      late_step <= 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        root_state[l] <= ROOT_DONE;
+        marker_pending[l] <= 1'b0;
+        abandon_pending[l] <= 1'b0;
+      end
+    end
+  end
+
+  // output, with the coarse time of the newest marker that has left the root, dropped
+  // or not; a seed starts a segment whose first item out is a marker
   logic        epoch_valid;
   logic [23:0] epoch_hi;
   logic [23:0] epoch_lo;
   logic [23:0] root_hi;
   logic        flush_next;
-  logic [31:0] last_stamp;
 
-  assign root = node_item[1];
-  assign out_accept = !merged_valid || merged_ready;
-  assign pop[1] = valid[1] && out_accept;
   assign root_hi = root.kind == ITEM_MARKER ? root.payload
                  : epoch_hi + 24'(root.stamp[31:8] < epoch_lo);
 
   always_ff @(posedge clock) begin
     if (out_accept) begin
-      merged_valid <= valid[1];
+      merged_valid <= emit;
       merged_flush <= flush_next;
       merged.single <= root.kind == ITEM_SINGLE;
       merged.module_id <= root.module_id;
@@ -211,41 +256,40 @@ module merge
       merged.energy <= root.kind == ITEM_SINGLE ? root.payload[9:0] : 10'd0;
       merged.coarse_hi <= root_hi;
     end
-    if (pop[1]) begin
+    if (emit) begin
       flush_next <= 1'b0;
+      last_valid <= 1'b1;
       last_stamp <= root.stamp;
+      last_module <= root.module_id;
     end
-
-    // the tree is empty at a seed: its marker is the first item out and the reference
-    // until it leaves the root
-    if (seed)
-      flush_next <= 1'b1;
-    if (seed_taken) begin
-      epoch_valid <= 1'b1;
-      epoch_hi <= seed_epoch_held;
-      epoch_lo <= seed_stamp_held[31:8];
-    end else if (pop[1] && root.kind == ITEM_MARKER) begin
+    if (pop[1] && root.kind == ITEM_MARKER) begin
       epoch_valid <= 1'b1;
       epoch_hi <= root.payload;
       epoch_lo <= root.stamp[31:8];
+    end
+    if (seed) begin
+      flush_next <= 1'b1;
+      epoch_valid <= 1'b0;
+      last_valid <= 1'b0;
     end
     if (reset) begin
       merged_valid <= 1'b0;
       flush_next <= 1'b0;
       epoch_valid <= 1'b0;
+      last_valid <= 1'b0;
     end
   end
 
   merge_books #(.LANES(LANES)) books (
     .clock, .reset, .board_reset, .frame_bus,
-    .event_valid, .event_type, .event_seed, .event_cause, .event_stamp, .event_before,
-    .event_taken,
+    .event_valid, .event_code, .event_stamp, .event_taken,
+    .complete_valid, .complete_lane, .complete_stamp, .complete_taken,
+    .late_step, .late_lane, .late_side, .late_hold, .dead_drop,
     .flush_request(unset), .flush_stamp(last_stamp), .idle(events_idle),
     .reference_valid(epoch_valid), .reference_hi(epoch_hi), .reference_lo(epoch_lo),
     .out_fire(merged_valid && merged_ready), .out_stamp(merged.stamp), .out_hi(merged.coarse_hi),
-    .late_drop, .late_drop_next, .dead_drop,
     .lane_live(live), .front_valid,
-    .boundary_valid, .boundary_coarse_low(boundary_coarse), .lag_limit, .frame_closed,
+    .boundary_valid, .boundary, .lag_limit, .frame_closed,
     .reg_valid, .reg_write, .reg_address, .reg_wdata, .reg_ready, .reg_rdata
   );
 

@@ -2,7 +2,6 @@ module merge_books
   import pet_pkg::*, merge_pkg::*;
 #(
   parameter int LANES = MODULES,
-  parameter int LOG_DEPTH = 256,
   // a frame is closed once the output has passed its boundary by this many ticks
   parameter int HOLD_TICKS = 2048
 ) (
@@ -12,12 +11,20 @@ module merge_books
   input  frame_bus_t                frame_bus,
 
   input  logic [LANES-1:0]          event_valid,
-  input  event_type_e               event_type [LANES],
-  input  logic [LANES-1:0]          event_seed,
-  input  logic [1:0]                event_cause [LANES],
+  input  logic [2:0]                event_code [LANES],
   input  logic [31:0]               event_stamp [LANES],
-  input  logic [LANES-1:0]          event_before,
   output logic [LANES-1:0]          event_taken,
+
+  input  logic                      complete_valid,
+  input  logic [3:0]                complete_lane,
+  input  logic [31:0]               complete_stamp,
+  output logic                      complete_taken,
+
+  input  logic                      late_step,
+  input  logic [3:0]                late_lane,
+  input  logic                      late_side,
+  output logic                      late_hold,
+  input  logic [LANES-1:0]          dead_drop,
 
   input  logic                      flush_request,
   input  logic [31:0]               flush_stamp,
@@ -31,14 +38,10 @@ module merge_books
   input  logic [31:0]               out_stamp,
   input  logic [23:0]               out_hi,
 
-  input  logic [LANES-1:0]          late_drop,
-  input  logic [LANES-1:0]          late_drop_next,
-  input  logic [LANES-1:0]          dead_drop,
-
   input  logic [LANES-1:0]          lane_live,
   input  logic                      front_valid,
   output logic                      boundary_valid,
-  output logic [23:0]               boundary_coarse_low,
+  output logic [31:0]               boundary,
   output logic [18:0]               lag_limit,
   output logic                      frame_closed,
 
@@ -51,181 +54,42 @@ module merge_books
 );
 
   localparam int LANE_BITS = $clog2(LANES);
-  localparam int LOG_BITS = $clog2(LOG_DEPTH);
-  localparam int QUEUE = 8;
+  localparam int LOG_BITS = 8;
   localparam logic [18:0] LAG_LIMIT_DEFAULT = 19'd320000;
   localparam logic [18:0] LAG_LIMIT_MAX = 19'd384000;
 
   // coarse_hi of a time near the reference marker, which may lie on either side of it
   function automatic logic [23:0] extend_hi(input logic [23:0] coarse, input logic [23:0] hi,
                                             input logic [23:0] lo);
-    logic [23:0] difference;
+    logic [24:0] difference;
     logic        wrapped;
-    difference = coarse - lo;
-    wrapped = coarse < lo;
-    if (!difference[23] && wrapped)
-      return hi + 24'd1;
-    if (difference[23] && !wrapped)
-      return hi - 24'd1;
-    return hi;
+    logic        behind;
+    difference = {1'b0, coarse} - {1'b0, lo};
+    wrapped = difference[24];
+    behind = difference[23];
+    return hi + {{23{behind && !wrapped}}, behind != wrapped};
   endfunction
-
-  // event arbiter: one lane looked at per cycle, the flush only once every lane event is
-  // out; events are rare and may wait a round
-  logic [LANE_BITS-1:0] grant_lane;
-  logic                 flush_pending;
-  logic [31:0]          flush_pending_stamp;
-  logic                 segment_active;
-  logic                 reset_seen;
-  logic [31:0]          last_out_stamp;
-  logic                 queue_room;
-  logic                 take;
-  logic                 take_flush;
-
-  // one event per cycle into the stage; a seed is logged as join and complete
-  logic                 stage_valid;
-  logic                 stage_second;
-  event_type_e          stage_type;
-  logic                 stage_seed;
-  logic [LANE_BITS-1:0] stage_lane;
-  logic [1:0]           stage_cause;
-  logic [31:0]          stage_stamp;
-  logic                 fetch_valid;
-  logic [LANE_BITS-1:0] fetch_lane;
-  logic                 stamp_valid;
-  logic [LANE_BITS-1:0] stamp_lane;
-  logic                 fetched_valid;
-  logic [31:0]          fetched_stamp;
-  logic                 fetched_before;
-
-  // the books may be busy with a close or a clear, so the queue holds the arbiter back
-  logic arbiter_busy;
-  assign arbiter_busy = stage_valid || fetch_valid || stamp_valid || fetched_valid;
-  assign take = !arbiter_busy && queue_room && event_valid[grant_lane];
-  assign take_flush = !arbiter_busy && queue_room && event_valid == '0 && flush_pending;
-  always_comb begin
-    event_taken = '0;
-    event_taken[grant_lane] = take;
-  end
-  always_ff @(posedge clock)
-    idle <= !take && !arbiter_busy && event_valid == '0 && !flush_pending && !flush_request;
-
-  // the granted lane's words are read in the next cycle and its time in the one after;
-  // they hold still until then, because a lane raises no event in the cycle it is taken
-  // and registers its event time
-  always_ff @(posedge clock) begin
-    fetch_valid <= take;
-    fetch_lane <= grant_lane;
-    if (!take)
-      grant_lane <= grant_lane + 1'b1;
-
-    if (stage_valid) begin
-      if (stage_seed && !stage_second)
-        stage_second <= 1'b1;
-      else
-        stage_valid <= 1'b0;
-    end
-    stamp_valid <= fetch_valid;
-    stamp_lane <= fetch_lane;
-    fetched_valid <= stamp_valid;
-    fetched_stamp <= event_stamp[stamp_lane];
-    fetched_before <= event_before[stamp_lane];
-    if (fetch_valid) begin
-      stage_type <= event_type[fetch_lane];
-      stage_seed <= event_seed[fetch_lane];
-      stage_lane <= fetch_lane;
-      stage_cause <= event_cause[fetch_lane];
-      if (event_seed[fetch_lane])
-        segment_active <= 1'b1;
-    end
-    if (fetched_valid) begin
-      stage_valid <= 1'b1;
-      stage_second <= 1'b0;
-      stage_stamp <= fetched_stamp - 32'(fetched_before);
-    end else if (take_flush) begin
-      stage_valid <= 1'b1;
-      stage_second <= 1'b0;
-      stage_type <= EVENT_FLUSH;
-      stage_seed <= 1'b0;
-      stage_lane <= '0;
-      stage_cause <= '0;
-      stage_stamp <= flush_pending_stamp;
-      flush_pending <= 1'b0;
-    end
-
-    // a core reset empties the merge like a full outage
-    if (flush_request || (reset && !reset_seen && segment_active)) begin
-      flush_pending <= 1'b1;
-      flush_pending_stamp <= flush_request ? flush_stamp : last_out_stamp;
-      segment_active <= 1'b0;
-    end
-    reset_seen <= reset;
-    if (out_fire)
-      last_out_stamp <= out_stamp;
-
-    if (board_reset) begin
-      stage_valid <= 1'b0;
-      fetch_valid <= 1'b0;
-      stamp_valid <= 1'b0;
-      fetched_valid <= 1'b0;
-      flush_pending <= 1'b0;
-      segment_active <= 1'b0;
-      grant_lane <= '0;
-    end
-  end
-
-  logic [23:0] stage_hi;
-  logic [1:0]  stage_logged;
-  assign stage_hi = extend_hi(stage_stamp[31:8], reference_hi, reference_lo);
-  assign stage_logged = stage_seed && stage_second ? EVENT_COMPLETE : stage_type;
-
-  // lane event log
-  logic [63:0]       log_memory [LOG_DEPTH];
-  logic [LOG_BITS:0] log_write_pointer;
-  logic [LOG_BITS:0] log_read_pointer;
-  logic [LOG_BITS:0] log_count;
-  logic [63:0]       log_head;
-  logic              log_pop;
-  logic [31:0]       events_lost;
-
-  assign log_count = log_write_pointer - log_read_pointer;
-
-  always_ff @(posedge clock) begin
-    if (stage_valid && log_count != (LOG_BITS+1)'(LOG_DEPTH)) begin
-      log_memory[log_write_pointer[LOG_BITS-1:0]] <= {stage_logged, 4'(stage_lane), stage_cause, stage_hi,
-                                                      stage_stamp};
-      log_write_pointer <= log_write_pointer + 1'b1;
-    end else if (stage_valid) begin
-      events_lost <= events_lost + 1'b1;
-    end
-    log_head <= log_memory[log_read_pointer[LOG_BITS-1:0]];
-    if (log_pop && log_count != '0)
-      log_read_pointer <= log_read_pointer + 1'b1;
-    if (board_reset) begin
-      log_write_pointer <= '0;
-      log_read_pointer <= '0;
-      events_lost <= '0;
-    end
-  end
 
   // pending frame boundary, taken from the frame bus as it is committed
   logic        armed_seen;
   logic [31:0] armed_boundary;
-  logic [31:0] boundary;
   logic        boundary_extended;
-  logic [47:0] boundary_coarse;
-  logic [47:0] close_point;
+  logic [31:0] boundary_coarse;
   logic        boundary_waiting;
   logic [31:0] waiting_boundary;
   logic        close_request;
   logic        closing;
   logic        close_done;
-  logic [48:0] past_close;
+  logic [31:0] past_close;
+  logic [31:0] close_stamp;
+  logic        extend_boundary;
+  logic [23:0] extend_coarse;
+  logic [23:0] extended_hi;
 
-  logic [47:0] boundary_extension;
-  assign boundary_extension = {extend_hi(boundary[31:8], reference_hi, reference_lo), boundary[31:8]};
-  assign boundary_coarse_low = boundary[31:8];
-  assign past_close = {1'b0, out_hi, out_stamp[31:8]} - {1'b0, close_point};
+  // one extension for event times and the boundary; the close compares fine times
+  // modulo 2^32, which the output and the boundary are well within
+  assign extended_hi = extend_hi(extend_coarse, reference_hi, reference_lo);
+  assign past_close = out_stamp - close_stamp;
 
   always_ff @(posedge clock) begin
     armed_seen <= frame_bus.armed;
@@ -240,9 +104,9 @@ module merge_books
       end
     end
     // extended once a reference exists, and compared only after that
-    if (boundary_valid && reference_valid && !closing) begin
-      boundary_coarse <= boundary_extension;
-      close_point <= boundary_extension + 48'(HOLD_TICKS);
+    if (extend_boundary) begin
+      boundary_coarse <= {extended_hi[7:0], boundary[31:8]};
+      close_stamp <= boundary + 32'(HOLD_TICKS * FINE_PER_COARSE);
       boundary_extended <= 1'b1;
     end
     if (close_done) begin
@@ -254,7 +118,7 @@ module merge_books
     // held until the books take it, which may be a while after the output passed
     if (closing || close_done)
       close_request <= 1'b0;
-    else if (boundary_extended && (boundary_waiting || (out_fire && !past_close[48])))
+    else if (boundary_extended && (boundary_waiting || (out_fire && !past_close[31])))
       close_request <= 1'b1;
     if (board_reset) begin
       boundary_valid <= 1'b0;
@@ -265,434 +129,523 @@ module merge_books
     end
   end
 
-  // booked events wait in a short queue
-  typedef struct packed {
-    event_type_e          kind;
-    logic                 seed;
-    logic [LANE_BITS-1:0] lane;
-    logic [47:0]          coarse;
-  } book_event_t;
+  // late singles, at most one a cycle from the root, counted in LUT RAM by bank; the bank
+  // of the frame before the pending boundary flips at each close, and the root holds late
+  // singles back while a close runs so that none lands in the wrong bank
+  logic              late_bank;
+  logic [4:0]        late_address;
+  logic              late_engine;
+  logic [4:0]        late_engine_address;
+  logic [31:0]       late_memory [32];
+  logic [31:0]       late_q;
+  logic [31:0]       late_total;
+  logic              late_clear;
+  logic              clearing;
+  logic [31:0]       late_held;
 
-  book_event_t queue [QUEUE];
-  logic [3:0]  queue_write;
-  logic [3:0]  queue_read;
-  logic        queue_push;
-
-  assign queue_push = stage_valid && !stage_second && (stage_seed || stage_type != EVENT_JOIN);
-  assign queue_room = 4'(queue_write - queue_read) < 4'(QUEUE - 1);
+  assign late_address = late_engine ? late_engine_address : {late_bank ^ late_side, late_lane};
+  assign late_q = late_memory[late_address];
 
   always_ff @(posedge clock) begin
-    if (queue_push) begin
-      queue[queue_write[2:0]] <= '{kind: stage_seed ? EVENT_COMPLETE : stage_type, seed: stage_seed,
-                                   lane: stage_lane, coarse: {stage_hi, stage_stamp[31:8]}};
-      queue_write <= queue_write + 1'b1;
-    end
+    if (late_clear || (late_step && !late_engine))
+      late_memory[late_address] <= late_engine ? 32'd0 : late_q + 32'd1;
+    late_held <= late_q;
+    if (late_step)
+      late_total <= late_total + 1'b1;
     if (board_reset)
-      queue_write <= '0;
+      late_total <= '0;
   end
 
-  // accounts in one block RAM: dead time and late singles of the frame before the pending
-  // boundary, of the frame after it and of the last closed frame, and where each open
-  // dead interval started
-  localparam logic [2:0] DEAD_NOW = 3'd0;
-  localparam logic [2:0] DEAD_AFTER = 3'd1;
-  localparam logic [2:0] DEAD_RESULT = 3'd2;
-  localparam logic [2:0] LATE_NOW = 3'd3;
-  localparam logic [2:0] LATE_AFTER = 3'd4;
-  localparam logic [2:0] LATE_RESULT = 3'd5;
-  localparam logic [2:0] START_LOW = 3'd6;
-  localparam logic [2:0] START_HIGH = 3'd7;
+  logic [31:0] dead_drops;
+  always_ff @(posedge clock)
+    dead_drops <= board_reset ? '0 : dead_drops + 32'($countones(dead_drop));
+
+  // events: a scan looks at one lane a cycle and takes its fields through one AND-OR
+  logic [LANES-1:0] scan;
+  logic             take;
+
+  // code 0 to 3 leave with that cause, 4 join, 5 join that seeds the front
+  logic [2:0]  fetched_code;
+  logic [31:0] fetched_stamp;
+  always_comb begin
+    fetched_code = '0;
+    fetched_stamp = '0;
+    for (int l = 0; l < LANES; l++) begin
+      fetched_code = fetched_code | ({3{scan[l]}} & event_code[l]);
+      fetched_stamp = fetched_stamp | ({32{scan[l]}} & event_stamp[l]);
+    end
+  end
+
+  // accounts and frame results in one block RAM: two banks of dead ticks (the frame
+  // before the pending boundary and the one after it), where each open interval
+  // started, and the last closed frame's dead ticks and late singles
+  localparam logic [2:0] SLOT_START = 3'd2;
+  localparam logic [2:0] SLOT_DEAD_RESULT = 3'd4;
+  localparam logic [2:0] SLOT_LATE_RESULT = 3'd5;
 
   logic [31:0] accounts [128];
   logic [6:0]  account_address;
   logic        account_write;
-  logic        account_add;
-  logic [31:0] account_addend;
   logic [31:0] account_wdata;
   logic [31:0] account_q;
-  logic [31:0] account_data;
-  logic [6:0]  read_address;
-  logic [31:0] read_q;
+  logic [6:0]  result_address;
+  logic [31:0] result_q;
 
-  assign account_wdata = (account_add ? account_data : 32'd0) + account_addend;
-
-  // the read data passes the block RAM output register
+  logic [31:0] account_read;
   always_ff @(posedge clock) begin
     if (account_write)
       accounts[account_address] <= account_wdata;
-    account_q <= accounts[account_address];
-    account_data <= account_q;
+    account_read <= accounts[account_address];
+    account_q <= account_read;
   end
+  always_ff @(posedge clock)
+    result_q <= accounts[result_address];
 
-  // block RAM outputs are registered once more for the register bus
-  logic [31:0] read_answer;
-  logic [63:0] log_answer;
+  // lane event log, two words an event
+  logic [31:0]       log_memory [2 * 256];
+  logic [LOG_BITS:0] log_write_pointer;
+  logic [LOG_BITS:0] log_read_pointer;
+  logic [LOG_BITS:0] log_count;
+  logic              log_write;
+  logic              log_second_word;
+  logic [31:0]       log_wdata;
+  logic [8:0]        log_read_address;
+  logic [31:0]       log_q;
+  logic              log_pop;
+  logic              log_full;
+  logic [31:0]       events_lost;
+
+  assign log_count = log_write_pointer - log_read_pointer;
+  assign log_full = log_count == (LOG_BITS+1)'(256);
 
   always_ff @(posedge clock) begin
-    read_q <= accounts[read_address];
-    read_answer <= read_q;
-    log_answer <= log_head;
+    if (log_write && !log_full)
+      log_memory[{log_write_pointer[LOG_BITS-1:0], log_second_word}] <= log_wdata;
+    log_q <= log_memory[log_read_address];
   end
 
-  // booking sequencer; a step of three cycles reads a word in its first cycle and writes
-  // in its last
+  // sequencer
   typedef enum logic [4:0] {
     BOOK_CLEAR,
     BOOK_IDLE,
-    BOOK_EVENT,
-    BOOK_START_LOW,
-    BOOK_START_HIGH,
-    BOOK_SPAN_TO,
+    BOOK_EXTEND,
+    BOOK_LOG_TYPE,
+    BOOK_LOG_STAMP,
+    BOOK_DISPATCH,
+    BOOK_START_READ,
+    BOOK_START_WAIT,
+    BOOK_START,
+    BOOK_SPAN_WHOLE,
     BOOK_SPAN_BOUNDARY,
+    BOOK_SPLIT,
     BOOK_ADD_NOW,
+    BOOK_ADD_NOW_WAIT,
+    BOOK_ADD_NOW_WRITE,
     BOOK_ADD_AFTER,
-    BOOK_WRITE_START,
+    BOOK_ADD_AFTER_WAIT,
+    BOOK_ADD_AFTER_WRITE,
+    BOOK_OPEN,
     BOOK_FLUSH_LANE,
-    BOOK_FLUSH_STEP,
+    BOOK_FLUSH_NEXT,
+    BOOK_DRAIN,
+    BOOK_CLOSE_LANE,
+    BOOK_CLOSE_SPAN,
+    BOOK_CLOSE_READ,
+    BOOK_CLOSE_WAIT,
     BOOK_CLOSE_DEAD,
-    BOOK_CLOSE_MOVE,
     BOOK_CLOSE_LATE,
-    BOOK_CLOSE_LATE_MOVE,
-    BOOK_CLOSE_CLEAR,
-    BOOK_CLOSE_STEP,
-    BOOK_LATE_NOW,
-    BOOK_LATE_AFTER
+    BOOK_CLOSE_CLEAR
   } book_state_e;
 
   book_state_e          state;
   book_state_e          resume;
-  logic [1:0]           step;
-  logic                 last;
-  book_event_t          current;
+  event_type_e          current_type;
+  logic                 current_seed;
+  logic                 current_second;
   logic [LANE_BITS-1:0] lane;
+  logic [1:0]           current_cause;
+  logic [31:0]          current_stamp;
+  logic [47:0]          current_coarse;
+  logic [31:0]          start;
   logic [LANES-1:0]     dead_open;
   logic [LANES-1:0]     from_unjoined;
   logic                 unjoined_known;
   logic [47:0]          unjoined_start;
-  logic [47:0]          start;
-  logic [47:0]          start_used;
-  logic [47:0]          span_end;
-  logic [48:0]          span_difference;
-  logic [31:0]          span;
+  logic                 acquisition_write;
+  logic [15:0]          acquisition_high;
+  logic [31:0]          acquisition_low;
+  logic                 dead_bank;
   logic [31:0]          whole;
+  logic [31:0]          span;
   logic [31:0]          add_now;
   logic [31:0]          add_after;
-  logic [7:0]           late_now_pending [LANES];
-  logic [7:0]           late_after_pending [LANES];
-  logic [LANES-1:0]     take_now;
-  logic [LANES-1:0]     take_after;
+  logic [31:0]          span_end;
+  logic [32:0]          span_difference;
+  logic [31:0]          addend;
   logic [31:0]          frames_closed;
-  logic [31:0]          late_total;
-  logic [31:0]          dead_drops;
-  logic [7:0]           clear_index;
+  logic [6:0]           clear_index;
+  logic                 flush_pending;
+  logic [31:0]          flush_pending_stamp;
+  logic                 segment_active;
+  logic                 reset_seen;
 
-  assign last = step == 2'd2;
+  assign extend_coarse = state == BOOK_EXTEND ? current_stamp[31:8] : boundary[31:8];
+  assign extend_boundary = boundary_valid && reference_valid && !closing && state != BOOK_EXTEND;
+  // a complete from the root is logged after the join of its lane and before anything
+  // else; the lane raises nothing else in between
+  logic complete_ready;
+  assign complete_ready = complete_valid && !(event_valid[complete_lane] && event_code[complete_lane][2]);
+  assign complete_taken = state == BOOK_IDLE && complete_ready;
+  assign take = state == BOOK_IDLE && !complete_ready && (scan & event_valid) != '0;
+  assign event_taken = take ? scan & event_valid : '0;
+  assign late_hold = close_request || closing;
 
-  // one subtractor for every span; a lane that has not joined since the board reset is
-  // dead from the first seed
-  assign start_used = from_unjoined[lane] ? (unjoined_known ? unjoined_start : current.coarse) : start;
-  assign span_end = state == BOOK_SPAN_TO ? current.coarse : boundary_coarse;
-  assign span_difference = {1'b0, span_end} - {1'b0, start_used};
+  // a lane that has not joined since the board reset is dead from the acquisition start,
+  // or from the first seed when no start was written
+  logic [31:0] unjoined_base;
+  logic        base_known;
+  assign unjoined_base = unjoined_start[31:0];
+  assign base_known = unjoined_known;
 
-  // registered; the span steps read it in their last cycle
-  always_ff @(posedge clock)
-    span <= span_difference[48] ? 32'd0 : span_difference[31:0];
+  // one subtractor for every span; spans are taken on the low 32 bits of the coarse
+  // time, and one that would pass 2^31 ticks counts as negative
+  assign span_end = state == BOOK_SPAN_WHOLE ? current_coarse[31:0] : boundary_coarse;
+  assign span_difference = {span_end[31], span_end} - {start[31], start};
 
+  logic [32:0] remainder;
+  assign remainder = {1'b0, whole} - {1'b0, span};
+
+  // a close owns the late banks from its start, and the root sends no late single then
+  assign late_engine = clearing || closing;
+  assign late_clear = clearing || state == BOOK_CLOSE_LATE;
+  assign late_engine_address = closing ? {late_bank, lane} : clear_index[4:0];
+
+  logic add;
   always_comb begin
-    account_address = {DEAD_NOW, lane};
+    account_address = {2'b00, dead_bank, lane};
     account_write = 1'b0;
-    account_add = 1'b1;
-    account_addend = '0;
-    take_now = '0;
-    take_after = '0;
+    account_wdata = '0;
+    add = 1'b0;
+    addend = '0;
+    log_write = 1'b0;
+    log_second_word = 1'b0;
+    log_wdata = {current_second ? EVENT_COMPLETE : current_type, 4'(lane), current_cause, current_coarse[47:24]};
     unique case (state)
       BOOK_CLEAR: begin
-        account_address = clear_index[6:0];
+        account_address = clear_index;
         account_write = 1'b1;
-        account_add = 1'b0;
       end
-      BOOK_START_LOW: account_address = {START_LOW, lane};
-      BOOK_START_HIGH: account_address = {START_HIGH, lane};
-      BOOK_ADD_NOW: begin
-        account_write = last;
-        account_addend = add_now;
+      BOOK_LOG_TYPE: log_write = 1'b1;
+      BOOK_LOG_STAMP: begin
+        log_write = 1'b1;
+        log_second_word = 1'b1;
+        log_wdata = current_stamp;
       end
-      BOOK_ADD_AFTER: begin
-        account_address = {DEAD_AFTER, lane};
-        account_write = last;
-        account_addend = add_after;
-      end
-      BOOK_WRITE_START: begin
-        account_address = last ? {START_HIGH, lane} : {START_LOW, lane};
+      BOOK_START_READ: account_address = {SLOT_START, lane};
+      BOOK_ADD_NOW: account_address = {1'b0, 1'b0, dead_bank, lane};
+      BOOK_ADD_NOW_WRITE: begin
+        account_address = {1'b0, 1'b0, dead_bank, lane};
         account_write = 1'b1;
-        account_add = 1'b0;
-        account_addend = last ? 32'(start[47:24]) : 32'(start[23:0]);
+        add = 1'b1;
+        addend = add_now;
       end
+      BOOK_ADD_AFTER: account_address = {1'b0, 1'b0, !dead_bank, lane};
+      BOOK_ADD_AFTER_WRITE: begin
+        account_address = {1'b0, 1'b0, !dead_bank, lane};
+        account_write = 1'b1;
+        add = 1'b1;
+        addend = add_after;
+      end
+      BOOK_OPEN: begin
+        account_address = {SLOT_START, lane};
+        account_write = 1'b1;
+        account_wdata = start;
+      end
+      BOOK_CLOSE_READ: account_address = {1'b0, 1'b0, dead_bank, lane};
       BOOK_CLOSE_DEAD: begin
-        account_address = last ? {DEAD_RESULT, lane} : {DEAD_NOW, lane};
-        account_write = last;
-        account_addend = add_now;
-      end
-      BOOK_CLOSE_MOVE: begin
-        account_address = last ? {DEAD_NOW, lane} : {DEAD_AFTER, lane};
-        account_write = last;
+        account_address = {SLOT_DEAD_RESULT, lane};
+        account_write = 1'b1;
+        add = 1'b1;
+        addend = add_now;
       end
       BOOK_CLOSE_LATE: begin
-        account_address = last ? {LATE_RESULT, lane} : {LATE_NOW, lane};
-        account_write = last;
-        account_addend = 32'(late_now_pending[lane]);
-        take_now[lane] = last;
-      end
-      BOOK_CLOSE_LATE_MOVE: begin
-        account_address = last ? {LATE_NOW, lane} : {LATE_AFTER, lane};
-        account_write = last;
-        account_addend = 32'(late_after_pending[lane]);
-        take_after[lane] = last;
+        account_address = {SLOT_LATE_RESULT, lane};
+        account_write = 1'b1;
+        account_wdata = late_held;
       end
       BOOK_CLOSE_CLEAR: begin
-        account_address = last ? {LATE_AFTER, lane} : {DEAD_AFTER, lane};
+        account_address = {1'b0, 1'b0, dead_bank, lane};
         account_write = 1'b1;
-        account_add = 1'b0;
-      end
-      BOOK_LATE_NOW: begin
-        account_address = {LATE_NOW, lane};
-        account_write = last;
-        account_addend = 32'(late_now_pending[lane]);
-        take_now[lane] = last;
-      end
-      BOOK_LATE_AFTER: begin
-        account_address = {LATE_AFTER, lane};
-        account_write = last;
-        account_addend = 32'(late_after_pending[lane]);
-        take_after[lane] = last;
       end
       default: ;
     endcase
+    if (add)
+      account_wdata = account_q + addend;
   end
 
   always_ff @(posedge clock) begin
     close_done <= 1'b0;
-    step <= last ? 2'd0 : step + 2'd1;
+    if (state != BOOK_IDLE || !take)
+      scan <= {scan[LANES-2:0], scan[LANES-1]};
+
+    // a positive span, cut to 32 bits
+    span <= span_difference[32] ? 32'd0 : span_difference[31:0];
 
     unique case (state)
       BOOK_CLEAR: begin
-        step <= 2'd0;
         clear_index <= clear_index + 1'b1;
-        if (clear_index == 8'd127)
+        if (clear_index == 7'd127) begin
+          clearing <= 1'b0;
           state <= BOOK_IDLE;
+        end
       end
 
-      // events raised before a close request are booked first
-      BOOK_IDLE: begin
-        step <= 2'd0;
-        if (queue_read != queue_write) begin
-          current <= queue[queue_read[2:0]];
-          lane <= queue[queue_read[2:0]].lane;
-          queue_read <= queue_read + 1'b1;
-          state <= BOOK_EVENT;
+      // lane events first, then a flush once no lane raises one, then a close
+      BOOK_IDLE:
+        if (complete_ready) begin
+          current_type <= EVENT_COMPLETE;
+          current_seed <= 1'b0;
+          current_second <= 1'b0;
+          current_cause <= '0;
+          current_stamp <= complete_stamp;
+          lane <= complete_lane;
+          state <= BOOK_EXTEND;
+        end else if (take) begin
+          current_type <= fetched_code[2] ? EVENT_JOIN : EVENT_LEAVE;
+          current_seed <= fetched_code[2] && fetched_code[0];
+          current_second <= 1'b0;
+          current_cause <= fetched_code[2] ? 2'd0 : fetched_code[1:0];
+          // a lane cut for lag leaves just before its head
+          current_stamp <= fetched_stamp - 32'(fetched_code == {1'b0, LOSS_LATE_LANE});
+          for (int l = 0; l < LANES; l++)
+            if (scan[l])
+              lane <= LANE_BITS'(l);
+          state <= BOOK_EXTEND;
+        end else if (flush_pending && event_valid == '0 && !complete_valid) begin
+          current_type <= EVENT_FLUSH;
+          current_seed <= 1'b0;
+          current_second <= 1'b0;
+          current_cause <= '0;
+          current_stamp <= flush_pending_stamp;
+          lane <= '0;
+          flush_pending <= 1'b0;
+          state <= BOOK_EXTEND;
         end else if (close_request && !close_done) begin
           closing <= 1'b1;
-          lane <= '0;
-          state <= BOOK_START_LOW;
+          state <= BOOK_DRAIN;
+        end
+
+      // the time of a seed waits until its marker has set the reference
+      BOOK_EXTEND:
+        if (reference_valid || current_type == EVENT_FLUSH) begin
+          current_coarse <= {extended_hi, current_stamp[31:8]};
+          state <= BOOK_LOG_TYPE;
+        end
+
+      BOOK_LOG_TYPE:
+        state <= BOOK_LOG_STAMP;
+
+      BOOK_LOG_STAMP: begin
+        if (!log_full)
+          log_write_pointer <= log_write_pointer + 1'b1;
+        else
+          events_lost <= events_lost + 1'b1;
+        if (current_seed && !current_second) begin
+          current_second <= 1'b1;
+          state <= BOOK_LOG_TYPE;
         end else begin
-          lane <= lane + 1'b1;
-          state <= BOOK_LATE_NOW;
+          state <= BOOK_DISPATCH;
+        end
+        if (current_seed && !unjoined_known) begin
+          unjoined_known <= 1'b1;
+          unjoined_start <= current_coarse;
         end
       end
 
       // leave opens an interval, complete closes it, flush opens every closed one
-      BOOK_EVENT: begin
-        step <= 2'd0;
+      BOOK_DISPATCH: begin
         state <= BOOK_IDLE;
+        start <= current_coarse[31:0];
         resume <= BOOK_IDLE;
-        start <= current.coarse;
-        if (current.seed && !unjoined_known) begin
-          unjoined_known <= 1'b1;
-          unjoined_start <= current.coarse;
-        end
-        unique case (current.kind)
+        unique case (current_type)
           EVENT_LEAVE:
             if (!dead_open[lane]) begin
               dead_open[lane] <= 1'b1;
               from_unjoined[lane] <= 1'b0;
-              state <= BOOK_WRITE_START;
+              state <= BOOK_OPEN;
             end
-          EVENT_FLUSH: begin
+          EVENT_COMPLETE, EVENT_JOIN:
+            if (dead_open[lane] && (current_seed || current_type == EVENT_COMPLETE)) begin
+              if (from_unjoined[lane]) begin
+                start <= unjoined_base;
+                state <= BOOK_SPAN_WHOLE;
+              end else begin
+                resume <= BOOK_SPAN_WHOLE;
+                state <= BOOK_START_READ;
+              end
+            end
+          default: begin
             lane <= '0;
             state <= BOOK_FLUSH_LANE;
           end
-          EVENT_COMPLETE:
-            if (dead_open[lane])
-              state <= BOOK_START_LOW;
-          default: ;
         endcase
       end
 
-      BOOK_START_LOW:
-        if (last) begin
-          start[23:0] <= account_data[23:0];
-          state <= BOOK_START_HIGH;
-        end
-
-      BOOK_START_HIGH:
-        if (last) begin
-          start[47:24] <= account_data[23:0];
-          state <= closing ? BOOK_SPAN_BOUNDARY : BOOK_SPAN_TO;
-        end
+      BOOK_START_READ:
+        state <= BOOK_START_WAIT;
+      BOOK_START_WAIT:
+        state <= BOOK_START;
+      BOOK_START: begin
+        start <= account_q;
+        state <= resume;
+      end
 
       // the part before a pending boundary is the smaller of the two spans
-      BOOK_SPAN_TO:
-        if (last) begin
-          step <= 2'd0;
-          whole <= span;
+      BOOK_SPAN_WHOLE:
+        state <= BOOK_SPAN_BOUNDARY;
+      BOOK_SPAN_BOUNDARY: begin
+        whole <= span;
+        state <= BOOK_SPLIT;
+      end
+      BOOK_SPLIT: begin
+        add_now <= whole;
+        add_after <= '0;
+        if (boundary_extended && !remainder[32]) begin
           add_now <= span;
-          add_after <= '0;
-          dead_open[lane] <= 1'b0;
-          state <= boundary_extended ? BOOK_SPAN_BOUNDARY : BOOK_ADD_NOW;
+          add_after <= remainder[31:0];
         end
-
-      BOOK_SPAN_BOUNDARY:
-        if (last) begin
-          step <= 2'd0;
-          if (closing) begin
-            add_now <= dead_open[lane] && unjoined_known ? span : 32'd0;
-            state <= BOOK_CLOSE_DEAD;
-          end else begin
-            if (span < whole) begin
-              add_now <= span;
-              add_after <= whole - span;
-            end
-            state <= BOOK_ADD_NOW;
-          end
-        end
-
+        dead_open[lane] <= 1'b0;
+        from_unjoined[lane] <= 1'b0;
+        state <= BOOK_ADD_NOW;
+      end
       BOOK_ADD_NOW:
-        if (last)
-          state <= BOOK_ADD_AFTER;
+        state <= BOOK_ADD_NOW_WAIT;
+      BOOK_ADD_NOW_WAIT:
+        state <= BOOK_ADD_NOW_WRITE;
+      BOOK_ADD_NOW_WRITE:
+        state <= BOOK_ADD_AFTER;
+      BOOK_ADD_AFTER:
+        state <= BOOK_ADD_AFTER_WAIT;
+      BOOK_ADD_AFTER_WAIT:
+        state <= BOOK_ADD_AFTER_WRITE;
 
-      BOOK_WRITE_START:
-        if (last)
-          state <= resume;
+      BOOK_OPEN:
+        state <= resume;
 
       BOOK_FLUSH_LANE: begin
-        step <= 2'd0;
-        state <= BOOK_FLUSH_STEP;
+        resume <= BOOK_FLUSH_NEXT;
+        state <= BOOK_FLUSH_NEXT;
         if (!dead_open[lane]) begin
           dead_open[lane] <= 1'b1;
           from_unjoined[lane] <= 1'b0;
-          resume <= BOOK_FLUSH_STEP;
-          state <= BOOK_WRITE_START;
+          state <= BOOK_OPEN;
         end
       end
-
-      BOOK_FLUSH_STEP: begin
-        step <= 2'd0;
+      BOOK_FLUSH_NEXT: begin
         lane <= lane + 1'b1;
         state <= lane == LANE_BITS'(LANES - 1) ? BOOK_IDLE : BOOK_FLUSH_LANE;
       end
 
-      // close: book the open part up to the boundary, then shift the frame out
-      BOOK_CLOSE_DEAD:
-        if (last)
-          state <= BOOK_CLOSE_MOVE;
-
-      BOOK_CLOSE_MOVE:
-        if (last) begin
-          step <= 2'd0;
-          state <= BOOK_CLOSE_LATE;
-          if (dead_open[lane] && unjoined_known) begin
-            from_unjoined[lane] <= 1'b0;
-            start <= add_now != '0 ? boundary_coarse : start_used;
-            resume <= BOOK_CLOSE_LATE;
-            state <= BOOK_WRITE_START;
-          end
+      // close: late drops raised before the hold are counted first
+      BOOK_DRAIN:
+        if (!late_step) begin
+          lane <= '0;
+          state <= BOOK_CLOSE_LANE;
         end
 
+      // book the open part up to the boundary and move its start there, then hand the
+      // bank of the closed frame to the results
+      BOOK_CLOSE_LANE: begin
+        add_now <= '0;
+        start <= unjoined_base;
+        resume <= BOOK_CLOSE_SPAN;
+        state <= BOOK_CLOSE_READ;
+        if (dead_open[lane] && base_known)
+          state <= from_unjoined[lane] ? BOOK_CLOSE_SPAN : BOOK_START_READ;
+      end
+      BOOK_CLOSE_SPAN: begin
+        add_now <= span_difference[32] ? 32'd0 : span_difference[31:0];
+        if (!span_difference[32])
+          start <= boundary_coarse;
+        from_unjoined[lane] <= 1'b0;
+        resume <= BOOK_CLOSE_READ;
+        state <= BOOK_OPEN;
+      end
+      BOOK_CLOSE_READ:
+        state <= BOOK_CLOSE_WAIT;
+      BOOK_CLOSE_WAIT:
+        state <= BOOK_CLOSE_DEAD;
+      BOOK_CLOSE_DEAD:
+        state <= BOOK_CLOSE_LATE;
       BOOK_CLOSE_LATE:
-        if (last)
-          state <= BOOK_CLOSE_LATE_MOVE;
-
-      BOOK_CLOSE_LATE_MOVE:
-        if (last)
-          state <= BOOK_CLOSE_CLEAR;
-
-      BOOK_CLOSE_CLEAR:
-        if (last)
-          state <= BOOK_CLOSE_STEP;
-
-      BOOK_CLOSE_STEP: begin
-        step <= 2'd0;
+        state <= BOOK_CLOSE_CLEAR;
+      BOOK_CLOSE_CLEAR: begin
         lane <= lane + 1'b1;
-        state <= BOOK_START_LOW;
+        state <= BOOK_CLOSE_LANE;
         if (lane == LANE_BITS'(LANES - 1)) begin
           closing <= 1'b0;
           close_done <= 1'b1;
           frames_closed <= frames_closed + 1'b1;
+          dead_bank <= !dead_bank;
+          late_bank <= !late_bank;
           state <= BOOK_IDLE;
         end
       end
 
-      // idle steps drain the late tallies of one lane
-      BOOK_LATE_NOW:
-        if (last)
-          state <= BOOK_LATE_AFTER;
-
       default:
-        if (last)
-          state <= BOOK_IDLE;
+        state <= BOOK_IDLE;
     endcase
+
+    // a core reset empties the merge like a full outage
+    if (flush_request || (reset && !reset_seen && segment_active)) begin
+      flush_pending <= 1'b1;
+      flush_pending_stamp <= flush_stamp;
+      segment_active <= 1'b0;
+    end
+    if (take && fetched_code == 3'd5)
+      segment_active <= 1'b1;
+    if (acquisition_write) begin
+      unjoined_known <= 1'b1;
+      unjoined_start <= {acquisition_high, acquisition_low};
+    end
+    reset_seen <= reset;
 
     if (board_reset) begin
       state <= BOOK_CLEAR;
+      clearing <= 1'b1;
       clear_index <= '0;
-      step <= 2'd0;
+      scan <= LANES'(1);
       closing <= 1'b0;
-      queue_read <= '0;
       lane <= '0;
       dead_open <= '1;
       from_unjoined <= '1;
       unjoined_known <= 1'b0;
+      dead_bank <= 1'b0;
+      late_bank <= 1'b0;
       frames_closed <= '0;
+      flush_pending <= 1'b0;
+      segment_active <= 1'b0;
+      log_write_pointer <= '0;
+      events_lost <= '0;
     end
   end
 
   assign frame_closed = close_done;
 
-  // late tallies per lane, emptied in the step that books them; a lane that a close has
-  // already shifted counts its singles after the boundary as singles of the new frame
-  logic [LANES-1:0] after;
-  always_comb
-    for (int l = 0; l < LANES; l++)
-      after[l] = late_drop_next[l] && !(closing && (LANE_BITS'(l) < lane || (LANE_BITS'(l) == lane
-                 && (state == BOOK_CLOSE_CLEAR || state == BOOK_CLOSE_STEP))));
-
-  always_ff @(posedge clock) begin
-    for (int l = 0; l < LANES; l++) begin
-      late_now_pending[l] <= (take_now[l] ? 8'd0 : late_now_pending[l]) + 8'(late_drop[l] && !after[l]);
-      late_after_pending[l] <= (take_after[l] ? 8'd0 : late_after_pending[l]) + 8'(late_drop[l] && after[l]);
-    end
-    late_total <= late_total + 32'($countones(late_drop));
-    dead_drops <= dead_drops + 32'($countones(dead_drop));
-    if (board_reset) begin
-      for (int l = 0; l < LANES; l++) begin
-        late_now_pending[l] <= '0;
-        late_after_pending[l] <= '0;
-      end
-      late_total <= '0;
-      dead_drops <= '0;
-    end
-  end
+  always_ff @(posedge clock)
+    idle <= !take && !complete_valid && state == BOOK_IDLE && event_valid == '0 && !flush_pending && !flush_request;
 
   // registers, answered in the third cycle
   logic        request_seen;
   logic        request_wait;
   logic [11:0] request_address;
 
-  assign read_address = {reg_address[5] ? DEAD_RESULT : LATE_RESULT, reg_address[3:0]};
+  assign result_address = {reg_address[5] ? SLOT_DEAD_RESULT : SLOT_LATE_RESULT, reg_address[3:0]};
+  assign log_read_address = {log_read_pointer[LOG_BITS-1:0], reg_address[2:0] == 3'd4};
 
   always_ff @(posedge clock) begin
     reg_ready <= 1'b0;
-    log_pop <= 1'b0;
+    acquisition_write <= 1'b0;
     request_seen <= reg_valid && !reg_ready && !request_seen && !request_wait;
     request_wait <= request_seen;
     request_address <= reg_address[11:0];
@@ -701,23 +654,33 @@ module merge_books
       reg_ready <= 1'b1;
       reg_rdata <= '0;
       if (reg_write) begin
-        if (request_address == 12'h000)
-          lag_limit <= reg_wdata > 32'(LAG_LIMIT_MAX) ? LAG_LIMIT_MAX : reg_wdata[18:0];
+        unique case (request_address)
+          12'h000: lag_limit <= reg_wdata > 32'(LAG_LIMIT_MAX) ? LAG_LIMIT_MAX : reg_wdata[18:0];
+          12'h009: acquisition_low <= reg_wdata;
+          12'h00A: begin
+            acquisition_high <= reg_wdata[15:0];
+            acquisition_write <= 1'b1;
+          end
+          default: ;
+        endcase
       end else begin
         casez (request_address)
           12'h000: reg_rdata <= 32'(lag_limit);
           12'h001: reg_rdata <= {16'(lane_live), 13'd0, idle, boundary_valid, front_valid};
           12'h002: reg_rdata <= 32'(log_count);
-          12'h003: reg_rdata <= log_count != '0 ? log_answer[63:32] : 32'd0;
+          12'h003: reg_rdata <= log_count != '0 ? log_q : 32'd0;
           12'h004: begin
-            reg_rdata <= log_count != '0 ? log_answer[31:0] : 32'd0;
-            log_pop <= 1'b1;
+            reg_rdata <= log_count != '0 ? log_q : 32'd0;
+            if (log_count != '0)
+              log_read_pointer <= log_read_pointer + 1'b1;
           end
           12'h005: reg_rdata <= events_lost;
           12'h006: reg_rdata <= late_total;
           12'h007: reg_rdata <= dead_drops;
           12'h008: reg_rdata <= frames_closed;
-          12'h01?, 12'h02?: reg_rdata <= read_answer;
+          12'h009: reg_rdata <= unjoined_start[31:0];
+          12'h00A: reg_rdata <= {15'd0, unjoined_known, unjoined_start[47:32]};
+          12'h01?, 12'h02?: reg_rdata <= result_q;
           default: ;
         endcase
       end
@@ -725,10 +688,10 @@ module merge_books
 
     if (board_reset) begin
       lag_limit <= LAG_LIMIT_DEFAULT;
+      log_read_pointer <= '0;
       reg_ready <= 1'b0;
       request_seen <= 1'b0;
       request_wait <= 1'b0;
-      log_pop <= 1'b0;
     end
   end
 

@@ -11,10 +11,9 @@ module merge_lag
   input  logic [LANES-1:0] live,
   input  logic [18:0]      lag_limit,
 
-  output logic [LANES-1:0] late
+  output logic [LANES-1:0] late,
+  output logic [LANES-1:0] cut_request
 );
-
-  localparam int INDEX_BITS = $clog2(LANES);
 
   function automatic logic older(input logic [23:0] a, input logic [23:0] b);
     logic [23:0] difference;
@@ -25,43 +24,70 @@ module merge_lag
   // rx_newest moves slowly and is refreshed only every 16 link cycles, so one lane per
   // cycle is enough: each scan finds the newest time of the live lanes and tests every
   // lane against the newest of the scan before, in coarse ticks
-  logic [INDEX_BITS-1:0] scan;
-  logic                  sample_valid;
-  logic                  sample_live;
-  logic [23:0]           sample;
-  logic [INDEX_BITS-1:0] sample_lane;
-  logic                  running_valid;
-  logic [23:0]           running_newest;
-  logic                  bound_valid;
-  logic [23:0]           bound;
+  logic [LANES-1:0] scan;
+  logic [LANES-1:0] sample_lane;
+  logic             sample_valid;
+  logic             sample_fresh;
+  logic [23:0]      sample;
+  logic             running_valid;
+  logic [23:0]      running_newest;
+  logic             bound_valid;
+  logic [23:0]      bound;
+  logic [LANES-1:0] live_before;
+  logic             trailing;
+  logic             scanned_valid;
+  logic             scanned_fresh;
+  logic [23:0]      scanned;
 
+  always_comb begin
+    scanned_valid = 1'b0;
+    scanned_fresh = 1'b0;
+    scanned = '0;
+    for (int l = 0; l < LANES; l++) begin
+      scanned_valid = scanned_valid | (scan[l] & rx_valid[l]);
+      scanned_fresh = scanned_fresh | (scan[l] & live[l] & live_before[l]);
+      scanned = scanned | ({24{scan[l]}} & rx_newest[l][31:8]);
+    end
+  end
+
+  // A lane is fresh when it has been live since its sample of the scan before, so its
+  // rx_newest was taken at least one scan after it joined; a lane that has just joined
+  // may still show the time it had before its loss.
   always_ff @(posedge clock) begin
-    scan <= scan + 1'b1;
-    sample_valid <= rx_valid[scan];
-    sample_live <= live[scan];
-    sample <= rx_newest[scan][31:8];
+    scan <= {scan[LANES-2:0], scan[LANES-1]};
+    sample_valid <= scanned_valid;
+    sample_fresh <= scanned_fresh;
+    sample <= scanned;
     sample_lane <= scan;
+    live_before <= live & (live_before | scan);
 
-    if (sample_valid && sample_live && (!running_valid || older(running_newest, sample))) begin
+    if (sample_valid && sample_fresh && (!running_valid || older(running_newest, sample))) begin
       running_valid <= 1'b1;
       running_newest <= sample;
     end
-    if (sample_lane == INDEX_BITS'(LANES - 1)) begin
-      bound_valid <= running_valid || (sample_valid && sample_live);
-      bound <= (running_valid && !(sample_valid && sample_live && older(running_newest, sample))
+    if (sample_lane[LANES-1]) begin
+      bound_valid <= running_valid || (sample_valid && sample_fresh);
+      bound <= (running_valid && !(sample_valid && sample_fresh && older(running_newest, sample))
                 ? running_newest : sample) - 24'(lag_limit[18:8]);
       running_valid <= 1'b0;
     end
 
-    late[sample_lane] <= bound_valid && sample_valid && older(sample, bound);
+    // a lane that leaves is no longer asked to
+    late <= (late & ~sample_lane) | ({LANES{trailing}} & sample_lane);
+    cut_request <= ((cut_request & ~sample_lane) | ({LANES{trailing && sample_fresh}} & sample_lane)) & live;
 
     if (reset) begin
-      scan <= '0;
+      scan <= LANES'(1);
+      sample_lane <= '0;
       sample_valid <= 1'b0;
       running_valid <= 1'b0;
       bound_valid <= 1'b0;
+      live_before <= '0;
       late <= '0;
+      cut_request <= '0;
     end
   end
+
+  assign trailing = bound_valid && sample_valid && older(sample, bound);
 
 endmodule

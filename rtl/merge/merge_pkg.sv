@@ -1,20 +1,16 @@
 package merge_pkg;
   import pet_pkg::*;
 
-  // payload: crystal and energy of a single, epoch of a marker
+  // payload: crystal and energy of a single, epoch of a marker; rejoining marks the
+  // items of a lane that has not yet completed its rejoin, first its join marker
   typedef struct packed {
+    logic        rejoining;
+    logic        first;
     item_kind_e  kind;
     logic [3:0]  module_id;
     logic [31:0] stamp;
     logic [23:0] payload;
   } tree_item_t;
-
-  // lower bound on the next key an input can deliver; empty is an input out of the tree
-  typedef struct packed {
-    logic        empty;
-    logic [31:0] stamp;
-    logic [3:0]  module_id;
-  } view_t;
 
   typedef enum logic [1:0] {
     EVENT_LEAVE    = 2'd0,
@@ -30,18 +26,6 @@ package merge_pkg;
     logic [35:0] difference;
     difference = {stamp_a, module_a} - {stamp_b, module_b};
     return difference[35];
-  endfunction
-
-  function automatic logic view_older(input view_t a, input view_t b);
-    if (a.empty)
-      return 1'b0;
-    if (b.empty)
-      return 1'b1;
-    return key_older(a.stamp, a.module_id, b.stamp, b.module_id);
-  endfunction
-
-  function automatic view_t item_view(input tree_item_t item);
-    return '{empty: 1'b0, stamp: item.stamp, module_id: item.module_id};
   endfunction
 
 endpackage

@@ -194,16 +194,18 @@ module pet_top #(
   merged_item_t merged;
   logic         merged_flush;
   logic         merge_frame_closed;
-  logic [31:0]  rx_newest_time [LINKS];
+  logic [31:0]      rx_newest_time [LINKS];
+  logic [LINKS-1:0] rx_newest_valid;
 
   for (genvar link = 0; link < LINKS; link++) begin : newest
     assign rx_newest_time[link] = rx_newest[link][31:0];
+    assign rx_newest_valid[link] = rx_newest[link][32];
   end
 
   merge merge_tree (
     .clock(core_clock), .reset(reset_core), .board_reset(board_reset_core), .frame_bus,
     .item_valid, .item_ready, .item,
-    .rx_valid(rx_newest_update), .rx_newest(rx_newest_time),
+    .rx_valid(rx_newest_valid), .rx_newest(rx_newest_time),
     .merged_valid, .merged_ready, .merged, .merged_flush,
     .lane_in_merge, .frame_closed(merge_frame_closed),
     .reg_valid(target_valid[TARGET_MERGE]), .reg_write(target_write),

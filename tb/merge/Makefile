@@ -6,7 +6,7 @@ VERILATOR ?= verilator
 VFLAGS := --binary --timing --timescale 1ns/1ps -j 0 -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
           -O2 -CFLAGS -O2 -Wno-lint -Wno-style
 RTL := $(ROOT)/rtl/common/pet_pkg.sv $(addprefix $(ROOT)/rtl/merge/,merge_pkg.sv merge_node.sv merge_lane.sv \
-       merge_front.sv merge_lag.sv merge_books.sv merge.sv)
+       merge_lag.sv merge_books.sv merge.sv)
 
 test: $(BUILD)/tb/Vtb_merge
 	@cd $(BUILD)/tb && status=0; \
@@ -30,15 +30,15 @@ clean:
 planted:
 	python3 planted.py
 
-# out-of-context timing of the merge alone, three seeds side by side
+# out-of-context timing of the merge alone, four seeds side by side
 FREQ ?= 120
 OOC := $(BUILD)/ooc
 
 timing: $(OOC)/merge.json
 	@cd $(OOC) && status=0; \
-	for seed in 1 2 3; do ( nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+	for seed in 1 2 3 4; do ( nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
 	  --json merge.json --freq $(FREQ) --seed $$seed > pnr_$$seed.log 2>&1; echo $$? > pnr_$$seed.status ) & done; wait; \
-	for seed in 1 2 3; do echo "seed $$seed: $$(grep 'Max frequency' pnr_$$seed.log | tail -n 1 | sed 's/Info: //')"; \
+	for seed in 1 2 3 4; do echo "seed $$seed: $$(grep 'Max frequency' pnr_$$seed.log | tail -n 1 | sed 's/Info: //')"; \
 	  [ "$$(cat pnr_$$seed.status)" = 0 ] || status=1; done; \
 	grep -E '^Info:[[:space:]]+(TRELLIS_(COMB|FF|RAMW)|DP16KD):' pnr_1.log | sed -E 's/Info:[[:space:]]+/  /'; exit $$status
 

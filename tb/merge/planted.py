@@ -10,29 +10,41 @@ BUILD = os.path.join(ROOT, 'build', 'merge', 'planted')
 SEEDS = ['1', '2']
 
 FAULTS = {
-    'node_view_newest': ('merge_node.sv', "out_view <= count != 2'd0 ? item_view(buffer[0]) : older;",
-                         "out_view <= count == 2'd2 ? item_view(buffer[1]) : count != 2'd0 ? item_view(buffer[0]) : older;"),
-    'lane_view_ahead': ('merge_lane.sv', 'stamp: view_stamp, module_id: MODULE_ID};',
-                        "stamp: view_stamp + 32'd256, module_id: MODULE_ID};"),
-    'no_front_check': ('merge_lane.sv', 'if (behind_front) begin', "if (1'b0) begin"),
-    'unset_with_items': ('merge.sv', "joining == '0 && tree_empty && !front_busy;", "joining == '0 && !front_busy;"),
-    'late_frame': ('merge_lane.sv', '!coarse_older(head_stamp[31:8], boundary_coarse)',
-                   'coarse_older(head_stamp[31:8], boundary_coarse)'),
-    'dead_split': ('merge_books.sv', 'add_after <= whole - span;', 'add_after <= whole;'),
-    'early_close': ('merge_books.sv', "close_point <= boundary_extension + 48'(HOLD_TICKS);",
-                    "close_point <= boundary_coarse + 48'(HOLD_TICKS);"),
+    'node_skips_second': ('merge_node.sv', "out_item <= count == 2'd2 ? behind : push_item;", "out_item <= push_item;"),
+    'lane_view_ahead': ('merge_lane.sv', "stamp: head_stamp, payload: head_payload};",
+                        "stamp: head_stamp + 32'd256, payload: head_payload};"),
+    'no_order_check': ('merge.sv', "assign behind_last = last_valid && key_older(",
+                       "assign behind_last = 1'b0 && key_older("),
+    'unset_with_items': ('merge.sv', "joining == '0 && tree_empty;", "joining == '0;"),
+    'late_frame': ('merge.sv', "late_side <= boundary_valid && !key_older(", "late_side <= boundary_valid && key_older("),
+    'dead_split': ('merge_books.sv', "add_after <= remainder[31:0];", "add_after <= whole;"),
+    'early_close': ('merge_books.sv', "close_stamp <= boundary + 32'(HOLD_TICKS * FINE_PER_COARSE);",
+                    "close_stamp <= boundary;"),
+    'cause_from_epoch': ('merge_lane.sv', "next_cause = in_item.crystal[1:0];", "next_cause = in_item.epoch_hi[1:0];"),
+    'cut_while_rejoining': [('merge_lag.sv', "({LANES{trailing && sample_fresh}} & sample_lane)) & live;",
+                             "({LANES{trailing}} & sample_lane));"),
+                            ('merge_lane.sv', "    end else if (mode == LIVE) begin", "    end else if (mode != OUT) begin"),
+                            ('merge_lane.sv', "cutting <= mode == LIVE && cut_request", "cutting <= mode != OUT && cut_request")],
+    'dead_from_seed': ('merge_books.sv', "        if (current_seed && !unjoined_known) begin",
+                       "        if (current_seed) begin"),
+    'late_ahead_of_output': ('merge.sv', "key_older(root.stamp, root.module_id, last_stamp, last_module);",
+                             "key_older(root.stamp, root.module_id, last_stamp + 32'd4096, last_module);"),
 }
 
-sources = ['merge_pkg.sv', 'merge_node.sv', 'merge_lane.sv', 'merge_front.sv', 'merge_lag.sv',
+sources = ['merge_pkg.sv', 'merge_node.sv', 'merge_lane.sv', 'merge_lag.sv',
            'merge_books.sv', 'merge.sv']
 status = 0
-for name, (file_name, old, new) in FAULTS.items():
+for name, edits in FAULTS.items():
+    if isinstance(edits, tuple):
+        edits = [edits]
     folder = os.path.join(BUILD, name)
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
     for source in sources:
         text = open(os.path.join(ROOT, 'rtl', 'merge', source)).read()
-        if source == file_name:
+        for file_name, old, new in edits:
+            if source != file_name:
+                continue
             if text.count(old) != 1:
                 print(f'{name}: the line to change is not in {file_name} exactly once')
                 status = 1

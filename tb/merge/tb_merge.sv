@@ -83,9 +83,12 @@ module tb_merge;
     int     late;
     int     dead;
     int     before_loss;
+    bit     rx_kept;
+    logic [31:0] rx_shown;
   } lane_model_t;
 
   lane_model_t lanes [LANES];
+  int          loss_causes [3] = '{0, 1, 3};
   lane_item_t  fifo [LANES][$];
   bit          running = 1'b1;
   int          slow_lane;
@@ -108,7 +111,11 @@ module tb_merge;
     made = '0;
     made.kind = kind;
     made.module_id = 4'(lane);
-    made.stamp = t[31:0];
+    made.stamp = kind == ITEM_LOSS ? 32'd0 : t[31:0];
+    if (kind == ITEM_LOSS) begin
+      made.crystal = 11'(loss_causes[random_below(3)]);
+      lanes[lane].rx_kept = made.crystal[1:0] == LOSS_TIMEOUT;
+    end
     if (kind == ITEM_MARKER)
       made.epoch_hi = t[55:32];
     if (kind == ITEM_SINGLE) begin
@@ -128,6 +135,7 @@ module tb_merge;
     if (!lanes[lane].up) begin
       if (--lanes[lane].down_cycles <= 0) begin
         lanes[lane].up = 1'b1;
+        lanes[lane].rx_kept = 1'b0;
         lanes[lane].need_marker = 1'b1;
       end
       return;
@@ -171,6 +179,7 @@ module tb_merge;
 
   // stimulus, driven away from the clock edge
   int stall = 0;
+  bit configuring = 1'b1;
   bit hold_done = 1'b0;
   bit directed = 1'b0;
   int directed_cycle = 0;
@@ -236,7 +245,7 @@ module tb_merge;
     if (running && cycle > 1000 && random_below(40000) == 0) begin
       reset = 1'b1;
       resets++;
-    end else if (reset && !board_reset && random_below(16) == 0) begin
+    end else if (reset && !board_reset && !configuring && random_below(16) == 0) begin
       reset = 1'b0;
       for (int l = 0; l < LANES; l++) begin
         lanes[l].accepted = 0;
@@ -254,8 +263,10 @@ module tb_merge;
     for (int l = 0; l < LANES; l++) begin
       item_valid[l] = fifo[l].size() != 0;
       item[l] = fifo[l].size() != 0 ? fifo[l][0] : '0;
-      rx_valid[l] = lanes[l].up;
-      rx_newest[l] = lanes[l].last_time[31:0];
+      if ((cycle + l) % 16 == 0)
+        lanes[l].rx_shown = lanes[l].last_time[31:0];
+      rx_valid[l] = lanes[l].up || lanes[l].rx_kept;
+      rx_newest[l] = lanes[l].rx_shown;
     end
 
     if (stall > 0) begin
@@ -289,10 +300,10 @@ module tb_merge;
           lanes[l].before_loss = lanes[l].accepted;
         void'(fifo[l].pop_front());
       end
-    for (int l = 0; l < LANES; l++) begin
-      if (dut.late_drop[l]) lanes[l].late++;
+    if (late_now && !reset)
+      lanes[dut.root.module_id].late++;
+    for (int l = 0; l < LANES; l++)
       if (dut.dead_drop[l]) lanes[l].dead++;
-    end
   end
 
   // late singles by module and extended time, seen as the lane drops them
@@ -302,12 +313,10 @@ module tb_merge;
   } late_record_t;
 
   late_record_t late_singles [$];
+  logic         late_now;
 
-  for (genvar l = 0; l < LANES; l++) begin : watch
-    always @(posedge clock)
-      if (dut.lanes[l].lane.drop_late && !reset)
-        late_singles.push_back('{module_id: l, t: extend(dut.lanes[l].lane.head_stamp)});
-  end
+  assign late_now = dut.pop[1] && dut.drop && dut.root.kind == ITEM_SINGLE;
+
 
   // a frame closes only after the output has passed its boundary by the hold
   longint last_out_ext = 0;
@@ -372,6 +381,78 @@ module tb_merge;
       end
     end
 
+  // A single is dropped as late only if it would leave behind a key that has already
+  // left the merge, the one in the output register included; a front that runs ahead of
+  // the output drops more than that.
+  // A lane that leaves before its rejoin completes has every single of the rejoin
+  // counted as late, as the model does between a join and a leave.
+  bit [LANES-1:0] rejoin_left = '0;
+
+  always @(posedge clock) begin
+    if (late_now && !reset) begin
+      late_singles.push_back('{module_id: int'(dut.root.module_id), t: extend(dut.root.stamp)});
+      check(rejoin_left[dut.root.module_id]
+            || (merged_valid ? key_older(dut.root.stamp, dut.root.module_id, merged.stamp, merged.module_id)
+                             : have_last && key_older(dut.root.stamp, dut.root.module_id, last_stamp, last_module)),
+            $sformatf("lane %0d single at %08x dropped as late with nothing newer out", dut.root.module_id,
+                      dut.root.stamp));
+    end
+    for (int l = 0; l < LANES; l++)
+      if (dut.live[l])
+        rejoin_left[l] = 1'b0;
+      else if (dut.rejoin_lost[l])
+        rejoin_left[l] = 1'b1;
+  end
+
+  // loss causes: every loss that takes a lane out is logged with its cause, in order; a
+  // leave still waiting in a lane when a core reset comes is lost with it
+  int  expected_cause [LANES][$];
+  bit  reset_before = 1'b0;
+
+  always @(posedge clock) begin
+    for (int l = 0; l < LANES; l++)
+      if (item_valid[l] && item_ready[l] && fifo[l][0].kind == ITEM_LOSS && dut.in_tree[l])
+        expected_cause[l].push_back(int'(fifo[l][0].crystal[1:0]));
+    if (reset && !reset_before)
+      for (int l = 0; l < LANES; l++)
+        if (dut.event_valid[l] && !dut.event_taken[l] && dut.event_code[l][2] == 1'b0
+            && dut.event_code[l][1:0] != LOSS_LATE_LANE && expected_cause[l].size() != 0)
+          void'(expected_cause[l].pop_back());
+    reset_before = reset;
+  end
+
+  // a lane is cut for lag only while it really trails: by its own newest time, against the
+  // newest of the lanes in the merge, within what the refresh and the scan can lag behind
+  localparam longint LAG_SLACK = 16000;
+
+  // a lane whose link is down, or whose loss has not reached the merge, keeps showing the
+  // time it had, as a receiver does through a timeout
+  function automatic bit loss_waiting(input int l);
+    foreach (fifo[l][i])
+      if (fifo[l][i].kind == ITEM_LOSS)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+  int cuts = 0;
+
+  logic [LANES-1:0] cut_now;
+  for (genvar l = 0; l < LANES; l++) begin : watch
+    assign cut_now[l] = dut.lanes[l].lane.cut;
+  end
+
+  always @(posedge clock)
+    for (int l = 0; l < LANES; l++)
+      if (cut_now[l] && !reset && lanes[l].up && !loss_waiting(l)) begin
+        longint newest;
+        newest = lanes[l].last_time;
+        for (int k = 0; k < LANES; k++)
+          if (dut.live[k] && lanes[k].last_time > newest)
+            newest = lanes[k].last_time;
+        check(newest - lanes[l].last_time > LAG_LIMIT - LAG_SLACK,
+              $sformatf("lane %0d cut for lag while it trails by %0d", l, newest - lanes[l].last_time));
+        cuts++;
+      end
+
   // register bus
   task automatic bus(input bit write, input logic [11:0] address, input logic [31:0] data,
                      output logic [31:0] answer);
@@ -393,6 +474,7 @@ module tb_merge;
   } event_record_t;
 
   event_record_t events [$];
+  int            causes_seen [4] = '{0, 0, 0, 0};
   longint        boundaries [$];
   int            lane_state [LANES];
 
@@ -408,6 +490,14 @@ module tb_merge;
       record.kind = event_type_e'(word0[31:30]);
       record.lane = int'(word0[29:26]);
       record.t = longint'({word0[23:0], word1});
+      if (record.kind == EVENT_LEAVE && word0[25:24] != LOSS_LATE_LANE) begin
+        if (expected_cause[record.lane].size() == 0)
+          check(1'b0, $sformatf("lane %0d leaves with cause %0d, no loss expected", record.lane, word0[25:24]));
+        else
+          check(int'(word0[25:24]) == expected_cause[record.lane].pop_front(),
+                $sformatf("lane %0d leaves with cause %0d, not its loss's", record.lane, word0[25:24]));
+        causes_seen[word0[25:24]]++;
+      end
       check(record.t - now < 64'sh4000_0000 && now - record.t < 64'sh4000_0000,
             $sformatf("event time %016x far from %016x", record.t, now));
       unique case (record.kind)
@@ -429,15 +519,16 @@ module tb_merge;
   endtask
 
   // dead ticks of one module inside [from, to), from the event log
+  // every lane is dead from the acquisition start until its first complete
+  longint acquisition_coarse;
+
   function automatic longint dead_ticks(input int module_id, input longint from, input longint to);
     longint total;
     longint start;
     bit     open;
-    bit     started;
     total = 0;
     open = 1'b1;
-    started = 1'b0;
-    start = 0;
+    start = acquisition_coarse;
     foreach (events[i]) begin
       longint c;
       c = events[i].t >>> 8;
@@ -451,19 +542,12 @@ module tb_merge;
           open = 1'b1;
           start = c;
         end else if (events[i].kind == EVENT_COMPLETE && open) begin
-          if (!started)
-            start = c;
           total += overlap(start, c, from, to);
           open = 1'b0;
         end
       end
-      if (!started && events[i].kind == EVENT_COMPLETE) begin
-        started = 1'b1;
-        if (open && events[i].lane != module_id)
-          start = c;
-      end
     end
-    if (open && started)
+    if (open)
       total += overlap(start, to, from, to);
     return total;
   endfunction
@@ -523,7 +607,7 @@ module tb_merge;
     for (int l = 0; l < LANES; l++) begin
       lanes[l] = '{up: 1'b1, down_cycles: 0, latency: longint'(20000 * random_below(3) + random_below(400)), extra: 0,
                    last_time: 0, quiet: 0, need_marker: 1'b1, next_id: 0, last_emitted_id: -1,
-                   accepted: 0, emitted: 0, late: 0, dead: 0, before_loss: 0};
+                   accepted: 0, emitted: 0, late: 0, dead: 0, before_loss: 0, rx_kept: 1'b0, rx_shown: '0};
       lane_state[l] = 0;
       if (lanes[l].latency > lanes[slowest_lane].latency)
         slowest_lane = l;
@@ -532,6 +616,13 @@ module tb_merge;
     repeat (20) @(posedge clock);
     @(negedge clock);
     board_reset = 1'b0;
+    acquisition_coarse = now >>> 8;
+    bus(1'b1, 12'h009, acquisition_coarse[31:0], value);
+    bus(1'b1, 12'h00A, 32'(acquisition_coarse[47:32]), value);
+    bus(1'b0, 12'h00A, '0, value);
+    check(value == {15'd0, 1'b1, acquisition_coarse[47:32]}, "acquisition start reads back");
+    @(negedge clock);
+    configuring = 1'b0;
     reset = 1'b0;
     bus(1'b1, 12'h000, LAG_LIMIT, value);
     bus(1'b0, 12'h000, '0, value);
@@ -669,6 +760,8 @@ module tb_merge;
       $display("seed %0d: %0d cycles, %0d singles out, %0d late, %0d dead, %0d frames, %0d resets, %0d flushes",
                seed, cycle, singles_out, late_singles, dead_singles, frames.size(), resets, flushes);
       $display("events: %0d leave, %0d join, %0d complete, %0d flush", kinds[0], kinds[1], kinds[2], kinds[3]);
+      $display("leave causes: %0d timeout, %0d link reset, %0d code errors; %0d cuts for lag", causes_seen[0],
+               causes_seen[1], causes_seen[3], cuts);
     end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
