@@ -3,12 +3,15 @@ BUILD := build
 ABS_BUILD = $(abspath $(BUILD))
 export TMPDIR ?= /tmp
 
-.PHONY: test pins refmodel-test model-test stats-short unit-tests tools-test \
+.PHONY: test docs pins refmodel-test model-test stats-short unit-tests tools-test \
         synth pack pnr top-test model stats-long clean
 
 # the CI subset, run by .ci/run
-test: pins refmodel-test model-test stats-short unit-tests tools-test pack
+test: docs pins refmodel-test model-test stats-short unit-tests tools-test pack
 	@echo "test: every check passed"
+
+docs:
+	python3 tools/doc_check.py doc/*.rst tb/top/README.rst sim/ecp5/README.rst
 
 pins:
 	mkdir -p $(BUILD)/pins

@@ -69,7 +69,7 @@ Receiver rules
 ~~~~~~~~~~~~~~
 
 The receiver keeps ``last_time``, the newest time seen on the link (a marker counts as
-``T * 256``), with a valid bit cleared on lock loss. A single older than
+``T * 256``), with a valid bit cleared on lock loss and on a timeout. A single older than
 ``last_time`` is dropped and counted as an order error. A marker older than
 ``last_time`` is dropped and counted the same way. After lock the receiver forwards
 nothing until the first valid marker, which it forwards as the lane's rejoin point.
@@ -112,8 +112,8 @@ Field      Bits    Meaning
 =========  ======  ===========================================================
 kind       2       0 single, 1 token, 2 marker, 3 loss
 module     4       lane number
-time       32      corrected time (``time + offset[module]``)
-crystal    11      single only
+time       32      corrected time (``time + offset[module]``), zero for a loss
+crystal    11      single: crystal number; loss: the loss cause in bits 1:0
 energy     10      corrected energy, single only
 epoch_hi   24      marker only: bits 47:24 of the corrected coarse time
 =========  ======  ===========================================================
@@ -121,12 +121,37 @@ epoch_hi   24      marker only: bits 47:24 of the corrected coarse time
 A token is a single dropped in conditioning, reduced to its corrected time. A marker
 keeps ``T * 256 + offset`` as its time, and its ``epoch_hi`` is bits 47:24 of the
 corrected coarse time ``(T * 256 + offset) >> 8`` computed in 56 bits, so that a
-negative offset that borrows across bit 24 is carried into the epoch. Conditioning never reorders a lane.
+negative offset that borrows across bit 24 is carried into the epoch. A loss item
+carries the cause of its lane FIFO word unchanged (0 timeout, 1 link reset, 2 late
+lane, 3 code errors) in ``crystal[1:0]``, with ``crystal[10:2]`` zero, and the merge
+logs that cause with the lane's leave event. Fields that a kind does not use are zero.
+Conditioning never reorders a lane.
 
 Corrected energy is ``min(1023, (raw * gain[crystal]) >> 14)`` with an 18-bit unsigned
 gain (1.0 is 16384). A single is dropped (and becomes a token) when its pileup flag is
 set or its corrected energy lies outside ``[e_low, e_high]``. The time offset is a
 16-bit signed register per module, in fine units, sign-extended and added modulo 2^32.
+
+Single reports (conditioning to monitors)
+-----------------------------------------
+
+Conditioning reports every single it decides to the monitors, one report per lane and
+cycle at most, with no handshake. The report is registered together with the item, so
+it arrives one cycle after the decision.
+
+==================  ======  ===================================================================
+Signal (per lane)   Bits    Meaning
+==================  ======  ===================================================================
+``single_seen``     1       high for one cycle after a single enters the output register
+``single_outcome``  2       0 passed, 1 pile-up, 2 below ``e_low``, 3 above ``e_high``
+``single_half``     1       frame half of the single
+==================  ======  ===================================================================
+
+Pile-up is reported ahead of the energy window, and an energy below ``e_low`` ahead of
+one above ``e_high``, so outcomes 1 to 3 are exactly the tokens. The energy window and
+the half follow the frame bus as the single is decided: ``parity_before``, or the other
+half when the bus is armed and the corrected time is not older than ``boundary``.
+``single_outcome`` and ``single_half`` are undefined while ``single_seen`` is low.
 
 Merged item (merge to coincidence and delay line)
 -------------------------------------------------
@@ -152,10 +177,12 @@ the marker).
 A live lane whose ``rx_newest`` trails the newest ``rx_newest`` of any live lane by more
 than ``lag_limit`` (default 10 us, at most 12 us) is cut with loss cause 2 and rejoins at
 its first marker that no longer trails by that much. Both times are raw link times
-taken ahead of the lane FIFOs.
+taken ahead of the lane FIFOs, and a lane counts as live for this rule only once it has
+been in the merge for a whole scan of the 16 lanes, because its ``rx_newest`` can lag its
+items by a handshake. The merge takes the valid bit of ``rx_newest`` as ``rx_valid``.
 
-When no lane is live or rejoining, the merge front becomes unset, and the first item after the front
-is seeded again is preceded by a flush: coincidence closes any open window with the
+When no lane is live or rejoining and the tree has drained, the merge becomes unset, and the first
+item after a lane seeds it again is preceded by a flush: coincidence closes any open window with the
 members it has, the list-mode framer closes its packet, the delay line drops its
 entries (counted) and the estimator resets its delayed window. Times on either side of
 a full outage are never compared, because the outage can exceed the 67 ms range of the
@@ -197,11 +224,28 @@ Bits    Field       Meaning
 ``dt`` is unsigned because the opener is the older single of the pair and ``tau`` is
 at most 512 units. The coarse time of the event is its opener's 48-bit coarse time.
 
-A list-mode packet is: K28.3, a count byte (1 to 16), the 48-bit coarse time of its
-first event's opener (6 bytes), ``count`` events of 5 bytes, and a CRC-16 (as for the
-links) over the count, time and event bytes. Idle between packets is K28.5 D16.2 pairs.
-Packets go to lanes 0, 1, 2, 3, 0, ... in turn, so the receiver restores their order
-by lane rotation.
+A list-mode packet is: K28.3, a count byte, the 48-bit coarse time of its first event's
+opener (6 bytes), ``count`` events of 5 bytes, and a CRC-16 (as for the links) over the
+count, time and event bytes. Idle between packets is K28.5 D16.2 pairs.
+
+======  ======  ================================================================
+Bits    Field   Meaning
+======  ======  ================================================================
+7:5     epoch   rotation epoch, modulo 8
+4:0     count   events in the packet, 1 to 16
+======  ======  ================================================================
+
+Packets of one epoch go to lanes 0, 1, 2, 3, 0, ... in turn and none of them is lost, so
+the receiver restores their order by lane rotation. A core reset or a lane reset ends the
+epoch: the packets still buffered are lost, those being sent are cut, and the rotation
+starts again at lane 0 with the epoch increased by one. Every packet of an epoch has left
+the lane pins before the first packet of the next epoch starts. A receiver therefore
+merges the lanes in rotation within the epoch of its current packet. A lane whose next
+packet carries a later epoch, or that holds nothing once a packet of a later epoch has
+ended on any lane, has no more packets of the current epoch and is passed over. When
+every lane has been passed over, the next epoch begins at lane 0. Within one epoch the
+survivors on each lane are a prefix of what was sent to it, so this order is the sending
+order. Eight epochs must not pass while a lane holds an unmerged packet.
 
 A packet closes, in data time, on the first of: it holds 16 events; a prompt arrives
 whose opener coarse time is 125 or more ticks (1 us) after the packet's first event;
@@ -297,21 +341,24 @@ its count is used as read.
 Interfaces between clock domains
 --------------------------------
 
-==================  ===========  ===========  ===========================================
-Crossing            From         To           Structure
-==================  ===========  ===========  ===========================================
-lane FIFO (x16)     link_left/   core         async FIFO, Gray pointers, 256 x 72
-                    link_right
-``rx_newest`` (x16) link         core         four-phase handshake, 33 bits
-increment (x8)      core         sram         async FIFO, Gray pointers
-readout data (x2)   sram         core         async FIFO, Gray pointers
-swap status         sram         core         two-flop synchronizer (levels)
-prompt packets (x4) core         lane         async FIFO, Gray pointers
-Ethernet receive    eth_rx       eth_tx       async FIFO, Gray pointers (frames)
-register bus        eth_tx       core         four-phase handshake
-readout stream      core         eth_tx       async FIFO, Gray pointers
-register bus        core         link, sram   four-phase handshake
-==================  ===========  ===========  ===========================================
+======================  ===========  ===========  ===========================================
+Crossing                From         To           Structure
+======================  ===========  ===========  ===========================================
+lane FIFO (x16)         link_left/   core         async FIFO, Gray pointers, 256 x 72
+                        link_right
+``rx_newest`` (x16)     link         core         four-phase handshake, 33 bits
+``lane_timeout`` (x2)   core         link         four-phase handshake, 8 bits, sent
+                                                  continuously
+increment (x8)          core         sram         async FIFO, Gray pointers
+readout data (x2)       sram         core         async FIFO, Gray pointers
+swap status             sram         core         two-flop synchronizer (levels)
+prompt packets          core         lane         one block RAM for four lanes, Gray pointers
+                                                  per lane, cleared on either reset
+Ethernet receive        eth_rx       eth_tx       async FIFO, Gray pointers (frames)
+register bus            eth_tx       core         four-phase handshake
+readout stream          core         eth_tx       async FIFO, Gray pointers
+register bus            core         link, sram   four-phase handshake
+======================  ===========  ===========  ===========================================
 
 Streams inside one domain use ``valid`` and ``ready``: a transfer happens on a rising
 edge with both high, and ``valid`` and the data hold while ``ready`` is low. Every
@@ -330,7 +377,8 @@ postpones it to a later ``gate_stamp``. Once armed, an item older than ``boundar
 uses the ``older`` settings and the half ``parity_before``; every other item uses
 ``newer`` and the other half. Every unit therefore splits frames at the same data
 time, whatever its pipeline depth. The shadowed settings are ``tau``, ``delay``,
-``nfov``, ``e_low`` and ``e_high``.
+``nfov``, ``e_low`` and ``e_high``. Those written before the first item after the board
+reset are the ``older`` settings of frame 0.
 
 Register bus
 ------------
@@ -345,13 +393,13 @@ Address                Unit
 =====================  =========================================
 0x00000 to 0x00FFF     control, frame controller, clock and reset
 0x01000 to 0x01FFF     link receivers (bridged to the link domains)
-0x02000 to 0x02FFF     conditioning (offsets, counters)
+0x02000 to 0x02FFF     conditioning (time offsets)
 0x03000 to 0x03FFF     merge
 0x04000 to 0x04FFF     coincidence
 0x05000 to 0x05FFF     delay line and estimator, or sweep
 0x06000 to 0x06FFF     histogram banks (bridged to the sram domain)
 0x07000 to 0x07FFF     list-mode framer
 0x08000 to 0x08FFF     Ethernet
-0x09000 to 0x09FFF     monitors
+0x09000 to 0x09FFF     monitors (conditioning counts per module and frame)
 0x10000 to 0x17FFF     gain tables, ``{module, crystal}``
 =====================  =========================================

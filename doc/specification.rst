@@ -83,9 +83,11 @@ an async FIFO is flushed on both sides when either side resets.
 =============  ===========================================================================
 Reset          Effect
 =============  ===========================================================================
-link_left,     The eight receivers lose lock. The core side of each lane FIFO inserts a loss
-link_right     item, so each lane leaves the merge and books dead time. The lanes rejoin at
-               their first marker after relock, without any other reset.
+link_left,     The eight receivers lose lock and clear their counters and FIFO high-water
+link_right     marks. ``lane_timeout`` is kept (its master copy is in the core domain).
+               The core side of each lane FIFO inserts a loss item, so each lane leaves
+               the merge and books dead time. The lanes rejoin at their first marker
+               after relock, without any other reset.
 core           Clears the datapath, the merge tree, the coincidence window, the delay line
                and the estimator queues, and unsets the merge front. Configuration registers,
                gain tables and the swap state are kept. The receivers drop and count singles
@@ -170,11 +172,27 @@ Total at 4 us skew                        10.8 us
 The lag limit register is therefore capped at 12 us, which keeps the worst case below
 20 us with 1.2 us to spare.
 
-Lane timeout. The register ``lane_timeout`` is limited to 1.8 us, measured at the
-receiver from the last validated frame. The CRC verdict, the synchronizer and the tree
-levels add about 0.2 us, so a lost lane leaves the merge within 2.0 us. A healthy link
-never goes more than 692 ns without a valid frame, so the default of 1.5 us never fires
-on a healthy link.
+No stage of the chain waits for the estimator. After a decrease of the delay the
+estimator must pass every single that the crossing releases at once before it can
+evaluate the next opener (see the delay-change rule in *Data formats and unit
+interfaces*). A decrease from 50 us at 64 M singles/s releases about 3,200 singles, which
+take 35.6 us at one per core cycle. Meanwhile at most 64 M/s x 35.6 us = 2,280 openers
+arrive, and they wait in the coincidence unit's opener queue of 4,096 entries (a margin of
+1.8), so the merged stream goes on. The queue then drains at the 26 M/s by which the
+estimator's rate exceeds the opener rate.
+
+Lane timeout. A lost lane must leave the merge within 2 us of its last frame at the
+pins. The receiver counts ``lane_timeout`` link cycles from the CRC verdict of the last
+valid frame. Between the end of that frame at the pin and the fall of the live flag the
+delay line, the gearing, the gearbox, the decoder, the parser and the registered
+timeout compare add 61 ns beyond the setting (measured by the link testbench). The
+loss item then crosses the lane FIFO, passes conditioning and leaves the tree, which
+took 170 ns in the top-level testbench (2.031 to 2.036 us at a setting of 1.8 us, of
+which 69 ns were on the link side before the receiver's compare was moved to the CRC
+verdict). The register is therefore limited to 212 link cycles (1.696 us), so that the
+longest setting gives 1.696 + 0.061 + 0.170 = 1.93 us, 70 ns below the limit. A healthy
+link never goes more than 692 ns without a valid frame, so the default of 188 cycles
+(1.504 us) never fires on a healthy link.
 
 Randoms estimator
 -----------------
@@ -210,22 +228,54 @@ be open at ``a``. The older rule is then biased high whenever true pairs are pre
 Link receiver
 -------------
 
-The receiver aligns its sampling phase with a DELAYF per link, gears the 500 Mb/s
-stream 4:1 in an IDDRX2F on the side's 250 MHz edge clock, and assembles 10-bit code
-groups at the 125 MHz link clock. It locks after 8 consecutive clean idle characters
-in comma alignment. After lock it forwards nothing until the first valid time marker,
-which marks the lane's rejoin point, and valid singles before it are counted as
-unjoined drops.
+Each side of the device has eight receivers, one engine that decides the sampling phase
+of all eight, one store for their counters and one register bridge. Per link, a DELAYF
+sets the sampling phase, an IDDRX2F gears the 500 Mb/s stream 4:1 on the side's 250 MHz
+edge clock, and the gearbox, decoder, frame parser, receiver rules and lane FIFO write
+side run on the 125 MHz link clock.
+
+The phase engine visits one link per cycle, so each link is seen every 8 cycles. It
+keeps each link's acquisition and tracking state in distributed RAM, looks at what the
+link reports (tap, delay line busy, probe window state, and the characters, errors and
+aligned commas counted since its last visit), and sends back one order: load the delay
+line, move it, lock, drop lock, set the next probe direction or arm a wrap. Acquisition
+scans every fourth tap from 0 up, dwelling 16 characters at each, takes the centre of
+the longest clean run and locks after 32 clean characters with an aligned comma. The
+probe windows are run by the link itself, because they must start on the last
+character of a code-clean marker: the tap is moved 3 taps out and back inside the 8
+idle characters that follow every marker, and the engine takes the window's verdict on
+its next visit. Each error outside a window adds 8 to a score and each clean character
+takes 1 off, and a score of 32 drops lock (loss cause 3).
+
+After lock the receiver forwards nothing until the first valid time marker, which marks
+the lane's rejoin point, and valid singles before it are counted as unjoined drops. A
+lock loss or a timeout clears the newest time, so the first marker after either rejoins
+whatever its time, as the reference model does.
 
 A frame is valid when every character decodes without code or disparity error, the
-frame is complete and the CRC matches. Code and disparity errors are counted per
-character, CRC errors per frame, and a control character that cuts a frame counts as a
-framing error. An invalid code sets the running disparity from its own ones count.
+frame is complete and the CRC matches. The decoder follows the reference model per code
+group: a group legal at the running disparity keeps the disparity it leads to, a group
+legal only at the other disparity is a disparity error and continues from that one, and
+in either case, as for an invalid group, an unbalanced group then sets the disparity from
+its own ones count (more than 5 ones positive, fewer negative). Code and disparity
+errors are counted per character, CRC errors per frame, and a control character that
+cuts a frame counts as a CRC error.
 
-The link is lost when no valid frame has ended for ``lane_timeout`` (default 75
-characters, 1.5 us, limit 90 characters, 1.8 us), or after 8 code or disparity errors
-since the last valid frame. A loss item is written only if the lane had forwarded its
-marker since lock, so a lane that never joined never leaves.
+The counters of a side are 32-bit words in one distributed RAM behind one adder. A scan
+folds one counter per cycle, so every counter is folded at most 74 cycles after its
+event (64 slots plus one cycle for each register read, which comes at most every 8
+cycles). Meanwhile events wait in a count per link and counter, 7 bits for code errors,
+which can come every cycle, and 3 bits for the others, which come at most once a frame.
+A register read returns the folded value.
+
+``lane_timeout`` is held in the core domain, cleared only by the board reset, and sent
+to both link domains continuously. A write above the limit is stored as the limit and a
+write of zero as 1. A link-domain reset therefore keeps the setting. It drops lock on
+its eight links, clears their counters and FIFO high-water marks, and the core side of
+each lane FIFO inserts a loss item (cause 1).
+
+Each link also keeps its lane FIFO high-water mark, the highest write-side level since
+the register was last read. A read restarts it at the current level.
 
 Singles conditioning
 --------------------
@@ -233,13 +283,69 @@ Singles conditioning
 Conditioning corrects one lane item per core cycle. The gain table read, the multiply
 and the energy window take one pipeline stage each. The energy window and the frame
 gate are applied as the item enters the output register, using the frame-bus setting
-selected by the item's corrected time. Pile-up takes precedence over the energy window
-in the counters, and energy drops are counted separately below and above the window. A
-reserved FIFO kind is discarded. The offset in effect is the one latched when the lane
-was last out of the merge or acquisition was stopped.
+selected by the item's corrected time. At the same moment the single's outcome and
+frame half are registered for the monitors, which keep every count. A reserved FIFO
+kind is discarded, and a loss item passes with its cause. The offset in effect is the
+one latched when the lane was last out of the merge or acquisition was stopped.
 
 The gain tables are kept through a core reset and start at zero after power-up, so a
 module whose table has not been loaded drops every single and sends tokens only.
+
+The sixteen lanes take 5,485 LUTs, 32 EBR (the gain tables) and 16 multipliers out of
+context, against a budget of 7,200 LUTs, 32 EBR and 32 multipliers, and close at 134 to
+149 MHz on four seeds. Before the counts moved to the monitors they took 9,565 LUTs.
+
+Monitors
+--------
+
+The monitors count, per module, the singles that conditioning reports and their
+outcomes: passed, pile-up, below the energy window and above it. Singles in and tokens
+are sums of these four. Each count exists since the core reset and for the frame that a
+half holds.
+
+A lane can report a single in every cycle, so the counts cannot be incremented in block
+RAM directly. Each lane has a tally of 16 words of 10 bits in LUT RAM, one word per
+half, generation and outcome, which the lane's report increments. A sweep visits the 256
+tally words in turn, two cycles each (one read of the cumulative count, one of the
+frame count), and adds the change since its last visit to both counts in one EBR.
+
+=================================  ===========================================================
+Memory word                        Content
+=================================  ===========================================================
+``{1, module, half, gen, outc}``   cumulative count of one tally word since the core reset
+``{00, half, module, outc}``       count of the frame that the half holds
+=================================  ===========================================================
+
+The cumulative word also serves as the tally's last seen value: the change is the tally
+minus the low 10 bits of the cumulative count, modulo 1,024. The sweep takes 512
+cycles, so a tally word gains at most 512 between two visits and never wraps unseen.
+A second EBR mirrors every write and serves the register reads, so reads never slow the
+sweep. The testbench checks the bound on every visit, and a run with every lane
+reporting in every cycle reaches exactly 512.
+
+A register read adds up the words of its count one per cycle: the four outcome words of
+the half, or the sixteen cumulative words (two halves, two generations, four outcomes)
+of the module, with a mask that selects the outcomes of the count. A word that the sweep
+writes in the cycle of its read is read again in the next cycle, because the EBR gives
+no defined value for it.
+
+Each half has a generation bit that toggles when a boundary commits into the half, and
+a report is tallied under the generation of its half at the time. Counts of the old
+frame that the sweep has not yet collected therefore go only to the cumulative count,
+and never into the new frame. For the next 512 cycles every sweep visit of the half
+reads the frame count as zero, which clears the half in one sweep. A core reset does
+the same for every word, and the tallies are written to zero one address per cycle
+while the reset is high, so the core reset must last at least 16 cycles (the domain
+reset holds it for at least 17).
+
+The generation scheme requires that two commits into one half are more than 520 cycles
+apart, so that the tally words of a generation are swept before it is used again. A
+commit into a half waits for the histogram unit to read out and clear that half, which
+takes milliseconds.
+
+The unit takes 1,766 LUTs (576 of them in 96 LUT RAM blocks), 533 flip-flops and 2 EBR
+out of context, against a budget of 2,500 LUTs and 2 EBR, and closes at 161 to 167 MHz
+on four seeds.
 
 Prompt coincidence
 ------------------
@@ -251,6 +357,18 @@ record goes to the estimator when the window closes, so openers leave in key ord
 Every item that passes coincidence is also reported to the list-mode framer with its
 48-bit coarse time, which closes packets in data time.
 
+Openers wait for the estimator in a queue of 4,096 entries of 36 bits in EBR. An entry
+keeps the low 24 bits of the opener's stamp, and the upper bits and the coarse time are
+restored on the way out from the newest item of the opener's segment, which is never
+older than the opener. The input is held while the oldest queued opener is 2^22 units
+(131 us) older than the newest item, so that the restore is never ambiguous. Only an
+estimator far behind its budget reaches that point, and it never needs later items to
+evaluate that opener. The input is also held when the queue is full.
+
+The outcome counters are kept per frame half as well, in LUT RAM, for the monitors. An
+opener counts in the half of its own frame, and a half is cleared when a boundary
+commits into it.
+
 List-mode framer
 ----------------
 
@@ -261,8 +379,55 @@ closes at once. An open packet stays open while no data arrives.
 
 The event queue holds 512 events in two EBR and the packet-header queue 64 packets. At
 32 M prompts/s the backlog after the merge releases a 4.7 us hold peaks near 155
-events, a margin of 3.3 before the lane FIFOs are counted. A prompt that finds either
+events, a margin of 3.3 before the lane buffers are counted. A prompt that finds either
 queue full is dropped and counted.
+
+The distributor hands whole packets to lanes 0, 1, 2, 3 in turn, one 57-bit word per
+core cycle (a header with epoch, count and coarse time, or one event). The words cross
+into the lane clock in one block RAM pair shared by the four lanes, 128 words per lane.
+Each lane keeps its own write and read pointers, which cross in Gray code through
+two-flop synchronizers. The core side writes one lane at a time, and a lane is full when
+its Gray write pointer leads the synchronized read pointer by 128. On the lane side one
+read port visits the lanes in turn and refills a lane's output register once it is
+empty, so a lane waits at most six cycles for its next word against the twelve cycles
+that the five characters of an event take. Both sides clear their pointers while either
+reset is asserted or seen through a two-flop synchronizer. Every reset lasts at least 16
+cycles of its own clock, more than four cycles of the other, so each side has cleared
+before the other samples its pointer again. The routed delay of each pointer bit into
+its first synchronizer flip-flop must stay below one period of the receiving clock
+(8 ns on the lane side, 11.1 ns on the core side).
+
+Each serializer sends two characters in every five lane cycles from its own one-hot
+phase. A byte is chosen at the end of phase 4 or 1, folded into the CRC and looked up in
+the code tables in the next cycle, precoded in the one after, and given its running
+disparity at the end of phase 2 or 4. The pair of code groups then enters a 20-bit
+register that leaves four bits per cycle through the ODDRX2F. The CRC bytes are chosen at
+least two cycles after the last data byte was folded in. A lane that needs an event that
+has not arrived (only after a core reset) ends the packet with K28.5 D16.2 and raises its
+underrun flag.
+
+A reset of either side ends the rotation epoch. The distributor drops the rest of a
+packet it was handing over, waits until the crossing has been clear for 64 core cycles,
+and starts the new epoch at lane 0. Old packets end within about ten characters of the
+clear (two events and the CRC), well inside the 0.71 us wait. The epoch register is kept
+through a core reset and starts at zero at configuration.
+
+The list-mode output was synthesized alone (``make -C tb/listmode area timing``), with a
+fabric stand-in for the ODDRX2F, which nextpnr places only at a pin.
+
+=========================  =======  ===  ==========================================
+Part                       LUT4     EBR  Fmax, seeds 1 to 4 (MHz)
+=========================  =======  ===  ==========================================
+framer and queues          890      4    core 144.5, 132.3, 144.9, 131.9 (aim 120)
+crossing                   280      2    lane, with the serializers
+four serializers           950      0    lane 175.6, 166.1, 166.7, 180.6 (aim 167)
+list-mode output           2,369    6    budget 2,500 LUT4 and 8 EBR
+=========================  =======  ===  ==========================================
+
+The lane side meets its 125 MHz clock on every seed and the aim on two. On the other two
+it misses by under 1 MHz: on seed 3 the block RAM's clock-to-output (4.3 ns, the RAM
+being mapped without its output register) into the register behind it, and on seed 2
+the six-bit code table, with 4.3 ns of routing.
 
 Ethernet
 --------
@@ -276,6 +441,21 @@ sequence number, opcode, address and data of the last one that succeeded is answ
 from memory without a second bus access, so hosts must change the sequence number on
 every new request.
 
+The transmitter reads the datagram buffer three cycles ahead of a payload word, through
+a register behind the buffer's own two. The block RAM is mapped without its output
+register, so its 4.3 ns clock-to-output leaves too little of an eth_tx cycle for the
+route to the far side of the unit.
+
+=======================  ================================  =================================
+Clock                    Fmax, seeds 1 to 4 (MHz)          Aim
+=======================  ================================  =================================
+eth_tx                   173.9, 173.9, 168.0, 172.8        167
+eth_rx                   227.8, 227.9, 227.0, 243.1        167
+core side                234.4, 255.2, 229.7, 226.4        120
+=======================  ================================  =================================
+
+The unit takes 3,409 LUT4 and one EBR against its budget of 3,500 LUTs and 8 EBR.
+
 Delay line and estimator
 ------------------------
 
@@ -287,7 +467,8 @@ delayed single per cycle at most. It needs a lower bound on the key of every ope
 not yet delivered (the coincidence front, which includes the openers still queued
 between the units) to release delayed singles through long stretches without openers.
 Both units carry a segment bit that toggles at every flush, so the two sides of a full
-outage are never compared.
+outage are never compared. Besides ``openers`` and ``openers_empty_delayed`` the estimator
+counts the increments it sends per frame half, by the half of the increment.
 
 The parity fence is sent once every opener before the boundary has been evaluated. A
 fence carries the closing frame's number in its address field, so a bank recognises and
@@ -308,6 +489,11 @@ estimator has passed it and the histogram unit has taken the fence, which also h
 them. Settings are clamped at the register: ``tau`` to 512 units, ``delay`` to
 1,600,000 units and ``nfov`` to ``NFOV_MAX``.
 
+A setting written before the first item after the board reset is in force at once,
+since no frame has started, so frame 0 runs with the values written before acquisition.
+After the first item a write goes to the pending copy only and takes effect at the next
+committed boundary.
+
 Histogram banks
 ---------------
 
@@ -320,10 +506,27 @@ hot bank 12.5 M/s, and a clear pass writes one word per cycle.
 
 The read latency is 8 sram cycles from a bank's decision to the data back at the bank
 (bank access register, port access register, output register, two device stages, input
-register, retiming register, receive register). The in-flight table holds 2 entries. An
-entry stays in the table 4 cycles after its write is issued, and a read returning for a
-bin with an entry in the table takes the entry's count (forwarding). The design never
-relies on the SRAM returning a word written in the same pipeline window.
+register, retiming register, receive register). The device stages count from the edge
+that takes the address, one cycle after the address leaves the output register, which
+holds only with the clock phase of *SRAM interface* below. The in-flight table holds 2
+entries. An entry stays in the table 4 cycles after its write is issued, and a read
+returning for a bin with an entry in the table takes the entry's count (forwarding). The
+design never relies on the SRAM returning a word written in the same pipeline window.
+
+A bank chooses its write-back in the cycle before its write slot, and the entry that
+returning read data updates, with its forwarding decision, in the cycle before its read
+slot, and registers both. The table cannot change in either cycle, because read data
+returns and entries are taken and retired only in the read slot and written back only
+in the write slot, so each choice is the one that the slot itself would make. The
+histogram testbench asserts this in every slot.
+
+Each increment queue and each readout queue ends in an output register with a spare
+word, so that neither the bank's pop nor the readout merge reaches into an async FIFO's
+read logic. The readout scan fills a spare address register ahead of the read that
+waits for a free slot, which limits a port to one readout read in two cycles, still
+above the readout rate. The port of the next bin in the merge is kept in a register, and
+fences entering the increment queues are registered once more before the controller
+sees them. None of these stages changes the protocol or the read latency.
 
 A bank that takes a fence drains its old-parity entries and then reports ready. The old
 half opens for readout when all eight banks are ready. The clear pass starts only after
@@ -334,36 +537,129 @@ board reset, so a core or sram reset neither loses a fence nor blocks the next s
 After the board reset both halves are cleared before the first increment, because the
 SRAM contents at power-up are random.
 
+SRAM interface
+--------------
+
+Each SRAM port drives its device from registers in the I/O cells, all on the sram
+clock. Address, chip enable, write enable, write data and the data output enable leave
+from output registers, and read data is taken by input registers. The clock pin is
+driven by an ODDRX1F from the second output of the lower-right PLL (CLKOS), which runs
+2.5 ns (90 degrees) ahead of the sram clock: CLKOP is set to CPHASE 2 and CLKOS to
+CPHASE 0 and FPHASE 4 of the 600 MHz VCO (``SRAM_SHIFT_CPHASE``, ``SRAM_SHIFT_FPHASE`` of
+``clock_reset``). A word that leaves on one edge is therefore taken by the device 7.5 ns
+later, and read data comes back to the input registers three cycles after its address
+left. Since the clock pin and the other pins share the I/O register delay and a similar
+trace, only their skew matters at the device, while the read capture sees the whole
+round trip.
+
+The budget below uses these figures. Every one is assumed: the FPGA figures stand for a
+-8 device with LVCMOS25 outputs on a primary clock, and the SRAM figures for a
+pipelined ZBT device of a 133 MHz grade.
+
+==================================================  ==================
+Figure (assumed)                                    Value
+==================================================  ==================
+FPGA output register clock to pin                   3.0 to 5.5 ns
+skew between the pins of one port, clock included   0.5 ns
+phase offset between two outputs of one PLL         0.2 ns
+FPGA input register setup and hold at the pin       0.5 ns and 1.5 ns
+board flight, each way (50 to 100 mm)               0.3 to 0.7 ns
+SRAM clock to data (tCD)                            4.2 ns maximum
+SRAM output hold (tOH)                              1.5 ns minimum
+SRAM clock to low impedance and to high impedance   1.5 ns minimum, 3.5 ns maximum
+SRAM input setup and hold                           1.5 ns and 0.5 ns
+==================================================  ==================
+
+With the period T = 10 ns, the lead L = 2.5 ns and the pin skew s = 0.7 ns (pins and PLL
+outputs), the margins are:
+
+==========================================  ======================================  ======
+Check                                       Arithmetic (ns)                         Result
+==========================================  ======================================  ======
+command and write data setup at the SRAM    T - L - s - 1.5 = 10 - 2.5 - 0.7 - 1.5  5.3 ns
+command and write data hold at the SRAM     L - s - 0.5 = 2.5 - 0.7 - 0.5           1.3 ns
+read data setup at the input register,      3T - (2T - L + 5.5 + 2 x 0.7 + 4.2)     0.7 ns
+slow corner                                 - 0.5 - 0.2 = 30 - 28.6 - 0.7
+read data hold at the input register,       (3T - L + 3.0 + 2 x 0.3 + 1.5) - 3T     0.9 ns
+fast corner                                 - 1.5 - 0.2 = 2.6 - 1.7
+bus overlap, read followed by write         3.5 - L, the device still releasing     1.0 ns
+bus overlap, write followed by read         L - 1.5, the FPGA still driving         1.0 ns
+==========================================  ======================================  ======
+
+The two capture margins trade against each other one for one as L moves, and their sum
+(1.6 ns) is the read data window less the spread of the FPGA output delay and of the
+flights. The lead is the FPHASE step nearest their balance, and it also keeps the device
+hold above 1 ns. The two bus overlaps always add up to the device's 2.0 ns between low
+and high impedance, so L = 2.5 ns splits them evenly. They are brief, and the FPGA side
+drives at 8 mA. With no lead at all the device would take each command at the
+same moment as the pins change (a hold race), which in simulation showed as read data
+one cycle early.
+
+In simulation the FPGA side has no pin delays, so the SRAM model (``sim/sram/zbt_sram.sv``)
+moves its read data by a nominal round trip of 5.25 ns (output delay 4.25 ns and two
+flights of 0.5 ns). It uses the device figures of the table, leaving capture margins of
+3.05 ns and 4.25 ns, checks setup and hold of every command and write word at its pins,
+and stores or returns an unknown word for one that misses them. The histogram testbench
+takes its clocks from ``clock_reset``, so it sees the same phase as the board, and checks
+that every read returning to a bank or the reader carries the word the device read.
+
 Time-order merge
 ----------------
 
-A lane's view is the newest timed item it has loaded: its head if present, else the
-last item passed or dropped. A node's view is its head key, else the older of its
-inputs' views of the previous cycle. One 36-bit subtraction orders two keys, which is
-exact while their times differ by less than 2^31 units. A lane stage turns over every
-third cycle (30 M items/s against at most 5 M/s on a link), the two lower tree levels
-hold one item per node and the two upper levels two, and the root emits up to one item
-per cycle.
+A lane's view is the time of its head register, which holds only timed items and keeps
+its time after the head has left, so the view is the head if present, else the last
+item passed or dropped. A node keeps its view in its head register too: with no item
+held, the register takes the older input every cycle, as a bound and not as an item.
+One 36-bit subtraction orders two keys, which is exact while their times differ by less
+than 2^31 units. A lane takes a new item in the cycle its head is popped, so it turns
+over every second cycle (45 M items/s against at most 5 M/s on a link). The two lower
+tree levels hold one item per node and the two upper levels two, and the root emits up
+to one item per cycle.
 
 A lane rejoins at its first marker after a loss, or after a late cut once its lag is
-back within the limit. It presents its own watermark, not the front, so the merge waits
-for it. Items behind the front are dropped and only singles count as late. The rejoin
-completes at the lane's first item at or after the front. The first compare against the
-front waits 13 cycles (``LANES / 2 + 5``): the front's own latency of ``LANES / 2 + 3``
-cycles, one for the registered compare and one spare.
+back within the limit. It presents its own watermark, so the merge waits for it, and it
+sends its items into the tree marked as rejoining, its join marker marked as the first.
+The root drops a marked item that would leave behind the last key emitted, and counts it
+as late if it is a single. The first marked item that does not completes the rejoin: the
+root logs the complete and tells the lane, which then sends its items unmarked. A
+lane's dropped items are always a prefix of its items after the join, because every
+item that enters the tree after the lane's watermark is in place is ordered against it.
+A lane that is lost before its rejoin completes has its marked items dropped as late.
+The root follows each lane's rejoin by its marked items, and a lane joins again only
+after the join marker of its previous rejoin has reached the root, so that at most one
+rejoin per lane is in the tree.
 
-The front is the newest key pushed by each first-level node, folded in by a scan. It is
-unset only when no lane is in the tree, the tree is drained and the front pipeline is
-empty. One lane seeds it per cycle, lowest index first, and the first item after a seed
-carries ``merged_flush``.
+The merge is unset when no lane is in the tree and the tree is drained. One lane seeds
+it per cycle, lowest index first; the first item after a seed carries ``merged_flush``
+and is a marker, which sets the coarse time that the root and the books extend times
+with.
+
+A live lane is cut for lag when its ``rx_newest`` trails the newest of the live lanes by
+more than ``lag_limit``. Only a lane that has been live since its sample of the scan
+before is compared or counted, because a lane that has just rejoined can still show the
+time it had before its loss, and a rejoining lane is never cut. A late cut takes the
+lane's head back from the tree and waits until the head is strictly newer than the last
+item passed; the lane then leaves one unit before the head, so that the leave time
+separates its items.
+
+A loss item is acted on as it arrives at the lane, in the cycle it is accepted, so a
+lane leaves the tree (and ``link_led`` falls) one core cycle after conditioning presents
+the loss. Before that the loss waits only for a head that is being popped.
 
 A dead interval runs from the lane's last passed item to the item that completes its
-rejoin, and is booked in 48-bit coarse ticks split at the committed boundary. A flush
+rejoin. Every lane is dead from the acquisition start (registers 0x03009 and 0x0300A)
+until its first complete, or from the first seed when no start was written. A flush
 opens an interval for every lane not already dead, at the time of the last emitted item.
-A frame's books close when the output passes its boundary by 2,048 ticks (16.4 us), and
-late singles found after that go to the next frame. A late cut waits until the lane's
-head is strictly newer than its last passed item, so that the leave time separates the
-lane's items unambiguously.
+Spans are taken on the low 32 bits of the coarse time and split at the committed
+boundary. A frame's books close when the output passes its boundary by 2,048 ticks
+(16.4 us), and late singles found after that go to the next frame.
+
+The books are one sequencer. Lane events are taken one at a time through a scan and a
+single AND-OR of the lanes' codes and head times; the root's completes come first, but
+never ahead of the join of their lane. Start times, dead-time banks and the results of
+the last closed frame are in one block RAM, the late singles in two LUT RAM banks whose
+roles swap at each close, and the event log in a second block RAM. A close holds the
+root's late singles back until it is done.
 
 Protocol models
 ---------------
@@ -382,6 +678,9 @@ it settled three rules: the front may be unset only once the tree has drained (u
 it while a lost lane's item was still in the tree let a reseeding lane overtake it), a
 dead interval ends at the admitted item rather than at the front, and the rejoin guard
 above.
+The RTL has since moved the rejoin check from the front to the root (see *Time-order
+merge*); the model still describes the front, so it no longer covers the rejoin rule of
+the RTL.
 
 The histogram model has one port with two banks (two bins in bank 0 and one in bank 1),
 a one-place queue per bank, counts saturating at 2 and instant resets, cycle by cycle

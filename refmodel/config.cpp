@@ -184,7 +184,7 @@ void apply_setting(CaseConfig& config, const std::string& key, const std::string
   else if (key == "sweep_origin") model.sweep.origin = to_int(value);
   else if (key == "lane_timeout_ns") {
     double ns = to_double(value);
-    if (ns > 1800) throw std::runtime_error("lane_timeout is limited to 1800 ns");
+    if (ns > 1696) throw std::runtime_error("lane_timeout is limited to 1696 ns");
     model.link.timeout_chars = static_cast<uint32_t>(std::ceil(ns / 20.0));
   } else if (key == "lock_idles") model.link.lock_idles = static_cast<uint32_t>(to_unsigned(value, 1000));
   else if (key == "code_error_limit") model.link.code_error_limit = static_cast<uint32_t>(to_unsigned(value, 1000));

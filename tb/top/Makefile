@@ -91,23 +91,37 @@ coverage: $(COVERAGE_SIM)
 # the ECP5 cells come from the yosys simulation library and sim/ecp5
 NETLIST ?=
 YOSYS_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5
-NETLIST_MODELS ?= $(YOSYS_CELLS)/cells_sim.v \
-                  $(filter-out %/TRELLIS_IO.v %/IFS1P3DX.v %/OFS1P3DX.v,$(wildcard $(ROOT)/sim/ecp5/*.v))
+# cells_sim.v declares DP16KD as a black box, so its generic cells are read alone and
+# sim/ecp5 supplies the block RAM and multiplier. The yosys TRELLIS_IO is dropped because
+# Verilator takes its compare of T with z for a tristate port.
+GENERIC_CELLS := $(BUILD)/netlist/generic_cells.v
+NETLIST_MODELS ?= $(GENERIC_CELLS) $(YOSYS_CELLS)/ccu2c_sim.vh $(wildcard $(ROOT)/sim/ecp5/*.v)
 NETLIST_SIM := $(BUILD)/netlist/Vtb_top
 
 netlist: $(REFMODEL)
 	@test -n "$(NETLIST)" && test -f "$(NETLIST)" || { echo "netlist: NETLIST=<synthesized pet_top> is required"; \
 	  echo "0 passed, 1 failed"; exit 1; }
 	@mkdir -p $(BUILD)/netlist
+	awk '/^module TRELLIS_IO/ { skip = 1 } !skip { print } skip && /^endmodule/ { skip = 0 }' \
+	  $(YOSYS_CELLS)/common_sim.vh > $(GENERIC_CELLS)
 	@case "$(NETLIST)" in \
 	  *.json) yosys -q -p "read_json $(NETLIST); write_verilog -noattr $(BUILD)/netlist/pet_top_netlist.v" ;; \
 	  *) cp $(NETLIST) $(BUILD)/netlist/pet_top_netlist.v ;; esac
-	$(VERILATOR) $(VFLAGS) -DPET_NETLIST +incdir+$(YOSYS_CELLS) --Mdir $(BUILD)/netlist \
+	$(VERILATOR) $(VFLAGS) --build-jobs $(JOBS) -DPET_NETLIST -DNO_INCLUDES +incdir+$(YOSYS_CELLS) --Mdir $(BUILD)/netlist \
 	  $(BUILD)/netlist/pet_top_netlist.v $(NETLIST_MODELS) $(filter-out %.v,$(MODELS)) $(BENCH) $(CPP) \
 	  > $(BUILD)/netlist.log 2>&1 || { grep -E '%Error' $(BUILD)/netlist.log | head -n 30; echo "0 passed, 1 failed"; exit 1; }
 	@$(MAKE) --no-print-directory run CASES="top_netlist_smoke" BINARY=$(NETLIST_SIM)
 
+# the design synthesized by flow/synth.sh into BUILD, then the smoke case on it
+synth-netlist: $(REFMODEL)
+	$(ROOT)/flow/synth.sh $(IMAGE) $(NFOV_MAX) $(BUILD)/synth
+	@$(MAKE) --no-print-directory netlist NETLIST=$(BUILD)/synth/pet_top.json
+
+# four-state run of pet_top in Icarus, see tb/fourstate
+fourstate:
+	@$(MAKE) --no-print-directory -C $(ROOT)/tb/fourstate test RTL_DIR=$(RTL_DIR)
+
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: ci all case run self-check coverage netlist clean
+.PHONY: ci all case run self-check coverage netlist synth-netlist fourstate clean

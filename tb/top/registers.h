@@ -54,6 +54,9 @@ constexpr const char* kLinkCounters[] = {"crc_errors", "code_errors", "order_err
 
 // merge: lag limit in fine units, status, then the lane event log
 constexpr Register kLagLimit{"lag_limit", 0x03000};
+// coarse tick from which every lane not yet joined counts dead time; the high half sets it
+constexpr Register kAcquisitionStartLow{"acquisition_start_low", 0x03009};
+constexpr Register kAcquisitionStartHigh{"acquisition_start_high", 0x0300A};
 
 // conditioning: 0x02000 + 16 * module + register, gains at 0x10000 + 2048 * module + crystal
 constexpr uint32_t kConditioningBase = 0x02000;
@@ -80,8 +83,11 @@ constexpr Register kEventsLost{"events_lost", 0x03005};
 
 // coincidence, cumulative since the core reset
 constexpr uint32_t kCoincidenceBase = 0x04000;  // openers, empty, prompts, multiples, rejects, items, singles
+// per half at 0x04010 + 8 * half: openers, empty, prompts, multiples, rejects
+constexpr uint32_t kCoincidenceHalfBase = 0x04010;
 
-// estimator, cumulative: increments, dropped increments, fences, flushed delay-line
+// estimator per half at 0x05000 + 4 * half: openers, openers with an empty delayed window,
+// increments; then, cumulative: increments, dropped increments, fences, flushed delay-line
 // entries, occupancy peak, input stalls, flushes, overflows
 constexpr uint32_t kEstimatorBase = 0x05000;
 constexpr Register kIncrements{"increments", 0x05008};
@@ -103,23 +109,14 @@ constexpr Register kHistStatus{"hist_status", 0x06000};
 constexpr Register kHistParityErrors{"hist_parity_errors", 0x06007};
 constexpr Register kHistFenceViolations{"hist_fence_violations", 0x06008};
 
-// highest lane FIFO level of any link since the last read
-constexpr Register kLaneFifoHighWater{"lane_fifo_high_water", kMissing};
+// highest lane FIFO level since the last read, per link
+constexpr uint32_t kLaneFifoHighWater = 8;
 
 // Ethernet unit
 constexpr Register kEthMacHigh{"eth_mac_high", 0x08000};
 
 // list-mode framer
 constexpr uint32_t kListBase = 0x07000;  // prompts in, dropped, packets, events, event and packet high water
-
-// monitors of the last completed frame, latched at each committed boundary: word 0 the
-// frame's index, words 1 to 10 the frame counts below, then 8 words per module
-constexpr uint32_t kFrameMonitorBase = kMissing;
-constexpr const char* kFrameCounts[] = {"openers", "openers_empty_delayed", "empty_openers", "prompts", "multiples",
-                                        "acceptance_rejects", "increments", "saturated", "flushes",
-                                        "delay_line_flushed"};
-constexpr const char* kModuleCounts[] = {"singles", "tokens", "drop_pileup", "drop_energy_low", "drop_energy_high",
-                                         "late", "dead_ticks"};
 
 inline bool present(const Register& reg) { return reg.address != kMissing; }
 

@@ -355,6 +355,7 @@ struct HwPacket {
   unsigned count = 0;
   uint64_t coarse = 0;
   int64_t end_ps = 0;
+  unsigned epoch = 0;
   std::vector<uint64_t> events;
 };
 
@@ -431,7 +432,7 @@ class Run {
   void reset_during_readout(const std::vector<std::string>& words, HalfRecord& record);
   void poll_events();
   void poll_boundaries();
-  void poll_frame_monitors();
+  void read_half_monitors(const HalfRecord& record);
   void compare_frame_monitors(const pet::Model& model);
   void drain_packets();
   bool read_counters(std::map<std::string, uint64_t>& counters);
@@ -487,7 +488,6 @@ class Run {
   std::set<int> boundary_done_;
   pet::Settings start_settings_;
   bool start_settings_read_ = false;
-  size_t monitors_seen_ = 0;
   std::map<uint32_t, std::map<std::string, uint64_t>> frame_monitors_;
   std::map<std::string, uint64_t> baseline_;
   std::map<std::string, uint64_t> final_;
@@ -572,6 +572,8 @@ void Run::configure() {
   device_->write(top::kLaneTimeoutLeft, timeout_cycles);
   device_->write(top::kLaneTimeoutRight, timeout_cycles);
   device_->write(top::kLagLimit, model.link.late_lane_fine);
+  device_->write(top::kAcquisitionStartLow, static_cast<uint32_t>(model.acquisition_start));
+  device_->write(top::kAcquisitionStartHigh, static_cast<uint32_t>(model.acquisition_start >> 32) & 0xFFFF);
   for (unsigned module = 0; module < pet::kModules; ++module) {
     uint32_t address = top::kConditioningBase + 16 * module + top::kOffsetWritten;
     uint32_t value = static_cast<uint32_t>(static_cast<int32_t>(model.offsets[module])) & 0xFFFF;
@@ -676,13 +678,19 @@ bool Run::read_counters(std::map<std::string, uint64_t>& counters) {
     ok &= device_->read(top::kListBase + i, value, list_mode[i]);
     counters[list_mode[i]] = value;
   }
-  const top::Register* single[] = {&top::kHistParityErrors,   &top::kHistFenceViolations, &top::kLaneFifoHighWater,
+  const top::Register* single[] = {&top::kHistParityErrors,   &top::kHistFenceViolations,
                                    &top::kIncrements,         &top::kIncrementsDropped,   &top::kDelayOccupancyPeak,
                                    &top::kEstimatorStalls,    &top::kEstimatorFlushes,    &top::kEstimatorOverflows,
                                    &top::kHistParityA,        &top::kHistParityB,         &top::kHistProtocolA,
                                    &top::kHistProtocolB};
   for (const top::Register* reg : single)
     if (device_->read(*reg, value)) counters[reg->name] = value;
+  uint32_t high_water = 0;
+  for (unsigned l = 0; l < pet::kModules; ++l) {
+    ok &= device_->read(top::link_register(l, top::kLaneFifoHighWater), value, "lane_fifo_high_water");
+    high_water = std::max(high_water, value);
+  }
+  counters["lane_fifo_high_water"] = high_water;
   for (unsigned l = 0; l < pet::kModules; ++l)
     for (unsigned i = 0; i < 7; ++i) {
       ok &= device_->read(top::link_register(l, i), value, top::kLinkCounters[i]);
@@ -762,10 +770,16 @@ void Run::perform(Action& action) {
     bool found = false;
     for (const top::Register* reg : table)
       if (words[1] == reg->name) {
-        // a shadowed setting takes effect in the frame after the next committed boundary
-        size_t committed = bench_->frame_pulses.size();
+        // a shadowed setting takes effect at the next committed boundary; the frame pulse lags
+        // the commit, so the count of commits is read from the frame controller around the write
+        uint32_t before = 0;
+        uint32_t after = 0;
+        bool read = device_->read(top::kFrameNumber, before);
         device_->write(*reg, value);
-        changes_.push_back({static_cast<int>(committed) + 1, words[1], value, bench_->now()});
+        read &= device_->read(top::kFrameNumber, after);
+        tally_.check(read && before == after, "a boundary committed during the write of " + words[1] +
+                                                  ", so its frame is unknown; move the write in the case");
+        changes_.push_back({static_cast<int>(after) + 1, words[1], value, bench_->now()});
         found = true;
       }
     if (!found) device_->write(static_cast<uint32_t>(std::stoul(words[1], nullptr, 0)), value, words[1]);
@@ -982,6 +996,7 @@ void Run::poll_readout() {
 
   // the record of this frame is closed now, and is kept until the half is cleared
   poll_boundaries();
+  read_half_monitors(record);
 
   std::printf("half %d ready at %.1f us: frame %u flags %x boundary %" PRIu64 ", %zu bins\n", next_half_,
               (bench_->now() - go_ps_) / 1e6, record.frame, record.flags, record.boundary, record.bins.size());
@@ -1064,24 +1079,35 @@ void Run::poll_boundaries() {
   }
 }
 
-// the monitor block of the frame that the last committed boundary closed
-void Run::poll_frame_monitors() {
-  if (bench_->frame_pulses.size() <= monitors_seen_) return;
-  monitors_seen_ = bench_->frame_pulses.size();
-  if (top::kFrameMonitorBase == top::kMissing) {
-    device_->available(top::Register{"frame monitors", top::kMissing});
-    return;
-  }
-  uint32_t index = 0;
-  if (!device_->read(top::kFrameMonitorBase, index, "frame monitor index")) return;
-  std::map<std::string, uint64_t>& counts = frame_monitors_[index];
+// the counts of a frame, read from the half registers while its histogram half is readable,
+// which is before any boundary can commit into that half again
+void Run::read_half_monitors(const HalfRecord& record) {
+  std::map<std::string, uint64_t>& counts = frame_monitors_[record.index];
+  uint32_t half = static_cast<uint32_t>(record.half);
   uint32_t value = 0;
-  for (unsigned i = 0; i < 10; ++i)
-    if (device_->read(top::kFrameMonitorBase + 1 + i, value, top::kFrameCounts[i])) counts[top::kFrameCounts[i]] = value;
+  if (device_->read(top::kMonitorHalfBase + 256 * half, value, "monitor frame number"))
+    tally_.check(value == (record.frame & 0x7FFFF), "frame " + std::to_string(record.index) + " monitors hold frame " +
+                                                        std::to_string(value) + ", readout frame " +
+                                                        std::to_string(record.frame));
+  const std::pair<const char*, uint32_t> frame_list[] = {
+      {"openers", top::kCoincidenceHalfBase + 8 * half + 0},
+      {"empty_openers", top::kCoincidenceHalfBase + 8 * half + 1},
+      {"prompts", top::kCoincidenceHalfBase + 8 * half + 2},
+      {"multiples", top::kCoincidenceHalfBase + 8 * half + 3},
+      {"acceptance_rejects", top::kCoincidenceHalfBase + 8 * half + 4},
+      {"estimator_openers", top::kEstimatorBase + 4 * half + 0},
+      {"openers_empty_delayed", top::kEstimatorBase + 4 * half + 1},
+      {"increments", top::kEstimatorBase + 4 * half + 2}};
+  for (const auto& entry : frame_list)
+    if (device_->read(entry.second, value, entry.first)) counts[entry.first] = value;
+  const std::pair<const char*, uint32_t> module_list[] = {{"tokens", top::kTokens},
+                                                          {"drop_pileup", top::kPileupDrops},
+                                                          {"drop_energy_low", top::kEnergyLowDrops},
+                                                          {"drop_energy_high", top::kEnergyHighDrops}};
   for (unsigned module = 0; module < pet::kModules; ++module)
-    for (unsigned i = 0; i < 7; ++i)
-      if (device_->read(top::kFrameMonitorBase + 16 + 8 * module + i, value, top::kModuleCounts[i]))
-        counts[std::string(top::kModuleCounts[i]) + "." + std::to_string(module)] = value;
+    for (const auto& entry : module_list)
+      if (device_->read(top::kMonitorHalfBase + 256 * half + 16 + 8 * module + entry.second, value, entry.first))
+        counts[std::string(entry.first) + "." + std::to_string(module)] = value;
 }
 
 void Run::compare_frame_monitors(const pet::Model& model) {
@@ -1096,28 +1122,27 @@ void Run::compare_frame_monitors(const pet::Model& model) {
       if (record.index == static_cast<int>(entry.first) && (record.flags & 2)) reset_overlap = true;
     if (reset_overlap) continue;
     const pet::FrameMonitors& m = model.frames()[entry.first].monitors;
-    const uint64_t frame_counts[] = {m.openers, m.openers_empty_delayed, m.empty_openers, m.prompts, m.multiples,
-                                     m.acceptance_rejects, m.increments, m.saturated, m.flushes,
-                                     m.delay_line_flushed};
-    for (unsigned i = 0; i < 10; ++i) {
-      auto found = entry.second.find(top::kFrameCounts[i]);
-      if (found != entry.second.end())
-        tally_.check(found->second == (frame_counts[i] & 0xFFFFFFFF), label + " " + top::kFrameCounts[i] + " is " +
-                                                                          std::to_string(found->second) + ", model " +
-                                                                          std::to_string(frame_counts[i]));
-    }
+    std::map<std::string, uint64_t> expected = {
+        {"openers", m.openers}, {"empty_openers", m.empty_openers},
+        {"prompts", m.prompts}, {"multiples", m.multiples}, {"acceptance_rejects", m.acceptance_rejects},
+        {"estimator_openers", m.openers}, {"openers_empty_delayed", m.openers_empty_delayed},
+        {"increments", m.increments}};
     for (unsigned module = 0; module < pet::kModules; ++module) {
-      const uint64_t module_counts[] = {m.singles[module], m.tokens[module], m.drop_pileup[module],
-                                        m.drop_energy_low[module], m.drop_energy_high[module], m.late[module],
-                                        m.dead_ticks[module]};
-      for (unsigned i = 0; i < 7; ++i) {
-        std::string name = std::string(top::kModuleCounts[i]) + "." + std::to_string(module);
-        auto found = entry.second.find(name);
-        if (found != entry.second.end())
-          tally_.check(found->second == (module_counts[i] & 0xFFFFFFFF), label + " " + name + " is " +
-                                                                             std::to_string(found->second) +
-                                                                             ", model " + std::to_string(module_counts[i]));
+      std::string suffix = "." + std::to_string(module);
+      expected["tokens" + suffix] = m.tokens[module];
+      expected["drop_pileup" + suffix] = m.drop_pileup[module];
+      expected["drop_energy_low" + suffix] = m.drop_energy_low[module];
+      expected["drop_energy_high" + suffix] = m.drop_energy_high[module];
+    }
+    for (const auto& count : entry.second) {
+      auto found = expected.find(count.first);
+      if (found == expected.end()) {
+        tally_.check(false, label + " monitor " + count.first + " has no model count");
+        continue;
       }
+      tally_.check(count.second == (found->second & 0xFFFFFFFF), label + " " + count.first + " is " +
+                                                                     std::to_string(count.second) + ", model " +
+                                                                     std::to_string(found->second));
     }
   }
 }
@@ -1152,7 +1177,6 @@ void Run::run_traffic() {
       last_poll_ps_ = bench_->now();
       poll_readout();
       poll_events();
-      poll_frame_monitors();
       drain_packets();
     }
     bench_->advance(kUs / 4);
@@ -1203,7 +1227,7 @@ void Run::finish() {
     HwPacket packet;
     int good = 0;
     std::string coarse;
-    words >> packet.lane >> good >> packet.count >> coarse >> packet.end_ps;
+    words >> packet.lane >> good >> packet.count >> coarse >> packet.end_ps >> packet.epoch;
     packet.good = good != 0;
     packet.coarse = std::stoull(coarse, nullptr, 16);
     std::string event;
@@ -1226,18 +1250,26 @@ void Run::finish() {
   std::stable_sort(packets_.begin(), packets_.end(), [](const HwPacket& a, const HwPacket& b) {
     return a.coarse != b.coarse ? a.coarse < b.coarse : a.end_ps < b.end_ps;
   });
+  // within one reset epoch the rotation is unbroken; a new epoch starts at lane 0, one
+  // epoch later, and only around a core or link_right reset
   int rotation_breaks = 0;
   for (size_t i = 1; i < packets_.size(); ++i) {
-    if (packets_[i].lane == (packets_[i - 1].lane + 1) % 4) continue;
+    const HwPacket& previous = packets_[i - 1];
+    const HwPacket& packet = packets_[i];
+    std::string where = "packet on lane " + std::to_string(packet.lane) + " epoch " + std::to_string(packet.epoch) +
+                        " after lane " + std::to_string(previous.lane) + " epoch " + std::to_string(previous.epoch) +
+                        ", coarse " + std::to_string(packet.coarse);
+    if (packet.epoch == previous.epoch) {
+      if (packet.lane != (previous.lane + 1) % 4 && rotation_breaks++ < 3) tally_.check(false, where);
+      continue;
+    }
     bool in_reset = false;
     for (const ResetRecord& reset : resets_)
-      in_reset |= (reset.domain == "core" || reset.domain == "link_right") &&
-                  packets_[i].end_ps >= reset.start_ps && packets_[i - 1].end_ps <= reset.start_ps + 30 * kUs;
-    if (!in_reset && rotation_breaks++ < 3)
-      tally_.check(false, "packet on lane " + std::to_string(packets_[i].lane) + " follows one on lane " +
-                              std::to_string(packets_[i - 1].lane) + ", coarse " + std::to_string(packets_[i].coarse));
+      in_reset |= (reset.domain == "core" || reset.domain == "link_right") && packet.end_ps >= reset.start_ps &&
+                  previous.end_ps <= reset.start_ps + 30 * kUs;
+    tally_.check(in_reset && packet.lane == 0 && packet.epoch == (previous.epoch + 1) % 8, "epoch change: " + where);
   }
-  tally_.check(rotation_breaks <= 3, std::to_string(rotation_breaks) + " breaks of the lane rotation in all");
+  tally_.check(rotation_breaks == 0, std::to_string(rotation_breaks) + " breaks of the lane rotation in all");
   const char* names[] = {"crc", "code", "disparity", "framing", "idle", "realignment"};
   for (int i = 0; i < 6; ++i) measured_[std::string("lane_") + names[i] + "_errors"] = tb_lane_errors(i);
   measured_["sram_coherence_reads"] = tb_sram_coherence_reads();

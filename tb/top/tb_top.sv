@@ -209,7 +209,7 @@ module tb_top
     int file;
     int count;
     longint ended;
-    logic [695:0] packet;
+    logic [698:0] packet;
     count = 0;
     file = $fopen(path, "a");
     if (file == 0)
@@ -218,9 +218,9 @@ module tb_top
       while (lanes.lane_packets[lane].size() != 0) begin
         packet = lanes.lane_packets[lane].pop_front();
         ended = lanes.lane_times[lane].pop_front();
-        // {good, lane, count, coarse, events}
-        $fwrite(file, "%0d %0d %0d %012x %0d", packet[694:693], packet[695], packet[692:688], packet[687:640],
-                ended);
+        // {epoch, good, lane, count, coarse, events}
+        $fwrite(file, "%0d %0d %0d %012x %0d %0d", packet[694:693], packet[695], packet[692:688], packet[687:640],
+                ended, packet[698:696]);
         for (int index = 0; index < int'(packet[692:688]) && index < 16; index++)
           $fwrite(file, " %010x", packet[40 * index +: 40]);
         $fwrite(file, "\n");

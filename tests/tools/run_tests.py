@@ -561,6 +561,18 @@ def mutate_faults():
     expect(code != 0 and "no mutation table" in output, output)
 
 
+@test
+def doc_check_passes():
+    passes("doc_check.py", os.path.join(CASES, "tools_docs", "good.rst"))
+
+
+@test
+def doc_check_faults():
+    fails("doc_check.py", os.path.join(CASES, "tools_docs", "bad_table.rst"), saying="Malformed table")
+    fails("doc_check.py", os.path.join(CASES, "tools_docs", "bad_literal.rst"), saying="Inline literal")
+    fails("doc_check.py", os.path.join(CASES, "tools_docs", "missing.rst"), saying="FAILED")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "tools", "tests"))
