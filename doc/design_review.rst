@@ -178,3 +178,104 @@ row's status is *open* until that test exists and passes.
        one boundary time.
      - frame controller unit test; top-level test ``swap_wait``
      - open: frame controller unit test passes, top-level test not passing yet
+   * - R21
+     - The shared phase engine sees only counts per visit. Characters C E E then E E C
+       raise the error score to 32 and drop lock, while E E C then C E E peak at 30,
+       and both give the engine the same counts.
+     - moderate
+     - Keep the error score in each link, updated per character, and pass the engine a
+       flag when it reaches 32.
+     - link receiver unit test
+     - open
+   * - R22
+     - A stream in which every fourth character is a control character cuts a frame
+       every 10 cycles, so 8 CRC errors fall within the 74-cycle fold interval of the
+       counter store, against a pending count of 3 bits.
+     - serious
+     - Make the CRC-error pending count 5 bits, bounded by one error per character.
+     - link receiver unit test
+     - open
+   * - R23
+     - A link reset raised by register lasts about 60 link cycles, and the side's
+       counter store has 64 words cleared one a cycle, so at least 4 words keep counts
+       from before the reset.
+     - moderate
+     - Clear in the first scan after the reset, with words not yet cleared reading
+       zero.
+     - link receiver unit test
+     - open
+   * - R24
+     - ``lane_timeout`` = 50 cycles (400 ns) is accepted, and a healthy link's 600 ns
+       gap before its marker then times the lane out.
+     - minor
+     - Clamp writes to 88 to 212 cycles.
+     - link receiver unit test
+     - open
+   * - R25
+     - The list-mode receiver waits on an empty lane of epoch e while eight resets pass
+       without prompts, so the next packets carry epoch e again and are taken out of
+       rotation order.
+     - serious
+     - Advance the epoch at a reset only if a packet of the current epoch reached the
+       lane buffers.
+     - list-mode unit test
+     - open
+   * - R26
+     - A core reset zeroes a lane's Gray write pointer in one cycle, so the lane side
+       can act for one cycle on a pointer that is neither old nor zero and start a
+       packet from a stale word.
+     - moderate
+     - Hold the pointers for 8 cycles of the resetting side before zeroing them, and
+       empty the lane output registers when clearing starts.
+     - list-mode unit test
+     - open
+   * - R27
+     - A packet with an odd number of events has an odd number of characters, the
+       filler character is not defined, and the CRC byte then follows its fold by one
+       cycle, not two.
+     - minor
+     - Define the filler and give the CRC timing for both parities.
+     - list-mode unit test
+     - open
+   * - R28
+     - The list-mode area parts add to 2,120 LUTs against a stated total of 2,369.
+     - minor
+     - Correct the table from a fresh synthesis.
+     - list-mode area check
+     - open
+   * - R29
+     - The opener queue of 4,096 entries of 36 bits needs 8 EBR against the 4 RAMs of
+       the prompt coincidence budget.
+     - serious
+     - None yet. A 2,048-entry queue would need the largest applied delay decrease
+       capped at 25 us per boundary, which changes the delay-change rule of the model.
+       The device has block RAM to spare, so the queue stays at 8 EBR and the overrun
+       is listed.
+     - coincidence unit test (queue depth)
+     - open: over budget by 4 EBR
+   * - R30
+     - The queue margin of 1.8 assumes a delay line filled at 64 M/s. The delay line's
+       own worst case of 4,500 entries takes 50 us to release, with 3,200 openers
+       meanwhile (margin 1.28), and 4,000 at the hard bound of 80 M/s (1.02).
+     - moderate
+     - Derive the depth from openers at most equal to released singles, at most
+       80 M/s times the decrease.
+     - coincidence unit test (queue depth)
+     - open
+   * - R31
+     - The SRAM bus turnaround rows leave out pin skew, so a read followed by a write
+       can overlap by 1.7 ns, not 1.0 ns.
+     - moderate
+     - One idle cycle at each turnaround, leaving 80 M increments/s for both devices
+       against the 70 M/s required.
+     - histogram unit test with the SRAM model's bus check; SRAM budget
+     - open
+   * - R32
+     - A sending scanner's first marker arrives 11 to 75 us after the board reset, long
+       before the host's first UDP write, so settings written before the first item
+       never reach frame 0 in practice.
+     - serious
+     - Load the settings in force at once while acquisition is stopped, start the
+       first frame when ``acquire`` is set, and document the reset values.
+     - frame controller unit test; top-level cases
+     - open
