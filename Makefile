@@ -3,11 +3,11 @@ BUILD := build
 ABS_BUILD = $(abspath $(BUILD))
 export TMPDIR ?= /tmp
 
-.PHONY: test docs pins refmodel-test model-test stats-short unit-tests tools-test \
+.PHONY: test docs pins mutations refmodel-test model-test stats-short unit-tests tools-test \
         synth pack pnr top-test model stats-long clean
 
 # the CI subset, run by .ci/run
-test: docs pins refmodel-test model-test stats-short unit-tests tools-test pack
+test: docs pins refmodel-test model-test stats-short unit-tests tools-test mutations pack
 	@echo "test: every check passed"
 
 docs:
@@ -39,6 +39,10 @@ unit-tests:
 	$(MAKE) -C tb/hist test
 	$(MAKE) -C tb/merge test
 	$(MAKE) -C tb/monitor test
+
+# each planted fault of tests/mutations/table.tsv must be caught by its check
+mutations:
+	python3 tools/mutate.py --scratch $(ABS_BUILD)/mutations ci --results $(ABS_BUILD)/mutations/results.tsv
 
 tools-test:
 	python3 tests/tools/run_tests.py --build $(ABS_BUILD)/tools/tests
