@@ -70,8 +70,18 @@ module estimator_core
     logic        parity;
   } prepared_t;
 
+  // where the prefix of slots before the opener will end, and the slots there, ready for the
+  // evaluation of the next cycle
   typedef struct packed {
     logic [SLOTS:0] ends;
+    logic           stop_valid;
+    logic           first_stops;
+    logic           second_valid;
+    logic           second_stops;
+    logic           second_inside;
+    logic           covers_before;
+    logic [1:0]     settled;
+    logic [1:0]     quiet;
   } lookahead_t;
 
   // opener input; an opener of a segment the delay line has not reached yet waits
@@ -164,6 +174,9 @@ module estimator_core
   logic                  next_valid;
   prepared_t             next;
   logic                  next_take;
+  logic                  held_advance;
+  logic                  next_advance;
+  prepared_t             queue_top;
 
   assign prepared_take = prepared_valid && (queue_count < (QUEUE_LOG2 + 1)'(1 << QUEUE_LOG2));
   assign queue_pop = (queue_count != 0) && (!next_valid || next_take);
@@ -179,9 +192,18 @@ module estimator_core
         queue[queue_tail] <= prepared;
         queue_tail <= queue_tail + 1'b1;
       end
+
+      // the head entry is kept in its own register as well, so that its relations to the
+      // slots start from flip-flops
+      if (queue_pop)
+        queue_top <= (queue_count == (QUEUE_LOG2 + 1)'(1)) ? prepared
+                                                           : queue[queue_head + 1'b1];
+      else if (queue_count == '0)
+        queue_top <= prepared;
+      if (next_advance)
+        next <= queue_top;
       if (queue_pop) begin
         queue_head <= queue_head + 1'b1;
-        next <= queue[queue_head];
         next_valid <= 1'b1;
       end else if (next_take)
         next_valid <= 1'b0;
@@ -329,30 +351,58 @@ module estimator_core
 
   // settled relations of the opener under evaluation, registered with it
   logic       held_early;
+  logic       held_early_kept;
+  logic       visible_early;
   logic       next_early;
   logic       history_covers_held;
 
-  // relations of each slot to the opener under evaluation, kept in registers and computed a
-  // cycle ahead for the slots and opener of the next cycle
-  function automatic logic [2:0] relate(input windowed_t single, input prepared_t opening);
-    key_t single_key;
-    key_t opening_key;
+  // relations of each slot to the opener under evaluation and to the next one, kept in
+  // registers, so that the look-ahead of the prefix starts from flip-flops
+  function automatic logic [1:0] order_of(input key_t single_key, input prepared_t opening);
     logic single_before;
     logic single_beyond;
-    single_key = key_of(single.generation, single.stamp, single.module_id);
-    opening_key = key_of(opening.generation, opening.stamp, opening.module_id);
-    single_before = earlier(single_key, opening_key, generation);
-    if (single.generation != opening.generation)
+    single_before = earlier(single_key, key_of(opening.generation, opening.stamp,
+                                               opening.module_id), generation);
+    if (single_key.generation != opening.generation)
       single_beyond = !single_before && (opening.generation != generation);
     else
-      single_beyond = !single_before && time_before(opening.interval_end, single.stamp);
-    return {single_before, single_beyond,
-            (single.generation == opening.generation)
-            && !time_before(single.cover_end, opening.stamp)};
+      single_beyond = !single_before && time_before(opening.interval_end, single_key.stamp);
+    return {single_before, single_beyond};
   endfunction
+
+  function automatic logic covers_of(input logic single_generation, input logic [31:0] cover_end,
+                                     input prepared_t opening);
+    return (single_generation == opening.generation) && !time_before(cover_end, opening.stamp);
+  endfunction
+
+  function automatic logic [2:0] relate(input windowed_t single, input prepared_t opening);
+    return {order_of(key_of(single.generation, single.stamp, single.module_id), opening),
+            covers_of(single.generation, single.cover_end, opening)};
+  endfunction
+
+  assign held_early_kept = early_of(held);
+
+  // the single entering the windowed register is related to the three openers that can be
+  // held or next in the following cycle; its cover is chosen after the compares
+  function automatic logic [2:0] relate_staged(input prepared_t opening);
+    return {order_of(key_of(stage_item.generation, stage_item.stamp, stage_item.module_id),
+                     opening),
+            member ? covers_of(stage_item.generation, window_end, opening)
+                   : covers_of(stage_item.generation, stage_cover, opening)};
+  endfunction
+
+  logic [2:0] staged_relation;
+  logic [2:0] staged_relation_next;
+  logic [2:0] staged_relation_queued;
+
+  assign staged_relation = relate_staged(held);
+  assign staged_relation_next = relate_staged(next);
+  assign staged_relation_queued = relate_staged(queue_top);
 
   logic [2:0]       relation [0:SLOTS-1];
   logic [2:0]       relation_next [0:SLOTS-1];
+  logic [2:0]       relation_queued [0:SLOTS-1];
+  logic [2:0]       windowed_relation_queued;
   logic [2:0]       windowed_relation;
   logic [2:0]       windowed_relation_next;
   logic [SLOTS-1:0] slot_before;
@@ -362,20 +412,24 @@ module estimator_core
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      relation_next[i] = relate(slot[i], next);
+      relation_queued[i] = relate(slot[i], queue_top);
       slot_before[i] = slot_valid[i] && relation[i][2];
       slot_beyond[i] = slot_valid[i] && relation[i][1];
       slot_covers[i] = relation[i][0];
-      slot_visible[i] = !(slot[i].late && held_early);
+      slot_visible[i] = !(slot[i].late && visible_early);
     end
-    windowed_relation = relate(windowed, held);
-    windowed_relation_next = relate(windowed, next);
+    windowed_relation_queued = relate(windowed, queue_top);
   end
 
   logic history_covers;
   logic more_before;
   logic more_inside;
   logic [1:0] more_held;
+  logic       incoming_known;
+  logic       incoming_valid;
+  logic       incoming_late;
+  logic [1:0] incoming_at_held;
+  logic [1:0] incoming_at_next;
 
   assign history_covers = history_valid && history_covers_held;
 
@@ -385,11 +439,33 @@ module estimator_core
                                          input logic [1:0] floor_at);
     logic floor_used;
     floor_used = floor_valid && !early;
-    return {!(early && candidate_late)
-            && (!candidate_valid || single_place[1] || (floor_used && floor_at[1])),
-            !(early && candidate_late)
-            && (!candidate_valid || !single_place[0] || (floor_used && !floor_at[0]))};
+    if (!incoming_known)
+      return 2'b11;
+    return {!(early && incoming_late)
+            && (!incoming_valid || single_place[1] || (floor_used && floor_at[1])),
+            !(early && incoming_late)
+            && (!incoming_valid || !single_place[0] || (floor_used && !floor_at[0]))};
   endfunction
+
+  // places of that single: the windowed one's come registered with it, the watermark is
+  // compared here, and a single still in the stage or the skid is not placed yet, so the
+  // opener waits for it to reach the windowed register
+
+  always_comb begin
+    if (windowed_valid) begin
+      incoming_known = 1'b1;
+      incoming_valid = 1'b1;
+      incoming_late = windowed.late;
+      incoming_at_held = windowed_relation[2:1];
+      incoming_at_next = windowed_relation_next[2:1];
+    end else begin
+      incoming_known = !stage_valid && !arrival_valid;
+      incoming_valid = watermark_valid;
+      incoming_late = watermark_late;
+      incoming_at_held = place(watermark, held);
+      incoming_at_next = place(watermark, next);
+    end
+  end
 
   assign more_before = more_held[1];
   assign more_inside = more_held[0];
@@ -409,65 +485,38 @@ module estimator_core
   logic [5:0]       first_block;
 
   always_comb begin
-    logic      stop_valid;
-    logic      first_stops;
-    logic      second_valid;
-    logic      second_stops;
-    logic      second_inside;
     windowed_t first_slot;
 
     prefix_end = ahead.ends;
-
-    stop_valid = 1'b0;
-    first_stops = 1'b0;
-    second_valid = 1'b0;
-    second_stops = 1'b0;
-    second_inside = 1'b0;
     first_slot = slot[0];
-    clear_now = !history_covers;
     for (int i = 0; i < SLOTS; i++)
-      if (prefix_end[i]) begin
-        stop_valid = slot_valid[i];
-        first_stops = !slot_visible[i] || slot_beyond[i];
+      if (prefix_end[i])
         first_slot = slot[i];
-        if (i > 0)
-          clear_now = !slot_covers[(i + SLOTS - 1) % SLOTS];
-        if (i < SLOTS - 1) begin
-          second_valid = slot_valid[(i + 1) % SLOTS];
-          second_stops = !slot_visible[(i + 1) % SLOTS] || slot_beyond[(i + 1) % SLOTS];
-          second_inside = !second_stops && !slot_before[(i + 1) % SLOTS];
-        end
-      end
-    if (prefix_end[SLOTS])
-      clear_now = !slot_covers[SLOTS - 1];
 
     if (clear_latched) begin
       clear_ready = 1'b1;
       clear_now = clear_value;
-    end else
-      clear_ready = stop_valid || !more_before;
+    end else begin
+      clear_ready = ahead.stop_valid || !more_before;
+      clear_now = prefix_end[0] ? !history_covers : !ahead.covers_before;
+    end
 
     first_module = (gathered != 2'd0) ? gathered_module : first_slot.module_id;
     first_block = (gathered != 2'd0) ? gathered_block : first_slot.block;
-    interval_count = gathered;
     if (gathered == 2'd2)
       interval_ready = 1'b1;
-    else if (prefix_end[SLOTS])
-      interval_ready = 1'b0;
-    else if (!stop_valid)
-      interval_ready = !more_inside;
-    else if (first_stops)
-      interval_ready = 1'b1;
-    else if (gathered == 2'd1) begin
-      interval_ready = 1'b1;
+    else
+      interval_ready = ahead.settled[gathered[0]] || (ahead.quiet[gathered[0]] && !more_inside);
+
+    interval_count = gathered;
+    if (gathered == 2'd2 || prefix_end[SLOTS] || !ahead.stop_valid || ahead.first_stops)
+      interval_count = gathered;
+    else if (gathered == 2'd1)
       interval_count = 2'd2;
-    end else if (!second_valid) begin
-      interval_ready = !more_inside;
+    else if (!ahead.second_valid)
       interval_count = 2'd1;
-    end else begin
-      interval_ready = second_stops || second_inside;
-      interval_count = second_inside ? 2'd2 : 2'd1;
-    end
+    else
+      interval_count = ahead.second_inside ? 2'd2 : 2'd1;
   end
 
   // openers still to be evaluated, oldest first; a cycle old, which keeps it a lower bound
@@ -488,9 +537,8 @@ module estimator_core
       pending_key_now = key_of(next.generation, next.stamp, next.module_id);
       pending_time_now = {next.coarse_hi, next.stamp};
     end else if (queue_count != 0) begin
-      pending_key_now = key_of(queue[queue_head].generation, queue[queue_head].stamp,
-                               queue[queue_head].module_id);
-      pending_time_now = {queue[queue_head].coarse_hi, queue[queue_head].stamp};
+      pending_key_now = key_of(queue_top.generation, queue_top.stamp, queue_top.module_id);
+      pending_time_now = {queue_top.coarse_hi, queue_top.stamp};
     end else if (prepared_valid) begin
       pending_key_now = key_of(prepared.generation, prepared.stamp, prepared.module_id);
       pending_time_now = {prepared.coarse_hi, prepared.stamp};
@@ -504,15 +552,22 @@ module estimator_core
     end
   end
 
-  assign pending_from_boundary = pending_time_now - boundary_time;
+  // the boundary compare takes the registered time, so the flag is two cycles old; it only
+  // lets the fence out early when no opener is held, and a lower bound stays one
+  logic [55:0] pending_time;
+
+  assign pending_from_boundary = pending_time - boundary_time;
 
   always_ff @(posedge clock) begin
-    if (reset)
+    if (reset) begin
       pending_valid <= 1'b0;
-    else
+      pending_reached <= 1'b0;
+    end else begin
       pending_valid <= pending_valid_now;
+      pending_reached <= pending_valid && !pending_from_boundary[55];
+    end
     pending_key <= pending_key_now;
-    pending_reached <= pending_valid_now && !pending_from_boundary[55];
+    pending_time <= pending_time_now;
   end
 
   // boundary fence once every opener before the boundary is evaluated; the opener under
@@ -522,6 +577,7 @@ module estimator_core
   logic fence_send;
   logic armed_settled;
   logic armed_settled_seen;
+  logic fence_waiting;
   logic held_reached;
   logic openers_at_boundary;
 
@@ -532,7 +588,7 @@ module estimator_core
   endfunction
 
   assign openers_at_boundary = opener_held ? held_reached : pending_reached;
-  assign fence_due = armed_settled && !fence_done && openers_at_boundary;
+  assign fence_due = fence_waiting && openers_at_boundary;
 
   // evaluation
   logic out_free;
@@ -546,7 +602,11 @@ module estimator_core
   assign out_free = !outcome_valid || outcome_ready;
   assign fence_send = fence_due && out_free;
   assign evaluate = opener_held && !fence_due && out_free && clear_ready && interval_ready;
-  assign next_take = next_valid && (!opener_held || evaluate);
+  // the registers of the held and the next opener, and their relations, follow the advance
+  // without regard to whether an opener moves in, because an empty place is never read
+  assign held_advance = !opener_held || evaluate;
+  assign next_advance = !next_valid || held_advance;
+  assign next_take = next_valid && held_advance;
 
   // without an opener a late single leaves only once every later opener would see it
   assign late_visible = !(frame_bus.armed && crossed)
@@ -586,6 +646,10 @@ module estimator_core
     lookahead_t       result;
     logic [SLOTS-1:0] leading;
     logic [SLOTS-1:0] valid;
+    logic [SLOTS-1:0] visible;
+    logic [SLOTS-1:0] prior;
+    logic [SLOTS-1:0] beyond;
+    logic [SLOTS-1:0] covers;
     logic [SLOTS:0]   ends;
     logic             accept;
     logic             early;
@@ -612,14 +676,45 @@ module estimator_core
         late = slot[i].late;
         related = take ? relation_next[i] : relation[i];
       end
-      leading[i] = valid[i] && related[2] && !(late && early);
+      visible[i] = !(late && early);
+      prior[i] = valid[i] && related[2];
+      beyond[i] = valid[i] && related[1];
+      covers[i] = related[0];
+      leading[i] = prior[i] && visible[i];
     end
     for (int i = 0; i <= SLOTS; i++) begin
       ends[i] = (i == SLOTS) || !leading[i % SLOTS];
       for (int j = 0; j < i; j++)
         ends[i] = ends[i] && leading[j];
     end
+
+    // the slots at the end of the prefix and the one after it
+    result = '0;
     result.ends = ends;
+    result.covers_before = covers[SLOTS-1];
+    for (int i = 0; i < SLOTS; i++)
+      if (ends[i]) begin
+        result.stop_valid = valid[i];
+        result.first_stops = !visible[i] || beyond[i];
+        if (i > 0)
+          result.covers_before = covers[(i + SLOTS - 1) % SLOTS];
+        if (i < SLOTS - 1) begin
+          result.second_valid = valid[(i + 1) % SLOTS];
+          result.second_stops = !visible[(i + 1) % SLOTS] || beyond[(i + 1) % SLOTS];
+          result.second_inside = !result.second_stops && !prior[(i + 1) % SLOTS];
+        end
+      end
+
+    // the interval's verdict by the number already gathered: settled, or settled once nothing
+    // more can come inside
+    result.settled[0] = !ends[SLOTS] && result.stop_valid
+                        && (result.first_stops
+                            || (result.second_valid
+                                && (result.second_stops || result.second_inside)));
+    result.quiet[0] = !ends[SLOTS] && (!result.stop_valid
+                                       || (!result.first_stops && !result.second_valid));
+    result.settled[1] = !ends[SLOTS] && result.stop_valid;
+    result.quiet[1] = !ends[SLOTS] && !result.stop_valid;
     return result;
   endfunction
 
@@ -631,13 +726,15 @@ module estimator_core
   always_ff @(posedge clock) begin
     if (reset) begin
       slot_valid <= '0;
-      ahead <= (SLOTS + 1)'(1);
+      ahead <= '0;
+      ahead.ends <= (SLOTS + 1)'(1);
       history_valid <= 1'b0;
       opener_held <= 1'b0;
       clear_latched <= 1'b0;
       gathered <= 2'd0;
       outcome_valid <= 1'b0;
       fence_done <= 1'b0;
+      fence_waiting <= 1'b0;
     end else begin
       // slots shift toward 0, the new single fills the first free place
       for (int i = 0; i < SLOTS; i++) begin
@@ -649,32 +746,41 @@ module estimator_core
         if (fill) begin
           slot[i] <= windowed;
           slot_valid[i] <= 1'b1;
-          relation[i] <= next_take ? windowed_relation_next : windowed_relation;
+          relation[i] <= held_advance ? windowed_relation_next : windowed_relation;
+          relation_next[i] <= next_advance ? windowed_relation_queued : windowed_relation_next;
         end else if (slot_shift) begin
           if (i < SLOTS - 1) begin
             slot[i] <= slot[(i + 1) % SLOTS];
             slot_valid[i] <= slot_valid[(i + 1) % SLOTS];
-            relation[i] <= next_take ? relation_next[(i + 1) % SLOTS] : relation[(i + 1) % SLOTS];
+            relation[i] <= held_advance ? relation_next[(i + 1) % SLOTS] : relation[(i + 1) % SLOTS];
+            relation_next[i] <= next_advance ? relation_queued[(i + 1) % SLOTS]
+                                          : relation_next[(i + 1) % SLOTS];
           end else
             slot_valid[i] <= 1'b0;
-        end else if (next_take)
-          relation[i] <= relation_next[i];
+        end else begin
+          if (held_advance)
+            relation[i] <= relation_next[i];
+          if (next_advance)
+            relation_next[i] <= relation_queued[i];
+        end
       end
 
-      ahead <= prefix_choices[{slot_shift, next_take}];
+      ahead <= prefix_choices[{slot_shift, held_advance}];
 
       // relations for the opener of the next cycle
-      held_early <= next_take ? next_early : early_of(held);
-      next_early <= queue_pop ? early_of(queue[queue_head]) : early_of(next);
-      held_reached <= next_take ? reached_of(next) : reached_of(held);
+      held_early <= held_advance ? next_early : held_early_kept;
+      visible_early <= held_advance ? next_early : held_early;
+      next_early <= next_advance ? early_of(queue_top) : early_of(next);
+      held_reached <= held_advance ? reached_of(next) : reached_of(held);
       armed_settled <= frame_bus.armed && armed_settled_seen;
+      fence_waiting <= frame_bus.armed && armed_settled_seen && !fence_done && !fence_send;
       armed_settled_seen <= frame_bus.armed;
-      more_held <= next_take ? more_of(next_early, place(candidate, next), place(floor, next))
-                             : more_of(early_of(held), place(candidate, held),
+      more_held <= held_advance ? more_of(next_early, incoming_at_next, place(floor, next))
+                             : more_of(early_of(held), incoming_at_held,
                                        place(floor, held));
       if (slot_shift)
-        history_covers_held <= next_take ? relation_next[0][0] : relation[0][0];
-      else if (next_take)
+        history_covers_held <= held_advance ? relation_next[0][0] : relation[0][0];
+      else if (held_advance)
         history_covers_held <= (history_generation == next.generation)
                                && !time_before(history_cover, next.stamp);
 
@@ -725,6 +831,20 @@ module estimator_core
 
       if (!frame_bus.armed)
         fence_done <= 1'b0;
+    end
+  end
+
+  // relations of the windowed single to the opener under evaluation and the next one, for the
+  // openers that those will be in the following cycle
+  always_ff @(posedge clock) begin
+    if (stage_take) begin
+      windowed_relation <= held_advance ? staged_relation_next : staged_relation;
+      windowed_relation_next <= next_advance ? staged_relation_queued : staged_relation_next;
+    end else begin
+      if (held_advance)
+        windowed_relation <= windowed_relation_next;
+      if (next_advance)
+        windowed_relation_next <= windowed_relation_queued;
     end
   end
 

@@ -193,7 +193,10 @@ module estimator_delay_line
   assign read_enable = !refetch && (read_pointer != write_pointer)
                        && (queue_count + in_flight < (QUEUE_LOG2 + 1)'(QUEUE_DEPTH));
 
-  // any change that a classification depends on fetches the undecided entries again
+  // any change that a classification depends on fetches the undecided entries again; the read
+  // pipeline works with the frame bus of the previous cycle, so that a change of it is found
+  // by a registered compare and still refetches in the first cycle that sees it
+  logic        settings_changed;
   logic [20:0] older_delay;
   logic [20:0] newer_delay;
   logic        armed_seen;
@@ -201,9 +204,7 @@ module estimator_delay_line
   logic        generation_seen;
   logic        parity_seen;
 
-  assign refetch = (frame_bus.older.delay != older_delay) || (frame_bus.newer.delay != newer_delay)
-                   || (frame_bus.armed != armed_seen) || (crossed != crossed_seen)
-                   || (generation != generation_seen) || (frame_bus.parity_before != parity_seen);
+  assign refetch = settings_changed || (crossed != crossed_seen) || (generation != generation_seen);
 
   logic [31:0]         reference;
   logic [LOW_BITS-1:0] reference_distance;
@@ -221,7 +222,7 @@ module estimator_delay_line
   assign newer_key = key_of(shift_item.generation, shift_item.shifted_newer, shift_item.module_id);
 
   always_comb begin
-    if (!frame_bus.armed || !crossed)
+    if (!armed_seen || !crossed)
       classify_older = 1'b1;
     else if (cross_key.generation != shift_item.generation)
       classify_older = shift_item.generation != generation;
@@ -272,6 +273,9 @@ module estimator_delay_line
       queue_count <= queue_count + (QUEUE_LOG2 + 1)'(class_valid)
                      - (QUEUE_LOG2 + 1)'(head_load);
     end
+    settings_changed <= (frame_bus.older.delay != older_delay)
+                        || (frame_bus.newer.delay != newer_delay)
+                        || (frame_bus.armed != armed_seen) || (frame_bus.parity_before != parity_seen);
     older_delay <= frame_bus.older.delay;
     newer_delay <= frame_bus.newer.delay;
     armed_seen <= frame_bus.armed;
@@ -282,19 +286,18 @@ module estimator_delay_line
     restore_item <= '{word.generation, reference - {{(32 - LOW_BITS){1'b0}}, reference_distance},
                       word.module_id, word.block};
     shift_item <= '{restore_item.generation, restore_item.stamp,
-                    restore_item.stamp + 32'(frame_bus.older.delay),
-                    restore_item.stamp + 32'(frame_bus.newer.delay), restore_item.module_id,
+                    restore_item.stamp + 32'(older_delay),
+                    restore_item.stamp + 32'(newer_delay), restore_item.module_id,
                     restore_item.block};
     class_item <= '{shift_item.generation, shift_item.generation != generation, shift_item.stamp,
                     classify_older ? older_key : newer_key, shift_item.shifted_newer,
                     shift_item.module_id, shift_item.block, classify_older,
                     !classify_older && earlier(newer_key, cross_key, generation),
-                    classify_older ? frame_bus.parity_before : !frame_bus.parity_before};
+                    classify_older ? parity_seen : !parity_seen};
   end
 
   // release when the live key passes the entry's key; an entry from before a flush that its
   // own last key did not release is dropped
-  key_t release_limit;
   logic head_due;
   logic head_drop;
   logic out_load;
@@ -302,9 +305,26 @@ module estimator_delay_line
   delayed_t out_item;
   logic [31:0] out_original;
 
-  assign release_limit = head.older_generation ? older_live : live_key;
-  assign head_due = key_before(head.key.stamp, head.key.module_id, release_limit.stamp,
-                               release_limit.module_id);
+  // the release compare is made a cycle ahead, for the entry that will be the head and the
+  // live key that will be in force, so that the head's enable starts from a register
+  key_t        live_key_next;
+  key_t        older_live_next;
+  key_t        limit_next;
+  classified_t head_next;
+
+  assign live_key_next = input_accept ? key_of(write_generation, input_item.stamp,
+                                               input_item.module_id)
+                                      : live_key;
+  assign older_live_next = (input_accept && new_generation) ? live_key : older_live;
+  // a refetch empties the head anyway, so its compare may ignore it
+  assign head_next = ((!head_valid || head_drop || (head_due && (!out_valid || delayed_ready)))
+                      && queue_count != 0) ? queue[queue_head] : head;
+  assign limit_next = head_next.older_generation ? older_live_next : live_key_next;
+
+  always_ff @(posedge clock)
+    head_due <= key_precedes(head_next.key.stamp, head_next.key.module_id, limit_next.stamp,
+                             limit_next.module_id);
+
   assign head_drop = head.older_generation && !head_due;
   assign out_load = head_valid && !refetch && head_due && (!out_valid || delayed_ready);
   assign head_pop = head_valid && !refetch && (out_load || head_drop);
@@ -342,8 +362,9 @@ module estimator_delay_line
   logic oldest_valid;
   logic [31:0] oldest_age;
 
-  assign pending = (read_pointer != write_pointer) || (in_flight != 0) || (queue_count != 0);
-  assign shrinking = frame_bus.armed && (frame_bus.newer.delay < frame_bus.older.delay);
+  assign pending = (read_pointer != write_pointer) || fetch_valid || word_valid || restore_valid
+                   || shift_valid || class_valid || head_valid || (queue_count != 0);
+  assign shrinking = armed_seen && (newer_delay < older_delay);
   assign late_possible = shrinking && !head.older_generation && (!crossed || head.older);
   assign late_bound = key_of(head.generation, head.shifted_newer, 4'd0);
   assign oldest_valid = out_valid ? (out_item.generation == generation)

@@ -53,7 +53,11 @@ module estimator_output
   logic      staged_fence;
   hist_cmd_t staged_command;
   logic [2:0] staged_bank;
+  logic [7:0] staged_select;
   logic [7:0] room;
+  logic [7:0] room_next;
+  logic [7:0] new_select;
+  logic       staged_room;
   logic      all_room;
   logic      resend_pending;
   logic      push_ready;
@@ -63,8 +67,8 @@ module estimator_output
 
   assign all_room = &room;
   assign resend_now = resend_pending && !sram_in_reset && pending_fence_valid && all_room;
-  assign push_ready = sram_in_reset
-                      || (!resend_pending && (staged_fence ? all_room : room[staged_bank]));
+  assign push_ready = sram_in_reset || (!resend_pending && staged_room);
+  assign new_select = outcome.fence ? 8'hFF : 8'(1) << bank_index(bin);
   assign staged_done = staged_valid && push_ready;
   assign outcome_ready = !staged_valid || staged_done;
 
@@ -93,6 +97,7 @@ module estimator_output
       .in_valid(push[b]),
       .in_data(push_command),
       .has_room(room[b]),
+      .room_next(room_next[b]),
       .out_valid(bank_valid[b]),
       .out_ready(bank_ready[b]),
       .out_data(bank_command[b])
@@ -100,6 +105,18 @@ module estimator_output
   end
 
   logic armed_previous;
+  logic done_fence;
+  logic done_dropped;
+  logic done_increment;
+  logic done_parity;
+  logic taken;
+  logic taken_parity;
+  logic taken_empty;
+
+  // room in the staged command's banks, judged a cycle ahead for the command staged then
+  always_ff @(posedge clock)
+    staged_room <= (outcome_valid && outcome_ready) ? &(room_next | ~new_select)
+                                                    : &(room_next | ~staged_select);
 
   always_ff @(posedge clock) begin
     fence_issued <= 1'b0;
@@ -109,6 +126,10 @@ module estimator_output
       in_reset_previous <= 1'b0;
       armed_previous <= 1'b0;
       fence_pushed <= 1'b0;
+      done_fence <= 1'b0;
+      done_dropped <= 1'b0;
+      done_increment <= 1'b0;
+      taken <= 1'b0;
       for (int h = 0; h < 2; h++) begin
         openers[h] <= '0;
         openers_empty_delayed[h] <= '0;
@@ -132,30 +153,41 @@ module estimator_output
                           ? {1'b1, outcome.parity, frame_tag}
                           : {1'b0, outcome.parity, device_address(bin)};
         staged_bank <= bank_index(bin);
+        staged_select <= new_select;
       end else if (staged_done)
         staged_valid <= 1'b0;
 
-      if (staged_done) begin
-        if (staged_fence) begin
-          fence_issued <= 1'b1;
-          fence_pushed <= 1'b1;
-          fences <= fences + 1'b1;
-        end else if (sram_in_reset)
-          increments_dropped <= increments_dropped + 1'b1;
-        else begin
-          increments <= increments + 1'b1;
-          increments_half[staged_command.parity] <= increments_half[staged_command.parity] + 1'b1;
-        end
+      if (staged_done && staged_fence) begin
+        fence_issued <= 1'b1;
+        fence_pushed <= 1'b1;
       end
       if (!frame_bus.armed)
         fence_pushed <= 1'b0;
 
+      // counters count a cycle after the handshakes, which keeps them off the bank room
+      done_fence <= staged_done && staged_fence;
+      done_dropped <= staged_done && !staged_fence && sram_in_reset;
+      done_increment <= staged_done && !staged_fence && !sram_in_reset;
+      done_parity <= staged_command.parity;
+      taken <= outcome_valid && outcome_ready && !outcome.fence;
+      taken_parity <= outcome.parity;
+      taken_empty <= outcome.clear && outcome.count == 2'd0;
+
+      if (done_fence)
+        fences <= fences + 1'b1;
+      if (done_dropped)
+        increments_dropped <= increments_dropped + 1'b1;
+      if (done_increment) begin
+        increments <= increments + 1'b1;
+        increments_half[done_parity] <= increments_half[done_parity] + 1'b1;
+      end
+
       // per-frame counters, cleared when a boundary commits into their half
       armed_previous <= frame_bus.armed;
-      if (outcome_valid && outcome_ready && !outcome.fence) begin
-        openers[outcome.parity] <= openers[outcome.parity] + 1'b1;
-        if (outcome.clear && outcome.count == 2'd0)
-          openers_empty_delayed[outcome.parity] <= openers_empty_delayed[outcome.parity] + 1'b1;
+      if (taken) begin
+        openers[taken_parity] <= openers[taken_parity] + 1'b1;
+        if (taken_empty)
+          openers_empty_delayed[taken_parity] <= openers_empty_delayed[taken_parity] + 1'b1;
       end
       if (frame_bus.armed && !armed_previous) begin
         openers[!frame_bus.parity_before] <= '0;

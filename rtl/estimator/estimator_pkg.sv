@@ -56,11 +56,20 @@ package estimator_pkg;
     return difference[31];
   endfunction
 
+  // key order in one carry chain; it differs from pet_pkg::key_before only for stamps exactly
+  // 2^31 apart, which never meet in one compare
+  function automatic logic key_precedes(input logic [31:0] time_a, input logic [3:0] module_a,
+                                        input logic [31:0] time_b, input logic [3:0] module_b);
+    logic [35:0] difference;
+    difference = {time_a, module_a} - {time_b, module_b};
+    return difference[35];
+  endfunction
+
   // generation-aware key order; the generation that differs from current is the older one
   function automatic logic earlier(input key_t a, input key_t b, input logic current);
     if (a.generation != b.generation)
       return a.generation != current;
-    return pet_pkg::key_before(a.stamp, a.module_id, b.stamp, b.module_id);
+    return key_precedes(a.stamp, a.module_id, b.stamp, b.module_id);
   endfunction
 
 endpackage

@@ -41,11 +41,11 @@ OOC := $(BUILD)/ooc
 timing: $(OOC)/estimator.json
 	@cd $(OOC) && status=0; \
 	for seed in $(SEEDS); do ( nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
-	  --json estimator.json --freq $(FREQ) --seed $$seed > pnr_$$seed.log 2>&1; \
+	  --placer static --json estimator.json --freq $(FREQ) --seed $$seed > pnr_$$seed.log 2>&1; \
 	  echo $$? > pnr_$$seed.status ) & done; wait; \
 	for seed in $(SEEDS); do echo "seed $$seed: $$(grep 'Max frequency' pnr_$$seed.log | tail -n 1 | sed 's/Info: //')"; \
 	  [ "$$(cat pnr_$$seed.status)" = 0 ] || status=1; done; \
-	grep -E '^Info:[[:space:]]+(TRELLIS_(COMB|FF|RAMW)|DP16KD|MULT18X18D):' pnr_1.log | sed -E 's/Info:[[:space:]]+/  /'; exit $$status
+	grep -E '^Info:[[:space:]]+(Total LUT4s|TRELLIS_(COMB|FF|RAMW)|DP16KD|MULT18X18D):' pnr_1.log | sed -E 's/Info:[[:space:]]+/  /'; exit $$status
 
 $(OOC)/estimator.json: $(RTL)
 	@mkdir -p $(OOC)

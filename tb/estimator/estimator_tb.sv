@@ -2,6 +2,7 @@ module estimator_tb;
   import pet_pkg::*;
 
   localparam longint NEVER = -(64'sd1 <<< 60);
+  localparam int SLOTS_CHECKED = 4;
 
   typedef struct {
     longint    stamp;
@@ -558,6 +559,131 @@ module estimator_tb;
                dut.core.slot_shift, dut.core.candidate_valid, dut.core.candidate.stamp,
                dut.core.held.interval_end, dut.core.fence_due, dut.core.queue_count);
 
+  // relations that the design computes a cycle ahead must equal the ones recomputed here, in the
+  // cycle that uses them
+  int lookahead_checks = 0;
+
+  function automatic bit stamp_before(input bit [31:0] a, input bit [31:0] b);
+    bit [31:0] d;
+    d = a - b;
+    return d[31];
+  endfunction
+
+  function automatic bit key_order(input bit generation_a, input bit [31:0] stamp_a,
+                                   input bit [3:0] module_a, input bit generation_b,
+                                   input bit [31:0] stamp_b, input bit [3:0] module_b,
+                                   input bit current);
+    if (generation_a != generation_b) return generation_a != current;
+    if (stamp_a == stamp_b) return module_a < module_b;
+    return stamp_before(stamp_a, stamp_b);
+  endfunction
+
+  function automatic bit [2:0] recompute_relation(input estimator_pkg::windowed_t single,
+                                                  input bit opener_generation,
+                                                  input bit [31:0] opener_stamp,
+                                                  input bit [3:0] opener_module,
+                                                  input bit [31:0] opener_end);
+    bit current;
+    bit earlier_single;
+    bit beyond;
+    bit covers;
+    current = dut.core.generation;
+    earlier_single = key_order(single.generation, single.stamp, single.module_id, opener_generation,
+                       opener_stamp, opener_module, current);
+    if (single.generation != opener_generation)
+      beyond = !earlier_single && (opener_generation != current);
+    else
+      beyond = !earlier_single && stamp_before(opener_end, single.stamp);
+    covers = (single.generation == opener_generation) && !stamp_before(single.cover_end,
+                                                                       opener_stamp);
+    return {earlier_single, beyond, covers};
+  endfunction
+
+  function automatic bit recompute_early(input bit opener_generation, input bit opener_parity,
+                                         input bit [31:0] opener_end);
+    return frame_bus.armed && (opener_parity == frame_bus.parity_before)
+           && (dut.core.crossed ? stamp_before(opener_end, dut.core.last_stamp)
+                                : (dut.core.live_key.generation == opener_generation
+                                   && stamp_before(opener_end, dut.core.live_key.stamp)));
+  endfunction
+
+  task automatic lookahead_check(input bit same, input string message);
+    if (same)
+      lookahead_checks++;
+    else
+      check(0, $sformatf("cycle %0d: %s", cycle, message));
+  endtask
+
+  bit                   late_held;
+  bit [SLOTS_CHECKED:0] leading;
+  bit [SLOTS_CHECKED:0] prefix_ends;
+
+  always @(posedge clock)
+    if (!reset) begin
+      for (int i = 0; i < SLOTS_CHECKED; i++) begin
+        if (dut.core.slot_valid[i] && dut.core.opener_held)
+          lookahead_check(dut.core.relation[i] == recompute_relation(dut.core.slot[i],
+                            dut.core.held.generation, dut.core.held.stamp,
+                            dut.core.held.module_id, dut.core.held.interval_end),
+                          $sformatf("slot %0d relation to the held opener", i));
+        if (dut.core.slot_valid[i] && dut.core.next_valid)
+          lookahead_check(dut.core.relation_next[i] == recompute_relation(dut.core.slot[i],
+                            dut.core.next.generation, dut.core.next.stamp,
+                            dut.core.next.module_id, dut.core.next.interval_end),
+                          $sformatf("slot %0d relation to the next opener", i));
+      end
+      if (dut.core.windowed_valid && dut.core.opener_held)
+        lookahead_check(dut.core.windowed_relation == recompute_relation(dut.core.windowed,
+                          dut.core.held.generation, dut.core.held.stamp,
+                          dut.core.held.module_id, dut.core.held.interval_end),
+                        "windowed relation to the held opener");
+      if (dut.core.windowed_valid && dut.core.next_valid)
+        lookahead_check(dut.core.windowed_relation_next == recompute_relation(dut.core.windowed,
+                          dut.core.next.generation, dut.core.next.stamp,
+                          dut.core.next.module_id, dut.core.next.interval_end),
+                        "windowed relation to the next opener");
+      if (dut.core.queue_count != 0)
+        lookahead_check(dut.core.queue_top == dut.core.queue[dut.core.queue_head],
+                        "queue head register");
+
+      // late singles are hidden with an early flag two cycles old
+      late_held = 0;
+      for (int i = 0; i < SLOTS_CHECKED; i++)
+        if (dut.core.slot_valid[i] && dut.core.slot[i].late) late_held = 1;
+      if (dut.core.opener_held && late_held)
+        lookahead_check(dut.core.visible_early == recompute_early(dut.core.held.generation,
+                          dut.core.held.parity, dut.core.held.interval_end),
+                        "early flag of the held opener");
+
+      // the prefix of slots before the held opener
+      if (dut.core.opener_held) begin
+        for (int i = 0; i < SLOTS_CHECKED; i++)
+          leading[i] = dut.core.slot_valid[i] && dut.core.relation[i][2]
+                       && !(dut.core.slot[i].late && dut.core.visible_early);
+        leading[SLOTS_CHECKED] = 0;
+        for (int i = 0; i <= SLOTS_CHECKED; i++) begin
+          prefix_ends[i] = !leading[i];
+          for (int j = 0; j < i; j++) prefix_ends[i] &= leading[j];
+        end
+        lookahead_check(dut.core.ahead.ends == prefix_ends, "end of the prefix before the held opener");
+      end
+
+      // room for the staged command
+      if (dut.out.staged_valid)
+        lookahead_check(dut.out.staged_room == &(dut.out.room | ~dut.out.staged_select),
+                        "room for the staged command");
+
+      // release compare of the delay line's head
+      if (dut.line.head_valid && !dut.line.refetch)
+        lookahead_check(dut.line.head_due == key_order(0, dut.line.head.key.stamp,
+                          dut.line.head.key.module_id, 0,
+                          dut.line.head.older_generation ? dut.line.older_live.stamp
+                                                         : dut.line.live_key.stamp,
+                          dut.line.head.older_generation ? dut.line.older_live.module_id
+                                                         : dut.line.live_key.module_id, 0),
+                        "release compare of the head");
+    end
+
   // coverage of the rare paths
   int cover_gather = 0;
   int cover_hidden = 0;
@@ -771,6 +897,7 @@ module estimator_tb;
     run_case(test_name);
     $display("cover: %0d gathered, %0d late hidden, %0d skipped, %0d released late", cover_gather,
              cover_hidden, cover_skip, cover_late);
+    $display("look-ahead: %0d relations checked", lookahead_checks);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "%s seed %0d failed", test_name, seed);
