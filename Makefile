@@ -11,7 +11,7 @@ test: docs pins refmodel-test model-test stats-short unit-tests tools-test mutat
 	@echo "test: every check passed"
 
 docs:
-	python3 tools/doc_check.py doc/*.rst tb/top/README.rst sim/ecp5/README.rst
+	python3 tools/doc_check.py doc/*.rst tb/top/README.rst tb/fourstate/README.rst sim/ecp5/README.rst
 
 pins:
 	mkdir -p $(BUILD)/pins
@@ -39,6 +39,7 @@ unit-tests:
 	$(MAKE) -C tb/hist test
 	$(MAKE) -C tb/merge test
 	$(MAKE) -C tb/monitor test
+	$(MAKE) -C sim/ecp5/tests test planted
 
 # each planted fault of tests/mutations/table.tsv must be caught by its check
 mutations:

@@ -143,6 +143,7 @@ module pet_top #(
 
   for (genvar side = 0; side < 2; side++) begin : link_bus
     localparam int FIRST = side * SIDE_LINKS;
+    localparam int TARGET = TARGET_LINK_LEFT + side;
     logic [71:0] data [SIDE_LINKS];
     logic [32:0] newest [SIDE_LINKS];
 
@@ -152,11 +153,11 @@ module pet_top #(
       .reset(side == 0 ? reset_link_left : reset_link_right),
       .pins(link_in[FIRST +: SIDE_LINKS]),
       .core_clock, .core_reset(reset_core), .board_reset(board_reset_core),
-      .reg_valid(target_valid[TARGET_LINK_LEFT + side]), .reg_write(target_write),
+      .reg_valid(target_valid[TARGET]), .reg_write(target_write),
       .reg_timeout(target_address[8]), .reg_link(target_address[6:4]),
       .reg_index(target_address[3:0]), .reg_wdata(target_wdata[7:0]),
-      .reg_ready(target_ready[TARGET_LINK_LEFT + side]),
-      .reg_rdata(target_rdata[TARGET_LINK_LEFT + side]),
+      .reg_ready(target_ready[TARGET]),
+      .reg_rdata(target_rdata[TARGET]),
       .lane_valid(lane_valid[FIRST +: SIDE_LINKS]), .lane_ready(lane_ready[FIRST +: SIDE_LINKS]),
       .lane_data(data), .rx_newest_update(rx_newest_update[FIRST +: SIDE_LINKS]), .rx_newest(newest)
     );
@@ -352,6 +353,13 @@ module pet_top #(
   hist_pkg::access_t port_access [2];
   logic [35:0]       port_read_data [2];
 
+  // whole elements only, for simulators without member selects of unpacked struct arrays
+  hist_pkg::access_t access_a;
+  hist_pkg::access_t access_b;
+
+  assign access_a = port_access[0];
+  assign access_b = port_access[1];
+
   hist_unit #(.NFOV_MAX(NFOV_MAX)) histogram (
     .core_clock, .reset_core, .board_reset_core, .sram_clock, .reset_sram,
     .fence_issued, .fence_issued_parity(frame_bus.parity_before), .fence_issued_tag(frame_tag),
@@ -368,8 +376,8 @@ module pet_top #(
 
   sram_interface sram_a (
     .clock(sram_clock), .clock_shifted(sram_clock_shifted), .reset(reset_sram),
-    .access_valid(port_access[0].valid), .access_write(port_access[0].write),
-    .access_address(port_access[0].address), .access_data(port_access[0].data),
+    .access_valid(access_a.valid), .access_write(access_a.write),
+    .access_address(access_a.address), .access_data(access_a.data),
     .read_data(port_read_data[0]),
     .sram_address(sram_a_address), .sram_clock(sram_a_clock), .sram_ce_n(sram_a_ce_n),
     .sram_we_n(sram_a_we_n), .sram_oe_n(sram_a_oe_n), .sram_data(sram_a_data)
@@ -377,8 +385,8 @@ module pet_top #(
 
   sram_interface sram_b (
     .clock(sram_clock), .clock_shifted(sram_clock_shifted), .reset(reset_sram),
-    .access_valid(port_access[1].valid), .access_write(port_access[1].write),
-    .access_address(port_access[1].address), .access_data(port_access[1].data),
+    .access_valid(access_b.valid), .access_write(access_b.write),
+    .access_address(access_b.address), .access_data(access_b.data),
     .read_data(port_read_data[1]),
     .sram_address(sram_b_address), .sram_clock(sram_b_clock), .sram_ce_n(sram_b_ce_n),
     .sram_we_n(sram_b_we_n), .sram_oe_n(sram_b_oe_n), .sram_data(sram_b_data)
