@@ -75,7 +75,6 @@ module async_fifo #(
   logic                write_reset_flag_sync;
   logic [DEPTH_LOG2:0] write_pointer;
   logic [DEPTH_LOG2:0] write_gray;
-  logic [DEPTH_LOG2:0] read_pointer;
   logic [DEPTH_LOG2:0] read_gray;
   logic [DEPTH_LOG2:0] read_gray_at_write;
   logic [DEPTH_LOG2:0] write_gray_at_read;
@@ -107,32 +106,38 @@ module async_fifo #(
   } write_state_e;
 
   write_state_e         write_state;
+  write_state_e         write_state_next;
   logic [PART_BITS-1:0] write_part;
   logic                 write_last;
+  logic                 write_open;
   logic                 write_room;
   logic                 write_store;
-  logic                 write_full;
   logic [DEPTH_LOG2:0]  write_used;
 
   // a split item goes in part by part over SPLIT cycles and is accepted with its last part,
   // so the writer holds it as the valid-ready rule requires and no copy is kept here
   // the read pointer and the fill level are registered; both lag by a cycle, which only ever
   // makes the FIFO look fuller than it is
+  // the level counts the item accepted in this cycle too; the registers' difference comes
+  // first, so the accept signal meets only the last adder
   logic [DEPTH_LOG2:0]  read_pointer_at_write;
-  logic [DEPTH_LOG2:0]  write_pointer_next;
+  logic [DEPTH_LOG2:0]  write_held;
 
-  assign write_pointer_next = write_pointer + (DEPTH_LOG2 + 1)'(write_store && write_last);
-  assign write_used = write_pointer_next - read_pointer_at_write;
+  assign write_held = write_pointer - read_pointer_at_write;
+  assign write_used = write_held + (DEPTH_LOG2 + 1)'(write_store && write_last);
 
+  // the room is registered from the next state and the next level; a flush request that arrives
+  // in the cycle after it still lets one part in, which the flush then discards
   always_ff @(posedge write_clock) begin
     read_pointer_at_write <= from_gray(read_gray_at_write);
-    write_full <= write_used >= (DEPTH_LOG2 + 1)'(DEPTH);
+    write_open <= write_state_next == WRITE_RUN && !read_request_sync && !write_held[DEPTH_LOG2]
+               && !(write_held == (DEPTH_LOG2 + 1)'(DEPTH - 1) && write_store && write_last);
     write_count <= write_flushing ? '0 : write_used;
   end
   assign write_flushing = write_reset || (write_state != WRITE_RUN);
   assign write_peer_reset = read_request_sync;
   assign write_last = 32'(write_part) == SPLIT - 1;
-  assign write_room = !write_flushing && !read_request_sync && !write_full;
+  assign write_room = write_open && !write_reset;
   assign write_ready = write_room && write_last;
   assign write_store = write_valid && write_room;
 
@@ -146,37 +151,44 @@ module async_fifo #(
   end
 
   // the pointer is cleared only once the read side acknowledges, and the flag drops a cycle later,
-  // so the read side never compares against a pointer that moved under it
-  always_ff @(posedge write_clock) begin
+  // so the read side never compares against a pointer that moved under it; the cleared pointer
+  // is seen a cycle late, which only lengthens the flush
+  logic write_cleared;
+
+  always_ff @(posedge write_clock)
+    write_cleared <= write_pointer == '0 && write_gray == '0;
+
+  always_comb begin
+    write_state_next = write_state;
     if (write_reset) begin
-      write_state <= WRITE_FLUSH;
-      write_flag <= 1'b1;
-      write_reset_flag <= 1'b1;
+      write_state_next = WRITE_FLUSH;
     end else begin
       case (write_state)
-        WRITE_RUN: begin
-          if (read_request_sync) begin
-            write_state <= WRITE_FLUSH;
-            write_flag <= 1'b1;
-          end
-        end
-        WRITE_FLUSH: begin
-          if (read_acknowledge_sync && !read_request_sync && write_pointer == '0 && write_gray == '0) begin
-            write_state <= WRITE_DRAIN;
-            write_flag <= 1'b0;
-            write_reset_flag <= 1'b0;
-          end
-        end
-        default: begin
-          if (read_request_sync) begin
-            write_state <= WRITE_FLUSH;
-            write_flag <= 1'b1;
-          end else if (!read_acknowledge_sync) begin
-            write_state <= WRITE_RUN;
-          end
-        end
+        WRITE_RUN:
+          if (read_request_sync)
+            write_state_next = WRITE_FLUSH;
+        WRITE_FLUSH:
+          if (read_acknowledge_sync && !read_request_sync && write_cleared)
+            write_state_next = WRITE_DRAIN;
+        default:
+          if (read_request_sync)
+            write_state_next = WRITE_FLUSH;
+          else if (!read_acknowledge_sync)
+            write_state_next = WRITE_RUN;
       endcase
     end
+  end
+
+  always_ff @(posedge write_clock) begin
+    write_state <= write_state_next;
+    if (write_state_next == WRITE_FLUSH)
+      write_flag <= 1'b1;
+    else if (write_state == WRITE_FLUSH)
+      write_flag <= 1'b0;
+    if (write_reset)
+      write_reset_flag <= 1'b1;
+    else if (write_state == WRITE_FLUSH && write_state_next == WRITE_DRAIN)
+      write_reset_flag <= 1'b0;
 
     if (write_reset || write_state == WRITE_FLUSH) begin
       write_part <= '0;
@@ -203,7 +215,6 @@ module async_fifo #(
 
   assign read_flushing = read_reset || read_request || write_flag_sync || read_acknowledge;
   assign read_peer_reset = write_reset_flag_sync;
-  assign read_empty = read_gray == write_gray_at_read;
   // an item already presented stays until taken, even across a flush caused by the write side
   assign read_valid = output_valid && !read_reset;
 
@@ -222,16 +233,25 @@ module async_fifo #(
     read_acknowledge <= write_flag_sync;
   end
 
+  // the empty flag is registered; it compares against the write pointer of the cycle before,
+  // which only ever makes the FIFO look emptier than it is
   generate
     if (SPLIT == 1) begin : read_pipelined
-      logic fetched_valid;
-      logic fetched_move;
-      logic fetch;
+      logic                fetched_valid;
+      logic                fetched_move;
+      logic                fetch;
+      logic [DEPTH_LOG2-1:0] read_slot;
+      logic [DEPTH_LOG2:0] read_pointer_next;
+      logic [DEPTH_LOG2:0] read_gray_next;
+
+      // a fetch moves the pointer, so the flag for the next cycle compares the pointer after it
+      always_ff @(posedge read_clock)
+        read_empty <= fetch ? read_gray_next == write_gray_at_read : read_gray == write_gray_at_read;
 
       assign fetched_move = fetched_valid && (!output_valid || read_ready);
       assign fetch = !read_flushing && !read_pause && !read_empty && (!fetched_valid || fetched_move);
       assign storage_read = fetch;
-      assign storage_read_address = word_address(read_pointer[DEPTH_LOG2-1:0], '0);
+      assign storage_read_address = word_address(read_slot, '0);
       assign read_load = fetched_move && !read_flushing;
       assign read_next = storage_read_data;
 
@@ -241,13 +261,17 @@ module async_fifo #(
           if (read_reset || read_ready)
             output_valid <= 1'b0;
           if (write_flag_sync) begin
-            read_pointer <= '0;
+            read_slot <= '0;
             read_gray <= '0;
+            read_pointer_next <= (DEPTH_LOG2 + 1)'(1);
+            read_gray_next <= (DEPTH_LOG2 + 1)'(1);
           end
         end else begin
           if (fetch) begin
-            read_pointer <= read_pointer + 1'b1;
-            read_gray <= to_gray(read_pointer + 1'b1);
+            read_slot <= read_pointer_next[DEPTH_LOG2-1:0];
+            read_gray <= read_gray_next;
+            read_pointer_next <= read_pointer_next + 1'b1;
+            read_gray_next <= to_gray(read_pointer_next + 1'b1);
           end
           fetched_valid <= fetch || (fetched_valid && !fetched_move);
           if (fetched_move) begin
@@ -258,12 +282,18 @@ module async_fifo #(
         end
       end
     end else begin : read_assembled
+      logic [DEPTH_LOG2:0]    read_pointer;
       logic                   fetch_active;
       logic [PART_BITS-1:0]   fetch_part;
       logic                   arrive_valid;
       logic                   arrive_last;
       logic [WIDTH-WORD-1:0]  assembly;
       logic                   start;
+
+      // a pointer move is followed by at least one cycle without a start, so the flag never
+      // answers for a pointer that has moved since
+      always_ff @(posedge read_clock)
+        read_empty <= read_gray == write_gray_at_read;
 
       assign start = !read_flushing && !read_pause && !read_empty && !fetch_active && !arrive_valid
                      && (!output_valid || read_ready);

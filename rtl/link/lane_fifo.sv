@@ -19,6 +19,7 @@ module lane_fifo
   logic        fifo_valid;
   logic        fifo_ready;
   logic [71:0] fifo_data;
+  logic [71:0] stored_data;
   logic        peer_reset;
   logic        peer_reset_seen;
   logic        loss_pending;
@@ -26,12 +27,16 @@ module lane_fifo
   logic        present_loss;
   fifo_kind_e  fifo_kind;
 
+  // payload bits 69:56 are always zero, so their place in the second word repeats bits 33:20 of
+  // the first; the two halves then need no multiplexer there, and the zeros are restored on reading
+  assign stored_data = {write_data[71:70], write_data[33:20], write_data[55:0]};
+
   async_fifo #(.WIDTH(72), .DEPTH_LOG2(8), .SPLIT(2)) fifo (
     .write_clock(write_clock),
     .write_reset(write_reset),
     .write_valid(write_valid),
     .write_ready(write_ready),
-    .write_data(write_data),
+    .write_data(stored_data),
     .write_count(write_count),
     .write_flushing(write_flushing),
     .write_peer_reset(),
@@ -49,7 +54,8 @@ module lane_fifo
   assign fifo_kind = fifo_kind_e'(fifo_data[71:70]);
   assign present_loss = loss_pending && lane_live && !fifo_valid;
   assign read_valid = fifo_valid || present_loss;
-  assign read_data = fifo_valid ? fifo_data : {FIFO_LOSS, fifo_data[69:2], LOSS_LINK_RESET};
+  assign read_data = fifo_valid ? {fifo_data[71:70], 14'd0, fifo_data[55:0]}
+                                : {FIFO_LOSS, 14'd0, fifo_data[55:2], LOSS_LINK_RESET};
   assign fifo_ready = read_ready;
 
   always_ff @(posedge read_clock) begin

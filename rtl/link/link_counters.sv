@@ -1,8 +1,7 @@
 module link_counters #(
   parameter int LINKS = 8,
   parameter int COUNTERS = 7,
-  parameter int WIDTH = 32,
-  parameter int ERROR_COUNTER = 1
+  parameter int WIDTH = 32
 ) (
   input  logic                     clock,
   input  logic                     reset,
@@ -14,107 +13,111 @@ module link_counters #(
   output logic [WIDTH-1:0]         read_value
 );
 
-  localparam int LINK_BITS = $clog2(LINKS);
-  localparam int SLOTS = LINKS * 8;
+  localparam int COLUMNS = 4;
+  localparam int ROWS = LINKS * 2;
+  localparam int ROW_BITS = $clog2(ROWS);
+  localparam int PENDING_BITS = 5;
 
-  // every link's counts live in one distributed RAM behind one adder, eight slots a link; a
-  // scan visits each slot every SLOTS cycles, plus one cycle for each register read, which
-  // comes at most every eight cycles, so at most 74 cycles pass between two visits. Events
-  // wait meanwhile in a small count per link and counter: code errors can come every cycle
-  // and take 7 bits, the others come at most once a frame (18 cycles) and take 3.
-  logic [WIDTH-1:0] bank [SLOTS];
-  logic [6:0]       pending_errors [LINKS];
-  logic [2:0]       pending [LINKS][COUNTERS];
-  logic [SLOTS-1:0] turn;
+  // a row holds four counters of one link, counters 0 to 3 or 4 to 6, and the sweep folds one
+  // row per cycle through four adders, so every counter is visited exactly every 16 cycles.
+  // Events wait meanwhile in a count per link and counter, as wide as 16 cycles need: code
+  // errors come at most one a cycle, CRC errors at least 3 cycles apart, losses two at most
+  // (a rejoin, a whole frame, lies between two), and the others at most one a frame (18 cycles).
+  function automatic int pending_width(input int counter);
+    case (counter)
+      0:       return 3;
+      1:       return 5;
+      4:       return 2;
+      default: return 1;
+    endcase
+  endfunction
 
-  logic [LINK_BITS+2:0] slot;
-  logic                 fold_valid;
-  logic [LINK_BITS+2:0] fold_slot;
-  logic [WIDTH-1:0]     fold_value;
-  logic [6:0]           fold_amount;
-  logic                 clearing;
-  logic                 read_turn;
-  logic                 read_waiting;
-  logic [LINK_BITS+2:0] read_address;
-  logic [LINK_BITS+2:0] port_address;
-  logic [WIDTH-1:0]     port_data;
-  logic                 advance;
+  logic [COLUMNS*WIDTH-1:0] bank [ROWS];
+  logic [PENDING_BITS-1:0]  pending [LINKS][COUNTERS];
+  logic [ROWS-1:0]          turn;
+  logic [ROW_BITS-1:0]      row;
+  logic                     clearing;
 
-  assign read_turn = (read_request || read_waiting) && !clearing;
-  assign advance = !read_turn;
-  assign read_address = {read_link, read_select};
-  assign port_address = read_turn ? read_address : slot;
-  assign port_data = bank[port_address];
-
-  always_ff @(posedge clock) begin
-    if (clearing)
-      bank[slot] <= '0;
-    else if (fold_valid)
-      bank[fold_slot] <= fold_value + WIDTH'(fold_amount);
-  end
-
-  // the pending count of the slot in turn, picked by a one-hot ring
-  logic [6:0] picked;
+  // the pending counts of the row in turn, picked by the one-hot ring
+  logic [COLUMNS-1:0][PENDING_BITS-1:0] picked;
 
   always_comb begin
-    picked = '0;
-    for (int l = 0; l < LINKS; l++)
-      for (int c = 0; c < COUNTERS; c++)
-        if (turn[l * 8 + c])
-          picked = picked | ((c == ERROR_COUNTER) ? pending_errors[l] : 7'(pending[l][c]));
+    for (int k = 0; k < COLUMNS; k++) begin
+      picked[k] = '0;
+      for (int l = 0; l < LINKS; l++)
+        for (int h = 0; h < 2; h++)
+          if (h * COLUMNS + k < COUNTERS)
+            picked[k] = picked[k] | ({PENDING_BITS{turn[l * 2 + h]}} & pending[l][h * COLUMNS + k]);
+    end
   end
 
+  // a count starts again from the event of the cycle in which it is picked
   always_ff @(posedge clock) begin
-    if (reset) begin
-      clearing <= 1'b1;
-      slot <= '0;
-      turn <= SLOTS'(1);
-      fold_valid <= 1'b0;
-      read_waiting <= 1'b0;
-      read_valid <= 1'b0;
-    end else begin
-      read_valid <= 1'b0;
-      fold_valid <= 1'b0;
-
-      // a register read takes the RAM's read port for a cycle and holds the scan
-      if (read_turn) begin
-        read_value <= port_data;
-        read_valid <= 1'b1;
-        read_waiting <= 1'b0;
-      end else begin
-        if (read_request)
-          read_waiting <= 1'b1;
-        slot <= slot + 1'b1;
-        turn <= {turn[SLOTS-2:0], turn[SLOTS-1]};
-        if (clearing && slot == (LINK_BITS + 3)'(SLOTS - 1))
-          clearing <= 1'b0;
-        fold_valid <= !clearing && slot[2:0] != 3'd7;
-        fold_slot <= slot;
-        fold_value <= port_data;
-        fold_amount <= picked;
+    for (int l = 0; l < LINKS; l++) begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        logic [PENDING_BITS-1:0] count;
+        count = turn[l * 2 + c / COLUMNS] ? '0 : pending[l][c];
+        count = count + PENDING_BITS'(events[l][c]);
+        if (reset)
+          pending[l][c] <= '0;
+        else
+          pending[l][c] <= count & PENDING_BITS'((1 << pending_width(c)) - 1);
       end
     end
   end
 
-  // a count starts again from the event of the cycle in which it is folded
+  // sweep: read a row and its pending counts, then add and write back; the row is read again
+  // only 16 cycles later. The first sweep after a reset writes zeros plus the counts.
+  logic                     fold_valid;
+  logic [ROW_BITS-1:0]      fold_row;
+  logic [COLUMNS*WIDTH-1:0] fold_data;
+  logic [COLUMNS-1:0][PENDING_BITS-1:0] fold_amount;
+  logic [COLUMNS*WIDTH-1:0] sums;
+
   always_ff @(posedge clock) begin
-    for (int l = 0; l < LINKS; l++) begin
-      for (int c = 0; c < COUNTERS; c++) begin
-        if (c == ERROR_COUNTER) begin
-          if (reset)
-            pending_errors[l] <= '0;
-          else if (turn[l * 8 + c] && advance)
-            pending_errors[l] <= 7'(events[l][c]);
-          else
-            pending_errors[l] <= pending_errors[l] + 7'(events[l][c]);
-        end else begin
-          if (reset)
-            pending[l][c] <= '0;
-          else if (turn[l * 8 + c] && advance)
-            pending[l][c] <= 3'(events[l][c]);
-          else
-            pending[l][c] <= pending[l][c] + 3'(events[l][c]);
-        end
+    if (reset) begin
+      row <= '0;
+      turn <= ROWS'(1);
+      clearing <= 1'b1;
+      fold_valid <= 1'b0;
+    end else begin
+      row <= row + 1'b1;
+      turn <= {turn[ROWS-2:0], turn[ROWS-1]};
+      if (row == ROW_BITS'(ROWS - 1))
+        clearing <= 1'b0;
+      fold_valid <= 1'b1;
+    end
+    fold_row <= row;
+    fold_data <= clearing ? '0 : bank[row];
+    fold_amount <= picked;
+  end
+
+  always_comb
+    for (int k = 0; k < COLUMNS; k++)
+      sums[k * WIDTH +: WIDTH] = fold_data[k * WIDTH +: WIDTH] + WIDTH'(fold_amount[k]);
+
+  always_ff @(posedge clock)
+    if (fold_valid)
+      bank[fold_row] <= sums;
+
+  // a register read waits for its row and takes the sum as it is written
+  logic                     waiting;
+  logic [ROW_BITS-1:0]      wanted_row;
+  logic [1:0]               wanted_column;
+
+  always_ff @(posedge clock) begin
+    read_valid <= 1'b0;
+    if (reset) begin
+      waiting <= 1'b0;
+    end else begin
+      if (read_request) begin
+        waiting <= 1'b1;
+        wanted_row <= {read_link, read_select[2]};
+        wanted_column <= read_select[1:0];
+      end else if (waiting && fold_valid && fold_row == wanted_row) begin
+        waiting <= 1'b0;
+        read_valid <= 1'b1;
+        read_value <= sums[wanted_column * WIDTH +: WIDTH];
       end
     end
   end

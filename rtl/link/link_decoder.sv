@@ -22,7 +22,8 @@ module link_decoder
     return count;
   endfunction
 
-  // abcdei (bit a at index 5) to its 5-bit value, both disparity forms
+  // abcdei (bit a at index 5) to its 5-bit value, both disparity forms; a group outside the
+  // code is flagged as an error and its value is never used, so it is left open for synthesis
   function automatic logic [4:0] six_value(input logic [5:0] six);
     case (six)
       6'b100111, 6'b011000: return 5'd0;
@@ -57,7 +58,8 @@ module link_decoder
       6'b101110, 6'b010001: return 5'd29;
       6'b011110, 6'b100001: return 5'd30;
       6'b101011, 6'b010100: return 5'd31;
-      default: return 5'd28;
+      6'b001111, 6'b110000: return 5'd28;
+      default: return 'x;
     endcase
   endfunction
 
@@ -71,7 +73,9 @@ module link_decoder
       4'b1101, 4'b0010: return 3'd4;
       4'b1010:          return 3'd5;
       4'b0110:          return 3'd6;
-      default:          return 3'd7;
+      4'b1110, 4'b0001,
+      4'b0111, 4'b1000: return 3'd7;
+      default:          return 'x;
     endcase
   endfunction
 

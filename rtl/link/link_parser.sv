@@ -13,6 +13,7 @@ module link_parser
   output logic        frame_valid,
   output logic        frame_marker,
   output logic [55:0] frame_payload,
+  output logic [31:0] frame_time,
   output logic        frame_crc_error,
   output logic        marker_end
 );
@@ -31,10 +32,29 @@ module link_parser
   logic [15:0] crc;
   logic        done;
   logic        start;
+  logic        shift;
   logic        body;
 
   assign start = enable && char_valid && !char_error && (char_single_start || char_marker_start);
-  assign body = enable && char_valid && in_frame && !(char_k && !char_error);
+  assign shift = char_valid && in_frame && !(char_k && !char_error);
+  assign body = enable && shift;
+
+  // the wide registers follow every body character without the enable, because a frame that
+  // the enable cuts is abandoned anyway
+  always_ff @(posedge clock) begin
+    if (start)
+      crc <= 16'hFFFF;
+    else if (shift)
+      crc <= crc_update(crc, char_data);
+
+    if (shift && remaining > 4'd2) begin
+      frame_payload <= {frame_payload[47:0], char_data};
+      frame_time <= {frame_time[23:0], char_data};
+    end else if (shift && remaining == 4'd2 && frame_marker) begin
+      // a marker's time is its coarse time times 256, so a byte of zeros goes in
+      frame_time <= {frame_time[23:0], 8'h00};
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -55,16 +75,12 @@ module link_parser
         frame_marker <= char_marker_start;
         remaining <= char_marker_start ? 4'd8 : 4'd9;
         bad <= 1'b0;
-        crc <= 16'hFFFF;
       end else if (!enable) begin
         in_frame <= 1'b0;
       end else if (char_valid && in_frame && char_k && !char_error) begin
         in_frame <= 1'b0;
         frame_crc_error <= 1'b1;
       end else if (body) begin
-        crc <= crc_update(crc, char_data);
-        if (remaining > 4'd2)
-          frame_payload <= {frame_payload[47:0], char_data};
         bad <= bad || char_error;
         remaining <= remaining - 1'b1;
         if (remaining == 4'd1) begin

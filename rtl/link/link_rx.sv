@@ -77,17 +77,16 @@ module link_rx
   logic        frame_marker;
   logic [55:0] frame_payload;
   logic        frame_crc_error;
+  logic [31:0] frame_time;
 
   link_parser parser (
     .clock, .reset, .enable(locked && !window_active),
     .char_valid, .char_data, .char_k, .char_error, .char_single_start, .char_marker_start,
-    .frame_valid, .frame_marker, .frame_payload, .frame_crc_error, .marker_end);
+    .frame_valid, .frame_marker, .frame_payload, .frame_time, .frame_crc_error, .marker_end);
 
   // receiver rules
   logic [31:0] last_time;
   logic        last_time_valid;
-  logic [31:0] frame_time;
-  logic [31:0] frame_time_held;
   logic        frame_older;
   logic        item_valid;
   logic [71:0] item_data;
@@ -105,13 +104,13 @@ module link_rx
   logic        forward_single;
   logic        dropped_frame;
   logic        lost;
+  logic        time_update;
 
-  // the order compare takes its own cycle; frames are at least 18 cycles apart, but the next
-  // frame's start character can already have changed frame_marker, so the time is held
+  // the order compare takes its own cycle; the next frame's start character can already have
+  // changed frame_marker, so the kind is held, while time and payload change only with its
+  // first body character, two characters later
   logic        frame_done;
   logic        frame_is_marker;
-
-  assign frame_time = frame_marker ? {frame_payload[23:0], 8'h00} : frame_payload[31:0];
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -119,18 +118,18 @@ module link_rx
     end else begin
       frame_done <= frame_valid;
       frame_is_marker <= frame_marker;
-      frame_time_held <= frame_time;
       frame_older <= last_time_valid && $signed(frame_time - last_time) < 0;
     end
   end
 
-  // the quiet count starts at the CRC verdict, a cycle ahead of the order compare
+  // the quiet count starts at the CRC verdict, a cycle ahead of the order compare; it holds the
+  // cycles since then plus one, so the compare needs no adder
   always_ff @(posedge clock) begin
     if (reset || frame_valid || !live)
-      quiet_cycles <= '0;
+      quiet_cycles <= 8'd1;
     else if (quiet_cycles != 8'hFF)
       quiet_cycles <= quiet_cycles + 1'b1;
-    timed_out <= !reset && live && !frame_valid && 9'(quiet_cycles) + 9'd1 >= 9'(lane_timeout);
+    timed_out <= !reset && live && !frame_valid && quiet_cycles >= lane_timeout;
   end
 
   assign counted_error = locked && !window_active && ((char_valid && char_error) || comma_misaligned);
@@ -142,14 +141,18 @@ module link_rx
                        && !item_valid;
   assign dropped_frame = frame_done && !frame_older && !forward_marker && !forward_single
                       && (live || count_drops || frame_is_marker);
-  assign lost = timed_out || (dropped_frame && live && !fifo_flushing);
+  // a live lane is locked and has no loss waiting, except in the cycle of a lock loss, which
+  // takes precedence; a frame it cannot forward therefore finds the item register full
+  assign lost = timed_out || (frame_done && !frame_older && live && !fifo_flushing && item_valid);
 
   // counter events: CRC errors, code errors, order errors, frames, losses, relocks, drops
   logic relock_event;
   logic loss_event;
 
-  assign events = {dropped_frame, relock_event, loss_event, frame_done, frame_done && frame_older,
-                   counted_error, frame_crc_error};
+  // the counter events are registered here, so the count store sees them a cycle late
+  always_ff @(posedge clock)
+    events <= reset ? '0 : {dropped_frame, relock_event, loss_event, frame_done, frame_done && frame_older,
+                            counted_error, frame_crc_error};
 
   assign relock_event = locked && !locked_before && ever_locked;
   assign loss_event = live && (lock_lost || lost);
@@ -159,6 +162,7 @@ module link_rx
       live <= 1'b0;
       last_time <= '0;
       last_time_valid <= 1'b0;
+      time_update <= 1'b0;
       item_valid <= 1'b0;
       item_data <= '0;
       loss_pending <= 1'b0;
@@ -170,13 +174,25 @@ module link_rx
       if (locked)
         ever_locked <= 1'b1;
 
-      // only the kind and cause bits of a loss item are defined, so the payload path needs no zeroing
+      // the payload is taken from every frame that finds the item register free, whether it is
+      // forwarded or not, which keeps the forwarding decision off its enables; only the kind and
+      // cause bits of a loss item are defined, so the payload needs no zeroing
+      if (frame_done && !item_valid)
+        item_data[69:0] <= {14'd0, frame_is_marker ? 8'd0 : frame_payload[55:48], frame_payload[47:0]};
+
+      // the newest time is written a cycle after the decision to forward, which keeps the decision
+      // off its enables; the frame time holds until the next frame's first body character, at
+      // least two characters later. A lock loss or a timeout in the cycle of the decision, which
+      // would clear the valid bit, cancels the write.
+      time_update <= (forward_marker || forward_single) && !lock_lost && !(live && timed_out);
+      if (time_update) begin
+        last_time <= frame_time;
+        last_time_valid <= 1'b1;
+      end
+
       if (forward_marker || forward_single) begin
         item_valid <= 1'b1;
-        item_data <= {forward_marker ? FIFO_MARKER : FIFO_SINGLE, 14'd0,
-                      forward_marker ? 8'd0 : frame_payload[55:48], frame_payload[47:0]};
-        last_time <= frame_time_held;
-        last_time_valid <= 1'b1;
+        item_data[71:70] <= forward_marker ? FIFO_MARKER : FIFO_SINGLE;
         live <= 1'b1;
         count_drops <= 1'b0;
       end else if (item_valid && fifo_ready) begin

@@ -75,11 +75,16 @@ module link_window
   assign window_open = marker_end && locked && !window_active && !verdict_pending;
   assign own_command = command_valid && !reset;
 
-  assign view = '{tap: tap, mover_idle: mover_idle,
-                  window_busy: window_active || verdict_pending || excursion,
-                  verdict_ready: verdict_pending && !excursion && !window_active,
-                  window_bad: window_bad, window_probe: window_probe, window_wrap: window_wrap,
-                  chars: chars, errors: errors, comma: comma_seen};
+  assign view.tap = tap;
+  assign view.mover_idle = mover_idle;
+  assign view.window_busy = window_active || verdict_pending || excursion;
+  assign view.verdict_ready = verdict_pending && !excursion && !window_active;
+  assign view.window_bad = window_bad;
+  assign view.window_probe = window_probe;
+  assign view.window_wrap = window_wrap;
+  assign view.chars = chars;
+  assign view.errors = errors;
+  assign view.comma = comma_seen;
 
   always_ff @(posedge clock)
     realign <= !reset && (!locked || (window_active && window_wrap));
@@ -122,7 +127,7 @@ module link_window
         delay_move <= !delay_move;
         if (delay_move) begin
           move_pending <= move_pending - 1'b1;
-          tap <= move_up ? tap + 1'b1 : tap - 1'b1;
+          tap <= tap + {{6{!move_up}}, 1'b1};
         end
       end
       if (!delay_loadn)

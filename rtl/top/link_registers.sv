@@ -71,7 +71,7 @@ module link_registers #(
   end
 
   // core side: one request at a time, answered with zero if the link side is in reset
-  assign request_out = '{write: reg_write, link: reg_link, index: reg_index};
+  assign request_out = {reg_write, reg_link, reg_index};
   assign request_valid = reg_valid && !reg_timeout && !busy && !reg_ready;
 
   always_ff @(posedge core_clock) begin
@@ -120,17 +120,33 @@ module link_registers #(
     if (timeout_arrived)
       lane_timeout <= timeout_in;
 
-  // link side; the request is registered before the link's status is picked
+  // link side; the request is registered, then decoded into one pick per link, and the picked
+  // words are gathered by an and-or tree straight into the response register
   logic                 waiting_counter;
   logic                 request_held;
   request_t             request;
   logic [LINK_BITS-1:0] link;
+  logic [LINKS-1:0]     pick_status;
+  logic [LINKS-1:0]     pick_high_water;
+  logic                 answer;
+  logic [31:0]          gathered;
 
   assign link = request.link[LINK_BITS-1:0];
+
+  always_comb begin
+    gathered = '0;
+    for (int l = 0; l < LINKS; l++)
+      gathered = gathered
+               | ({32{pick_status[l]}} & {7'd0, live[l], locked[l], tap[l], 7'd0, fifo_level[l]})
+               | ({32{pick_high_water[l]}} & {23'd0, high_water[l]});
+  end
 
   always_ff @(posedge link_clock) begin
     counter_read <= 1'b0;
     high_water_clear <= '0;
+    pick_status <= '0;
+    pick_high_water <= '0;
+    answer <= 1'b0;
     request <= request_in;
     request_held <= request_arrived && !link_reset;
     if (link_reset) begin
@@ -140,23 +156,28 @@ module link_registers #(
       if (response_valid && response_ready)
         response_valid <= 1'b0;
 
+      // an index with nothing behind it picks no link and reads zero
       if (request_held) begin
         if (request.index == 4'(STATUS) || request.write) begin
-          response_out <= {7'd0, live[link], locked[link], tap[link], 7'd0, fifo_level[link]};
-          response_valid <= 1'b1;
+          pick_status[link] <= 1'b1;
+          answer <= 1'b1;
         end else if (request.index == 4'(HIGH_WATER)) begin
-          response_out <= {23'd0, high_water[link]};
-          response_valid <= 1'b1;
-          high_water_clear[link] <= 1'b1;
+          pick_high_water[link] <= 1'b1;
+          answer <= 1'b1;
         end else if (request.index < 4'(STATUS)) begin
           counter_select <= request.index[2:0];
           counter_link <= link;
           counter_read <= 1'b1;
           waiting_counter <= 1'b1;
         end else begin
-          response_out <= '0;
-          response_valid <= 1'b1;
+          answer <= 1'b1;
         end
+      end
+
+      if (answer) begin
+        response_out <= gathered;
+        response_valid <= 1'b1;
+        high_water_clear <= pick_high_water;
       end
 
       if (waiting_counter && counter_valid) begin

@@ -167,6 +167,7 @@ module link_rx_tb #(
   int          surveys [LINKS];
   int          tap_low [LINKS];
   int          tap_high [LINKS];
+  int          pending_mismatches [LINKS];
 
   function automatic logic [31:0] entry_time(input int kind, input logic [55:0] payload);
     return (kind == KIND_MARKER) ? {payload[23:0], 8'h00} : payload[31:0];
@@ -431,6 +432,29 @@ module link_rx_tb #(
             tap_low[i] = int'(receiver_tap);
           if (int'(receiver_tap) > tap_high[i])
             tap_high[i] = int'(receiver_tap);
+        end
+      end
+
+      // the counter store's pending counts against unbounded copies, so that a count that
+      // outgrows its width between two visits of its row is caught
+      int pending_copy [7];
+      initial begin
+        pending_mismatches[i] = 0;
+        for (int c = 0; c < 7; c++)
+          pending_copy[c] = 0;
+      end
+      always @(posedge link_clock) begin
+        for (int c = 0; c < 7; c++) begin
+          if (link_reset === 1'b0 && int'(receiver.side.counters.pending[i][c]) != pending_copy[c]) begin
+            if (pending_mismatches[i] < 3)
+              $display("%0t ps link %0d: counter %0d pending %0d, %0d events", $realtime, i, c,
+                       receiver.side.counters.pending[i][c], pending_copy[c]);
+            pending_mismatches[i]++;
+          end
+          if (link_reset !== 1'b0 || receiver.side.counters.turn[i * 2 + c / 4] === 1'b1)
+            pending_copy[c] = 0;
+          if (link_reset === 1'b0)
+            pending_copy[c] += int'(receiver.side.events[i][c]);
         end
       end
 
@@ -963,6 +987,7 @@ module link_rx_tb #(
       check(singles_checked[i] > run_us / 2, $sformatf("link %0d: only %0d singles checked", i, singles_checked[i]));
       check(unknown_outputs[i] == 0, $sformatf("link %0d: %0d cycles with an unknown output after reset", i, unknown_outputs[i]));
       check(tap_mismatches[i] == 0, $sformatf("link %0d: tap count differs from the delay line %0d times", i, tap_mismatches[i]));
+      check(pending_mismatches[i] == 0, $sformatf("link %0d: pending counter counts differ from the events %0d times", i, pending_mismatches[i]));
       check(probe_violations[i] == 0, $sformatf("link %0d: %0d probe samples outside idle windows", i, probe_violations[i]));
       check(newest_interval_worst[i] <= 16, $sformatf("link %0d: rx_newest refresh %0d link cycles", i, newest_interval_worst[i]));
       if (!wrap_run)
