@@ -19,6 +19,7 @@ module listmode_framer
   output lane_word_t                lane_word,
   input  logic                      lane_clearing,
   input  logic [LANES-1:0]          lane_underrun,
+  input  logic [LANES-1:0]          lane_finished,
 
   input  logic                      reg_valid,
   input  logic                      reg_write,
@@ -208,12 +209,18 @@ module listmode_framer
   logic       discarding;
   logic       event_taken;
 
-  // The epoch counts restarts of the rotation and is kept through a core reset, so a receiver
-  // can tell the packets on either side of one. A restart waits until every lane has been
-  // quiet for the restart time, so each packet of an epoch ends before the next epoch begins.
+  // The epoch numbers the restarts of the rotation and is kept through a core reset, so a
+  // receiver can tell the packets on either side of one. A restart waits until every lane has
+  // been quiet for the restart time, so each packet of an epoch ends before the next epoch
+  // begins. The number advances only past an epoch of which some packet has left a lane whole,
+  // so a receiver sees every number in turn however many restarts pass without a packet.
   /* verilator lint_off PROCASSINIT */
-  logic [2:0] epoch = 3'd0;
+  logic [2:0]       epoch = 3'd0;
+  logic             epoch_sent = 1'b0;
+  logic [LANES-1:0] finished_before = '0;
   /* verilator lint_on PROCASSINIT */
+  logic             sent_now;
+  logic             restart_done;
 
   always_comb begin
     lane_word = '0;
@@ -235,16 +242,28 @@ module listmode_framer
     event_pop  = event_taken;
   end
 
+  // a packet that ends during a restart belongs to the epoch being closed
+  assign sent_now = |(lane_finished ^ finished_before);
+  assign restart_done = !reset && !lane_clearing && restart && !sending_events && restart_wait == '0;
+
+  always_ff @(posedge clock) begin
+    finished_before <= lane_finished;
+    if (restart_done)
+      epoch_sent <= 1'b0;
+    else if (sent_now)
+      epoch_sent <= 1'b1;
+    if (restart_done && (epoch_sent || sent_now))
+      epoch <= epoch + 1'b1;
+  end
+
   always_ff @(posedge clock) begin
     if (reset || lane_clearing) begin
       restart <= 1'b1;
       restart_wait <= '1;
     end else if (restart && !sending_events) begin
       restart_wait <= restart_wait - 1'b1;
-      if (restart_wait == '0) begin
+      if (restart_wait == '0)
         restart <= 1'b0;
-        epoch <= epoch + 1'b1;
-      end
     end
 
     if (reset) begin
@@ -308,7 +327,7 @@ module listmode_framer
         12'h004: reg_rdata <= 32'(events_high_water);
         12'h005: reg_rdata <= 32'(packets_high_water);
         12'h006: reg_rdata <= {28'd0, lane_underrun};
-        12'h007: reg_rdata <= {28'd0, restart, epoch};
+        12'h007: reg_rdata <= {28'd0, restart, epoch + 3'(restart && epoch_sent)};
         default: reg_rdata <= '0;
       endcase
     end

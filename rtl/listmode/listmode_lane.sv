@@ -10,7 +10,8 @@ module listmode_lane
   input  lane_word_t word,
 
   output logic [3:0] serial,
-  output logic       underrun
+  output logic       underrun,
+  output logic       finished
 );
 
   typedef enum logic [2:0] {
@@ -26,7 +27,9 @@ module listmode_lane
   // Two characters leave in every five cycles. Bytes are chosen at the ends of phases 4
   // and 1, looked up in the code tables in the next cycle, precoded in the one after, and
   // finished at the ends of phases 2 and 4, when the pair also enters the output register.
-  // Each lane keeps its own one-hot phase, which keeps the enables local.
+  // Each lane keeps its own one-hot phase, which keeps the enables local. Packets and idle
+  // pairs start only in the first slot of a pair, so a packet of odd length is followed by
+  // one D16.2 filler in the second slot.
   logic [4:0] phase;
   logic       slot;
   logic       checked_slot;
@@ -69,7 +72,10 @@ module listmode_lane
       PAIR_START: begin
         next_control = 1'b1;
         next_checked = 1'b0;
-        if (word_valid && word.header) begin
+        if (phase[1]) begin
+          next_control = 1'b0;
+          next_data = D16_2;
+        end else if (word_valid && word.header) begin
           next_data = K28_3;
           pop = 1'b1;
           start_packet = 1'b1;
@@ -123,7 +129,7 @@ module listmode_lane
             state <= COUNT;
             count_byte <= {word.epoch, word.count};
             hold <= word.data;
-          end else begin
+          end else if (!phase[1]) begin
             state <= PAIR_END;
           end
         end
@@ -162,8 +168,8 @@ module listmode_lane
     end
   end
 
-  // character register; the CRC takes each checked byte in the cycle after it is chosen, so
-  // it is complete before the slot that sends it, at least two cycles later
+  // character register; the CRC takes each checked byte in the cycle after it is chosen, one
+  // cycle before the next slot at the earliest
   logic       byte_control;
   logic       byte_checked;
   logic [7:0] byte_data;
@@ -248,6 +254,34 @@ module listmode_lane
       serial <= ({4{phase[0]}} & pair[3:0]) | ({4{phase[1]}} & pair[7:4]) | ({4{phase[2]}} & pair[11:8])
                 | ({4{phase[3]}} & pair[15:12]) | ({4{phase[4]}} & pair[19:16]);
     end
+  end
+
+  // Packet sent whole: the toggle moves in the cycle that the last bits of the second CRC byte
+  // enter the serial register, two cycles after its pair was loaded if it is the first
+  // character of the pair and four if it is the second. A later reset can only cut bits inside
+  // the gearing. The toggle is kept through a reset, so that a reset gives the core side no
+  // false edge.
+  logic [1:0] ending;
+  logic       ending_first;
+
+  /* verilator lint_off PROCASSINIT */
+  logic sent = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign finished = sent;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      ending <= '0;
+    end else if (slot && state == CRC_LOW) begin
+      ending <= 2'b01;
+      ending_first <= phase[4];
+    end else if (phase[4]) begin
+      ending <= {ending[0], 1'b0};
+    end
+
+    if (!reset && ending[1] && (ending_first ? phase[2] : phase[4]))
+      sent <= !sent;
   end
 
 endmodule

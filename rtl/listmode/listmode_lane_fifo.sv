@@ -24,13 +24,23 @@ module listmode_lane_fifo #(
     return value ^ (value >> 1);
   endfunction
 
-  // Both sides clear while either reset is seen. A reset lasts at least 16 cycles of its own
-  // clock, longer than the synchronizer, so each side has cleared its pointer before the
-  // other side samples it again after its own clear.
+  // A side stops (no transfers, output registers empty, the other side's pointer ignored) as
+  // soon as either reset is seen. The side whose own reset it is keeps its pointers for
+  // RESET_HOLD of its cycles before zeroing them, so the jump to zero, which is not a Gray step,
+  // only reaches the other side after that side has stopped through its reset synchronizer.
+  // The side that sees the other reset zeroes at once, because that side is in reset.
+  localparam int RESET_HOLD = 8;
+
   logic read_reset_seen;
   logic write_reset_seen;
-  logic write_clear;
-  logic read_clear;
+  logic write_stop;
+  logic read_stop;
+  logic write_zero;
+  logic read_zero;
+  /* verilator lint_off PROCASSINIT */
+  logic [$clog2(RESET_HOLD)-1:0] write_held = '0;
+  logic [$clog2(RESET_HOLD)-1:0] read_held = '0;
+  /* verilator lint_on PROCASSINIT */
 
   sync_bits #(.WIDTH(1)) read_reset_sync (
     .clock(write_clock), .reset(1'b0), .data_in(read_reset), .data_out(read_reset_seen));
@@ -38,9 +48,19 @@ module listmode_lane_fifo #(
   sync_bits #(.WIDTH(1)) write_reset_sync (
     .clock(read_clock), .reset(1'b0), .data_in(write_reset), .data_out(write_reset_seen));
 
-  assign write_clear = write_reset || read_reset_seen;
-  assign read_clear = read_reset || write_reset_seen;
-  assign write_clearing = write_clear;
+  always_ff @(posedge write_clock)
+    if (!write_reset) write_held <= '0;
+    else if (!(&write_held)) write_held <= write_held + 1'b1;
+
+  always_ff @(posedge read_clock)
+    if (!read_reset) read_held <= '0;
+    else if (!(&read_held)) read_held <= read_held + 1'b1;
+
+  assign write_stop = write_reset || read_reset_seen;
+  assign read_stop = read_reset || write_reset_seen;
+  assign write_zero = (write_reset && &write_held) || read_reset_seen;
+  assign read_zero = (read_reset && &read_held) || write_reset_seen;
+  assign write_clearing = write_stop;
 
   // storage, one region of 2^DEPTH_LOG2 words per lane
   logic [WIDTH-1:0]                  storage [LANES << DEPTH_LOG2];
@@ -82,13 +102,13 @@ module listmode_lane_fifo #(
   end
 
   sync_bits #(.WIDTH(LANES * POINTER_BITS)) read_pointer_sync (
-    .clock(write_clock), .reset(write_clear), .data_in(read_gray_bits), .data_out(read_gray_bits_at_write));
+    .clock(write_clock), .reset(write_stop), .data_in(read_gray_bits), .data_out(read_gray_bits_at_write));
 
   sync_bits #(.WIDTH(LANES * POINTER_BITS)) write_pointer_sync (
-    .clock(read_clock), .reset(read_clear), .data_in(write_gray_bits), .data_out(write_gray_bits_at_read));
+    .clock(read_clock), .reset(read_stop), .data_in(write_gray_bits), .data_out(write_gray_bits_at_read));
 
   // write side; a lane is full when its Gray pointer leads the read pointer by the depth.
-  // A word offered in the cycle the clear begins is lost with the rest.
+  // A word offered in the cycle the stop begins is lost with the rest.
   localparam logic [POINTER_BITS-1:0] FULL_FLIP = POINTER_BITS'(2'b11) << (POINTER_BITS - 2);
 
   logic [LANE_BITS-1:0]    lane_written;
@@ -98,7 +118,7 @@ module listmode_lane_fifo #(
   // hold a lane full for a cycle longer than needed
   always_ff @(posedge write_clock)
     for (int lane = 0; lane < LANES; lane++)
-      write_ready[lane] <= !write_clear
+      write_ready[lane] <= !write_stop
                            && ((write_valid[lane] && write_ready[lane]) ? to_gray(write_pointer[lane] + 1'b1)
                                                                          : write_gray[lane])
                               != (read_gray_at_write[lane] ^ FULL_FLIP);
@@ -109,16 +129,16 @@ module listmode_lane_fifo #(
       if (write_valid[lane])
         lane_written = LANE_BITS'(lane);
     written_pointer = write_pointer[lane_written];
-    storage_write = |(write_valid & write_ready);
+    storage_write = |(write_valid & write_ready) && !write_stop;
     storage_write_address = {lane_written, written_pointer[DEPTH_LOG2-1:0]};
   end
 
   always_ff @(posedge write_clock) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (write_clear) begin
+      if (write_zero) begin
         write_pointer[lane] <= '0;
         write_gray[lane] <= '0;
-      end else if (write_valid[lane] && write_ready[lane]) begin
+      end else if (write_valid[lane] && write_ready[lane] && !write_stop) begin
         write_pointer[lane] <= write_pointer[lane] + 1'b1;
         write_gray[lane] <= to_gray(write_pointer[lane] + 1'b1);
       end
@@ -143,34 +163,26 @@ module listmode_lane_fifo #(
   // again only LANES cycles later
   always_ff @(posedge read_clock)
     for (int lane = 0; lane < LANES; lane++)
-      has_words[lane] <= !read_clear && read_gray[lane] != write_gray_at_read[lane];
+      has_words[lane] <= !read_stop && read_gray[lane] != write_gray_at_read[lane];
 
   always_comb begin
-    fetch = !read_clear && has_words[visit] && !read_valid[visit];
+    fetch = !read_stop && has_words[visit] && !read_valid[visit];
     visited_pointer = read_pointer[visit];
     storage_read_address = {visit, visited_pointer[DEPTH_LOG2-1:0]};
   end
 
   always_ff @(posedge read_clock) begin
-    if (read_clear) begin
+    if (read_stop) begin
       visit <= '0;
       fetch_issued <= 1'b0;
       fetched <= 1'b0;
       read_valid <= '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        read_pointer[lane] <= '0;
-        read_gray[lane] <= '0;
-      end
     end else begin
       visit <= visit + 1'b1;
       fetch_issued <= fetch;
       fetch_lane <= visit;
       fetched <= fetch_issued;
       fetched_lane <= fetch_lane;
-      if (fetch) begin
-        read_pointer[visit] <= read_pointer[visit] + 1'b1;
-        read_gray[visit] <= to_gray(read_pointer[visit] + 1'b1);
-      end
       for (int lane = 0; lane < LANES; lane++) begin
         if (fetched && fetched_lane == LANE_BITS'(lane))
           read_valid[lane] <= 1'b1;
@@ -178,6 +190,17 @@ module listmode_lane_fifo #(
           read_valid[lane] <= 1'b0;
       end
     end
+
+    if (read_zero) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_pointer[lane] <= '0;
+        read_gray[lane] <= '0;
+      end
+    end else if (fetch) begin
+      read_pointer[visit] <= read_pointer[visit] + 1'b1;
+      read_gray[visit] <= to_gray(read_pointer[visit] + 1'b1);
+    end
+
     for (int lane = 0; lane < LANES; lane++)
       if (fetched && fetched_lane == LANE_BITS'(lane))
         read_data[lane] <= storage_word;

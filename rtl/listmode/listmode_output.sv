@@ -33,6 +33,8 @@ module listmode_output
   logic             lane_clearing;
   logic [LANES-1:0] underrun;
   logic [LANES-1:0] underrun_core;
+  logic [LANES-1:0] finished;
+  logic [LANES-1:0] finished_core;
 
   listmode_framer #(
     .EVENT_DEPTH_LOG2(EVENT_DEPTH_LOG2),
@@ -49,6 +51,7 @@ module listmode_output
     .lane_word,
     .lane_clearing,
     .lane_underrun(underrun_core),
+    .lane_finished(finished_core),
     .reg_valid,
     .reg_write,
     .reg_address,
@@ -59,6 +62,10 @@ module listmode_output
 
   sync_bits #(.WIDTH(LANES)) underrun_sync (
     .clock(core_clock), .reset(reset_core), .data_in(underrun), .data_out(underrun_core));
+
+  // toggles, not reset, so that a reset of either side makes no edge
+  sync_bits #(.WIDTH(LANES)) finished_sync (
+    .clock(core_clock), .reset(1'b0), .data_in(finished), .data_out(finished_core));
 
   // core to lane crossing, one block RAM for the four lanes
   logic [LANES-1:0]                     word_valid;
@@ -89,7 +96,8 @@ module listmode_output
       .word_ready(word_ready[index]),
       .word(lane_word_t'(words[index])),
       .serial,
-      .underrun(underrun[index])
+      .underrun(underrun[index]),
+      .finished(finished[index])
     );
 
     ODDRX2F gearing (

@@ -36,6 +36,7 @@ module listmode_receiver #(
   int           epoch_changes = 0;
   int           skipped_slots = 0;
 
+  int good_packets = 0;
   int characters [LANES];
   int idle_pairs [LANES];
   int packets = 0;
@@ -165,7 +166,7 @@ module listmode_receiver #(
     return (b - a + 8) % 8;
   endfunction
 
-  function automatic bit later_epoch_waiting();
+  function automatic bit other_epoch_waiting();
     for (int lane = 0; lane < LANES; lane++)
       foreach (lane_packets[lane][index])
         if (lane_packets[lane][index].good && int'(lane_packets[lane][index].epoch) != epoch)
@@ -173,8 +174,8 @@ module listmode_receiver #(
     return 0;
   endfunction
 
-  // rotation order within an epoch; a lane whose head is of a later epoch, or that is empty
-  // once a later epoch has begun, has no more packets of this one
+  // rotation order within an epoch; a lane whose head is of another epoch, or that is empty
+  // once another epoch has begun, has no more packets of this one
   function automatic int available();
     forever begin
       packet_t head;
@@ -203,7 +204,7 @@ module listmode_receiver #(
         next_lane = (next_lane + 1) % LANES;
         continue;
       end
-      closed = later_epoch_waiting();
+      closed = other_epoch_waiting();
       if (lane_packets[next_lane].size() == 0) begin
         if (!closed) break;
         lane_done[next_lane] = 1'b1;
@@ -212,7 +213,7 @@ module listmode_receiver #(
         continue;
       end
       head = lane_packets[next_lane][0];
-      // a damaged packet ends its lane's share of the epoch it was cut from
+      // a good packet of another epoch ends this lane's share, and a damaged one takes its turn
       if (head.good && int'(head.epoch) != epoch) begin
         lane_done[next_lane] = 1'b1;
         if (!(&lane_done)) skipped_slots++;
@@ -272,6 +273,8 @@ module listmode_receiver #(
     int         phase = 0;
     logic [9:0] window = '0;
     bit         aligned = 0;
+    bit         pair_known = 0;
+    bit         second = 0;
     int         bits_in_character = 0;
     logic       disparity = 1'b0;
     parse_e     state = HUNT;
@@ -286,6 +289,7 @@ module listmode_receiver #(
       if (complete && crc != received_crc) crc_errors++;
       // a packet may not end after one of a later epoch has ended
       if (packet.good) begin
+        good_packets++;
         if (newest_epoch >= 0 && epoch_distance(int'(packet.epoch), newest_epoch) inside {[1:3]})
           epoch_errors++;
         else
@@ -296,14 +300,24 @@ module listmode_receiver #(
       lane_times[lane].push_back(longint'($time));
     endfunction
 
+    // Idle pairs and packets start in the first character of a pair. The pair boundary is
+    // taken from the first idle pair after the lane was aligned or hit a code error, and a
+    // D16.2 in the second character between packets is the filler after a packet of odd length.
     function automatic void character(logic [10:0] decoded);
       logic       control;
       logic [7:0] value;
+      bit         in_second;
       control = decoded[8];
       value = decoded[7:0];
       characters[lane]++;
       if (decoded[10]) code_errors++;
       if (decoded[9]) disparity_errors++;
+      if (!pair_known && !decoded[10] && !control && value == D16_2 && state == IDLE_SECOND) begin
+        pair_known = 1;
+        second = 1;
+      end
+      in_second = second;
+      second = !second;
 
       if (decoded[10]) begin
         if (state != HUNT && state != IDLE_SECOND) begin
@@ -311,6 +325,7 @@ module listmode_receiver #(
           finish_packet(0);
         end
         state = HUNT;
+        pair_known = 0;
         return;
       end
 
@@ -318,7 +333,9 @@ module listmode_receiver #(
         framing_errors++;
         finish_packet(0);
         state = HUNT;
-      end else if (!control && state == HUNT) begin
+      end else if (control && pair_known && in_second) begin
+        idle_errors++;
+      end else if (!control && state == HUNT && !(pair_known && in_second && value == D16_2)) begin
         idle_errors++;
       end
 

@@ -51,18 +51,34 @@ timing: $(OOC)/listmode_output.json
 	grep -E '^Info:[[:space:]]+(TRELLIS_(COMB|FF|RAMW)|DP16KD):' output$(firstword $(SEEDS)).log | sed -E 's/Info:[[:space:]]+/  /'; \
 	exit $$status
 
-# area against the budget of 2,500 LUTs and 8 block RAMs, after packing
-area: $(OOC)/listmode_output.json
-	@nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json $(OOC)/listmode_output.json \
-	  --pack-only --log $(OOC)/pack.log > /dev/null 2>&1 || { echo "pack failed"; exit 1; }
-	@comb=$$(sed -nE 's/^Info:[[:space:]]+TRELLIS_COMB:[[:space:]]+([0-9]+)\/.*/\1/p' $(OOC)/pack.log); \
-	ebr=$$(sed -nE 's/^Info:[[:space:]]+DP16KD:[[:space:]]+([0-9]+)\/.*/\1/p' $(OOC)/pack.log); \
-	echo "list-mode output: $$comb LUT4 (TRELLIS_COMB), $$ebr EBR"; \
-	[ -n "$$comb" ] && [ -n "$$ebr" ] && [ $$comb -le 2500 ] && [ $$ebr -le 8 ]
+# area against the budget of 2,500 LUTs and 8 block RAMs, after packing; the framer with its
+# queues, the crossing and one serializer are also synthesized alone, and the rest of the total
+# is glue (synchronizers, gearing stand-ins and what optimizes across the part boundaries)
+PARTS := listmode_framer listmode_lane_fifo listmode_lane
 
-$(OOC)/listmode_output.json: $(UNIT_SOURCES)
+area: $(OOC)/listmode_output.json $(PARTS:%=$(OOC)/%.json)
+	@for part in $(PARTS) listmode_output; do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json $(OOC)/$$part.json \
+	    --pack-only --log $(OOC)/$$part.pack.log > /dev/null 2>&1 || { echo "$$part: pack failed"; exit 1; }; \
+	  grep -qE '^Info:[[:space:]]+TRELLIS_COMB:' $(OOC)/$$part.pack.log \
+	    || { echo "$$part: no utilization in the pack log"; exit 1; }; \
+	done; \
+	count() { sed -nE "s/^Info:[[:space:]]+$$1:[[:space:]]+([0-9]+)\/.*/\1/p" $(OOC)/$$2.pack.log; }; \
+	framer=$$(count TRELLIS_COMB listmode_framer); \
+	crossing=$$(count TRELLIS_COMB listmode_lane_fifo); \
+	lane=$$(count TRELLIS_COMB listmode_lane); \
+	comb=$$(count TRELLIS_COMB listmode_output); \
+	ebr=$$(count DP16KD listmode_output); \
+	echo "framer and queues: $$framer LUT4, $$(count DP16KD listmode_framer) EBR"; \
+	echo "crossing: $$crossing LUT4, $$(count DP16KD listmode_lane_fifo) EBR"; \
+	echo "four serializers: $$((4 * lane)) LUT4"; \
+	echo "glue: $$((comb - framer - crossing - 4 * lane)) LUT4"; \
+	echo "list-mode output: $$comb LUT4 (TRELLIS_COMB), $$ebr EBR"; \
+	[ -n "$$ebr" ] && [ $$comb -le 2500 ] && [ $$ebr -le 8 ]
+
+$(OOC)/listmode_%.json: $(UNIT_SOURCES)
 	@mkdir -p $(OOC)
-	yosys -q -l $(OOC)/synth.log -p "read_slang $(UNIT_SOURCES) --top listmode_output; \
-	  synth_ecp5 -nowidelut -top listmode_output -json $@"
+	yosys -q -l $(OOC)/synth_$*.log -p "read_slang $(UNIT_SOURCES) --top listmode_$*; \
+	  synth_ecp5 -nowidelut -top listmode_$* -json $@"
 
 .PHONY: timing area

@@ -94,6 +94,158 @@ module tb_listmode;
       errors++;
     end
 
+  // resets last at least the specification's 16 cycles of their own clock
+  int core_reset_cycles = 0;
+  int lane_reset_cycles = 0;
+
+  always @(posedge core_clock)
+    if (reset_core) core_reset_cycles++;
+    else begin
+      if (core_reset_cycles != 0 && core_reset_cycles < 16) begin
+        $display("testbench: core reset of %0d cycles", core_reset_cycles);
+        errors++;
+      end
+      core_reset_cycles = 0;
+    end
+
+  always @(posedge lane_clock)
+    if (reset_lane) lane_reset_cycles++;
+    else begin
+      if (lane_reset_cycles != 0 && lane_reset_cycles < 16) begin
+        $display("testbench: lane reset of %0d cycles", lane_reset_cycles);
+        errors++;
+      end
+      lane_reset_cycles = 0;
+    end
+
+  // A Gray pointer sampled by the other clock may change by more than one bit only while the
+  // sampling side holds its synchronizer stopped, at the first two of its edges after the change.
+  localparam int POINTER_BITS = 8;
+  logic [POINTER_BITS-1:0] write_gray_sampled [LANES];
+  logic [POINTER_BITS-1:0] read_gray_sampled [LANES];
+  int                      write_jump_edges [LANES];
+  int                      read_jump_edges [LANES];
+  int                      pointer_jumps = 0;
+
+  initial
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_jump_edges[lane] = 0;
+      read_jump_edges[lane] = 0;
+    end
+
+  always @(posedge lane_clock)
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [POINTER_BITS-1:0] now;
+      now = dut.crossing.write_gray[lane];
+      if ($countones(now ^ write_gray_sampled[lane]) > 1) begin
+        write_jump_edges[lane] = 2;
+        pointer_jumps++;
+      end
+      if (write_jump_edges[lane] != 0) begin
+        if (!dut.crossing.read_stop) begin
+          $display("lane crossing: write pointer of lane %0d jumps %h to %h while the lane side samples it",
+                   lane, write_gray_sampled[lane], now);
+          errors++;
+        end
+        write_jump_edges[lane]--;
+      end
+      write_gray_sampled[lane] = now;
+    end
+
+  always @(posedge core_clock)
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [POINTER_BITS-1:0] now;
+      now = dut.crossing.read_gray[lane];
+      if ($countones(now ^ read_gray_sampled[lane]) > 1) begin
+        read_jump_edges[lane] = 2;
+        pointer_jumps++;
+      end
+      if (read_jump_edges[lane] != 0) begin
+        if (!dut.crossing.write_stop) begin
+          $display("lane crossing: read pointer of lane %0d jumps %h to %h while the core side samples it",
+                   lane, read_gray_sampled[lane], now);
+          errors++;
+        end
+        read_jump_edges[lane]--;
+      end
+      read_gray_sampled[lane] = now;
+    end
+
+  // per lane: the cycles from the last fold of a data byte into the CRC to the choice of the
+  // high CRC byte, by parity of the event count, and the epoch of each packet sent whole
+  int          crc_gap_min [2] = '{1000, 1000};
+  int          crc_gap_max [2] = '{0, 0};
+  logic [2:0]  finished_epoch [LANES];
+
+  for (genvar index = 0; index < LANES; index++) begin : lane_checks
+    longint     cycle = 0;
+    longint     folded_at = 0;
+    logic [2:0] ending_epoch;
+
+    always @(posedge lane_clock) begin
+      cycle++;
+      if (!reset_lane) begin
+        if (dut.lanes[index].serializer.checked_slot && dut.lanes[index].serializer.byte_checked
+            && !dut.lanes[index].serializer.byte_control)
+          folded_at = cycle;
+        if (dut.lanes[index].serializer.slot && int'(dut.lanes[index].serializer.state) == 5) begin
+          int odd;
+          odd = int'(dut.lanes[index].serializer.count_byte[0]);
+          if (cycle - folded_at < crc_gap_min[odd]) crc_gap_min[odd] = int'(cycle - folded_at);
+          if (cycle - folded_at > crc_gap_max[odd]) crc_gap_max[odd] = int'(cycle - folded_at);
+        end
+        if (dut.lanes[index].serializer.slot && int'(dut.lanes[index].serializer.state) == 6)
+          ending_epoch = dut.lanes[index].serializer.count_byte[7:5];
+        if (dut.lanes[index].serializer.ending[1]
+            && (dut.lanes[index].serializer.ending_first ? dut.lanes[index].serializer.phase[2]
+                                                         : dut.lanes[index].serializer.phase[4]))
+          finished_epoch[index] = ending_epoch;
+      end
+    end
+  end
+
+  // At every restart the epoch advances if a packet of it was received whole. It may also
+  // advance when a lane reset cut the last bits of a counted packet inside the gearing.
+  int good_at_restart = 0;
+  int epochs_skipped = 0;
+
+  always @(posedge core_clock)
+    if (dut.framer.restart_done) begin
+      bit advanced;
+      bit received;
+      advanced = dut.framer.epoch_sent || dut.framer.sent_now;
+      received = receiver.good_packets != good_at_restart;
+      if (received && !advanced) begin
+        $display("framer: epoch %0d kept after a packet of it was received whole", dut.framer.epoch);
+        errors++;
+      end
+      if (advanced && !received) epochs_skipped++;
+      good_at_restart = receiver.good_packets;
+    end
+
+  // latest edge of a packet sent whole after a restart began
+  longint restart_began = 0;
+  longint latest_old_edge = 0;
+  bit     restart_before = 1'b0;
+
+  always @(posedge core_clock) begin
+    if (dut.framer.restart && !restart_before) restart_began = longint'($time);
+    restart_before = dut.framer.restart;
+    if (dut.framer.sent_now && dut.framer.restart && longint'($time) - restart_began > latest_old_edge)
+      latest_old_edge = longint'($time) - restart_began;
+  end
+
+  // a packet sent whole outside a restart is one of the epoch in force
+  always @(posedge core_clock)
+    if (dut.framer.sent_now && !dut.framer.restart)
+      for (int lane = 0; lane < LANES; lane++)
+        if (dut.framer.lane_finished[lane] != dut.framer.finished_before[lane]
+            && finished_epoch[lane] != dut.framer.epoch) begin
+          $display("framer: lane %0d finished a packet of epoch %0d in epoch %0d", lane, finished_epoch[lane],
+                   dut.framer.epoch);
+          errors++;
+        end
+
   // stimulus bundles, one per core cycle, and the reference packets
   typedef struct packed {
     logic        prompt_valid;
@@ -221,6 +373,7 @@ module tb_listmode;
 
   // compares what the receiver has against the reference, waiting up to timeout_ns
   logic [2:0] run_epoch;
+  bit         skip_damaged = 0;
 
   task automatic collect(string name, int timeout_ns);
     int waited;
@@ -234,6 +387,7 @@ module tb_listmode;
         latency = receiver.next_time() - drive_start - 2 * CORE_HALF_PS * longint'(closed_at[compared]);
         if (latency > worst_latency) worst_latency = latency;
         got = receiver.next_packet();
+        if (skip_damaged && !got.good) continue;
         if (compared == 0) run_epoch = got.epoch;
         if (got.epoch != run_epoch) begin
           if (errors < 6) $display("%s: packet %0d of epoch %0d in a run of epoch %0d", name, compared,
@@ -449,6 +603,46 @@ module tb_listmode;
     check_epochs(name, 0);
   endtask
 
+  // one packet of one event, so that the receiver's rotation moves on by one lane
+  task automatic one_packet_run(string name);
+    bundle_t b;
+    start_run();
+    b = '0;
+    b.passed_valid = 1'b1;
+    b.passed_coarse = data_time;
+    b.prompt_valid = 1'b1;
+    b.prompt.coarse_time = data_time;
+    b.prompt.event_bits = 40'(next_random());
+    bundles.push_back(b);
+    close_last();
+    reference(bundles);
+    drive();
+    collect(name, 5000);
+  endtask
+
+  // a run that leaves the receiver waiting for its next packet on a lane other than 0
+  task automatic run_to_open_rotation(string name);
+    start_run();
+    generate_bundles(1000, 300, 1000, 10);
+    close_last();
+    reference(bundles);
+    drive();
+    collect(name, 5000);
+    check_clean_line(name);
+    if (receiver.next_lane == 0) one_packet_run(name);
+    if (receiver.next_lane == 0) begin
+      $display("%s: the receiver's rotation is at lane 0", name);
+      errors++;
+    end
+  endtask
+
+  task automatic pulse_core_reset();
+    @(negedge core_clock);
+    reset_core = 1'b1;
+    repeat (16) @(negedge core_clock);
+    reset_core = 1'b0;
+  endtask
+
   int seed;
   int cycle_count = 0;
   always @(posedge core_clock) cycle_count <= cycle_count + 1;
@@ -470,7 +664,7 @@ module tb_listmode;
 
     check_line_code();
 
-    repeat (10) @(negedge core_clock);
+    repeat (24) @(negedge core_clock);
     reset_core = 1'b0;
     reset_lane = 1'b0;
     #2us;
@@ -645,7 +839,7 @@ module tb_listmode;
         begin
           repeat (2500) @(negedge core_clock);
           reset_core = 1'b1;
-          repeat (8) @(negedge core_clock);
+          repeat (16) @(negedge core_clock);
           reset_core = 1'b0;
         end
       join
@@ -753,6 +947,216 @@ module tb_listmode;
       after_reset_run("after overlapping resets");
       verdict("overlapping core and lane resets");
     end
+
+    // Eight restarts with no packet between them: the epoch number must not come round to the
+    // one of the receiver's current rotation, which waits on an empty lane.
+    begin
+      logic [31:0] status;
+      run_to_open_rotation("before eight empty restarts");
+      verdict("rotation left open before eight empty restarts");
+      repeat (8) begin
+        pulse_core_reset();
+        repeat (120) @(negedge core_clock);
+      end
+      receiver.clear_counts();
+      start_run();
+      generate_bundles(3000, 300, 1000, 10);
+      close_last();
+      reference(bundles);
+      drive();
+      collect("after eight empty restarts", 5000);
+      check_clean_line("after eight empty restarts");
+      check_no_drops("after eight empty restarts");
+      check_epochs("after eight empty restarts", 1);
+      verdict("eight restarts without a packet keep the order");
+    end
+
+    // Eight restarts, each epoch's only packet cut by the next core reset: no packet of these
+    // epochs is received whole, so they must not advance the number either.
+    begin
+      int cut;
+      run_to_open_rotation("before eight cut epochs");
+      verdict("rotation left open before eight cut epochs");
+      receiver.clear_counts();
+      pulse_core_reset();
+      repeat (7) begin
+        start_run();
+        for (int index = 0; index < PACKET_EVENTS; index++) begin
+          bundle_t b;
+          b = '0;
+          b.passed_valid = 1'b1;
+          b.passed_coarse = data_time;
+          b.prompt_valid = 1'b1;
+          b.prompt.coarse_time = data_time;
+          b.prompt.event_bits = 40'(next_random());
+          bundles.push_back(b);
+        end
+        drive_now();
+        wait (!dut.framer.restart);
+        repeat (45) @(negedge core_clock);
+        pulse_core_reset();
+      end
+      repeat (120) @(negedge core_clock);
+      cut = receiver.framing_errors;
+      if (cut < 7) begin
+        $display("eight cut epochs: only %0d packets were cut", cut);
+        errors++;
+      end
+      receiver.clear_counts();
+      start_run();
+      generate_bundles(3000, 300, 1000, 10);
+      close_last();
+      reference(bundles);
+      skip_damaged = 1;
+      drive();
+      collect("after eight cut epochs", 5000);
+      skip_damaged = 0;
+      check_clean_line("after eight cut epochs");
+      check_no_drops("after eight cut epochs");
+      $display("eight cut epochs: %0d packets cut, then %0d packets in order", cut, expected.size());
+      verdict("eight epochs without a whole packet keep the order");
+    end
+
+    // core resets swept across a packet of two events on lane 0: a packet whose last event
+    // has reached the serializer ends whole after the reset and counts in the old epoch
+    begin
+      int          good_before;
+      int          skipped_before;
+      logic [39:0] sent_bits [$];
+      int          last;
+      pulse_core_reset();
+      wait (!dut.framer.restart);
+      good_before = receiver.good_packets;
+      skipped_before = epochs_skipped;
+      for (int step = 0; step < 32; step++) begin
+        start_run();
+        for (int index = 0; index < 2; index++) begin
+          bundle_t b;
+          b = '0;
+          b.passed_valid = 1'b1;
+          b.passed_coarse = data_time;
+          b.prompt_valid = 1'b1;
+          b.prompt.coarse_time = data_time;
+          b.prompt.event_bits = 40'(next_random());
+          if (index == 0) sent_bits.push_back(b.prompt.event_bits);
+          bundles.push_back(b);
+          bundles.push_back('{default: '0});
+        end
+        close_last();
+        drive();
+        do @(posedge lane_clock);
+        while (!(dut.lanes[0].serializer.slot && dut.lanes[0].serializer.start_packet));
+        repeat (2 * step) @(posedge lane_clock);
+        pulse_core_reset();
+        wait (!dut.framer.restart);
+      end
+      last = -1;
+      void'(receiver.available());
+      while (receiver.available() != 0) begin
+        packet_t got;
+        int      at;
+        got = receiver.next_packet();
+        if (!got.good) continue;
+        at = -1;
+        foreach (sent_bits[index]) if (sent_bits[index] == got.events[39:0]) at = index;
+        if (at <= last) begin
+          $display("core reset sweep: packet of step %0d after step %0d", at, last);
+          errors++;
+        end
+        last = at;
+      end
+      $display("core reset sweep: %0d of 32 packets received whole, %0d epochs advanced without one, latest edge %0d ns into a restart",
+               receiver.good_packets - good_before, epochs_skipped - skipped_before, latest_old_edge / 1000);
+      if (epochs_skipped != skipped_before) errors++;
+      receiver.clear_counts();
+      start_run();
+      generate_bundles(3000, 300, 1000, 10);
+      close_last();
+      reference(bundles);
+      skip_damaged = 1;
+      drive();
+      collect("after the core reset sweep", 5000);
+      skip_damaged = 0;
+      check_clean_line("after the core reset sweep");
+      verdict("core resets across a packet");
+    end
+
+    // lane resets swept across the end of a packet on lane 0, of one event and of two
+    begin
+      int skipped_before;
+      int skipped;
+      int good_before;
+      logic [39:0] sent_bits [$];
+      int          last;
+      pulse_core_reset();
+      wait (!dut.framer.restart);
+      skipped_before = epochs_skipped;
+      good_before = receiver.good_packets;
+      for (int step = 0; step < 48; step++) begin
+        start_run();
+        for (int index = 0; index <= step / 24; index++) begin
+          bundle_t b;
+          b = '0;
+          b.passed_valid = 1'b1;
+          b.passed_coarse = data_time;
+          b.prompt_valid = 1'b1;
+          b.prompt.coarse_time = data_time;
+          b.prompt.event_bits = 40'(next_random());
+          if (index == 0) sent_bits.push_back(b.prompt.event_bits);
+          bundles.push_back(b);
+          bundles.push_back('{default: '0});
+        end
+        close_last();
+        drive();
+        do @(posedge lane_clock);
+        while (!(dut.lanes[0].serializer.slot && int'(dut.lanes[0].serializer.state) == 6));
+        repeat (step % 24) @(posedge lane_clock);
+        @(negedge lane_clock);
+        reset_lane = 1'b1;
+        repeat (16) @(negedge lane_clock);
+        reset_lane = 1'b0;
+        wait (dut.framer.restart);
+        wait (!dut.framer.restart);
+      end
+      skipped = epochs_skipped - skipped_before;
+      last = -1;
+      void'(receiver.available());
+      while (receiver.available() != 0) begin
+        packet_t got;
+        int      at;
+        got = receiver.next_packet();
+        if (!got.good) continue;
+        at = -1;
+        foreach (sent_bits[index]) if (sent_bits[index] == got.events[39:0]) at = index;
+        if (at <= last) begin
+          $display("lane reset sweep: packet of step %0d after step %0d", at, last);
+          errors++;
+        end
+        last = at;
+      end
+      $display("lane reset sweep: %0d of 48 packets received whole, %0d epochs advanced without one",
+               receiver.good_packets - good_before, skipped);
+      if (skipped > 6) errors++;
+      receiver.clear_counts();
+      start_run();
+      generate_bundles(3000, 300, 1000, 10);
+      close_last();
+      reference(bundles);
+      drive();
+      collect("after the lane reset sweep", 5000);
+      check_clean_line("after the lane reset sweep");
+      check_epochs("after the lane reset sweep", 1);
+      verdict("lane resets across the end of a packet");
+    end
+
+    // the CRC register is complete one cycle before the high CRC byte is chosen for an odd
+    // count and two cycles before for an even count
+    $display("CRC fold to high CRC byte: odd count %0d to %0d cycles, even count %0d to %0d cycles",
+             crc_gap_min[1], crc_gap_max[1], crc_gap_min[0], crc_gap_max[0]);
+    if (crc_gap_min[1] != 1 || crc_gap_max[1] != 1 || crc_gap_min[0] != 2 || crc_gap_max[0] != 2) errors++;
+    $display("lane crossing: %0d pointer jumps, each while the sampling side was stopped", pointer_jumps);
+    if (pointer_jumps == 0) errors++;
+    verdict("CRC timing by count parity and pointer jumps at resets");
 
     $display("%0d passed, %0d failed", passed_count, failed_count);
     if (failed_count != 0) $fatal(1);
