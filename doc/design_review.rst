@@ -192,9 +192,12 @@ row's status is *open* until that test exists and passes.
        every 10 cycles, so 8 CRC errors fall within the 74-cycle fold interval of the
        counter store, against a pending count of 3 bits.
      - serious
-     - Make the CRC-error pending count 5 bits, bounded by one error per character.
-     - link receiver unit test
-     - open
+     - The counter store is 16 rows of four counters, each visited every 16 cycles,
+       with waiting counts of 5, 3, 2 and 1 bits bounded per counter (one CRC error
+       per four cycles at most).
+     - link receiver unit test (an unbounded copy of every
+       waiting count)
+     - closed
    * - R23
      - A link reset raised by register lasts about 60 link cycles, and the side's
        counter store has 64 words cleared one a cycle, so at least 4 words keep counts
@@ -216,33 +219,38 @@ row's status is *open* until that test exists and passes.
        without prompts, so the next packets carry epoch e again and are taken out of
        rotation order.
      - serious
-     - Advance the epoch at a reset only if a packet of the current epoch reached the
-       lane buffers.
-     - list-mode unit test
-     - open
+     - The epoch advances at a restart only if a packet of the ending epoch was sent
+       whole, signalled by a toggle from each serializer after its last CRC bits.
+     - list-mode unit test (eight resets without a packet, eight
+       epochs cut by the next reset, reset sweeps)
+     - closed
    * - R26
      - A core reset zeroes a lane's Gray write pointer in one cycle, so the lane side
        can act for one cycle on a pointer that is neither old nor zero and start a
        packet from a stale word.
      - moderate
-     - Hold the pointers for 8 cycles of the resetting side before zeroing them, and
-       empty the lane output registers when clearing starts.
-     - list-mode unit test
-     - open
+     - A side stops at its own reset or the other's, holds its pointers and clears
+       them in the eighth cycle of its own reset, and empties its output registers.
+     - list-mode unit test (every multi-bit pointer change falls
+       while the sampling side is stopped)
+     - closed
    * - R27
      - A packet with an odd number of events has an odd number of characters, the
        filler character is not defined, and the CRC byte then follows its fold by one
        cycle, not two.
      - minor
-     - Define the filler and give the CRC timing for both parities.
-     - list-mode unit test
-     - open
+     - Packets and idle pairs start on the first character of a pair, with a D16.2
+       filler after an odd count. The CRC byte follows its fold by 1 cycle for odd
+       counts and 2 for even, timed as single-cycle paths.
+     - list-mode unit test (filler, CRC gaps)
+     - closed
    * - R28
      - The list-mode area parts add to 2,120 LUTs against a stated total of 2,369.
      - minor
-     - Correct the table from a fresh synthesis.
-     - list-mode area check
-     - open
+     - The area check synthesizes the framer, crossing and one serializer alone and
+       reports the rest as glue.
+     - ``make -C tb/listmode area``
+     - closed
    * - R29
      - The opener queue of 4,096 entries of 36 bits needs 8 EBR against the 4 RAMs of
        the prompt coincidence budget.
