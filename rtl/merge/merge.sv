@@ -81,15 +81,18 @@ module merge
       .event_valid(event_valid[l]), .event_code(event_code[l]), .event_taken(event_taken[l]),
       .dead_drop(dead_drop[l])
     );
-    assign event_stamp[l] = node_item[LANES + l].stamp;
+    tree_item_t lane_head;
+    assign lane_head = node_item[LANES + l];
+    assign event_stamp[l] = lane_head.stamp;
   end
 
   assign lane_in_merge = in_tree;
 
   // tree: the two lower levels carry at most a quarter of the rate and hold one item; the
-  // first level tells its lanes of a pop a cycle late, which a lane at 5 M items/s allows
+  // first level tells its lanes of a pop a cycle late, which a lane at 5 M items/s allows;
+  // node 1 holds one item and refills as the root register takes it
   for (genvar n = 1; n < LANES; n++) begin : nodes
-    merge_node #(.DEPTH(n < LANES / 4 ? 2 : 1), .FIRST_LEVEL(n >= LANES / 2)) node (
+    merge_node #(.DEPTH(n > 1 && n < LANES / 4 ? 2 : 1), .FIRST_LEVEL(n >= LANES / 2), .REFILL(n == 1)) node (
       .clock, .reset,
       .a_valid(valid[2*n]), .a_empty(empty[2*n]), .a_item(node_item[2*n]), .a_pop(pop[2*n]),
       .b_valid(valid[2*n+1]), .b_empty(empty[2*n+1]), .b_item(node_item[2*n+1]), .b_pop(pop[2*n+1]),
@@ -100,11 +103,13 @@ module merge
 
   logic tree_empty;
   logic seed;
+  logic root_valid;
 
   always_comb begin
     tree_empty = 1'b1;
     for (int n = 1; n < LANES; n++)
       tree_empty = tree_empty && !valid[n];
+    tree_empty = tree_empty && !root_valid;
     seed = (seed_grant & seed_request) != '0;
   end
 
@@ -145,12 +150,26 @@ module merge
   root_state_e root_state [LANES];
   logic        abandon_pending [LANES];
 
-  tree_item_t  root;
-  root_state_e root_lane_state;
+  // The root register takes node 1's head together with its lane's state and its order
+  // against the last key emitted, so that the pop reads only registers. Both are taken
+  // as they will stand when the item is first at the root: a pop of the same lane in
+  // the load cycle is passed straight on, and a loss is not, so the cycle after a
+  // rejoining lane's loss a rejoining item waits while its state catches up.
+  tree_item_t       head;
+  tree_item_t       root;
+  root_state_e      root_view;
+  logic             root_behind;
+  logic             root_drop;
+  logic             root_completes;
+  logic [LANES-1:0] root_lane;
+  logic [LANES-1:0] lost;
+  logic             lost_any;
+  logic             root_take;
+  logic             root_pop;
+
   logic        last_valid;
   logic [31:0] last_stamp;
   logic [3:0]  last_module;
-  logic        behind_last;
   logic        drop;
   logic        completes;
   logic        blocked;
@@ -164,20 +183,77 @@ module merge
   logic [3:0]  late_lane;
   logic        late_side;
 
-  assign root = node_item[1];
-  assign root_lane_state = root.first ? (abandon_pending[root.module_id] ? ROOT_ABANDONED : ROOT_REJOINING)
-                                      : root_state[root.module_id];
-  assign behind_last = last_valid && key_older(root.stamp, root.module_id, last_stamp, last_module);
-  assign drop = root.rejoining && (root_lane_state == ROOT_ABANDONED
-                                   || (root_lane_state == ROOT_REJOINING && behind_last));
-  assign completes = root.rejoining && root_lane_state == ROOT_REJOINING && !behind_last;
+  assign head = node_item[1];
+  assign drop = root_drop;
+  assign completes = root_completes;
 
   // a complete waits until the books have taken the one before, and a late single waits
-  // while a close moves the late banks; both from registers, to keep the pop short
-  assign blocked = (completes && complete_valid) || (drop && root.kind == ITEM_SINGLE && late_hold);
+  // while a close moves the late banks and for a cycle after another
+  assign blocked = (lost_any && root.rejoining) || (completes && complete_valid)
+                || (drop && root.kind == ITEM_SINGLE && (late_hold || late_step));
   assign out_accept = !merged_valid || merged_ready;
-  assign pop[1] = valid[1] && !blocked && (drop || out_accept);
-  assign emit = pop[1] && !drop;
+  assign root_pop = root_valid && !blocked && (drop || out_accept);
+  assign root_take = !root_valid || root_pop;
+  assign pop[1] = valid[1] && root_take;
+  assign emit = root_pop && !drop;
+
+  // state of the head's lane once it reaches the root, and of the held item after a loss
+  root_state_e head_view;
+  logic        next_rejoining;
+  root_state_e next_view;
+  logic        head_behind_root;
+  logic        head_behind_last;
+  logic        next_behind;
+
+  assign head_behind_root = key_older(head.stamp, head.module_id, root.stamp, root.module_id);
+  assign head_behind_last = key_older(head.stamp, head.module_id, last_stamp, last_module);
+
+  always_comb begin
+    if (head.first && abandon_pending[head.module_id])
+      head_view = ROOT_ABANDONED;
+    else if (head.first)
+      head_view = ROOT_REJOINING;
+    else
+      head_view = root_state[head.module_id];
+    if (root_pop && root.rejoining && !head.first && root.module_id == head.module_id) begin
+      if (completes)
+        head_view = ROOT_DONE;
+      else
+        head_view = root_view;
+    end
+
+    if (root_take) begin
+      next_rejoining = head.rejoining;
+      next_view = head_view;
+      next_behind = emit ? head_behind_root : last_valid && head_behind_last;
+    end else begin
+      next_rejoining = root.rejoining;
+      next_view = root_view;
+      if (lost_any && (lost & root_lane) != '0 && root_view == ROOT_REJOINING)
+        next_view = ROOT_ABANDONED;
+      next_behind = root_behind;
+    end
+    if (seed)
+      next_behind = 1'b0;
+  end
+
+  always_ff @(posedge clock) begin
+    if (root_take) begin
+      root_valid <= valid[1];
+      root <= head;
+      root_lane <= LANES'(1) << head.module_id;
+    end
+    root_view <= next_view;
+    root_behind <= next_behind;
+    root_drop <= next_rejoining && (next_view == ROOT_ABANDONED || (next_view == ROOT_REJOINING && next_behind));
+    root_completes <= next_rejoining && next_view == ROOT_REJOINING && !next_behind;
+    lost <= rejoin_lost;
+    lost_any <= rejoin_lost != '0;
+    if (reset) begin
+      root_valid <= 1'b0;
+      lost_any <= 1'b0;
+    end
+  end
 
   logic       complete_step;
   logic [3:0] completed_lane;
@@ -187,24 +263,40 @@ module merge
   end
 
   always_ff @(posedge clock) begin
-    complete_step <= pop[1] && completes;
+    complete_step <= root_pop && completes;
     completed_lane <= root.module_id;
-    late_step <= pop[1] && drop && root.kind == ITEM_SINGLE;
+    late_step <= root_pop && drop && root.kind == ITEM_SINGLE;
     late_lane <= root.module_id;
     late_side <= boundary_valid && !key_older(root.stamp, root.module_id, boundary, 4'd0);
     if (complete_taken)
       complete_valid <= 1'b0;
-    if (pop[1] && completes) begin
+    if (root_pop && completes) begin
       complete_valid <= 1'b1;
       complete_lane <= root.module_id;
       complete_stamp <= root.stamp;
     end
-    for (int l = 0; l < LANES; l++) begin
-      automatic root_state_e next_state = root_state[l];
-      automatic logic        next_marker = marker_pending[l];
-      automatic logic        next_abandon = abandon_pending[l];
-      if (pop[1] && root.rejoining && root.module_id == 4'(l)) begin
-        next_state = completes ? ROOT_DONE : root_lane_state;
+    if (reset) begin
+      complete_valid <= 1'b0;
+      complete_step <= 1'b0;
+      late_step <= 1'b0;
+    end
+  end
+
+  // each lane's rejoin state, moved by its marked items at the root and by its loss
+  for (genvar l = 0; l < LANES; l++) begin : rejoin_states
+    root_state_e next_state;
+    logic        next_marker;
+    logic        next_abandon;
+
+    always_comb begin
+      next_state = root_state[l];
+      next_marker = marker_pending[l];
+      next_abandon = abandon_pending[l];
+      if (root_pop && root.rejoining && root_lane[l]) begin
+        if (completes)
+          next_state = ROOT_DONE;
+        else
+          next_state = root_view;
         if (root.first) begin
           next_marker = 1'b0;
           next_abandon = 1'b0;
@@ -218,19 +310,15 @@ module merge
       end
       if (joining[l])
         next_marker = 1'b1;
-      root_state[l] <= next_state;
-      marker_pending[l] <= next_marker;
-      abandon_pending[l] <= next_abandon;
     end
-    if (reset) begin
-      complete_valid <= 1'b0;
-      complete_step <= 1'b0;
-      late_step <= 1'b0;
-      for (int l = 0; l < LANES; l++) begin
+
+    always_ff @(posedge clock) begin
+      if (reset)
         root_state[l] <= ROOT_DONE;
-        marker_pending[l] <= 1'b0;
-        abandon_pending[l] <= 1'b0;
-      end
+      else
+        root_state[l] <= next_state;
+      marker_pending[l] <= !reset && next_marker;
+      abandon_pending[l] <= !reset && next_abandon;
     end
   end
 
@@ -262,7 +350,7 @@ module merge
       last_stamp <= root.stamp;
       last_module <= root.module_id;
     end
-    if (pop[1] && root.kind == ITEM_MARKER) begin
+    if (root_pop && root.kind == ITEM_MARKER) begin
       epoch_valid <= 1'b1;
       epoch_hi <= root.payload;
       epoch_lo <= root.stamp[31:8];

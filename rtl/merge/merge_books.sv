@@ -58,18 +58,6 @@ module merge_books
   localparam logic [18:0] LAG_LIMIT_DEFAULT = 19'd320000;
   localparam logic [18:0] LAG_LIMIT_MAX = 19'd384000;
 
-  // coarse_hi of a time near the reference marker, which may lie on either side of it
-  function automatic logic [23:0] extend_hi(input logic [23:0] coarse, input logic [23:0] hi,
-                                            input logic [23:0] lo);
-    logic [24:0] difference;
-    logic        wrapped;
-    logic        behind;
-    difference = {1'b0, coarse} - {1'b0, lo};
-    wrapped = difference[24];
-    behind = difference[23];
-    return hi + {{23{behind && !wrapped}}, behind != wrapped};
-  endfunction
-
   // pending frame boundary, taken from the frame bus as it is committed
   logic        armed_seen;
   logic [31:0] armed_boundary;
@@ -84,12 +72,26 @@ module merge_books
   logic [31:0] close_stamp;
   logic        extend_boundary;
   logic [23:0] extend_coarse;
+  logic [24:0] extend_difference;
+  logic        extend_behind;
+  logic        extend_wrapped;
+  logic [23:0] extend_reference;
+  logic        boundary_step;
   logic [23:0] extended_hi;
 
-  // one extension for event times and the boundary; the close compares fine times
-  // modulo 2^32, which the output and the boundary are well within
-  assign extended_hi = extend_hi(extend_coarse, reference_hi, reference_lo);
+  // One extension for event times and the boundary, in two cycles: the side of the
+  // reference marker that the time lies on, then the epoch. The close compares fine
+  // times modulo 2^32, which the output and the boundary are well within.
+  assign extend_difference = {1'b0, extend_coarse} - {1'b0, reference_lo};
+  assign extended_hi = extend_reference + {{23{extend_behind && !extend_wrapped}}, extend_behind != extend_wrapped};
   assign past_close = out_stamp - close_stamp;
+
+  always_ff @(posedge clock) begin
+    extend_wrapped <= extend_difference[24];
+    extend_behind <= extend_difference[23];
+    extend_reference <= reference_hi;
+    boundary_step <= extend_boundary && !close_done && !board_reset;
+  end
 
   always_ff @(posedge clock) begin
     armed_seen <= frame_bus.armed;
@@ -104,7 +106,7 @@ module merge_books
       end
     end
     // extended once a reference exists, and compared only after that
-    if (extend_boundary) begin
+    if (boundary_step) begin
       boundary_coarse <= {extended_hi[7:0], boundary[31:8]};
       close_stamp <= boundary + 32'(HOLD_TICKS * FINE_PER_COARSE);
       boundary_extended <= 1'b1;
@@ -129,31 +131,41 @@ module merge_books
     end
   end
 
-  // late singles, at most one a cycle from the root, counted in LUT RAM by bank; the bank
-  // of the frame before the pending boundary flips at each close, and the root holds late
-  // singles back while a close runs so that none lands in the wrong bank
+  // late singles, at most one a cycle from the root, counted by bank in block RAM; the
+  // bank of the frame before the pending boundary flips at each close, and the root holds
+  // late singles back while a close runs so that none lands in the wrong bank
   logic              late_bank;
   logic [4:0]        late_address;
   logic              late_engine;
   logic [4:0]        late_engine_address;
+  (* ram_style = "block" *)
   logic [31:0]       late_memory [32];
   logic [31:0]       late_q;
   logic [31:0]       late_total;
   logic              late_clear;
   logic              clearing;
-  logic [31:0]       late_held;
+
+  // A count is read in the cycle of its step and written back in the next; the root
+  // sends no late single right behind another, so no step reads a count in flight.
+  logic              count_valid;
+  logic [4:0]        count_address;
 
   assign late_address = late_engine ? late_engine_address : {late_bank ^ late_side, late_lane};
-  assign late_q = late_memory[late_address];
 
   always_ff @(posedge clock) begin
-    if (late_clear || (late_step && !late_engine))
-      late_memory[late_address] <= late_engine ? 32'd0 : late_q + 32'd1;
-    late_held <= late_q;
+    late_q <= late_memory[late_address];
+    if (late_clear)
+      late_memory[late_engine_address] <= 32'd0;
+    else if (count_valid)
+      late_memory[count_address] <= late_q + 32'd1;
+    count_valid <= late_step && !late_engine;
+    count_address <= late_address;
     if (late_step)
       late_total <= late_total + 1'b1;
-    if (board_reset)
+    if (board_reset) begin
       late_total <= '0;
+      count_valid <= 1'b0;
+    end
   end
 
   logic [31:0] dead_drops;
@@ -164,6 +176,26 @@ module merge_books
   logic [LANES-1:0] scan;
   logic             take;
 
+  // The sequencer decides in IDLE from what was pending a cycle before. Every request
+  // stays until the sequencer acts on it, and after each action the sequencer is busy
+  // for several cycles. A core reset withdraws the lanes' events, the root's complete and
+  // the reference marker that their times are extended with, so nothing is taken in a
+  // reset cycle or on a snapshot of one.
+  logic [31:0]      stamp_held [LANES];
+  logic [2:0]       scanned_code;
+  logic [LANES-1:0] scanned_lane;
+  logic             scanned_event;
+  logic             complete_ready;
+  logic             flush_ready;
+  logic             close_ready;
+
+  // a lane's time is held for the lane under the scan, so that the selection is an OR
+  // of registers; the head time does not change from the cycle a lane raises an event
+  // until the event is taken
+  always_ff @(posedge clock)
+    for (int l = 0; l < LANES; l++)
+      stamp_held[l] <= scan[l] ? event_stamp[l] : 32'd0;
+
   // code 0 to 3 leave with that cause, 4 join, 5 join that seeds the front
   logic [2:0]  fetched_code;
   logic [31:0] fetched_stamp;
@@ -172,7 +204,7 @@ module merge_books
     fetched_stamp = '0;
     for (int l = 0; l < LANES; l++) begin
       fetched_code = fetched_code | ({3{scan[l]}} & event_code[l]);
-      fetched_stamp = fetched_stamp | ({32{scan[l]}} & event_stamp[l]);
+      fetched_stamp = fetched_stamp | stamp_held[l];
     end
   end
 
@@ -229,6 +261,7 @@ module merge_books
     BOOK_CLEAR,
     BOOK_IDLE,
     BOOK_EXTEND,
+    BOOK_EXTEND_ADD,
     BOOK_LOG_TYPE,
     BOOK_LOG_STAMP,
     BOOK_DISPATCH,
@@ -291,13 +324,27 @@ module merge_books
 
   assign extend_coarse = state == BOOK_EXTEND ? current_stamp[31:8] : boundary[31:8];
   assign extend_boundary = boundary_valid && reference_valid && !closing && state != BOOK_EXTEND;
+
   // a complete from the root is logged after the join of its lane and before anything
   // else; the lane raises nothing else in between
-  logic complete_ready;
-  assign complete_ready = complete_valid && !(event_valid[complete_lane] && event_code[complete_lane][2]);
-  assign complete_taken = state == BOOK_IDLE && complete_ready;
-  assign take = state == BOOK_IDLE && !complete_ready && (scan & event_valid) != '0;
-  assign event_taken = take ? scan & event_valid : '0;
+  always_ff @(posedge clock) begin
+    complete_ready <= complete_valid && !(event_valid[complete_lane] && event_code[complete_lane][2]) && !reset;
+    scanned_event <= (scan & event_valid) != '0 && !reset;
+    scanned_lane <= scan;
+    scanned_code <= fetched_code;
+    flush_ready <= flush_pending && event_valid == '0 && !complete_valid;
+    close_ready <= close_request;
+    if (board_reset) begin
+      complete_ready <= 1'b0;
+      scanned_event <= 1'b0;
+      flush_ready <= 1'b0;
+      close_ready <= 1'b0;
+    end
+  end
+
+  assign complete_taken = state == BOOK_IDLE && complete_ready && !reset;
+  assign take = state == BOOK_IDLE && !complete_ready && scanned_event && !reset;
+  assign event_taken = take ? scanned_lane : '0;
   assign late_hold = close_request || closing;
 
   // a lane that has not joined since the board reset is dead from the acquisition start,
@@ -371,7 +418,7 @@ module merge_books
       BOOK_CLOSE_LATE: begin
         account_address = {SLOT_LATE_RESULT, lane};
         account_write = 1'b1;
-        account_wdata = late_held;
+        account_wdata = late_q;
       end
       BOOK_CLOSE_CLEAR: begin
         account_address = {1'b0, 1'b0, dead_bank, lane};
@@ -383,10 +430,19 @@ module merge_books
       account_wdata = account_q + addend;
   end
 
+  // the lane's interval flags for DISPATCH, which follows two cycles that change
+  // neither them nor the lane
+  logic lane_open;
+  logic lane_unjoined;
+
+  always_ff @(posedge clock) begin
+    lane_open <= dead_open[lane];
+    lane_unjoined <= from_unjoined[lane];
+  end
+
   always_ff @(posedge clock) begin
     close_done <= 1'b0;
-    if (state != BOOK_IDLE || !take)
-      scan <= {scan[LANES-2:0], scan[LANES-1]};
+    scan <= board_reset ? LANES'(1) : {scan[LANES-2:0], scan[LANES-1]};
 
     // a positive span, cut to 32 bits
     span <= span_difference[32] ? 32'd0 : span_difference[31:0];
@@ -402,7 +458,7 @@ module merge_books
 
       // lane events first, then a flush once no lane raises one, then a close
       BOOK_IDLE:
-        if (complete_ready) begin
+        if (complete_taken) begin
           current_type <= EVENT_COMPLETE;
           current_seed <= 1'b0;
           current_second <= 1'b0;
@@ -411,17 +467,19 @@ module merge_books
           lane <= complete_lane;
           state <= BOOK_EXTEND;
         end else if (take) begin
-          current_type <= fetched_code[2] ? EVENT_JOIN : EVENT_LEAVE;
-          current_seed <= fetched_code[2] && fetched_code[0];
+          current_type <= EVENT_LEAVE;
+          if (scanned_code[2])
+            current_type <= EVENT_JOIN;
+          current_seed <= scanned_code[2] && scanned_code[0];
           current_second <= 1'b0;
-          current_cause <= fetched_code[2] ? 2'd0 : fetched_code[1:0];
+          current_cause <= scanned_code[2] ? 2'd0 : scanned_code[1:0];
           // a lane cut for lag leaves just before its head
-          current_stamp <= fetched_stamp - 32'(fetched_code == {1'b0, LOSS_LATE_LANE});
+          current_stamp <= fetched_stamp - 32'(scanned_code == {1'b0, LOSS_LATE_LANE});
           for (int l = 0; l < LANES; l++)
-            if (scan[l])
+            if (scanned_lane[l])
               lane <= LANE_BITS'(l);
           state <= BOOK_EXTEND;
-        end else if (flush_pending && event_valid == '0 && !complete_valid) begin
+        end else if (flush_ready) begin
           current_type <= EVENT_FLUSH;
           current_seed <= 1'b0;
           current_second <= 1'b0;
@@ -430,17 +488,19 @@ module merge_books
           lane <= '0;
           flush_pending <= 1'b0;
           state <= BOOK_EXTEND;
-        end else if (close_request && !close_done) begin
+        end else if (close_ready && !close_done) begin
           closing <= 1'b1;
           state <= BOOK_DRAIN;
         end
 
       // the time of a seed waits until its marker has set the reference
       BOOK_EXTEND:
-        if (reference_valid || current_type == EVENT_FLUSH) begin
-          current_coarse <= {extended_hi, current_stamp[31:8]};
-          state <= BOOK_LOG_TYPE;
-        end
+        if (reference_valid || current_type == EVENT_FLUSH)
+          state <= BOOK_EXTEND_ADD;
+      BOOK_EXTEND_ADD: begin
+        current_coarse <= {extended_hi, current_stamp[31:8]};
+        state <= BOOK_LOG_TYPE;
+      end
 
       BOOK_LOG_TYPE:
         state <= BOOK_LOG_STAMP;
@@ -469,14 +529,14 @@ module merge_books
         resume <= BOOK_IDLE;
         unique case (current_type)
           EVENT_LEAVE:
-            if (!dead_open[lane]) begin
+            if (!lane_open) begin
               dead_open[lane] <= 1'b1;
               from_unjoined[lane] <= 1'b0;
               state <= BOOK_OPEN;
             end
           EVENT_COMPLETE, EVENT_JOIN:
-            if (dead_open[lane] && (current_seed || current_type == EVENT_COMPLETE)) begin
-              if (from_unjoined[lane]) begin
+            if (lane_open && (current_seed || current_type == EVENT_COMPLETE)) begin
+              if (lane_unjoined) begin
                 start <= unjoined_base;
                 state <= BOOK_SPAN_WHOLE;
               end else begin
@@ -543,7 +603,9 @@ module merge_books
       end
       BOOK_FLUSH_NEXT: begin
         lane <= lane + 1'b1;
-        state <= lane == LANE_BITS'(LANES - 1) ? BOOK_IDLE : BOOK_FLUSH_LANE;
+        state <= BOOK_FLUSH_LANE;
+        if (lane == LANE_BITS'(LANES - 1))
+          state <= BOOK_IDLE;
       end
 
       // close: late drops raised before the hold are counted first
@@ -560,8 +622,10 @@ module merge_books
         start <= unjoined_base;
         resume <= BOOK_CLOSE_SPAN;
         state <= BOOK_CLOSE_READ;
-        if (dead_open[lane] && base_known)
-          state <= from_unjoined[lane] ? BOOK_CLOSE_SPAN : BOOK_START_READ;
+        if (dead_open[lane] && base_known && from_unjoined[lane])
+          state <= BOOK_CLOSE_SPAN;
+        else if (dead_open[lane] && base_known)
+          state <= BOOK_START_READ;
       end
       BOOK_CLOSE_SPAN: begin
         add_now <= span_difference[32] ? 32'd0 : span_difference[31:0];
@@ -602,7 +666,7 @@ module merge_books
       flush_pending_stamp <= flush_stamp;
       segment_active <= 1'b0;
     end
-    if (take && fetched_code == 3'd5)
+    if (take && scanned_code == 3'd5)
       segment_active <= 1'b1;
     if (acquisition_write) begin
       unjoined_known <= 1'b1;
@@ -614,7 +678,6 @@ module merge_books
       state <= BOOK_CLEAR;
       clearing <= 1'b1;
       clear_index <= '0;
-      scan <= LANES'(1);
       closing <= 1'b0;
       lane <= '0;
       dead_open <= '1;
@@ -635,10 +698,16 @@ module merge_books
   always_ff @(posedge clock)
     idle <= !take && !complete_valid && state == BOOK_IDLE && event_valid == '0 && !flush_pending && !flush_request;
 
-  // registers, answered in the third cycle
+  // Registers are answered in the third cycle. The block RAM words are read from the
+  // address of the first cycle and registered once more, and a log word counts as
+  // present only if its event was complete when it was read.
   logic        request_seen;
   logic        request_wait;
   logic [11:0] request_address;
+  logic [31:0] result_held;
+  logic [31:0] log_held;
+  logic        log_read_present;
+  logic        log_held_present;
 
   assign result_address = {reg_address[5] ? SLOT_DEAD_RESULT : SLOT_LATE_RESULT, reg_address[3:0]};
   assign log_read_address = {log_read_pointer[LOG_BITS-1:0], reg_address[2:0] == 3'd4};
@@ -649,6 +718,10 @@ module merge_books
     request_seen <= reg_valid && !reg_ready && !request_seen && !request_wait;
     request_wait <= request_seen;
     request_address <= reg_address[11:0];
+    result_held <= result_q;
+    log_held <= log_q;
+    log_read_present <= log_count != '0;
+    log_held_present <= log_read_present;
 
     if (request_wait) begin
       reg_ready <= 1'b1;
@@ -668,10 +741,10 @@ module merge_books
           12'h000: reg_rdata <= 32'(lag_limit);
           12'h001: reg_rdata <= {16'(lane_live), 13'd0, idle, boundary_valid, front_valid};
           12'h002: reg_rdata <= 32'(log_count);
-          12'h003: reg_rdata <= log_count != '0 ? log_q : 32'd0;
+          12'h003: reg_rdata <= log_held_present ? log_held : 32'd0;
           12'h004: begin
-            reg_rdata <= log_count != '0 ? log_q : 32'd0;
-            if (log_count != '0)
+            reg_rdata <= log_held_present ? log_held : 32'd0;
+            if (log_held_present)
               log_read_pointer <= log_read_pointer + 1'b1;
           end
           12'h005: reg_rdata <= events_lost;
@@ -680,7 +753,7 @@ module merge_books
           12'h008: reg_rdata <= frames_closed;
           12'h009: reg_rdata <= unjoined_start[31:0];
           12'h00A: reg_rdata <= {15'd0, unjoined_known, unjoined_start[47:32]};
-          12'h01?, 12'h02?: reg_rdata <= result_q;
+          12'h01?, 12'h02?: reg_rdata <= result_held;
           default: ;
         endcase
       end

@@ -39,14 +39,27 @@ module merge_lag
   logic             scanned_fresh;
   logic [23:0]      scanned;
 
+  // the lane's time and valid bit are held a cycle ahead, for the next lane of the scan
+  // only, so that the selection is an OR of registers
+  logic [LANES-1:0] scan_next;
+  logic [LANES-1:0] valid_held;
+  logic [23:0]      newest_held [LANES];
+
+  assign scan_next = reset ? LANES'(1) : {scan[LANES-2:0], scan[LANES-1]};
+
+  always_ff @(posedge clock)
+    for (int l = 0; l < LANES; l++) begin
+      valid_held[l] <= scan_next[l] && rx_valid[l];
+      newest_held[l] <= scan_next[l] ? rx_newest[l][31:8] : 24'd0;
+    end
+
   always_comb begin
-    scanned_valid = 1'b0;
+    scanned_valid = valid_held != '0;
     scanned_fresh = 1'b0;
     scanned = '0;
     for (int l = 0; l < LANES; l++) begin
-      scanned_valid = scanned_valid | (scan[l] & rx_valid[l]);
       scanned_fresh = scanned_fresh | (scan[l] & live[l] & live_before[l]);
-      scanned = scanned | ({24{scan[l]}} & rx_newest[l][31:8]);
+      scanned = scanned | newest_held[l];
     end
   end
 
@@ -54,7 +67,7 @@ module merge_lag
   // rx_newest was taken at least one scan after it joined; a lane that has just joined
   // may still show the time it had before its loss.
   always_ff @(posedge clock) begin
-    scan <= {scan[LANES-2:0], scan[LANES-1]};
+    scan <= scan_next;
     sample_valid <= scanned_valid;
     sample_fresh <= scanned_fresh;
     sample <= scanned;
@@ -77,7 +90,6 @@ module merge_lag
     cut_request <= ((cut_request & ~sample_lane) | ({LANES{trailing && sample_fresh}} & sample_lane)) & live;
 
     if (reset) begin
-      scan <= LANES'(1);
       sample_lane <= '0;
       sample_valid <= 1'b0;
       running_valid <= 1'b0;

@@ -51,7 +51,8 @@ module merge_lane
   item_kind_e  head_kind;
   logic        head_first;
   logic [31:0] head_stamp;
-  logic [23:0] head_payload;
+  logic [20:0] head_single;
+  logic [23:0] head_epoch;
   logic       tie;
   mode_e      mode;
   logic       late_cut;
@@ -71,8 +72,9 @@ module merge_lane
   assign in_tree = mode != OUT;
   assign live = mode == LIVE;
   assign head_empty = mode == OUT;
-  assign head_item = '{rejoining: mode == REJOIN, first: head_first, kind: head_kind, module_id: MODULE_ID,
-                       stamp: head_stamp, payload: head_payload};
+  // the fields that an item's kind does not use are zero, so the payload is an OR,
+  // which folds into the first tree level's select
+  assign head_item = {mode == REJOIN, head_first, head_kind, MODULE_ID, head_stamp, head_epoch | {3'd0, head_single}};
 
   // a rejoining lane sends its items like a live one, marked, and the root drops those
   // that would leave out of key order; a late cut takes the head back from the tree
@@ -138,7 +140,8 @@ module merge_lane
       head_first <= 1'b0;
       head_kind <= in_item.kind;
       head_stamp <= in_item.stamp;
-      head_payload <= in_item.kind == ITEM_MARKER ? in_item.epoch_hi : {3'd0, in_item.crystal, in_item.energy};
+      head_single <= {in_item.crystal, in_item.energy};
+      head_epoch <= in_item.epoch_hi;
       tie <= in_item.stamp == head_stamp;
     end else if (head_pop || consume) begin
       head_present <= 1'b0;

@@ -4,7 +4,10 @@ module merge_node
   parameter int DEPTH = 2,
   // a first-level node tells its lanes of a pop from a register and masks the taken head
   // meanwhile
-  parameter bit FIRST_LEVEL = 1'b0
+  parameter bit FIRST_LEVEL = 1'b0,
+  // a one-item node may take an item in the cycle its own leaves, where out_pop comes
+  // early enough in the cycle
+  parameter bit REFILL = 1'b0
 ) (
   input  logic       clock,
   input  logic       reset,
@@ -59,7 +62,7 @@ module merge_node
   if (DEPTH == 1) begin : single
     logic full;
 
-    assign push = !full && (a_first ? a_valid && !taken_a : b_valid && !taken_b);
+    assign push = (!full || (REFILL && out_pop)) && (a_first ? a_valid && !taken_a : b_valid && !taken_b);
     assign out_valid = full;
 
     always_ff @(posedge clock) begin

@@ -1,11 +1,12 @@
 ROOT := $(abspath ../..)
-BUILD := $(ROOT)/build/merge
+BUILD ?= $(ROOT)/build/merge
 SEEDS ?= 1 2 3 4
 CYCLES ?= 120000
 VERILATOR ?= verilator
 VFLAGS := --binary --timing --timescale 1ns/1ps -j 0 -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
           -O2 -CFLAGS -O2 -Wno-lint -Wno-style
-RTL := $(ROOT)/rtl/common/pet_pkg.sv $(addprefix $(ROOT)/rtl/merge/,merge_pkg.sv merge_node.sv merge_lane.sv \
+RTL_DIR ?= $(ROOT)/rtl
+RTL := $(RTL_DIR)/common/pet_pkg.sv $(addprefix $(RTL_DIR)/merge/,merge_pkg.sv merge_node.sv merge_lane.sv \
        merge_lag.sv merge_books.sv merge.sv)
 
 test: $(BUILD)/tb/Vtb_merge
@@ -28,7 +29,7 @@ clean:
 
 # each planted fault must make the testbench fail
 planted:
-	python3 planted.py
+	BUILD=$(BUILD) python3 planted.py
 
 # out-of-context timing of the merge alone, four seeds side by side
 FREQ ?= 120

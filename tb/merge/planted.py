@@ -6,15 +6,15 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..'))
-BUILD = os.path.join(ROOT, 'build', 'merge', 'planted')
+BUILD = os.path.join(os.environ.get('BUILD', os.path.join(ROOT, 'build', 'merge')), 'planted')
 SEEDS = ['1', '2']
 
 FAULTS = {
     'node_skips_second': ('merge_node.sv', "out_item <= count == 2'd2 ? behind : push_item;", "out_item <= push_item;"),
-    'lane_view_ahead': ('merge_lane.sv', "stamp: head_stamp, payload: head_payload};",
-                        "stamp: head_stamp + 32'd256, payload: head_payload};"),
-    'no_order_check': ('merge.sv', "assign behind_last = last_valid && key_older(",
-                       "assign behind_last = 1'b0 && key_older("),
+    'lane_view_ahead': ('merge_lane.sv', "MODULE_ID, head_stamp, head_epoch",
+                        "MODULE_ID, head_stamp + 32'd256, head_epoch"),
+    'no_order_check': ('merge.sv', "next_behind = emit ? head_behind_root : last_valid && head_behind_last;",
+                       "next_behind = 1'b0;"),
     'unset_with_items': ('merge.sv', "joining == '0 && tree_empty;", "joining == '0;"),
     'late_frame': ('merge.sv', "late_side <= boundary_valid && !key_older(", "late_side <= boundary_valid && key_older("),
     'dead_split': ('merge_books.sv', "add_after <= remainder[31:0];", "add_after <= whole;"),
@@ -27,8 +27,19 @@ FAULTS = {
                             ('merge_lane.sv', "cutting <= mode == LIVE && cut_request", "cutting <= mode != OUT && cut_request")],
     'dead_from_seed': ('merge_books.sv', "        if (current_seed && !unjoined_known) begin",
                        "        if (current_seed) begin"),
-    'late_ahead_of_output': ('merge.sv', "key_older(root.stamp, root.module_id, last_stamp, last_module);",
-                             "key_older(root.stamp, root.module_id, last_stamp + 32'd4096, last_module);"),
+    'late_ahead_of_output': [('merge.sv', "key_older(head.stamp, head.module_id, last_stamp, last_module);",
+                              "key_older(head.stamp, head.module_id, last_stamp + 32'd4096, last_module);"),
+                             ('merge.sv', "key_older(head.stamp, head.module_id, root.stamp, root.module_id);",
+                              "key_older(head.stamp, head.module_id, root.stamp + 32'd4096, root.module_id);")],
+    'root_no_bypass': ('merge.sv', "if (root_pop && root.rejoining && !head.first && root.module_id == head.module_id)",
+                       "if (1'b0 && root.rejoining && !head.first && root.module_id == head.module_id)"),
+    'root_no_loss_hold': ('merge.sv', "assign blocked = (lost_any && root.rejoining) ||",
+                          "assign blocked = (1'b0 && root.rejoining) ||"),
+    'complete_before_join': ('merge_books.sv', "complete_valid && !(event_valid[complete_lane] && event_code[complete_lane][2]) && !reset;",
+                             "complete_valid && !reset;"),
+    'event_time_of_next_lane': ('merge_books.sv', "stamp_held[l] <= scan[l] ? event_stamp[l] : 32'd0;",
+                                "stamp_held[l] <= scan[(l + 1) % LANES] ? event_stamp[l] : 32'd0;"),
+    'late_steps_back_to_back': ('merge.sv', "(late_hold || late_step));", "late_hold);"),
 }
 
 sources = ['merge_pkg.sv', 'merge_node.sv', 'merge_lane.sv', 'merge_lag.sv',

@@ -183,6 +183,10 @@ module tb_merge;
   bit hold_done = 1'b0;
   bit directed = 1'b0;
   int directed_cycle = 0;
+  int hazard_step = 0;
+  int hazard_wait = 0;
+  int hazards = 0;
+  bit hold_output = 1'b0;
   int early_lane = 0;
   longint boundary_next;
 
@@ -223,7 +227,49 @@ module tb_merge;
     // rejoin at the front: lane 2 alone streams, and lane 0 relocks again and again with
     // a marker just older than lane 2's newest items, which are still on their way into
     // the front
-    if (directed) begin
+    // a rejoining lane lost in the cycle before its completing item would leave the
+    // root: while lane 0's join marker is on its way the output takes an item only when
+    // the root register holds the next, so that the marker arrives behind a full output;
+    // there it is held until the books have taken the join, the lane takes its loss,
+    // and the output is released a cycle later
+    unique case (hazard_step)
+      1: if (fifo[0].size() == 0 && !dut.in_tree[0] && !dut.event_valid[0] && !dut.marker_pending[0]) begin
+        // just ahead of lane 2's view, so that the marker is next to leave
+        lanes[0].last_time = extend(dut.node_item[LANES + 2].stamp) + 2000;
+        fifo[0].push_back(make_item(0, ITEM_MARKER, lanes[0].last_time));
+        lanes[0].up = 1'b1;
+        lanes[0].down_cycles = 1000000;
+        hazard_wait = 0;
+        hazard_step = 2;
+      end
+      2: begin
+        if (dut.root_valid && dut.root.module_id == 4'd0 && dut.root.first && dut.in_tree[0] && !dut.live[0]) begin
+          hold_output = merged_valid;
+          if (merged_valid && !dut.event_valid[0]) begin
+            fifo[0].push_back(make_item(0, ITEM_LOSS, lanes[0].last_time));
+            lanes[0].up = 1'b0;
+            hazard_step = 3;
+          end
+        end else begin
+          hold_output = dut.marker_pending[0] && !(merged_valid && dut.root_valid);
+        end
+        hazard_wait++;
+        if (hazard_step == 2 && hazard_wait > 300) begin
+          hold_output = 1'b0;
+          fifo[0].push_back(make_item(0, ITEM_LOSS, lanes[0].last_time));
+          lanes[0].up = 1'b0;
+          hazard_step = 4;
+        end
+      end
+      3: if (fifo[0].size() == 0) begin
+        hold_output = 1'b0;
+        hazard_step = 4;
+      end
+      4: hazard_step = dut.in_tree[0] ? 4 : 1;
+      default: ;
+    endcase
+
+    if (directed && hazard_step == 0) begin
       directed_cycle++;
       if (directed_cycle % 200 == 100 && fifo[0].size() == 0) begin
         lanes[0].last_time = lanes[2].last_time - 1;
@@ -269,7 +315,9 @@ module tb_merge;
       rx_newest[l] = lanes[l].rx_shown;
     end
 
-    if (stall > 0) begin
+    if (hold_output) begin
+      merged_ready = 1'b0;
+    end else if (stall > 0) begin
       stall--;
       merged_ready = 1'b0;
     end else begin
@@ -315,17 +363,20 @@ module tb_merge;
   late_record_t late_singles [$];
   logic         late_now;
 
-  assign late_now = dut.pop[1] && dut.drop && dut.root.kind == ITEM_SINGLE;
+  assign late_now = dut.root_pop && dut.drop && dut.root.kind == ITEM_SINGLE;
 
 
   // a frame closes only after the output has passed its boundary by the hold
   longint last_out_ext = 0;
   int     closes_seen = 0;
 
+  localparam longint HOLD_FINE = 2048 * 256;
+
   always @(posedge clock)
     if (frame_closed) begin
-      check(last_out_ext >= boundaries[closes_seen], $sformatf("frame %0d closed at output %016x before %016x",
-                                                               closes_seen, last_out_ext, boundaries[closes_seen]));
+      check(last_out_ext >= boundaries[closes_seen] + HOLD_FINE,
+            $sformatf("frame %0d closed at output %016x, before %016x and the hold", closes_seen, last_out_ext,
+                      boundaries[closes_seen]));
       closes_seen++;
     end
 
@@ -404,6 +455,35 @@ module tb_merge;
         rejoin_left[l] = 1'b1;
   end
 
+  // The root decides a cycle ahead, from the state its item's lane will have on
+  // arrival. Whenever that decision is in force, and at every pop, it must equal the
+  // one taken from the state and last key of the current cycle.
+  int decisions = 0;
+
+  always @(posedge clock) begin
+    if (!reset && dut.root_valid && dut.root.rejoining && dut.lost_any && dut.lost[dut.root.module_id])
+      hazards++;
+    if (!reset && dut.root_valid && (dut.root_pop || !(dut.lost_any && dut.root.rejoining))) begin
+      logic [1:0] state;
+      logic       behind;
+      logic       drop_now;
+      logic       complete_now;
+      state = dut.root.first ? (dut.abandon_pending[dut.root.module_id] ? 2'd2 : 2'd1)
+                             : 2'(dut.root_state[dut.root.module_id]);
+      behind = dut.last_valid && key_older(dut.root.stamp, dut.root.module_id, dut.last_stamp, dut.last_module);
+      drop_now = dut.root.rejoining && (state == 2'd2 || (state == 2'd1 && behind));
+      complete_now = dut.root.rejoining && state == 2'd1 && !behind;
+      if (dut.root.rejoining) begin
+        check(dut.drop == drop_now && dut.completes == complete_now,
+              $sformatf("root lane %0d decided drop %0d complete %0d, state gives %0d %0d", dut.root.module_id,
+                        dut.drop, dut.completes, drop_now, complete_now));
+        decisions++;
+      end else begin
+        check(!dut.drop && !dut.completes, "root decision on an unmarked item");
+      end
+    end
+  end
+
   // loss causes: every loss that takes a lane out is logged with its cause, in order; a
   // leave still waiting in a lane when a core reset comes is lost with it
   int  expected_cause [LANES][$];
@@ -440,18 +520,25 @@ module tb_merge;
     assign cut_now[l] = dut.lanes[l].lane.cut;
   end
 
-  always @(posedge clock)
+  // the bound comes from the scan before, so a lane that set it may have left since
+  int live_seen [LANES];
+
+  always @(posedge clock) begin
+    for (int k = 0; k < LANES; k++)
+      if (dut.live[k])
+        live_seen[k] = cycle;
     for (int l = 0; l < LANES; l++)
       if (cut_now[l] && !reset && lanes[l].up && !loss_waiting(l)) begin
         longint newest;
         newest = lanes[l].last_time;
         for (int k = 0; k < LANES; k++)
-          if (dut.live[k] && lanes[k].last_time > newest)
+          if (cycle - live_seen[k] <= 2 * LANES + 4 && lanes[k].last_time > newest)
             newest = lanes[k].last_time;
         check(newest - lanes[l].last_time > LAG_LIMIT - LAG_SLACK,
               $sformatf("lane %0d cut for lag while it trails by %0d", l, newest - lanes[l].last_time));
         cuts++;
       end
+  end
 
   // register bus
   task automatic bus(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -609,6 +696,7 @@ module tb_merge;
                    last_time: 0, quiet: 0, need_marker: 1'b1, next_id: 0, last_emitted_id: -1,
                    accepted: 0, emitted: 0, late: 0, dead: 0, before_loss: 0, rx_kept: 1'b0, rx_shown: '0};
       lane_state[l] = 0;
+      live_seen[l] = -1000;
       if (lanes[l].latency > lanes[slowest_lane].latency)
         slowest_lane = l;
     end
@@ -654,6 +742,19 @@ module tb_merge;
     directed = 1'b1;
     repeat (4000) @(posedge clock);
     read_events();
+    hazard_step = 1;
+    repeat (3000) @(posedge clock);
+    @(negedge clock);
+    if (hazard_step == 2 || hazard_step == 3) begin
+      hold_output = 1'b0;
+      if (hazard_step == 2)
+        fifo[0].push_back(make_item(0, ITEM_LOSS, lanes[0].last_time));
+      lanes[0].up = 1'b0;
+    end
+    hazard_step = 0;
+    repeat (200) @(posedge clock);
+    read_events();
+    check(hazards > 0, "no rejoining item at the root the cycle after its lane was lost");
     directed = 1'b0;
     for (int l = 0; l < LANES; l++)
       if (!lanes[l].up)
@@ -762,6 +863,8 @@ module tb_merge;
       $display("events: %0d leave, %0d join, %0d complete, %0d flush", kinds[0], kinds[1], kinds[2], kinds[3]);
       $display("leave causes: %0d timeout, %0d link reset, %0d code errors; %0d cuts for lag", causes_seen[0],
                causes_seen[1], causes_seen[3], cuts);
+      $display("root decisions on rejoining items checked: %0d, %0d right after a loss of their lane", decisions,
+               hazards);
     end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
