@@ -228,6 +228,14 @@ A list-mode packet is: K28.3, a count byte, the 48-bit coarse time of its first 
 opener (6 bytes), ``count`` events of 5 bytes, and a CRC-16 (as for the links) over the
 count, time and event bytes. Idle between packets is K28.5 D16.2 pairs.
 
+A lane sends its characters in pairs, and every packet and every idle pair starts in the
+first character of a pair, so K28.5 and K28.3 keep one character parity on the line. A
+packet has ``10 + 5 count`` characters. After a packet of odd count the second character
+of the pair is a D16.2 filler, and a receiver takes a D16.2 in that position between
+packets as filler. The only exception is the K28.5 D16.2 that cuts a packet after a core
+reset (see below). It follows the event boundary and can start in the second character,
+and one filler then restores the pair boundary.
+
 ======  ======  ================================================================
 Bits    Field   Meaning
 ======  ======  ================================================================
@@ -238,14 +246,25 @@ Bits    Field   Meaning
 Packets of one epoch go to lanes 0, 1, 2, 3, 0, ... in turn and none of them is lost, so
 the receiver restores their order by lane rotation. A core reset or a lane reset ends the
 epoch: the packets still buffered are lost, those being sent are cut, and the rotation
-starts again at lane 0 with the epoch increased by one. Every packet of an epoch has left
-the lane pins before the first packet of the next epoch starts. A receiver therefore
-merges the lanes in rotation within the epoch of its current packet. A lane whose next
-packet carries a later epoch, or that holds nothing once a packet of a later epoch has
-ended on any lane, has no more packets of the current epoch and is passed over. When
-every lane has been passed over, the next epoch begins at lane 0. Within one epoch the
+starts again at lane 0. Every packet of an epoch has left the lane pins before the first
+packet of the next epoch starts. The epoch number is increased by one only if a packet of
+the ending epoch was sent whole. Otherwise the next epoch carries the same number, so
+resets that pass with no packet, or with every packet cut, use up no numbers. A number is
+never used again after a packet of it has been received whole.
+
+A receiver merges the lanes in rotation within the epoch of its current good packet. A
+damaged packet (cut, or with a CRC error) takes its lane's turn. A lane whose next good
+packet carries a different epoch, or that holds nothing once a good packet of a different
+epoch has ended on any lane, has no more packets of the current epoch and is passed over.
+When every lane has been passed over, the receiver moves to the nearest following epoch
+number among the lanes' next good packets and starts again at lane 0. Within one epoch the
 survivors on each lane are a prefix of what was sent to it, so this order is the sending
 order. Eight epochs must not pass while a lane holds an unmerged packet.
+
+A lane reset can cut the last bits of a packet inside the output gearing after the packet
+was counted as sent whole (specification, *List-mode framer*). That epoch's number is then
+skipped. A receiver waiting on an empty lane can be misled only if this happens in seven
+successive epochs with no good packet between them.
 
 A packet closes, in data time, on the first of: it holds 16 events; a prompt arrives
 whose opener coarse time is 125 or more ticks (1 us) after the packet's first event;

@@ -252,21 +252,38 @@ the lane's rejoin point, and valid singles before it are counted as unjoined dro
 lock loss or a timeout clears the newest time, so the first marker after either rejoins
 whatever its time, as the reference model does.
 
-A frame is valid when every character decodes without code or disparity error, the
-frame is complete and the CRC matches. The decoder follows the reference model per code
-group: a group legal at the running disparity keeps the disparity it leads to, a group
-legal only at the other disparity is a disparity error and continues from that one, and
-in either case, as for an invalid group, an unbalanced group then sets the disparity from
+A frame is valid when every character decodes without code or disparity error, the frame
+is complete and the CRC matches. The decoder follows the reference model per code group:
+a group legal at the running disparity keeps the disparity it leads to, a group legal
+only at the other disparity is a disparity error and continues from that one, and in
+either case, as for an invalid group, an unbalanced group then sets the disparity from
 its own ones count (more than 5 ones positive, fewer negative). Code and disparity
 errors are counted per character, CRC errors per frame, and a control character that
-cuts a frame counts as a CRC error.
+cuts a frame counts as a CRC error. A code group outside the code has no defined value,
+because it is flagged as an error and no frame that holds it is forwarded.
 
-The counters of a side are 32-bit words in one distributed RAM behind one adder. A scan
-folds one counter per cycle, so every counter is folded at most 74 cycles after its
-event (64 slots plus one cycle for each register read, which comes at most every 8
-cycles). Meanwhile events wait in a count per link and counter, 7 bits for code errors,
-which can come every cycle, and 3 bits for the others, which come at most once a frame.
-A register read returns the folded value.
+The counters of a side are 32-bit words in one distributed RAM of 16 rows. A row holds
+four counters of one link (counters 0 to 3, or 4 to 6), and a sweep reads one row per
+cycle, adds the events waiting for its four counters in four adders and writes it back a
+cycle later, so every counter is visited exactly every 16 cycles. Meanwhile events wait
+in a count per link and counter, as wide as 16 cycles can need:
+
+=================  =====  =======================================================
+Counter            Bits   Most events in 16 cycles
+=================  =====  =======================================================
+code errors        5      16, one a cycle
+CRC errors         3      5, since cut frames are at least 4 cycles apart and a
+                          CRC verdict at least 3 cycles from a cut
+losses             2      2, since a forwarded marker (a whole frame) lies
+                          between two losses
+others             1      1, since each comes at most once a frame (18 cycles)
+=================  =====  =======================================================
+
+The events are registered in the receiver, so each is counted a cycle after it happens.
+A register read waits for the sweep to reach the counter's row and returns the sum that
+is written back, which counts every event up to three cycles before the answer. The
+first sweep after a link reset writes zeros plus the waiting counts. The testbench keeps
+an unbounded copy of every waiting count and fails on any difference.
 
 ``lane_timeout`` is held in the core domain, cleared only by the board reset, and sent
 to both link domains continuously. A write above the limit is stored as the limit and a
@@ -276,6 +293,38 @@ each lane FIFO inserts a loss item (cause 1).
 
 Each link also keeps its lane FIFO high-water mark, the highest write-side level since
 the register was last read. A read restarts it at the current level.
+
+The register bridge decodes a status or high-water read into one pick per link, and an
+and-or tree gathers the picked words straight into the response register. The newest
+time is written a cycle after the decision to forward a frame, from the frame time that
+the parser holds until the next frame's first body character, two characters later. A
+lock loss or a timeout in the cycle of the decision cancels that write, as it would have
+cleared the valid bit. The lane FIFO stores the 72-bit item as two 36-bit words. Payload
+bits 69:56 are always zero, so the second word repeats bits 33:20 of the first in their
+place, which saves the multiplexer between the halves there, and the read side restores
+the zeros. The async FIFO registers its empty flag: a fetch compares the pointer after
+it, and the write pointer compared is the one of the cycle before, which only makes the
+FIFO look emptier. Its write room is registered from the next state and level too, so a
+flush request that arrives in the cycle after lets one more word in, which the flush
+then discards.
+
+Eight receivers with their engine, counter store and register bridge, as on one side,
+were placed and routed out of context on seeds 1 to 4 (``make -C sim/link ooc``). The
+figures are nextpnr's TRELLIS_COMB count after packing (it includes the 57 distributed
+RAM write cells) and its Fmax on the link clock, against a budget of 5,600 (700 per
+link) and 167 MHz. Neither is met yet.
+
+==============================  ========  ========  ===============================
+Version                         LUT4      EBR       Fmax, seeds 1 to 4 (MHz)
+==============================  ========  ========  ===============================
+one engine per side (before)    7,762     8         148.8, 149.5, 139.8, 152.5
+counters in rows of four        7,065     8         159.0, 157.5, 157.7, 158.9
+==============================  ========  ========  ===============================
+
+The core-clock side of the lane FIFOs closes at 169 to 178 MHz against 120 MHz. The
+remaining link-clock paths are the mover's count (lock to the move register) and the
+parser's shift enable, which fans out to 104 registers, each with four to six
+routing hops of about 1 ns.
 
 Singles conditioning
 --------------------
@@ -390,21 +439,47 @@ two-flop synchronizers. The core side writes one lane at a time, and a lane is f
 its Gray write pointer leads the synchronized read pointer by 128. On the lane side one
 read port visits the lanes in turn and refills a lane's output register once it is
 empty, so a lane waits at most six cycles for its next word against the twelve cycles
-that the five characters of an event take. Both sides clear their pointers while either
-reset is asserted or seen through a two-flop synchronizer. Every reset lasts at least 16
-cycles of its own clock, more than four cycles of the other, so each side has cleared
-before the other samples its pointer again. The routed delay of each pointer bit into
+that the five characters of an event take. The routed delay of each pointer bit into
 its first synchronizer flip-flop must stay below one period of the receiving clock
 (8 ns on the lane side, 11.1 ns on the core side).
+
+A pointer seen by the other side changes by one Gray step at a time, except when it is
+cleared, and a cleared pointer reaches the other side only while that side ignores it.
+A side stops as soon as its own reset is asserted or the other reset comes through a
+two-flop synchronizer. It then takes no transfers, empties its output registers and holds
+the synchronizers of the other side's pointers at zero. A side that sees the other reset
+clears its pointers at once, because the other side is in reset. A side in its own reset
+keeps its pointers and clears them in the eighth cycle of the reset. The other side has
+stopped by then, within three of its own cycles.
+
+============  ============================  ================  ======
+Reset         Pointers cleared after        Other side stops  Margin
+                                            within
+============  ============================  ================  ======
+core          8 core cycles, 88.9 ns        3 lane cycles,    64.9 ns
+                                            24 ns
+lane          8 lane cycles, 64 ns          3 core cycles,    30.7 ns
+                                            33.3 ns
+============  ============================  ================  ======
+
+Every reset lasts at least 16 cycles of its own clock, so the other side stays stopped
+until the cleared pointer has been stable for at least eight cycles. The testbench checks
+every change of more than one bit in a pointer against the stop of the side that samples
+it.
 
 Each serializer sends two characters in every five lane cycles from its own one-hot
 phase. A byte is chosen at the end of phase 4 or 1, folded into the CRC and looked up in
 the code tables in the next cycle, precoded in the one after, and given its running
 disparity at the end of phase 2 or 4. The pair of code groups then enters a 20-bit
-register that leaves four bits per cycle through the ODDRX2F. The CRC bytes are chosen at
-least two cycles after the last data byte was folded in. A lane that needs an event that
-has not arrived (only after a core reset) ends the packet with K28.5 D16.2 and raises its
-underrun flag.
+register that leaves four bits per cycle through the ODDRX2F. A packet or an idle pair
+starts only with the byte chosen at phase 4. A packet of odd count ends with its second
+CRC byte at phase 4, so a D16.2 filler takes phase 1. The high CRC byte is chosen one
+cycle after the last data byte was folded in for an odd count (fold at the end of phase
+0, choice at the end of phase 1) and two cycles after it for an even count (phase 2,
+then phase 4). The path from the CRC register to the byte register is timed as a single
+cycle, like every other path in the flow, and the testbench measures both gaps. A lane
+that needs an event that has not arrived (only after a core reset) ends the packet with
+K28.5 D16.2 and raises its underrun flag.
 
 A reset of either side ends the rotation epoch. The distributor drops the rest of a
 packet it was handing over, waits until the crossing has been clear for 64 core cycles,
@@ -412,22 +487,46 @@ and starts the new epoch at lane 0. Old packets end within about ten characters 
 clear (two events and the CRC), well inside the 0.71 us wait. The epoch register is kept
 through a core reset and starts at zero at configuration.
 
+The epoch number advances at the end of the wait only if a packet of the ending epoch was
+sent whole. Each serializer flips a toggle in the cycle in which the last bits of a
+packet's second CRC byte enter its serial register. That is two cycles after their pair
+was loaded when the byte is the first of the pair, and four cycles after when it is the
+second. The toggles are kept through a lane reset, so a reset makes no edge, and they cross
+to the core through two-flop synchronizers. An edge from any lane marks the epoch as sent.
+An edge during the wait belongs to the old epoch, because old packets have ended and been
+counted well inside it. The wait lasts at least 0.89 us (16 reset cycles and 64 after the
+clear), and the latest edge seen in the testbench came 222 ns after the wait began. The
+testbench checks that every edge outside the wait comes from a packet of the epoch in
+force.
+
+A reset before the toggle's cycle clears the serial register before the bits enter it, so
+a packet received whole has always been counted and its number is never used again. A
+lane reset in the cycles in which the last bits are inside the ODDRX2F can cut a packet
+that was counted, and that epoch's number is then skipped. A testbench sweep of a lane
+reset over the end of 48 packets, of one and two events, skips a number at 3 or 4 of the
+48 steps in simulation and never keeps a number whose packet was received. A sweep of a
+core reset over 32 points of a two-event packet skips none, because a core reset cuts a
+packet only at an event that has not reached the serializer.
+
 The list-mode output was synthesized alone (``make -C tb/listmode area timing``), with a
-fabric stand-in for the ODDRX2F, which nextpnr places only at a pin.
+fabric stand-in for the ODDRX2F, which nextpnr places only at a pin. The framer with its
+queues, the crossing and one serializer are also synthesized alone, and the glue row is
+what the whole leaves over their sum (synchronizers, gearing stand-ins and logic that is
+optimized across the part boundaries).
 
 =========================  =======  ===  ==========================================
 Part                       LUT4     EBR  Fmax, seeds 1 to 4 (MHz)
 =========================  =======  ===  ==========================================
-framer and queues          890      4    core 144.5, 132.3, 144.9, 131.9 (aim 120)
-crossing                   280      2    lane, with the serializers
-four serializers           950      0    lane 175.6, 166.1, 166.7, 180.6 (aim 167)
-list-mode output           2,369    6    budget 2,500 LUT4 and 8 EBR
+framer and queues          1,088    4    core 139.4, 135.8, 139.1, 140.5 (aim 120)
+crossing                   291      2    lane, with the serializers
+four serializers           1,028    0    lane 172.6, 176.9, 176.1, 169.1 (aim 167)
+glue                       12       0
+list-mode output           2,419    6    budget 2,500 LUT4 and 8 EBR
 =========================  =======  ===  ==========================================
 
-The lane side meets its 125 MHz clock on every seed and the aim on two. On the other two
-it misses by under 1 MHz: on seed 3 the block RAM's clock-to-output (4.3 ns, the RAM
-being mapped without its output register) into the register behind it, and on seed 2
-the six-bit code table, with 4.3 ns of routing.
+Both clocks meet their aims on all four seeds. The lane side's longest path is the
+six-bit code table behind the byte register, which on seed 4 has 1.2 ns of routing in
+its first net.
 
 Ethernet
 --------
@@ -469,6 +568,32 @@ between the units) to release delayed singles through long stretches without ope
 Both units carry a segment bit that toggles at every flush, so the two sides of a full
 outage are never compared. Besides ``openers`` and ``openers_empty_delayed`` the estimator
 counts the increments it sends per frame half, by the half of the increment.
+
+The comparison is pipelined so that each cycle's decision starts from registers. Every
+single in the slots, and the single waiting in front of them, carries its relation
+(before the opener, beyond its interval, inside its own delayed window) to the opener
+under evaluation and to the next opener. A single entering that waiting register is
+related to the three openers that can hold those places a cycle later, the third being
+the head of the opener queue, which is kept in its own register. The end of the prefix of
+slots before the opener, and the verdict it allows, are computed a cycle ahead for each
+combination of slot shift and opener advance. A single still in the input stage has no
+relations yet, so an opener that depends on it waits until it reaches the waiting
+register. Key order is taken from one 36-bit subtraction of ``{stamp, module}``, which
+differs from the two-step rule only for stamps exactly 2^31 apart.
+
+Three flags are older than the cycle that uses them. The flag that hides late singles
+from an early opener is two cycles old, which is exact because a late single reaches the
+slots many cycles after the crossing, when the flag no longer changes. The fence's
+boundary test for an opener not yet held uses a registered time and is two cycles old,
+which can only delay the fence. The read pipeline of the delay line works with the frame
+bus of the previous cycle, so it acts on each settings change one cycle after the frame
+controller makes it, and finds the change with a registered compare. The release compare
+of the line's head is made a cycle ahead against the next live key and is exact. The
+testbench checks every relation and flag computed ahead against its value recomputed in
+the cycle that uses it.
+
+The output counters advance one cycle after their handshakes. A bank queue reports room
+without counting the push of the same cycle, so it holds 15 of its 16 entries.
 
 The parity fence is sent once every opener before the boundary has been evaluated. A
 fence carries the closing frame's number in its address field, so a bank recognises and
@@ -613,8 +738,18 @@ held, the register takes the older input every cycle, as a bound and not as an i
 One 36-bit subtraction orders two keys, which is exact while their times differ by less
 than 2^31 units. A lane takes a new item in the cycle its head is popped, so it turns
 over every second cycle (45 M items/s against at most 5 M/s on a link). The two lower
-tree levels hold one item per node and the two upper levels two, and the root emits up
+tree levels hold one item per node and nodes 2 and 3 two. Node 1 holds one item and
+takes the next in the cycle that the root register takes its item, so the root emits up
 to one item per cycle.
+
+The root register holds the next item to leave, together with its lane's rejoin state
+and its order against the last key emitted. Both are taken when the item is loaded, as
+they will stand once it is at the root, so that the pop reads only registers. A pop of
+the same lane in the loading cycle is passed on directly. A loss of a rejoining lane is
+not: in the cycle after such a loss a marked item waits at the root while its state
+takes the loss. The merge testbench checks at every pop that the decision equals the one
+taken from the state of that cycle, and a directed phase loses a lane in the cycle
+before its join marker would leave.
 
 A lane rejoins at its first marker after a loss, or after a late cut once its lag is
 back within the limit. It presents its own watermark, so the merge waits for it, and it
@@ -635,8 +770,10 @@ and is a marker, which sets the coarse time that the root and the books extend t
 with.
 
 A live lane is cut for lag when its ``rx_newest`` trails the newest of the live lanes by
-more than ``lag_limit``. Only a lane that has been live since its sample of the scan
-before is compared or counted, because a lane that has just rejoined can still show the
+more than ``lag_limit``. The scan visits one lane per cycle and holds that lane's
+``rx_newest`` and valid bit a cycle ahead in a register per lane, which is cleared for
+every other lane, so that the selection is an OR of registers. Only a lane that has been
+live since its sample of the scan before is compared or counted, because a lane that has just rejoined can still show the
 time it had before its loss, and a rejoining lane is never cut. A late cut takes the
 lane's head back from the tree and waits until the head is strictly newer than the last
 item passed; the lane then leaves one unit before the head, so that the leave time
@@ -654,12 +791,23 @@ Spans are taken on the low 32 bits of the coarse time and split at the committed
 boundary. A frame's books close when the output passes its boundary by 2,048 ticks
 (16.4 us), and late singles found after that go to the next frame.
 
-The books are one sequencer. Lane events are taken one at a time through a scan and a
-single AND-OR of the lanes' codes and head times; the root's completes come first, but
-never ahead of the join of their lane. Start times, dead-time banks and the results of
-the last closed frame are in one block RAM, the late singles in two LUT RAM banks whose
-roles swap at each close, and the event log in a second block RAM. A close holds the
-root's late singles back until it is done.
+The books are one sequencer. Lane events are taken one at a time through a scan, and
+the head time of the lane under the scan is held in the same way as the lag scan's
+sample. The root's completes come first, but never ahead of the join of their lane. The
+sequencer decides from a register copy of the requests of the cycle before (the root's
+complete, the scanned event, a flush and a close). Every request stays until it is
+acted on, and the sequencer is busy for several cycles after each action. A core reset
+withdraws the lanes' events, the root's complete and the reference marker that their
+times are extended with, so nothing is taken in a reset cycle or on its copy. A time is
+extended in two cycles, first the side of the reference marker it lies on, then the
+epoch.
+
+Start times, dead-time banks and the results of the last closed frame are in one block
+RAM, the late singles in a second with two banks whose roles swap at each close, and the
+event log in a third. A late count is read in the cycle of its step and written back in
+the next, and the root sends no late single right behind another, so that no step reads
+a count in flight. A close holds the root's late singles back until it is done. The
+merge takes 4 EBR in all.
 
 Protocol models
 ---------------
