@@ -27,12 +27,14 @@ lint:
 	verilator --lint-only -Wall --top-module async_fifo -GSPLIT=2 $(ROOT)/sim/link/lint.vlt $(COMMON)
 
 $(BUILD)/decoder/sim: $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/link/link_decoder.sv $(ROOT)/sim/link/link_tb_pkg.sv $(ROOT)/sim/link/link_decoder_tb.sv
+	mkdir -p $(BUILD)/decoder
 	$(VERILATOR) --top-module link_decoder_tb -Mdir $(BUILD)/decoder -o sim $^
 
 decoder: $(BUILD)/decoder/sim
 	$<
 
 $(BUILD)/fifo/sim: $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/async_fifo.sv $(ROOT)/sim/link/async_fifo_tb.sv
+	mkdir -p $(BUILD)/fifo
 	$(VERILATOR) --top-module async_fifo_tb -Mdir $(BUILD)/fifo -o sim $^
 
 # write and read clocks of 125 and 90 MHz, both ways, equal, and far apart
@@ -46,9 +48,11 @@ fifo: $(BUILD)/fifo/sim
 	  tail -qn1 r?.log ; ! grep -L "^[0-9]* passed, 0 failed" r?.log | grep .
 
 $(BUILD)/link1/sim: $(ECP5_MODELS) $(COMMON) $(RECEIVER) $(TB)
+	mkdir -p $(BUILD)/link1
 	$(VERILATOR) --top-module link_rx_tb -Mdir $(BUILD)/link1 -o sim $^
 
 $(BUILD)/link2/sim: $(ECP5_MODELS) $(COMMON) $(RECEIVER) $(TB)
+	mkdir -p $(BUILD)/link2
 	$(VERILATOR) --top-module link_rx_tb -GLINKS=2 -Mdir $(BUILD)/link2 -o sim $^
 
 # random seeds on one and two links, falling and rising phase ramps, and resets in mid-traffic
@@ -74,6 +78,7 @@ icarus:
 	  grep -H "^[0-9]* passed" *.log ; ! grep -L "^[0-9]* passed, 0 failed" *.log | grep .
 
 $(BUILD)/link16/sim: $(ECP5_MODELS) $(COMMON) $(RECEIVER) $(TB)
+	mkdir -p $(BUILD)/link16
 	$(VERILATOR) --top-module link_rx_tb -GLINKS=16 -Mdir $(BUILD)/link16 -o sim $^
 
 # sixteen links for 100 us, the size of the top-level run
