@@ -10,6 +10,7 @@ module frame_controller
   input  logic         reset,
 
   input  logic         core_in_reset,
+  input  logic         acquire,
 
   // swap state of the histogram unit
   input  logic         swap_ready,
@@ -192,20 +193,15 @@ module frame_controller
         endcase
       end
 
-      // Before the first item of the run no frame has started, so a setting written then is
-      // in force at once. Later writes wait for the next committed boundary.
+      // during acquisition a write waits for the next committed boundary
       pending <= written;
-      if (!first_seen) begin
-        older <= written;
-        newer <= written;
-      end
 
       // the histogram unit decides the half of the frame in progress
       if (!armed)
         parity <= current_seen;
 
-      // the first item starts frame 0
-      if (item_seen && !first_seen) begin
+      // the first item with acquire set starts frame 0
+      if (item_seen && acquire && !first_seen) begin
         first_seen <= 1'b1;
         record_start[parity] <= item_time[55:8];
         if (frame_length != 0) begin
@@ -295,6 +291,14 @@ module frame_controller
         end
         default: state <= IDLE;
       endcase
+
+      // While acquisition is stopped a setting is in force at once, because the scanner
+      // sends long before the host can write. This overrides a commit or retire in the
+      // same cycle.
+      if (!acquire) begin
+        older <= written;
+        newer <= written;
+      end
 
       // a core reset or an estimator overflow marks every frame taking data
       if (first_seen && (core_in_reset || estimator_overflow)) begin

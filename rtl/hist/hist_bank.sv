@@ -13,11 +13,15 @@ module hist_bank
   input  logic        read_slot,
   input  logic        select_slot,
   input  logic        write_slot,
+  input  logic        spare_slot,
+  // the read slots and spares of this round carry writes only
+  input  logic        group_write,
 
   // increment queue head
   input  logic        queue_valid,
   input  hist_cmd_t   queue_command,
   output logic        queue_pop,
+  output logic        increment_waiting,
 
   // clear of a half, one cycle
   input  logic        clear_valid,
@@ -72,6 +76,7 @@ module hist_bank
   logic        increment_allowed;
   logic        take_increment;
   logic        clear_in_read_slot;
+  logic        clear_in_spare_slot;
 
   // write slot, chosen a cycle ahead
   logic        ready_now;
@@ -116,9 +121,12 @@ module hist_bank
   assign free_entry = !entry_valid[0] || !entry_valid[1] || leaving[0] || leaving[1];
   assign free_index = entry_valid[0] && !leaving[0];
   assign increment_allowed = half_state[queue_command.parity] == HALF_IDLE;
-  assign queue_pop = read_slot && !reset && initialized && queue_valid && (head_fence || free_entry);
+  assign increment_waiting = head_increment && initialized;
+  assign queue_pop = read_slot && !reset && initialized && queue_valid
+                     && (head_fence || (free_entry && !group_write));
   assign take_increment = queue_pop && head_increment && increment_allowed;
-  assign clear_in_read_slot = read_slot && !reset && !take_increment && clearing && !clear_done;
+  assign clear_in_read_slot = read_slot && !reset && group_write && clearing && !clear_done;
+  assign clear_in_spare_slot = spare_slot && !reset && group_write && clearing && !clear_done;
 
   // write slot: oldest entry with data, else a clear address
   always_comb begin
@@ -135,7 +143,7 @@ module hist_bank
 
   // The write-back is chosen in the cycle before the write slot and registered.
   // The table cannot change between the two cycles, because read data returns and
-  // entries are taken and retired only in the bank's read slot, four cycles away.
+  // entries are taken and retired only in the bank's read slot, five cycles away.
   always_ff @(posedge clock)
     if (select_slot) begin
       write_ready <= ready_now && !reset;
@@ -146,12 +154,13 @@ module hist_bank
 
   assign write_back = write_slot && !reset && write_ready;
   assign clear_in_write_slot = write_slot && !reset && !write_ready && clearing && !clear_done;
-  assign write_issued = write_back || clear_in_write_slot || clear_in_read_slot;
+  assign write_issued = write_back || clear_in_write_slot || clear_in_read_slot || clear_in_spare_slot;
 
   // bank access register, read by the port in the next cycle
   always_ff @(posedge clock) begin
-    access.valid <= !reset && (take_increment || clear_in_read_slot || write_back || clear_in_write_slot);
-    access.write <= !read_slot || clear_in_read_slot;
+    access.valid <= !reset && (take_increment || clear_in_read_slot || write_back || clear_in_write_slot
+                               || clear_in_spare_slot);
+    access.write <= !take_increment;
     access.readout <= 1'b0;
     access.data <= '0;
     if (take_increment) begin
@@ -226,7 +235,7 @@ module hist_bank
   always_ff @(posedge clock) begin
     if (reset || keep_reset || clear_start || (!initialized && clear_done && !clear_half_selected))
       clear_position <= '0;
-    else if (clear_in_read_slot || clear_in_write_slot)
+    else if (clear_in_read_slot || clear_in_write_slot || clear_in_spare_slot)
       clear_position <= clear_position + 17'd1;
   end
 

@@ -1,18 +1,26 @@
 package hist_pkg;
 
   // slot schedule of one port: phases 0 to 3 are the read slots of banks 0 to 3,
-  // phases 4 to 7 their write slots
+  // phase 4 a spare, phases 5 to 8 the write slots and phase 9 a spare. The spares keep
+  // the data bus idle for a cycle wherever its direction turns.
+  localparam int ROUND = 10;
+  localparam int WRITE_PHASE = 5;
+  localparam int SPARE_FIRST = 4;
+  localparam int SPARE_SECOND = 9;
 
   // cycles from a bank's decision to the read data back at the bank: bank access
   // register, port access register, output register, two device stages, input
-  // register, retiming register, receive register. The device stages start one edge
-  // after the output register, which holds only with the SRAM clock pins 2.5 ns ahead
-  // of the sram clock; with no lead the device takes the address at once.
-  localparam int READ_LATENCY = 8;
+  // register, retiming register, two delay registers, receive register. The device
+  // stages start one edge after the output register, which holds only with the SRAM
+  // clock pins 2.5 ns ahead of the sram clock; with no lead the device takes the
+  // address at once. The delay registers bring the data back in the bank's next read
+  // slot.
+  localparam int READ_LATENCY = ROUND;
+  localparam int RETURN_DELAY = 2;
 
   // cycles a written entry stays in the table, for the read that was issued one
-  // slot period before its write and still returns the old count
-  localparam int HOLD = READ_LATENCY - 4;
+  // round before its write and still returns the old count
+  localparam int HOLD = READ_LATENCY - WRITE_PHASE;
 
   // cycles from a write decision to the edge on which the device takes its data
   localparam int WRITE_LANDING = 6;

@@ -311,7 +311,7 @@ module pet_top #(
   // the frame controller follows the histogram unit's swap state, which only the board reset clears
   frame_controller #(.NFOV_MAX(NFOV_MAX)) frames (
     .clock(core_clock), .reset(board_reset_core),
-    .core_in_reset(reset_core), .swap_ready, .current_half,
+    .core_in_reset(reset_core), .acquire, .swap_ready, .current_half,
     .merged_valid, .merged_ready, .merged_item(merged),
     .boundary_passed, .estimator_overflow,
     .frame_bus, .boundary_time, .boundary_extended, .frame_tag, .frame_pulse,

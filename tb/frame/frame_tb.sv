@@ -19,6 +19,7 @@ module frame_tb;
   logic         clock = 0;
   logic         reset = 1;
   logic         core_in_reset = 0;
+  logic         acquire = 0;
   logic         swap_ready;
   logic         current_half;
   logic         merged_valid = 0;
@@ -332,8 +333,16 @@ module frame_tb;
     read_register(8'h08, value);
     check(value == 0 && control == FREE, "offset 0x08 not inert");
 
-    // frames of 100,000 coarse ticks from the first item; settings written before the first
-    // item are in force for frame 0
+    // the scanner sends before the host writes: an item with acquire low starts no frame,
+    // and settings written after it are still in force at once
+    send((64'd3 << 40) + 5 * 256);
+    idle(3);
+    read_register(8'h09, status);
+    check(status[4:3] == 2'd0 && !frame_bus.armed && !frame_bus.gate_active,
+          $sformatf("an item before acquire started a frame (status %08h)", status));
+
+    // frames of 100,000 coarse ticks from the first item after acquire is set; settings
+    // written before are in force for frame 0
     write_register(8'h00, 100000);
     write_register(8'h03, 90);
     write_register(8'h04, 20000);
@@ -350,6 +359,17 @@ module frame_tb;
     check(value == 90, $sformatf("tau in force reads %0d before the first item", value));
     read_register(8'h21, value);
     check(value == 20000, $sformatf("delay in force reads %0d before the first item", value));
+
+    // once acquiring, a write waits for the next committed boundary even before frame 0
+    @(negedge clock);
+    acquire = 1;
+    write_register(8'h06, 310);
+    idle(2);
+    check(frame_bus.older.energy_low == 300 && frame_bus.newer.energy_low == 300,
+          $sformatf("write during acquisition in force at once: e_low %0d",
+                    frame_bus.older.energy_low));
+    read_register(8'h06, value);
+    check(value == 310, $sformatf("pending e_low reads %0d", value));
     length_fine = 100000 * 256;
     start = (64'd3 << 40) + 77 * 256 + 13;
     send(start);
@@ -366,8 +386,10 @@ module frame_tb;
     check(boundary_time == 56'(boundary), $sformatf("boundary time %0d expected %0d",
                                                     boundary_time, boundary));
     check(frame_bus.boundary == boundary[31:0], "32-bit boundary");
-    check(frame_bus.newer.tau == 90 && frame_bus.newer.delay == 20000 && frame_bus.newer.nfov == 2,
+    check(frame_bus.newer.tau == 90 && frame_bus.newer.delay == 20000 && frame_bus.newer.nfov == 2
+          && frame_bus.newer.energy_low == 310,
           "newer settings are the pending ones at commit");
+    check(frame_bus.older.energy_low == 300, "frame 0 lost the settings written before acquire");
     check(frame_bus.older.tau == 90, $sformatf("older tau %0d before the boundary",
                                                frame_bus.older.tau));
     check(!frame_bus.gate_active, "gate falls at commit");
@@ -596,6 +618,19 @@ module frame_tb;
     run_to(boundary - (64'd1 << 29), 5000000);
     idle(5);
     check(frame_bus.armed, "not armed within 2^30 of the newest time");
+
+    // with acquisition stopped again a write is in force at once, armed or not
+    @(negedge clock);
+    acquire = 0;
+    write_register(8'h03, 77);
+    idle(2);
+    check(frame_bus.armed && frame_bus.older.tau == 77 && frame_bus.newer.tau == 77,
+          $sformatf("write while stopped: tau %0d before and %0d after the boundary",
+                    frame_bus.older.tau, frame_bus.newer.tau));
+    read_register(8'h20, value);
+    check(value == 77, $sformatf("tau in force reads %0d while stopped", value));
+    @(negedge clock);
+    acquire = 1;
 
     // invariants kept over the whole run
     check(disagreements == 0, $sformatf("halves disagreed on %0d cycles", disagreements));

@@ -49,10 +49,10 @@ lint:
 	  $(SRAM) $(PRIMITIVES)
 
 # one port with its four banks, out of context a third faster than the sram clock
-$(BUILD)/hist_port_ooc.json: $(PACKAGES) $(DEVICE) $(ROOT)/rtl/sram/sram_port.sv $(ROOT)/tb/hist/hist_port_ooc.sv
+$(BUILD)/hist_port_ooc.json: $(PACKAGES) $(DEVICE) $(RTL_DIR)/sram/sram_port.sv $(ROOT)/tb/hist/hist_port_ooc.sv
 	@mkdir -p $(BUILD)
-	$(YOSYS) -q -l $(BUILD)/yosys_port.log -p "read_slang $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/hist/hist_pkg.sv \
-	  $(DEVICE) $(ROOT)/rtl/sram/sram_port.sv $(ROOT)/tb/hist/hist_port_ooc.sv --top hist_port_ooc; \
+	$(YOSYS) -q -l $(BUILD)/yosys_port.log -p "read_slang $(RTL_DIR)/common/pet_pkg.sv $(RTL_DIR)/hist/hist_pkg.sv \
+	  $(DEVICE) $(RTL_DIR)/sram/sram_port.sv $(ROOT)/tb/hist/hist_port_ooc.sv --top hist_port_ooc; \
 	  synth_ecp5 -nowidelut -top hist_port_ooc -json $@; tee -o $(BUILD)/port_utilization.txt stat"
 
 timing: $(BUILD)/hist_port_ooc.json

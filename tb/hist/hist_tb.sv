@@ -156,6 +156,24 @@ module hist_tb;
     end
   end
 
+  // the data bus never turns within one cycle: a read and a write command at the pins
+  // are always apart by an idle cycle
+  int turnarounds = 0;
+  bit last_command [2];
+  bit last_we_n [2];
+
+  always @(negedge sram_clock) begin
+    for (int p = 0; p < 2; p++) begin
+      if (!sram_ce_n[p] && last_command[p] && sram_we_n[p] != last_we_n[p]) begin
+        turnarounds++;
+        if (turnarounds <= 4)
+          $display("FAIL at %0t ns: port %0d turns its data bus without an idle cycle", $time / 1000, p);
+      end
+      last_command[p] = !sram_ce_n[p];
+      last_we_n[p] = sram_we_n[p];
+    end
+  end
+
   // an increment at the head of its queue never waits for a table entry, and the
   // write-back and the return entry chosen a cycle ahead are those the table holds
   // in the write slot and the read slot
@@ -489,6 +507,9 @@ module hist_tb;
       device_a.memory[device_address(g)] = word;
   endtask
 
+  time clear_start;
+  int  clear_cycles;
+
   initial begin
     readout_request = '0;
     for (int h = 0; h < 2; h++)
@@ -502,11 +523,15 @@ module hist_tb;
     reset_core = 1'b0;
     @(negedge sram_clock);
     reset_sram = 1'b0;
+    clear_start = $time;
     wait_swap("start-up clear of both halves");
+    clear_cycles = int'(($time - clear_start) / 10000);
     check(!$isunknown({bank_ready, pending_fence_valid, sram_in_reset, swap_ready, current_half,
                        readout_request_ready, readout_data_valid, reg_ready, sram_ce_n[0], sram_we_n[0],
                        sram_oe_n[0], sram_ce_n[1], sram_we_n[1], sram_oe_n[1]}),
           "no unknown control output after the resets");
+    // both halves of 2,048 words per device, one word per sram cycle when nothing else waits
+    check(clear_cycles <= 2 * 2048 + 100, $sformatf("start-up clear took %0d sram cycles", clear_cycles));
 
     // frames without disturbance: half 0, half 1, then half 0 again after its clear
     for (int f = 0; f < 3; f++) begin
@@ -641,6 +666,7 @@ module hist_tb;
     check(dut.controller.fence_violations == 0, "no fence against the swap state");
     check(selection_errors == 0, $sformatf("write-back and return entry chosen ahead match the table, %0d differ", selection_errors));
     check(table_stalls == 0, $sformatf("no increment waits for a table entry, %0d waited", table_stalls));
+    check(turnarounds == 0, $sformatf("an idle cycle at every bus turnaround, %0d without", turnarounds));
     check(dut.error_core[1] == 0 && dut.error_core[3] == 0, "no increment behind a fence, no fence refused");
 
     $display("%0d passed, %0d failed", passed, failed);

@@ -8,6 +8,7 @@
 #include <filesystem>
 #include <fstream>
 #include <functional>
+#include <limits>
 #include <map>
 #include <memory>
 #include <set>
@@ -434,6 +435,7 @@ class Run {
   void poll_boundaries();
   void read_half_monitors(const HalfRecord& record);
   void compare_frame_monitors(const pet::Model& model);
+  std::map<size_t, std::map<unsigned, pet::FrameMonitors>> unseen_singles(const pet::Model& model) const;
   void drain_packets();
   bool read_counters(std::map<std::string, uint64_t>& counters);
 
@@ -904,6 +906,10 @@ void Run::first_cycle(const std::string& domain) {
 
     // each reset of a lane domain or the core logs a few dozen lane events
     poll_events();
+    // the attempts take hundreds of microseconds, and a half that became readable meanwhile
+    // must be read and acknowledged as it would be without them
+    poll_readout();
+    drain_packets();
     uint32_t value = 0;
     device_->read(top::kScratch, value);
   }
@@ -1110,7 +1116,85 @@ void Run::read_half_monitors(const HalfRecord& record) {
         counts[std::string(entry.first) + "." + std::to_string(module)] = value;
 }
 
+// The model conditions every single after its link's first marker. The receiver forwards
+// none between a link reset and the lane's next join, nor before a first join later than
+// the model's first marker, so those singles are in the model's counts only. They are
+// classified here as the model classifies them, by frame and module.
+std::map<size_t, std::map<unsigned, pet::FrameMonitors>> Run::unseen_singles(const pet::Model& model) const {
+  std::map<size_t, std::map<unsigned, pet::FrameMonitors>> result;
+  const pet::ModelConfig& config = test_.config.model;
+  const pet::ExtTime never = std::numeric_limits<pet::ExtTime>::max();
+  for (unsigned link = 0; link < pet::kModules; ++link) {
+    pet::ExtTime first_marker = -1;
+    for (const pet::FifoRecord& record : model.fifo_items()[link])
+      if (record.item.kind == pet::FifoKind::marker) {
+        first_marker = static_cast<pet::ExtTime>(record.item.marker_coarse) * pet::kFinePerCoarse + config.offsets[link];
+        break;
+      }
+
+    // spans of data time without forwarding, the first one closed at its start
+    std::vector<std::pair<pet::ExtTime, pet::ExtTime>> spans;
+    bool first = true;
+    bool open = false;
+    pet::ExtTime since = 0;
+    for (const pet::LaneEvent& event : events_) {
+      if (event.lane != link) continue;
+      if (event.type == pet::LaneEventType::join) {
+        if (first && first_marker >= 0 && event.time > first_marker) spans.push_back({first_marker - 1, event.time});
+        if (open) spans.push_back({since, event.time});
+        first = false;
+        open = false;
+      } else if (event.type == pet::LaneEventType::leave && event.cause == pet::LossCause::link_reset) {
+        open = true;
+        since = event.time;
+      }
+    }
+    if (open) spans.push_back({since, never});
+    if (spans.empty()) continue;
+
+    bool epoch_valid = false;
+    pet::ExtTime epoch = 0;
+    for (const pet::FifoRecord& record : model.fifo_items()[link]) {
+      const pet::FifoItem& item = record.item;
+      if (item.kind == pet::FifoKind::marker) {
+        epoch = static_cast<pet::ExtTime>(item.marker_coarse) * pet::kFinePerCoarse;
+        epoch_valid = true;
+        continue;
+      }
+      if (item.kind == pet::FifoKind::loss) epoch_valid = false;
+      if (item.kind != pet::FifoKind::single || !epoch_valid) continue;
+      pet::ExtTime time = epoch + static_cast<int32_t>(item.single.time - static_cast<uint32_t>(epoch)) +
+                          config.offsets[link];
+      int64_t coarse = time / pet::kFinePerCoarse;
+      if (coarse >= config.stop_coarse) continue;
+      bool hidden = false;
+      for (const auto& span : spans) hidden |= time > span.first && time < span.second;
+      if (!hidden) continue;
+      for (size_t f = 0; f < model.frames().size(); ++f) {
+        const pet::FrameResult& frame = model.frames()[f];
+        if (coarse < frame.start_coarse || coarse >= frame.end_coarse) continue;
+        pet::FrameMonitors& counts = result[f][link];
+        uint32_t gain = config.gain.empty() ? pet::kUnitGain : config.gain[link * pet::kCrystals + item.single.crystal];
+        uint16_t energy = pet::corrected_energy(item.single.energy, gain);
+        bool token = true;
+        if (item.single.pileup)
+          ++counts.drop_pileup[link];
+        else if (energy < frame.settings.energy_low)
+          ++counts.drop_energy_low[link];
+        else if (energy > frame.settings.energy_high)
+          ++counts.drop_energy_high[link];
+        else
+          token = false;
+        if (token) ++counts.tokens[link];
+        break;
+      }
+    }
+  }
+  return result;
+}
+
 void Run::compare_frame_monitors(const pet::Model& model) {
+  std::map<size_t, std::map<unsigned, pet::FrameMonitors>> unseen = unseen_singles(model);
   for (const auto& entry : frame_monitors_) {
     std::string label = "frame " + std::to_string(entry.first);
     if (entry.first >= model.frames().size()) {
@@ -1122,6 +1206,7 @@ void Run::compare_frame_monitors(const pet::Model& model) {
       if (record.index == static_cast<int>(entry.first) && (record.flags & 2)) reset_overlap = true;
     if (reset_overlap) continue;
     const pet::FrameMonitors& m = model.frames()[entry.first].monitors;
+    const std::map<unsigned, pet::FrameMonitors>& frame_unseen = unseen[entry.first];
     std::map<std::string, uint64_t> expected = {
         {"openers", m.openers}, {"empty_openers", m.empty_openers},
         {"prompts", m.prompts}, {"multiples", m.multiples}, {"acceptance_rejects", m.acceptance_rejects},
@@ -1133,6 +1218,12 @@ void Run::compare_frame_monitors(const pet::Model& model) {
       expected["drop_pileup" + suffix] = m.drop_pileup[module];
       expected["drop_energy_low" + suffix] = m.drop_energy_low[module];
       expected["drop_energy_high" + suffix] = m.drop_energy_high[module];
+      auto missing = frame_unseen.find(module);
+      if (missing == frame_unseen.end()) continue;
+      expected["tokens" + suffix] -= missing->second.tokens[module];
+      expected["drop_pileup" + suffix] -= missing->second.drop_pileup[module];
+      expected["drop_energy_low" + suffix] -= missing->second.drop_energy_low[module];
+      expected["drop_energy_high" + suffix] -= missing->second.drop_energy_high[module];
     }
     for (const auto& count : entry.second) {
       auto found = expected.find(count.first);
