@@ -40,6 +40,7 @@ unit-tests:
 	$(MAKE) -C tb/merge test
 	$(MAKE) -C tb/monitor test
 	$(MAKE) -C sim/ecp5/tests test planted
+	$(MAKE) -C tb/fourstate test self-check
 
 # each planted fault of tests/mutations/table.tsv must be caught by its check
 mutations:

@@ -506,7 +506,8 @@ module estimator_core
     if (gathered == 2'd2)
       interval_ready = 1'b1;
     else
-      interval_ready = ahead.settled[gathered[0]] || (ahead.quiet[gathered[0]] && !more_inside);
+      interval_ready = (gathered[0] ? ahead.settled[1] : ahead.settled[0])
+                       || ((gathered[0] ? ahead.quiet[1] : ahead.quiet[0]) && !more_inside);
 
     interval_count = gathered;
     if (gathered == 2'd2 || prefix_end[SLOTS] || !ahead.stop_valid || ahead.first_stops)
