@@ -824,7 +824,7 @@ void receive(const std::vector<uint16_t>& codes, const LinkRules& rules, std::ve
 
     // loss by code errors or by timeout since the last valid frame
     bool code_loss = errors >= rules.code_error_limit;
-    if (code_loss || n - last_valid >= static_cast<int64_t>(rules.timeout_chars)) {
+    if (code_loss || (joined && n - last_valid >= static_cast<int64_t>(rules.timeout_chars))) {
       LossCause cause = code_loss ? LossCause::code_errors : LossCause::timeout;
       if (joined) {
         FifoItem item;

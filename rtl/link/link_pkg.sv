@@ -9,8 +9,9 @@ package link_pkg;
     logic       window_bad;
     logic       window_probe;
     logic       window_wrap;
+    logic       score_full;
     logic [2:0] chars;
-    logic [2:0] errors;
+    logic       error;
     logic       comma;
   } window_view_t;
 

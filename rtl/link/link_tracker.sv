@@ -49,7 +49,6 @@ module link_tracker
     logic [6:0] recentre_step;
     logic [6:0] low_threshold;
     logic [6:0] high_threshold;
-    logic [5:0] score;
     logic       probe_up;
     logic       favour_up;
     logic       favour_valid;
@@ -110,8 +109,6 @@ module link_tracker
   end
 
   // prepare: the sums and compares of the decision, each from registers
-  logic [6:0]  score_up;
-  logic [6:0]  score_down;
   logic [6:0]  good_sum;
   logic [10:0] count_sum;
   logic        dwell_done;
@@ -140,12 +137,10 @@ module link_tracker
     tap_to_reach <= viewed.tap - 7'(PROBE_REACH);
     tap_to_top <= 7'(TAP_MAX - PROBE_REACH) - viewed.tap;
 
-    score_up <= 7'(fetched.score) + {1'b0, viewed.errors, 3'b000};
-    score_down <= 7'(fetched.score) - 7'(viewed.chars);
     good_sum <= 7'(fetched.verify_good) + 7'(viewed.chars);
     count_sum <= 11'(fetched.verify_count) + 11'(viewed.chars);
     dwell_done <= 5'(viewed.chars) >= fetched.dwell;
-    good = !(fetched.position_bad || viewed.errors != '0);
+    good = !(fetched.position_bad || viewed.error);
     length = fetched.run_length + 6'(good);
     scan_good <= good;
     candidate_start <= (fetched.run_length == '0) ? viewed.tap : fetched.run_start;
@@ -174,7 +169,7 @@ module link_tracker
   always_comb begin
     next = looked;
     order = '0;
-    error_seen = seen.errors != '0;
+    error_seen = seen.error;
 
     case (looked.state)
       // acquisition scans every SCAN_STEP taps from 0 up and keeps the longest clean run
@@ -273,7 +268,6 @@ module link_tracker
             order.set_probe = 1'b1;
             order.probe_up = 1'b1;
             next.state = LOCKED;
-            next.score = '0;
             next.probe_up = 1'b1;
             next.favour_valid = 1'b0;
             next.probe_turn = '0;
@@ -285,12 +279,6 @@ module link_tracker
       end
 
       default: begin
-        // bursts of code errors outside the probe windows mean the lock is gone
-        if (error_seen)
-          next.score = (score_up >= 7'd32) ? 6'd32 : score_up[5:0];
-        else
-          next.score = score_down[6] ? 6'd0 : score_down[5:0];
-
         // window verdict: an edge within reach sends the tap back to about the centre
         if (seen.verdict_ready) begin
           order.take_verdict = 1'b1;
@@ -339,7 +327,8 @@ module link_tracker
           next.wrap_offset = seen.tap[2:0] - 3'(WRAP_TAP);
         end
 
-        if (next.score >= 6'd32) begin
+        // bursts of code errors outside the probe windows mean the lock is gone
+        if (seen.score_full) begin
           order.lose = 1'b1;
           next.timer = '0;
           next.state = HOME;

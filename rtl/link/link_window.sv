@@ -63,15 +63,19 @@ module link_window
   logic [1:0] probe_dwell;
   logic       wrap_pending;
   logic [2:0] chars;
-  logic [2:0] errors;
+  logic       error_seen;
   logic       comma_seen;
   logic       error_event;
+  logic       clean_char;
+  logic [5:0] score;
+  logic [5:0] score_step;
   logic       window_open;
   logic       own_command;
 
   assign mover_idle = move_pending == '0;
   assign delay_direction = !move_up;
   assign error_event = (char_valid && char_error) || comma_misaligned || realigned;
+  assign clean_char = char_valid && !char_error;
   assign window_open = marker_end && locked && !window_active && !verdict_pending;
   assign own_command = command_valid && !reset;
 
@@ -82,12 +86,29 @@ module link_window
   assign view.window_bad = window_bad;
   assign view.window_probe = window_probe;
   assign view.window_wrap = window_wrap;
+  assign view.score_full = score[5];
   assign view.chars = chars;
-  assign view.errors = errors;
+  assign view.error = error_seen;
   assign view.comma = comma_seen;
 
   always_ff @(posedge clock)
     realign <= !reset && (!locked || (window_active && window_wrap));
+
+  // error score outside the windows, per character; it stops at 32 or more until the engine
+  // drops the lock, because the engine looks only every eighth cycle
+  always_comb begin
+    if (error_event)
+      score_step = clean_char ? 6'd7 : 6'd8;
+    else
+      score_step = {6{clean_char && score != '0}};
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset || !locked)
+      score <= '0;
+    else if (!score[5] && !window_active)
+      score <= score + score_step;
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -102,7 +123,7 @@ module link_window
       excursion <= 1'b0;
       wrap_pending <= 1'b0;
       chars <= '0;
-      errors <= '0;
+      error_seen <= 1'b0;
       comma_seen <= 1'b0;
     end else begin
       delay_loadn <= 1'b1;
@@ -111,13 +132,13 @@ module link_window
       // events since the engine's last look; the window's own characters are not counted
       if (sample) begin
         chars <= 3'(char_valid && !window_active);
-        errors <= 3'(error_event && !window_active);
+        error_seen <= error_event && !window_active;
         comma_seen <= comma_aligned;
       end else begin
         if (char_valid && !window_active && chars != 3'd7)
           chars <= chars + 1'b1;
-        if (error_event && !window_active && errors != 3'd7)
-          errors <= errors + 1'b1;
+        if (error_event && !window_active)
+          error_seen <= 1'b1;
         if (comma_aligned)
           comma_seen <= 1'b1;
       end

@@ -1,6 +1,7 @@
 module link_registers #(
   parameter int LINKS = 8,
   parameter logic [7:0] DEFAULT_TIMEOUT = 8'd188,
+  parameter logic [7:0] TIMEOUT_FLOOR = 8'd88,
   parameter logic [7:0] TIMEOUT_LIMIT = 8'd212,
   parameter int WAIT_LIMIT = 255
 ) (
@@ -60,8 +61,9 @@ module link_registers #(
   logic [7:0] timeout_setting;
   logic [7:0] timeout_written;
 
+  // a setting below the longest healthy gap between frames would time out a working link
   assign timeout_written = (reg_wdata > TIMEOUT_LIMIT) ? TIMEOUT_LIMIT
-                         : (reg_wdata == 8'd0) ? 8'd1 : reg_wdata;
+                         : (reg_wdata < TIMEOUT_FLOOR) ? TIMEOUT_FLOOR : reg_wdata;
 
   always_ff @(posedge core_clock) begin
     if (board_reset)

@@ -32,7 +32,8 @@ module IDDRX2F #(
     word = 4'b0;
   end
 
-  always @(D)
+  // an edge list, because a plain @(D) whose body never reads D is not an event in every simulator
+  always @(posedge D or negedge D)
     last_change = $realtime;
 
   // both ECLK edges sample; the word closes on the falling ECLK edge while SCLK is low

@@ -86,15 +86,24 @@ module link_rx_tb #(
   logic link_reset;
   logic core_reset;
 
-  reset_sync link_reset_sync (.clock(link_clock), .reset_in(!link_pll_lock || link_reset_request), .reset_out(link_reset));
-  reset_sync core_reset_sync (.clock(core_clock), .reset_in(!core_pll_lock || core_reset_request), .reset_out(core_reset));
+  // the reset inputs rise a step after time zero, as the board's supply would, so that every
+  // synchronizer sees the edge; a rise at time zero itself can pass before it is waited for
+  logic powered = 1'b0;
+
+  initial #1 powered = 1'b1;
+
+  reset_sync link_reset_sync (.clock(link_clock), .reset_in(powered && (!link_pll_lock || link_reset_request)),
+                              .reset_out(link_reset));
+  reset_sync core_reset_sync (.clock(core_clock), .reset_in(powered && (!core_pll_lock || core_reset_request)),
+                              .reset_out(core_reset));
 
   logic board_reset;
 
-  reset_sync board_reset_sync (.clock(core_clock), .reset_in(!core_pll_lock), .reset_out(board_reset));
+  reset_sync board_reset_sync (.clock(core_clock), .reset_in(powered && !core_pll_lock), .reset_out(board_reset));
 
-  // lane_timeout as written by the run, and its limit
+  // lane_timeout as written by the run, and its range
   localparam int TIMEOUT_SETTING = 160;
+  localparam int TIMEOUT_FLOOR = 88;
   localparam int TIMEOUT_LIMIT = 212;
 
   // register port, one access at a time
@@ -168,6 +177,25 @@ module link_rx_tb #(
   int          tap_low [LINKS];
   int          tap_high [LINKS];
   int          pending_mismatches [LINKS];
+  longint      event_total [LINKS][7];
+  int          lock_losses [LINKS];
+  int          score_drops [LINKS];
+  int          score_probes [LINKS];
+
+  // a counter read returns at least the events before the request and at most those before
+  // the answer, counted since the last link reset
+  task automatic read_counter(input int link, input int counter, output logic [31:0] value);
+    longint lower;
+    longint upper;
+    while (bus_busy)
+      @(negedge core_clock);
+    lower = event_total[link][counter];
+    register_access(1'b0, 1'b0, link, counter, 0, value);
+    upper = event_total[link][counter];
+    check(longint'(value) >= lower && longint'(value) <= upper,
+          $sformatf("link %0d: counter %0d reads %0d, %0d to %0d events since the link reset", link, counter,
+                    value, lower, upper));
+  endtask
 
   function automatic logic [31:0] entry_time(input int kind, input logic [55:0] payload);
     return (kind == KIND_MARKER) ? {payload[23:0], 8'h00} : payload[31:0];
@@ -438,10 +466,15 @@ module link_rx_tb #(
       // the counter store's pending counts against unbounded copies, so that a count that
       // outgrows its width between two visits of its row is caught
       int pending_copy [7];
+      int counted_errors;
       initial begin
         pending_mismatches[i] = 0;
-        for (int c = 0; c < 7; c++)
+        lock_losses[i] = 0;
+        counted_errors = 0;
+        for (int c = 0; c < 7; c++) begin
           pending_copy[c] = 0;
+          event_total[i][c] = 0;
+        end
       end
       always @(posedge link_clock) begin
         for (int c = 0; c < 7; c++) begin
@@ -455,7 +488,15 @@ module link_rx_tb #(
             pending_copy[c] = 0;
           if (link_reset === 1'b0)
             pending_copy[c] += int'(receiver.side.events[i][c]);
+          if (link_reset !== 1'b0)
+            event_total[i][c] = 0;
+          else
+            event_total[i][c] += longint'(receiver.side.events[i][c]);
         end
+        if (link_reset === 1'b0 && receiver.side.lane[i].rx.lock_lost === 1'b1)
+          lock_losses[i]++;
+        if (link_reset === 1'b0 && receiver.side.lane[i].rx.counted_error === 1'b1)
+          counted_errors++;
       end
 
       // consumer with random stalls; ready is high in the first cycle after a core reset
@@ -496,7 +537,7 @@ module link_rx_tb #(
       always @(read_counters_now) begin
         logic [31:0] value [7];
         for (int c = 0; c < 7; c++)
-          register_access(1'b0, 1'b0, i, c, 0, value[c]);
+          read_counter(i, c, value[c]);
         crc_errors[i] = value[0];
         code_errors[i] = value[1];
         order_errors[i] = value[2];
@@ -739,6 +780,52 @@ module link_rx_tb #(
         end
       endtask
 
+      // code errors between clean frames, outside the probe windows: C E E E E C takes the score
+      // to 32 and must drop the lock, E E C C E E peaks at 30 and must not. The lane is made
+      // live first, and the frames around the burst are clean.
+      task automatic score_probe(input bit drop);
+        int          losses_before;
+        int          errors_before;
+        logic [31:0] burst [];
+        int unsigned draw;
+        for (int k = 0; k < 200 && live[i] !== 1'b1; k++) begin
+          send_marker(FLAW_NONE);
+          roll(draw);
+          idle_pairs(10 + int'(draw % 8), 1'b0);
+        end
+        for (int f = 0; f < 4; f++)
+          send_single(FLAW_NONE);
+        while (link[i].driver.queued() != 0)
+          #(10000);
+        #(200000);
+        losses_before = lock_losses[i];
+        errors_before = counted_errors;
+        if (drop) begin
+          pending_event[i] = int'(LOSS_CODE_ERRORS);
+          flush_event();
+          burst = '{char_entry(1'b0, D16_2, 1'b0, 1'b0), code_error_entry(), code_error_entry(),
+                    code_error_entry(), code_error_entry(), char_entry(1'b1, K28_5, 1'b0, 1'b0),
+                    char_entry(1'b0, D16_2, 1'b0, 1'b0)};
+        end else begin
+          burst = '{code_error_entry(), code_error_entry(), char_entry(1'b1, K28_5, 1'b0, 1'b0),
+                    char_entry(1'b0, D16_2, 1'b0, 1'b0), code_error_entry(), code_error_entry(),
+                    char_entry(1'b1, K28_5, 1'b0, 1'b0), char_entry(1'b0, D16_2, 1'b0, 1'b0)};
+        end
+        foreach (burst[k])
+          link[i].driver.push(burst[k], -1);
+        for (int f = 0; f < 8; f++)
+          send_single(FLAW_NONE);
+        check(live[i] === 1'b1 || drop, $sformatf("link %0d: lane not live after the burst", i));
+        check(counted_errors - errors_before == 4,
+              $sformatf("link %0d: %0d errors counted in a burst of 4", i, counted_errors - errors_before));
+        check(lock_losses[i] - losses_before == int'(drop),
+              $sformatf("link %0d: %0d lock losses after %s", i, lock_losses[i] - losses_before,
+                        drop ? "C E E E E C" : "E E C C E E"));
+        score_probes[i]++;
+        if (drop)
+          score_drops[i]++;
+      endtask
+
       task automatic quiet(input realtime end_time);
         int unsigned draw;
         while ($realtime < end_time) begin
@@ -824,7 +911,23 @@ module link_rx_tb #(
           link[i].driver.push(cut_entry(150, 1'(i)), -1);
         end
 
+        traffic(start + 0.65e6 * run_us, 3000);
+
+        if (!wrap_run) begin
+          score_probe(1'b0);
+          score_probe(1'b0);
+          score_probe(1'b1);
+        end
+
         traffic(start + 0.75e6 * run_us, 3000);
+        traffic(start + real'(run_us - 80) * 1.0e6, 1000);
+
+        // a ramp stops well before the end, so that a relock at the end of the delay line has
+        // finished by then
+        if (wrap_run) begin
+          driver.phase_ps = driver.current_phase();
+          driver.drift_ps_per_us = 0.0;
+        end
         traffic(start + real'(run_us - 40) * 1.0e6, 1000);
         quiet(start + real'(run_us + 10) * 1.0e6);
       end
@@ -851,6 +954,8 @@ module link_rx_tb #(
       planted_code[i] = 0;
       planted_order[i] = 0;
       planted_cuts[i] = 0;
+      score_drops[i] = 0;
+      score_probes[i] = 0;
       probe_violations[i] = 0;
       newest_interval_worst[i] = 0;
       wraps[i] = 0;
@@ -884,6 +989,14 @@ module link_rx_tb #(
       #(200000);
       @(posedge link_clock);
       link_reset_request <= 1'b0;
+
+      // every counter read in the first sweeps after the reset counts only what came after it
+      @(negedge link_reset);
+      for (int i = 0; i < LINKS; i++)
+        for (int c = 0; c < 7; c++) begin
+          logic [31:0] value;
+          read_counter(i, c, value);
+        end
       #(2.0e6);
       timeout_kept("link reset");
 
@@ -901,15 +1014,19 @@ module link_rx_tb #(
     finish_run();
   end
 
-  // writes above the limit are clamped, zero becomes one, and the setting reaches the link side
+  // writes outside the range are clamped to it, and the setting reaches the link side
   task automatic timeout_settings();
     logic [31:0] value;
-    register_access(1'b1, 1'b1, 0, 0, 255, value);
-    register_access(1'b0, 1'b1, 0, 0, 0, value);
-    check(value == TIMEOUT_LIMIT, $sformatf("lane_timeout written 255 reads %0d", value));
-    register_access(1'b1, 1'b1, 0, 0, 0, value);
-    register_access(1'b0, 1'b1, 0, 0, 0, value);
-    check(value == 1, $sformatf("lane_timeout written 0 reads %0d", value));
+    int          written [8];
+    int          expected;
+    written = '{255, TIMEOUT_LIMIT + 1, TIMEOUT_LIMIT, TIMEOUT_FLOOR, TIMEOUT_FLOOR - 1, 50, 1, 0};
+    foreach (written[k]) begin
+      expected = (written[k] > TIMEOUT_LIMIT) ? TIMEOUT_LIMIT : (written[k] < TIMEOUT_FLOOR) ? TIMEOUT_FLOOR : written[k];
+      register_access(1'b1, 1'b1, 0, 0, written[k], value);
+      check(value == expected, $sformatf("lane_timeout write of %0d answers %0d", written[k], value));
+      register_access(1'b0, 1'b1, 0, 0, 0, value);
+      check(value == expected, $sformatf("lane_timeout written %0d reads %0d", written[k], value));
+    end
     register_access(1'b1, 1'b1, 0, 0, TIMEOUT_SETTING, value);
     register_access(1'b0, 1'b1, 0, 0, 0, value);
     check(value == TIMEOUT_SETTING, $sformatf("lane_timeout written %0d reads %0d", TIMEOUT_SETTING, value));
@@ -1001,14 +1118,17 @@ module link_rx_tb #(
       if (!reset_run) begin
         check(int'(crc_errors[i]) >= skipped_crc[i] && int'(crc_errors[i]) <= planted_crc[i],
               $sformatf("link %0d: %0d CRC errors counted, %0d to %0d expected", i, crc_errors[i], skipped_crc[i], planted_crc[i]));
-        check(int'(code_errors[i]) >= skipped_code[i] && int'(code_errors[i]) <= planted_code[i] + 16 * planted_cuts[i],
-              $sformatf("link %0d: %0d code errors counted, %0d to %0d expected", i, code_errors[i], skipped_code[i], planted_code[i] + 16 * planted_cuts[i]));
+        check(int'(code_errors[i]) >= skipped_code[i] + 4 * score_probes[i]
+              && int'(code_errors[i]) <= planted_code[i] + 16 * planted_cuts[i] + 4 * score_probes[i],
+              $sformatf("link %0d: %0d code errors counted, %0d to %0d expected", i, code_errors[i],
+                        skipped_code[i] + 4 * score_probes[i], planted_code[i] + 16 * planted_cuts[i] + 4 * score_probes[i]));
         check(int'(order_errors[i]) >= skipped_order[i] && int'(order_errors[i]) <= planted_order[i],
               $sformatf("link %0d: %0d order errors counted, %0d to %0d expected", i, order_errors[i], skipped_order[i], planted_order[i]));
         check(int'(losses[i]) == losses_checked[i],
               $sformatf("link %0d: %0d losses counted, %0d seen", i, losses[i], losses_checked[i]));
-        check(int'(relocks[i]) == planted_cuts[i] + exhaustions[i],
-              $sformatf("link %0d: %0d relocks counted, %0d cuts", i, relocks[i], planted_cuts[i]));
+        check(int'(relocks[i]) == planted_cuts[i] + exhaustions[i] + score_drops[i],
+              $sformatf("link %0d: %0d relocks counted, %0d cuts and %0d bursts", i, relocks[i], planted_cuts[i],
+                        score_drops[i]));
         check(int'(frames[i]) >= singles_checked[i] + markers_checked[i],
               $sformatf("link %0d: %0d frames counted", i, frames[i]));
         check(int'(drops[i]) == 0, $sformatf("link %0d: %0d drops", i, drops[i]));

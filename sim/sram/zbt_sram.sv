@@ -100,8 +100,11 @@ module zbt_sram #(
       command_valid[i] = 1'b0;
   end
 
-  // hold checks after the edge; address and write enable count only while selected
-  always @(ce_n) begin
+  // hold checks after the edge; address and write enable count only while selected. Each
+  // waits on an event control inside the process, because a sensitivity list whose signals
+  // the body never reads is not an event in every simulator.
+  always begin
+    @(ce_n);
     enable_changed = $realtime;
     if ($realtime - last_edge < HOLD) begin
       violation("chip enable hold");
@@ -109,7 +112,8 @@ module zbt_sram #(
     end
   end
 
-  always @(we_n or address) begin
+  always begin
+    @(we_n or address);
     command_changed = $realtime;
     if (command_valid[0] && $realtime - last_edge < HOLD) begin
       violation("address or write enable hold");
@@ -117,7 +121,8 @@ module zbt_sram #(
     end
   end
 
-  always @(data) begin
+  always begin
+    @(data);
     data_changed = $realtime;
     if (data_taken_now && $realtime - last_edge < HOLD)
       violation("write data hold");
