@@ -1,53 +1,61 @@
 -- Histogram read-modify-write pipeline of rtl/hist, cycle by cycle, at the
--- smallest colliding size: one SRAM port whose eight-slot schedule serves banks
+-- smallest colliding size: one SRAM port whose ten-cycle round serves banks
 -- 0 and 1 (the slots of banks 2 and 3 stay free), two bins per half in bank 0
 -- and one in bank 1, an in-flight table of two entries, a one-place increment
 -- queue per bank and counts that saturate at CMAX.
 --
 -- One sram cycle is one rule. The core, the host and the resets act between
 -- cycles in any order, so every crossing is a delay of any length and every
--- reset takes effect at once. Increments enter only in the cycle before their
--- bank's read slot, where the bank next looks at them. One readout read is in
--- flight at a time; it takes the first slot that no bank uses and is checked
--- where the device takes its address. A count of BAD stands for any value,
--- such as a word written from an undriven bus. A read that the device takes
--- before the data of an earlier write to the same word returns the old word.
+-- reset takes effect at once. An increment enters in the cycle before its
+-- bank's read slot or before the round's read or write decision, the only
+-- cycles that look at a queue head. One readout read is in flight at a time.
+-- It takes a read slot that no bank uses and is checked where the device
+-- takes its address. A count of BAD stands for any value, such as a word
+-- written from an undriven bus. A read that the device takes before the data
+-- of an earlier write to the same word returns the old word.
+--
+-- During a clear the RTL lets increments wait up to 63 rounds. Here the wait
+-- may end in any round, which covers every length of it.
 --
 -- Left out: the frame tags that the RTL compares as well, the start-up clear,
--- the readout data path to the core, and byte parity.
+-- the readout data path to the core, the readout scan's spare register and
+-- byte parity.
 
 const
   NBANK: 2;
-  NSLOT: 4;
   NBIN: 2;
   NBIN_USED1: 1;
   CMAX: 2;
   QDEPTH: 1;
   TDEPTH: 2;
 
+  -- round of hist_pkg: read slots 0 to 3, write slots 5 to 8, spares 4 and 9
+  ROUND: 10;
+  NSLOT: 4;
+  SPARE_FIRST: 4;
+  WRITE_PHASE: 5;
+  DECIDE_PHASE: 8;
+  SPARE_SECOND: 9;
+
   -- from a bank's decision: address taken by the device, data back at the
   -- bank, write data taken by the device
   RSAMPLE: 4;
-  RLAT: 8;
+  RLAT: 10;
   WLAND: 6;
 
   -- cycles an entry stays in the table after its write decision
-  HOLD: 4;
+  HOLD: 5;
 
-  -- swap state kept through resets and the open fence or clear sent again
-  FIX_RESEND: true;
-
-  -- planted faults, all false in the design
-  BUG_FORWARD_ANY_BIN: false;
-  BUG_READY_BEFORE_DRAIN: false;
-  BUG_CLEAR_DONE_EARLY: false;
+  -- planted faults, 0 in the design (see the Makefile)
+  FAULT: 0;
 
 type
   bank_t: 0..NBANK-1;
   bin_t: 0..NBIN-1;
   half_t: 0..1;
   count_t: 0..CMAX+1;
-  phase_t: 0..2*NSLOT-1;
+  phase_t: 0..ROUND-1;
+  round_t: 0..3;
   qidx_t: 0..QDEPTH-1;
   qcount_t: 0..QDEPTH;
   tidx_t: 0..TDEPTH-1;
@@ -81,6 +89,25 @@ type
   table_t: record
     count: tcount_t;
     entry: array [tidx_t] of entry_t;
+    -- the other entry held the same bin when the waiting one was taken
+    same_bin: boolean;
+  end;
+
+  -- write-back chosen in the cycle before the write slot
+  pick_t: record
+    valid: boolean;
+    index: tidx_t;
+    half: half_t;
+    bin: bin_t;
+    value: count_t;
+  end;
+
+  -- entry and forwarding chosen in the cycle before the read slot
+  look_t: record
+    valid: boolean;
+    index: tidx_t;
+    forward: boolean;
+    value: count_t;
   end;
 
   half_state_t: enum { IDLE, DRAIN, READY, CLEARING };
@@ -117,13 +144,23 @@ type
   bank_state_t: record
     table: table_t;
     half: array [half_t] of half_state_t;
+    -- the last fence taken; its frame number stands as the half it closed,
+    -- since a repeated fence never outlives the next swap
+    fence_seen: boolean;
+    fence_half: half_t;
     clear_addr: clear_t;
+    pick: pick_t;
+    look: look_t;
   end;
 
   control_t: enum { FREE, FENCING, READOUT_OPEN, CLEARING_OPEN };
 
 var
   phase: phase_t;
+  -- the round number only picks the owner of each spare, so it is kept only
+  -- while a bank clears and is any value when a clear starts
+  round: round_t;
+  group_write: boolean;
   queue: array [bank_t] of queue_t;
   command: array [bank_t] of command_t;
   request: request_t;
@@ -137,6 +174,10 @@ var
   fence_owed: boolean;
   clear_owed: boolean;
   invalid: array [half_t] of boolean;
+
+  -- resets and increments stop for good once this is set, so progress is
+  -- judged without their help
+  settled: boolean;
 
   -- ghost: increments sent to each bin of a checked half since it became current
   sent: array [half_t] of array [bank_t] of array [bin_t] of count_t;
@@ -160,6 +201,13 @@ begin
   return a + n;
 end;
 
+function hold_after_write(): hold_t;
+begin
+  if FAULT = 1 then return HOLD - 2; endif;
+  if FAULT = 2 then return HOLD - 1; endif;
+  return HOLD;
+end;
+
 procedure clear_read(var r: read_t);
 begin
   r.valid := false;
@@ -179,6 +227,23 @@ begin
   undefine w.value;
 end;
 
+procedure clear_pick(var p: pick_t);
+begin
+  p.valid := false;
+  undefine p.index;
+  undefine p.half;
+  undefine p.bin;
+  undefine p.value;
+end;
+
+procedure clear_look(var l: look_t);
+begin
+  l.valid := false;
+  undefine l.index;
+  undefine l.forward;
+  undefine l.value;
+end;
+
 procedure clear_request(var q: request_t);
 begin
   q.valid := false;
@@ -196,6 +261,13 @@ procedure flush_queue(var q: queue_t);
 begin
   q.count := 0;
   undefine q.item;
+end;
+
+procedure clear_table(var t: table_t);
+begin
+  t.count := 0;
+  undefine t.entry;
+  undefine t.same_bin;
 end;
 
 procedure pop_queue(var q: queue_t);
@@ -250,6 +322,35 @@ begin
     endif;
   endfor;
   return false;
+end;
+
+function bank_clearing(b: bank_t): boolean;
+begin
+  return bank[b].half[0] = CLEARING | bank[b].half[1] = CLEARING;
+end;
+
+function port_clearing(): boolean;
+begin
+  for b: bank_t do
+    if bank_clearing(b) then return true; endif;
+  endfor;
+  return false;
+end;
+
+function increment_waiting(): boolean;
+begin
+  for b: bank_t do
+    if queue[b].count > 0 then
+      if queue[b].item[0].kind = INCREMENT then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- in the round's decision a waiting clear may give way to waiting increments
+function wait_may_end(): boolean;
+begin
+  return phase = DECIDE_PHASE & port_clearing() & increment_waiting() & !request.valid;
 end;
 
 -- newest value of a bin: youngest table entry holding data, else the
@@ -342,6 +443,70 @@ begin
   return false;
 end;
 
+function pick_phase(b: bank_t): phase_t;
+begin
+  if FAULT = 4 then return b; endif;
+  return WRITE_PHASE - 1 + b;
+end;
+
+function spare_bank(p: phase_t; r: round_t): 0..3;
+begin
+  if p = SPARE_FIRST then return r; endif;
+  return (r + 2) % 4;
+end;
+
+-- write-back that the write slot would take: the oldest entry with data,
+-- and no entry behind a waiting one
+function live_pick(t: table_t): pick_t;
+var p: pick_t; stop: boolean;
+begin
+  clear_pick(p);
+  stop := false;
+  for i: tidx_t do
+    if !stop & i < t.count then
+      if t.entry[i].state = WAIT then
+        stop := true;
+      elsif t.entry[i].state = DATA then
+        stop := true;
+        p.valid := true;
+        p.index := i;
+        p.half := t.entry[i].half;
+        p.bin := t.entry[i].bin;
+        p.value := t.entry[i].value;
+      endif;
+    endif;
+  endfor;
+  return p;
+end;
+
+-- entry that returning data fills and its forwarding: the oldest waiting
+-- entry takes the other entry's count when it held the same bin at the time
+-- the waiting entry was taken and still holds data
+function live_look(t: table_t): look_t;
+var l: look_t; found: boolean;
+begin
+  clear_look(l);
+  found := false;
+  for i: tidx_t do
+    if !found & i < t.count then
+      if t.entry[i].state = WAIT then
+        found := true;
+        l.valid := true;
+        l.index := i;
+        if FAULT = 17 then l.index := 0; endif;
+        l.forward := false;
+        if FAULT != 3 & t.same_bin & t.count = 2 then
+          if t.entry[1 - i].state != WAIT then
+            l.forward := true;
+            l.value := t.entry[1 - i].value;
+          endif;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return l;
+end;
+
 procedure check_readout(r: read_t);
 begin
   if bank[r.bank].half[r.half] != READY then
@@ -352,41 +517,36 @@ begin
   endif;
 end;
 
--- read data back at the bank: the oldest waiting entry takes the youngest
--- older entry's value for the same bin in place of the SRAM data
+-- read data back at the bank, with the choice registered a cycle earlier
 procedure read_return(r: read_t);
-var found: boolean; base: count_t; i: tidx_t;
+var base: count_t; l: look_t;
 begin
   alias t: bank[r.bank].table do
+  alias k: bank[r.bank].look do
   if r.kind = RMW then
-    found := false;
-    for j: tidx_t do
-      if !found & j < t.count then
-        if t.entry[j].state = WAIT then
-          found := true;
-          i := j;
-        endif;
-      endif;
-    endfor;
-    if !found then error "read data with no waiting entry"; endif;
-    if t.entry[i].half != r.half | t.entry[i].bin != r.bin then
+    if phase != r.bank then error "read data outside the read slot"; endif;
+    l := live_look(t);
+    if !k.valid | !l.valid then error "read data with no waiting entry"; endif;
+    if k.index != l.index | k.forward != l.forward
+       | (k.forward & k.value != l.value) then
+      error "return entry chosen ahead differs from the read slot";
+    endif;
+    if t.entry[k.index].half != r.half | t.entry[k.index].bin != r.bin then
       error "read data returns out of order";
     endif;
-    base := r.value;
-    found := false;
-    for j := TDEPTH - 1 to 0 by -1 do
-      if !found & j < i then
-        if t.entry[j].half = r.half
-           & (t.entry[j].bin = r.bin | BUG_FORWARD_ANY_BIN) then
-          if t.entry[j].state = WAIT then error "older entry without data"; endif;
-          base := t.entry[j].value;
-          found := true;
-        endif;
-      endif;
-    endfor;
-    t.entry[i].value := bump(base);
-    t.entry[i].state := DATA;
+    if k.forward then base := k.value; else base := r.value; endif;
+    if !invalid[r.half] & base != newest(r.bank, r.half, r.bin) then
+      error "read returns a stale count";
+    endif;
+    if FAULT = 13 then
+      t.entry[k.index].value := base;
+    else
+      t.entry[k.index].value := bump(base);
+    endif;
+    t.entry[k.index].state := DATA;
+    undefine t.same_bin;
   endif;
+  endalias;
   endalias;
 end;
 
@@ -404,67 +564,86 @@ begin
   endfor;
 end;
 
-procedure sram_cycle();
+procedure sram_cycle(wait_over: boolean; start_round: round_t);
 var
   newread: read_t;
   newwrite: write_t;
   next_half: array [bank_t] of array [half_t] of half_state_t;
+  next_pick: array [bank_t] of pick_t;
+  next_look: array [bank_t] of look_t;
+  live: pick_t;
   h: half_t;
+  x: bin_t;
   used: boolean;
-  wrote: boolean;
+  read_round: boolean;
 begin
   clear_read(newread);
   clear_write(newwrite);
+
+  -- look-ahead choices from the registered table, taken at the next edge
+  for b: bank_t do
+    clear_pick(next_pick[b]);
+    clear_look(next_look[b]);
+    if phase = pick_phase(b) then
+      next_pick[b] := live_pick(bank[b].table);
+    endif;
+    if phase = (b + ROUND - 1) % ROUND then
+      next_look[b] := live_look(bank[b].table);
+    endif;
+  endfor;
 
   -- half state changes, from the registered state
   for b: bank_t do
     for hh: half_t do
       next_half[b][hh] := bank[b].half[hh];
       if bank[b].half[hh] = DRAIN
-         & (BUG_READY_BEFORE_DRAIN | !table_has_half(bank[b].table, hh)) then
+         & (FAULT = 5 | !table_has_half(bank[b].table, hh)) then
         next_half[b][hh] := READY;
       elsif bank[b].half[hh] = CLEARING & bank[b].clear_addr = bins_of(b)
-         & (BUG_CLEAR_DONE_EARLY | !bank_writing(b)) then
+         & (FAULT = 6 | !bank_writing(b)) then
         next_half[b][hh] := IDLE;
       endif;
     endfor;
     if command[b].valid then
       h := command[b].half;
-      if bank[b].half[h] = READY then
+      if bank[b].half[h] = READY & bank[b].fence_seen & bank[b].fence_half = h then
         if control != CLEARING_OPEN then error "clear before acknowledge"; endif;
+        if isundefined(round) then round := start_round; endif;
         next_half[b][h] := CLEARING;
         bank[b].clear_addr := 0;
       elsif bank[b].half[h] = DRAIN then
         error "clear arrives before readout";
-      elsif !FIX_RESEND then
-        error "clear arrives twice";
       endif;
       clear_command(command[b]);
     endif;
   endfor;
 
-  -- write slot: oldest entry with data at the start of the cycle, else the
-  -- next clear address
+  -- write slot: the registered write-back, else the next clear address
   for b: bank_t do
     alias t: bank[b].table do
-    if phase = NSLOT + b then
-      wrote := false;
-      for i: tidx_t do
-        if !wrote & i < t.count then
-          if t.entry[i].state = DATA then
-            wrote := true;
-            newwrite.valid := true;
-            newwrite.bank := b;
-            newwrite.half := t.entry[i].half;
-            newwrite.bin := t.entry[i].bin;
-            newwrite.value := t.entry[i].value;
-            t.entry[i].state := WRITTEN;
-            t.entry[i].hold := HOLD;
-          endif;
+    alias p: bank[b].pick do
+    if phase = WRITE_PHASE + b then
+      live := live_pick(t);
+      if p.valid != live.valid
+         | (p.valid & (p.index != live.index | p.value != live.value)) then
+        error "write-back chosen ahead differs from the write slot";
+      endif;
+      if p.valid then
+        newwrite.valid := true;
+        newwrite.bank := b;
+        newwrite.half := p.half;
+        newwrite.bin := p.bin;
+        newwrite.value := p.value;
+        if FAULT != 14 then
+          t.entry[p.index].state := WRITTEN;
+          t.entry[p.index].hold := hold_after_write();
         endif;
-      endfor;
-      start_clear_write(newwrite, b);
+      else
+        start_clear_write(newwrite, b);
+      endif;
+      clear_pick(p);
     endif;
+    endalias;
     endalias;
   endfor;
 
@@ -491,20 +670,34 @@ begin
       endif;
     endfor;
 
-    -- read slot: queue head, then a clear address
+    -- read slot: a fence always, an increment only in a reading round, a
+    -- clear address only in a writing round
     if phase = b then
+      clear_look(bank[b].look);
       used := false;
       if queue[b].count > 0 then
         h := queue[b].item[0].half;
-        if queue[b].item[0].kind = INCREMENT then
+        if queue[b].item[0].kind = FENCE then
+          -- a fence that this bank has taken comes again after a reset
+          if !bank[b].fence_seen | bank[b].fence_half != h | FAULT = 15 then
+            if bank[b].half[h] != IDLE then error "fence refused"; endif;
+            next_half[b][h] := DRAIN;
+            bank[b].fence_seen := true;
+            bank[b].fence_half := h;
+          endif;
+          pop_queue(queue[b]);
+        elsif !group_write then
           if bank[b].half[h] != IDLE then
             error "increment arrives behind the fence of its half";
           endif;
           if t.count = TDEPTH then
             error "increment waits for a table entry";
           endif;
+          x := queue[b].item[0].bin;
+          t.same_bin := t.count = 1 & t.entry[0].half = h
+                        & (t.entry[0].bin = x | FAULT = 7);
           t.entry[t.count].half := h;
-          t.entry[t.count].bin := queue[b].item[0].bin;
+          t.entry[t.count].bin := x;
           t.entry[t.count].state := WAIT;
           undefine t.entry[t.count].value;
           undefine t.entry[t.count].hold;
@@ -513,19 +706,20 @@ begin
           newread.kind := RMW;
           newread.bank := b;
           newread.half := h;
-          newread.bin := queue[b].item[0].bin;
+          newread.bin := x;
           used := true;
-          pop_queue(queue[b]);
-        else
-          if bank[b].half[h] = IDLE then
-            next_half[b][h] := DRAIN;
-          elsif !FIX_RESEND then
-            error "fence arrives twice";
-          endif;
           pop_queue(queue[b]);
         endif;
       endif;
-      if !used then
+      if !used & (group_write | FAULT = 8) then
+        start_clear_write(newwrite, b);
+      endif;
+    endif;
+
+    -- spares carry clear writes in a writing round, each to one bank in turn
+    if (phase = SPARE_FIRST | phase = SPARE_SECOND) & bank_clearing(b)
+       & (group_write | FAULT = 9) then
+      if spare_bank(phase, round) = b then
         start_clear_write(newwrite, b);
       endif;
     endif;
@@ -533,8 +727,8 @@ begin
     endalias;
   endfor;
 
-  -- a slot that no bank uses carries the readout read
-  if !newread.valid & !newwrite.valid & request.valid then
+  -- a read slot of a reading round that no bank uses carries the readout read
+  if phase < NSLOT & !group_write & !newread.valid & !newwrite.valid & request.valid then
     if bank[request.bank].half[1 - current] != READY then
       error "readout read of a half that is not ready";
     endif;
@@ -546,8 +740,27 @@ begin
     clear_request(request);
   endif;
 
+  -- every turn of the data bus has an idle cycle
+  if newread.valid & newwrite.valid then error "two accesses in one slot"; endif;
+  if newread.valid & wpipe[1].valid then error "read right after a write"; endif;
+  if newwrite.valid & rpipe[1].valid then error "write right after a read"; endif;
+
+  -- the next round reads when an increment or a readout read waits, except
+  -- that waiting increments leave a clear alone until their wait runs out
+  if phase = DECIDE_PHASE then
+    read_round := (request.valid & FAULT != 10)
+                  | (increment_waiting() & (!port_clearing() | wait_over));
+    group_write := !read_round;
+  endif;
+
   for b: bank_t do
     bank[b].half := next_half[b];
+    if phase = pick_phase(b) then
+      bank[b].pick := next_pick[b];
+    endif;
+    if next_look[b].valid then
+      bank[b].look := next_look[b];
+    endif;
   endfor;
 
   -- next clock edge: shift the read pipeline and sample the address that
@@ -557,13 +770,22 @@ begin
   endfor;
   rpipe[1] := newread;
   if rpipe[RSAMPLE].valid then
-    rpipe[RSAMPLE].value := sram[rpipe[RSAMPLE].half][rpipe[RSAMPLE].bank][rpipe[RSAMPLE].bin];
+    alias r: rpipe[RSAMPLE] do
+    for a := 3 to WLAND - 1 do
+      if wpipe[a].valid then
+        if wpipe[a].bank = r.bank & wpipe[a].half = r.half & wpipe[a].bin = r.bin then
+          error "read taken while the data of a write to its word is on its way";
+        endif;
+      endif;
+    endfor;
+    r.value := sram[r.half][r.bank][r.bin];
     -- readout data is checked where the device takes the address, and
     -- nothing after that depends on it
-    if rpipe[RSAMPLE].kind = READOUT then
-      check_readout(rpipe[RSAMPLE]);
-      clear_read(rpipe[RSAMPLE]);
+    if r.kind = READOUT then
+      check_readout(r);
+      clear_read(r);
     endif;
+    endalias;
   endif;
 
   if wpipe[WLAND - 1].valid then
@@ -574,7 +796,13 @@ begin
   endfor;
   wpipe[1] := newwrite;
 
-  if phase = 2 * NSLOT - 1 then phase := 0; else phase := phase + 1; endif;
+  if phase = ROUND - 1 then
+    phase := 0;
+    if !isundefined(round) then round := (round + 1) % 4; endif;
+  else
+    phase := phase + 1;
+  endif;
+  if !port_clearing() then undefine round; endif;
 end;
 
 -- the values of a half that is no longer checked become BAD, so states that
@@ -595,6 +823,15 @@ begin
         endif;
       endif;
     endfor;
+    if bank[b].pick.valid then
+      if bank[b].pick.half = h then bank[b].pick.value := CMAX + 1; endif;
+    endif;
+    if bank[b].look.valid then
+      if bank[b].look.forward
+         & bank[b].table.entry[bank[b].look.index].half = h then
+        bank[b].look.value := CMAX + 1;
+      endif;
+    endif;
   endfor;
   for a: rage_t do
     if rpipe[a].valid then
@@ -624,7 +861,7 @@ end;
 
 procedure resend_open_token();
 begin
-  if FIX_RESEND then
+  if FAULT != 11 then
     if control = FENCING then fence_owed := true; endif;
     if control = CLEARING_OPEN then clear_owed := true; endif;
   endif;
@@ -633,13 +870,18 @@ end;
 startstate
 begin
   phase := 0;
+  undefine round;
+  group_write := false;
   for b: bank_t do
     flush_queue(queue[b]);
     clear_command(command[b]);
-    bank[b].table.count := 0;
-    undefine bank[b].table.entry;
+    clear_table(bank[b].table);
     for h: half_t do bank[b].half[h] := IDLE; endfor;
+    bank[b].fence_seen := false;
+    undefine bank[b].fence_half;
     bank[b].clear_addr := 0;
+    clear_pick(bank[b].pick);
+    clear_look(bank[b].look);
   endfor;
   clear_request(request);
   for a: rage_t do clear_read(rpipe[a]); endfor;
@@ -657,20 +899,33 @@ begin
   control := FREE;
   fence_owed := false;
   clear_owed := false;
+  settled := false;
 end;
 
-rule "sram clock"
-  true
-==>
+function clear_may_start(): boolean;
 begin
-  sram_cycle();
+  if !isundefined(round) then return false; endif;
+  for b: bank_t do
+    if command[b].valid then return true; endif;
+  endfor;
+  return false;
 end;
+
+ruleset wait_over: boolean; start_round: round_t do
+  rule "sram clock"
+    (!wait_over | wait_may_end()) & (start_round = 0 | clear_may_start())
+  ==>
+  begin
+    sram_cycle(wait_over, start_round);
+  end;
+endruleset;
 
 -- estimator and frame controller in the core domain
 
 ruleset b: bank_t; x: bin_t do
   rule "increment"
-    phase = b & x < bins_of(b) & !fence_owed & queue[b].count < QDEPTH
+    !settled & (phase = b | phase = DECIDE_PHASE) & x < bins_of(b) & !fence_owed
+    & queue[b].count < QDEPTH
   ==>
   begin
     push_queue(queue[b], INCREMENT, current, x);
@@ -697,11 +952,13 @@ begin
 end;
 
 rule "fence to every bank"
-  fence_owed & queues_have_room()
+  fence_owed & queues_have_room() & (phase < NBANK | phase = DECIDE_PHASE)
 ==>
 begin
   for b: bank_t do
-    push_queue(queue[b], FENCE, 1 - current, 0);
+    if FAULT != 12 | b = 0 then
+      push_queue(queue[b], FENCE, 1 - current, 0);
+    endif;
   endfor;
   fence_owed := false;
 end;
@@ -733,6 +990,11 @@ begin
   control := FREE;
 end;
 
+-- The sram side looks at a queue head only in its bank's read slot and in
+-- the round's decision, and at a readout request only there and in the read
+-- slots. Fences and requests therefore arrive only in the cycle before one
+-- of these, which leaves out no order of events.
+
 -- host
 
 -- one readout read at a time: the reads do not change the state, so each can
@@ -740,6 +1002,7 @@ end;
 ruleset b: bank_t; x: bin_t do
   rule "host reads a bin"
     x < bins_of(b) & control = READOUT_OPEN & !readout_busy()
+    & (phase < NSLOT | phase = DECIDE_PHASE)
   ==>
   begin
     request.valid := true;
@@ -759,38 +1022,52 @@ end;
 
 -- resets
 
+rule "resets and increments stop"
+  !settled & phase = 0
+==>
+begin
+  settled := true;
+end;
+
 rule "sram reset"
-  true
+  !settled
 ==>
 begin
   for b: bank_t do
     flush_queue(queue[b]);
     clear_command(command[b]);
-    bank[b].table.count := 0;
-    undefine bank[b].table.entry;
+    clear_table(bank[b].table);
     bank[b].clear_addr := 0;
+    clear_pick(bank[b].pick);
+    clear_look(bank[b].look);
   endfor;
   clear_request(request);
   for a: rage_t do clear_read(rpipe[a]); endfor;
 
-  -- a write whose address may have reached the device lands as BAD
-  for a: wage_t do
-    if wpipe[a].valid then
-      if a = 1 then
-        clear_write(wpipe[a]);
-      else
-        wpipe[a].value := CMAX + 1;
-      endif;
-    endif;
+  -- The reset stands for its first cycle, in which no decision is taken.
+  -- The oldest write lands, the two whose address has reached the device
+  -- but whose data is held off land as BAD, and the two younger ones never
+  -- leave the port.
+  if wpipe[WLAND - 1].valid then
+    sram[wpipe[WLAND - 1].half][wpipe[WLAND - 1].bank][wpipe[WLAND - 1].bin] := wpipe[WLAND - 1].value;
+  endif;
+  for a := WLAND - 1 to 2 by -1 do
+    wpipe[a] := wpipe[a - 1];
+    if wpipe[a].valid then wpipe[a].value := CMAX + 1; endif;
   endfor;
+  clear_write(wpipe[1]);
+  clear_write(wpipe[2]);
+  clear_write(wpipe[3]);
 
   phase := 0;
+  if port_clearing() then round := 0; else undefine round; endif;
+  group_write := false;
   flag_frames();
   resend_open_token();
 end;
 
 rule "core reset"
-  true
+  !settled
 ==>
 begin
   for b: bank_t do
@@ -803,7 +1080,7 @@ begin
 end;
 
 rule "eth reset"
-  true
+  !settled
 ==>
 begin
   clear_request(request);
@@ -813,15 +1090,24 @@ begin
   endif;
 end;
 
--- ownership and data: the newest value of a bin plus the increments still
--- queued or waiting for data equals the increments sent, for every half
--- that is checked and not yet acknowledged
-invariant "every bin has one current value"
+-- data: the newest value of a bin plus the increments still queued or
+-- waiting for data equals the increments sent, for every half that is
+-- checked and not yet acknowledged
+invariant "every increment lands exactly once"
   forall h: half_t do forall b: bank_t do forall x: bin_t do
     invalid[h] | x >= bins_of(b)
     | (h != current & (control = CLEARING_OPEN | control = FREE))
     | add_sat(newest(b, h, x), pending(b, h, x)) = sent[h][b][x]
   endforall endforall endforall;
+
+-- ownership: a bin has at most one computed count that is not yet written
+invariant "one owner per bin"
+  forall b: bank_t do
+    bank[b].table.count < 2
+    | bank[b].table.entry[0].state != DATA | bank[b].table.entry[1].state != DATA
+    | bank[b].table.entry[0].half != bank[b].table.entry[1].half
+    | bank[b].table.entry[0].bin != bank[b].table.entry[1].bin
+  endforall;
 
 -- order: the fence and the clear of the old half each reach every bank,
 -- either queued, owed by the core or already taken
@@ -847,9 +1133,13 @@ invariant "the current half is never fenced"
     bank[b].half[current] = IDLE
   endforall;
 
--- from every state frames can keep advancing: a closed half comes up for
--- readout again, which needs a fence to pass, a drain, a clear and a swap
-liveness "frames advance" control = READOUT_OPEN;
+-- deadlock: once resets and increments stop, frames keep advancing (a closed half comes up
+-- for readout again, which needs a fence to pass, a drain, a clear and a
+-- swap) and every increment is taken and written back
+liveness "frames advance" settled & control = READOUT_OPEN;
+
+liveness "tables drain"
+  settled & forall b: bank_t do queue[b].count = 0 & bank[b].table.count = 0 endforall;
 
 cover "back-to-back increments on one bin"
   exists b: bank_t do
@@ -859,10 +1149,21 @@ cover "back-to-back increments on one bin"
   endexists;
 
 cover "a read returns stale data and is forwarded"
-  rpipe[RLAT].valid & rpipe[RLAT].kind = RMW & rpipe[RLAT].bank = 0
-  & bank[0].table.count = 2 & bank[0].table.entry[0].state = WRITTEN
-  & bank[0].table.entry[0].bin = rpipe[RLAT].bin & bank[0].table.entry[0].half = rpipe[RLAT].half
-  & !invalid[rpipe[RLAT].half] & rpipe[RLAT].value != bank[0].table.entry[0].value;
+  rpipe[RLAT].valid & rpipe[RLAT].kind = RMW & bank[rpipe[RLAT].bank].look.valid
+  & bank[rpipe[RLAT].bank].look.forward & !invalid[rpipe[RLAT].half]
+  & rpipe[RLAT].value != bank[rpipe[RLAT].bank].look.value;
+
+cover "a clear write in a spare"
+  wpipe[1].valid & wpipe[1].value = 0 & (phase = 0 | phase = SPARE_FIRST + 1);
+
+cover "a clear write in a read slot"
+  wpipe[1].valid & wpipe[1].value = 0 & phase >= 1 & phase <= NSLOT;
+
+cover "a readout read in the slot of a free bank"
+  rpipe[1].valid & rpipe[1].kind = READOUT & (phase = 3 | phase = 4);
+
+cover "an increment waits for a writing round"
+  group_write & increment_waiting() & phase = DECIDE_PHASE;
 
 cover "saturated count read out"
   exists b: bank_t do exists x: bin_t do
