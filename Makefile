@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
         synth pack pnr top-test model stats-long clean
 
 # the CI subset, run by .ci/run
-test: docs pins refmodel-test model-test stats-short unit-tests tools-test mutations pack
+test: docs pins refmodel-test model-test stats-short unit-tests top-test tools-test mutations pack
 	@echo "test: every check passed"
 
 docs:
