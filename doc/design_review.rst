@@ -26,7 +26,7 @@ row's status is *open* until that test exists and passes.
        watermark is the head's key, else the last passed key. Order is total on
        ``(time, module)``.
      - ``formal/murphi/merge.m``; top-level test ``negative_offsets``
-     - open: model clean, top-level test not passing yet
+     - closed: model clean, top-level test passes (``runs/2026-12-21-top-testbench.md``)
    * - R2
      - Rejoin: a node has popped lane 1's single at 1,000 while the root emits 990, and
        lane 0 rejoins with 995. A lane with 3.5 us latency relocks and every head is
@@ -36,7 +36,9 @@ row's status is *open* until that test exists and passes.
        older than the tree front are dropped and counted as late. The rejoin completes
        when its watermark passes the front.
      - ``formal/murphi/merge.m``; top-level test ``relock_slowest_lane``
-     - open: model clean, top-level test not passing yet
+     - open: top-level test passes (``runs/2026-12-21-top-testbench.md``); the merge
+       model of the rejoin rule at the root finds three faults in the RTL, fixes not yet
+       landed
    * - R3
      - 64 M/s with 4 M true pairs/s, tau 4 ns: the estimator counts true pairs inside
        the delayed interval and is 12% high.
@@ -44,14 +46,16 @@ row's status is *open* until that test exists and passes.
      - Count only a delayed interval with exactly one single, accepted. Count openers
        and openers with an empty delayed interval. Estimate is count x ratio.
      - ``tests/stats`` randoms checks (uncorrelated and mixed, tau 1 and 4 ns)
-     - met on the reference model (long statistical run); RTL comparison open
+     - closed: met on the reference model; the RTL matches the model's counts in every
+       top-level case (``runs/2026-12-21-top-testbench.md``)
    * - R4
      - tau = 128 units: the live window admits same-tick singles, the delayed interval
        ``(t_a, t_a + tau]`` does not, 0.39% low.
      - serious
      - Both paths use the ``(time, module)`` order and the same closed upper bound.
      - ``tests/stats`` randoms checks at tau 1 and 4 ns; ``tests/model`` window cases
-     - met on the reference model (long statistical run and directed model tests); RTL comparison open
+     - closed: met on the reference model; the RTL matches the model's counts in every
+       top-level case (``runs/2026-12-21-top-testbench.md``)
    * - R5
      - An increment of an opener at B - 2 ns reaches its bank about 5 us after the
        boundary while the old half is being read and cleared. A short frame, a dropped
@@ -63,21 +67,25 @@ row's status is *open* until that test exists and passes.
        frame is extended and flagged. Frames overlapping a reset are flagged.
      - ``formal/murphi/histogram.m``; top-level tests ``short_frames``,
        ``dropped_datagram``, ``reset_during_readout``
-     - open: model clean and histogram unit test passes, top-level tests not passing yet
+     - closed: histogram unit test and the three top-level tests pass
+       (``runs/2026-12-21-top-testbench.md``); the histogram model does not yet follow
+       the ten-cycle schedule
    * - R6
      - A 1 s outage as one 32-bit interval wraps to 60.5 ms and is booked to the rejoin
        frame.
      - serious
      - Dead time per module per frame in coarse ticks, split at every boundary.
      - top-level test ``outage_across_frames``; ``tests/model`` dead-time case
-     - open: directed model test passes, top-level test not passing yet
+     - closed: directed model test and top-level test pass
+       (``runs/2026-12-21-top-testbench.md``)
    * - R7
      - Bins keyed by the opener's block mix the lines of response ``(0:3, 8:40)`` and
        ``(8:3, 0:40)``.
      - serious
      - The bin orders blocks by the pair's first module.
      - ``tests/stats`` hot-block check; top-level test ``hot_block``
-     - met on the reference model (hot-block run); top-level test open
+     - closed: hot-block run and top-level test pass
+       (``runs/2026-12-21-top-testbench.md``)
    * - R8
      - A module whose singles are all outside the energy window advances its watermark
        only on markers, so the merge holds every lane for about 110 us.
@@ -85,7 +93,7 @@ row's status is *open* until that test exists and passes.
      - A dropped single leaves a time token. The timeout is measured at the receiver
        on validated frames.
      - top-level test ``closed_energy_window``
-     - open
+     - closed: top-level test passes (``runs/2026-12-21-top-testbench.md``)
    * - R9
      - After a 100 ms outage of every link, or a core reset, stale merge times make
        every head look older, and 34 ms of data are dropped.
@@ -93,7 +101,8 @@ row's status is *open* until that test exists and passes.
      - Valid bits on stored times. The front is unset after a core reset or with no
        lane live, and the first lane to join seeds it.
      - ``formal/murphi/merge.m``; top-level test ``full_outage``
-     - open: model clean, top-level test not passing yet
+     - open: top-level test passes (``runs/2026-12-21-top-testbench.md``); the merge
+       model finds three faults in the RTL, fixes not yet landed
    * - R10
      - SRAM A pins in bank 4 lie about 110 tiles from its bank-6 pins.
      - moderate
@@ -114,13 +123,14 @@ row's status is *open* until that test exists and passes.
        boundary. Offsets change only with the lane out of the merge or acquisition
        stopped.
      - top-level test ``register_write_mid_frame``
-     - open
+     - closed: top-level test passes (``runs/2026-12-21-top-testbench.md``)
    * - R13
      - lane_timeout at 2 us plus 0.17 us of detection excludes the lane at 2.17 us.
      - moderate
-     - Limit 1.8 us, measured at the receiver.
+     - Limit 212 link cycles (1.696 us), measured at the receiver from the CRC verdict.
      - top-level test ``timeout_at_limit``
-     - open
+     - closed: limit now 212 cycles (1.696 us); top-level test excludes the lane 1.909
+       to 1.914 us after its last frame (``runs/2026-12-21-top-testbench.md``)
    * - R14
      - 512 entries of 56 bits do not fit one EBR.
      - moderate
@@ -144,7 +154,7 @@ row's status is *open* until that test exists and passes.
      - Lag is measured against the newest time received on any lane ahead of the
        FIFOs, with a limit of at most 12 us derived from the 20 us latency budget.
      - top-level test ``late_lane``
-     - open: merge RTL measures lag ahead of the FIFOs, top-level test not passing yet
+     - closed: top-level test passes (``runs/2026-12-21-top-testbench.md``)
    * - R17
      - An sram reset flushes a parity fence still in a FIFO, the bank never reads its
        half, and frames stop for good.
@@ -152,7 +162,8 @@ row's status is *open* until that test exists and passes.
      - The swap state survives core and sram resets, the pending fence is sent again
        to every bank, an interrupted clear restarts, and banks ignore a repeated fence.
      - ``formal/murphi/histogram.m``; top-level test ``sram_reset_at_fence``
-     - open: model shows the unfixed variant fails and the fix passes, histogram unit test passes, top-level test not passing yet
+     - closed: model (older schedule), histogram unit test and top-level test pass
+       (``runs/2026-12-21-top-testbench.md``)
    * - R18
      - A marker sent with the present time while older singles are still queued in the
        concentrator lets the merge release their partners first.
@@ -160,7 +171,8 @@ row's status is *open* until that test exists and passes.
      - A marker is a lower bound on every later frame of its link. The receiver drops
        and counts any frame older than the newest time on its link.
      - link receiver unit test; top-level test ``marker_order``
-     - open: link receiver unit test passes, top-level test not passing yet
+     - closed: link receiver unit test and top-level test pass
+       (``runs/2026-12-21-top-testbench.md``)
    * - R19
      - Read data captured on the shifted clock and used on the sram clock is a 36-bit
        crossing that no tool times.
@@ -168,7 +180,8 @@ row's status is *open* until that test exists and passes.
      - Capture on the sram clock. The shifted output drives only the SRAM clock pins
        and enters the SRAM budget.
      - SRAM interface budget; crossing list
-     - open: capture is on the sram clock in sram_pins, SRAM budget not yet made
+     - open: capture is on the sram clock and the SRAM budget is written in the
+       specification; the crossing list is not yet made
    * - R20
      - When a swap must wait, one lane's single at B + 0.1 us gets the old energy
        window and another's at the same time the new one.
@@ -177,7 +190,8 @@ row's status is *open* until that test exists and passes.
        conditioning inputs until it commits or postpones the boundary, and broadcasts
        one boundary time.
      - frame controller unit test; top-level test ``swap_wait``
-     - open: frame controller unit test passes, top-level test not passing yet
+     - closed: frame controller unit test and top-level test pass
+       (``runs/2026-12-21-top-testbench.md``)
    * - R21
      - The shared phase engine sees only counts per visit. Characters C E E then E E C
        raise the error score to 32 and drop lock, while E E C then C E E peak at 30,
@@ -186,7 +200,7 @@ row's status is *open* until that test exists and passes.
      - Keep the error score in each link, updated per character, and pass the engine a
        flag when it reaches 32.
      - link receiver unit test
-     - open
+     - closed: link receiver unit test (both character orders)
    * - R22
      - A stream in which every fourth character is a control character cuts a frame
        every 10 cycles, so 8 CRC errors fall within the 74-cycle fold interval of the
@@ -206,14 +220,15 @@ row's status is *open* until that test exists and passes.
      - Clear in the first scan after the reset, with words not yet cleared reading
        zero.
      - link receiver unit test
-     - open
+     - closed: the 16-row store clears in the first sweep after any reset; link receiver
+       unit test checks every read against the events since the reset
    * - R24
      - ``lane_timeout`` = 50 cycles (400 ns) is accepted, and a healthy link's 600 ns
        gap before its marker then times the lane out.
      - minor
      - Clamp writes to 88 to 212 cycles.
      - link receiver unit test
-     - open
+     - closed: link receiver unit test (writes below 88 and above 212)
    * - R25
      - The list-mode receiver waits on an empty lane of epoch e while eight resets pass
        without prompts, so the next packets carry epoch e again and are taken out of
@@ -277,7 +292,7 @@ row's status is *open* until that test exists and passes.
      - One idle cycle at each turnaround, leaving 80 M increments/s for both devices
        against the 70 M/s required.
      - histogram unit test with the SRAM model's bus check; SRAM budget
-     - open
+     - closed: histogram unit test checks an idle cycle at every turnaround at the pins
    * - R32
      - A sending scanner's first marker arrives 11 to 75 us after the board reset, long
        before the host's first UDP write, so settings written before the first item
@@ -286,4 +301,5 @@ row's status is *open* until that test exists and passes.
      - Load the settings in force at once while acquisition is stopped, start the
        first frame when ``acquire`` is set, and document the reset values.
      - frame controller unit test; top-level cases
-     - open
+     - closed: frame controller unit test; every top-level case writes its settings
+       before acquire

@@ -396,8 +396,9 @@ postpones it to a later ``gate_stamp``. Once armed, an item older than ``boundar
 uses the ``older`` settings and the half ``parity_before``; every other item uses
 ``newer`` and the other half. Every unit therefore splits frames at the same data
 time, whatever its pipeline depth. The shadowed settings are ``tau``, ``delay``,
-``nfov``, ``e_low`` and ``e_high``. Those written before the first item after the board
-reset are the ``older`` settings of frame 0.
+``nfov``, ``e_low`` and ``e_high``. While ``acquire`` is low a write sets ``older`` and
+``newer`` at once, so the settings written before acquisition starts are the ``older``
+settings of frame 0.
 
 Register bus
 ------------

@@ -127,12 +127,14 @@ Histogram increments. With ``n = 64 M/s x tau`` singles expected in a window, ab
 ``64 M / (1 + n)`` openers arrive per second, a fraction ``e^-n`` of them have an empty
 window and ``n e^-n`` of the delayed intervals hold one single, of which 7 in 16 are
 accepted at ``nfov = 3``. At ``tau = 4 ns`` (``n = 0.256``) that is about 3.4 M
-increments/s before the clear condition, against 70 M/s that the two SRAMs serve at
-70% efficiency, a margin above 20.
+increments/s before the clear condition, against the 80 M/s that the two SRAMs serve, a
+margin above 20.
 
 SRAM bandwidth. An SRAM runs at 100 MHz with one access per cycle and two accesses per
-increment, 50 M increments/s per device, 35 M/s at the required 70% efficiency and
-70 M/s for both.
+increment. A round of ten cycles holds eight accesses and the two idle cycles that keep
+reads and writes apart on the data bus (see *Histogram banks*), so a device serves 40 M
+increments/s, an efficiency of 80%. The two devices serve 80 M/s against the 70 M/s
+that the required 70% efficiency gives, a margin of 1.14.
 
 SRAM capacity. 88 pairs (``NFOV_MAX = 5``) x 4,096 block pairs x 2 halves / 2 devices is
 360,448 words per 512K x 36 device. The 19-bit device address covers 128 pair indices,
@@ -140,7 +142,8 @@ so ``nfov`` up to 7 fits.
 
 Readout. A half holds 229,376 bins at ``nfov = 3`` (917 KB) and 360,448 bins at
 ``nfov = 5`` (1.44 MB). At 110 MB/s of payload that takes 8.4 ms and 13.1 ms. The clear
-pass writes one word per SRAM cycle in each device, 1.8 ms for 180,224 words. The
+pass writes one word per SRAM cycle in each device while no increment waits, 1.8 ms
+for 180,224 words. The
 shortest frame that never waits is therefore 20 ms at ``nfov = 5`` with 5 ms of host
 latency allowed.
 
@@ -192,7 +195,8 @@ which 69 ns were on the link side before the receiver's compare was moved to the
 verdict). The register is therefore limited to 212 link cycles (1.696 us), so that the
 longest setting gives 1.696 + 0.061 + 0.170 = 1.93 us, 70 ns below the limit. A healthy
 link never goes more than 692 ns without a valid frame, so the default of 188 cycles
-(1.504 us) never fires on a healthy link.
+(1.504 us) never fires on a healthy link. A setting below 88 cycles (704 ns) could time
+out a healthy link, so writes below it are stored as 88.
 
 Randoms estimator
 -----------------
@@ -236,16 +240,24 @@ side run on the 125 MHz link clock.
 
 The phase engine visits one link per cycle, so each link is seen every 8 cycles. It
 keeps each link's acquisition and tracking state in distributed RAM, looks at what the
-link reports (tap, delay line busy, probe window state, and the characters, errors and
-aligned commas counted since its last visit), and sends back one order: load the delay
-line, move it, lock, drop lock, set the next probe direction or arm a wrap. Acquisition
-scans every fourth tap from 0 up, dwelling 16 characters at each, takes the centre of
-the longest clean run and locks after 32 clean characters with an aligned comma. The
-probe windows are run by the link itself, because they must start on the last
-character of a code-clean marker: the tap is moved 3 taps out and back inside the 8
-idle characters that follow every marker, and the engine takes the window's verdict on
-its next visit. Each error outside a window adds 8 to a score and each clean character
-takes 1 off, and a score of 32 drops lock (loss cause 3).
+link reports (tap, delay line busy, probe window state, error score full, the characters
+counted since its last visit and whether an error or an aligned comma came meanwhile),
+and sends back one order: load the delay line, move it, lock, drop lock, set the next
+probe direction or arm a wrap. Acquisition scans every fourth tap from 0 up, dwelling 16
+characters at each, takes the centre of the longest clean run and locks after 32 clean
+characters with an aligned comma. The probe windows are run by the link itself, because
+they must start on the last character of a code-clean marker: the tap is moved 3 taps
+out and back inside the 8 idle characters that follow every marker, and the engine takes
+the window's verdict on its next visit.
+
+Each link keeps its own error score, updated per character outside the probe windows.
+An error adds 8 and a clean character takes 1 off (down to 0). At 32 the score stops
+and flags the engine, which drops lock on its next visit (loss cause 3). The score
+cannot be kept in the engine, because the counts of a visit lose the order of the
+characters: C E E followed by E E C reaches 32, while E E C followed by C E E peaks at
+30, and both give the engine three characters with two errors per visit. The link
+testbench sends both bursts between clean frames and checks that only the first drops
+lock.
 
 After lock the receiver forwards nothing until the first valid time marker, which marks
 the lane's rejoin point, and valid singles before it are counted as unjoined drops. A
@@ -282,14 +294,19 @@ others             1      1, since each comes at most once a frame (18 cycles)
 The events are registered in the receiver, so each is counted a cycle after it happens.
 A register read waits for the sweep to reach the counter's row and returns the sum that
 is written back, which counts every event up to three cycles before the answer. The
-first sweep after a link reset writes zeros plus the waiting counts. The testbench keeps
-an unbounded copy of every waiting count and fails on any difference.
+first sweep after a link reset writes zeros plus the waiting counts, and a read answered
+in that sweep takes the same sum, so a word not yet cleared reads as zero plus its
+waiting counts. A reset of any length therefore clears the whole store, including the
+reset of about 60 link cycles that the reset register raises. The testbench keeps an
+unbounded copy of every waiting count and fails on any difference, and it checks every
+counter read, including reads issued as soon as a link reset ends, against the events
+seen since that reset.
 
 ``lane_timeout`` is held in the core domain, cleared only by the board reset, and sent
-to both link domains continuously. A write above the limit is stored as the limit and a
-write of zero as 1. A link-domain reset therefore keeps the setting. It drops lock on
-its eight links, clears their counters and FIFO high-water marks, and the core side of
-each lane FIFO inserts a loss item (cause 1).
+to both link domains continuously. A write is clamped to 88 to 212 cycles (see *Sizes
+and margins*). A link-domain reset keeps the setting. It drops lock on its eight links,
+clears their counters and FIFO high-water marks, and the core side of each lane FIFO
+inserts a loss item (cause 1).
 
 Each link also keeps its lane FIFO high-water mark, the highest write-side level since
 the register was last read. A read restarts it at the current level.
@@ -310,21 +327,24 @@ then discards.
 
 Eight receivers with their engine, counter store and register bridge, as on one side,
 were placed and routed out of context on seeds 1 to 4 (``make -C sim/link ooc``). The
-figures are nextpnr's TRELLIS_COMB count after packing (it includes the 57 distributed
+figures are nextpnr's TRELLIS_COMB count after packing (it includes the 55 distributed
 RAM write cells) and its Fmax on the link clock, against a budget of 5,600 (700 per
-link) and 167 MHz. Neither is met yet.
+link) and 167 MHz. The clock is met on all four seeds, and the area is not.
 
 ==============================  ========  ========  ===============================
 Version                         LUT4      EBR       Fmax, seeds 1 to 4 (MHz)
 ==============================  ========  ========  ===============================
 one engine per side (before)    7,762     8         148.8, 149.5, 139.8, 152.5
 counters in rows of four        7,065     8         159.0, 157.5, 157.7, 158.9
+error score in each link        7,130     8         168.1, 172.9, 174.9, 174.1
 ==============================  ========  ========  ===============================
 
-The core-clock side of the lane FIFOs closes at 169 to 178 MHz against 120 MHz. The
-remaining link-clock paths are the mover's count (lock to the move register) and the
-parser's shift enable, which fans out to 104 registers, each with four to six
-routing hops of about 1 ns.
+The error score costs each link a 6-bit adder, and the engine no longer keeps a score
+or sums the error counts, so the link reports a single error flag instead of a count.
+The core-clock side of the lane FIFOs closes at 165 to 175 MHz against 120 MHz. The
+slowest link-clock paths are now the engine's decision (from the registered view through
+the tap compares to the order and the command valid flag), the decoder's value lookup
+and the parser's marker end.
 
 Singles conditioning
 --------------------
@@ -614,27 +634,40 @@ estimator has passed it and the histogram unit has taken the fence, which also h
 them. Settings are clamped at the register: ``tau`` to 512 units, ``delay`` to
 1,600,000 units and ``nfov`` to ``NFOV_MAX``.
 
-A setting written before the first item after the board reset is in force at once,
-since no frame has started, so frame 0 runs with the values written before acquisition.
-After the first item a write goes to the pending copy only and takes effect at the next
-committed boundary.
+While ``acquire`` is low a setting is in force at once, and the first item after
+``acquire`` is set starts frame 0, so frame 0 runs with the values written before
+acquisition. The start cannot wait for the first item instead, because a running scanner
+sends within about 75 us of the board reset, long before the host can write over UDP.
+While ``acquire`` is high a write goes to the pending copy only and takes effect at the
+next committed boundary. Items that pass before the first frame starts are processed
+with the settings in force at the time and are counted in half 0.
 
 Histogram banks
 ---------------
 
-Each SRAM port serves four banks on a fixed schedule of eight phases. Phases 0 to 3 are
-the read slots of banks 0 to 3 and phases 4 to 7 their write slots. A read slot carries
-the queue head's increment, else a clear write. A write slot carries the oldest computed
-write-back, else a clear write. A slot that its bank leaves unused carries the next
-readout read. A port therefore serves 50 M increments/s with every bank busy, a single
-hot bank 12.5 M/s, and a clear pass writes one word per cycle.
+Each SRAM port serves four banks on a fixed round of ten cycles. Phases 0 to 3 are the
+read slots of banks 0 to 3, phases 5 to 8 their write slots, and phases 4 and 9 are
+spares. Round ``r`` gives phase 4 to bank ``r mod 4`` and phase 9 to bank
+``(r + 2) mod 4``. A write slot carries the oldest computed write-back, else a clear
+write. In phase 8 the port decides what the next read slots and the spares around them
+carry. If an initialized bank has an increment at its queue head or a readout read is
+waiting, the read slots carry increments and readout reads (a read slot that its bank
+leaves unused takes the readout read) and both spares stay idle. Otherwise the read slots
+and the spares carry clear writes. A read and a write are therefore never on the data bus
+in consecutive cycles (see *SRAM interface*). During a clear, increments wait up to 63
+rounds (6.3 us) until every bank of the port has one, so that few rounds give their read
+slots and spares to reads. Once the wait has run out, every round reads until no
+increment waits. A port serves 40 M increments/s with every bank busy and a single hot
+bank 10 M/s, and while nothing waits a clear pass writes one word per cycle.
 
-The read latency is 8 sram cycles from a bank's decision to the data back at the bank
-(bank access register, port access register, output register, two device stages, input
-register, retiming register, receive register). The device stages count from the edge
-that takes the address, one cycle after the address leaves the output register, which
-holds only with the clock phase of *SRAM interface* below. The in-flight table holds 2
-entries. An entry stays in the table 4 cycles after its write is issued, and a read
+The read latency is 10 sram cycles, one round, from a bank's decision to the data back
+at the bank (bank access register, port access register, output register, two device
+stages, input register, retiming register, two delay registers, receive register). The
+delay registers bring the data back in the bank's next read slot. The device stages
+count from the edge that takes the address, one cycle after the address leaves the
+output register, which holds only with the clock phase of *SRAM interface* below. The
+in-flight table holds 2 entries. An entry stays in the table 5 cycles after its write is
+issued, until the read issued one round before its write has returned, and a read
 returning for a bin with an entry in the table takes the entry's count (forwarding). The
 design never relies on the SRAM returning a word written in the same pipeline window.
 
@@ -648,8 +681,9 @@ histogram testbench asserts this in every slot.
 Each increment queue and each readout queue ends in an output register with a spare
 word, so that neither the bank's pop nor the readout merge reaches into an async FIFO's
 read logic. The readout scan fills a spare address register ahead of the read that
-waits for a free slot, which limits a port to one readout read in two cycles, still
-above the readout rate. The port of the next bin in the merge is kept in a register, and
+waits for a free read slot, which limits a port to one readout read in two cycles, so
+two in each round of four consecutive read slots. That is 20 M words/s per device
+against the 13.75 M/s of a 110 MB/s readout. The port of the next bin in the merge is kept in a register, and
 fences entering the increment queues are registered once more before the controller
 sees them. None of these stages changes the protocol or the read latency.
 
@@ -707,16 +741,18 @@ read data setup at the input register,      3T - (2T - L + 5.5 + 2 x 0.7 + 4.2) 
 slow corner                                 - 0.5 - 0.2 = 30 - 28.6 - 0.7
 read data hold at the input register,       (3T - L + 3.0 + 2 x 0.3 + 1.5) - 3T     0.9 ns
 fast corner                                 - 1.5 - 0.2 = 2.6 - 1.7
-bus overlap, read followed by write         3.5 - L, the device still releasing     1.0 ns
-bus overlap, write followed by read         L - 1.5, the FPGA still driving         1.0 ns
+bus gap, read, idle cycle, write            T - (3.5 - L + s) = 10 - 1.7            8.3 ns
+bus gap, write, idle cycle, read            T - (L - 1.5 + s) = 10 - 1.7            8.3 ns
 ==========================================  ======================================  ======
 
 The two capture margins trade against each other one for one as L moves, and their sum
 (1.6 ns) is the read data window less the spread of the FPGA output delay and of the
 flights. The lead is the FPHASE step nearest their balance, and it also keeps the device
-hold above 1 ns. The two bus overlaps always add up to the device's 2.0 ns between low
-and high impedance, so L = 2.5 ns splits them evenly. They are brief, and the FPGA side
-drives at 8 mA. With no lead at all the device would take each command at the
+hold above 1 ns. Without an idle cycle the two ends would drive the data bus together
+for 3.5 - L + s and L - 1.5 + s, 1.7 ns each at L = 2.5 ns, which add up to the device's
+2.0 ns between low and high impedance plus twice the skew. The port therefore never
+turns the bus in consecutive cycles (*Histogram banks*), and the histogram testbench
+checks at the pins that every turn has its idle cycle. With no lead at all the device would take each command at the
 same moment as the pins change (a hold race), which in simulation showed as read data
 one cycle early.
 
@@ -815,20 +851,114 @@ Protocol models
 Two Murphi models (``formal/murphi``, run by ``make model``) were written before the RTL
 of the units they cover.
 
-The merge model has three lanes in a two-level tree with every register of the RTL. It
-checks output order between flushes, that every item is emitted or dropped exactly once,
-that each dead interval opens and closes once and contains every drop, that the front is
-unset only with the tree empty, that the root emits within three ready cycles whenever
-it holds the oldest item, and that a rejoining lane holds back everything newer than its
-own watermark. It runs times 0 to 1 with a stalling output and 0 to 2 without, and leaves
-out frames, the books, the event log and the registered pops and front compare. Writing
-it settled three rules: the front may be unset only once the tree has drained (unsetting
-it while a lost lane's item was still in the tree let a reseeding lane overtake it), a
-dead interval ends at the admitted item rather than at the front, and the rejoin guard
-above.
-The RTL has since moved the rejoin check from the front to the root (see *Time-order
-merge*); the model still describes the front, so it no longer covers the rejoin rule of
-the RTL.
+The merge model (``merge.m``) has three lanes and every register of the RTL from the lane
+head to the root decision, cycle by cycle: lanes 0 and 1 meet in a first-level node with
+its registered pop, lane 2 passes a first-level node alone, and a two-deep node feeds the
+root. Times are 0 and 1, so keys run from 0 to 5. In any cycle a lane may take an item,
+be lost or be asked to leave by the late-lane rule, the output may stall and the core
+may be reset. The books take a waiting lane event in a cycle or let it wait, take
+nothing in a reset cycle, and wait for a marker to leave the root before they go on, as
+the RTL does. The model checks the following.
+
+=============  ===========================================================================
+Property       Check
+=============  ===========================================================================
+Order          The output never goes back in key order between flushes.
+Data           Every item taken by a lane is emitted, dropped at the root or dropped while
+               its lane is out, exactly once. The root drops only marked items, and only
+               those behind the last key emitted or of a rejoin whose lane was lost
+               first. No item of a lost rejoin is emitted, and no item of a rejoin is
+               dropped after one of its items has been emitted.
+Ownership      At most one join marker of a lane is between the lane and the root, and
+               the root's marker flag is set exactly while one is. The root's record of a
+               rejoin agrees with the lane's mode, a complete reaches only the rejoin it
+               completed, and a lane is in the merge only while the front is set. The
+               event log takes every lane through leave, join and complete in turn.
+Rejoin         Once a rejoining lane's join marker has left the root, nothing newer than
+               the lane's next item leaves, so its first item newer than the last key
+               emitted at that moment completes the rejoin.
+Deadlock       The root takes an item within 4 cycles while the nodes hold one that no
+               lane can still undercut, unless the output or the books hold it. From
+               every state every lane can be live again (a Rumur liveness property).
+=============  ===========================================================================
+
+The model runs in three scopes (``SCOPE``), each one run of ``make model``. Each scope
+leaves out part of the environment to stay below five minutes:
+
+=========  ==================================================  ==========  =====  =====
+Scope      Covers                                              States      Time   RTL
+=========  ==================================================  ==========  =====  =====
+rejoin     lag cuts, two items of a lane in flight; lane 1 is  2,802,138   59 s   fails
+           never lost once in, no full outage, no core reset
+restart    full outages, seeds and unsets, core resets, the    601,376     44 s   fails
+           event log and the liveness property; one item of
+           a lane in flight, no lag cuts
+output     output stalls, one item of a lane in flight; no     617,699     22 s   passes
+           lag cuts, lane 1 is never lost once in, no full
+           outage, no core reset
+=========  ==================================================  ==========  =====  =====
+
+The figures are for the model with the three changes below, on four threads of a shared
+machine. The RTL as it stands stops the rejoin scope within a minute (1.3 to 1.9 million
+states, as the threads' order falls) and the restart scope within a second. The model leaves out frames and the arithmetic of the books
+(dead time, late counts, the boundary split, the start from the acquisition start), the
+late-lane scan (any live lane may be asked to leave at any time, which includes every
+order of the scan), tokens, ``rx_newest`` and the two middle tree levels. The root
+decides at the head of the top node, as the RTL did before the root register was added
+for timing, so the root register and its hold after a loss are not modelled (the
+testbench checks that register against the live decision). The books take an event
+in the cycle after it is raised, a cycle earlier than the RTL's registered requests
+allow.
+
+The RTL as it stands fails the model on three counterexamples, the rejoin scope on the
+first (reached there through a lag cut of the last live lane) and the restart scope on
+the third, and on the others once that is removed. Each has a constant in the model that
+switches in a change that removes it, and the first two are cases of the merge
+testbench:
+
+* Seed at unset (``SEED_CHECKED``, ``tb/merge/case_seed_at_unset.svh``). Lane 0 seeds
+  with a marker at time 1, which leaves the root; the output then holds lane 0's single
+  at time 1 while lane 0 is lost and the books log its leave. The output takes the
+  single, the tree is empty and the books are idle. In the next cycle ``unset`` is set,
+  and lane 0's new marker (time 0) is taken by its head at the same edge. The lane sees
+  the front unset and idle high and requests the seed. At the next edge it is granted,
+  but the flush request has cleared idle, so the request falls and no seed takes place.
+  The lane goes live on the grant alone, with the front unset, and its marker (key 0)
+  leaves behind key 3 without a flush. A lane should go live on a grant only while its
+  request still stands.
+* Core reset at a seed (``BOOKS_RESET``, ``tb/merge/case_reset_at_seed.svh``). Lane 2
+  seeds with a marker at time 0, and the books take the seed and wait for a marker to
+  leave the root. A core reset comes while the marker is still in the tree. It clears
+  the marker and the reference but not the books, which wait for ever; idle never rises,
+  so no lane can seed and none can rejoin. Lane 0's marker waits at its head until a
+  board reset (the liveness property fails). The books should leave their wait on a core
+  reset.
+* Join logged before its seed (``RESET_FLUSH_FRONT``). Lane 1 seeds at time 0 and lane 0
+  joins at time 0 a cycle later. The scan takes lane 0's join before lane 1's seed, and
+  a core reset follows before the seed is taken, so no segment is active and no flush is
+  logged. The log then has lane 0 joined, and its next seed follows without a leave or a
+  flush. Dead time is not affected, because a join does not close an interval. A core
+  reset should log a flush whenever the front was set. This case depends on the scan
+  position and is not yet a testbench case.
+
+Each property was seen to fail on a fault planted in the model (``make planted`` in
+``formal/murphi``, with the three changes in, on the restart scope except the first
+fault, which needs two items of a lane in flight and runs on the rejoin scope):
+
+======================================================  ==================================
+Fault                                                   Property that fails
+======================================================  ==================================
+a lane joins again before its marker reached the root   one join marker per lane
+the root never finds an item behind the last emitted    output order
+the top node loses its second item                      exactly once
+a loss does not abandon a rejoin at the root            item of a lost rejoin emitted
+a node waits for both heads instead of a watermark      root stalls with the oldest item
+marked items dropped behind the tree front (old rule)   drop only behind the output
+the marker flag is never cleared                        root follows the rejoin
+a complete reaches every rejoining lane                 complete only to its rejoin
+a rejoining lane without a head shows no watermark      rejoining lane passed by newer item
+the books as in the RTL                                 every lane can be live again
+======================================================  ==================================
 
 The histogram model has one port with two banks (two bins in bank 0 and one in bank 1),
 a one-place queue per bank, counts saturating at 2 and instant resets, cycle by cycle
@@ -839,4 +969,8 @@ keep advancing. It leaves out the frame-number compares, the start-up clear, the
 data path and byte parity. Writing it settled the entry hold of 4 cycles after the write
 (3 loses an update), the table depth of 2, the resend of both the fence and the clear
 after a reset, and that a bank reports its half clear only after its last clear write
-has landed.
+has landed. The RTL has since moved to a round of ten cycles with idle spares at the bus
+turnarounds, reads and clear writes kept to separate rounds, a read latency of 10 and an
+entry hold of 5 (see *Histogram banks*). The
+model still has the eight-slot schedule with a latency of 8 and a hold of 4, so its
+timing no longer matches the RTL.
