@@ -20,24 +20,60 @@ module register_fabric #(
   input  logic [31:0]         target_rdata [TARGETS]
 );
 
-  logic unmapped_ready;
+  // Requests and answers are registered here, because the targets sit all over the die and a
+  // path from the master through a target's decode and back would not fit one core cycle.
+  typedef enum logic [1:0] {
+    IDLE,
+    REQUEST,
+    ANSWER,
+    REST
+  } state_e;
 
-  // the request is held by the master, so it goes straight through
-  assign target_valid = master_valid ? target_select : '0;
-  assign target_write = master_write;
-  assign target_address = master_address;
-  assign target_wdata = master_wdata;
-
-  // an address that no unit claims reads zero, so the master never waits for ever
-  always_ff @(posedge clock)
-    unmapped_ready <= !reset && master_valid && target_select == '0 && !unmapped_ready;
+  state_e      state;
+  logic        unmapped;
+  logic [31:0] answer;
 
   always_comb begin
-    master_ready = unmapped_ready || |target_ready;
-    master_rdata = '0;
+    answer = '0;
     for (int target = 0; target < TARGETS; target++)
-      if (target_ready[target])
-        master_rdata = master_rdata | target_rdata[target];
+      if (target_ready[target] && target_valid[target])
+        answer = answer | target_rdata[target];
+  end
+
+  // the master holds its request until ready and drops it in the cycle after, which REST skips
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      state <= IDLE;
+      target_valid <= '0;
+      master_ready <= 1'b0;
+      unmapped <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (master_valid) begin
+            target_valid <= target_select;
+            target_write <= master_write;
+            target_address <= master_address;
+            target_wdata <= master_wdata;
+            unmapped <= target_select == '0;
+            state <= REQUEST;
+          end
+        end
+        REQUEST: begin
+          if (unmapped || |(target_ready & target_valid)) begin
+            target_valid <= '0;
+            master_rdata <= unmapped ? '0 : answer;
+            master_ready <= 1'b1;
+            state <= ANSWER;
+          end
+        end
+        ANSWER: begin
+          master_ready <= 1'b0;
+          state <= REST;
+        end
+        default: state <= IDLE;
+      endcase
+    end
   end
 
 endmodule
