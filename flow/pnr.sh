@@ -11,7 +11,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$synth/pet_top.json" \
   --lpf "$root/constraints/pins.lpf" --lpf "$root/constraints/clocks.lpf" \
   --pre-place "$root/flow/regions.py" \
-  --placer static --seed "$seed" \
+  --placer heap --seed "$seed" \
   --report "$output/report.json" --detailed-timing-report \
   --write "$output/routed.json" --textcfg "$output/pet_top.config" \
   --log "$output/pnr.log"

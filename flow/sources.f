@@ -6,6 +6,7 @@ rtl/merge/merge_pkg.sv
 rtl/estimator/estimator_pkg.sv
 rtl/common/sync_bits.sv
 rtl/common/reset_sync.sv
+rtl/common/reset_copy.sv
 rtl/common/handshake_word.sv
 rtl/common/async_fifo.sv
 rtl/top/domain_reset.sv

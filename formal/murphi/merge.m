@@ -30,12 +30,12 @@ const
   FAULT_ANY_COMPLETE: 8;
   FAULT_REJOIN_NO_VIEW: 9;
 
-  -- false is the RTL; each true removes one counterexample: a grant is a seed only while
-  -- its request stands, a core reset ends the books' wait for a marker, and a core
-  -- reset logs a flush whenever the front was set
-  SEED_CHECKED: false;
-  BOOKS_RESET: false;
-  RESET_FLUSH_FRONT: false;
+  -- true is the RTL, and each false brings back one counterexample: a grant is a seed
+  -- only while its request stands, a core reset ends the books' wait for a marker, and
+  -- a core reset logs a flush whenever the front was set
+  SEED_CHECKED: true;
+  BOOKS_RESET: true;
+  RESET_FLUSH_FRONT: true;
 
 type
   lane_t: 0..LANES - 1;

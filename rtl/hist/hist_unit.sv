@@ -123,6 +123,13 @@ module hist_unit
 
   reset_sync keep_reset_release (.clock(sram_clock), .reset_in(board_reset_core), .reset_out(keep_reset_sram));
 
+  // each port and its four increment queues take their own copy of the sram reset
+  logic [1:0] port_reset_sram;
+
+  for (genvar p = 0; p < 2; p++) begin : sram_reset
+    reset_copy copy (.clock(sram_clock), .reset_in(reset_sram), .reset_out(port_reset_sram[p]));
+  end
+
   for (genvar k = 0; k < 8; k++) begin : queue
     logic [QUEUE_LOG2:0] unused_count;
     logic                read_flushing;
@@ -140,7 +147,7 @@ module hist_unit
       .write_valid(bank_valid[k]), .write_ready(bank_ready[k]), .write_data(bank_command[k]),
       .write_count(unused_count), .write_flushing(queue_write_flushing[k]),
       .write_peer_reset(queue_peer_reset[k]),
-      .read_clock(sram_clock), .read_reset(reset_sram),
+      .read_clock(sram_clock), .read_reset(port_reset_sram[k / 4]),
       .read_valid(queued_valid), .read_ready(queued_pop), .read_pause(1'b0),
       .read_data(queued_command),
       .read_flushing, .read_peer_reset(unused_read_peer_reset)
@@ -166,7 +173,7 @@ module hist_unit
         spare_command <= queued_command;
         spare_valid <= 1'b1;
       end
-      if (reset_sram || read_flushing) begin
+      if (port_reset_sram[k / 4] || read_flushing) begin
         head_valid <= 1'b0;
         spare_valid <= 1'b0;
       end
@@ -230,12 +237,12 @@ module hist_unit
     handshake_word #(.WIDTH($bits(port_command_t))) command_crossing (
       .source_clock(core_clock), .source_reset(reset_core),
       .source_valid(command_valid[p]), .source_ready(command_ready[p]), .source_data(command),
-      .destination_clock(sram_clock), .destination_reset(reset_sram),
+      .destination_clock(sram_clock), .destination_reset(port_reset_sram[p]),
       .destination_valid(port_command_valid[p]), .destination_data(port_command[p])
     );
 
     hist_device #(.PORT(1'(p)), .PAIRS(PAIRS), .FIFO_LOG2(READOUT_LOG2)) device (
-      .clock(sram_clock), .reset(reset_sram), .keep_reset(keep_reset_sram),
+      .clock(sram_clock), .reset(port_reset_sram[p]), .keep_reset(keep_reset_sram),
       .queue_valid(queue_valid[4 * p +: 4]), .queue_command(queue_head), .queue_pop(queue_pop[4 * p +: 4]),
       .command_valid(port_command_valid[p]), .command(port_command[p]),
       .fifo_valid(fifo_valid[p]), .fifo_data(fifo_data[p]), .fifo_ready(fifo_ready[p]),
@@ -246,7 +253,7 @@ module hist_unit
     );
 
     async_fifo #(.WIDTH($bits(readout_data_t)), .DEPTH_LOG2(READOUT_LOG2)) readout_fifo (
-      .write_clock(sram_clock), .write_reset(reset_sram),
+      .write_clock(sram_clock), .write_reset(port_reset_sram[p]),
       .write_valid(fifo_valid[p]), .write_ready(fifo_ready[p]), .write_data(fifo_data[p]),
       .write_count(fifo_count[p]), .write_flushing(write_flushing),
       .write_peer_reset(unused_write_peer_reset),

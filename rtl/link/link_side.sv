@@ -50,15 +50,27 @@ module link_side
   logic               counter_valid;
   logic [31:0]        counter_value;
 
+  // every lane and the shared parts take their own copies of both resets
+  logic [LINKS+2:0] link_reset;
+  logic [LINKS:0]   lane_core_reset;
+
+  for (genvar copy = 0; copy < LINKS + 3; copy++) begin : link_resets
+    reset_copy link (.clock, .reset_in(reset), .reset_out(link_reset[copy]));
+  end
+
+  for (genvar copy = 0; copy < LINKS + 1; copy++) begin : core_resets
+    reset_copy core (.clock(core_clock), .reset_in(core_reset), .reset_out(lane_core_reset[copy]));
+  end
+
   for (genvar l = 0; l < LINKS; l++) begin : lane
     link_rx #(.HOME_TAP(HOME_TAP), .PROBE_REACH(PROBE_REACH)) rx (
-      .clock, .reset, .sampled(sampled[l]),
+      .clock, .reset(link_reset[l]), .sampled(sampled[l]),
       .delay_loadn(delay_loadn[l]), .delay_move(delay_move[l]), .delay_direction(delay_direction[l]),
       .lane_timeout,
       .sample(sample[l]), .view(view[l]), .command_valid(command_valid[l]), .command,
       .locked(locked[l]), .live(live[l]), .tap(tap[l]), .fifo_level(fifo_level[l]),
       .high_water(high_water[l]), .high_water_clear(high_water_clear[l]), .events(events[l]),
-      .core_clock, .core_reset,
+      .core_clock, .core_reset(lane_core_reset[l]),
       .lane_valid(lane_valid[l]), .lane_ready(lane_ready[l]), .lane_data(lane_data[l]),
       .rx_newest_update(rx_newest_update[l]), .rx_newest(rx_newest[l]));
   end
@@ -66,17 +78,17 @@ module link_side
   link_tracker #(
     .LINKS(LINKS), .HOME_TAP(HOME_TAP), .WRAP_TAP(WRAP_TAP), .PROBE_REACH(PROBE_REACH)
   ) tracker (
-    .clock, .reset, .sample, .view, .command_valid, .command);
+    .clock, .reset(link_reset[LINKS]), .sample, .view, .command_valid, .command);
 
   link_counters #(.LINKS(LINKS)) counters (
-    .clock, .reset, .events,
+    .clock, .reset(link_reset[LINKS + 1]), .events,
     .read_request(counter_read), .read_link(counter_link), .read_select(counter_select),
     .read_valid(counter_valid), .read_value(counter_value));
 
   link_registers #(.LINKS(LINKS)) registers (
-    .core_clock, .core_reset, .board_reset,
+    .core_clock, .core_reset(lane_core_reset[LINKS]), .board_reset,
     .reg_valid, .reg_write, .reg_timeout, .reg_link, .reg_index, .reg_wdata, .reg_ready, .reg_rdata,
-    .link_clock(clock), .link_reset(reset), .lane_timeout,
+    .link_clock(clock), .link_reset(link_reset[LINKS + 2]), .lane_timeout,
     .counter_read, .counter_link, .counter_select, .counter_valid, .counter_value,
     .locked, .live, .tap, .fifo_level, .high_water, .high_water_clear);
 

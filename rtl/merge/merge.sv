@@ -55,6 +55,7 @@ module merge
   logic [LANES-1:0] in_tree;
   logic [LANES-1:0] seed_request;
   logic [LANES-1:0] seed_grant;
+  logic [LANES-1:0] trailing;
   logic [LANES-1:0] joining;
   logic [LANES-1:0] rejoin_lost;
   logic [LANES-1:0] complete;
@@ -73,7 +74,8 @@ module merge
       .late(late[l]), .cut_request(cut_request[l]),
       .front_valid(front_valid && !unset),
       .seed_allowed(events_idle),
-      .seed_request(seed_request[l]), .seed_grant(seed_grant[l]), .complete(complete[l]),
+      .seed_request(seed_request[l]), .seed_grant(seed_grant[l]), .trailing(trailing[l]),
+      .complete(complete[l]),
       .marker_in_flight(marker_pending[l]),
       .head_valid(valid[LANES + l]), .head_empty(empty[LANES + l]), .head_item(node_item[LANES + l]),
       .head_pop(pop[LANES + l]),
@@ -110,7 +112,13 @@ module merge
     for (int n = 1; n < LANES; n++)
       tree_empty = tree_empty && !valid[n];
     tree_empty = tree_empty && !root_valid;
-    seed = (seed_grant & seed_request) != '0;
+
+    // A grant goes to a lane that asked in the cycle before, and that lane is still out
+    // with its marker at the head. Its request stands unless the lane now trails, the
+    // front was set or the books left idle, so the seed is decided from those alone,
+    // which keeps the request logic off this path. The testbench checks it against the
+    // requests in every cycle with a grant.
+    seed = (seed_grant & ~trailing) != '0 && !(front_valid && !unset) && events_idle;
   end
 
   // the seed grant is registered; a lane that joined meanwhile ignores it, because the

@@ -493,10 +493,14 @@ module merge_books
           state <= BOOK_DRAIN;
         end
 
-      // the time of a seed waits until its marker has set the reference
+      // The time of a seed waits until its marker has set the reference. A core reset
+      // takes that marker away, so the event is dropped unlogged like the withdrawn ones,
+      // and the flush of the reset follows it.
       BOOK_EXTEND:
         if (reference_valid || current_type == EVENT_FLUSH)
           state <= BOOK_EXTEND_ADD;
+        else if (reset)
+          state <= BOOK_IDLE;
       BOOK_EXTEND_ADD: begin
         current_coarse <= {extended_hi, current_stamp[31:8]};
         state <= BOOK_LOG_TYPE;
@@ -660,8 +664,9 @@ module merge_books
         state <= BOOK_IDLE;
     endcase
 
-    // a core reset empties the merge like a full outage
-    if (flush_request || (reset && !reset_seen && segment_active)) begin
+    // a core reset empties the merge like a full outage; a join can be logged ahead of
+    // the seed that set the front, so a set front alone asks for the flush
+    if (flush_request || (reset && !reset_seen && (segment_active || front_valid))) begin
       flush_pending <= 1'b1;
       flush_pending_stamp <= flush_stamp;
       segment_active <= 1'b0;

@@ -16,6 +16,7 @@ module merge_lane
   input  logic        seed_allowed,
   output logic        seed_request,
   input  logic        seed_grant,
+  output logic        trailing,
   input  logic        complete,
   input  logic        marker_in_flight,
 
@@ -83,10 +84,13 @@ module merge_lane
   assign head_valid = mode != OUT && head_present && !(cutting && !tie);
 
   // a lane cut for lag comes back only at a marker that no longer trails, and a lane
-  // joins only once the marker of its last join has reached the root
+  // joins only once the marker of its last join has reached the root; a grant seeds only
+  // while the request stands, because the unset flush can clear seed_allowed in the
+  // cycle between the request and its grant
   logic marker_joins;
   logic join_held;
-  assign marker_joins = head_marker && !(late_cut && late);
+  assign trailing = late_cut && late;
+  assign marker_joins = head_marker && !trailing;
   assign join_held = marker_in_flight;
   assign seed_request = mode == OUT && marker_joins && event_free && !front_valid && seed_allowed;
 
@@ -122,7 +126,7 @@ module merge_lane
     end else if (mode == OUT && head_present && event_free) begin
       if (!marker_joins) begin
         consume = 1'b1;
-      end else if ((front_valid && !join_held) || seed_grant) begin
+      end else if ((front_valid && !join_held) || (seed_grant && seed_request)) begin
         raise_event = 1'b1;
         next_join = 1'b1;
         go_rejoin = front_valid;

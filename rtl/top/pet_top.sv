@@ -71,6 +71,49 @@ module pet_top #(
     .reset_eth_rx, .board_reset_core, .pll_locked
   );
 
+  // each unit takes its own registered copy of a domain reset, so that no reset net spans
+  // the die; every unit of a domain sees its reset one cycle after the domain reset
+  localparam int COPY_FABRIC = 0;
+  localparam int COPY_LINK_LEFT = 1;
+  localparam int COPY_LINK_RIGHT = 2;
+  localparam int COPY_CONDITIONING = 3;
+  localparam int COPY_MERGE = 4;
+  localparam int COPY_COINCIDENCE = 5;
+  localparam int COPY_LISTMODE = 6;
+  localparam int COPY_ETHERNET = 7;
+  localparam int COPY_FRAME = 8;
+  localparam int COPY_MONITORS = 9;
+  localparam int COPY_ESTIMATOR = 10;
+  localparam int COPY_HISTOGRAM = 11;
+  localparam int COPY_CONTROL = 12;
+  localparam int COPY_STATUS = 13;
+  localparam int CORE_COPIES = 14;
+
+  logic [CORE_COPIES-1:0] core_reset;
+  logic [CORE_COPIES-1:0] board_reset;
+  logic [2:0]             sram_reset;
+  logic [1:0]             link_left_reset;
+  logic [1:0]             link_right_reset;
+  logic                   eth_tx_reset;
+  logic                   eth_rx_reset;
+
+  for (genvar copy = 0; copy < CORE_COPIES; copy++) begin : core_resets
+    reset_copy core (.clock(core_clock), .reset_in(reset_core), .reset_out(core_reset[copy]));
+    reset_copy board (.clock(core_clock), .reset_in(board_reset_core), .reset_out(board_reset[copy]));
+  end
+
+  for (genvar copy = 0; copy < 3; copy++) begin : sram_resets
+    reset_copy sram (.clock(sram_clock), .reset_in(reset_sram), .reset_out(sram_reset[copy]));
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : link_resets
+    reset_copy left (.clock(link_left_clock), .reset_in(reset_link_left), .reset_out(link_left_reset[copy]));
+    reset_copy right (.clock(link_right_clock), .reset_in(reset_link_right), .reset_out(link_right_reset[copy]));
+  end
+
+  reset_copy eth_tx_copy (.clock(eth_tx_clock), .reset_in(reset_eth_tx), .reset_out(eth_tx_reset));
+  reset_copy eth_rx_copy (.clock(eth_rx_clock), .reset_in(reset_eth_rx), .reset_out(eth_rx_reset));
+
   // register bus
   localparam int TARGET_CONTROL = 0;
   localparam int TARGET_FRAME = 1;
@@ -119,7 +162,7 @@ module pet_top #(
   end
 
   register_fabric #(.TARGETS(TARGETS)) fabric (
-    .clock(core_clock), .reset(reset_core),
+    .clock(core_clock), .reset(core_reset[COPY_FABRIC]),
     .master_valid(bus_valid), .master_write(bus_write), .master_address(bus_address),
     .master_wdata(bus_wdata), .master_ready(bus_ready), .master_rdata(bus_rdata),
     .target_select, .target_valid, .target_write, .target_address, .target_wdata,
@@ -127,7 +170,7 @@ module pet_top #(
   );
 
   control_regs #(.IMAGE(IMAGE), .NFOV_MAX(NFOV_MAX)) control (
-    .clock(core_clock), .board_reset(board_reset_core),
+    .clock(core_clock), .board_reset(board_reset[COPY_CONTROL]),
     .reg_valid(target_valid[TARGET_CONTROL]), .reg_write(target_write),
     .reg_address(target_address[7:0]), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_CONTROL]), .reg_rdata(target_rdata[TARGET_CONTROL]),
@@ -150,9 +193,10 @@ module pet_top #(
     link_receiver #(.LINKS(SIDE_LINKS)) receiver (
       .clock(side == 0 ? link_left_clock : link_right_clock),
       .edge_clock(side == 0 ? edge_clock_left : edge_clock_right),
-      .reset(side == 0 ? reset_link_left : reset_link_right),
+      .reset(side == 0 ? link_left_reset[0] : link_right_reset[0]),
       .pins(link_in[FIRST +: SIDE_LINKS]),
-      .core_clock, .core_reset(reset_core), .board_reset(board_reset_core),
+      .core_clock, .core_reset(core_reset[COPY_LINK_LEFT + side]),
+      .board_reset(board_reset[COPY_LINK_LEFT + side]),
       .reg_valid(target_valid[TARGET]), .reg_write(target_write),
       .reg_timeout(target_address[8]), .reg_link(target_address[6:4]),
       .reg_index(target_address[3:0]), .reg_wdata(target_wdata[7:0]),
@@ -179,8 +223,8 @@ module pet_top #(
   logic [LINKS-1:0] single_half;
 
   conditioning_array conditioning (
-    .clock(core_clock), .reset(reset_core), .board_reset(board_reset_core),
-    .frame_bus, .acquire, .lane_in_merge,
+    .clock(core_clock), .reset(core_reset[COPY_CONDITIONING]),
+    .board_reset(board_reset[COPY_CONDITIONING]), .frame_bus, .acquire, .lane_in_merge,
     .word_valid(lane_valid), .word_ready(lane_ready), .word(lane_word),
     .item_valid, .item_ready, .item,
     .single_seen, .single_outcome, .single_half,
@@ -204,8 +248,8 @@ module pet_top #(
   end
 
   merge merge_tree (
-    .clock(core_clock), .reset(reset_core), .board_reset(board_reset_core), .frame_bus,
-    .item_valid, .item_ready, .item,
+    .clock(core_clock), .reset(core_reset[COPY_MERGE]), .board_reset(board_reset[COPY_MERGE]),
+    .frame_bus, .item_valid, .item_ready, .item,
     .rx_valid(rx_newest_valid), .rx_newest(rx_newest_time),
     .merged_valid, .merged_ready, .merged, .merged_flush,
     .lane_in_merge, .frame_closed(merge_frame_closed),
@@ -237,7 +281,7 @@ module pet_top #(
   assign merged_ready = coincidence_ready && estimator_merged_ready;
 
   coincidence #(.NFOV_MAX(NFOV_MAX)) coincidence_unit (
-    .clock(core_clock), .reset(reset_core), .frame_bus,
+    .clock(core_clock), .reset(core_reset[COPY_COINCIDENCE]), .frame_bus,
     .item_valid(merged_valid && estimator_merged_ready), .item_ready(coincidence_ready), .item(merged),
     .item_flush(merged_flush),
     .opener_valid, .opener_ready, .opener, .opener_segment,
@@ -250,8 +294,8 @@ module pet_top #(
 
   // list mode, on the right edge clock
   listmode_output listmode (
-    .core_clock, .reset_core, .lane_clock(link_right_clock), .edge_clock(edge_clock_right),
-    .reset_lane(reset_link_right),
+    .core_clock, .reset_core(core_reset[COPY_LISTMODE]), .lane_clock(link_right_clock),
+    .edge_clock(edge_clock_right), .reset_lane(link_right_reset[1]),
     .prompt_valid, .prompt, .passed_valid, .passed_coarse,
     .reg_valid(target_valid[TARGET_LISTMODE]), .reg_write(target_write),
     .reg_address(target_address), .reg_wdata(target_wdata),
@@ -280,9 +324,9 @@ module pet_top #(
   );
 
   eth_unit ethernet (
-    .eth_rx_clock, .reset_eth_rx, .rx_data, .rx_valid, .rx_error,
-    .eth_tx_clock, .reset_eth_tx, .tx_data, .tx_valid,
-    .core_clock, .reset_core,
+    .eth_rx_clock, .reset_eth_rx(eth_rx_reset), .rx_data, .rx_valid, .rx_error,
+    .eth_tx_clock, .reset_eth_tx(eth_tx_reset), .tx_data, .tx_valid,
+    .core_clock, .reset_core(core_reset[COPY_ETHERNET]),
     .reg_valid(bus_valid), .reg_write(bus_write), .reg_address(bus_address), .reg_wdata(bus_wdata),
     .reg_ready(bus_ready), .reg_rdata(bus_rdata),
     .readout_request_valid, .readout_request, .readout_request_ready,
@@ -310,8 +354,8 @@ module pet_top #(
 
   // the frame controller follows the histogram unit's swap state, which only the board reset clears
   frame_controller #(.NFOV_MAX(NFOV_MAX)) frames (
-    .clock(core_clock), .reset(board_reset_core),
-    .core_in_reset(reset_core), .acquire, .swap_ready, .current_half,
+    .clock(core_clock), .reset(board_reset[COPY_FRAME]),
+    .core_in_reset(core_reset[COPY_FRAME]), .acquire, .swap_ready, .current_half,
     .merged_valid, .merged_ready, .merged_item(merged),
     .boundary_passed, .estimator_overflow,
     .frame_bus, .boundary_time, .boundary_extended, .frame_tag, .frame_pulse,
@@ -322,7 +366,7 @@ module pet_top #(
 
   // per-module counts
   monitors monitors (
-    .clock(core_clock), .reset(reset_core), .frame_bus, .frame_tag,
+    .clock(core_clock), .reset(core_reset[COPY_MONITORS]), .frame_bus, .frame_tag,
     .single_seen, .single_outcome, .single_half,
     .reg_valid(target_valid[TARGET_MONITORS]), .reg_write(target_write),
     .reg_address(target_address), .reg_wdata(target_wdata),
@@ -335,7 +379,7 @@ module pet_top #(
   hist_cmd_t   bank_command [0:7];
 
   estimator delayed_window (
-    .clock(core_clock), .reset(reset_core),
+    .clock(core_clock), .reset(core_reset[COPY_ESTIMATOR]),
     .merged_valid(merged_valid && coincidence_ready), .merged_ready(estimator_merged_ready),
     .merged_item(merged), .merged_flush,
     .opener_valid, .opener_ready, .opener, .opener_segment,
@@ -361,7 +405,8 @@ module pet_top #(
   assign access_b = port_access[1];
 
   hist_unit #(.NFOV_MAX(NFOV_MAX)) histogram (
-    .core_clock, .reset_core, .board_reset_core, .sram_clock, .reset_sram,
+    .core_clock, .reset_core(core_reset[COPY_HISTOGRAM]),
+    .board_reset_core(board_reset[COPY_HISTOGRAM]), .sram_clock, .reset_sram(sram_reset[0]),
     .fence_issued, .fence_issued_parity(frame_bus.parity_before), .fence_issued_tag(frame_tag),
     .bank_valid, .bank_ready, .bank_command,
     .pending_fence_valid, .pending_fence_parity, .pending_fence_tag, .sram_in_reset,
@@ -375,7 +420,7 @@ module pet_top #(
   );
 
   sram_interface sram_a (
-    .clock(sram_clock), .clock_shifted(sram_clock_shifted), .reset(reset_sram),
+    .clock(sram_clock), .clock_shifted(sram_clock_shifted), .reset(sram_reset[1]),
     .access_valid(access_a.valid), .access_write(access_a.write),
     .access_address(access_a.address), .access_data(access_a.data),
     .read_data(port_read_data[0]),
@@ -384,7 +429,7 @@ module pet_top #(
   );
 
   sram_interface sram_b (
-    .clock(sram_clock), .clock_shifted(sram_clock_shifted), .reset(reset_sram),
+    .clock(sram_clock), .clock_shifted(sram_clock_shifted), .reset(sram_reset[2]),
     .access_valid(access_b.valid), .access_write(access_b.write),
     .access_address(access_b.address), .access_data(access_b.data),
     .read_data(port_read_data[1]),
@@ -396,7 +441,7 @@ module pet_top #(
   logic error_seen;
 
   always_ff @(posedge core_clock)
-    if (board_reset_core)
+    if (board_reset[COPY_STATUS])
       error_seen <= 1'b0;
     else if (estimator_overflow || sram_in_reset)
       error_seen <= 1'b1;

@@ -4,7 +4,7 @@ BUILD := $(ROOT)/build/link
 SEEDS ?= 1 2 3 4 5 6
 
 ECP5_MODELS := $(addprefix $(ROOT)/sim/ecp5/,DELAYF.v IDDRX2F.v ECLKSYNCB.v CLKDIVF.v EHXPLLL.v)
-COMMON      := $(addprefix $(ROOT)/rtl/common/,pet_pkg.sv sync_bits.sv reset_sync.sv async_fifo.sv handshake_word.sv)
+COMMON      := $(addprefix $(ROOT)/rtl/common/,pet_pkg.sv sync_bits.sv reset_sync.sv reset_copy.sv async_fifo.sv handshake_word.sv)
 LINK_RTL    := $(ROOT)/rtl/link/link_pkg.sv \
                $(addprefix $(ROOT)/rtl/link/,link_gearbox.sv link_decoder.sv link_parser.sv link_window.sv \
                link_tracker.sv link_counters.sv lane_fifo.sv link_rx.sv link_side.sv) $(ROOT)/rtl/top/link_registers.sv

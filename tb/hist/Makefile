@@ -14,7 +14,7 @@ PACKAGES := $(RTL_DIR)/common/pet_pkg.sv $(RTL_DIR)/eth/eth_pkg.sv $(RTL_DIR)/hi
 DEVICE := $(RTL_DIR)/hist/hist_bank.sv $(RTL_DIR)/hist/hist_reader.sv $(RTL_DIR)/hist/hist_device.sv
 HIST := $(DEVICE) $(RTL_DIR)/hist/hist_control.sv $(RTL_DIR)/hist/hist_unit.sv
 COMMON := $(RTL_DIR)/common/async_fifo.sv $(RTL_DIR)/common/sync_bits.sv $(RTL_DIR)/common/handshake_word.sv \
-  $(RTL_DIR)/common/reset_sync.sv
+  $(RTL_DIR)/common/reset_sync.sv $(RTL_DIR)/common/reset_copy.sv
 SRAM := $(RTL_DIR)/sram/sram_port.sv $(RTL_DIR)/sram/sram_pins.sv $(RTL_DIR)/sram/sram_interface.sv
 # the testbench takes its clocks from the real PLL setup, phase of the SRAM clock pins included
 CLOCKS := $(RTL_DIR)/top/clock_reset.sv $(RTL_DIR)/top/domain_reset.sv

@@ -4,7 +4,7 @@ SEEDS ?= 1 2 3 4
 CYCLES ?= 120000
 VERILATOR ?= verilator
 VFLAGS := --binary --timing --timescale 1ns/1ps -j 0 -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-          -O2 -CFLAGS -O2 -Wno-lint -Wno-style
+          -O2 -CFLAGS -O2 -Wno-lint -Wno-style -I$(ROOT)/tb/merge
 RTL_DIR ?= $(ROOT)/rtl
 RTL := $(RTL_DIR)/common/pet_pkg.sv $(addprefix $(RTL_DIR)/merge/,merge_pkg.sv merge_node.sv merge_lane.sv \
        merge_lag.sv merge_books.sv merge.sv)
@@ -17,7 +17,7 @@ test: $(BUILD)/tb/Vtb_merge
 	    echo "seed $$seed: $$(grep -xE '[0-9]+ passed, [0-9]+ failed' seed$$seed.log)"; \
 	  else echo "seed $$seed FAILED:"; tail -n 20 seed$$seed.log; status=1; fi; done; exit $$status
 
-$(BUILD)/tb/Vtb_merge: $(RTL) tb_merge.sv
+$(BUILD)/tb/Vtb_merge: $(RTL) tb_merge.sv $(wildcard case_*.svh)
 	@mkdir -p $(dir $@)
 	$(VERILATOR) $(VFLAGS) --top-module tb_merge --Mdir $(dir $@)/obj -o ../Vtb_merge $(RTL) tb_merge.sv \
 	  > $(dir $@)/build.log 2>&1 || { tail -n 40 $(dir $@)/build.log; exit 1; }

@@ -43,9 +43,8 @@ task automatic case_reset_at_seed();
 
   // core reset with the marker in the merge, then every lane relocks
   @(negedge clock);
-  reset = 1'b1;
-  resets++;
   hold_output = 1'b0;
+  core_reset();
   for (int i = 0; i < 5000 && reset; i++) @(posedge clock);
   @(negedge clock);
   for (int l = 0; l < LANES; l++)

@@ -40,6 +40,10 @@ FAULTS = {
     'event_time_of_next_lane': ('merge_books.sv', "stamp_held[l] <= scan[l] ? event_stamp[l] : 32'd0;",
                                 "stamp_held[l] <= scan[(l + 1) % LANES] ? event_stamp[l] : 32'd0;"),
     'late_steps_back_to_back': ('merge.sv', "(late_hold || late_step));", "late_hold);"),
+    'live_on_grant_alone': ('merge_lane.sv', "|| (seed_grant && seed_request)) begin", "|| seed_grant) begin"),
+    'seed_without_idle': ('merge.sv', "&& !(front_valid && !unset) && events_idle;", "&& !(front_valid && !unset);"),
+    'books_wait_through_reset': ('merge_books.sv', "        else if (reset)\n          state <= BOOK_IDLE;\n", ""),
+    'flush_only_after_seed': ('merge_books.sv', "(segment_active || front_valid)", "segment_active"),
 }
 
 sources = ['merge_pkg.sv', 'merge_node.sv', 'merge_lane.sv', 'merge_lag.sv',
@@ -66,6 +70,7 @@ for name, edits in FAULTS.items():
     files.append(os.path.join(ROOT, 'tb', 'merge', 'tb_merge.sv'))
     build = subprocess.run(['verilator', '--binary', '--timing', '--timescale', '1ns/1ps', '-j', '0',
                             '-Wno-fatal', '-Wno-lint', '-Wno-style', '-O2', '-CFLAGS', '-O2',
+                            '-I' + os.path.join(ROOT, 'tb', 'merge'),
                             '--top-module', 'tb_merge', '--Mdir', os.path.join(folder, 'obj'),
                             '-o', '../Vtb_merge'] + files, capture_output=True, text=True)
     if build.returncode != 0:

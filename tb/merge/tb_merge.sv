@@ -187,6 +187,7 @@ module tb_merge;
   int hazard_wait = 0;
   int hazards = 0;
   bit hold_output = 1'b0;
+  bit reset_held = 1'b0;
   int early_lane = 0;
   longint boundary_next;
 
@@ -291,7 +292,7 @@ module tb_merge;
     if (running && cycle > 1000 && random_below(40000) == 0) begin
       reset = 1'b1;
       resets++;
-    end else if (reset && !board_reset && !configuring && random_below(16) == 0) begin
+    end else if (reset && !board_reset && !configuring && !reset_held && random_below(16) == 0) begin
       reset = 1'b0;
       for (int l = 0; l < LANES; l++) begin
         lanes[l].accepted = 0;
@@ -483,6 +484,12 @@ module tb_merge;
       end
     end
   end
+
+  // the seed is decided without the requests, which must agree
+  always @(posedge clock)
+    if (!reset && dut.seed_grant != '0)
+      check(dut.seed == ((dut.seed_grant & dut.seed_request) != '0),
+            $sformatf("seed %0d with grant %04x and requests %04x", dut.seed, dut.seed_grant, dut.seed_request));
 
   // loss causes: every loss that takes a lane out is logged with its cause, in order; a
   // leave still waiting in a lane when a core reset comes is lost with it
@@ -680,6 +687,20 @@ module tb_merge;
     if (frame_closed)
       frame_waiting = 1'b1;
 
+  // a directed core reset reaches the merge for at least one edge, then ends at random
+  task automatic core_reset();
+    reset_held = 1'b1;
+    reset = 1'b1;
+    resets++;
+    @(posedge clock);
+    @(negedge clock);
+    reset_held = 1'b0;
+  endtask
+
+  `include "case_seed_at_unset.svh"
+  `include "case_reset_at_seed.svh"
+  `include "case_join_before_seed.svh"
+
   initial begin
     logic [31:0] value;
     int          total_late;
@@ -866,6 +887,11 @@ module tb_merge;
       $display("root decisions on rejoining items checked: %0d, %0d right after a loss of their lane", decisions,
                hazards);
     end
+    case_seed_at_unset();
+    case_reset_at_seed();
+    read_events();
+    case_join_before_seed();
+
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "merge testbench failed");
