@@ -167,6 +167,11 @@ module coincidence
 
   logic [55:0]  previous_last;
 
+  // upper time bits less one, kept beside the last item so that the opener restore needs
+  // no subtraction
+  logic [55:LOW_BITS] last_upper_less;
+  logic [55:LOW_BITS] previous_upper_less;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       segment    <= 1'b0;
@@ -175,12 +180,15 @@ module coincidence
       if (b_flush && last_valid) segment <= !segment;
       last_valid <= 1'b1;
     end
-    if (advance && b_valid && b_flush && last_valid)
-      previous_last <= {last_coarse_hi, last_stamp};
+    if (advance && b_valid && b_flush && last_valid) begin
+      previous_last       <= {last_coarse_hi, last_stamp};
+      previous_upper_less <= last_upper_less;
+    end
     if (advance && b_valid) begin
-      last_stamp     <= b_item.stamp;
-      last_module    <= b_item.module_id;
-      last_coarse_hi <= b_item.coarse_hi;
+      last_stamp      <= b_item.stamp;
+      last_module     <= b_item.module_id;
+      last_coarse_hi  <= b_item.coarse_hi;
+      last_upper_less <= {b_item.coarse_hi, b_item.stamp[31:LOW_BITS]} - 1'b1;
     end
   end
 
@@ -274,18 +282,26 @@ module coincidence
     logic [LOW_BITS-1:0] low;
   } queued_t;
 
+  // A read never meets a write at its address, because the memory never holds all 4,096
+  // entries while a head place is free, so synthesis is told to leave out the bypass.
+  (* no_rw_check *)
   queued_t                 queue_memory [0:QUEUE_DEPTH-1];
   queued_t                 queue_word;
+  queued_t                 fetched_word;
   logic [QUEUE_LOG2:0]     write_pointer;
   logic [QUEUE_LOG2:0]     read_pointer;
   logic [QUEUE_LOG2:0]     opener_count;
   logic                    fetch;
   logic                    fetched;
+  logic                    restoring;
   logic [1:0]              head_count;
-  opener_t                 head [0:1];
-  logic                    head_segment [0:1];
+  logic [1:0]              head_place;
+  opener_t                 head [0:2];
+  logic                    head_segment [0:2];
   logic                    opener_pop;
 
+  // The memory output is registered in the fabric before the restore, because the EBR
+  // output register is not used and its clock-to-output leaves no time for a carry chain.
   always_ff @(posedge clock) begin
     if (closed_valid)
       queue_memory[write_pointer[QUEUE_LOG2-1:0]] <= {closed_segment, closed_opener.empty,
@@ -293,32 +309,41 @@ module coincidence
                                                       closed_opener.stamp[LOW_BITS-1:0]};
     if (fetch)
       queue_word <= queue_memory[read_pointer[QUEUE_LOG2-1:0]];
+    if (fetched)
+      fetched_word <= queue_word;
   end
 
+  // Three head places cover the two read stages, so one opener can leave every cycle. A
+  // read starts only when its entry will find a free place, so the stages never stop.
   assign opener_pop     = opener_valid && opener_ready;
   assign opener_valid   = head_count != 2'd0;
   assign opener         = head[0];
   assign opener_segment = head_segment[0];
   assign opener_full    = opener_count >= (QUEUE_LOG2 + 1)'(QUEUE_DEPTH - 1);
   assign fetch = (read_pointer != write_pointer)
-                 && (3'(head_count) + 3'(fetched) - 3'(opener_pop) < 3'd2);
+                 && (3'(head_count) + 3'(fetched) + 3'(restoring) - 3'(opener_pop) < 3'd3);
+  assign head_place = head_count - 2'(opener_pop);
 
   // the stamp's upper bits and the coarse time come from the newest item of the entry's
   // segment, which is never older than the entry
-  opener_t     fetched_opener;
-  logic [55:0] reference;
-  logic [55:0] restored;
+  opener_t     restored_opener;
+  logic        same_segment;
+  logic [LOW_BITS-1:0] reference_low;
+  logic [55:LOW_BITS]  reference_upper;
+  logic [55:LOW_BITS]  reference_upper_less;
 
   always_comb begin
-    reference = (queue_word.segment == segment) ? {last_coarse_hi, last_stamp} : previous_last;
-    restored[LOW_BITS-1:0] = queue_word.low;
-    restored[55:LOW_BITS] = reference[55:LOW_BITS]
-                            - ((queue_word.low > reference[LOW_BITS-1:0]) ? 1'b1 : 1'b0);
-    fetched_opener.stamp = restored[31:0];
-    fetched_opener.coarse_hi = restored[55:32];
-    fetched_opener.module_id = queue_word.module_id;
-    fetched_opener.block = queue_word.block;
-    fetched_opener.empty = queue_word.empty;
+    same_segment = fetched_word.segment == segment;
+    reference_low        = same_segment ? last_stamp[LOW_BITS-1:0] : previous_last[LOW_BITS-1:0];
+    reference_upper      = same_segment ? {last_coarse_hi, last_stamp[31:LOW_BITS]}
+                                        : previous_last[55:LOW_BITS];
+    reference_upper_less = same_segment ? last_upper_less : previous_upper_less;
+    {restored_opener.coarse_hi, restored_opener.stamp} =
+        {(fetched_word.low > reference_low) ? reference_upper_less : reference_upper,
+         fetched_word.low};
+    restored_opener.module_id = fetched_word.module_id;
+    restored_opener.block = fetched_word.block;
+    restored_opener.empty = fetched_word.empty;
   end
 
   always_ff @(posedge clock) begin
@@ -327,28 +352,29 @@ module coincidence
       read_pointer  <= '0;
       opener_count  <= '0;
       fetched       <= 1'b0;
+      restoring     <= 1'b0;
       head_count    <= 2'd0;
     end else begin
       if (closed_valid) write_pointer <= write_pointer + 1'b1;
       if (fetch) read_pointer <= read_pointer + 1'b1;
       fetched <= fetch;
+      restoring <= fetched;
       opener_count <= opener_count + (QUEUE_LOG2 + 1)'(closed_valid)
                                    - (QUEUE_LOG2 + 1)'(opener_pop);
-      head_count <= head_count + 2'(fetched) - 2'(opener_pop);
+      head_count <= head_count + 2'(restoring) - 2'(opener_pop);
     end
 
-    // two head places, the first one presented
+    // head places, the first one presented
     if (opener_pop) begin
-      head[0] <= head[1];
-      head_segment[0] <= head_segment[1];
+      for (int k = 0; k < 2; k++) begin
+        head[k] <= head[k + 1];
+        head_segment[k] <= head_segment[k + 1];
+      end
     end
-    if (fetched) begin
-      if (head_count == 2'd0 || (head_count == 2'd1 && opener_pop)) begin
-        head[0] <= fetched_opener;
-        head_segment[0] <= queue_word.segment;
-      end else begin
-        head[1] <= fetched_opener;
-        head_segment[1] <= queue_word.segment;
+    for (int k = 0; k < 3; k++) begin
+      if (restoring && head_place == 2'(k)) begin
+        head[k] <= restored_opener;
+        head_segment[k] <= fetched_word.segment;
       end
     end
   end

@@ -207,6 +207,62 @@ module tb_coincidence;
     end
   endtask
 
+  // Openers are checked as they leave, so that a read stage that drops or repeats an entry
+  // is named at its transfer. The queue's own count must equal the entries in the memory,
+  // the two read stages and the head places, and a ready estimator must never find the head
+  // empty while four or more entries wait in the memory.
+  int transfer_errors;
+  int accounting_errors;
+  int drain_bubbles;
+  int cover_stages_full = 0;
+  int cover_heads_full = 0;
+  int most_queued;
+  int collisions;
+  int transfers;
+  opener_t last_transfer;
+
+  function automatic string transfer_fault(int index);
+    if (index >= expect_openers.size()) return "is one more than expected";
+    if (index > 0 && opener == last_transfer) return "repeats the one before";
+    for (int later = index + 1; later < expect_openers.size() && later < index + 8; later++)
+      if (opener == expect_openers[later]) return $sformatf("skips %0d", later - index);
+    return "differs";
+  endfunction
+
+  always @(posedge clock) begin
+    if (!reset) begin
+      logic [12:0] stored;
+      int          held;
+      stored = dut.write_pointer - dut.read_pointer;
+      held = int'(stored) + int'(dut.fetched) + int'(dut.restoring) + int'(dut.head_count);
+      if (held != int'(dut.opener_count) || int'(dut.head_count) + int'(dut.fetched)
+                                            + int'(dut.restoring) > 3) begin
+        if (accounting_errors < 5)
+          $display("queue count %0d, memory %0d, read stages %0d %0d, head places %0d",
+                   dut.opener_count, stored, dut.fetched, dut.restoring, dut.head_count);
+        accounting_errors++;
+      end
+      if (dut.fetch && dut.closed_valid && dut.read_pointer[11:0] == dut.write_pointer[11:0]) begin
+        if (collisions < 5) $display("queue read and write at address %0d", dut.read_pointer[11:0]);
+        collisions++;
+      end
+      if (dut.opener_count > most_queued) most_queued = int'(dut.opener_count);
+      if (opener_ready && !opener_valid && stored >= 13'd4) drain_bubbles++;
+      if (dut.fetched && dut.restoring && opener_valid && opener_ready) cover_stages_full++;
+      if (dut.head_count == 2'd3) cover_heads_full++;
+      if (opener_valid && opener_ready) begin
+        if (transfers >= expect_openers.size() || opener != expect_openers[transfers] ||
+            opener_segment != expect_opener_segment[transfers][0]) begin
+          if (transfer_errors < 5)
+            $display("transfer %0d: opener %h %s", transfers, opener, transfer_fault(transfers));
+          transfer_errors++;
+        end
+        last_transfer = opener;
+        transfers++;
+      end
+    end
+  end
+
   // monitors
   always @(posedge clock) begin
     if (!reset) begin
@@ -347,6 +403,12 @@ module tb_coincidence;
     got_opener_segment.delete();
     got_prompts.delete();
     got_passed.delete();
+    transfer_errors = 0;
+    accounting_errors = 0;
+    drain_bubbles = 0;
+    most_queued = 0;
+    collisions = 0;
+    transfers = 0;
   endtask
 
   int passed_count = 0;
@@ -405,6 +467,12 @@ module tb_coincidence;
     end
     if (front_errors != 0) begin
       $display("%s: %0d front errors", name, front_errors);
+      errors++;
+    end
+    if (transfer_errors != 0 || accounting_errors != 0 || collisions != 0 || drain_bubbles != 0) begin
+      $display("%s: %0d transfer errors, %0d accounting errors, %0d collisions, %0d cycles %0s",
+               name, transfer_errors, accounting_errors, collisions, drain_bubbles,
+               "without an opener while the memory held four or more");
       errors++;
     end
     if (!front_valid || opener_valid || front_epoch != expect_last_segment ||
@@ -686,6 +754,35 @@ module tb_coincidence;
       failed_count++;
     end else passed_count++;
 
+    // the estimator stays away until the queue is full and the input has waited; the input
+    // is held at 4,095 and the record in flight takes the last place
+    begin
+      int errors;
+      errors = 0;
+      frame_bus = '0;
+      set_settings(128, 3);
+      stimulus.delete();
+      for (int index = 0; index < 5000; index++) add(200 * index, index % 16);
+      add(200 * 5000 + 100000, 0, 0);
+      apply_reset();
+      hold_openers = 1;
+      fork
+        begin
+          wait (stalled_cycles >= 200);
+          hold_openers = 0;
+        end
+        drive_stimulus();
+      join
+      check_run("queue full", 5000, 5000, 0, 0, 0);
+      $display("most openers queued: %0d", most_queued);
+      if (most_queued != 4096 || stalled_cycles < 200) begin
+        $display("FAIL queue full: at most %0d openers queued, expected 4096", most_queued);
+        errors++;
+      end
+      if (errors == 0) passed_count++;
+      else failed_count++;
+    end
+
     // a commit into half 1 clears it and keeps half 0
     begin
       logic [31:0] earlier_counts [2][5];
@@ -741,7 +838,10 @@ module tb_coincidence;
 
     $display("openers checked against a front %0d, flushes closing a window %0d, cycles waiting at a flush %0d",
              cover_front_checked, cover_flush_window, cover_flush_wait);
-    if (cover_front_checked < 1000 || cover_flush_window == 0 || cover_flush_wait == 0) begin
+    $display("transfers with both read stages busy %0d, cycles with three head places taken %0d",
+             cover_stages_full, cover_heads_full);
+    if (cover_front_checked < 1000 || cover_flush_window == 0 || cover_flush_wait == 0 ||
+        cover_stages_full < 1000 || cover_heads_full < 1000) begin
       $display("FAIL coverage of the flush and front checks");
       failed_count++;
     end else passed_count++;
