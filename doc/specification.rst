@@ -434,6 +434,49 @@ older than the opener. The input is held while the oldest queued opener is 2^22 
 estimator far behind its budget reaches that point, and it never needs later items to
 evaluate that opener. The input is also held when the queue is full.
 
+A queue read passes two stages before it reaches three head places, the first of which is
+presented to the estimator. The first stage is the EBR read itself. The second is a fabric
+register on the EBR output, because synthesis leaves the EBR output register unused and
+its clock-to-output of about 4 ns leaves no room for a carry chain in the same cycle. The
+restore then compares the low bits with the reference and selects either the reference's
+upper bits or those bits less one, which is kept beside the newest item, so no
+subtraction follows the compare. A read starts only when the head places, the two stages
+and the transfer in progress leave a place for it, so the stages never stop and one
+opener can leave every cycle. Openers are counted from the close of their windows to
+their transfer, read stages and head places included, and the input is held at 4,095 so
+that the record in flight takes the last of the 4,096 places. The EBR therefore never
+holds all 4,096 entries while a head place is free, so a read never meets a write at its
+address and synthesis is told (``no_rw_check``) to leave out the read-during-write
+bypass. The testbench asserts both.
+
+Through an empty queue an opener is presented five core cycles after the cycle in which
+its closing item is decided, one cycle (11 ns) more than without the output register.
+That cycle is not on the prompt path. A prompt goes to the list-mode framer when its
+window closes, and no stage of the prompt latency chain (see *Sizes and margins*) waits
+for the estimator, so the chain stays at 18.8 us at the lag limit against 20 us. The
+input waits for the queue only at a flush, which now waits one cycle longer when it finds
+openers queued, and when the queue is full or its head is too old, which never happens
+within the estimator's budget. The age hold looks at the first head place only. An opener
+behind it is younger, and an opener bound for an empty head reaches it within the five
+cycles above, so at most five items pass meanwhile and the restore keeps its margin of
+2^24 - 2^22 units.
+
+Out of context (``NFOV_MAX = 3``, aim 120 MHz) the read stages take the worst path off
+the EBR output. Before them it ran from the EBR output through the restore's carry chains
+into the first head place.
+
+===========================  =====  =====  ===  ===========================  ==============================
+Version                      LUT4   FF     EBR  Fmax heap, seeds 1 to 4      Fmax static, seeds 1 to 4
+                                                (MHz)                        (MHz)
+===========================  =====  =====  ===  ===========================  ==============================
+restore on the EBR output    1,660  1,177  8    73.4, 74.9, 74.9, 74.0       not placed, 75.7, not placed,
+                                                                             not placed
+two read stages              1,743  1,260  8    122.7, 135.9, 145.4, 143.7   141.5, 137.0, 136.7, 141.8
+===========================  =====  =====  ===  ===========================  ==============================
+
+The static placer did not converge on three seeds of the earlier version and was stopped
+after 8,300 iterations.
+
 The outcome counters are kept per frame half as well, in LUT RAM, for the monitors. An
 opener counts in the half of its own frame, and a half is cleared when a boundary
 commits into it.
@@ -803,7 +846,10 @@ rejoin per lane is in the tree.
 The merge is unset when no lane is in the tree and the tree is drained. One lane seeds
 it per cycle, lowest index first; the first item after a seed carries ``merged_flush``
 and is a marker, which sets the coarse time that the root and the books extend times
-with.
+with. A lane with a join marker asks for the seed while the front is unset and the books
+are idle, and the registered grant comes a cycle later. The lane goes live on the grant
+only if its request still stands, because the flush request of an unset can clear the
+idle flag in between. It then asks again once the flush has been logged.
 
 A live lane is cut for lag when its ``rx_newest`` trails the newest of the live lanes by
 more than ``lag_limit``. The scan visits one lane per cycle and holds that lane's
@@ -838,6 +884,16 @@ times are extended with, so nothing is taken in a reset cycle or on its copy. A 
 extended in two cycles, first the side of the reference marker it lies on, then the
 epoch.
 
+An event taken after a seed waits until a marker has left the root and set the
+reference. A core reset during that wait ends it, and the event is dropped without an
+entry in the log, as the withdrawn events are. The event is the seed itself or the join
+of a lane that followed it, and nothing has left the merge since the seed, so a lane
+that seeded stays dead from its last leave, which is also what the reference model
+derives from the log. A core reset logs a flush whenever the front was set, whether or not
+a seed has been taken, because the scan can log a join ahead of the seed that set the
+front. A reset that cuts a seed short therefore leaves a flush in the log, sometimes
+right after the flush of the unset before it.
+
 Start times, dead-time banks and the results of the last closed frame are in one block
 RAM, the late singles in a second with two banks whose roles swap at each close, and the
 event log in a third. A late count is read in the cycle of its step and written back in
@@ -857,8 +913,8 @@ its registered pop, lane 2 passes a first-level node alone, and a two-deep node 
 root. Times are 0 and 1, so keys run from 0 to 5. In any cycle a lane may take an item,
 be lost or be asked to leave by the late-lane rule, the output may stall and the core
 may be reset. The books take a waiting lane event in a cycle or let it wait, take
-nothing in a reset cycle, and wait for a marker to leave the root before they go on, as
-the RTL does. The model checks the following.
+nothing in a reset cycle, and wait for a marker to leave the root before they go on
+unless a core reset ends the wait, as the RTL does. The model checks the following.
 
 =============  ===========================================================================
 Property       Check
@@ -885,22 +941,23 @@ Deadlock       The root takes an item within 4 cycles while the nodes hold one t
 The model runs in three scopes (``SCOPE``), each one run of ``make model``. Each scope
 leaves out part of the environment to stay below five minutes:
 
-=========  ==================================================  ==========  =====  =====
-Scope      Covers                                              States      Time   RTL
-=========  ==================================================  ==========  =====  =====
-rejoin     lag cuts, two items of a lane in flight; lane 1 is  2,802,138   59 s   fails
+=========  ==================================================  ==========  =====
+Scope      Covers                                              States      Time
+=========  ==================================================  ==========  =====
+rejoin     lag cuts, two items of a lane in flight; lane 1 is  2,802,138   68 s
            never lost once in, no full outage, no core reset
-restart    full outages, seeds and unsets, core resets, the    601,376     44 s   fails
+restart    full outages, seeds and unsets, core resets, the    601,376     42 s
            event log and the liveness property; one item of
            a lane in flight, no lag cuts
-output     output stalls, one item of a lane in flight; no     617,699     22 s   passes
+output     output stalls, one item of a lane in flight; no     617,699     29 s
            lag cuts, lane 1 is never lost once in, no full
            outage, no core reset
-=========  ==================================================  ==========  =====  =====
+=========  ==================================================  ==========  =====
 
-The figures are for the model with the three changes below, on four threads of a shared
-machine. The RTL as it stands stops the rejoin scope within a minute (1.3 to 1.9 million
-states, as the threads' order falls) and the restart scope within a second. The model leaves out frames and the arithmetic of the books
+The RTL passes all three scopes, with the figures above on four threads of a shared
+machine. Without the three changes below the rejoin scope stops within a minute (1.3 to
+1.9 million states, as the threads' order falls) and the restart scope within a few
+seconds. The model leaves out frames and the arithmetic of the books
 (dead time, late counts, the boundary split, the start from the acquisition start), the
 late-lane scan (any live lane may be asked to leave at any time, which includes every
 order of the scan), tokens, ``rx_newest`` and the two middle tree levels. The root
@@ -908,13 +965,14 @@ decides at the head of the top node, as the RTL did before the root register was
 for timing, so the root register and its hold after a loss are not modelled (the
 testbench checks that register against the live decision). The books take an event
 in the cycle after it is raised, a cycle earlier than the RTL's registered requests
-allow.
+allow, and log it as they take it. An event that a core reset cuts short is therefore
+in the model's log but not in the RTL's, and a flush follows it in both.
 
-The RTL as it stands fails the model on three counterexamples, the rejoin scope on the
-first (reached there through a lag cut of the last live lane) and the restart scope on
-the third, and on the others once that is removed. Each has a constant in the model that
-switches in a change that removes it, and the first two are cases of the merge
-testbench:
+The model found three faults in the earlier RTL, the rejoin scope the first (reached
+there through a lag cut of the last live lane) and the restart scope the third, and the
+others once that was removed. Each is fixed in the RTL and has a case in the merge
+testbench. A constant in the model selects each fix, and all three are set, as in the
+RTL:
 
 * Seed at unset (``SEED_CHECKED``, ``tb/merge/case_seed_at_unset.svh``). Lane 0 seeds
   with a marker at time 1, which leaves the root; the output then holds lane 0's single
@@ -924,26 +982,28 @@ testbench:
   the front unset and idle high and requests the seed. At the next edge it is granted,
   but the flush request has cleared idle, so the request falls and no seed takes place.
   The lane goes live on the grant alone, with the front unset, and its marker (key 0)
-  leaves behind key 3 without a flush. A lane should go live on a grant only while its
+  leaves behind key 3 without a flush. A lane now goes live on a grant only while its
   request still stands.
 * Core reset at a seed (``BOOKS_RESET``, ``tb/merge/case_reset_at_seed.svh``). Lane 2
   seeds with a marker at time 0, and the books take the seed and wait for a marker to
   leave the root. A core reset comes while the marker is still in the tree. It clears
   the marker and the reference but not the books, which wait for ever; idle never rises,
   so no lane can seed and none can rejoin. Lane 0's marker waits at its head until a
-  board reset (the liveness property fails). The books should leave their wait on a core
-  reset.
-* Join logged before its seed (``RESET_FLUSH_FRONT``). Lane 1 seeds at time 0 and lane 0
+  board reset (the liveness property fails). The books now leave their wait on a core
+  reset and drop the event unlogged.
+* Join logged before its seed (``RESET_FLUSH_FRONT``,
+  ``tb/merge/case_join_before_seed.svh``). Lane 1 seeds at time 0 and lane 0
   joins at time 0 a cycle later. The scan takes lane 0's join before lane 1's seed, and
   a core reset follows before the seed is taken, so no segment is active and no flush is
   logged. The log then has lane 0 joined, and its next seed follows without a leave or a
   flush. Dead time is not affected, because a join does not close an interval. A core
-  reset should log a flush whenever the front was set. This case depends on the scan
-  position and is not yet a testbench case.
+  reset now logs a flush whenever the front was set. The testbench case offers lane 1's
+  marker when the scan is at lane 12, so that the scan reaches lane 0's join first, and
+  resets the core as soon as the join is logged.
 
 Each property was seen to fail on a fault planted in the model (``make planted`` in
-``formal/murphi``, with the three changes in, on the restart scope except the first
-fault, which needs two items of a lane in flight and runs on the rejoin scope):
+``formal/murphi``, on the restart scope except the first fault, which needs two items
+of a lane in flight and runs on the rejoin scope):
 
 ======================================================  ==================================
 Fault                                                   Property that fails
@@ -957,7 +1017,7 @@ marked items dropped behind the tree front (old rule)   drop only behind the out
 the marker flag is never cleared                        root follows the rejoin
 a complete reaches every rejoining lane                 complete only to its rejoin
 a rejoining lane without a head shows no watermark      rejoining lane passed by newer item
-the books as in the RTL                                 every lane can be live again
+the books keep their wait through a core reset          every lane can be live again
 ======================================================  ==================================
 
 The histogram model has one port with two banks (two bins in bank 0 and one in bank 1),
