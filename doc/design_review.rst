@@ -32,13 +32,13 @@ row's status is *open* until that test exists and passes.
        lane 0 rejoins with 995. A lane with 3.5 us latency relocks and every head is
        older than the output, so it is dropped for good.
      - serious
-     - The lane re-enters at its first marker with that time as watermark. Singles
-       older than the tree front are dropped and counted as late. The rejoin completes
-       when its watermark passes the front.
+     - The lane re-enters at its first marker and sends its items marked. The root
+       drops a marked single that would leave behind the last key emitted and counts it
+       as late, and the rejoin completes at the first marked item that leaves in order.
      - ``formal/murphi/merge.m``; top-level test ``relock_slowest_lane``
-     - open: top-level test passes (``runs/2026-12-21-top-testbench.md``); the merge
-       model of the rejoin rule at the root finds three faults in the RTL, fixes not yet
-       landed
+     - closed: top-level test passes (``runs/2026-12-21-top-testbench.md``); the merge
+       model of the rejoin rule at the root is clean in all three scopes after the
+       three faults it found were fixed
    * - R3
      - 64 M/s with 4 M true pairs/s, tau 4 ns: the estimator counts true pairs inside
        the delayed interval and is 12% high.
@@ -101,8 +101,9 @@ row's status is *open* until that test exists and passes.
      - Valid bits on stored times. The front is unset after a core reset or with no
        lane live, and the first lane to join seeds it.
      - ``formal/murphi/merge.m``; top-level test ``full_outage``
-     - open: top-level test passes (``runs/2026-12-21-top-testbench.md``); the merge
-       model finds three faults in the RTL, fixes not yet landed
+     - closed: top-level test passes (``runs/2026-12-21-top-testbench.md``); the merge
+       model of the rejoin rule at the root is clean in all three scopes after the
+       three faults it found were fixed
    * - R10
      - SRAM A pins in bank 4 lie about 110 tiles from its bank-6 pins.
      - moderate
