@@ -25,7 +25,9 @@ ecppack, Verilator 5, Icarus Verilog, g++ and Python 3. Build output goes to `bu
 | Command | What it runs |
 |---|---|
 | `make test` | the CI subset (the test command of `.ci/run`) |
-| `make top-test` | the top-level testbench against the model, short case (not yet passing) |
+| `make top-test` | the top-level testbench against the model, short case (part of `make test`) |
+| `make -C tb/top all` | every top-level case |
+| `make pnr` | synthesis and full place and route on four seeds side by side |
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
 | `make stats-long` | the long statistical checks of the reference model |
 
@@ -47,7 +49,7 @@ ecppack, Verilator 5, Icarus Verilog, g++ and Python 3. Build output goes to `bu
 ## Status
 
 Figures below name their run record in `runs/`. Those records name the commit or
-working tree they come from.
+working tree they come from. Figures without a record come from `make test`.
 
 ### Met
 
@@ -59,57 +61,57 @@ working tree they come from.
   clear condition is 1.46% high on the same input.
 - Sweep recovers planted module offsets within one delay step (worst 0.35 step), and
   hot-block bins are keyed by the pair's first module (same record).
-- Murphi models: merge lane protocol and histogram read-modify-write pipeline, each
-  clean, each shown to catch planted faults (`make model`).
-- Every unit is written at full count and width, with a passing unit testbench:
-  link receiver, conditioning, merge, coincidence, delay line and estimator, frame
-  controller, histogram banks and SRAM ports, list-mode framer, Ethernet.
-- The clinical top level synthesizes (43,053 LUT4, 8,149 CCU2C, 46,050 FF, 73 EBR,
-  16 multipliers), packs, and every port has its pin and I/O type
-  (`runs/2026-12-20-clinical-pnr-1.md`).
+- Every clinical unit is written at full count and width with its own testbench: link
+  receivers, conditioning, monitors, merge, coincidence, delay line and estimator,
+  frame controller, histogram banks and SRAM ports, list-mode output, Ethernet.
+- Top-level testbench: all 22 cases pass against the model at the pins of the real
+  `pet_top`. Every list-mode event, every histogram bin, the per-half counts and the
+  counters are compared, the worst prompt latency is 14.73 us against 20 us, and lanes
+  leave the merge 1.909 to 1.914 us after their last frame at the timeout limit, against
+  2 us (`runs/2026-12-21-top-testbench.md`, RTL of commit 1c63d5e). The short case
+  `top_ci` and the comparison self-check run in `make test`.
+- Merge protocol model of the rejoin rule at the root: clean in its three scopes after
+  the three faults it found were fixed, each fault also a merge testbench case.
+- Netlist smoke test on the synthesized image: 886 checks, 17 of 17 packets (commit
+  1b36d0d, `make -C tb/top synth-netlist`).
+- Four-state Icarus run of `pet_top`: no unknown control output after reset (3,804
+  checks, `make test`).
+- Planted faults: three rows (coincidence, Ethernet receive parser, pin constraints),
+  each caught by its check in `make test`.
+- Area within budget: conditioning 5,485 LUTs, monitors 1,766, merge 5,801, list-mode
+  output 2,419, Ethernet 3,409, histogram unit 7,233
+  (`runs/2026-12-20-unit-area-timing-2.md`, unit sections of the specification).
+- The clinical image places and routes with the shell regions at 61% of the LUT sites
+  (`runs/2026-12-21-clinical-pnr-2.md`, commit 4de0e9d).
 
 ### Open
 
-- Full place and route of the clinical image: no legal placement at 79% LUT use
-  (`runs/2026-12-20-clinical-pnr-1.md`).
-- Top-level self-checking testbench against the model: written in `tb/top`, runs on
-  the real `pet_top`, not yet passing, so it is not in CI.
-- Service image (sweep, peak finder, offset solver in RTL), monitors unit, shell lock,
-  timing closure on four seeds, crossing and I/O budgets, coverage, netlist smoke test,
-  four-state top-level run, planted bugs in the design.
+- Timing closure of the full image on four seeds, the shell lock, the crossing list with
+  routed bounds, and the I/O budgets of the links, list-mode lanes and RGMII.
+- Service image (sweep, peak finder and offset solver in RTL).
+- The known issues below.
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Clinical image does not place | 79% of LUT sites used, against an estimate of 65%. See the area rows below. |
-| Link receiver area 1,266 LUTs per link against 700 | per-link phase tracker and counters in LUT RAM |
-| Conditioning 9,565 LUTs against 7,200 | 64 per-module counters and their read-back |
-| Merge 11,478 LUTs against 6,000 | event log, dead time and late books inside the merge |
-| List-mode output about 3,300 LUTs against 2,500 | lane FIFOs in LUT RAM |
-| Out-of-context timing misses its third-faster aim | eight link receivers 136 to 156 MHz (aim 167), estimator 94 to 98 (aim 120), histogram unit 109 to 119 core and 117 to 134 sram (aims 120 and 133), merge 118 to 123 (aim 120), Ethernet transmit 165.4 on one seed (aim 167); every unit meets its real clock alone (`runs/2026-12-20-unit-timing.md`) |
-| Top-level testbench fails | every case fails on the real top level (`make -C tb/top all`); line coverage of the RTL is 96.2% of 4,029 lines. Causes found so far are the rows below marked "top level" |
-| Settings written before acquisition (top level) | frame 0 runs with the reset defaults of tau, delay and the energy window instead of the written values |
-| Second increment of a bin lost (top level) | bins the model counts as 2 hold 1; the histogram read latency constant is suspected not to match the pin and SRAM path, and the Ethernet readout returns adjacent bins exchanged, probably the same cause |
-| Stall at a large delay decrease (top level) | coincidence stops for 36.9 us at the boundary, so prompt latency reaches 40 to 47 us against the 20 us limit |
-| Lane exclusion at the timeout limit (top level) | 2.031 to 2.036 us after the last frame, against 2 us (design review R13) |
-| Loss causes (top level) | code errors and link resets are reported as timeouts, and a lane can be cut as late right after it rejoins |
-| Link-domain reset (top level) | `lane_timeout` returns to its default, and a lane can miss its first markers after relock |
-| Disparity after an invalid code (top level) | the receiver updates running disparity per sub-block and the model per code group, so the receiver drops the frame after a code-error frame |
-| Missing registers for the testbench | a lane FIFO high-water register and a per-frame monitor block, so R6 cannot be checked at the top level |
+| Full image misses its clocks | routed on one seed: core 71.4 MHz against 90, sram 95.7 against 100, link_left 119.0 and eth_tx 123.6 against 125 (`runs/2026-12-21-clinical-pnr-2.md`, commit 4de0e9d). The core path was the coincidence opener queue's block RAM output into a carry chain, the others a single reset net across the die; both were changed afterwards (commits ae26b33 and 8b08733), and the image has not been routed again with them |
+| Static placer | its placements of the full image did not route within an hour, so `flow/pnr.sh` uses the heap placer |
+| Link receiver area 7,130 LUTs per side against 5,600 | shared phase engine, counter store and register bridge per side; the lane FIFO and decoder are the largest per-link parts |
+| Coincidence uses 8 EBR against 4 | opener queue of 4,096 entries that holds openers through a large delay decrease (design review R29, R30) |
+| Estimator area 6,615 LUTs against 6,500 | look-ahead registers added for timing |
+| Out-of-context timing misses its third-faster aim | estimator 101.7 to 115.3 MHz (aim 120); merge 116.9 on one seed of four (aim 120); histogram unit sram clock 119.6 on one seed (aim 133) and core clock 114.3 on one seed (aim 120); every unit meets its real clock alone (unit sections of the specification) |
+| Histogram protocol model | follows the older eight-cycle SRAM schedule, not the ten-cycle one in the RTL, and a run of the updated model is not yet under the five-minute limit |
+| Line coverage not measured again | the last figure, 96.2% of 4,029 lines, predates the rework |
+| Crossing list and interface budgets | `tools/crossings.py` exists and is tested, the committed list of crossings and the link, list-mode and RGMII budgets do not; the SRAM budget is in the specification |
 | Gain tables in the testbench | loaded through a testbench-only backdoor, because 32,768 single-register writes take about 15 minutes of simulation; one case loads two tables over Ethernet |
-| Netlist smoke test | no simulation models of MULT18X18D and DP16KD in `sim/ecp5` |
-| No planted bugs in the design yet | the framework (`tools/mutate.py`) is tested on fixtures, the table for the design is empty, so CI does not yet plant bugs |
+| Netlist smoke test and multipliers | the smoke case loads no gain tables, so the multipliers are exercised only by their model test |
+| Link drift before the streams | the top-level testbench sends idle without markers before the streams, so the receivers cannot track drift there; a real link sends a marker at least every 692 ns |
 | Service image not built | the model has the sweep, peak finder and solver, the RTL does not |
-| Monitors unit not built | counters live in each unit; no rate or live-time monitor and no top-level FIFO high-water register |
-| Loss cause not carried through conditioning | the merge logs every link loss as a timeout |
-| Dead time of a lane that never joined | the model counts it from `acquisition_start`, the merge from the first seed |
-| Late singles at acquisition start | singles of lanes that join after the first lane seeds the front are counted as late |
-| List-mode lane order after a reset | packets carry no sequence number, so a receiver cannot restore rotation order after a core or lane reset |
+| Settings write between a commit and its retire | takes effect one frame later than the testbench assumes; no case hits it |
 | Estimator after start-up or a flush | openers whose delayed stream is not yet complete count as clear and empty, a small low bias that model and RTL share |
-| Merge rejoin guard | covered by the Murphi model only; the RTL testbench does not catch a guard of 2 |
 | Lane FIFO flush ordering | clearing the write pointer before the read side acknowledges is a skew race that zero-delay simulation cannot show; argued, not tested |
 | DELAYF move rate | one move per two link cycles is assumed, not documented by the vendor tools here |
 | Phase range exhausted at the low end | the receiver drops lock and relocks (loss cause 3) instead of wrapping |
-| PHY management | MDC and MDIO are not driven |
-| Icarus four-state run of the top | Icarus cannot parse assignment patterns in the frame controller and member selects of unpacked struct arrays |
+| PHY management | MDC and MDIO are not driven, so the PHY runs on its strap defaults; the receive clock delay is not set or checked |
+| List-mode epoch skip | a lane reset in the two cycles while a packet's last bits are in the ODDRX2F can skip an epoch number; a wrong order would need seven such cuts in a row |
