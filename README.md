@@ -100,7 +100,7 @@ working tree they come from. Figures without a record come from `make test`.
 | Link receiver area 7,130 LUTs per side against 5,600 | shared phase engine, counter store and register bridge per side; the lane FIFO and decoder are the largest per-link parts |
 | Coincidence uses 8 EBR against 4 | opener queue of 4,096 entries that holds openers through a large delay decrease (design review R29, R30) |
 | Estimator area 6,615 LUTs against 6,500 | look-ahead registers added for timing |
-| Out-of-context timing misses its third-faster aim | estimator 101.7 to 115.3 MHz (aim 120); merge 116.9 on one seed of four (aim 120); histogram unit sram clock 119.6 on one seed (aim 133) and core clock 114.3 on one seed (aim 120); every unit meets its real clock alone (unit sections of the specification) |
+| Out-of-context timing misses its third-faster aim | estimator 101.7 to 115.3 MHz (aim 120); merge 116.9 on one seed of four (aim 120); histogram unit sram clock 119.6 on one seed (aim 133) and core clock 114.3 on one seed (aim 120); every unit meets its real clock alone (`runs/2026-12-21-unit-timing-3.md`) |
 | Histogram protocol model | follows the older eight-cycle SRAM schedule, not the ten-cycle one in the RTL, and a run of the updated model is not yet under the five-minute limit |
 | Line coverage not measured again | the last figure, 96.2% of 4,029 lines, predates the rework |
 | Crossing list and interface budgets | `tools/crossings.py` exists and is tested, the committed list of crossings and the link, list-mode and RGMII budgets do not; the SRAM budget is in the specification |
