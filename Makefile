@@ -3,15 +3,23 @@ BUILD := build
 ABS_BUILD = $(abspath $(BUILD))
 export TMPDIR ?= /tmp
 
-.PHONY: test docs pins mutations refmodel-test model-test stats-short unit-tests tools-test \
+.PHONY: test docs lint pins mutations refmodel-test model-test stats-short unit-tests tools-test \
         synth pack pnr top-test model stats-long clean
 
 # the CI subset, run by .ci/run
-test: docs pins refmodel-test model-test stats-short unit-tests top-test tools-test mutations pack
+test: docs lint pins refmodel-test model-test stats-short unit-tests top-test tools-test mutations pack
 	@echo "test: every check passed"
 
 docs:
 	python3 tools/doc_check.py doc/*.rst tb/top/README.rst tb/fourstate/README.rst sim/ecp5/README.rst
+
+# the whole clinical image under Verilator's default warnings; any warning fails. The
+# timescale warning is off because only the cell library declares a timescale.
+lint:
+	mkdir -p $(BUILD)/lint
+	sed 's|^|$(CURDIR)/|' flow/sources.f > $(BUILD)/lint/sources.f
+	verilator --lint-only --top-module pet_top -GIMAGE=0 -GNFOV_MAX=3 -Wno-TIMESCALEMOD \
+	  $$(yosys-config --datdir)/ecp5/cells_bb.v flow/ecp5_io_cells.v -f $(BUILD)/lint/sources.f
 
 pins:
 	mkdir -p $(BUILD)/pins

@@ -28,7 +28,7 @@ module listmode_fifo #(
   assign in_storage  = write_pointer - read_pointer;
   assign write_ready = !reset && in_storage != (DEPTH_LOG2 + 1)'(DEPTH);
   assign fetch       = in_storage != '0 && (!read_valid || read_ready);
-  assign stored      = in_storage + (read_valid ? 1'b1 : 1'b0);
+  assign stored      = in_storage + (DEPTH_LOG2 + 1)'(read_valid);
 
   always_ff @(posedge clock)
     if (write_valid && write_ready)
