@@ -130,8 +130,8 @@ row's status is *open* until that test exists and passes.
      - moderate
      - Limit 212 link cycles (1.696 us), measured at the receiver from the CRC verdict.
      - top-level test ``timeout_at_limit``
-     - closed: limit now 212 cycles (1.696 us); top-level test excludes the lane 1.909
-       to 1.914 us after its last frame (``runs/2026-12-21-top-testbench.md``)
+     - closed: limit now 212 cycles (1.696 us); top-level test excludes the lane 1.903
+       to 1.911 us after its last frame (``runs/2026-12-21-top-testbench.md``)
    * - R14
      - 512 entries of 56 bits do not fit one EBR.
      - moderate

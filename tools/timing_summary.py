@@ -91,7 +91,7 @@ def parse_log(path):
     except OSError as error:
         raise CheckError(f"{path}: {error}")
     fmax = {}
-    for match in re.finditer(r"Max frequency for clock '([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)",
+    for match in re.finditer(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)",
                              text):
         fmax[match.group(1)] = (float(match.group(2)), match.group(3), float(match.group(4)))
     packing = {}
@@ -103,10 +103,14 @@ def parse_log(path):
                 packing[count.group(1)] = int(count.group(2))
             elif line.strip():
                 break
+    # the placer prints estimates too; once routed, only the lines after routing count
+    routed_at = text.rfind("Routing complete")
+    final = text[routed_at:] if routed_at >= 0 else text
     flags = []
     for pattern, meaning in FORBIDDEN:
-        for match in pattern.finditer(text):
-            line = text[text.rfind("\n", 0, match.start()) + 1:text.find("\n", match.end())]
+        scope = final if "FAIL at" in pattern.pattern else text
+        for match in pattern.finditer(scope):
+            line = scope[scope.rfind("\n", 0, match.start()) + 1:scope.find("\n", match.end())]
             flags.append(f"{meaning}: {line.strip()}")
             break
     warnings = len(re.findall(r"^Warning:", text, re.M))

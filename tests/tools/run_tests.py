@@ -145,6 +145,16 @@ def timing_summary_passes():
     expect("Total DFFs 96" in output, output)
     expect("fast_clock to slow_clock 1.00 ns" in output, output)
 
+    # nextpnr pads the clock name with spaces, and the placer's estimate may fail where
+    # the routed figure passes
+    folder = scratch("timing_summary_passes")
+    padded = variant(LOG, folder, "padded.log", lambda text: text.replace(
+        "Max frequency for clock '", "Max frequency for clock        '"))
+    passes("timing_summary.py", "--report", REPORT, "--log", padded, *CLOCKS)
+    estimate = variant(LOG, folder, "estimate.log", lambda text: text.replace(
+        "190.10 MHz (PASS at 200.00 MHz)", "190.10 MHz (FAIL at 200.00 MHz)", 1))
+    passes("timing_summary.py", "--report", REPORT, "--log", estimate, *CLOCKS)
+
 
 @test
 def timing_summary_faults():

@@ -66,9 +66,9 @@ working tree they come from. Figures without a record come from `make test`.
   frame controller, histogram banks and SRAM ports, list-mode output, Ethernet.
 - Top-level testbench: all 22 cases pass against the model at the pins of the real
   `pet_top`. Every list-mode event, every histogram bin, the per-half counts and the
-  counters are compared, the worst prompt latency is 14.73 us against 20 us, and lanes
-  leave the merge 1.909 to 1.914 us after their last frame at the timeout limit, against
-  2 us (`runs/2026-12-21-top-testbench.md`, RTL of commit 1c63d5e). The short case
+  counters are compared, the worst prompt latency is 14.75 us against 20 us, and lanes
+  leave the merge 1.903 to 1.911 us after their last frame at the timeout limit, against
+  2 us (`runs/2026-12-21-top-testbench.md`, RTL of commit 8bae9dc). The short case
   `top_ci` and the comparison self-check run in `make test`.
 - Merge protocol model of the rejoin rule at the root: clean in its three scopes after
   the three faults it found were fixed, each fault also a merge testbench case.
@@ -81,8 +81,9 @@ working tree they come from. Figures without a record come from `make test`.
 - Area within budget: conditioning 5,485 LUTs, monitors 1,766, merge 5,801, list-mode
   output 2,419, Ethernet 3,409, histogram unit 7,233
   (`runs/2026-12-20-unit-area-timing-2.md`, unit sections of the specification).
-- The clinical image places and routes with the shell regions at 61% of the LUT sites
-  (`runs/2026-12-21-clinical-pnr-2.md`, commit 4de0e9d).
+- The clinical image places and routes with the shell regions at 60% of the LUT sites;
+  sram, link_left, link_right and eth_rx meet their clocks on seed 1
+  (`runs/2026-12-21-clinical-pnr-3.md`, commit 8bae9dc).
 
 ### Open
 
@@ -95,7 +96,7 @@ working tree they come from. Figures without a record come from `make test`.
 
 | Item | Reason |
 |---|---|
-| Full image misses its clocks | routed on one seed: core 71.4 MHz against 90, sram 95.7 against 100, link_left 119.0 and eth_tx 123.6 against 125 (`runs/2026-12-21-clinical-pnr-2.md`, commit 4de0e9d). The core path was the coincidence opener queue's block RAM output into a carry chain, the others a single reset net across the die; both were changed afterwards (commits ae26b33 and 8b08733), and the image has not been routed again with them |
+| Full image misses two clocks | routed on seed 1: core 77.1 MHz against 90 and eth_tx 118.5 against 125 (`runs/2026-12-21-clinical-pnr-3.md`, commit 8bae9dc). The core path is the frame bus, broadcast from the frame controller to the sixteen conditioning lanes and compared with each single's time in the same cycle; the eth_tx path is the Ethernet unit's single reset copy. Seeds 2 to 4 were not run to the end |
 | Static placer | its placements of the full image did not route within an hour, so `flow/pnr.sh` uses the heap placer |
 | Link receiver area 7,130 LUTs per side against 5,600 | shared phase engine, counter store and register bridge per side; the lane FIFO and decoder are the largest per-link parts |
 | Coincidence uses 8 EBR against 4 | opener queue of 4,096 entries that holds openers through a large delay decrease (design review R29, R30) |
