@@ -137,7 +137,8 @@ row's status is *open* until that test exists and passes.
      - moderate
      - 256 entries of two 36-bit words in one EBR.
      - utilization of the first full place and route
-     - open: synthesis maps each lane FIFO to one EBR (16 in all), full place and route not yet complete
+     - closed: one EBR per lane FIFO, 16 of the 85 in the routed image
+       (``runs/2026-12-21-clinical-pnr-3.md``)
    * - R15
      - 20% of singles in pairs, mean pair spread 0.5 ns, tau 4 ns: a delayed single
        whose partner fell just before the interval is counted, a case that the live
