@@ -1020,17 +1020,113 @@ a rejoining lane without a head shows no watermark      rejoining lane passed by
 the books keep their wait through a core reset          every lane can be live again
 ======================================================  ==================================
 
-The histogram model has one port with two banks (two bins in bank 0 and one in bank 1),
-a one-place queue per bank, counts saturating at 2 and instant resets, cycle by cycle
-through the read latency, the in-flight table, forwarding, the fence, readout,
-acknowledge, clear and swap. It checks one owner of each bin's value, complete counts at
-readout, clear only after acknowledge, no swap into an uncleared half, and that frames
-keep advancing. It leaves out the frame-number compares, the start-up clear, the readout
-data path and byte parity. Writing it settled the entry hold of 4 cycles after the write
-(3 loses an update), the table depth of 2, the resend of both the fence and the clear
-after a reset, and that a bank reports its half clear only after its last clear write
-has landed. The RTL has since moved to a round of ten cycles with idle spares at the bus
-turnarounds, reads and clear writes kept to separate rounds, a read latency of 10 and an
-entry hold of 5 (see *Histogram banks*). The
-model still has the eight-slot schedule with a latency of 8 and a hold of 4, so its
-timing no longer matches the RTL.
+The histogram model (``histogram.m``) follows one SRAM port cycle by cycle through the
+round of *Histogram banks*. It has banks 0 and 1 of the port's four, two bins in each half
+of bank 0 and one in bank 1, the in-flight table of 2 entries, a one-place increment queue
+per bank and counts that saturate at 2. This is the smallest size at which requests
+collide: two increments meet on one bin, two bins meet in one table, and two banks and the
+readout meet on the port. The slots of banks 2 and 3 carry no increments, so a readout
+read can take them. The device takes a read address on the fourth edge after the bank's
+decision and write data on the sixth, and read data is back at the bank ten cycles after
+the decision. An entry stays in the table 5 cycles after its write, and a returning read
+takes the other entry's count when that entry held the same bin at the time the read was
+issued. The write-back, and the returning entry with its forwarding, are chosen a cycle
+ahead and registered as in the RTL. The model contains the decision in phase 8 between a
+reading and a writing round, clear writes in the write slots and, in writing rounds, in
+the read slots and in the spares with their owners, readout reads in the read slots of
+reading rounds, and the fence, drain, readout, acknowledge, clear and swap. Resets of the
+sram and core domains may come in any cycle, and the fence or clear still open is sent
+again. The core, the host and the resets act between sram cycles in any order, so every
+crossing is a delay of any length. The model checks the following.
+
+=============  ===========================================================================
+Property       Check
+=============  ===========================================================================
+Data           Every increment lands exactly once: the newest count of a bin (in the
+               table, in a write on its way or in the array) and the increments still
+               queued or waiting for data add up to the increments sent. Every read of a
+               read-modify-write takes the newest count of its bin, from the SRAM or
+               forwarded. A half is complete when it opens for readout and takes no
+               write until its clear, a swap finds the next half zero, and no read is
+               taken while the data of a write to its word is on its way.
+Ownership      A bin has at most one computed count that is not yet written. A clear
+               starts only after the acknowledge, and a readout read only reads a half
+               that every bank reports ready. A bank closes only the old half, works on
+               one old half at a time, ignores a repeated fence and refuses no fence.
+Order          Read data returns in the bank's read slot, to the oldest waiting entry.
+               The write-back and the returning entry chosen a cycle ahead are the ones
+               the slot itself would choose. The fence and the clear reach every bank,
+               no increment arrives behind its half's fence, and none waits for a table
+               entry.
+Bus            No slot carries two accesses, and no write follows a read, or read a
+               write, in the next cycle.
+Deadlock       Once resets and increments stop, a closed half opens for readout, a read
+               half is cleared for the next swap, and the queues and tables drain (three
+               Rumur liveness properties).
+=============  ===========================================================================
+
+The RTL passes with 10,091,435 states in 137 to 165 s over four runs on four threads of a
+shared machine, of which about 120 s are exploration and the rest the liveness properties.
+Among the states are 433,950 in which a read returns a stale count and is forwarded. The
+model found no counterexample against the RTL, so it adds no testbench case. The round
+changes one result of the earlier eight-slot model. Because the forwarding is chosen in
+the cycle before the read slot, a hold of 4 cycles already keeps every count right (a run
+with that hold and without the comparison of the choices made ahead passes), and a hold of
+3 loses an update. The hold of 5 keeps the table still between that choice and the read
+slot. With 4 the entry that forwards leaves in between, and the registered choice differs
+from the one the slot would make, which the histogram testbench counts as an error.
+
+The model leaves out the start-up clear, the readout data path to the core, the readout
+scan's spare register and credit (one readout read is in flight at a time), the Ethernet
+reset (it only drops a readout request, which the model allows anyway), byte parity and
+the traffic of banks 2 and 3. A fence's frame number stands as the half that it closes,
+which is enough because a repeated fence never outlives the next swap. A reset stands for
+its first cycle, and a longer one is several resets in a row. To stay below five minutes:
+
+* Increments, fences and readout requests arrive only in the cycle before one that looks
+  at them (a read slot or the round's decision), which leaves out no order of events.
+* The round number, which only picks the owner of each spare, is kept only while a bank
+  clears and may be any value when a clear starts.
+* The wait of up to 63 rounds may end in any round in which increments wait during a
+  clear.
+* Readout data is not kept, since a half is checked complete when it opens and must take
+  no write until its clear.
+* Progress is judged after the counts have been dropped, since every state before has
+  had its counts checked.
+
+Each property was seen to fail on a fault planted in the model (``make planted-histogram``
+in ``formal/murphi``, each safety fault on one thread so that the shortest trace is found
+first):
+
+======================================================  ==================================
+Fault                                                   Property that fails
+======================================================  ==================================
+no forwarding                                           newest count at every read
+the same-bin flag ignores the bin                       newest count at every read
+entry hold of 3 cycles                                  newest count at every read
+entry hold of 4 cycles                                  returning entry chosen ahead
+write-back chosen in the read slot                      write-back chosen ahead
+the returned count is not incremented                   every increment lands once
+the write-back leaves its entry holding data            one computed count per bin
+returning data fills the first entry                    return to the oldest waiting entry
+read data a cycle early                                 return in the read slot
+entry hold of 10 cycles                                 no wait for a table entry
+a bank reports ready before its drain                   complete at readout
+a bank reports clear before its last write lands        swap into a zero half
+clear owed as the half opens for readout                clear after the acknowledge
+readout read while fencing                              readout only of a ready half
+a bank closes the current half                          only the old half closed
+no fence sent again after a reset                       fence reaches every bank
+no clear sent again after a reset                       clear reaches every bank
+a repeated fence is taken again                         no fence refused
+clear writes in the read slots of reading rounds        no write right after a read
+clear writes in the spares of reading rounds            no read right after a write
+a readout read takes a slot that a bank uses            two accesses in a slot
+a waiting readout read does not make a reading round    read half cleared (deadlock)
+bank 1's increments do not make a reading round         tables drain (deadlock)
+======================================================  ==================================
+
+The checks that a bank works on one old half at a time, that no write lands in a half
+under readout, that no read is taken while the data of a write to its word is on its way,
+and that no increment arrives behind its half's fence have no planted fault and were not
+seen to fail.

@@ -70,6 +70,51 @@ planted:
 	  else echo "fault $$fault: no verdict on $$(echo $$expect | tr . ' ')"; tail -n 3 $$name.log; status=1; fi; \
 	done; exit $$status
 
+# The histogram model with one planted fault each (FAULT in histogram.m); every run
+# must stop on the property named with its fault. A safety fault runs on one thread,
+# so that the first error found is the one on the shortest trace; a liveness fault
+# needs the whole state space and runs on THREADS.
+HISTOGRAM_FAULTS := 1:1:read.returns.a.stale.count \
+                    2:1:write-back.chosen.ahead.differs \
+                    3:1:readout.sees.an.incomplete.count \
+                    4:1:swap.into.a.half.that.is.not.clear \
+                    5:1:read.returns.a.stale.count \
+                    6:1:write.right.after.a.read \
+                    7:1:read.right.after.a.write \
+                    8:$(THREADS):a.read.half.is.cleared.for.the.next.swap \
+                    9:1:every.bank.gets.the.fence \
+                    10:1:every.bank.gets.the.clear \
+                    11:1:every.increment.lands.exactly.once \
+                    12:1:one.owner.per.bin \
+                    13:1:fence.refused \
+                    14:1:read.data.returns.out.of.order \
+                    15:$(THREADS):tables.drain \
+                    16:1:clear.before.acknowledge \
+                    17:1:readout.read.of.a.half.that.is.not.ready \
+                    18:1:the.current.half.is.never.fenced \
+                    19:1:read.returns.a.stale.count \
+                    20:1:return.entry.chosen.ahead.differs \
+                    21:1:increment.waits.for.a.table.entry \
+                    22:1:read.data.outside.the.read.slot \
+                    23:1:two.accesses.in.one.slot
+
+planted-histogram:
+	@mkdir -p $(BUILD)/planted; status=0; \
+	for entry in $(HISTOGRAM_FAULTS); do \
+	  fault=$${entry%%:*}; rest=$${entry#*:}; threads=$${rest%%:*}; expect=$${rest#*:}; \
+	  name=$(BUILD)/planted/histogram_fault$$fault; \
+	  sed "s/^  FAULT: 0;/  FAULT: $$fault;/" histogram.m > $$name.m; \
+	  $(RUMUR) --threads $$threads --output $$name.c $$name.m > /dev/null && \
+	  $(CC) -std=c11 -O2 -mcx16 -o $$name.exe $$name.c -lpthread || { echo "fault $$fault: does not build"; status=1; continue; }; \
+	  timeout $(TIMEOUT) $$name.exe > $$name.log 2>&1; \
+	  if grep -q "No error found" $$name.log; then echo "fault $$fault: NOT caught"; status=1; \
+	  elif grep -E -A2 "error trace for|liveness property" $$name.log | grep -q -E "$$expect"; then \
+	    echo "fault $$fault: caught by $$(echo $$expect | tr . ' ')"; \
+	  else echo "fault $$fault: no verdict on $$(echo $$expect | tr . ' ')"; tail -n 3 $$name.log; status=1; fi; \
+	done; exit $$status
+
+.PHONY: planted-histogram
+
 clean:
 	rm -rf $(BUILD)
 

@@ -1,30 +1,12 @@
--- Histogram read-modify-write pipeline of rtl/hist, cycle by cycle, at the
--- smallest colliding size: one SRAM port whose ten-cycle round serves banks
--- 0 and 1 (the slots of banks 2 and 3 stay free), two bins per half in bank 0
--- and one in bank 1, an in-flight table of two entries, a one-place increment
--- queue per bank and counts that saturate at CMAX.
---
--- One sram cycle is one rule. The core, the host and the resets act between
--- cycles in any order, so every crossing is a delay of any length and every
--- reset takes effect at once. An increment enters in the cycle before its
--- bank's read slot or before the round's read or write decision, the only
--- cycles that look at a queue head. One readout read is in flight at a time.
--- It takes a read slot that no bank uses and is checked where the device
--- takes its address. A count of BAD stands for any value, such as a word
--- written from an undriven bus. A read that the device takes before the data
--- of an earlier write to the same word returns the old word.
---
--- During a clear the RTL lets increments wait up to 63 rounds. Here the wait
--- may end in any round, which covers every length of it.
---
--- Left out: the frame tags that the RTL compares as well, the start-up clear,
--- the readout data path to the core, the readout scan's spare register and
--- byte parity.
+-- histogram read-modify-write pipeline of one SRAM port, cycle by cycle: banks 0 and 1
+-- of the port's four, two bins in bank 0 and one in bank 1, each in two halves
 
 const
   NBANK: 2;
   NBIN: 2;
   NBIN_USED1: 1;
+  -- counts saturate at CMAX, and CMAX + 1 stands for any value (BAD), such as
+  -- a word written from an undriven bus
   CMAX: 2;
   QDEPTH: 1;
   TDEPTH: 2;
@@ -37,8 +19,9 @@ const
   DECIDE_PHASE: 8;
   SPARE_SECOND: 9;
 
-  -- from a bank's decision: address taken by the device, data back at the
-  -- bank, write data taken by the device
+  -- edges from a bank's decision to the device taking a read address, to the
+  -- read data back at the bank and to the device taking write data; a read
+  -- taken before the data of an earlier write to its word returns the old word
   RSAMPLE: 4;
   RLAT: 10;
   WLAND: 6;
@@ -46,8 +29,31 @@ const
   -- cycles an entry stays in the table after its write decision
   HOLD: 5;
 
-  -- planted faults, 0 in the design (see the Makefile)
+  -- planted faults, selected by make planted-histogram; 0 is the RTL
   FAULT: 0;
+  FAULT_NO_FORWARD: 1;
+  FAULT_PICK_IN_READ_SLOT: 2;
+  FAULT_READY_EARLY: 3;
+  FAULT_CLEAR_DONE_EARLY: 4;
+  FAULT_ANY_BIN: 5;
+  FAULT_READ_SLOT_CLEARS: 6;
+  FAULT_SPARE_CLEARS: 7;
+  FAULT_READOUT_UNSEEN: 8;
+  FAULT_NO_FENCE_RESEND: 9;
+  FAULT_NO_CLEAR_RESEND: 10;
+  FAULT_NO_BUMP: 11;
+  FAULT_WRITE_KEEPS_DATA: 12;
+  FAULT_FENCE_AGAIN: 13;
+  FAULT_RETURN_TO_FIRST: 14;
+  FAULT_BANK1_UNSEEN: 15;
+  FAULT_CLEAR_AT_OPEN: 16;
+  FAULT_READ_WHILE_FENCING: 17;
+  FAULT_OTHER_HALF: 18;
+  FAULT_HOLD_3: 19;
+  FAULT_HOLD_4: 20;
+  FAULT_HOLD_10: 21;
+  FAULT_EARLY_RETURN: 22;
+  FAULT_READOUT_TAKES_USED_SLOT: 23;
 
 type
   bank_t: 0..NBANK-1;
@@ -60,7 +66,7 @@ type
   qcount_t: 0..QDEPTH;
   tidx_t: 0..TDEPTH-1;
   tcount_t: 0..TDEPTH;
-  hold_t: 0..HOLD;
+  hold_t: 0..2*HOLD;
   clear_t: 0..NBIN;
   rage_t: 1..RLAT;
   wage_t: 1..WLAND-1;
@@ -130,12 +136,6 @@ type
     value: count_t;
   end;
 
-  request_t: record
-    valid: boolean;
-    bank: bank_t;
-    bin: bin_t;
-  end;
-
   command_t: record
     valid: boolean;
     half: half_t;
@@ -163,7 +163,7 @@ var
   group_write: boolean;
   queue: array [bank_t] of queue_t;
   command: array [bank_t] of command_t;
-  request: request_t;
+  request: boolean;
   bank: array [bank_t] of bank_state_t;
   rpipe: array [rage_t] of read_t;
   wpipe: array [wage_t] of write_t;
@@ -203,8 +203,9 @@ end;
 
 function hold_after_write(): hold_t;
 begin
-  if FAULT = 1 then return HOLD - 2; endif;
-  if FAULT = 2 then return HOLD - 1; endif;
+  if FAULT = FAULT_HOLD_3 then return HOLD - 2; endif;
+  if FAULT = FAULT_HOLD_4 then return HOLD - 1; endif;
+  if FAULT = FAULT_HOLD_10 then return 2 * HOLD; endif;
   return HOLD;
 end;
 
@@ -242,13 +243,6 @@ begin
   undefine l.index;
   undefine l.forward;
   undefine l.value;
-end;
-
-procedure clear_request(var q: request_t);
-begin
-  q.valid := false;
-  undefine q.bank;
-  undefine q.bin;
 end;
 
 procedure clear_command(var c: command_t);
@@ -340,17 +334,19 @@ end;
 function increment_waiting(): boolean;
 begin
   for b: bank_t do
-    if queue[b].count > 0 then
+    if queue[b].count > 0 & (FAULT != FAULT_BANK1_UNSEEN | b = 0) then
       if queue[b].item[0].kind = INCREMENT then return true; endif;
     endif;
   endfor;
   return false;
 end;
 
--- in the round's decision a waiting clear may give way to waiting increments
+-- In the round's decision a clear gives way to waiting increments once they
+-- have waited 63 rounds. The wait may end in any round here, which covers
+-- every length of it.
 function wait_may_end(): boolean;
 begin
-  return phase = DECIDE_PHASE & port_clearing() & increment_waiting() & !request.valid;
+  return phase = DECIDE_PHASE & port_clearing() & increment_waiting() & !request;
 end;
 
 -- newest value of a bin: youngest table entry holding data, else the
@@ -434,7 +430,7 @@ end;
 
 function readout_busy(): boolean;
 begin
-  if request.valid then return true; endif;
+  if request then return true; endif;
   for a: rage_t do
     if rpipe[a].valid then
       if rpipe[a].kind = READOUT then return true; endif;
@@ -445,7 +441,7 @@ end;
 
 function pick_phase(b: bank_t): phase_t;
 begin
-  if FAULT = 4 then return b; endif;
+  if FAULT = FAULT_PICK_IN_READ_SLOT then return b; endif;
   return WRITE_PHASE - 1 + b;
 end;
 
@@ -493,9 +489,9 @@ begin
         found := true;
         l.valid := true;
         l.index := i;
-        if FAULT = 17 then l.index := 0; endif;
+        if FAULT = FAULT_RETURN_TO_FIRST then l.index := 0; endif;
         l.forward := false;
-        if FAULT != 3 & t.same_bin & t.count = 2 then
+        if FAULT != FAULT_NO_FORWARD & t.same_bin & t.count = 2 then
           if t.entry[1 - i].state != WAIT then
             l.forward := true;
             l.value := t.entry[1 - i].value;
@@ -505,16 +501,6 @@ begin
     endif;
   endfor;
   return l;
-end;
-
-procedure check_readout(r: read_t);
-begin
-  if bank[r.bank].half[r.half] != READY then
-    error "readout data of a half that is not ready";
-  endif;
-  if !invalid[r.half] & r.value != sent[r.half][r.bank][r.bin] then
-    error "readout sees an incomplete count";
-  endif;
 end;
 
 -- read data back at the bank, with the choice registered a cycle earlier
@@ -538,7 +524,7 @@ begin
     if !invalid[r.half] & base != newest(r.bank, r.half, r.bin) then
       error "read returns a stale count";
     endif;
-    if FAULT = 13 then
+    if FAULT = FAULT_NO_BUMP then
       t.entry[k.index].value := base;
     else
       t.entry[k.index].value := bump(base);
@@ -597,10 +583,10 @@ begin
     for hh: half_t do
       next_half[b][hh] := bank[b].half[hh];
       if bank[b].half[hh] = DRAIN
-         & (FAULT = 5 | !table_has_half(bank[b].table, hh)) then
+         & (FAULT = FAULT_READY_EARLY | !table_has_half(bank[b].table, hh)) then
         next_half[b][hh] := READY;
       elsif bank[b].half[hh] = CLEARING & bank[b].clear_addr = bins_of(b)
-         & (FAULT = 6 | !bank_writing(b)) then
+         & (FAULT = FAULT_CLEAR_DONE_EARLY | !bank_writing(b)) then
         next_half[b][hh] := IDLE;
       endif;
     endfor;
@@ -634,7 +620,7 @@ begin
         newwrite.half := p.half;
         newwrite.bin := p.bin;
         newwrite.value := p.value;
-        if FAULT != 14 then
+        if FAULT != FAULT_WRITE_KEEPS_DATA then
           t.entry[p.index].state := WRITTEN;
           t.entry[p.index].hold := hold_after_write();
         endif;
@@ -648,7 +634,12 @@ begin
   endfor;
 
   -- read data back at the bank
-  if rpipe[RLAT].valid then
+  if FAULT = FAULT_EARLY_RETURN then
+    if rpipe[RLAT - 1].valid then
+      read_return(rpipe[RLAT - 1]);
+      clear_read(rpipe[RLAT - 1]);
+    endif;
+  elsif rpipe[RLAT].valid then
     read_return(rpipe[RLAT]);
   endif;
 
@@ -678,8 +669,9 @@ begin
       if queue[b].count > 0 then
         h := queue[b].item[0].half;
         if queue[b].item[0].kind = FENCE then
+          if FAULT = FAULT_OTHER_HALF then h := 1 - h; endif;
           -- a fence that this bank has taken comes again after a reset
-          if !bank[b].fence_seen | bank[b].fence_half != h | FAULT = 15 then
+          if !bank[b].fence_seen | bank[b].fence_half != h | FAULT = FAULT_FENCE_AGAIN then
             if bank[b].half[h] != IDLE then error "fence refused"; endif;
             next_half[b][h] := DRAIN;
             bank[b].fence_seen := true;
@@ -695,7 +687,7 @@ begin
           endif;
           x := queue[b].item[0].bin;
           t.same_bin := t.count = 1 & t.entry[0].half = h
-                        & (t.entry[0].bin = x | FAULT = 7);
+                        & (t.entry[0].bin = x | FAULT = FAULT_ANY_BIN);
           t.entry[t.count].half := h;
           t.entry[t.count].bin := x;
           t.entry[t.count].state := WAIT;
@@ -711,14 +703,14 @@ begin
           pop_queue(queue[b]);
         endif;
       endif;
-      if !used & (group_write | FAULT = 8) then
+      if !used & (group_write | FAULT = FAULT_READ_SLOT_CLEARS) then
         start_clear_write(newwrite, b);
       endif;
     endif;
 
     -- spares carry clear writes in a writing round, each to one bank in turn
     if (phase = SPARE_FIRST | phase = SPARE_SECOND) & bank_clearing(b)
-       & (group_write | FAULT = 9) then
+       & (group_write | FAULT = FAULT_SPARE_CLEARS) then
       if spare_bank(phase, round) = b then
         start_clear_write(newwrite, b);
       endif;
@@ -728,16 +720,13 @@ begin
   endfor;
 
   -- a read slot of a reading round that no bank uses carries the readout read
-  if phase < NSLOT & !group_write & !newread.valid & !newwrite.valid & request.valid then
-    if bank[request.bank].half[1 - current] != READY then
-      error "readout read of a half that is not ready";
-    endif;
+  if phase < NSLOT & !group_write & request
+     & ((!newread.valid & !newwrite.valid) | FAULT = FAULT_READOUT_TAKES_USED_SLOT) then
+    if newread.valid | newwrite.valid then error "two accesses in one slot"; endif;
     newread.valid := true;
     newread.kind := READOUT;
-    newread.bank := request.bank;
     newread.half := 1 - current;
-    newread.bin := request.bin;
-    clear_request(request);
+    request := false;
   endif;
 
   -- every turn of the data bus has an idle cycle
@@ -748,7 +737,7 @@ begin
   -- the next round reads when an increment or a readout read waits, except
   -- that waiting increments leave a clear alone until their wait runs out
   if phase = DECIDE_PHASE then
-    read_round := (request.valid & FAULT != 10)
+    read_round := (request & FAULT != FAULT_READOUT_UNSEEN)
                   | (increment_waiting() & (!port_clearing() | wait_over));
     group_write := !read_round;
   endif;
@@ -771,25 +760,31 @@ begin
   rpipe[1] := newread;
   if rpipe[RSAMPLE].valid then
     alias r: rpipe[RSAMPLE] do
-    for a := 3 to WLAND - 1 do
-      if wpipe[a].valid then
-        if wpipe[a].bank = r.bank & wpipe[a].half = r.half & wpipe[a].bin = r.bin then
-          error "read taken while the data of a write to its word is on its way";
+    if r.kind = RMW then
+      for a := 3 to WLAND - 1 do
+        if wpipe[a].valid then
+          if wpipe[a].bank = r.bank & wpipe[a].half = r.half & wpipe[a].bin = r.bin then
+            error "read taken while the data of a write to its word is on its way";
+          endif;
         endif;
+      endfor;
+      r.value := sram[r.half][r.bank][r.bin];
+    else
+      if !all_banks(r.half, READY) then
+        error "readout read of a half that is not ready";
       endif;
-    endfor;
-    r.value := sram[r.half][r.bank][r.bin];
-    -- readout data is checked where the device takes the address, and
-    -- nothing after that depends on it
-    if r.kind = READOUT then
-      check_readout(r);
       clear_read(r);
     endif;
     endalias;
   endif;
 
   if wpipe[WLAND - 1].valid then
-    sram[wpipe[WLAND - 1].half][wpipe[WLAND - 1].bank][wpipe[WLAND - 1].bin] := wpipe[WLAND - 1].value;
+    alias w: wpipe[WLAND - 1] do
+    if control = READOUT_OPEN & w.half = 1 - current & !invalid[w.half] then
+      error "a write lands in a half under readout";
+    endif;
+    sram[w.half][w.bank][w.bin] := w.value;
+    endalias;
   endif;
   for a := WLAND - 1 to 2 by -1 do
     wpipe[a] := wpipe[a - 1];
@@ -861,10 +856,8 @@ end;
 
 procedure resend_open_token();
 begin
-  if FAULT != 11 then
-    if control = FENCING then fence_owed := true; endif;
-    if control = CLEARING_OPEN then clear_owed := true; endif;
-  endif;
+  if control = FENCING & FAULT != FAULT_NO_FENCE_RESEND then fence_owed := true; endif;
+  if control = CLEARING_OPEN & FAULT != FAULT_NO_CLEAR_RESEND then clear_owed := true; endif;
 end;
 
 startstate
@@ -883,7 +876,7 @@ begin
     clear_pick(bank[b].pick);
     clear_look(bank[b].look);
   endfor;
-  clear_request(request);
+  request := false;
   for a: rage_t do clear_read(rpipe[a]); endfor;
   for a: wage_t do clear_write(wpipe[a]); endfor;
   for h: half_t do
@@ -911,6 +904,8 @@ begin
   return false;
 end;
 
+-- One rule is one sram cycle. The core, the host and the resets act between
+-- cycles in any order, so every crossing is a delay of any length.
 ruleset wait_over: boolean; start_round: round_t do
   rule "sram clock"
     (!wait_over | wait_may_end()) & (start_round = 0 | clear_may_start())
@@ -921,6 +916,11 @@ ruleset wait_over: boolean; start_round: round_t do
 endruleset;
 
 -- estimator and frame controller in the core domain
+
+-- The sram side looks at a queue head only in its bank's read slot and in
+-- the round's decision, and at a readout request only there and in the read
+-- slots. Increments, fences and requests therefore arrive only in the cycle
+-- before one of these, which leaves out no order of events.
 
 ruleset b: bank_t; x: bin_t do
   rule "increment"
@@ -941,12 +941,16 @@ rule "frame boundary"
 begin
   for b: bank_t do
     for x: bin_t do
-      if sram[1 - current][b][x] != 0 then error "swap into a half that is not clear"; endif;
-      sent[1 - current][b][x] := 0;
+      if settled then
+        undefine sent[1 - current][b][x];
+      else
+        if sram[1 - current][b][x] != 0 then error "swap into a half that is not clear"; endif;
+        sent[1 - current][b][x] := 0;
+      endif;
     endfor;
   endfor;
   current := 1 - current;
-  invalid[current] := false;
+  invalid[current] := settled;
   control := FENCING;
   fence_owed := true;
 end;
@@ -956,9 +960,7 @@ rule "fence to every bank"
 ==>
 begin
   for b: bank_t do
-    if FAULT != 12 | b = 0 then
-      push_queue(queue[b], FENCE, 1 - current, 0);
-    endif;
+    push_queue(queue[b], FENCE, 1 - current, 0);
   endfor;
   fence_owed := false;
 end;
@@ -979,8 +981,19 @@ rule "old half ready in every bank"
   control = FENCING & all_banks(1 - current, READY)
 ==>
 begin
+  if !invalid[1 - current] then
+    for b: bank_t do
+      for x: bin_t do
+        if x < bins_of(b) & sram[1 - current][b][x] != sent[1 - current][b][x] then
+          error "readout sees an incomplete count";
+        endif;
+      endfor;
+    endfor;
+  endif;
   control := READOUT_OPEN;
   fence_owed := false;
+  if FAULT = FAULT_CLEAR_AT_OPEN then clear_owed := true; endif;
+  forget_half(1 - current);
 end;
 
 rule "old half clear in every bank"
@@ -990,26 +1003,18 @@ begin
   control := FREE;
 end;
 
--- The sram side looks at a queue head only in its bank's read slot and in
--- the round's decision, and at a readout request only there and in the read
--- slots. Fences and requests therefore arrive only in the cycle before one
--- of these, which leaves out no order of events.
-
 -- host
 
--- one readout read at a time: the reads do not change the state, so each can
--- still meet any cycle of the other traffic
-ruleset b: bank_t; x: bin_t do
-  rule "host reads a bin"
-    x < bins_of(b) & control = READOUT_OPEN & !readout_busy()
-    & (phase < NSLOT | phase = DECIDE_PHASE)
-  ==>
-  begin
-    request.valid := true;
-    request.bank := b;
-    request.bin := x;
-  end;
-endruleset;
+-- One readout read is in flight at a time. Its data is not kept, because
+-- the old half is checked complete when it opens and must take no write
+-- until its clear.
+rule "host reads a bin"
+  (control = READOUT_OPEN | (FAULT = FAULT_READ_WHILE_FENCING & control = FENCING))
+  & !readout_busy() & (phase < NSLOT | phase = DECIDE_PHASE)
+==>
+begin
+  request := true;
+end;
 
 rule "host acknowledges the readout"
   control = READOUT_OPEN & !readout_busy()
@@ -1022,11 +1027,17 @@ end;
 
 -- resets
 
+-- Progress is judged from here on without data, which every state before
+-- has had checked, so the counts are dropped to let the states merge.
 rule "resets and increments stop"
   !settled & phase = 0
 ==>
 begin
   settled := true;
+  for h: half_t do
+    invalid[h] := true;
+    forget_half(h);
+  endfor;
 end;
 
 rule "sram reset"
@@ -1041,16 +1052,16 @@ begin
     clear_pick(bank[b].pick);
     clear_look(bank[b].look);
   endfor;
-  clear_request(request);
+  request := false;
   for a: rage_t do clear_read(rpipe[a]); endfor;
 
   -- The reset stands for its first cycle, in which no decision is taken.
   -- The oldest write lands, the two whose address has reached the device
   -- but whose data is held off land as BAD, and the two younger ones never
   -- leave the port.
-  if wpipe[WLAND - 1].valid then
-    sram[wpipe[WLAND - 1].half][wpipe[WLAND - 1].bank][wpipe[WLAND - 1].bin] := wpipe[WLAND - 1].value;
-  endif;
+  alias w: wpipe[WLAND - 1] do
+  if w.valid then sram[w.half][w.bank][w.bin] := w.value; endif;
+  endalias;
   for a := WLAND - 1 to 2 by -1 do
     wpipe[a] := wpipe[a - 1];
     if wpipe[a].valid then wpipe[a].value := CMAX + 1; endif;
@@ -1074,29 +1085,18 @@ begin
     flush_queue(queue[b]);
     clear_command(command[b]);
   endfor;
-  clear_request(request);
+  request := false;
   flag_frames();
   resend_open_token();
 end;
 
-rule "eth reset"
-  !settled
-==>
-begin
-  clear_request(request);
-  if control = READOUT_OPEN then
-    invalid[1 - current] := true;
-    forget_half(1 - current);
-  endif;
-end;
-
 -- data: the newest value of a bin plus the increments still queued or
 -- waiting for data equals the increments sent, for every half that is
--- checked and not yet acknowledged
+-- checked and not yet open for readout
 invariant "every increment lands exactly once"
   forall h: half_t do forall b: bank_t do forall x: bin_t do
     invalid[h] | x >= bins_of(b)
-    | (h != current & (control = CLEARING_OPEN | control = FREE))
+    | (h != current & control != FENCING)
     | add_sat(newest(b, h, x), pending(b, h, x)) = sent[h][b][x]
   endforall endforall endforall;
 
@@ -1109,8 +1109,19 @@ invariant "one owner per bin"
     | bank[b].table.entry[0].bin != bank[b].table.entry[1].bin
   endforall;
 
--- order: the fence and the clear of the old half each reach every bank,
--- either queued, owed by the core or already taken
+-- order: a bank closes only the half that the core closed, and the fence
+-- and the clear of the old half each reach every bank, either queued, owed
+-- by the core or already taken
+invariant "a bank works on at most one old half"
+  forall b: bank_t do
+    bank[b].half[0] = IDLE | bank[b].half[1] = IDLE
+  endforall;
+
+invariant "the current half is never fenced"
+  forall b: bank_t do
+    bank[b].half[current] = IDLE
+  endforall;
+
 invariant "every bank gets the fence"
   control != FENCING | fence_owed
   | forall b: bank_t do
@@ -1123,23 +1134,17 @@ invariant "every bank gets the clear"
       bank[b].half[1 - current] != READY | command[b].valid
     endforall;
 
-invariant "a bank works on at most one old half"
-  forall b: bank_t do
-    bank[b].half[0] = IDLE | bank[b].half[1] = IDLE
-  endforall;
+-- deadlock: once resets and increments stop, frames keep advancing (a
+-- closed half comes up for readout again, which needs a fence to pass, a
+-- drain, a clear and a swap) and every increment is taken and written back.
+-- Every state can stop them at the next round, so the properties need to be
+-- shown only where they have stopped.
+liveness "a closed half opens for readout" !settled | control = READOUT_OPEN;
 
-invariant "the current half is never fenced"
-  forall b: bank_t do
-    bank[b].half[current] = IDLE
-  endforall;
-
--- deadlock: once resets and increments stop, frames keep advancing (a closed half comes up
--- for readout again, which needs a fence to pass, a drain, a clear and a
--- swap) and every increment is taken and written back
-liveness "frames advance" settled & control = READOUT_OPEN;
+liveness "a read half is cleared for the next swap" !settled | control = FREE;
 
 liveness "tables drain"
-  settled & forall b: bank_t do queue[b].count = 0 & bank[b].table.count = 0 endforall;
+  !settled | forall b: bank_t do queue[b].count = 0 & bank[b].table.count = 0 endforall;
 
 cover "back-to-back increments on one bin"
   exists b: bank_t do
@@ -1165,7 +1170,6 @@ cover "a readout read in the slot of a free bank"
 cover "an increment waits for a writing round"
   group_write & increment_waiting() & phase = DECIDE_PHASE;
 
-cover "saturated count read out"
-  exists b: bank_t do exists x: bin_t do
-    control = READOUT_OPEN & !invalid[1 - current] & x < bins_of(b) & sram[1 - current][b][x] = CMAX
-  endexists endexists;
+cover "saturated count complete for readout"
+  control = FENCING & all_banks(1 - current, READY) & !invalid[1 - current]
+  & sram[1 - current][0][0] = CMAX;
