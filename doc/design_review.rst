@@ -67,9 +67,9 @@ row's status is *open* until that test exists and passes.
        frame is extended and flagged. Frames overlapping a reset are flagged.
      - ``formal/murphi/histogram.m``; top-level tests ``short_frames``,
        ``dropped_datagram``, ``reset_during_readout``
-     - closed: histogram unit test and the three top-level tests pass
-       (``runs/2026-12-21-top-testbench.md``); the histogram model does not yet follow
-       the ten-cycle schedule
+     - closed: histogram model of the ten-cycle schedule (``runs/2026-12-21-murphi.md``),
+       histogram unit test and the three top-level tests pass
+       (``runs/2026-12-21-top-testbench.md``)
    * - R6
      - A 1 s outage as one 32-bit interval wraps to 60.5 ms and is booked to the rejoin
        frame.
@@ -164,8 +164,8 @@ row's status is *open* until that test exists and passes.
      - The swap state survives core and sram resets, the pending fence is sent again
        to every bank, an interrupted clear restarts, and banks ignore a repeated fence.
      - ``formal/murphi/histogram.m``; top-level test ``sram_reset_at_fence``
-     - closed: model (older schedule), histogram unit test and top-level test pass
-       (``runs/2026-12-21-top-testbench.md``)
+     - closed: histogram model (``runs/2026-12-21-murphi.md``), histogram unit test and
+       top-level test pass (``runs/2026-12-21-top-testbench.md``)
    * - R18
      - A marker sent with the present time while older singles are still queued in the
        concentrator lets the merge release their partners first.

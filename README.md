@@ -70,8 +70,10 @@ working tree they come from. Figures without a record come from `make test`.
   leave the merge 1.903 to 1.911 us after their last frame at the timeout limit, against
   2 us (`runs/2026-12-21-top-testbench.md`, RTL of commit 8bae9dc). The short case
   `top_ci` and the comparison self-check run in `make test`.
-- Merge protocol model of the rejoin rule at the root: clean in its three scopes after
-  the three faults it found were fixed, each fault also a merge testbench case.
+- Protocol models: the histogram model of the ten-cycle SRAM schedule and the merge
+  model of the rejoin rule at the root are clean, each under five minutes, and catch
+  their planted faults; the three faults the merge model found in the RTL are fixed,
+  each also a merge testbench case (`runs/2026-12-21-murphi.md`).
 - Netlist smoke test on the synthesized image: 886 checks, 17 of 17 packets (commit
   1b36d0d, `make -C tb/top synth-netlist`).
 - Four-state Icarus run of `pet_top`: no unknown control output after reset (3,804
@@ -102,7 +104,6 @@ working tree they come from. Figures without a record come from `make test`.
 | Coincidence uses 8 EBR against 4 | opener queue of 4,096 entries that holds openers through a large delay decrease (design review R29, R30) |
 | Estimator area 6,615 LUTs against 6,500 | look-ahead registers added for timing |
 | Out-of-context timing misses its third-faster aim | estimator 101.7 to 115.3 MHz (aim 120); merge 116.9 on one seed of four (aim 120); histogram unit sram clock 119.6 on one seed (aim 133) and core clock 114.3 on one seed (aim 120); every unit meets its real clock alone (`runs/2026-12-21-unit-timing-3.md`) |
-| Histogram protocol model | follows the older eight-cycle SRAM schedule, not the ten-cycle one in the RTL, and a run of the updated model is not yet under the five-minute limit |
 | Line coverage not measured again | the last figure, 96.2% of 4,029 lines, predates the rework |
 | Crossing list and interface budgets | `tools/crossings.py` exists and is tested, the committed list of crossings and the link, list-mode and RGMII budgets do not; the SRAM budget is in the specification |
 | Gain tables in the testbench | loaded through a testbench-only backdoor, because 32,768 single-register writes take about 15 minutes of simulation; one case loads two tables over Ethernet |
