@@ -395,7 +395,8 @@ commits it (``armed`` rises with ``boundary = B`` as ``gate_active`` falls) or
 postpones it to a later ``gate_stamp``. Once armed, an item older than ``boundary``
 uses the ``older`` settings and the half ``parity_before``; every other item uses
 ``newer`` and the other half. Every unit therefore splits frames at the same data
-time, whatever its pipeline depth. The shadowed settings are ``tau``, ``delay``,
+time, whatever its pipeline depth. Conditioning lanes act on a copy of the bus
+registered one cycle late, and every other unit on the bus itself. The shadowed settings are ``tau``, ``delay``,
 ``nfov``, ``e_low`` and ``e_high``. While ``acquire`` is low a write sets ``older`` and
 ``newer`` at once, so the settings written before acquisition starts are the ``older``
 settings of frame 0.

@@ -351,8 +351,9 @@ Singles conditioning
 
 Conditioning corrects one lane item per core cycle. The gain table read, the multiply
 and the energy window take one pipeline stage each. The energy window and the frame
-gate are applied as the item enters the output register, using the frame-bus setting
-selected by the item's corrected time. At the same moment the single's outcome and
+gate are applied as the item enters the output register, using the setting selected by
+the item's corrected time from the lane's copy of the frame bus, which is registered one
+cycle behind the bus (see *Frame controller*). At the same moment the single's outcome and
 frame half are registered for the monitors, which keep every count. A reserved FIFO
 kind is discarded, and a loss item passes with its cause. The offset in effect is the
 one latched when the lane was last out of the merge or acquisition was stopped.
@@ -684,6 +685,49 @@ sends within about 75 us of the board reset, long before the host can write over
 While ``acquire`` is high a write goes to the pending copy only and takes effect at the
 next committed boundary. Items that pass before the first frame starts are processed
 with the settings in force at the time and are counted in half 0.
+
+Every conditioning lane registers the whole frame bus and decides its items against
+that copy, so a lane sees each change of the bus one core cycle after the controller
+makes it, with all fields together. The other units take the bus directly. A lane's
+views are therefore the controller's states in the same order, and a lane decides an
+item exactly as the present bus would in every case but the two that the commit margin
+covers.
+
+=========================  ===============================================================
+Change of the bus          Items that the late view decides
+=========================  ===============================================================
+gate rises for ``B``       Items not older than ``B`` can still pass for one cycle. The
+                           gate rises only while the newest merged time is more than 2^23
+                           units (262 us) before ``B``, and a lane runs ahead of the merge
+                           output by at most the merge hold and the lag limit (about
+                           17 us), so no such item exists. The register adds 11 ns to a
+                           margin that the unregistered bus needed as well.
+commit                     As the bus would. The commit is decided in the gate state, at
+                           least one cycle after the gate rose, so every view shows the
+                           gate for at least one cycle before it shows ``armed``, and an
+                           item not older than ``B`` waits for the armed view. Items older
+                           than ``B`` take ``older`` and ``parity_before`` in both.
+                           Downstream units see the commit a cycle before any item not
+                           older than ``B`` leaves a lane.
+postpone or new boundary   As the bus would. The held items pass with ``older`` a cycle
+                           later.
+retire                     Items not older than ``B`` as the bus would, because ``older``
+                           takes ``newer`` and the half flips. Items older than ``B``
+                           would differ, but the retire waits until the estimator has
+                           passed ``B``, so no such item remains.
+=========================  ===============================================================
+
+While no boundary is armed, ``parity_before`` follows the histogram unit's current half
+through a sampling register, and a lane counts its singles in the new half one cycle
+later. This happens only when the histogram unit restarts, which flags the frame. A
+setting written while ``acquire`` is low reaches the lanes one cycle after the other
+units, well inside the register access itself.
+
+The conditioning testbench checks that every item leaves a lane with a view equal to
+the bus of the cycle before and never through that view's gate. The frame controller
+testbench keeps a copy of the bus one cycle late and checks at every change, for stamps
+within 3 units of the boundary, that the copy gives the decision of the present bus
+outside the two cases above.
 
 Histogram banks
 ---------------

@@ -38,6 +38,15 @@ module conditioning
 
   logic move;
 
+  // The frame bus spans the die, so every lane decides its items against its own copy
+  // taken one cycle earlier. The copies are kept, because merged into one they would span
+  // the die again. A view one cycle late decides every item as the bus would, as long as
+  // the stream stays the commit margin ahead of the boundary.
+  frame_bus_t frame_view;
+
+  (* keep *) always_ff @(posedge clock)
+    frame_view <= frame_bus;
+
   // time offset, applied only while the lane is out of the merge or acquisition is stopped
   logic [15:0] offset_written;
   logic [15:0] offset;
@@ -176,15 +185,15 @@ module conditioning
   logic dropped;
 
   always_comb begin
-    held = s4_valid && s4_kind != ITEM_LOSS && frame_bus.gate_active
-           && !older_than(s4_stamp, frame_bus.gate_stamp);
+    held = s4_valid && s4_kind != ITEM_LOSS && frame_view.gate_active
+           && !older_than(s4_stamp, frame_view.gate_stamp);
     output_free = !item_valid || item_ready;
     move = output_free && !held;
-    use_older = frame_bus.armed && older_than(s4_stamp, frame_bus.boundary);
-    below_window = use_older ? s4_energy < frame_bus.older.energy_low
-                             : s4_energy < frame_bus.newer.energy_low;
-    above_window = use_older ? s4_energy > frame_bus.older.energy_high
-                             : s4_energy > frame_bus.newer.energy_high;
+    use_older = frame_view.armed && older_than(s4_stamp, frame_view.boundary);
+    below_window = use_older ? s4_energy < frame_view.older.energy_low
+                             : s4_energy < frame_view.newer.energy_low;
+    above_window = use_older ? s4_energy > frame_view.older.energy_high
+                             : s4_energy > frame_view.newer.energy_high;
     dropped = s4_pileup || below_window || above_window;
   end
 
@@ -215,7 +224,7 @@ module conditioning
 
     // outcome for the monitors; pile-up is reported ahead of the energy window
     single_outcome <= s4_pileup ? 2'd1 : below_window ? 2'd2 : above_window ? 2'd3 : 2'd0;
-    single_half    <= frame_bus.parity_before ^ (frame_bus.armed && !use_older);
+    single_half    <= frame_view.parity_before ^ (frame_view.armed && !use_older);
   end
 
   // configuration read, two cycles after the request

@@ -127,6 +127,22 @@ module eth_unit
   logic             tx_count_frame;
 
   // eth_rx
+  // each eth_tx block takes its own copy of the reset, so that none spans the unit
+  localparam int TX_RECEIVE = 0;
+  localparam int TX_PARSER = 1;
+  localparam int TX_CONTROL = 2;
+  localparam int TX_READOUT = 3;
+  localparam int TX_TRANSMITTER = 4;
+  localparam int TX_REGISTER_BRIDGE = 5;
+  localparam int TX_READOUT_BRIDGE = 6;
+  localparam int TX_READOUT_FIFO = 7;
+
+  logic [7:0] tx_reset;
+
+  for (genvar copy = 0; copy < 8; copy++) begin : tx_resets
+    reset_copy tx (.clock(eth_tx_clock), .reset_in(reset_eth_tx), .reset_out(tx_reset[copy]));
+  end
+
   eth_rx_mac rx_mac (
     .clock(eth_rx_clock), .reset(reset_eth_rx),
     .rx_data, .rx_valid, .rx_error,
@@ -138,21 +154,21 @@ module eth_unit
     .write_valid(mac_valid), .write_ready(mac_ready), .write_data(mac_word),
     .write_count(unused_receive_count), .write_flushing(unused_receive_write_flushing),
     .write_peer_reset(unused_receive_write_peer_reset),
-    .read_clock(eth_tx_clock), .read_reset(reset_eth_tx),
+    .read_clock(eth_tx_clock), .read_reset(tx_reset[TX_RECEIVE]),
     .read_valid(parser_valid), .read_ready(parser_ready), .read_pause(1'b0), .read_data(parser_word),
     .read_flushing(unused_receive_read_flushing), .read_peer_reset(unused_receive_read_peer_reset)
   );
 
   // eth_tx
   eth_rx_parser parser (
-    .clock(eth_tx_clock), .reset(reset_eth_tx),
+    .clock(eth_tx_clock), .reset(tx_reset[TX_PARSER]),
     .in_valid(parser_valid), .in_ready(parser_ready), .in_word(parser_word),
     .our_mac, .our_ip, .our_port,
     .command_valid, .command, .count_frame, .count_crc_error, .count_drop
   );
 
   eth_control #(.DEFAULT_MAC(DEFAULT_MAC), .DEFAULT_IP(DEFAULT_IP), .DEFAULT_PORT(DEFAULT_PORT)) control (
-    .clock(eth_tx_clock), .reset(reset_eth_tx),
+    .clock(eth_tx_clock), .reset(tx_reset[TX_CONTROL]),
     .command_valid, .command, .count_frame, .count_crc_error, .count_drop,
     .our_mac, .our_ip, .our_port,
     .bus_valid, .bus_request, .bus_ready, .bus_aborted, .bus_rdata,
@@ -167,7 +183,7 @@ module eth_unit
   );
 
   eth_readout #(.TIMEOUT_BITS(TIMEOUT_BITS)) readout (
-    .clock(eth_tx_clock), .reset(reset_eth_tx),
+    .clock(eth_tx_clock), .reset(tx_reset[TX_READOUT]),
     .job_start, .job_half, .job_first, .job_count,
     .acknowledge_start, .acknowledge_half, .acknowledge_frame, .acknowledge_done, .acknowledge_status,
     .header_frame, .header_flags, .header_boundary,
@@ -179,7 +195,7 @@ module eth_unit
   );
 
   eth_tx_frame transmitter (
-    .clock(eth_tx_clock), .reset(reset_eth_tx),
+    .clock(eth_tx_clock), .reset(tx_reset[TX_TRANSMITTER]),
     .start(tx_start), .arp(tx_arp), .our_mac, .our_ip, .our_port,
     .host_mac(tx_host_mac), .host_ip(tx_host_ip), .host_port(tx_host_port),
     .opcode(tx_opcode), .status(tx_status), .sequence_number(tx_sequence),
@@ -191,7 +207,7 @@ module eth_unit
 
   // crossings into the core domain
   eth_bridge #(.REQUEST_WIDTH($bits(bus_request_t)), .RESPONSE_WIDTH(32)) register_bridge (
-    .source_clock(eth_tx_clock), .source_reset(reset_eth_tx),
+    .source_clock(eth_tx_clock), .source_reset(tx_reset[TX_REGISTER_BRIDGE]),
     .source_valid(bus_valid), .source_ready(bus_ready), .source_aborted(bus_aborted),
     .source_request(bus_request), .source_response(bus_rdata),
     .destination_clock(core_clock), .destination_reset(reset_core),
@@ -204,7 +220,7 @@ module eth_unit
   assign reg_wdata = core_request.data;
 
   eth_bridge #(.REQUEST_WIDTH($bits(readout_request_t)), .RESPONSE_WIDTH(1)) readout_bridge (
-    .source_clock(eth_tx_clock), .source_reset(reset_eth_tx),
+    .source_clock(eth_tx_clock), .source_reset(tx_reset[TX_READOUT_BRIDGE]),
     .source_valid(request_valid), .source_ready(request_ready), .source_aborted(request_aborted),
     .source_request(request), .source_response(unused_response),
     .destination_clock(core_clock), .destination_reset(reset_core),
@@ -218,7 +234,7 @@ module eth_unit
     .write_valid(readout_data_valid), .write_ready(readout_data_ready), .write_data(readout_data),
     .write_count(unused_readout_count), .write_flushing(unused_readout_write_flushing),
     .write_peer_reset(readout_reset),
-    .read_clock(eth_tx_clock), .read_reset(reset_eth_tx),
+    .read_clock(eth_tx_clock), .read_reset(tx_reset[TX_READOUT_FIFO]),
     .read_valid(stream_valid), .read_ready(stream_ready), .read_pause(1'b0), .read_data(stream_word),
     .read_flushing(unused_readout_read_flushing), .read_peer_reset(unused_readout_peer_reset)
   );

@@ -206,6 +206,12 @@ module tb_conditioning;
   bit   taken [LANES];
   event preload;
 
+  // the bus as the lanes must see it, one cycle late
+  frame_bus_t bus_seen;
+  int         view_errors;
+
+  always @(posedge clock) bus_seen <= frame_bus;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     always @(negedge clock) begin
       if (reset) begin
@@ -237,11 +243,23 @@ module tb_conditioning;
         input_transfers[lane]++;
       end
       if (!reset && dut.lanes[lane].conditioning.held) held_cycles++;
-      if (!reset && item_valid[lane] && frame_bus.gate_active && item[lane].kind != ITEM_LOSS
-          && !older_than(item[lane].stamp, frame_bus.gate_stamp)) begin
-        $display("lane %0d: item at %h passes the gate at %h", lane, item[lane].stamp,
-                 frame_bus.gate_stamp);
-        errors++;
+
+      // every item leaves stage 4 against the bus of the cycle before, and never through
+      // the gate of that bus
+      if (!reset && dut.lanes[lane].conditioning.s4_valid && dut.lanes[lane].conditioning.move) begin
+        if (dut.lanes[lane].conditioning.frame_view !== bus_seen) begin
+          if (view_errors < 8) $display("lane %0d: item at %h decided with bus %p, expected %p", lane,
+                                        dut.lanes[lane].conditioning.s4_stamp,
+                                        dut.lanes[lane].conditioning.frame_view, bus_seen);
+          view_errors++;
+          errors++;
+        end
+        if (bus_seen.gate_active && dut.lanes[lane].conditioning.s4_kind != ITEM_LOSS
+            && !older_than(dut.lanes[lane].conditioning.s4_stamp, bus_seen.gate_stamp)) begin
+          $display("lane %0d: item at %h passes the gate at %h", lane,
+                   dut.lanes[lane].conditioning.s4_stamp, bus_seen.gate_stamp);
+          errors++;
+        end
       end
       if (!reset && single_seen[lane]) begin
         reports[lane].push_back('{outcome: single_outcome[lane], half: single_half[lane]});

@@ -9,7 +9,8 @@ SEED ?= 1
 
 PACKAGES := $(ROOT)/rtl/eth/eth_pkg.sv
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard $(ROOT)/rtl/eth/*.sv))
-COMMON ?= $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/async_fifo.sv $(ROOT)/rtl/common/handshake_word.sv
+COMMON ?= $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/async_fifo.sv $(ROOT)/rtl/common/handshake_word.sv \
+  $(ROOT)/rtl/common/reset_copy.sv
 PRIMITIVES ?= $(ROOT)/sim/ecp5/IDDRX1F.v $(ROOT)/sim/ecp5/ODDRX1F.v
 TB := $(ROOT)/tb/eth/eth_tb.sv
 CPP := $(ROOT)/tb/eth/eth_tb.cpp $(ROOT)/sim/eth/rgmii_host.cpp

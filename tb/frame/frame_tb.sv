@@ -211,6 +211,72 @@ module frame_tb;
     end
   end
 
+  // A lane decides its items against the bus of the cycle before. Across every change of
+  // the bus that view must give each item the decision of the present bus, except the
+  // two cases that the distance between the stream and the boundary covers (an item not
+  // older than the stamp as the gate rises, and an item older than the boundary after
+  // the retire) and the half before a commit, which follows the histogram unit's current
+  // half through a sampling register anyway.
+  typedef struct packed {
+    logic        held;
+    logic        half;
+    shadow_cfg_t settings;
+  } decision_t;
+
+  frame_bus_t lane_view;
+  bit         lane_view_valid = 0;
+  int         view_faults = 0;
+  int         view_commits = 0;
+  int         view_retires = 0;
+
+  function automatic decision_t decide(frame_bus_t bus, logic [31:0] stamp);
+    logic [31:0] from_gate;
+    logic [31:0] from_boundary;
+    logic        after;
+    from_gate = stamp - bus.gate_stamp;
+    from_boundary = stamp - bus.boundary;
+    after = bus.armed && !from_boundary[31];
+    decide.held = bus.gate_active && !from_gate[31];
+    decide.half = bus.parity_before ^ after;
+    decide.settings = after ? bus.newer : bus.older;
+    if (decide.held) begin
+      decide.half = 0;
+      decide.settings = '0;
+    end
+  endfunction
+
+  always @(posedge clock) begin
+    if (reset || !acquire)
+      lane_view_valid <= 0;
+    else begin
+      if (lane_view_valid && lane_view != frame_bus
+          && !(!lane_view.armed && !frame_bus.armed && lane_view.parity_before != frame_bus.parity_before)) begin
+        logic [31:0] edge_stamp;
+        bit          rising_gate;
+        bit          retire;
+        rising_gate = frame_bus.gate_active && !lane_view.gate_active;
+        retire = lane_view.armed && !frame_bus.armed;
+        edge_stamp = rising_gate ? frame_bus.gate_stamp : lane_view.boundary;
+        if (frame_bus.armed && !lane_view.armed) view_commits++;
+        if (retire) view_retires++;
+        for (int step = -3; step <= 3; step++) begin
+          logic [31:0] stamp;
+          stamp = edge_stamp + 32'(step);
+          if (rising_gate && step >= 0) continue;
+          if (retire && step < 0) continue;
+          if (decide(lane_view, stamp) != decide(frame_bus, stamp) && !decide(lane_view, stamp).held) begin
+            view_faults++;
+            if (view_faults <= 5)
+              $display("FAIL: lane view differs for stamp %h at %0t: %p against %p (%p, %p)", stamp, $time,
+                       decide(lane_view, stamp), decide(frame_bus, stamp), lane_view, frame_bus);
+          end
+        end
+      end
+      lane_view_valid <= 1;
+    end
+    lane_view <= frame_bus;
+  end
+
   // live stream
   task automatic send(input longint stamp);
     @(negedge clock);
@@ -633,6 +699,9 @@ module frame_tb;
     acquire = 1;
 
     // invariants kept over the whole run
+    check(view_faults == 0 && view_commits > 0 && view_retires > 0,
+          $sformatf("lane view differed on %0d stamps over %0d commits and %0d retires", view_faults,
+                    view_commits, view_retires));
     check(disagreements == 0, $sformatf("halves disagreed on %0d cycles", disagreements));
     check(bad_commits == 0, $sformatf("%0d commits into a half not clear", bad_commits));
     check(fence_violations == 0, $sformatf("%0d fences refused", fence_violations));
