@@ -68,7 +68,7 @@ working tree they come from. Figures without a record come from `make test`.
   `pet_top`. Every list-mode event, every histogram bin, the per-half counts and the
   counters are compared, the worst prompt latency is 14.75 us against 20 us, and lanes
   leave the merge 1.903 to 1.911 us after their last frame at the timeout limit, against
-  2 us (`runs/2026-12-21-top-testbench.md`, RTL of commit 8bae9dc). The short case
+  2 us (`runs/2026-12-21-top-testbench.md`, RTL of commits 8bae9dc and a663fbf). The short case
   `top_ci` and the comparison self-check run in `make test`.
 - Protocol models: the histogram model of the ten-cycle SRAM schedule and the merge
   model of the rejoin rule at the root are clean, each under five minutes, and catch

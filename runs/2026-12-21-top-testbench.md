@@ -3,7 +3,9 @@
 Run: `make -C tb/top all JOBS=11` with `RTL_DIR` set to the `rtl/` of commit 8bae9dc and
 the testbench, models and cases of the same commit, 6 min 34 s wall. The same cases also
 passed on the `rtl/` of commit 1c63d5e, before the reset copies, the registered fabric,
-the coincidence queue register and the merge fixes.
+the coincidence queue register and the merge fixes, and again on the `rtl/` of commit
+a663fbf, which adds the conditioning lanes' frame bus copies and the Ethernet transmit
+reset copies (same check counts, `top_reset_eth` 19,758).
 Every case drives `pet_top` at its pins only and compares every list-mode event, every
 histogram bin read from the SRAM models, the per-half monitor, coincidence and estimator
 counts and the cumulative counters with the reference model run in the same process.
