@@ -84,8 +84,8 @@ working tree they come from. Figures without a record come from `make test`.
   output 2,419, Ethernet 3,409, histogram unit 7,233
   (`runs/2026-12-20-unit-area-timing-2.md`, unit sections of the specification).
 - The clinical image places and routes with the shell regions at 60% of the LUT sites;
-  sram, link_left, link_right and eth_rx meet their clocks on seed 1
-  (`runs/2026-12-21-clinical-pnr-3.md`, commit 8bae9dc).
+  sram, link_left, link_right and eth_rx meet their clocks on seed 3
+  (`runs/2026-12-21-clinical-pnr-4.md`, commit a663fbf).
 
 ### Open
 
@@ -98,7 +98,7 @@ working tree they come from. Figures without a record come from `make test`.
 
 | Item | Reason |
 |---|---|
-| Full image misses two clocks | routed on seed 1: core 77.1 MHz against 90 and eth_tx 118.5 against 125 (`runs/2026-12-21-clinical-pnr-3.md`, commit 8bae9dc). The core path is the frame bus, broadcast from the frame controller to the sixteen conditioning lanes and compared with each single's time in the same cycle; the eth_tx path is the Ethernet unit's single reset copy. Seeds 2 to 4 were not run to the end |
+| Full image misses two clocks | routed on seed 3: core 85.1 MHz against 90 and eth_tx 120.4 against 125 (`runs/2026-12-21-clinical-pnr-4.md`, commit a663fbf). The core path is the merged stream's ready, driven by the coincidence unit and the estimator into the merge root's pop in one cycle; the eth_tx path is the Ethernet receive parser. Seeds 1 and 2 stayed in the heap placer's analytical step for over 35 minutes and seed 4 was not run |
 | Static placer | its placements of the full image did not route within an hour, so `flow/pnr.sh` uses the heap placer |
 | Link receiver area 7,130 LUTs per side against 5,600 | shared phase engine, counter store and register bridge per side; the lane FIFO and decoder are the largest per-link parts |
 | Coincidence uses 8 EBR against 4 | opener queue of 4,096 entries that holds openers through a large delay decrease (design review R29, R30) |
