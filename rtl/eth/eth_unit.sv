@@ -126,7 +126,6 @@ module eth_unit
   logic             tx_busy;
   logic             tx_count_frame;
 
-  // eth_rx
   // each eth_tx block takes its own copy of the reset, so that none spans the unit
   localparam int TX_RECEIVE = 0;
   localparam int TX_PARSER = 1;
@@ -143,6 +142,7 @@ module eth_unit
     reset_copy tx (.clock(eth_tx_clock), .reset_in(reset_eth_tx), .reset_out(tx_reset[copy]));
   end
 
+  // eth_rx
   eth_rx_mac rx_mac (
     .clock(eth_rx_clock), .reset(reset_eth_rx),
     .rx_data, .rx_valid, .rx_error,
