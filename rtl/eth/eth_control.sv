@@ -3,7 +3,8 @@ module eth_control
 #(
   parameter logic [47:0] DEFAULT_MAC = 48'h02_50_45_54_00_01,
   parameter logic [31:0] DEFAULT_IP = 32'hC0A8_0132,
-  parameter logic [15:0] DEFAULT_PORT = 16'h5045
+  parameter logic [15:0] DEFAULT_PORT = 16'h5045,
+  parameter logic [4:0]  DEFAULT_PHY = 5'd0
 ) (
   input  logic         clock,
   input  logic         reset,
@@ -67,12 +68,24 @@ module eth_control
   output logic [8:0]   tx_bins,
   output logic         tx_buffer_select,
   input  logic         tx_busy,
-  input  logic         tx_count_frame
+  input  logic         tx_count_frame,
+
+  // phy management
+  output logic         mdio_request,
+  output logic         mdio_write,
+  output logic [4:0]   mdio_phy,
+  output logic [4:0]   mdio_number,
+  output logic [15:0]  mdio_data,
+  input  logic         mdio_busy,
+  input  logic [15:0]  mdio_read_data,
+  input  logic         mdio_startup_done,
+  input  logic         mdio_no_phy,
+  input  logic         mdio_delay_failed
 );
 
   typedef enum logic [3:0] {
     ENGINE_IDLE, ENGINE_DECODE, ENGINE_CHECK, ENGINE_EXECUTE, ENGINE_BUS, ENGINE_ACKNOWLEDGE, ENGINE_RESPOND,
-    ENGINE_TRANSMIT
+    ENGINE_DATAGRAM, ENGINE_TRANSMIT
   } engine_e;
 
   engine_e     engine;
@@ -132,13 +145,18 @@ module eth_control
   logic [31:0] rx_drops;
   logic [31:0] tx_frames;
   logic [31:0] local_data;
-  logic [2:0]  local_index;
+  logic [3:0]  local_index;
   logic        local_bottom;
+  logic        mdio_refused;
+  logic        mdio_start;
 
   initial begin
     mac_address = DEFAULT_MAC;
     ip_address = DEFAULT_IP;
     udp_port = DEFAULT_PORT;
+    mdio_phy = DEFAULT_PHY;
+    mdio_number = '0;
+    mdio_data = '0;
   end
 
   assign our_mac = mac_address;
@@ -146,18 +164,24 @@ module eth_control
   assign our_port = udp_port;
   assign take_slot = engine == ENGINE_IDLE && slot_full;
 
-  // the eight registers sit at the bottom of the page, decoded as the request is taken
+  // the registers sit at the bottom of the page, decoded as the request is taken
   always_comb begin
-    case ({9'd0, local_index})
-      REGISTER_MAC_HIGH:  local_data = {16'd0, mac_address[47:32]};
-      REGISTER_MAC_LOW:   local_data = mac_address[31:0];
-      REGISTER_IP:        local_data = ip_address;
-      REGISTER_PORT:      local_data = {16'd0, udp_port};
-      REGISTER_RX_FRAMES: local_data = rx_frames;
-      REGISTER_RX_CRC:    local_data = rx_crc_errors;
-      REGISTER_RX_DROPS:  local_data = rx_drops;
-      REGISTER_TX_FRAMES: local_data = tx_frames;
-      default:            local_data = '0;
+    case ({8'd0, local_index})
+      REGISTER_MAC_HIGH:     local_data = {16'd0, mac_address[47:32]};
+      REGISTER_MAC_LOW:      local_data = mac_address[31:0];
+      REGISTER_IP:           local_data = ip_address;
+      REGISTER_PORT:         local_data = {16'd0, udp_port};
+      REGISTER_RX_FRAMES:    local_data = rx_frames;
+      REGISTER_RX_CRC:       local_data = rx_crc_errors;
+      REGISTER_RX_DROPS:     local_data = rx_drops;
+      REGISTER_TX_FRAMES:    local_data = tx_frames;
+      REGISTER_MDIO_PHY:     local_data = {27'd0, mdio_phy};
+      REGISTER_MDIO_NUMBER:  local_data = {27'd0, mdio_number};
+      REGISTER_MDIO_DATA:    local_data = {16'd0, mdio_data};
+      REGISTER_MDIO_COMMAND: local_data = {21'd0, mdio_delay_failed, mdio_no_phy, mdio_startup_done, 6'd0,
+                                           mdio_refused, mdio_busy};
+      REGISTER_MDIO_READ:    local_data = {16'd0, mdio_read_data};
+      default:               local_data = '0;
     endcase
     if (!local_bottom)
       local_data = '0;
@@ -207,8 +231,10 @@ module eth_control
     acknowledge_start <= 1'b0;
     datagram_taken <= 1'b0;
     datagram_sent <= 1'b0;
+    mdio_request <= 1'b0;
 
     if (reset) begin
+      mdio_refused <= 1'b0;
       engine <= ENGINE_IDLE;
       bus_valid <= 1'b0;
       last_valid <= 1'b0;
@@ -218,31 +244,37 @@ module eth_control
         ENGINE_IDLE:
           if (slot_full) begin
             work <= slot;
-            local_index <= slot.argument0[2:0];
-            local_bottom <= slot.argument0[11:3] == 9'd0;
+            local_index <= slot.argument0[3:0];
+            local_bottom <= slot.argument0[11:4] == 8'd0;
             engine <= ENGINE_DECODE;
           end else if (datagram_ready && !job_start) begin
-            tx_start <= 1'b1;
-            tx_arp <= 1'b0;
-            tx_host_mac <= job_host_mac;
-            tx_host_ip <= job_host_ip;
-            tx_host_port <= job_host_port;
-            tx_opcode <= OPCODE_READOUT | OPCODE_RESPONSE;
-            tx_status <= datagram_status;
-            tx_sequence <= job_sequence;
-            tx_argument0 <= {13'd0, datagram_first};
-            tx_argument1 <= {23'd0, datagram_bins};
-            tx_frame <= datagram_frame;
-            tx_half <= {7'd0, job_half};
-            tx_flags <= {5'd0, datagram_flags[FLAG_EXTENDED], datagram_flags[FLAG_INVALID],
-                         datagram_flags[FLAG_COMPLETE]};
-            tx_boundary <= datagram_boundary;
-            tx_bins <= datagram_bins;
-            tx_buffer_select <= datagram_select;
-            datagram_taken <= 1'b1;
-            sending_datagram <= 1'b1;
-            engine <= ENGINE_TRANSMIT;
+            engine <= ENGINE_DATAGRAM;
           end
+
+        // the datagram is loaded a cycle after the decision, so the loads take their enable from
+        // the engine alone
+        ENGINE_DATAGRAM: begin
+          tx_start <= 1'b1;
+          tx_arp <= 1'b0;
+          tx_host_mac <= job_host_mac;
+          tx_host_ip <= job_host_ip;
+          tx_host_port <= job_host_port;
+          tx_opcode <= OPCODE_READOUT | OPCODE_RESPONSE;
+          tx_status <= datagram_status;
+          tx_sequence <= job_sequence;
+          tx_argument0 <= {13'd0, datagram_first};
+          tx_argument1 <= {23'd0, datagram_bins};
+          tx_frame <= datagram_frame;
+          tx_half <= {7'd0, job_half};
+          tx_flags <= {5'd0, datagram_flags[FLAG_EXTENDED], datagram_flags[FLAG_INVALID],
+                       datagram_flags[FLAG_COMPLETE]};
+          tx_boundary <= datagram_boundary;
+          tx_bins <= datagram_bins;
+          tx_buffer_select <= datagram_select;
+          datagram_taken <= 1'b1;
+          sending_datagram <= 1'b1;
+          engine <= ENGINE_TRANSMIT;
+        end
 
         ENGINE_DECODE: begin
           address_ok <= work.argument0[31:20] == 12'd0;
@@ -254,6 +286,8 @@ module eth_control
           range_fields_ok <= work.argument0[31:19] == 13'd0 && work.argument1 != 32'd0
                              && work.argument1[31:20] == 12'd0 && work.half[7:1] == 7'd0;
           range_end <= {2'b0, work.argument0[18:0]} + {1'b0, work.argument1[19:0]};
+          mdio_start <= work.argument0[11:0] == REGISTER_MDIO_COMMAND
+                        && (work.argument1 == MDIO_READ || work.argument1 == MDIO_WRITE);
           response_frame <= '0;
           response_flags <= '0;
           response_boundary <= '0;
@@ -302,8 +336,16 @@ module eth_control
                 REGISTER_MAC_LOW:  mac_address[31:0] <= work.argument1;
                 REGISTER_IP:       ip_address <= work.argument1;
                 REGISTER_PORT:     udp_port <= work.argument1[15:0];
+                REGISTER_MDIO_PHY:    mdio_phy <= work.argument1[4:0];
+                REGISTER_MDIO_NUMBER: mdio_number <= work.argument1[4:0];
+                REGISTER_MDIO_DATA:   mdio_data <= work.argument1[15:0];
                 default: ;
               endcase
+              if (mdio_start) begin
+                mdio_refused <= mdio_busy;
+                mdio_request <= !mdio_busy;
+                mdio_write <= work.argument1[1];
+              end
               respond(prepared_status, prepared_data);
               remember <= 1'b1;
             end
@@ -391,6 +433,206 @@ module eth_control
             engine <= ENGINE_IDLE;
           end
       endcase
+    end
+  end
+
+endmodule
+
+module eth_mdio #(
+  parameter int          HALF_PERIOD = 32,
+  parameter logic [4:0]  PHY_ADDRESS = 5'd0,
+  parameter bit          USE_PAGE = 1'b0,
+  parameter logic [4:0]  PAGE_REGISTER = 5'd31,
+  parameter logic [15:0] DELAY_PAGE = 16'd0,
+  parameter logic [4:0]  DELAY_REGISTER = 5'd20,
+  parameter logic [15:0] DELAY_MASK = 16'h0082,
+  parameter logic [15:0] DELAY_VALUE = 16'h0080,
+  parameter int          POLL_BITS = 12
+) (
+  input  logic        clock,
+  input  logic        reset,
+
+  // host access, taken only while busy is low
+  input  logic        request_valid,
+  input  logic        request_write,
+  input  logic [4:0]  request_phy,
+  input  logic [4:0]  request_register,
+  input  logic [15:0] request_data,
+  output logic        busy,
+  output logic [15:0] read_data,
+
+  output logic        startup_done,
+  output logic        startup_no_phy,
+  output logic        startup_delay_failed,
+
+  // pins
+  output logic        mdc,
+  output logic        mdio_out,
+  output logic        mdio_drive,
+  input  logic        mdio_in
+);
+
+  localparam int PHASE_BITS = $clog2(2 * HALF_PERIOD);
+  localparam logic [4:0] PHY_IDENTIFIER = 5'd2;
+
+  typedef enum logic [2:0] {
+    STEP_POLL, STEP_PAGE, STEP_READ, STEP_WRITE, STEP_CHECK, STEP_RESTORE, STEP_DONE
+  } step_e;
+
+  // frame engine
+  logic                  active;
+  logic                  reading;
+  logic [5:0]            bit_index;
+  logic [PHASE_BITS-1:0] phase;
+  logic [31:0]           shift;
+  logic                  sample;
+  logic                  finished;
+
+  // start-up sequence
+  step_e                 step;
+  logic                  step_issued;
+  logic                  step_write;
+  logic [4:0]            step_register;
+  logic [15:0]           step_data;
+  logic [POLL_BITS-1:0]  polls;
+  logic [15:0]           original;
+
+  logic                  start;
+  logic                  start_write;
+  logic [4:0]            start_phy;
+  logic [4:0]            start_register;
+  logic [15:0]           start_data;
+
+  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) input_sync (
+    .clock, .reset, .data_in(mdio_in), .data_out(sample)
+  );
+
+  assign busy = reset || active || step != STEP_DONE;
+
+  // start-up steps
+  always_comb begin
+    step_write = 1'b0;
+    step_register = DELAY_REGISTER;
+    step_data = '0;
+    case (step)
+      STEP_POLL:    step_register = PHY_IDENTIFIER;
+      STEP_PAGE:    begin step_write = 1'b1; step_register = PAGE_REGISTER; step_data = DELAY_PAGE; end
+      STEP_WRITE:   begin step_write = 1'b1; step_data = (original & ~DELAY_MASK) | DELAY_VALUE; end
+      STEP_RESTORE: begin step_write = 1'b1; step_register = PAGE_REGISTER; end
+      default: ;
+    endcase
+  end
+
+  // the sequence has the engine to itself until it is done, and the host after it
+  always_comb begin
+    if (step != STEP_DONE) begin
+      start = !reset && !active && !step_issued && !finished;
+      start_write = step_write;
+      start_phy = PHY_ADDRESS;
+      start_register = step_register;
+      start_data = step_data;
+    end else begin
+      start = !reset && request_valid && !active;
+      start_write = request_write;
+      start_phy = request_phy;
+      start_register = request_register;
+      start_data = request_data;
+    end
+  end
+
+  // A frame that has begun always runs to its end, through a reset too, because the phy
+  // would take the next preamble's ones as the rest of a cut frame and could write them.
+  initial begin
+    active = 1'b0;
+    finished = 1'b0;
+    mdc = 1'b0;
+    mdio_out = 1'b1;
+    mdio_drive = 1'b0;
+  end
+
+  // frame: 32 ones, start 01, opcode, phy, register, turnaround, 16 data bits. The output
+  // changes as mdc falls and the input is sampled as it rises, half a period apart.
+  always_ff @(posedge clock) begin
+    finished <= 1'b0;
+
+    if (!active) begin
+      if (start) begin
+        active <= 1'b1;
+        reading <= !start_write;
+        bit_index <= '0;
+        phase <= '0;
+        shift <= {2'b01, start_write ? 2'b01 : 2'b10, start_phy, start_register, 2'b10, start_data};
+        mdio_out <= 1'b1;
+        mdio_drive <= 1'b1;
+      end
+    end else if (phase == PHASE_BITS'(2 * HALF_PERIOD - 1)) begin
+      phase <= '0;
+      mdc <= 1'b0;
+      bit_index <= bit_index + 1'b1;
+      mdio_out <= bit_index < 6'd31 ? 1'b1 : shift[31];
+      mdio_drive <= !(reading && bit_index >= 6'd45);
+      if (bit_index == 6'd63) begin
+        active <= 1'b0;
+        mdio_out <= 1'b1;
+        mdio_drive <= 1'b0;
+        finished <= 1'b1;
+      end
+    end else begin
+      phase <= phase + 1'b1;
+      if (phase == PHASE_BITS'(HALF_PERIOD - 1)) begin
+        mdc <= 1'b1;
+        if (bit_index >= 6'd32)
+          shift <= {shift[30:0], sample};
+      end
+    end
+  end
+
+  always_ff @(posedge clock)
+    if (finished && reading)
+      read_data <= shift[15:0];
+
+  assign startup_done = step == STEP_DONE;
+
+  // start-up: wait for the phy to answer, then set the rgmii delay controls and read them back
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      step <= STEP_POLL;
+      step_issued <= 1'b0;
+      polls <= '0;
+      startup_no_phy <= 1'b0;
+      startup_delay_failed <= 1'b0;
+    end else if (step != STEP_DONE) begin
+      if (start)
+        step_issued <= 1'b1;
+      else if (finished)
+        step_issued <= 1'b0;
+      if (finished) begin
+        case (step)
+          STEP_POLL:
+            if (shift[15:0] != 16'hFFFF && shift[15:0] != 16'h0000) begin
+              step <= USE_PAGE ? STEP_PAGE : STEP_READ;
+            end else if (&polls) begin
+              startup_no_phy <= 1'b1;
+              step <= STEP_DONE;
+            end else begin
+              polls <= polls + 1'b1;
+            end
+          STEP_PAGE:
+            step <= STEP_READ;
+          STEP_READ: begin
+            original <= shift[15:0];
+            step <= STEP_WRITE;
+          end
+          STEP_WRITE:
+            step <= STEP_CHECK;
+          STEP_CHECK: begin
+            startup_delay_failed <= (shift[15:0] & DELAY_MASK) != DELAY_VALUE;
+            step <= USE_PAGE ? STEP_RESTORE : STEP_DONE;
+          end
+          default:
+            step <= STEP_DONE;
+        endcase
+      end
     end
   end
 

@@ -95,6 +95,14 @@ package eth_pkg;
   localparam logic [11:0] REGISTER_RX_CRC       = 12'h005;
   localparam logic [11:0] REGISTER_RX_DROPS     = 12'h006;
   localparam logic [11:0] REGISTER_TX_FRAMES    = 12'h007;
+  localparam logic [11:0] REGISTER_MDIO_PHY     = 12'h008;
+  localparam logic [11:0] REGISTER_MDIO_NUMBER  = 12'h009;
+  localparam logic [11:0] REGISTER_MDIO_DATA    = 12'h00A;
+  localparam logic [11:0] REGISTER_MDIO_COMMAND = 12'h00B;
+  localparam logic [11:0] REGISTER_MDIO_READ    = 12'h00C;
+
+  localparam logic [31:0] MDIO_READ  = 32'd1;
+  localparam logic [31:0] MDIO_WRITE = 32'd2;
   localparam logic [7:0]  REGISTER_PAGE         = 8'h08;
 
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;

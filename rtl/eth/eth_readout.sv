@@ -46,9 +46,9 @@ module eth_readout
   input  readout_word_t    data_word
 );
 
-  typedef enum logic [2:0] {
-    CHANNEL_IDLE, CHANNEL_ISSUE_ACKNOWLEDGE, CHANNEL_ISSUE_READ, CHANNEL_HEADER, CHANNEL_FRAME, CHANNEL_BOUNDARY,
-    CHANNEL_BINS
+  typedef enum logic [3:0] {
+    CHANNEL_IDLE, CHANNEL_START, CHANNEL_ISSUE_ACKNOWLEDGE, CHANNEL_ISSUE_READ, CHANNEL_FINISH, CHANNEL_HEADER,
+    CHANNEL_FRAME, CHANNEL_BOUNDARY, CHANNEL_BINS
   } channel_e;
   typedef enum logic [1:0] {EMPTY, FILLING, FULL, SENDING} buffer_e;
 
@@ -61,6 +61,11 @@ module eth_readout
   logic [TIMEOUT_BITS-1:0] silence;
   logic        timed_out;
   logic        take;
+  logic        take_header;
+  logic        take_more;
+  logic        take_bin;
+  logic [7:0]  finish_status;
+  logic [8:0]  finish_bins;
 
   logic        fetch_active;
   logic        fetch_half;
@@ -94,9 +99,9 @@ module eth_readout
   logic        memory_write;
   logic [8:0]  memory_address;
 
-  readout_word_t word;
+  logic [31:0] word_data;
 
-  // input register keeps the fifo's read logic out of the header match
+  // input register keeps the fifo's read logic out of the header match, and decodes the kind
   assign data_ready = !reset;
 
   // the tag survives a reset, so a chunk still in flight from before it can never match
@@ -104,7 +109,10 @@ module eth_readout
 
   always_ff @(posedge clock) begin
     take <= data_valid && data_ready;
-    word <= data_word;
+    take_header <= data_valid && data_ready && data_word.kind == READOUT_HEADER;
+    take_more <= data_valid && data_ready && data_word.kind == READOUT_HEADER_MORE;
+    take_bin <= data_valid && data_ready && data_word.kind == READOUT_BIN;
+    word_data <= data_word.data;
   end
 
   assign counting = channel >= CHANNEL_HEADER || (channel == CHANNEL_IDLE && acknowledge_pending && request_valid);
@@ -118,29 +126,20 @@ module eth_readout
   assign datagram_boundary = boundary[send_select];
 
   // datagram buffer, two halves of 256 bins
-  assign memory_write = channel == CHANNEL_BINS && take && word.kind == READOUT_BIN && !discard;
+  assign memory_write = channel == CHANNEL_BINS && take_bin && !discard;
   assign memory_address = {fill_select, bin_index};
 
   always_ff @(posedge clock) begin
     if (memory_write)
-      memory[memory_address] <= word.data;
+      memory[memory_address] <= word_data;
     buffer_read <= memory[buffer_address];
     buffer_data <= buffer_read;
   end
 
-  // a chunk ends with its buffer full, or dropped when the job was stopped meanwhile
   task automatic finish_chunk(input logic [7:0] chunk_status, input logic [8:0] chunk_bins);
-    if (discard) begin
-      buffer_state[fill_select] <= EMPTY;
-    end else begin
-      buffer_state[fill_select] <= FULL;
-      status[fill_select] <= chunk_status;
-      bin_count[fill_select] <= chunk_bins;
-      fill_select <= !fill_select;
-    end
-    if (chunk_status != STATUS_OK)
-      fetch_active <= 1'b0;
-    channel <= CHANNEL_IDLE;
+    finish_status <= chunk_status;
+    finish_bins <= chunk_bins;
+    channel <= CHANNEL_FINISH;
   endtask
 
   // registered, so it lags a buffer change by one cycle in which the engine does not look
@@ -185,79 +184,90 @@ module eth_readout
         if (acknowledge_pending) begin
           channel <= CHANNEL_ISSUE_ACKNOWLEDGE;
         end else if (job_pending && buffer_state[0] == EMPTY && buffer_state[1] == EMPTY) begin
-          job_pending <= 1'b0;
-          fetch_active <= 1'b1;
-          fetch_half <= job_pending_half;
-          fetch_next <= {1'b0, job_pending_first};
-          fetch_left <= job_pending_count;
-          fill_select <= 1'b0;
-          send_select <= 1'b0;
+          channel <= CHANNEL_START;
         end else if (fetch_active && fetch_more && buffer_state[fill_select] == EMPTY) begin
           channel <= CHANNEL_ISSUE_READ;
         end
       end
-      if (channel == CHANNEL_ISSUE_ACKNOWLEDGE) begin
-        request_valid <= 1'b1;
-        request.acknowledge <= 1'b1;
-        request.half <= acknowledge_pending_half;
-        request.tag <= tag + 1'b1;
-        request.first <= '0;
-        request.count <= '0;
-        request.frame <= acknowledge_pending_frame;
-        tag <= tag + 1'b1;
-        acknowledge_pending <= 1'b0;
-        chunk_acknowledge <= 1'b1;
-        discard <= 1'b0;
-        channel <= CHANNEL_HEADER;
+      // a job starts a cycle after its decision, so the loads take their enable from the channel alone
+      if (channel == CHANNEL_START) begin
+        job_pending <= 1'b0;
+        fetch_active <= 1'b1;
+        fetch_half <= job_pending_half;
+        fetch_next <= {1'b0, job_pending_first};
+        fetch_left <= job_pending_count;
+        fill_select <= 1'b0;
+        send_select <= 1'b0;
+        channel <= CHANNEL_IDLE;
       end
-      if (channel == CHANNEL_ISSUE_READ) begin
+      // a chunk ends with its buffer full, or dropped when the job was stopped meanwhile; the
+      // buffer's description is written a cycle after the decision, from the channel alone
+      if (channel == CHANNEL_FINISH) begin
+        if (discard) begin
+          buffer_state[fill_select] <= EMPTY;
+        end else begin
+          buffer_state[fill_select] <= FULL;
+          status[fill_select] <= finish_status;
+          bin_count[fill_select] <= finish_bins;
+          frame[fill_select] <= header_frame;
+          flags[fill_select] <= header_flags;
+          boundary[fill_select] <= header_boundary;
+          fill_select <= !fill_select;
+        end
+        if (finish_status != STATUS_OK)
+          fetch_active <= 1'b0;
+        channel <= CHANNEL_IDLE;
+      end
+      // both requests load every field, and the histogram side reads only those of its kind
+      if (channel == CHANNEL_ISSUE_ACKNOWLEDGE || channel == CHANNEL_ISSUE_READ) begin
         request_valid <= 1'b1;
-        request.acknowledge <= 1'b0;
-        request.half <= fetch_half;
+        request.acknowledge <= channel == CHANNEL_ISSUE_ACKNOWLEDGE;
+        request.half <= channel == CHANNEL_ISSUE_ACKNOWLEDGE ? acknowledge_pending_half : fetch_half;
         request.tag <= tag + 1'b1;
         request.first <= fetch_next[18:0];
         request.count <= fetch_bins;
-        request.frame <= '0;
+        request.frame <= acknowledge_pending_frame;
         tag <= tag + 1'b1;
-        chunk_acknowledge <= 1'b0;
+        chunk_acknowledge <= channel == CHANNEL_ISSUE_ACKNOWLEDGE;
         discard <= 1'b0;
+        channel <= CHANNEL_HEADER;
+      end
+      if (channel == CHANNEL_ISSUE_ACKNOWLEDGE)
+        acknowledge_pending <= 1'b0;
+      if (channel == CHANNEL_ISSUE_READ) begin
         buffer_state[fill_select] <= FILLING;
         first[fill_select] <= fetch_next[18:0];
         bin_count[fill_select] <= fetch_bins;
         fetch_next <= fetch_next + {11'd0, fetch_bins};
         fetch_left <= fetch_left - {11'd0, fetch_bins};
-        channel <= CHANNEL_HEADER;
       end
 
       // response: stale words from older requests are dropped by their tag
       case (channel)
         CHANNEL_HEADER:
-          if (take && word.kind == READOUT_HEADER && word.data[31:28] == tag) begin
-            header_flags <= word.data[27:24];
-            header_boundary[47:32] <= word.data[15:0];
+          if (take_header && word_data[31:28] == tag) begin
+            header_flags <= word_data[27:24];
+            header_boundary[47:32] <= word_data[15:0];
             channel <= CHANNEL_FRAME;
           end
         CHANNEL_FRAME:
           if (take) begin
-            header_frame <= word.data;
-            if (word.kind == READOUT_HEADER_MORE)
+            header_frame <= word_data;
+            if (take_more)
               channel <= CHANNEL_BOUNDARY;
             else
               channel <= CHANNEL_HEADER;
           end
         CHANNEL_BOUNDARY:
           if (take) begin
-            header_boundary[31:0] <= word.data;
-            if (word.kind != READOUT_HEADER_MORE) begin
+            header_boundary[31:0] <= word_data;
+            if (!take_more) begin
               channel <= CHANNEL_HEADER;
             end else if (chunk_acknowledge) begin
               acknowledge_done <= 1'b1;
               acknowledge_status <= header_flags[FLAG_RELEASED] ? STATUS_OK : STATUS_NOT_READY;
               channel <= CHANNEL_IDLE;
             end else begin
-              frame[fill_select] <= header_frame;
-              flags[fill_select] <= header_flags;
-              boundary[fill_select] <= {header_boundary[47:32], word.data};
               bin_index <= '0;
               bins_left <= bin_count[fill_select];
               if (header_flags[FLAG_COMPLETE])
@@ -268,7 +278,7 @@ module eth_readout
           end
         CHANNEL_BINS:
           if (take) begin
-            if (word.kind != READOUT_BIN)
+            if (!take_bin)
               finish_chunk(STATUS_INCOMPLETE, 9'd0);
             else if (bins_left == 9'd1)
               finish_chunk(STATUS_OK, bin_count[fill_select]);
@@ -290,9 +300,9 @@ module eth_readout
           acknowledge_status <= STATUS_INCOMPLETE;
           channel <= CHANNEL_IDLE;
         end else begin
-          frame[fill_select] <= '0;
-          flags[fill_select] <= '0;
-          boundary[fill_select] <= '0;
+          header_frame <= '0;
+          header_flags <= '0;
+          header_boundary <= '0;
           finish_chunk(STATUS_INCOMPLETE, 9'd0);
         end
       end

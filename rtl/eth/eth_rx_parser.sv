@@ -47,7 +47,6 @@ module eth_rx_parser
     logic destination_port;
     logic check_port;
     logic udp_length;
-    logic check_lengths;
     logic opcode;
     logic half;
     logic sequence_number;
@@ -85,7 +84,6 @@ module eth_rx_parser
       f.destination_port = p == 6'd36 || p == 6'd37;
       f.check_port = p == 6'd38;
       f.udp_length = p == 6'd38 || p == 6'd39;
-      f.check_lengths = p == 6'd40;
       f.opcode = p == 6'(PAYLOAD);
       f.half = p == 6'(PAYLOAD + 1);
       f.sequence_number = p == 6'(PAYLOAD + 2) || p == 6'(PAYLOAD + 3);
@@ -107,18 +105,23 @@ module eth_rx_parser
     endcase
   endfunction
 
-  // pipeline: input register, byte index, field decode
+  // pipeline: input register, byte index, field decode and byte checks
   logic        input_take;
   rx_word_t    input_word;
   logic        index_take;
   rx_word_t    index_word;
   logic [10:0] index;
-  logic        take;
-  rx_word_t    word;
-  logic [10:0] last_index;
-  fields_t     at;
+  fields_t     index_fields;
+  logic        take_first;
+  logic        take_byte;
+  logic        take_end;
   logic [7:0]  value;
-  logic        is_byte;
+  logic        odd_byte;
+  fields_t     at;
+  logic        arp_byte_bad;
+  logic        ip_byte_bad;
+  logic        arp_long_enough;
+  logic        udp_long_enough;
 
   logic        in_frame;
 
@@ -132,6 +135,8 @@ module eth_rx_parser
   logic [11:0] sum_high;
   logic [11:0] sum_low;
   logic [16:0] sum_folded;
+  logic [16:0] length_margin;
+  logic        udp_length_ok;
   logic [16:0] required_index;
   logic [47:0] host_mac;
   logic [31:0] host_ip;
@@ -159,8 +164,7 @@ module eth_rx_parser
   logic        udp_request;
 
   assign in_ready = !reset;
-  assign value = word.data;
-  assign is_byte = take && (word.kind == RX_FIRST || word.kind == RX_BYTE);
+  assign index_fields = decode(index);
 
   always_ff @(posedge clock) begin
     input_take <= in_valid && in_ready;
@@ -173,17 +177,35 @@ module eth_rx_parser
     else if (input_take && input_word.kind == RX_BYTE && index != 11'h7FF)
       index <= index + 1'b1;
 
-    take <= index_take;
-    word <= index_word;
-    last_index <= index;
-    at <= decode(index);
+    // byte checks are made here, so that the wide fan-out of value feeds only registers
+    take_first <= index_take && index_word.kind == RX_FIRST;
+    take_byte <= index_take && index_word.kind == RX_BYTE;
+    take_end <= index_take && index_word.kind == RX_END;
+    value <= index_word.data;
+    odd_byte <= index[0];
+    at <= index_fields;
+    arp_byte_bad <= index_fields.arp_fixed && index_word.data != arp_expected(index[2:0] - 3'd6);
+    ip_byte_bad <= (index_fields.version && index_word.data != 8'h45)
+                   || (index_fields.fragment_high && index_word.data[5:0] != 6'd0)
+                   || (index_fields.fragment_low && index_word.data != 8'd0)
+                   || (index_fields.protocol && index_word.data != 8'd17);
+    arp_long_enough <= index[10:6] != 5'd0 || index[5:0] >= 6'd42;
+    udp_long_enough <= {6'd0, index} >= required_index;
+  end
+
+  // the lengths settle by byte 40 and are only read at the end of the frame, so they are
+  // compared in two free-running steps
+  always_ff @(posedge clock) begin
+    length_margin <= {1'b0, total_length} - {1'b0, udp_length};
+    udp_length_ok <= udp_length[15:5] != 11'd0 || udp_length[4:0] >= 5'd20;
+    lengths_ok <= udp_length_ok && !length_margin[16]
+                  && (length_margin[15:5] != 11'd0 || length_margin[4:0] >= 5'd20);
   end
 
   // verdict at the end of the frame
-  assign arp_request = is_arp && (mac_ours || mac_broadcast) && arp_fields_ok && arp_target_ok
-                       && last_index >= 11'd42;
+  assign arp_request = is_arp && (mac_ours || mac_broadcast) && arp_fields_ok && arp_target_ok && arp_long_enough;
   assign udp_request = is_ip && mac_ours && ip_fields_ok && ip_target_ok && checksum_ok && port_ok
-                       && lengths_ok && {6'd0, last_index} >= required_index;
+                       && lengths_ok && udp_long_enough;
 
   always_ff @(posedge clock) begin
     command_valid <= 1'b0;
@@ -193,32 +215,30 @@ module eth_rx_parser
 
     if (reset) begin
       in_frame <= 1'b0;
-    end else if (take) begin
-      if (word.kind == RX_FIRST) begin
-        in_frame <= 1'b1;
-      end else if (word.kind == RX_END && in_frame) begin
-        in_frame <= 1'b0;
-        case (rx_status_e'(value[1:0]))
-          RX_GOOD: begin
-            count_frame <= 1'b1;
-            command_valid <= arp_request || udp_request;
-          end
-          RX_BAD: count_crc_error <= 1'b1;
-          default: count_drop <= 1'b1;
-        endcase
-      end
+    end else if (take_first) begin
+      in_frame <= 1'b1;
+    end else if (take_end && in_frame) begin
+      in_frame <= 1'b0;
+      case (rx_status_e'(value[1:0]))
+        RX_GOOD: begin
+          count_frame <= 1'b1;
+          command_valid <= arp_request || udp_request;
+        end
+        RX_BAD: count_crc_error <= 1'b1;
+        default: count_drop <= 1'b1;
+      endcase
     end
   end
 
   // field capture and checks, one byte per accepted word
   always_ff @(posedge clock) begin
-    if (is_byte && word.kind == RX_FIRST) begin
+    if (take_first) begin
       destination_mac <= {40'd0, value};
       arp_fields_ok <= 1'b1;
       ip_fields_ok <= 1'b1;
       sum_high <= '0;
       sum_low <= '0;
-    end else if (is_byte) begin
+    end else if (take_byte) begin
       // ethernet header
       if (at.destination_mac)
         destination_mac <= {destination_mac[39:0], value};
@@ -236,7 +256,7 @@ module eth_rx_parser
       end
 
       // arp request
-      if (at.arp_fixed && value != arp_expected(last_index[2:0] - 3'd6))
+      if (arp_byte_bad)
         arp_fields_ok <= 1'b0;
       if (at.arp_target_ip || at.ip_destination)
         target_ip <= {target_ip[23:0], value};
@@ -245,13 +265,12 @@ module eth_rx_parser
 
       // ipv4 header without options or fragments, protocol udp
       if (at.ip_header) begin
-        if (last_index[0])
+        if (odd_byte)
           sum_low <= sum_low + 12'(value);
         else
           sum_high <= sum_high + 12'(value);
       end
-      if ((at.version && value != 8'h45) || (at.fragment_high && value[5:0] != 6'd0)
-          || (at.fragment_low && value != 8'd0) || (at.protocol && value != 8'd17))
+      if (ip_byte_bad)
         ip_fields_ok <= 1'b0;
       if (at.total_length)
         total_length <= {total_length[7:0], value};
@@ -265,7 +284,7 @@ module eth_rx_parser
                       + {13'd0, sum_high[11:8]};
       end
       if (at.check_sum)
-        checksum_ok <= (sum_folded[15:0] + 16'(sum_folded[16])) == 16'hFFFF;
+        checksum_ok <= sum_folded[15:1] == 15'h7FFF && sum_folded[0] != sum_folded[16];
 
       // udp header
       if (at.source_port)
@@ -276,8 +295,6 @@ module eth_rx_parser
         port_ok <= destination_port == our_port;
       if (at.udp_length)
         udp_length <= {udp_length[7:0], value};
-      if (at.check_lengths)
-        lengths_ok <= udp_length >= 16'd20 && {1'b0, total_length} >= {1'b0, udp_length} + 17'd20;
 
       // request
       if (at.opcode)

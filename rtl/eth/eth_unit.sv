@@ -4,7 +4,18 @@ module eth_unit
   parameter logic [47:0] DEFAULT_MAC = 48'h02_50_45_54_00_01,
   parameter logic [31:0] DEFAULT_IP = 32'hC0A8_0132,
   parameter logic [15:0] DEFAULT_PORT = 16'h5045,
-  parameter int          TIMEOUT_BITS = 16
+  parameter int          TIMEOUT_BITS = 16,
+
+  // phy management; the phy address and the rgmii delay controls are assumed, no phy part is fixed
+  parameter int          MDIO_HALF_PERIOD = 32,
+  parameter logic [4:0]  PHY_ADDRESS = 5'd0,
+  parameter bit          PHY_USE_PAGE = 1'b0,
+  parameter logic [4:0]  PHY_PAGE_REGISTER = 5'd31,
+  parameter logic [15:0] PHY_DELAY_PAGE = 16'd0,
+  parameter logic [4:0]  PHY_DELAY_REGISTER = 5'd20,
+  parameter logic [15:0] PHY_DELAY_MASK = 16'h0082,
+  parameter logic [15:0] PHY_DELAY_VALUE = 16'h0080,
+  parameter int          PHY_POLL_BITS = 12
 ) (
   // eth_rx: bytes from the rgmii layer
   input  logic             eth_rx_clock,
@@ -18,6 +29,12 @@ module eth_unit
   input  logic             reset_eth_tx,
   output logic [7:0]       tx_data,
   output logic             tx_valid,
+
+  // eth_tx: phy management pins
+  output logic             mdc,
+  output logic             mdio_out,
+  output logic             mdio_drive,
+  input  logic             mdio_in,
 
   // core: register bus master
   input  logic             core_clock,
@@ -126,6 +143,18 @@ module eth_unit
   logic             tx_busy;
   logic             tx_count_frame;
 
+  // phy management
+  logic             mdio_request;
+  logic             mdio_write;
+  logic [4:0]       mdio_phy;
+  logic [4:0]       mdio_number;
+  logic [15:0]      mdio_data;
+  logic             mdio_busy;
+  logic [15:0]      mdio_read_data;
+  logic             mdio_startup_done;
+  logic             mdio_no_phy;
+  logic             mdio_delay_failed;
+
   // each eth_tx block takes its own copy of the reset, so that none spans the unit
   localparam int TX_RECEIVE = 0;
   localparam int TX_PARSER = 1;
@@ -135,10 +164,11 @@ module eth_unit
   localparam int TX_REGISTER_BRIDGE = 5;
   localparam int TX_READOUT_BRIDGE = 6;
   localparam int TX_READOUT_FIFO = 7;
+  localparam int TX_MDIO = 8;
 
-  logic [7:0] tx_reset;
+  logic [8:0] tx_reset;
 
-  for (genvar copy = 0; copy < 8; copy++) begin : tx_resets
+  for (genvar copy = 0; copy < 9; copy++) begin : tx_resets
     reset_copy tx (.clock(eth_tx_clock), .reset_in(reset_eth_tx), .reset_out(tx_reset[copy]));
   end
 
@@ -167,7 +197,9 @@ module eth_unit
     .command_valid, .command, .count_frame, .count_crc_error, .count_drop
   );
 
-  eth_control #(.DEFAULT_MAC(DEFAULT_MAC), .DEFAULT_IP(DEFAULT_IP), .DEFAULT_PORT(DEFAULT_PORT)) control (
+  eth_control #(
+    .DEFAULT_MAC(DEFAULT_MAC), .DEFAULT_IP(DEFAULT_IP), .DEFAULT_PORT(DEFAULT_PORT), .DEFAULT_PHY(PHY_ADDRESS)
+  ) control (
     .clock(eth_tx_clock), .reset(tx_reset[TX_CONTROL]),
     .command_valid, .command, .count_frame, .count_crc_error, .count_drop,
     .our_mac, .our_ip, .our_port,
@@ -179,7 +211,21 @@ module eth_unit
     .datagram_flags, .datagram_boundary, .datagram_taken, .datagram_sent,
     .tx_start, .tx_arp, .tx_host_mac, .tx_host_ip, .tx_host_port, .tx_opcode, .tx_status, .tx_sequence,
     .tx_argument0, .tx_argument1, .tx_frame, .tx_half, .tx_flags, .tx_boundary, .tx_bins, .tx_buffer_select,
-    .tx_busy, .tx_count_frame
+    .tx_busy, .tx_count_frame,
+    .mdio_request, .mdio_write, .mdio_phy, .mdio_number, .mdio_data, .mdio_busy, .mdio_read_data,
+    .mdio_startup_done, .mdio_no_phy, .mdio_delay_failed
+  );
+
+  eth_mdio #(
+    .HALF_PERIOD(MDIO_HALF_PERIOD), .PHY_ADDRESS(PHY_ADDRESS), .USE_PAGE(PHY_USE_PAGE),
+    .PAGE_REGISTER(PHY_PAGE_REGISTER), .DELAY_PAGE(PHY_DELAY_PAGE), .DELAY_REGISTER(PHY_DELAY_REGISTER),
+    .DELAY_MASK(PHY_DELAY_MASK), .DELAY_VALUE(PHY_DELAY_VALUE), .POLL_BITS(PHY_POLL_BITS)
+  ) management (
+    .clock(eth_tx_clock), .reset(tx_reset[TX_MDIO]),
+    .request_valid(mdio_request), .request_write(mdio_write), .request_phy(mdio_phy),
+    .request_register(mdio_number), .request_data(mdio_data), .busy(mdio_busy), .read_data(mdio_read_data),
+    .startup_done(mdio_startup_done), .startup_no_phy(mdio_no_phy), .startup_delay_failed(mdio_delay_failed),
+    .mdc, .mdio_out, .mdio_drive, .mdio_in
   );
 
   eth_readout #(.TIMEOUT_BITS(TIMEOUT_BITS)) readout (

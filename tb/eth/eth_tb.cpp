@@ -671,6 +671,55 @@ Result test_throughput(Bench& b) {
   return r;
 }
 
+// phy management through the ethernet registers: start-up, a write and a read, a command while
+// busy, and a reset of eth_tx in mid-frame
+Result test_mdio(Bench& b) {
+  Result r;
+  EthHost& h = b.host;
+  uint32_t status = 0, value = 0;
+  auto wait_idle = [&](int64_t limit) {
+    int64_t end = b.now() + limit;
+    while (h.register_read(PAGE + 0xB, status) && (status & 1) && b.now() < end) b.advance(5 * MICROSECOND);
+    return (status & 1) == 0;
+  };
+
+  r.expect(wait_idle(2000 * MICROSECOND), "start-up still busy");
+  r.expect((status & 0x701) == 0x100, "start-up status " + hex(status));
+  b.top()->mdio_peek_register = 20;
+  b.advance(TX_PERIOD);
+  r.expect(b.top()->mdio_peek_value == 0x0180, "phy delay register " + hex(b.top()->mdio_peek_value));
+
+  int frames = b.top()->mdio_frames;
+  r.expect(h.register_write(PAGE + 0x9, 9) && h.register_write(PAGE + 0xA, 0xBEEF), "address and data writes");
+  r.expect(h.register_write(PAGE + 0xB, 2), "write command");
+  r.expect(h.register_write(PAGE + 0xB, 1), "command while busy");
+  r.expect(h.register_read(PAGE + 0xB, status) && (status & 3) == 3, "command while busy not refused: " + hex(status));
+  r.expect(wait_idle(200 * MICROSECOND), "write still busy");
+  b.top()->mdio_peek_register = 9;
+  b.advance(TX_PERIOD);
+  r.expect(b.top()->mdio_peek_value == 0xBEEF, "phy register 9 holds " + hex(b.top()->mdio_peek_value));
+  r.expect(b.top()->mdio_frames == frames + 1, "frames for a command and a refused one: " +
+                                                   std::to_string(b.top()->mdio_frames - frames));
+  r.expect(h.register_write(PAGE + 0xB, 1) && wait_idle(200 * MICROSECOND), "read command");
+  r.expect((status & 2) == 0, "refusal not cleared by the next command");
+  r.expect(h.register_read(PAGE + 0xC, value) && value == 0xBEEF, "read data " + hex(value));
+
+  // the frame cut by the reset runs to its end, and the start-up runs again
+  r.expect(h.register_write(PAGE + 0xA, 0x1357) && h.register_write(PAGE + 0xB, 2), "write before the reset");
+  b.advance(10 * MICROSECOND);
+  b.pulse_reset(b.top()->reset_eth_tx, 20 * TX_PERIOD);
+  h.broken_allowed_until_ps = b.now();
+  h.settle();
+  h.responses.clear();
+  r.expect(h.register_read(PAGE + 0xB, status) && (status & 1), "not busy with the start-up after the reset");
+  r.expect(wait_idle(2000 * MICROSECOND) && (status & 0x700) == 0x100, "start-up after the reset " + hex(status));
+  b.advance(TX_PERIOD);
+  r.expect(b.top()->mdio_peek_value == 0x1357, "frame cut by the reset: register 9 holds " +
+                                                   hex(b.top()->mdio_peek_value));
+  r.expect(b.top()->mdio_errors == 0 && b.top()->mdio_contention == 0, "mdio bus errors");
+  return r;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -703,6 +752,7 @@ int main(int argc, char** argv) {
       {"core_reset", test_core_reset},
       {"late_chunk", test_late_chunk},
       {"throughput", test_throughput},
+      {"mdio", test_mdio},
   };
 
   int passed = 0, failed = 0;

@@ -38,7 +38,14 @@ module eth_tb
   output logic [1:0]  half_complete,
   output logic [1:0]  half_invalid,
   output logic [31:0] readout_requests,
-  output logic [31:0] acknowledges
+  output logic [31:0] acknowledges,
+
+  // phy model
+  output int          mdio_frames,
+  output int          mdio_errors,
+  output int          mdio_contention,
+  input  logic [4:0]  mdio_peek_register,
+  output logic [15:0] mdio_peek_value
 );
 
   logic             eth_rx_clock;
@@ -69,14 +76,41 @@ module eth_tb
     .eth_tx_clock, .eth_tx_clock_90, .tx_data, .tx_valid
   );
 
+  logic             mdc;
+  logic             mdio_out;
+  logic             mdio_drive;
+  logic             mdio_bus;
+  logic             phy_drive;
+  logic             phy_out;
+  int               unused_reads;
+  int               unused_writes;
+  logic [63:0]      unused_frame;
+  logic [4:0]       unused_register;
+
   eth_unit #(.TIMEOUT_BITS(TIMEOUT_BITS)) unit (
     .eth_rx_clock, .reset_eth_rx, .rx_data, .rx_valid, .rx_error,
     .eth_tx_clock, .reset_eth_tx, .tx_data, .tx_valid,
+    .mdc, .mdio_out, .mdio_drive, .mdio_in(mdio_bus),
     .core_clock, .reset_core,
     .reg_valid, .reg_write, .reg_address, .reg_wdata, .reg_ready, .reg_rdata,
     .readout_request_valid, .readout_request, .readout_request_ready,
     .readout_data_valid, .readout_data_ready, .readout_data, .readout_reset
   );
+
+  // phy management bus with its pull-up
+  assign mdio_bus = mdio_drive ? mdio_out : phy_drive ? phy_out : 1'b1;
+
+  mdio_phy phy (
+    .mdc, .mdio(mdio_bus), .drive(phy_drive), .out(phy_out), .absent(1'b0), .silent_polls(16'd2),
+    .fixed_bits(16'd0), .frames(mdio_frames), .reads(unused_reads), .writes(unused_writes), .errors(mdio_errors),
+    .last_frame(unused_frame), .last_register(unused_register), .peek_register(mdio_peek_register),
+    .peek_value(mdio_peek_value)
+  );
+
+  initial mdio_contention = 0;
+  always_ff @(posedge eth_tx_clock)
+    if (mdio_drive && phy_drive)
+      mdio_contention <= mdio_contention + 1;
 
   // register space: 256 words, aliased over every address outside the ethernet page
   logic [31:0] space [256];
