@@ -316,6 +316,9 @@ module pet_top #(
   logic                       readout_data_ready;
   eth_pkg::readout_word_t     readout_data;
   logic                       readout_reset;
+  logic                       mdio_out;
+  logic                       mdio_drive;
+  logic                       mdio_in;
 
   eth_rgmii rgmii (
     .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
@@ -326,6 +329,7 @@ module pet_top #(
   eth_unit ethernet (
     .eth_rx_clock, .reset_eth_rx(eth_rx_reset), .rx_data, .rx_valid, .rx_error,
     .eth_tx_clock, .reset_eth_tx(eth_tx_reset), .tx_data, .tx_valid,
+    .mdc(phy_mdc), .mdio_out, .mdio_drive, .mdio_in,
     .core_clock, .reset_core(core_reset[COPY_ETHERNET]),
     .reg_valid(bus_valid), .reg_write(bus_write), .reg_address(bus_address), .reg_wdata(bus_wdata),
     .reg_ready(bus_ready), .reg_rdata(bus_rdata),
@@ -333,9 +337,9 @@ module pet_top #(
     .readout_data_valid, .readout_data_ready, .readout_data, .readout_reset
   );
 
-  // phy management is left to the host software: reset released with the board
-  assign phy_mdc = 1'b0;
-  assign phy_mdio = 1'bz;
+  TRELLIS_IO #(.DIR("BIDIR")) mdio_buffer (.B(phy_mdio), .I(mdio_out), .T(!mdio_drive), .O(mdio_in));
+
+  // the phy leaves reset with the board
   assign phy_reset_n = board_reset_n;
 
   // frame controller

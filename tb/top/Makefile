@@ -12,7 +12,7 @@ FIRST_PACKAGES := $(RTL_DIR)/common/pet_pkg.sv $(RTL_DIR)/eth/eth_pkg.sv
 PACKAGES := $(FIRST_PACKAGES) $(filter-out $(FIRST_PACKAGES),$(sort $(wildcard $(RTL_DIR)/*/*_pkg.sv)))
 RTL := $(filter-out $(PACKAGES) $(RTL_DIR)/top/pet_top.sv,$(wildcard $(RTL_DIR)/*/*.sv)) $(PET_TOP)
 MODELS := $(wildcard $(ROOT)/sim/ecp5/*.v) $(ROOT)/sim/link/link_tb_pkg.sv $(ROOT)/sim/link/link_driver.sv \
-          $(ROOT)/sim/listmode/listmode_receiver.sv $(ROOT)/sim/sram/zbt_sram.sv
+          $(ROOT)/sim/listmode/listmode_receiver.sv $(ROOT)/sim/sram/zbt_sram.sv $(ROOT)/sim/eth/mdio_phy.sv
 BENCH := $(ROOT)/tb/top/tb_top.sv
 CPP := $(ROOT)/tb/top/tb_top.cpp $(ROOT)/sim/eth/rgmii_host.cpp
 HEADERS := $(ROOT)/tb/top/registers.h $(ROOT)/sim/eth/rgmii_host.h $(wildcard $(ROOT)/refmodel/*.h)

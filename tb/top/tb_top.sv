@@ -41,6 +41,25 @@ module tb_top
 
   pullup (phy_mdio);
 
+  // phy management slave with the identifier, status and delay registers
+  logic        phy_drive;
+  logic        phy_out;
+  int          phy_frames;
+  int          phy_reads;
+  int          phy_writes;
+  int          phy_errors;
+  logic [63:0] phy_last_frame;
+  logic [4:0]  phy_last_register;
+  logic [15:0] phy_delay;
+
+  assign phy_mdio = phy_drive ? phy_out : 1'bz;
+
+  mdio_phy phy_management (
+    .mdc(phy_mdc), .mdio(phy_mdio), .drive(phy_drive), .out(phy_out), .absent(1'b0), .silent_polls(16'd1),
+    .fixed_bits(16'd0), .frames(phy_frames), .reads(phy_reads), .writes(phy_writes), .errors(phy_errors),
+    .last_frame(phy_last_frame), .last_register(phy_last_register), .peek_register(5'd20), .peek_value(phy_delay)
+  );
+
   // a synthesized netlist has its parameters fixed
 `ifdef PET_NETLIST
   pet_top dut (
