@@ -305,3 +305,186 @@ row's status is *open* until that test exists and passes.
      - frame controller unit test; top-level cases
      - closed: frame controller unit test; every top-level case writes its settings
        before acquire
+
+Service image
+-------------
+
+The specification of the service image (delay sweep, peak finder and offset solver) was
+reviewed in the same way, against the requirements and the reference model's sweep,
+peak finder and solver. The arithmetic of each case was recomputed by a short script
+from the rules as the specification states them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 8 30 25 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R33
+     - An entry may enter the window only up to the upper bound of the live single in
+       the match stage or of the next one, so filling and matching do not overlap as
+       the throughput table assumes. A stream of pairs (modules 0 and 8, 1 ns apart)
+       every 31.25 ns at a delay that puts each pair of line entries between two pairs
+       of live singles takes 3 cycles per 2 live singles, 96 M cycles/s plus 4.8 M of
+       step searches against 90 M. A Poisson stream at 64 M/s and ``step`` = 512
+       takes 1.63 cycles per live single at ``nfov = 5`` (104 M cycles/s) and 1.55 at
+       ``nfov = 3`` (99 M), against the table's 1.20 and 1.09, so the live queue
+       fills and singles are lost inside the guaranteed range.
+     - serious
+     - Let entries enter up to the upper bound of the newest eligible live single of
+       the same step. The same cycle count gives 1.32 cycles per live single with
+       four live singles of look-ahead and 1.21 with sixteen (77 M cycles/s). The
+       table is then derived from a cycle count of the stated rules.
+     - Verilator rate run of the sweep at 64 M/s, ``nfov = 5``, ``step`` = 512, with
+       a Poisson and a paired stream (live queue peak and loss counters)
+     - open
+   * - R34
+     - The window tail of 1.6 x 10^-15 (once in 113 days) holds for uncorrelated
+       singles only. True coincidences put two singles into one step. With 20% of
+       singles in pairs (the mix of R15) more than 16 singles fall in a 16 ns window
+       with probability 6.7 x 10^-12, once in 39 minutes at 64 M/s. At 50% it is
+       every 40 s and at 90% every 3.2 s, and each overflow flags a frame invalid.
+     - moderate
+     - Sweep a live single whose window holds more than 16 singles in a second pass
+       from the 17th entry instead of dropping the entry, and count the extra cycles
+       in the throughput table.
+     - sweep testbench case with 20 singles inside one step
+     - open
+   * - R35
+     - A pair is valid when any bin is above zero, but randoms fill every bin (at
+       4 M/s on each module, 256,000 per second in a 16 ns bin, 2.6 in a 10 us
+       dwell), so a pair without trues is valid with a delta drawn from noise. With
+       trues on the 40 pairs of distance 6 to 8 only, planted delays within 3,000
+       fine units, ``step`` = 512 and ``count`` = 64, the solved delays of 200 sets
+       are off by a median of 10,563 and at worst 20,873 fine units (20 to 40
+       steps), and every solve reports converged.
+     - serious
+     - A pair is valid only when its peak exceeds the mean of its bins by a set number
+       of standard deviations (a register, in units of the square root of the mean).
+       The peak words report the excess, and the model uses the same rule.
+     - top-level service case with pairs that carry randoms only
+     - open
+   * - R36
+     - The peak finder compares raw counts of steps with unequal live time. With the
+       default 20 ms frame and ``count`` x ``dwell`` = 15 ms (1,500 steps of 10 us),
+       500 steps get two dwells in the frame and the rest one, so the randoms floor
+       of 2.6 per bin and dwell doubles on a third of the steps. A pair whose peak
+       holds fewer than 2.6 trues per dwell (10% of singles in trues spread over 40
+       pairs give 0.8) then peaks on a doubled step. At ``count`` = 2,048 and 10 us
+       the cycle of 20.48 ms exceeds the frame, and 48 steps have no data at all.
+     - moderate
+     - Count the dwells of every step per half and compare counts per dwell, and
+       report steps without a dwell. Alternatively refuse a start whose cycle does
+       not divide the frame length.
+     - model test of a frame holding 1.33 cycles
+     - open
+   * - R37
+     - The solver uses ``o_m``, the value last written to the offset register, but
+       the data were taken with the offset in effect at the time, which is latched
+       only when the lane is out of the merge or acquisition stops. Frame 7 is taken
+       with ``o_5`` = 0, then 300 is written, and the analysis of frame 7 gives
+       300 - ``round_5``, 300 fine units (9.4 ns) wrong. A held offset applied at a
+       rejoin in mid-frame leaves two peaks 300 units apart in one half.
+     - serious
+     - Log the offsets in effect per half at the frame's start, and flag a half in
+       which one changed. The solver uses the logged values, and a changed offset is
+       reported as a reason for a module that is not solved.
+     - top-level service cases: offset written between a frame and its analysis, and
+       applied at a rejoin in mid-frame
+     - open
+   * - R38
+     - Settings writes are ignored only while the run bit is set, and the analysis
+       uses the settings in force when it starts. After a stop with live singles
+       still queued (busy), a write to ``step`` in the next datagram (0.67 us later at
+       1 Gb/s) is taken, and the rest are swept with the new step against a window
+       built for the old one, which is not emptied because ``k`` is unchanged.
+       Pairs are then missed without a count. A half swept at ``step`` = 512 and
+       analysed after ``step`` = 256 was written for the next run gives every delta
+       at half its value, and a stop, a new setting and a start within one frame mix
+       two settings in one half.
+     - moderate
+     - Ignore and count settings writes while busy too. Log ``start``, ``step``,
+       ``count``, ``dwell`` and ``origin`` per half with the frame, let the analysis
+       use the logged values, and flag a half in which they changed.
+     - sweep testbench case (write while busy); top-level service case (analysis
+       after a settings change)
+     - open
+   * - R39
+     - The analysis checks only that a half is complete. A window overflow, a line
+       shortfall, a full live queue, an sram reset or a core reset flags frame 5
+       invalid, yet its analysis ends with result 1, the solve converges and every
+       module reads status 0. Nothing in the sweep page shows the loss, and an
+       extended frame carries twice the exposure unnoticed.
+     - moderate
+     - Copy the half's flags (invalid, extended) into the analysis status, and end an
+       analysis of an invalid half with its own result code.
+     - top-level service case analysing a frame with a planted window overflow
+     - open
+   * - R40
+     - A core reset clears the bank queues, but the sweep section names the resend of
+       the pending parity fence only after an sram reset. A fence for frame 9 in bank
+       queue 6 when a core reset starts is lost, bank 6 never drains, the half never
+       opens and frames stop (R17 for the core reset).
+     - moderate
+     - State that the sweep sends the pending fence again after its own reset, as the
+       estimator does.
+     - top-level service case with a core reset at a fence
+     - open
+   * - R41
+     - Convergence within 1,024 sweeps does not hold for every connected graph. The
+       chain 0, 10, 1, 7, 14, 5, 8, 13, 4, 11, 15, 3, 12, 2, 6, 9 (distances 3 to 7,
+       valid at ``nfov = 5``) has a Gauss-Seidel spectral radius of 0.9891 in rising
+       module order. With every module 30,000 fine units from module 0 it takes
+       1,014 sweeps (the specification gives 913 for a chain), and from 33,661 on it
+       does not converge. Such a delay still gives an offset in range when ``o_m``
+       is near 32,767, but the convergence flag is global, so no module is solved.
+       With the largest deltas (3 x 2^20) the chain is still 499 fine units from the
+       solution after 1,024 sweeps.
+     - moderate
+     - Start ``x`` from the sums of ``delta`` along a breadth-first tree from module 0.
+       A tree is then exact after one sweep, and the sweeps only share out the cycle
+       residuals. On 2,000 random graphs with deltas half a step off, the slowest
+       took 387 sweeps and stopped within 0.48 fine units of the least-squares
+       solution.
+     - solver reference check with the chain at 30,000, at 33,661 and at the largest
+       deltas
+     - open
+   * - R42
+     - The reference model's solver is a double-precision elimination rounded with
+       ``llround``, while the specification makes the result bit for bit the integer
+       rules. On the four-cycle 0, 8, 13, 5 at ``nfov = 5`` with deltas -3 on
+       (0, 8), -3 on (8, 13), 3 on (5, 13) and 2 on (0, 5), module 13's delay is
+       -0.5. The rules give ``x`` = -127 and a delay of 0, the model -1. On a
+       disconnected graph (``nfov = 0``, or a dead module) the model meets a zero
+       pivot and returns no result for any module, where the rules solve every
+       module connected to module 0.
+     - moderate
+     - The model carries the integer rules, so that the testbench compares the solver
+       bit for bit, and keeps the double-precision solve as the accuracy check.
+     - model unit test against the solver reference
+     - open
+   * - R43
+     - Module 0 is the only anchor. With link 0 down or module 0's pairs without a
+       peak, the other 15 modules report not connected, although their pairs fix
+       every relative delay, and a calibration yields nothing to write back.
+     - moderate
+     - Anchor each connected part at its lowest module, with delay 0, and report the
+       anchor per module.
+     - solver reference check with module 0 removed
+     - open
+   * - R44
+     - A core reset in mid-analysis keeps the results of the last analysis according
+       to the specification, but the interface document leaves the peak words of the
+       pairs already read with new values. A reset after pair 40 of 88 leaves pairs 0
+       to 39 from the new half and the other pairs, the solved words and the frame
+       number from the previous analysis.
+     - minor
+     - Write the peaks of an analysis into the second half of a double-buffered peak
+       store and switch at completion, so an incomplete analysis leaves the previous
+       result whole.
+     - sweep testbench case with a core reset in mid-analysis
+     - open
