@@ -303,15 +303,15 @@ module link_tracker
             end
             next.probe_up = order.probe_up;
             if (seen.window_bad && looked.probe_up) begin
+              order.move = 1'b1;
+              order.up = 1'b0;
+              order.count = tap_below_low ? tap_to_reach : looked.recentre_step;
+              // out of delay at the low end: the tap goes to 0 and the next window loads the home
+              // tap, which jumps over the edge into the next bit
               if (tap_at_bottom) begin
-                // the line is out of delay at its low end: relock one unit interval higher
-                order.lose = 1'b1;
-                next.timer = '0;
-                next.state = HOME;
-              end else begin
-                order.move = 1'b1;
-                order.up = 1'b0;
-                order.count = tap_below_low ? tap_to_reach : looked.recentre_step;
+                order.count = seen.tap;
+                order.set_wrap = 1'b1;
+                next.wrap_offset = '0;
               end
             end else if (seen.window_bad) begin
               order.move = 1'b1;

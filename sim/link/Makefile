@@ -12,7 +12,7 @@ RECEIVER    := $(LINK_RTL) $(addprefix $(ROOT)/rtl/link/,link_phy.sv link_receiv
 TB          := $(addprefix $(ROOT)/sim/link/,link_tb_pkg.sv link_driver.sv link_rx_tb.sv)
 VERILATOR   := verilator --binary --timing -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: all lint decoder fifo link icarus speed ooc pins clean
+.PHONY: all lint decoder fifo link wander icarus speed ooc pins clean
 
 all: lint decoder fifo link icarus
 
@@ -55,15 +55,26 @@ $(BUILD)/link2/sim: $(ECP5_MODELS) $(COMMON) $(RECEIVER) $(TB)
 	mkdir -p $(BUILD)/link2
 	$(VERILATOR) --top-module link_rx_tb -GLINKS=2 -Mdir $(BUILD)/link2 -o sim $^
 
-# random seeds on one and two links, falling and rising phase ramps, and resets in mid-traffic
+# random seeds on one and two links, falling and rising phase ramps, a wander at the drift limit
+# with markers 64 us apart, and resets in mid-traffic
 link: $(BUILD)/link1/sim $(BUILD)/link2/sim
 	cd $(BUILD) && rm -f link1/*.log link2/*.log && \
 	  ( for s in $(SEEDS); do link1/sim +seed=$$s > link1/s$$s.log & link2/sim +seed=$$s > link2/s$$s.log & done ; \
 	    link1/sim +seed=7 +ramp=-4 > link1/ramp_down.log & link2/sim +seed=9 +ramp=-4 > link2/ramp_down.log & \
 	    link1/sim +seed=11 +ramp=4 > link1/ramp_up.log & link2/sim +seed=8 +resets > link2/resets.log & \
+	    link1/sim +seed=31 +wander_ps_per_ms=150 > link1/wander.log & \
 	    link1/sim +seed=10 +resets > link1/resets.log & link2/sim +seed=12 +jitter=100 +delayf_tap_ps=22 > link2/spread.log & \
 	    wait ) ; \
 	  grep -H "^[0-9]* passed" link1/*.log link2/*.log ; ! grep -L "^[0-9]* passed, 0 failed" link1/*.log link2/*.log | grep .
+
+# the wander on more seeds, three at a time
+WANDER_SEEDS ?= 31 32 33 34 35 36
+
+wander: $(BUILD)/link1/sim
+	mkdir -p $(BUILD)/wander
+	cd $(BUILD)/wander && rm -f *.log && \
+	  echo $(WANDER_SEEDS) | tr ' ' '\n' | xargs -P 3 -I{} sh -c '../link1/sim +seed={} +wander_ps_per_ms=150 > s{}.log' ; \
+	  grep -H "^[0-9]* passed" *.log ; ! grep -L "^[0-9]* passed, 0 failed" *.log | grep .
 
 # short four-state runs
 icarus:

@@ -6,7 +6,7 @@ module link_rx_tb #(
   import pet_pkg::*;
   import link_tb_pkg::*;
 
-  localparam int ENTRIES = 16384;
+  localparam int ENTRIES = (LINKS == 1) ? 524288 : 16384;
   localparam int KIND_SINGLE = 0;
   localparam int KIND_MARKER = 1;
   localparam int KIND_EVENT = 2;
@@ -23,6 +23,10 @@ module link_rx_tb #(
   int          jitter = 60;
   bit          wrap_run = 1'b0;
   int          ramp = 0;
+  bit          wander_run = 1'b0;
+  int          wander_ps_per_ms = 0;
+  int          wander_span_ps = 4400;
+  int          marker_us = 64;
   bit          reset_run = 1'b0;
   bit          verbose = 1'b0;
   bit          settings_ready = 1'b0;
@@ -170,9 +174,11 @@ module link_rx_tb #(
   int          newest_interval_worst [LINKS];
   int          probe_violations [LINKS];
   int          wraps [LINKS];
+  int          low_wraps [LINKS];
+  int          received_before_read [LINKS];
+  int          received_after_read [LINKS];
   int          unknown_outputs [LINKS];
   realtime     probe_slack [LINKS];
-  int          exhaustions [LINKS];
   int          surveys [LINKS];
   int          tap_low [LINKS];
   int          tap_high [LINKS];
@@ -211,6 +217,8 @@ module link_rx_tb #(
                                 input int flaw, input int cause, input bit exact);
     int index;
     index = sent_count[link];
+    if (index >= ENTRIES)
+      $fatal(1, "link %0d: more than %0d frames sent, the scoreboard is full", link, ENTRIES);
     sent_kind[link][index] = kind;
     sent_payload[link][index] = payload;
     sent_flaw[link][index] = flaw;
@@ -228,17 +236,6 @@ module link_rx_tb #(
     bit          found;
     logic [31:0] time_value;
     kind = int'(item[71:70]);
-
-    if (kind == int'(FIFO_LOSS) && ramp > 0 && item[1:0] == LOSS_CODE_ERRORS) begin
-      check(check_live[link], $sformatf("link %0d: loss on a lane that is not live", link));
-      check_live[link] = 1'b0;
-      check_exact[link] = 1'b0;
-      check_last_valid[link] = 1'b0;
-      resync_start[link] = $realtime;
-      exhaustions[link]++;
-      losses_checked[link]++;
-      return;
-    end
 
     if (kind == int'(FIFO_LOSS)) begin
       check(check_live[link], $sformatf("link %0d: loss on a lane that is not live", link));
@@ -439,6 +436,8 @@ module link_rx_tb #(
       always @(posedge link_clock) begin
         if (delay_loadn === 1'b0 && locked[i] === 1'b1) begin
           wraps[i]++;
+          if (int'(receiver_tap) < 40)
+            low_wraps[i]++;
           if (windows_delayed[i] !== 1'b1) begin
             probe_violations[i]++;
             $display("%0t ps link %0d: wrap outside the idle window", $realtime, i);
@@ -450,6 +449,15 @@ module link_rx_tb #(
           surveys[i]++;
         if (verbose && receiver.side.lane[i].rx.counted_error)
           $display("%0t ps link %0d: code error counted", $realtime, i);
+        if (verbose && delay_loadn === 1'b0 && locked[i] === 1'b1)
+          $display("%0t ps link %0d: wrap from tap %0d", $realtime, i, receiver_tap);
+        if (verbose && receiver.side.command_valid[i] && receiver.side.command.move)
+          $display("%0t ps link %0d: move %s %0d from tap %0d", $realtime, i, receiver.side.command.up ? "up" : "down",
+                   receiver.side.command.count, receiver_tap);
+        if (verbose && receiver.side.command_valid[i] && receiver.side.command.take_verdict)
+          $display("%0t ps link %0d: verdict %s%s at tap %0d", $realtime, i,
+                   receiver.side.lane[i].rx.window.window_wrap ? "wrap" : receiver.side.lane[i].rx.window.probe_up ? "up" : "down",
+                   receiver.side.lane[i].rx.window.window_bad ? " bad" : "", receiver_tap);
         if (verbose && receiver.side.lane[i].rx.lock_lost)
           $display("%0t ps link %0d: lock lost, tap %0d", $realtime, i, receiver_tap);
         if (delay_loadn === 1'b1 && loadn_before === 1'b1 && int'(receiver_tap) != line_tap)
@@ -536,8 +544,13 @@ module link_rx_tb #(
       initial counters_done[i] = 1'b0;
       always @(read_counters_now) begin
         logic [31:0] value [7];
-        for (int c = 0; c < 7; c++)
+        for (int c = 0; c < 7; c++) begin
+          if (c == 3)
+            received_before_read[i] = singles_checked[i] + markers_checked[i];
           read_counter(i, c, value[c]);
+          if (c == 3)
+            received_after_read[i] = singles_checked[i] + markers_checked[i];
+        end
         crc_errors[i] = value[0];
         code_errors[i] = value[1];
         order_errors[i] = value[2];
@@ -721,7 +734,7 @@ module link_rx_tb #(
         stream_time = later_of(stream_time, now_fine() - draw % 64);
         single_time = stream_time;
         roll(draw);
-        if (draw % 50 == 0 && flaw == FLAW_NONE) begin
+        if (draw % 50 == 0 && flaw == FLAW_NONE && !wander_run) begin
           single_time = previous - 1 - (draw >> 8) % 4000;
           stream_time = previous;
           planted_order[i]++;
@@ -740,7 +753,9 @@ module link_rx_tb #(
         int unsigned draw;
         roll(draw);
         draw = draw % 200;
-        if (draw < 4)
+        if (wander_run)
+          flaw = FLAW_NONE;
+        else if (draw < 4)
           flaw = FLAW_CRC;
         else if (draw < 6)
           flaw = FLAW_CODE;
@@ -777,6 +792,23 @@ module link_rx_tb #(
           end else begin
             idle_pairs(gap_pairs, 1'b0);
           end
+        end
+      endtask
+
+      // singles at 4 M/s with gaps below 512 ns, so that markers come only every marker_us, the
+      // longest marker interval of the link format
+      task automatic wander_traffic(input realtime end_time);
+        realtime marker_due;
+        int unsigned draw;
+        marker_due = $realtime + real'(marker_us) * 1.0e6;
+        while ($realtime < end_time) begin
+          if ($realtime >= marker_due) begin
+            send_marker(FLAW_NONE);
+            marker_due = marker_due + real'(marker_us) * 1.0e6;
+          end
+          send_single(FLAW_NONE);
+          roll(draw);
+          idle_pairs(int'(draw % 3), 1'b0);
         end
       endtask
 
@@ -835,56 +867,8 @@ module link_rx_tb #(
         end
       endtask
 
-      initial begin
-        real drift;
-        realtime start;
-        int unsigned draw;
-        wait (settings_ready);
-        quiet_chars = 0;
-        generator_state = seed * 2654435761 + i * 40503 + 17;
-        pending_event[i] = -1;
-        sent_count[i] = 0;
-        check_pointer[i] = 0;
-        check_live[i] = 1'b0;
-        check_exact[i] = 1'b0;
-        check_last_valid[i] = 1'b0;
-        resync_start[i] = 0.0;
-        resync_worst[i] = 0.0;
-        tap_low[i] = 127;
-        tap_high[i] = 0;
-        for (int k = 0; k < 16; k++)
-          generator_state = step(generator_state);
-
-        // phase, drift and jitter of this link
-        roll(draw);
-        driver.phase_ps = real'(draw % 2000);
-        roll(draw);
-        drift = real'(int'(draw % (2 * drift_max + 1)) - drift_max);
-        if (wrap_run) begin
-          driver.drift_ps_per_us = real'(ramp);
-          driver.drift_span_ps = 0.0;
-        end else begin
-          driver.drift_ps_per_us = drift;
-          driver.drift_span_ps = 600.0;
-        end
-        driver.jitter_ps = jitter;
-        roll(draw);
-        time_base = 32'hFFFF_0000 + draw % 32'h8000;
-        time_origin = $realtime;
-        stream_time = time_base;
-        marker_low = time_base[31:8];
-        roll(draw);
-        epoch_high = draw[23:0];
-        next_marker = 0.0;
-        $display("link %0d: phase %0.0f ps, drift %0.1f ps/us over %0.0f ps, jitter %0d ps", i,
-                 driver.phase_ps, driver.drift_ps_per_us, driver.drift_span_ps, jitter);
-
-        wait (link_pll_lock === 1'b1);
-        #(1.0e6);
-        driver.enable = 1'b1;
-        start = $realtime;
-
-        quiet(start + 20.0e6);
+      // traffic with flaws, a timeout, a cut and error bursts, or a ramp
+      task automatic mixed_traffic(input realtime start);
         traffic(start + 0.3e6 * run_us, 2000);
 
         // a quiet link with idle only: the lane must time out
@@ -925,11 +909,76 @@ module link_rx_tb #(
         // a ramp stops well before the end, so that a relock at the end of the delay line has
         // finished by then
         if (wrap_run) begin
-          driver.phase_ps = driver.current_phase();
-          driver.drift_ps_per_us = 0.0;
+          link[i].driver.phase_ps = link[i].driver.current_phase();
+          link[i].driver.drift_ps_per_us = 0.0;
         end
         traffic(start + real'(run_us - 40) * 1.0e6, 1000);
         quiet(start + real'(run_us + 10) * 1.0e6);
+      endtask
+
+      initial begin
+        real drift;
+        realtime start;
+        int unsigned draw;
+        wait (settings_ready);
+        quiet_chars = 0;
+        generator_state = seed * 2654435761 + i * 40503 + 17;
+        pending_event[i] = -1;
+        sent_count[i] = 0;
+        check_pointer[i] = 0;
+        check_live[i] = 1'b0;
+        check_exact[i] = 1'b0;
+        check_last_valid[i] = 1'b0;
+        resync_start[i] = 0.0;
+        resync_worst[i] = 0.0;
+        tap_low[i] = 127;
+        tap_high[i] = 0;
+        for (int k = 0; k < 16; k++)
+          generator_state = step(generator_state);
+
+        // phase, drift and jitter of this link
+        roll(draw);
+        driver.phase_ps = real'(draw % 2000);
+        roll(draw);
+        drift = real'(int'(draw % (2 * drift_max + 1)) - drift_max);
+        if (wander_run) begin
+          driver.drift_ps_per_us = real'(wander_ps_per_ms) / 1000.0;
+          driver.drift_span_ps = real'(wander_span_ps);
+        end else if (wrap_run) begin
+          driver.drift_ps_per_us = real'(ramp);
+          driver.drift_span_ps = 0.0;
+        end else begin
+          driver.drift_ps_per_us = drift;
+          driver.drift_span_ps = 600.0;
+        end
+        driver.jitter_ps = jitter;
+        roll(draw);
+        time_base = 32'hFFFF_0000 + draw % 32'h8000;
+        time_origin = $realtime;
+        stream_time = time_base;
+        marker_low = time_base[31:8];
+        roll(draw);
+        epoch_high = draw[23:0];
+        next_marker = 0.0;
+        $display("link %0d: phase %0.0f ps, drift %0.1f ps/us over %0.0f ps, jitter %0d ps", i,
+                 driver.phase_ps, driver.drift_ps_per_us, driver.drift_span_ps, jitter);
+
+        wait (link_pll_lock === 1'b1);
+        #(1.0e6);
+        driver.enable = 1'b1;
+        start = $realtime;
+
+        quiet(start + 20.0e6);
+
+        // a wander up and back over the span from a live lane, then idle with markers to the end
+        if (wander_run) begin
+          while (live[i] !== 1'b1)
+            quiet($realtime + 1.0e6);
+          wander_traffic(start + 20.0e6 + 2.0e6 * real'(wander_span_ps) / (real'(wander_ps_per_ms) / 1000.0));
+          quiet(start + real'(run_us + 10) * 1.0e6);
+        end else begin
+          mixed_traffic(start);
+        end
       end
     end
   endgenerate
@@ -942,6 +991,13 @@ module link_rx_tb #(
     void'($value$plusargs("drift=%d", drift_max));
     void'($value$plusargs("jitter=%d", jitter));
     wrap_run = $value$plusargs("ramp=%d", ramp) && ramp != 0;
+    wander_run = $value$plusargs("wander_ps_per_ms=%d", wander_ps_per_ms) && wander_ps_per_ms > 0;
+    void'($value$plusargs("wander_span_ps=%d", wander_span_ps));
+    void'($value$plusargs("marker_us=%d", marker_us));
+    if (wander_run) begin
+      wrap_run = 1'b1;
+      run_us = 60 + int'(2.0e3 * real'(wander_span_ps) / real'(wander_ps_per_ms));
+    end
     reset_run = $test$plusargs("resets");
     verbose = $test$plusargs("verbose");
     settings_ready = 1'b1;
@@ -959,9 +1015,9 @@ module link_rx_tb #(
       probe_violations[i] = 0;
       newest_interval_worst[i] = 0;
       wraps[i] = 0;
+      low_wraps[i] = 0;
       unknown_outputs[i] = 0;
       probe_slack[i] = 1.0e9;
-      exhaustions[i] = 0;
       surveys[i] = 0;
       tap_mismatches[i] = 0;
       singles_checked[i] = 0;
@@ -971,7 +1027,10 @@ module link_rx_tb #(
       skipped_code[i] = 0;
       skipped_order[i] = 0;
     end
-    $display("seed %0d, %0d links, %0d us%s%s", seed, LINKS, run_us, wrap_run ? $sformatf(", ramp %0d ps/us", ramp) : "",
+    $display("seed %0d, %0d links, %0d us%s%s", seed, LINKS, run_us,
+             wander_run ? $sformatf(", wander %0d ps/ms over %0d ps, markers every %0d us", wander_ps_per_ms, wander_span_ps,
+                                    marker_us)
+                        : wrap_run ? $sformatf(", ramp %0d ps/us", ramp) : "",
              reset_run ? ", resets" : "");
 
     wait (link_pll_lock === 1'b1);
@@ -1112,9 +1171,26 @@ module link_rx_tb #(
               $sformatf("link %0d: %0.1f ns from the last frame at the pin to the live flag, beyond the timeout",
                         i, timeout_pipeline[i] / 1000.0));
       if (ramp < 0)
-        check(wraps[i] > 0, $sformatf("link %0d: no wrap on a falling ramp", i));
+        check(wraps[i] > low_wraps[i], $sformatf("link %0d: no wrap at the high end on a falling ramp", i));
       if (ramp > 0)
-        check(exhaustions[i] > 0, $sformatf("link %0d: the delay line never ran out on a rising ramp", i));
+        check(low_wraps[i] > 0, $sformatf("link %0d: no wrap at the low end on a rising ramp", i));
+
+      // a wander keeps its lock and loses, repeats or flags nothing, and wraps at both ends
+      if (wander_run) begin
+        check(lock_losses[i] == 0 && relocks[i] == 0 && losses[i] == 0 && losses_checked[i] == 0,
+              $sformatf("link %0d: %0d lock losses, %0d relocks and %0d losses in a wander", i, lock_losses[i],
+                        relocks[i], losses[i]));
+        check(crc_errors[i] == 0 && code_errors[i] == 0 && order_errors[i] == 0 && drops[i] == 0,
+              $sformatf("link %0d: %0d CRC, %0d code, %0d order errors and %0d drops in a wander", i, crc_errors[i],
+                        code_errors[i], order_errors[i], drops[i]));
+        check(skipped_crc[i] + skipped_code[i] + skipped_order[i] == 0,
+              $sformatf("link %0d: %0d frames skipped in a wander", i, skipped_crc[i] + skipped_code[i] + skipped_order[i]));
+        check(int'(frames[i]) >= received_before_read[i] && int'(frames[i]) <= received_after_read[i] + 4,
+              $sformatf("link %0d: %0d frames counted, %0d to %0d received meanwhile", i, frames[i],
+                        received_before_read[i], received_after_read[i]));
+        check(low_wraps[i] > 0 && wraps[i] > low_wraps[i],
+              $sformatf("link %0d: %0d wraps at the low end and %0d at the high end", i, low_wraps[i], wraps[i] - low_wraps[i]));
+      end
       if (!reset_run) begin
         check(int'(crc_errors[i]) >= skipped_crc[i] && int'(crc_errors[i]) <= planted_crc[i],
               $sformatf("link %0d: %0d CRC errors counted, %0d to %0d expected", i, crc_errors[i], skipped_crc[i], planted_crc[i]));
@@ -1126,11 +1202,11 @@ module link_rx_tb #(
               $sformatf("link %0d: %0d order errors counted, %0d to %0d expected", i, order_errors[i], skipped_order[i], planted_order[i]));
         check(int'(losses[i]) == losses_checked[i],
               $sformatf("link %0d: %0d losses counted, %0d seen", i, losses[i], losses_checked[i]));
-        check(int'(relocks[i]) == planted_cuts[i] + exhaustions[i] + score_drops[i],
+        check(int'(relocks[i]) == planted_cuts[i] + score_drops[i],
               $sformatf("link %0d: %0d relocks counted, %0d cuts and %0d bursts", i, relocks[i], planted_cuts[i],
                         score_drops[i]));
-        check(int'(frames[i]) >= singles_checked[i] + markers_checked[i],
-              $sformatf("link %0d: %0d frames counted", i, frames[i]));
+        check(int'(frames[i]) >= received_before_read[i],
+              $sformatf("link %0d: %0d frames counted, %0d received before the read", i, frames[i], received_before_read[i]));
         check(int'(drops[i]) == 0, $sformatf("link %0d: %0d drops", i, drops[i]));
       end
       $display("link %0d: %0d singles, %0d markers, %0d losses checked; skipped %0d CRC, %0d code, %0d order",
@@ -1138,8 +1214,8 @@ module link_rx_tb #(
       $display("link %0d: counters crc %0d code %0d order %0d frames %0d losses %0d relocks %0d drops %0d",
                i, crc_errors[i], code_errors[i], order_errors[i], frames[i],
                losses[i], relocks[i], drops[i]);
-      $display("link %0d: taps %0d to %0d, final %0d, %0d wraps, %0d range relocks, %0d recentres, worst rejoin %0.1f us, rx_newest every %0d cycles at most, probe slack %0.1f ns",
-               i, tap_low[i], tap_high[i], taps[i], wraps[i], exhaustions[i], surveys[i], resync_worst[i] / 1.0e6, newest_interval_worst[i],
+      $display("link %0d: taps %0d to %0d, final %0d, %0d wraps (%0d low), %0d lock losses, %0d recentres, worst rejoin %0.1f us, rx_newest every %0d cycles at most, probe slack %0.1f ns",
+               i, tap_low[i], tap_high[i], taps[i], wraps[i], low_wraps[i], lock_losses[i], surveys[i], resync_worst[i] / 1.0e6, newest_interval_worst[i],
                probe_slack[i] / 1000.0);
     end
     if (!reset_run) begin
