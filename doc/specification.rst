@@ -250,6 +250,38 @@ they must start on the last character of a code-clean marker: the tap is moved 3
 out and back inside the 8 idle characters that follow every marker, and the engine takes
 the window's verdict on its next visit.
 
+The delay line has 128 taps of about 25 ps, 1.6 bit periods. Acquisition folds the centre
+into taps 40 to 119, and tracking keeps the tap inside the line by a wrap at either end,
+taken in the idle window after a marker. The jump of the wrap loses or repeats one bit, and
+the gearbox realigns on an idle comma inside the window, so the bit falls on an idle
+character and no character of a frame is lost, repeated or reordered.
+
+=========  ==================================  ==========================================
+End        Condition                           Wrap
+=========  ==================================  ==========================================
+high       tap at 120 or above after a move    the window loads the home tap 40, one bit
+                                               period lower, and the engine then moves the
+                                               tap up by its excess over 120
+low        a probe up finds the edge with the  the tap moves to 0, and the next window
+           tap at 6 or below                   loads the home tap 40
+=========  ==================================  ==========================================
+
+At the low end the load is shorter than a bit period, and it crosses the edge above the tap
+into the next bit. That edge is at most 9 taps above the tap when the probe finds it, and the
+next eye starts at most a zone of setup, hold and jitter (15 taps at the model's 125 ps, 125
+ps and 60 ps) above it, so the home tap lands at least 16 taps inside that eye. The drift
+moves the eye down from there, away from the tap.
+
+A link's phase may drift by up to 150 ps per ms in either direction, over any distance. The
+probes see the phase only after markers, which the link format lets come 64 us apart, and a
+probe finds an edge 3 taps (75 ps) ahead of the sampling tap, less the jitter. The link
+testbench's wander test (``make -C sim/link wander``) moves the phase 4.4 ns up and back at
+that rate with markers exactly 64 us apart and singles at 4 M/s, and checks that the lock
+holds, every frame arrives once and in order, no error is counted and both ends wrap. At
+250 ps per ms the same test lost the lock on one seed of three, as an edge reached the
+sampling tap between two probes. The other link tests drift at up to 4 ps per us with
+markers every 1 to 4 us.
+
 Each link keeps its own error score, updated per character outside the probe windows.
 An error adds 8 and a clean character takes 1 off (down to 0). At 32 the score stops
 and flags the engine, which drops lock on its next visit (loss cause 3). The score
