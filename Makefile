@@ -4,7 +4,7 @@ ABS_BUILD = $(abspath $(BUILD))
 export TMPDIR ?= /tmp
 
 .PHONY: test docs lint pins mutations refmodel-test model-test stats-short unit-tests tools-test \
-        synth pack pnr top-test model stats-long clean
+        synth pack pnr top-test model stats-long rates clean
 
 # the CI subset, run by .ci/run
 test: docs lint pins refmodel-test model-test stats-short unit-tests top-test tools-test mutations pack
@@ -92,6 +92,10 @@ top-test:
 
 model:
 	$(MAKE) -C formal/murphi BUILD=$(ABS_BUILD)/murphi
+
+# the clinical image at the required rates for a whole frame, about 20 minutes on three cores
+rates:
+	$(MAKE) -C tb/top rates
 
 stats-long:
 	$(MAKE) -C tests/stats long

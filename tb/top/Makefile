@@ -42,6 +42,13 @@ ci: $(SIM) self-check
 all: $(SIM)
 	@$(MAKE) --no-print-directory run CASES="$(ALL_CASES)" BINARY=$(SIM)
 
+# full-length rate runs, outside CI; single-threaded, since a --threads build runs slower
+RATE_CASES := top_rate_frame top_rate_prompts top_rate_relock
+
+rates: $(SIM)
+	@status=0; $(MAKE) --no-print-directory run CASES="$(RATE_CASES)" BINARY=$(SIM) || status=1; \
+	python3 $(ROOT)/tb/top/rate_summary.py $(RUNS) $(RATE_CASES) || status=1; exit $$status
+
 # one case: make case CASE=top_ci
 case: $(SIM)
 	@$(MAKE) --no-print-directory run CASES="$(CASE)" BINARY=$(SIM)
@@ -124,4 +131,4 @@ fourstate:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: ci all case run self-check coverage netlist synth-netlist fourstate clean
+.PHONY: ci all rates case run self-check coverage netlist synth-netlist fourstate clean

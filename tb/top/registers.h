@@ -81,6 +81,10 @@ constexpr Register kEventWord0{"event_word0", 0x03003};
 constexpr Register kEventWord1{"event_word1", 0x03004};
 constexpr Register kEventsLost{"events_lost", 0x03005};
 
+// merge books: frames closed, then the dead time per module of the last closed frame
+constexpr Register kFramesClosed{"frames_closed", 0x03008};
+constexpr uint32_t kDeadTimeBase = 0x03020;
+
 // coincidence, cumulative since the core reset
 constexpr uint32_t kCoincidenceBase = 0x04000;  // openers, empty, prompts, multiples, rejects, items, singles
 // per half at 0x04010 + 8 * half: openers, empty, prompts, multiples, rejects

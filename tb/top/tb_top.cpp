@@ -432,9 +432,11 @@ class Run {
   void poll_readout();
   void reset_during_readout(const std::vector<std::string>& words, HalfRecord& record);
   void poll_events();
+  void poll_books();
   void poll_boundaries();
   void read_half_monitors(const HalfRecord& record);
   void compare_frame_monitors(const pet::Model& model);
+  void compare_dead_time(const pet::Model& model);
   std::map<size_t, std::map<unsigned, pet::FrameMonitors>> unseen_singles(const pet::Model& model) const;
   void drain_packets();
   bool read_counters(std::map<std::string, uint64_t>& counters);
@@ -463,6 +465,7 @@ class Run {
   pet::LinkRun run_;
   std::array<std::vector<uint16_t>, pet::kModules> sent_;
   Truth truth_;
+  std::array<uint64_t, pet::kModules> singles_sent_{};
   int64_t go_ps_ = 0;
   double go_wall_ = 0;
   int64_t streams_end_ps_ = 0;
@@ -491,6 +494,8 @@ class Run {
   pet::Settings start_settings_;
   bool start_settings_read_ = false;
   std::map<uint32_t, std::map<std::string, uint64_t>> frame_monitors_;
+  uint32_t frames_closed_ = 0;
+  std::map<uint32_t, std::array<uint32_t, pet::kModules>> dead_ticks_;  // by frame
   std::map<std::string, uint64_t> baseline_;
   std::map<std::string, uint64_t> final_;
   std::map<std::string, double> measured_;
@@ -520,8 +525,10 @@ void Run::prepare_streams() {
   }
   pet::write_truth(output_ + "/streams/truth.txt", run_, test_.config.gen);
   for (const pet::TruthSingle& single : run_.singles)
-    if (single.status == pet::SingleStatus::sent)
+    if (single.status == pet::SingleStatus::sent) {
       truth_.singles[{single.module, single.crystal}].push_back({single.char_index, single.stamp});
+      ++singles_sent_[single.module];
+    }
 
   // per-link phase, and a slow triangle drift whose slope differs from link to link
   for (unsigned link = 0; link < pet::kModules; ++link) {
@@ -690,6 +697,7 @@ bool Run::read_counters(std::map<std::string, uint64_t>& counters) {
   uint32_t high_water = 0;
   for (unsigned l = 0; l < pet::kModules; ++l) {
     ok &= device_->read(top::link_register(l, top::kLaneFifoHighWater), value, "lane_fifo_high_water");
+    counters["lane_fifo_high_water." + std::to_string(l)] = value;
     high_water = std::max(high_water, value);
   }
   counters["lane_fifo_high_water"] = high_water;
@@ -1067,6 +1075,19 @@ void Run::poll_events() {
   }
 }
 
+// the dead time of each frame as its books close; a close during the reads discards them
+void Run::poll_books() {
+  uint32_t closed = 0;
+  if (!device_->read(top::kFramesClosed, closed) || closed == frames_closed_) return;
+  std::array<uint32_t, pet::kModules> dead{};
+  bool ok = true;
+  for (uint32_t m = 0; m < pet::kModules; ++m) ok &= device_->read(top::kDeadTimeBase + m, dead[m], "dead time");
+  uint32_t after = 0;
+  if (!ok || !device_->read(top::kFramesClosed, after) || after != closed) return;
+  frames_closed_ = closed;
+  if (closed > 0) dead_ticks_[closed - 1] = dead;
+}
+
 // the two frame records; a closed record gives the boundary that ended its frame
 void Run::poll_boundaries() {
   boundaries_read_ = true;
@@ -1193,6 +1214,27 @@ std::map<size_t, std::map<unsigned, pet::FrameMonitors>> Run::unseen_singles(con
   return result;
 }
 
+// Frames count from the board reset here, so a core reset ends the comparison.
+void Run::compare_dead_time(const pet::Model& model) {
+  if (std::any_of(resets_.begin(), resets_.end(), [](const ResetRecord& r) { return r.domain == "core"; })) return;
+  for (const auto& entry : dead_ticks_) {
+    std::string label = "frame " + std::to_string(entry.first);
+    if (entry.first >= model.frames().size()) {
+      tally_.check(false, label + " dead time has no model frame");
+      continue;
+    }
+    const pet::FrameMonitors& m = model.frames()[entry.first].monitors;
+    for (unsigned module = 0; module < pet::kModules; ++module) {
+      uint32_t got = entry.second[module];
+      tally_.check(got == static_cast<uint32_t>(m.dead_ticks[module]),
+                   label + " dead time of module " + std::to_string(module) + " is " + std::to_string(got) +
+                       " ticks, model " + std::to_string(m.dead_ticks[module]));
+      if (got) measured_["dead_us." + std::to_string(entry.first) + "." + std::to_string(module)] = got * 0.008;
+    }
+  }
+  measured_["frames_dead_time_read"] = static_cast<double>(dead_ticks_.size());
+}
+
 void Run::compare_frame_monitors(const pet::Model& model) {
   std::map<size_t, std::map<unsigned, pet::FrameMonitors>> unseen = unseen_singles(model);
   for (const auto& entry : frame_monitors_) {
@@ -1268,6 +1310,7 @@ void Run::run_traffic() {
       last_poll_ps_ = bench_->now();
       poll_readout();
       poll_events();
+      poll_books();
       drain_packets();
     }
     bench_->advance(kUs / 4);
@@ -1305,6 +1348,7 @@ void Run::finish() {
                 (static_cast<uint64_t>(words[3] & 0xFFFF) << 32) | words[2]);
   poll_readout();
   poll_events();
+  poll_books();
   poll_boundaries();
   device_->write(top::kControl, 0);
   read_counters(final_);
@@ -1721,6 +1765,27 @@ void Run::compare_counters(const pet::Model& model) {
   for (const char* name : {"delay_occupancy_peak", "estimator_stalls"})
     if (final_.count(name)) measured_[name] = static_cast<double>(final_[name]);
   if (final_.count("lane_fifo_high_water")) measured_["lane_fifo_high_water"] = static_cast<double>(final_["lane_fifo_high_water"]);
+
+  // singles sent on each link against those conditioning took in, and the merged total
+  uint64_t sent = 0;
+  uint64_t conditioned = 0;
+  for (unsigned link = 0; link < pet::kModules; ++link) {
+    std::string l = "." + std::to_string(link);
+    measured_["singles_sent" + l] = static_cast<double>(singles_sent_[link]);
+    measured_["singles_in" + l] = static_cast<double>(delta("singles_in" + l));
+    measured_["link.drops" + l] = static_cast<double>(delta("link.drops" + l));
+    measured_["link.losses" + l] = static_cast<double>(delta("link.losses" + l));
+    measured_["link.relocks" + l] = static_cast<double>(delta("link.relocks" + l));
+    if (final_.count("lane_fifo_high_water" + l))
+      measured_["lane_fifo_high_water" + l] = static_cast<double>(final_["lane_fifo_high_water" + l]);
+    sent += singles_sent_[link];
+    conditioned += static_cast<uint64_t>(std::max<int64_t>(0, delta("singles_in" + l)));
+  }
+  measured_["singles_sent"] = static_cast<double>(sent);
+  measured_["singles_conditioned"] = static_cast<double>(conditioned);
+  measured_["singles_merged"] = static_cast<double>(delta("merged_singles"));
+  measured_["singles_lost"] = static_cast<double>(static_cast<int64_t>(sent) - delta("merged_singles"));
+  measured_["prompts_dropped"] = static_cast<double>(delta("prompts_dropped"));
   measured_["events_high_water"] = static_cast<double>(final_["events_high_water"]);
   measured_["packets_high_water"] = static_cast<double>(final_["packets_high_water"]);
 }
@@ -1949,6 +2014,7 @@ void Run::compare() {
   compare_bins(model);
   if (self_check_.empty()) compare_counters(model);
   compare_frame_monitors(model);
+  if (self_check_.empty()) compare_dead_time(model);
   measure_events(model);
 
   tally_.check(measured_["sram_coherence_reads"] == 0,
