@@ -107,7 +107,7 @@ commit 4169d46, where the lost link (5) ran 0.55 us ahead of the slowest link:
 
 With the 4 us of skew that the concentrators are specified for, a lost link that is ahead
 of the others therefore leaves the merge up to about 4.5 us after its last frame. No fix is
-made here. The miss stays in the case and in the known issues. Dead time is unaffected,
+made here. The failing check stays in the case. Dead time is unaffected,
 since it is taken from the data times of the last passed item and the rejoin.
 
 ## Checks seen to fail
