@@ -349,12 +349,18 @@ LinkRun Generator::generate_links() {
   const double gap_ps = config.marker_gap_ns * 1000;
   const double period_ps = config.marker_period_ns * 1000 - 1e6;
 
+  // The preamble is a whole number of characters ahead of physical time 0. It holds no
+  // single, so its markers carry the link's own time, which is older than every stamp.
+  const int64_t preamble_ps = static_cast<int64_t>(std::ceil(config.preamble_ns * 1000 / kCharPs)) * kCharPs;
+  if (preamble_ps < 0 || static_cast<double>(preamble_ps) + max_latency >= config.time_origin_ns * 1000)
+    throw std::runtime_error("the preamble must lie after time 0 of the stamps");
+
   for (unsigned l = 0; l < kModules; ++l) {
     LinkStream& stream = run.links[l];
     stream.link = l;
     stream.latency_ns = latency_ps[l] / 1000;
     double phase = config.phase_ps[l] >= 0 ? config.phase_ps[l] : std::floor(s.random.uniform() * kCharPs);
-    stream.phase_ps = static_cast<int64_t>(phase);
+    stream.phase_ps = static_cast<int64_t>(phase) - preamble_ps;
     const std::vector<size_t>& order = by_module[l];
     int64_t total = static_cast<int64_t>(std::ceil((end_ps - static_cast<double>(stream.phase_ps)) / kCharPs));
     stream.codes.reserve(static_cast<size_t>(total));
@@ -416,7 +422,7 @@ LinkRun Generator::generate_links() {
         stream.max_queue = std::max<uint64_t>(stream.max_queue, queue.size());
 
         bool built = false;
-        if (idles_owed == 0 && t >= config.startup_ns * 1000) {
+        if (idles_owed == 0 && t + static_cast<double>(preamble_ps) >= config.startup_ns * 1000) {
           bool due = !marker_sent || t - last_frame_end >= gap_ps || t - last_marker_start >= period_ps;
           if (due) {
             ExtTime bound = s.stamp_of(l, t - latency_ps[l]);

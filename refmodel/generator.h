@@ -68,6 +68,7 @@ struct GenConfig {
   double latency_skew_ns = 0;                // random extra latency per link, below this
   std::array<double, kModules> phase_ps;     // character phase, -1 draws one
   double startup_ns = 400;                   // idles before the first marker
+  double preamble_ns = 0;                    // markers and idle before physical time 0
   double marker_gap_ns = 512;
   double marker_period_ns = 64000;
   unsigned marker_idles = 8;
@@ -115,7 +116,7 @@ struct TruthMarker {
 
 struct LinkStream {
   unsigned link = 0;
-  int64_t phase_ps = 0;
+  int64_t phase_ps = 0;  // physical time of character 0, negative with a preamble
   double latency_ns = 0;
   std::vector<uint16_t> codes;
   uint64_t frames_sent = 0;
