@@ -34,6 +34,7 @@ REVIEW_CASES := top_negative_offsets top_relock_slowest_lane top_closed_energy_w
                 top_dropped_datagram top_reset_during_readout top_late_lane top_sram_reset_at_fence \
                 top_marker_order top_swap_wait top_hot_block top_reset_link_left top_reset_link_right \
                 top_reset_core top_reset_sram top_reset_eth top_gain_tables
+REVIEW_CASES += top_preamble_drift
 ALL_CASES := $(CI_CASES) $(REVIEW_CASES)
 
 ci: $(SIM) self-check

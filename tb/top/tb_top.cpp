@@ -41,6 +41,8 @@ char** g_argv = nullptr;
 constexpr int64_t kNs = 1000;
 constexpr int64_t kUs = 1000 * kNs;
 constexpr int64_t kCharPs = pet::kCharPs;
+constexpr double kDelayTapPs = 25;  // DELAYF model tap
+constexpr double kBitPs = 2000;
 
 // domains in the reset register
 const char* const kDomains[] = {"link_left", "link_right", "core", "sram", "eth"};
@@ -86,6 +88,7 @@ struct Options {
   unsigned gain_sample = 32;           // entries also written and read back over Ethernet
   double drift_ps_per_us = 1;
   double drift_span_ps = 600;
+  double preamble_us = 150;
   int jitter_ps = 0;
   int64_t rx_period_ps = 7999;
   unsigned readout_bins = 256;
@@ -122,6 +125,7 @@ void apply_option(Options& options, const std::string& key, const std::string& v
     for (const std::string& word : split(value)) options.gain_ethernet.push_back(static_cast<unsigned>(std::stoul(word)));
   else if (key == "drift_ps_per_us") options.drift_ps_per_us = std::stod(value);
   else if (key == "drift_span_ps") options.drift_span_ps = std::stod(value);
+  else if (key == "preamble_us") options.preamble_us = std::stod(value);
   else if (key == "jitter_ps") options.jitter_ps = std::stoi(value);
   else if (key == "rx_period_ps") options.rx_period_ps = std::stoll(value);
   else if (key == "readout_bins") options.readout_bins = static_cast<unsigned>(std::stoul(value));
@@ -421,6 +425,9 @@ class Run {
   void load_gains();
   void wait_initialized();
   void start();
+  void start_links();
+  void sweep_link_status(std::array<bool, pet::kModules>& locked);
+  void check_preamble();
   void run_traffic();
   void finish();
   void compare();
@@ -445,6 +452,13 @@ class Run {
   void check_expectations();
   void measure_events(const pet::Model& model);
   uint64_t joined_singles(const pet::Model& model, unsigned lane) const;
+  struct FirstJoin {
+    bool in_preamble = false;
+    bool exact = false;
+    uint64_t frames_before = 0;
+  };
+  FirstJoin first_join(const pet::Model& model, unsigned lane) const;
+  void check_preamble_joins(const pet::Model& model);
   bool in_loss_window(uint64_t coarse) const;
 
   void fabricate();
@@ -463,6 +477,8 @@ class Run {
   pet::LinkRun run_;
   std::array<std::vector<uint16_t>, pet::kModules> sent_;
   Truth truth_;
+  int64_t preamble_ps_ = 0;
+  int64_t links_on_ps_ = 0;
   int64_t go_ps_ = 0;
   double go_wall_ = 0;
   int64_t streams_end_ps_ = 0;
@@ -494,13 +510,25 @@ class Run {
   std::map<std::string, uint64_t> baseline_;
   std::map<std::string, uint64_t> final_;
   std::map<std::string, double> measured_;
+  struct Tracking {
+    bool seen = false;
+    double first_phase_ps = 0;
+    double phase_ps = 0;
+    double eye_ps = 0;
+    double eye_low_ps = 0;
+    double eye_high_ps = 0;
+  };
+  std::array<Tracking, pet::kModules> tracking_;
   int64_t last_poll_ps_ = 0;
   std::string packet_file_;
 };
 
 void Run::prepare_streams() {
-  pet::Generator generator(test_.config.gen);
+  pet::GenConfig gen = test_.config.gen;
+  gen.preamble_ns = options_.preamble_us * 1000;
+  pet::Generator generator(gen);
   run_ = generator.generate_links();
+  preamble_ps_ = (run_.links[0].phase_ps % kCharPs + kCharPs) % kCharPs - run_.links[0].phase_ps;
   unsigned pairs = static_cast<unsigned>(std::ceil(options_.trailing_idle_us * kUs / (2.0 * kCharPs)));
   std::filesystem::create_directories(output_ + "/streams");
   for (const Options::Quiet& quiet : options_.quiet) {
@@ -525,7 +553,7 @@ void Run::prepare_streams() {
 
   // per-link phase, and a slow triangle drift whose slope differs from link to link
   for (unsigned link = 0; link < pet::kModules; ++link) {
-    double phase = static_cast<double>(run_.links[link].phase_ps % kCharPs);
+    double phase = static_cast<double>((run_.links[link].phase_ps % kCharPs + kCharPs) % kCharPs);
     double slope = options_.drift_ps_per_us * (0.5 + 0.5 * ((link * 7) % 16) / 15.0);
     tb_link_setup(static_cast<int>(link), phase, slope, options_.drift_span_ps, options_.jitter_ps);
   }
@@ -720,32 +748,105 @@ void Run::start() {
                      std::to_string(value[1]) + " nfov " + std::to_string(value[2]) + " e_low " +
                      std::to_string(value[3]) + " e_high " + std::to_string(value[4]) + ", not those written");
   }
-  // Counters are taken as a baseline while the link pins are still low. The links then lock
-  // on idle, and the streams start soon after, because without markers the receivers cannot
-  // follow a drifting phase.
+  // counters are taken as a baseline while the link pins are still low
   read_counters(baseline_);
-  tb_links_enable();
-  bench_->advance(30 * kUs);
-  uint32_t unlocked = 0xFFFF;
-  for (int attempt = 0; attempt < 10 && unlocked; ++attempt) {
-    for (unsigned link = 0; link < pet::kModules; ++link) {
-      uint32_t status = 0;
-      if ((unlocked >> link) & 1 && device_->read(top::link_register(link, 7), status, "link status") &&
-          ((status >> 23) & 1))
-        unlocked &= ~(1u << link);
-    }
-    if (unlocked) bench_->advance(10 * kUs);
-  }
-  tally_.check(unlocked == 0, "links " + hex(unlocked) + " not locked on idle before the streams");
+  start_links();
+}
 
-  device_->write(top::kControl, 1);
-  tb_streams_start();
-  go_ps_ = bench_->now();
-  go_wall_ = bench_->wall_seconds();
+// The links send their streams from the first character on. The preamble ahead of data
+// time 0 holds markers and idle only, so every receiver locks, joins and follows its
+// drifting phase there, and acquisition starts before the first single.
+void Run::start_links() {
+  tb_links_enable();
+  links_on_ps_ = bench_->now();
+  go_ps_ = links_on_ps_ + preamble_ps_;
   int64_t longest = 0;
   for (const auto& codes : sent_) longest = std::max<int64_t>(longest, static_cast<int64_t>(codes.size()));
-  streams_end_ps_ = go_ps_ + (longest + 4) * kCharPs + 2 * kCharPs;
-  std::printf("streams start at %.1f us, %" PRId64 " characters on the longest link\n", go_ps_ / 1e6, longest);
+  streams_end_ps_ = links_on_ps_ + (longest + 6) * kCharPs;
+
+  // lock
+  bench_->advance(30 * kUs);
+  std::array<bool, pet::kModules> locked{};
+  for (int attempt = 0; attempt < 10; ++attempt) {
+    sweep_link_status(locked);
+    if (std::all_of(locked.begin(), locked.end(), [](bool lock) { return lock; })) break;
+    bench_->advance(10 * kUs);
+  }
+  uint32_t unlocked = 0;
+  for (unsigned link = 0; link < pet::kModules; ++link) unlocked |= locked[link] ? 0u : 1u << link;
+  tally_.check(unlocked == 0, "links " + hex(unlocked) + " not locked in the preamble");
+
+  device_->write(top::kControl, 1);
+  tally_.check(bench_->now() < go_ps_, "acquisition started " + std::to_string((bench_->now() - go_ps_) / 1e6) +
+                                           " us after data time 0, so the preamble is too short");
+  std::printf("links on at %.1f us, acquisition started %.1f us later\n", links_on_ps_ / 1e6,
+              (bench_->now() - links_on_ps_) / 1e6);
+
+  // taps to the end of the preamble, leaving a sweep's time to read the relocks
+  int64_t sweep_ps = 0;
+  while (bench_->now() + 2 * sweep_ps + 5 * kUs < go_ps_) {
+    int64_t before = bench_->now();
+    sweep_link_status(locked);
+    sweep_ps = bench_->now() - before;
+  }
+  check_preamble();
+  if (bench_->now() < go_ps_) bench_->advance(go_ps_ - bench_->now());
+  go_wall_ = bench_->wall_seconds();
+  std::printf("data time 0 at %.1f us, %" PRId64 " characters on the longest link\n", go_ps_ / 1e6, longest);
+}
+
+// One read of every link's status. For a locked link the edges reach the sampling register
+// at the link's phase plus the tap's delay, which is followed from the first read after
+// lock and taken modulo a bit period (2 ns), so a wrap of the tap leaves it in place.
+void Run::sweep_link_status(std::array<bool, pet::kModules>& locked) {
+  for (unsigned link = 0; link < pet::kModules; ++link) {
+    uint32_t status = 0;
+    if (!device_->read(top::link_register(link, 7), status, "link status")) continue;
+    locked[link] = (status >> 23) & 1;
+    if (!locked[link]) continue;
+    Tracking& tracking = tracking_[link];
+    double phase = tb_link_phase_ps(static_cast<int>(link));
+    double eye = phase + kDelayTapPs * static_cast<double>((status >> 16) & 0x7F);
+    if (tracking.seen) {
+      eye -= kBitPs * std::round((eye - tracking.eye_ps) / kBitPs);
+    } else {
+      tracking.seen = true;
+      tracking.first_phase_ps = phase;
+      tracking.eye_low_ps = eye;
+      tracking.eye_high_ps = eye;
+    }
+    tracking.phase_ps = phase;
+    tracking.eye_ps = eye;
+    tracking.eye_low_ps = std::min(tracking.eye_low_ps, eye);
+    tracking.eye_high_ps = std::max(tracking.eye_high_ps, eye);
+  }
+}
+
+// No receiver may lose its lock in the preamble. A receiver that follows its link keeps
+// the edges inside its eye, while with a fixed tap they travel as far as the phase.
+void Run::check_preamble() {
+  double largest_drift = 0;
+  double largest_travel = 0;
+  for (unsigned link = 0; link < pet::kModules; ++link) {
+    std::string l = std::to_string(link);
+    uint32_t relocks = 0;
+    if (device_->read(top::link_register(link, 5), relocks, "relocks"))
+      tally_.check(relocks == baseline_["link.relocks." + l],
+                   "link " + l + " relocked " + std::to_string(relocks - baseline_["link.relocks." + l]) +
+                       " times in the preamble");
+    const Tracking& tracking = tracking_[link];
+    if (!tracking.seen) continue;
+    double drift = std::fabs(tracking.phase_ps - tracking.first_phase_ps);
+    double travel = tracking.eye_high_ps - tracking.eye_low_ps;
+    measured_["preamble_drift_ps." + l] = drift;
+    measured_["preamble_edge_travel_ps." + l] = travel;
+    largest_drift = std::max(largest_drift, drift);
+    largest_travel = std::max(largest_travel, travel);
+  }
+  measured_["preamble_largest_drift_ps"] = largest_drift;
+  measured_["preamble_edge_travel_ps"] = largest_travel;
+  std::printf("preamble: phases moved up to %.0f ps, edges at the sampling register up to %.0f ps\n", largest_drift,
+              largest_travel);
 }
 
 bool Run::in_loss_window(uint64_t coarse) const {
@@ -1585,6 +1686,43 @@ uint64_t Run::joined_singles(const pet::Model& model, unsigned lane) const {
   return count;
 }
 
+// The lane's first join against the model's forwarded items. The model forwards every
+// marker from its own lock on, the receiver from its first join. The preamble holds
+// markers and idle only, so a receiver that joined there has counted as frames exactly
+// the model's frames from its join marker on.
+Run::FirstJoin Run::first_join(const pet::Model& model, unsigned lane) const {
+  FirstJoin result;
+  const std::vector<pet::FifoRecord>& records = model.fifo_items()[lane];
+  auto join = std::find_if(events_.begin(), events_.end(), [&](const pet::LaneEvent& event) {
+    return event.type == pet::LaneEventType::join && event.lane == lane;
+  });
+  if (join == events_.end()) {
+    result.exact = std::none_of(records.begin(), records.end(),
+                                [](const pet::FifoRecord& record) { return record.item.kind == pet::FifoKind::marker; });
+    return result;
+  }
+  bool markers_only = true;
+  for (const pet::FifoRecord& record : records) {
+    pet::ExtTime time = static_cast<pet::ExtTime>(record.item.marker_coarse) * pet::kFinePerCoarse +
+                        test_.config.model.offsets[lane];
+    if (record.item.kind == pet::FifoKind::marker && time == join->time) {
+      result.in_preamble = markers_only && run_.links[lane].phase_ps + record.char_index * kCharPs < 0;
+      result.exact = result.frames_before == 0 || result.in_preamble;
+      break;
+    }
+    markers_only &= record.item.kind == pet::FifoKind::marker;
+    ++result.frames_before;
+  }
+  return result;
+}
+
+void Run::check_preamble_joins(const pet::Model& model) {
+  if (preamble_ps_ == 0) return;
+  for (unsigned lane = 0; lane < pet::kModules; ++lane)
+    tally_.check(first_join(model, lane).in_preamble,
+                 "lane " + std::to_string(lane) + " did not first join at a marker of the preamble");
+}
+
 void Run::compare_counters(const pet::Model& model) {
   auto delta = [&](const std::string& name) -> int64_t {
     if (!final_.count(name)) return -1;
@@ -1655,25 +1793,14 @@ void Run::compare_counters(const pet::Model& model) {
     measured_["model.code_errors" + l] = static_cast<double>(m.code_errors + m.disparity_errors);
     // the receiver counts a frame cut by a control character as a CRC error
     uint64_t crc_errors = m.crc_errors + m.framing_errors;
-    // a link that joined at a later marker than the model's first had to search its phase again
-    pet::ExtTime first_join = -1;
-    for (const pet::LaneEvent& event : events_)
-      if (event.type == pet::LaneEventType::join && event.lane == link) {
-        first_join = event.time;
-        break;
-      }
-    pet::ExtTime first_marker = -1;
-    for (const pet::FifoRecord& record : model.fifo_items()[link])
-      if (record.item.kind == pet::FifoKind::marker) {
-        first_marker = static_cast<pet::ExtTime>(record.item.marker_coarse) * pet::kFinePerCoarse +
-                       test_.config.model.offsets[link];
-        break;
-      }
-    if (first_join != first_marker) measured_["late_first_join." + std::to_string(link)] = 1;
-    if (losses <= 1 && first_join == first_marker) {
+    // a link that joined after the preamble, at a later marker than the model's first, had
+    // to search its phase again
+    FirstJoin join = first_join(model, link);
+    if (!join.exact) measured_["late_first_join." + std::to_string(link)] = 1;
+    if (losses <= 1 && join.exact) {
       expect("link.crc_errors" + l, crc_errors);
       expect("link.order_errors" + l, m.order_errors);
-      expect("link.frames" + l, m.frames);
+      expect("link.frames" + l, m.frames - join.frames_before);
       continue;
     }
     // After a loss the model locks on its eighth clean idle, the receiver only once its
@@ -1945,6 +2072,7 @@ void Run::compare() {
     pet::write_boundaries(file, boundaries);
   }
 
+  check_preamble_joins(model);
   compare_packets(model);
   compare_bins(model);
   if (self_check_.empty()) compare_counters(model);

@@ -92,19 +92,18 @@ module tb_top
   real         link_span [16];
   int          link_jitter [16];
   bit          links_on = 1'b0;
-  bit          streams_go = 1'b0;
-  int          streams_pushed [16];
   realtime     stream_first [16];
   realtime     stream_last [16];
 
   for (genvar link = 0; link < 16; link++) begin : links
     link_driver #(.QUEUE_DEPTH(4096)) driver (.pin(link_in[link]), .window(link_window[link]));
 
-    // the line stays low until the host turns the links on shortly before the streams, so
-    // the phase drifts only from then; the first and last characters of the stream carry
-    // tags that time their departure
+    // The line stays low until the host turns the links on, and then sends the stream from
+    // its first character, so the phase drifts from the first marker of the preamble on. The
+    // first character is queued before the driver starts, which would otherwise open with
+    // an idle pair of its own. The first and last characters carry tags that time their
+    // departure.
     initial begin
-      streams_pushed[link] = 0;
       stream_first[link] = -1.0;
       stream_last[link] = -1.0;
       wait (links_on);
@@ -112,13 +111,10 @@ module tb_top
       driver.drift_ps_per_us = link_drift[link];
       driver.drift_span_ps = link_span[link];
       driver.jitter_ps = link_jitter[link];
+      driver.push(raw_entry(stream[link][0], 1'b0), link);
       driver.enable = 1'b1;
-      wait (streams_go);
-      foreach (stream[link][index]) begin
-        driver.push(raw_entry(stream[link][index], 1'b0),
-                    index == 0 ? link : index == stream[link].size() - 1 ? 16 + link : -1);
-        streams_pushed[link]++;
-      end
+      for (int index = 1; index < stream[link].size(); index++)
+        driver.push(raw_entry(stream[link][index], 1'b0), index == stream[link].size() - 1 ? 16 + link : -1);
       wait (driver.head == driver.tail);
       stream_first[link] = driver.tag_time[link];
       stream_last[link] = driver.tag_time[16 + link];
@@ -133,7 +129,7 @@ module tb_top
   export "DPI-C" function tb_stream_push;
   export "DPI-C" function tb_link_setup;
   export "DPI-C" function tb_links_enable;
-  export "DPI-C" function tb_streams_start;
+  export "DPI-C" function tb_link_phase_ps;
   export "DPI-C" function tb_stream_time_ps;
   export "DPI-C" function tb_sram_fill;
   export "DPI-C" function tb_sram_dump;
@@ -159,8 +155,26 @@ module tb_top
     links_on = 1'b1;
   endfunction
 
-  function void tb_streams_start();
-    streams_go = 1'b1;
+  // phase of the link's bit edges now, against the time at which it was turned on
+  function real tb_link_phase_ps(input int link);
+    case (link)
+      0: return links[0].driver.current_phase();
+      1: return links[1].driver.current_phase();
+      2: return links[2].driver.current_phase();
+      3: return links[3].driver.current_phase();
+      4: return links[4].driver.current_phase();
+      5: return links[5].driver.current_phase();
+      6: return links[6].driver.current_phase();
+      7: return links[7].driver.current_phase();
+      8: return links[8].driver.current_phase();
+      9: return links[9].driver.current_phase();
+      10: return links[10].driver.current_phase();
+      11: return links[11].driver.current_phase();
+      12: return links[12].driver.current_phase();
+      13: return links[13].driver.current_phase();
+      14: return links[14].driver.current_phase();
+      default: return links[15].driver.current_phase();
+    endcase
   endfunction
 
   // departure of the first (which 0) or last (which 1) stream character, -1 until every
