@@ -682,9 +682,13 @@ While ``acquire`` is low a setting is in force at once, and the first item after
 ``acquire`` is set starts frame 0, so frame 0 runs with the values written before
 acquisition. The start cannot wait for the first item instead, because a running scanner
 sends within about 75 us of the board reset, long before the host can write over UDP.
-While ``acquire`` is high a write goes to the pending copy only and takes effect at the
-next committed boundary. Items that pass before the first frame starts are processed
-with the settings in force at the time and are counted in half 0.
+While ``acquire`` is high a write goes to the pending copy only. A commit copies the
+pending copy into ``newer``, the settings of the frame that its boundary starts, and the
+retire moves them into ``older``. A write made between a commit and its retire therefore
+misses that boundary and takes effect at the next one, and a write in the cycle of a
+commit counts as made after it. The rule as the host sees it is in *Interface*, requests
+that meet. Items that pass before the first frame starts are processed with the settings
+in force at the time and are counted in half 0.
 
 Every conditioning lane registers the whole frame bus and decides its items against
 that copy, so a lane sees each change of the bus one core cycle after the controller

@@ -1506,4 +1506,39 @@ double randoms_estimate(uint32_t count, const FrameMonitors& monitors) {
          static_cast<double>(monitors.openers_empty_delayed);
 }
 
+int first_frame_of(const SettingWrite& write) {
+  return static_cast<int>(write.frame) + (write.armed ? 2 : 1);
+}
+
+std::vector<FrameChange> settings_schedule(const Settings& start, const std::vector<FrameChange>& changes,
+                                           const std::vector<SettingWrite>& writes, unsigned nfov_max) {
+  int last_frame = 0;
+  for (const FrameChange& change : changes) last_frame = std::max(last_frame, change.frame);
+  for (const SettingWrite& write : writes) last_frame = std::max(last_frame, first_frame_of(write));
+
+  std::vector<Settings> per_frame(static_cast<size_t>(last_frame) + 1, start);
+  for (const FrameChange& change : changes)
+    for (int f = change.frame; f <= last_frame; ++f) per_frame[static_cast<size_t>(f)] = change.settings;
+
+  // writes in the order made, each clamped as the register clamps it
+  for (const SettingWrite& write : writes) {
+    uint32_t value = write.value;
+    for (int f = first_frame_of(write); f <= last_frame; ++f) {
+      Settings& settings = per_frame[static_cast<size_t>(f)];
+      if (write.key == "tau") settings.tau = static_cast<uint16_t>(std::min<uint32_t>(value, 512));
+      else if (write.key == "delay") settings.delay = std::min<uint32_t>(value, 1600000);
+      else if (write.key == "nfov") settings.nfov = static_cast<uint8_t>(std::min<uint32_t>(value, nfov_max));
+      else if (write.key == "e_low") settings.energy_low = static_cast<uint16_t>(value & 0x3FF);
+      else if (write.key == "e_high") settings.energy_high = static_cast<uint16_t>(value & 0x3FF);
+      else throw std::runtime_error("unknown frame setting " + write.key);
+    }
+  }
+
+  std::vector<FrameChange> schedule;
+  for (int f = 1; f <= last_frame; ++f)
+    if (!(per_frame[static_cast<size_t>(f)] == per_frame[static_cast<size_t>(f) - 1]))
+      schedule.push_back({f, per_frame[static_cast<size_t>(f)]});
+  return schedule;
+}
+
 }  // namespace pet

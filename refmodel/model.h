@@ -42,6 +42,22 @@ struct FrameChange {
   Settings settings;
 };
 
+// A shadowed setting written while acquire is high goes to the pending copy, and each commit
+// copies the pending copy into the frame that its boundary starts. A write made while a
+// boundary is committed and not yet retired therefore waits for the commit after it.
+struct SettingWrite {
+  std::string key;     // tau, delay, nfov, e_low or e_high
+  uint32_t value = 0;  // as written, before the register's clamp
+  uint32_t frame = 0;  // frame number at the write
+  bool armed = false;  // a committed boundary not yet retired at the write
+};
+
+int first_frame_of(const SettingWrite& write);
+
+// the settings of frame 0 and their changes with the writes laid over them, as frame changes
+std::vector<FrameChange> settings_schedule(const Settings& start, const std::vector<FrameChange>& changes,
+                                           const std::vector<SettingWrite>& writes, unsigned nfov_max);
+
 // Lane state events as the hardware reports them. Times are extended fine times
 // of the lane's own (corrected) items.
 //   leave: the lane's items after its last item with time <= time are excluded

@@ -796,6 +796,32 @@ bool test_delay_change(bool planted, std::string& why) {
   return true;
 }
 
+// settings schedule: a write lands in the frame after the first boundary committed after it
+bool test_settings_schedule(bool planted, std::string& why) {
+  Settings start;
+  start.energy_low = 350;
+  start.energy_high = 700;
+  Settings case_change = start;
+  case_change.delay = 64000;
+  std::vector<SettingWrite> writes = {
+      {"e_low", 300, 0, true},    // boundary 1 committed, so it waits for boundary 2
+      {"tau", 900, 0, false},     // boundary 1 not yet committed, clamped to 512
+      {"e_high", 0x7FF, 1, true}, // bits 9:0 only
+      {"nfov", 2, 3, false},
+  };
+  if (planted) writes[0].armed = false;
+  std::vector<FrameChange> schedule = settings_schedule(start, {{3, case_change}}, writes, 3);
+
+  CHECK(first_frame_of(writes[1]) == 1 && first_frame_of({"tau", 0, 5, true}) == 7);
+  CHECK(schedule.size() == 4);
+  CHECK(schedule[0].frame == 1 && schedule[0].settings.tau == 512 && schedule[0].settings.energy_low == 350);
+  CHECK(schedule[1].frame == 2 && schedule[1].settings.energy_low == 300);
+  CHECK(schedule[2].frame == 3 && schedule[2].settings.energy_high == 1023 && schedule[2].settings.delay == 64000 &&
+        schedule[2].settings.energy_low == 300 && schedule[2].settings.tau == 512);
+  CHECK(schedule[3].frame == 4 && schedule[3].settings.nfov == 2);
+  return true;
+}
+
 // estimator against a direct reading of the rules, with settings changing
 // at frame boundaries (delay both up and down)
 bool test_estimator_reference(bool planted, std::string& why) {
@@ -1311,7 +1337,7 @@ int main(int argc, char** argv) {
       {"delayed key tie", test_delayed_tie}, {"delay change", test_delay_change},
       {"late lane and lag limit", test_lag_limit}, {"markers close windows", test_marker_closes},
       {"flush at the merged level", test_flush_merged}, {"flush after a full outage", test_full_outage},
-      {"injected flush event", test_flush_event},
+      {"injected flush event", test_flush_event}, {"settings schedule", test_settings_schedule},
   };
   unsigned passed = 0;
   unsigned failed = 0;

@@ -18,7 +18,7 @@ CPP := $(ROOT)/tb/top/tb_top.cpp $(ROOT)/sim/eth/rgmii_host.cpp
 HEADERS := $(ROOT)/tb/top/registers.h $(ROOT)/sim/eth/rgmii_host.h $(wildcard $(ROOT)/refmodel/*.h)
 REFMODEL := $(BUILD)/refmodel/librefmodel.a
 
-VFLAGS := --cc --exe --build --timing -j 0 --timescale 1ps/1ps -Wall -Wno-fatal -Wno-lint -Wno-style \
+VFLAGS := --cc --exe --build --timing -j $(JOBS) --timescale 1ps/1ps -Wall -Wno-fatal -Wno-lint -Wno-style \
           -Wno-UNOPTFLAT -O3 --top-module tb_top -GIMAGE=$(IMAGE) -GNFOV_MAX=$(NFOV_MAX) \
           -CFLAGS "-O2 -std=c++17 -I$(ROOT)/refmodel -I$(ROOT)/sim/eth -I$(ROOT)/tb/top" \
           -LDFLAGS "$(REFMODEL)"
@@ -33,7 +33,7 @@ REVIEW_CASES := top_negative_offsets top_relock_slowest_lane top_closed_energy_w
                 top_timeout_at_limit top_outage_across_frames top_register_write_mid_frame top_short_frames \
                 top_dropped_datagram top_reset_during_readout top_late_lane top_sram_reset_at_fence \
                 top_marker_order top_swap_wait top_hot_block top_reset_link_left top_reset_link_right \
-                top_reset_core top_reset_sram top_reset_eth top_gain_tables
+                top_reset_core top_reset_sram top_reset_eth top_gain_tables top_write_while_armed
 ALL_CASES := $(CI_CASES) $(REVIEW_CASES)
 
 ci: $(SIM) self-check

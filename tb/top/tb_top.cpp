@@ -480,13 +480,7 @@ class Run {
   bool boundaries_read_ = false;
   std::vector<HwPacket> packets_;
   std::vector<ResetRecord> resets_;
-  struct Change {
-    int frame;
-    std::string key;
-    uint32_t value;
-    int64_t at_ps;
-  };
-  std::vector<Change> changes_;
+  std::vector<pet::SettingWrite> changes_;
   std::set<int> boundary_done_;
   pet::Settings start_settings_;
   bool start_settings_read_ = false;
@@ -772,16 +766,25 @@ void Run::perform(Action& action) {
     bool found = false;
     for (const top::Register* reg : table)
       if (words[1] == reg->name) {
-        // a shadowed setting takes effect at the next committed boundary; the frame pulse lags
-        // the commit, so the count of commits is read from the frame controller around the write
-        uint32_t before = 0;
-        uint32_t after = 0;
-        bool read = device_->read(top::kFrameNumber, before);
+        // The frame number and the armed bit are read before and after the write, in mirrored
+        // order, so that equal sums of the two prove that no commit came during the write.
+        uint32_t frame_before = 0;
+        uint32_t status_before = 0;
+        uint32_t status_after = 0;
+        uint32_t frame_after = 0;
+        bool read = device_->read(top::kFrameNumber, frame_before) && device_->read(top::kFrameStatus, status_before);
         device_->write(*reg, value);
-        read &= device_->read(top::kFrameNumber, after);
-        tally_.check(read && before == after, "a boundary committed during the write of " + words[1] +
-                                                  ", so its frame is unknown; move the write in the case");
-        changes_.push_back({static_cast<int>(after) + 1, words[1], value, bench_->now()});
+        read = read && device_->read(top::kFrameStatus, status_after) && device_->read(top::kFrameNumber, frame_after);
+        bool armed_before = (status_before >> 1) & 1;
+        bool armed_after = (status_after >> 1) & 1;
+        tally_.check(read && frame_before + armed_before == frame_after + armed_after,
+                     "a boundary committed during the write of " + words[1] +
+                         ", so its frame is unknown; move the write in the case");
+        pet::SettingWrite write{words[1], value, frame_after, armed_after};
+        std::printf("write of %s lands in frame %d (frame %u, %s)\n", words[1].c_str(), pet::first_frame_of(write),
+                    frame_after, armed_after ? "armed" : "not armed");
+        measured_["setting_writes_armed"] += armed_after;
+        changes_.push_back(write);
         found = true;
       }
     if (!found) device_->write(static_cast<uint32_t>(std::stoul(words[1], nullptr, 0)), value, words[1]);
@@ -1899,32 +1902,7 @@ void Run::compare() {
     if (config.changes.empty() || config.changes.front().frame != 1)
       config.changes.insert(config.changes.begin(), pet::FrameChange{1, written});
   }
-  if (!changes_.empty()) {
-    // settings per frame: those of the case file, then the writes made during the run
-    int last_frame = static_cast<int>(boundaries.size()) + 1;
-    for (const Change& change : changes_) last_frame = std::max(last_frame, change.frame);
-    std::vector<pet::Settings> per_frame(static_cast<size_t>(last_frame) + 1, config.settings);
-    for (const pet::FrameChange& change : config.changes)
-      for (int f = change.frame; f <= last_frame; ++f) per_frame[static_cast<size_t>(f)] = change.settings;
-    for (const Change& change : changes_) {
-      for (int f = change.frame; f <= last_frame; ++f) {
-        pet::Settings& settings = per_frame[static_cast<size_t>(f)];
-        if (change.key == "tau") settings.tau = static_cast<uint16_t>(change.value);
-        else if (change.key == "delay") settings.delay = change.value;
-        else if (change.key == "nfov") settings.nfov = static_cast<uint8_t>(change.value);
-        else if (change.key == "e_low") settings.energy_low = static_cast<uint16_t>(change.value);
-        else if (change.key == "e_high") settings.energy_high = static_cast<uint16_t>(change.value);
-      }
-      // a write close to a commit leaves its frame open to doubt
-      for (int64_t pulse : bench_->frame_pulses)
-        tally_.check(std::llabs(pulse - change.at_ps) > 3 * kUs,
-                     "write of " + change.key + " within 3 us of a committed boundary");
-    }
-    config.changes.clear();
-    for (int f = 1; f <= last_frame; ++f)
-      if (!(per_frame[static_cast<size_t>(f)] == per_frame[static_cast<size_t>(f) - 1]))
-        config.changes.push_back({f, per_frame[static_cast<size_t>(f)]});
-  }
+  if (!changes_.empty()) config.changes = pet::settings_schedule(config.settings, config.changes, changes_, config.nfov_max);
   config.keep_merged = std::getenv("TOP_KEEP_MERGED") != nullptr;
   pet::Model model(config);
   for (unsigned link = 0; link < pet::kModules; ++link)
