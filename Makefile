@@ -3,7 +3,7 @@ BUILD := build
 ABS_BUILD = $(abspath $(BUILD))
 export TMPDIR ?= /tmp
 
-.PHONY: test docs lint pins mutations refmodel-test model-test stats-short unit-tests tools-test \
+.PHONY: test docs lint elaborate pins mutations refmodel-test model-test stats-short unit-tests tools-test \
         synth pack pnr top-test model stats-long clean
 
 # the CI subset, run by .ci/run
@@ -20,6 +20,13 @@ lint:
 	sed 's|^|$(CURDIR)/|' flow/sources.f > $(BUILD)/lint/sources.f
 	verilator --lint-only --top-module pet_top -GIMAGE=0 -GNFOV_MAX=3 -Wno-TIMESCALEMOD \
 	  $$(yosys-config --datdir)/ecp5/cells_bb.v flow/ecp5_io_cells.v -f $(BUILD)/lint/sources.f
+
+# the synthesis front end alone, the build step of a planted fault in the RTL
+elaborate:
+	mkdir -p $(BUILD)
+	yosys -q -l $(BUILD)/elaborate.log -p "read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v -v flow/ecp5_io_cells.v \
+	  $$(sed 's|^|$(CURDIR)/|' flow/sources.f | tr '\n' ' ') --top pet_top -G IMAGE=0 -G NFOV_MAX=3; hierarchy -top pet_top" \
+	  || { grep -A 3 'error:' $(BUILD)/elaborate.log; exit 1; }
 
 pins:
 	mkdir -p $(BUILD)/pins

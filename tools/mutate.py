@@ -33,6 +33,9 @@ OPERATORS = {
     "option_drop": ("flow", "drop one command-line option and its value"),
     "number_step": ("flow", "move one number in a flow setting up by one"),
 }
+# a row in an RTL file without a build command of its own must get through the synthesis
+# front end, so that a fault the compiler rejects is never counted as caught
+DEFAULT_BUILD = {"rtl": "make elaborate"}
 IO_TYPE_SWAP = {"LVCMOS25": "LVCMOS33", "LVCMOS33": "LVCMOS25", "LVDS": "LVCMOS25", "LVCMOS18": "LVCMOS25",
                 "LVCMOS15": "LVCMOS25", "LVCMOS12": "LVCMOS25", "LVTTL33": "LVCMOS25"}
 SV_OPERATORS = sorted(["<<<=", ">>>=", "<<=", ">>=", "===", "!==", "==?", "!=?", "<<<", ">>>", "<->", "|->", "|=>",
@@ -97,6 +100,40 @@ def read_table(path):
     if len(set(ids)) != len(ids):
         raise MutateError(f"{path}: duplicate row ids")
     return rows
+
+
+def removed_path(table):
+    return os.path.join(os.path.dirname(table), "removed.tsv")
+
+
+def read_removed(table):
+    # rows that left the table, each with the reason; their ids are never drawn again
+    path = removed_path(table)
+    if not os.path.exists(path):
+        return []
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    if not lines or lines[0].split("\t") != list(COLUMNS) + ["reason"]:
+        raise MutateError(f"{path}: first line must be the header {' '.join(COLUMNS)} reason")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        if not line:
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(COLUMNS) + 1 or not fields[0].isdigit():
+            raise MutateError(f"{path}:{number}: expected {len(COLUMNS) + 1} fields and a numeric id")
+        rows.append(dict(zip(list(COLUMNS) + ["reason"], (unescape(field) for field in fields))))
+    return rows
+
+
+def record_removed(table, row, reason):
+    path = removed_path(table)
+    read_removed(table)
+    if not os.path.exists(path):
+        with open(path, "w") as handle:
+            handle.write("\t".join(list(COLUMNS) + ["reason"]) + "\n")
+    with open(path, "a") as handle:
+        handle.write("\t".join(escape(str(row[column])) for column in COLUMNS) + "\t" + escape(reason) + "\n")
 
 
 def write_table(path, rows):
@@ -369,7 +406,8 @@ def sites_of(root, relative):
 
 def draw(args):
     rows = read_table(args.table) if os.path.exists(args.table) else []
-    taken = {(row["file"], row["hash"]) for row in rows}
+    removed = read_removed(args.table)
+    taken = {(row["file"], row["hash"]) for row in rows + removed}
     candidates = {}
     texts = {}
     if not args.check.strip():
@@ -391,7 +429,7 @@ def draw(args):
     # lines first, then one operator per line, then one site on the line
     generator = random.Random(args.seed)
     chosen = generator.sample(keys, args.count)
-    next_id = max([int(row["id"]) for row in rows], default=0) + 1
+    next_id = max([int(row["id"]) for row in rows + removed], default=0) + 1
     new_rows = []
     for relative, number in chosen:
         options = sorted(candidates[(relative, number)])
@@ -463,6 +501,12 @@ def run_command(command, tree, timeout, log):
         return None
 
 
+def build_of(row):
+    if row["build"] in ("", "-"):
+        return DEFAULT_BUILD.get(file_kind(row["file"]), "-")
+    return row["build"]
+
+
 def run_row(row, args, build=None, check=None):
     tree = os.path.join(args.scratch, f"row-{row['id']}")
     copy_tree(args.root, tree)
@@ -470,7 +514,7 @@ def run_row(row, args, build=None, check=None):
     log_path = tree + ".log"
     if outcome:
         return outcome, note, log_path
-    build = build if build is not None else row["build"]
+    build = build if build is not None else build_of(row)
     check = check if check is not None else row["check"]
     started = time.time()
     with open(log_path, "w") as log:
@@ -528,7 +572,7 @@ def ci(args):
         failures.append(f"{len(active)} active rows, at least {args.minimum} needed")
     if args.need_setting and not any(file_kind(row["file"]) in ("constraint", "flow") for row in active):
         failures.append("no active row in constraints or flow settings")
-    failures += baseline(args, {(row["build"], row["check"]) for row in active})
+    failures += baseline(args, {(build_of(row), row["check"]) for row in active})
 
     passed = 0
     results = []
@@ -580,6 +624,7 @@ def prune(args):
     outcome, note, _ = run_row(row, args, check="-")
     if outcome not in ("build-fail", "line-gone"):
         raise MutateError(f"row {row['id']} builds and its line is present ({outcome}), so it stays")
+    record_removed(args.table, row, f"{outcome}: {note}")
     write_table(args.table, [other for other in rows if other is not row])
     print(f"row {row['id']} removed: {outcome} ({note})")
     return 0
@@ -592,7 +637,7 @@ def show(args):
         print(f"row {row['id']} [{row['status']}] seed {row['seed']} {row['file']}:{row['line']} {row['operator']}")
         print(f"  - {row['original']}")
         print(f"  + {row['replacement'].strip() if row['replacement'] != DELETED else DELETED}")
-        print(f"  build: {row['build']}  check: {row['check']}")
+        print(f"  build: {build_of(row)}  check: {row['check']}")
     return 0
 
 

@@ -522,6 +522,7 @@ def mutate_unusable_rows():
         ("rtl/counter.sv", 18, "condition_negate", "      if (!(count >= 4'(LIMIT))", BUILD_STEP, CHECK_STEP),
         ("rtl/counter.sv", 21, "bit_invert", "        count <= count + 1'b0;", BUILD_STEP, CHECK_STEP),
         ("rtl/counter.sv", 17, "compare_flip", "      wrap <= count != 4'(LIMIT);", BUILD_STEP, CHECK_STEP),
+        ("rtl/counter.sv", 19, "constant_step", "        count <= '0", "-", CHECK_STEP),
     ])
     rows = module.read_table(os.path.join(folder, "table.tsv"))
     rows[1]["hash"] = "000000000000"
@@ -531,18 +532,32 @@ def mutate_unusable_rows():
     expect(code != 0 and "build-fail" in output, output)
     code, output = mutate(folder, "run", "--row", "2")
     expect(code != 0 and "line-gone" in output, output)
+    # an RTL row without a build command is elaborated first, so a syntax error is no catch
+    code, output = mutate(folder, "run", "--row", "4")
+    expect(code != 0 and "build-fail" in output, output)
     code, output = mutate(folder, "ci", "--no-setting-row", "--minimum", "1")
-    expect(code != 0 and "row 1 is build-fail" in output and "row 2 is line-gone" in output, output)
+    expect(code != 0 and "row 1 is build-fail" in output and "row 2 is line-gone" in output and
+           "row 4 is build-fail" in output, output)
 
     code, output = mutate(folder, "prune", "--row", "3")
     expect(code != 0 and "so it stays" in output, output)
-    for row in ("1", "2"):
+    for row in ("1", "2", "4"):
         code, output = mutate(folder, "prune", "--row", row)
         expect(code == 0 and f"row {row} removed" in output, output)
     remaining = module.read_table(os.path.join(folder, "table.tsv"))
     expect([row["id"] for row in remaining] == ["3"], str(remaining))
+    removed = module.read_removed(os.path.join(folder, "table.tsv"))
+    expect([(row["id"], row["reason"].split(":")[0]) for row in removed] ==
+           [("1", "build-fail"), ("2", "line-gone"), ("4", "build-fail")], str(removed))
     code, output = mutate(folder, "ci", "--no-setting-row", "--minimum", "1")
     expect(code == 0, output)
+
+    # a later draw takes the id after every removed one and none of their lines
+    code, output = mutate(folder, "draw", "--seed", "3", "--count", "7", "--files",
+                          os.path.join(PROJECT, "rtl", "counter.sv"), "--check", CHECK_STEP)
+    expect(code == 0 and output.startswith("row 5:"), output)
+    lines = [row["line"] for row in module.read_table(os.path.join(folder, "table.tsv"))]
+    expect(len(lines) == 8 and not {"17", "18", "19"} & set(lines[1:]), f"a taken line was drawn again: {lines}")
 
 
 @test

@@ -4,3 +4,7 @@ compile:
 
 run: compile
 	vvp -n build/counter_tb
+
+elaborate:
+	mkdir -p build
+	iverilog -g2012 -o build/counter rtl/counter.sv
