@@ -84,6 +84,8 @@ struct Options {
   std::string gain_load = "backdoor";  // backdoor, ethernet or none
   std::vector<unsigned> gain_ethernet;  // modules whose whole table goes over Ethernet
   unsigned gain_sample = 32;           // entries also written and read back over Ethernet
+  unsigned gain_first = 0;             // crystals of each module loaded by gain_load = ethernet
+  unsigned gain_last = pet::kCrystals - 1;
   double drift_ps_per_us = 1;
   double drift_span_ps = 600;
   int jitter_ps = 0;
@@ -118,7 +120,14 @@ struct TopCase {
 void apply_option(Options& options, const std::string& key, const std::string& value) {
   if (key == "gain_load") options.gain_load = value;
   else if (key == "gain_sample") options.gain_sample = static_cast<unsigned>(std::stoul(value));
-  else if (key == "gain_ethernet")
+  else if (key == "gain_crystals") {
+    std::vector<std::string> words = split(value);
+    if (words.size() != 2) throw std::runtime_error("gain_crystals = FIRST LAST");
+    options.gain_first = static_cast<unsigned>(std::stoul(words[0]));
+    options.gain_last = static_cast<unsigned>(std::stoul(words[1]));
+    if (options.gain_first > options.gain_last || options.gain_last >= pet::kCrystals)
+      throw std::runtime_error("gain_crystals needs FIRST <= LAST < 2048");
+  } else if (key == "gain_ethernet")
     for (const std::string& word : split(value)) options.gain_ethernet.push_back(static_cast<unsigned>(std::stoul(word)));
   else if (key == "drift_ps_per_us") options.drift_ps_per_us = std::stod(value);
   else if (key == "drift_span_ps") options.drift_span_ps = std::stod(value);
@@ -591,14 +600,13 @@ void Run::load_gains() {
   int64_t start = bench_->now();
   double wall = bench_->wall_seconds();
   if (options_.gain_load == "none") return;
-  unsigned sample = options_.gain_load == "ethernet" ? pet::kModules * pet::kCrystals : options_.gain_sample;
-  std::vector<std::pair<unsigned, unsigned>> written;
+  unsigned span = options_.gain_last - options_.gain_first + 1;
+  unsigned sample = options_.gain_load == "ethernet" ? pet::kModules * span : options_.gain_sample;
   for (unsigned i = 0; i < sample; ++i) {
-    unsigned index = options_.gain_load == "ethernet" ? i : (i * 7919u) % (pet::kModules * pet::kCrystals);
-    unsigned module = index / pet::kCrystals;
-    unsigned crystal = index % pet::kCrystals;
-    device_->write(top::kGainBase + index, gain_of(module, crystal), "gain");
-    written.emplace_back(module, crystal);
+    unsigned index = options_.gain_load == "ethernet"
+                         ? (i / span) * pet::kCrystals + options_.gain_first + i % span
+                         : (i * 7919u) % (pet::kModules * pet::kCrystals);
+    device_->write(top::kGainBase + index, gain_of(index / pet::kCrystals, index % pet::kCrystals), "gain");
   }
   if (sample) {
     double per_write_us = (bench_->now() - start) / 1e6 / sample;
@@ -628,6 +636,8 @@ void Run::load_gains() {
   // read back a sample over Ethernet, written either way
   for (unsigned i = 0; i < 16; ++i) {
     unsigned index = (i * 2053u + 11u) % (pet::kModules * pet::kCrystals);
+    if (options_.gain_load == "ethernet")
+      index = (index / pet::kCrystals) * pet::kCrystals + options_.gain_first + (i * 7u) % span;
     uint32_t value = 0;
     if (device_->read(top::kGainBase + index, value, "gain"))
       tally_.check(value == gain_of(index / pet::kCrystals, index % pet::kCrystals),
@@ -1715,6 +1725,9 @@ void Run::compare_counters(const pet::Model& model) {
     drops("pileup_drops" + m, total.drop_pileup[module]);
     drops("energy_low_drops" + m, total.drop_energy_low[module]);
     drops("energy_high_drops" + m, total.drop_energy_high[module]);
+    measured_["energy_low_drops"] += static_cast<double>(std::max<int64_t>(0, delta("energy_low_drops" + m)));
+    measured_["energy_high_drops"] += static_cast<double>(std::max<int64_t>(0, delta("energy_high_drops" + m)));
+    measured_["energy_modules_exact"] += exact;
   }
   if (!sram_reset && final_.count("increments_dropped"))
     tally_.check(final_["increments_dropped"] == 0, "increments_dropped " + std::to_string(final_["increments_dropped"]));
