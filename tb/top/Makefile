@@ -33,7 +33,8 @@ REVIEW_CASES := top_negative_offsets top_relock_slowest_lane top_closed_energy_w
                 top_timeout_at_limit top_outage_across_frames top_register_write_mid_frame top_short_frames \
                 top_dropped_datagram top_reset_during_readout top_late_lane top_sram_reset_at_fence \
                 top_marker_order top_swap_wait top_hot_block top_reset_link_left top_reset_link_right \
-                top_reset_core top_reset_sram top_reset_eth top_gain_tables top_write_while_armed
+                top_reset_core top_reset_sram top_reset_eth top_gain_tables top_write_while_armed \
+                top_explicit_boundaries
 ALL_CASES := $(CI_CASES) $(REVIEW_CASES)
 
 ci: $(SIM) self-check
@@ -81,11 +82,15 @@ $(COVERAGE_SIM): $(PACKAGES) $(RTL) $(MODELS) $(BENCH) $(CPP) $(HEADERS) $(REFMO
 	$(VERILATOR) $(VFLAGS) --coverage-line --Mdir $(BUILD)/coverage $(PACKAGES) $(RTL) $(MODELS) $(BENCH) $(CPP) \
 	  > $(BUILD)/coverage.log 2>&1 || { grep -E '%Error' $(BUILD)/coverage.log | head -n 30; exit 1; }
 
-# the target is met or missed on what the cases reach, so a failing case does not stop it
+# The target is met or missed on what the cases reach, so a failing case does not stop it,
+# but a case that leaves no coverage data fails the target.
+COVERAGE_RUNS := $(BUILD)/coverage_runs
 coverage: $(COVERAGE_SIM)
-	-@$(MAKE) --no-print-directory run CASES="$(ALL_CASES)" BINARY=$(COVERAGE_SIM) RUNS=$(BUILD)/coverage_runs
-	verilator_coverage --write-info $(BUILD)/coverage.info $(BUILD)/coverage_runs/*/coverage.dat
-	python3 $(ROOT)/tb/top/coverage_summary.py $(BUILD)/coverage.info $(RTL_DIR) 90
+	rm -rf $(COVERAGE_RUNS)
+	-@$(MAKE) --no-print-directory run CASES="$(ALL_CASES)" BINARY=$(COVERAGE_SIM) RUNS=$(COVERAGE_RUNS)
+	verilator_coverage --write-info $(BUILD)/coverage.info $(COVERAGE_RUNS)/*/coverage.dat
+	python3 $(ROOT)/tb/top/coverage_summary.py $(BUILD)/coverage.info $(RTL_DIR) 90 \
+	  --cases $(COVERAGE_RUNS) $(ALL_CASES) --uncovered $(BUILD)/coverage_uncovered.txt
 
 # smoke test of a synthesized netlist: make netlist NETLIST=pet_top.json (or a Verilog netlist);
 # the ECP5 cells come from the yosys simulation library and sim/ecp5

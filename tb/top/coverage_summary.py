@@ -1,38 +1,69 @@
 #!/usr/bin/env python3
 """Line coverage of the RTL from a verilator_coverage info file, against a target."""
 
+import argparse
 import os
 import sys
 
 
-def main():
-    if len(sys.argv) != 4:
-        print("usage: coverage_summary.py COVERAGE.info RTL_DIRECTORY TARGET_PERCENT")
-        print("0 passed, 1 failed")
-        return 2
-    info, rtl, target = sys.argv[1], os.path.realpath(sys.argv[2]), float(sys.argv[3])
+def fail(message):
+    print(f"coverage_summary: {message}")
+    print("0 passed, 1 failed")
+    return 1
 
+
+def read_info(info, rtl):
     files = {}
     current = None
-    try:
-        with open(info) as handle:
-            for line in handle:
-                line = line.strip()
-                if line.startswith("SF:"):
-                    path = os.path.realpath(line[3:])
-                    current = files.setdefault(path, {}) if path.startswith(rtl + os.sep) else None
-                elif line.startswith("DA:") and current is not None:
-                    number, count = line[3:].split(",")[:2]
-                    current[int(number)] = max(current.get(int(number), 0), int(count))
-    except OSError as error:
-        print(f"coverage_summary: {error}")
-        print("0 passed, 1 failed")
-        return 1
+    with open(info) as handle:
+        for line in handle:
+            line = line.strip()
+            if line.startswith("SF:"):
+                path = os.path.realpath(line[3:])
+                current = files.setdefault(path, {}) if path.startswith(rtl + os.sep) else None
+            elif line.startswith("DA:") and current is not None:
+                number, count = line[3:].split(",")[:2]
+                current[int(number)] = max(current.get(int(number), 0), int(count))
+    return files
 
+
+def write_uncovered(path, files, rtl):
+    with open(path, "w") as out:
+        for source, lines in sorted(files.items()):
+            missed = sorted(number for number, count in lines.items() if count == 0)
+            if not missed:
+                continue
+            with open(source) as handle:
+                text = handle.read().split("\n")
+            out.write(f"{os.path.relpath(source, os.path.dirname(rtl))}: {len(missed)} lines\n")
+            for number in missed:
+                out.write(f"  {number:5d}  {text[number - 1].strip() if number <= len(text) else ''}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("info")
+    parser.add_argument("rtl")
+    parser.add_argument("target", type=float)
+    parser.add_argument("--cases", nargs="+", metavar=("RUNS", "CASE"),
+                        help="folder of the case runs, then every case that must have left coverage data")
+    parser.add_argument("--uncovered", help="write every line never reached, with its text")
+    args = parser.parse_args()
+    rtl = os.path.realpath(args.rtl)
+
+    missing = []
+    if args.cases:
+        runs, names = args.cases[0], args.cases[1:]
+        if not names:
+            return fail("--cases needs the runs folder and at least one case")
+        missing = [name for name in names if not os.path.isfile(os.path.join(runs, name, "coverage.dat"))]
+
+    try:
+        files = read_info(args.info, rtl)
+    except (OSError, ValueError) as error:
+        return fail(str(error))
     if not files:
-        print(f"coverage_summary: no RTL lines under {rtl} in {info}")
-        print("0 passed, 1 failed")
-        return 1
+        return fail(f"no RTL lines under {rtl} in {args.info}")
 
     total = hit = 0
     rows = []
@@ -43,9 +74,14 @@ def main():
         rows.append((os.path.relpath(path, os.path.dirname(rtl)), covered, len(lines)))
     for name, covered, count in rows:
         print(f"{100.0 * covered / count:6.1f}%  {covered:5d}/{count:<5d}  {name}")
+    if args.uncovered:
+        write_uncovered(args.uncovered, files, rtl)
+
     percent = 100.0 * hit / total
-    print(f"total {percent:.1f}% of {total} lines, target {target:.0f}%")
-    ok = percent >= target
+    print(f"total {percent:.1f}% of {total} lines, target {args.target:.0f}%")
+    for name in missing:
+        print(f"coverage_summary: case {name} left no coverage data")
+    ok = percent >= args.target and not missing
     print(f"{int(ok)} passed, {int(not ok)} failed")
     return 0 if ok else 1
 

@@ -750,6 +750,9 @@ void Run::start() {
   for (const auto& codes : sent_) longest = std::max<int64_t>(longest, static_cast<int64_t>(codes.size()));
   streams_end_ps_ = go_ps_ + (longest + 4) * kCharPs + 2 * kCharPs;
   std::printf("streams start at %.1f us, %" PRId64 " characters on the longest link\n", go_ps_ / 1e6, longest);
+
+  uint32_t control = 0;
+  if (device_->read(top::kControl, control)) tally_.check(control == 1, "control reads " + hex(control) + " after acquire");
 }
 
 bool Run::in_loss_window(uint64_t coarse) const {
