@@ -86,6 +86,8 @@ struct Options {
   std::string gain_load = "backdoor";  // backdoor, ethernet or none
   std::vector<unsigned> gain_ethernet;  // modules whose whole table goes over Ethernet
   unsigned gain_sample = 32;           // entries also written and read back over Ethernet
+  unsigned gain_first = 0;             // crystals of each module loaded by gain_load = ethernet
+  unsigned gain_last = pet::kCrystals - 1;
   double drift_ps_per_us = 1;
   double drift_span_ps = 600;
   double preamble_us = 150;
@@ -121,7 +123,14 @@ struct TopCase {
 void apply_option(Options& options, const std::string& key, const std::string& value) {
   if (key == "gain_load") options.gain_load = value;
   else if (key == "gain_sample") options.gain_sample = static_cast<unsigned>(std::stoul(value));
-  else if (key == "gain_ethernet")
+  else if (key == "gain_crystals") {
+    std::vector<std::string> words = split(value);
+    if (words.size() != 2) throw std::runtime_error("gain_crystals = FIRST LAST");
+    options.gain_first = static_cast<unsigned>(std::stoul(words[0]));
+    options.gain_last = static_cast<unsigned>(std::stoul(words[1]));
+    if (options.gain_first > options.gain_last || options.gain_last >= pet::kCrystals)
+      throw std::runtime_error("gain_crystals needs FIRST <= LAST < 2048");
+  } else if (key == "gain_ethernet")
     for (const std::string& word : split(value)) options.gain_ethernet.push_back(static_cast<unsigned>(std::stoul(word)));
   else if (key == "drift_ps_per_us") options.drift_ps_per_us = std::stod(value);
   else if (key == "drift_span_ps") options.drift_span_ps = std::stod(value);
@@ -499,13 +508,7 @@ class Run {
   bool boundaries_read_ = false;
   std::vector<HwPacket> packets_;
   std::vector<ResetRecord> resets_;
-  struct Change {
-    int frame;
-    std::string key;
-    uint32_t value;
-    int64_t at_ps;
-  };
-  std::vector<Change> changes_;
+  std::vector<pet::SettingWrite> changes_;
   std::set<int> boundary_done_;
   pet::Settings start_settings_;
   bool start_settings_read_ = false;
@@ -632,14 +635,13 @@ void Run::load_gains() {
   int64_t start = bench_->now();
   double wall = bench_->wall_seconds();
   if (options_.gain_load == "none") return;
-  unsigned sample = options_.gain_load == "ethernet" ? pet::kModules * pet::kCrystals : options_.gain_sample;
-  std::vector<std::pair<unsigned, unsigned>> written;
+  unsigned span = options_.gain_last - options_.gain_first + 1;
+  unsigned sample = options_.gain_load == "ethernet" ? pet::kModules * span : options_.gain_sample;
   for (unsigned i = 0; i < sample; ++i) {
-    unsigned index = options_.gain_load == "ethernet" ? i : (i * 7919u) % (pet::kModules * pet::kCrystals);
-    unsigned module = index / pet::kCrystals;
-    unsigned crystal = index % pet::kCrystals;
-    device_->write(top::kGainBase + index, gain_of(module, crystal), "gain");
-    written.emplace_back(module, crystal);
+    unsigned index = options_.gain_load == "ethernet"
+                         ? (i / span) * pet::kCrystals + options_.gain_first + i % span
+                         : (i * 7919u) % (pet::kModules * pet::kCrystals);
+    device_->write(top::kGainBase + index, gain_of(index / pet::kCrystals, index % pet::kCrystals), "gain");
   }
   if (sample) {
     double per_write_us = (bench_->now() - start) / 1e6 / sample;
@@ -669,6 +671,8 @@ void Run::load_gains() {
   // read back a sample over Ethernet, written either way
   for (unsigned i = 0; i < 16; ++i) {
     unsigned index = (i * 2053u + 11u) % (pet::kModules * pet::kCrystals);
+    if (options_.gain_load == "ethernet")
+      index = (index / pet::kCrystals) * pet::kCrystals + options_.gain_first + (i * 7u) % span;
     uint32_t value = 0;
     if (device_->read(top::kGainBase + index, value, "gain"))
       tally_.check(value == gain_of(index / pet::kCrystals, index % pet::kCrystals),
@@ -785,6 +789,8 @@ void Run::start_links() {
   tally_.check(unlocked == 0, "links " + hex(unlocked) + " not locked in the preamble");
 
   device_->write(top::kControl, 1);
+  uint32_t control = 0;
+  if (device_->read(top::kControl, control)) tally_.check(control == 1, "control reads " + hex(control) + " after acquire");
   tally_.check(bench_->now() < go_ps_, "acquisition started " + std::to_string((bench_->now() - go_ps_) / 1e6) +
                                            " us after data time 0, so the preamble is too short");
   std::printf("links on at %.1f us, acquisition started %.1f us later\n", links_on_ps_ / 1e6,
@@ -881,16 +887,25 @@ void Run::perform(Action& action) {
     bool found = false;
     for (const top::Register* reg : table)
       if (words[1] == reg->name) {
-        // a shadowed setting takes effect at the next committed boundary; the frame pulse lags
-        // the commit, so the count of commits is read from the frame controller around the write
-        uint32_t before = 0;
-        uint32_t after = 0;
-        bool read = device_->read(top::kFrameNumber, before);
+        // The frame number and the armed bit are read before and after the write, in mirrored
+        // order, so that equal sums of the two prove that no commit came during the write.
+        uint32_t frame_before = 0;
+        uint32_t status_before = 0;
+        uint32_t status_after = 0;
+        uint32_t frame_after = 0;
+        bool read = device_->read(top::kFrameNumber, frame_before) && device_->read(top::kFrameStatus, status_before);
         device_->write(*reg, value);
-        read &= device_->read(top::kFrameNumber, after);
-        tally_.check(read && before == after, "a boundary committed during the write of " + words[1] +
-                                                  ", so its frame is unknown; move the write in the case");
-        changes_.push_back({static_cast<int>(after) + 1, words[1], value, bench_->now()});
+        read = read && device_->read(top::kFrameStatus, status_after) && device_->read(top::kFrameNumber, frame_after);
+        bool armed_before = (status_before >> 1) & 1;
+        bool armed_after = (status_after >> 1) & 1;
+        tally_.check(read && frame_before + armed_before == frame_after + armed_after,
+                     "a boundary committed during the write of " + words[1] +
+                         ", so its frame is unknown; move the write in the case");
+        pet::SettingWrite write{words[1], value, frame_after, armed_after};
+        std::printf("write of %s lands in frame %d (frame %u, %s)\n", words[1].c_str(), pet::first_frame_of(write),
+                    frame_after, armed_after ? "armed" : "not armed");
+        measured_["setting_writes_armed"] += armed_after;
+        changes_.push_back(write);
         found = true;
       }
     if (!found) device_->write(static_cast<uint32_t>(std::stoul(words[1], nullptr, 0)), value, words[1]);
@@ -1883,6 +1898,9 @@ void Run::compare_counters(const pet::Model& model) {
     drops("pileup_drops" + m, total.drop_pileup[module]);
     drops("energy_low_drops" + m, total.drop_energy_low[module]);
     drops("energy_high_drops" + m, total.drop_energy_high[module]);
+    measured_["energy_low_drops"] += static_cast<double>(std::max<int64_t>(0, delta("energy_low_drops" + m)));
+    measured_["energy_high_drops"] += static_cast<double>(std::max<int64_t>(0, delta("energy_high_drops" + m)));
+    measured_["energy_modules_exact"] += exact;
   }
   if (!sram_reset && final_.count("increments_dropped"))
     tally_.check(final_["increments_dropped"] == 0, "increments_dropped " + std::to_string(final_["increments_dropped"]));
@@ -2091,32 +2109,7 @@ void Run::compare() {
     if (config.changes.empty() || config.changes.front().frame != 1)
       config.changes.insert(config.changes.begin(), pet::FrameChange{1, written});
   }
-  if (!changes_.empty()) {
-    // settings per frame: those of the case file, then the writes made during the run
-    int last_frame = static_cast<int>(boundaries.size()) + 1;
-    for (const Change& change : changes_) last_frame = std::max(last_frame, change.frame);
-    std::vector<pet::Settings> per_frame(static_cast<size_t>(last_frame) + 1, config.settings);
-    for (const pet::FrameChange& change : config.changes)
-      for (int f = change.frame; f <= last_frame; ++f) per_frame[static_cast<size_t>(f)] = change.settings;
-    for (const Change& change : changes_) {
-      for (int f = change.frame; f <= last_frame; ++f) {
-        pet::Settings& settings = per_frame[static_cast<size_t>(f)];
-        if (change.key == "tau") settings.tau = static_cast<uint16_t>(change.value);
-        else if (change.key == "delay") settings.delay = change.value;
-        else if (change.key == "nfov") settings.nfov = static_cast<uint8_t>(change.value);
-        else if (change.key == "e_low") settings.energy_low = static_cast<uint16_t>(change.value);
-        else if (change.key == "e_high") settings.energy_high = static_cast<uint16_t>(change.value);
-      }
-      // a write close to a commit leaves its frame open to doubt
-      for (int64_t pulse : bench_->frame_pulses)
-        tally_.check(std::llabs(pulse - change.at_ps) > 3 * kUs,
-                     "write of " + change.key + " within 3 us of a committed boundary");
-    }
-    config.changes.clear();
-    for (int f = 1; f <= last_frame; ++f)
-      if (!(per_frame[static_cast<size_t>(f)] == per_frame[static_cast<size_t>(f) - 1]))
-        config.changes.push_back({f, per_frame[static_cast<size_t>(f)]});
-  }
+  if (!changes_.empty()) config.changes = pet::settings_schedule(config.settings, config.changes, changes_, config.nfov_max);
   config.keep_merged = std::getenv("TOP_KEEP_MERGED") != nullptr;
   pet::Model model(config);
   for (unsigned link = 0; link < pet::kModules; ++link)
