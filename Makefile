@@ -70,8 +70,10 @@ pack: synth
 
 # full place and route on four seeds side by side; seed 1 is the committed one
 SEEDS := 1 2 3 4
+# the 250 MHz edge clocks reach only the I/O gearboxes, which nextpnr times against their
+# divided clocks, so they never have a line of their own
 CLOCKS := --clock core=90 --clock sram=100 --clock eth_tx=125 --clock eth_rx@rgmii_rxc=125 \
-          --clock link_left=125 --clock link_right=125 --clock edge_clock_left=250 --clock edge_clock_right=250
+          --clock link_left=125 --clock link_right=125
 
 pnr: synth
 	mkdir -p $(BUILD)/pnr

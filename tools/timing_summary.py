@@ -2,7 +2,9 @@
 """Summarizes a nextpnr-ecp5 run as markdown and fails unless every expected clock is met."""
 import argparse
 import json
+import os
 import re
+import shutil
 import sys
 
 SECTIONS = ("fmax", "utilization", "critical_paths", "detailed_net_timings")
@@ -29,6 +31,20 @@ FORBIDDEN = (
     (re.compile(r"^ERROR:", re.M), "nextpnr reported an error"),
     (re.compile(r"combinational loops", re.I), "combinational loop in timing analysis"),
 )
+
+
+# where each endpoint's hold time comes from in the Trellis cell timing database
+HOLD_CELLS = {
+    "TRELLIS_FF": ("SLOGICB", {"DI": "DI0", "M": "M0"}),
+    "TRELLIS_COMB": ("SDPRAME", {"WD": "WD0"}),
+    "DP16KD": ("DP16KD:REGMODE_A=NOREG,REGMODE_B=NOREG", {}),
+    "IOLOGIC": ("IOLOGIC:", {}),
+    "SIOLOGIC": ("IOLOGIC:", {}),
+}
+# delay-line controls of the input registers, for which the database has no hold time
+ZERO_HOLD = {("IOLOGIC", "DIRECTION"), ("IOLOGIC", "LOADN"), ("IOLOGIC", "MOVE")}
+NEXTPNR_HOLD_COUNT = re.compile(r"(\d+) Hold/min time violations")
+NEXTPNR_HOLD_CLOCK = re.compile(r"Hold/min time violation for (?:clock '([^']+)'|path '([^']+)' -> '([^']+)')")
 
 
 class CheckError(Exception):
@@ -115,7 +131,99 @@ def parse_log(path):
             break
     warnings = len(re.findall(r"^Warning:", text, re.M))
     routed = "Routing complete" in text or "Router1 time" in text or "Router2 time" in text
-    return {"fmax": fmax, "packing": packing, "flags": flags, "warnings": warnings, "routed": routed}
+    # nextpnr lists hold violations after its critical paths, and only when there are any
+    hold = {}
+    for match in NEXTPNR_HOLD_CLOCK.finditer(final):
+        clock = match.group(1) or match.group(3)
+        clock = clock.split(" ", 1)[-1]
+        hold[clock] = hold.get(clock, 0) + 1
+    counts = [int(match.group(1)) for match in NEXTPNR_HOLD_COUNT.finditer(final)]
+    return {"fmax": fmax, "packing": packing, "flags": flags, "warnings": warnings, "routed": routed,
+            "hold": hold, "hold_count": max(counts) if counts else 0}
+
+
+def default_cell_timing(settings):
+    packer = shutil.which("ecppack")
+    if packer is None:
+        raise CheckError("no ecppack on the path to locate the Trellis database; give --cell-timing")
+    speed = str(settings.get("arch.speed", "")).strip()
+    if not speed:
+        raise CheckError("the routed design records no arch.speed; give --cell-timing")
+    return os.path.join(os.path.dirname(os.path.realpath(packer)), "..", "share", "trellis", "database", "ECP5",
+                        "timing", f"speed_{speed}", "cells.json")
+
+
+def load_hold_times(path):
+    try:
+        with open(path) as handle:
+            database = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise CheckError(f"{path}: {error}")
+    hold = {}
+    for cell, entries in database.items():
+        for entry in entries:
+            if entry.get("type") != "SetupHold" or not isinstance(entry.get("pin"), str):
+                continue
+            key = (cell, entry["pin"])
+            hold[key] = max(hold.get(key, 0.0), max(float(value) for value in entry["hold"]) / 1000.0)
+    if not hold:
+        raise CheckError(f"{path}: no SetupHold entries")
+    return hold
+
+
+def hold_time(hold, cell_type, port):
+    if (cell_type, port) in ZERO_HOLD:
+        return 0.0
+    if cell_type not in HOLD_CELLS:
+        return None
+    source, renames = HOLD_CELLS[cell_type]
+    pin = renames.get(port, port)
+    if source.endswith(":"):
+        found = [value for (cell, name), value in hold.items() if cell.startswith(source) and name == pin]
+        return max(found) if found else None
+    return hold.get((source, pin))
+
+
+def hold_slacks(report, types, hold):
+    """Worst hold slack per capture clock from the endpoints' least arrival times."""
+    worst = {}
+    unknown = {}
+    for net in report["detailed_net_timings"]:
+        for endpoint in net.get("endpoints", []):
+            event = endpoint.get("event", "")
+            if not event.startswith(("posedge ", "negedge ")):
+                continue
+            clock = event.split(" ", 1)[1]
+            cell_type = types.get(endpoint["cell"])
+            required = hold_time(hold, cell_type, endpoint["port"])
+            if required is None:
+                unknown.setdefault((cell_type, endpoint["port"]), 0)
+                unknown[(cell_type, endpoint["port"])] += 1
+                continue
+            try:
+                earliest = float(endpoint["delay"][0])
+            except (KeyError, IndexError, TypeError, ValueError):
+                raise CheckError(f"endpoint {endpoint.get('cell')}.{endpoint.get('port')} has no arrival pair")
+            slack = earliest - required
+            count = worst.get(clock, (None, None, 0))[2] + 1
+            if clock not in worst or slack < worst[clock][0]:
+                worst[clock] = (slack, f"{endpoint['cell']}.{endpoint['port']}", count)
+            else:
+                worst[clock] = (worst[clock][0], worst[clock][1], count)
+    return worst, unknown
+
+
+def hold_cell(clock, worst, violations):
+    reported = violations.get(clock, 0)
+    if clock not in worst:
+        return "-", "no clocked endpoint, so no hold figure"
+    slack, endpoint, count = worst[clock]
+    text = f"{slack:+.3f}"
+    if reported:
+        return text, f"nextpnr reports {reported} hold violations"
+    if slack < 0:
+        return text, f"hold slack {slack:+.3f} ns at {endpoint}"
+    return text, None
 
 
 def path_summary(entry):
@@ -140,7 +248,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, help="nextpnr --report JSON")
     parser.add_argument("--log", required=True, help="nextpnr log")
-    parser.add_argument("--routed", help="nextpnr --write JSON, to check the recorded settings")
+    parser.add_argument("--routed", required=True,
+                        help="nextpnr --write JSON, for the recorded settings and the cell types")
+    parser.add_argument("--cell-timing", help="Trellis cells.json of the speed grade (default: the installed one)")
     parser.add_argument("--clock", action="append", default=[], metavar="NAME=MHZ",
                         help="expected clock and its target; NAME@NET=MHZ names the net (glob)")
     parser.add_argument("--paths", type=int, default=5, help="critical paths to list")
@@ -155,15 +265,16 @@ def main():
         expected = parse_expected(args.clock)
         report = load_report(args.report)
         log = parse_log(args.log)
-        settings = {}
-        if args.routed:
-            try:
-                with open(args.routed) as handle:
-                    routed = json.load(handle)
-                top = next(iter(routed["modules"].values()))
-                settings = top.get("settings", {})
-            except (OSError, ValueError, KeyError, StopIteration) as error:
-                raise CheckError(f"{args.routed}: {error}")
+        try:
+            with open(args.routed) as handle:
+                routed = json.load(handle)
+            top = next(iter(routed["modules"].values()))
+            settings = top.get("settings", {})
+            types = {name: cell["type"] for name, cell in top["cells"].items()}
+        except (OSError, ValueError, KeyError, StopIteration) as error:
+            raise CheckError(f"{args.routed}: {error}")
+        hold = load_hold_times(args.cell_timing or default_cell_timing(settings))
+        hold_worst, hold_unknown = hold_slacks(report, types, hold)
     except CheckError as error:
         print(f"timing_summary: {error}", file=sys.stderr)
         return 1
@@ -178,15 +289,15 @@ def main():
         if key in settings and "1" in str(settings[key]):
             failures.append(f"routed design records {key}")
 
-    lines += ["| Clock | Net | Target (MHz) | Constraint (MHz) | Fmax (MHz) | Slack (ns) | Result |",
-              "|---|---|---|---|---|---|---|"]
+    lines += ["| Clock | Net | Target (MHz) | Constraint (MHz) | Fmax (MHz) | Setup slack (ns) | Hold slack (ns) "
+              "| Result |", "|---|---|---|---|---|---|---|---|"]
     claimed = set()
     for name, net, target in expected:
         found = match_clock(name, net, fmax)
         if len(found) != 1:
             reason = "missing from the report" if not found else f"ambiguous ({', '.join(found)})"
             failures.append(f"clock {name}: {reason}")
-            lines.append(f"| {name} | - | {target:g} | - | - | - | FAIL ({reason}) |")
+            lines.append(f"| {name} | - | {target:g} | - | - | - | - | FAIL ({reason}) |")
             continue
         clock = found[0]
         claimed.add(clock)
@@ -207,12 +318,30 @@ def main():
             result = "FAIL (not in the log)"
         if result != "PASS":
             failures.append(f"clock {name}: {result.lower()}, Fmax {achieved:.2f} MHz against {target:g} MHz")
+        hold_text, hold_result = hold_cell(clock, hold_worst, log["hold"])
+        if hold_result:
+            failures.append(f"clock {name}: {hold_result}")
+            result = f"FAIL (hold: {hold_result})" if result == "PASS" else f"{result}, FAIL (hold: {hold_result})"
         lines.append(f"| {name} | `{clock_name(clock)}` | {target:g} | {constraint:.2f} | {achieved:.2f} | "
-                     f"{slack:+.3f} | {result} |")
+                     f"{slack:+.3f} | {hold_text} | {result} |")
     for clock in sorted(set(fmax) - claimed):
         failures.append(f"clock {clock_name(clock)} is in the report but not expected")
         lines.append(f"| ? | `{clock_name(clock)}` | - | {float(fmax[clock]['constraint']):.2f} | "
-                     f"{float(fmax[clock]['achieved']):.2f} | - | FAIL (not expected) |")
+                     f"{float(fmax[clock]['achieved']):.2f} | - | - | FAIL (not expected) |")
+    # clocks that capture data but have no interior paths of their own, such as the edge clocks
+    for clock in sorted(set(hold_worst) - set(fmax)):
+        hold_text, hold_result = hold_cell(clock, hold_worst, log["hold"])
+        if hold_result:
+            failures.append(f"clock {clock_name(clock)}: {hold_result}")
+        lines.append(f"| - | `{clock_name(clock)}` | - | - | - | - | {hold_text} | "
+                     f"{'FAIL (hold: ' + hold_result + ')' if hold_result else 'PASS'} |")
+    for (cell_type, port), count in sorted(hold_unknown.items(), key=str):
+        failures.append(f"no hold time for {cell_type} port {port} ({count} endpoints)")
+    if log["hold_count"] and not log["hold"]:
+        failures.append(f"nextpnr reports {log['hold_count']} hold violations that name no clock")
+    lines += ["", "Hold slack is the least arrival time that nextpnr reports at each clocked endpoint, less the "
+              "endpoint's hold time (the largest of the speed grade's three figures in the Trellis cell timing "
+              "database), at zero clock skew. nextpnr itself prints hold violations only when it finds any."]
 
     lines += ["", "| Resource | Used | Available | % |", "|---|---|---|---|"]
     utilization = report["utilization"]
@@ -251,7 +380,8 @@ def main():
     if failures:
         lines += ["", "Failed:", ""] + [f"- {failure}" for failure in failures]
     else:
-        lines += ["", "Every expected clock meets its target, with no hold violation and no allowed failure."]
+        lines += ["", "Every expected clock meets its setup target and every clock its hold time, with no allowed "
+                  "failure."]
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
     if args.output:

@@ -33,7 +33,7 @@ sed 's/write_gray_meta  3.0/write_gray_meta  0.5/' "$case_dir/crossings.txt" > "
 outcome fail crossing_bound python3 "$root/tools/crossings.py" --list "$out/tight.txt" \
   --routed "$out/flow/routed.json" --report "$out/flow/report.json"
 outcome fail core_target python3 "$root/tools/timing_summary.py" --report "$out/flow/report.json" \
-  --log "$out/flow/pnr.log" --clock link=125 --clock core=160
+  --log "$out/flow/pnr.log" --routed "$out/flow/routed.json" --clock link=125 --clock core=160
 grep -v '"gain\[0\]"' "$case_dir/pins.lpf" > "$out/short.lpf"
 outcome fail missing_pin python3 "$root/tools/io_check.py" "$out/flow/flow.json" "$out/short.lpf" \
   "$case_dir/clocks.lpf"

@@ -135,13 +135,16 @@ TIMING = os.path.join(CASES, "tools_timing")
 REPORT = os.path.join(TIMING, "report.json")
 LOG = os.path.join(TIMING, "pnr.log")
 SETTINGS = os.path.join(TIMING, "settings.json")
+CELLS = os.path.join(TIMING, "cells.json")
 CLOCKS = ["--clock", "fast=200", "--clock", "slow=100"]
+DESIGN = ["--routed", SETTINGS, "--cell-timing", CELLS]
 
 
 @test
 def timing_summary_passes():
-    output = passes("timing_summary.py", "--report", REPORT, "--log", LOG, "--routed", SETTINGS, *CLOCKS)
-    expect("| fast | `fast_clock` | 200 | 200.00 | 212.50 | +0.294 | PASS |" in output, output)
+    output = passes("timing_summary.py", "--report", REPORT, "--log", LOG, *DESIGN, *CLOCKS)
+    expect("| fast | `fast_clock` | 200 | 200.00 | 212.50 | +0.294 | +0.490 | PASS |" in output, output)
+    expect("| slow | `slow_clock` | 100 | 100.00 | 131.20 | +2.378 | +0.769 | PASS |" in output, output)
     expect("Total DFFs 96" in output, output)
     expect("fast_clock to slow_clock 1.00 ns" in output, output)
 
@@ -150,16 +153,46 @@ def timing_summary_passes():
     folder = scratch("timing_summary_passes")
     padded = variant(LOG, folder, "padded.log", lambda text: text.replace(
         "Max frequency for clock '", "Max frequency for clock        '"))
-    passes("timing_summary.py", "--report", REPORT, "--log", padded, *CLOCKS)
+    passes("timing_summary.py", "--report", REPORT, "--log", padded, *DESIGN, *CLOCKS)
     estimate = variant(LOG, folder, "estimate.log", lambda text: text.replace(
         "190.10 MHz (PASS at 200.00 MHz)", "190.10 MHz (FAIL at 200.00 MHz)", 1))
-    passes("timing_summary.py", "--report", REPORT, "--log", estimate, *CLOCKS)
+    passes("timing_summary.py", "--report", REPORT, "--log", estimate, *DESIGN, *CLOCKS)
+
+
+@test
+def timing_summary_hold_faults():
+    folder = scratch("timing_summary_hold")
+    base = ["--log", LOG, *DESIGN, *CLOCKS]
+
+    def endpoint(data, net):
+        return next(item for item in data["detailed_net_timings"] if item["net"] == net)["endpoints"][0]
+
+    early = json_variant(REPORT, folder, "early.json", lambda data: endpoint(data, "next").update(delay=[0.1, 4.68]))
+    fails("timing_summary.py", "--report", early, *base, saying=r"fast: hold slack -0.132 ns at total_TRELLIS_FF_Q.DI")
+    silent = json_variant(REPORT, folder, "silent.json", lambda data: [
+        item.update(endpoints=[]) for item in data["detailed_net_timings"] if "slow" in item["endpoints"][0]["event"]])
+    fails("timing_summary.py", "--report", silent, *base, saying=r"slow: no clocked endpoint, so no hold figure")
+    odd = json_variant(REPORT, folder, "odd_port.json", lambda data: endpoint(data, "word").update(port="XYZ"))
+    fails("timing_summary.py", "--report", odd, *base, saying=r"no hold time for TRELLIS_FF port XYZ")
+    bare = json_variant(REPORT, folder, "bare.json", lambda data: endpoint(data, "word").pop("delay"))
+    fails("timing_summary.py", "--report", bare, *base, saying=r"copy_TRELLIS_FF_Q.M has no arrival pair")
+    logged = variant(LOG, folder, "hold_lines.log", lambda text: text.replace(
+        "0 warnings", "Info: 1 Hold/min time violations (showing 10 worst paths):\n"
+        "ERROR: Hold/min time violation for clock 'posedge $glbnet$slow_clock$TRELLIS_IO_IN':\n0 warnings"))
+    fails("timing_summary.py", "--report", REPORT, "--log", logged, *DESIGN, *CLOCKS,
+          saying=r"slow: nextpnr reports 1 hold violations")
+    fails("timing_summary.py", "--report", REPORT, "--log", LOG, "--routed", SETTINGS, "--cell-timing",
+          os.path.join(folder, "none.json"), *CLOCKS, saying=r"No such file")
+    fails("timing_summary.py", "--report", REPORT, "--log", LOG, *CLOCKS, saying=r"--routed")
+    speedless = variant(SETTINGS, folder, "speedless.json", lambda text: text.replace('"arch.speed": "8"', '"x": "8"'))
+    fails("timing_summary.py", "--report", REPORT, "--log", LOG, "--routed", speedless, *CLOCKS,
+          saying=r"records no arch.speed")
 
 
 @test
 def timing_summary_faults():
     folder = scratch("timing_summary")
-    base = ["--report", REPORT, "--log", LOG]
+    base = ["--report", REPORT, "--log", LOG, *DESIGN]
     fails("timing_summary.py", *base, "--clock", "fast=220", "--clock", "slow=100", saying=r"fast: fail")
     fails("timing_summary.py", *base, "--clock", "fast=200", "--clock", "slow=125",
           saying=r"constraint below target")
@@ -169,9 +202,11 @@ def timing_summary_faults():
     fails("timing_summary.py", *base, "--clock", "fast", saying=r"expected NAME=MHZ")
     for section in ("fmax", "utilization", "critical_paths", "detailed_net_timings"):
         report = json_variant(REPORT, folder, f"no_{section}.json", lambda data: data.pop(section))
-        fails("timing_summary.py", "--report", report, "--log", LOG, *CLOCKS, saying=rf"report lacks {section}")
+        fails("timing_summary.py", "--report", report, "--log", LOG, *DESIGN, *CLOCKS,
+              saying=rf"report lacks {section}")
     report = json_variant(REPORT, folder, "no_pll.json", lambda data: data["utilization"].pop("EHXPLLL"))
-    fails("timing_summary.py", "--report", report, "--log", LOG, *CLOCKS, saying=r"utilization lacks EHXPLLL")
+    fails("timing_summary.py", "--report", report, "--log", LOG, *DESIGN, *CLOCKS,
+          saying=r"utilization lacks EHXPLLL")
     logs = [
         ("hold.log", lambda text: text.replace("0 warnings", "Info: 2 Hold/min time violations (showing 10 worst "
                                                "paths):\nERROR: Hold/min time violation for clock "
@@ -191,12 +226,13 @@ def timing_summary_faults():
          r"lacks the utilisation before packing"),
     ]
     for name, edit, saying in logs:
-        fails("timing_summary.py", "--report", REPORT, "--log", variant(LOG, folder, name, edit), *CLOCKS,
+        fails("timing_summary.py", "--report", REPORT, "--log", variant(LOG, folder, name, edit), *DESIGN, *CLOCKS,
               saying=saying)
     routed = json_variant(SETTINGS, folder, "allow_fail.json",
                           lambda data: data["modules"]["top"]["settings"].update({"timing/allowFail": "1"}))
-    fails("timing_summary.py", *base, "--routed", routed, *CLOCKS, saying=r"records timing/allowFail")
-    fails("timing_summary.py", "--report", os.path.join(folder, "none.json"), "--log", LOG, *CLOCKS,
+    fails("timing_summary.py", "--report", REPORT, "--log", LOG, "--routed", routed, "--cell-timing", CELLS, *CLOCKS,
+          saying=r"records timing/allowFail")
+    fails("timing_summary.py", "--report", os.path.join(folder, "none.json"), "--log", LOG, *DESIGN, *CLOCKS,
           saying=r"No such file")
 
 
