@@ -47,6 +47,10 @@ NEXTPNR_HOLD_COUNT = re.compile(r"(\d+) Hold/min time violations")
 NEXTPNR_HOLD_CLOCK = re.compile(r"Hold/min time violation for (?:clock '([^']+)'|path '([^']+)' -> '([^']+)')")
 
 
+SETTINGS_SHOWN = ("placer", "router", "placerHeap/beta", "placerHeap/alpha", "placerHeap/timingWeight",
+                  "placerHeap/criticalityExponent", "placerHeap/noCtrlSet", "placerHeap/cellPlacementTimeout")
+
+
 class CheckError(Exception):
     pass
 
@@ -140,6 +144,14 @@ def parse_log(path):
     counts = [int(match.group(1)) for match in NEXTPNR_HOLD_COUNT.finditer(final)]
     return {"fmax": fmax, "packing": packing, "flags": flags, "warnings": warnings, "routed": routed,
             "hold": hold, "hold_count": max(counts) if counts else 0}
+
+
+def setting_value(value):
+    # nextpnr writes integers and flags as strings of binary digits
+    text = str(value).strip()
+    if len(text) >= 32 and set(text) <= {"0", "1"}:
+        return str(int(text, 2))
+    return text
 
 
 def default_cell_timing(settings):
@@ -280,6 +292,9 @@ def main():
         return 1
 
     lines = [f"## {args.title}", ""]
+    chosen = [f"{key} {setting_value(settings[key])}" for key in SETTINGS_SHOWN if key in settings]
+    if chosen:
+        lines += [f"Settings recorded in the routed design: {', '.join(chosen)}.", ""]
     fmax = report["fmax"]
     if not log["routed"]:
         failures.append("the log does not show a finished routing")

@@ -147,6 +147,7 @@ def timing_summary_passes():
     expect("| slow | `slow_clock` | 100 | 100.00 | 131.20 | +2.378 | +0.769 | PASS |" in output, output)
     expect("Total DFFs 96" in output, output)
     expect("fast_clock to slow_clock 1.00 ns" in output, output)
+    expect("routed design: placer heap, placerHeap/timingWeight 10." in output, output)
 
     # nextpnr pads the clock name with spaces, and the placer's estimate may fail where
     # the routed figure passes
