@@ -1,10 +1,12 @@
 # shell regions along the banks; nextpnr --pre-place runs this after packing
+import math
+
 regions = {
     "links_left": (0, 2, 40, 47),
     "links_right": (86, 2, 126, 47),
     "sram_left": (0, 48, 16, 95),
     "sram_right": (110, 48, 126, 95),
-    "ethernet_top": (40, 0, 86, 6),
+    "ethernet_top": (41, 0, 85, 23),
 }
 
 owners = [
@@ -17,23 +19,62 @@ owners = [
     ("link_bus[0]", "links_left"), ("link_bus[1]", "links_right"),
     ("listmode.lane", "links_right"),
     ("sram_a.", "sram_left"), ("sram_b.", "sram_right"),
-    ("rgmii.", "ethernet_top"),
+    ("rgmii.", "ethernet_top"), ("ethernet.", "ethernet_top"),
 ]
 
-fabric_types = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "CCU2C"}
+fabric_types = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
+fill_limit = 0.75
 
 for name, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-placed = {name: 0 for name in regions}
+
+def net_name(cell, port):
+    if port not in cell.ports or cell.ports[port].net is None:
+        return ""
+    return cell.ports[port].net.name
+
+
+def param(cell, key):
+    return str(cell.params[key]) if key in cell.params else ""
+
+
+demand = {name: dict.fromkeys(fabric_types, 0) for name in regions}
+control_sets = {name: {} for name in regions}
 for cell_name, cell in ctx.cells:
     if cell.type not in fabric_types:
         continue
     for prefix, region in owners:
         if cell_name.startswith(prefix):
             ctx.constrainCellToRegion(cell_name, region)
-            placed[region] += 1
+            demand[region][cell.type] += 1
+            if cell.type == "TRELLIS_FF":
+                key = (net_name(cell, "CLK"), net_name(cell, "LSR"), param(cell, "CLKMUX"),
+                       param(cell, "LSRMUX"), param(cell, "SRMODE"))
+                control_sets[region][key] = control_sets[region].get(key, 0) + 1
             break
 
-for region, count in placed.items():
-    print(f"region {region}: {count} cells")
+capacity = {name: dict.fromkeys(fabric_types, 0) for name in regions}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind not in fabric_types:
+        continue
+    loc = ctx.getBelLocation(bel)
+    for name, (x0, y0, x1, y1) in regions.items():
+        if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+            capacity[name][kind] += 1
+
+# every flip-flop of a logic tile shares its clock and LSR, so a control set takes whole tiles
+overfull = []
+for name in regions:
+    tiles = capacity[name]["TRELLIS_RAMW"]
+    rows = [(kind, demand[name][kind], capacity[name][kind]) for kind in fabric_types]
+    rows.append(("FF tiles", sum(math.ceil(count / 8) for count in control_sets[name].values()), tiles))
+    for kind, used, available in rows:
+        fill = used / available if available else (0.0 if used == 0 else math.inf)
+        print(f"region {name}: {kind} {used}/{available} ({100 * fill:.0f}%)")
+        if fill > fill_limit:
+            overfull.append(f"{name} {kind} {used}/{available}")
+
+if overfull:
+    raise RuntimeError(f"regions filled beyond {100 * fill_limit:.0f}%: {', '.join(overfull)}")
