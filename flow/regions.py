@@ -22,6 +22,10 @@ owners = [
     ("rgmii.", "ethernet_top"), ("ethernet.", "ethernet_top"),
 ]
 
+# the clock crossings between the Ethernet unit and the core stay free, so that their core
+# side can sit by the core logic it feeds within one cycle
+free = ("ethernet.register_bridge.", "ethernet.readout_bridge.", "ethernet.readout_fifo.")
+
 fabric_types = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 fill_limit = 0.75
 
@@ -42,7 +46,7 @@ def param(cell, key):
 demand = {name: dict.fromkeys(fabric_types, 0) for name in regions}
 control_sets = {name: {} for name in regions}
 for cell_name, cell in ctx.cells:
-    if cell.type not in fabric_types:
+    if cell.type not in fabric_types or cell_name.startswith(free):
         continue
     for prefix, region in owners:
         if cell_name.startswith(prefix):
