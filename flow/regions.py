@@ -22,15 +22,21 @@ owners = [
     ("rgmii.", "ethernet_top"), ("ethernet.", "ethernet_top"),
 ]
 
-# the clock crossings between the Ethernet unit and the core stay free, so that their core
-# side can sit by the core logic it feeds within one cycle
-free = ("ethernet.register_bridge.", "ethernet.readout_bridge.", "ethernet.readout_fifo.")
-
 fabric_types = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 fill_limit = 0.75
 
 for name, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
+
+
+def each(items):
+    # the iterators of these bindings lack __iter__, so they are stepped by hand
+    iterator = items.__iter__()
+    while True:
+        try:
+            yield iterator.__next__()
+        except StopIteration:
+            return
 
 
 def net_name(cell, port):
@@ -43,10 +49,40 @@ def param(cell, key):
     return str(cell.params[key]) if key in cell.params else ""
 
 
+register_clocks = {"TRELLIS_FF": ("CLK",), "DP16KD": ("CLKA", "CLKB"), "TRELLIS_RAMW": ("WCK",)}
+sink_clocks = {}
+
+
+def clocks_reached(cell, depth=0):
+    if cell.type in register_clocks:
+        return {net_name(cell, port) for port in register_clocks[cell.type]} - {""}
+    if cell.type != "TRELLIS_COMB" or depth > 16:
+        return {"other"}
+    if cell.name in sink_clocks:
+        return sink_clocks[cell.name]
+    found = set()
+    for port, info in each(cell.ports):
+        if info.type != PortType.PORT_OUT or info.net is None:
+            continue
+        for user in each(info.net.users):
+            found |= clocks_reached(user.cell, depth + 1)
+    sink_clocks[cell.name] = found
+    return found
+
+
+def core_side(cell):
+    # the Ethernet unit's core clock logic stays free, so that it can sit by the core logic it
+    # meets within one cycle, while the other side of each crossing stays by the pins
+    if not cell.name.startswith("ethernet."):
+        return False
+    clocks = clocks_reached(cell)
+    return bool(clocks) and all(clock.endswith("core_clock") for clock in clocks)
+
+
 demand = {name: dict.fromkeys(fabric_types, 0) for name in regions}
 control_sets = {name: {} for name in regions}
 for cell_name, cell in ctx.cells:
-    if cell.type not in fabric_types or cell_name.startswith(free):
+    if cell.type not in fabric_types or core_side(cell):
         continue
     for prefix, region in owners:
         if cell_name.startswith(prefix):
