@@ -7,6 +7,7 @@ seed=$2
 output=$3
 mkdir -p "$output"
 
+# heap placer, because the static placer's placements of this image did not route
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$synth/pet_top.json" \
   --lpf "$root/constraints/pins.lpf" --lpf "$root/constraints/clocks.lpf" \
