@@ -134,24 +134,26 @@ by the summary's figure, and nextpnr printed no hold violation.
 | minsrst, Ethernet crossings free | 3 | 1,431 / 1,170 / 346 | 566 | 88.23 | 116.71 | 123.84 | 191.98 | 138.05 | 130.43 |
 | minsrst, Ethernet crossings free | 4 | 1,360 / 1,108 / 396 | 496 | 77.98 | 108.48 | 123.98 | 197.20 | 136.50 | 129.00 |
 | minsrst, Ethernet core logic free (dbaff41) | 1 | 680 / 558 / 268 | 737 | 79.37 | 108.53 | 152.95 | 209.64 | 142.69 | 130.89 |
+| minsrst, Ethernet core logic free (dbaff41) | 2 | 858 / 728 / 252 | 1,249 | 82.88 | 114.04 | 128.01 | 191.31 | 143.18 | 134.03 |
 | minsrst, Ethernet core logic free (dbaff41) | 3 | 530 / 433 / 269 | 410 | 78.53 | 107.01 | 148.32 | 223.86 | 138.03 | 125.61 |
+| minsrst, Ethernet core logic free (dbaff41) | 4 | 553 / 467 / 310 | 910 | 79.91 | 109.49 | 151.49 | 210.53 | 135.17 | 129.38 |
 
-All twelve runs of the new netlist placed and routed, against none of two before. The
-legaliser still takes most of the placement time, and some of its iterations took 130
-to 280 s, so contention for tiles by control set is not gone. With the Ethernet unit by
-its pins, eth_tx passes on every seed where the unit's eth_tx side stays in the region
-(141.5 to 153.2 MHz against 120.4 before). The core clock misses on every seed, now on
-paths inside the core that move from seed to seed (the list-mode framer, the merge root's
-ready, a core reset copy into the estimator, and the histogram controller's handshake
-with the readout bridge). link_right passes on seeds 1 and 3 and has missed on others
-(116.9 to 124.8 MHz) through the comma search of lanes 4 and 5, whose logic was placed up
-to 27 rows from its pins inside `links_right`.
+All twelve runs of the new netlist placed and routed, against two stalled seeds of four
+before. The legaliser still takes most of the placement time, and some of its iterations
+took 130 to 280 s, so contention for tiles by control set is not gone. With the Ethernet
+unit by its pins, eth_tx passes on every seed where the unit's eth_tx side stays in the
+region (128.0 to 153.2 MHz against 120.4 before). The core clock misses on every seed, now
+on paths inside the core that move from seed to seed (the list-mode framer, the merge
+root's ready, a core reset copy into the estimator, and the histogram controller's
+handshake with the readout bridge). With the committed regions every clock but the core
+passes on all four seeds. link_right passed there (125.6 to 134.0 MHz) but missed in four
+earlier runs (116.9 to 124.8 MHz) through the comma search of lanes 4 and 5, whose logic
+was placed up to 27 rows from its pins inside `links_right`.
 
 ## Failed, open or not run
 
-- The core clock misses on every seed (78.0 to 88.2 MHz against 90).
-- Seeds 2 and 4 with the committed regions were still routing when this record was
-  written; the table has seeds 1 and 3 of that version.
+- The core clock misses on every seed (78.0 to 88.2 MHz against 90, 78.5 to 82.9 with
+  the committed regions).
 - `make pnr` itself was not run: the four seeds ran with its commands by hand, side by
   side with the other runs, and the summaries were made with its `timing_summary.py`
   line.
