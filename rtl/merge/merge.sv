@@ -183,6 +183,7 @@ module merge
   logic        blocked;
   logic        emit;
   logic        out_accept;
+  logic        spare_valid;
   logic        complete_valid;
   logic [3:0]  complete_lane;
   logic [31:0] complete_stamp;
@@ -199,7 +200,7 @@ module merge
   // while a close moves the late banks and for a cycle after another
   assign blocked = (lost_any && root.rejoining) || (completes && complete_valid)
                 || (drop && root.kind == ITEM_SINGLE && (late_hold || late_step));
-  assign out_accept = !merged_valid || merged_ready;
+  assign out_accept = !spare_valid;
   assign root_pop = root_valid && !blocked && (drop || out_accept);
   assign root_take = !root_valid || root_pop;
   assign pop[1] = valid[1] && root_take;
@@ -341,17 +342,41 @@ module merge
   assign root_hi = root.kind == ITEM_MARKER ? root.payload
                  : epoch_hi + 24'(root.stamp[31:8] < epoch_lo);
 
+  // The output holds two items, and the root sees only whether the spare is free, so
+  // that the consumers' ready never reaches the pop. The spare fills only while the head
+  // waits, and refills the head before the root may emit again.
+  merged_item_t out_item;
+  merged_item_t spare;
+  logic         spare_flush;
+  logic         head_load;
+
+  assign out_item = '{single: root.kind == ITEM_SINGLE, module_id: root.module_id, stamp: root.stamp,
+                      crystal: root.kind == ITEM_SINGLE ? root.payload[20:10] : 11'd0,
+                      energy: root.kind == ITEM_SINGLE ? root.payload[9:0] : 10'd0,
+                      coarse_hi: root_hi};
+  assign head_load = !merged_valid || merged_ready;
+
   always_ff @(posedge clock) begin
-    if (out_accept) begin
-      merged_valid <= emit;
-      merged_flush <= flush_next;
-      merged.single <= root.kind == ITEM_SINGLE;
-      merged.module_id <= root.module_id;
-      merged.stamp <= root.stamp;
-      merged.crystal <= root.kind == ITEM_SINGLE ? root.payload[20:10] : 11'd0;
-      merged.energy <= root.kind == ITEM_SINGLE ? root.payload[9:0] : 10'd0;
-      merged.coarse_hi <= root_hi;
+    if (head_load) begin
+      merged_valid <= spare_valid || emit;
+      merged_flush <= spare_valid ? spare_flush : flush_next;
+      merged <= spare_valid ? spare : out_item;
     end
+    if (head_load)
+      spare_valid <= 1'b0;
+    else if (emit)
+      spare_valid <= 1'b1;
+    if (!spare_valid) begin
+      spare_flush <= flush_next;
+      spare <= out_item;
+    end
+    if (reset) begin
+      merged_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
     if (emit) begin
       flush_next <= 1'b0;
       last_valid <= 1'b1;
@@ -369,7 +394,6 @@ module merge
       last_valid <= 1'b0;
     end
     if (reset) begin
-      merged_valid <= 1'b0;
       flush_next <= 1'b0;
       epoch_valid <= 1'b0;
       last_valid <= 1'b0;

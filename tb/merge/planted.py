@@ -44,6 +44,9 @@ FAULTS = {
     'seed_without_idle': ('merge.sv', "&& !(front_valid && !unset) && events_idle;", "&& !(front_valid && !unset);"),
     'books_wait_through_reset': ('merge_books.sv', "        else if (reset)\n          state <= BOOK_IDLE;\n", ""),
     'flush_only_after_seed': ('merge_books.sv', "(segment_active || front_valid)", "segment_active"),
+    'spare_not_drained': ('merge.sv', "merged <= spare_valid ? spare : out_item;", "merged <= out_item;"),
+    'spare_on_every_emit': ('merge.sv', "    if (head_load)\n      spare_valid <= 1'b0;",
+                            "    if (head_load && !emit)\n      spare_valid <= 1'b0;"),
 }
 
 sources = ['merge_pkg.sv', 'merge_node.sv', 'merge_lane.sv', 'merge_lag.sv',

@@ -433,6 +433,15 @@ module tb_merge;
       end
     end
 
+  // the spare fills only behind a head that waited, so a ready output never holds the root
+  bit head_waited = 1'b0;
+
+  always @(posedge clock) begin
+    if (!reset)
+      check(!dut.spare_valid || head_waited, "output spare full without a wait at the head");
+    head_waited = merged_valid && !merged_ready;
+  end
+
   // A single is dropped as late only if it would leave behind a key that has already
   // left the merge, the one in the output register included; a front that runs ahead of
   // the output drops more than that.
@@ -444,8 +453,9 @@ module tb_merge;
     if (late_now && !reset) begin
       late_singles.push_back('{module_id: int'(dut.root.module_id), t: extend(dut.root.stamp)});
       check(rejoin_left[dut.root.module_id]
-            || (merged_valid ? key_older(dut.root.stamp, dut.root.module_id, merged.stamp, merged.module_id)
-                             : have_last && key_older(dut.root.stamp, dut.root.module_id, last_stamp, last_module)),
+            || (dut.spare_valid ? key_older(dut.root.stamp, dut.root.module_id, dut.spare.stamp, dut.spare.module_id)
+                : merged_valid ? key_older(dut.root.stamp, dut.root.module_id, merged.stamp, merged.module_id)
+                : have_last && key_older(dut.root.stamp, dut.root.module_id, last_stamp, last_module)),
             $sformatf("lane %0d single at %08x dropped as late with nothing newer out", dut.root.module_id,
                       dut.root.stamp));
     end
