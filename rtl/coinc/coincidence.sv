@@ -291,6 +291,9 @@ module coincidence
   logic [QUEUE_LOG2:0]     write_pointer;
   logic [QUEUE_LOG2:0]     read_pointer;
   logic [QUEUE_LOG2:0]     opener_count;
+  logic                    openers_queued;
+  logic                    next_full;
+  logic                    next_queued;
   logic                    fetch;
   logic                    fetched;
   logic                    restoring;
@@ -319,7 +322,6 @@ module coincidence
   assign opener_valid   = head_count != 2'd0;
   assign opener         = head[0];
   assign opener_segment = head_segment[0];
-  assign opener_full    = opener_count >= (QUEUE_LOG2 + 1)'(QUEUE_DEPTH - 1);
   assign fetch = (read_pointer != write_pointer)
                  && (3'(head_count) + 3'(fetched) + 3'(restoring) - 3'(opener_pop) < 3'd3);
   assign head_place = head_count - 2'(opener_pop);
@@ -346,11 +348,33 @@ module coincidence
     restored_opener.empty = fetched_word.empty;
   end
 
+  // The full and queued flags are registered from the count they will see, so that the
+  // input ready, which the merge output waits on, comes from registers. The count is
+  // compared before the pop is known, and the pop only selects the result.
+  always_comb begin
+    unique case ({closed_valid, opener_pop})
+      2'b10: begin
+        next_full   = opener_count >= (QUEUE_LOG2 + 1)'(QUEUE_DEPTH - 2);
+        next_queued = 1'b1;
+      end
+      2'b01: begin
+        next_full   = opener_count >= (QUEUE_LOG2 + 1)'(QUEUE_DEPTH);
+        next_queued = opener_count != (QUEUE_LOG2 + 1)'(1);
+      end
+      default: begin
+        next_full   = opener_count >= (QUEUE_LOG2 + 1)'(QUEUE_DEPTH - 1);
+        next_queued = opener_count != '0;
+      end
+    endcase
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       opener_count  <= '0;
+      opener_full   <= 1'b0;
+      openers_queued <= 1'b0;
       fetched       <= 1'b0;
       restoring     <= 1'b0;
       head_count    <= 2'd0;
@@ -361,6 +385,8 @@ module coincidence
       restoring <= fetched;
       opener_count <= opener_count + (QUEUE_LOG2 + 1)'(closed_valid)
                                    - (QUEUE_LOG2 + 1)'(opener_pop);
+      opener_full <= next_full;
+      openers_queued <= next_queued;
       head_count <= head_count + 2'(restoring) - 2'(opener_pop);
     end
 
@@ -396,7 +422,7 @@ module coincidence
   // A flushed item waits until every opener before it has left. The segment bit of the
   // front and of the queued openers then never spans more than two segments, so a segment
   // without openers cannot be skipped and alias the one after it.
-  assign flush_wait = b_valid && b_flush && (opener_count != '0 || closed_valid);
+  assign flush_wait = b_valid && b_flush && (openers_queued || closed_valid);
 
   // Front: the oldest opener not yet transferred, else the open window, else the last item.
   // Every later opener comes from an item at or after the last one, so the value stays a
@@ -414,7 +440,7 @@ module coincidence
       front_module    <= opener.module_id;
       front_coarse_hi <= opener.coarse_hi;
       front_segment   <= opener_segment;
-    end else if (opener_count != '0) begin
+    end else if (openers_queued) begin
     end else if (closed_valid) begin
       front_stamp     <= closed_opener.stamp;
       front_module    <= closed_opener.module_id;

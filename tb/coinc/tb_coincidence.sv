@@ -236,10 +236,13 @@ module tb_coincidence;
       stored = dut.write_pointer - dut.read_pointer;
       held = int'(stored) + int'(dut.fetched) + int'(dut.restoring) + int'(dut.head_count);
       if (held != int'(dut.opener_count) || int'(dut.head_count) + int'(dut.fetched)
-                                            + int'(dut.restoring) > 3) begin
+                                            + int'(dut.restoring) > 3
+          || dut.opener_full != (dut.opener_count >= 13'd4095)
+          || dut.openers_queued != (dut.opener_count != 13'd0)) begin
         if (accounting_errors < 5)
-          $display("queue count %0d, memory %0d, read stages %0d %0d, head places %0d",
-                   dut.opener_count, stored, dut.fetched, dut.restoring, dut.head_count);
+          $display("queue count %0d, memory %0d, read stages %0d %0d, head places %0d, full %0d, queued %0d",
+                   dut.opener_count, stored, dut.fetched, dut.restoring, dut.head_count,
+                   dut.opener_full, dut.openers_queued);
         accounting_errors++;
       end
       if (dut.fetch && dut.closed_valid && dut.read_pointer[11:0] == dut.write_pointer[11:0]) begin

@@ -31,20 +31,22 @@ clean:
 planted:
 	BUILD=$(BUILD) python3 planted.py
 
-# out-of-context timing of the merge alone, four seeds side by side
+# out-of-context timing of the merge alone, with its output ready from a register, four
+# seeds side by side
 FREQ ?= 120
 OOC := $(BUILD)/ooc
+PNR_SEEDS ?= 1 2 3 4
 
 timing: $(OOC)/merge.json
 	@cd $(OOC) && status=0; \
-	for seed in 1 2 3 4; do ( nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	for seed in $(PNR_SEEDS); do ( nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
 	  --json merge.json --freq $(FREQ) --seed $$seed > pnr_$$seed.log 2>&1; echo $$? > pnr_$$seed.status ) & done; wait; \
-	for seed in 1 2 3 4; do echo "seed $$seed: $$(grep 'Max frequency' pnr_$$seed.log | tail -n 1 | sed 's/Info: //')"; \
+	for seed in $(PNR_SEEDS); do echo "seed $$seed: $$(grep 'Max frequency' pnr_$$seed.log | tail -n 1 | sed 's/Info: //')"; \
 	  [ "$$(cat pnr_$$seed.status)" = 0 ] || status=1; done; \
-	grep -E '^Info:[[:space:]]+(TRELLIS_(COMB|FF|RAMW)|DP16KD):' pnr_1.log | sed -E 's/Info:[[:space:]]+/  /'; exit $$status
+	grep -E '^Info:[[:space:]]+(TRELLIS_(COMB|FF|RAMW)|DP16KD):' pnr_$(firstword $(PNR_SEEDS)).log | sed -E 's/Info:[[:space:]]+/  /'; exit $$status
 
-$(OOC)/merge.json: $(RTL)
+$(OOC)/merge.json: $(RTL) merge_ooc.sv
 	@mkdir -p $(OOC)
-	yosys -q -l $(OOC)/synth.log -p "read_slang $^ --top merge; synth_ecp5 -nowidelut -top merge -json $@"
+	yosys -q -l $(OOC)/synth.log -p "read_slang $^ --top merge_ooc; synth_ecp5 -nowidelut -top merge_ooc -json $@"
 
 .PHONY: planted timing
