@@ -480,6 +480,9 @@ module estimator_core
   logic             clear_ready;
   logic             clear_now;
   logic             interval_ready;
+  logic             clear_settled;
+  logic             interval_settled;
+  logic             interval_quiet;
   logic [1:0]       interval_count;
   logic [3:0]       first_module;
   logic [5:0]       first_block;
@@ -493,21 +496,13 @@ module estimator_core
       if (prefix_end[i])
         first_slot = slot[i];
 
-    if (clear_latched) begin
-      clear_ready = 1'b1;
-      clear_now = clear_value;
-    end else begin
-      clear_ready = ahead.stop_valid || !more_before;
-      clear_now = prefix_end[0] ? !history_covers : !ahead.covers_before;
-    end
+    clear_ready = clear_settled || !more_before;
+    clear_now = clear_latched ? clear_value
+              : prefix_end[0] ? !history_covers : !ahead.covers_before;
 
     first_module = (gathered != 2'd0) ? gathered_module : first_slot.module_id;
     first_block = (gathered != 2'd0) ? gathered_block : first_slot.block;
-    if (gathered == 2'd2)
-      interval_ready = 1'b1;
-    else
-      interval_ready = (gathered[0] ? ahead.settled[1] : ahead.settled[0])
-                       || ((gathered[0] ? ahead.quiet[1] : ahead.quiet[0]) && !more_inside);
+    interval_ready = interval_settled || (interval_quiet && !more_inside);
 
     interval_count = gathered;
     if (gathered == 2'd2 || prefix_end[SLOTS] || !ahead.stop_valid || ahead.first_stops)
@@ -724,6 +719,17 @@ module estimator_core
     for (int c = 0; c < 4; c++)
       prefix_choices[c] = prefix_after(c[1], c[0]);
 
+  // The parts of the clear and interval verdicts that do not wait on what can still come
+  // are taken a cycle ahead, for an opener that moves in and for the one that stays, so that
+  // the evaluation starts from registers.
+  lookahead_t fresh;
+  lookahead_t kept;
+  logic [1:0] gathered_kept;
+
+  assign fresh = prefix_choices[{slot_shift, 1'b1}];
+  assign kept = prefix_choices[{slot_shift, 1'b0}];
+  assign gathered_kept = gathered + 2'(gather);
+
   always_ff @(posedge clock) begin
     if (reset) begin
       slot_valid <= '0;
@@ -736,6 +742,9 @@ module estimator_core
       outcome_valid <= 1'b0;
       fence_done <= 1'b0;
       fence_waiting <= 1'b0;
+      clear_settled <= 1'b0;
+      interval_settled <= 1'b0;
+      interval_quiet <= 1'b0;
     end else begin
       // slots shift toward 0, the new single fills the first free place
       for (int i = 0; i < SLOTS; i++) begin
@@ -779,6 +788,16 @@ module estimator_core
       more_held <= held_advance ? more_of(next_early, incoming_at_next, place(floor, next))
                              : more_of(early_of(held), incoming_at_held,
                                        place(floor, held));
+      if (held_advance) begin
+        clear_settled <= fresh.stop_valid;
+        interval_settled <= fresh.settled[0];
+        interval_quiet <= fresh.quiet[0];
+      end else begin
+        clear_settled <= clear_latched || clear_ready || kept.stop_valid;
+        interval_settled <= gathered_kept == 2'd2
+                            || (gathered_kept[0] ? kept.settled[1] : kept.settled[0]);
+        interval_quiet <= gathered_kept[0] ? kept.quiet[1] : kept.quiet[0];
+      end
       if (slot_shift)
         history_covers_held <= held_advance ? relation_next[0][0] : relation[0][0];
       else if (held_advance)

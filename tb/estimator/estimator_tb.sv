@@ -451,6 +451,24 @@ module estimator_tb;
     counter_checks++;
   endtask
 
+  // The evaluation takes the parts of its clear and interval verdicts that do not wait on
+  // what can still come from registers set a cycle ahead; the verdicts must equal the ones
+  // formed in the cycle itself from the look-ahead, the latch and the gathered count.
+  always @(posedge clock)
+    if (!dut.core.reset && dut.core.opener_held) begin
+      bit clear_reference;
+      bit interval_reference;
+      clear_reference = dut.core.clear_latched || dut.core.ahead.stop_valid || !dut.core.more_before;
+      interval_reference = dut.core.gathered == 2'd2
+                           || (dut.core.gathered[0] ? dut.core.ahead.settled[1] : dut.core.ahead.settled[0])
+                           || ((dut.core.gathered[0] ? dut.core.ahead.quiet[1] : dut.core.ahead.quiet[0])
+                               && !dut.core.more_inside);
+      check(dut.core.clear_ready == clear_reference && dut.core.interval_ready == interval_reference,
+            $sformatf("cycle %0d: clear verdict %0d, interval verdict %0d, formed in the cycle %0d and %0d",
+                      cycle, dut.core.clear_ready, dut.core.interval_ready, clear_reference,
+                      interval_reference));
+    end
+
   always @(posedge clock) begin
     cycle <= cycle + 1;
     if (!reset && !disturbed) begin
