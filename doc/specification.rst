@@ -445,7 +445,10 @@ subtraction follows the compare. A read starts only when the head places, the tw
 and the transfer in progress leave a place for it, so the stages never stop and one
 opener can leave every cycle. Openers are counted from the close of their windows to
 their transfer, read stages and head places included, and the input is held at 4,095 so
-that the record in flight takes the last of the 4,096 places. The EBR therefore never
+that the record in flight takes the last of the 4,096 places. The full flag and the
+flag that openers are queued are registered from the count that the next cycle will
+hold, so the input ready that the merged stream waits on comes from registers. The
+testbench compares both flags with the count in every cycle. The EBR therefore never
 holds all 4,096 entries while a head place is free, so a read never meets a write at its
 address and synthesis is told (``no_rw_check``) to leave out the read-during-write
 bypass. The testbench asserts both.
@@ -640,10 +643,14 @@ under evaluation and to the next opener. A single entering that waiting register
 related to the three openers that can hold those places a cycle later, the third being
 the head of the opener queue, which is kept in its own register. The end of the prefix of
 slots before the opener, and the verdict it allows, are computed a cycle ahead for each
-combination of slot shift and opener advance. A single still in the input stage has no
-relations yet, so an opener that depends on it waits until it reaches the waiting
-register. Key order is taken from one 36-bit subtraction of ``{stamp, module}``, which
-differs from the two-step rule only for stamps exactly 2^31 apart.
+combination of slot shift and opener advance. The clear and interval verdicts are split
+into the part that waits on a single still to come and the part that does not, and the
+second part is registered a cycle ahead for the opener that moves in and for the one that
+stays, so the evaluate decision is three logic levels from registers. A single still in
+the input stage has no relations yet, so an opener that depends on it waits until it
+reaches the waiting register. Key order is taken from one 36-bit subtraction of
+``{stamp, module}``, which differs from the two-step rule only for stamps exactly 2^31
+apart.
 
 Three flags are older than the cycle that uses them. The flag that hides late singles
 from an early opener is two cycles old, which is exact because a late single reaches the
@@ -758,12 +765,14 @@ issued, until the read issued one round before its write has returned, and a rea
 returning for a bin with an entry in the table takes the entry's count (forwarding). The
 design never relies on the SRAM returning a word written in the same pipeline window.
 
-A bank chooses its write-back in the cycle before its write slot, and the entry that
-returning read data updates, with its forwarding decision, in the cycle before its read
-slot, and registers both. The table cannot change in either cycle, because read data
-returns and entries are taken and retired only in the read slot and written back only
-in the write slot, so each choice is the one that the slot itself would make. The
-histogram testbench asserts this in every slot.
+A bank chooses its write-back in the cycle before its write slot, and in the cycle before
+its read slot the entry that returning read data updates, with its forwarding decision,
+and the free entry that an increment takes, and registers them. The table cannot change
+in either cycle, apart from the hold counts, because read data returns and entries are
+taken and retired only in the read slot and written back only in the write slot. The
+free entry is found from the hold counts as they will be in the read slot, so each
+choice is the one that the slot itself would make. A reset in between only frees
+entries. The histogram testbench asserts this in every slot outside a reset.
 
 Each increment queue and each readout queue ends in an output register with a spare
 word, so that neither the bank's pop nor the readout merge reaches into an async FIFO's
@@ -873,6 +882,14 @@ not: in the cycle after such a loss a marked item waits at the root while its st
 takes the loss. The merge testbench checks at every pop that the decision equals the one
 taken from the state of that cycle, and a directed phase loses a lane in the cycle
 before its join marker would leave.
+
+The merge output holds two items, the one presented on ``merged_valid`` and a spare.
+The root emits while the spare is empty, and the spare fills only in a cycle in which
+the presented item waits, so the consumers' ready (coincidence and delay line together)
+reaches the output registers and the books' close test but never the root's pop. At full
+rate the spare stays empty and no item waits longer than before. The merge testbench
+checks in every cycle that the spare holds an item only after a cycle in which the
+presented item waited, and the key-order and loss checks see the spare's item as emitted.
 
 A lane rejoins at its first marker after a loss, or after a late cut once its lag is
 back within the limit. It presents its own watermark, so the merge waits for it, and it

@@ -118,8 +118,21 @@ module hist_bank
   always_comb
     for (int i = 0; i < 2; i++)
       leaving[i] = entry_valid[i] && entry_state[i] == ENTRY_WRITTEN && entry_hold[i] == 3'd0;
-  assign free_entry = !entry_valid[0] || !entry_valid[1] || leaving[0] || leaving[1];
-  assign free_index = entry_valid[0] && !leaving[0];
+
+  // The table holds still in the cycle before the read slot but for its hold counts, so the
+  // free entry of the read slot is chosen there from the counts as they will be. A reset in
+  // between only frees entries, and the pop waits out a reset anyway.
+  logic gone [2];
+
+  always_comb
+    for (int i = 0; i < 2; i++)
+      gone[i] = !entry_valid[i] || (entry_state[i] == ENTRY_WRITTEN && entry_hold[i] <= 3'd1);
+
+  always_ff @(posedge clock)
+    if (return_next) begin
+      free_entry <= gone[0] || gone[1];
+      free_index <= !gone[0];
+    end
   assign increment_allowed = half_state[queue_command.parity] == HALF_IDLE;
   assign increment_waiting = head_increment && initialized;
   assign queue_pop = read_slot && !reset && initialized && queue_valid

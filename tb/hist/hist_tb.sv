@@ -175,14 +175,24 @@ module hist_tb;
   end
 
   // an increment at the head of its queue never waits for a table entry, and the
-  // write-back and the return entry chosen a cycle ahead are those the table holds
-  // in the write slot and the read slot
+  // write-back, the return entry and the free entry chosen a cycle ahead are those the
+  // table holds in the write slot and the read slot
   int table_stalls = 0;
   int selection_errors = 0;
 
   for (genvar p = 0; p < 2; p++) begin : port_monitor
     for (genvar b = 0; b < 4; b++) begin : bank_monitor
+      logic reset_before = 1'b1;
+
       always @(posedge sram_clock) begin
+        if (dut.port[p].device.bank[b].unit.read_slot && !dut.port[p].device.bank[b].unit.reset && !reset_before
+            && (dut.port[p].device.bank[b].unit.free_entry
+                !== (!dut.port[p].device.bank[b].unit.entry_valid[0] || !dut.port[p].device.bank[b].unit.entry_valid[1]
+                     || dut.port[p].device.bank[b].unit.leaving[0] || dut.port[p].device.bank[b].unit.leaving[1])
+                || dut.port[p].device.bank[b].unit.free_index
+                   !== (dut.port[p].device.bank[b].unit.entry_valid[0] && !dut.port[p].device.bank[b].unit.leaving[0])))
+          selection_errors++;
+        reset_before = dut.port[p].device.bank[b].unit.reset;
         if (dut.port[p].device.bank[b].unit.read_slot && dut.port[p].device.bank[b].unit.initialized
             && dut.port[p].device.bank[b].unit.head_increment && !dut.port[p].device.bank[b].unit.free_entry)
           table_stalls++;
@@ -664,7 +674,7 @@ module hist_tb;
     check(device_a.coherence_reads == 0 && device_b.coherence_reads == 0,
           "no read of a word whose write data was still on its way");
     check(dut.controller.fence_violations == 0, "no fence against the swap state");
-    check(selection_errors == 0, $sformatf("write-back and return entry chosen ahead match the table, %0d differ", selection_errors));
+    check(selection_errors == 0, $sformatf("write-back, return and free entries chosen ahead match the table, %0d differ", selection_errors));
     check(table_stalls == 0, $sformatf("no increment waits for a table entry, %0d waited", table_stalls));
     check(turnarounds == 0, $sformatf("an idle cycle at every bus turnaround, %0d without", turnarounds));
     check(dut.error_core[1] == 0 && dut.error_core[3] == 0, "no increment behind a fence, no fence refused");
