@@ -350,10 +350,14 @@ module merge
   logic         spare_flush;
   logic         head_load;
 
-  assign out_item = '{single: root.kind == ITEM_SINGLE, module_id: root.module_id, stamp: root.stamp,
-                      crystal: root.kind == ITEM_SINGLE ? root.payload[20:10] : 11'd0,
-                      energy: root.kind == ITEM_SINGLE ? root.payload[9:0] : 10'd0,
-                      coarse_hi: root_hi};
+  always_comb begin
+    out_item.single = root.kind == ITEM_SINGLE;
+    out_item.module_id = root.module_id;
+    out_item.stamp = root.stamp;
+    out_item.crystal = root.kind == ITEM_SINGLE ? root.payload[20:10] : 11'd0;
+    out_item.energy = root.kind == ITEM_SINGLE ? root.payload[9:0] : 10'd0;
+    out_item.coarse_hi = root_hi;
+  end
   assign head_load = !merged_valid || merged_ready;
 
   always_ff @(posedge clock) begin
