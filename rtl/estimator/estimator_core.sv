@@ -207,7 +207,9 @@ module estimator_core
         next_valid <= 1'b1;
       end else if (next_take)
         next_valid <= 1'b0;
-      queue_count <= queue_count + {2'b0, prepared_take} - {2'b0, queue_pop};
+      // both counts are formed ahead, and the pop, which follows the evaluation, only picks one
+      queue_count <= queue_pop ? queue_count + {2'b0, prepared_take} - 1'b1
+                               : queue_count + {2'b0, prepared_take};
     end
   end
 
@@ -575,6 +577,7 @@ module estimator_core
   logic armed_settled_seen;
   logic fence_waiting;
   logic held_reached;
+  logic held_fenced;
   logic openers_at_boundary;
 
   function automatic logic reached_of(input prepared_t opening);
@@ -597,7 +600,8 @@ module estimator_core
 
   assign out_free = !outcome_valid || outcome_ready;
   assign fence_send = fence_due && out_free;
-  assign evaluate = opener_held && !fence_due && out_free && clear_ready && interval_ready;
+  // the fence test of the held opener comes from one register, the two flags ANDed ahead
+  assign evaluate = opener_held && !held_fenced && out_free && clear_ready && interval_ready;
   // the registers of the held and the next opener, and their relations, follow the advance
   // without regard to whether an opener moves in, because an empty place is never read
   assign held_advance = !opener_held || evaluate;
@@ -742,6 +746,7 @@ module estimator_core
       outcome_valid <= 1'b0;
       fence_done <= 1'b0;
       fence_waiting <= 1'b0;
+      held_fenced <= 1'b0;
       clear_settled <= 1'b0;
       interval_settled <= 1'b0;
       interval_quiet <= 1'b0;
@@ -784,6 +789,8 @@ module estimator_core
       held_reached <= held_advance ? reached_of(next) : reached_of(held);
       armed_settled <= frame_bus.armed && armed_settled_seen;
       fence_waiting <= frame_bus.armed && armed_settled_seen && !fence_done && !fence_send;
+      held_fenced <= frame_bus.armed && armed_settled_seen && !fence_done && !fence_send
+                     && (held_advance ? reached_of(next) : reached_of(held));
       armed_settled_seen <= frame_bus.armed;
       more_held <= held_advance ? more_of(next_early, incoming_at_next, place(floor, next))
                              : more_of(early_of(held), incoming_at_held,

@@ -463,6 +463,9 @@ module estimator_tb;
                            || (dut.core.gathered[0] ? dut.core.ahead.settled[1] : dut.core.ahead.settled[0])
                            || ((dut.core.gathered[0] ? dut.core.ahead.quiet[1] : dut.core.ahead.quiet[0])
                                && !dut.core.more_inside);
+      check(dut.core.held_fenced == (dut.core.fence_waiting && dut.core.held_reached),
+            $sformatf("cycle %0d: held opener's fence test %0d, flags %0d and %0d", cycle,
+                      dut.core.held_fenced, dut.core.fence_waiting, dut.core.held_reached));
       check(dut.core.clear_ready == clear_reference && dut.core.interval_ready == interval_reference,
             $sformatf("cycle %0d: clear verdict %0d, interval verdict %0d, formed in the cycle %0d and %0d",
                       cycle, dut.core.clear_ready, dut.core.interval_ready, clear_reference,
