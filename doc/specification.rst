@@ -646,11 +646,12 @@ slots before the opener, and the verdict it allows, are computed a cycle ahead f
 combination of slot shift and opener advance. The clear and interval verdicts are split
 into the part that waits on a single still to come and the part that does not, and the
 second part is registered a cycle ahead for the opener that moves in and for the one that
-stays, so the evaluate decision is three logic levels from registers. A single still in
-the input stage has no relations yet, so an opener that depends on it waits until it
-reaches the waiting register. Key order is taken from one 36-bit subtraction of
-``{stamp, module}``, which differs from the two-step rule only for stamps exactly 2^31
-apart.
+stays. The held opener's fence test is registered the same way, as the AND of the fence
+flag and the opener's boundary flag, and the opener queue forms its count for both
+outcomes of the pop, so the evaluation only selects one. A single still in the input
+stage has no relations yet, so an opener that depends on it waits until it reaches the
+waiting register. Key order is taken from one 36-bit subtraction of ``{stamp, module}``,
+which differs from the two-step rule only for stamps exactly 2^31 apart.
 
 Three flags are older than the cycle that uses them. The flag that hides late singles
 from an early opener is two cycles old, which is exact because a late single reaches the
