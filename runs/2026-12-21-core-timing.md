@@ -1,0 +1,105 @@
+# Core clock paths after the fourth full place and route
+
+The fourth routed image (`runs/2026-12-21-clinical-pnr-4.md`, commit a663fbf, seed 3)
+reached 85.1 MHz on the core clock against 90 MHz. Its worst path ran from the
+coincidence unit's opener count through the unit's input ready, the AND with the delay
+line's ready (`merged_ready` in `pet_top`) and the merge root's pop into the root's
+rejoin decision, 11.75 ns with 9.0 ns of routing across the die. The out-of-context merge
+runs could not see it, because the ready entered at an unconstrained port.
+
+## Changes
+
+| Commit | Unit | Change |
+|---|---|---|
+| 7da2e59 | merge | The output holds two items. The root pops while the spare is empty, a registered state, so the consumers' ready reaches only the output registers and the books' close test. |
+| 0d3891c | coincidence | The opener queue's full and queued flags are registered from the count of the next cycle, so the input ready comes from registers and the count's carry-chain compare leaves the path. |
+| 783a8ee | estimator | The parts of the clear and interval verdicts that do not wait on an incoming single are registered a cycle ahead for both openers that can be held. |
+| 27a41f2 | estimator | The held opener's fence test is one register (fence flag AND boundary flag, formed ahead), and the opener queue's count is formed for both outcomes of the pop. |
+| a801efc | histogram bank | The free table entry of the read slot is chosen in the cycle before, from the hold counts as they will be, so the increment pop no longer runs through the entry retire logic. |
+
+None of the changes alters an item's order, drops an item or adds a cycle at full rate.
+The merge spare fills only when the presented item waits, and the other three registers
+equal the values that the cycle itself would form. Each unit testbench checks its new
+register against that value in every cycle or slot, and each check was seen to fail on a
+planted fault in a copy of the RTL:
+
+| Check | Planted fault | Result |
+|---|---|---|
+| merge: spare only behind a waiting head | spare set on every emit | fails on seeds 1 and 2 (`tb/merge/planted.py`, `spare_on_every_emit`) |
+| merge: order and loss | head loads the root's item over a full spare | fails on seeds 1 and 2 (`spare_not_drained`) |
+| coincidence: flags equal the count | full flag on a close compared at 4,095 | queue accounting and `queue full` fail, 4,097 queued |
+| estimator: verdicts equal the cycle's own | clear latch of the staying opener left out | 1 or 2 failures on `random` 1, `random` 2 and `flush` 1 |
+| histogram: free entry equals the table | hold count compared at 0 instead of 1 | 1,063 choices differ, 797 increments wait |
+
+| estimator: fence register equals the two flags | fence send left out of the register's term | fails on `fence_order` 1 and `random` 1 |
+| estimator: existing queue checks | count never decremented on a pop | `queue head register` fails from cycle 18 |
+
+The frame controller needed no change. Its bus reaches every unit through registered
+copies since commit a663fbf, and it meets the aim on both seeds below.
+
+## Out of context
+
+Each unit was synthesized alone (`synth_ecp5 -nowidelut`) and placed and routed with the
+`timing` targets of its testbench Makefile (`make -C tb/<unit> timing SEEDS=...`, the
+histogram unit with `timing-unit-seeds`), two nextpnr runs at a time on the shared
+machine, against a third faster than the unit's clock. The merge is now timed inside
+`tb/merge/merge_ooc.sv`, which drives its output ready from a register, as the consumers
+do in the image. The merge row before the change is the merge of commit a663fbf in the
+same wrapper. Area is nextpnr's TRELLIS_COMB count, and for the estimator also its
+"Total LUT4s" line, which is the figure the earlier records quote for it.
+
+| Unit | Clock | Aim (MHz) | Seeds | Before (MHz) | After (MHz) | Area before | Area after (budget) |
+|---|---|---|---|---|---|---|---|
+| merge | core | 120 | 1 / 2 | 125.6 / 118.7 | 126.0 / 131.1 | 5,827 | 5,896 (6,000) |
+| merge | core | 120 | 3 / 4 | 129.2 / 131.8 | 128.9 / 127.3 | | |
+| coincidence | core | 120 | 1 / 2 | 122.7 / 135.9 (ae26b33) | 136.5 / 135.8 | 1,743 | 1,747 (5,000), 8 EBR (4) |
+| estimator, 783a8ee | core | 120 | 1 / 2 / 3 | 101.7 / 106.5 / 115.3 | 117.7 / 116.7 / 114.4 | 7,053 (6,615 LUT4) | 7,086 (6,648 LUT4) (6,500) |
+| estimator, 27a41f2 | core | 120 | 1 / 2 / 3 | | 120.2 / 116.1 / 122.4 | | 7,085 (6,647 LUT4) |
+| histogram unit | sram | 133 | 3 / 4 | 114.9 / 114.6 | 135.1 / 133.5 | | 7,157 (9,600) |
+| histogram unit | core | 120 | 3 / 4 | 131.2 / 106.8 | 134.7 / 123.1 | | |
+| frame controller | core | 120 | 1 / 2 | | 133.7 / 126.1 | | 1,901 |
+
+Out of context the merge changes little, because the wrapper's ready register is placed
+next to the output registers. Before the change seed 2 was limited by a first-level node's
+pop through lane 11's join decision into the unset decision (8.43 ns) and seed 1 by the books' late-count EBR output (7.96 ns).
+The gain that matters is in the image, where the ready comes from the coincidence unit
+across the die.
+
+The histogram unit's core clock was not changed, and its seed 4 figures before and after
+differ by placement alone. Its worst core path runs from the controller's state through
+the fence accept into the 96 enables of the two boundary registers, with 4.6 ns of routing.
+
+The estimator's seed 3 figure before the change is the one recorded at commit 1019293
+(`runs/2026-12-21-unit-timing-3.md`). Its RTL differs from that of a663fbf only in how
+one index select is written, and seeds 1 and 2 gave the same figures on both. The worst
+paths, by commit:
+
+```
+783a8ee seed 1  core.held_reached -> fence_due, evaluate, held_advance -> relation_next[1] CE   8.49 ns
+783a8ee seed 2  core.opener_held -> gather, slot_shift, prefix choice -> clear_settled         8.57 ns
+783a8ee seed 3  core.held_reached -> evaluate, held_advance, queue_pop -> queue_count           8.74 ns
+27a41f2 seed 2  core.slot_valid -> front_drain, prefix choice -> interval_settled               8.62 ns
+27a41f2 seed 3  out.bank[6].queue.out_valid -> room_next -> out.staged_room                     8.17 ns
+```
+
+The fence register alone, without the count change, gave 113.97 MHz on seed 2, limited by
+a delay-line path (write pointer compare into the watermark's enable, 8.77 ns), and the
+static placer did not converge on seed 1 within 21 min. That run was stopped and the
+count change added before the next one.
+
+## Full image
+
+RESULT_FULL
+
+## Not run or still open
+
+- The estimator meets the 120 MHz aim on seeds 1 and 3 and misses it on seed 2 (116.1
+  MHz). It misses its area row by 585 TRELLIS_COMB (147 by the LUT4 count, which the
+  earlier records quote although they name TRELLIS_COMB). Its remaining paths are spread
+  over the slot look-ahead, the opener advance and the delay line's watermark, each near
+  8.5 ns with two thirds of it routing.
+- Seed 4 of the estimator, seeds 3 and 4 of the coincidence unit and the frame controller,
+  and seeds 1 and 2 of the histogram unit were not run. The conditioning lanes and
+  monitors were not timed again.
+- The merge's planted-fault script (`make -C tb/merge planted`) was not run in full. The
+  two new faults were run by hand.
