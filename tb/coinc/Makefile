@@ -36,7 +36,7 @@ timing: $(OOC)/coincidence_nfov$(NFOV_MAX).json
 	  echo $$? > pnr_nfov$(NFOV_MAX)_$$seed.status ) & done; wait; \
 	for seed in $(SEEDS); do echo "seed $$seed: $$(grep 'Max frequency' pnr_nfov$(NFOV_MAX)_$$seed.log | tail -n 1 | sed 's/Info: //')"; \
 	  [ "$$(cat pnr_nfov$(NFOV_MAX)_$$seed.status)" = 0 ] || status=1; done; \
-	grep -E '^Info:[[:space:]]+(TRELLIS_(COMB|FF|RAMW)|DP16KD|MULT18X18D):' pnr_nfov$(NFOV_MAX)_1.log | sed -E 's/Info:[[:space:]]+/  /'; exit $$status
+	grep -E '^Info:[[:space:]]+(TRELLIS_(COMB|FF|RAMW)|DP16KD|MULT18X18D):' pnr_nfov$(NFOV_MAX)_$(firstword $(SEEDS)).log | sed -E 's/Info:[[:space:]]+/  /'; exit $$status
 
 $(OOC)/coincidence_nfov$(NFOV_MAX).json: $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/coinc/coincidence.sv
 	@mkdir -p $(OOC)

@@ -45,7 +45,7 @@ timing: $(OOC)/estimator.json
 	  echo $$? > pnr_$$seed.status ) & done; wait; \
 	for seed in $(SEEDS); do echo "seed $$seed: $$(grep 'Max frequency' pnr_$$seed.log | tail -n 1 | sed 's/Info: //')"; \
 	  [ "$$(cat pnr_$$seed.status)" = 0 ] || status=1; done; \
-	grep -E '^Info:[[:space:]]+(Total LUT4s|TRELLIS_(COMB|FF|RAMW)|DP16KD|MULT18X18D):' pnr_1.log | sed -E 's/Info:[[:space:]]+/  /'; exit $$status
+	grep -E '^Info:[[:space:]]+(Total LUT4s|TRELLIS_(COMB|FF|RAMW)|DP16KD|MULT18X18D):' pnr_$(firstword $(SEEDS)).log | sed -E 's/Info:[[:space:]]+/  /'; exit $$status
 
 $(OOC)/estimator.json: $(RTL)
 	@mkdir -p $(OOC)
