@@ -238,12 +238,24 @@ module estimator
   logic [11:0] offset;
   logic [31:0] read_value;
 
+  // The request is registered before the read decode, and the answer comes a cycle later,
+  // because the fabric's address register feeds every target across the die.
+  logic        selected_kept;
+  logic        write_kept;
+  logic [11:0] offset_kept;
+
   assign offset = reg_addr[11:0];
   assign selected = reg_valid && (reg_addr[19:12] == BASE[19:12]);
   assign peak_clear = selected && reg_write && !reg_ready && (offset == 12'h00C);
 
+  always_ff @(posedge clock) begin
+    selected_kept <= selected && !reset;
+    write_kept <= reg_write;
+    offset_kept <= offset;
+  end
+
   always_comb begin
-    case (offset)
+    case (offset_kept)
       12'h000: read_value = openers[0];
       12'h001: read_value = openers_empty_delayed[0];
       12'h002: read_value = increments_half[0];
@@ -268,9 +280,9 @@ module estimator
     if (reset)
       reg_ready <= 1'b0;
     else begin
-      reg_ready <= selected && !reg_ready;
-      if (selected && !reg_ready)
-        reg_rdata <= reg_write ? '0 : read_value;
+      reg_ready <= selected_kept && selected && !reg_ready;
+      if (selected_kept && !reg_ready)
+        reg_rdata <= write_kept ? '0 : read_value;
     end
   end
 
