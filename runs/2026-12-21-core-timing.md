@@ -14,14 +14,16 @@ runs could not see it, because the ready entered at an unconstrained port.
 | 7da2e59 | merge | The output holds two items. The root pops while the spare is empty, a registered state, so the consumers' ready reaches only the output registers and the books' close test. |
 | 0d3891c | coincidence | The opener queue's full and queued flags are registered from the count of the next cycle, so the input ready comes from registers and the count's carry-chain compare leaves the path. |
 | 783a8ee | estimator | The parts of the clear and interval verdicts that do not wait on an incoming single are registered a cycle ahead for both openers that can be held. |
-| 27a41f2 | estimator | The held opener's fence test is one register (fence flag AND boundary flag, formed ahead), and the opener queue's count is formed for both outcomes of the pop. |
 | a801efc | histogram bank | The free table entry of the read slot is chosen in the cycle before, from the hold counts as they will be, so the increment pop no longer runs through the entry retire logic. |
+| 27a41f2 | estimator | The held opener's fence test is one register (fence flag AND boundary flag, formed ahead), and the opener queue's count is formed for both outcomes of the pop. |
+| 1d6a937 | estimator | Register reads decode a registered copy of the request and answer a cycle later. |
 
-None of the changes alters an item's order, drops an item or adds a cycle at full rate.
-The merge spare fills only when the presented item waits, and the other three registers
-equal the values that the cycle itself would form. Each unit testbench checks its new
-register against that value in every cycle or slot, and each check was seen to fail on a
-planted fault in a copy of the RTL:
+None of the changes alters an item's order, drops an item or adds a cycle at full rate,
+and the estimator's register answer comes one core cycle later, which the register fabric
+waits for. The merge spare fills only when the presented item waits, and every other new
+register equals the value that the cycle itself would form. Each unit testbench checks
+its new register against that value in every cycle or slot, and each check was seen to
+fail on a planted fault in a copy of the RTL:
 
 | Check | Planted fault | Result |
 |---|---|---|
@@ -89,7 +91,39 @@ count change added before the next one.
 
 ## Full image
 
-RESULT_FULL
+Netlist: `flow/synth.sh 0 3` on commit a801efc (32,668 LUT4, 6,277 CCU2C, 44,852
+flip-flops, 85 DP16KD). Place and route: `flow/pnr.sh` on seeds 3 and 1 side by side.
+The later commits (the estimator's fence test, opener count and register reads, and the
+way one merge expression is written) are not in this netlist. Seed 3 was still in the
+heap placer's first analytical iteration after 51 min and was stopped. Seed 1 placed in
+10.1 min and routed in 9.9 min.
+
+```
+Info: Max frequency for clock              '$glbnet$sram_clock': 121.12 MHz (PASS at 100.00 MHz)
+ERROR: Max frequency for clock        '$glbnet$link_right_clock': 123.72 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock         '$glbnet$link_left_clock': 141.04 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock            '$glbnet$eth_tx_clock': 131.23 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 160.98 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock              '$glbnet$core_clock': 90.83 MHz (PASS at 90.00 MHz)
+```
+
+| Clock | Target (MHz) | Fourth run, seed 3 | This run, seed 1 |
+|---|---|---|---|
+| core | 90 | 85.11 | 90.83 |
+| sram | 100 | 106.97 | 121.12 |
+| link_left | 125 | 134.61 | 141.04 |
+| link_right | 125 | 126.63 | 123.72 |
+| eth_tx | 125 | 120.35 | 131.23 |
+| eth_rx (rgmii_rxc) | 125 | 197.59 | 160.98 |
+
+The seeds differ, so part of every change is placement. The merged stream's ready is no
+longer the worst core path. The core clock now meets 90 MHz by 0.10 ns, limited by a
+register read: the fabric's `target_address` through the monitors' and frame
+controller's decode into the estimator's `reg_rdata` reset, 11.01 ns with 8.7 ns of
+routing. The estimator now registers the request before that decode (see the changes
+above), which was tested in simulation but not routed. The link_right miss is the gearbox's comma search from the input register of
+`link_in[10]`, 8.08 ns, in a unit that this work did not touch. Utilization: 50,830
+TRELLIS_COMB (60%), 44,592 TRELLIS_FF, 85 DP16KD.
 
 ## Not run or still open
 
@@ -101,5 +135,8 @@ RESULT_FULL
 - Seed 4 of the estimator, seeds 3 and 4 of the coincidence unit and the frame controller,
   and seeds 1 and 2 of the histogram unit were not run. The conditioning lanes and
   monitors were not timed again.
+- The full image was routed on seed 1 only, from a netlist two estimator commits behind
+  the branch. Its core margin is 0.10 ns, on the register read path above, and link_right
+  misses by 1.3 MHz. The paths between clocks and at the pins were not looked at.
 - The merge's planted-fault script (`make -C tb/merge planted`) was not run in full. The
   two new faults were run by hand.
