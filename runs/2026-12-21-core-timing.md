@@ -32,7 +32,6 @@ fail on a planted fault in a copy of the RTL:
 | coincidence: flags equal the count | full flag on a close compared at 4,095 | queue accounting and `queue full` fail, 4,097 queued |
 | estimator: verdicts equal the cycle's own | clear latch of the staying opener left out | 1 or 2 failures on `random` 1, `random` 2 and `flush` 1 |
 | histogram: free entry equals the table | hold count compared at 0 instead of 1 | 1,063 choices differ, 797 increments wait |
-
 | estimator: fence register equals the two flags | fence send left out of the register's term | fails on `fence_order` 1 and `random` 1 |
 | estimator: existing queue checks | count never decremented on a pop | `queue head register` fails from cycle 18 |
 
@@ -62,10 +61,10 @@ same wrapper. Area is nextpnr's TRELLIS_COMB count, and for the estimator also i
 | frame controller | core | 120 | 1 / 2 | | 133.7 / 126.1 | | 1,901 |
 
 Out of context the merge changes little, because the wrapper's ready register is placed
-next to the output registers. Before the change seed 2 was limited by a first-level node's
-pop through lane 11's join decision into the unset decision (8.43 ns) and seed 1 by the books' late-count EBR output (7.96 ns).
-The gain that matters is in the image, where the ready comes from the coincidence unit
-across the die.
+next to the output registers. Before the change seed 2 was limited by a first-level
+node's pop through lane 11's join decision into the unset decision (8.43 ns) and seed 1
+by the books' late-count EBR output (7.96 ns). The gain that matters is in the image,
+where the ready comes from the coincidence unit across the die.
 
 The histogram unit's core clock was not changed, and its seed 4 figures before and after
 differ by placement alone. Its worst core path runs from the controller's state through
