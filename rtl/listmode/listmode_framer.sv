@@ -98,7 +98,6 @@ module listmode_framer
   logic [4:0]  packet_events;
   logic [47:0] packet_first;
   logic        pending_valid;
-  packet_t     pending;
   logic        packet_room;
 
   // signed difference of at least 125, tested on its bits so that only the subtraction
@@ -164,20 +163,17 @@ module listmode_framer
 
   assign event_write = take_prompt;
 
-  // two closes in one cycle leave no packet open, so the second waits one cycle in pending
+  // Two closes in one cycle leave no packet open, so the second waits a cycle (pending_valid)
+  // and is then taken from the packet state. The descriptor is picked a cycle after the close:
+  // a packet closed ahead of its prompt or left pending comes from held, and one closed after
+  // its prompt is the packet state by then, so the late close decision drives three registers
+  // instead of the descriptor's 53.
   logic    close_write;
-  packet_t close_packet;
+  logic    write_held;
+  packet_t held;
 
-  always_comb begin
-    close_write = 1'b1;
-    if (pending_valid) close_packet = pending;
-    else if (close_before) close_packet = {packet_events, packet_first};
-    else if (close_after) close_packet = {events_after_prompt, first_after_prompt};
-    else begin
-      close_write = 1'b0;
-      close_packet = '0;
-    end
-  end
+  assign close_write = pending_valid || close_before || close_after;
+  assign packet_in = write_held ? held : {packet_events, packet_first};
 
   // the descriptor is written a cycle after its events, and room is counted with margin
   // for that cycle, the pending close and the open packet
@@ -195,8 +191,8 @@ module listmode_framer
     end
     packet_events <= events_after_prompt;
     packet_first  <= first_after_prompt;
-    pending       <= {events_after_prompt, first_after_prompt};
-    packet_in     <= close_packet;
+    write_held    <= pending_valid || close_before;
+    held          <= {packet_events, packet_first};
   end
 
   // distributor: whole packets to lanes 0, 1, 2, 3 in turn, numbered by epoch
