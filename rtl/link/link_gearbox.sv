@@ -14,31 +14,34 @@ module link_gearbox (
   logic [12:0] history;
   logic [3:0]  fill;
   logic [16:0] shifted;
-  logic [3:0]  fill_shifted;
+  logic        jump;
   logic [3:0]  fill_aligned;
   logic [3:0]  comma_at;
-  logic        comma_found;
+  logic [3:0]  comma_expected;
   logic [3:0]  comma_fill;
   logic        comma_held;
   logic [3:0]  comma_fill_held;
 
   assign shifted = {history, bits[0], bits[1], bits[2], bits[3]};
-  assign fill_shifted = fill + 4'd4;
 
   // a misaligned comma found in one cycle is applied in the next, four bits further up the
   // buffer, which keeps every bit of the character it starts
+  assign jump = realign && comma_held;
+  assign fill_aligned = jump ? comma_fill_held + 4'd4 : fill + 4'd4;
+
+  // Neither comma matches itself or the other one to three bits along, so at most one window
+  // holds a comma. A jump puts fill_aligned at 11 to 14, out of a comma's reach (7 to 10), so
+  // a comma is aligned only where it ends at fill + 4, and the test needs neither the encoded
+  // comma position nor fill_aligned.
   always_comb begin
-    comma_at = '0;
     for (int i = 0; i < 4; i++) begin
-      if (shifted[6 + i -: 7] == 7'b0011111 || shifted[6 + i -: 7] == 7'b1100000)
-        comma_at[i] = 1'b1;
+      comma_at[i] = shifted[6 + i -: 7] == 7'b0011111 || shifted[6 + i -: 7] == 7'b1100000;
+      comma_expected[i] = !jump && fill == 4'(3 + i);
     end
-    comma_found = |comma_at;
     comma_fill = 4'd7;
     for (int i = 0; i < 4; i++)
       if (comma_at[i])
         comma_fill = 4'(7 + i);
-    fill_aligned = (realign && comma_held) ? comma_fill_held + 4'd4 : fill_shifted;
   end
 
   always_ff @(posedge clock) begin
@@ -51,11 +54,11 @@ module link_gearbox (
       realigned <= 1'b0;
     end else begin
       history <= shifted[12:0];
-      comma_held <= comma_found && comma_fill != fill_aligned;
+      comma_held <= |(comma_at & ~comma_expected);
       comma_fill_held <= comma_fill;
-      comma_aligned <= comma_found && comma_fill == fill_aligned;
-      comma_misaligned <= comma_found && comma_fill != fill_aligned && !realign;
-      realigned <= realign && comma_held;
+      comma_aligned <= |(comma_at & comma_expected);
+      comma_misaligned <= |(comma_at & ~comma_expected) && !realign;
+      realigned <= jump;
       code_valid <= fill_aligned >= 4'd10;
       case (fill_aligned)
         4'd10: code <= shifted[9:0];

@@ -12,7 +12,7 @@ RECEIVER    := $(LINK_RTL) $(addprefix $(ROOT)/rtl/link/,link_phy.sv link_receiv
 TB          := $(addprefix $(ROOT)/sim/link/,link_tb_pkg.sv link_driver.sv link_rx_tb.sv)
 VERILATOR   := verilator --binary --timing -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: all lint decoder fifo link wander icarus speed ooc pins clean
+.PHONY: all lint decoder fifo link wander icarus speed ooc pins equiv clean
 
 all: lint decoder fifo link icarus
 
@@ -56,15 +56,17 @@ $(BUILD)/link2/sim: $(ECP5_MODELS) $(COMMON) $(RECEIVER) $(TB)
 	$(VERILATOR) --top-module link_rx_tb -GLINKS=2 -Mdir $(BUILD)/link2 -o sim $^
 
 # random seeds on one and two links, falling and rising phase ramps, a wander at the drift limit
-# with markers 64 us apart, and resets in mid-traffic
+# with markers 64 us apart, and resets in mid-traffic, JOBS at a time
+JOBS ?= 3
+
 link: $(BUILD)/link1/sim $(BUILD)/link2/sim
 	cd $(BUILD) && rm -f link1/*.log link2/*.log && \
-	  ( for s in $(SEEDS); do link1/sim +seed=$$s > link1/s$$s.log & link2/sim +seed=$$s > link2/s$$s.log & done ; \
-	    link1/sim +seed=7 +ramp=-4 > link1/ramp_down.log & link2/sim +seed=9 +ramp=-4 > link2/ramp_down.log & \
-	    link1/sim +seed=11 +ramp=4 > link1/ramp_up.log & link2/sim +seed=8 +resets > link2/resets.log & \
-	    link1/sim +seed=31 +wander_ps_per_ms=150 > link1/wander.log & \
-	    link1/sim +seed=10 +resets > link1/resets.log & link2/sim +seed=12 +jitter=100 +delayf_tap_ps=22 > link2/spread.log & \
-	    wait ) ; \
+	  ( for s in $(SEEDS); do echo "link1/sim +seed=$$s > link1/s$$s.log"; echo "link2/sim +seed=$$s > link2/s$$s.log"; done ; \
+	    echo "link1/sim +seed=7 +ramp=-4 > link1/ramp_down.log"; echo "link2/sim +seed=9 +ramp=-4 > link2/ramp_down.log"; \
+	    echo "link1/sim +seed=11 +ramp=4 > link1/ramp_up.log"; echo "link2/sim +seed=8 +resets > link2/resets.log"; \
+	    echo "link1/sim +seed=31 +wander_ps_per_ms=150 > link1/wander.log"; \
+	    echo "link1/sim +seed=10 +resets > link1/resets.log"; echo "link2/sim +seed=12 +jitter=100 +delayf_tap_ps=22 > link2/spread.log" ) | \
+	  xargs -P $(JOBS) -I{} sh -c '{}' ; \
 	  grep -H "^[0-9]* passed" link1/*.log link2/*.log ; ! grep -L "^[0-9]* passed, 0 failed" link1/*.log link2/*.log | grep .
 
 # the wander on more seeds, three at a time
@@ -97,19 +99,35 @@ speed: $(BUILD)/link16/sim
 	cd $(BUILD)/link16 && ./sim +seed=3 +run_us=100 | tee speed.log | tail -4 ; grep -q "^[0-9]* passed, 0 failed" speed.log
 
 # eight receivers on one clock with their shared engine, counters and register bridge, as on
-# one side of the device, out of context, seeds 1 to 4 side by side
+# one side of the device, out of context behind a register for each sampled word, two seeds at
+# a time
+OOC_SEEDS ?= 1 2 3 4
+
 ooc:
 	mkdir -p $(BUILD)/ooc
-	cd $(BUILD)/ooc && yosys -q -l side.log -p "read_slang $(COMMON) $(LINK_RTL) --top link_side; synth_ecp5 -nowidelut -top link_side -json side.json"
-	cd $(BUILD)/ooc && \
-	  ( for s in 1 2 3 4; do \
-	      nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json side.json --placer static \
-	        --pre-pack $(ROOT)/sim/link/ooc/clocks.py --seed $$s --report side_s$$s.json > side_s$$s.log 2>&1 & \
-	    done ; wait ) ; \
-	  grep -H "Max frequency for clock" side_s?.log ; grep -H "TRELLIS_COMB:\|TRELLIS_FF:\|TRELLIS_RAMW:\|DP16KD:" side_s1.log
+	cd $(BUILD)/ooc && yosys -q -l side.log -p "read_slang $(COMMON) $(LINK_RTL) $(ROOT)/sim/link/ooc/side_sampled.sv \
+	  --top side_sampled; synth_ecp5 -nowidelut -top side_sampled -json side.json"
+	cd $(BUILD)/ooc && rm -f side_s*.log && \
+	  echo $(OOC_SEEDS) | tr ' ' '\n' | xargs -P 2 -I{} sh -c 'nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+	    --out-of-context --json side.json --placer static --pre-pack $(ROOT)/sim/link/ooc/clocks.py \
+	    --seed {} --report side_s{}.json > side_s{}.log 2>&1' ; \
+	  grep -H "Max frequency for clock" side_s*.log ; grep -H "TRELLIS_COMB:\|TRELLIS_FF:\|TRELLIS_RAMW:\|DP16KD:" side_s$(firstword $(OOC_SEEDS)).log
 
 pins:
 	$(ROOT)/sim/link/ooc/pins_cd.sh $(BUILD)/pins
 
 clean:
 	rm -rf $(BUILD)
+
+# the gearbox proved cycle for cycle equal to an earlier revision (REF)
+REF ?= bcaf79c
+
+equiv:
+	mkdir -p $(BUILD)/equiv
+	git -C $(ROOT) show $(REF):rtl/link/link_gearbox.sv > $(BUILD)/equiv/ref_gearbox.sv
+	yosys -q -l $(BUILD)/equiv/equiv.log -p " \
+	  read_slang $(BUILD)/equiv/ref_gearbox.sv --top link_gearbox; rename link_gearbox gold; design -stash gold; \
+	  read_slang $(ROOT)/rtl/link/link_gearbox.sv --top link_gearbox; rename link_gearbox gate; design -stash gate; \
+	  design -copy-from gold -as gold gold; design -copy-from gate -as gate gate; proc; opt_clean; \
+	  equiv_make gold gate equiv; hierarchy -top equiv; equiv_simple -seq 2; equiv_induct -seq 4; equiv_status -assert"
+	@grep -E 'Of those cells|Equivalence successfully proven' $(BUILD)/equiv/equiv.log
