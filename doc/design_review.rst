@@ -116,7 +116,9 @@ row's status is *open* until that test exists and passes.
      - moderate
      - Packets with 5-byte events carry 35.5 M events/s on four lanes.
      - Verilator rate run with trues only at 64 M singles/s
-     - open
+     - closed: ``top_rate_prompts`` carried 634,259 prompts in one 20 ms frame
+       (31.7 M/s) with none lost and the framer's queue at 17 of 512
+       (``runs/2026-12-21-rates.md``)
    * - R12
      - tau written during acquisition lands at an undefined data time.
      - moderate
