@@ -332,10 +332,42 @@ The bin's blocks are ordered by the pair's first module, whichever single opened
 window. The randoms estimate for a bin is its count times ``openers`` over
 ``openers_empty_delayed``, both counted per frame.
 
+Delay sweep
+-----------
+
+The service image counts, for every live single, the earlier singles of accepted modules
+that lie one delay step behind it. The sweep settings are ``start`` and ``step`` in fine
+units, ``count`` delays, ``dwell`` in coarse ticks and ``origin``, a 48-bit coarse time.
+A live single ``a`` of coarse time ``c_a`` is swept only when ``c_a >= origin``, at step
+
+    ``k(a) = floor((c_a - origin) / dwell) mod count``, with delay ``D_k = start + k * step``.
+
+Every other single ``d`` taken since the start of the sweep or the last flush, ``a``
+itself included, coincides with ``a`` when
+
+    ``0 <= t_a - (t_d + D_k) < step``,
+
+that is ``t_a - D_k - step < t_d <= t_a - D_k``, and ``d``'s module is accepted by
+``a``'s at the ``nfov`` of ``a``'s frame (a single never accepts its own module). Each
+such pair increments the bin ``{parity, pair, sign, k}`` of ``a``'s frame half, where
+``pair`` is the pair index of the two modules and ``sign`` is 0 when ``a`` is the pair's
+first module and 1 when it is the second. Bin ``(pair, 0, k)`` therefore counts pairs
+with ``t_first - t_second`` in ``[D_k, D_k + step)`` and bin ``(pair, 1, k)`` pairs with
+``t_second - t_first`` in the same range. Every single of the window counts, with no
+window process and no rejection of multiples.
+
+A live single is swept once an item (of any kind) with a later time has passed the
+merge, or at the next flush, so that at ``D_k = 0`` a single of equal time that arrives
+after ``a`` is also counted. At a flush every single not yet swept is swept against the
+singles before the flush, and none of them is compared with a single after it. Singles
+that pass while the sweep is stopped are neither swept nor kept as earlier singles. The
+times are compared modulo 2^32, and ``c_a - origin`` is computed in 48 bits.
+
 Histogram increments and bin address
 ------------------------------------
 
-The estimator sends ``hist_cmd_t`` items to the eight banks, in order per bank.
+The estimator, or the sweep in the service image, sends ``hist_cmd_t`` items to the
+eight banks, in order per bank.
 
 ======  =======  ===========================================================
 Field   Bits     Meaning
@@ -347,7 +379,8 @@ addr    19       address in the SRAM device
 
 The global bin number ``g`` is 20 bits. In the clinical image
 ``g = {parity, pair[6:0], block_f[5:0], block_s[5:0]}``, where ``block_f`` belongs to
-the pair's first module. In the service image ``g = {parity, pair[6:0], sign, k[10:0]}``.
+the pair's first module. In the service image ``g = {parity, pair[6:0], sign, k[10:0]}``,
+with ``sign`` and ``k`` as in *Delay sweep*.
 
 ``bank = g[2:0] ^ g[8:6] ^ g[14:12]`` (0 to 7); the port (SRAM device) is
 ``bank[2]``; the address in the device is ``{g[19:3], g[1:0]}``. Bit ``g[2]`` is

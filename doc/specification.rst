@@ -89,7 +89,8 @@ link_right     marks. ``lane_timeout`` is kept (its master copy is in the core d
                the merge and books dead time. The lanes rejoin at their first marker
                after relock, without any other reset.
 core           Clears the datapath, the merge tree, the coincidence window, the delay line
-               and the estimator queues, and unsets the merge front. Configuration registers,
+               and the estimator queues (or the sweep's line, live queue, window and bank
+               queues), and unsets the merge front. Configuration registers,
                gain tables and the swap state are kept. The receivers drop and count singles
                while the lane FIFOs are held. The frame in progress is flagged invalid.
 sram           Clears the in-flight tables and flushes the increment and readout FIFOs. The
@@ -664,6 +665,248 @@ fence carries the closing frame's number in its address field, so a bank recogni
 ignores a repeated fence. The estimator sends the pending fence again after its own
 reset and when an sram reset ends. Increments offered during an sram reset are dropped
 and counted.
+
+Delay sweep
+-----------
+
+The service image replaces the delay line and estimator with the delay sweep. It takes
+the same merged stream, counts coincidences against delay for every accepted module pair
+by the rule of *Delay sweep* in *Data formats and unit interfaces*, and sends its
+increments and parity fences to the eight histogram banks through bank queues of the
+estimator's design. Histogram readout, acknowledge and clear are those of the clinical
+image. On request it reads a closed half back, finds each pair's peak and solves for the
+module delays.
+
+=================  ==============================================  ======================
+Part               Function                                        Memory
+=================  ==============================================  ======================
+line               every single taken, ``{module, stamp}``         8,192 x 36, 16 EBR
+live queue         singles waiting to be swept, with coarse time,  512 x 72, 2 EBR
+                   half, ``nfov`` and generation
+step tracker       ``k`` and ``D_k`` of each live single           registers
+window             the earlier singles near the live single        16 slots
+match and emitter  accepted pairs, one increment per cycle         registers
+output             eight bank queues, fences                       LUT RAM
+analysis           readout of a half, peaks, solver                2 EBR (peak store)
+=================  ==============================================  ======================
+
+Every single that passes while the sweep runs is written to the line and to the live
+queue in the same cycle. The input takes one merged item per core cycle and never waits
+for the sweep, except at a flush (below). A single that finds the live queue full is
+dropped from both and counted.
+
+A live single becomes eligible once an item with a later time has been taken, or a
+flush has been taken behind it. The step tracker then decides its step. A single whose
+coarse time lies before ``origin`` is retired at once, unswept. Otherwise, if the coarse
+time lies before the end of the current dwell it keeps ``k``, if it lies in the next
+dwell ``k`` advances by one (modulo ``count``) and ``D_k`` by ``step`` (back to ``start``
+after the last step), and beyond that ``k`` is found by two restoring divisions (about
+100 cycles), which only a gap of more than one dwell without singles needs. The window
+bounds are then ``lower = t_a - D_k - step`` (exclusive) and ``upper = t_a - D_k``.
+
+The window holds the earlier singles in line order. Each cycle the entry at its head
+leaves when its time is not after ``lower`` of the live single in the match stage, and
+the next line entry, read ahead through a short prefetch queue, enters when a slot is
+free and its time is not after the ``upper`` of the live single in the match stage, or
+of the next live single when that one has the same step. The live single is matched once the next line entry lies after its
+``upper``, or the line has no unread entry. Every slot is compared with both bounds and
+tested for acceptance in parallel, and the accepted slots are handed to the emitter,
+which sends one increment per cycle in slot order while the next live single is
+prepared. An entry that must enter while all 16 slots hold singles inside the live
+single's window is dropped and counted as a window overflow.
+
+When a live single's step or generation differs from the window's, the window is emptied
+and the line is searched for the first entry after the new ``lower``. The search is a
+binary search over the entries that may still be needed, 13 probes of 3 cycles, and
+about 48 cycles with the refill of the window. The entries searched are those written
+since the later of the start of the generation and the first merged item of the
+epoch two before the present one, where an epoch is 2^28 fine units (8.4 ms) of merged
+time, and at most the last 8,191. The times searched are therefore within 25 ms of each
+other and compare correctly modulo 2^32. If the oldest retained entry is still after
+``lower`` although the generation started earlier, entries were overwritten and the
+search counts a line shortfall. A prefetch read of an entry that has been overwritten
+counts the same way.
+
+A flush starts a new generation. The input holds the flush item until every live single
+of the old generation has been swept, so that one generation is in the sweep at a time,
+and the line's entries before the flush are never searched again. The live singles of
+the old generation are eligible at once.
+
+Throughput
+~~~~~~~~~~
+
+At 4 M singles/s on every link the live stream carries ``R = 64 M/s``. A window of width
+``step`` holds on average ``R x step`` singles of all modules and ``R_a x step`` of the
+modules that a live single accepts, where ``R_a = (2 nfov + 1) x 4 M/s`` (28 M/s at
+``nfov = 3`` and 44 M/s at 5). The match stage takes one live single per cycle and the
+emitter one increment per cycle, so with ``n`` accepted singles in a window (Poisson,
+mean ``R_a x step``) a live single occupies ``max(1, n)`` cycles, on average
+``R_a x step + e^-(R_a x step)``. Each entry enters and leaves the window once per step
+search, at one of each per cycle. A step search costs about 48 cycles once per dwell.
+
+=====================================  ===========================  ===========================
+Figure at 64 M/s, ``step`` = 512,      ``nfov = 3``                 ``nfov = 5``
+``dwell`` = 1,250
+=====================================  ===========================  ===========================
+singles in a window, all modules       1.02                         1.02
+accepted singles in a window           0.45                         0.70
+match cycles per live single           1.09                         1.20
+match cycles                           69.6 M/s                     76.7 M/s
+step searches (48 cycles per 10 us)    4.8 M cycles/s               4.8 M cycles/s
+total against 90 M cycles/s            74.4 M/s, margin 1.21        81.5 M/s, margin 1.10
+increments against 80 M/s (SRAM)       28.7 M/s, margin 2.8         45.1 M/s, margin 1.77
+line and window reads                  64 M/s, margin 1.41          64 M/s, margin 1.41
+=====================================  ===========================  ===========================
+
+The worst window occupancy is set by the Poisson tail, since stamps are not spaced by
+any rule. At ``step`` = 512 the mean is 1.02 singles and a window holds more than 16
+with probability 1.6 x 10^-15, once in 113 days at 64 M/s. At ``step`` = 256 it is once
+in 25,000 years. The bank choice spreads a step's pairs over the eight banks by the
+first module (each bank takes 2 nfov + 1 of the pairs), so at equal module rates each
+bank takes an eighth of the increments, 5.6 M/s at ``nfov = 5`` against the 10 M/s of a
+bank.
+
+The line must hold every single within ``D_k + step`` of the oldest live single still
+waiting, plus the singles behind it in the live queue. With
+``start + count x step <= 2^21`` (65.5 us) that is 65.5 us x 90 M/s + 512 = 6,410
+entries at the merge's highest output rate, against 8,191, a margin of 1.28.
+
+The sweep is therefore guaranteed without loss at 64 M singles/s for ``step`` up to 512
+fine units (16 ns), ``dwell`` of at least 1,250 coarse ticks (10 us) and
+``start + count x step`` up to 2^21 fine units, at any ``nfov`` up to 5. Larger steps
+and shorter dwells are accepted and run exactly while the load allows; every single
+or pair lost beyond them is counted (live queue full, window overflow, line
+shortfall), and each loss flags the frames taking data invalid, as an estimator overflow
+does. A larger step does not shrink any rate. At ``step`` = 768 and ``nfov = 5`` the match
+stage alone needs 89.8 M cycles/s.
+
+Frames and fences
+~~~~~~~~~~~~~~~~~
+
+A single takes the half and ``nfov`` of its own frame from the frame bus as it enters
+the sweep, as coincidence does, and its increments go to that half. While a boundary is
+armed, the sweep sends the parity fence behind the last increment of the old half once
+an item not older than the boundary has entered and no single of the old half is left
+in the live queue, the step tracker, the match stage or the emitter. It then raises
+``boundary_passed`` for the frame controller. Fences are sent whether or not the sweep
+runs. The fence after an sram reset and the increments dropped during one follow the
+estimator's rules.
+
+Start, stop and resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+A start checks the settings and is refused when ``count`` is 0 or above 2,048, ``step``
+or ``dwell`` is 0, or ``start + (count - 1) x step`` exceeds 2^21 - 1 (the product is
+formed by shift and add over 11 cycles). A start is also refused while singles of the
+previous run are still being swept. An accepted start begins a new generation with an
+empty line and takes singles from the next merged item on. A stop takes no singles from
+the next merged item on and sweeps those already taken. The step tracker starts again
+at every start.
+
+A core reset clears the line, the live queue, the window, the emitter and the bank
+queues, and ends an analysis in progress, which reports incomplete. The settings, the
+run state, the copies of the offset registers (see *Offset solver*) and the results of
+the last analysis are kept. The first item after the reset starts a new generation.
+
+Peak finder
+~~~~~~~~~~~
+
+An analysis uses the sweep settings in force when it starts and reads half ``h`` back
+through the readout port of the histogram unit, which it shares with the Ethernet unit
+one request at a time. It reads pairs 0 to
+``pair_count(NFOV_MAX) - 1`` in turn, for each pair the bins of sign 0 and then of sign
+1, steps 0 to ``count - 1``, in requests of up to 256 bins. Bins of pairs that the
+frame's ``nfov`` does not accept are zero, so their peaks are not valid. If the header
+of a request does not report the half complete, the analysis ends with the result not
+ready. A request whose bins stop short (an Ethernet reset discards them) is sent again.
+
+The peak of a pair is the bin of highest count in the order of rising difference
+``t_second - t_first``: sign 0 from step ``count - 1`` down to 0, then sign 1 from step 0
+up. A tie goes to the bin first in that order, and a pair whose bins are all zero has no
+valid peak.
+
+===========  =================================================================
+Result       Value
+===========  =================================================================
+valid        1 when the pair has a bin above zero
+sign, step   the peak bin
+count        the peak bin's count
+delta        ``m = start + step x step_setting + floor(step_setting / 2)`` in
+             fine units, ``delta = -m`` for sign 0 and ``+m`` for sign 1; it
+             estimates ``t_second - t_first`` of the pair's true coincidences
+===========  =================================================================
+
+A pair with no valid peak has valid 0 and reads sign, step, count and delta as zero.
+``|delta|`` is below 3 x 2^20, a 23-bit signed number.
+
+Offset solver
+~~~~~~~~~~~~~
+
+The solver finds module delays ``x`` with ``x_0 = 0`` that fit
+``x_second - x_first = delta`` over the valid pairs in the least-squares sense, by
+Gauss-Seidel sweeps over the normal equations in integer arithmetic. Values of ``x`` are
+36-bit signed numbers in units of 2^-8 fine units. The result is bit for bit the
+following.
+
+1. A module is connected when a chain of valid pairs links it to module 0. Module 0 is
+   always connected. ``deg_m`` is the number of valid pairs of module ``m`` (0 to
+   2 ``NFOV_MAX`` + 1).
+2. Every ``x_m`` starts at 0. A sweep updates the connected modules 1 to 15 in rising
+   order, each with the values already updated in the sweep:
+
+   ``s_m = sum over the valid pairs p of m of (x_n + 256 delta_p)`` if ``m`` is ``p``'s
+   second module, ``(x_n - 256 delta_p)`` if it is the first, with ``n`` the other module;
+
+   ``x_m = floor((2 s_m + deg_m) / (2 deg_m))``, that is ``s_m / deg_m`` rounded to the
+   nearest, halves up. ``s_m`` fits in 40 bits.
+3. The solve ends after the first sweep in which no ``x_m`` changed by more than 1, or
+   after 1,024 sweeps, in which case it has not converged. With no connected module
+   besides module 0 no sweep runs and the solve has converged.
+4. The delay of a connected module is ``round_m = floor((x_m + 128) / 256)`` fine units.
+   Its solved offset is ``o_m - round_m``, where ``o_m`` is the value last written to the
+   module's offset register (0x02000 + 16 m, 16-bit signed, zero after the board reset),
+   of which the sweep keeps a copy by watching the register bus.
+
+A module is solved when it is connected, the solve converged and ``o_m - round_m`` lies
+in -32,768 to 32,767. Module 0 is solved whenever the solve converged, with delay 0. The
+solved offset of a module that is not solved reads ``o_m``, so writing every solved
+offset back leaves such a module unchanged. Each module reports why it is not solved:
+no valid pair, not connected to module 0 (which includes no valid pair), not converged,
+or out of range.
+
+Each update of a sweep moves the error of ``x`` by at most half a unit beyond the
+largest error of its neighbours, so from ``x = 0`` no ``|x|`` exceeds twice the exact
+solution plus 1,024 x 15 / 2 units. The exact solution of a module is a weighted mean of
+sums of ``delta`` along paths of at most 15 pairs, so it stays below
+``15 x 3 x 2^20 x 256 < 2^33.5`` units, and 36 bits hold ``x`` and 40 bits hold ``s_m``
+without saturation.
+
+The reference of these rules in the sweep testbench (``tb/sweep/solver_reference.py
+--check``) was run on 3,000 random pair sets (``nfov`` 1 to 5, 20 to 100% of the pairs
+valid, planted delays of up to 3,000 fine units). Every set converged, in at most 562
+sweeps, and the rounded delays differ from the double-precision least-squares solve of
+the same pairs by at most one fine unit. The full pair set at ``nfov = 3`` converges in
+62 to 103 sweeps from delays of up to 30,000 fine units, and a chain of 15 pairs, the
+slowest connected graph, in 913.
+
+Each module update reads its 2 ``NFOV_MAX`` + 1 pairs from the peak store at one per
+cycle and divides in 46 cycles, so a sweep takes about 15 x 60 = 900 core cycles (10 us)
+and the longest solve about 10 ms.
+
+Area
+~~~~
+
+===============================================  ==========  ========  ===========
+Unit                                             LUT4        EBR       Multipliers
+===============================================  ==========  ========  ===========
+delay line and estimator (budget of the row)     6,500       20        0
+delay sweep, estimate                            4,500       20        0
+===============================================  ==========  ========  ===========
+
+The estimate counts the 16 window slots at about 60 LUTs each (two 25-bit compares and
+the acceptance), the bank queues and fences of the estimator's output, the step
+tracker's 48-bit compares and dividers, the solver's 40-bit datapath, the register file
+and the readout arbiter.
 
 Frame controller
 ----------------
