@@ -13,13 +13,15 @@ test: docs lint pins refmodel-test model-test stats-short unit-tests top-test to
 docs:
 	python3 tools/doc_check.py doc/*.rst tb/top/README.rst tb/fourstate/README.rst sim/ecp5/README.rst
 
-# the whole clinical image under Verilator's default warnings; any warning fails. The
+# both images under Verilator's default warnings; any warning fails. The
 # timescale warning is off because only the cell library declares a timescale.
 lint:
 	mkdir -p $(BUILD)/lint
 	sed 's|^|$(CURDIR)/|' flow/sources.f > $(BUILD)/lint/sources.f
-	verilator --lint-only --top-module pet_top -GIMAGE=0 -GNFOV_MAX=3 -Wno-TIMESCALEMOD \
-	  $$(yosys-config --datdir)/ecp5/cells_bb.v flow/ecp5_io_cells.v -f $(BUILD)/lint/sources.f
+	for image in 0 1; do \
+	  verilator --lint-only --top-module pet_top -GIMAGE=$$image -GNFOV_MAX=3 -Wno-TIMESCALEMOD \
+	    $$(yosys-config --datdir)/ecp5/cells_bb.v flow/ecp5_io_cells.v -f $(BUILD)/lint/sources.f || exit 1; \
+	done
 
 pins:
 	mkdir -p $(BUILD)/pins
@@ -57,14 +59,19 @@ mutations:
 tools-test:
 	python3 tests/tools/run_tests.py --build $(ABS_BUILD)/tools/tests
 
-# whole clinical image: synthesis, then packing onto the device cells
+# both images: synthesis, then packing onto the device cells
 synth:
 	flow/synth.sh 0 3 $(BUILD)/synth/clinical
+	flow/synth.sh 1 3 $(BUILD)/synth/service
 
 pack: synth
-	python3 tools/io_check.py $(BUILD)/synth/clinical/pet_top.json constraints/pins.lpf constraints/clocks.lpf --top pet_top
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(BUILD)/synth/clinical/pet_top.json \
-	  --lpf constraints/pins.lpf --lpf constraints/clocks.lpf --pack-only --log $(BUILD)/synth/clinical/pack.log
+	for image in clinical service; do \
+	  python3 tools/io_check.py $(BUILD)/synth/$$image/pet_top.json constraints/pins.lpf constraints/clocks.lpf \
+	    --top pet_top || exit 1; \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(BUILD)/synth/$$image/pet_top.json \
+	    --lpf constraints/pins.lpf --lpf constraints/clocks.lpf --pack-only --log $(BUILD)/synth/$$image/pack.log \
+	    || exit 1; \
+	done
 
 # outside CI
 

@@ -47,6 +47,12 @@ rtl/estimator/estimator_delay_line.sv
 rtl/estimator/estimator_core.sv
 rtl/estimator/estimator_output.sv
 rtl/estimator/estimator.sv
+rtl/sweep/sweep_divider.sv
+rtl/sweep/sweep_output.sv
+rtl/sweep/sweep_engine.sv
+rtl/sweep/sweep_readout_arbiter.sv
+rtl/sweep/sweep_analysis.sv
+rtl/sweep/sweep.sv
 rtl/hist/hist_bank.sv
 rtl/hist/hist_reader.sv
 rtl/hist/hist_device.sv

@@ -373,25 +373,66 @@ module pet_top #(
     .reg_ready(target_ready[TARGET_MONITORS]), .reg_rdata(target_rdata[TARGET_MONITORS])
   );
 
-  // delay line and estimator
+  // delay line and estimator in the clinical image, delay sweep in the service image
   logic [7:0]  bank_valid;
   logic [7:0]  bank_ready;
   hist_cmd_t   bank_command [0:7];
 
-  estimator delayed_window (
-    .clock(core_clock), .reset(core_reset[COPY_ESTIMATOR]),
-    .merged_valid(merged_valid && coincidence_ready), .merged_ready(estimator_merged_ready),
-    .merged_item(merged), .merged_flush,
-    .opener_valid, .opener_ready, .opener, .opener_segment,
-    .front_valid, .front_stamp, .front_module, .front_coarse_hi, .front_segment,
-    .frame_bus, .boundary_time, .frame_tag,
-    .pending_fence_valid, .pending_fence_parity, .pending_fence_tag, .sram_in_reset,
-    .fence_issued, .boundary_passed, .overflow(estimator_overflow),
-    .bank_valid, .bank_ready, .bank_command,
-    .reg_valid(target_valid[TARGET_ESTIMATOR]), .reg_write(target_write),
-    .reg_addr(target_address), .reg_wdata(target_wdata),
-    .reg_ready(target_ready[TARGET_ESTIMATOR]), .reg_rdata(target_rdata[TARGET_ESTIMATOR])
-  );
+  logic                       hist_request_valid;
+  logic                       hist_request_ready;
+  eth_pkg::readout_request_t  hist_request;
+  logic                       hist_data_valid;
+  logic                       hist_data_ready;
+
+  if (IMAGE == 0) begin : clinical
+    estimator delayed_window (
+      .clock(core_clock), .reset(core_reset[COPY_ESTIMATOR]),
+      .merged_valid(merged_valid && coincidence_ready), .merged_ready(estimator_merged_ready),
+      .merged_item(merged), .merged_flush,
+      .opener_valid, .opener_ready, .opener, .opener_segment,
+      .front_valid, .front_stamp, .front_module, .front_coarse_hi, .front_segment,
+      .frame_bus, .boundary_time, .frame_tag,
+      .pending_fence_valid, .pending_fence_parity, .pending_fence_tag, .sram_in_reset,
+      .fence_issued, .boundary_passed, .overflow(estimator_overflow),
+      .bank_valid, .bank_ready, .bank_command,
+      .reg_valid(target_valid[TARGET_ESTIMATOR]), .reg_write(target_write),
+      .reg_addr(target_address), .reg_wdata(target_wdata),
+      .reg_ready(target_ready[TARGET_ESTIMATOR]), .reg_rdata(target_rdata[TARGET_ESTIMATOR])
+    );
+
+    assign hist_request_valid = readout_request_valid;
+    assign readout_request_ready = hist_request_ready;
+    assign hist_request = readout_request;
+    assign readout_data_valid = hist_data_valid;
+    assign hist_data_ready = readout_data_ready;
+  end else begin : service
+    logic unused_service;
+    assign unused_service = front_valid ^ ^front_stamp ^ ^front_module ^ ^front_coarse_hi
+                            ^ front_segment ^ opener_segment ^ opener_valid ^ ^opener ^ ^boundary_time;
+
+    // openers are not used here and leave coincidence at once
+    assign opener_ready = 1'b1;
+
+    sweep #(.NFOV_MAX(NFOV_MAX)) sweep_unit (
+      .clock(core_clock), .reset(core_reset[COPY_ESTIMATOR]), .board_reset(board_reset[COPY_ESTIMATOR]),
+      .merged_valid(merged_valid && coincidence_ready), .merged_ready(estimator_merged_ready),
+      .merged_item(merged), .merged_flush,
+      .frame_bus, .frame_tag,
+      .pending_fence_valid, .pending_fence_parity, .pending_fence_tag, .sram_in_reset,
+      .fence_issued, .boundary_passed, .overflow(estimator_overflow),
+      .bank_valid, .bank_ready, .bank_command,
+      .eth_request_valid(readout_request_valid), .eth_request_ready(readout_request_ready),
+      .eth_request(readout_request), .eth_data_valid(readout_data_valid),
+      .eth_data_ready(readout_data_ready),
+      .hist_request_valid, .hist_request_ready, .hist_request,
+      .hist_data_valid, .hist_data_ready, .hist_data(readout_data),
+      .offset_write(target_valid[TARGET_CONDITIONING] && target_ready[TARGET_CONDITIONING] && target_write),
+      .offset_address(target_address), .offset_wdata(target_wdata),
+      .reg_valid(target_valid[TARGET_ESTIMATOR]), .reg_write(target_write),
+      .reg_addr(target_address), .reg_wdata(target_wdata),
+      .reg_ready(target_ready[TARGET_ESTIMATOR]), .reg_rdata(target_rdata[TARGET_ESTIMATOR])
+    );
+  end
 
   // histogram banks and sram ports
   hist_pkg::access_t port_access [2];
@@ -411,8 +452,9 @@ module pet_top #(
     .bank_valid, .bank_ready, .bank_command,
     .pending_fence_valid, .pending_fence_parity, .pending_fence_tag, .sram_in_reset,
     .boundary_time(boundary_time[55:8]), .boundary_extended, .swap_ready, .current_half,
-    .readout_request_valid, .readout_request_ready, .readout_request,
-    .readout_data_valid, .readout_data_ready, .readout_data, .readout_reset,
+    .readout_request_valid(hist_request_valid), .readout_request_ready(hist_request_ready),
+    .readout_request(hist_request), .readout_data_valid(hist_data_valid),
+    .readout_data_ready(hist_data_ready), .readout_data, .readout_reset,
     .reg_valid(target_valid[TARGET_HISTOGRAM]), .reg_write(target_write),
     .reg_addr(target_address), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_HISTOGRAM]), .reg_rdata(target_rdata[TARGET_HISTOGRAM]),

@@ -274,7 +274,7 @@ module tb_top
         if ($realtime - stall_start > 1.0e6)
           $display("%0t merged stream waited %0.2f us from %0t, at its start coincidence ready %0d, estimator ready %0d, delay line ready %0d, occupancy %0d",
                    $realtime, ($realtime - stall_start) / 1.0e6, stall_start, stall_coincidence, stall_estimator,
-                   dut.delayed_window.line_ready, dut.delayed_window.occupancy);
+                   dut.clinical.delayed_window.line_ready, dut.clinical.delayed_window.occupancy);
         stall_start = -1.0;
       end
     end
