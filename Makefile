@@ -45,6 +45,7 @@ unit-tests:
 	$(MAKE) -C tb/listmode test
 	$(MAKE) -C tb/eth test
 	$(MAKE) -C tb/estimator test
+	$(MAKE) -C tb/sweep test
 	$(MAKE) -C tb/frame test
 	$(MAKE) -C tb/hist test
 	$(MAKE) -C tb/merge test

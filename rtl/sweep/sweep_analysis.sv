@@ -90,6 +90,12 @@ module sweep_analysis
     store_word <= store[store_address];
   end
 
+  // module delays in 2^-8 fine units
+  logic signed [35:0] x [16];
+  logic [15:0]        reach;
+  logic [15:0]        no_pair;
+  logic [15:0]        used_offset [16];
+
   initial begin
     result = '0;
     converged = 1'b0;
@@ -102,12 +108,6 @@ module sweep_analysis
       used_offset[m] = '0;
     end
   end
-
-  // module delays in 2^-8 fine units
-  logic signed [35:0] x [16];
-  logic [15:0]        reach;
-  logic [15:0]        no_pair;
-  logic [15:0]        used_offset [16];
 
   // connectivity: one more hop per cycle
   logic [15:0] reach_next;
@@ -382,7 +382,10 @@ module sweep_analysis
   assign read_module = held_address[3:0];
   assign read_x = x[read_module];
   assign connected = reach[read_module];
-  assign rounded = connected ? 28'((read_x + 36'sd128) >>> 8) : 28'sd0;
+  logic signed [35:0] read_x_scaled;
+
+  assign read_x_scaled = (read_x + 36'sd128) >>> 8;
+  assign rounded = connected ? read_x_scaled[27:0] : 28'sd0;
   assign solved_offset = 29'($signed(used_offset[read_module])) - 29'(rounded);
   assign in_range = solved_offset >= -29'sd32768 && solved_offset <= 29'sd32767;
   assign solved = connected && converged && in_range;

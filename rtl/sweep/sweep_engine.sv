@@ -507,9 +507,13 @@ module sweep_engine
   logic             candidate_due;
   logic             window_ready;
 
+  logic [3:0] slot_place [SLOTS];
+
   always_comb
-    for (int i = 0; i < SLOTS; i++)
-      slot_valid[i] = 5'(4'(i) - window_head) < window_count;
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_place[i] = 4'(i) - window_head;
+      slot_valid[i] = {1'b0, slot_place[i]} < window_count;
+    end
 
   assign window_ready = current_valid && window_current && search_state == SEARCH_IDLE;
   assign enter_bound = (next_valid && next.k == current.k && next.generation == current.generation)
