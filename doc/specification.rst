@@ -901,12 +901,14 @@ Unit                                             LUT4        EBR       Multiplie
 ===============================================  ==========  ========  ===========
 delay line and estimator (budget of the row)     6,500       20        0
 delay sweep, estimate                            4,500       20        0
+delay sweep, out of context (first build)        10,023      20        0
 ===============================================  ==========  ========  ===========
 
 The estimate counts the 16 window slots at about 60 LUTs each (two 25-bit compares and
 the acceptance), the bank queues and fences of the estimator's output, the step
 tracker's 48-bit compares and dividers, the solver's 40-bit datapath, the register file
-and the readout arbiter.
+and the readout arbiter. The first build (``make -C tb/sweep timing``) takes twice the
+estimate and closes at 68 MHz, both misses recorded in the run records.
 
 Frame controller
 ----------------
