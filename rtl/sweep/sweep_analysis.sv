@@ -94,6 +94,7 @@ module sweep_analysis
   logic signed [35:0] x [16];
   logic [15:0]        reach;
   logic [15:0]        no_pair;
+  logic [15:0]        no_pair_solved;
   logic [15:0]        used_offset [16];
 
   initial begin
@@ -102,6 +103,7 @@ module sweep_analysis
     sweeps = '0;
     frame = '0;
     reach = '0;
+    no_pair_solved = '1;
     pair_valid = '0;
     for (int m = 0; m < 16; m++) begin
       x[m] = '0;
@@ -182,7 +184,6 @@ module sweep_analysis
             analysis_start <= start_delay;
             analysis_step <= step;
             analysis_count <= count;
-            used_offset <= offsets;
             pair <= '0;
             sign <= 1'b0;
             chunk_first <= '0;
@@ -267,7 +268,9 @@ module sweep_analysis
             pair_valid[pair] <= best.valid;
             best <= '0;
             if (32'(pair) == PAIRS - 1) begin
+              // the solved words change only when a solve starts, so a cut analysis leaves them
               reach <= 16'd1;
+              used_offset <= offsets;
               module_id <= '0;
               state <= REACH;
             end else begin
@@ -284,6 +287,7 @@ module sweep_analysis
           // sixteen hops reach every connected module, and no_pair is gathered meanwhile
           reach <= reach_next;
           module_id <= module_id + 1'b1;
+          no_pair_solved <= no_pair;
           if (module_id == 4'd15) begin
             for (int m = 0; m < 16; m++)
               x[m] <= '0;
@@ -404,8 +408,8 @@ module sweep_analysis
                        : 32'($signed(store_word.delta));
         8'h30: read_data <= solved ? 32'($signed(solved_offset[15:0]))
                                    : 32'($signed(used_offset[read_module]));
-        8'h31: read_data <= {27'd0, connected && converged && !in_range,
-                             connected && !converged, !connected, no_pair[read_module], solved};
+        8'h31: read_data <= solved ? 32'd0 : no_pair_solved[read_module] ? 32'd1 : !connected ? 32'd2
+                            : !converged ? 32'd3 : 32'd4;
         8'h32: read_data <= 32'(rounded);
         8'h33: read_data <= read_x[31:0];
         8'h34: read_data <= 32'($signed(read_x[35:32]));

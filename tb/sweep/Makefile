@@ -8,14 +8,32 @@ RTL := $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/eth/eth_pkg.sv \
        sweep_readout_arbiter.sv sweep_analysis.sv sweep.sv)
 SEEDS ?= $(shell seq 1 8)
 
-test: $(BUILD)/Vsweep_tb solver
+test: streams analysis
+
+streams: $(BUILD)/Vsweep_tb solver
 	@cd $(BUILD) && status=0; \
-	for seed in $(SEEDS); do ( timeout 600 ./Vsweep_tb +seed=$$seed > stream.$$seed.log 2>&1; \
-	  echo $$? > stream.$$seed.status ) & done; wait; \
+	for seed in $(SEEDS); do timeout 600 ./Vsweep_tb +seed=$$seed > stream.$$seed.log 2>&1; \
+	  echo $$? > stream.$$seed.status; done; \
 	for seed in $(SEEDS); do \
 	  if [ "$$(cat stream.$$seed.status)" = 0 ] && grep -qxE '[0-9]+ passed, 0 failed' stream.$$seed.log; then \
 	    echo "stream seed $$seed: $$(grep -xE '[0-9]+ passed, [0-9]+ failed' stream.$$seed.log)"; \
 	  else echo "stream seed $$seed FAILED:"; tail -n 20 stream.$$seed.log; status=1; fi; \
+	done; exit $$status
+
+# analysis runs: case and scenario
+ANALYSES ?= mixed:full mixed:reset mixed:acknowledge chain:full
+
+analysis: $(BUILD)/Vanalysis_tb
+	@cd $(BUILD) && status=0; \
+	for run in $(ANALYSES); do \
+	  case=$${run%%:*}; scenario=$${run##*:}; \
+	  python3 $(CURDIR)/analysis_cases.py $$case analysis_$$case.txt > analysis_$$case.cases || status=1; \
+	  timeout 900 ./Vanalysis_tb +case=analysis_$$case.txt +scenario=$$scenario > analysis_$$case.$$scenario.log 2>&1; \
+	  result=$$?; \
+	  if [ $$result = 0 ] && grep -qxE '[0-9]+ passed, 0 failed' analysis_$$case.$$scenario.log; then \
+	    echo "analysis $$case $$scenario: $$(grep -xE '[0-9]+ passed, [0-9]+ failed' analysis_$$case.$$scenario.log)"; \
+	    grep -E 'solve took' analysis_$$case.$$scenario.log | sed 's/^/  /'; \
+	  else echo "analysis $$case $$scenario FAILED:"; tail -n 30 analysis_$$case.$$scenario.log; status=1; fi; \
 	done; exit $$status
 
 solver:
@@ -40,6 +58,11 @@ timing: $(OOC)/sweep.json
 	  [ "$$(cat pnr_$$seed.status)" = 0 ] || status=1; done; \
 	grep -E '^Info:[[:space:]]+(Total LUT4s|TRELLIS_(COMB|FF|RAMW)|DP16KD|MULT18X18D):' pnr_$(firstword $(TIMING_SEEDS)).log | sed -E 's/Info:[[:space:]]+/  /'; exit $$status
 
+$(BUILD)/Vanalysis_tb: $(RTL) analysis_tb.sv
+	@mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) --top-module analysis_tb --Mdir $(BUILD)/obj_analysis -o ../Vanalysis_tb \
+	  $(RTL) analysis_tb.sv > $(BUILD)/build_analysis.log 2>&1 || { tail -n 40 $(BUILD)/build_analysis.log; exit 1; }
+
 $(OOC)/sweep.json: $(RTL)
 	@mkdir -p $(OOC)
 	yosys -q -l $(OOC)/synth.log -p "read_slang $^ --top sweep; synth_ecp5 -nowidelut -top sweep -json $@"
@@ -47,4 +70,4 @@ $(OOC)/sweep.json: $(RTL)
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: test solver timing clean
+.PHONY: test streams analysis solver timing clean
