@@ -90,8 +90,15 @@ module sweep_analysis
     store_word <= store[store_address];
   end
 
-  // module delays in 2^-8 fine units
+  // module delays in 2^-8 fine units, in LUT RAM with one read port that the solver takes
+  // only while no register read is in progress; a module not yet written reads as zero
   logic signed [35:0] x [16];
+  logic [15:0]        x_written;
+  logic [3:0]         x_address;
+  logic signed [35:0] x_value;
+  logic               x_write;
+  logic signed [35:0] x_partner;
+  logic signed [35:0] x_old;
   logic [15:0]        reach;
   logic [15:0]        no_pair;
   logic [15:0]        no_pair_solved;
@@ -105,10 +112,9 @@ module sweep_analysis
     reach = '0;
     no_pair_solved = '1;
     pair_valid = '0;
-    for (int m = 0; m < 16; m++) begin
-      x[m] = '0;
+    x_written = '0;
+    for (int m = 0; m < 16; m++)
       used_offset[m] = '0;
-    end
   end
 
   // connectivity: one more hop per cycle
@@ -144,7 +150,27 @@ module sweep_analysis
   assign partner_pair = pair_index(module_id, partner);
   assign store_address = (state == PAIR_WAIT && !read_enable) ? partner_pair : read_address[6:0];
   assign x_new = quotient[35:0];
-  assign x_change = 37'(x_new) - 37'(x[module_id]);
+  assign x_change = 37'(x_new) - 37'(x_old);
+  assign x_write = state == UPDATE && divide_done;
+
+  always_comb begin
+    x_address = read_address[3:0];
+    if (!read_enable && state == PAIR_WAIT)
+      x_address = partner;
+    else if (!read_enable && state == DIVIDE)
+      x_address = module_id;
+  end
+
+  assign x_value = x_written[x_address] ? x[x_address] : 36'sd0;
+
+  always_ff @(posedge clock) begin
+    if (x_write)
+      x[module_id] <= x_new;
+    if (state == PAIR_WAIT && !read_enable)
+      x_partner <= x_value;
+    if (state == DIVIDE && !read_enable)
+      x_old <= x_value;
+  end
 
   sweep_divider #(.WIDTH(46), .DIVISOR_WIDTH(5)) divider (
     .clock, .reset, .start(divide_start), .dividend, .divisor,
@@ -289,8 +315,7 @@ module sweep_analysis
           module_id <= module_id + 1'b1;
           no_pair_solved <= no_pair;
           if (module_id == 4'd15) begin
-            for (int m = 0; m < 16; m++)
-              x[m] <= '0;
+            x_written <= '0;
             sweeps <= '0;
             module_id <= 4'd1;
             partner_index <= '0;
@@ -317,9 +342,9 @@ module sweep_analysis
           if (store_word.valid) begin
             degree <= degree + 1'b1;
             if (first_is_i(module_id, partner))
-              sum <= sum + 40'(x[partner]) - 40'({{9{store_word.delta[22]}}, store_word.delta, 8'd0});
+              sum <= sum + 40'(x_partner) - 40'({{9{store_word.delta[22]}}, store_word.delta, 8'd0});
             else
-              sum <= sum + 40'(x[partner]) + 40'({{9{store_word.delta[22]}}, store_word.delta, 8'd0});
+              sum <= sum + 40'(x_partner) + 40'({{9{store_word.delta[22]}}, store_word.delta, 8'd0});
           end
           partner_index <= partner_index + 1'b1;
           if (32'(partner_index) == PARTNERS - 1)
@@ -327,17 +352,18 @@ module sweep_analysis
           else
             state <= PAIR_WAIT;
         end
-        DIVIDE: begin
-          divide_start <= 1'b1;
-          dividend <= {{5{sum[39]}}, sum, 1'b0} + 46'(degree) + 46'({degree, 1'b0, 40'd0});
-          divisor <= {degree, 1'b0};
-          state <= UPDATE;
-        end
+        DIVIDE:
+          if (!read_enable) begin
+            divide_start <= 1'b1;
+            dividend <= {{5{sum[39]}}, sum, 1'b0} + 46'(degree) + 46'({degree, 1'b0, 40'd0});
+            divisor <= {degree, 1'b0};
+            state <= UPDATE;
+          end
         UPDATE:
           if (divide_done) begin
             if (x_change > 37'sd1 || x_change < -37'sd1)
               changed <= 1'b1;
-            x[module_id] <= x_new;
+            x_written[module_id] <= 1'b1;
             module_id <= module_id + 1'b1;
             state <= (module_id == 4'd15) ? SWEEP_END : MODULE;
           end
@@ -373,50 +399,54 @@ module sweep_analysis
           no_pair[m] = 1'b0;
     end
 
-  // register words
-  logic [3:0]         read_module;
+  // register words: the address is held for three cycles, so the module words take a
+  // stage more than the peak words
+  logic [11:0]        held_address;
+  logic [11:0]        word_address;
   logic signed [35:0] read_x;
+  logic signed [35:0] read_x_scaled;
   logic signed [27:0] rounded;
+  logic signed [27:0] word_rounded;
+  logic [15:0]        word_used;
+  logic               word_connected;
+  logic               word_no_pair;
   logic signed [28:0] solved_offset;
-  logic               connected;
   logic               in_range;
   logic               solved;
-  logic [11:0]        held_address;
-
-  assign read_module = held_address[3:0];
-  assign read_x = x[read_module];
-  assign connected = reach[read_module];
-  logic signed [35:0] read_x_scaled;
 
   assign read_x_scaled = (read_x + 36'sd128) >>> 8;
-  assign rounded = connected ? read_x_scaled[27:0] : 28'sd0;
-  assign solved_offset = 29'($signed(used_offset[read_module])) - 29'(rounded);
+  assign rounded = reach[held_address[3:0]] ? read_x_scaled[27:0] : 28'sd0;
+  assign solved_offset = 29'($signed(word_used)) - 29'(word_rounded);
   assign in_range = solved_offset >= -29'sd32768 && solved_offset <= 29'sd32767;
-  assign solved = connected && converged && in_range;
+  assign solved = word_connected && converged && in_range;
 
   always_ff @(posedge clock) begin
     held_address <= read_address;
-    begin
-      case (held_address[11:4])
-        8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17:
-          read_data <= (held_address[7] || 32'(held_address[6:0]) >= PAIRS) ? '0
-                       : {store_word.valid, 19'd0, store_word.sign, store_word.step};
-        8'h18, 8'h19, 8'h1A, 8'h1B, 8'h1C, 8'h1D, 8'h1E, 8'h1F:
-          read_data <= (32'(held_address[6:0]) >= PAIRS) ? '0 : store_word.count;
-        8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26, 8'h27:
-          read_data <= (held_address[7] || 32'(held_address[6:0]) >= PAIRS) ? '0
-                       : 32'($signed(store_word.delta));
-        8'h30: read_data <= solved ? 32'($signed(solved_offset[15:0]))
-                                   : 32'($signed(used_offset[read_module]));
-        8'h31: read_data <= solved ? 32'd0 : no_pair_solved[read_module] ? 32'd1 : !connected ? 32'd2
-                            : !converged ? 32'd3 : 32'd4;
-        8'h32: read_data <= 32'(rounded);
-        8'h33: read_data <= read_x[31:0];
-        8'h34: read_data <= 32'($signed(read_x[35:32]));
-        8'h35: read_data <= 32'($signed(used_offset[read_module]));
-        default: read_data <= '0;
-      endcase
-    end
+    read_x <= x_value;
+    word_address <= held_address;
+    word_rounded <= rounded;
+    word_used <= used_offset[held_address[3:0]];
+    word_connected <= reach[held_address[3:0]];
+    word_no_pair <= no_pair_solved[held_address[3:0]];
+
+    case (word_address[11:4])
+      8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17:
+        read_data <= (word_address[7] || 32'(word_address[6:0]) >= PAIRS) ? '0
+                     : {store_word.valid, 19'd0, store_word.sign, store_word.step};
+      8'h18, 8'h19, 8'h1A, 8'h1B, 8'h1C, 8'h1D, 8'h1E, 8'h1F:
+        read_data <= (32'(word_address[6:0]) >= PAIRS) ? '0 : store_word.count;
+      8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26, 8'h27:
+        read_data <= (word_address[7] || 32'(word_address[6:0]) >= PAIRS) ? '0
+                     : 32'($signed(store_word.delta));
+      8'h30: read_data <= solved ? 32'($signed(solved_offset[15:0])) : 32'($signed(word_used));
+      8'h31: read_data <= solved ? 32'd0 : word_no_pair ? 32'd1 : !word_connected ? 32'd2
+                          : !converged ? 32'd3 : 32'd4;
+      8'h32: read_data <= 32'(word_rounded);
+      8'h33: read_data <= read_x[31:0];
+      8'h34: read_data <= 32'($signed(read_x[35:32]));
+      8'h35: read_data <= 32'($signed(word_used));
+      default: read_data <= '0;
+    endcase
   end
 
 endmodule

@@ -51,8 +51,10 @@ module sweep_engine
 
   localparam int LINE_DEPTH = 1 << LINE_LOG2;
   localparam int LIVE_DEPTH = 1 << LIVE_LOG2;
-  localparam int POINTER_BITS = 24;
+  localparam int POINTER_BITS = LINE_LOG2 + 2;
   localparam int PREFETCH = 4;
+  localparam int BOUNDED_LOG2 = 4;
+  localparam int BOUNDED_CREDIT = 8;
 
   typedef struct packed {
     logic        generation;
@@ -68,6 +70,7 @@ module sweep_engine
     logic [31:0] stamp;
   } entry_t;
 
+  // upper is the latest time inside the window and lower the latest time before it
   typedef struct packed {
     logic        generation;
     logic [2:0]  nfov;
@@ -78,10 +81,11 @@ module sweep_engine
     logic [31:0] lower;
   } bounded_t;
 
-  function automatic logic after(input logic [31:0] stamp, input logic [31:0] reference);
+  // times modulo 2^32: reference - stamp is not negative when stamp is not after reference
+  function automatic logic not_after(input logic [31:0] stamp, input logic [31:0] reference);
     logic [31:0] difference;
-    difference = stamp - reference;
-    return !difference[31] && difference != '0;
+    difference = reference - stamp;
+    return !difference[31];
   endfunction
 
   logic generation;
@@ -99,9 +103,10 @@ module sweep_engine
   logic [POINTER_BITS-1:0] line_write;
   logic [LIVE_LOG2:0]      live_write;
   logic [LIVE_LOG2:0]      live_read;
+  logic [LIVE_LOG2:0]      live_head;
   logic [LIVE_LOG2:0]      eligible;
 
-  assign live_level = live_write - live_read;
+  assign live_level = live_write - live_head;
   assign live_room = live_level < (LIVE_LOG2 + 1)'(LIVE_DEPTH);
 
   always_ff @(posedge clock) begin
@@ -177,71 +182,98 @@ module sweep_engine
                                                                     : epoch_distance[2];
   assign floor_at_capacity = generation_distance == CAPACITY && epoch_distance[2] == CAPACITY;
 
-  // live fetch: two read stages into a short queue
+  // live reads: two stages straight into the step tracker. Reads are issued only against
+  // credit in the bounded queue, so the tracker never waits on it; when a single needs a
+  // division the reads in flight are dropped and issued again from that single.
+  typedef enum logic [2:0] {
+    TRACK_RUN, TRACK_QUOTIENT, TRACK_MODULO, TRACK_PRODUCT, TRACK_BASE, TRACK_START, TRACK_NEXT
+  } track_e;
+
+  track_e     track_state;
   logic       live_fetch;
   logic       live_stage1;
   logic       live_stage2;
   live_t      live_word;
-  live_t      live_held;
-  live_t      fetched [PREFETCH];
-  logic [2:0] fetched_count;
-  logic       fetched_pop;
-  logic [2:0] live_in_flight;
+  live_t      head;
+  logic [3:0] credit_used;
+  logic       decided_valid;
+  logic [BOUNDED_LOG2:0] bounded_count;
+  logic       head_pass;
+  logic       head_stall;
 
-  assign live_in_flight = 3'(live_stage1) + 3'(live_stage2);
-  assign live_fetch = live_read != eligible && fetched_count + live_in_flight < 3'(PREFETCH);
+  assign credit_used = 4'(live_stage1) + 4'(live_stage2) + 4'(decided_valid) + 4'(bounded_count);
+  assign live_fetch = track_state == TRACK_RUN && !head_stall && live_read != eligible
+                      && credit_used < 4'(BOUNDED_CREDIT);
 
   always_ff @(posedge clock) begin
     if (live_fetch)
       live_word <= live[live_read[LIVE_LOG2-1:0]];
-    live_held <= live_word;
+    head <= live_word;
   end
 
   always_ff @(posedge clock) begin
     if (reset) begin
       live_read <= '0;
+      live_head <= '0;
       live_stage1 <= 1'b0;
       live_stage2 <= 1'b0;
-      fetched_count <= '0;
     end else begin
-      if (live_fetch)
-        live_read <= live_read + 1'b1;
       live_stage1 <= live_fetch;
       live_stage2 <= live_stage1;
-      if (fetched_pop)
-        for (int i = 0; i < PREFETCH - 1; i++)
-          fetched[i] <= fetched[i + 1];
-      if (live_stage2)
-        fetched[2'(fetched_count - 3'(fetched_pop))] <= live_held;
-      fetched_count <= fetched_count + 3'(live_stage2) - 3'(fetched_pop);
+      if (live_fetch)
+        live_read <= live_read + 1'b1;
+      if (head_pass || retire_skip)
+        live_head <= live_head + 1'b1;
+      if (head_stall) begin
+        live_stage1 <= 1'b0;
+        live_stage2 <= 1'b0;
+        live_read <= live_head;
+      end
     end
   end
 
   // step tracker
-  typedef enum logic [2:0] {TRACK_RUN, TRACK_QUOTIENT, TRACK_MODULO, TRACK_PRODUCT, TRACK_PLACE} track_e;
-
-  track_e      track_state;
   logic        track_valid;
   logic [10:0] k;
   logic [21:0] delay;
   logic [21:0] delay_end;
   logic [47:0] next_start;
   logic [47:0] next_next;
-  live_t       head;
+  logic [47:0] next_grown;
   logic [47:0] head_coarse;
+  logic [47:0] captured_coarse;
   logic        before_origin;
   logic        in_dwell;
   logic        in_next_dwell;
-  logic        bounded_free;
-  logic        track_pass;
   logic        last_step;
+  logic [10:0] k_next;
+  logic [21:0] delay_next;
+  logic [21:0] delay_end_next;
 
-  assign head = fetched[0];
   assign head_coarse = {head.coarse_hi, head.stamp[31:8]};
   assign before_origin = head_coarse < origin;
   assign in_dwell = head_coarse < next_start;
   assign in_next_dwell = head_coarse < next_next;
   assign last_step = 12'(k) == count - 1'b1;
+  assign next_grown = next_next + 48'(dwell);
+
+  assign retire_skip = live_stage2 && track_state == TRACK_RUN && before_origin;
+  assign retire_skip_half = head.half;
+  assign head_pass = live_stage2 && track_state == TRACK_RUN && !before_origin
+                     && track_valid && in_next_dwell;
+  assign head_stall = live_stage2 && track_state == TRACK_RUN && !before_origin
+                      && !(track_valid && in_next_dwell);
+
+  always_comb begin
+    k_next = k;
+    delay_next = delay;
+    delay_end_next = delay_end;
+    if (!in_dwell) begin
+      k_next = last_step ? '0 : k + 1'b1;
+      delay_next = last_step ? 22'(start_delay) : delay + 22'(step);
+      delay_end_next = last_step ? 22'(start_delay) + 22'(step) : delay_end + 22'(step);
+    end
+  end
 
   logic        divide_start;
   logic [47:0] divide_dividend;
@@ -251,19 +283,17 @@ module sweep_engine
   logic [47:0] quotient;
   logic [31:0] remainder;
   logic [31:0] dwell_remainder;
-  logic [31:0] product;
+  logic [21:0] product;
   logic [3:0]  product_bit;
+  logic [47:0] coarse_difference;
 
   sweep_divider #(.WIDTH(48), .DIVISOR_WIDTH(32)) divider (
     .clock, .reset, .start(divide_start), .dividend(divide_dividend), .divisor(divide_divisor),
     .busy(divide_busy), .done(divide_done), .quotient, .remainder
   );
 
-  assign fetched_pop = fetched_count != 0 && track_state == TRACK_RUN
-                       && (before_origin || (bounded_free && track_valid && in_next_dwell));
-  assign track_pass = fetched_pop && !before_origin;
-  assign retire_skip = fetched_pop && before_origin;
-  assign retire_skip_half = head.half;
+  // one subtractor serves the dividend (time since origin) and the start of the dwell
+  assign coarse_difference = captured_coarse - ((track_state == TRACK_BASE) ? 48'(dwell_remainder) : origin);
 
   always_ff @(posedge clock) begin
     divide_start <= 1'b0;
@@ -273,21 +303,23 @@ module sweep_engine
     end else begin
       case (track_state)
         TRACK_RUN:
-          if (track_pass && !in_dwell) begin
-            k <= last_step ? '0 : k + 1'b1;
-            delay <= last_step ? 22'(start_delay) : delay + 22'(step);
-            delay_end <= last_step ? 22'(start_delay) + 22'(step) : delay_end + 22'(step);
+          if (head_pass && !in_dwell) begin
+            k <= k_next;
+            delay <= delay_next;
+            delay_end <= delay_end_next;
             next_start <= next_next;
-            next_next <= next_next + 48'(dwell);
-          end else if (fetched_count != 0 && !before_origin && !(track_valid && in_next_dwell)) begin
+            next_next <= next_grown;
+          end else if (head_stall) begin
             // a gap of more than one dwell, or the first single: k by division
-            divide_start <= 1'b1;
-            divide_dividend <= head_coarse - origin;
-            divide_divisor <= dwell;
+            captured_coarse <= head_coarse;
             track_state <= TRACK_QUOTIENT;
           end
         TRACK_QUOTIENT:
-          if (divide_done) begin
+          if (!divide_busy && !divide_done && !divide_start) begin
+            divide_start <= 1'b1;
+            divide_dividend <= coarse_difference;
+            divide_divisor <= dwell;
+          end else if (divide_done) begin
             dwell_remainder <= remainder;
             divide_start <= 1'b1;
             divide_dividend <= quotient;
@@ -302,16 +334,24 @@ module sweep_engine
             track_state <= TRACK_PRODUCT;
           end
         TRACK_PRODUCT: begin
-          product <= (product << 1) + (k[product_bit] ? 32'(step) : 32'd0);
+          product <= (product << 1) + (k[product_bit] ? 22'(step) : 22'd0);
           product_bit <= product_bit - 1'b1;
           if (product_bit == 4'd0)
-            track_state <= TRACK_PLACE;
+            track_state <= TRACK_BASE;
         end
-        TRACK_PLACE: begin
-          delay <= 22'(start_delay) + product[21:0];
-          delay_end <= 22'(start_delay) + product[21:0] + 22'(step);
-          next_start <= head_coarse - 48'(dwell_remainder) + 48'(dwell);
-          next_next <= head_coarse - 48'(dwell_remainder) + 48'(dwell) + 48'(dwell);
+        TRACK_BASE: begin
+          delay <= 22'(start_delay) + product;
+          next_next <= coarse_difference;
+          track_state <= TRACK_START;
+        end
+        TRACK_START: begin
+          delay_end <= delay + 22'(step);
+          next_start <= next_grown;
+          next_next <= next_grown;
+          track_state <= TRACK_NEXT;
+        end
+        TRACK_NEXT: begin
+          next_next <= next_grown;
           track_valid <= 1'b1;
           track_state <= TRACK_RUN;
         end
@@ -320,47 +360,99 @@ module sweep_engine
     end
   end
 
-  logic unused_divide;
-  assign unused_divide = divide_busy;
+  // decided single, then its bounds into the bounded queue
+  logic        decided_generation;
+  logic [2:0]  decided_nfov;
+  logic        decided_half;
+  logic [3:0]  decided_module;
+  logic [10:0] decided_k;
+  logic [31:0] decided_stamp;
+  logic [21:0] decided_delay;
+  logic [21:0] decided_delay_end;
 
-  // the tracker's registers change in the cycle after the pass, so the bounds use the
-  // values that the pass itself decides
-  logic [10:0] pass_k;
-  logic [21:0] pass_delay;
-  logic [21:0] pass_delay_end;
-
-  always_comb begin
-    pass_k = k;
-    pass_delay = delay;
-    pass_delay_end = delay_end;
-    if (!in_dwell) begin
-      pass_k = last_step ? '0 : k + 1'b1;
-      pass_delay = last_step ? 22'(start_delay) : delay + 22'(step);
-      pass_delay_end = last_step ? 22'(start_delay) + 22'(step) : delay_end + 22'(step);
+  always_ff @(posedge clock) begin
+    if (reset)
+      decided_valid <= 1'b0;
+    else
+      decided_valid <= head_pass;
+    if (head_pass) begin
+      decided_generation <= head.generation;
+      decided_nfov <= head.nfov;
+      decided_half <= head.half;
+      decided_module <= head.module_id;
+      decided_k <= k_next;
+      decided_stamp <= head.stamp;
+      decided_delay <= delay_next;
+      decided_delay_end <= delay_end_next;
     end
   end
 
-  // bounds of the next live single
+  bounded_t                bounded [0:(1 << BOUNDED_LOG2)-1];
+  logic [BOUNDED_LOG2-1:0] bounded_write;
+  logic [BOUNDED_LOG2-1:0] bounded_read;
+  logic                    bounded_pop;
+  bounded_t                bounded_head;
+
+  always_ff @(posedge clock)
+    if (decided_valid)
+      bounded[bounded_write] <= '{decided_generation, decided_nfov, decided_half, decided_module, decided_k,
+                                 decided_stamp - 32'(decided_delay), decided_stamp - 32'(decided_delay_end)};
+
+  assign bounded_head = bounded[bounded_read];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      bounded_write <= '0;
+      bounded_read <= '0;
+      bounded_count <= '0;
+    end else begin
+      if (decided_valid)
+        bounded_write <= bounded_write + 1'b1;
+      if (bounded_pop)
+        bounded_read <= bounded_read + 1'b1;
+      bounded_count <= bounded_count + (BOUNDED_LOG2 + 1)'(decided_valid) - (BOUNDED_LOG2 + 1)'(bounded_pop);
+    end
+  end
+
+  // next and current live singles
   logic     next_valid;
   bounded_t next;
   logic     current_valid;
   bounded_t current;
   logic     current_take;
+  logic     next_load;
+  logic     next_same;
+  logic     next_valid_new;
+  logic     same_loaded;
+  logic     same_behind;
 
-  assign bounded_free = !next_valid || current_take;
+  assign next_load = bounded_count != '0 && (!next_valid || current_take);
+  assign bounded_pop = next_load;
+
+  // next_same (next has the step and generation of current) is kept as a register, from
+  // compares of the registers so that the match only selects among them
+  assign next_valid_new = next_load || (next_valid && !current_take);
+  assign same_loaded = bounded_head.k == next.k && bounded_head.generation == next.generation;
+  assign same_behind = bounded_head.k == current.k && bounded_head.generation == current.generation;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       next_valid <= 1'b0;
+      current_valid <= 1'b0;
+      next_same <= 1'b0;
     end else begin
-      if (track_pass)
-        next_valid <= 1'b1;
-      else if (current_take)
-        next_valid <= 1'b0;
+      next_valid <= next_valid_new;
+      if (current_take)
+        current_valid <= next_valid;
+      if (current_take)
+        next_same <= next_load && same_loaded;
+      else if (next_load)
+        next_same <= same_behind;
     end
-    if (track_pass)
-      next <= '{head.generation, head.nfov, head.half, head.module_id, pass_k,
-                head.stamp - 32'(pass_delay), head.stamp - 32'(pass_delay_end)};
+    if (next_load)
+      next <= bounded_head;
+    if (current_take)
+      current <= next;
   end
 
   // line reads: the prefetch queue, or a probe of the step search
@@ -460,7 +552,7 @@ module sweep_engine
         SEARCH_WAIT:
           search_state <= SEARCH_COMPARE;
         SEARCH_COMPARE: begin
-          if (after(line_held.stamp, current.lower))
+          if (!not_after(line_held.stamp, current.lower))
             search_high <= probe;
           else
             search_low <= probe + 1'b1;
@@ -493,12 +585,17 @@ module sweep_engine
     end
   end
 
-  // window of earlier singles, a ring of slots in line order
+  // window of earlier singles, a ring of slots in line order. The slots are in time order,
+  // so a slot at or before lower is a head slot still to leave, and a slot after upper has
+  // entered for the next single and is marked beyond until the current single is matched.
   logic [3:0]       slot_module [SLOTS];
   logic [31:0]      slot_stamp [SLOTS];
-  logic [3:0]       window_head;
-  logic [4:0]       window_count;
   logic [SLOTS-1:0] slot_valid;
+  logic [SLOTS-1:0] slot_beyond;
+  logic [SLOTS-1:0] slot_stale;
+  logic [3:0]       window_head;
+  logic [3:0]       window_tail;
+  logic [4:0]       window_count;
   logic             leave;
   logic             enter;
   logic             overflow_drop;
@@ -507,20 +604,16 @@ module sweep_engine
   logic             candidate_due;
   logic             window_ready;
 
-  logic [3:0] slot_place [SLOTS];
-
   always_comb
-    for (int i = 0; i < SLOTS; i++) begin
-      slot_place[i] = 4'(i) - window_head;
-      slot_valid[i] = {1'b0, slot_place[i]} < window_count;
-    end
+    for (int i = 0; i < SLOTS; i++)
+      slot_stale[i] = not_after(slot_stamp[i], current.lower);
 
+  assign window_tail = window_head + window_count[3:0];
   assign window_ready = current_valid && window_current && search_state == SEARCH_IDLE;
-  assign enter_bound = (next_valid && next.k == current.k && next.generation == current.generation)
-                       ? next.upper : current.upper;
-  assign candidate_inside = !after(candidate.stamp, enter_bound);
-  assign candidate_due = !after(candidate.stamp, current.upper);
-  assign leave = window_ready && window_count != 0 && !after(slot_stamp[window_head], current.lower);
+  assign enter_bound = next_same ? next.upper : current.upper;
+  assign candidate_inside = not_after(candidate.stamp, enter_bound);
+  assign candidate_due = not_after(candidate.stamp, current.upper);
+  assign leave = window_ready && window_count != 0 && slot_stale[window_head];
   assign enter = window_ready && candidate_valid && candidate_inside && window_count != 5'(SLOTS);
   assign overflow_drop = window_ready && candidate_valid && candidate_due
                          && window_count == 5'(SLOTS) && !leave;
@@ -531,18 +624,26 @@ module sweep_engine
     if (reset || search_needed) begin
       window_head <= '0;
       window_count <= '0;
+      slot_valid <= '0;
     end else begin
-      if (enter) begin
-        slot_module[4'(window_head + 4'(window_count))] <= candidate.module_id;
-        slot_stamp[4'(window_head + 4'(window_count))] <= candidate.stamp;
-      end
-      if (leave)
+      if (leave) begin
+        slot_valid[window_head] <= 1'b0;
         window_head <= window_head + 1'b1;
+      end
+      if (enter)
+        slot_valid[window_tail] <= 1'b1;
       window_count <= window_count + 5'(enter) - 5'(leave);
+    end
+    if (current_take)
+      slot_beyond <= '0;
+    if (enter) begin
+      slot_module[window_tail] <= candidate.module_id;
+      slot_stamp[window_tail] <= candidate.stamp;
+      slot_beyond[window_tail] <= !candidate_due && !current_take;
     end
   end
 
-  // match: every slot against both bounds and the acceptance, once nothing due is unread
+  // match: the slots inside the window and accepted, once nothing due is unread
   logic [SLOTS-1:0] mask;
   logic             all_entered;
   logic             match;
@@ -557,24 +658,13 @@ module sweep_engine
 
   always_comb
     for (int i = 0; i < SLOTS; i++)
-      mask[i] = slot_valid[i] && after(slot_stamp[i], current.lower)
-                && !after(slot_stamp[i], current.upper)
+      mask[i] = slot_valid[i] && !slot_stale[i] && !slot_beyond[i]
                 && accepted(current.module_id, slot_module[i], current.nfov);
 
   assign all_entered = candidate_valid ? !candidate_due
                                        : (prefetch_in_flight == 0 && read_pointer == line_write);
   assign match = window_ready && all_entered && emit_free;
   assign current_take = !current_valid || match;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      current_valid <= 1'b0;
-    end else if (current_take) begin
-      current_valid <= next_valid;
-    end
-    if (current_take)
-      current <= next;
-  end
 
   // emitter: lowest slot first
   always_comb begin
@@ -611,7 +701,8 @@ module sweep_engine
     end
   end
 
-  assign idle = live_read == live_write && live_in_flight == 0 && fetched_count == 0
-                && track_state == TRACK_RUN && !next_valid && !current_valid && pending_mask == '0;
+  assign idle = live_head == live_write && !live_stage1 && !live_stage2 && !decided_valid
+                && bounded_count == '0 && track_state == TRACK_RUN && !next_valid && !current_valid
+                && pending_mask == '0;
 
 endmodule
