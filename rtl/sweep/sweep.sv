@@ -62,6 +62,9 @@ module sweep
   logic [47:0] origin;
   logic        running;
   logic [15:0] offsets [16];
+  logic [15:0] offset_written;
+  logic [3:0]  offset_module;
+  logic [15:0] offset_value;
 
   // input: every item is taken at once, except a flush while singles of the old generation remain
   logic         input_valid;
@@ -146,23 +149,30 @@ module sweep
   logic        fence_sent;
   logic        fence_pushed;
 
+  // retirements count a cycle late and the fence is offered from registers, which keeps the
+  // match decision off the output's ready; a late decrement only holds the fence longer
+  logic [2:0] retired;
+  logic [2:0] retired_half;
+
   always_ff @(posedge clock) begin
+    retired <= {retire_skip, retire_match, retire_emit};
+    retired_half <= {retire_skip_half, retire_match_half, retire_emit_half};
     if (reset) begin
+      retired <= '0;
       pending <= '{default: '0};
     end else begin
       for (int h = 0; h < 2; h++)
         pending[h] <= pending[h] + 11'(single_take && input_half == 1'(h))
-                      - 11'(retire_skip && retire_skip_half == 1'(h))
-                      - 11'(retire_match && retire_match_half == 1'(h))
-                      - 11'(retire_emit && retire_emit_half == 1'(h));
+                      - 11'(retired[2] && retired_half[2] == 1'(h))
+                      - 11'(retired[1] && retired_half[1] == 1'(h))
+                      - 11'(retired[0] && retired_half[0] == 1'(h));
     end
   end
 
-  assign fence_valid = frame_bus.armed && crossed && !fence_sent
-                       && pending[frame_bus.parity_before] == '0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
+      fence_valid <= 1'b0;
       crossed <= 1'b0;
       fence_sent <= 1'b0;
       fence_pushed <= 1'b0;
@@ -172,6 +182,8 @@ module sweep
         crossed <= 1'b1;
       if (fence_valid && fence_ready)
         fence_sent <= 1'b1;
+      fence_valid <= frame_bus.armed && crossed && !fence_sent && !(fence_valid && fence_ready)
+                     && pending[frame_bus.parity_before] == '0;
       if (fence_issued)
         fence_pushed <= 1'b1;
       if (!frame_bus.armed) begin
@@ -226,7 +238,7 @@ module sweep
 
   sweep_analysis #(.NFOV_MAX(NFOV_MAX)) analysis (
     .clock, .reset,
-    .start(analysis_start), .half(analysis_half), .start_delay, .step, .count, .offsets,
+    .start(analysis_start), .half(analysis_half), .start_delay, .step, .count, .offset_module, .offset_value,
     .busy(analysis_busy), .finished(analysis_finished), .result(analysis_result),
     .converged(analysis_converged), .sweeps(analysis_sweeps), .frame(analysis_frame),
     .request_valid(analysis_request_valid), .request_ready(analysis_request_ready),
@@ -238,13 +250,21 @@ module sweep
   logic unused;
   assign unused = analysis_finished;
 
-  // offset register copies
-  always_ff @(posedge clock) begin
-    if (board_reset)
-      offsets <= '{default: '0};
-    else if (offset_write && offset_address[19:8] == 12'h020 && offset_address[3:0] == 4'd0)
+  // offset register copies in LUT RAM; a copy not written since the board reset reads zero
+  logic offset_taken;
+
+  assign offset_taken = offset_write && offset_address[19:8] == 12'h020 && offset_address[3:0] == 4'd0;
+  assign offset_value = offset_written[offset_module] ? offsets[offset_module] : 16'd0;
+
+  always_ff @(posedge clock)
+    if (offset_taken)
       offsets[offset_address[7:4]] <= offset_wdata[15:0];
-  end
+
+  always_ff @(posedge clock)
+    if (board_reset)
+      offset_written <= '0;
+    else if (offset_taken)
+      offset_written[offset_address[7:4]] <= 1'b1;
 
   // counters
   logic [31:0] swept_count;

@@ -12,7 +12,8 @@ module sweep_analysis
   input  logic [20:0]      start_delay,
   input  logic [20:0]      step,
   input  logic [11:0]      count,
-  input  logic [15:0]      offsets [16],
+  output logic [3:0]       offset_module,
+  input  logic [15:0]      offset_value,
 
   output logic             busy,
   output logic             finished,
@@ -59,7 +60,7 @@ module sweep_analysis
 
   state_e      state;
   logic        analysis_half;
-  logic [20:0] analysis_start;
+  logic [21:0] analysis_start;
   logic [20:0] analysis_step;
   logic [11:0] analysis_count;
   logic [6:0]  pair;
@@ -69,6 +70,7 @@ module sweep_analysis
   logic [8:0]  received;
   logic [11:0] k;
   logic [21:0] delay;
+  // delay holds the middle of the bin, start + k x step + step / 2
   peak_t       best;
   logic [3:0]  tag;
 
@@ -103,6 +105,7 @@ module sweep_analysis
   logic [15:0]        no_pair;
   logic [15:0]        no_pair_solved;
   logic [15:0]        used_offset [16];
+  logic [15:0]        word_used_read;
 
   initial begin
     result = '0;
@@ -144,12 +147,16 @@ module sweep_analysis
   logic [45:0]        quotient;
   logic [4:0]         remainder;
   logic signed [35:0] x_new;
+  logic signed [41:0] twice_sum;
   logic signed [36:0] x_change;
 
+  assign offset_module = module_id;
   assign partner = module_id + 4'(8 - NFOV_MAX) + partner_index;
   assign partner_pair = pair_index(module_id, partner);
   assign store_address = (state == PAIR_WAIT && !read_enable) ? partner_pair : read_address[6:0];
   assign x_new = quotient[35:0];
+  // 2 s + deg, and deg x 2^41 on top keeps the dividend positive for the unsigned divider
+  assign twice_sum = {sum[39], sum, 1'b0} + 42'(degree);
   assign x_change = 37'(x_new) - 37'(x_old);
   assign x_write = state == UPDATE && divide_done;
 
@@ -186,8 +193,10 @@ module sweep_analysis
   logic bin_taken;
   logic better;
   assign bin_taken = state == BINS && data_valid && data_word.kind == READOUT_BIN;
-  assign better = sign ? data_word.data > best.count
-                       : (data_word.data != 0 && data_word.data >= best.count);
+  logic not_below;
+  assign not_below = data_word.data >= best.count;
+  assign better = sign ? not_below && data_word.data != best.count
+                       : data_word.data != 0 && not_below;
 
   always_ff @(posedge clock) begin
     finished <= 1'b0;
@@ -207,13 +216,13 @@ module sweep_analysis
         IDLE:
           if (start) begin
             analysis_half <= half;
-            analysis_start <= start_delay;
+            analysis_start <= 22'(start_delay) + 22'(step >> 1);
             analysis_step <= step;
             analysis_count <= count;
             pair <= '0;
             sign <= 1'b0;
             chunk_first <= '0;
-            chunk_delay <= 22'(start_delay);
+            chunk_delay <= 22'(start_delay) + 22'(step >> 1);
             best <= '0;
             tag <= tag + 1'b1;
             state <= REQUEST;
@@ -262,8 +271,7 @@ module sweep_analysis
               best.sign <= sign;
               best.step <= k[10:0];
               best.count <= data_word.data;
-              best.delta <= sign ? 23'(delay) + 23'(analysis_step >> 1)
-                                 : -(23'(delay) + 23'(analysis_step >> 1));
+              best.delta <= sign ? 23'(delay) : -23'(delay);
             end
             k <= k + 1'b1;
             delay <= delay + 22'(analysis_step);
@@ -288,7 +296,7 @@ module sweep_analysis
           end else if (!sign) begin
             sign <= 1'b1;
             chunk_first <= '0;
-            chunk_delay <= 22'(analysis_start);
+            chunk_delay <= analysis_start;
             state <= REQUEST;
           end else begin
             pair_valid[pair] <= best.valid;
@@ -296,14 +304,13 @@ module sweep_analysis
             if (32'(pair) == PAIRS - 1) begin
               // the solved words change only when a solve starts, so a cut analysis leaves them
               reach <= 16'd1;
-              used_offset <= offsets;
               module_id <= '0;
               state <= REACH;
             end else begin
               pair <= pair + 1'b1;
               sign <= 1'b0;
               chunk_first <= '0;
-              chunk_delay <= 22'(analysis_start);
+              chunk_delay <= analysis_start;
               state <= REQUEST;
             end
           end
@@ -312,6 +319,7 @@ module sweep_analysis
         REACH: begin
           // sixteen hops reach every connected module, and no_pair is gathered meanwhile
           reach <= reach_next;
+          used_offset[module_id] <= offset_value;
           module_id <= module_id + 1'b1;
           no_pair_solved <= no_pair;
           if (module_id == 4'd15) begin
@@ -355,13 +363,13 @@ module sweep_analysis
         DIVIDE:
           if (!read_enable) begin
             divide_start <= 1'b1;
-            dividend <= {{5{sum[39]}}, sum, 1'b0} + 46'(degree) + 46'({degree, 1'b0, 40'd0});
+            dividend <= {5'({5{twice_sum[41]}}) + 5'(degree), twice_sum[40:0]};
             divisor <= {degree, 1'b0};
             state <= UPDATE;
           end
         UPDATE:
           if (divide_done) begin
-            if (x_change > 37'sd1 || x_change < -37'sd1)
+            if (x_change[36:1] != '0 && !(&x_change))
               changed <= 1'b1;
             x_written[module_id] <= 1'b1;
             module_id <= module_id + 1'b1;
@@ -414,6 +422,7 @@ module sweep_analysis
   logic               in_range;
   logic               solved;
 
+  assign word_used_read = used_offset[held_address[3:0]];
   assign read_x_scaled = (read_x + 36'sd128) >>> 8;
   assign rounded = reach[held_address[3:0]] ? read_x_scaled[27:0] : 28'sd0;
   assign solved_offset = 29'($signed(word_used)) - 29'(word_rounded);
@@ -425,7 +434,7 @@ module sweep_analysis
     read_x <= x_value;
     word_address <= held_address;
     word_rounded <= rounded;
-    word_used <= used_offset[held_address[3:0]];
+    word_used <= word_used_read;
     word_connected <= reach[held_address[3:0]];
     word_no_pair <= no_pair_solved[held_address[3:0]];
 

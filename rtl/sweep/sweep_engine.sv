@@ -70,7 +70,7 @@ module sweep_engine
     logic [31:0] stamp;
   } entry_t;
 
-  // upper is the latest time inside the window and lower the latest time before it
+  // upper is the latest time inside the window, which is step long
   typedef struct packed {
     logic        generation;
     logic [2:0]  nfov;
@@ -78,7 +78,6 @@ module sweep_engine
     logic [3:0]  module_id;
     logic [10:0] k;
     logic [31:0] upper;
-    logic [31:0] lower;
   } bounded_t;
 
   // times modulo 2^32: reference - stamp is not negative when stamp is not after reference
@@ -236,7 +235,6 @@ module sweep_engine
   logic        track_valid;
   logic [10:0] k;
   logic [21:0] delay;
-  logic [21:0] delay_end;
   logic [47:0] next_start;
   logic [47:0] next_next;
   logic [47:0] next_grown;
@@ -248,7 +246,6 @@ module sweep_engine
   logic        last_step;
   logic [10:0] k_next;
   logic [21:0] delay_next;
-  logic [21:0] delay_end_next;
 
   assign head_coarse = {head.coarse_hi, head.stamp[31:8]};
   assign before_origin = head_coarse < origin;
@@ -267,11 +264,9 @@ module sweep_engine
   always_comb begin
     k_next = k;
     delay_next = delay;
-    delay_end_next = delay_end;
     if (!in_dwell) begin
       k_next = last_step ? '0 : k + 1'b1;
       delay_next = last_step ? 22'(start_delay) : delay + 22'(step);
-      delay_end_next = last_step ? 22'(start_delay) + 22'(step) : delay_end + 22'(step);
     end
   end
 
@@ -306,7 +301,6 @@ module sweep_engine
           if (head_pass && !in_dwell) begin
             k <= k_next;
             delay <= delay_next;
-            delay_end <= delay_end_next;
             next_start <= next_next;
             next_next <= next_grown;
           end else if (head_stall) begin
@@ -345,7 +339,6 @@ module sweep_engine
           track_state <= TRACK_START;
         end
         TRACK_START: begin
-          delay_end <= delay + 22'(step);
           next_start <= next_grown;
           next_next <= next_grown;
           track_state <= TRACK_NEXT;
@@ -368,7 +361,6 @@ module sweep_engine
   logic [10:0] decided_k;
   logic [31:0] decided_stamp;
   logic [21:0] decided_delay;
-  logic [21:0] decided_delay_end;
 
   always_ff @(posedge clock) begin
     if (reset)
@@ -383,7 +375,6 @@ module sweep_engine
       decided_k <= k_next;
       decided_stamp <= head.stamp;
       decided_delay <= delay_next;
-      decided_delay_end <= delay_end_next;
     end
   end
 
@@ -396,7 +387,7 @@ module sweep_engine
   always_ff @(posedge clock)
     if (decided_valid)
       bounded[bounded_write] <= '{decided_generation, decided_nfov, decided_half, decided_module, decided_k,
-                                 decided_stamp - 32'(decided_delay), decided_stamp - 32'(decided_delay_end)};
+                                 decided_stamp - 32'(decided_delay)};
 
   assign bounded_head = bounded[bounded_read];
 
@@ -419,6 +410,7 @@ module sweep_engine
   bounded_t next;
   logic     current_valid;
   bounded_t current;
+  logic [31:0] current_lower;
   logic     current_take;
   logic     next_load;
   logic     next_same;
@@ -451,8 +443,10 @@ module sweep_engine
     end
     if (next_load)
       next <= bounded_head;
-    if (current_take)
+    if (current_take) begin
       current <= next;
+      current_lower <= next.upper - 32'(step);
+    end
   end
 
   // line reads: the prefetch queue, or a probe of the step search
@@ -552,7 +546,7 @@ module sweep_engine
         SEARCH_WAIT:
           search_state <= SEARCH_COMPARE;
         SEARCH_COMPARE: begin
-          if (!not_after(line_held.stamp, current.lower))
+          if (!not_after(line_held.stamp, current_lower))
             search_high <= probe;
           else
             search_low <= probe + 1'b1;
@@ -606,7 +600,7 @@ module sweep_engine
 
   always_comb
     for (int i = 0; i < SLOTS; i++)
-      slot_stale[i] = not_after(slot_stamp[i], current.lower);
+      slot_stale[i] = not_after(slot_stamp[i], current_lower);
 
   assign window_tail = window_head + window_count[3:0];
   assign window_ready = current_valid && window_current && search_state == SEARCH_IDLE;
@@ -666,7 +660,10 @@ module sweep_engine
   assign match = window_ready && all_entered && emit_free;
   assign current_take = !current_valid || match;
 
-  // emitter: lowest slot first
+  // emitter: lowest slot first, into a registered increment
+  logic emit_load;
+  logic increment_last;
+
   always_comb begin
     emit_pick = pending_mask & (~pending_mask + 1'b1);
     emit_index = '0;
@@ -675,12 +672,10 @@ module sweep_engine
         emit_index = 4'(i);
   end
 
-  assign increment_valid = pending_mask != '0;
-  assign increment_bin = {emit_half, pair_index(emit_module, pending_module[emit_index]),
-                          !first_is_i(emit_module, pending_module[emit_index]), emit_k};
-  assign emit_free = (pending_mask & ~(increment_ready ? emit_pick : '0)) == '0;
-  assign retire_emit = increment_valid && increment_ready && (pending_mask & ~emit_pick) == '0;
-  assign retire_emit_half = emit_half;
+  assign emit_load = pending_mask != '0 && (!increment_valid || increment_ready);
+  assign emit_free = (pending_mask & ~(emit_load ? emit_pick : '0)) == '0;
+  assign retire_emit = increment_valid && increment_ready && increment_last;
+  assign retire_emit_half = increment_bin[19];
   assign retire_match = match && mask == '0;
   assign retire_match_half = current.half;
   assign swept = match;
@@ -688,8 +683,9 @@ module sweep_engine
   always_ff @(posedge clock) begin
     if (reset) begin
       pending_mask <= '0;
+      increment_valid <= 1'b0;
     end else begin
-      if (increment_valid && increment_ready)
+      if (emit_load)
         pending_mask <= pending_mask & ~emit_pick;
       if (match) begin
         pending_mask <= mask;
@@ -698,11 +694,20 @@ module sweep_engine
         emit_half <= current.half;
         emit_k <= current.k;
       end
+      if (emit_load)
+        increment_valid <= 1'b1;
+      else if (increment_ready)
+        increment_valid <= 1'b0;
+    end
+    if (emit_load) begin
+      increment_bin <= {emit_half, pair_index(emit_module, pending_module[emit_index]),
+                        !first_is_i(emit_module, pending_module[emit_index]), emit_k};
+      increment_last <= (pending_mask & ~emit_pick) == '0;
     end
   end
 
   assign idle = live_head == live_write && !live_stage1 && !live_stage2 && !decided_valid
                 && bounded_count == '0 && track_state == TRACK_RUN && !next_valid && !current_valid
-                && pending_mask == '0;
+                && pending_mask == '0 && !increment_valid;
 
 endmodule
