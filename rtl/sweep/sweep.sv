@@ -275,6 +275,7 @@ module sweep
   logic [31:0] searches;
   logic [31:0] flushes;
   logic [9:0]  level_peak;
+  logic [5:0]  events;
   logic        level_clear;
 
   always_ff @(posedge clock) begin
@@ -286,15 +287,17 @@ module sweep
       searches <= '0;
       flushes <= '0;
       level_peak <= '0;
+      events <= '0;
       overflow <= 1'b0;
     end else begin
-      swept_count <= swept_count + 32'(swept);
-      dropped <= dropped + 32'(single_drop);
-      overflows <= overflows + 32'(window_overflow);
-      shortfalls <= shortfalls + 32'(line_shortfall);
-      searches <= searches + 32'(step_search);
-      flushes <= flushes + 32'(input_take && input_flush);
-      overflow <= single_drop || window_overflow || line_shortfall;
+      events <= {swept, single_drop, window_overflow, line_shortfall, step_search, input_take && input_flush};
+      swept_count <= swept_count + 32'(events[5]);
+      dropped <= dropped + 32'(events[4]);
+      overflows <= overflows + 32'(events[3]);
+      shortfalls <= shortfalls + 32'(events[2]);
+      searches <= searches + 32'(events[1]);
+      flushes <= flushes + 32'(events[0]);
+      overflow <= events[4] || events[3] || events[2];
       if (level_clear)
         level_peak <= live_level;
       else if (live_level > level_peak)

@@ -597,6 +597,7 @@ module sweep_engine
   logic             candidate_inside;
   logic             candidate_due;
   logic             window_ready;
+  logic             full_held;
 
   always_comb
     for (int i = 0; i < SLOTS; i++)
@@ -609,10 +610,14 @@ module sweep_engine
   assign candidate_due = not_after(candidate.stamp, current.upper);
   assign leave = window_ready && window_count != 0 && slot_stale[window_head];
   assign enter = window_ready && candidate_valid && candidate_inside && window_count != 5'(SLOTS);
-  assign overflow_drop = window_ready && candidate_valid && candidate_due
-                         && window_count == 5'(SLOTS) && !leave;
+  assign overflow_drop = window_ready && candidate_valid && candidate_due && full_held;
   assign prefetch_pop = enter || overflow_drop;
   assign window_overflow = overflow_drop;
+
+  // a due entry is dropped once the window has been full of slots inside the window for a
+  // cycle, which is the same decision a cycle later, so the drop need not wait for leave
+  always_ff @(posedge clock)
+    full_held <= !reset && !search_needed && window_count == 5'(SLOTS) && !leave && !current_take;
 
   always_ff @(posedge clock) begin
     if (reset || search_needed) begin
@@ -660,9 +665,16 @@ module sweep_engine
   assign match = window_ready && all_entered && emit_free;
   assign current_take = !current_valid || match;
 
-  // emitter: lowest slot first, into a registered increment
-  logic emit_load;
-  logic increment_last;
+  // emitter: lowest slot first into a pick stage, then the bin into a registered increment
+  logic        emit_load;
+  logic        pick_valid;
+  logic        pick_load;
+  logic        pick_half;
+  logic [10:0] pick_k;
+  logic [3:0]  pick_module;
+  logic [3:0]  pick_other;
+  logic        pick_last;
+  logic        increment_last;
 
   always_comb begin
     emit_pick = pending_mask & (~pending_mask + 1'b1);
@@ -672,8 +684,9 @@ module sweep_engine
         emit_index = 4'(i);
   end
 
-  assign emit_load = pending_mask != '0 && (!increment_valid || increment_ready);
-  assign emit_free = (pending_mask & ~(emit_load ? emit_pick : '0)) == '0;
+  assign emit_load = pick_valid && (!increment_valid || increment_ready);
+  assign pick_load = pending_mask != '0 && (!pick_valid || emit_load);
+  assign emit_free = (pending_mask & ~(pick_load ? emit_pick : '0)) == '0;
   assign retire_emit = increment_valid && increment_ready && increment_last;
   assign retire_emit_half = increment_bin[19];
   assign retire_match = match && mask == '0;
@@ -683,9 +696,10 @@ module sweep_engine
   always_ff @(posedge clock) begin
     if (reset) begin
       pending_mask <= '0;
+      pick_valid <= 1'b0;
       increment_valid <= 1'b0;
     end else begin
-      if (emit_load)
+      if (pick_load)
         pending_mask <= pending_mask & ~emit_pick;
       if (match) begin
         pending_mask <= mask;
@@ -694,20 +708,33 @@ module sweep_engine
         emit_half <= current.half;
         emit_k <= current.k;
       end
+      if (pick_load)
+        pick_valid <= 1'b1;
+      else if (emit_load)
+        pick_valid <= 1'b0;
       if (emit_load)
         increment_valid <= 1'b1;
       else if (increment_ready)
         increment_valid <= 1'b0;
     end
+    if (pick_load) begin
+      pick_half <= emit_half;
+      pick_k <= emit_k;
+      pick_module <= emit_module;
+      pick_other <= pending_module[emit_index];
+      pick_last <= (pending_mask & ~emit_pick) == '0;
+    end
     if (emit_load) begin
-      increment_bin <= {emit_half, pair_index(emit_module, pending_module[emit_index]),
-                        !first_is_i(emit_module, pending_module[emit_index]), emit_k};
-      increment_last <= (pending_mask & ~emit_pick) == '0;
+      increment_bin <= {pick_half, pair_index(pick_module, pick_other), !first_is_i(pick_module, pick_other),
+                        pick_k};
+      increment_last <= pick_last;
     end
   end
 
-  assign idle = live_head == live_write && !live_stage1 && !live_stage2 && !decided_valid
-                && bounded_count == '0 && track_state == TRACK_RUN && !next_valid && !current_valid
-                && pending_mask == '0 && !increment_valid;
+  // idle is registered, and a single taken in this cycle clears it for the next
+  always_ff @(posedge clock)
+    idle <= !reset && !single_take && live_head == live_write && !live_stage1 && !live_stage2
+            && !decided_valid && bounded_count == '0 && track_state == TRACK_RUN && !next_valid
+            && !current_valid && pending_mask == '0 && !pick_valid && !increment_valid;
 
 endmodule
