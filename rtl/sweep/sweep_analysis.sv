@@ -193,6 +193,12 @@ module sweep_analysis
   logic bin_taken;
   logic better;
   assign bin_taken = state == BINS && data_valid && data_word.kind == READOUT_BIN;
+
+  // the chunk's end is compared from registers, and the bin of this cycle only selects
+  logic received_last;
+  logic received_all;
+  assign received_last = received + 1'b1 == chunk_count;
+  assign received_all = received == chunk_count;
   logic not_below;
   assign not_below = data_word.data >= best.count;
   assign better = sign ? not_below && data_word.data != best.count
@@ -278,7 +284,7 @@ module sweep_analysis
             received <= received + 1'b1;
           end
           if (request_done)
-            state <= (received + 9'(bin_taken) == chunk_count) ? STORE : REQUEST;
+            state <= (bin_taken ? received_last : received_all) ? STORE : REQUEST;
         end
         CHUNK_END:
           if (request_done) begin

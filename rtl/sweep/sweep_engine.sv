@@ -383,6 +383,8 @@ module sweep_engine
   logic [BOUNDED_LOG2-1:0] bounded_read;
   logic                    bounded_pop;
   bounded_t                bounded_head;
+  logic [BOUNDED_LOG2:0]   bounded_more;
+  logic [BOUNDED_LOG2:0]   bounded_less;
 
   always_ff @(posedge clock)
     if (decided_valid)
@@ -390,6 +392,8 @@ module sweep_engine
                                  decided_stamp - 32'(decided_delay)};
 
   assign bounded_head = bounded[bounded_read];
+  assign bounded_more = bounded_count + 1'b1;
+  assign bounded_less = bounded_count - 1'b1;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -401,7 +405,11 @@ module sweep_engine
         bounded_write <= bounded_write + 1'b1;
       if (bounded_pop)
         bounded_read <= bounded_read + 1'b1;
-      bounded_count <= bounded_count + (BOUNDED_LOG2 + 1)'(decided_valid) - (BOUNDED_LOG2 + 1)'(bounded_pop);
+      // both counts are formed from registers and the pop only selects
+      if (decided_valid && !bounded_pop)
+        bounded_count <= bounded_more;
+      else if (!decided_valid && bounded_pop)
+        bounded_count <= bounded_less;
     end
   end
 
