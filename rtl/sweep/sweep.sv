@@ -313,6 +313,7 @@ module sweep
   logic        start_refused;
   logic        settings_write;
   logic        analysis_page;
+  logic        write_ignored;
 
   assign offset = reg_addr[11:0];
   assign selected = reg_valid && (reg_addr[19:12] == BASE[19:12]);
@@ -330,6 +331,8 @@ module sweep
   logic        deciding;
   logic        settings_good;
 
+  assign write_ignored = (settings_write && (running || checking))
+                         || (first && reg_write && offset == 12'h007 && analysis_busy);
   assign settings_good = count != '0 && count <= 12'd2048 && step != '0 && dwell != '0
                          && 33'(start_delay) + product <= 33'h1F_FFFF && engine_idle;
 
@@ -348,18 +351,18 @@ module sweep
       start_refused <= 1'b0;
       checking <= 1'b0;
     end else begin
-      if (settings_write) begin
-        if (running || checking)
-          ignored <= ignored + 1'b1;
-        else
-          case (offset[2:0])
-            3'd0: start_delay <= reg_wdata[20:0];
-            3'd1: step <= reg_wdata[20:0];
-            3'd2: count <= reg_wdata[11:0];
-            3'd3: dwell <= reg_wdata;
-            3'd4: origin[31:0] <= reg_wdata;
-            default: origin[47:32] <= reg_wdata[15:0];
-          endcase
+      if (write_ignored)
+        ignored <= ignored + 1'b1;
+
+      if (settings_write && !running && !checking) begin
+        case (offset[2:0])
+          3'd0: start_delay <= reg_wdata[20:0];
+          3'd1: step <= reg_wdata[20:0];
+          3'd2: count <= reg_wdata[11:0];
+          3'd3: dwell <= reg_wdata;
+          3'd4: origin[31:0] <= reg_wdata;
+          default: origin[47:32] <= reg_wdata[15:0];
+        endcase
       end
 
       if (first && reg_write && offset == 12'h006) begin
@@ -391,9 +394,7 @@ module sweep
       end
 
       if (first && reg_write && offset == 12'h007) begin
-        if (analysis_busy)
-          ignored <= ignored + 1'b1;
-        else begin
+        if (!analysis_busy) begin
           analysis_half <= reg_wdata[0];
           analysis_start <= 1'b1;
         end

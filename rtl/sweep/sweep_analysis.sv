@@ -418,7 +418,7 @@ module sweep_analysis
   logic [11:0]        held_address;
   logic [11:0]        word_address;
   logic signed [35:0] read_x;
-  logic signed [35:0] read_x_scaled;
+  logic [28:0]        read_x_scaled;
   logic signed [27:0] rounded;
   logic signed [27:0] word_rounded;
   logic [15:0]        word_used;
@@ -429,10 +429,10 @@ module sweep_analysis
   logic               solved;
 
   assign word_used_read = used_offset[held_address[3:0]];
-  assign read_x_scaled = (read_x + 36'sd128) >>> 8;
-  assign rounded = reach[held_address[3:0]] ? read_x_scaled[27:0] : 28'sd0;
+  assign read_x_scaled = 29'(read_x[35:7] + 1'b1);
+  assign rounded = reach[held_address[3:0]] ? read_x_scaled[28:1] : 28'sd0;
   assign solved_offset = 29'($signed(word_used)) - 29'(word_rounded);
-  assign in_range = solved_offset >= -29'sd32768 && solved_offset <= 29'sd32767;
+  assign in_range = solved_offset[28:15] == '0 || solved_offset[28:15] == '1;
   assign solved = word_connected && converged && in_range;
 
   always_ff @(posedge clock) begin

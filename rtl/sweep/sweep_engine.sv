@@ -244,6 +244,7 @@ module sweep_engine
   logic        in_dwell;
   logic        in_next_dwell;
   logic        last_step;
+  logic [11:0] count_last;
   logic [10:0] k_next;
   logic [21:0] delay_next;
 
@@ -251,7 +252,7 @@ module sweep_engine
   assign before_origin = head_coarse < origin;
   assign in_dwell = head_coarse < next_start;
   assign in_next_dwell = head_coarse < next_next;
-  assign last_step = 12'(k) == count - 1'b1;
+  assign last_step = 12'(k) == count_last;
   assign next_grown = next_next + 48'(dwell);
 
   assign retire_skip = live_stage2 && track_state == TRACK_RUN && before_origin;
@@ -291,6 +292,7 @@ module sweep_engine
   assign coarse_difference = captured_coarse - ((track_state == TRACK_BASE) ? 48'(dwell_remainder) : origin);
 
   always_ff @(posedge clock) begin
+    count_last <= count - 1'b1;
     divide_start <= 1'b0;
     if (reset || restart) begin
       track_state <= TRACK_RUN;
@@ -475,6 +477,8 @@ module sweep_engine
   logic                    prefetch_stage1;
   logic                    prefetch_stage2;
   entry_t                  prefetched [PREFETCH];
+  logic [1:0]              prefetched_write;
+  logic [1:0]              prefetched_read;
   logic [2:0]              prefetched_count;
   logic [2:0]              prefetch_in_flight;
   logic                    prefetch_pop;
@@ -571,18 +575,23 @@ module sweep_engine
   entry_t candidate;
   logic   candidate_valid;
 
-  assign candidate = prefetched[0];
+  assign candidate = prefetched[prefetched_read];
   assign candidate_valid = prefetched_count != 0;
+
+  always_ff @(posedge clock)
+    if (prefetch_stage2)
+      prefetched[prefetched_write] <= line_held;
 
   always_ff @(posedge clock) begin
     if (reset || search_needed) begin
+      prefetched_write <= '0;
+      prefetched_read <= '0;
       prefetched_count <= '0;
     end else begin
-      if (prefetch_pop)
-        for (int i = 0; i < PREFETCH - 1; i++)
-          prefetched[i] <= prefetched[i + 1];
       if (prefetch_stage2)
-        prefetched[2'(prefetched_count - 3'(prefetch_pop))] <= line_held;
+        prefetched_write <= prefetched_write + 1'b1;
+      if (prefetch_pop)
+        prefetched_read <= prefetched_read + 1'b1;
       prefetched_count <= prefetched_count + 3'(prefetch_stage2) - 3'(prefetch_pop);
     end
   end
