@@ -181,7 +181,7 @@ module sweep_analysis
 
   sweep_divider #(.WIDTH(46), .DIVISOR_WIDTH(5)) divider (
     .clock, .reset, .start(divide_start), .dividend, .divisor,
-    .busy(divide_busy), .done(divide_done), .quotient, .remainder
+    .busy(divide_busy), .done(divide_done), .quotient, .remainder, .quotient_bit(), .stepping()
   );
 
   logic unused;

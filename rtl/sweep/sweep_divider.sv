@@ -10,7 +10,9 @@ module sweep_divider #(
   output logic                     busy,
   output logic                     done,
   output logic [WIDTH-1:0]         quotient,
-  output logic [DIVISOR_WIDTH-1:0] remainder
+  output logic [DIVISOR_WIDTH-1:0] remainder,
+  output logic                     quotient_bit,
+  output logic                     stepping
 );
 
   logic [$clog2(WIDTH+1)-1:0] left;
@@ -20,6 +22,8 @@ module sweep_divider #(
   // restoring division, one quotient bit per cycle
   assign partial = {remainder, quotient[WIDTH-1]};
   assign difference = partial - {1'b0, divisor};
+  assign quotient_bit = !difference[DIVISOR_WIDTH];
+  assign stepping = busy && !start;
 
   always_ff @(posedge clock) begin
     done <= 1'b0;

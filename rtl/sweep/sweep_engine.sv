@@ -185,7 +185,7 @@ module sweep_engine
   // credit in the bounded queue, so the tracker never waits on it; when a single needs a
   // division the reads in flight are dropped and issued again from that single.
   typedef enum logic [2:0] {
-    TRACK_RUN, TRACK_QUOTIENT, TRACK_MODULO, TRACK_PRODUCT, TRACK_BASE, TRACK_START, TRACK_NEXT
+    TRACK_RUN, TRACK_DIVIDE, TRACK_PRODUCT, TRACK_BASE, TRACK_START, TRACK_NEXT
   } track_e;
 
   track_e     track_state;
@@ -272,21 +272,29 @@ module sweep_engine
   end
 
   logic        divide_start;
-  logic [47:0] divide_dividend;
-  logic [31:0] divide_divisor;
   logic        divide_busy;
   logic        divide_done;
   logic [47:0] quotient;
   logic [31:0] remainder;
+  logic        quotient_bit;
+  logic        divide_stepping;
+  logic [11:0] step_index;
+  logic [12:0] index_doubled;
+  logic [12:0] index_reduced;
   logic [31:0] dwell_remainder;
   logic [21:0] product;
   logic [3:0]  product_bit;
   logic [47:0] coarse_difference;
 
   sweep_divider #(.WIDTH(48), .DIVISOR_WIDTH(32)) divider (
-    .clock, .reset, .start(divide_start), .dividend(divide_dividend), .divisor(divide_divisor),
-    .busy(divide_busy), .done(divide_done), .quotient, .remainder
+    .clock, .reset, .start(divide_start), .dividend(coarse_difference), .divisor(dwell),
+    .busy(divide_busy), .done(divide_done), .quotient, .remainder, .quotient_bit,
+    .stepping(divide_stepping)
   );
+
+  // the quotient (dwells since origin) is reduced modulo count as its bits appear, MSB first
+  assign index_doubled = {step_index, quotient_bit};
+  assign index_reduced = index_doubled - 13'(count);
 
   // one subtractor serves the dividend (time since origin) and the start of the dwell
   assign coarse_difference = captured_coarse - ((track_state == TRACK_BASE) ? 48'(dwell_remainder) : origin);
@@ -308,27 +316,21 @@ module sweep_engine
           end else if (head_stall) begin
             // a gap of more than one dwell, or the first single: k by division
             captured_coarse <= head_coarse;
-            track_state <= TRACK_QUOTIENT;
-          end
-        TRACK_QUOTIENT:
-          if (!divide_busy && !divide_done && !divide_start) begin
             divide_start <= 1'b1;
-            divide_dividend <= coarse_difference;
-            divide_divisor <= dwell;
-          end else if (divide_done) begin
-            dwell_remainder <= remainder;
-            divide_start <= 1'b1;
-            divide_dividend <= quotient;
-            divide_divisor <= 32'(count);
-            track_state <= TRACK_MODULO;
+            step_index <= '0;
+            track_state <= TRACK_DIVIDE;
           end
-        TRACK_MODULO:
+        TRACK_DIVIDE: begin
+          if (divide_stepping)
+            step_index <= index_reduced[12] ? index_doubled[11:0] : index_reduced[11:0];
           if (divide_done) begin
-            k <= remainder[10:0];
+            dwell_remainder <= remainder;
+            k <= step_index[10:0];
             product <= '0;
             product_bit <= 4'd10;
             track_state <= TRACK_PRODUCT;
           end
+        end
         TRACK_PRODUCT: begin
           product <= (product << 1) + (k[product_bit] ? 22'(step) : 22'd0);
           product_bit <= product_bit - 1'b1;

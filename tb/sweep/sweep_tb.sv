@@ -167,11 +167,12 @@ module sweep_tb;
 
     t = 1000;
     for (int i = 0; i < items; i++) begin
-      // dense stretches, equal stamps and gaps longer than a dwell
       // about 64 M singles/s (one per 488 fine units), with equal stamps and long gaps
       case ($urandom_range(0, 199))
         0, 1, 2, 3, 4, 5, 6, 7, 8, 9: t += 0;
         10: t += $urandom_range(20000, 400000);
+        // now and then a gap of several dwells, so that the step is found by division past count
+        11: t += ($urandom_range(0, 4) == 0) ? longint'($urandom_range(2, 9)) * sweep_dwell * 256 : 0;
         default: t += $urandom_range(1, 900);
       endcase
       send(t, $urandom_range(0, 15), $urandom_range(0, 9) != 0);
