@@ -153,6 +153,12 @@ module sweep
   // match decision off the output's ready; a late decrement only holds the fence longer
   logic [2:0] retired;
   logic [2:0] retired_half;
+  logic [1:0] retiring [2];
+
+  always_comb
+    for (int h = 0; h < 2; h++)
+      retiring[h] = 2'(retired[2] && retired_half[2] == 1'(h)) + 2'(retired[1] && retired_half[1] == 1'(h))
+                    + 2'(retired[0] && retired_half[0] == 1'(h));
 
   always_ff @(posedge clock) begin
     retired <= {retire_skip, retire_match, retire_emit};
@@ -163,9 +169,7 @@ module sweep
     end else begin
       for (int h = 0; h < 2; h++)
         pending[h] <= pending[h] + 11'(single_take && input_half == 1'(h))
-                      - 11'(retired[2] && retired_half[2] == 1'(h))
-                      - 11'(retired[1] && retired_half[1] == 1'(h))
-                      - 11'(retired[0] && retired_half[0] == 1'(h));
+                      - 11'(retiring[h]);
     end
   end
 
@@ -405,31 +409,33 @@ module sweep
   logic [31:0] read_value;
 
   always_comb begin
-    case (offset)
-      12'h000: read_value = 32'(start_delay);
-      12'h001: read_value = 32'(step);
-      12'h002: read_value = 32'(count);
-      12'h003: read_value = dwell;
-      12'h004: read_value = origin[31:0];
-      12'h005: read_value = 32'(origin[47:32]);
-      12'h006: read_value = 32'(running);
-      12'h007: read_value = 32'(analysis_half);
-      12'h008: read_value = {5'd0, analysis_sweeps, 9'd0, analysis_converged, analysis_result,
+    read_value = '0;
+    if (offset[11:5] == '0)
+      case (offset[4:0])
+        5'h00: read_value = 32'(start_delay);
+        5'h01: read_value = 32'(step);
+        5'h02: read_value = 32'(count);
+        5'h03: read_value = dwell;
+        5'h04: read_value = origin[31:0];
+        5'h05: read_value = 32'(origin[47:32]);
+        5'h06: read_value = 32'(running);
+        5'h07: read_value = 32'(analysis_half);
+        5'h08: read_value = {5'd0, analysis_sweeps, 9'd0, analysis_converged, analysis_result,
                              analysis_busy, start_refused, !engine_idle, running};
-      12'h009: read_value = 32'(analysis_frame);
-      12'h00A: read_value = ignored;
-      12'h00B: read_value = swept_count;
-      12'h00C: read_value = increments;
-      12'h00D: read_value = increments_dropped;
-      12'h00E: read_value = fences;
-      12'h00F: read_value = dropped;
-      12'h010: read_value = overflows;
-      12'h011: read_value = shortfalls;
-      12'h012: read_value = searches;
-      12'h013: read_value = 32'(level_peak);
-      12'h014: read_value = flushes;
-      default: read_value = '0;
-    endcase
+        5'h09: read_value = 32'(analysis_frame);
+        5'h0A: read_value = ignored;
+        5'h0B: read_value = swept_count;
+        5'h0C: read_value = increments;
+        5'h0D: read_value = increments_dropped;
+        5'h0E: read_value = fences;
+        5'h0F: read_value = dropped;
+        5'h10: read_value = overflows;
+        5'h11: read_value = shortfalls;
+        5'h12: read_value = searches;
+        5'h13: read_value = 32'(level_peak);
+        5'h14: read_value = flushes;
+        default: read_value = '0;
+      endcase
   end
 
   // answers come three cycles after the request, so that a peak store read has landed

@@ -82,8 +82,9 @@ module sweep_analysis
   logic [127:0] pair_valid;
   logic [21:0] chunk_delay;
   logic        last_chunk;
+  logic [11:0] chunk_left;
 
-  assign last_chunk = 12'(chunk_first) + 12'(chunk_count) >= analysis_count;
+  assign chunk_left = analysis_count - chunk_first;
   assign store_write = state == STORE && sign && last_chunk;
 
   always_ff @(posedge clock) begin
@@ -236,15 +237,14 @@ module sweep_analysis
 
         // readout of one chunk of a pair's bins
         REQUEST: begin
-          chunk_count <= (analysis_count - chunk_first > 12'd256) ? 9'd256
-                                                                   : 9'(analysis_count - chunk_first);
+          chunk_count <= (chunk_left > 12'd256) ? 9'd256 : 9'(chunk_left);
+          last_chunk <= chunk_left <= 12'd256;
           request_valid <= 1'b1;
           request.acknowledge <= 1'b0;
           request.half <= analysis_half;
           request.tag <= tag;
           request.first <= {pair, sign, chunk_first[10:0]};
-          request.count <= (analysis_count - chunk_first > 12'd256) ? 9'd256
-                                                                     : 9'(analysis_count - chunk_first);
+          request.count <= (chunk_left > 12'd256) ? 9'd256 : 9'(chunk_left);
           request.frame <= '0;
           received <= '0;
           k <= chunk_first;

@@ -573,28 +573,39 @@ module sweep_engine
 
   assign line_shortfall = line_short_prefetch || line_short_search;
 
-  // prefetch queue
-  entry_t candidate;
-  logic   candidate_valid;
+  // prefetch queue: a candidate register with LUT RAM behind it
+  entry_t     candidate;
+  logic       candidate_valid;
+  logic       candidate_free;
+  logic [2:0] queued;
+  logic       queue_push;
+  logic       queue_pop;
 
-  assign candidate = prefetched[prefetched_read];
-  assign candidate_valid = prefetched_count != 0;
+  assign candidate_free = !candidate_valid || prefetch_pop;
+  assign queue_pop = candidate_free && queued != '0;
+  assign queue_push = prefetch_stage2 && !(candidate_free && queued == '0);
+  assign prefetched_count = queued + 3'(candidate_valid);
 
   always_ff @(posedge clock)
-    if (prefetch_stage2)
+    if (queue_push)
       prefetched[prefetched_write] <= line_held;
 
   always_ff @(posedge clock) begin
     if (reset || search_needed) begin
       prefetched_write <= '0;
       prefetched_read <= '0;
-      prefetched_count <= '0;
+      queued <= '0;
+      candidate_valid <= 1'b0;
     end else begin
-      if (prefetch_stage2)
+      if (candidate_free) begin
+        candidate_valid <= queued != '0 || prefetch_stage2;
+        candidate <= (queued != '0) ? prefetched[prefetched_read] : line_held;
+      end
+      if (queue_push)
         prefetched_write <= prefetched_write + 1'b1;
-      if (prefetch_pop)
+      if (queue_pop)
         prefetched_read <= prefetched_read + 1'b1;
-      prefetched_count <= prefetched_count + 3'(prefetch_stage2) - 3'(prefetch_pop);
+      queued <= queued + 3'(queue_push) - 3'(queue_pop);
     end
   end
 
@@ -664,6 +675,7 @@ module sweep_engine
   // match: the slots inside the window and accepted, once nothing due is unread
   logic [SLOTS-1:0] mask;
   logic             all_entered;
+  logic             line_read_out;
   logic             match;
   logic [SLOTS-1:0] pending_mask;
   logic [3:0]       pending_module [SLOTS];
@@ -679,8 +691,12 @@ module sweep_engine
       mask[i] = slot_valid[i] && !slot_stale[i] && !slot_beyond[i]
                 && accepted(current.module_id, slot_module[i], current.nfov);
 
-  assign all_entered = candidate_valid ? !candidate_due
-                                       : (prefetch_in_flight == 0 && read_pointer == line_write);
+  // the line counts as read to its end a cycle late, which only delays a match at the end of
+  // the line, where no later entry exists
+  always_ff @(posedge clock)
+    line_read_out <= read_pointer == line_write && !single_take;
+
+  assign all_entered = candidate_valid ? !candidate_due : (prefetch_in_flight == 0 && line_read_out);
   assign match = window_ready && all_entered && emit_free;
   assign current_take = !current_valid || match;
 
