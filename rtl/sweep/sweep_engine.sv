@@ -491,7 +491,16 @@ module sweep_engine
   logic                    search_needed;
   logic [POINTER_BITS-1:0] unread;
 
-  assign window_current = window_valid && window_k == current.k && window_generation == current.generation;
+  // window_current (the window holds the current single's step) is kept as a register: a
+  // search sets it, and a new current single takes the compare of the window with next
+  always_ff @(posedge clock) begin
+    if (reset || search_needed)
+      window_current <= 1'b0;
+    else if (search_state == SEARCH_ISSUE && search_low == search_high)
+      window_current <= 1'b1;
+    else if (current_take)
+      window_current <= window_valid && window_k == next.k && window_generation == next.generation;
+  end
   assign search_needed = current_valid && !window_current && search_state == SEARCH_IDLE;
   assign prefetch_in_flight = 3'(prefetch_stage1) + 3'(prefetch_stage2);
   assign unread = line_write - read_pointer;
@@ -623,7 +632,6 @@ module sweep_engine
   logic             leave;
   logic             enter;
   logic             overflow_drop;
-  logic [31:0]      enter_bound;
   logic             candidate_inside;
   logic             candidate_due;
   logic             window_ready;
@@ -635,9 +643,8 @@ module sweep_engine
 
   assign window_tail = window_head + window_count[3:0];
   assign window_ready = current_valid && window_current && search_state == SEARCH_IDLE;
-  assign enter_bound = next_same ? next.upper : current.upper;
-  assign candidate_inside = not_after(candidate.stamp, enter_bound);
   assign candidate_due = not_after(candidate.stamp, current.upper);
+  assign candidate_inside = next_same ? not_after(candidate.stamp, next.upper) : candidate_due;
   assign leave = window_ready && window_count != 0 && slot_stale[window_head];
   assign enter = window_ready && candidate_valid && candidate_inside && window_count != 5'(SLOTS);
   assign overflow_drop = window_ready && candidate_valid && candidate_due && full_held;
