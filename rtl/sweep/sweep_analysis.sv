@@ -140,13 +140,12 @@ module sweep_analysis
   logic [3:0]         degree;
   logic signed [39:0] sum;
   logic               changed;
-  logic               divide_start;
   logic [45:0]        dividend;
   logic [4:0]         divisor;
-  logic               divide_busy;
-  logic               divide_done;
-  logic [45:0]        quotient;
   logic [4:0]         remainder;
+  logic [5:0]         divide_left;
+  logic [5:0]         partial;
+  logic [5:0]         difference;
   logic signed [35:0] x_new;
   logic signed [41:0] twice_sum;
   logic signed [36:0] x_change;
@@ -155,11 +154,11 @@ module sweep_analysis
   assign partner = module_id + 4'(8 - NFOV_MAX) + partner_index;
   assign partner_pair = pair_index(module_id, partner);
   assign store_address = (state == PAIR_WAIT && !read_enable) ? partner_pair : read_address[6:0];
-  assign x_new = quotient[35:0];
+  assign x_new = dividend[35:0];
   // 2 s + deg, and deg x 2^41 on top keeps the dividend positive for the unsigned divider
   assign twice_sum = {sum[39], sum, 1'b0} + 42'(degree);
   assign x_change = 37'(x_new) - 37'(x_old);
-  assign x_write = state == UPDATE && divide_done;
+  assign x_write = state == UPDATE && divide_left == '0;
 
   always_comb begin
     x_address = read_address[3:0];
@@ -180,13 +179,12 @@ module sweep_analysis
       x_old <= x_value;
   end
 
-  sweep_divider #(.WIDTH(46), .DIVISOR_WIDTH(5)) divider (
-    .clock, .reset, .start(divide_start), .dividend, .divisor,
-    .busy(divide_busy), .done(divide_done), .quotient, .remainder, .quotient_bit(), .stepping()
-  );
+  // restoring division in place: the dividend shifts out as the quotient shifts in
+  assign partial = {remainder, dividend[45]};
+  assign difference = partial - {1'b0, divisor};
 
   logic unused;
-  assign unused = ^remainder ^ divide_busy ^ ^data_word.data[23:19];
+  assign unused = ^data_word.data[23:19];
 
   assign data_ready = 1'b1;
   assign busy = state != IDLE;
@@ -207,7 +205,6 @@ module sweep_analysis
 
   always_ff @(posedge clock) begin
     finished <= 1'b0;
-    divide_start <= 1'b0;
     if (reset) begin
       if (state != IDLE) begin
         result <= 2'(RESULT_INCOMPLETE);
@@ -368,13 +365,18 @@ module sweep_analysis
         end
         DIVIDE:
           if (!read_enable) begin
-            divide_start <= 1'b1;
             dividend <= {5'({5{twice_sum[41]}}) + 5'(degree), twice_sum[40:0]};
             divisor <= {degree, 1'b0};
+            remainder <= '0;
+            divide_left <= 6'd46;
             state <= UPDATE;
           end
         UPDATE:
-          if (divide_done) begin
+          if (divide_left != '0) begin
+            remainder <= difference[5] ? partial[4:0] : difference[4:0];
+            dividend <= {dividend[44:0], !difference[5]};
+            divide_left <= divide_left - 1'b1;
+          end else begin
             if (x_change[36:1] != '0 && !(&x_change))
               changed <= 1'b1;
             x_written[module_id] <= 1'b1;
