@@ -94,9 +94,8 @@ module sweep_analysis
   end
 
   // module delays in 2^-8 fine units, in LUT RAM with one read port that the solver takes
-  // only while no register read is in progress; a module not yet written reads as zero
+  // only while no register read is in progress; the connectivity pass writes them to zero
   logic signed [35:0] x [16];
-  logic [15:0]        x_written;
   logic [3:0]         x_address;
   logic signed [35:0] x_value;
   logic               x_write;
@@ -116,9 +115,10 @@ module sweep_analysis
     reach = '0;
     no_pair_solved = '1;
     pair_valid = '0;
-    x_written = '0;
-    for (int m = 0; m < 16; m++)
+    for (int m = 0; m < 16; m++) begin
+      x[m] = '0;
       used_offset[m] = '0;
+    end
   end
 
   // connectivity: one more hop per cycle
@@ -158,7 +158,7 @@ module sweep_analysis
   // 2 s + deg, and deg x 2^41 on top keeps the dividend positive for the unsigned divider
   assign twice_sum = {sum[39], sum, 1'b0} + 42'(degree);
   assign x_change = 37'(x_new) - 37'(x_old);
-  assign x_write = state == UPDATE && divide_left == '0;
+  assign x_write = state == REACH || (state == UPDATE && divide_left == '0);
 
   always_comb begin
     x_address = read_address[3:0];
@@ -168,7 +168,7 @@ module sweep_analysis
       x_address = module_id;
   end
 
-  assign x_value = x_written[x_address] ? x[x_address] : 36'sd0;
+  assign x_value = x[x_address];
 
   always_ff @(posedge clock) begin
     if (x_write)
@@ -307,6 +307,7 @@ module sweep_analysis
             if (32'(pair) == PAIRS - 1) begin
               // the solved words change only when a solve starts, so a cut analysis leaves them
               reach <= 16'd1;
+              dividend <= '0;
               module_id <= '0;
               state <= REACH;
             end else begin
@@ -326,7 +327,6 @@ module sweep_analysis
           module_id <= module_id + 1'b1;
           no_pair_solved <= no_pair;
           if (module_id == 4'd15) begin
-            x_written <= '0;
             sweeps <= '0;
             module_id <= 4'd1;
             partner_index <= '0;
@@ -379,7 +379,6 @@ module sweep_analysis
           end else begin
             if (x_change[36:1] != '0 && !(&x_change))
               changed <= 1'b1;
-            x_written[module_id] <= 1'b1;
             module_id <= module_id + 1'b1;
             state <= (module_id == 4'd15) ? SWEEP_END : MODULE;
           end

@@ -300,7 +300,6 @@ module sweep_engine
   assign coarse_difference = captured_coarse - ((track_state == TRACK_BASE) ? 48'(dwell_remainder) : origin);
 
   always_ff @(posedge clock) begin
-    count_last <= count - 1'b1;
     divide_start <= 1'b0;
     if (reset || restart) begin
       track_state <= TRACK_RUN;
@@ -308,53 +307,70 @@ module sweep_engine
     end else begin
       case (track_state)
         TRACK_RUN:
-          if (head_pass && !in_dwell) begin
-            k <= k_next;
-            delay <= delay_next;
-            next_start <= next_next;
-            next_next <= next_grown;
-          end else if (head_stall) begin
+          if (head_stall) begin
             // a gap of more than one dwell, or the first single: k by division
-            captured_coarse <= head_coarse;
             divide_start <= 1'b1;
-            step_index <= '0;
             track_state <= TRACK_DIVIDE;
           end
-        TRACK_DIVIDE: begin
-          if (divide_stepping)
-            step_index <= index_reduced[12] ? index_doubled[11:0] : index_reduced[11:0];
-          if (divide_done) begin
-            dwell_remainder <= remainder;
-            k <= step_index[10:0];
-            product <= '0;
-            product_bit <= 4'd10;
+        TRACK_DIVIDE:
+          if (divide_done)
             track_state <= TRACK_PRODUCT;
-          end
-        end
-        TRACK_PRODUCT: begin
-          product <= (product << 1) + (k[product_bit] ? 22'(step) : 22'd0);
-          product_bit <= product_bit - 1'b1;
+        TRACK_PRODUCT:
           if (product_bit == 4'd0)
             track_state <= TRACK_BASE;
-        end
-        TRACK_BASE: begin
-          delay <= 22'(start_delay) + product;
-          next_next <= coarse_difference;
+        TRACK_BASE:
           track_state <= TRACK_START;
-        end
-        TRACK_START: begin
-          next_start <= next_grown;
-          next_next <= next_grown;
+        TRACK_START:
           track_state <= TRACK_NEXT;
-        end
         TRACK_NEXT: begin
-          next_next <= next_grown;
           track_valid <= 1'b1;
           track_state <= TRACK_RUN;
         end
         default: track_state <= TRACK_RUN;
       endcase
     end
+  end
+
+  // tracker data, left out of the reset so that its enables stay short
+  always_ff @(posedge clock) begin
+    count_last <= count - 1'b1;
+    case (track_state)
+      TRACK_RUN:
+        if (head_pass && !in_dwell) begin
+          k <= k_next;
+          delay <= delay_next;
+          next_start <= next_next;
+          next_next <= next_grown;
+        end else if (head_stall) begin
+          captured_coarse <= head_coarse;
+          step_index <= '0;
+        end
+      TRACK_DIVIDE: begin
+        if (divide_stepping)
+          step_index <= index_reduced[12] ? index_doubled[11:0] : index_reduced[11:0];
+        if (divide_done) begin
+          dwell_remainder <= remainder;
+          k <= step_index[10:0];
+          product <= '0;
+          product_bit <= 4'd10;
+        end
+      end
+      TRACK_PRODUCT: begin
+        product <= (product << 1) + (k[product_bit] ? 22'(step) : 22'd0);
+        product_bit <= product_bit - 1'b1;
+      end
+      TRACK_BASE: begin
+        delay <= 22'(start_delay) + product;
+        next_next <= coarse_difference;
+      end
+      TRACK_START: begin
+        next_start <= next_grown;
+        next_next <= next_grown;
+      end
+      TRACK_NEXT:
+        next_next <= next_grown;
+      default: ;
+    endcase
   end
 
   // decided single, then its bounds into the bounded queue
@@ -670,13 +686,13 @@ module sweep_engine
         slot_valid[window_tail] <= 1'b1;
       window_count <= window_count + 5'(enter) - 5'(leave);
     end
-    if (current_take)
-      slot_beyond <= '0;
     if (enter) begin
       slot_module[window_tail] <= candidate.module_id;
       slot_stamp[window_tail] <= candidate.stamp;
-      slot_beyond[window_tail] <= !candidate_due && !current_take;
+      slot_beyond[window_tail] <= !candidate_due;
     end
+    if (current_take)
+      slot_beyond <= '0;
   end
 
   // match: the slots inside the window and accepted, once nothing due is unread
