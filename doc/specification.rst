@@ -684,7 +684,9 @@ line               every single taken, ``{module, stamp}``         8,192 x 36, 1
 live queue         singles waiting to be swept, with coarse time,  512 x 72, 2 EBR
                    half, ``nfov`` and generation
 step tracker       ``k`` and ``D_k`` of each live single           registers
-window             the earlier singles near the live single        16 slots
+bounded queue      window bounds of the live singles decided       16 x 52, LUT RAM
+window             the earlier singles near the live single        16 slots, prefetch
+                                                                   in LUT RAM
 match and emitter  accepted pairs, one increment per cycle         registers
 output             eight bank queues, fences                       LUT RAM
 analysis           readout of a half, peaks, solver                2 EBR (peak store)
@@ -700,20 +702,30 @@ flush has been taken behind it. The step tracker then decides its step. A single
 coarse time lies before ``origin`` is retired at once, unswept. Otherwise, if the coarse
 time lies before the end of the current dwell it keeps ``k``, if it lies in the next
 dwell ``k`` advances by one (modulo ``count``) and ``D_k`` by ``step`` (back to ``start``
-after the last step), and beyond that ``k`` is found by two restoring divisions (about
-100 cycles), which only a gap of more than one dwell without singles needs. The window
-bounds are then ``lower = t_a - D_k - step`` (exclusive) and ``upper = t_a - D_k``.
+after the last step), and beyond that ``k`` is found by one restoring division of
+``c_a - origin`` by ``dwell``, whose quotient is reduced modulo ``count`` as its bits
+appear (about 65 cycles). Only a gap of more than one dwell without singles needs it.
+The window bounds are then ``lower = t_a - D_k - step`` (exclusive) and
+``upper = t_a - D_k``.
+
+Live singles are read into the step tracker through two read stages. A read is issued
+only while the reads in flight, the decided single and the bounded queue together hold
+fewer than 8 entries, so the tracker never waits for the match stage. A single that needs
+the division drops the reads behind it, which are issued again once its step is known.
 
 The window holds the earlier singles in line order. Each cycle the entry at its head
 leaves when its time is not after ``lower`` of the live single in the match stage, and
 the next line entry, read ahead through a short prefetch queue, enters when a slot is
 free and its time is not after the ``upper`` of the live single in the match stage, or
-of the next live single when that one has the same step. The live single is matched once the next line entry lies after its
-``upper``, or the line has no unread entry. Every slot is compared with both bounds and
-tested for acceptance in parallel, and the accepted slots are handed to the emitter,
-which sends one increment per cycle in slot order while the next live single is
-prepared. An entry that must enter while all 16 slots hold singles inside the live
-single's window is dropped and counted as a window overflow.
+of the next live single when that one has the same step. The live single is matched
+once the next line entry lies after its ``upper``, or the line has no unread entry. The
+slots are in time order, so a slot after ``upper`` can only have entered for the next
+live single. Such a slot is marked when it enters and counts from the next match on, and
+only the comparison with ``lower`` is made for every slot, in parallel with the
+acceptance test. The accepted slots are handed to the emitter, which sends one increment
+per cycle in slot order while the next live single is prepared. An entry that must enter
+while all 16 slots hold singles inside the live single's window is dropped and counted as
+a window overflow, one cycle after the window is first seen full.
 
 When a live single's step or generation differs from the window's, the window is emptied
 and the line is searched for the first entry after the new ``lower``. The search is a
@@ -889,9 +901,17 @@ the same pairs by at most one fine unit. The full pair set at ``nfov = 3`` conve
 62 to 103 sweeps from delays of up to 30,000 fine units, and a chain of 15 pairs, the
 slowest connected graph, in 913.
 
-Each module update reads its 2 ``NFOV_MAX`` + 1 pairs from the peak store at one per
-cycle and divides in 46 cycles, so a sweep takes about 15 x 60 = 900 core cycles (10 us)
-and the longest solve about 10 ms.
+A module update takes two cycles for each of its 2 ``NFOV_MAX`` + 1 pairs (the peak
+store read and the sum), 46 for the division and 3 more, 63 cycles at ``NFOV_MAX = 3``.
+A sweep of 15 connected modules therefore takes 946 core cycles (10.5 us) and the longest
+solve of 1,024 sweeps about 10.8 ms. The analysis testbench (``make -C tb/sweep
+analysis``) measures 968,731 cycles for the 1,024 sweeps of its chain of 15 pairs.
+
+The solve copies the offset registers at its start, one module per cycle in the 16 cycles
+of the connectivity pass, so a write in those cycles may or may not be used, and
+0x05350 + m reads the copy used. The solved words and the module status change only
+from the start of the solve, so an analysis cut short while reading the half leaves them
+as they were.
 
 Area
 ~~~~
@@ -900,15 +920,32 @@ Area
 Unit                                             LUT4        EBR       Multipliers
 ===============================================  ==========  ========  ===========
 delay line and estimator (budget of the row)     6,500       20        0
-delay sweep, estimate                            4,500       20        0
-delay sweep, out of context (first build)        10,023      20        0
+delay sweep, out of context                      6,488       20        0
 ===============================================  ==========  ========  ===========
 
-The estimate counts the 16 window slots at about 60 LUTs each (two 25-bit compares and
-the acceptance), the bank queues and fences of the estimator's output, the step
-tracker's 48-bit compares and dividers, the solver's 40-bit datapath, the register file
-and the readout arbiter. The first build (``make -C tb/sweep timing``) takes twice the
-estimate and closes at 68 MHz, both misses recorded in the run records.
+The out-of-context figure is the flat synthesis placed by ``make -C tb/sweep timing``.
+The parts below are from a synthesis that keeps the hierarchy (``make -C tb/sweep
+area``), which comes out 73 LUT4 higher because no logic is shared across the parts.
+
+=========================================================  ==========  ========
+Part                                                       LUT4        EBR
+=========================================================  ==========  ========
+engine: line, live queue, step tracker, bounded queue,     2,922       18
+window, emitter
+divider of the step tracker                                129         0
+analysis: readout, peak finder, solver, peak store         1,450       2
+registers, input, fences, counters                         1,102       0
+input skid buffer                                          90          0
+bank queues (8)                                            592         0
+output staging                                             198         0
+readout arbiter                                            78          0
+=========================================================  ==========  ========
+
+The comparison of each of the 16 slots with ``lower`` is a 32-bit carry chain, 512 LUT4
+in all. The step tracker's five 48-bit carry chains take about 240, the multiplexer of
+the 21 sweep registers about 400, and the ten 32-bit counters 320. The margin to the
+budget is 12 LUT4, within the variation of about 30 that synthesis shows between small
+edits, so any addition to the unit must be paid for inside it.
 
 Frame controller
 ----------------

@@ -67,7 +67,14 @@ $(OOC)/sweep.json: $(RTL)
 	@mkdir -p $(OOC)
 	yosys -q -l $(OOC)/synth.log -p "read_slang $^ --top sweep; synth_ecp5 -nowidelut -top sweep -json $@"
 
+# LUT4 by module, from a synthesis that keeps the hierarchy (a little above the flat figure)
+area: $(RTL)
+	@mkdir -p $(BUILD)/area
+	yosys -q -l $(BUILD)/area/synth.log -p "read_slang $^ --top sweep --keep-hierarchy; \
+	  synth_ecp5 -nowidelut -noflatten -top sweep; tee -q -o $(BUILD)/area/stat.txt stat"
+	python3 area_table.py $(BUILD)/area/stat.txt
+
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: test streams analysis solver timing clean
+.PHONY: test streams analysis solver timing area clean
