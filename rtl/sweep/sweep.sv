@@ -150,7 +150,7 @@ module sweep
   logic        fence_pushed;
 
   // retirements count a cycle late and the fence is offered from registers, which keeps the
-  // match decision off the output's ready; a late decrement only holds the fence longer
+  // match decision off the output's ready. A late decrement only holds the fence longer.
   logic [2:0] retired;
   logic [2:0] retired_half;
   logic [1:0] retiring [2];
@@ -254,7 +254,7 @@ module sweep
   logic unused;
   assign unused = analysis_finished;
 
-  // offset register copies in LUT RAM; a copy not written since the board reset reads zero
+  // offset register copies in LUT RAM, zero until written after the board reset
   logic offset_taken;
 
   assign offset_taken = offset_write && offset_address[19:8] == 12'h020 && offset_address[3:0] == 4'd0;

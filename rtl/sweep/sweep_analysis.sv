@@ -94,7 +94,7 @@ module sweep_analysis
   end
 
   // module delays in 2^-8 fine units, in LUT RAM with one read port that the solver takes
-  // only while no register read is in progress; the connectivity pass writes them to zero
+  // only while no register read is in progress. The connectivity pass writes them to zero.
   logic signed [35:0] x [16];
   logic [3:0]         x_address;
   logic signed [35:0] x_value;

@@ -182,8 +182,8 @@ module sweep_engine
   assign floor_at_capacity = generation_distance == CAPACITY && epoch_distance[2] == CAPACITY;
 
   // live reads: two stages straight into the step tracker. Reads are issued only against
-  // credit in the bounded queue, so the tracker never waits on it; when a single needs a
-  // division the reads in flight are dropped and issued again from that single.
+  // credit in the bounded queue, so the tracker never waits on it. When a single needs a
+  // division, the reads in flight are dropped and issued again from that single.
   typedef enum logic [2:0] {
     TRACK_RUN, TRACK_DIVIDE, TRACK_PRODUCT, TRACK_BASE, TRACK_START, TRACK_NEXT
   } track_e;
@@ -507,8 +507,8 @@ module sweep_engine
   logic                    search_needed;
   logic [POINTER_BITS-1:0] unread;
 
-  // window_current (the window holds the current single's step) is kept as a register: a
-  // search sets it, and a new current single takes the compare of the window with next
+  // window_current (the window holds the current single's step) is kept as a register. A
+  // search sets it, and a new current single takes the compare of the window with next.
   always_ff @(posedge clock) begin
     if (reset || search_needed)
       window_current <= 1'b0;

@@ -32,7 +32,7 @@ module sweep_readout_arbiter
   logic last;
   logic pick;
 
-  // a request at a time; the histogram unit is idle again once it takes requests and its
+  // a request at a time. The histogram unit is idle again once it takes requests and its
   // last word has gone
   assign pick = (eth_request_valid && sweep_request_valid) ? !last : sweep_request_valid;
   assign request_valid = !busy && (pick ? sweep_request_valid : eth_request_valid);
