@@ -1,9 +1,12 @@
 ROOT := $(abspath ../..)
-BUILD ?= $(ROOT)/build/top
 VERILATOR ?= verilator
 IMAGE ?= 0
+# each image has its own build, so that both can stand side by side
+BUILD ?= $(ROOT)/build/top$(if $(filter 1,$(IMAGE)),_service)
 NFOV_MAX ?= 3
 JOBS ?= 4
+# compile jobs of the Verilator build, 0 for every core
+BUILD_JOBS ?= 0
 # RTL_DIR may name a copy of rtl/ with a planted fault
 RTL_DIR ?= $(ROOT)/rtl
 PET_TOP ?= $(RTL_DIR)/top/pet_top.sv
@@ -14,11 +17,11 @@ RTL := $(filter-out $(PACKAGES) $(RTL_DIR)/top/pet_top.sv,$(wildcard $(RTL_DIR)/
 MODELS := $(wildcard $(ROOT)/sim/ecp5/*.v) $(ROOT)/sim/link/link_tb_pkg.sv $(ROOT)/sim/link/link_driver.sv \
           $(ROOT)/sim/listmode/listmode_receiver.sv $(ROOT)/sim/sram/zbt_sram.sv
 BENCH := $(ROOT)/tb/top/tb_top.sv
-CPP := $(ROOT)/tb/top/tb_top.cpp $(ROOT)/sim/eth/rgmii_host.cpp
-HEADERS := $(ROOT)/tb/top/registers.h $(ROOT)/sim/eth/rgmii_host.h $(wildcard $(ROOT)/refmodel/*.h)
+CPP := $(ROOT)/tb/top/tb_top.cpp $(ROOT)/tb/top/service.cpp $(ROOT)/sim/eth/rgmii_host.cpp
+HEADERS := $(ROOT)/tb/top/registers.h $(ROOT)/tb/top/service.h $(ROOT)/sim/eth/rgmii_host.h $(wildcard $(ROOT)/refmodel/*.h)
 REFMODEL := $(BUILD)/refmodel/librefmodel.a
 
-VFLAGS := --cc --exe --build --timing -j 0 --timescale 1ps/1ps -Wall -Wno-fatal -Wno-lint -Wno-style \
+VFLAGS := --cc --exe --build --timing -j $(BUILD_JOBS) --timescale 1ps/1ps -Wall -Wno-fatal -Wno-lint -Wno-style \
           -Wno-UNOPTFLAT -O3 --top-module tb_top -GIMAGE=$(IMAGE) -GNFOV_MAX=$(NFOV_MAX) \
           -CFLAGS "-O2 -std=c++17 -I$(ROOT)/refmodel -I$(ROOT)/sim/eth -I$(ROOT)/tb/top" \
           -LDFLAGS "$(REFMODEL)"

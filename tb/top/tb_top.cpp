@@ -31,6 +31,7 @@
 #include "model.h"
 #include "registers.h"
 #include "rgmii_host.h"
+#include "service.h"
 #include "streams.h"
 
 namespace {
@@ -101,6 +102,10 @@ struct Options {
   std::map<int, std::vector<std::string>> readout_actions;
   std::map<int, std::vector<std::string>> boundary_actions;
   std::vector<std::vector<std::string>> expects;
+  // service image and the service loop
+  std::string solved_offsets_out;
+  std::string offsets_from;
+  unsigned prompt_peak_step = 0;
   struct Quiet {
     unsigned link;
     double start_us;
@@ -149,6 +154,12 @@ void apply_option(Options& options, const std::string& key, const std::string& v
     std::vector<std::string> words = split(value);
     if (words.size() != 3) throw std::runtime_error("quiet = LINK START_US END_US");
     options.quiet.push_back({static_cast<unsigned>(std::stoul(words[0])), std::stod(words[1]), std::stod(words[2])});
+  } else if (key == "solved_offsets_out") {
+    options.solved_offsets_out = value;
+  } else if (key == "offsets_from") {
+    options.offsets_from = value;
+  } else if (key == "prompt_peak_step") {
+    options.prompt_peak_step = static_cast<unsigned>(std::stoul(value));
   } else if (key == "expect") {
     std::vector<std::string> words = split(value);
     if (words.size() != 3) throw std::runtime_error("expect = NAME OP VALUE");
@@ -189,6 +200,12 @@ TopCase load_case(const std::string& path, const std::vector<std::string>& overr
     if (key.compare(0, 6, "bench.") == 0) apply_option(result.options, key.substr(6), text.substr(equal + 1));
     else pet::apply_setting(result.config, key, text.substr(equal + 1));
   }
+  // offset registers solved by an earlier service run
+  if (!result.options.offsets_from.empty())
+    for (const std::string& setting : service::read_solved_offsets(result.options.offsets_from)) {
+      size_t equal = setting.find('=');
+      pet::apply_setting(result.config, setting.substr(0, equal), setting.substr(equal + 1));
+    }
   return result;
 }
 
@@ -348,6 +365,8 @@ struct HalfRecord {
   int parity_errors = 0;
   int ethernet_mismatches = 0;
   bool reset_in_readout = false;
+  std::map<uint32_t, uint32_t> sweep_bins;  // service image, read over Ethernet
+  bool sweep_read = false;
 };
 
 struct HwPacket {
@@ -447,6 +466,14 @@ class Run {
   uint64_t joined_singles(const pet::Model& model, unsigned lane) const;
   bool in_loss_window(uint64_t coarse) const;
 
+  // service image
+  bool service_image() const { return test_.config.model.image == pet::Image::service; }
+  service::Checks checks();
+  void read_sweep(HalfRecord& record);
+  void read_solution();
+  void compare_service(const pet::Model& model);
+  void check_prompt_peaks();
+
   void fabricate();
   double stream_start(unsigned link) const {
     return self_check_.empty() ? tb_stream_time_ps(static_cast<int>(link), 0) : 0.0;
@@ -496,6 +523,7 @@ class Run {
   std::map<std::string, double> measured_;
   int64_t last_poll_ps_ = 0;
   std::string packet_file_;
+  service::HwSolution solution_;
 };
 
 void Run::prepare_streams() {
@@ -546,7 +574,8 @@ void Run::reset_board() {
   }
   bench_->host.timeout_ps = 200 * kUs;
   tally_.check(answered, "no answer to the identification read after the board reset");
-  tally_.check((id >> 16) == 0x5045 && ((id >> 8) & 0xFF) == 0 && (id & 0xFF) == test_.config.model.nfov_max,
+  uint32_t image = test_.config.model.image == pet::Image::service ? 1 : 0;
+  tally_.check((id >> 16) == 0x5045 && ((id >> 8) & 0xFF) == image && (id & 0xFF) == test_.config.model.nfov_max,
                "identification " + hex(id));
   uint32_t status = 0;
   if (device_->read(top::kStatus, status)) tally_.check((status & 0xF) == 0xF, "pll locks " + hex(status));
@@ -993,6 +1022,8 @@ void Run::poll_readout() {
     tally_.check(record.ethernet_mismatches == 0,
                  label + ": " + std::to_string(record.ethernet_mismatches) + " bins over Ethernet differ from the memory");
   }
+
+  if (service_image()) read_sweep(record);
 
   // a reset in the middle of the readout, then the half is read again
   auto action = options_.readout_actions.find(record.index);
@@ -1544,6 +1575,59 @@ void Run::compare_bins(const pet::Model& model) {
   measured_["frames_compared"] = compared;
 }
 
+// service image
+
+service::Checks Run::checks() {
+  return {[this](bool ok, const std::string& message) { tally_.check(ok, message); },
+          [this](int count) { tally_.pass(count); }};
+}
+
+// every used sweep bin of a readable half over Ethernet
+void Run::read_sweep(HalfRecord& record) {
+  const pet::ModelConfig& model = test_.config.model;
+  unsigned pairs = pet::pair_count(model.nfov_max);
+  record.sweep_read = service::read_sweep_bins(bench_->host, record.half, pairs, model.sweep.count, record.sweep_bins,
+                                               checks(), "frame " + std::to_string(record.index));
+}
+
+void Run::compare_service(const pet::Model& model) {
+  const pet::ModelConfig& config = test_.config.model;
+  unsigned pairs = pet::pair_count(config.nfov_max);
+  const std::vector<pet::FrameResult>& frames = model.frames();
+  int compared = 0;
+  for (const HalfRecord& record : halves_) {
+    std::string label = "frame " + std::to_string(record.frame);
+    if (record.frame >= frames.size() || (record.flags & 2)) continue;
+    tally_.check(record.sweep_read, label + ": sweep bins not read in full over Ethernet");
+    int differ = service::compare_sweep_bins(record.sweep_bins, frames[record.frame], pairs, config.sweep.count, label,
+                                             checks());
+    measured_["sweep_bins_differ"] += differ;
+    ++compared;
+  }
+  measured_["sweep_frames_compared"] = compared;
+  tally_.check(compared > 0, "no sweep frame compared");
+}
+
+// prompts at the lane pins, pair by pair, after the solved offsets were loaded
+void Run::check_prompt_peaks() {
+  std::vector<pet::PromptEvent> events;
+  for (const HwPacket& packet : packets_)
+    for (uint64_t bits : packet.events) events.push_back(pet::PromptEvent::from_bits(bits));
+  unsigned step = options_.prompt_peak_step;
+  std::vector<service::PromptPeak> peaks = service::prompt_peaks(events, test_.config.model.settings.nfov, step);
+  double worst = 0;
+  for (const service::PromptPeak& peak : peaks) {
+    pet::PairModules modules = pet::pair_modules(peak.pair);
+    std::printf("pair %2u (%2u,%2u): %6" PRIu64 " prompts, mode bin %+d, centroid %+.1f units\n", peak.pair,
+                modules.first, modules.second, peak.prompts, peak.mode_bin, peak.centroid);
+    worst = std::max(worst, std::fabs(peak.centroid) / step);
+    tally_.check(peak.prompts >= 20 && std::fabs(peak.centroid) <= step,
+                 "pair " + std::to_string(peak.pair) + ": true-coincidence peak at " + std::to_string(peak.centroid) +
+                     " units on " + std::to_string(peak.prompts) + " prompts, not within one step of zero");
+  }
+  measured_["prompt_peak_worst_steps"] = worst;
+}
+
 // Singles the receiver forwards to conditioning: from a marker at which the lane joined
 // after a loss of the link, up to the next such loss. A late lane is cut in the merge, so
 // its receiver goes on forwarding.
@@ -1852,6 +1936,15 @@ void Run::fabricate() {
     record.flags = 1;
     record.boundary = static_cast<uint64_t>(boundaries_log_[i]);
     record.bins.insert(frames[i].bins.begin(), frames[i].bins.end());
+    if (service_image()) {
+      // every used bin, as the readout over Ethernet gives it
+      for (unsigned pair = 0; pair < pet::pair_count(test_.config.model.nfov_max); ++pair)
+        for (unsigned sign = 0; sign < 2; ++sign)
+          for (unsigned step = 0; step < test_.config.model.sweep.count; ++step)
+            record.sweep_bins[pet::service_bin(frames[i].parity, pair, sign != 0, step)] = 0;
+      for (const auto& bin : frames[i].bins) record.sweep_bins[bin.first] = bin.second;
+      record.sweep_read = true;
+    }
     halves_.push_back(record);
   }
   measured_["sram_coherence_reads"] = 0;
@@ -1867,6 +1960,12 @@ void Run::fabricate() {
   for (HalfRecord& record : halves_)
     if (!record.bins.empty()) {
       record.bins.begin()->second += 1;
+      break;
+    }
+  // and in the service image a sweep bin read over Ethernet
+  for (HalfRecord& record : halves_)
+    if (!record.sweep_bins.empty()) {
+      record.sweep_bins.rbegin()->second += 1;
       break;
     }
 }
@@ -1947,6 +2046,8 @@ void Run::compare() {
 
   compare_packets(model);
   compare_bins(model);
+  if (service_image()) compare_service(model);
+  if (options_.prompt_peak_step) check_prompt_peaks();
   if (self_check_.empty()) compare_counters(model);
   compare_frame_monitors(model);
   measure_events(model);

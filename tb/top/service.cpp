@@ -1,0 +1,203 @@
+#include "service.h"
+
+#include <cinttypes>
+#include <cmath>
+#include <cstdio>
+#include <fstream>
+#include <sstream>
+#include <stdexcept>
+
+namespace service {
+
+namespace {
+
+std::string hex(uint64_t value) {
+  char text[24];
+  std::snprintf(text, sizeof text, "0x%" PRIx64, value);
+  return text;
+}
+
+}  // namespace
+
+bool read_sweep_bins(eth_sim::EthHost& host, int half, unsigned pairs, unsigned count,
+                     std::map<uint32_t, uint32_t>& bins, const Checks& checks, const std::string& label) {
+  bool complete = true;
+  for (unsigned pair = 0; pair < pairs; ++pair)
+    for (unsigned sign = 0; sign < 2; ++sign) {
+      uint32_t first = pet::service_bin(false, pair, sign != 0, 0);
+      std::vector<eth_sim::Response> datagrams;
+      bool ok = host.readout(half, first, count, datagrams);
+      uint32_t received = 0;
+      for (const eth_sim::Response& datagram : datagrams) {
+        ok &= datagram.status == eth_sim::OK && (datagram.flags & 1);
+        for (size_t i = 0; i < datagram.bins.size(); ++i) {
+          uint32_t position = datagram.argument0 + static_cast<uint32_t>(i);
+          bins[(static_cast<uint32_t>(half) << 19) | position] = datagram.bins[i];
+          ++received;
+        }
+      }
+      if (!ok || received != count) {
+        complete = false;
+        checks.check(false, label + ": readout of pair " + std::to_string(pair) + " sign " + std::to_string(sign) +
+                                " gave " + std::to_string(received) + " of " + std::to_string(count) + " bins");
+      }
+    }
+  return complete;
+}
+
+int compare_sweep_bins(const std::map<uint32_t, uint32_t>& hardware, const pet::FrameResult& frame, unsigned pairs,
+                       unsigned count, const std::string& label, const Checks& checks) {
+  std::map<uint32_t, uint32_t> expected(frame.bins.begin(), frame.bins.end());
+  int differ = 0;
+  int matched = 0;
+  int missing = 0;
+  for (unsigned pair = 0; pair < pairs; ++pair)
+    for (unsigned sign = 0; sign < 2; ++sign)
+      for (unsigned step = 0; step < count; ++step) {
+        uint32_t bin = pet::service_bin(frame.parity, pair, sign != 0, step);
+        auto model = expected.find(bin);
+        uint32_t want = model == expected.end() ? 0 : model->second;
+        auto found = hardware.find(bin);
+        if (found == hardware.end()) {
+          ++missing;
+          continue;
+        }
+        if (found->second == want) {
+          ++matched;
+          continue;
+        }
+        if (differ++ < 5)
+          checks.check(false, label + " sweep bin " + hex(bin) + " (pair " + std::to_string(pair) + ", sign " +
+                                  std::to_string(sign) + ", step " + std::to_string(step) + ") reads " +
+                                  std::to_string(found->second) + ", model " + std::to_string(want));
+      }
+  // the model never counts outside the swept range
+  for (const auto& bin : expected) {
+    unsigned pair = (bin.first >> 12) & 0x7F;
+    unsigned step = bin.first & 0x7FF;
+    if ((pair >= pairs || step >= count) && differ++ < 5)
+      checks.check(false, label + " model bin " + hex(bin.first) + " lies outside the swept range");
+  }
+  checks.check(missing == 0, label + ": " + std::to_string(missing) + " sweep bins not read");
+  if (differ > 5) checks.check(false, label + ": " + std::to_string(differ) + " sweep bins differ in all");
+  checks.pass(matched);
+  std::printf("%s: %d sweep bins equal to the model, %d differ, %d not read\n", label.c_str(), matched, differ,
+              missing);
+  return differ;
+}
+
+int compare_peaks(const std::vector<HwPeak>& hardware, const std::vector<pet::PeakResult>& model,
+                  const std::string& label, const Checks& checks) {
+  checks.check(hardware.size() == model.size(), label + ": " + std::to_string(hardware.size()) + " peaks read, model " +
+                                                     std::to_string(model.size()));
+  int differ = 0;
+  for (size_t pair = 0; pair < std::min(hardware.size(), model.size()); ++pair) {
+    const HwPeak& got = hardware[pair];
+    const pet::PeakResult& want = model[pair];
+    bool same = got.valid == want.valid &&
+                (!want.valid || (got.sign == want.sign && got.step == want.step && got.count == want.count &&
+                                 got.delta == want.delta));
+    if (same) {
+      checks.pass(1);
+      continue;
+    }
+    if (differ++ < 8)
+      checks.check(false, label + " pair " + std::to_string(pair) + " peak valid " + std::to_string(got.valid) +
+                              " sign " + std::to_string(got.sign) + " step " + std::to_string(got.step) + " count " +
+                              std::to_string(got.count) + " delta " + std::to_string(got.delta) + ", model valid " +
+                              std::to_string(want.valid) + " sign " + std::to_string(want.sign) + " step " +
+                              std::to_string(want.step) + " count " + std::to_string(want.count) + " delta " +
+                              std::to_string(want.delta));
+  }
+  if (differ > 8) checks.check(false, label + ": " + std::to_string(differ) + " peaks differ in all");
+  return differ;
+}
+
+double check_recovery(const pet::GenConfig& gen, const pet::ModelConfig& config,
+                      const std::array<double, pet::kModules>& recovered, const std::string& label,
+                      const Checks& checks) {
+  double step = config.sweep.step;
+  double worst = 0;
+  std::printf("%s: module  planted  expected delay  recovered  error (steps)\n", label.c_str());
+  for (unsigned m = 1; m < pet::kModules; ++m) {
+    double expected = static_cast<double>((gen.offset_fine[m] + config.offsets[m]) -
+                                          (gen.offset_fine[0] + config.offsets[0]));
+    double error = recovered[m] - expected;
+    worst = std::max(worst, std::fabs(error) / step);
+    std::printf("%s: %6u  %7d  %14.0f  %9.2f  %+.2f\n", label.c_str(), m, gen.offset_fine[m], expected, recovered[m],
+                error / step);
+    char what[160];
+    std::snprintf(what, sizeof what, "%s: module %u offset recovered within one step (error %+.1f units)",
+                  label.c_str(), m, error);
+    checks.check(std::fabs(error) <= step, what);
+  }
+  return worst;
+}
+
+std::vector<PromptPeak> prompt_peaks(const std::vector<pet::PromptEvent>& events, unsigned nfov, unsigned step) {
+  unsigned pairs = pet::pair_count(nfov);
+  std::vector<std::map<int, uint64_t>> histogram(pairs);
+  std::vector<std::vector<int>> differences(pairs);
+  for (const pet::PromptEvent& event : events) {
+    unsigned module_b = (event.module_a + event.delta) & 15;
+    if (!pet::accepted(event.module_a, module_b, nfov)) continue;
+    unsigned pair = pet::pair_index(event.module_a, module_b);
+    if (pair >= pairs) continue;
+    int difference = pet::pair_modules(pair).first == event.module_a ? event.dt : -static_cast<int>(event.dt);
+    differences[pair].push_back(difference);
+    int bin = static_cast<int>(std::floor(static_cast<double>(difference) / step));
+    ++histogram[pair][bin];
+  }
+  std::vector<PromptPeak> peaks;
+  for (unsigned pair = 0; pair < pairs; ++pair) {
+    PromptPeak peak;
+    peak.pair = pair;
+    peak.prompts = differences[pair].size();
+    uint64_t best = 0;
+    for (const auto& entry : histogram[pair])
+      if (entry.second > best) {
+        best = entry.second;
+        peak.mode_bin = entry.first;
+      }
+    // centroid of the mode bin and its two neighbours
+    double sum = 0;
+    uint64_t used = 0;
+    double low = static_cast<double>(peak.mode_bin - 1) * step;
+    double high = static_cast<double>(peak.mode_bin + 2) * step;
+    for (int difference : differences[pair])
+      if (difference >= low && difference < high) {
+        sum += difference;
+        ++used;
+      }
+    peak.centroid = used ? sum / static_cast<double>(used) : 0;
+    peaks.push_back(peak);
+  }
+  return peaks;
+}
+
+void write_solved_offsets(const std::string& path, const std::array<int32_t, pet::kModules>& registers) {
+  std::ofstream file(path);
+  if (!file) throw std::runtime_error("cannot write " + path);
+  for (unsigned m = 0; m < pet::kModules; ++m) file << "offset." << m << " = " << registers[m] << '\n';
+}
+
+std::vector<std::string> read_solved_offsets(const std::string& path) {
+  std::ifstream file(path);
+  if (!file) throw std::runtime_error("cannot read the solved offsets " + path);
+  std::vector<std::string> settings;
+  std::string line;
+  while (std::getline(file, line)) {
+    std::istringstream words(line);
+    std::string key;
+    std::string equal;
+    std::string value;
+    if (!(words >> key >> equal >> value) || equal != "=" || key.compare(0, 7, "offset.") != 0)
+      throw std::runtime_error(path + ": unparsed line '" + line + "'");
+    settings.push_back(key + "=" + value);
+  }
+  if (settings.size() != pet::kModules)
+    throw std::runtime_error(path + " holds " + std::to_string(settings.size()) + " offsets, not 16");
+  return settings;
+}
+
+}  // namespace service

@@ -1,0 +1,75 @@
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <functional>
+#include <map>
+#include <string>
+#include <vector>
+
+#include "generator.h"
+#include "model.h"
+#include "rgmii_host.h"
+
+namespace service {
+
+// the testbench's tally, seen from here
+struct Checks {
+  std::function<void(bool, const std::string&)> check;
+  std::function<void(int)> pass;
+};
+
+// register reads over Ethernet, false when unanswered or missing from the map
+using RegisterRead = std::function<bool(uint32_t address, uint32_t& value, const std::string& what)>;
+
+// peak and solver results of the sweep unit, as read at the pins
+struct HwPeak {
+  bool valid = false;
+  bool sign = false;
+  unsigned step = 0;
+  uint32_t count = 0;
+  int64_t delta = 0;
+};
+
+struct HwSolution {
+  bool read = false;
+  uint32_t status = 0;
+  std::array<uint32_t, pet::kModules> module_status{};
+  std::array<int32_t, pet::kModules> delay{};           // fixed point, as the register holds it
+  std::array<int32_t, pet::kModules> offset_register{};  // sign-extended 16 bits
+  std::vector<HwPeak> peaks;
+};
+
+// every bin of the used sweep range of one half, asked for pair by pair and sign by sign
+bool read_sweep_bins(eth_sim::EthHost& host, int half, unsigned pairs, unsigned count,
+                     std::map<uint32_t, uint32_t>& bins, const Checks& checks, const std::string& label);
+
+// bins read at the pins against the model's frame, every used bin; returns the differing count
+int compare_sweep_bins(const std::map<uint32_t, uint32_t>& hardware, const pet::FrameResult& frame, unsigned pairs,
+                       unsigned count, const std::string& label, const Checks& checks);
+
+int compare_peaks(const std::vector<HwPeak>& hardware, const std::vector<pet::PeakResult>& model,
+                  const std::string& label, const Checks& checks);
+
+// The planted offsets, relative to module 0, less the offsets already loaded, must be found by
+// the solver within one delay step. Returns the worst error in steps.
+double check_recovery(const pet::GenConfig& gen, const pet::ModelConfig& config,
+                      const std::array<double, pet::kModules>& recovered, const std::string& label,
+                      const Checks& checks);
+
+// Clinical run on corrected offsets: for each pair the prompts' time differences, oriented from
+// the pair's first module to its second, peak within one delay step of zero.
+struct PromptPeak {
+  unsigned pair = 0;
+  uint64_t prompts = 0;
+  int mode_bin = 0;
+  double centroid = 0;
+};
+
+std::vector<PromptPeak> prompt_peaks(const std::vector<pet::PromptEvent>& events, unsigned nfov, unsigned step);
+
+// solved offset registers as "offset.M = value" lines, read back by the clinical case
+void write_solved_offsets(const std::string& path, const std::array<int32_t, pet::kModules>& registers);
+std::vector<std::string> read_solved_offsets(const std::string& path);
+
+}  // namespace service
