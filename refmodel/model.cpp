@@ -1330,7 +1330,7 @@ void Model::State::finish() {
   boundaries_used = clock.used(static_cast<int>(frames.size()));
   if (config.image == Image::service) {
     for (FrameResult& result : frames) {
-      result.peaks = find_peaks(result.bins, config.sweep, result.settings.nfov);
+      result.peaks = find_peaks(result.bins, config.sweep, config.nfov_max);
       result.solver = solve_offsets(result.peaks, config.offsets);
     }
   }
@@ -1408,8 +1408,8 @@ const std::array<std::vector<FifoRecord>, kModules>& Model::fifo_items() const {
 uint64_t Model::coarse_hi_mismatches() const { return state_->coarse_hi_mismatches; }
 
 std::vector<PeakResult> find_peaks(const std::vector<std::pair<uint32_t, uint32_t>>& bins,
-                                   const SweepSettings& sweep, unsigned nfov) {
-  unsigned pairs = pair_count(nfov);
+                                   const SweepSettings& sweep, unsigned nfov_max) {
+  unsigned pairs = pair_count(nfov_max);
   std::vector<uint32_t> counts(static_cast<size_t>(pairs) * 2 * sweep.count, 0);
   for (const auto& bin : bins) {
     unsigned pair = (bin.first >> 12) & 0x7F;
@@ -1444,18 +1444,31 @@ std::vector<PeakResult> find_peaks(const std::vector<std::pair<uint32_t, uint32_
   return peaks;
 }
 
-SolverResult solve_offsets(const std::vector<PeakResult>& peaks,
-                           const std::array<int16_t, kModules>& current_offsets) {
-  SolverResult result;
-  const unsigned n = kModules - 1;
-  double matrix[kModules - 1][kModules] = {};
+namespace {
+
+int64_t floor_divide(int64_t numerator, int64_t denominator) {
+  int64_t quotient = numerator / denominator;
+  if ((numerator % denominator != 0) && ((numerator < 0) != (denominator < 0))) --quotient;
+  return quotient;
+}
+
+// least squares x_second - x_first = delta over the connected modules, x_0 = 0
+void solve_reference(const std::vector<PeakResult>& peaks, SolverResult& result) {
+  std::vector<unsigned> modules;
+  std::array<int, kModules> row{};
+  row.fill(-1);
+  for (unsigned m = 1; m < kModules; ++m)
+    if (result.connected[m]) {
+      row[m] = static_cast<int>(modules.size());
+      modules.push_back(m);
+    }
+  size_t n = modules.size();
+  std::vector<std::vector<double>> matrix(n, std::vector<double>(n + 1, 0.0));
   for (const PeakResult& peak : peaks) {
     if (!peak.valid) continue;
     PairModules pair = pair_modules(peak.pair);
-    ++result.pairs_used;
-    // residual x_second - x_first - delta, x_0 fixed at 0
-    int first = static_cast<int>(pair.first) - 1;
-    int second = static_cast<int>(pair.second) - 1;
+    int first = row[pair.first];
+    int second = row[pair.second];
     double delta = static_cast<double>(peak.delta);
     if (second >= 0) {
       matrix[second][second] += 1;
@@ -1468,27 +1481,21 @@ SolverResult solve_offsets(const std::vector<PeakResult>& peaks,
       matrix[first][n] -= delta;
     }
   }
-  for (unsigned column = 0; column < n; ++column) {
-    unsigned pivot = column;
-    for (unsigned row = column + 1; row < n; ++row)
-      if (std::fabs(matrix[row][column]) > std::fabs(matrix[pivot][column])) pivot = row;
-    if (std::fabs(matrix[pivot][column]) < 1e-9) return result;
-    if (pivot != column)
-      for (unsigned k = 0; k <= n; ++k) std::swap(matrix[pivot][k], matrix[column][k]);
-    for (unsigned row = 0; row < n; ++row) {
-      if (row == column) continue;
-      double factor = matrix[row][column] / matrix[column][column];
+  for (size_t column = 0; column < n; ++column) {
+    size_t pivot = column;
+    for (size_t r = column + 1; r < n; ++r)
+      if (std::fabs(matrix[r][column]) > std::fabs(matrix[pivot][column])) pivot = r;
+    if (std::fabs(matrix[pivot][column]) < 1e-9) return;
+    std::swap(matrix[pivot], matrix[column]);
+    for (size_t r = 0; r < n; ++r) {
+      if (r == column) continue;
+      double factor = matrix[r][column] / matrix[column][column];
       if (factor == 0) continue;
-      for (unsigned k = column; k <= n; ++k) matrix[row][k] -= factor * matrix[column][k];
+      for (size_t k = column; k <= n; ++k) matrix[r][k] -= factor * matrix[column][k];
     }
   }
-  result.valid = true;
-  result.delay[0] = 0;
-  for (unsigned m = 1; m < kModules; ++m) result.delay[m] = matrix[m - 1][n] / matrix[m - 1][m - 1];
-  for (unsigned m = 0; m < kModules; ++m) {
-    result.delay_rounded[m] = static_cast<int32_t>(std::llround(result.delay[m]));
-    result.offset_register[m] = current_offsets[m] - result.delay_rounded[m];
-  }
+  result.reference_valid = true;
+  for (size_t i = 0; i < n; ++i) result.delay[modules[i]] = matrix[i][n] / matrix[i][i];
   double sum = 0;
   for (const PeakResult& peak : peaks) {
     if (!peak.valid) continue;
@@ -1497,6 +1504,80 @@ SolverResult solve_offsets(const std::vector<PeakResult>& peaks,
     sum += residual * residual;
   }
   if (result.pairs_used) result.rms_residual = std::sqrt(sum / result.pairs_used);
+}
+
+}  // namespace
+
+SolverResult solve_offsets(const std::vector<PeakResult>& peaks,
+                           const std::array<int16_t, kModules>& current_offsets) {
+  SolverResult result;
+
+  // valid pairs, degrees and the modules linked to module 0
+  struct Edge {
+    unsigned other;
+    int64_t term;  // 256 delta, signed for this module's side of the pair
+  };
+  std::array<std::vector<Edge>, kModules> edges;
+  for (const PeakResult& peak : peaks) {
+    if (!peak.valid) continue;
+    PairModules pair = pair_modules(peak.pair);
+    int64_t scaled = peak.delta * (int64_t{1} << kSolverFraction);
+    edges[pair.second].push_back({pair.first, scaled});
+    edges[pair.first].push_back({pair.second, -scaled});
+    ++result.pairs_used;
+  }
+  for (unsigned m = 0; m < kModules; ++m) result.degree[m] = static_cast<unsigned>(edges[m].size());
+  result.connected[0] = true;
+  for (bool grew = true; grew;) {
+    grew = false;
+    for (unsigned m = 0; m < kModules; ++m)
+      if (result.connected[m])
+        for (const Edge& edge : edges[m])
+          if (!result.connected[edge.other]) result.connected[edge.other] = grew = true;
+  }
+
+  // Gauss-Seidel sweeps over the connected modules 1 to 15
+  bool active = false;
+  for (unsigned m = 1; m < kModules; ++m) active |= result.connected[m];
+  result.converged = !active;
+  while (active && result.sweeps < kSolverSweepsMax) {
+    ++result.sweeps;
+    int64_t largest = 0;
+    for (unsigned m = 1; m < kModules; ++m) {
+      if (!result.connected[m]) continue;
+      int64_t sum = 0;
+      for (const Edge& edge : edges[m]) sum += result.x[edge.other] + edge.term;
+      if (sum < -(int64_t{1} << 39) || sum >= (int64_t{1} << 39))
+        throw std::runtime_error("solver sum leaves 40 bits");
+      int64_t degree = static_cast<int64_t>(result.degree[m]);
+      int64_t value = floor_divide(2 * sum + degree, 2 * degree);
+      if (value < -(int64_t{1} << 35) || value >= (int64_t{1} << 35))
+        throw std::runtime_error("solver value leaves 36 bits");
+      largest = std::max<int64_t>(largest, value > result.x[m] ? value - result.x[m] : result.x[m] - value);
+      result.x[m] = value;
+    }
+    if (largest <= 1) {
+      result.converged = true;
+      break;
+    }
+  }
+
+  // rounded delays, solved offsets and module status
+  for (unsigned m = 0; m < kModules; ++m) {
+    int32_t current = current_offsets[m];
+    int64_t rounded = result.connected[m] ? floor_divide(result.x[m] + 128, 256) : 0;
+    int64_t offset = current - rounded;
+    bool in_range = offset >= -32768 && offset <= 32767;
+    result.delay_rounded[m] = static_cast<int32_t>(rounded);
+    SolveStatus status = SolveStatus::solved;
+    if (!result.connected[m]) status = result.degree[m] == 0 ? SolveStatus::no_pair : SolveStatus::not_connected;
+    else if (!result.converged) status = SolveStatus::not_converged;
+    else if (!in_range) status = SolveStatus::out_of_range;
+    result.status[m] = status;
+    result.offset_register[m] = status == SolveStatus::solved ? static_cast<int32_t>(offset) : current;
+  }
+
+  solve_reference(peaks, result);
   return result;
 }
 

@@ -137,15 +137,31 @@ struct PeakResult {
   int64_t delta = 0;    // fine units, time of second module minus first
 };
 
-struct SolverResult {
-  bool valid = false;
-  unsigned pairs_used = 0;
-  std::array<double, kModules> delay{};         // fine units, module 0 is 0
-  std::array<int32_t, kModules> delay_rounded{};
-  std::array<int32_t, kModules> offset_register{};  // current offset less the rounded delay
-  double rms_residual = 0;
-};
+// why a module has no solved offset, as the sweep's module status reports it
+enum class SolveStatus : uint8_t { solved = 0, no_pair = 1, not_connected = 2, not_converged = 3, out_of_range = 4 };
 
+// Integer Gauss-Seidel solve of the specification: x in 2^-8 fine units, module 0 the
+// reference. The double-precision least-squares solve of the same pairs over the
+// connected modules is kept beside it as a check.
+constexpr unsigned kSolverFraction = 8;
+constexpr unsigned kSolverSweepsMax = 1024;
+
+struct SolverResult {
+  bool converged = false;
+  unsigned sweeps = 0;
+  unsigned pairs_used = 0;
+  std::array<bool, kModules> connected{};
+  std::array<unsigned, kModules> degree{};
+  std::array<int64_t, kModules> x{};               // 36-bit signed
+  std::array<int32_t, kModules> delay_rounded{};   // 0 when not connected
+  std::array<int32_t, kModules> offset_register{}; // solved offset, or the current one when not solved
+  std::array<SolveStatus, kModules> status{};
+  bool solved(unsigned module) const { return status[module] == SolveStatus::solved; }
+
+  bool reference_valid = false;                    // false when the normal equations are singular
+  std::array<double, kModules> delay{};            // double precision, fine units, 0 when not connected
+  double rms_residual = 0;                         // of the double-precision solve
+};
 struct FrameResult {
   int index = 0;
   bool parity = false;
@@ -258,9 +274,9 @@ class Model {
   std::unique_ptr<State> state_;
 };
 
-// service image, on one frame's histogram
+// service image, on one frame's histogram: peaks of pairs 0 to pair_count(nfov_max) - 1
 std::vector<PeakResult> find_peaks(const std::vector<std::pair<uint32_t, uint32_t>>& bins,
-                                   const SweepSettings& sweep, unsigned nfov);
+                                   const SweepSettings& sweep, unsigned nfov_max);
 SolverResult solve_offsets(const std::vector<PeakResult>& peaks,
                            const std::array<int16_t, kModules>& current_offsets);
 

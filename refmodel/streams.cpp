@@ -280,11 +280,13 @@ void write_model_outputs(const std::string& directory, const Model& model) {
         peaks << frame.index << ' ' << peak.pair << ' ' << (peak.valid ? 1 : 0) << ' ' << (peak.sign ? 1 : 0)
               << ' ' << peak.step << ' ' << peak.count << ' ' << peak.delta << '\n';
       const SolverResult& result = frame.solver;
-      solver << "frame " << frame.index << " valid " << (result.valid ? 1 : 0) << " pairs " << result.pairs_used
-             << " rms " << result.rms_residual << '\n';
+      solver << "frame " << frame.index << " converged " << (result.converged ? 1 : 0) << " sweeps " << result.sweeps
+             << " pairs " << result.pairs_used << " rms " << result.rms_residual << '\n';
       for (unsigned module = 0; module < kModules; ++module)
-        solver << "frame " << frame.index << " module " << module << " delay " << result.delay[module]
-               << " rounded " << result.delay_rounded[module] << " register " << result.offset_register[module]
+        solver << "frame " << frame.index << " module " << module << " status "
+               << static_cast<unsigned>(result.status[module]) << " x " << result.x[module] << " rounded "
+               << result.delay_rounded[module] << " register " << result.offset_register[module] << " double "
+               << result.delay[module]
                << '\n';
     }
   }

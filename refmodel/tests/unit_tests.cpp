@@ -411,11 +411,156 @@ bool test_sweep(bool planted, std::string& why) {
   if (planted) peaks[5].delta += 400;
   std::array<int16_t, kModules> current{};
   SolverResult result = solve_offsets(peaks, current);
-  CHECK(result.valid && result.pairs_used == 56);
+  CHECK(result.converged && result.pairs_used == 56);
   for (unsigned m = 0; m < kModules; ++m) {
     double expected = planted_delay[m] - planted_delay[0];
-    CHECK(std::abs(result.delay[m] - expected) <= 8);
+    CHECK(result.solved(m));
+    CHECK(std::abs(static_cast<double>(result.x[m]) / 256 - expected) <= 8);
+    CHECK(result.offset_register[m] == -result.delay_rounded[m]);
   }
+  return true;
+}
+
+// peak order, ties and pairs without counts
+bool test_peak_rules(bool planted, std::string& why) {
+  SweepSettings sweep{100, 16, 8, 1000, 0};
+  std::vector<std::pair<uint32_t, uint32_t>> bins = {
+      {service_bin(false, 2, false, 2), 10}, {service_bin(false, 2, true, 1), 10},  // tie
+      {service_bin(false, 3, true, 7), 5},   {service_bin(false, 3, true, 6), 4},
+      {service_bin(false, 80, false, 0), 3}};
+  if (planted) bins[1].second = 11;
+  std::sort(bins.begin(), bins.end());
+  std::vector<PeakResult> peaks = find_peaks(bins, sweep, 5);
+  CHECK(peaks.size() == 88);
+  // the tie goes to the lower difference t_second - t_first, sign 0 step 2
+  CHECK(peaks[2].valid && !peaks[2].sign && peaks[2].step == 2 && peaks[2].count == 10);
+  CHECK(peaks[2].delta == -(100 + 2 * 16 + 8));
+  CHECK(peaks[3].valid && peaks[3].sign && peaks[3].step == 7 && peaks[3].delta == 100 + 7 * 16 + 8);
+  CHECK(peaks[80].valid && peaks[80].delta == -108);
+  CHECK(!peaks[0].valid && peaks[0].count == 0 && peaks[0].delta == 0 && peaks[0].step == 0 && !peaks[0].sign);
+  CHECK(find_peaks(bins, sweep, 3).size() == 56);
+  return true;
+}
+
+std::vector<PeakResult> peaks_of(const std::vector<std::pair<unsigned, int64_t>>& pairs, unsigned nfov_max = 3) {
+  std::vector<PeakResult> peaks(pair_count(nfov_max));
+  for (unsigned p = 0; p < peaks.size(); ++p) peaks[p].pair = p;
+  for (const auto& entry : pairs) {
+    peaks[entry.first].valid = true;
+    peaks[entry.first].delta = entry.second;
+  }
+  return peaks;
+}
+
+// integer arithmetic and module status of the solver
+bool test_solver_rules(bool planted, std::string& why) {
+  std::array<int16_t, kModules> current{};
+  current[8] = 5;
+
+  // modules 0 and 8 alone: x_8 = 256 * 100 after one sweep, unchanged in the second
+  SolverResult two = solve_offsets(peaks_of({{0, planted ? 101 : 100}}), current);
+  CHECK(two.converged && two.sweeps == 2 && two.pairs_used == 1);
+  CHECK(two.x[8] == 25600 && two.delay_rounded[8] == 100 && two.offset_register[8] == -95);
+  CHECK(two.solved(0) && two.solved(8));
+  CHECK(two.status[1] == SolveStatus::no_pair && two.offset_register[1] == 0 && two.delay_rounded[1] == 0);
+
+  // triangle 0, 5, 10 by hand: the first sweep gives x_5 = floor(2 / 4) = 0 and
+  // x_10 = floor((2 * 7936 + 2) / 4) = 3968, the second x_5 = 1984 and x_10 = 4960
+  unsigned p05 = pair_index(0, 5);
+  unsigned p510 = pair_index(5, 10);
+  unsigned p100 = pair_index(10, 0);
+  CHECK(pair_modules(p05).first == 0 && pair_modules(p510).first == 5 && pair_modules(p100).first == 10);
+  std::vector<PeakResult> triangle = peaks_of({{p05, 10}, {p510, 10}, {p100, -21}});
+  SolverResult three = solve_offsets(triangle, current);
+  CHECK(three.converged && three.degree[5] == 2 && three.degree[10] == 2);
+  {
+    // the same sweeps worked out step by step
+    int64_t x5 = 0;
+    int64_t x10 = 0;
+    unsigned sweeps = 0;
+    for (;;) {
+      ++sweeps;
+      int64_t n5 = (2 * ((0 + 2560) + (x10 - 2560)) + 2);
+      n5 = n5 >= 0 ? n5 / 4 : -((-n5 + 3) / 4);
+      int64_t n10 = (2 * ((n5 + 2560) + (0 + 5376)) + 2);
+      n10 = n10 >= 0 ? n10 / 4 : -((-n10 + 3) / 4);
+      if (sweeps == 1) CHECK(n5 == 0 && n10 == 3968);
+      if (sweeps == 2) CHECK(n5 == 1984 && n10 == 4960);
+      int64_t change = std::max(std::llabs(n5 - x5), std::llabs(n10 - x10));
+      x5 = n5;
+      x10 = n10;
+      if (change <= 1) break;
+    }
+    CHECK(three.sweeps == sweeps && three.x[5] == x5 && three.x[10] == x10);
+  }
+
+  // an island (1, 9) apart from module 0, and a module whose offset would leave 16 bits
+  current[3] = 32700;
+  std::vector<PeakResult> island = peaks_of({{0, 100}, {1, 40}, {pair_index(0, 11), 300}, {pair_index(3, 11), -200}});
+  SolverResult split = solve_offsets(island, current);
+  CHECK(split.converged);
+  CHECK(split.status[1] == SolveStatus::not_connected && split.status[9] == SolveStatus::not_connected);
+  CHECK(split.x[1] == 0 && split.delay_rounded[9] == 0 && split.offset_register[9] == current[9]);
+  CHECK(pair_modules(pair_index(0, 11)).first == 11 && pair_modules(pair_index(3, 11)).first == 3);
+  CHECK(split.status[3] == SolveStatus::out_of_range && split.delay_rounded[3] == -100);
+  CHECK(split.offset_register[3] == current[3]);
+  CHECK(split.solved(11) && split.delay_rounded[11] == -300 && split.solved(8));
+  CHECK(split.status[2] == SolveStatus::no_pair);
+
+  // no valid pair at all: no sweep, converged, module 0 solved
+  SolverResult none = solve_offsets(peaks_of({}), current);
+  CHECK(none.converged && none.sweeps == 0 && none.solved(0) && none.status[4] == SolveStatus::no_pair);
+  return true;
+}
+
+// The integer solve against the double-precision least squares of the same pairs: on 3,000
+// random pair sets (nfov 1 to 5, 20 to 100% of the pairs valid, delays up to 3,000 fine units
+// and peak errors up to half of a 64-unit step) every solve converges, and both x / 256 and
+// the rounded delay lie within 1 fine unit of the double solve.
+bool test_solver_against_double(bool planted, std::string& why) {
+  uint64_t state = 12345;
+  auto next = [&]() {
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state;
+  };
+  double worst_x = 0;
+  double worst_rounded = 0;
+  unsigned most_sweeps = 0;
+  for (unsigned trial = 0; trial < 3000; ++trial) {
+    unsigned nfov = 1 + static_cast<unsigned>(next() % 5);
+    unsigned fraction = 20 + static_cast<unsigned>(next() % 81);
+    std::array<int64_t, kModules> delay{};
+    for (unsigned m = 1; m < kModules; ++m) delay[m] = static_cast<int64_t>(next() % 6001) - 3000;
+    std::vector<std::pair<unsigned, int64_t>> pairs;
+    for (unsigned p = 0; p < pair_count(nfov); ++p) {
+      if (next() % 100 >= fraction) continue;
+      PairModules modules = pair_modules(p);
+      int64_t error = static_cast<int64_t>(next() % 65) - 32;
+      pairs.push_back({p, delay[modules.second] - delay[modules.first] + error});
+    }
+    std::vector<PeakResult> peaks = peaks_of(pairs, 5);
+    SolverResult result = solve_offsets(peaks, {});
+    if (planted && trial == 7) {
+      for (PeakResult& peak : peaks)
+        if (peak.valid) {
+          peak.delta += 64;
+          break;
+        }
+      result.delay = solve_offsets(peaks, {}).delay;
+    }
+    CHECK(result.converged && result.reference_valid);
+    most_sweeps = std::max(most_sweeps, result.sweeps);
+    for (unsigned m = 0; m < kModules; ++m) {
+      if (!result.connected[m]) continue;
+      worst_x = std::max(worst_x, std::fabs(static_cast<double>(result.x[m]) / 256 - result.delay[m]));
+      worst_rounded = std::max(worst_rounded, std::fabs(result.delay_rounded[m] - result.delay[m]));
+    }
+  }
+  std::printf("      integer against double solve: worst %.3f fine units in x, %.3f rounded, %u sweeps at most\n",
+              worst_x, worst_rounded, most_sweeps);
+  CHECK(worst_x <= 1 && worst_rounded <= 1);
   return true;
 }
 
@@ -1305,6 +1450,8 @@ int main(int argc, char** argv) {
       {"pair index table", test_pairs},     {"bin map and bank hash", test_banks},
       {"coincidence window", test_window},  {"delayed-window estimator", test_estimator},
       {"list-mode packets", test_packets},  {"sweep, peaks and solver", test_sweep},
+      {"peak order and ties", test_peak_rules}, {"solver arithmetic and status", test_solver_rules},
+      {"integer solver against double", test_solver_against_double},
       {"injected lane events", test_lane_events}, {"link level path", test_link_path},
       {"link receiver", test_receiver},     {"generator framing", test_generator_framing},
       {"conditioning", test_conditioning},  {"estimator against the rules", test_estimator_reference},

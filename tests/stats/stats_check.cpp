@@ -581,20 +581,32 @@ int run_sweep(const Case& test, const Options& options) {
     report.line("%s: sweep counts %llu in %zu bins, %u of %zu pairs with a peak", label,
                 static_cast<unsigned long long>(counts), frame.bins.size(), valid, frame.peaks.size());
     solver = frame.solver;
-    report.check(solver.valid && solver.pairs_used == pair_count(run_config.settings.nfov),
-                 std::string(label) + ": solver valid on " + std::to_string(solver.pairs_used) + " pairs");
+    unsigned solved = 0;
+    double apart = 0;
+    for (unsigned m = 0; m < kModules; ++m) {
+      solved += solver.solved(m);
+      apart = std::max(apart, std::fabs(static_cast<double>(solver.x[m]) / 256 - solver.delay[m]));
+    }
+    report.check(solver.converged && solved == kModules && solver.pairs_used == pair_count(run_config.settings.nfov),
+                 std::string(label) + ": " + std::to_string(solved) + " modules solved on " +
+                     std::to_string(solver.pairs_used) + " pairs in " + std::to_string(solver.sweeps) + " sweeps");
     report.line("%s: rms residual %.1f units", label, solver.rms_residual);
-    return solver.valid;
+    char what[160];
+    std::snprintf(what, sizeof what, "%s: integer solve within 1 fine unit of the double-precision solve (%.3f)", label,
+                  apart);
+    report.check(solver.reference_valid && apart <= 1, what);
+    return solver.converged && solved == kModules;
   };
+  auto recovered = [](const SolverResult& solver, unsigned m) { return static_cast<double>(solver.x[m]) / 256; };
 
   SolverResult first;
   if (solve(config, "sweep", first)) {
     report.line("module  planted  expected delay  recovered  error (steps)");
     for (unsigned m = 1; m < kModules; ++m) {
       double expected = static_cast<double>((planted[m] + config.offsets[m]) - (planted[0] + config.offsets[0]));
-      double error = first.delay[m] - expected;
+      double error = recovered(first, m) - expected;
       report.line("%6u  %7lld  %14.0f  %9.1f  %+.2f", m, static_cast<long long>(planted[m]), expected,
-                  first.delay[m], error / step);
+                  recovered(first, m), error / step);
       char what[120];
       std::snprintf(what, sizeof what, "module %u offset recovered within one step (error %+.1f units)", m, error);
       report.check(std::fabs(error) <= step, what);
@@ -622,9 +634,9 @@ int run_sweep(const Case& test, const Options& options) {
       for (unsigned m = 1; m < kModules; ++m) {
         double remaining = static_cast<double>((gen.offset_fine[m] + corrected.offsets[m]) -
                                                (gen.offset_fine[0] + corrected.offsets[0]));
-        double error = second.delay[m] - remaining;
+        double error = recovered(second, m) - remaining;
         worst = std::max(worst, std::fabs(error));
-        report.line("%6u  %16.0f  %8.1f  %+.2f", m, remaining, second.delay[m], error / step);
+        report.line("%6u  %16.0f  %8.1f  %+.2f", m, remaining, recovered(second, m), error / step);
       }
       char what[160];
       std::snprintf(what, sizeof what,
