@@ -685,6 +685,7 @@ void Model::State::sweep_single(const LiveEntry& entry) {
   const SweepSettings& sweep = config.sweep;
   int64_t coarse = coarse_of(entry.time);
   if (coarse < sweep.origin) return;
+  ++frame(entry.frame).monitors.sweep_singles;
   uint64_t k = (static_cast<uint64_t>(coarse - sweep.origin) / sweep.dwell) % sweep.count;
   ExtTime delay = static_cast<ExtTime>(sweep.start) + static_cast<ExtTime>(k) * sweep.step;
   ExtTime upper = entry.time - delay;  // inclusive

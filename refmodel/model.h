@@ -116,6 +116,7 @@ struct FrameMonitors {
   uint64_t acceptance_rejects = 0;
   uint64_t increments = 0;
   uint64_t saturated = 0;
+  uint64_t sweep_singles = 0;       // live singles swept, at or after the sweep origin
   std::array<uint64_t, kModules> singles{};      // merged singles
   std::array<uint64_t, kModules> tokens{};
   std::array<uint64_t, kModules> drop_pileup{};

@@ -248,7 +248,8 @@ void write_model_outputs(const std::string& directory, const Model& model) {
           {"openers", m.openers}, {"openers_empty_delayed", m.openers_empty_delayed},
           {"empty_openers", m.empty_openers}, {"prompts", m.prompts}, {"multiples", m.multiples},
           {"acceptance_rejects", m.acceptance_rejects}, {"increments", m.increments},
-          {"saturated", m.saturated}, {"flushes", m.flushes}, {"delay_line_flushed", m.delay_line_flushed}};
+          {"saturated", m.saturated}, {"flushes", m.flushes}, {"delay_line_flushed", m.delay_line_flushed},
+          {"sweep_singles", m.sweep_singles}};
       for (const auto& value : values)
         file << "frame " << frame.index << ' ' << value.first << ' ' << value.second << '\n';
       for (unsigned module = 0; module < kModules; ++module) {

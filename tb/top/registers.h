@@ -97,6 +97,42 @@ constexpr Register kEstimatorStalls{"estimator_stalls", 0x0500D};
 constexpr Register kEstimatorFlushes{"estimator_flushes", 0x0500F};
 constexpr Register kEstimatorOverflows{"estimator_overflows", 0x05010};
 
+// sweep (service image, on the estimator's page): settings, control, analysis and counters
+constexpr Register kSweepStart{"sweep_start", 0x05000};
+constexpr Register kSweepStep{"sweep_step", 0x05001};
+constexpr Register kSweepCount{"sweep_count", 0x05002};
+constexpr Register kSweepDwell{"sweep_dwell", 0x05003};
+constexpr Register kSweepOriginLow{"sweep_origin_low", 0x05004};
+constexpr Register kSweepOriginHigh{"sweep_origin_high", 0x05005};
+constexpr Register kSweepControl{"sweep_control", 0x05006};  // bit 0 run
+constexpr Register kSweepAnalyse{"sweep_analyse", 0x05007};  // bit 0 the half
+// status: 0 running, 1 busy, 2 start refused, 3 analysing, 5:4 result (1 done, 2 not ready,
+// 3 incomplete), 6 converged, 26:16 sweeps of the last solve
+constexpr Register kSweepStatus{"sweep_status", 0x05008};
+constexpr Register kSweepAnalysedFrame{"sweep_analysed_frame", 0x05009};
+constexpr Register kSweepWritesIgnored{"sweep_writes_ignored", 0x0500A};
+constexpr Register kSweepSingles{"sweep_singles", 0x0500B};
+constexpr Register kSweepIncrements{"sweep_increments", 0x0500C};
+constexpr Register kSweepIncrementsDropped{"sweep_increments_dropped", 0x0500D};
+constexpr Register kSweepFences{"sweep_fences", 0x0500E};
+constexpr Register kSweepQueueDrops{"sweep_queue_drops", 0x0500F};
+constexpr Register kSweepWindowOverflows{"sweep_window_overflows", 0x05010};
+constexpr Register kSweepLineShortfalls{"sweep_line_shortfalls", 0x05011};
+constexpr Register kSweepStepSearches{"sweep_step_searches", 0x05012};
+constexpr Register kSweepQueuePeak{"sweep_queue_peak", 0x05013};
+constexpr Register kSweepFlushes{"sweep_flushes", 0x05014};
+// per pair p: peak (31 valid, 11 sign, 10:0 step), its count and delta; per module m: solved
+// offset, status, rounded delay, x low and high (2^-8 fine units), offset copy
+constexpr uint32_t kPeakBase = 0x05100;
+constexpr uint32_t kPeakCountBase = 0x05180;
+constexpr uint32_t kPeakDeltaBase = 0x05200;
+constexpr uint32_t kSolvedOffsetBase = 0x05300;
+constexpr uint32_t kModuleStatusBase = 0x05310;
+constexpr uint32_t kRoundedDelayBase = 0x05320;
+constexpr uint32_t kSolverXLowBase = 0x05330;
+constexpr uint32_t kSolverXHighBase = 0x05340;
+constexpr uint32_t kOffsetCopyBase = 0x05350;
+
 // histogram device errors: parity and protocol errors of ports A and B
 constexpr Register kHistParityA{"hist_parity_a", 0x06003};
 constexpr Register kHistParityB{"hist_parity_b", 0x06004};

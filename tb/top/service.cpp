@@ -1,5 +1,6 @@
 #include "service.h"
 
+#include <algorithm>
 #include <cinttypes>
 #include <cmath>
 #include <cstdio>
@@ -86,45 +87,133 @@ int compare_sweep_bins(const std::map<uint32_t, uint32_t>& hardware, const pet::
   return differ;
 }
 
-int compare_peaks(const std::vector<HwPeak>& hardware, const std::vector<pet::PeakResult>& model,
-                  const std::string& label, const Checks& checks) {
-  checks.check(hardware.size() == model.size(), label + ": " + std::to_string(hardware.size()) + " peaks read, model " +
-                                                     std::to_string(model.size()));
+bool read_solution(const RegisterRead& read, unsigned pairs, HwSolution& solution, const Checks& checks,
+                   const std::string& label) {
+  bool ok = read(top::kSweepStatus.address, solution.status, "sweep status");
+  ok &= read(top::kSweepAnalysedFrame.address, solution.frame, "analysed frame");
+  solution.peaks.assign(pairs, HwPeak());
+  for (unsigned pair = 0; pair < pairs && ok; ++pair) {
+    uint32_t word = 0;
+    uint32_t count = 0;
+    uint32_t delta = 0;
+    ok &= read(top::kPeakBase + pair, word, "peak") && read(top::kPeakCountBase + pair, count, "peak count") &&
+          read(top::kPeakDeltaBase + pair, delta, "peak delta");
+    HwPeak& peak = solution.peaks[pair];
+    peak.valid = (word >> 31) & 1;
+    peak.sign = (word >> 11) & 1;
+    peak.step = word & 0x7FF;
+    peak.count = count;
+    peak.delta = static_cast<int32_t>(delta);
+    checks.check((word & 0x7FFFF000u) == 0, label + " pair " + std::to_string(pair) + " peak word " + hex(word) +
+                                                " has bits outside valid, sign and step");
+  }
+  for (unsigned m = 0; m < pet::kModules && ok; ++m) {
+    uint32_t offset = 0;
+    uint32_t status = 0;
+    uint32_t rounded = 0;
+    uint32_t low = 0;
+    uint32_t high = 0;
+    uint32_t copy = 0;
+    ok &= read(top::kSolvedOffsetBase + m, offset, "solved offset") &&
+          read(top::kModuleStatusBase + m, status, "module status") &&
+          read(top::kRoundedDelayBase + m, rounded, "rounded delay") && read(top::kSolverXLowBase + m, low, "x low") &&
+          read(top::kSolverXHighBase + m, high, "x high") && read(top::kOffsetCopyBase + m, copy, "offset copy");
+    // the solved offset has the clinical offset register's format
+    int32_t extended = static_cast<int16_t>(offset & 0xFFFF);
+    checks.check(static_cast<uint32_t>(extended) == offset,
+                 label + " module " + std::to_string(m) + " solved offset " + hex(offset) + " is not sign-extended");
+    checks.check(static_cast<uint32_t>(static_cast<int32_t>(static_cast<int16_t>(copy & 0xFFFF))) == copy,
+                 label + " module " + std::to_string(m) + " offset copy " + hex(copy) + " is not sign-extended");
+    int32_t upper = static_cast<int32_t>(high);
+    checks.check(upper >= -8 && upper <= 7, label + " module " + std::to_string(m) + " x high word " + hex(high) +
+                                                " is not a sign-extended 4-bit value");
+    solution.offset_register[m] = extended;
+    solution.module_status[m] = status;
+    solution.delay_rounded[m] = static_cast<int32_t>(rounded);
+    solution.x[m] = static_cast<int64_t>(static_cast<uint64_t>(static_cast<int64_t>(upper)) << 32 | low);
+    solution.offset_copy[m] = static_cast<int32_t>(static_cast<int16_t>(copy & 0xFFFF));
+  }
+  solution.read = ok;
+  checks.check(ok, label + ": peaks and solved offsets not read in full");
+  return ok;
+}
+
+int compare_solution(const HwSolution& hardware, const pet::FrameResult& frame,
+                     const std::array<int16_t, pet::kModules>& offsets, const std::string& label,
+                     const Checks& checks) {
   int differ = 0;
-  for (size_t pair = 0; pair < std::min(hardware.size(), model.size()); ++pair) {
-    const HwPeak& got = hardware[pair];
-    const pet::PeakResult& want = model[pair];
-    bool same = got.valid == want.valid &&
-                (!want.valid || (got.sign == want.sign && got.step == want.step && got.count == want.count &&
-                                 got.delta == want.delta));
+  auto expect = [&](bool same, const std::string& what) {
     if (same) {
       checks.pass(1);
-      continue;
+      return;
     }
-    if (differ++ < 8)
-      checks.check(false, label + " pair " + std::to_string(pair) + " peak valid " + std::to_string(got.valid) +
-                              " sign " + std::to_string(got.sign) + " step " + std::to_string(got.step) + " count " +
-                              std::to_string(got.count) + " delta " + std::to_string(got.delta) + ", model valid " +
-                              std::to_string(want.valid) + " sign " + std::to_string(want.sign) + " step " +
-                              std::to_string(want.step) + " count " + std::to_string(want.count) + " delta " +
-                              std::to_string(want.delta));
+    if (differ++ < 12) checks.check(false, label + " " + what);
+  };
+
+  const std::vector<pet::PeakResult>& model = frame.peaks;
+  expect(hardware.peaks.size() == model.size(),
+         std::to_string(hardware.peaks.size()) + " peaks read, model " + std::to_string(model.size()));
+  for (size_t pair = 0; pair < std::min(hardware.peaks.size(), model.size()); ++pair) {
+    const HwPeak& got = hardware.peaks[pair];
+    const pet::PeakResult& want = model[pair];
+    // a pair with no valid peak reads sign, step, count and delta as zero
+    bool same = got.valid == want.valid && got.sign == want.sign && got.step == want.step &&
+                got.count == want.count && got.delta == want.delta;
+    expect(same, "pair " + std::to_string(pair) + " peak valid " + std::to_string(got.valid) + " sign " +
+                     std::to_string(got.sign) + " step " + std::to_string(got.step) + " count " +
+                     std::to_string(got.count) + " delta " + std::to_string(got.delta) + ", model valid " +
+                     std::to_string(want.valid) + " sign " + std::to_string(want.sign) + " step " +
+                     std::to_string(want.step) + " count " + std::to_string(want.count) + " delta " +
+                     std::to_string(want.delta));
   }
-  if (differ > 8) checks.check(false, label + ": " + std::to_string(differ) + " peaks differ in all");
+
+  const pet::SolverResult& solver = frame.solver;
+  expect(hardware.converged() == solver.converged && hardware.sweeps() == solver.sweeps,
+         "solve converged " + std::to_string(hardware.converged()) + " in " + std::to_string(hardware.sweeps()) +
+             " sweeps, model " + std::to_string(solver.converged) + " in " + std::to_string(solver.sweeps));
+  for (unsigned m = 0; m < pet::kModules; ++m) {
+    std::string module = "module " + std::to_string(m);
+    expect(hardware.module_status[m] == static_cast<uint32_t>(solver.status[m]),
+           module + " status " + std::to_string(hardware.module_status[m]) + ", model " +
+               std::to_string(static_cast<unsigned>(solver.status[m])));
+    expect(hardware.x[m] == solver.x[m],
+           module + " x " + std::to_string(hardware.x[m]) + ", model " + std::to_string(solver.x[m]));
+    expect(hardware.delay_rounded[m] == solver.delay_rounded[m],
+           module + " rounded delay " + std::to_string(hardware.delay_rounded[m]) + ", model " +
+               std::to_string(solver.delay_rounded[m]));
+    expect(hardware.offset_register[m] == solver.offset_register[m],
+           module + " solved offset " + std::to_string(hardware.offset_register[m]) + ", model " +
+               std::to_string(solver.offset_register[m]));
+    expect(hardware.offset_copy[m] == offsets[m], module + " offset copy " + std::to_string(hardware.offset_copy[m]) +
+                                                      ", written " + std::to_string(offsets[m]));
+  }
+  if (differ > 12) checks.check(false, label + ": " + std::to_string(differ) + " peak and solver words differ in all");
+  std::printf("%s: peaks and solver against the model, %d differ; solve %s in %u sweeps\n", label.c_str(), differ,
+              solver.converged ? "converged" : "not converged", solver.sweeps);
   return differ;
 }
 
-double check_recovery(const pet::GenConfig& gen, const pet::ModelConfig& config,
-                      const std::array<double, pet::kModules>& recovered, const std::string& label,
-                      const Checks& checks) {
+double check_recovery(const pet::GenConfig& gen, const pet::ModelConfig& config, const HwSolution& solution,
+                      const std::vector<unsigned>& unsolved, const std::string& label, const Checks& checks) {
   double step = config.sweep.step;
   double worst = 0;
   std::printf("%s: module  planted  expected delay  recovered  error (steps)\n", label.c_str());
   for (unsigned m = 1; m < pet::kModules; ++m) {
+    bool expected_unsolved = std::find(unsolved.begin(), unsolved.end(), m) != unsolved.end();
+    bool solved = solution.module_status[m] == 0;
+    if (expected_unsolved || !solved) {
+      checks.check(expected_unsolved && !solved, label + ": module " + std::to_string(m) + " status " +
+                                                      std::to_string(solution.module_status[m]) +
+                                                      (expected_unsolved ? ", the case leaves it without pairs"
+                                                                         : ", the case expects it solved"));
+      continue;
+    }
     double expected = static_cast<double>((gen.offset_fine[m] + config.offsets[m]) -
                                           (gen.offset_fine[0] + config.offsets[0]));
-    double error = recovered[m] - expected;
+    double recovered = static_cast<double>(solution.x[m]) / 256;
+    double error = recovered - expected;
     worst = std::max(worst, std::fabs(error) / step);
-    std::printf("%s: %6u  %7d  %14.0f  %9.2f  %+.2f\n", label.c_str(), m, gen.offset_fine[m], expected, recovered[m],
+    std::printf("%s: %6u  %7d  %14.0f  %9.2f  %+.2f\n", label.c_str(), m, gen.offset_fine[m], expected, recovered,
                 error / step);
     char what[160];
     std::snprintf(what, sizeof what, "%s: module %u offset recovered within one step (error %+.1f units)",

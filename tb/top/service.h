@@ -9,6 +9,7 @@
 
 #include "generator.h"
 #include "model.h"
+#include "registers.h"
 #include "rgmii_host.h"
 
 namespace service {
@@ -33,12 +34,27 @@ struct HwPeak {
 
 struct HwSolution {
   bool read = false;
-  uint32_t status = 0;
-  std::array<uint32_t, pet::kModules> module_status{};
-  std::array<int32_t, pet::kModules> delay{};           // fixed point, as the register holds it
-  std::array<int32_t, pet::kModules> offset_register{};  // sign-extended 16 bits
+  uint32_t status = 0;          // sweep status word after the analysis
+  uint32_t frame = 0;           // frame number of the analysed half
   std::vector<HwPeak> peaks;
+  std::array<int32_t, pet::kModules> offset_register{};  // solved offset, sign-extended 16 bits
+  std::array<uint32_t, pet::kModules> module_status{};
+  std::array<int32_t, pet::kModules> delay_rounded{};
+  std::array<int64_t, pet::kModules> x{};                // 36 bits, 2^-8 fine units
+  std::array<int32_t, pet::kModules> offset_copy{};
+  bool converged() const { return (status >> 6) & 1; }
+  unsigned sweeps() const { return (status >> 16) & 0x7FF; }
+  unsigned result() const { return (status >> 4) & 3; }
 };
+
+// the analysis of a half: its peaks and solved offsets read over Ethernet
+bool read_solution(const RegisterRead& read, unsigned pairs, HwSolution& solution, const Checks& checks,
+                   const std::string& label);
+
+// every peak and solver word against the model's frame; returns the differing count
+int compare_solution(const HwSolution& hardware, const pet::FrameResult& frame,
+                     const std::array<int16_t, pet::kModules>& offsets, const std::string& label,
+                     const Checks& checks);
 
 // every bin of the used sweep range of one half, asked for pair by pair and sign by sign
 bool read_sweep_bins(eth_sim::EthHost& host, int half, unsigned pairs, unsigned count,
@@ -48,14 +64,10 @@ bool read_sweep_bins(eth_sim::EthHost& host, int half, unsigned pairs, unsigned 
 int compare_sweep_bins(const std::map<uint32_t, uint32_t>& hardware, const pet::FrameResult& frame, unsigned pairs,
                        unsigned count, const std::string& label, const Checks& checks);
 
-int compare_peaks(const std::vector<HwPeak>& hardware, const std::vector<pet::PeakResult>& model,
-                  const std::string& label, const Checks& checks);
-
 // The planted offsets, relative to module 0, less the offsets already loaded, must be found by
 // the solver within one delay step. Returns the worst error in steps.
-double check_recovery(const pet::GenConfig& gen, const pet::ModelConfig& config,
-                      const std::array<double, pet::kModules>& recovered, const std::string& label,
-                      const Checks& checks);
+double check_recovery(const pet::GenConfig& gen, const pet::ModelConfig& config, const HwSolution& solution,
+                      const std::vector<unsigned>& unsolved, const std::string& label, const Checks& checks);
 
 // Clinical run on corrected offsets: for each pair the prompts' time differences, oriented from
 // the pair's first module to its second, peak within one delay step of zero.

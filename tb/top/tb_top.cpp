@@ -106,6 +106,8 @@ struct Options {
   std::string solved_offsets_out;
   std::string offsets_from;
   unsigned prompt_peak_step = 0;
+  bool offset_recovery = false;
+  std::vector<unsigned> unsolved;  // modules that the case leaves without a valid pair
   struct Quiet {
     unsigned link;
     double start_us;
@@ -158,6 +160,10 @@ void apply_option(Options& options, const std::string& key, const std::string& v
     options.solved_offsets_out = value;
   } else if (key == "offsets_from") {
     options.offsets_from = value;
+  } else if (key == "offset_recovery") {
+    options.offset_recovery = value == "on";
+  } else if (key == "unsolved") {
+    for (const std::string& word : split(value)) options.unsolved.push_back(static_cast<unsigned>(std::stoul(word)));
   } else if (key == "prompt_peak_step") {
     options.prompt_peak_step = static_cast<unsigned>(std::stoul(value));
   } else if (key == "expect") {
@@ -367,6 +373,8 @@ struct HalfRecord {
   bool reset_in_readout = false;
   std::map<uint32_t, uint32_t> sweep_bins;  // service image, read over Ethernet
   bool sweep_read = false;
+  service::HwSolution solution;
+  bool analysed = false;
 };
 
 struct HwPacket {
@@ -469,8 +477,10 @@ class Run {
   // service image
   bool service_image() const { return test_.config.model.image == pet::Image::service; }
   service::Checks checks();
+  void configure_sweep();
+  void run_sweep(bool run);
   void read_sweep(HalfRecord& record);
-  void read_solution();
+  void analyse(HalfRecord& record);
   void compare_service(const pet::Model& model);
   void check_prompt_peaks();
 
@@ -614,6 +624,7 @@ void Run::configure() {
       tally_.check(back == static_cast<uint32_t>(static_cast<int32_t>(model.offsets[module])),
                    "applied offset of module " + std::to_string(module) + " reads " + hex(back));
   }
+  if (service_image()) configure_sweep();
 }
 
 void Run::load_gains() {
@@ -714,8 +725,20 @@ bool Run::read_counters(std::map<std::string, uint64_t>& counters) {
                                    &top::kEstimatorStalls,    &top::kEstimatorFlushes,    &top::kEstimatorOverflows,
                                    &top::kHistParityA,        &top::kHistParityB,         &top::kHistProtocolA,
                                    &top::kHistProtocolB};
-  for (const top::Register* reg : single)
-    if (device_->read(*reg, value)) counters[reg->name] = value;
+  // the service image has the sweep's counters on the estimator's page
+  const top::Register* sweep[] = {&top::kHistParityErrors,     &top::kHistFenceViolations,  &top::kHistParityA,
+                                  &top::kHistParityB,          &top::kHistProtocolA,        &top::kHistProtocolB,
+                                  &top::kSweepWritesIgnored,   &top::kSweepSingles,         &top::kSweepIncrements,
+                                  &top::kSweepIncrementsDropped, &top::kSweepFences,        &top::kSweepQueueDrops,
+                                  &top::kSweepWindowOverflows, &top::kSweepLineShortfalls,  &top::kSweepStepSearches,
+                                  &top::kSweepQueuePeak,       &top::kSweepFlushes};
+  if (service_image()) {
+    for (const top::Register* reg : sweep)
+      if (device_->read(*reg, value)) counters[reg->name] = value;
+  } else {
+    for (const top::Register* reg : single)
+      if (device_->read(*reg, value)) counters[reg->name] = value;
+  }
   uint32_t high_water = 0;
   for (unsigned l = 0; l < pet::kModules; ++l) {
     ok &= device_->read(top::link_register(l, top::kLaneFifoHighWater), value, "lane_fifo_high_water");
@@ -767,6 +790,7 @@ void Run::start() {
   }
   tally_.check(unlocked == 0, "links " + hex(unlocked) + " not locked on idle before the streams");
 
+  if (service_image()) run_sweep(true);
   device_->write(top::kControl, 1);
   tb_streams_start();
   go_ps_ = bench_->now();
@@ -1023,7 +1047,10 @@ void Run::poll_readout() {
                  label + ": " + std::to_string(record.ethernet_mismatches) + " bins over Ethernet differ from the memory");
   }
 
-  if (service_image()) read_sweep(record);
+  if (service_image()) {
+    read_sweep(record);
+    analyse(record);
+  }
 
   // a reset in the middle of the readout, then the half is read again
   auto action = options_.readout_actions.find(record.index);
@@ -1135,8 +1162,11 @@ void Run::read_half_monitors(const HalfRecord& record) {
       {"estimator_openers", top::kEstimatorBase + 4 * half + 0},
       {"openers_empty_delayed", top::kEstimatorBase + 4 * half + 1},
       {"increments", top::kEstimatorBase + 4 * half + 2}};
-  for (const auto& entry : frame_list)
+  for (const auto& entry : frame_list) {
+    // the service image has no per-half estimator counts
+    if (service_image() && (entry.second & 0xFF000) == top::kEstimatorBase) continue;
     if (device_->read(entry.second, value, entry.first)) counts[entry.first] = value;
+  }
   const std::pair<const char*, uint32_t> module_list[] = {{"tokens", top::kTokens},
                                                           {"drop_pileup", top::kPileupDrops},
                                                           {"drop_energy_low", top::kEnergyLowDrops},
@@ -1337,6 +1367,7 @@ void Run::finish() {
   poll_readout();
   poll_events();
   poll_boundaries();
+  if (service_image()) run_sweep(false);
   device_->write(top::kControl, 0);
   read_counters(final_);
   drain_packets();
@@ -1582,12 +1613,79 @@ service::Checks Run::checks() {
           [this](int count) { tally_.pass(count); }};
 }
 
+// the sweep settings, each read back
+void Run::configure_sweep() {
+  const pet::SweepSettings& sweep = test_.config.model.sweep;
+  const std::pair<const top::Register*, uint32_t> settings[] = {
+      {&top::kSweepStart, sweep.start},
+      {&top::kSweepStep, sweep.step},
+      {&top::kSweepCount, sweep.count},
+      {&top::kSweepDwell, static_cast<uint32_t>(sweep.dwell)},
+      {&top::kSweepOriginLow, static_cast<uint32_t>(sweep.origin)},
+      {&top::kSweepOriginHigh, static_cast<uint32_t>(sweep.origin >> 32) & 0xFFFF}};
+  for (const auto& setting : settings) {
+    uint32_t value = 0;
+    if (device_->write(*setting.first, setting.second) && device_->read(*setting.first, value))
+      tally_.check(value == setting.second, std::string(setting.first->name) + " reads " + std::to_string(value) +
+                                                ", " + std::to_string(setting.second) + " was written");
+  }
+}
+
+// The sweep is started before the streams and stopped after them, so that it takes exactly
+// the singles that the model sweeps.
+void Run::run_sweep(bool run) {
+  uint32_t status = 0;
+  device_->write(top::kSweepControl, run ? 1 : 0);
+  if (!device_->read(top::kSweepStatus, status)) return;
+  tally_.check((status & 1) == (run ? 1u : 0u) && !(status & 4),
+               std::string(run ? "start" : "stop") + " of the sweep gives status " + hex(status));
+  if (run) return;
+  int64_t start = bench_->now();
+  while ((status & 2) && bench_->now() - start < 1000 * kUs) {
+    bench_->advance(10 * kUs);
+    if (!device_->read(top::kSweepStatus, status)) return;
+  }
+  tally_.check(!(status & 2), "sweep still busy 1 ms after its stop, status " + hex(status));
+}
+
 // every used sweep bin of a readable half over Ethernet
 void Run::read_sweep(HalfRecord& record) {
   const pet::ModelConfig& model = test_.config.model;
   unsigned pairs = pet::pair_count(model.nfov_max);
   record.sweep_read = service::read_sweep_bins(bench_->host, record.half, pairs, model.sweep.count, record.sweep_bins,
                                                checks(), "frame " + std::to_string(record.index));
+}
+
+// peaks and solved offsets of a readable half, before it is acknowledged
+void Run::analyse(HalfRecord& record) {
+  std::string label = "frame " + std::to_string(record.index);
+  uint32_t status = 0;
+  if (!device_->write(top::kSweepAnalyse, static_cast<uint32_t>(record.half))) return;
+  int64_t start = bench_->now();
+  bool done = false;
+  while (bench_->now() - start < 20000 * kUs) {
+    if (!device_->read(top::kSweepStatus, status)) return;
+    if (!(status & 8) && ((status >> 4) & 3)) {
+      done = true;
+      break;
+    }
+    bench_->advance(20 * kUs);
+  }
+  measured_["analysis_us"] = std::max(measured_["analysis_us"], (bench_->now() - start) / 1e6);
+  tally_.check(done, label + ": analysis not finished after 20 ms, status " + hex(status));
+  tally_.check(((status >> 4) & 3) == 1, label + ": analysis result " + std::to_string((status >> 4) & 3) +
+                                              ", status " + hex(status));
+  uint32_t half = 0;
+  if (device_->read(top::kSweepAnalyse, half)) tally_.check((half & 1) == static_cast<uint32_t>(record.half),
+                                                             label + ": analysed half reads " + std::to_string(half));
+  auto read = [this](uint32_t address, uint32_t& value, const std::string& what) {
+    return device_->read(address, value, what);
+  };
+  unsigned pairs = pet::pair_count(test_.config.model.nfov_max);
+  record.analysed = service::read_solution(read, pairs, record.solution, checks(), label) && done;
+  tally_.check(record.solution.frame == (record.frame & 0x7FFFF),
+               label + ": analysis reports frame " + std::to_string(record.solution.frame));
+  std::printf("%s analysed: status %s, %u sweeps\n", label.c_str(), hex(status).c_str(), record.solution.sweeps());
 }
 
 void Run::compare_service(const pet::Model& model) {
@@ -1602,10 +1700,38 @@ void Run::compare_service(const pet::Model& model) {
     int differ = service::compare_sweep_bins(record.sweep_bins, frames[record.frame], pairs, config.sweep.count, label,
                                              checks());
     measured_["sweep_bins_differ"] += differ;
+    tally_.check(record.analysed, label + ": no analysis read");
+    if (record.analysed) {
+      differ = service::compare_solution(record.solution, frames[record.frame], config.offsets, label, checks());
+      measured_["solution_words_differ"] += differ;
+      if (options_.offset_recovery)
+        measured_["recovery_worst_steps"] = std::max(
+            measured_["recovery_worst_steps"],
+            service::check_recovery(test_.config.gen, config, record.solution, options_.unsolved, label, checks()));
+      // the last analysis gives the offsets that a host would load
+      service::write_solved_offsets(output_ + "/solved_offsets.txt", record.solution.offset_register);
+    }
     ++compared;
   }
   measured_["sweep_frames_compared"] = compared;
   tally_.check(compared > 0, "no sweep frame compared");
+
+  // settings written while the sweep ran are ignored
+  if (!self_check_.empty()) return;
+  const pet::SweepSettings& sweep = config.sweep;
+  const std::pair<const top::Register*, uint32_t> settings[] = {
+      {&top::kSweepStart, sweep.start},
+      {&top::kSweepStep, sweep.step},
+      {&top::kSweepCount, sweep.count},
+      {&top::kSweepDwell, static_cast<uint32_t>(sweep.dwell)},
+      {&top::kSweepOriginLow, static_cast<uint32_t>(sweep.origin)},
+      {&top::kSweepOriginHigh, static_cast<uint32_t>(sweep.origin >> 32) & 0xFFFF}};
+  for (const auto& setting : settings) {
+    uint32_t value = 0;
+    if (device_->read(*setting.first, value))
+      tally_.check(value == setting.second, std::string(setting.first->name) + " reads " + std::to_string(value) +
+                                                " after the run, " + std::to_string(setting.second) + " in force");
+  }
 }
 
 // prompts at the lane pins, pair by pair, after the solved offsets were loaded
@@ -1713,8 +1839,16 @@ void Run::compare_counters(const pet::Model& model) {
     flushes += frame.monitors.flushes;
   }
   bool sram_reset = std::any_of(resets_.begin(), resets_.end(), [](const ResetRecord& r) { return r.domain == "sram"; });
-  if (!sram_reset) expect("increments", increments);
-  expect("estimator_flushes", flushes);
+  if (service_image()) {
+    uint64_t swept = 0;
+    for (const pet::FrameResult& frame : model.frames()) swept += frame.monitors.sweep_singles;
+    if (!sram_reset) expect("sweep_increments", increments);
+    expect("sweep_flushes", flushes);
+    expect("sweep_singles", swept);
+  } else {
+    if (!sram_reset) expect("increments", increments);
+    expect("estimator_flushes", flushes);
+  }
   expect("openers", total.openers);
   expect("empty_openers", total.empty_openers);
   expect("prompts", total.prompts);
@@ -1800,8 +1934,14 @@ void Run::compare_counters(const pet::Model& model) {
   if (!sram_reset && final_.count("increments_dropped"))
     tally_.check(final_["increments_dropped"] == 0, "increments_dropped " + std::to_string(final_["increments_dropped"]));
   for (const char* name : {"hist_parity_errors", "hist_fence_violations", "estimator_overflows",
-                           "hist_parity_a", "hist_parity_b", "hist_protocol_a", "hist_protocol_b"})
+                           "hist_parity_a", "hist_parity_b", "hist_protocol_a", "hist_protocol_b",
+                           "sweep_queue_drops", "sweep_window_overflows", "sweep_line_shortfalls"})
     if (final_.count(name)) tally_.check(final_[name] == 0, std::string(name) + " " + std::to_string(final_[name]));
+  if (!sram_reset && final_.count("sweep_increments_dropped"))
+    tally_.check(final_["sweep_increments_dropped"] == 0,
+                 "sweep_increments_dropped " + std::to_string(final_["sweep_increments_dropped"]));
+  for (const char* name : {"sweep_writes_ignored", "sweep_step_searches", "sweep_queue_peak", "sweep_fences"})
+    if (final_.count(name)) measured_[name] = static_cast<double>(delta(name));
   for (const char* name : {"delay_occupancy_peak", "estimator_stalls"})
     if (final_.count(name)) measured_[name] = static_cast<double>(final_[name]);
   if (final_.count("lane_fifo_high_water")) measured_["lane_fifo_high_water"] = static_cast<double>(final_["lane_fifo_high_water"]);
@@ -1944,6 +2084,21 @@ void Run::fabricate() {
             record.sweep_bins[pet::service_bin(frames[i].parity, pair, sign != 0, step)] = 0;
       for (const auto& bin : frames[i].bins) record.sweep_bins[bin.first] = bin.second;
       record.sweep_read = true;
+      service::HwSolution& solution = record.solution;
+      const pet::SolverResult& solver = frames[i].solver;
+      solution.read = true;
+      solution.status = (1u << 4) | (solver.converged ? 1u << 6 : 0u) | (solver.sweeps << 16);
+      solution.frame = record.frame;
+      for (const pet::PeakResult& peak : frames[i].peaks)
+        solution.peaks.push_back({peak.valid, peak.sign, peak.step, peak.count, peak.delta});
+      for (unsigned m = 0; m < pet::kModules; ++m) {
+        solution.offset_register[m] = solver.offset_register[m];
+        solution.module_status[m] = static_cast<uint32_t>(solver.status[m]);
+        solution.delay_rounded[m] = solver.delay_rounded[m];
+        solution.x[m] = solver.x[m];
+        solution.offset_copy[m] = test_.config.model.offsets[m];
+      }
+      record.analysed = true;
     }
     halves_.push_back(record);
   }
@@ -1962,10 +2117,12 @@ void Run::fabricate() {
       record.bins.begin()->second += 1;
       break;
     }
-  // and in the service image a sweep bin read over Ethernet
+  // and in the service image a sweep bin read over Ethernet, a peak and a solved delay
   for (HalfRecord& record : halves_)
     if (!record.sweep_bins.empty()) {
       record.sweep_bins.rbegin()->second += 1;
+      record.solution.peaks.at(3).step ^= 1;
+      record.solution.x[5] += 1;
       break;
     }
 }
