@@ -96,6 +96,7 @@ pnr: synth
 
 top-test:
 	$(MAKE) -C tb/top ci
+	$(MAKE) -C tb/top IMAGE=1 service-ci
 
 model:
 	$(MAKE) -C formal/murphi BUILD=$(ABS_BUILD)/murphi

@@ -39,6 +39,12 @@ REVIEW_CASES := top_negative_offsets top_relock_slowest_lane top_closed_energy_w
                 top_reset_core top_reset_sram top_reset_eth top_gain_tables
 ALL_CASES := $(CI_CASES) $(REVIEW_CASES)
 
+# service image (IMAGE=1): the short case, then every case; the loop case runs with service-loop
+SERVICE_CI_CASES := top_service_ci
+SERVICE_CASES := top_service_ci top_service_recovery top_service_link_rejoin top_service_settings_write \
+                 top_service_slow_ack top_service_reset_link_left top_service_reset_link_right \
+                 top_service_reset_core top_service_reset_sram top_service_reset_eth
+
 ci: $(SIM) self-check
 	@$(MAKE) --no-print-directory run CASES="$(CI_CASES)" BINARY=$(SIM)
 
@@ -52,7 +58,7 @@ case: $(SIM)
 run:
 	@mkdir -p $(RUNS)
 	@printf '%s\n' $(CASES) | xargs -P $(JOBS) -I NAME sh -c \
-	  '$(BINARY) $(ROOT)/tests/cases/NAME.cfg $(RUNS)/NAME > $(RUNS)/NAME.log 2>&1; echo $$? > $(RUNS)/NAME.status'
+	  '$(BINARY) $(ROOT)/tests/cases/NAME.cfg $(RUNS)/NAME $(RUN_SETTINGS) > $(RUNS)/NAME.log 2>&1; echo $$? > $(RUNS)/NAME.status'
 	@status=0; \
 	for name in $(CASES); do \
 	  result=$$(grep -xE '[0-9]+ passed, [0-9]+ failed' $(RUNS)/$$name.log | tail -n 1); \
@@ -69,11 +75,44 @@ $(SIM): $(PACKAGES) $(RTL) $(MODELS) $(BENCH) $(CPP) $(HEADERS) $(REFMODEL)
 	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/sim $(PACKAGES) $(RTL) $(MODELS) $(BENCH) $(CPP) \
 	  > $(BUILD)/sim.log 2>&1 || { grep -E '%Error' $(BUILD)/sim.log | head -n 30; tail -n 20 $(BUILD)/sim.log; exit 1; }
 
+service-image:
+	@test "$(IMAGE)" = 1 || { echo "the service cases need IMAGE=1"; echo "0 passed, 1 failed"; exit 1; }
+
+service-ci: service-image $(SIM)
+	@$(MAKE) --no-print-directory self-check SELF_CHECK_CASE=top_service_ci
+	@for fault in 'sweep bin 0x' ' peak valid ' ' x -*[0-9]*, model '; do \
+	  grep -q "^FAIL.*$$fault" $(RUNS)/self_planted.log || { echo "planted service fault '$$fault' not caught"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory run CASES="$(SERVICE_CI_CASES)" BINARY=$(SIM)
+
+service: service-image $(SIM)
+	@$(MAKE) --no-print-directory run CASES="$(SERVICE_CASES)" BINARY=$(SIM)
+
+# The service loop: a sweep on planted offsets in the service image, whose solved offsets,
+# read over Ethernet, are loaded into the clinical image for a run on the same input. The
+# clinical run must show every pair's true-coincidence peak within one delay step of zero.
+LOOP_CASE := top_service_loop
+SERVICE_BUILD ?= $(ROOT)/build/top_service
+CLINICAL_BUILD ?= $(ROOT)/build/top
+LOOP_STEP = $(shell sed -n 's/^sweep_step *= *//p' $(ROOT)/tests/cases/$(LOOP_CASE).cfg)
+
+service-loop:
+	@$(MAKE) --no-print-directory IMAGE=1 BUILD=$(SERVICE_BUILD) $(SERVICE_BUILD)/sim/Vtb_top
+	@$(MAKE) --no-print-directory IMAGE=0 BUILD=$(CLINICAL_BUILD) $(CLINICAL_BUILD)/sim/Vtb_top
+	@rm -f $(SERVICE_BUILD)/runs/$(LOOP_CASE)/solved_offsets.txt
+	@$(MAKE) --no-print-directory IMAGE=1 BUILD=$(SERVICE_BUILD) run CASES=$(LOOP_CASE) \
+	  BINARY=$(SERVICE_BUILD)/sim/Vtb_top RUNS=$(SERVICE_BUILD)/runs
+	@$(MAKE) --no-print-directory IMAGE=0 BUILD=$(CLINICAL_BUILD) run CASES=$(LOOP_CASE) \
+	  BINARY=$(CLINICAL_BUILD)/sim/Vtb_top RUNS=$(CLINICAL_BUILD)/runs_loop \
+	  RUN_SETTINGS="--set image=clinical --set bench.offsets_from=$(SERVICE_BUILD)/runs/$(LOOP_CASE)/solved_offsets.txt \
+	  --set bench.recovery_frame=-1 --set bench.prompt_peak_step=$(LOOP_STEP)"
+
 # the comparisons alone, on results taken from the model: clean must pass, planted must fail
+SELF_CHECK_CASE ?= top_ci
 self-check: $(SIM)
 	@mkdir -p $(RUNS)
-	@$(SIM) $(ROOT)/tests/cases/top_ci.cfg $(RUNS)/self_clean --self-check clean > $(RUNS)/self_clean.log 2>&1; \
-	clean=$$?; $(SIM) $(ROOT)/tests/cases/top_ci.cfg $(RUNS)/self_planted --self-check planted > $(RUNS)/self_planted.log 2>&1; \
+	@$(SIM) $(ROOT)/tests/cases/$(SELF_CHECK_CASE).cfg $(RUNS)/self_clean --self-check clean > $(RUNS)/self_clean.log 2>&1; \
+	clean=$$?; $(SIM) $(ROOT)/tests/cases/$(SELF_CHECK_CASE).cfg $(RUNS)/self_planted --self-check planted > $(RUNS)/self_planted.log 2>&1; \
 	planted=$$?; tail -n 1 $(RUNS)/self_clean.log; tail -n 1 $(RUNS)/self_planted.log; \
 	if [ $$clean -eq 0 ] && [ $$planted -ne 0 ] && [ $$(grep -c '^FAIL' $(RUNS)/self_planted.log) -ge 4 ]; then \
 	  echo "self-check: clean passes, planted faults caught"; else echo "self-check FAILED"; exit 1; fi
@@ -127,4 +166,5 @@ fourstate:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: ci all case run self-check coverage netlist synth-netlist fourstate clean
+.PHONY: ci all case run self-check coverage netlist synth-netlist fourstate clean service-image service-ci service \
+        service-loop

@@ -264,6 +264,21 @@ std::vector<PromptPeak> prompt_peaks(const std::vector<pet::PromptEvent>& events
   return peaks;
 }
 
+void write_solution(const std::string& path, const HwSolution& solution) {
+  std::ofstream file(path);
+  if (!file) throw std::runtime_error("cannot write " + path);
+  file << "status " << hex(solution.status) << " frame " << solution.frame << '\n';
+  for (size_t pair = 0; pair < solution.peaks.size(); ++pair) {
+    const HwPeak& peak = solution.peaks[pair];
+    file << "pair " << pair << " valid " << peak.valid << " sign " << peak.sign << " step " << peak.step << " count "
+         << peak.count << " delta " << peak.delta << '\n';
+  }
+  for (unsigned m = 0; m < pet::kModules; ++m)
+    file << "module " << m << " status " << solution.module_status[m] << " x " << solution.x[m] << " rounded "
+         << solution.delay_rounded[m] << " offset " << solution.offset_register[m] << " copy "
+         << solution.offset_copy[m] << '\n';
+}
+
 void write_solved_offsets(const std::string& path, const std::array<int32_t, pet::kModules>& registers) {
   std::ofstream file(path);
   if (!file) throw std::runtime_error("cannot write " + path);

@@ -80,6 +80,9 @@ struct PromptPeak {
 
 std::vector<PromptPeak> prompt_peaks(const std::vector<pet::PromptEvent>& events, unsigned nfov, unsigned step);
 
+// the words read, for the run folder
+void write_solution(const std::string& path, const HwSolution& solution);
+
 // solved offset registers as "offset.M = value" lines, read back by the clinical case
 void write_solved_offsets(const std::string& path, const std::array<int32_t, pet::kModules>& registers);
 std::vector<std::string> read_solved_offsets(const std::string& path);

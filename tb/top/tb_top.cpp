@@ -106,7 +106,8 @@ struct Options {
   std::string solved_offsets_out;
   std::string offsets_from;
   unsigned prompt_peak_step = 0;
-  bool offset_recovery = false;
+  int recovery_frame = -1;         // the frame whose analysis must recover the planted offsets
+  double acknowledge_delay_us = 0;  // a host slow to acknowledge a half it has read
   std::vector<unsigned> unsolved;  // modules that the case leaves without a valid pair
   struct Quiet {
     unsigned link;
@@ -160,8 +161,10 @@ void apply_option(Options& options, const std::string& key, const std::string& v
     options.solved_offsets_out = value;
   } else if (key == "offsets_from") {
     options.offsets_from = value;
-  } else if (key == "offset_recovery") {
-    options.offset_recovery = value == "on";
+  } else if (key == "recovery_frame") {
+    options.recovery_frame = std::stoi(value);
+  } else if (key == "acknowledge_delay_us") {
+    options.acknowledge_delay_us = std::stod(value);
   } else if (key == "unsolved") {
     for (const std::string& word : split(value)) options.unsolved.push_back(static_cast<unsigned>(std::stoul(word)));
   } else if (key == "prompt_peak_step") {
@@ -457,6 +460,7 @@ class Run {
   void raise_reset(const std::string& domain);
   void check_configuration_kept();
   void poll_readout();
+  void acknowledge_half();
   void reset_during_readout(const std::vector<std::string>& words, HalfRecord& record);
   void poll_events();
   void poll_boundaries();
@@ -506,6 +510,7 @@ class Run {
 
   int next_half_ = 0;
   bool hold_acknowledge_ = false;
+  int64_t acknowledge_due_ps_ = -1;
   std::set<int> drop_next_readout_;
   std::vector<HalfRecord> halves_;
   std::vector<pet::LaneEvent> events_;
@@ -971,6 +976,11 @@ void Run::first_cycle(const std::string& domain) {
 // the half that the next frame closes: readable once its fence has passed every bank
 void Run::poll_readout() {
   eth_sim::EthHost& host = bench_->host;
+  if (acknowledge_due_ps_ >= 0) {
+    if (bench_->now() < acknowledge_due_ps_ && !final_poll_) return;
+    acknowledge_due_ps_ = -1;
+    acknowledge_half();
+  }
   std::vector<eth_sim::Response> datagrams;
   bool done = host.readout(next_half_, 0, 1, datagrams);
   if (!done || datagrams.empty()) {
@@ -1067,8 +1077,16 @@ void Run::poll_readout() {
   halves_.push_back(std::move(record));
 
   if (hold_acknowledge_) return;
+  if (options_.acknowledge_delay_us > 0 && !final_poll_) {
+    acknowledge_due_ps_ = bench_->now() + static_cast<int64_t>(options_.acknowledge_delay_us * kUs);
+    return;
+  }
+  acknowledge_half();
+}
+
+void Run::acknowledge_half() {
   eth_sim::Response response;
-  bool ok = host.acknowledge(next_half_, halves_.back().frame, response);
+  bool ok = bench_->host.acknowledge(next_half_, halves_.back().frame, response);
   tally_.check(ok && response.status == eth_sim::OK,
                "acknowledge of half " + std::to_string(next_half_) + " status " + std::to_string(response.status) +
                    " flags " + hex(response.flags));
@@ -1686,6 +1704,7 @@ void Run::analyse(HalfRecord& record) {
   tally_.check(record.solution.frame == (record.frame & 0x7FFFF),
                label + ": analysis reports frame " + std::to_string(record.solution.frame));
   std::printf("%s analysed: status %s, %u sweeps\n", label.c_str(), hex(status).c_str(), record.solution.sweeps());
+  service::write_solution(output_ + "/solution_" + std::to_string(record.index) + ".txt", record.solution);
 }
 
 void Run::compare_service(const pet::Model& model) {
@@ -1693,6 +1712,7 @@ void Run::compare_service(const pet::Model& model) {
   unsigned pairs = pet::pair_count(config.nfov_max);
   const std::vector<pet::FrameResult>& frames = model.frames();
   int compared = 0;
+  bool recovery_checked = false;
   for (const HalfRecord& record : halves_) {
     std::string label = "frame " + std::to_string(record.frame);
     if (record.frame >= frames.size() || (record.flags & 2)) continue;
@@ -1704,10 +1724,13 @@ void Run::compare_service(const pet::Model& model) {
     if (record.analysed) {
       differ = service::compare_solution(record.solution, frames[record.frame], config.offsets, label, checks());
       measured_["solution_words_differ"] += differ;
-      if (options_.offset_recovery)
-        measured_["recovery_worst_steps"] = std::max(
-            measured_["recovery_worst_steps"],
-            service::check_recovery(test_.config.gen, config, record.solution, options_.unsolved, label, checks()));
+      // the self-check has the model's frames, of which the first holds the data
+      int recovery_frame = self_check_.empty() ? options_.recovery_frame : std::min(options_.recovery_frame, 0);
+      if (static_cast<int>(record.frame) == recovery_frame) {
+        measured_["recovery_worst_steps"] =
+            service::check_recovery(test_.config.gen, config, record.solution, options_.unsolved, label, checks());
+        recovery_checked = true;
+      }
       // the last analysis gives the offsets that a host would load
       service::write_solved_offsets(output_ + "/solved_offsets.txt", record.solution.offset_register);
     }
@@ -1715,6 +1738,8 @@ void Run::compare_service(const pet::Model& model) {
   }
   measured_["sweep_frames_compared"] = compared;
   tally_.check(compared > 0, "no sweep frame compared");
+  tally_.check(options_.recovery_frame < 0 || recovery_checked,
+               "frame " + std::to_string(options_.recovery_frame) + " was not analysed, so no offset was checked");
 
   // settings written while the sweep ran are ignored
   if (!self_check_.empty()) return;
@@ -1842,8 +1867,11 @@ void Run::compare_counters(const pet::Model& model) {
   if (service_image()) {
     uint64_t swept = 0;
     for (const pet::FrameResult& frame : model.frames()) swept += frame.monitors.sweep_singles;
+    // the sweep counts every flush that the merge reports, also one before any item
+    uint64_t reported = std::count_if(events_.begin(), events_.end(),
+                                      [](const pet::LaneEvent& event) { return event.type == pet::LaneEventType::flush; });
     if (!sram_reset) expect("sweep_increments", increments);
-    expect("sweep_flushes", flushes);
+    expect("sweep_flushes", reported);
     expect("sweep_singles", swept);
   } else {
     if (!sram_reset) expect("increments", increments);

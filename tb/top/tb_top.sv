@@ -260,7 +260,19 @@ module tb_top
   logic    stall_coincidence;
   logic    stall_estimator;
 
+  logic    line_ready;
+  int      line_occupancy;
+
   initial stall_watch = $test$plusargs("stall_watch");
+
+  // the delay line exists in the clinical image only
+  if (IMAGE == 0) begin : clinical_line
+    assign line_ready = dut.clinical.delayed_window.line_ready;
+    assign line_occupancy = int'(dut.clinical.delayed_window.occupancy);
+  end else begin : service_line
+    assign line_ready = 1'b1;
+    assign line_occupancy = 0;
+  end
 
   always @(posedge dut.core_clock)
     if (stall_watch) begin
@@ -274,7 +286,7 @@ module tb_top
         if ($realtime - stall_start > 1.0e6)
           $display("%0t merged stream waited %0.2f us from %0t, at its start coincidence ready %0d, estimator ready %0d, delay line ready %0d, occupancy %0d",
                    $realtime, ($realtime - stall_start) / 1.0e6, stall_start, stall_coincidence, stall_estimator,
-                   dut.clinical.delayed_window.line_ready, dut.clinical.delayed_window.occupancy);
+                   line_ready, line_occupancy);
         stall_start = -1.0;
       end
     end
