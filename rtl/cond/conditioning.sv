@@ -21,6 +21,7 @@ module conditioning
   output logic        single_seen,
   output logic [1:0]  single_outcome,
   output logic        single_half,
+  output logic [15:0] offset_in_effect,
 
   input  logic        config_valid,
   input  logic        config_write,
@@ -61,6 +62,8 @@ module conditioning
       offset <= '0;
     end
   end
+
+  assign offset_in_effect = offset;
 
   // gain table: port a for the register bus, port b for the datapath. A gain written
   // while its crystal is being read may give either value, which saves a second pair of EBR.

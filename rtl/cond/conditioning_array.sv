@@ -21,6 +21,7 @@ module conditioning_array
   output logic [LANES-1:0]          single_seen,
   output logic [1:0]                single_outcome [LANES],
   output logic [LANES-1:0]          single_half,
+  output logic [15:0]               offset_in_effect [LANES],
 
   input  logic                      reg_valid,
   input  logic                      reg_write,
@@ -104,6 +105,7 @@ module conditioning_array
       .single_seen(single_seen[lane]),
       .single_outcome(single_outcome[lane]),
       .single_half(single_half[lane]),
+      .offset_in_effect(offset_in_effect[lane]),
       .config_valid(config_valid[lane]),
       .config_write,
       .config_table,

@@ -15,6 +15,7 @@ module sweep
   input  logic             merged_flush,
 
   input  frame_bus_t       frame_bus,
+  input  logic [47:0]      boundary_coarse,
   input  logic [18:0]      frame_tag,
   input  logic             pending_fence_valid,
   input  logic             pending_fence_parity,
@@ -41,10 +42,8 @@ module sweep
   output logic             hist_data_ready,
   input  readout_word_t    hist_data,
 
-  // writes to the offset registers, seen on the register bus
-  input  logic             offset_write,
-  input  logic [19:0]      offset_address,
-  input  logic [31:0]      offset_wdata,
+  // offsets in effect in conditioning
+  input  logic [15:0]      offsets_in_effect [16],
 
   input  logic             reg_valid,
   input  logic             reg_write,
@@ -61,7 +60,6 @@ module sweep
   logic [31:0] dwell;
   logic [47:0] origin;
   logic        running;
-  logic [15:0] offsets [16];
 
   // input: every item is taken at once, except a flush while singles of the old generation remain
   logic         input_valid;
@@ -199,12 +197,16 @@ module sweep
   // analysis and the shared readout port
   logic             analysis_start;
   logic             analysis_half;
+  logic [3:0]       significance;
+  logic [3:0]       reference;
+  logic             run_change;
   logic             analysis_busy;
-  logic             analysis_finished;
-  logic [1:0]       analysis_result;
+  logic [2:0]       analysis_result;
   logic             analysis_converged;
-  logic [10:0]      analysis_sweeps;
+  logic [12:0]      analysis_sweeps;
   logic [18:0]      analysis_frame;
+  logic [3:0]       analysis_flags;
+  logic [31:0]      analysis_cycles;
   logic             analysis_request_valid;
   logic             analysis_request_ready;
   readout_request_t analysis_request;
@@ -225,26 +227,19 @@ module sweep
   );
 
   sweep_analysis #(.NFOV_MAX(NFOV_MAX)) analysis (
-    .clock, .reset,
-    .start(analysis_start), .half(analysis_half), .start_delay, .step, .count, .offsets,
-    .busy(analysis_busy), .finished(analysis_finished), .result(analysis_result),
-    .converged(analysis_converged), .sweeps(analysis_sweeps), .frame(analysis_frame),
+    .clock, .reset, .board_reset,
+    .start_delay, .step, .count, .dwell, .origin, .running, .run_change,
+    .frame_armed(frame_bus.armed), .frame_parity(frame_bus.parity_before),
+    .frame_boundary(boundary_coarse), .offsets(offsets_in_effect),
+    .start(analysis_start), .half(analysis_half), .significance, .reference,
+    .busy(analysis_busy), .result(analysis_result), .converged(analysis_converged),
+    .sweeps(analysis_sweeps), .frame(analysis_frame), .flags(analysis_flags),
+    .cycles(analysis_cycles),
     .request_valid(analysis_request_valid), .request_ready(analysis_request_ready),
     .request(analysis_request), .data_valid(analysis_data_valid), .data_ready(analysis_data_ready),
     .data_word(hist_data), .request_done(analysis_done),
     .read_enable(analysis_read), .read_address(reg_addr[11:0]), .read_data(analysis_rdata)
   );
-
-  logic unused;
-  assign unused = analysis_finished;
-
-  // offset register copies
-  always_ff @(posedge clock) begin
-    if (board_reset)
-      offsets <= '{default: '0};
-    else if (offset_write && offset_address[19:8] == 12'h020 && offset_address[3:0] == 4'd0)
-      offsets[offset_address[7:4]] <= offset_wdata[15:0];
-  end
 
   // counters
   logic [31:0] swept_count;
@@ -310,6 +305,8 @@ module sweep
   assign settings_good = count != '0 && count <= 12'd2048 && step != '0 && dwell != '0
                          && 33'(start_delay) + product <= 33'h1F_FFFF && engine_idle;
 
+  assign run_change = started || (first && reg_write && offset == 12'h006 && !reg_wdata[0] && running);
+
   always_ff @(posedge clock) begin
     started <= 1'b0;
     analysis_start <= 1'b0;
@@ -321,12 +318,14 @@ module sweep
       dwell <= 32'd1250;
       origin <= '0;
       running <= 1'b0;
+      significance <= 4'd8;
+      reference <= 4'd0;
       ignored <= '0;
       start_refused <= 1'b0;
       checking <= 1'b0;
     end else begin
       if (settings_write) begin
-        if (running || checking)
+        if (running || checking || !engine_idle)
           ignored <= ignored + 1'b1;
         else
           case (offset[2:0])
@@ -367,6 +366,11 @@ module sweep
         end
       end
 
+      if (first && reg_write && offset == 12'h015)
+        significance <= reg_wdata[3:0];
+      if (first && reg_write && offset == 12'h016)
+        reference <= reg_wdata[3:0];
+
       if (first && reg_write && offset == 12'h007) begin
         if (analysis_busy)
           ignored <= ignored + 1'b1;
@@ -390,8 +394,8 @@ module sweep
       12'h005: read_value = 32'(origin[47:32]);
       12'h006: read_value = 32'(running);
       12'h007: read_value = 32'(analysis_half);
-      12'h008: read_value = {5'd0, analysis_sweeps, 9'd0, analysis_converged, analysis_result,
-                             analysis_busy, start_refused, !engine_idle, running};
+      12'h008: read_value = {3'd0, analysis_sweeps, 4'd0, analysis_flags, analysis_converged,
+                             analysis_result, analysis_busy, start_refused, !engine_idle, running};
       12'h009: read_value = 32'(analysis_frame);
       12'h00A: read_value = ignored;
       12'h00B: read_value = swept_count;
@@ -404,6 +408,9 @@ module sweep
       12'h012: read_value = searches;
       12'h013: read_value = 32'(level_peak);
       12'h014: read_value = flushes;
+      12'h015: read_value = 32'(significance);
+      12'h016: read_value = 32'(reference);
+      12'h017: read_value = analysis_cycles;
       default: read_value = '0;
     endcase
   end

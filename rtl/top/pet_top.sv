@@ -221,13 +221,14 @@ module pet_top #(
   logic [LINKS-1:0] single_seen;
   logic [1:0]       single_outcome [LINKS];
   logic [LINKS-1:0] single_half;
+  logic [15:0]      offset_in_effect [LINKS];
 
   conditioning_array conditioning (
     .clock(core_clock), .reset(core_reset[COPY_CONDITIONING]),
     .board_reset(board_reset[COPY_CONDITIONING]), .frame_bus, .acquire, .lane_in_merge,
     .word_valid(lane_valid), .word_ready(lane_ready), .word(lane_word),
     .item_valid, .item_ready, .item,
-    .single_seen, .single_outcome, .single_half,
+    .single_seen, .single_outcome, .single_half, .offset_in_effect,
     .reg_valid(target_valid[TARGET_CONDITIONING]), .reg_write(target_write),
     .reg_address(target_address), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_CONDITIONING]), .reg_rdata(target_rdata[TARGET_CONDITIONING])
@@ -412,7 +413,7 @@ module pet_top #(
   end else begin : service
     logic unused_service;
     assign unused_service = front_valid ^ ^front_stamp ^ ^front_module ^ ^front_coarse_hi
-                            ^ front_segment ^ opener_segment ^ opener_valid ^ ^opener ^ ^boundary_time;
+                            ^ front_segment ^ opener_segment ^ opener_valid ^ ^opener ^ ^boundary_time[7:0];
 
     // openers are not used here and leave coincidence at once
     assign opener_ready = 1'b1;
@@ -421,7 +422,7 @@ module pet_top #(
       .clock(core_clock), .reset(core_reset[COPY_ESTIMATOR]), .board_reset(board_reset[COPY_ESTIMATOR]),
       .merged_valid(merged_valid && coincidence_ready), .merged_ready(estimator_merged_ready),
       .merged_item(merged), .merged_flush,
-      .frame_bus, .frame_tag,
+      .frame_bus, .boundary_coarse(boundary_time[55:8]), .frame_tag,
       .pending_fence_valid, .pending_fence_parity, .pending_fence_tag, .sram_in_reset,
       .fence_issued, .boundary_passed, .overflow(estimator_overflow),
       .bank_valid, .bank_ready, .bank_command,
@@ -430,8 +431,7 @@ module pet_top #(
       .eth_data_ready(readout_data_ready),
       .hist_request_valid, .hist_request_ready, .hist_request,
       .hist_data_valid, .hist_data_ready, .hist_data(readout_data),
-      .offset_write(target_valid[TARGET_CONDITIONING] && target_ready[TARGET_CONDITIONING] && target_write),
-      .offset_address(target_address), .offset_wdata(target_wdata),
+      .offsets_in_effect(offset_in_effect),
       .reg_valid(target_valid[TARGET_ESTIMATOR]), .reg_write(target_write),
       .reg_addr(target_address), .reg_wdata(target_wdata),
       .reg_ready(target_ready[TARGET_ESTIMATOR]), .reg_rdata(target_rdata[TARGET_ESTIMATOR])
