@@ -170,9 +170,6 @@ module sweep_analysis
   logic         last_chunk;
 
   assign last_chunk = 12'(chunk_first) + 12'(chunk_count) >= work_log.count;
-  assign store_write = state == WRITE;
-  assign store_written = '{positive && observed >= work_significance, observed, best.sign, best.step,
-                           best.count, best.delta};
 
   always_ff @(posedge clock) begin
     if (store_write)
@@ -204,6 +201,10 @@ module sweep_analysis
   assign trial = observed | (4'd1 << trial_bit);
   assign observed_next = ({6'd0, excess_square} >= product) ? trial : observed;
   assign trial_next = observed_next | (4'd1 << (trial_bit - 3'd1));
+
+  assign store_write = state == WRITE;
+  assign store_written = '{positive && observed >= work_significance, observed, best.sign, best.step,
+                           best.count, best.delta};
 
   // module delays in 2^-8 fine units
   logic signed [35:0] x [16];
