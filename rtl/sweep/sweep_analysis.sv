@@ -88,6 +88,16 @@ module sweep_analysis
     return {first, first + span};
   endfunction
 
+  // a table rather than a product, which would take a multiplier block
+  function automatic logic [7:0] square(input logic [3:0] value);
+    logic [7:0] total;
+    total = '0;
+    for (int i = 0; i < 4; i++)
+      if (value[i])
+        total = total + (8'(value) << i);
+    return total;
+  endfunction
+
   // half logs: settings and frame start at the commit, run and offset changes while open
   half_log_t   log_word [2];
   logic [15:0] log_offset [2][16];
@@ -444,7 +454,7 @@ module sweep_analysis
               state <= WRITE;
             else begin
               multiplicand <= 64'(spread);
-              multiplier <= 48'(8'(trial_next) * 8'(trial_next));
+              multiplier <= 48'(square(trial_next));
               multiplier_bits <= 6'd8;
               multiply_busy <= 1'b1;
               product <= '0;
