@@ -363,11 +363,18 @@ from the rules as the specification states them.
        are off by a median of 10,563 and at worst 20,873 fine units (20 to 40
        steps), and every solve reports converged.
      - serious
-     - A pair is valid only when its peak exceeds the mean of its bins by a set number
-       of standard deviations (a register, in units of the square root of the mean).
-       The peak words report the excess, and the model uses the same rule.
-     - top-level service case with pairs that carry randoms only
-     - open
+     - A peak is valid only when it stands out of the pair's own bins. With ``P`` the
+       peak, ``S`` the sum of the pair's ``2 count`` bins, ``M = 2 count - 1`` and
+       ``B = S - P``, the excess ``E = P M - B`` must be positive and ``E^2`` at least
+       ``z^2 M (B + M)``, with ``z`` from a register (default 8, for a false-valid rate
+       below 2.3 x 10^-4 per analysis of 88 pairs at any background and count). The
+       peak words report the observed significance, and the specification gives the
+       false-valid and missed-valid odds.
+     - analysis testbench (``make -C tb/sweep test``): randoms-only pairs at distances 3
+       to 5 and weak peaks at z 8, 4 and 0, word for word against
+       ``tb/sweep/solver_reference.py``; odds by ``make -C tb/sweep odds``
+     - closed: analysis testbench passes; the model and the top-level service cases still
+       apply the old rule
    * - R36
      - The peak finder compares raw counts of steps with unequal live time. With the
        default 20 ms frame and ``count`` x ``dwell`` = 15 ms (1,500 steps of 10 us),
@@ -377,11 +384,13 @@ from the rules as the specification states them.
        pairs give 0.8) then peaks on a doubled step. At ``count`` = 2,048 and 10 us
        the cycle of 20.48 ms exceeds the frame, and 48 steps have no data at all.
      - moderate
-     - Count the dwells of every step per half and compare counts per dwell, and
-       report steps without a dwell. Alternatively refuse a start whose cycle does
-       not divide the frame length.
-     - model test of a frame holding 1.33 cycles
-     - open
+     - Every step must get the same exposure: the analysis checks that the frame, from
+       the start logged at its commit to the end boundary in the readout header, spans a
+       whole number of step cycles (count x dwell) from at or after origin, reports the
+       cycles, and flags the half (result 4, status bit 11) when it does not. A frame
+       length that is a multiple of the cycle keeps every frame whole.
+     - analysis testbench: frames of 24.5 cycles and with origin after the frame start
+     - closed: analysis testbench passes; frame 0 of an acquisition is always flagged
    * - R37
      - The solver uses ``o_m``, the value last written to the offset register, but
        the data were taken with the offset in effect at the time, which is latched
@@ -390,12 +399,14 @@ from the rules as the specification states them.
        300 - ``round_5``, 300 fine units (9.4 ns) wrong. A held offset applied at a
        rejoin in mid-frame leaves two peaks 300 units apart in one half.
      - serious
-     - Log the offsets in effect per half at the frame's start, and flag a half in
-       which one changed. The solver uses the logged values, and a changed offset is
-       reported as a reason for a module that is not solved.
-     - top-level service cases: offset written between a frame and its analysis, and
-       applied at a rejoin in mid-frame
-     - open
+     - Conditioning exports the offset in effect of every module. The sweep logs them in
+       the half at the frame's commit, and marks a module whose offset in effect changes
+       while the half is open. The solver uses the logged offsets, leaves out the pairs
+       of a marked module and reports it with status 5.
+     - analysis testbench: offset of module 6 changed in the frame; the path from
+       conditioning is covered by lint and synthesis only
+     - closed at unit level; the top-level cases (write between a frame and its analysis,
+       rejoin in mid-frame) are not written
    * - R38
      - Settings writes are ignored only while the run bit is set, and the analysis
        uses the settings in force when it starts. After a stop with live singles
@@ -407,12 +418,14 @@ from the rules as the specification states them.
        at half its value, and a stop, a new setting and a start within one frame mix
        two settings in one half.
      - moderate
-     - Ignore and count settings writes while busy too. Log ``start``, ``step``,
-       ``count``, ``dwell`` and ``origin`` per half with the frame, let the analysis
-       use the logged values, and flag a half in which they changed.
-     - sweep testbench case (write while busy); top-level service case (analysis
-       after a settings change)
-     - open
+     - Settings writes are ignored and counted while running, busy or checking a start.
+       Start, step, count, dwell and origin are logged per half at the commit, the
+       analysis uses the logged values, and a start or stop while the half is open marks
+       it interrupted (result 4).
+     - analysis testbench: writes while running and while busy, settings rewritten
+       between a frame and its analysis, stop and start in the frame, not running at the
+       commit
+     - closed: analysis testbench passes
    * - R39
      - The analysis checks only that a half is complete. A window overflow, a line
        shortfall, a full live queue, an sram reset or a core reset flags frame 5
@@ -420,20 +433,25 @@ from the rules as the specification states them.
        module reads status 0. Nothing in the sweep page shows the loss, and an
        extended frame carries twice the exposure unnoticed.
      - moderate
-     - Copy the half's flags (invalid, extended) into the analysis status, and end an
-       analysis of an invalid half with its own result code.
-     - top-level service case analysing a frame with a planted window overflow
-     - open
+     - The invalid and extended flags of every readout header are gathered into the
+       analysis status, and an invalid, interrupted or unequally exposed half ends with
+       result 4, with every module at status 6 and its solved offset unchanged.
+     - analysis testbench: invalid and extended half
+     - closed: analysis testbench passes; a planted window overflow at the top level is
+       not run
    * - R40
      - A core reset clears the bank queues, but the sweep section names the resend of
        the pending parity fence only after an sram reset. A fence for frame 9 in bank
        queue 6 when a core reset starts is lost, bank 6 never drains, the half never
        opens and frames stop (R17 for the core reset).
      - moderate
-     - State that the sweep sends the pending fence again after its own reset, as the
-       estimator does.
-     - top-level service case with a core reset at a fence
-     - open
+     - The specification states that the sweep sends the pending fence again to every
+       bank after its own core reset, as the estimator does; the output stage already
+       did.
+     - analysis testbench: core reset with the bank queues full and a pending fence,
+       which every bank then holds
+     - closed: analysis testbench passes; the top-level case with a core reset at a fence
+       is not written
    * - R41
      - Convergence within 1,024 sweeps does not hold for every connected graph. The
        chain 0, 10, 1, 7, 14, 5, 8, 13, 4, 11, 15, 3, 12, 2, 6, 9 (distances 3 to 7,
@@ -445,14 +463,15 @@ from the rules as the specification states them.
        With the largest deltas (3 x 2^20) the chain is still 499 fine units from the
        solution after 1,024 sweeps.
      - moderate
-     - Start ``x`` from the sums of ``delta`` along a breadth-first tree from module 0.
-       A tree is then exact after one sweep, and the sweeps only share out the cycle
-       residuals. On 2,000 random graphs with deltas half a step off, the slowest
-       took 387 sweeps and stopped within 0.48 fine units of the least-squares
-       solution.
-     - solver reference check with the chain at 30,000, at 33,661 and at the largest
-       deltas
-     - open
+     - The solve starts from the sums of delta along a breadth-first tree from the
+       reference (first used partner in partner order with a lower level), so a tree is
+       exact at once and the sweeps only share out cycle residuals. The limit is 4,096
+       sweeps.
+     - ``tb/sweep/solver_reference.py --check``: the chain of the row at 30,000, 33,661
+       and 196,608 fine units (one sweep each), 3,000 chains with up to three closing
+       pairs at residuals of 256 and 393,216 per pair, 3,000 random sets against the
+       double-precision solve; analysis testbench case of the chain
+     - closed: every set converges, the slowest in 1,389 sweeps
    * - R42
      - The reference model's solver is a double-precision elimination rounded with
        ``llround``, while the specification makes the result bit for bit the integer
@@ -472,10 +491,12 @@ from the rules as the specification states them.
        peak, the other 15 modules report not connected, although their pairs fix
        every relative delay, and a calibration yields nothing to write back.
      - moderate
-     - Anchor each connected part at its lowest module, with delay 0, and report the
-       anchor per module.
-     - solver reference check with module 0 removed
-     - open
+     - A reference-module register (0x05016) anchors the solve, and modules report not
+       connected to the reference. One anchor per solve keeps every written-back offset
+       on one time base, which per-part anchors would not.
+     - ``solver_reference.py --check`` with module 0 removed and reference 3; analysis
+       testbench case with module 0 dead and reference 3
+     - closed: both pass
    * - R44
      - A core reset in mid-analysis keeps the results of the last analysis according
        to the specification, but the interface document leaves the peak words of the
@@ -483,8 +504,9 @@ from the rules as the specification states them.
        to 39 from the new half and the other pairs, the solved words and the frame
        number from the previous analysis.
      - minor
-     - Write the peaks of an analysis into the second half of a double-buffered peak
-       store and switch at completion, so an incomplete analysis leaves the previous
-       result whole.
-     - sweep testbench case with a core reset in mid-analysis
-     - open
+     - The peak store holds two banks, and every solver result has a working and a
+       published copy. The bank and the published results switch in the cycle in which
+       the result is set, so results 2 and 3 leave the previous analysis whole.
+     - analysis testbench: core reset after 4,000 cycles of an analysis, every word then
+       read against the previous analysis
+     - closed: analysis testbench passes

@@ -790,7 +790,35 @@ an item not older than the boundary has entered and no single of the old half is
 in the live queue, the step tracker, the match stage or the emitter. It then raises
 ``boundary_passed`` for the frame controller. Fences are sent whether or not the sweep
 runs. The fence after an sram reset and the increments dropped during one follow the
-estimator's rules.
+estimator's rules, and after a core reset the sweep sends the pending fence again to
+every bank before any increment, as the estimator does, because the reset empties the
+bank queues that may hold it.
+
+The analysis needs the conditions under which a half was taken, so the sweep keeps a
+log of each half. A half is open from the commit of its frame (``armed`` rising, into
+the half opposite ``parity_before``) until the boundary that ends the frame retires.
+The half ``parity_before`` is always open, and the other half also while a boundary is
+armed. At the commit the log of the new half takes the following, and it is kept
+through a core reset.
+
+==================  ====================================================================
+Log field           Value
+==================  ====================================================================
+settings            ``start``, ``step``, ``count``, ``dwell`` and ``origin`` in force
+frame start         the committed boundary, 48-bit coarse time, which starts the frame
+offsets             the offset in effect of every module in conditioning (0x02001 + 16 m)
+interrupted         1 when the run bit is 0 at the commit
+offset changed      0 for every module
+==================  ====================================================================
+
+While a half is open, a start or a stop sets its interrupted bit, and a change of the
+offset in effect of module ``m`` sets its offset-changed bit of ``m``. No single of a
+frame is conditioned before its commit, because the frame controller commits at least
+2^23 fine units ahead of the newest time, and none is swept after the retire of its
+boundary, so the log covers every single of the half. A setting can change only while
+the sweep is stopped, so a half whose settings changed while it was open is always
+interrupted. After the board reset both logs hold the default settings, zero offsets,
+no frame start and the interrupted bit set.
 
 Start, stop and resets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -801,97 +829,201 @@ formed by shift and add over 11 cycles). A start is also refused while singles o
 previous run are still being swept. An accepted start begins a new generation with an
 empty line and takes singles from the next merged item on. A stop takes no singles from
 the next merged item on and sweeps those already taken. The step tracker starts again
-at every start.
+at every start. A settings write is ignored and counted while the sweep runs, while it
+is busy with singles taken before a stop, and while a start is being checked, so the
+singles of a run are swept with exactly the settings that their run started with.
 
 A core reset clears the line, the live queue, the window, the emitter and the bank
 queues, and ends an analysis in progress, which reports incomplete. The settings, the
-run state, the copies of the offset registers (see *Offset solver*) and the results of
-the last analysis are kept. The first item after the reset starts a new generation.
+run state, the half logs and the results of the last analysis are kept. The first item
+after the reset starts a new generation.
 
 Peak finder
 ~~~~~~~~~~~
 
-An analysis uses the sweep settings in force when it starts and reads half ``h`` back
+An analysis of half ``h`` takes the settings from the log of ``h`` and the significance
+``z`` and reference module from their registers when it starts. It reads the half back
 through the readout port of the histogram unit, which it shares with the Ethernet unit
-one request at a time. It reads pairs 0 to
-``pair_count(NFOV_MAX) - 1`` in turn, for each pair the bins of sign 0 and then of sign
-1, steps 0 to ``count - 1``, in requests of up to 256 bins. Bins of pairs that the
-frame's ``nfov`` does not accept are zero, so their peaks are not valid. If the header
-of a request does not report the half complete, the analysis ends with the result not
-ready. A request whose bins stop short (an Ethernet reset discards them) is sent again.
+one request at a time. It reads pairs 0 to ``pair_count(NFOV_MAX) - 1`` in turn, for
+each pair the bins of sign 0 and then of sign 1, steps 0 to ``count - 1``, in requests
+of up to 256 bins. Bins of pairs that the frame's ``nfov`` does not accept are zero, so
+their peaks are not valid. If the header of a request does not report the half
+complete, the analysis ends with the result not ready. A request whose bins stop short
+(an Ethernet reset discards them) is sent again. The invalid and extended flags of
+every header are gathered, and the end boundary of the frame is taken from the header.
 
-The peak of a pair is the bin of highest count in the order of rising difference
+The peak of a pair is the bin of highest count ``P`` in the order of rising difference
 ``t_second - t_first``: sign 0 from step ``count - 1`` down to 0, then sign 1 from step 0
-up. A tie goes to the bin first in that order, and a pair whose bins are all zero has no
-valid peak.
+up. A tie goes to the bin first in that order. Randoms fill every bin of a pair, so a
+peak is accepted only when it stands out of the pair's own background. With ``N = 2
+count`` bins, their sum ``S`` (exact, at most 44 bits), ``M = N - 1`` and ``B = S - P``
+(the other bins), the excess is ``E = P M - B`` and the spread ``V = M (B + M)``. The
+observed significance is 0 when ``E <= 0``, and otherwise the largest ``z'`` of 0 to 15
+with ``E^2 >= z'^2 V``. The pair is valid when ``E > 0`` and the observed significance
+is at least ``z``. With the background ``b = B / M`` the test reads
+``P - b >= z' sqrt(b + 1)``, and the added 1 keeps it from accepting a few counts over an
+empty background.
 
-===========  =================================================================
-Result       Value
-===========  =================================================================
-valid        1 when the pair has a bin above zero
-sign, step   the peak bin
-count        the peak bin's count
-delta        ``m = start + step x step_setting + floor(step_setting / 2)`` in
-             fine units, ``delta = -m`` for sign 0 and ``+m`` for sign 1; it
-             estimates ``t_second - t_first`` of the pair's true coincidences
-===========  =================================================================
+============  =================================================================
+Result        Value
+============  =================================================================
+valid         1 when the peak passes the significance test
+significance  the observed significance, 0 to 15
+sign, step    the peak bin
+count         ``P``
+delta         ``m = start + step x step_setting + floor(step_setting / 2)`` in
+              fine units, ``delta = -m`` for sign 0 and ``+m`` for sign 1; it
+              estimates ``t_second - t_first`` of the pair's true coincidences
+============  =================================================================
 
-A pair with no valid peak has valid 0 and reads sign, step, count and delta as zero.
-``|delta|`` is below 3 x 2^20, a 23-bit signed number.
+A pair whose bins are all zero reads every field as zero. A pair that fails the test
+keeps its peak fields, so the host can see how close it came. ``|delta|`` is below
+3 x 2^20, a 23-bit signed number.
+
+The threshold follows from the largest bin of ``N`` bins of pure randoms. The rule was
+evaluated with exact Poisson tails over backgrounds of 0.01 to 20,000 per bin
+(``make -C tb/sweep odds``), with the background taken as known, which the ``N - 1``
+other bins make nearly exact.
+
+======  ===================================  ===================================
+``z``   false valid per pair, 128 bins       false valid per pair, 4,096 bins
+======  ===================================  ===================================
+6       8.6 x 10^-5 (7.5 x 10^-3 in 88)      2.7 x 10^-3 (0.21 in 88)
+7       2.9 x 10^-6 (2.5 x 10^-4 in 88)      9.2 x 10^-5 (8.1 x 10^-3 in 88)
+8       8.1 x 10^-8 (7.2 x 10^-6 in 88)      2.6 x 10^-6 (2.3 x 10^-4 in 88)
+======  ===================================  ===================================
+
+The worst background lies near 2 to 3 counts per bin in every row. The default is
+``z = 8``, which keeps an analysis of 88 pairs free of a false valid pair with odds
+above 4,000 to 1 at the largest ``count``. The cost is exposure. At 4 M singles/s on
+each module a 16 ns bin collects 0.256 randoms per us of step exposure, and 10% of the
+singles in trues spread over 40 pairs put 0.08 trues per us into the peak bin of each.
+At ``count = 64`` the odds of a missed valid pair are then as follows.
+
+==========  ==========  =====  =========  ===========================  ===========================
+Frame       Randoms     Trues  Threshold  Missed, trues in one bin     Missed, split over two bins
+==========  ==========  =====  =========  ===========================  ===========================
+20 ms       80          25     152        1.0                          1.0
+200 ms      800         250    1,027      0.24                         1.0
+400 ms      1,600       500    1,921      3.6 x 10^-5                  0.95
+1 s         4,000       1,250  4,507      4 x 10^-26                   0.040
+2 s         8,000       2,500  8,596      below 10^-40                 4 x 10^-6
+==========  ==========  =====  =========  ===========================  ===========================
+
+Such weak pairs therefore need frames of a few seconds, or a lower ``z`` where the
+count is small, and a pair that fails the test is not used rather than taken from noise.
+
+Every step of a half must have the same exposure, since the peak is found on raw
+counts. An interval of exactly ``n`` step cycles (``C = count x dwell`` coarse ticks)
+gives every step ``n`` dwells wherever it begins, so the analysis checks that the
+frame, from the start in the half's log to the end boundary in the header, spans a
+whole number of cycles from at or after ``origin``. The exposure is equal when the log
+holds a frame start ``T_s``, the end ``T_e`` is after it, ``C`` is not 0,
+``(T_e - T_s) mod C = 0`` and ``origin <= T_s``. The number of cycles
+``floor((T_e - T_s) / C)`` is reported, saturated at 2^32 - 1, or 0 when the start is
+not logged, the end is not after it, or ``C`` is 0. A frame length (0x00100) that is a
+multiple of ``C`` keeps every frame whole, extended frames included, but frame 0, which
+starts at the first item of the acquisition, has no logged start and is always
+unequal. The default frame of 2,500,000 ticks and ``count x dwell`` of 1,875,000 ticks
+(1,500 steps of 10 us) fail the check, because 500 steps would get two dwells.
+
+An analysis ends with result 1 when the half is clean and with result 4 when it is
+flagged: its headers reported it invalid (a loss in the sweep, a core reset or an sram
+reset while it was taken or read), its log is interrupted, or its exposure is unequal.
+A flagged analysis still finds the peaks and solves, but no module reads solved. The
+analysis status reports the four flags (invalid, extended, interrupted, unequal
+exposure), and an extended frame alone does not flag the half.
+
+The peak store holds two banks of one word per pair. An analysis writes the bank that
+the registers do not show, and the solver's results are likewise kept in a working
+copy. The bank and every published result (peaks, ``x``, connectivity, the logged
+offsets and offset changes, convergence, sweeps, frame number, flags and cycles) switch
+in the cycle in which the result is set. An analysis that ends with result 2 or 3
+leaves the previous result whole.
 
 Offset solver
 ~~~~~~~~~~~~~
 
-The solver finds module delays ``x`` with ``x_0 = 0`` that fit
-``x_second - x_first = delta`` over the valid pairs in the least-squares sense, by
-Gauss-Seidel sweeps over the normal equations in integer arithmetic. Values of ``x`` are
-36-bit signed numbers in units of 2^-8 fine units. The result is bit for bit the
-following.
+The solver finds module delays ``x`` with ``x_r = 0`` for the reference module ``r``
+that fit ``x_second - x_first = delta`` over the used pairs in the least-squares sense,
+by Gauss-Seidel sweeps over the normal equations in integer arithmetic. A pair is used
+when it is valid and neither of its modules has its offset-changed bit set in the log.
+Values of ``x`` are 36-bit signed numbers in units of 2^-8 fine units. The result is
+bit for bit the following, where the partners of module ``m`` are taken in the order
+``n = (m + 8 - NFOV_MAX + i) mod 16``, ``i`` = 0 to 2 ``NFOV_MAX``, and
+``t_mn = x_n + 256 delta_p`` when ``m`` is the second module of pair ``p`` of ``m`` and
+``n``, and ``x_n - 256 delta_p`` when it is the first.
 
-1. A module is connected when a chain of valid pairs links it to module 0. Module 0 is
-   always connected. ``deg_m`` is the number of valid pairs of module ``m`` (0 to
-   2 ``NFOV_MAX`` + 1).
-2. Every ``x_m`` starts at 0. A sweep updates the connected modules 1 to 15 in rising
-   order, each with the values already updated in the sweep:
-
-   ``s_m = sum over the valid pairs p of m of (x_n + 256 delta_p)`` if ``m`` is ``p``'s
-   second module, ``(x_n - 256 delta_p)`` if it is the first, with ``n`` the other module;
-
-   ``x_m = floor((2 s_m + deg_m) / (2 deg_m))``, that is ``s_m / deg_m`` rounded to the
-   nearest, halves up. ``s_m`` fits in 40 bits.
+1. Every ``x_m`` starts at 0. The reference has level 0. In round ``k`` = 1, 2, ...
+   every module without a level takes, from the first of its partners ``n`` in partner
+   order whose pair is used and whose level is below ``k``, level ``k`` and
+   ``x_m = t_mn``. The rounds end with the first round that assigns no level. A module
+   with a level is connected, and ``deg_m`` is the number of used pairs of module ``m``
+   (0 to 2 ``NFOV_MAX`` + 1).
+2. A sweep updates every connected module other than the reference in rising order,
+   each with the values already updated in the sweep:
+   ``x_m = floor((2 s_m + deg_m) / (2 deg_m))`` with ``s_m`` the sum of ``t_mn`` over the
+   used pairs of ``m``, that is ``s_m / deg_m`` rounded to the nearest, halves up.
+   ``s_m`` fits in 40 bits.
 3. The solve ends after the first sweep in which no ``x_m`` changed by more than 1, or
-   after 1,024 sweeps, in which case it has not converged. With no connected module
-   besides module 0 no sweep runs and the solve has converged.
-4. The delay of a connected module is ``round_m = floor((x_m + 128) / 256)`` fine units.
-   Its solved offset is ``o_m - round_m``, where ``o_m`` is the value last written to the
-   module's offset register (0x02000 + 16 m, 16-bit signed, zero after the board reset),
-   of which the sweep keeps a copy by watching the register bus.
+   after 4,096 sweeps, in which case it has not converged. With no connected module
+   besides the reference no sweep runs and the solve has converged.
+4. The delay of a connected module is ``round_m = floor((x_m + 128) / 256)`` fine units,
+   and 0 for a module that is not connected. Its solved offset is ``o_m - round_m``,
+   where ``o_m`` is the offset in effect that the half's log holds.
 
-A module is solved when it is connected, the solve converged and ``o_m - round_m`` lies
-in -32,768 to 32,767. Module 0 is solved whenever the solve converged, with delay 0. The
-solved offset of a module that is not solved reads ``o_m``, so writing every solved
-offset back leaves such a module unchanged. Each module reports why it is not solved:
-no valid pair, not connected to module 0 (which includes no valid pair), not converged,
-or out of range.
+The status of each module is the first that applies of the following, and only status
+0 makes the solved offset ``o_m - round_m``. Every other status reads ``o_m``, so
+writing every solved offset back leaves such a module unchanged.
 
-Each update of a sweep moves the error of ``x`` by at most half a unit beyond the
-largest error of its neighbours, so from ``x = 0`` no ``|x|`` exceeds twice the exact
-solution plus 1,024 x 15 / 2 units. The exact solution of a module is a weighted mean of
-sums of ``delta`` along paths of at most 15 pairs, so it stays below
-``15 x 3 x 2^20 x 256 < 2^33.5`` units, and 36 bits hold ``x`` and 40 bits hold ``s_m``
-without saturation.
+======  ===================================================================
+Status  Condition
+======  ===================================================================
+6       the half is flagged (result 4)
+5       the module's offset in effect changed while the half was open
+1       not connected, and no used pair
+2       not connected to the reference
+3       the solve did not converge
+4       ``o_m - round_m`` outside -32,768 to 32,767
+0       solved
+======  ===================================================================
 
-The reference of these rules in the sweep testbench (``tb/sweep/solver_reference.py
---check``) was run on 3,000 random pair sets (``nfov`` 1 to 5, 20 to 100% of the pairs
-valid, planted delays of up to 3,000 fine units). Every set converged, in at most 562
-sweeps, and the rounded delays differ from the double-precision least-squares solve of
-the same pairs by at most one fine unit. The full pair set at ``nfov = 3`` converges in
-62 to 103 sweeps from delays of up to 30,000 fine units, and a chain of 15 pairs, the
-slowest connected graph, in 913.
+The reference is a register (0x05016, module 0 after the board reset) rather than the
+lowest module of each connected part. One anchor per solve puts every solved offset on
+one time base, so the offsets written back keep every accepted pair aligned. Parts
+anchored each at their own lowest module would be shifted against each other by
+arbitrary amounts, which a later, wider ``nfov`` would turn into misaligned pairs. When
+module 0 has no used pair, every other module reads status 2 and the host repeats the
+analysis with another reference, which a second read of the same half allows.
 
-Each module update reads its 2 ``NFOV_MAX`` + 1 pairs from the peak store at one per
-cycle and divides in 46 cycles, so a sweep takes about 15 x 60 = 900 core cycles (10 us)
-and the longest solve about 10 ms.
+The tree of step 1 is exact on the pairs of the tree, so the sweeps only share out the
+residuals of the cycles of used pairs, and the number of sweeps grows with the
+logarithm of those residuals, not of the delays. Without the tree start, the chain 0,
+10, 1, 7, 14, 5, 8, 13, 4, 11, 15, 3, 12, 2, 6, 9 (a Gauss-Seidel spectral radius of
+0.9891) needed 1,014 sweeps from delays of 30,000 fine units and did not converge from
+33,661. With it the chain converges in one sweep at any delay. The slowest graphs are
+long chains with a few pairs closing cycles against them. The reference
+(``tb/sweep/solver_reference.py --check``) runs 3,000 random pair sets (``nfov`` 1 to
+5, 20 to 100% of the pairs valid, planted delays up to 3,000 fine units, deltas off by
+up to 40), the chain above at 30,000 and 33,661 fine units and at the largest delay,
+3,000 chains of 15 pairs with up to three closing pairs whose residuals all point the
+same way (half a 512 step per pair, and 393,216 fine units per pair), and a pair set
+without module 0 solved against module 3. Every set converged. The random sets took at
+most 219 sweeps and came within one fine unit of the double-precision least-squares
+solve, the chain converged in one sweep with no error at every delay, and the slowest
+chain with closing pairs took 584 sweeps at half a step per pair and 1,389 at the
+largest residuals, so the limit of 4,096 sweeps leaves a margin of 2.9.
+
+From the tree start every ``|x|`` is bounded by the path sums of ``delta`` over at most
+15 pairs, below ``15 x 3 x 2^20 x 256 < 2^33.5`` units, and each update is a rounded
+mean of such terms, so 36 bits hold ``x`` and 40 bits hold ``s_m`` without saturation.
+
+The tree takes at most 16 rounds of 16 modules, each partner read from the peak store
+in two cycles, about 6,000 core cycles. Each module update reads its 2 ``NFOV_MAX`` + 1
+partners at two cycles each and divides in 48 cycles, so a sweep takes about
+15 x 70 = 1,050 core cycles (12 us) at ``NFOV_MAX = 5`` and the longest solve about
+50 ms. The significance test takes about 130 cycles per pair in one shift-and-add
+multiplier, 11,000 cycles for 88 pairs.
 
 Area
 ~~~~
