@@ -890,7 +890,7 @@ other bins make nearly exact.
 ======  ===================================  ===================================
 6       8.6 x 10^-5 (7.5 x 10^-3 in 88)      2.7 x 10^-3 (0.21 in 88)
 7       2.9 x 10^-6 (2.5 x 10^-4 in 88)      9.2 x 10^-5 (8.1 x 10^-3 in 88)
-8       8.1 x 10^-8 (7.2 x 10^-6 in 88)      2.6 x 10^-6 (2.3 x 10^-4 in 88)
+8       8.1 x 10^-8 (7.1 x 10^-6 in 88)      2.6 x 10^-6 (2.3 x 10^-4 in 88)
 ======  ===================================  ===================================
 
 The worst background lies near 2 to 3 counts per bin in every row. The default is
@@ -904,10 +904,10 @@ At ``count = 64`` the odds of a missed valid pair are then as follows.
 Frame       Randoms     Trues  Threshold  Missed, trues in one bin     Missed, split over two bins
 ==========  ==========  =====  =========  ===========================  ===========================
 20 ms       80          25     152        1.0                          1.0
-200 ms      800         250    1,027      0.24                         1.0
+200 ms      800         250    1,027      0.23                         1.0
 400 ms      1,600       500    1,921      3.6 x 10^-5                  0.95
-1 s         4,000       1,250  4,507      4 x 10^-26                   0.040
-2 s         8,000       2,500  8,596      below 10^-40                 4 x 10^-6
+1 s         4,000       1,250  4,507      3.6 x 10^-26                 0.040
+2 s         8,000       2,500  8,716      2.6 x 10^-72                 1.0 x 10^-8
 ==========  ==========  =====  =========  ===========================  ===========================
 
 Such weak pairs therefore need frames of a few seconds, or a lower ``z`` where the

@@ -332,6 +332,11 @@ def poisson_tail(k, mean):
         i += 1
 
 
+def poisson_head(k, mean):
+    """P(X < k)."""
+    return sum(math.exp(-mean + i * math.log(mean) - math.lgamma(i + 1)) for i in range(k))
+
+
 def threshold(background, z):
     count = math.floor(background) + 1
     while (count - background) ** 2 < z * z * (background + 1):
@@ -355,8 +360,8 @@ def odds():
         background = 0.256 * exposure_us
         trues = 0.08 * exposure_us
         limit = threshold(background, 8)
-        whole = 1 - poisson_tail(limit, background + trues)
-        split = 1 - poisson_tail(limit, background + trues / 2)
+        whole = poisson_head(limit, background + trues)
+        split = poisson_head(limit, background + trues / 2)
         print(f"  frame {frame_ms} ms: background {background:.0f}, trues {trues:.0f}, threshold "
               f"{limit}: {whole:.1e} in one bin, {split:.1e} split over two")
     return 0
