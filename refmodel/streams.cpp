@@ -248,7 +248,8 @@ void write_model_outputs(const std::string& directory, const Model& model) {
           {"openers", m.openers}, {"openers_empty_delayed", m.openers_empty_delayed},
           {"empty_openers", m.empty_openers}, {"prompts", m.prompts}, {"multiples", m.multiples},
           {"acceptance_rejects", m.acceptance_rejects}, {"increments", m.increments},
-          {"saturated", m.saturated}, {"flushes", m.flushes}, {"delay_line_flushed", m.delay_line_flushed}};
+          {"saturated", m.saturated}, {"flushes", m.flushes}, {"delay_line_flushed", m.delay_line_flushed},
+          {"sweep_singles", m.sweep_singles}};
       for (const auto& value : values)
         file << "frame " << frame.index << ' ' << value.first << ' ' << value.second << '\n';
       for (unsigned module = 0; module < kModules; ++module) {
@@ -280,11 +281,13 @@ void write_model_outputs(const std::string& directory, const Model& model) {
         peaks << frame.index << ' ' << peak.pair << ' ' << (peak.valid ? 1 : 0) << ' ' << (peak.sign ? 1 : 0)
               << ' ' << peak.step << ' ' << peak.count << ' ' << peak.delta << '\n';
       const SolverResult& result = frame.solver;
-      solver << "frame " << frame.index << " valid " << (result.valid ? 1 : 0) << " pairs " << result.pairs_used
-             << " rms " << result.rms_residual << '\n';
+      solver << "frame " << frame.index << " converged " << (result.converged ? 1 : 0) << " sweeps " << result.sweeps
+             << " pairs " << result.pairs_used << " rms " << result.rms_residual << '\n';
       for (unsigned module = 0; module < kModules; ++module)
-        solver << "frame " << frame.index << " module " << module << " delay " << result.delay[module]
-               << " rounded " << result.delay_rounded[module] << " register " << result.offset_register[module]
+        solver << "frame " << frame.index << " module " << module << " status "
+               << static_cast<unsigned>(result.status[module]) << " x " << result.x[module] << " rounded "
+               << result.delay_rounded[module] << " register " << result.offset_register[module] << " double "
+               << result.delay[module]
                << '\n';
     }
   }

@@ -15,6 +15,7 @@ module sweep
   input  logic             merged_flush,
 
   input  frame_bus_t       frame_bus,
+  input  logic [47:0]      boundary_coarse,
   input  logic [18:0]      frame_tag,
   input  logic             pending_fence_valid,
   input  logic             pending_fence_parity,
@@ -41,10 +42,8 @@ module sweep
   output logic             hist_data_ready,
   input  readout_word_t    hist_data,
 
-  // writes to the offset registers, seen on the register bus
-  input  logic             offset_write,
-  input  logic [19:0]      offset_address,
-  input  logic [31:0]      offset_wdata,
+  // offsets in effect in conditioning
+  input  logic [15:0]      offsets_in_effect [16],
 
   input  logic             reg_valid,
   input  logic             reg_write,
@@ -61,10 +60,6 @@ module sweep
   logic [31:0] dwell;
   logic [47:0] origin;
   logic        running;
-  logic [15:0] offsets [16];
-  logic [15:0] offset_written;
-  logic [3:0]  offset_module;
-  logic [15:0] offset_value;
 
   // input: every item is taken at once, except a flush while singles of the old generation remain
   logic         input_valid;
@@ -215,12 +210,16 @@ module sweep
   // analysis and the shared readout port
   logic             analysis_start;
   logic             analysis_half;
+  logic [3:0]       significance;
+  logic [3:0]       reference;
+  logic             run_change;
   logic             analysis_busy;
-  logic             analysis_finished;
-  logic [1:0]       analysis_result;
+  logic [2:0]       analysis_result;
   logic             analysis_converged;
-  logic [10:0]      analysis_sweeps;
+  logic [12:0]      analysis_sweeps;
   logic [18:0]      analysis_frame;
+  logic [3:0]       analysis_flags;
+  logic [31:0]      analysis_cycles;
   logic             analysis_request_valid;
   logic             analysis_request_ready;
   readout_request_t analysis_request;
@@ -241,34 +240,19 @@ module sweep
   );
 
   sweep_analysis #(.NFOV_MAX(NFOV_MAX)) analysis (
-    .clock, .reset,
-    .start(analysis_start), .half(analysis_half), .start_delay, .step, .count, .offset_module, .offset_value,
-    .busy(analysis_busy), .finished(analysis_finished), .result(analysis_result),
-    .converged(analysis_converged), .sweeps(analysis_sweeps), .frame(analysis_frame),
+    .clock, .reset, .board_reset,
+    .start_delay, .step, .count, .dwell, .origin, .running, .run_change,
+    .frame_armed(frame_bus.armed), .frame_parity(frame_bus.parity_before),
+    .frame_boundary(boundary_coarse), .offsets(offsets_in_effect),
+    .start(analysis_start), .half(analysis_half), .significance, .reference,
+    .busy(analysis_busy), .result(analysis_result), .converged(analysis_converged),
+    .sweeps(analysis_sweeps), .frame(analysis_frame), .flags(analysis_flags),
+    .cycles(analysis_cycles),
     .request_valid(analysis_request_valid), .request_ready(analysis_request_ready),
     .request(analysis_request), .data_valid(analysis_data_valid), .data_ready(analysis_data_ready),
     .data_word(hist_data), .request_done(analysis_done),
     .read_enable(analysis_read), .read_address(reg_addr[11:0]), .read_data(analysis_rdata)
   );
-
-  logic unused;
-  assign unused = analysis_finished;
-
-  // offset register copies in LUT RAM, zero until written after the board reset
-  logic offset_taken;
-
-  assign offset_taken = offset_write && offset_address[19:8] == 12'h020 && offset_address[3:0] == 4'd0;
-  assign offset_value = offset_written[offset_module] ? offsets[offset_module] : 16'd0;
-
-  always_ff @(posedge clock)
-    if (offset_taken)
-      offsets[offset_address[7:4]] <= offset_wdata[15:0];
-
-  always_ff @(posedge clock)
-    if (board_reset)
-      offset_written <= '0;
-    else if (offset_taken)
-      offset_written[offset_address[7:4]] <= 1'b1;
 
   // counters
   logic [31:0] swept_count;
@@ -335,10 +319,12 @@ module sweep
   logic        deciding;
   logic        settings_good;
 
-  assign write_ignored = (settings_write && (running || checking))
+  assign write_ignored = (settings_write && (running || checking || !engine_idle))
                          || (first && reg_write && offset == 12'h007 && analysis_busy);
   assign settings_good = count != '0 && count <= 12'd2048 && step != '0 && dwell != '0
                          && 33'(start_delay) + product <= 33'h1F_FFFF && engine_idle;
+
+  assign run_change = started || (first && reg_write && offset == 12'h006 && !reg_wdata[0] && running);
 
   always_ff @(posedge clock) begin
     started <= 1'b0;
@@ -351,6 +337,8 @@ module sweep
       dwell <= 32'd1250;
       origin <= '0;
       running <= 1'b0;
+      significance <= 4'd8;
+      reference <= 4'd0;
       ignored <= '0;
       start_refused <= 1'b0;
       checking <= 1'b0;
@@ -358,7 +346,7 @@ module sweep
       if (write_ignored)
         ignored <= ignored + 1'b1;
 
-      if (settings_write && !running && !checking) begin
+      if (settings_write && !running && !checking && engine_idle) begin
         case (offset[2:0])
           3'd0: start_delay <= reg_wdata[20:0];
           3'd1: step <= reg_wdata[20:0];
@@ -397,6 +385,11 @@ module sweep
         end
       end
 
+      if (first && reg_write && offset == 12'h015)
+        significance <= reg_wdata[3:0];
+      if (first && reg_write && offset == 12'h016)
+        reference <= reg_wdata[3:0];
+
       if (first && reg_write && offset == 12'h007) begin
         if (!analysis_busy) begin
           analysis_half <= reg_wdata[0];
@@ -420,8 +413,8 @@ module sweep
         5'h05: read_value = 32'(origin[47:32]);
         5'h06: read_value = 32'(running);
         5'h07: read_value = 32'(analysis_half);
-        5'h08: read_value = {5'd0, analysis_sweeps, 9'd0, analysis_converged, analysis_result,
-                             analysis_busy, start_refused, !engine_idle, running};
+        5'h08: read_value = {3'd0, analysis_sweeps, 4'd0, analysis_flags, analysis_converged,
+                             analysis_result, analysis_busy, start_refused, !engine_idle, running};
         5'h09: read_value = 32'(analysis_frame);
         5'h0A: read_value = ignored;
         5'h0B: read_value = swept_count;
@@ -434,6 +427,9 @@ module sweep
         5'h12: read_value = searches;
         5'h13: read_value = 32'(level_peak);
         5'h14: read_value = flushes;
+        5'h15: read_value = 32'(significance);
+        5'h16: read_value = 32'(reference);
+        5'h17: read_value = analysis_cycles;
         default: read_value = '0;
       endcase
   end

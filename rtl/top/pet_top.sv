@@ -221,13 +221,14 @@ module pet_top #(
   logic [LINKS-1:0] single_seen;
   logic [1:0]       single_outcome [LINKS];
   logic [LINKS-1:0] single_half;
+  logic [15:0]      offset_in_effect [LINKS];
 
   conditioning_array conditioning (
     .clock(core_clock), .reset(core_reset[COPY_CONDITIONING]),
     .board_reset(board_reset[COPY_CONDITIONING]), .frame_bus, .acquire, .lane_in_merge,
     .word_valid(lane_valid), .word_ready(lane_ready), .word(lane_word),
     .item_valid, .item_ready, .item,
-    .single_seen, .single_outcome, .single_half,
+    .single_seen, .single_outcome, .single_half, .offset_in_effect,
     .reg_valid(target_valid[TARGET_CONDITIONING]), .reg_write(target_write),
     .reg_address(target_address), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_CONDITIONING]), .reg_rdata(target_rdata[TARGET_CONDITIONING])
@@ -316,6 +317,9 @@ module pet_top #(
   logic                       readout_data_ready;
   eth_pkg::readout_word_t     readout_data;
   logic                       readout_reset;
+  logic                       mdio_out;
+  logic                       mdio_drive;
+  logic                       mdio_in;
 
   eth_rgmii rgmii (
     .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
@@ -326,6 +330,7 @@ module pet_top #(
   eth_unit ethernet (
     .eth_rx_clock, .reset_eth_rx(eth_rx_reset), .rx_data, .rx_valid, .rx_error,
     .eth_tx_clock, .reset_eth_tx(eth_tx_reset), .tx_data, .tx_valid,
+    .mdc(phy_mdc), .mdio_out, .mdio_drive, .mdio_in,
     .core_clock, .reset_core(core_reset[COPY_ETHERNET]),
     .reg_valid(bus_valid), .reg_write(bus_write), .reg_address(bus_address), .reg_wdata(bus_wdata),
     .reg_ready(bus_ready), .reg_rdata(bus_rdata),
@@ -333,9 +338,9 @@ module pet_top #(
     .readout_data_valid, .readout_data_ready, .readout_data, .readout_reset
   );
 
-  // phy management is left to the host software: reset released with the board
-  assign phy_mdc = 1'b0;
-  assign phy_mdio = 1'bz;
+  TRELLIS_IO #(.DIR("BIDIR")) mdio_buffer (.B(phy_mdio), .I(mdio_out), .T(!mdio_drive), .O(mdio_in));
+
+  // the phy leaves reset with the board
   assign phy_reset_n = board_reset_n;
 
   // frame controller
@@ -408,7 +413,7 @@ module pet_top #(
   end else begin : service
     logic unused_service;
     assign unused_service = front_valid ^ ^front_stamp ^ ^front_module ^ ^front_coarse_hi
-                            ^ front_segment ^ opener_segment ^ opener_valid ^ ^opener ^ ^boundary_time;
+                            ^ front_segment ^ opener_segment ^ opener_valid ^ ^opener ^ ^boundary_time[7:0];
 
     // openers are not used here and leave coincidence at once
     assign opener_ready = 1'b1;
@@ -417,7 +422,7 @@ module pet_top #(
       .clock(core_clock), .reset(core_reset[COPY_ESTIMATOR]), .board_reset(board_reset[COPY_ESTIMATOR]),
       .merged_valid(merged_valid && coincidence_ready), .merged_ready(estimator_merged_ready),
       .merged_item(merged), .merged_flush,
-      .frame_bus, .frame_tag,
+      .frame_bus, .boundary_coarse(boundary_time[55:8]), .frame_tag,
       .pending_fence_valid, .pending_fence_parity, .pending_fence_tag, .sram_in_reset,
       .fence_issued, .boundary_passed, .overflow(estimator_overflow),
       .bank_valid, .bank_ready, .bank_command,
@@ -426,8 +431,7 @@ module pet_top #(
       .eth_data_ready(readout_data_ready),
       .hist_request_valid, .hist_request_ready, .hist_request,
       .hist_data_valid, .hist_data_ready, .hist_data(readout_data),
-      .offset_write(target_valid[TARGET_CONDITIONING] && target_ready[TARGET_CONDITIONING] && target_write),
-      .offset_address(target_address), .offset_wdata(target_wdata),
+      .offsets_in_effect(offset_in_effect),
       .reg_valid(target_valid[TARGET_ESTIMATOR]), .reg_write(target_write),
       .reg_addr(target_address), .reg_wdata(target_wdata),
       .reg_ready(target_ready[TARGET_ESTIMATOR]), .reg_rdata(target_rdata[TARGET_ESTIMATOR])

@@ -8,9 +8,9 @@ RTL := $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/eth/eth_pkg.sv \
        sweep_readout_arbiter.sv sweep_analysis.sv sweep.sv)
 SEEDS ?= $(shell seq 1 8)
 
-test: streams analysis
+test: streams analysis solver
 
-streams: $(BUILD)/Vsweep_tb solver
+streams: $(BUILD)/Vsweep_tb
 	@cd $(BUILD) && status=0; \
 	for seed in $(SEEDS); do timeout 600 ./Vsweep_tb +seed=$$seed > stream.$$seed.log 2>&1; \
 	  echo $$? > stream.$$seed.status; done; \
@@ -20,24 +20,28 @@ streams: $(BUILD)/Vsweep_tb solver
 	  else echo "stream seed $$seed FAILED:"; tail -n 20 stream.$$seed.log; status=1; fi; \
 	done; exit $$status
 
-# analysis runs: case and scenario
-ANALYSES ?= mixed:full mixed:reset mixed:acknowledge chain:full
+# peak finder, exposure check and solver against solver_reference.py, word for word
+analysis: $(BUILD)/Vanalysis_tb $(BUILD)/analysis_cases.txt
+	@cd $(BUILD) && timeout 900 ./Vanalysis_tb +cases=analysis_cases.txt > analysis.log 2>&1; \
+	status=$$?; grep -E '^case [0-9]+ ' analysis.log; \
+	if [ $$status = 0 ] && grep -qxE '[0-9]+ passed, 0 failed' analysis.log; then \
+	  grep -xE '[0-9]+ passed, [0-9]+ failed' analysis.log; \
+	else echo "analysis FAILED:"; grep -E 'FAIL|passed' analysis.log | head -n 40; exit 1; fi
 
-analysis: $(BUILD)/Vanalysis_tb
-	@cd $(BUILD) && status=0; \
-	for run in $(ANALYSES); do \
-	  case=$${run%%:*}; scenario=$${run##*:}; \
-	  python3 $(CURDIR)/analysis_cases.py $$case analysis_$$case.txt > analysis_$$case.cases || status=1; \
-	  timeout 900 ./Vanalysis_tb +case=analysis_$$case.txt +scenario=$$scenario > analysis_$$case.$$scenario.log 2>&1; \
-	  result=$$?; \
-	  if [ $$result = 0 ] && grep -qxE '[0-9]+ passed, 0 failed' analysis_$$case.$$scenario.log; then \
-	    echo "analysis $$case $$scenario: $$(grep -xE '[0-9]+ passed, [0-9]+ failed' analysis_$$case.$$scenario.log)"; \
-	    grep -E 'solve took' analysis_$$case.$$scenario.log | sed 's/^/  /'; \
-	  else echo "analysis $$case $$scenario FAILED:"; tail -n 30 analysis_$$case.$$scenario.log; status=1; fi; \
-	done; exit $$status
+$(BUILD)/analysis_cases.txt: solver_reference.py
+	@mkdir -p $(BUILD)
+	python3 solver_reference.py --cases $@
 
 solver:
 	python3 solver_reference.py --check
+
+odds:
+	python3 solver_reference.py --odds
+
+$(BUILD)/Vanalysis_tb: $(RTL) analysis_tb.sv
+	@mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) --top-module analysis_tb --Mdir $(BUILD)/analysis_obj -o ../Vanalysis_tb \
+	  $(RTL) analysis_tb.sv > $(BUILD)/analysis_build.log 2>&1 || { tail -n 40 $(BUILD)/analysis_build.log; exit 1; }
 
 $(BUILD)/Vsweep_tb: $(RTL) sweep_tb.sv
 	@mkdir -p $(BUILD)
@@ -58,11 +62,6 @@ timing: $(OOC)/sweep.json
 	  [ "$$(cat pnr_$$seed.status)" = 0 ] || status=1; done; \
 	grep -E '^Info:[[:space:]]+(Total LUT4s|TRELLIS_(COMB|FF|RAMW)|DP16KD|MULT18X18D):' pnr_$(firstword $(TIMING_SEEDS)).log | sed -E 's/Info:[[:space:]]+/  /'; exit $$status
 
-$(BUILD)/Vanalysis_tb: $(RTL) analysis_tb.sv
-	@mkdir -p $(BUILD)
-	$(VERILATOR) $(VFLAGS) --top-module analysis_tb --Mdir $(BUILD)/obj_analysis -o ../Vanalysis_tb \
-	  $(RTL) analysis_tb.sv > $(BUILD)/build_analysis.log 2>&1 || { tail -n 40 $(BUILD)/build_analysis.log; exit 1; }
-
 $(OOC)/sweep.json: $(RTL)
 	@mkdir -p $(OOC)
 	yosys -q -l $(OOC)/synth.log -p "read_slang $^ --top sweep; synth_ecp5 -nowidelut -top sweep -json $@"
@@ -77,4 +76,4 @@ area: $(RTL)
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: test streams analysis solver timing area clean
+.PHONY: test streams analysis solver odds timing area clean

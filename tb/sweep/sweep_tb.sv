@@ -27,13 +27,13 @@ module sweep_tb;
 
   sweep #(.NFOV_MAX(3)) dut (
     .clock, .reset, .board_reset, .merged_valid, .merged_ready, .merged_item, .merged_flush,
-    .frame_bus, .frame_tag('0), .pending_fence_valid(1'b0), .pending_fence_parity(1'b0),
+    .frame_bus, .boundary_coarse('0), .frame_tag('0), .pending_fence_valid(1'b0), .pending_fence_parity(1'b0),
     .pending_fence_tag('0), .sram_in_reset(1'b0), .fence_issued, .boundary_passed, .overflow,
     .bank_valid, .bank_ready(8'hFF), .bank_command,
     .eth_request_valid(1'b0), .eth_request_ready, .eth_request, .eth_data_valid,
     .eth_data_ready(1'b1), .hist_request_valid, .hist_request_ready(1'b0), .hist_request,
     .hist_data_valid(1'b0), .hist_data_ready, .hist_data,
-    .offset_write(1'b0), .offset_address('0), .offset_wdata('0),
+    .offsets_in_effect('{default: '0}),
     .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_ready, .reg_rdata
   );
 

@@ -31,6 +31,7 @@
 #include "model.h"
 #include "registers.h"
 #include "rgmii_host.h"
+#include "service.h"
 #include "streams.h"
 
 namespace {
@@ -101,6 +102,13 @@ struct Options {
   std::map<int, std::vector<std::string>> readout_actions;
   std::map<int, std::vector<std::string>> boundary_actions;
   std::vector<std::vector<std::string>> expects;
+  // service image and the service loop
+  std::string solved_offsets_out;
+  std::string offsets_from;
+  unsigned prompt_peak_step = 0;
+  int recovery_frame = -1;         // the frame whose analysis must recover the planted offsets
+  double acknowledge_delay_us = 0;  // a host slow to acknowledge a half it has read
+  std::vector<unsigned> unsolved;  // modules that the case leaves without a valid pair
   struct Quiet {
     unsigned link;
     double start_us;
@@ -149,6 +157,18 @@ void apply_option(Options& options, const std::string& key, const std::string& v
     std::vector<std::string> words = split(value);
     if (words.size() != 3) throw std::runtime_error("quiet = LINK START_US END_US");
     options.quiet.push_back({static_cast<unsigned>(std::stoul(words[0])), std::stod(words[1]), std::stod(words[2])});
+  } else if (key == "solved_offsets_out") {
+    options.solved_offsets_out = value;
+  } else if (key == "offsets_from") {
+    options.offsets_from = value;
+  } else if (key == "recovery_frame") {
+    options.recovery_frame = std::stoi(value);
+  } else if (key == "acknowledge_delay_us") {
+    options.acknowledge_delay_us = std::stod(value);
+  } else if (key == "unsolved") {
+    for (const std::string& word : split(value)) options.unsolved.push_back(static_cast<unsigned>(std::stoul(word)));
+  } else if (key == "prompt_peak_step") {
+    options.prompt_peak_step = static_cast<unsigned>(std::stoul(value));
   } else if (key == "expect") {
     std::vector<std::string> words = split(value);
     if (words.size() != 3) throw std::runtime_error("expect = NAME OP VALUE");
@@ -189,6 +209,12 @@ TopCase load_case(const std::string& path, const std::vector<std::string>& overr
     if (key.compare(0, 6, "bench.") == 0) apply_option(result.options, key.substr(6), text.substr(equal + 1));
     else pet::apply_setting(result.config, key, text.substr(equal + 1));
   }
+  // offset registers solved by an earlier service run
+  if (!result.options.offsets_from.empty())
+    for (const std::string& setting : service::read_solved_offsets(result.options.offsets_from)) {
+      size_t equal = setting.find('=');
+      pet::apply_setting(result.config, setting.substr(0, equal), setting.substr(equal + 1));
+    }
   return result;
 }
 
@@ -348,6 +374,10 @@ struct HalfRecord {
   int parity_errors = 0;
   int ethernet_mismatches = 0;
   bool reset_in_readout = false;
+  std::map<uint32_t, uint32_t> sweep_bins;  // service image, read over Ethernet
+  bool sweep_read = false;
+  service::HwSolution solution;
+  bool analysed = false;
 };
 
 struct HwPacket {
@@ -430,6 +460,7 @@ class Run {
   void raise_reset(const std::string& domain);
   void check_configuration_kept();
   void poll_readout();
+  void acknowledge_half();
   void reset_during_readout(const std::vector<std::string>& words, HalfRecord& record);
   void poll_events();
   void poll_boundaries();
@@ -446,6 +477,16 @@ class Run {
   void measure_events(const pet::Model& model);
   uint64_t joined_singles(const pet::Model& model, unsigned lane) const;
   bool in_loss_window(uint64_t coarse) const;
+
+  // service image
+  bool service_image() const { return test_.config.model.image == pet::Image::service; }
+  service::Checks checks();
+  void configure_sweep();
+  void run_sweep(bool run);
+  void read_sweep(HalfRecord& record);
+  void analyse(HalfRecord& record);
+  void compare_service(const pet::Model& model);
+  void check_prompt_peaks();
 
   void fabricate();
   double stream_start(unsigned link) const {
@@ -469,6 +510,7 @@ class Run {
 
   int next_half_ = 0;
   bool hold_acknowledge_ = false;
+  int64_t acknowledge_due_ps_ = -1;
   std::set<int> drop_next_readout_;
   std::vector<HalfRecord> halves_;
   std::vector<pet::LaneEvent> events_;
@@ -496,6 +538,7 @@ class Run {
   std::map<std::string, double> measured_;
   int64_t last_poll_ps_ = 0;
   std::string packet_file_;
+  service::HwSolution solution_;
 };
 
 void Run::prepare_streams() {
@@ -546,7 +589,8 @@ void Run::reset_board() {
   }
   bench_->host.timeout_ps = 200 * kUs;
   tally_.check(answered, "no answer to the identification read after the board reset");
-  tally_.check((id >> 16) == 0x5045 && ((id >> 8) & 0xFF) == 0 && (id & 0xFF) == test_.config.model.nfov_max,
+  uint32_t image = test_.config.model.image == pet::Image::service ? 1 : 0;
+  tally_.check((id >> 16) == 0x5045 && ((id >> 8) & 0xFF) == image && (id & 0xFF) == test_.config.model.nfov_max,
                "identification " + hex(id));
   uint32_t status = 0;
   if (device_->read(top::kStatus, status)) tally_.check((status & 0xF) == 0xF, "pll locks " + hex(status));
@@ -585,6 +629,7 @@ void Run::configure() {
       tally_.check(back == static_cast<uint32_t>(static_cast<int32_t>(model.offsets[module])),
                    "applied offset of module " + std::to_string(module) + " reads " + hex(back));
   }
+  if (service_image()) configure_sweep();
 }
 
 void Run::load_gains() {
@@ -685,8 +730,20 @@ bool Run::read_counters(std::map<std::string, uint64_t>& counters) {
                                    &top::kEstimatorStalls,    &top::kEstimatorFlushes,    &top::kEstimatorOverflows,
                                    &top::kHistParityA,        &top::kHistParityB,         &top::kHistProtocolA,
                                    &top::kHistProtocolB};
-  for (const top::Register* reg : single)
-    if (device_->read(*reg, value)) counters[reg->name] = value;
+  // the service image has the sweep's counters on the estimator's page
+  const top::Register* sweep[] = {&top::kHistParityErrors,     &top::kHistFenceViolations,  &top::kHistParityA,
+                                  &top::kHistParityB,          &top::kHistProtocolA,        &top::kHistProtocolB,
+                                  &top::kSweepWritesIgnored,   &top::kSweepSingles,         &top::kSweepIncrements,
+                                  &top::kSweepIncrementsDropped, &top::kSweepFences,        &top::kSweepQueueDrops,
+                                  &top::kSweepWindowOverflows, &top::kSweepLineShortfalls,  &top::kSweepStepSearches,
+                                  &top::kSweepQueuePeak,       &top::kSweepFlushes};
+  if (service_image()) {
+    for (const top::Register* reg : sweep)
+      if (device_->read(*reg, value)) counters[reg->name] = value;
+  } else {
+    for (const top::Register* reg : single)
+      if (device_->read(*reg, value)) counters[reg->name] = value;
+  }
   uint32_t high_water = 0;
   for (unsigned l = 0; l < pet::kModules; ++l) {
     ok &= device_->read(top::link_register(l, top::kLaneFifoHighWater), value, "lane_fifo_high_water");
@@ -738,6 +795,7 @@ void Run::start() {
   }
   tally_.check(unlocked == 0, "links " + hex(unlocked) + " not locked on idle before the streams");
 
+  if (service_image()) run_sweep(true);
   device_->write(top::kControl, 1);
   tb_streams_start();
   go_ps_ = bench_->now();
@@ -918,6 +976,11 @@ void Run::first_cycle(const std::string& domain) {
 // the half that the next frame closes: readable once its fence has passed every bank
 void Run::poll_readout() {
   eth_sim::EthHost& host = bench_->host;
+  if (acknowledge_due_ps_ >= 0) {
+    if (bench_->now() < acknowledge_due_ps_ && !final_poll_) return;
+    acknowledge_due_ps_ = -1;
+    acknowledge_half();
+  }
   std::vector<eth_sim::Response> datagrams;
   bool done = host.readout(next_half_, 0, 1, datagrams);
   if (!done || datagrams.empty()) {
@@ -994,6 +1057,11 @@ void Run::poll_readout() {
                  label + ": " + std::to_string(record.ethernet_mismatches) + " bins over Ethernet differ from the memory");
   }
 
+  if (service_image()) {
+    read_sweep(record);
+    analyse(record);
+  }
+
   // a reset in the middle of the readout, then the half is read again
   auto action = options_.readout_actions.find(record.index);
   if (action != options_.readout_actions.end()) {
@@ -1009,8 +1077,16 @@ void Run::poll_readout() {
   halves_.push_back(std::move(record));
 
   if (hold_acknowledge_) return;
+  if (options_.acknowledge_delay_us > 0 && !final_poll_) {
+    acknowledge_due_ps_ = bench_->now() + static_cast<int64_t>(options_.acknowledge_delay_us * kUs);
+    return;
+  }
+  acknowledge_half();
+}
+
+void Run::acknowledge_half() {
   eth_sim::Response response;
-  bool ok = host.acknowledge(next_half_, halves_.back().frame, response);
+  bool ok = bench_->host.acknowledge(next_half_, halves_.back().frame, response);
   tally_.check(ok && response.status == eth_sim::OK,
                "acknowledge of half " + std::to_string(next_half_) + " status " + std::to_string(response.status) +
                    " flags " + hex(response.flags));
@@ -1104,8 +1180,11 @@ void Run::read_half_monitors(const HalfRecord& record) {
       {"estimator_openers", top::kEstimatorBase + 4 * half + 0},
       {"openers_empty_delayed", top::kEstimatorBase + 4 * half + 1},
       {"increments", top::kEstimatorBase + 4 * half + 2}};
-  for (const auto& entry : frame_list)
+  for (const auto& entry : frame_list) {
+    // the service image has no per-half estimator counts
+    if (service_image() && (entry.second & 0xFF000) == top::kEstimatorBase) continue;
     if (device_->read(entry.second, value, entry.first)) counts[entry.first] = value;
+  }
   const std::pair<const char*, uint32_t> module_list[] = {{"tokens", top::kTokens},
                                                           {"drop_pileup", top::kPileupDrops},
                                                           {"drop_energy_low", top::kEnergyLowDrops},
@@ -1306,6 +1385,7 @@ void Run::finish() {
   poll_readout();
   poll_events();
   poll_boundaries();
+  if (service_image()) run_sweep(false);
   device_->write(top::kControl, 0);
   read_counters(final_);
   drain_packets();
@@ -1544,6 +1624,161 @@ void Run::compare_bins(const pet::Model& model) {
   measured_["frames_compared"] = compared;
 }
 
+// service image
+
+service::Checks Run::checks() {
+  return {[this](bool ok, const std::string& message) { tally_.check(ok, message); },
+          [this](int count) { tally_.pass(count); }};
+}
+
+// the sweep settings, each read back
+void Run::configure_sweep() {
+  const pet::SweepSettings& sweep = test_.config.model.sweep;
+  const std::pair<const top::Register*, uint32_t> settings[] = {
+      {&top::kSweepStart, sweep.start},
+      {&top::kSweepStep, sweep.step},
+      {&top::kSweepCount, sweep.count},
+      {&top::kSweepDwell, static_cast<uint32_t>(sweep.dwell)},
+      {&top::kSweepOriginLow, static_cast<uint32_t>(sweep.origin)},
+      {&top::kSweepOriginHigh, static_cast<uint32_t>(sweep.origin >> 32) & 0xFFFF}};
+  for (const auto& setting : settings) {
+    uint32_t value = 0;
+    if (device_->write(*setting.first, setting.second) && device_->read(*setting.first, value))
+      tally_.check(value == setting.second, std::string(setting.first->name) + " reads " + std::to_string(value) +
+                                                ", " + std::to_string(setting.second) + " was written");
+  }
+}
+
+// The sweep is started before the streams and stopped after them, so that it takes exactly
+// the singles that the model sweeps.
+void Run::run_sweep(bool run) {
+  uint32_t status = 0;
+  device_->write(top::kSweepControl, run ? 1 : 0);
+  if (!device_->read(top::kSweepStatus, status)) return;
+  tally_.check((status & 1) == (run ? 1u : 0u) && !(status & 4),
+               std::string(run ? "start" : "stop") + " of the sweep gives status " + hex(status));
+  if (run) return;
+  int64_t start = bench_->now();
+  while ((status & 2) && bench_->now() - start < 1000 * kUs) {
+    bench_->advance(10 * kUs);
+    if (!device_->read(top::kSweepStatus, status)) return;
+  }
+  tally_.check(!(status & 2), "sweep still busy 1 ms after its stop, status " + hex(status));
+}
+
+// every used sweep bin of a readable half over Ethernet
+void Run::read_sweep(HalfRecord& record) {
+  const pet::ModelConfig& model = test_.config.model;
+  unsigned pairs = pet::pair_count(model.nfov_max);
+  record.sweep_read = service::read_sweep_bins(bench_->host, record.half, pairs, model.sweep.count, record.sweep_bins,
+                                               checks(), "frame " + std::to_string(record.index));
+}
+
+// peaks and solved offsets of a readable half, before it is acknowledged
+void Run::analyse(HalfRecord& record) {
+  std::string label = "frame " + std::to_string(record.index);
+  uint32_t status = 0;
+  if (!device_->write(top::kSweepAnalyse, static_cast<uint32_t>(record.half))) return;
+  int64_t start = bench_->now();
+  bool done = false;
+  while (bench_->now() - start < 20000 * kUs) {
+    if (!device_->read(top::kSweepStatus, status)) return;
+    if (!(status & 8) && ((status >> 4) & 3)) {
+      done = true;
+      break;
+    }
+    bench_->advance(20 * kUs);
+  }
+  measured_["analysis_us"] = std::max(measured_["analysis_us"], (bench_->now() - start) / 1e6);
+  tally_.check(done, label + ": analysis not finished after 20 ms, status " + hex(status));
+  tally_.check(((status >> 4) & 3) == 1, label + ": analysis result " + std::to_string((status >> 4) & 3) +
+                                              ", status " + hex(status));
+  uint32_t half = 0;
+  if (device_->read(top::kSweepAnalyse, half)) tally_.check((half & 1) == static_cast<uint32_t>(record.half),
+                                                             label + ": analysed half reads " + std::to_string(half));
+  auto read = [this](uint32_t address, uint32_t& value, const std::string& what) {
+    return device_->read(address, value, what);
+  };
+  unsigned pairs = pet::pair_count(test_.config.model.nfov_max);
+  record.analysed = service::read_solution(read, pairs, record.solution, checks(), label) && done;
+  tally_.check(record.solution.frame == (record.frame & 0x7FFFF),
+               label + ": analysis reports frame " + std::to_string(record.solution.frame));
+  std::printf("%s analysed: status %s, %u sweeps\n", label.c_str(), hex(status).c_str(), record.solution.sweeps());
+  service::write_solution(output_ + "/solution_" + std::to_string(record.index) + ".txt", record.solution);
+}
+
+void Run::compare_service(const pet::Model& model) {
+  const pet::ModelConfig& config = test_.config.model;
+  unsigned pairs = pet::pair_count(config.nfov_max);
+  const std::vector<pet::FrameResult>& frames = model.frames();
+  int compared = 0;
+  bool recovery_checked = false;
+  for (const HalfRecord& record : halves_) {
+    std::string label = "frame " + std::to_string(record.frame);
+    if (record.frame >= frames.size() || (record.flags & 2)) continue;
+    tally_.check(record.sweep_read, label + ": sweep bins not read in full over Ethernet");
+    int differ = service::compare_sweep_bins(record.sweep_bins, frames[record.frame], pairs, config.sweep.count, label,
+                                             checks());
+    measured_["sweep_bins_differ"] += differ;
+    tally_.check(record.analysed, label + ": no analysis read");
+    if (record.analysed) {
+      differ = service::compare_solution(record.solution, frames[record.frame], config.offsets, label, checks());
+      measured_["solution_words_differ"] += differ;
+      // the self-check has the model's frames, of which the first holds the data
+      int recovery_frame = self_check_.empty() ? options_.recovery_frame : std::min(options_.recovery_frame, 0);
+      if (static_cast<int>(record.frame) == recovery_frame) {
+        measured_["recovery_worst_steps"] =
+            service::check_recovery(test_.config.gen, config, record.solution, options_.unsolved, label, checks());
+        recovery_checked = true;
+      }
+      // the last analysis gives the offsets that a host would load
+      service::write_solved_offsets(output_ + "/solved_offsets.txt", record.solution.offset_register);
+    }
+    ++compared;
+  }
+  measured_["sweep_frames_compared"] = compared;
+  tally_.check(compared > 0, "no sweep frame compared");
+  tally_.check(options_.recovery_frame < 0 || recovery_checked,
+               "frame " + std::to_string(options_.recovery_frame) + " was not analysed, so no offset was checked");
+
+  // settings written while the sweep ran are ignored
+  if (!self_check_.empty()) return;
+  const pet::SweepSettings& sweep = config.sweep;
+  const std::pair<const top::Register*, uint32_t> settings[] = {
+      {&top::kSweepStart, sweep.start},
+      {&top::kSweepStep, sweep.step},
+      {&top::kSweepCount, sweep.count},
+      {&top::kSweepDwell, static_cast<uint32_t>(sweep.dwell)},
+      {&top::kSweepOriginLow, static_cast<uint32_t>(sweep.origin)},
+      {&top::kSweepOriginHigh, static_cast<uint32_t>(sweep.origin >> 32) & 0xFFFF}};
+  for (const auto& setting : settings) {
+    uint32_t value = 0;
+    if (device_->read(*setting.first, value))
+      tally_.check(value == setting.second, std::string(setting.first->name) + " reads " + std::to_string(value) +
+                                                " after the run, " + std::to_string(setting.second) + " in force");
+  }
+}
+
+// prompts at the lane pins, pair by pair, after the solved offsets were loaded
+void Run::check_prompt_peaks() {
+  std::vector<pet::PromptEvent> events;
+  for (const HwPacket& packet : packets_)
+    for (uint64_t bits : packet.events) events.push_back(pet::PromptEvent::from_bits(bits));
+  unsigned step = options_.prompt_peak_step;
+  std::vector<service::PromptPeak> peaks = service::prompt_peaks(events, test_.config.model.settings.nfov, step);
+  double worst = 0;
+  for (const service::PromptPeak& peak : peaks) {
+    pet::PairModules modules = pet::pair_modules(peak.pair);
+    std::printf("pair %2u (%2u,%2u): %6" PRIu64 " prompts, mode bin %+d, centroid %+.1f units\n", peak.pair,
+                modules.first, modules.second, peak.prompts, peak.mode_bin, peak.centroid);
+    worst = std::max(worst, std::fabs(peak.centroid) / step);
+    tally_.check(peak.prompts >= 20 && std::fabs(peak.centroid) <= step,
+                 "pair " + std::to_string(peak.pair) + ": true-coincidence peak at " + std::to_string(peak.centroid) +
+                     " units on " + std::to_string(peak.prompts) + " prompts, not within one step of zero");
+  }
+  measured_["prompt_peak_worst_steps"] = worst;
+}
+
 // Singles the receiver forwards to conditioning: from a marker at which the lane joined
 // after a loss of the link, up to the next such loss. A late lane is cut in the merge, so
 // its receiver goes on forwarding.
@@ -1629,8 +1864,19 @@ void Run::compare_counters(const pet::Model& model) {
     flushes += frame.monitors.flushes;
   }
   bool sram_reset = std::any_of(resets_.begin(), resets_.end(), [](const ResetRecord& r) { return r.domain == "sram"; });
-  if (!sram_reset) expect("increments", increments);
-  expect("estimator_flushes", flushes);
+  if (service_image()) {
+    uint64_t swept = 0;
+    for (const pet::FrameResult& frame : model.frames()) swept += frame.monitors.sweep_singles;
+    // the sweep counts every flush that the merge reports, also one before any item
+    uint64_t reported = std::count_if(events_.begin(), events_.end(),
+                                      [](const pet::LaneEvent& event) { return event.type == pet::LaneEventType::flush; });
+    if (!sram_reset) expect("sweep_increments", increments);
+    expect("sweep_flushes", reported);
+    expect("sweep_singles", swept);
+  } else {
+    if (!sram_reset) expect("increments", increments);
+    expect("estimator_flushes", flushes);
+  }
   expect("openers", total.openers);
   expect("empty_openers", total.empty_openers);
   expect("prompts", total.prompts);
@@ -1716,8 +1962,14 @@ void Run::compare_counters(const pet::Model& model) {
   if (!sram_reset && final_.count("increments_dropped"))
     tally_.check(final_["increments_dropped"] == 0, "increments_dropped " + std::to_string(final_["increments_dropped"]));
   for (const char* name : {"hist_parity_errors", "hist_fence_violations", "estimator_overflows",
-                           "hist_parity_a", "hist_parity_b", "hist_protocol_a", "hist_protocol_b"})
+                           "hist_parity_a", "hist_parity_b", "hist_protocol_a", "hist_protocol_b",
+                           "sweep_queue_drops", "sweep_window_overflows", "sweep_line_shortfalls"})
     if (final_.count(name)) tally_.check(final_[name] == 0, std::string(name) + " " + std::to_string(final_[name]));
+  if (!sram_reset && final_.count("sweep_increments_dropped"))
+    tally_.check(final_["sweep_increments_dropped"] == 0,
+                 "sweep_increments_dropped " + std::to_string(final_["sweep_increments_dropped"]));
+  for (const char* name : {"sweep_writes_ignored", "sweep_step_searches", "sweep_queue_peak", "sweep_fences"})
+    if (final_.count(name)) measured_[name] = static_cast<double>(delta(name));
   for (const char* name : {"delay_occupancy_peak", "estimator_stalls"})
     if (final_.count(name)) measured_[name] = static_cast<double>(final_[name]);
   if (final_.count("lane_fifo_high_water")) measured_["lane_fifo_high_water"] = static_cast<double>(final_["lane_fifo_high_water"]);
@@ -1852,6 +2104,30 @@ void Run::fabricate() {
     record.flags = 1;
     record.boundary = static_cast<uint64_t>(boundaries_log_[i]);
     record.bins.insert(frames[i].bins.begin(), frames[i].bins.end());
+    if (service_image()) {
+      // every used bin, as the readout over Ethernet gives it
+      for (unsigned pair = 0; pair < pet::pair_count(test_.config.model.nfov_max); ++pair)
+        for (unsigned sign = 0; sign < 2; ++sign)
+          for (unsigned step = 0; step < test_.config.model.sweep.count; ++step)
+            record.sweep_bins[pet::service_bin(frames[i].parity, pair, sign != 0, step)] = 0;
+      for (const auto& bin : frames[i].bins) record.sweep_bins[bin.first] = bin.second;
+      record.sweep_read = true;
+      service::HwSolution& solution = record.solution;
+      const pet::SolverResult& solver = frames[i].solver;
+      solution.read = true;
+      solution.status = (1u << 4) | (solver.converged ? 1u << 6 : 0u) | (solver.sweeps << 16);
+      solution.frame = record.frame;
+      for (const pet::PeakResult& peak : frames[i].peaks)
+        solution.peaks.push_back({peak.valid, peak.sign, peak.step, peak.count, peak.delta});
+      for (unsigned m = 0; m < pet::kModules; ++m) {
+        solution.offset_register[m] = solver.offset_register[m];
+        solution.module_status[m] = static_cast<uint32_t>(solver.status[m]);
+        solution.delay_rounded[m] = solver.delay_rounded[m];
+        solution.x[m] = solver.x[m];
+        solution.offset_copy[m] = test_.config.model.offsets[m];
+      }
+      record.analysed = true;
+    }
     halves_.push_back(record);
   }
   measured_["sram_coherence_reads"] = 0;
@@ -1867,6 +2143,14 @@ void Run::fabricate() {
   for (HalfRecord& record : halves_)
     if (!record.bins.empty()) {
       record.bins.begin()->second += 1;
+      break;
+    }
+  // and in the service image a sweep bin read over Ethernet, a peak and a solved delay
+  for (HalfRecord& record : halves_)
+    if (!record.sweep_bins.empty()) {
+      record.sweep_bins.rbegin()->second += 1;
+      record.solution.peaks.at(3).step ^= 1;
+      record.solution.x[5] += 1;
       break;
     }
 }
@@ -1947,6 +2231,8 @@ void Run::compare() {
 
   compare_packets(model);
   compare_bins(model);
+  if (service_image()) compare_service(model);
+  if (options_.prompt_peak_step) check_prompt_peaks();
   if (self_check_.empty()) compare_counters(model);
   compare_frame_monitors(model);
   measure_events(model);

@@ -41,6 +41,25 @@ module tb_top
 
   pullup (phy_mdio);
 
+  // phy management slave with the identifier, status and delay registers
+  logic        phy_drive;
+  logic        phy_out;
+  int          phy_frames;
+  int          phy_reads;
+  int          phy_writes;
+  int          phy_errors;
+  logic [63:0] phy_last_frame;
+  logic [4:0]  phy_last_register;
+  logic [15:0] phy_delay;
+
+  assign phy_mdio = phy_drive ? phy_out : 1'bz;
+
+  mdio_phy phy_management (
+    .mdc(phy_mdc), .mdio(phy_mdio), .drive(phy_drive), .out(phy_out), .absent(1'b0), .silent_polls(16'd1),
+    .fixed_bits(16'd0), .frames(phy_frames), .reads(phy_reads), .writes(phy_writes), .errors(phy_errors),
+    .last_frame(phy_last_frame), .last_register(phy_last_register), .peek_register(5'd20), .peek_value(phy_delay)
+  );
+
   // a synthesized netlist has its parameters fixed
 `ifdef PET_NETLIST
   pet_top dut (
@@ -260,7 +279,19 @@ module tb_top
   logic    stall_coincidence;
   logic    stall_estimator;
 
+  logic    line_ready;
+  int      line_occupancy;
+
   initial stall_watch = $test$plusargs("stall_watch");
+
+  // the delay line exists in the clinical image only
+  if (IMAGE == 0) begin : clinical_line
+    assign line_ready = dut.clinical.delayed_window.line_ready;
+    assign line_occupancy = int'(dut.clinical.delayed_window.occupancy);
+  end else begin : service_line
+    assign line_ready = 1'b1;
+    assign line_occupancy = 0;
+  end
 
   always @(posedge dut.core_clock)
     if (stall_watch) begin
@@ -274,7 +305,7 @@ module tb_top
         if ($realtime - stall_start > 1.0e6)
           $display("%0t merged stream waited %0.2f us from %0t, at its start coincidence ready %0d, estimator ready %0d, delay line ready %0d, occupancy %0d",
                    $realtime, ($realtime - stall_start) / 1.0e6, stall_start, stall_coincidence, stall_estimator,
-                   dut.clinical.delayed_window.line_ready, dut.clinical.delayed_window.occupancy);
+                   line_ready, line_occupancy);
         stall_start = -1.0;
       end
     end
