@@ -3,8 +3,8 @@ BUILD := build
 ABS_BUILD = $(abspath $(BUILD))
 export TMPDIR ?= /tmp
 
-.PHONY: test docs lint pins mutations refmodel-test model-test stats-short unit-tests tools-test \
-        synth pack pnr top-test model stats-long clean
+.PHONY: test docs lint elaborate pins mutations refmodel-test model-test stats-short unit-tests tools-test \
+        synth pack pnr top-test model stats-long rates clean
 
 # the CI subset, run by .ci/run
 test: docs lint pins refmodel-test model-test stats-short unit-tests top-test tools-test mutations pack
@@ -22,6 +22,13 @@ lint:
 	  verilator --lint-only --top-module pet_top -GIMAGE=$$image -GNFOV_MAX=3 -Wno-TIMESCALEMOD \
 	    $$(yosys-config --datdir)/ecp5/cells_bb.v flow/ecp5_io_cells.v -f $(BUILD)/lint/sources.f || exit 1; \
 	done
+
+# the synthesis front end alone, the build step of a planted fault in the RTL
+elaborate:
+	mkdir -p $(BUILD)
+	yosys -q -l $(BUILD)/elaborate.log -p "read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v -v flow/ecp5_io_cells.v \
+	  $$(sed 's|^|$(CURDIR)/|' flow/sources.f | tr '\n' ' ') --top pet_top -G IMAGE=0 -G NFOV_MAX=3; hierarchy -top pet_top" \
+	  || { grep -A 3 'error:' $(BUILD)/elaborate.log; exit 1; }
 
 pins:
 	mkdir -p $(BUILD)/pins
@@ -78,8 +85,10 @@ pack: synth
 
 # full place and route on four seeds side by side; seed 1 is the committed one
 SEEDS := 1 2 3 4
+# the 250 MHz edge clocks reach only the I/O gearboxes, which nextpnr times against their
+# divided clocks, so they never have a line of their own
 CLOCKS := --clock core=90 --clock sram=100 --clock eth_tx=125 --clock eth_rx@rgmii_rxc=125 \
-          --clock link_left=125 --clock link_right=125 --clock edge_clock_left=250 --clock edge_clock_right=250
+          --clock link_left=125 --clock link_right=125
 
 pnr: synth
 	mkdir -p $(BUILD)/pnr
@@ -101,6 +110,10 @@ top-test:
 
 model:
 	$(MAKE) -C formal/murphi BUILD=$(ABS_BUILD)/murphi
+
+# the clinical image at the required rates for a whole frame, about 20 minutes on three cores
+rates:
+	$(MAKE) -C tb/top rates
 
 stats-long:
 	$(MAKE) -C tests/stats long

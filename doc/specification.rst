@@ -251,6 +251,38 @@ they must start on the last character of a code-clean marker: the tap is moved 3
 out and back inside the 8 idle characters that follow every marker, and the engine takes
 the window's verdict on its next visit.
 
+The delay line has 128 taps of about 25 ps, 1.6 bit periods. Acquisition folds the centre
+into taps 40 to 119, and tracking keeps the tap inside the line by a wrap at either end,
+taken in the idle window after a marker. The jump of the wrap loses or repeats one bit, and
+the gearbox realigns on an idle comma inside the window, so the bit falls on an idle
+character and no character of a frame is lost, repeated or reordered.
+
+=========  ==================================  ==========================================
+End        Condition                           Wrap
+=========  ==================================  ==========================================
+high       tap at 120 or above after a move    the window loads the home tap 40, one bit
+                                               period lower, and the engine then moves the
+                                               tap up by its excess over 120
+low        a probe up finds the edge with the  the tap moves to 0, and the next window
+           tap at 6 or below                   loads the home tap 40
+=========  ==================================  ==========================================
+
+At the low end the load is shorter than a bit period, and it crosses the edge above the tap
+into the next bit. That edge is at most 9 taps above the tap when the probe finds it, and the
+next eye starts at most a zone of setup, hold and jitter (15 taps at the model's 125 ps, 125
+ps and 60 ps) above it, so the home tap lands at least 16 taps inside that eye. The drift
+moves the eye down from there, away from the tap.
+
+A link's phase may drift by up to 150 ps per ms in either direction, over any distance. The
+probes see the phase only after markers, which the link format lets come 64 us apart, and a
+probe finds an edge 3 taps (75 ps) ahead of the sampling tap, less the jitter. The link
+testbench's wander test (``make -C sim/link wander``) moves the phase 4.4 ns up and back at
+that rate with markers exactly 64 us apart and singles at 4 M/s, and checks that the lock
+holds, every frame arrives once and in order, no error is counted and both ends wrap. At
+250 ps per ms the same test lost the lock on one seed of three, as an edge reached the
+sampling tap between two probes. The other link tests drift at up to 4 ps per us with
+markers every 1 to 4 us.
+
 Each link keeps its own error score, updated per character outside the probe windows.
 An error adds 8 and a clean character takes 1 off (down to 0). At 32 the score stops
 and flags the engine, which drops lock on its next visit (loss cause 3). The score
@@ -446,7 +478,10 @@ subtraction follows the compare. A read starts only when the head places, the tw
 and the transfer in progress leave a place for it, so the stages never stop and one
 opener can leave every cycle. Openers are counted from the close of their windows to
 their transfer, read stages and head places included, and the input is held at 4,095 so
-that the record in flight takes the last of the 4,096 places. The EBR therefore never
+that the record in flight takes the last of the 4,096 places. The full flag and the
+flag that openers are queued are registered from the count that the next cycle will
+hold, so the input ready that the merged stream waits on comes from registers. The
+testbench compares both flags with the count in every cycle. The EBR therefore never
 holds all 4,096 entries while a head place is free, so a read never meets a write at its
 address and synthesis is told (``no_rw_check``) to leave out the read-during-write
 bypass. The testbench asserts both.
@@ -641,10 +676,15 @@ under evaluation and to the next opener. A single entering that waiting register
 related to the three openers that can hold those places a cycle later, the third being
 the head of the opener queue, which is kept in its own register. The end of the prefix of
 slots before the opener, and the verdict it allows, are computed a cycle ahead for each
-combination of slot shift and opener advance. A single still in the input stage has no
-relations yet, so an opener that depends on it waits until it reaches the waiting
-register. Key order is taken from one 36-bit subtraction of ``{stamp, module}``, which
-differs from the two-step rule only for stamps exactly 2^31 apart.
+combination of slot shift and opener advance. The clear and interval verdicts are split
+into the part that waits on a single still to come and the part that does not, and the
+second part is registered a cycle ahead for the opener that moves in and for the one that
+stays. The held opener's fence test is registered the same way, as the AND of the fence
+flag and the opener's boundary flag, and the opener queue forms its count for both
+outcomes of the pop, so the evaluation only selects one. A single still in the input
+stage has no relations yet, so an opener that depends on it waits until it reaches the
+waiting register. Key order is taken from one 36-bit subtraction of ``{stamp, module}``,
+which differs from the two-step rule only for stamps exactly 2^31 apart.
 
 Three flags are older than the cycle that uses them. The flag that hides late singles
 from an early opener is two cycles old, which is exact because a late single reaches the
@@ -1097,9 +1137,13 @@ While ``acquire`` is low a setting is in force at once, and the first item after
 ``acquire`` is set starts frame 0, so frame 0 runs with the values written before
 acquisition. The start cannot wait for the first item instead, because a running scanner
 sends within about 75 us of the board reset, long before the host can write over UDP.
-While ``acquire`` is high a write goes to the pending copy only and takes effect at the
-next committed boundary. Items that pass before the first frame starts are processed
-with the settings in force at the time and are counted in half 0.
+While ``acquire`` is high a write goes to the pending copy only. A commit copies the
+pending copy into ``newer``, the settings of the frame that its boundary starts, and the
+retire moves them into ``older``. A write made between a commit and its retire therefore
+misses that boundary and takes effect at the next one, and a write in the cycle of a
+commit counts as made after it. The rule as the host sees it is in *Interface*, requests
+that meet. Items that pass before the first frame starts are processed with the settings
+in force at the time and are counted in half 0.
 
 Every conditioning lane registers the whole frame bus and decides its items against
 that copy, so a lane sees each change of the bus one core cycle after the controller
@@ -1173,12 +1217,14 @@ issued, until the read issued one round before its write has returned, and a rea
 returning for a bin with an entry in the table takes the entry's count (forwarding). The
 design never relies on the SRAM returning a word written in the same pipeline window.
 
-A bank chooses its write-back in the cycle before its write slot, and the entry that
-returning read data updates, with its forwarding decision, in the cycle before its read
-slot, and registers both. The table cannot change in either cycle, because read data
-returns and entries are taken and retired only in the read slot and written back only
-in the write slot, so each choice is the one that the slot itself would make. The
-histogram testbench asserts this in every slot.
+A bank chooses its write-back in the cycle before its write slot, and in the cycle before
+its read slot the entry that returning read data updates, with its forwarding decision,
+and the free entry that an increment takes, and registers them. The table cannot change
+in either cycle, apart from the hold counts, because read data returns and entries are
+taken and retired only in the read slot and written back only in the write slot. The
+free entry is found from the hold counts as they will be in the read slot, so each
+choice is the one that the slot itself would make. A reset in between only frees
+entries. The histogram testbench asserts this in every slot outside a reset.
 
 Each increment queue and each readout queue ends in an output register with a spare
 word, so that neither the bank's pop nor the readout merge reaches into an async FIFO's
@@ -1288,6 +1334,14 @@ not: in the cycle after such a loss a marked item waits at the root while its st
 takes the loss. The merge testbench checks at every pop that the decision equals the one
 taken from the state of that cycle, and a directed phase loses a lane in the cycle
 before its join marker would leave.
+
+The merge output holds two items, the one presented on ``merged_valid`` and a spare.
+The root emits while the spare is empty, and the spare fills only in a cycle in which
+the presented item waits, so the consumers' ready (coincidence and delay line together)
+reaches the output registers and the books' close test but never the root's pop. At full
+rate the spare stays empty and no item waits longer than before. The merge testbench
+checks in every cycle that the spare holds an item only after a cycle in which the
+presented item waited, and the key-order and loss checks see the spare's item as emitted.
 
 A lane rejoins at its first marker after a loss, or after a late cut once its lag is
 back within the limit. It presents its own watermark, so the merge waits for it, and it

@@ -36,7 +36,8 @@ REVIEW_CASES := top_negative_offsets top_relock_slowest_lane top_closed_energy_w
                 top_timeout_at_limit top_outage_across_frames top_register_write_mid_frame top_short_frames \
                 top_dropped_datagram top_reset_during_readout top_late_lane top_sram_reset_at_fence \
                 top_marker_order top_swap_wait top_hot_block top_reset_link_left top_reset_link_right \
-                top_reset_core top_reset_sram top_reset_eth top_gain_tables
+                top_reset_core top_reset_sram top_reset_eth top_gain_tables top_write_while_armed \
+                top_explicit_boundaries top_preamble_drift
 ALL_CASES := $(CI_CASES) $(REVIEW_CASES)
 
 # service image (IMAGE=1): the short case, then every case; the loop case runs with service-loop
@@ -50,6 +51,13 @@ ci: $(SIM) self-check
 
 all: $(SIM)
 	@$(MAKE) --no-print-directory run CASES="$(ALL_CASES)" BINARY=$(SIM)
+
+# full-length rate runs, outside CI; single-threaded, since a --threads build runs slower
+RATE_CASES := top_rate_frame top_rate_prompts top_rate_relock
+
+rates: $(SIM)
+	@status=0; $(MAKE) --no-print-directory run CASES="$(RATE_CASES)" BINARY=$(SIM) || status=1; \
+	python3 $(ROOT)/tb/top/rate_summary.py $(RUNS) $(RATE_CASES) || status=1; exit $$status
 
 # one case: make case CASE=top_ci
 case: $(SIM)
@@ -123,11 +131,15 @@ $(COVERAGE_SIM): $(PACKAGES) $(RTL) $(MODELS) $(BENCH) $(CPP) $(HEADERS) $(REFMO
 	$(VERILATOR) $(VFLAGS) --coverage-line --Mdir $(BUILD)/coverage $(PACKAGES) $(RTL) $(MODELS) $(BENCH) $(CPP) \
 	  > $(BUILD)/coverage.log 2>&1 || { grep -E '%Error' $(BUILD)/coverage.log | head -n 30; exit 1; }
 
-# the target is met or missed on what the cases reach, so a failing case does not stop it
+# The target is met or missed on what the cases reach, so a failing case does not stop it,
+# but a case that leaves no coverage data fails the target.
+COVERAGE_RUNS := $(BUILD)/coverage_runs
 coverage: $(COVERAGE_SIM)
-	-@$(MAKE) --no-print-directory run CASES="$(ALL_CASES)" BINARY=$(COVERAGE_SIM) RUNS=$(BUILD)/coverage_runs
-	verilator_coverage --write-info $(BUILD)/coverage.info $(BUILD)/coverage_runs/*/coverage.dat
-	python3 $(ROOT)/tb/top/coverage_summary.py $(BUILD)/coverage.info $(RTL_DIR) 90
+	rm -rf $(COVERAGE_RUNS)
+	-@$(MAKE) --no-print-directory run CASES="$(ALL_CASES)" BINARY=$(COVERAGE_SIM) RUNS=$(COVERAGE_RUNS)
+	verilator_coverage --write-info $(BUILD)/coverage.info $(COVERAGE_RUNS)/*/coverage.dat
+	python3 $(ROOT)/tb/top/coverage_summary.py $(BUILD)/coverage.info $(RTL_DIR) 90 \
+	  --cases $(COVERAGE_RUNS) $(ALL_CASES) --uncovered $(BUILD)/coverage_uncovered.txt
 
 # smoke test of a synthesized netlist: make netlist NETLIST=pet_top.json (or a Verilog netlist);
 # the ECP5 cells come from the yosys simulation library and sim/ecp5
@@ -166,5 +178,5 @@ fourstate:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: ci all case run self-check coverage netlist synth-netlist fourstate clean service-image service-ci service \
-        service-loop
+.PHONY: ci all rates case run self-check coverage netlist synth-netlist fourstate clean service-image service-ci \
+        service service-loop

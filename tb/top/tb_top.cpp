@@ -42,6 +42,8 @@ char** g_argv = nullptr;
 constexpr int64_t kNs = 1000;
 constexpr int64_t kUs = 1000 * kNs;
 constexpr int64_t kCharPs = pet::kCharPs;
+constexpr double kDelayTapPs = 25;  // DELAYF model tap
+constexpr double kBitPs = 2000;
 
 // domains in the reset register
 const char* const kDomains[] = {"link_left", "link_right", "core", "sram", "eth"};
@@ -85,8 +87,11 @@ struct Options {
   std::string gain_load = "backdoor";  // backdoor, ethernet or none
   std::vector<unsigned> gain_ethernet;  // modules whose whole table goes over Ethernet
   unsigned gain_sample = 32;           // entries also written and read back over Ethernet
+  unsigned gain_first = 0;             // crystals of each module loaded by gain_load = ethernet
+  unsigned gain_last = pet::kCrystals - 1;
   double drift_ps_per_us = 1;
   double drift_span_ps = 600;
+  double preamble_us = 150;
   int jitter_ps = 0;
   int64_t rx_period_ps = 7999;
   unsigned readout_bins = 256;
@@ -126,10 +131,18 @@ struct TopCase {
 void apply_option(Options& options, const std::string& key, const std::string& value) {
   if (key == "gain_load") options.gain_load = value;
   else if (key == "gain_sample") options.gain_sample = static_cast<unsigned>(std::stoul(value));
-  else if (key == "gain_ethernet")
+  else if (key == "gain_crystals") {
+    std::vector<std::string> words = split(value);
+    if (words.size() != 2) throw std::runtime_error("gain_crystals = FIRST LAST");
+    options.gain_first = static_cast<unsigned>(std::stoul(words[0]));
+    options.gain_last = static_cast<unsigned>(std::stoul(words[1]));
+    if (options.gain_first > options.gain_last || options.gain_last >= pet::kCrystals)
+      throw std::runtime_error("gain_crystals needs FIRST <= LAST < 2048");
+  } else if (key == "gain_ethernet")
     for (const std::string& word : split(value)) options.gain_ethernet.push_back(static_cast<unsigned>(std::stoul(word)));
   else if (key == "drift_ps_per_us") options.drift_ps_per_us = std::stod(value);
   else if (key == "drift_span_ps") options.drift_span_ps = std::stod(value);
+  else if (key == "preamble_us") options.preamble_us = std::stod(value);
   else if (key == "jitter_ps") options.jitter_ps = std::stoi(value);
   else if (key == "rx_period_ps") options.rx_period_ps = std::stoll(value);
   else if (key == "readout_bins") options.readout_bins = static_cast<unsigned>(std::stoul(value));
@@ -451,6 +464,9 @@ class Run {
   void load_gains();
   void wait_initialized();
   void start();
+  void start_links();
+  void sweep_link_status(std::array<bool, pet::kModules>& locked);
+  void check_preamble();
   void run_traffic();
   void finish();
   void compare();
@@ -463,9 +479,11 @@ class Run {
   void acknowledge_half();
   void reset_during_readout(const std::vector<std::string>& words, HalfRecord& record);
   void poll_events();
+  void poll_books();
   void poll_boundaries();
   void read_half_monitors(const HalfRecord& record);
   void compare_frame_monitors(const pet::Model& model);
+  void compare_dead_time(const pet::Model& model);
   std::map<size_t, std::map<unsigned, pet::FrameMonitors>> unseen_singles(const pet::Model& model) const;
   void drain_packets();
   bool read_counters(std::map<std::string, uint64_t>& counters);
@@ -476,6 +494,13 @@ class Run {
   void check_expectations();
   void measure_events(const pet::Model& model);
   uint64_t joined_singles(const pet::Model& model, unsigned lane) const;
+  struct FirstJoin {
+    bool in_preamble = false;
+    bool exact = false;
+    uint64_t frames_before = 0;
+  };
+  FirstJoin first_join(const pet::Model& model, unsigned lane) const;
+  void check_preamble_joins(const pet::Model& model);
   bool in_loss_window(uint64_t coarse) const;
 
   // service image
@@ -504,6 +529,9 @@ class Run {
   pet::LinkRun run_;
   std::array<std::vector<uint16_t>, pet::kModules> sent_;
   Truth truth_;
+  std::array<uint64_t, pet::kModules> singles_sent_{};
+  int64_t preamble_ps_ = 0;
+  int64_t links_on_ps_ = 0;
   int64_t go_ps_ = 0;
   double go_wall_ = 0;
   int64_t streams_end_ps_ = 0;
@@ -522,28 +550,36 @@ class Run {
   bool boundaries_read_ = false;
   std::vector<HwPacket> packets_;
   std::vector<ResetRecord> resets_;
-  struct Change {
-    int frame;
-    std::string key;
-    uint32_t value;
-    int64_t at_ps;
-  };
-  std::vector<Change> changes_;
+  std::vector<pet::SettingWrite> changes_;
   std::set<int> boundary_done_;
   pet::Settings start_settings_;
   bool start_settings_read_ = false;
   std::map<uint32_t, std::map<std::string, uint64_t>> frame_monitors_;
+  uint32_t frames_closed_ = 0;
+  std::map<uint32_t, std::array<uint32_t, pet::kModules>> dead_ticks_;  // by frame
   std::map<std::string, uint64_t> baseline_;
   std::map<std::string, uint64_t> final_;
   std::map<std::string, double> measured_;
+  struct Tracking {
+    bool seen = false;
+    double first_phase_ps = 0;
+    double phase_ps = 0;
+    double eye_ps = 0;
+    double eye_low_ps = 0;
+    double eye_high_ps = 0;
+  };
+  std::array<Tracking, pet::kModules> tracking_;
   int64_t last_poll_ps_ = 0;
   std::string packet_file_;
   service::HwSolution solution_;
 };
 
 void Run::prepare_streams() {
-  pet::Generator generator(test_.config.gen);
+  pet::GenConfig gen = test_.config.gen;
+  gen.preamble_ns = options_.preamble_us * 1000;
+  pet::Generator generator(gen);
   run_ = generator.generate_links();
+  preamble_ps_ = (run_.links[0].phase_ps % kCharPs + kCharPs) % kCharPs - run_.links[0].phase_ps;
   unsigned pairs = static_cast<unsigned>(std::ceil(options_.trailing_idle_us * kUs / (2.0 * kCharPs)));
   std::filesystem::create_directories(output_ + "/streams");
   for (const Options::Quiet& quiet : options_.quiet) {
@@ -563,12 +599,14 @@ void Run::prepare_streams() {
   }
   pet::write_truth(output_ + "/streams/truth.txt", run_, test_.config.gen);
   for (const pet::TruthSingle& single : run_.singles)
-    if (single.status == pet::SingleStatus::sent)
+    if (single.status == pet::SingleStatus::sent) {
       truth_.singles[{single.module, single.crystal}].push_back({single.char_index, single.stamp});
+      ++singles_sent_[single.module];
+    }
 
   // per-link phase, and a slow triangle drift whose slope differs from link to link
   for (unsigned link = 0; link < pet::kModules; ++link) {
-    double phase = static_cast<double>(run_.links[link].phase_ps % kCharPs);
+    double phase = static_cast<double>((run_.links[link].phase_ps % kCharPs + kCharPs) % kCharPs);
     double slope = options_.drift_ps_per_us * (0.5 + 0.5 * ((link * 7) % 16) / 15.0);
     tb_link_setup(static_cast<int>(link), phase, slope, options_.drift_span_ps, options_.jitter_ps);
   }
@@ -642,14 +680,13 @@ void Run::load_gains() {
   int64_t start = bench_->now();
   double wall = bench_->wall_seconds();
   if (options_.gain_load == "none") return;
-  unsigned sample = options_.gain_load == "ethernet" ? pet::kModules * pet::kCrystals : options_.gain_sample;
-  std::vector<std::pair<unsigned, unsigned>> written;
+  unsigned span = options_.gain_last - options_.gain_first + 1;
+  unsigned sample = options_.gain_load == "ethernet" ? pet::kModules * span : options_.gain_sample;
   for (unsigned i = 0; i < sample; ++i) {
-    unsigned index = options_.gain_load == "ethernet" ? i : (i * 7919u) % (pet::kModules * pet::kCrystals);
-    unsigned module = index / pet::kCrystals;
-    unsigned crystal = index % pet::kCrystals;
-    device_->write(top::kGainBase + index, gain_of(module, crystal), "gain");
-    written.emplace_back(module, crystal);
+    unsigned index = options_.gain_load == "ethernet"
+                         ? (i / span) * pet::kCrystals + options_.gain_first + i % span
+                         : (i * 7919u) % (pet::kModules * pet::kCrystals);
+    device_->write(top::kGainBase + index, gain_of(index / pet::kCrystals, index % pet::kCrystals), "gain");
   }
   if (sample) {
     double per_write_us = (bench_->now() - start) / 1e6 / sample;
@@ -679,6 +716,8 @@ void Run::load_gains() {
   // read back a sample over Ethernet, written either way
   for (unsigned i = 0; i < 16; ++i) {
     unsigned index = (i * 2053u + 11u) % (pet::kModules * pet::kCrystals);
+    if (options_.gain_load == "ethernet")
+      index = (index / pet::kCrystals) * pet::kCrystals + options_.gain_first + (i * 7u) % span;
     uint32_t value = 0;
     if (device_->read(top::kGainBase + index, value, "gain"))
       tally_.check(value == gain_of(index / pet::kCrystals, index % pet::kCrystals),
@@ -747,6 +786,7 @@ bool Run::read_counters(std::map<std::string, uint64_t>& counters) {
   uint32_t high_water = 0;
   for (unsigned l = 0; l < pet::kModules; ++l) {
     ok &= device_->read(top::link_register(l, top::kLaneFifoHighWater), value, "lane_fifo_high_water");
+    counters["lane_fifo_high_water." + std::to_string(l)] = value;
     high_water = std::max(high_water, value);
   }
   counters["lane_fifo_high_water"] = high_water;
@@ -777,33 +817,108 @@ void Run::start() {
                      std::to_string(value[1]) + " nfov " + std::to_string(value[2]) + " e_low " +
                      std::to_string(value[3]) + " e_high " + std::to_string(value[4]) + ", not those written");
   }
-  // Counters are taken as a baseline while the link pins are still low. The links then lock
-  // on idle, and the streams start soon after, because without markers the receivers cannot
-  // follow a drifting phase.
+  // counters are taken as a baseline while the link pins are still low
   read_counters(baseline_);
+  start_links();
+}
+
+// The links send their streams from the first character on. The preamble ahead of data
+// time 0 holds markers and idle only, so every receiver locks, joins and follows its
+// drifting phase there, and acquisition starts before the first single.
+void Run::start_links() {
   tb_links_enable();
+  links_on_ps_ = bench_->now();
+  go_ps_ = links_on_ps_ + preamble_ps_;
+  int64_t longest = 0;
+  for (const auto& codes : sent_) longest = std::max<int64_t>(longest, static_cast<int64_t>(codes.size()));
+  streams_end_ps_ = links_on_ps_ + (longest + 6) * kCharPs;
+
+  // lock
   bench_->advance(30 * kUs);
-  uint32_t unlocked = 0xFFFF;
-  for (int attempt = 0; attempt < 10 && unlocked; ++attempt) {
-    for (unsigned link = 0; link < pet::kModules; ++link) {
-      uint32_t status = 0;
-      if ((unlocked >> link) & 1 && device_->read(top::link_register(link, 7), status, "link status") &&
-          ((status >> 23) & 1))
-        unlocked &= ~(1u << link);
-    }
-    if (unlocked) bench_->advance(10 * kUs);
+  std::array<bool, pet::kModules> locked{};
+  for (int attempt = 0; attempt < 10; ++attempt) {
+    sweep_link_status(locked);
+    if (std::all_of(locked.begin(), locked.end(), [](bool lock) { return lock; })) break;
+    bench_->advance(10 * kUs);
   }
-  tally_.check(unlocked == 0, "links " + hex(unlocked) + " not locked on idle before the streams");
+  uint32_t unlocked = 0;
+  for (unsigned link = 0; link < pet::kModules; ++link) unlocked |= locked[link] ? 0u : 1u << link;
+  tally_.check(unlocked == 0, "links " + hex(unlocked) + " not locked in the preamble");
 
   if (service_image()) run_sweep(true);
   device_->write(top::kControl, 1);
-  tb_streams_start();
-  go_ps_ = bench_->now();
+  uint32_t control = 0;
+  if (device_->read(top::kControl, control)) tally_.check(control == 1, "control reads " + hex(control) + " after acquire");
+  tally_.check(bench_->now() < go_ps_, "acquisition started " + std::to_string((bench_->now() - go_ps_) / 1e6) +
+                                           " us after data time 0, so the preamble is too short");
+  std::printf("links on at %.1f us, acquisition started %.1f us later\n", links_on_ps_ / 1e6,
+              (bench_->now() - links_on_ps_) / 1e6);
+
+  // taps to the end of the preamble, leaving a sweep's time to read the relocks
+  int64_t sweep_ps = 0;
+  while (bench_->now() + 2 * sweep_ps + 5 * kUs < go_ps_) {
+    int64_t before = bench_->now();
+    sweep_link_status(locked);
+    sweep_ps = bench_->now() - before;
+  }
+  check_preamble();
+  if (bench_->now() < go_ps_) bench_->advance(go_ps_ - bench_->now());
   go_wall_ = bench_->wall_seconds();
-  int64_t longest = 0;
-  for (const auto& codes : sent_) longest = std::max<int64_t>(longest, static_cast<int64_t>(codes.size()));
-  streams_end_ps_ = go_ps_ + (longest + 4) * kCharPs + 2 * kCharPs;
-  std::printf("streams start at %.1f us, %" PRId64 " characters on the longest link\n", go_ps_ / 1e6, longest);
+  std::printf("data time 0 at %.1f us, %" PRId64 " characters on the longest link\n", go_ps_ / 1e6, longest);
+}
+
+// One read of every link's status. For a locked link the edges reach the sampling register
+// at the link's phase plus the tap's delay, which is followed from the first read after
+// lock and taken modulo a bit period (2 ns), so a wrap of the tap leaves it in place.
+void Run::sweep_link_status(std::array<bool, pet::kModules>& locked) {
+  for (unsigned link = 0; link < pet::kModules; ++link) {
+    uint32_t status = 0;
+    if (!device_->read(top::link_register(link, 7), status, "link status")) continue;
+    locked[link] = (status >> 23) & 1;
+    if (!locked[link]) continue;
+    Tracking& tracking = tracking_[link];
+    double phase = tb_link_phase_ps(static_cast<int>(link));
+    double eye = phase + kDelayTapPs * static_cast<double>((status >> 16) & 0x7F);
+    if (tracking.seen) {
+      eye -= kBitPs * std::round((eye - tracking.eye_ps) / kBitPs);
+    } else {
+      tracking.seen = true;
+      tracking.first_phase_ps = phase;
+      tracking.eye_low_ps = eye;
+      tracking.eye_high_ps = eye;
+    }
+    tracking.phase_ps = phase;
+    tracking.eye_ps = eye;
+    tracking.eye_low_ps = std::min(tracking.eye_low_ps, eye);
+    tracking.eye_high_ps = std::max(tracking.eye_high_ps, eye);
+  }
+}
+
+// No receiver may lose its lock in the preamble. A receiver that follows its link keeps
+// the edges inside its eye, while with a fixed tap they travel as far as the phase.
+void Run::check_preamble() {
+  double largest_drift = 0;
+  double largest_travel = 0;
+  for (unsigned link = 0; link < pet::kModules; ++link) {
+    std::string l = std::to_string(link);
+    uint32_t relocks = 0;
+    if (device_->read(top::link_register(link, 5), relocks, "relocks"))
+      tally_.check(relocks == baseline_["link.relocks." + l],
+                   "link " + l + " relocked " + std::to_string(relocks - baseline_["link.relocks." + l]) +
+                       " times in the preamble");
+    const Tracking& tracking = tracking_[link];
+    if (!tracking.seen) continue;
+    double drift = std::fabs(tracking.phase_ps - tracking.first_phase_ps);
+    double travel = tracking.eye_high_ps - tracking.eye_low_ps;
+    measured_["preamble_drift_ps." + l] = drift;
+    measured_["preamble_edge_travel_ps." + l] = travel;
+    largest_drift = std::max(largest_drift, drift);
+    largest_travel = std::max(largest_travel, travel);
+  }
+  measured_["preamble_largest_drift_ps"] = largest_drift;
+  measured_["preamble_edge_travel_ps"] = largest_travel;
+  std::printf("preamble: phases moved up to %.0f ps, edges at the sampling register up to %.0f ps\n", largest_drift,
+              largest_travel);
 }
 
 bool Run::in_loss_window(uint64_t coarse) const {
@@ -830,16 +945,25 @@ void Run::perform(Action& action) {
     bool found = false;
     for (const top::Register* reg : table)
       if (words[1] == reg->name) {
-        // a shadowed setting takes effect at the next committed boundary; the frame pulse lags
-        // the commit, so the count of commits is read from the frame controller around the write
-        uint32_t before = 0;
-        uint32_t after = 0;
-        bool read = device_->read(top::kFrameNumber, before);
+        // The frame number and the armed bit are read before and after the write, in mirrored
+        // order, so that equal sums of the two prove that no commit came during the write.
+        uint32_t frame_before = 0;
+        uint32_t status_before = 0;
+        uint32_t status_after = 0;
+        uint32_t frame_after = 0;
+        bool read = device_->read(top::kFrameNumber, frame_before) && device_->read(top::kFrameStatus, status_before);
         device_->write(*reg, value);
-        read &= device_->read(top::kFrameNumber, after);
-        tally_.check(read && before == after, "a boundary committed during the write of " + words[1] +
-                                                  ", so its frame is unknown; move the write in the case");
-        changes_.push_back({static_cast<int>(after) + 1, words[1], value, bench_->now()});
+        read = read && device_->read(top::kFrameStatus, status_after) && device_->read(top::kFrameNumber, frame_after);
+        bool armed_before = (status_before >> 1) & 1;
+        bool armed_after = (status_after >> 1) & 1;
+        tally_.check(read && frame_before + armed_before == frame_after + armed_after,
+                     "a boundary committed during the write of " + words[1] +
+                         ", so its frame is unknown; move the write in the case");
+        pet::SettingWrite write{words[1], value, frame_after, armed_after};
+        std::printf("write of %s lands in frame %d (frame %u, %s)\n", words[1].c_str(), pet::first_frame_of(write),
+                    frame_after, armed_after ? "armed" : "not armed");
+        measured_["setting_writes_armed"] += armed_after;
+        changes_.push_back(write);
         found = true;
       }
     if (!found) device_->write(static_cast<uint32_t>(std::stoul(words[1], nullptr, 0)), value, words[1]);
@@ -1143,6 +1267,19 @@ void Run::poll_events() {
   }
 }
 
+// the dead time of each frame as its books close; a close during the reads discards them
+void Run::poll_books() {
+  uint32_t closed = 0;
+  if (!device_->read(top::kFramesClosed, closed) || closed == frames_closed_) return;
+  std::array<uint32_t, pet::kModules> dead{};
+  bool ok = true;
+  for (uint32_t m = 0; m < pet::kModules; ++m) ok &= device_->read(top::kDeadTimeBase + m, dead[m], "dead time");
+  uint32_t after = 0;
+  if (!ok || !device_->read(top::kFramesClosed, after) || after != closed) return;
+  frames_closed_ = closed;
+  if (closed > 0) dead_ticks_[closed - 1] = dead;
+}
+
 // the two frame records; a closed record gives the boundary that ended its frame
 void Run::poll_boundaries() {
   boundaries_read_ = true;
@@ -1272,6 +1409,27 @@ std::map<size_t, std::map<unsigned, pet::FrameMonitors>> Run::unseen_singles(con
   return result;
 }
 
+// Frames count from the board reset here, so a core reset ends the comparison.
+void Run::compare_dead_time(const pet::Model& model) {
+  if (std::any_of(resets_.begin(), resets_.end(), [](const ResetRecord& r) { return r.domain == "core"; })) return;
+  for (const auto& entry : dead_ticks_) {
+    std::string label = "frame " + std::to_string(entry.first);
+    if (entry.first >= model.frames().size()) {
+      tally_.check(false, label + " dead time has no model frame");
+      continue;
+    }
+    const pet::FrameMonitors& m = model.frames()[entry.first].monitors;
+    for (unsigned module = 0; module < pet::kModules; ++module) {
+      uint32_t got = entry.second[module];
+      tally_.check(got == static_cast<uint32_t>(m.dead_ticks[module]),
+                   label + " dead time of module " + std::to_string(module) + " is " + std::to_string(got) +
+                       " ticks, model " + std::to_string(m.dead_ticks[module]));
+      if (got) measured_["dead_us." + std::to_string(entry.first) + "." + std::to_string(module)] = got * 0.008;
+    }
+  }
+  measured_["frames_dead_time_read"] = static_cast<double>(dead_ticks_.size());
+}
+
 void Run::compare_frame_monitors(const pet::Model& model) {
   std::map<size_t, std::map<unsigned, pet::FrameMonitors>> unseen = unseen_singles(model);
   for (const auto& entry : frame_monitors_) {
@@ -1347,6 +1505,7 @@ void Run::run_traffic() {
       last_poll_ps_ = bench_->now();
       poll_readout();
       poll_events();
+      poll_books();
       drain_packets();
     }
     bench_->advance(kUs / 4);
@@ -1384,6 +1543,7 @@ void Run::finish() {
                 (static_cast<uint64_t>(words[3] & 0xFFFF) << 32) | words[2]);
   poll_readout();
   poll_events();
+  poll_books();
   poll_boundaries();
   if (service_image()) run_sweep(false);
   device_->write(top::kControl, 0);
@@ -1820,6 +1980,43 @@ uint64_t Run::joined_singles(const pet::Model& model, unsigned lane) const {
   return count;
 }
 
+// The lane's first join against the model's forwarded items. The model forwards every
+// marker from its own lock on, the receiver from its first join. The preamble holds
+// markers and idle only, so a receiver that joined there has counted as frames exactly
+// the model's frames from its join marker on.
+Run::FirstJoin Run::first_join(const pet::Model& model, unsigned lane) const {
+  FirstJoin result;
+  const std::vector<pet::FifoRecord>& records = model.fifo_items()[lane];
+  auto join = std::find_if(events_.begin(), events_.end(), [&](const pet::LaneEvent& event) {
+    return event.type == pet::LaneEventType::join && event.lane == lane;
+  });
+  if (join == events_.end()) {
+    result.exact = std::none_of(records.begin(), records.end(),
+                                [](const pet::FifoRecord& record) { return record.item.kind == pet::FifoKind::marker; });
+    return result;
+  }
+  bool markers_only = true;
+  for (const pet::FifoRecord& record : records) {
+    pet::ExtTime time = static_cast<pet::ExtTime>(record.item.marker_coarse) * pet::kFinePerCoarse +
+                        test_.config.model.offsets[lane];
+    if (record.item.kind == pet::FifoKind::marker && time == join->time) {
+      result.in_preamble = markers_only && run_.links[lane].phase_ps + record.char_index * kCharPs < 0;
+      result.exact = result.frames_before == 0 || result.in_preamble;
+      break;
+    }
+    markers_only &= record.item.kind == pet::FifoKind::marker;
+    ++result.frames_before;
+  }
+  return result;
+}
+
+void Run::check_preamble_joins(const pet::Model& model) {
+  if (preamble_ps_ == 0) return;
+  for (unsigned lane = 0; lane < pet::kModules; ++lane)
+    tally_.check(first_join(model, lane).in_preamble,
+                 "lane " + std::to_string(lane) + " did not first join at a marker of the preamble");
+}
+
 void Run::compare_counters(const pet::Model& model) {
   auto delta = [&](const std::string& name) -> int64_t {
     if (!final_.count(name)) return -1;
@@ -1901,25 +2098,14 @@ void Run::compare_counters(const pet::Model& model) {
     measured_["model.code_errors" + l] = static_cast<double>(m.code_errors + m.disparity_errors);
     // the receiver counts a frame cut by a control character as a CRC error
     uint64_t crc_errors = m.crc_errors + m.framing_errors;
-    // a link that joined at a later marker than the model's first had to search its phase again
-    pet::ExtTime first_join = -1;
-    for (const pet::LaneEvent& event : events_)
-      if (event.type == pet::LaneEventType::join && event.lane == link) {
-        first_join = event.time;
-        break;
-      }
-    pet::ExtTime first_marker = -1;
-    for (const pet::FifoRecord& record : model.fifo_items()[link])
-      if (record.item.kind == pet::FifoKind::marker) {
-        first_marker = static_cast<pet::ExtTime>(record.item.marker_coarse) * pet::kFinePerCoarse +
-                       test_.config.model.offsets[link];
-        break;
-      }
-    if (first_join != first_marker) measured_["late_first_join." + std::to_string(link)] = 1;
-    if (losses <= 1 && first_join == first_marker) {
+    // a link that joined after the preamble, at a later marker than the model's first, had
+    // to search its phase again
+    FirstJoin join = first_join(model, link);
+    if (!join.exact) measured_["late_first_join." + std::to_string(link)] = 1;
+    if (losses <= 1 && join.exact) {
       expect("link.crc_errors" + l, crc_errors);
       expect("link.order_errors" + l, m.order_errors);
-      expect("link.frames" + l, m.frames);
+      expect("link.frames" + l, m.frames - join.frames_before);
       continue;
     }
     // After a loss the model locks on its eighth clean idle, the receiver only once its
@@ -1958,6 +2144,9 @@ void Run::compare_counters(const pet::Model& model) {
     drops("pileup_drops" + m, total.drop_pileup[module]);
     drops("energy_low_drops" + m, total.drop_energy_low[module]);
     drops("energy_high_drops" + m, total.drop_energy_high[module]);
+    measured_["energy_low_drops"] += static_cast<double>(std::max<int64_t>(0, delta("energy_low_drops" + m)));
+    measured_["energy_high_drops"] += static_cast<double>(std::max<int64_t>(0, delta("energy_high_drops" + m)));
+    measured_["energy_modules_exact"] += exact;
   }
   if (!sram_reset && final_.count("increments_dropped"))
     tally_.check(final_["increments_dropped"] == 0, "increments_dropped " + std::to_string(final_["increments_dropped"]));
@@ -1973,6 +2162,27 @@ void Run::compare_counters(const pet::Model& model) {
   for (const char* name : {"delay_occupancy_peak", "estimator_stalls"})
     if (final_.count(name)) measured_[name] = static_cast<double>(final_[name]);
   if (final_.count("lane_fifo_high_water")) measured_["lane_fifo_high_water"] = static_cast<double>(final_["lane_fifo_high_water"]);
+
+  // singles sent on each link against those conditioning took in, and the merged total
+  uint64_t sent = 0;
+  uint64_t conditioned = 0;
+  for (unsigned link = 0; link < pet::kModules; ++link) {
+    std::string l = "." + std::to_string(link);
+    measured_["singles_sent" + l] = static_cast<double>(singles_sent_[link]);
+    measured_["singles_in" + l] = static_cast<double>(delta("singles_in" + l));
+    measured_["link.drops" + l] = static_cast<double>(delta("link.drops" + l));
+    measured_["link.losses" + l] = static_cast<double>(delta("link.losses" + l));
+    measured_["link.relocks" + l] = static_cast<double>(delta("link.relocks" + l));
+    if (final_.count("lane_fifo_high_water" + l))
+      measured_["lane_fifo_high_water" + l] = static_cast<double>(final_["lane_fifo_high_water" + l]);
+    sent += singles_sent_[link];
+    conditioned += static_cast<uint64_t>(std::max<int64_t>(0, delta("singles_in" + l)));
+  }
+  measured_["singles_sent"] = static_cast<double>(sent);
+  measured_["singles_conditioned"] = static_cast<double>(conditioned);
+  measured_["singles_merged"] = static_cast<double>(delta("merged_singles"));
+  measured_["singles_lost"] = static_cast<double>(static_cast<int64_t>(sent) - delta("merged_singles"));
+  measured_["prompts_dropped"] = static_cast<double>(delta("prompts_dropped"));
   measured_["events_high_water"] = static_cast<double>(final_["events_high_water"]);
   measured_["packets_high_water"] = static_cast<double>(final_["packets_high_water"]);
 }
@@ -2183,32 +2393,7 @@ void Run::compare() {
     if (config.changes.empty() || config.changes.front().frame != 1)
       config.changes.insert(config.changes.begin(), pet::FrameChange{1, written});
   }
-  if (!changes_.empty()) {
-    // settings per frame: those of the case file, then the writes made during the run
-    int last_frame = static_cast<int>(boundaries.size()) + 1;
-    for (const Change& change : changes_) last_frame = std::max(last_frame, change.frame);
-    std::vector<pet::Settings> per_frame(static_cast<size_t>(last_frame) + 1, config.settings);
-    for (const pet::FrameChange& change : config.changes)
-      for (int f = change.frame; f <= last_frame; ++f) per_frame[static_cast<size_t>(f)] = change.settings;
-    for (const Change& change : changes_) {
-      for (int f = change.frame; f <= last_frame; ++f) {
-        pet::Settings& settings = per_frame[static_cast<size_t>(f)];
-        if (change.key == "tau") settings.tau = static_cast<uint16_t>(change.value);
-        else if (change.key == "delay") settings.delay = change.value;
-        else if (change.key == "nfov") settings.nfov = static_cast<uint8_t>(change.value);
-        else if (change.key == "e_low") settings.energy_low = static_cast<uint16_t>(change.value);
-        else if (change.key == "e_high") settings.energy_high = static_cast<uint16_t>(change.value);
-      }
-      // a write close to a commit leaves its frame open to doubt
-      for (int64_t pulse : bench_->frame_pulses)
-        tally_.check(std::llabs(pulse - change.at_ps) > 3 * kUs,
-                     "write of " + change.key + " within 3 us of a committed boundary");
-    }
-    config.changes.clear();
-    for (int f = 1; f <= last_frame; ++f)
-      if (!(per_frame[static_cast<size_t>(f)] == per_frame[static_cast<size_t>(f) - 1]))
-        config.changes.push_back({f, per_frame[static_cast<size_t>(f)]});
-  }
+  if (!changes_.empty()) config.changes = pet::settings_schedule(config.settings, config.changes, changes_, config.nfov_max);
   config.keep_merged = std::getenv("TOP_KEEP_MERGED") != nullptr;
   pet::Model model(config);
   for (unsigned link = 0; link < pet::kModules; ++link)
@@ -2229,12 +2414,14 @@ void Run::compare() {
     pet::write_boundaries(file, boundaries);
   }
 
+  check_preamble_joins(model);
   compare_packets(model);
   compare_bins(model);
   if (service_image()) compare_service(model);
   if (options_.prompt_peak_step) check_prompt_peaks();
   if (self_check_.empty()) compare_counters(model);
   compare_frame_monitors(model);
+  if (self_check_.empty()) compare_dead_time(model);
   measure_events(model);
 
   tally_.check(measured_["sram_coherence_reads"] == 0,
