@@ -243,7 +243,7 @@ module sweep
     .clock, .reset, .board_reset,
     .start_delay, .step, .count, .dwell, .origin, .running, .run_change,
     .frame_armed(frame_bus.armed), .frame_parity(frame_bus.parity_before),
-    .frame_boundary(boundary_coarse), .offsets(offsets_in_effect),
+    .frame_boundary(boundary_coarse), .offsets(offsets_in_effect), .loss(overflow),
     .start(analysis_start), .half(analysis_half), .significance, .reference,
     .busy(analysis_busy), .result(analysis_result), .converged(analysis_converged),
     .sweeps(analysis_sweeps), .frame(analysis_frame), .flags(analysis_flags),

@@ -20,6 +20,7 @@ module sweep_analysis
   input  logic             frame_parity,
   input  logic [47:0]      frame_boundary,
   input  logic [15:0]      offsets [16],
+  input  logic             loss,
 
   input  logic             start,
   input  logic             half,
@@ -76,6 +77,7 @@ module sweep_analysis
     logic [47:0] frame_start;
     logic        start_seen;
     logic        interrupted;
+    logic        lost;
   } half_log_t;
 
   function automatic logic [7:0] pair_modules(input logic [6:0] pair_id);
@@ -115,6 +117,8 @@ module sweep_analysis
     for (int h = 0; h < 2; h++) begin
       if (open_half[h] && run_change)
         log_word[h].interrupted <= 1'b1;
+      if (open_half[h] && loss)
+        log_word[h].lost <= 1'b1;
       for (int m = 0; m < 16; m++)
         if (open_half[h] && offsets[m] != offsets_previous[m])
           log_changed[h][m] <= 1'b1;
@@ -122,7 +126,7 @@ module sweep_analysis
 
     if (frame_armed && !armed_previous) begin
       log_word[!frame_parity] <= '{start_delay, step, count, dwell, origin, frame_boundary, 1'b1,
-                                   !running || run_change};
+                                   !running || run_change, 1'b0};
       log_offset[!frame_parity] <= offsets;
       log_changed[!frame_parity] <= '0;
     end
@@ -131,7 +135,7 @@ module sweep_analysis
       armed_previous <= 1'b0;
       offsets_previous <= '{default: '0};
       for (int h = 0; h < 2; h++) begin
-        log_word[h] <= '{21'd0, 21'd32, 12'd64, 32'd1250, 48'd0, 48'd0, 1'b0, 1'b1};
+        log_word[h] <= '{21'd0, 21'd32, 12'd64, 32'd1250, 48'd0, 48'd0, 1'b0, 1'b1, 1'b0};
         log_offset[h] <= '{default: '0};
         log_changed[h] <= '0;
       end
@@ -351,7 +355,7 @@ module sweep_analysis
             work_changed <= log_changed[half];
             work_significance <= significance;
             work_reference <= reference;
-            work_invalid <= 1'b0;
+            work_invalid <= log_word[half].lost;
             work_extended <= 1'b0;
             pair <= '0;
             sign <= 1'b0;

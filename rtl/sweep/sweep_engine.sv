@@ -55,6 +55,7 @@ module sweep_engine
   localparam int PREFETCH = 4;
   localparam int BOUNDED_LOG2 = 4;
   localparam int BOUNDED_CREDIT = 8;
+  localparam int AHEAD_LOG2 = 12;
 
   typedef struct packed {
     logic        generation;
@@ -441,33 +442,21 @@ module sweep_engine
   logic [31:0] current_lower;
   logic     current_take;
   logic     next_load;
-  logic     next_same;
   logic     next_valid_new;
-  logic     same_loaded;
-  logic     same_behind;
 
   assign next_load = bounded_count != '0 && (!next_valid || current_take);
   assign bounded_pop = next_load;
 
-  // next_same (next has the step and generation of current) is kept as a register, from
-  // compares of the registers so that the match only selects among them
   assign next_valid_new = next_load || (next_valid && !current_take);
-  assign same_loaded = bounded_head.k == next.k && bounded_head.generation == next.generation;
-  assign same_behind = bounded_head.k == current.k && bounded_head.generation == current.generation;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       next_valid <= 1'b0;
       current_valid <= 1'b0;
-      next_same <= 1'b0;
     end else begin
       next_valid <= next_valid_new;
       if (current_take)
         current_valid <= next_valid;
-      if (current_take)
-        next_same <= next_load && same_loaded;
-      else if (next_load)
-        next_same <= same_behind;
     end
     if (next_load)
       next <= bounded_head;
@@ -635,8 +624,11 @@ module sweep_engine
   end
 
   // window of earlier singles, a ring of slots in line order. The slots are in time order,
-  // so a slot at or before lower is a head slot still to leave, and a slot after upper has
-  // entered for the next single and is marked beyond until the current single is matched.
+  // so a slot at or before lower is a head slot still to leave. Entries up to 2^12 fine
+  // units after upper enter ahead of the live singles they belong to, which keeps the one
+  // enter per cycle off the match. Such a slot is marked beyond, and the mark is kept at each
+  // new live single by a 14-bit compare with its upper, which is exact because both lie
+  // within 2^12 of the old upper or the marks are all cleared.
   logic [3:0]       slot_module [SLOTS];
   logic [31:0]      slot_stamp [SLOTS];
   logic [SLOTS-1:0] slot_valid;
@@ -649,6 +641,10 @@ module sweep_engine
   logic             enter;
   logic             overflow_drop;
   logic             candidate_inside;
+  logic [31:0]      candidate_ahead;
+  logic [31:0]      upper_advance;
+  logic             advance_far;
+  logic [SLOTS-1:0] beyond_kept;
   logic             candidate_due;
   logic             window_ready;
   logic             full_held;
@@ -660,7 +656,20 @@ module sweep_engine
   assign window_tail = window_head + window_count[3:0];
   assign window_ready = current_valid && window_current && search_state == SEARCH_IDLE;
   assign candidate_due = not_after(candidate.stamp, current.upper);
-  assign candidate_inside = next_same ? not_after(candidate.stamp, next.upper) : candidate_due;
+  assign candidate_ahead = candidate.stamp - current.upper;
+  assign candidate_inside = candidate_due || candidate_ahead[31:AHEAD_LOG2] == '0;
+  assign upper_advance = next.upper - current.upper;
+  assign advance_far = upper_advance[31:AHEAD_LOG2] != '0;
+
+  always_comb
+    for (int i = 0; i < SLOTS; i++) begin
+      logic                  entering;
+      logic [AHEAD_LOG2+1:0] below;
+      entering = enter && window_tail == 4'(i);
+      below = next.upper[AHEAD_LOG2+1:0] - (entering ? candidate.stamp[AHEAD_LOG2+1:0]
+                                                     : slot_stamp[i][AHEAD_LOG2+1:0]);
+      beyond_kept[i] = (entering ? !candidate_due : slot_beyond[i]) && !advance_far && below[AHEAD_LOG2+1];
+    end
   assign leave = window_ready && window_count != 0 && slot_stale[window_head];
   assign enter = window_ready && candidate_valid && candidate_inside && window_count != 5'(SLOTS);
   assign overflow_drop = window_ready && candidate_valid && candidate_due && full_held;
@@ -691,8 +700,8 @@ module sweep_engine
       slot_stamp[window_tail] <= candidate.stamp;
       slot_beyond[window_tail] <= !candidate_due;
     end
-    if (current_take)
-      slot_beyond <= '0;
+    if (current_take && next_valid)
+      slot_beyond <= beyond_kept;
   end
 
   // match: the slots inside the window and accepted, once nothing due is unread

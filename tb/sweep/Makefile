@@ -8,7 +8,7 @@ RTL := $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/eth/eth_pkg.sv \
        sweep_readout_arbiter.sv sweep_analysis.sv sweep.sv)
 SEEDS ?= $(shell seq 1 8)
 
-test: streams analysis solver
+test: streams steady analysis solver
 
 streams: $(BUILD)/Vsweep_tb
 	@cd $(BUILD) && status=0; \
@@ -18,6 +18,21 @@ streams: $(BUILD)/Vsweep_tb
 	  if [ "$$(cat stream.$$seed.status)" = 0 ] && grep -qxE '[0-9]+ passed, 0 failed' stream.$$seed.log; then \
 	    echo "stream seed $$seed: $$(grep -xE '[0-9]+ passed, [0-9]+ failed' stream.$$seed.log)"; \
 	  else echo "stream seed $$seed FAILED:"; tail -n 20 stream.$$seed.log; status=1; fi; \
+	done; exit $$status
+
+# 64 M singles/s at data time for 3 ms, start:step:count at the shortest dwell of the
+# guaranteed envelope, with no single dropped
+STEADY ?= 0:16:32 100000:512:32 2000000:16:32 0:512:64
+
+steady: $(BUILD)/Vsweep_tb
+	@cd $(BUILD) && status=0; \
+	for run in $(STEADY); do \
+	  set -- $$(echo $$run | tr ':' ' '); \
+	  timeout 600 ./Vsweep_tb +seed=1 +steady +start=$$1 +step=$$2 +count=$$3 +dwell=1250 +items=200000 \
+	    > steady.$$1.$$2.$$3.log 2>&1; result=$$?; \
+	  if [ $$result = 0 ] && grep -qxE '[0-9]+ passed, 0 failed' steady.$$1.$$2.$$3.log; then \
+	    echo "steady $$run: $$(grep -xE '[0-9]+ passed, [0-9]+ failed' steady.$$1.$$2.$$3.log), $$(grep -E '^live queue peak' steady.$$1.$$2.$$3.log)"; \
+	  else echo "steady $$run FAILED:"; grep -E 'FAIL|passed|peak' steady.$$1.$$2.$$3.log | head -n 20; status=1; fi; \
 	done; exit $$status
 
 # peak finder, exposure check and solver against solver_reference.py, word for word
@@ -76,4 +91,4 @@ area: $(RTL)
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: test streams analysis solver odds timing area clean
+.PHONY: test streams steady analysis solver odds timing area clean

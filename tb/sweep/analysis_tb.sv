@@ -206,7 +206,7 @@ module analysis_tb;
     register(1, 20'h05005, 32'(settings[4] >> 32), answer);
   endtask
 
-  task automatic run_case(ref case_t c, input bit analysed_half);
+  task automatic run_case(ref case_t c, input bit analysed_half, input bit lose = 0);
     logic [31:0] answer;
     int          cycles;
 
@@ -230,6 +230,22 @@ module analysis_tb;
     if (c.run == 1) begin
       register(1, 20'h05006, 32'd0, answer);
       register(1, 20'h05006, 32'd1, answer);
+    end
+
+    // singles of one time wait in the live queue for a later item, so 520 of them overflow it
+    if (lose) begin
+      for (int i = 0; i < 520; i++) begin
+        merged_item.single <= 1;
+        merged_item.module_id <= 4'(i);
+        merged_item.stamp <= 32'd5000000;
+        merged_valid <= 1;
+        do @(posedge clock); while (!merged_ready);
+      end
+      merged_item.single <= 0;
+      merged_item.stamp <= 32'd5000100;
+      do @(posedge clock); while (!merged_ready);
+      merged_valid <= 0;
+      repeat (20) @(posedge clock);
     end
     commit(!analysed_half, 48'(c.frame_end));
     if (c.rewrite_valid) begin
@@ -277,6 +293,8 @@ module analysis_tb;
     int          file;
     int          index;
     case_t       c;
+    case_t       clean;
+    int unsigned clean_bins [int];
 
     if (!$value$plusargs("cases=%s", path)) path = "analysis_cases.txt";
     repeat (20) @(posedge clock);
@@ -323,11 +341,27 @@ module analysis_tb;
     end
     index = 0;
     while (read_case(file, c)) begin
+      if (index == 0) begin
+        clean = c;
+        clean_bins = histogram_bins;
+      end
       run_case(c, 1'(index));
       $display("case %0d %s: %0d passed, %0d failed so far", index, c.name, passed, failed);
       index++;
     end
     check(index >= 10, $sformatf("%0d cases read", index));
+
+    // the clean case again with singles lost while its half is open: result 4, flag invalid
+    clean.expect_address.delete();
+    clean.expect_value.delete();
+    histogram_bins = clean_bins;
+    run_case(clean, 1'(index), 1);
+    register(0, 20'h0500F, 0, answer);
+    check(answer != 0, "singles dropped by the full live queue");
+    register(0, 20'h05008, 0, answer);
+    check(answer[6:4] == 3'd4 && answer[8], $sformatf("half with a sweep loss flagged invalid, status %h", answer));
+    register(0, 20'h05312, 0, answer);
+    check(answer == 32'd6, $sformatf("module status 6 after the loss, reads %0d", answer));
 
     // a core reset with a fence in a bank queue sends the pending fence again
     bank_ready <= '0;

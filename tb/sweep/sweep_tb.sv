@@ -76,9 +76,14 @@ module sweep_tb;
   int      expected [int];
   int      seen [int];
   int      increments_seen = 0;
+  longint  cycles = 0;
   int      bank_commands = 0;
 
+  // the reference sweeps the singles that the unit took, so a drop shows only in its counter
   always @(posedge clock) begin
+    cycles++;
+    if (dut.single_take)
+      singles.push_back('{longint'({dut.input_item.coarse_hi, dut.input_item.stamp}), int'(dut.input_item.module_id)});
     if (dut.engine.increment_valid && dut.engine.increment_ready) begin
       seen[dut.engine.increment_bin] = seen.exists(dut.engine.increment_bin)
                                        ? seen[dut.engine.increment_bin] + 1 : 1;
@@ -104,10 +109,15 @@ module sweep_tb;
     foreach (singles[a]) begin
       longint coarse = singles[a].time_fine >>> 8;
       longint k, delay;
+      int first, last;
       if (coarse < sweep_origin) continue;
       k = ((coarse - sweep_origin) / sweep_dwell) % sweep_count;
       delay = sweep_start + k * sweep_step;
-      foreach (singles[d]) begin
+      first = a;
+      while (first > 0 && singles[first - 1].time_fine > singles[a].time_fine - delay - sweep_step) first--;
+      last = a;
+      while (last + 1 < singles.size() && singles[last + 1].time_fine == singles[a].time_fine) last++;
+      for (int d = first; d <= last; d++) begin
         longint gap = singles[a].time_fine - singles[d].time_fine - delay;
         if (gap < 0 || gap >= sweep_step) continue;
         if (!accepted_pair(singles[a].module_id, singles[d].module_id, 3)) continue;
@@ -129,13 +139,14 @@ module sweep_tb;
     merged_valid <= 1;
     do @(posedge clock); while (!merged_ready);
     merged_valid <= 0;
-    if (single) singles.push_back('{time_fine, module_id});
   endtask
 
   initial begin
     logic [31:0] answer;
     int seed;
     int items;
+    bit steady;
+    longint base;
     longint t;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
@@ -145,6 +156,12 @@ module sweep_tb;
     sweep_dwell = $urandom_range(1250, 2500);
     sweep_origin = $urandom_range(0, 200);
     items = 3000;
+    steady = $test$plusargs("steady");
+    void'($value$plusargs("start=%d", sweep_start));
+    void'($value$plusargs("step=%d", sweep_step));
+    void'($value$plusargs("count=%d", sweep_count));
+    void'($value$plusargs("dwell=%d", sweep_dwell));
+    void'($value$plusargs("items=%d", items));
 
     repeat (20) @(posedge clock);
     reset <= 0; board_reset <= 0;
@@ -166,7 +183,16 @@ module sweep_tb;
     check(answer == 1, "ignored write counted");
 
     t = 1000;
+    base = cycles * 356 - t;
     for (int i = 0; i < items; i++) begin
+      if (steady) begin
+        // 64 M singles/s with exponential gaps (mean 500 fine units), sent at data time, one
+        // core cycle being 356 fine units, so the unit sees the stream at its real rate
+        t += longint'(-500.0 * $ln(1.0 - real'($urandom_range(0, 999999)) / 1000000.0));
+        while (cycles * 356 - base < t) @(posedge clock);
+        send(t, $urandom_range(0, 15), 1'b1);
+        continue;
+      end
       // about 64 M singles/s (one per 488 fine units), with equal stamps and long gaps
       case ($urandom_range(0, 199))
         0, 1, 2, 3, 4, 5, 6, 7, 8, 9: t += 0;
@@ -198,6 +224,8 @@ module sweep_tb;
     check(answer == 0, "no window overflow");
     register(0, 20'h05011, 0, answer);
     check(answer == 0, "no line shortfall");
+    register(0, 20'h05013, 0, answer);
+    $display("live queue peak %0d", answer);
     $display("settings start %0d step %0d count %0d dwell %0d origin %0d, %0d singles, %0d increments, %0d bins",
              sweep_start, sweep_step, sweep_count, sweep_dwell, sweep_origin, singles.size(),
              increments_seen, expected.size());
