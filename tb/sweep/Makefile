@@ -21,18 +21,19 @@ streams: $(BUILD)/Vsweep_tb
 	done; exit $$status
 
 # 64 M singles/s at data time for 3 ms, start:step:count at the shortest dwell of the
-# guaranteed envelope, with no single dropped
-STEADY ?= 0:16:32 100000:512:32 2000000:16:32 0:512:64
+# guaranteed envelope, with no single dropped; a fourth field adds true pairs and bank stalls
+STEADY ?= 0:16:32 100000:512:32 2000000:16:32 0:512:64 0:16:8:pairs 100:32:8:pairs
 
 steady: $(BUILD)/Vsweep_tb
 	@cd $(BUILD) && status=0; \
 	for run in $(STEADY); do \
-	  set -- $$(echo $$run | tr ':' ' '); \
-	  timeout 600 ./Vsweep_tb +seed=1 +steady +start=$$1 +step=$$2 +count=$$3 +dwell=1250 +items=200000 \
-	    > steady.$$1.$$2.$$3.log 2>&1; result=$$?; \
-	  if [ $$result = 0 ] && grep -qxE '[0-9]+ passed, 0 failed' steady.$$1.$$2.$$3.log; then \
-	    echo "steady $$run: $$(grep -xE '[0-9]+ passed, [0-9]+ failed' steady.$$1.$$2.$$3.log), $$(grep -E '^live queue peak' steady.$$1.$$2.$$3.log)"; \
-	  else echo "steady $$run FAILED:"; grep -E 'FAIL|passed|peak' steady.$$1.$$2.$$3.log | head -n 20; status=1; fi; \
+	  set -- $$(echo $$run | tr ':' ' '); name=$$(echo $$run | tr ':' '.'); \
+	  options=$$([ "$$4" = pairs ] && echo "+pairs +stalls"); \
+	  timeout 600 ./Vsweep_tb +seed=1 +steady $$options +start=$$1 +step=$$2 +count=$$3 +dwell=1250 \
+	    +items=200000 > steady.$$name.log 2>&1; result=$$?; \
+	  if [ $$result = 0 ] && grep -qxE '[0-9]+ passed, 0 failed' steady.$$name.log; then \
+	    echo "steady $$run: $$(grep -xE '[0-9]+ passed, [0-9]+ failed' steady.$$name.log), $$(grep -E '^live queue peak' steady.$$name.log)"; \
+	  else echo "steady $$run FAILED:"; grep -E 'FAIL|passed|peak' steady.$$name.log | head -n 20; status=1; fi; \
 	done; exit $$status
 
 # peak finder, exposure check and solver against solver_reference.py, word for word

@@ -12,6 +12,8 @@ module sweep_tb;
   merged_item_t     merged_item;
   logic             merged_flush = 0;
   frame_bus_t       frame_bus;
+  logic [7:0]       bank_ready = 8'hFF;
+  bit               stalls;
   logic             fence_issued, boundary_passed, overflow;
   logic [7:0]       bank_valid;
   hist_cmd_t        bank_command [0:7];
@@ -29,7 +31,7 @@ module sweep_tb;
     .clock, .reset, .board_reset, .merged_valid, .merged_ready, .merged_item, .merged_flush,
     .frame_bus, .boundary_coarse('0), .frame_tag('0), .pending_fence_valid(1'b0), .pending_fence_parity(1'b0),
     .pending_fence_tag('0), .sram_in_reset(1'b0), .fence_issued, .boundary_passed, .overflow,
-    .bank_valid, .bank_ready(8'hFF), .bank_command,
+    .bank_valid, .bank_ready, .bank_command,
     .eth_request_valid(1'b0), .eth_request_ready, .eth_request, .eth_data_valid,
     .eth_data_ready(1'b1), .hist_request_valid, .hist_request_ready(1'b0), .hist_request,
     .hist_data_valid(1'b0), .hist_data_ready, .hist_data,
@@ -79,6 +81,12 @@ module sweep_tb;
   longint  cycles = 0;
   int      bank_commands = 0;
 
+  // banks that now and then refuse commands for a few cycles
+  always @(posedge clock)
+    if (stalls)
+      for (int b = 0; b < 8; b++)
+        bank_ready[b] <= $urandom_range(0, 15) != 0;
+
   // the reference sweeps the singles that the unit took, so a drop shows only in its counter
   always @(posedge clock) begin
     cycles++;
@@ -90,7 +98,7 @@ module sweep_tb;
       increments_seen++;
     end
     for (int b = 0; b < 8; b++)
-      if (bank_valid[b] && !bank_command[b].fence)
+      if (bank_valid[b] && bank_ready[b] && !bank_command[b].fence)
         bank_commands++;
   end
 
@@ -146,6 +154,8 @@ module sweep_tb;
     int seed;
     int items;
     bit steady;
+    bit pairs;
+    int module_id;
     longint base;
     longint t;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -157,6 +167,8 @@ module sweep_tb;
     sweep_origin = $urandom_range(0, 200);
     items = 3000;
     steady = $test$plusargs("steady");
+    pairs = $test$plusargs("pairs");
+    stalls = $test$plusargs("stalls");
     void'($value$plusargs("start=%d", sweep_start));
     void'($value$plusargs("step=%d", sweep_step));
     void'($value$plusargs("count=%d", sweep_count));
@@ -188,9 +200,17 @@ module sweep_tb;
       if (steady) begin
         // 64 M singles/s with exponential gaps (mean 500 fine units), sent at data time, one
         // core cycle being 356 fine units, so the unit sees the stream at its real rate
-        t += longint'(-500.0 * $ln(1.0 - real'($urandom_range(0, 999999)) / 1000000.0));
+        t += longint'(-(pairs ? 750.0 : 500.0) * $ln(1.0 - real'($urandom_range(0, 999999)) / 1000000.0));
         while (cycles * 356 - base < t) @(posedge clock);
-        send(t, $urandom_range(0, 15), 1'b1);
+        module_id = $urandom_range(0, 15);
+        send(t, module_id, 1'b1);
+        // a true pair, one in two events at the same single rate: the opposite side 0 to 12
+        // fine units later
+        if (pairs && $urandom_range(0, 1) == 0) begin
+          t += $urandom_range(0, 12);
+          send(t, (module_id + 5 + $urandom_range(0, 6)) % 16, 1'b1);
+          i++;
+        end
         continue;
       end
       // about 64 M singles/s (one per 488 fine units), with equal stamps and long gaps
