@@ -192,7 +192,8 @@ module sweep_analysis
 
   // significance of the peak, by one shift-and-add multiplier: excess = P M - B against
   // spread = M (B + M), both sides squared
-  logic [63:0]        multiplicand;
+  logic [56:0]        multiplicand;
+  logic               multiply_fresh;
   logic [47:0]        multiplier;
   logic [5:0]         multiplier_bits;
   logic               multiply_busy;
@@ -330,7 +331,9 @@ module sweep_analysis
     end
 
     if (multiply_busy) begin
-      product <= {product[94:0], 1'b0} + (multiplier[multiplier_bits - 6'd1] ? 96'(multiplicand) : 96'd0);
+      product <= (multiply_fresh ? 96'd0 : {product[94:0], 1'b0})
+                 + (multiplier[multiplier_bits - 6'd1] ? 96'(multiplicand) : 96'd0);
+      multiply_fresh <= 1'b0;
       multiplier_bits <= multiplier_bits - 6'd1;
       if (multiplier_bits == 6'd1)
         multiply_busy <= 1'b0;
@@ -452,11 +455,11 @@ module sweep_analysis
             state <= REQUEST;
           end else begin
             background <= bin_sum - 44'(best.count);
-            multiplicand <= 64'(best.count);
+            multiplicand <= 57'(best.count);
             multiplier <= 48'(others);
             multiplier_bits <= 6'd12;
             multiply_busy <= 1'b1;
-            product <= '0;
+            multiply_fresh <= 1'b1;
             state <= EXCESS;
           end
 
@@ -466,11 +469,11 @@ module sweep_analysis
             positive <= excess > 0;
             observed <= '0;
             if (excess > 0) begin
-              multiplicand <= 64'(excess);
+              multiplicand <= 57'(excess);
               multiplier <= 48'(excess);
               multiplier_bits <= 6'd45;
               multiply_busy <= 1'b1;
-              product <= '0;
+              multiply_fresh <= 1'b1;
               state <= SQUARE;
             end else
               state <= WRITE;
@@ -478,22 +481,22 @@ module sweep_analysis
         SQUARE:
           if (!multiply_busy) begin
             excess_square <= product[89:0];
-            multiplicand <= 64'(background) + 64'(others);
+            multiplicand <= 57'(background) + 57'(others);
             multiplier <= 48'(others);
             multiplier_bits <= 6'd12;
             multiply_busy <= 1'b1;
-            product <= '0;
+            multiply_fresh <= 1'b1;
             state <= SPREAD;
           end
         SPREAD:
           if (!multiply_busy) begin
             spread <= product[56:0];
             trial_bit <= 3'd3;
-            multiplicand <= 64'(product[56:0]);
+            multiplicand <= 57'(product[56:0]);
             multiplier <= 48'd64;
             multiplier_bits <= 6'd8;
             multiply_busy <= 1'b1;
-            product <= '0;
+            multiply_fresh <= 1'b1;
             state <= COMPARE;
           end
         COMPARE:
@@ -503,11 +506,11 @@ module sweep_analysis
             if (trial_bit == 3'd0)
               state <= WRITE;
             else begin
-              multiplicand <= 64'(spread);
+              multiplicand <= 57'(spread);
               multiplier <= 48'(square(trial_next));
               multiplier_bits <= 6'd8;
               multiply_busy <= 1'b1;
-              product <= '0;
+              multiply_fresh <= 1'b1;
             end
           end
         WRITE: begin
@@ -624,11 +627,11 @@ module sweep_analysis
 
         // exposure: the frame must span whole step cycles from at or after origin
         CYCLE_LENGTH: begin
-          multiplicand <= 64'(work_log.dwell);
+          multiplicand <= 57'(work_log.dwell);
           multiplier <= 48'(work_log.count);
           multiplier_bits <= 6'd12;
           multiply_busy <= 1'b1;
-          product <= '0;
+          multiply_fresh <= 1'b1;
           state <= FRAME_LENGTH;
         end
         FRAME_LENGTH:

@@ -661,15 +661,21 @@ module sweep_engine
   assign upper_advance = next.upper - current.upper;
   assign advance_far = upper_advance[31:AHEAD_LOG2] != '0;
 
+  // the entering candidate takes its own compare, so the slots need no multiplexer
+  logic [AHEAD_LOG2+1:0] candidate_below;
+  logic                  candidate_kept;
+
+  assign candidate_below = next.upper[AHEAD_LOG2+1:0] - candidate.stamp[AHEAD_LOG2+1:0];
+  assign candidate_kept = !candidate_due && !advance_far && candidate_below[AHEAD_LOG2+1];
+
   always_comb
     for (int i = 0; i < SLOTS; i++) begin
-      logic                  entering;
       logic [AHEAD_LOG2+1:0] below;
-      entering = enter && window_tail == 4'(i);
-      below = next.upper[AHEAD_LOG2+1:0] - (entering ? candidate.stamp[AHEAD_LOG2+1:0]
-                                                     : slot_stamp[i][AHEAD_LOG2+1:0]);
-      beyond_kept[i] = (entering ? !candidate_due : slot_beyond[i]) && !advance_far && below[AHEAD_LOG2+1];
+      below = next.upper[AHEAD_LOG2+1:0] - slot_stamp[i][AHEAD_LOG2+1:0];
+      beyond_kept[i] = (enter && window_tail == 4'(i)) ? candidate_kept
+                                                        : slot_beyond[i] && !advance_far && below[AHEAD_LOG2+1];
     end
+
   assign leave = window_ready && window_count != 0 && slot_stale[window_head];
   assign enter = window_ready && candidate_valid && candidate_inside && window_count != 5'(SLOTS);
   assign overflow_drop = window_ready && candidate_valid && candidate_due && full_held;
