@@ -756,13 +756,16 @@ the division drops the reads behind it, which are issued again once its step is 
 The window holds the earlier singles in line order. Each cycle the entry at its head
 leaves when its time is not after ``lower`` of the live single in the match stage, and
 the next line entry, read ahead through a short prefetch queue, enters when a slot is
-free and its time is not after the ``upper`` of the live single in the match stage, or
-of the next live single when that one has the same step. The live single is matched
-once the next line entry lies after its ``upper``, or the line has no unread entry. The
-slots are in time order, so a slot after ``upper`` can only have entered for the next
-live single. Such a slot is marked when it enters and counts from the next match on, and
-only the comparison with ``lower`` is made for every slot, in parallel with the
-acceptance test. The accepted slots are handed to the emitter, which sends one increment
+free and its time is at most 2^12 fine units (128 ns) after the ``upper`` of the live
+single in the match stage. The live single is matched once the next line entry lies after
+its ``upper``, or the line has no unread entry. The slots are in time order, so the slots
+after ``upper`` are the last ones of the window and have entered ahead for later live
+singles. Such a slot is marked beyond when it enters. At each new live single of the same
+step every mark is kept only while the slot lies after the new ``upper``, which a 14-bit
+compare decides exactly because both times lie within 2^12 fine units of the old
+``upper``. When the new ``upper`` is 2^12 or more after the old one, every mark is
+cleared. Only the comparison with ``lower`` is made in full width for every slot, in
+parallel with the acceptance test. The accepted slots are handed to the emitter, which sends one increment
 per cycle in slot order while the next live single is prepared. An entry that must enter
 while all 16 slots hold singles inside the live single's window is dropped and counted as
 a window overflow, one cycle after the window is first seen full.
@@ -795,6 +798,19 @@ emitter one increment per cycle, so with ``n`` accepted singles in a window (Poi
 mean ``R_a x step``) a live single occupies ``max(1, n)`` cycles, on average
 ``R_a x step + e^-(R_a x step)``. Each entry enters and leaves the window once per step
 search, at one of each per cycle. A step search costs about 48 cycles once per dwell.
+
+The entries that a live single needs beyond those of the single before it are a Poisson
+number of mean 1 at any delay above a few hundred fine units. If entries could enter only
+up to the next live single's ``upper``, two or more of them would hold the match for a
+cycle each. A cycle count of that rule gives 1.37 cycles per live single, and with the
+step searches 1.44 against the 1.41 that 64 M/s allows at 90 MHz. Entering up to 2^12
+fine units ahead (about eight singles) takes the enters off the match, at 1.03 cycles per
+live single by the same count. The steady runs of the sweep testbench (``make -C
+tb/sweep steady``) feed 200,000 singles at 64 M/s at data time, a fifth of them in true
+pairs in some runs, and see a live queue peak of 55 to 130 entries of 512 at ``nfov = 3``
+and 5, where the next-single rule filled the queue and lost up to 211 singles in 3 ms.
+With two thirds of the singles in pairs at ``nfov = 5`` and ``step`` = 512 the peak
+reaches 512 in some runs, so such a stream lies outside the guarantee.
 
 =====================================  ===========================  ===========================
 Figure at 64 M/s, ``step`` = 512,      ``nfov = 3``                 ``nfov = 5``
@@ -860,11 +876,15 @@ settings            ``start``, ``step``, ``count``, ``dwell`` and ``origin`` in 
 frame start         the committed boundary, 48-bit coarse time, which starts the frame
 offsets             the offset in effect of every module in conditioning (0x02001 + 16 m)
 interrupted         1 when the run bit is 0 at the commit
+lost                0
 offset changed      0 for every module
 ==================  ====================================================================
 
-While a half is open, a start or a stop sets its interrupted bit, and a change of the
-offset in effect of module ``m`` sets its offset-changed bit of ``m``. No single of a
+While a half is open, a start or a stop sets its interrupted bit, a loss of the sweep
+(live queue full, window overflow or line shortfall) sets its lost bit, and a change of
+the offset in effect of module ``m`` sets its offset-changed bit of ``m``. An analysis of
+a half whose lost bit is set reports the half invalid (flag bit 0 and result 4), as it
+does for an invalid header. No single of a
 frame is conditioned before its commit, because the frame controller commits at least
 2^23 fine units ahead of the newest time, and none is swept after the retire of its
 boundary, so the log covers every single of the half. A setting can change only while

@@ -21,15 +21,19 @@ streams: $(BUILD)/Vsweep_tb
 	done; exit $$status
 
 # 64 M singles/s at data time for 3 ms, start:step:count at the shortest dwell of the
-# guaranteed envelope, with no single dropped; a fourth field adds true pairs and bank stalls
-STEADY ?= 0:16:32 100000:512:32 2000000:16:32 0:512:64 0:16:8:pairs 100:32:8:pairs
+# guaranteed envelope, with no single dropped; a fourth field adds true pairs (one event in
+# nine, so that a fifth of the singles are in pairs) and bank stalls, and a fifth runs the
+# unit at nfov = 5
+STEADY ?= 0:16:32 100000:512:32 2000000:16:32 0:512:64 0:16:8:pairs 100:32:8:pairs 0:512:64:single:5 \
+          100:512:32:pairs:5
 
-steady: $(BUILD)/Vsweep_tb
+steady: $(BUILD)/Vsweep_tb $(BUILD)/Vsweep_tb_nfov5
 	@cd $(BUILD) && status=0; \
 	for run in $(STEADY); do \
 	  set -- $$(echo $$run | tr ':' ' '); name=$$(echo $$run | tr ':' '.'); \
-	  options=$$([ "$$4" = pairs ] && echo "+pairs +stalls"); \
-	  timeout 600 ./Vsweep_tb +seed=1 +steady $$options +start=$$1 +step=$$2 +count=$$3 +dwell=1250 \
+	  options=$$([ "$$4" = pairs ] && echo "+pairs=11 +stalls"); \
+	  binary=$$([ "$$5" = 5 ] && echo Vsweep_tb_nfov5 || echo Vsweep_tb); \
+	  timeout 600 ./$$binary +seed=1 +steady $$options +start=$$1 +step=$$2 +count=$$3 +dwell=1250 \
 	    +items=200000 > steady.$$name.log 2>&1; result=$$?; \
 	  if [ $$result = 0 ] && grep -qxE '[0-9]+ passed, 0 failed' steady.$$name.log; then \
 	    echo "steady $$run: $$(grep -xE '[0-9]+ passed, [0-9]+ failed' steady.$$name.log), $$(grep -E '^live queue peak' steady.$$name.log)"; \
@@ -63,6 +67,11 @@ $(BUILD)/Vsweep_tb: $(RTL) sweep_tb.sv
 	@mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --top-module sweep_tb --Mdir $(BUILD)/obj -o ../Vsweep_tb \
 	  $(RTL) sweep_tb.sv > $(BUILD)/build.log 2>&1 || { tail -n 40 $(BUILD)/build.log; exit 1; }
+
+$(BUILD)/Vsweep_tb_nfov5: $(RTL) sweep_tb.sv
+	@mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) -GNFOV=5 --top-module sweep_tb --Mdir $(BUILD)/obj_nfov5 -o ../Vsweep_tb_nfov5 \
+	  $(RTL) sweep_tb.sv > $(BUILD)/build_nfov5.log 2>&1 || { tail -n 40 $(BUILD)/build_nfov5.log; exit 1; }
 
 # out-of-context timing of the unit alone, four seeds side by side
 FREQ ?= 120

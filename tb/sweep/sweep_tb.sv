@@ -1,4 +1,6 @@
-module sweep_tb;
+module sweep_tb #(
+  parameter int NFOV = 3
+);
   import pet_pkg::*;
   import eth_pkg::*;
 
@@ -27,7 +29,7 @@ module sweep_tb;
   logic [19:0]      reg_addr;
   logic [31:0]      reg_wdata, reg_rdata;
 
-  sweep #(.NFOV_MAX(3)) dut (
+  sweep #(.NFOV_MAX(NFOV)) dut (
     .clock, .reset, .board_reset, .merged_valid, .merged_ready, .merged_item, .merged_flush,
     .frame_bus, .boundary_coarse('0), .frame_tag('0), .pending_fence_valid(1'b0), .pending_fence_parity(1'b0),
     .pending_fence_tag('0), .sram_in_reset(1'b0), .fence_issued, .boundary_passed, .overflow,
@@ -41,8 +43,8 @@ module sweep_tb;
 
   initial begin
     frame_bus = '0;
-    frame_bus.older.nfov = 3'd3;
-    frame_bus.newer.nfov = 3'd3;
+    frame_bus.older.nfov = 3'(NFOV);
+    frame_bus.newer.nfov = 3'(NFOV);
     eth_request = '0;
     hist_data = '0;
   end
@@ -128,7 +130,7 @@ module sweep_tb;
       for (int d = first; d <= last; d++) begin
         longint gap = singles[a].time_fine - singles[d].time_fine - delay;
         if (gap < 0 || gap >= sweep_step) continue;
-        if (!accepted_pair(singles[a].module_id, singles[d].module_id, 3)) continue;
+        if (!accepted_pair(singles[a].module_id, singles[d].module_id, NFOV)) continue;
         begin
           int sign = first_is_i(4'(singles[a].module_id), 4'(singles[d].module_id)) ? 0 : 1;
           int bin = (pair_of(singles[a].module_id, singles[d].module_id) << 12) | (sign << 11) | int'(k);
@@ -154,7 +156,7 @@ module sweep_tb;
     int seed;
     int items;
     bit steady;
-    bit pairs;
+    int pair_percent;
     int module_id;
     longint base;
     longint t;
@@ -167,7 +169,7 @@ module sweep_tb;
     sweep_origin = $urandom_range(0, 200);
     items = 3000;
     steady = $test$plusargs("steady");
-    pairs = $test$plusargs("pairs");
+    if (!$value$plusargs("pairs=%d", pair_percent)) pair_percent = 0;
     stalls = $test$plusargs("stalls");
     void'($value$plusargs("start=%d", sweep_start));
     void'($value$plusargs("step=%d", sweep_step));
@@ -200,13 +202,14 @@ module sweep_tb;
       if (steady) begin
         // 64 M singles/s with exponential gaps (mean 500 fine units), sent at data time, one
         // core cycle being 356 fine units, so the unit sees the stream at its real rate
-        t += longint'(-(pairs ? 750.0 : 500.0) * $ln(1.0 - real'($urandom_range(0, 999999)) / 1000000.0));
+        t += longint'(-500.0 * (1.0 + pair_percent / 100.0)
+                      * $ln(1.0 - real'($urandom_range(0, 999999)) / 1000000.0));
         while (cycles * 356 - base < t) @(posedge clock);
         module_id = $urandom_range(0, 15);
         send(t, module_id, 1'b1);
-        // a true pair, one in two events at the same single rate: the opposite side 0 to 12
-        // fine units later
-        if (pairs && $urandom_range(0, 1) == 0) begin
+        // a true pair in pair_percent of the events, at the same single rate: the opposite
+        // side 0 to 12 fine units later
+        if ($urandom_range(0, 99) < pair_percent) begin
           t += $urandom_range(0, 12);
           send(t, (module_id + 5 + $urandom_range(0, 6)) % 16, 1'b1);
           i++;
