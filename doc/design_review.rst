@@ -335,13 +335,18 @@ from the rules as the specification states them.
        ``nfov = 3`` (99 M), against the table's 1.20 and 1.09, so the live queue
        fills and singles are lost inside the guaranteed range.
      - serious
-     - Let entries enter up to the upper bound of the newest eligible live single of
-       the same step. The same cycle count gives 1.32 cycles per live single with
-       four live singles of look-ahead and 1.21 with sixteen (77 M cycles/s). The
-       table is then derived from a cycle count of the stated rules.
-     - Verilator rate run of the sweep at 64 M/s, ``nfov = 5``, ``step`` = 512, with
-       a Poisson and a paired stream (live queue peak and loss counters)
-     - open
+     - Entries enter up to 2^12 fine units after the upper bound of the live single in
+       the match stage, about eight singles ahead, and each slot's beyond mark is kept
+       at every new live single by a 14-bit compare with its upper bound. A cycle count
+       gives 1.03 cycles per live single against 1.37 before. The top-level case of
+       ``step`` 16, ``dwell`` 1,250 and ``count`` 32 had lost 1,180 singles with the
+       live queue full.
+     - ``make -C tb/sweep steady``: 200,000 singles at 64 M/s at data time, ``nfov``
+       3 and 5, ``step`` 16 to 512, a fifth of the singles in true pairs, banks that
+       stall
+     - closed: live queue peak 55 to 130 of 512 and no loss, against 97 to 211 singles
+       lost with the queue full before; with two thirds of the singles in pairs at
+       ``nfov = 5`` and ``step`` 512, two of eight runs still lose 83 and 104
    * - R34
      - The window tail of 1.6 x 10^-15 (once in 113 days) holds for uncorrelated
        singles only. True coincidences put two singles into one step. With 20% of
@@ -510,3 +515,27 @@ from the rules as the specification states them.
      - analysis testbench: core reset after 4,000 cycles of an analysis, every word then
        read against the previous analysis
      - closed: analysis testbench passes
+   * - R45
+     - A loss in the sweep marks the frame controller's record of the frames taking
+       data invalid, but not the histogram header that the analysis reads. The half of
+       the top-level case with 1,180 lost singles read flags 5 (complete and extended)
+       and an analysis of it reported result 1.
+     - serious
+     - Each half log keeps a lost bit, set by any sweep loss while the half is open
+       and cleared at its commit. The analysis of a half with the bit set reports it
+       invalid, result 4, and every module status 6.
+     - analysis testbench: the clean case again with 520 singles of one time, so the
+       live queue overflows while the half is open
+     - closed: result 4 and status 6, where the analysis without the bit read result 1
+   * - R46
+     - The first sweep RTL never sent 1.2 to 2.1% of its increments and counted no
+       loss (top-level case ``top_service_ci``, the pair of modules 6 and 13, 5 fine
+       units apart, at step 0).
+     - serious
+     - The reworked match stage (credit into the step tracker, a registered end of the
+       line, marked slots) sends every increment. The cause in the first RTL was not
+       isolated.
+     - ``make -C tb/sweep steady``; top-level case ``top_service_ci``
+     - closed: on the two paired steady runs the first RTL reads 109 and 76 bins low
+       without any loss counted, the present one none, and ``top_service_ci`` reads its
+       896 sweep bins equal to the model

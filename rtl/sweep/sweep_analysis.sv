@@ -211,9 +211,19 @@ module sweep_analysis
   logic               positive;
 
   assign others = 12'({work_log.count, 1'b0} - 13'd1);
-  assign excess = $signed({2'b00, product[43:0]}) - $signed({2'b00, background});
+  // the excess and the square compare are registered, and the states wait a cycle after the
+  // product settles, which keeps the wide carry chains apart from the next load
+  logic multiply_settled;
+  logic square_not_below;
+
+  always_ff @(posedge clock) begin
+    multiply_settled <= !multiply_busy;
+    excess <= $signed({2'b00, product[43:0]}) - $signed({2'b00, background});
+    square_not_below <= {6'd0, excess_square} >= product;
+  end
+
   assign trial = observed | (4'd1 << trial_bit);
-  assign observed_next = ({6'd0, excess_square} >= product) ? trial : observed;
+  assign observed_next = square_not_below ? trial : observed;
   assign trial_next = observed_next | (4'd1 << (trial_bit - 3'd1));
 
   assign store_write = state == WRITE;
@@ -257,7 +267,14 @@ module sweep_analysis
 
   assign partner = module_id + 4'(8 - NFOV_MAX) + partner_index;
   assign partner_pair = pair_index(module_id, partner);
-  assign partner_used = pair_used[partner_pair];
+  logic partner_done;
+
+  // taken in the wait state of each partner, beside its delay
+  always_ff @(posedge clock)
+    if (state == PAIR_WAIT || state == TREE_WAIT) begin
+      partner_used <= pair_used[partner_pair];
+      partner_done <= level_done[partner];
+    end
   assign partner_term = first_is_i(module_id, partner)
                         ? x_partner - 36'({{5{store_word.delta[22]}}, store_word.delta, 8'd0})
                         : x_partner + 36'({{5{store_word.delta[22]}}, store_word.delta, 8'd0});
@@ -276,7 +293,7 @@ module sweep_analysis
   end
 
   assign x_value = x[x_address];
-  assign x_write = state == CLEAR || (state == TREE_PAIR && partner_used && level_done[partner])
+  assign x_write = state == CLEAR || (state == TREE_PAIR && partner_used && partner_done)
                    || (state == UPDATE && !divide_busy);
   assign x_written = (state == CLEAR) ? '0 : (state == TREE_PAIR) ? partner_term : x_new;
 
@@ -465,7 +482,7 @@ module sweep_analysis
 
         // significance: the largest z of 0 to 15 with excess^2 >= z^2 spread
         EXCESS:
-          if (!multiply_busy) begin
+          if (!multiply_busy && multiply_settled) begin
             positive <= excess > 0;
             observed <= '0;
             if (excess > 0) begin
@@ -479,7 +496,7 @@ module sweep_analysis
               state <= WRITE;
           end
         SQUARE:
-          if (!multiply_busy) begin
+          if (!multiply_busy && multiply_settled) begin
             excess_square <= product[89:0];
             multiplicand <= 57'(background) + 57'(others);
             multiplier <= 48'(others);
@@ -489,7 +506,7 @@ module sweep_analysis
             state <= SPREAD;
           end
         SPREAD:
-          if (!multiply_busy) begin
+          if (!multiply_busy && multiply_settled) begin
             spread <= product[56:0];
             trial_bit <= 3'd3;
             multiplicand <= 57'(product[56:0]);
@@ -500,7 +517,7 @@ module sweep_analysis
             state <= COMPARE;
           end
         COMPARE:
-          if (!multiply_busy) begin
+          if (!multiply_busy && multiply_settled) begin
             observed <= observed_next;
             trial_bit <= trial_bit - 3'd1;
             if (trial_bit == 3'd0)
@@ -547,7 +564,7 @@ module sweep_analysis
           if (!read_enable)
             state <= TREE_PAIR;
         TREE_PAIR:
-          if (partner_used && level_done[partner]) begin
+          if (partner_used && partner_done) begin
             level_new[module_id] <= 1'b1;
             module_id <= module_id + 1'b1;
             state <= (module_id == 4'd15) ? TREE_ROUND : TREE_MODULE;
@@ -635,7 +652,7 @@ module sweep_analysis
           state <= FRAME_LENGTH;
         end
         FRAME_LENGTH:
-          if (!multiply_busy) begin
+          if (!multiply_busy && multiply_settled) begin
             if (!work_log.start_seen || frame_end <= work_log.frame_start || product[43:0] == '0) begin
               frame_unequal <= 1'b1;
               cycles <= '0;
