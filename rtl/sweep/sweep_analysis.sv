@@ -194,6 +194,7 @@ module sweep_analysis
   // spread = M (B + M), both sides squared
   logic [56:0]        multiplicand;
   logic               multiply_fresh;
+  logic               multiplier_bit;
   logic [47:0]        multiplier;
   logic [5:0]         multiplier_bits;
   logic               multiply_busy;
@@ -348,8 +349,8 @@ module sweep_analysis
     end
 
     if (multiply_busy) begin
-      product <= (multiply_fresh ? 96'd0 : {product[94:0], 1'b0})
-                 + (multiplier[multiplier_bits - 6'd1] ? 96'(multiplicand) : 96'd0);
+      product <= (multiply_fresh ? 96'd0 : {product[94:0], 1'b0}) + (multiplier_bit ? 96'(multiplicand) : 96'd0);
+      multiplier_bit <= multiplier[multiplier_bits - 6'd2];
       multiply_fresh <= 1'b0;
       multiplier_bits <= multiplier_bits - 6'd1;
       if (multiplier_bits == 6'd1)
@@ -474,6 +475,7 @@ module sweep_analysis
             background <= bin_sum - 44'(best.count);
             multiplicand <= 57'(best.count);
             multiplier <= 48'(others);
+            multiplier_bit <= others[11];
             multiplier_bits <= 6'd12;
             multiply_busy <= 1'b1;
             multiply_fresh <= 1'b1;
@@ -488,6 +490,7 @@ module sweep_analysis
             if (excess > 0) begin
               multiplicand <= 57'(excess);
               multiplier <= 48'(excess);
+              multiplier_bit <= excess[44];
               multiplier_bits <= 6'd45;
               multiply_busy <= 1'b1;
               multiply_fresh <= 1'b1;
@@ -500,6 +503,7 @@ module sweep_analysis
             excess_square <= product[89:0];
             multiplicand <= 57'(background) + 57'(others);
             multiplier <= 48'(others);
+            multiplier_bit <= others[11];
             multiplier_bits <= 6'd12;
             multiply_busy <= 1'b1;
             multiply_fresh <= 1'b1;
@@ -511,6 +515,7 @@ module sweep_analysis
             trial_bit <= 3'd3;
             multiplicand <= 57'(product[56:0]);
             multiplier <= 48'd64;
+            multiplier_bit <= 1'b0;
             multiplier_bits <= 6'd8;
             multiply_busy <= 1'b1;
             multiply_fresh <= 1'b1;
@@ -525,6 +530,7 @@ module sweep_analysis
             else begin
               multiplicand <= 57'(spread);
               multiplier <= 48'(square(trial_next));
+              multiplier_bit <= square(trial_next)[7];
               multiplier_bits <= 6'd8;
               multiply_busy <= 1'b1;
               multiply_fresh <= 1'b1;
@@ -646,6 +652,7 @@ module sweep_analysis
         CYCLE_LENGTH: begin
           multiplicand <= 57'(work_log.dwell);
           multiplier <= 48'(work_log.count);
+          multiplier_bit <= work_log.count[11];
           multiplier_bits <= 6'd12;
           multiply_busy <= 1'b1;
           multiply_fresh <= 1'b1;

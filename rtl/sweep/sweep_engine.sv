@@ -758,8 +758,24 @@ module sweep_engine
   end
 
   assign emit_load = pick_valid && (!increment_valid || increment_ready);
-  assign pick_load = pending_mask != '0 && (!pick_valid || emit_load);
-  assign emit_free = (pending_mask & ~(pick_load ? emit_pick : '0)) == '0;
+  // whether the pending mask is empty or holds one slot is kept in registers, so that the
+  // match needs no priority pick of its own
+  logic pending_empty;
+  logic pending_last;
+
+  function automatic logic at_most_one(input logic [SLOTS-1:0] bits);
+    logic [3:0] any;
+    logic [3:0] two;
+    for (int g = 0; g < 4; g++) begin
+      any[g] = |bits[4 * g +: 4];
+      two[g] = (bits[4 * g] && |bits[4 * g + 1 +: 3]) || (bits[4 * g + 1] && |bits[4 * g + 2 +: 2])
+               || (bits[4 * g + 2] && bits[4 * g + 3]);
+    end
+    return two == '0 && (any & (any - 1'b1)) == '0;
+  endfunction
+
+  assign pick_load = !pending_empty && (!pick_valid || emit_load);
+  assign emit_free = pending_empty || (pick_load && pending_last);
   assign retire_emit = increment_valid && increment_ready && increment_last;
   assign retire_emit_half = increment_bin[19];
   assign retire_match = match && mask == '0;
@@ -769,13 +785,20 @@ module sweep_engine
   always_ff @(posedge clock) begin
     if (reset) begin
       pending_mask <= '0;
+      pending_empty <= 1'b1;
+      pending_last <= 1'b1;
       pick_valid <= 1'b0;
       increment_valid <= 1'b0;
     end else begin
-      if (pick_load)
+      if (pick_load) begin
         pending_mask <= pending_mask & ~emit_pick;
+        pending_empty <= pending_last;
+        pending_last <= at_most_one(pending_mask & ~emit_pick);
+      end
       if (match) begin
         pending_mask <= mask;
+        pending_empty <= mask == '0;
+        pending_last <= at_most_one(mask);
         pending_module <= slot_module;
         emit_module <= current.module_id;
         emit_half <= current.half;
