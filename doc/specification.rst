@@ -1113,21 +1113,23 @@ Area
 Unit                                             LUT4        EBR       Multipliers
 ===============================================  ==========  ========  ===========
 delay line and estimator (budget of the row)     6,500       20        0
-delay sweep, out of context                      6,488       20        0
+delay sweep, out of context                      9,778       20        0
 ===============================================  ==========  ========  ===========
 
-The out-of-context figure is the flat synthesis placed by ``make -C tb/sweep timing``.
-The parts below are from a synthesis that keeps the hierarchy (``make -C tb/sweep
-area``), which comes out 73 LUT4 higher because no logic is shared across the parts.
+The unit does not fit its row. The out-of-context figure is the flat synthesis placed by
+``make -C tb/sweep timing``. The parts below are from a synthesis that keeps the
+hierarchy (``make -C tb/sweep area``), which comes out about 100 LUT4 higher because no
+logic is shared across the parts.
 
 =========================================================  ==========  ========
 Part                                                       LUT4        EBR
 =========================================================  ==========  ========
-engine: line, live queue, step tracker, bounded queue,     2,922       18
+engine: line, live queue, step tracker, bounded queue,     3,260       18
 window, emitter
 divider of the step tracker                                129         0
-analysis: readout, peak finder, solver, peak store         1,450       2
-registers, input, fences, counters                         1,102       0
+analysis: readout, peak finder with significance test,     4,479       2
+half logs, solver, exposure check, peak store
+registers, input, fences, counters                         1,071       0
 input skid buffer                                          90          0
 bank queues (8)                                            592         0
 output staging                                             198         0
@@ -1135,10 +1137,14 @@ readout arbiter                                            78          0
 =========================================================  ==========  ========
 
 The comparison of each of the 16 slots with ``lower`` is a 32-bit carry chain, 512 LUT4
-in all. The step tracker's five 48-bit carry chains take about 240, the multiplexer of
-the 21 sweep registers about 400, and the ten 32-bit counters 320. The margin to the
-budget is 12 LUT4, within the variation of about 30 that synthesis shows between small
-edits, so any addition to the unit must be paid for inside it.
+in all, and the look-ahead of the window adds about 330 for the 14-bit compare of every
+slot's beyond mark. In the analysis, synthesis of the part with single features removed
+attributes about 1,190 LUT4 to the significance test (the 96-bit shift-and-add product,
+its operand multiplexers and the 90-bit compare), 440 to the copy of the logged offsets
+into the work bank (a 32-to-1 multiplexer of 16 bits), 340 to the per-cycle compare of
+the 16 offsets in effect, 210 to the copy of the half log and 320 to the multiplexer of
+the register words. The step tracker's five 48-bit carry chains take about 240, the
+multiplexer of the sweep registers about 400, and the ten 32-bit counters 320.
 
 Frame controller
 ----------------

@@ -22,16 +22,16 @@ streams: $(BUILD)/Vsweep_tb
 
 # 64 M singles/s at data time for 3 ms, start:step:count at the shortest dwell of the
 # guaranteed envelope, with no single dropped; a fourth field adds true pairs (one event in
-# nine, so that a fifth of the singles are in pairs) and bank stalls, and a fifth runs the
-# unit at nfov = 5
+# nine, so that a fifth of the singles are in pairs) and bank stalls, or nine core resets in
+# mid-stream, and a fifth runs the unit at nfov = 5
 STEADY ?= 0:16:32 100000:512:32 2000000:16:32 0:512:64 0:16:8:pairs 100:32:8:pairs 0:512:64:single:5 \
-          100:512:32:pairs:5
+          100:512:32:pairs:5 0:16:32:resets
 
 steady: $(BUILD)/Vsweep_tb $(BUILD)/Vsweep_tb_nfov5
 	@cd $(BUILD) && status=0; \
 	for run in $(STEADY); do \
 	  set -- $$(echo $$run | tr ':' ' '); name=$$(echo $$run | tr ':' '.'); \
-	  options=$$([ "$$4" = pairs ] && echo "+pairs=11 +stalls"); \
+	  options=$$(case "$$4" in pairs) echo "+pairs=11 +stalls";; resets) echo "+resets";; esac); \
 	  binary=$$([ "$$5" = 5 ] && echo Vsweep_tb_nfov5 || echo Vsweep_tb); \
 	  timeout 600 ./$$binary +seed=1 +steady $$options +start=$$1 +step=$$2 +count=$$3 +dwell=1250 \
 	    +items=200000 > steady.$$name.log 2>&1; result=$$?; \

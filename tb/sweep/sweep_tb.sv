@@ -90,8 +90,12 @@ module sweep_tb #(
         bank_ready[b] <= $urandom_range(0, 15) != 0;
 
   // the reference sweeps the singles that the unit took, so a drop shows only in its counter
+  int losses = 0;
+
   always @(posedge clock) begin
     cycles++;
+    if (dut.overflow)
+      losses++;
     if (dut.single_take)
       singles.push_back('{longint'({dut.input_item.coarse_hi, dut.input_item.stamp}), int'(dut.input_item.module_id)});
     if (dut.engine.increment_valid && dut.engine.increment_ready) begin
@@ -155,6 +159,7 @@ module sweep_tb #(
     logic [31:0] answer;
     int seed;
     int items;
+    bit resets;
     bit steady;
     int pair_percent;
     int module_id;
@@ -171,6 +176,7 @@ module sweep_tb #(
     steady = $test$plusargs("steady");
     if (!$value$plusargs("pairs=%d", pair_percent)) pair_percent = 0;
     stalls = $test$plusargs("stalls");
+    resets = $test$plusargs("resets");
     void'($value$plusargs("start=%d", sweep_start));
     void'($value$plusargs("step=%d", sweep_step));
     void'($value$plusargs("count=%d", sweep_count));
@@ -199,6 +205,23 @@ module sweep_tb #(
     t = 1000;
     base = cycles * 356 - t;
     for (int i = 0; i < items; i++) begin
+      // nine core resets in a row, each met by a register read in its first cycle; the
+      // singles and increments before the last one leave the comparison
+      if (resets && i == items / 2) begin
+        for (int r = 0; r < 9; r++) begin
+          @(posedge clock);
+          reset <= 1;
+          repeat (3) @(posedge clock);
+          reset <= 0;
+          register(0, 20'h05006, 0, answer);
+          check(answer[0] == 1'b1, "sweep still runs after a core reset");
+        end
+        singles.delete();
+        seen.delete();
+        increments_seen = 0;
+        bank_commands = 0;
+        base = cycles * 356 - t;
+      end
       if (steady) begin
         // 64 M singles/s with exponential gaps (mean 500 fine units), sent at data time, one
         // core cycle being 356 fine units, so the unit sees the stream at its real rate
@@ -247,6 +270,7 @@ module sweep_tb #(
     check(answer == 0, "no window overflow");
     register(0, 20'h05011, 0, answer);
     check(answer == 0, "no line shortfall");
+    check(losses == 0, $sformatf("no loss signalled to the frame controller, %0d cycles", losses));
     register(0, 20'h05013, 0, answer);
     $display("live queue peak %0d", answer);
     $display("settings start %0d step %0d count %0d dwell %0d origin %0d, %0d singles, %0d increments, %0d bins",

@@ -154,3 +154,112 @@ top-level service cases were not run. The unit testbenches do not exercise frame
 boundaries and fences, window overflows (the reference does not model drops), an sram
 reset, a board reset of the offset copies, or a core reset during the solve, which
 leaves the solved words partly updated as the interface now says.
+
+# Analysis rules on the reworked unit, and the faults of the top-level service cases
+
+The revised analysis rules of the service review (significance test, half logs with the
+offsets in effect, exposure check, tree start from a reference module, published results)
+were merged onto the reworked unit. The figures below are from the tree of the last commit
+of this record.
+
+## Merge
+
+The rules were kept as the specification states them, on the reworked structure: the
+delays `x` and the offset copies sit in LUT RAM of two banks like the peak store, the
+work bank cleared and its offsets taken from the half's log in the 16 cycles after the
+start, and the publication switches the banks. One in-place restoring divider of 48 by 44
+bits serves the solver and the exposure check. The register words take one stage more than
+before, as in the reworked unit. The analysis testbench of the rules replaces the one of
+the first rules, whose expected words no longer hold.
+
+## Faults and fixes
+
+Live queue full inside the guaranteed envelope. An entry could enter the window only up
+to the `upper` of the live single in the match stage or of the next one, so at any delay
+above a few hundred fine units the Poisson number of entries between two live singles held
+the match for a cycle each beyond the first. A cycle count gives 1.37 cycles per live
+single and 1.44 with the step searches, against 1.41 at 64 M/s and 90 MHz. The new steady
+runs of the unit testbench (200,000 singles at 64 M/s at data time) reproduced it: at
+step 16, dwell 1,250 and count 32 the live queue reached 512 and 97 to 211 singles were
+lost on four seeds. Entries now enter up to 2^12 fine units ahead of the match, and each
+slot's beyond mark is kept by a 14-bit compare with the new `upper` at every live single.
+
+Sweep losses not flagging the half. A loss marked the frame controller's record invalid
+but not the histogram header that the analysis reads. Each half log now has a lost bit,
+set by a loss while the half is open. A new check of the analysis testbench overflows the
+live queue with 520 singles of one time while the half is open and reads result 4, flag
+invalid and module status 6. Without the bit it read result 1 and status 1 (2 checks
+failed).
+
+Lost increments. The steady runs with a fifth of the singles in true pairs 0 to 12 fine
+units apart make the first sweep RTL (commit 6c486ad) read 109 and 76 bins low with no
+drop counted, and the present unit none. The short top-level service case
+(`make -C tb/top IMAGE=1 case CASE=top_service_ci`), run on the merged RTL before the
+look-ahead with the top-level testbench that came with the merge, read its 896 sweep bins
+equal to the model (0 differ). Its 53 failed checks are the analysis words, which that
+testbench still reads in the layout of the first rules.
+
+Solved modules reading status 1. The analysis testbench reads status 0 for every solved
+module of its clean case. The first RTL had returned a bit mask.
+
+Timing. The merged analysis held the unit at 76.7 and 76.3 MHz on two paths: the 90-bit
+square compare into the next multiplier load, and the partner's pair index into the
+128-to-1 multiplexer of the used pairs. The excess and the square compare are registered,
+with a wait of one cycle after each product, the partner's flags are taken in its wait
+state, the emitter keeps its pending mask's empty and last flags in registers, and the
+multiplier bit is taken a cycle ahead of the product adder.
+
+## Results
+
+    $ make -C tb/sweep test
+    stream seed 1: 1273 passed, 0 failed   ... seed 8: 1031 passed, 0 failed
+    steady 0:16:32: 3965 passed, 0 failed, live queue peak 63
+    steady 100000:512:32: 7175 passed, 0 failed, live queue peak 62
+    steady 2000000:16:32: 3799 passed, 0 failed, live queue peak 62
+    steady 0:512:64: 14343 passed, 0 failed, live queue peak 64
+    steady 0:16:8:pairs: 1737 passed, 0 failed, live queue peak 56
+    steady 100:32:8:pairs: 1799 passed, 0 failed, live queue peak 55
+    steady 0:512:64:single:5: 22535 passed, 0 failed, live queue peak 103
+    steady 100:512:32:pairs:5: 11271 passed, 0 failed, live queue peak 130
+    4765 passed, 0 failed        (analysis, 13 cases and the lost-singles check)
+    3000 random pair sets: at most 219 sweeps, ...
+
+    $ make -C tb/sweep timing FREQ=120 TIMING_SEEDS="1 2"
+    seed 1: ERROR: Max frequency for clock 'clock': 95.17 MHz (FAIL at 120.00 MHz)
+    seed 2: ERROR: Max frequency for clock 'clock': 96.28 MHz (FAIL at 120.00 MHz)
+      Total LUT4s:      9778/83640    11%
+      DP16KD:      20/    208     9%
+
+| Figure | Budget or aim | Reworked | Merged, first timing run | Now |
+|---|---|---|---|---|
+| LUT4 (flat, placed) | 6,500 | 6,488 | 9,773 | 9,778 |
+| EBR | 20 | 20 | 20 | 20 |
+| Registers | | 3,690 | 5,658 | 5,710 |
+| Fmax seed 1 | 90, aim 120 MHz | 100.56 | 76.72 | 95.17 |
+| Fmax seed 2 | 90, aim 120 MHz | 112.33 | 76.28 | 96.28 |
+| Live queue peak, step 16, 64 M/s | 512 entries | 512, singles lost | | 63 |
+
+`make -C tb/sweep area`: engine 3,260, its divider 129, analysis 4,479, registers and
+counters 1,071, skid 90, bank queues 592, output 198, arbiter 78 (9,897 in all). The
+engine grew by 325 with the look-ahead. Runs of the analysis alone with single features
+removed attribute about 1,190 LUT4 to the significance test, 440 to the copy of the
+logged offsets, 340 to the per-cycle offset compare, 210 to the half log copy and 315 to
+the register word multiplexer.
+
+## Not met, not run or not covered
+
+The unit is 3,278 LUT4 over its row, and the rules cannot be cut to fit. Two savings were
+identified and not made: logging the offsets into LUT RAM from a snapshot register over
+16 cycles (about 200), and scanning the offsets one module per cycle for the change marks
+(about 300 more, at a detection delay of up to 16 cycles that the rules do not allow now).
+The significance test would need a narrower multiplier to shrink. The 120 MHz aim is
+missed on both seeds, by the analysis state register's enables on seed 1 and the
+candidate's due compare into the beyond marks on seed 2.
+
+With two thirds of the singles in true pairs at `nfov = 5` and step 512, two of eight
+steady runs still filled the live queue and lost 83 and 104 singles, so the guarantee
+holds for the pair fraction of the review's mix (a fifth) and not beyond it.
+
+The analysis testbench does not exercise a commit of the analysed half during an
+analysis, nor an offset change within the 16 cycles after the start. The cause of the
+lost increments in the first RTL was not isolated.
