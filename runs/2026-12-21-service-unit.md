@@ -213,14 +213,15 @@ multiplier bit is taken a cycle ahead of the product adder.
 
     $ make -C tb/sweep test
     stream seed 1: 1273 passed, 0 failed   ... seed 8: 1031 passed, 0 failed
-    steady 0:16:32: 3965 passed, 0 failed, live queue peak 63
-    steady 100000:512:32: 7175 passed, 0 failed, live queue peak 62
-    steady 2000000:16:32: 3799 passed, 0 failed, live queue peak 62
-    steady 0:512:64: 14343 passed, 0 failed, live queue peak 64
-    steady 0:16:8:pairs: 1737 passed, 0 failed, live queue peak 56
-    steady 100:32:8:pairs: 1799 passed, 0 failed, live queue peak 55
-    steady 0:512:64:single:5: 22535 passed, 0 failed, live queue peak 103
-    steady 100:512:32:pairs:5: 11271 passed, 0 failed, live queue peak 130
+    steady 0:16:32: 3966 passed, 0 failed, live queue peak 63
+    steady 100000:512:32: 7176 passed, 0 failed, live queue peak 62
+    steady 2000000:16:32: 3800 passed, 0 failed, live queue peak 62
+    steady 0:512:64: 14344 passed, 0 failed, live queue peak 64
+    steady 0:16:8:pairs: 1738 passed, 0 failed, live queue peak 56
+    steady 100:32:8:pairs: 1800 passed, 0 failed, live queue peak 55
+    steady 0:512:64:single:5: 22536 passed, 0 failed, live queue peak 103
+    steady 100:512:32:pairs:5: 11272 passed, 0 failed, live queue peak 130
+    steady 0:16:32:resets: 2451 passed, 0 failed, live queue peak 65
     4765 passed, 0 failed        (analysis, 13 cases and the lost-singles check)
     3000 random pair sets: at most 219 sweeps, ...
 
@@ -246,6 +247,20 @@ removed attribute about 1,190 LUT4 to the significance test, 440 to the copy of 
 logged offsets, 340 to the per-cycle offset compare, 210 to the half log copy and 315 to
 the register word multiplexer.
 
+Service image, `flow/synth.sh 1 3 build/synth/service`: 35,247 LUT4, 6,486 CCU2C, 446
+TRELLIS_DPR16X4, 46,730 TRELLIS_FF, 89 DP16KD and 16 MULT18X18D, against 32,358, 6,048,
+437, 44,456, 89 and 16 for the reworked unit. `tools/io_check.py` finds every port with
+its pin and I/O standard, and the image packs (`nextpnr-ecp5 --pack-only`, 50,895 LUT4
+of 83,640). `make lint` passes for both images.
+
+Top level, with the testbench and model of the revised rules taken from their branch into
+the build folder and the RTL of this tree (`make -C <that tree>/tb/top IMAGE=1 case
+CASE=top_service_reset_core RTL_DIR=rtl`): 33,410 passed and 1 failed. The peaks and
+solver words of frame 0 equal the model's (result 4, 32 of 56 pairs valid, 70 sweeps).
+The failed check is `frames_read >= 2`: the read of half 0 over Ethernet ends after the
+commit time of frame 1's end, frame 1 is extended, and the case ends with that boundary
+armed, so whether frame 1 reads invalid after the nine core resets was not observed.
+
 ## Not met, not run or not covered
 
 The unit is 3,278 LUT4 over its row, and the rules cannot be cut to fit. Two savings were
@@ -259,6 +274,12 @@ candidate's due compare into the beyond marks on seed 2.
 With two thirds of the singles in true pairs at `nfov = 5` and step 512, two of eight
 steady runs still filled the live queue and lost 83 and 104 singles, so the guarantee
 holds for the pair fraction of the review's mix (a fifth) and not beyond it.
+
+The frame after nine core resets reading invalid was not reproduced: the unit passes a
+steady run with nine core resets in a row and a register read in the first cycle after
+each (no loss pulse, every later bin exact), and the top-level case did not reach the
+read of frame 1 (above). The frame controller and the histogram unit, which set the
+invalid flags on a core reset, were not examined further.
 
 The analysis testbench does not exercise a commit of the analysed half during an
 analysis, nor an offset change within the 16 cycles after the start. The cause of the
