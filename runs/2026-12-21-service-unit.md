@@ -263,11 +263,13 @@ armed, so whether frame 1 reads invalid after the nine core resets was not obser
 
 ## Not met, not run or not covered
 
-The unit is 3,278 LUT4 over its row, and the rules cannot be cut to fit. Two savings were
-identified and not made: logging the offsets into LUT RAM from a snapshot register over
-16 cycles (about 200), and scanning the offsets one module per cycle for the change marks
-(about 300 more, at a detection delay of up to 16 cycles that the rules do not allow now).
-The significance test would need a narrower multiplier to shrink. The 120 MHz aim is
+The unit is 3,278 LUT4 over its row, and the rules cannot be cut to fit. Logging the
+offsets into LUT RAM from one snapshot register over the 16 cycles after the commit saved
+130 LUT4 of the analysis, but a second commit within those cycles cut the copy short, and
+the analysis testbench, whose commits are 10 cycles apart, failed 32 words of its first
+case, so it was not kept. Scanning the offsets one module per cycle for the change marks
+would save about 300 more, at a detection delay of up to 16 cycles that the rules do not
+allow now. The significance test would need a narrower multiplier to shrink. The 120 MHz aim is
 missed on both seeds, by the analysis state register's enables on seed 1 and the
 candidate's due compare into the beyond marks on seed 2.
 
