@@ -253,13 +253,26 @@ TRELLIS_DPR16X4, 46,730 TRELLIS_FF, 89 DP16KD and 16 MULT18X18D, against 32,358,
 its pin and I/O standard, and the image packs (`nextpnr-ecp5 --pack-only`, 50,895 LUT4
 of 83,640). `make lint` passes for both images.
 
-Top level, with the testbench and model of the revised rules taken from their branch into
-the build folder and the RTL of this tree (`make -C <that tree>/tb/top IMAGE=1 case
-CASE=top_service_reset_core RTL_DIR=rtl`): 33,410 passed and 1 failed. The peaks and
-solver words of frame 0 equal the model's (result 4, 32 of 56 pairs valid, 70 sweeps).
-The failed check is `frames_read >= 2`: the read of half 0 over Ethernet ends after the
-commit time of frame 1's end, frame 1 is extended, and the case ends with that boundary
-armed, so whether frame 1 reads invalid after the nine core resets was not observed.
+Top level, with the testbench, model and cases of the revised rules taken from their
+branch into the build folder and the RTL of this tree (`make -C <that tree>/tb/top
+IMAGE=1 case CASE=<case> RTL_DIR=rtl`, one seed each):
+
+| Case | Passed | Failed | Sweep bins against the model | Peaks and solver |
+|---|---|---|---|---|
+| `top_service_ci` | 81,060 | 0 | 896 and 896 equal | frames 0 and 1 equal |
+| `top_service_recovery` | 86,501 | 0 | 3,584 and 3,584 equal | frames 0 and 1 equal |
+| `top_service_reset_sram` | 37,587 | 0 | frame 1's 896 equal | frames 0 and 1 equal |
+| `top_service_settings_write` | 43,126 | 0 | 896 and 896 equal | frames 0 and 1 equal |
+| `top_service_reset_core` | 33,410 | 1 | | frame 0 equal |
+
+In `top_service_ci` every module of frame 1 is recovered within 0.39 step of its planted
+offset. The failed check of `top_service_reset_core` is `frames_read >= 2`: the read of
+half 0 over Ethernet ends after the commit time of frame 1's end, frame 1 is extended,
+and the case ends with that boundary armed, so whether frame 1 reads invalid after the
+nine core resets was not observed. The other service cases (link rejoin, slow host,
+link, Ethernet resets and the loop) were not run, nor the clinical top-level cases after
+the merge of `main`. These cases run at lower single rates than the 64 M/s of the
+steady unit runs.
 
 ## Not met, not run or not covered
 
