@@ -188,7 +188,7 @@ Sweep losses not flagging the half. A loss marked the frame controller's record 
 but not the histogram header that the analysis reads. Each half log now has a lost bit,
 set by a loss while the half is open. A new check of the analysis testbench overflows the
 live queue with 520 singles of one time while the half is open and reads result 4, flag
-invalid and module status 6. Without the bit it read result 1 and status 1 (2 checks
+invalid and module status 6. Without the bit it read result 1 and a module status other than 6 (2 checks
 failed).
 
 Lost increments. The steady runs with a fifth of the singles in true pairs 0 to 12 fine
