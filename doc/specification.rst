@@ -89,7 +89,8 @@ link_right     marks. ``lane_timeout`` is kept (its master copy is in the core d
                the merge and books dead time. The lanes rejoin at their first marker
                after relock, without any other reset.
 core           Clears the datapath, the merge tree, the coincidence window, the delay line
-               and the estimator queues, and unsets the merge front. Configuration registers,
+               and the estimator queues (or the sweep's line, live queue, window and bank
+               queues), and unsets the merge front. Configuration registers,
                gain tables and the swap state are kept. The receivers drop and count singles
                while the lane FIFOs are held. The frame in progress is flagged invalid.
 sram           Clears the in-flight tables and flushes the increment and readout FIFOs. The
@@ -704,6 +705,446 @@ fence carries the closing frame's number in its address field, so a bank recogni
 ignores a repeated fence. The estimator sends the pending fence again after its own
 reset and when an sram reset ends. Increments offered during an sram reset are dropped
 and counted.
+
+Delay sweep
+-----------
+
+The service image replaces the delay line and estimator with the delay sweep. It takes
+the same merged stream, counts coincidences against delay for every accepted module pair
+by the rule of *Delay sweep* in *Data formats and unit interfaces*, and sends its
+increments and parity fences to the eight histogram banks through bank queues of the
+estimator's design. Histogram readout, acknowledge and clear are those of the clinical
+image. On request it reads a closed half back, finds each pair's peak and solves for the
+module delays.
+
+=================  ==============================================  ======================
+Part               Function                                        Memory
+=================  ==============================================  ======================
+line               every single taken, ``{module, stamp}``         8,192 x 36, 16 EBR
+live queue         singles waiting to be swept, with coarse time,  512 x 72, 2 EBR
+                   half, ``nfov`` and generation
+step tracker       ``k`` and ``D_k`` of each live single           registers
+bounded queue      window bounds of the live singles decided       16 x 52, LUT RAM
+window             the earlier singles near the live single        16 slots, prefetch
+                                                                   in LUT RAM
+match and emitter  accepted pairs, one increment per cycle         registers
+output             eight bank queues, fences                       LUT RAM
+analysis           readout of a half, peaks, solver                2 EBR (peak store)
+=================  ==============================================  ======================
+
+Every single that passes while the sweep runs is written to the line and to the live
+queue in the same cycle. The input takes one merged item per core cycle and never waits
+for the sweep, except at a flush (below). A single that finds the live queue full is
+dropped from both and counted.
+
+A live single becomes eligible once an item with a later time has been taken, or a
+flush has been taken behind it. The step tracker then decides its step. A single whose
+coarse time lies before ``origin`` is retired at once, unswept. Otherwise, if the coarse
+time lies before the end of the current dwell it keeps ``k``, if it lies in the next
+dwell ``k`` advances by one (modulo ``count``) and ``D_k`` by ``step`` (back to ``start``
+after the last step), and beyond that ``k`` is found by one restoring division of
+``c_a - origin`` by ``dwell``, whose quotient is reduced modulo ``count`` as its bits
+appear (about 65 cycles). Only a gap of more than one dwell without singles needs it.
+The window bounds are then ``lower = t_a - D_k - step`` (exclusive) and
+``upper = t_a - D_k``.
+
+Live singles are read into the step tracker through two read stages. A read is issued
+only while the reads in flight, the decided single and the bounded queue together hold
+fewer than 8 entries, so the tracker never waits for the match stage. A single that needs
+the division drops the reads behind it, which are issued again once its step is known.
+
+The window holds the earlier singles in line order. Each cycle the entry at its head
+leaves when its time is not after ``lower`` of the live single in the match stage, and
+the next line entry, read ahead through a short prefetch queue, enters when a slot is
+free and its time is at most 2^12 fine units (128 ns) after the ``upper`` of the live
+single in the match stage. The live single is matched once the next line entry lies after
+its ``upper``, or the line has no unread entry. The slots are in time order, so the slots
+after ``upper`` are the last ones of the window and have entered ahead for later live
+singles. Such a slot is marked beyond when it enters. At each new live single of the same
+step every mark is kept only while the slot lies after the new ``upper``, which a 14-bit
+compare decides exactly because both times lie within 2^12 fine units of the old
+``upper``. When the new ``upper`` is 2^12 or more after the old one, every mark is
+cleared. Only the comparison with ``lower`` is made in full width for every slot, in
+parallel with the acceptance test. The accepted slots are handed to the emitter, which sends one increment
+per cycle in slot order while the next live single is prepared. An entry that must enter
+while all 16 slots hold singles inside the live single's window is dropped and counted as
+a window overflow, one cycle after the window is first seen full.
+
+When a live single's step or generation differs from the window's, the window is emptied
+and the line is searched for the first entry after the new ``lower``. The search is a
+binary search over the entries that may still be needed, 13 probes of 3 cycles, and
+about 48 cycles with the refill of the window. The entries searched are those written
+since the later of the start of the generation and the first merged item of the
+epoch two before the present one, where an epoch is 2^28 fine units (8.4 ms) of merged
+time, and at most the last 8,191. The times searched are therefore within 25 ms of each
+other and compare correctly modulo 2^32. If the oldest retained entry is still after
+``lower`` although the generation started earlier, entries were overwritten and the
+search counts a line shortfall. A prefetch read of an entry that has been overwritten
+counts the same way.
+
+A flush starts a new generation. The input holds the flush item until every live single
+of the old generation has been swept, so that one generation is in the sweep at a time,
+and the line's entries before the flush are never searched again. The live singles of
+the old generation are eligible at once.
+
+Throughput
+~~~~~~~~~~
+
+At 4 M singles/s on every link the live stream carries ``R = 64 M/s``. A window of width
+``step`` holds on average ``R x step`` singles of all modules and ``R_a x step`` of the
+modules that a live single accepts, where ``R_a = (2 nfov + 1) x 4 M/s`` (28 M/s at
+``nfov = 3`` and 44 M/s at 5). The match stage takes one live single per cycle and the
+emitter one increment per cycle, so with ``n`` accepted singles in a window (Poisson,
+mean ``R_a x step``) a live single occupies ``max(1, n)`` cycles, on average
+``R_a x step + e^-(R_a x step)``. Each entry enters and leaves the window once per step
+search, at one of each per cycle. A step search costs about 48 cycles once per dwell.
+
+The entries that a live single needs beyond those of the single before it are a Poisson
+number of mean 1 at any delay above a few hundred fine units. If entries could enter only
+up to the next live single's ``upper``, two or more of them would hold the match for a
+cycle each. A cycle count of that rule gives 1.37 cycles per live single, and with the
+step searches 1.44 against the 1.41 that 64 M/s allows at 90 MHz. Entering up to 2^12
+fine units ahead (about eight singles) takes the enters off the match, at 1.03 cycles per
+live single by the same count. The steady runs of the sweep testbench (``make -C
+tb/sweep steady``) feed 200,000 singles at 64 M/s at data time, a fifth of them in true
+pairs in some runs, and see a live queue peak of 55 to 130 entries of 512 at ``nfov = 3``
+and 5, where the next-single rule filled the queue and lost up to 211 singles in 3 ms.
+With two thirds of the singles in pairs at ``nfov = 5`` and ``step`` = 512 the peak
+reaches 512 in some runs, so such a stream lies outside the guarantee.
+
+=====================================  ===========================  ===========================
+Figure at 64 M/s, ``step`` = 512,      ``nfov = 3``                 ``nfov = 5``
+``dwell`` = 1,250
+=====================================  ===========================  ===========================
+singles in a window, all modules       1.02                         1.02
+accepted singles in a window           0.45                         0.70
+match cycles per live single           1.09                         1.20
+match cycles                           69.6 M/s                     76.7 M/s
+step searches (48 cycles per 10 us)    4.8 M cycles/s               4.8 M cycles/s
+total against 90 M cycles/s            74.4 M/s, margin 1.21        81.5 M/s, margin 1.10
+increments against 80 M/s (SRAM)       28.7 M/s, margin 2.8         45.1 M/s, margin 1.77
+line and window reads                  64 M/s, margin 1.41          64 M/s, margin 1.41
+=====================================  ===========================  ===========================
+
+The worst window occupancy is set by the Poisson tail, since stamps are not spaced by
+any rule. At ``step`` = 512 the mean is 1.02 singles and a window holds more than 16
+with probability 1.6 x 10^-15, once in 113 days at 64 M/s. At ``step`` = 256 it is once
+in 25,000 years. The bank choice spreads a step's pairs over the eight banks by the
+first module (each bank takes 2 nfov + 1 of the pairs), so at equal module rates each
+bank takes an eighth of the increments, 5.6 M/s at ``nfov = 5`` against the 10 M/s of a
+bank.
+
+The line must hold every single within ``D_k + step`` of the oldest live single still
+waiting, plus the singles behind it in the live queue. With
+``start + count x step <= 2^21`` (65.5 us) that is 65.5 us x 90 M/s + 512 = 6,410
+entries at the merge's highest output rate, against 8,191, a margin of 1.28.
+
+The sweep is therefore guaranteed without loss at 64 M singles/s for ``step`` up to 512
+fine units (16 ns), ``dwell`` of at least 1,250 coarse ticks (10 us) and
+``start + count x step`` up to 2^21 fine units, at any ``nfov`` up to 5. Larger steps
+and shorter dwells are accepted and run exactly while the load allows; every single
+or pair lost beyond them is counted (live queue full, window overflow, line
+shortfall), and each loss flags the frames taking data invalid, as an estimator overflow
+does. A larger step does not shrink any rate. At ``step`` = 768 and ``nfov = 5`` the match
+stage alone needs 89.8 M cycles/s.
+
+Frames and fences
+~~~~~~~~~~~~~~~~~
+
+A single takes the half and ``nfov`` of its own frame from the frame bus as it enters
+the sweep, as coincidence does, and its increments go to that half. While a boundary is
+armed, the sweep sends the parity fence behind the last increment of the old half once
+an item not older than the boundary has entered and no single of the old half is left
+in the live queue, the step tracker, the match stage or the emitter. It then raises
+``boundary_passed`` for the frame controller. Fences are sent whether or not the sweep
+runs. The fence after an sram reset and the increments dropped during one follow the
+estimator's rules, and after a core reset the sweep sends the pending fence again to
+every bank before any increment, as the estimator does, because the reset empties the
+bank queues that may hold it.
+
+The analysis needs the conditions under which a half was taken, so the sweep keeps a
+log of each half. A half is open from the commit of its frame (``armed`` rising, into
+the half opposite ``parity_before``) until the boundary that ends the frame retires.
+The half ``parity_before`` is always open, and the other half also while a boundary is
+armed. At the commit the log of the new half takes the following, and it is kept
+through a core reset.
+
+==================  ====================================================================
+Log field           Value
+==================  ====================================================================
+settings            ``start``, ``step``, ``count``, ``dwell`` and ``origin`` in force
+frame start         the committed boundary, 48-bit coarse time, which starts the frame
+offsets             the offset in effect of every module in conditioning (0x02001 + 16 m)
+interrupted         1 when the run bit is 0 at the commit
+lost                0
+offset changed      0 for every module
+==================  ====================================================================
+
+While a half is open, a start or a stop sets its interrupted bit, a loss of the sweep
+(live queue full, window overflow or line shortfall) sets its lost bit, and a change of
+the offset in effect of module ``m`` sets its offset-changed bit of ``m``. An analysis of
+a half whose lost bit is set reports the half invalid (flag bit 0 and result 4), as it
+does for an invalid header. No single of a
+frame is conditioned before its commit, because the frame controller commits at least
+2^23 fine units ahead of the newest time, and none is swept after the retire of its
+boundary, so the log covers every single of the half. A setting can change only while
+the sweep is stopped, so a half whose settings changed while it was open is always
+interrupted. After the board reset both logs hold the default settings, zero offsets,
+no frame start and the interrupted bit set.
+
+Start, stop and resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+A start checks the settings and is refused when ``count`` is 0 or above 2,048, ``step``
+or ``dwell`` is 0, or ``start + (count - 1) x step`` exceeds 2^21 - 1 (the product is
+formed by shift and add over 11 cycles). A start is also refused while singles of the
+previous run are still being swept. An accepted start begins a new generation with an
+empty line and takes singles from the next merged item on. A stop takes no singles from
+the next merged item on and sweeps those already taken. The step tracker starts again
+at every start. A settings write is ignored and counted while the sweep runs, while it
+is busy with singles taken before a stop, and while a start is being checked, so the
+singles of a run are swept with exactly the settings that their run started with.
+
+A core reset clears the line, the live queue, the window, the emitter and the bank
+queues, and ends an analysis in progress, which reports incomplete. The settings, the
+run state, the half logs and the results of the last analysis are kept. The first item
+after the reset starts a new generation.
+
+Peak finder
+~~~~~~~~~~~
+
+An analysis of half ``h`` takes the settings from the log of ``h`` and the significance
+``z`` and reference module from their registers when it starts. It reads the half back
+through the readout port of the histogram unit, which it shares with the Ethernet unit
+one request at a time. It reads pairs 0 to ``pair_count(NFOV_MAX) - 1`` in turn, for
+each pair the bins of sign 0 and then of sign 1, steps 0 to ``count - 1``, in requests
+of up to 256 bins. Bins of pairs that the frame's ``nfov`` does not accept are zero, so
+their peaks are not valid. If the header of a request does not report the half
+complete, the analysis ends with the result not ready. A request whose bins stop short
+(an Ethernet reset discards them) is sent again. The invalid and extended flags of
+every header are gathered, and the end boundary of the frame is taken from the header.
+
+The peak of a pair is the bin of highest count ``P`` in the order of rising difference
+``t_second - t_first``: sign 0 from step ``count - 1`` down to 0, then sign 1 from step 0
+up. A tie goes to the bin first in that order. Randoms fill every bin of a pair, so a
+peak is accepted only when it stands out of the pair's own background. With ``N = 2
+count`` bins, their sum ``S`` (exact, at most 44 bits), ``M = N - 1`` and ``B = S - P``
+(the other bins), the excess is ``E = P M - B`` and the spread ``V = M (B + M)``. The
+observed significance is 0 when ``E <= 0``, and otherwise the largest ``z'`` of 0 to 15
+with ``E^2 >= z'^2 V``. The pair is valid when ``E > 0`` and the observed significance
+is at least ``z``. With the background ``b = B / M`` the test reads
+``P - b >= z' sqrt(b + 1)``, and the added 1 keeps it from accepting a few counts over an
+empty background.
+
+============  =================================================================
+Result        Value
+============  =================================================================
+valid         1 when the peak passes the significance test
+significance  the observed significance, 0 to 15
+sign, step    the peak bin
+count         ``P``
+delta         ``m = start + step x step_setting + floor(step_setting / 2)`` in
+              fine units, ``delta = -m`` for sign 0 and ``+m`` for sign 1; it
+              estimates ``t_second - t_first`` of the pair's true coincidences
+============  =================================================================
+
+A pair whose bins are all zero reads every field as zero. A pair that fails the test
+keeps its peak fields, so the host can see how close it came. ``|delta|`` is below
+3 x 2^20, a 23-bit signed number.
+
+The threshold follows from the largest bin of ``N`` bins of pure randoms. The rule was
+evaluated with exact Poisson tails over backgrounds of 0.01 to 20,000 per bin
+(``make -C tb/sweep odds``), with the background taken as known, which the ``N - 1``
+other bins make nearly exact.
+
+======  ===================================  ===================================
+``z``   false valid per pair, 128 bins       false valid per pair, 4,096 bins
+======  ===================================  ===================================
+6       8.6 x 10^-5 (7.5 x 10^-3 in 88)      2.7 x 10^-3 (0.21 in 88)
+7       2.9 x 10^-6 (2.5 x 10^-4 in 88)      9.2 x 10^-5 (8.1 x 10^-3 in 88)
+8       8.1 x 10^-8 (7.1 x 10^-6 in 88)      2.6 x 10^-6 (2.3 x 10^-4 in 88)
+======  ===================================  ===================================
+
+The worst background lies near 2 to 3 counts per bin in every row. The default is
+``z = 8``, which keeps an analysis of 88 pairs free of a false valid pair with odds
+above 4,000 to 1 at the largest ``count``. The cost is exposure. At 4 M singles/s on
+each module a 16 ns bin collects 0.256 randoms per us of step exposure, and 10% of the
+singles in trues spread over 40 pairs put 0.08 trues per us into the peak bin of each.
+At ``count = 64`` the odds of a missed valid pair are then as follows.
+
+==========  ==========  =====  =========  ===========================  ===========================
+Frame       Randoms     Trues  Threshold  Missed, trues in one bin     Missed, split over two bins
+==========  ==========  =====  =========  ===========================  ===========================
+20 ms       80          25     152        1.0                          1.0
+200 ms      800         250    1,027      0.23                         1.0
+400 ms      1,600       500    1,921      3.6 x 10^-5                  0.95
+1 s         4,000       1,250  4,507      3.6 x 10^-26                 0.040
+2 s         8,000       2,500  8,716      2.6 x 10^-72                 1.0 x 10^-8
+==========  ==========  =====  =========  ===========================  ===========================
+
+Such weak pairs therefore need frames of a few seconds, or a lower ``z`` where the
+count is small, and a pair that fails the test is not used rather than taken from noise.
+
+Every step of a half must have the same exposure, since the peak is found on raw
+counts. An interval of exactly ``n`` step cycles (``C = count x dwell`` coarse ticks)
+gives every step ``n`` dwells wherever it begins, so the analysis checks that the
+frame, from the start in the half's log to the end boundary in the header, spans a
+whole number of cycles from at or after ``origin``. The exposure is equal when the log
+holds a frame start ``T_s``, the end ``T_e`` is after it, ``C`` is not 0,
+``(T_e - T_s) mod C = 0`` and ``origin <= T_s``. The number of cycles
+``floor((T_e - T_s) / C)`` is reported, saturated at 2^32 - 1, or 0 when the start is
+not logged, the end is not after it, or ``C`` is 0. A frame length (0x00100) that is a
+multiple of ``C`` keeps every frame whole, extended frames included, but frame 0, which
+starts at the first item of the acquisition, has no logged start and is always
+unequal. The default frame of 2,500,000 ticks and ``count x dwell`` of 1,875,000 ticks
+(1,500 steps of 10 us) fail the check, because 500 steps would get two dwells.
+
+An analysis ends with result 1 when the half is clean and with result 4 when it is
+flagged: its headers reported it invalid (a loss in the sweep, a core reset or an sram
+reset while it was taken or read), its log is interrupted, or its exposure is unequal.
+A flagged analysis still finds the peaks and solves, but no module reads solved. The
+analysis status reports the four flags (invalid, extended, interrupted, unequal
+exposure), and an extended frame alone does not flag the half.
+
+The peak store holds two banks of one word per pair. An analysis writes the bank that
+the registers do not show, and the solver's results are likewise kept in a working
+copy. The bank and every published result (peaks, ``x``, connectivity, the logged
+offsets and offset changes, convergence, sweeps, frame number, flags and cycles) switch
+in the cycle in which the result is set. An analysis that ends with result 2 or 3
+leaves the previous result whole.
+
+Offset solver
+~~~~~~~~~~~~~
+
+The solver finds module delays ``x`` with ``x_r = 0`` for the reference module ``r``
+that fit ``x_second - x_first = delta`` over the used pairs in the least-squares sense,
+by Gauss-Seidel sweeps over the normal equations in integer arithmetic. A pair is used
+when it is valid and neither of its modules has its offset-changed bit set in the log.
+Values of ``x`` are 36-bit signed numbers in units of 2^-8 fine units. The result is
+bit for bit the following, where the partners of module ``m`` are taken in the order
+``n = (m + 8 - NFOV_MAX + i) mod 16``, ``i`` = 0 to 2 ``NFOV_MAX``, and
+``t_mn = x_n + 256 delta_p`` when ``m`` is the second module of pair ``p`` of ``m`` and
+``n``, and ``x_n - 256 delta_p`` when it is the first.
+
+1. Every ``x_m`` starts at 0. The reference has level 0. In round ``k`` = 1, 2, ...
+   every module without a level takes, from the first of its partners ``n`` in partner
+   order whose pair is used and whose level is below ``k``, level ``k`` and
+   ``x_m = t_mn``. The rounds end with the first round that assigns no level. A module
+   with a level is connected, and ``deg_m`` is the number of used pairs of module ``m``
+   (0 to 2 ``NFOV_MAX`` + 1).
+2. A sweep updates every connected module other than the reference in rising order,
+   each with the values already updated in the sweep:
+   ``x_m = floor((2 s_m + deg_m) / (2 deg_m))`` with ``s_m`` the sum of ``t_mn`` over the
+   used pairs of ``m``, that is ``s_m / deg_m`` rounded to the nearest, halves up.
+   ``s_m`` fits in 40 bits.
+3. The solve ends after the first sweep in which no ``x_m`` changed by more than 1, or
+   after 4,096 sweeps, in which case it has not converged. With no connected module
+   besides the reference no sweep runs and the solve has converged.
+4. The delay of a connected module is ``round_m = floor((x_m + 128) / 256)`` fine units,
+   and 0 for a module that is not connected. Its solved offset is ``o_m - round_m``,
+   where ``o_m`` is the offset in effect that the half's log holds.
+
+The status of each module is the first that applies of the following, and only status
+0 makes the solved offset ``o_m - round_m``. Every other status reads ``o_m``, so
+writing every solved offset back leaves such a module unchanged.
+
+======  ===================================================================
+Status  Condition
+======  ===================================================================
+6       the half is flagged (result 4)
+5       the module's offset in effect changed while the half was open
+1       not connected, and no used pair
+2       not connected to the reference
+3       the solve did not converge
+4       ``o_m - round_m`` outside -32,768 to 32,767
+0       solved
+======  ===================================================================
+
+The reference is a register (0x05016, module 0 after the board reset) rather than the
+lowest module of each connected part. One anchor per solve puts every solved offset on
+one time base, so the offsets written back keep every accepted pair aligned. Parts
+anchored each at their own lowest module would be shifted against each other by
+arbitrary amounts, which a later, wider ``nfov`` would turn into misaligned pairs. When
+module 0 has no used pair, every other module reads status 2 and the host repeats the
+analysis with another reference, which a second read of the same half allows.
+
+The tree of step 1 is exact on the pairs of the tree, so the sweeps only share out the
+residuals of the cycles of used pairs, and the number of sweeps grows with the
+logarithm of those residuals, not of the delays. Without the tree start, the chain 0,
+10, 1, 7, 14, 5, 8, 13, 4, 11, 15, 3, 12, 2, 6, 9 (a Gauss-Seidel spectral radius of
+0.9891) needed 1,014 sweeps from delays of 30,000 fine units and did not converge from
+33,661. With it the chain converges in one sweep at any delay. The slowest graphs are
+long chains with a few pairs closing cycles against them. The reference
+(``tb/sweep/solver_reference.py --check``) runs 3,000 random pair sets (``nfov`` 1 to
+5, 20 to 100% of the pairs valid, planted delays up to 3,000 fine units, deltas off by
+up to 40), the chain above at 30,000 and 33,661 fine units and at the largest delay,
+3,000 chains of 15 pairs with up to three closing pairs whose residuals all point the
+same way (half a 512 step per pair, and 393,216 fine units per pair), and a pair set
+without module 0 solved against module 3. Every set converged. The random sets took at
+most 219 sweeps and came within one fine unit of the double-precision least-squares
+solve, the chain converged in one sweep with no error at every delay, and the slowest
+chain with closing pairs took 584 sweeps at half a step per pair and 1,389 at the
+largest residuals, so the limit of 4,096 sweeps leaves a margin of 2.9.
+
+From the tree start every ``|x|`` is bounded by the path sums of ``delta`` over at most
+15 pairs, below ``15 x 3 x 2^20 x 256 < 2^33.5`` units, and each update is a rounded
+mean of such terms, so 36 bits hold ``x`` and 40 bits hold ``s_m`` without saturation.
+
+The tree takes at most 16 rounds of 16 modules, each partner read from the peak store
+in two cycles, about 6,000 core cycles. Each module update reads its 2 ``NFOV_MAX`` + 1
+partners at two cycles each, divides in place in 48 cycles and takes 3 more, 65 cycles
+at ``NFOV_MAX = 3``. A sweep of 15 connected modules therefore takes 977 core cycles
+(10.9 us) at ``NFOV_MAX = 3`` and 1,097 at ``NFOV_MAX = 5``, and the longest solve of
+4,096 sweeps about 50 ms.
+The exposure check shares the same divider. The significance test takes about 130 cycles per pair in one shift-and-add
+multiplier, 11,000 cycles for 88 pairs.
+
+The delays ``x`` and the offset copies are held in LUT RAM of two banks, like the peak
+store. The analysis works in the bank that is not published, and the publication switches
+the banks. In the 16 cycles after the start, the work bank's delays are cleared and its
+offset copies are taken from the analysed half's log, one module per cycle. A commit of
+the same half's next frame within those 16 cycles may or may not be seen. The register
+reads take the banks' one read port ahead of the solver, which waits for it.
+
+Area
+~~~~
+
+===============================================  ==========  ========  ===========
+Unit                                             LUT4        EBR       Multipliers
+===============================================  ==========  ========  ===========
+delay line and estimator (budget of the row)     6,500       20        0
+delay sweep, out of context                      9,778       20        0
+===============================================  ==========  ========  ===========
+
+The unit does not fit its row. The out-of-context figure is the flat synthesis placed by
+``make -C tb/sweep timing``. The parts below are from a synthesis that keeps the
+hierarchy (``make -C tb/sweep area``), which comes out about 100 LUT4 higher because no
+logic is shared across the parts.
+
+=========================================================  ==========  ========
+Part                                                       LUT4        EBR
+=========================================================  ==========  ========
+engine: line, live queue, step tracker, bounded queue,     3,260       18
+window, emitter
+divider of the step tracker                                129         0
+analysis: readout, peak finder with significance test,     4,479       2
+half logs, solver, exposure check, peak store
+registers, input, fences, counters                         1,071       0
+input skid buffer                                          90          0
+bank queues (8)                                            592         0
+output staging                                             198         0
+readout arbiter                                            78          0
+=========================================================  ==========  ========
+
+The comparison of each of the 16 slots with ``lower`` is a 32-bit carry chain, 512 LUT4
+in all, and the look-ahead of the window adds about 330 for the 14-bit compare of every
+slot's beyond mark. In the analysis, synthesis of the part with single features removed
+attributes about 1,190 LUT4 to the significance test (the 96-bit shift-and-add product,
+its operand multiplexers and the 90-bit compare), 440 to the copy of the logged offsets
+into the work bank (a 32-to-1 multiplexer of 16 bits), 340 to the per-cycle compare of
+the 16 offsets in effect, 210 to the copy of the half log and 320 to the multiplexer of
+the register words. The step tracker's five 48-bit carry chains take about 240, the
+multiplexer of the sweep registers about 400, and the ten 32-bit counters 320.
 
 Frame controller
 ----------------

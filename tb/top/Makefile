@@ -1,9 +1,12 @@
 ROOT := $(abspath ../..)
-BUILD ?= $(ROOT)/build/top
 VERILATOR ?= verilator
 IMAGE ?= 0
+# each image has its own build, so that both can stand side by side
+BUILD ?= $(ROOT)/build/top$(if $(filter 1,$(IMAGE)),_service)
 NFOV_MAX ?= 3
 JOBS ?= 4
+# compile jobs of the Verilator build, 0 for every core
+BUILD_JOBS ?= 0
 # RTL_DIR may name a copy of rtl/ with a planted fault
 RTL_DIR ?= $(ROOT)/rtl
 PET_TOP ?= $(RTL_DIR)/top/pet_top.sv
@@ -14,11 +17,11 @@ RTL := $(filter-out $(PACKAGES) $(RTL_DIR)/top/pet_top.sv,$(wildcard $(RTL_DIR)/
 MODELS := $(wildcard $(ROOT)/sim/ecp5/*.v) $(ROOT)/sim/link/link_tb_pkg.sv $(ROOT)/sim/link/link_driver.sv \
           $(ROOT)/sim/listmode/listmode_receiver.sv $(ROOT)/sim/sram/zbt_sram.sv $(ROOT)/sim/eth/mdio_phy.sv
 BENCH := $(ROOT)/tb/top/tb_top.sv
-CPP := $(ROOT)/tb/top/tb_top.cpp $(ROOT)/sim/eth/rgmii_host.cpp
-HEADERS := $(ROOT)/tb/top/registers.h $(ROOT)/sim/eth/rgmii_host.h $(wildcard $(ROOT)/refmodel/*.h)
+CPP := $(ROOT)/tb/top/tb_top.cpp $(ROOT)/tb/top/service.cpp $(ROOT)/sim/eth/rgmii_host.cpp
+HEADERS := $(ROOT)/tb/top/registers.h $(ROOT)/tb/top/service.h $(ROOT)/sim/eth/rgmii_host.h $(wildcard $(ROOT)/refmodel/*.h)
 REFMODEL := $(BUILD)/refmodel/librefmodel.a
 
-VFLAGS := --cc --exe --build --timing -j $(JOBS) --timescale 1ps/1ps -Wall -Wno-fatal -Wno-lint -Wno-style \
+VFLAGS := --cc --exe --build --timing -j $(BUILD_JOBS) --timescale 1ps/1ps -Wall -Wno-fatal -Wno-lint -Wno-style \
           -Wno-UNOPTFLAT -O3 --top-module tb_top -GIMAGE=$(IMAGE) -GNFOV_MAX=$(NFOV_MAX) \
           -CFLAGS "-O2 -std=c++17 -I$(ROOT)/refmodel -I$(ROOT)/sim/eth -I$(ROOT)/tb/top" \
           -LDFLAGS "$(REFMODEL)"
@@ -36,6 +39,12 @@ REVIEW_CASES := top_negative_offsets top_relock_slowest_lane top_closed_energy_w
                 top_reset_core top_reset_sram top_reset_eth top_gain_tables top_write_while_armed \
                 top_explicit_boundaries top_preamble_drift
 ALL_CASES := $(CI_CASES) $(REVIEW_CASES)
+
+# service image (IMAGE=1): the short case, then every case; the loop case runs with service-loop
+SERVICE_CI_CASES := top_service_ci
+SERVICE_CASES := top_service_ci top_service_recovery top_service_link_rejoin top_service_settings_write \
+                 top_service_slow_ack top_service_reset_link_left top_service_reset_link_right \
+                 top_service_reset_core top_service_reset_sram top_service_reset_eth
 
 ci: $(SIM) self-check
 	@$(MAKE) --no-print-directory run CASES="$(CI_CASES)" BINARY=$(SIM)
@@ -57,7 +66,7 @@ case: $(SIM)
 run:
 	@mkdir -p $(RUNS)
 	@printf '%s\n' $(CASES) | xargs -P $(JOBS) -I NAME sh -c \
-	  '$(BINARY) $(ROOT)/tests/cases/NAME.cfg $(RUNS)/NAME > $(RUNS)/NAME.log 2>&1; echo $$? > $(RUNS)/NAME.status'
+	  '$(BINARY) $(ROOT)/tests/cases/NAME.cfg $(RUNS)/NAME $(RUN_SETTINGS) > $(RUNS)/NAME.log 2>&1; echo $$? > $(RUNS)/NAME.status'
 	@status=0; \
 	for name in $(CASES); do \
 	  result=$$(grep -xE '[0-9]+ passed, [0-9]+ failed' $(RUNS)/$$name.log | tail -n 1); \
@@ -74,11 +83,44 @@ $(SIM): $(PACKAGES) $(RTL) $(MODELS) $(BENCH) $(CPP) $(HEADERS) $(REFMODEL)
 	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/sim $(PACKAGES) $(RTL) $(MODELS) $(BENCH) $(CPP) \
 	  > $(BUILD)/sim.log 2>&1 || { grep -E '%Error' $(BUILD)/sim.log | head -n 30; tail -n 20 $(BUILD)/sim.log; exit 1; }
 
+service-image:
+	@test "$(IMAGE)" = 1 || { echo "the service cases need IMAGE=1"; echo "0 passed, 1 failed"; exit 1; }
+
+service-ci: service-image $(SIM)
+	@$(MAKE) --no-print-directory self-check SELF_CHECK_CASE=top_service_ci
+	@for fault in 'sweep bin 0x' ' peak valid ' ' x -*[0-9]*, model '; do \
+	  grep -q "^FAIL.*$$fault" $(RUNS)/self_planted.log || { echo "planted service fault '$$fault' not caught"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory run CASES="$(SERVICE_CI_CASES)" BINARY=$(SIM)
+
+service: service-image $(SIM)
+	@$(MAKE) --no-print-directory run CASES="$(SERVICE_CASES)" BINARY=$(SIM)
+
+# The service loop: a sweep on planted offsets in the service image, whose solved offsets,
+# read over Ethernet, are loaded into the clinical image for a run on the same input. The
+# clinical run must show every pair's true-coincidence peak within one delay step of zero.
+LOOP_CASE := top_service_loop
+SERVICE_BUILD ?= $(ROOT)/build/top_service
+CLINICAL_BUILD ?= $(ROOT)/build/top
+LOOP_STEP = $(shell sed -n 's/^sweep_step *= *//p' $(ROOT)/tests/cases/$(LOOP_CASE).cfg)
+
+service-loop:
+	@$(MAKE) --no-print-directory IMAGE=1 BUILD=$(SERVICE_BUILD) $(SERVICE_BUILD)/sim/Vtb_top
+	@$(MAKE) --no-print-directory IMAGE=0 BUILD=$(CLINICAL_BUILD) $(CLINICAL_BUILD)/sim/Vtb_top
+	@rm -f $(SERVICE_BUILD)/runs/$(LOOP_CASE)/solved_offsets.txt
+	@$(MAKE) --no-print-directory IMAGE=1 BUILD=$(SERVICE_BUILD) run CASES=$(LOOP_CASE) \
+	  BINARY=$(SERVICE_BUILD)/sim/Vtb_top RUNS=$(SERVICE_BUILD)/runs
+	@$(MAKE) --no-print-directory IMAGE=0 BUILD=$(CLINICAL_BUILD) run CASES=$(LOOP_CASE) \
+	  BINARY=$(CLINICAL_BUILD)/sim/Vtb_top RUNS=$(CLINICAL_BUILD)/runs_loop \
+	  RUN_SETTINGS="--set image=clinical --set bench.offsets_from=$(SERVICE_BUILD)/runs/$(LOOP_CASE)/solved_offsets.txt \
+	  --set bench.recovery_frame=-1 --set bench.prompt_peak_step=$(LOOP_STEP)"
+
 # the comparisons alone, on results taken from the model: clean must pass, planted must fail
+SELF_CHECK_CASE ?= top_ci
 self-check: $(SIM)
 	@mkdir -p $(RUNS)
-	@$(SIM) $(ROOT)/tests/cases/top_ci.cfg $(RUNS)/self_clean --self-check clean > $(RUNS)/self_clean.log 2>&1; \
-	clean=$$?; $(SIM) $(ROOT)/tests/cases/top_ci.cfg $(RUNS)/self_planted --self-check planted > $(RUNS)/self_planted.log 2>&1; \
+	@$(SIM) $(ROOT)/tests/cases/$(SELF_CHECK_CASE).cfg $(RUNS)/self_clean --self-check clean > $(RUNS)/self_clean.log 2>&1; \
+	clean=$$?; $(SIM) $(ROOT)/tests/cases/$(SELF_CHECK_CASE).cfg $(RUNS)/self_planted --self-check planted > $(RUNS)/self_planted.log 2>&1; \
 	planted=$$?; tail -n 1 $(RUNS)/self_clean.log; tail -n 1 $(RUNS)/self_planted.log; \
 	if [ $$clean -eq 0 ] && [ $$planted -ne 0 ] && [ $$(grep -c '^FAIL' $(RUNS)/self_planted.log) -ge 4 ]; then \
 	  echo "self-check: clean passes, planted faults caught"; else echo "self-check FAILED"; exit 1; fi
@@ -136,4 +178,5 @@ fourstate:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: ci all rates case run self-check coverage netlist synth-netlist fourstate clean
+.PHONY: ci all rates case run self-check coverage netlist synth-netlist fourstate clean service-image service-ci \
+        service service-loop
