@@ -67,10 +67,11 @@ mutations:
 tools-test:
 	python3 tests/tools/run_tests.py --build $(ABS_BUILD)/tools/tests
 
-# both images: synthesis, then packing onto the device cells
+# both images side by side, then packing onto the device cells
 synth:
-	flow/synth.sh 0 3 $(BUILD)/synth/clinical
-	flow/synth.sh 1 3 $(BUILD)/synth/service
+	flow/synth.sh 0 3 $(BUILD)/synth/clinical & clinical=$$!; \
+	  flow/synth.sh 1 3 $(BUILD)/synth/service; service=$$?; \
+	  wait $$clinical; clinical=$$?; test $$clinical -eq 0 && test $$service -eq 0
 
 pack: synth
 	for image in clinical service; do \

@@ -26,7 +26,10 @@ ecppack, Verilator 5, Icarus Verilog, g++ and Python 3. Build output goes to `bu
 |---|---|
 | `make test` | the CI subset (the test command of `.ci/run`) |
 | `make top-test` | the top-level testbench against the model, short case (part of `make test`) |
-| `make -C tb/top all` | every top-level case |
+| `make -C tb/top all` | every top-level case of the clinical image |
+| `make rates` | the full-length rate cases of the clinical image in Verilator (about 20 minutes) |
+| `make -C tb/top coverage` | line coverage of the RTL on the top-level cases |
+| `make -C tb/top synth-netlist` | the smoke case on the synthesized clinical image |
 | `make pnr` | synthesis and full place and route on four seeds side by side |
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
 | `make stats-long` | the long statistical checks of the reference model |
