@@ -80,7 +80,7 @@ service-image:
 
 service-ci: service-image $(SIM)
 	@$(MAKE) --no-print-directory self-check SELF_CHECK_CASE=top_service_ci
-	@for fault in 'sweep bin 0x' ' peak valid ' ' x -*[0-9]*, model '; do \
+	@for fault in 'sweep bin 0x' ' peak valid ' ' x -*[0-9]*, model ' 'module 9 offset recovered'; do \
 	  grep -q "^FAIL.*$$fault" $(RUNS)/self_planted.log || { echo "planted service fault '$$fault' not caught"; exit 1; }; \
 	done
 	@$(MAKE) --no-print-directory run CASES="$(SERVICE_CI_CASES)" BINARY=$(SIM)
@@ -100,12 +100,22 @@ service-loop:
 	@$(MAKE) --no-print-directory IMAGE=1 BUILD=$(SERVICE_BUILD) $(SERVICE_BUILD)/sim/Vtb_top
 	@$(MAKE) --no-print-directory IMAGE=0 BUILD=$(CLINICAL_BUILD) $(CLINICAL_BUILD)/sim/Vtb_top
 	@rm -f $(SERVICE_BUILD)/runs/$(LOOP_CASE)/solved_offsets.txt
-	@$(MAKE) --no-print-directory IMAGE=1 BUILD=$(SERVICE_BUILD) run CASES=$(LOOP_CASE) \
-	  BINARY=$(SERVICE_BUILD)/sim/Vtb_top RUNS=$(SERVICE_BUILD)/runs
-	@$(MAKE) --no-print-directory IMAGE=0 BUILD=$(CLINICAL_BUILD) run CASES=$(LOOP_CASE) \
+	@status=0; \
+	$(MAKE) --no-print-directory IMAGE=1 BUILD=$(SERVICE_BUILD) run CASES=$(LOOP_CASE) \
+	  BINARY=$(SERVICE_BUILD)/sim/Vtb_top RUNS=$(SERVICE_BUILD)/runs || status=1; \
+	$(MAKE) --no-print-directory IMAGE=0 BUILD=$(CLINICAL_BUILD) run CASES=$(LOOP_CASE) \
 	  BINARY=$(CLINICAL_BUILD)/sim/Vtb_top RUNS=$(CLINICAL_BUILD)/runs_loop \
 	  RUN_SETTINGS="--set image=clinical --set bench.offsets_from=$(SERVICE_BUILD)/runs/$(LOOP_CASE)/solved_offsets.txt \
-	  --set bench.recovery_frame=-1 --set bench.prompt_peak_step=$(LOOP_STEP)"
+	  --set bench.recovery_frame=-1 --set bench.prompt_peak_step=$(LOOP_STEP)" || status=1; \
+	echo "the same clinical run without the solved offsets must fail its peak check:"; \
+	if $(MAKE) --no-print-directory IMAGE=0 BUILD=$(CLINICAL_BUILD) run CASES=$(LOOP_CASE) \
+	  BINARY=$(CLINICAL_BUILD)/sim/Vtb_top RUNS=$(CLINICAL_BUILD)/runs_loop_unloaded \
+	  RUN_SETTINGS="--set image=clinical --set bench.recovery_frame=-1 --set bench.prompt_peak_step=$(LOOP_STEP)"; \
+	then echo "service loop FAILED: the peak check passed without the solved offsets"; status=1; \
+	elif grep -q '^FAIL pair .*true-coincidence peak' $(CLINICAL_BUILD)/runs_loop_unloaded/$(LOOP_CASE).log; \
+	then echo "peak check caught the planted offsets"; \
+	else echo "service loop FAILED: the run without the solved offsets failed for another reason"; status=1; fi; \
+	exit $$status
 
 # the comparisons alone, on results taken from the model: clean must pass, planted must fail
 SELF_CHECK_CASE ?= top_ci

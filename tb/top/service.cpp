@@ -201,13 +201,12 @@ double check_recovery(const pet::GenConfig& gen, const pet::ModelConfig& config,
   for (unsigned m = 1; m < pet::kModules; ++m) {
     bool expected_unsolved = std::find(unsolved.begin(), unsolved.end(), m) != unsolved.end();
     bool solved = solution.module_status[m] == 0;
-    if (expected_unsolved || !solved) {
+    if (expected_unsolved || !solved)
       checks.check(expected_unsolved && !solved, label + ": module " + std::to_string(m) + " status " +
                                                       std::to_string(solution.module_status[m]) +
                                                       (expected_unsolved ? ", the case leaves it without pairs"
                                                                          : ", the case expects it solved"));
-      continue;
-    }
+    if (expected_unsolved) continue;
     double expected = static_cast<double>((gen.offset_fine[m] + config.offsets[m]) -
                                           (gen.offset_fine[0] + config.offsets[0]));
     double recovered = static_cast<double>(solution.x[m]) / 256;

@@ -108,6 +108,7 @@ struct Options {
   unsigned prompt_peak_step = 0;
   int recovery_frame = -1;         // the frame whose analysis must recover the planted offsets
   double acknowledge_delay_us = 0;  // a host slow to acknowledge a half it has read
+  double sweep_watch_us = 100;      // period of the sweep's loss and queue level log
   std::vector<unsigned> unsolved;  // modules that the case leaves without a valid pair
   struct Quiet {
     unsigned link;
@@ -163,6 +164,8 @@ void apply_option(Options& options, const std::string& key, const std::string& v
     options.offsets_from = value;
   } else if (key == "recovery_frame") {
     options.recovery_frame = std::stoi(value);
+  } else if (key == "sweep_watch_us") {
+    options.sweep_watch_us = std::stod(value);
   } else if (key == "acknowledge_delay_us") {
     options.acknowledge_delay_us = std::stod(value);
   } else if (key == "unsolved") {
@@ -485,6 +488,7 @@ class Run {
   void run_sweep(bool run);
   void read_sweep(HalfRecord& record);
   void analyse(HalfRecord& record);
+  void watch_sweep();
   void compare_service(const pet::Model& model);
   void check_prompt_peaks();
 
@@ -511,6 +515,8 @@ class Run {
   int next_half_ = 0;
   bool hold_acknowledge_ = false;
   int64_t acknowledge_due_ps_ = -1;
+  int64_t last_watch_ps_ = 0;
+  uint32_t watched_drops_ = 0;
   std::set<int> drop_next_readout_;
   std::vector<HalfRecord> halves_;
   std::vector<pet::LaneEvent> events_;
@@ -1349,6 +1355,11 @@ void Run::run_traffic() {
       poll_events();
       drain_packets();
     }
+    if (service_image() && options_.sweep_watch_us > 0 &&
+        bench_->now() - last_watch_ps_ >= static_cast<int64_t>(options_.sweep_watch_us * kUs)) {
+      last_watch_ps_ = bench_->now();
+      watch_sweep();
+    }
     bench_->advance(kUs / 4);
     bool streams_done = true;
     for (unsigned link = 0; link < pet::kModules; ++link)
@@ -1674,6 +1685,19 @@ void Run::read_sweep(HalfRecord& record) {
                                                checks(), "frame " + std::to_string(record.index));
 }
 
+// the live queue's peak level since the last look, and any new drops, with the data time
+void Run::watch_sweep() {
+  uint32_t peak = 0;
+  uint32_t drops = 0;
+  if (!device_->read(top::kSweepQueuePeak, peak) || !device_->read(top::kSweepQueueDrops, drops)) return;
+  device_->write(top::kSweepQueuePeak, 0);
+  measured_["sweep_queue_peak_watched"] = std::max<double>(measured_["sweep_queue_peak_watched"], peak);
+  if (drops != watched_drops_ || peak >= 256)
+    std::printf("sweep watch at %.1f us: live queue peak %u, %u singles dropped\n", (bench_->now() - go_ps_) / 1e6,
+                peak, drops - watched_drops_);
+  watched_drops_ = drops;
+}
+
 // peaks and solved offsets of a readable half, before it is acknowledged
 void Run::analyse(HalfRecord& record) {
   std::string label = "frame " + std::to_string(record.index);
@@ -1738,6 +1762,22 @@ void Run::compare_service(const pet::Model& model) {
   }
   measured_["sweep_frames_compared"] = compared;
   tally_.check(compared > 0, "no sweep frame compared");
+
+  // the sweep's loss counters, which restart at a core reset, stay at zero
+  if (self_check_.empty()) {
+    bool sram_reset = std::any_of(resets_.begin(), resets_.end(), [](const ResetRecord& r) { return r.domain == "sram"; });
+    for (const char* name : {"sweep_queue_drops", "sweep_window_overflows", "sweep_line_shortfalls",
+                             "sweep_increments_dropped"}) {
+      tally_.check(final_.count(name) != 0, std::string(name) + " was not read");
+      if (!final_.count(name)) continue;
+      measured_[name] = static_cast<double>(final_[name]);
+      if (!(sram_reset && std::string(name) == "sweep_increments_dropped"))
+        tally_.check(final_[name] == 0, std::string(name) + " " + std::to_string(final_[name]));
+    }
+    for (const char* name : {"sweep_writes_ignored", "sweep_step_searches", "sweep_queue_peak", "sweep_fences",
+                             "sweep_singles", "sweep_increments", "sweep_flushes"})
+      if (final_.count(name)) measured_[name] = static_cast<double>(final_[name]);
+  }
   tally_.check(options_.recovery_frame < 0 || recovery_checked,
                "frame " + std::to_string(options_.recovery_frame) + " was not analysed, so no offset was checked");
 
@@ -1962,14 +2002,8 @@ void Run::compare_counters(const pet::Model& model) {
   if (!sram_reset && final_.count("increments_dropped"))
     tally_.check(final_["increments_dropped"] == 0, "increments_dropped " + std::to_string(final_["increments_dropped"]));
   for (const char* name : {"hist_parity_errors", "hist_fence_violations", "estimator_overflows",
-                           "hist_parity_a", "hist_parity_b", "hist_protocol_a", "hist_protocol_b",
-                           "sweep_queue_drops", "sweep_window_overflows", "sweep_line_shortfalls"})
+                           "hist_parity_a", "hist_parity_b", "hist_protocol_a", "hist_protocol_b"})
     if (final_.count(name)) tally_.check(final_[name] == 0, std::string(name) + " " + std::to_string(final_[name]));
-  if (!sram_reset && final_.count("sweep_increments_dropped"))
-    tally_.check(final_["sweep_increments_dropped"] == 0,
-                 "sweep_increments_dropped " + std::to_string(final_["sweep_increments_dropped"]));
-  for (const char* name : {"sweep_writes_ignored", "sweep_step_searches", "sweep_queue_peak", "sweep_fences"})
-    if (final_.count(name)) measured_[name] = static_cast<double>(delta(name));
   for (const char* name : {"delay_occupancy_peak", "estimator_stalls"})
     if (final_.count(name)) measured_[name] = static_cast<double>(final_[name]);
   if (final_.count("lane_fifo_high_water")) measured_["lane_fifo_high_water"] = static_cast<double>(final_["lane_fifo_high_water"]);
@@ -2145,12 +2179,14 @@ void Run::fabricate() {
       record.bins.begin()->second += 1;
       break;
     }
-  // and in the service image a sweep bin read over Ethernet, a peak and a solved delay
+  // and in the service image a sweep bin read over Ethernet, a peak, a solved delay and a
+  // delay two steps from its planted offset
   for (HalfRecord& record : halves_)
     if (!record.sweep_bins.empty()) {
       record.sweep_bins.rbegin()->second += 1;
       record.solution.peaks.at(3).step ^= 1;
       record.solution.x[5] += 1;
+      record.solution.x[9] += 2 * static_cast<int64_t>(test_.config.model.sweep.step) * 256;
       break;
     }
 }
