@@ -65,7 +65,7 @@ of 16. The same clinical run without the solved offsets failed that check, as it
 | a solved module reads status 1 (no valid pair) | sweep analysis | every analysis; the solved offsets and x are those of solved modules, and the specification gives 0 for solved |
 | live queue full at 64 M singles/s inside the guaranteed envelope | sweep | `top_service_recovery` (step 16, dwell 1,250, count 32, nfov 3): 1,180 of 634,588 singles dropped, live queue peak 512 |
 | a half with sweep losses is not flagged invalid | sweep or frame controller | the half of `top_service_recovery` reads flags 5 (complete, extended) after those 1,180 drops |
-| the frame after eight core resets is flagged invalid too | service image | `top_service_reset_core`: the reset and the seven of the first-cycle attempts fall at 303 to 430 us, frame 1 starts at 1.03 ms and still reads invalid, so no sweep frame is left to compare; the sweep's loss counters read zero. A copy of the case with the single reset at 300 us and no attempts read frame 1 valid |
+| the frame after nine core resets in a row is flagged invalid too | service image | `top_service_reset_core`: the reset at 303 us and the eight first-cycle attempts up to 430 us all fall in frame 0, frame 1 starts at 1.03 ms and still reads invalid, so no sweep frame is left to compare; the sweep's loss counters read zero. A copy of the case with the single reset at 300 us and no attempts read frame 1 valid |
 
 The missing increments were looked for in the model's records by the increment's step,
 its place in the dwell, the singles between the two members, equal times and the gap
