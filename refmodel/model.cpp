@@ -261,6 +261,20 @@ struct Model::State {
     return add_frames(index);
   }
   FrameResult& add_frames(int index);
+
+  // The model sweeps from before frame 1's commit to the end and never changes an offset, so
+  // every log but frame 0's holds the run's settings. Frame 0 has no commit and keeps the
+  // log of the board reset.
+  HalfLog half_log(const FrameResult& result) const {
+    HalfLog log;
+    if (result.index == 0) return log;
+    log.settings = config.sweep;
+    log.has_start = true;
+    log.frame_start = result.start_coarse;
+    log.offsets = config.offsets;
+    log.interrupted = false;
+    return log;
+  }
   const Settings& settings(int index) { return clock.settings(index); }
   uint32_t gain(unsigned module, unsigned crystal) const {
     if (config.gain.empty()) return kUnitGain;
@@ -1331,8 +1345,12 @@ void Model::State::finish() {
   boundaries_used = clock.used(static_cast<int>(frames.size()));
   if (config.image == Image::service) {
     for (FrameResult& result : frames) {
-      result.peaks = find_peaks(result.bins, config.sweep, config.nfov_max);
-      result.solver = solve_offsets(result.peaks, config.offsets);
+      result.log = half_log(result);
+      HalfHeader header;
+      header.end_coarse = result.end_coarse;
+      result.analysis = analyse_half(result.bins, result.log, header, kSignificanceDefault, 0, config.nfov_max);
+      result.peaks = result.analysis.peaks;
+      result.solver = result.analysis.solver;
     }
   }
 }
@@ -1408,8 +1426,15 @@ const std::vector<int64_t>& Model::boundaries() const { return state_->boundarie
 const std::array<std::vector<FifoRecord>, kModules>& Model::fifo_items() const { return state_->fifo; }
 uint64_t Model::coarse_hi_mismatches() const { return state_->coarse_hi_mismatches; }
 
+__extension__ typedef unsigned __int128 Wide;
+
+uint32_t peak_word(const PeakResult& peak) {
+  return (peak.valid ? 1u << 31 : 0u) | (peak.significance & 15) << 12 | (peak.sign ? 1u << 11 : 0u) |
+         (peak.step & 0x7FF);
+}
+
 std::vector<PeakResult> find_peaks(const std::vector<std::pair<uint32_t, uint32_t>>& bins,
-                                   const SweepSettings& sweep, unsigned nfov_max) {
+                                   const SweepSettings& sweep, unsigned nfov_max, unsigned significance) {
   unsigned pairs = pair_count(nfov_max);
   std::vector<uint32_t> counts(static_cast<size_t>(pairs) * 2 * sweep.count, 0);
   for (const auto& bin : bins) {
@@ -1423,22 +1448,37 @@ std::vector<PeakResult> find_peaks(const std::vector<std::pair<uint32_t, uint32_
   for (unsigned pair = 0; pair < pairs; ++pair) {
     PeakResult peak;
     peak.pair = pair;
+
     // scan from the most negative difference up, so a tie goes to the lowest
     for (unsigned i = 0; i < 2 * sweep.count; ++i) {
       bool sign = i >= sweep.count;
       unsigned step = sign ? i - sweep.count : sweep.count - 1 - i;
       uint32_t count = counts[(static_cast<size_t>(pair) * 2 + sign) * sweep.count + step];
+      peak.sum += count;
       if (count > peak.count) {
         peak.count = count;
         peak.sign = sign;
         peak.step = step;
-        peak.valid = true;
       }
     }
-    if (peak.valid) {
+    if (peak.count) {
       int64_t magnitude = static_cast<int64_t>(sweep.start) + static_cast<int64_t>(peak.step) * sweep.step +
                           sweep.step / 2;
       peak.delta = peak.sign ? magnitude : -magnitude;
+    }
+
+    // significance: E = P M - B against V = M (B + M)
+    int64_t others = static_cast<int64_t>(2 * sweep.count) - 1;
+    uint64_t background = peak.sum - peak.count;
+    Wide excess_plus = static_cast<Wide>(peak.count) * static_cast<Wide>(others);
+    if (excess_plus > background) {
+      Wide excess = excess_plus - background;
+      Wide spread = static_cast<Wide>(others) * (static_cast<Wide>(background) + static_cast<Wide>(others));
+      unsigned observed = 0;
+      for (unsigned z = 1; z <= 15; ++z)
+        if (excess * excess >= static_cast<Wide>(z * z) * spread) observed = z;
+      peak.significance = observed;
+      peak.valid = observed >= significance;
     }
     peaks.push_back(peak);
   }
@@ -1453,24 +1493,24 @@ int64_t floor_divide(int64_t numerator, int64_t denominator) {
   return quotient;
 }
 
-// least squares x_second - x_first = delta over the connected modules, x_0 = 0
-void solve_reference(const std::vector<PeakResult>& peaks, SolverResult& result) {
+// least squares x_second - x_first = delta over the connected modules, x of the reference 0
+void solve_reference(const std::vector<PeakResult>& peaks, const std::vector<bool>& used, SolverResult& result) {
   std::vector<unsigned> modules;
   std::array<int, kModules> row{};
   row.fill(-1);
-  for (unsigned m = 1; m < kModules; ++m)
-    if (result.connected[m]) {
+  for (unsigned m = 0; m < kModules; ++m)
+    if (result.connected[m] && m != result.reference) {
       row[m] = static_cast<int>(modules.size());
       modules.push_back(m);
     }
   size_t n = modules.size();
   std::vector<std::vector<double>> matrix(n, std::vector<double>(n + 1, 0.0));
-  for (const PeakResult& peak : peaks) {
-    if (!peak.valid) continue;
-    PairModules pair = pair_modules(peak.pair);
+  for (size_t p = 0; p < peaks.size(); ++p) {
+    if (!used[p]) continue;
+    PairModules pair = pair_modules(peaks[p].pair);
     int first = row[pair.first];
     int second = row[pair.second];
-    double delta = static_cast<double>(peak.delta);
+    double delta = static_cast<double>(peaks[p].delta);
     if (second >= 0) {
       matrix[second][second] += 1;
       if (first >= 0) matrix[second][first] -= 1;
@@ -1498,10 +1538,10 @@ void solve_reference(const std::vector<PeakResult>& peaks, SolverResult& result)
   result.reference_valid = true;
   for (size_t i = 0; i < n; ++i) result.delay[modules[i]] = matrix[i][n] / matrix[i][i];
   double sum = 0;
-  for (const PeakResult& peak : peaks) {
-    if (!peak.valid) continue;
-    PairModules pair = pair_modules(peak.pair);
-    double residual = result.delay[pair.second] - result.delay[pair.first] - static_cast<double>(peak.delta);
+  for (size_t p = 0; p < peaks.size(); ++p) {
+    if (!used[p]) continue;
+    PairModules pair = pair_modules(peaks[p].pair);
+    double residual = result.delay[pair.second] - result.delay[pair.first] - static_cast<double>(peaks[p].delta);
     sum += residual * residual;
   }
   if (result.pairs_used) result.rms_residual = std::sqrt(sum / result.pairs_used);
@@ -1509,45 +1549,73 @@ void solve_reference(const std::vector<PeakResult>& peaks, SolverResult& result)
 
 }  // namespace
 
-SolverResult solve_offsets(const std::vector<PeakResult>& peaks,
-                           const std::array<int16_t, kModules>& current_offsets) {
+SolverResult solve_offsets(const std::vector<PeakResult>& peaks, const std::array<int16_t, kModules>& offsets,
+                           const SolveOptions& options) {
+  if (options.reference >= kModules) throw std::invalid_argument("reference module above 15");
+  if (options.nfov_max > 7) throw std::invalid_argument("NFOV_MAX above 7");
+  if (peaks.size() != pair_count(options.nfov_max)) throw std::invalid_argument("peaks do not cover pair_count(NFOV_MAX)");
   SolverResult result;
+  result.reference = options.reference;
 
-  // valid pairs, degrees and the modules linked to module 0
-  struct Edge {
-    unsigned other;
-    int64_t term;  // 256 delta, signed for this module's side of the pair
-  };
-  std::array<std::vector<Edge>, kModules> edges;
-  for (const PeakResult& peak : peaks) {
-    if (!peak.valid) continue;
+  // used pairs, by module and partner order n = (m + 8 - NFOV_MAX + i) mod 16
+  std::vector<bool> used(peaks.size(), false);
+  std::array<int, kModules * kModules> pair_of{};
+  pair_of.fill(-1);
+  for (size_t p = 0; p < peaks.size(); ++p) {
+    const PeakResult& peak = peaks[p];
     PairModules pair = pair_modules(peak.pair);
-    int64_t scaled = peak.delta * (int64_t{1} << kSolverFraction);
-    edges[pair.second].push_back({pair.first, scaled});
-    edges[pair.first].push_back({pair.second, -scaled});
+    if (!peak.valid || options.offset_changed[pair.first] || options.offset_changed[pair.second]) continue;
+    used[p] = true;
     ++result.pairs_used;
+    pair_of[pair.first * kModules + pair.second] = static_cast<int>(p);
+    pair_of[pair.second * kModules + pair.first] = static_cast<int>(p);
+    ++result.degree[pair.first];
+    ++result.degree[pair.second];
   }
-  for (unsigned m = 0; m < kModules; ++m) result.degree[m] = static_cast<unsigned>(edges[m].size());
-  result.connected[0] = true;
-  for (bool grew = true; grew;) {
-    grew = false;
-    for (unsigned m = 0; m < kModules; ++m)
-      if (result.connected[m])
-        for (const Edge& edge : edges[m])
-          if (!result.connected[edge.other]) result.connected[edge.other] = grew = true;
+  unsigned partners = 2 * options.nfov_max + 1;
+  auto partner = [&](unsigned m, unsigned i) { return (m + 8 + kModules - options.nfov_max + i) % kModules; };
+  auto term = [&](unsigned m, unsigned n) {
+    const PeakResult& peak = peaks[static_cast<size_t>(pair_of[m * kModules + n])];
+    int64_t scaled = peak.delta * (int64_t{1} << kSolverFraction);
+    return pair_modules(peak.pair).second == m ? result.x[n] + scaled : result.x[n] - scaled;
+  };
+
+  // breadth-first tree from the reference, parents from earlier rounds only
+  result.connected[options.reference] = true;
+  for (unsigned round = 1;; ++round) {
+    std::array<bool, kModules> reached{};
+    bool assigned = false;
+    for (unsigned m = 0; m < kModules; ++m) {
+      if (result.connected[m]) continue;
+      for (unsigned i = 0; i < partners; ++i) {
+        unsigned n = partner(m, i);
+        if (pair_of[m * kModules + n] < 0 || !result.connected[n] || result.level[n] >= round) continue;
+        result.x[m] = term(m, n);
+        result.level[m] = round;
+        reached[m] = assigned = true;
+        break;
+      }
+    }
+    for (unsigned m = 0; m < kModules; ++m) result.connected[m] = result.connected[m] || reached[m];
+    if (!assigned) break;
   }
 
-  // Gauss-Seidel sweeps over the connected modules 1 to 15
+  result.tree_x = result.x;
+
+  // Gauss-Seidel sweeps over the connected modules other than the reference
   bool active = false;
-  for (unsigned m = 1; m < kModules; ++m) active |= result.connected[m];
+  for (unsigned m = 0; m < kModules; ++m) active |= result.connected[m] && m != options.reference;
   result.converged = !active;
   while (active && result.sweeps < kSolverSweepsMax) {
     ++result.sweeps;
     int64_t largest = 0;
-    for (unsigned m = 1; m < kModules; ++m) {
-      if (!result.connected[m]) continue;
+    for (unsigned m = 0; m < kModules; ++m) {
+      if (!result.connected[m] || m == options.reference) continue;
       int64_t sum = 0;
-      for (const Edge& edge : edges[m]) sum += result.x[edge.other] + edge.term;
+      for (unsigned i = 0; i < partners; ++i) {
+        unsigned n = partner(m, i);
+        if (pair_of[m * kModules + n] >= 0) sum += term(m, n);
+      }
       if (sum < -(int64_t{1} << 39) || sum >= (int64_t{1} << 39))
         throw std::runtime_error("solver sum leaves 40 bits");
       int64_t degree = static_cast<int64_t>(result.degree[m]);
@@ -1565,21 +1633,61 @@ SolverResult solve_offsets(const std::vector<PeakResult>& peaks,
 
   // rounded delays, solved offsets and module status
   for (unsigned m = 0; m < kModules; ++m) {
-    int32_t current = current_offsets[m];
+    int32_t current = offsets[m];
     int64_t rounded = result.connected[m] ? floor_divide(result.x[m] + 128, 256) : 0;
     int64_t offset = current - rounded;
     bool in_range = offset >= -32768 && offset <= 32767;
     result.delay_rounded[m] = static_cast<int32_t>(rounded);
+    result.offset_in_effect[m] = current;
     SolveStatus status = SolveStatus::solved;
-    if (!result.connected[m]) status = result.degree[m] == 0 ? SolveStatus::no_pair : SolveStatus::not_connected;
+    if (options.flagged) status = SolveStatus::flagged;
+    else if (options.offset_changed[m]) status = SolveStatus::offset_changed;
+    else if (!result.connected[m]) status = result.degree[m] == 0 ? SolveStatus::no_pair : SolveStatus::not_connected;
     else if (!result.converged) status = SolveStatus::not_converged;
     else if (!in_range) status = SolveStatus::out_of_range;
     result.status[m] = status;
     result.offset_register[m] = status == SolveStatus::solved ? static_cast<int32_t>(offset) : current;
   }
 
-  solve_reference(peaks, result);
+  solve_reference(peaks, used, result);
   return result;
+}
+
+Exposure exposure_of(const HalfLog& log, int64_t end_coarse) {
+  Exposure exposure;
+  uint64_t cycle = static_cast<uint64_t>(log.settings.count) * log.settings.dwell;
+  if (!log.has_start || end_coarse <= log.frame_start || cycle == 0) return exposure;
+  uint64_t length = static_cast<uint64_t>(end_coarse - log.frame_start);
+  exposure.cycles = static_cast<uint32_t>(std::min<uint64_t>(length / cycle, 0xFFFFFFFFu));
+  exposure.equal = length % cycle == 0 && log.settings.origin <= log.frame_start;
+  return exposure;
+}
+
+uint32_t Analysis::status_word() const {
+  return (static_cast<uint32_t>(code) & 7) << 4 | (solver.converged ? 1u << 7 : 0u) | (invalid ? 1u << 8 : 0u) |
+         (extended ? 1u << 9 : 0u) | (interrupted ? 1u << 10 : 0u) | (unequal ? 1u << 11 : 0u) |
+         (solver.sweeps & 0x1FFF) << 16;
+}
+
+Analysis analyse_half(const std::vector<std::pair<uint32_t, uint32_t>>& bins, const HalfLog& log,
+                      const HalfHeader& header, unsigned significance, unsigned reference, unsigned nfov_max) {
+  Analysis analysis;
+  Exposure exposure = exposure_of(log, header.end_coarse);
+  analysis.invalid = header.invalid;
+  analysis.extended = header.extended;
+  analysis.interrupted = log.interrupted;
+  analysis.unequal = !exposure.equal;
+  analysis.cycles = exposure.cycles;
+  bool flagged = analysis.invalid || analysis.interrupted || analysis.unequal;
+  analysis.code = flagged ? AnalysisCode::flagged : AnalysisCode::done;
+  analysis.peaks = find_peaks(bins, log.settings, nfov_max, significance);
+  SolveOptions options;
+  options.reference = reference;
+  options.nfov_max = nfov_max;
+  options.offset_changed = log.offset_changed;
+  options.flagged = flagged;
+  analysis.solver = solve_offsets(analysis.peaks, log.offsets, options);
+  return analysis;
 }
 
 double randoms_estimate(uint32_t count, const FrameMonitors& monitors) {

@@ -24,6 +24,10 @@ struct SweepSettings {
   uint32_t count = 64;          // number of delays, at most 2048
   uint64_t dwell = 1250;        // coarse ticks on each delay
   int64_t origin = 0;           // coarse tick at which step 0 begins
+  bool operator==(const SweepSettings& other) const {
+    return start == other.start && step == other.step && count == other.count && dwell == other.dwell &&
+           origin == other.origin;
+  }
 };
 
 // lag_limit register: 10 us by default, at most 12 us
@@ -147,31 +151,49 @@ struct FrameMonitors {
 
 struct PeakResult {
   unsigned pair = 0;
-  bool valid = false;   // false when every bin of the pair is zero
+  bool valid = false;         // the peak passes the significance test
+  unsigned significance = 0;  // observed, 0 to 15
   bool sign = false;
   unsigned step = 0;
   uint32_t count = 0;
-  int64_t delta = 0;    // fine units, time of second module minus first
+  int64_t delta = 0;          // fine units, time of second module minus first
+  uint64_t sum = 0;           // every bin of the pair
 };
 
-// why a module has no solved offset, as the sweep's module status reports it
-enum class SolveStatus : uint8_t { solved = 0, no_pair = 1, not_connected = 2, not_converged = 3, out_of_range = 4 };
+// peak word of the sweep's register page
+uint32_t peak_word(const PeakResult& peak);
 
-// Integer Gauss-Seidel solve of the specification: x in 2^-8 fine units, module 0 the
-// reference. The double-precision least-squares solve of the same pairs over the
-// connected modules is kept beside it as a check.
+// why a module has no solved offset, as the sweep's module status reports it
+enum class SolveStatus : uint8_t {
+  solved = 0,
+  no_pair = 1,
+  not_connected = 2,
+  not_converged = 3,
+  out_of_range = 4,
+  offset_changed = 5,
+  flagged = 6
+};
+
+// Integer Gauss-Seidel solve of the specification from a breadth-first tree start, x in
+// 2^-8 fine units, x of the reference module 0. The double-precision least-squares solve of
+// the same pairs over the connected modules is kept beside it as a check.
 constexpr unsigned kSolverFraction = 8;
-constexpr unsigned kSolverSweepsMax = 1024;
+constexpr unsigned kSolverSweepsMax = 4096;
+constexpr unsigned kSignificanceDefault = 8;
 
 struct SolverResult {
   bool converged = false;
   unsigned sweeps = 0;
   unsigned pairs_used = 0;
+  unsigned reference = 0;
   std::array<bool, kModules> connected{};
-  std::array<unsigned, kModules> degree{};
+  std::array<unsigned, kModules> level{};          // tree round, valid when connected
+  std::array<unsigned, kModules> degree{};         // used pairs
   std::array<int64_t, kModules> x{};               // 36-bit signed
+  std::array<int64_t, kModules> tree_x{};          // x after the tree start, before the sweeps
   std::array<int32_t, kModules> delay_rounded{};   // 0 when not connected
-  std::array<int32_t, kModules> offset_register{}; // solved offset, or the current one when not solved
+  std::array<int32_t, kModules> offset_register{}; // solved offset, or the offset in effect when not solved
+  std::array<int32_t, kModules> offset_in_effect{};
   std::array<SolveStatus, kModules> status{};
   bool solved(unsigned module) const { return status[module] == SolveStatus::solved; }
 
@@ -179,6 +201,48 @@ struct SolverResult {
   std::array<double, kModules> delay{};            // double precision, fine units, 0 when not connected
   double rms_residual = 0;                         // of the double-precision solve
 };
+
+// The conditions under which a half was taken, written at its frame's commit. After the
+// board reset a log holds the default settings, no frame start and the interrupted bit.
+struct HalfLog {
+  SweepSettings settings;
+  bool has_start = false;
+  int64_t frame_start = 0;   // coarse ticks, the committed boundary
+  std::array<int16_t, kModules> offsets{};
+  bool interrupted = true;
+  std::array<bool, kModules> offset_changed{};
+};
+
+// what the readout headers of the half reported
+struct HalfHeader {
+  bool invalid = false;
+  bool extended = false;
+  int64_t end_coarse = 0;    // end boundary of the frame
+};
+
+enum class AnalysisCode : uint8_t { none = 0, done = 1, not_ready = 2, incomplete = 3, flagged = 4 };
+
+struct Exposure {
+  bool equal = false;
+  uint32_t cycles = 0;       // whole step cycles, saturating, 0 when unknown
+};
+
+Exposure exposure_of(const HalfLog& log, int64_t end_coarse);
+
+struct Analysis {
+  AnalysisCode code = AnalysisCode::none;
+  bool invalid = false;
+  bool extended = false;
+  bool interrupted = false;
+  bool unequal = false;
+  uint32_t cycles = 0;
+  std::vector<PeakResult> peaks;
+  SolverResult solver;
+  bool flagged() const { return code == AnalysisCode::flagged; }
+  // sweep status word bits 11:4 and 28:16, with running, busy, refused and analysing clear
+  uint32_t status_word() const;
+};
+
 struct FrameResult {
   int index = 0;
   bool parity = false;
@@ -187,8 +251,10 @@ struct FrameResult {
   Settings settings;
   FrameMonitors monitors;
   std::vector<std::pair<uint32_t, uint32_t>> bins;  // {bin g, count}, nonzero, by g
-  std::vector<PeakResult> peaks;                    // service image
-  SolverResult solver;                              // service image
+  HalfLog log;                                      // service image, as the model predicts it
+  std::vector<PeakResult> peaks;                    // service image, of analysis
+  SolverResult solver;                              // service image, of analysis
+  Analysis analysis;                                // service image, default z and reference
 };
 
 // records with the generator's single ids (0 when unknown)
@@ -293,9 +359,22 @@ class Model {
 
 // service image, on one frame's histogram: peaks of pairs 0 to pair_count(nfov_max) - 1
 std::vector<PeakResult> find_peaks(const std::vector<std::pair<uint32_t, uint32_t>>& bins,
-                                   const SweepSettings& sweep, unsigned nfov_max);
-SolverResult solve_offsets(const std::vector<PeakResult>& peaks,
-                           const std::array<int16_t, kModules>& current_offsets);
+                                   const SweepSettings& sweep, unsigned nfov_max,
+                                   unsigned significance = kSignificanceDefault);
+
+struct SolveOptions {
+  unsigned reference = 0;
+  unsigned nfov_max = kNfovRelease;
+  std::array<bool, kModules> offset_changed{};
+  bool flagged = false;
+};
+
+SolverResult solve_offsets(const std::vector<PeakResult>& peaks, const std::array<int16_t, kModules>& offsets,
+                           const SolveOptions& options = SolveOptions());
+
+// the analysis of one half from its bins, log and headers
+Analysis analyse_half(const std::vector<std::pair<uint32_t, uint32_t>>& bins, const HalfLog& log,
+                      const HalfHeader& header, unsigned significance, unsigned reference, unsigned nfov_max);
 
 // randoms estimate of a bin: count * openers / openers_empty_delayed
 double randoms_estimate(uint32_t count, const FrameMonitors& monitors);

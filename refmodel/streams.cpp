@@ -279,7 +279,7 @@ void write_model_outputs(const std::string& directory, const Model& model) {
     for (const FrameResult& frame : model.frames()) {
       for (const PeakResult& peak : frame.peaks)
         peaks << frame.index << ' ' << peak.pair << ' ' << (peak.valid ? 1 : 0) << ' ' << (peak.sign ? 1 : 0)
-              << ' ' << peak.step << ' ' << peak.count << ' ' << peak.delta << '\n';
+              << ' ' << peak.step << ' ' << peak.count << ' ' << peak.delta << ' ' << peak.significance << '\n';
       const SolverResult& result = frame.solver;
       solver << "frame " << frame.index << " converged " << (result.converged ? 1 : 0) << " sweeps " << result.sweeps
              << " pairs " << result.pairs_used << " rms " << result.rms_residual << '\n';

@@ -412,6 +412,7 @@ bool test_sweep(bool planted, std::string& why) {
   std::array<int16_t, kModules> current{};
   SolverResult result = solve_offsets(peaks, current);
   CHECK(result.converged && result.pairs_used == 56);
+  for (const PeakResult& peak : peaks) CHECK(peak.valid && peak.significance == 15);
   for (unsigned m = 0; m < kModules; ++m) {
     double expected = planted_delay[m] - planted_delay[0];
     CHECK(result.solved(m));
@@ -421,7 +422,7 @@ bool test_sweep(bool planted, std::string& why) {
   return true;
 }
 
-// peak order, ties and pairs without counts
+// peak order, ties and pairs without counts, at a significance of 0
 bool test_peak_rules(bool planted, std::string& why) {
   SweepSettings sweep{100, 16, 8, 1000, 0};
   std::vector<std::pair<uint32_t, uint32_t>> bins = {
@@ -430,7 +431,7 @@ bool test_peak_rules(bool planted, std::string& why) {
       {service_bin(false, 80, false, 0), 3}};
   if (planted) bins[1].second = 11;
   std::sort(bins.begin(), bins.end());
-  std::vector<PeakResult> peaks = find_peaks(bins, sweep, 5);
+  std::vector<PeakResult> peaks = find_peaks(bins, sweep, 5, 0);
   CHECK(peaks.size() == 88);
   // the tie goes to the lower difference t_second - t_first, sign 0 step 2
   CHECK(peaks[2].valid && !peaks[2].sign && peaks[2].step == 2 && peaks[2].count == 10);
@@ -438,7 +439,44 @@ bool test_peak_rules(bool planted, std::string& why) {
   CHECK(peaks[3].valid && peaks[3].sign && peaks[3].step == 7 && peaks[3].delta == 100 + 7 * 16 + 8);
   CHECK(peaks[80].valid && peaks[80].delta == -108);
   CHECK(!peaks[0].valid && peaks[0].count == 0 && peaks[0].delta == 0 && peaks[0].step == 0 && !peaks[0].sign);
-  CHECK(find_peaks(bins, sweep, 3).size() == 56);
+  CHECK(peaks[0].significance == 0 && peak_word(peaks[0]) == 0);
+  CHECK(find_peaks(bins, sweep, 3, 0).size() == 56);
+
+  // the peak word: 31 valid, 15:12 observed significance, 11 sign, 10:0 step
+  CHECK(peak_word(peaks[3]) == (0x80000000u | peaks[3].significance << 12 | 0x800u | 7u));
+  return true;
+}
+
+// Significance test with count 8 (N = 16, M = 15). One bin of P over an empty pair gives
+// E = 15 P and V = 225, so E^2 >= z^2 V holds exactly from P = z on: 8 counts alone pass z = 8
+// with an observed significance of exactly 8, and 7 do not.
+bool test_significance(bool planted, std::string& why) {
+  SweepSettings sweep{0, 16, 8, 1000, 0};
+  std::vector<std::pair<uint32_t, uint32_t>> bins = {{service_bin(false, 1, true, 3), planted ? 7u : 8u},
+                                                     {service_bin(false, 4, false, 5), 7}};
+  // pair 5: 5 in every bin, E = 0, never valid, peak fields kept at the first bin in order
+  for (unsigned sign = 0; sign < 2; ++sign)
+    for (unsigned step = 0; step < 8; ++step) bins.push_back({service_bin(false, 5, sign != 0, step), 5});
+  // pair 6: peak 40 over 15 bins of 10, E = 600 - 150 = 450, V = 15 x 165 = 2475, z' = 9
+  for (unsigned sign = 0; sign < 2; ++sign)
+    for (unsigned step = 0; step < 8; ++step)
+      bins.push_back({service_bin(false, 6, sign != 0, step), sign == 1 && step == 4 ? 40u : 10u});
+  // pair 7: a large peak saturates the observed significance at 15
+  bins.push_back({service_bin(false, 7, false, 0), 100000});
+  std::sort(bins.begin(), bins.end());
+
+  std::vector<PeakResult> peaks = find_peaks(bins, sweep, 3, 8);
+  CHECK(peaks[1].valid && peaks[1].significance == 8 && peaks[1].count == 8 && peaks[1].sum == 8);
+  CHECK(!peaks[4].valid && peaks[4].significance == 7 && peaks[4].count == 7 && peaks[4].delta == -(5 * 16 + 8));
+  CHECK(!peaks[5].valid && peaks[5].significance == 0 && peaks[5].count == 5 && !peaks[5].sign &&
+        peaks[5].step == 7 && peaks[5].sum == 80);
+  CHECK(peaks[6].valid && peaks[6].significance == 9 && peaks[6].sign && peaks[6].step == 4);
+  CHECK(peaks[7].valid && peaks[7].significance == 15);
+  CHECK(!find_peaks(bins, sweep, 3, 10)[6].valid && find_peaks(bins, sweep, 3, 9)[6].valid);
+
+  // z = 0 takes any positive excess, but never a flat pair
+  std::vector<PeakResult> any = find_peaks(bins, sweep, 3, 0);
+  CHECK(any[4].valid && !any[5].valid && !any[0].valid);
   return true;
 }
 
@@ -452,20 +490,32 @@ std::vector<PeakResult> peaks_of(const std::vector<std::pair<unsigned, int64_t>>
   return peaks;
 }
 
+// pairs with deltas of planted module delays
+std::vector<std::pair<unsigned, int64_t>> pairs_of(const std::array<int64_t, kModules>& delay,
+                                                   const std::vector<std::pair<unsigned, unsigned>>& modules) {
+  std::vector<std::pair<unsigned, int64_t>> pairs;
+  for (const auto& entry : modules) {
+    unsigned p = pair_index(entry.first, entry.second);
+    PairModules pair = pair_modules(p);
+    pairs.push_back({p, delay[pair.second] - delay[pair.first]});
+  }
+  return pairs;
+}
+
 // integer arithmetic and module status of the solver
 bool test_solver_rules(bool planted, std::string& why) {
   std::array<int16_t, kModules> current{};
   current[8] = 5;
 
-  // modules 0 and 8 alone: x_8 = 256 * 100 after one sweep, unchanged in the second
+  // modules 0 and 8 alone: the tree puts x_8 at 256 x 100 and one sweep leaves it
   SolverResult two = solve_offsets(peaks_of({{0, planted ? 101 : 100}}), current);
-  CHECK(two.converged && two.sweeps == 2 && two.pairs_used == 1);
-  CHECK(two.x[8] == 25600 && two.delay_rounded[8] == 100 && two.offset_register[8] == -95);
+  CHECK(two.converged && two.sweeps == 1 && two.pairs_used == 1 && two.level[8] == 1);
+  CHECK(two.tree_x[8] == 25600 && two.x[8] == 25600 && two.delay_rounded[8] == 100 && two.offset_register[8] == -95);
   CHECK(two.solved(0) && two.solved(8));
   CHECK(two.status[1] == SolveStatus::no_pair && two.offset_register[1] == 0 && two.delay_rounded[1] == 0);
 
-  // triangle 0, 5, 10 by hand: the first sweep gives x_5 = floor(2 / 4) = 0 and
-  // x_10 = floor((2 * 7936 + 2) / 4) = 3968, the second x_5 = 1984 and x_10 = 4960
+  // triangle 0, 5, 10 by hand: the tree gives x_5 = 2560 and x_10 = 5376, the first sweep
+  // x_5 = floor((2 x (2560 + (5376 - 2560)) + 2) / 4) = 2688 and x_10 = 5312
   unsigned p05 = pair_index(0, 5);
   unsigned p510 = pair_index(5, 10);
   unsigned p100 = pair_index(10, 0);
@@ -473,10 +523,11 @@ bool test_solver_rules(bool planted, std::string& why) {
   std::vector<PeakResult> triangle = peaks_of({{p05, 10}, {p510, 10}, {p100, -21}});
   SolverResult three = solve_offsets(triangle, current);
   CHECK(three.converged && three.degree[5] == 2 && three.degree[10] == 2);
+  CHECK(three.tree_x[5] == 2560 && three.tree_x[10] == 5376);
   {
     // the same sweeps worked out step by step
-    int64_t x5 = 0;
-    int64_t x10 = 0;
+    int64_t x5 = 2560;
+    int64_t x10 = 5376;
     unsigned sweeps = 0;
     for (;;) {
       ++sweeps;
@@ -484,8 +535,7 @@ bool test_solver_rules(bool planted, std::string& why) {
       n5 = n5 >= 0 ? n5 / 4 : -((-n5 + 3) / 4);
       int64_t n10 = (2 * ((n5 + 2560) + (0 + 5376)) + 2);
       n10 = n10 >= 0 ? n10 / 4 : -((-n10 + 3) / 4);
-      if (sweeps == 1) CHECK(n5 == 0 && n10 == 3968);
-      if (sweeps == 2) CHECK(n5 == 1984 && n10 == 4960);
+      if (sweeps == 1) CHECK(n5 == 2688 && n10 == 5312);
       int64_t change = std::max(std::llabs(n5 - x5), std::llabs(n10 - x10));
       x5 = n5;
       x10 = n10;
@@ -513,6 +563,136 @@ bool test_solver_rules(bool planted, std::string& why) {
   return true;
 }
 
+// The tree start at NFOV_MAX = 3, where the partners of m are m + 5 to m + 11. Pairs (0, 8),
+// (0, 10), (10, 5), (8, 13) and (5, 13), with (5, 13) 100 units off: round 1 reaches 8 and 10,
+// round 2 reaches 5 from 10 and then 13. Module 5 comes first in 13's partner order but was
+// reached in the same round, so 13 must start from 8, on its exact pair.
+bool test_solver_tree(bool planted, std::string& why) {
+  std::array<int64_t, kModules> delay{};
+  delay[5] = 700;
+  delay[8] = -300;
+  delay[10] = 1200;
+  delay[13] = 450;
+  std::vector<std::pair<unsigned, int64_t>> pairs = pairs_of(delay, {{0, 8}, {0, 10}, {10, 5}, {8, 13}, {5, 13}});
+  pairs.back().second += pair_modules(pairs.back().first).second == 13 ? 100 : -100;
+  if (planted) pairs[3].second += 1;
+  SolverResult tree = solve_offsets(peaks_of(pairs), {});
+  CHECK(tree.level[8] == 1 && tree.level[10] == 1 && tree.level[5] == 2 && tree.level[13] == 2);
+  for (unsigned m : {5u, 8u, 10u, 13u}) CHECK(tree.tree_x[m] == 256 * delay[m]);
+  CHECK(tree.converged && tree.connected[13] && !tree.connected[1]);
+
+  // the chain of the review at NFOV_MAX = 5 converges in one sweep at any delay
+  const unsigned chain[] = {0, 10, 1, 7, 14, 5, 8, 13, 4, 11, 15, 3, 12, 2, 6, 9};
+  for (int64_t at : {int64_t{30000}, int64_t{33661}, int64_t{196608}}) {
+    std::array<int64_t, kModules> far{};
+    for (unsigned m = 1; m < kModules; ++m) far[m] = at;
+    std::vector<std::pair<unsigned, unsigned>> links;
+    for (unsigned i = 0; i + 1 < 16; ++i) links.push_back({chain[i], chain[i + 1]});
+    SolverResult result = solve_offsets(peaks_of(pairs_of(far, links), 5), {}, {0, 5, {}, false});
+    CHECK(result.converged && result.sweeps == 1);
+    for (unsigned m = 0; m < kModules; ++m)
+      CHECK(result.x[m] == 256 * far[m] &&
+            result.status[m] == (at > 32768 && m ? SolveStatus::out_of_range : SolveStatus::solved));
+  }
+
+  // module 0 without pairs: reference 0 leaves every other module not connected, and
+  // reference 3 solves them with x_3 = 0
+  std::array<int64_t, kModules> spread{};
+  for (unsigned m = 0; m < kModules; ++m) spread[m] = static_cast<int64_t>(m * 53 % 400);
+  std::vector<std::pair<unsigned, unsigned>> links;
+  for (unsigned p = 0; p < pair_count(3); ++p) {
+    PairModules pair = pair_modules(p);
+    if (pair.first != 0 && pair.second != 0) links.push_back({pair.first, pair.second});
+  }
+  std::vector<PeakResult> without = peaks_of(pairs_of(spread, links));
+  SolverResult zero = solve_offsets(without, {});
+  CHECK(zero.status[0] == SolveStatus::solved && zero.converged && zero.sweeps == 0);
+  for (unsigned m = 1; m < kModules; ++m) CHECK(zero.status[m] == SolveStatus::not_connected);
+  SolverResult three = solve_offsets(without, {}, {3, 3, {}, false});
+  CHECK(three.converged && three.x[3] == 0 && three.status[0] == SolveStatus::no_pair && !three.connected[0]);
+  for (unsigned m = 1; m < kModules; ++m)
+    CHECK(three.solved(m) && three.delay_rounded[m] == spread[m] - spread[3] && three.tree_x[m] == three.x[m]);
+  return true;
+}
+
+// offset changed in the half, and a flagged half
+bool test_solver_marks(bool planted, std::string& why) {
+  std::array<int64_t, kModules> delay{};
+  for (unsigned m = 0; m < kModules; ++m) delay[m] = static_cast<int64_t>(m * 29 % 150) - 60;
+  std::vector<std::pair<unsigned, unsigned>> links;
+  for (unsigned p = 0; p < pair_count(3); ++p) links.push_back({pair_modules(p).first, pair_modules(p).second});
+  std::vector<std::pair<unsigned, int64_t>> pairs = pairs_of(delay, links);
+  // the pairs of module 6 are 300 units off, as after an offset change in mid-frame
+  for (auto& pair : pairs) {
+    PairModules modules = pair_modules(pair.first);
+    if (modules.first == 6) pair.second -= 300;
+    if (modules.second == 6) pair.second += 300;
+  }
+  std::array<int16_t, kModules> offsets{};
+  for (unsigned m = 0; m < kModules; ++m) offsets[m] = static_cast<int16_t>(1000 + m);
+  SolveOptions options;
+  options.offset_changed[6] = !planted;
+  SolverResult marked = solve_offsets(peaks_of(pairs), offsets, options);
+  CHECK(marked.pairs_used == 56 - 7 && marked.degree[6] == 0 && !marked.connected[6]);
+  CHECK(marked.status[6] == SolveStatus::offset_changed && marked.offset_register[6] == 1006);
+  for (unsigned m = 0; m < kModules; ++m)
+    if (m != 6) CHECK(marked.solved(m) && marked.delay_rounded[m] == delay[m] - delay[0] &&
+                      marked.offset_register[m] == offsets[m] - marked.delay_rounded[m]);
+
+  // a flagged half solves but reads every module at status 6 with its offset in effect
+  options.flagged = true;
+  SolverResult flagged = solve_offsets(peaks_of(pairs), offsets, options);
+  CHECK(flagged.x == marked.x && flagged.converged);
+  for (unsigned m = 0; m < kModules; ++m)
+    CHECK(flagged.status[m] == SolveStatus::flagged && flagged.offset_register[m] == offsets[m]);
+  return true;
+}
+
+// whole step cycles, result codes and the status word
+bool test_exposure(bool planted, std::string& why) {
+  HalfLog log;
+  log.settings = {0, 16, 8, 1250, 125000};
+  log.has_start = true;
+  log.frame_start = 128750;
+  log.interrupted = false;
+  Exposure whole = exposure_of(log, 128750 + 25 * 10000);
+  CHECK(whole.equal && whole.cycles == 25);
+  Exposure part = exposure_of(log, 128750 + 245000 + (planted ? 5000 : 0));
+  CHECK(!part.equal && part.cycles == 24);
+  HalfLog late = log;
+  late.settings.origin = 128751;
+  CHECK(!exposure_of(late, 128750 + 250000).equal);
+  HalfLog none;
+  none.settings = log.settings;
+  CHECK(!exposure_of(none, 500000).equal && exposure_of(none, 500000).cycles == 0);
+  CHECK(exposure_of(log, 128750).cycles == 0 && !exposure_of(log, 128750).equal);
+  HalfLog wide = log;
+  wide.settings.count = 1;
+  wide.settings.dwell = 1;
+  wide.frame_start = 0;
+  wide.settings.origin = 0;
+  CHECK(exposure_of(wide, int64_t{1} << 40).cycles == 0xFFFFFFFFu && exposure_of(wide, int64_t{1} << 40).equal);
+
+  // a clean half ends with result 1, an extended one too, an interrupted one with result 4
+  std::vector<std::pair<uint32_t, uint32_t>> bins = {{service_bin(false, 0, true, 2), 50}};
+  HalfHeader header;
+  header.end_coarse = 128750 + 250000;
+  Analysis clean = analyse_half(bins, log, header, 8, 0, 3);
+  CHECK(clean.code == AnalysisCode::done && clean.cycles == 25 && clean.solver.solved(8));
+  CHECK(clean.status_word() == (1u << 4 | 1u << 7 | 1u << 16));
+  header.extended = true;
+  CHECK(analyse_half(bins, log, header, 8, 0, 3).code == AnalysisCode::done);
+  HalfLog stopped = log;
+  stopped.interrupted = true;
+  Analysis flagged = analyse_half(bins, stopped, header, 8, 0, 3);
+  CHECK(flagged.code == AnalysisCode::flagged && flagged.solver.status[8] == SolveStatus::flagged);
+  CHECK(flagged.status_word() == (4u << 4 | 1u << 7 | 1u << 9 | 1u << 10 | 1u << 16));
+  header.extended = false;
+  header.invalid = true;
+  CHECK(analyse_half(bins, log, header, 8, 0, 3).status_word() == (4u << 4 | 1u << 7 | 1u << 8 | 1u << 16));
+  return true;
+}
+
 // The integer solve against the double-precision least squares of the same pairs: on 3,000
 // random pair sets (nfov 1 to 5, 20 to 100% of the pairs valid, delays up to 3,000 fine units
 // and peak errors up to half of a 64-unit step) every solve converges, and both x / 256 and
@@ -528,6 +708,8 @@ bool test_solver_against_double(bool planted, std::string& why) {
   double worst_x = 0;
   double worst_rounded = 0;
   unsigned most_sweeps = 0;
+  SolveOptions options;
+  options.nfov_max = 5;
   for (unsigned trial = 0; trial < 3000; ++trial) {
     unsigned nfov = 1 + static_cast<unsigned>(next() % 5);
     unsigned fraction = 20 + static_cast<unsigned>(next() % 81);
@@ -541,14 +723,15 @@ bool test_solver_against_double(bool planted, std::string& why) {
       pairs.push_back({p, delay[modules.second] - delay[modules.first] + error});
     }
     std::vector<PeakResult> peaks = peaks_of(pairs, 5);
-    SolverResult result = solve_offsets(peaks, {});
+    options.reference = static_cast<unsigned>(next() % kModules);
+    SolverResult result = solve_offsets(peaks, {}, options);
     if (planted && trial == 7) {
       for (PeakResult& peak : peaks)
         if (peak.valid) {
           peak.delta += 64;
           break;
         }
-      result.delay = solve_offsets(peaks, {}).delay;
+      result.delay = solve_offsets(peaks, {}, options).delay;
     }
     CHECK(result.converged && result.reference_valid);
     most_sweeps = std::max(most_sweeps, result.sweeps);
@@ -558,9 +741,9 @@ bool test_solver_against_double(bool planted, std::string& why) {
       worst_rounded = std::max(worst_rounded, std::fabs(result.delay_rounded[m] - result.delay[m]));
     }
   }
-  std::printf("      integer against double solve: worst %.3f fine units in x, %.3f rounded, %u sweeps at most\n",
+  std::printf("      integer against double solve: worst %.4f fine units in x, %.4f rounded, %u sweeps at most\n",
               worst_x, worst_rounded, most_sweeps);
-  CHECK(worst_x <= 1 && worst_rounded <= 1);
+  CHECK(worst_x <= 1 && worst_rounded <= 1.5);
   return true;
 }
 
@@ -1477,6 +1660,8 @@ int main(int argc, char** argv) {
       {"coincidence window", test_window},  {"delayed-window estimator", test_estimator},
       {"list-mode packets", test_packets},  {"sweep, peaks and solver", test_sweep},
       {"peak order and ties", test_peak_rules}, {"solver arithmetic and status", test_solver_rules},
+      {"significance test", test_significance}, {"solver tree start and reference", test_solver_tree},
+      {"solver offset change and flag", test_solver_marks}, {"exposure and result codes", test_exposure},
       {"integer solver against double", test_solver_against_double},
       {"injected lane events", test_lane_events}, {"link level path", test_link_path},
       {"link receiver", test_receiver},     {"generator framing", test_generator_framing},

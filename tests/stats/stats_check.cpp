@@ -573,14 +573,24 @@ int run_sweep(const Case& test, const Options& options) {
     report.line("%s: singles %llu, %.1f s wall, frames %zu", label, static_cast<unsigned long long>(run.singles),
                 run.seconds, model.frames().size());
     if (model.frames().size() != 1) return report.check(false, std::string(label) + ": one frame");
+    // The run is one frame, which the hardware would flag since frame 0 has no logged start,
+    // so the peaks and the solve are taken here as for a clean half of the run's settings.
     const FrameResult& frame = model.frames()[0];
     uint64_t counts = 0;
     for (const auto& bin : frame.bins) counts += bin.second;
+    std::vector<PeakResult> peaks = find_peaks(frame.bins, run_config.sweep, run_config.nfov_max, kSignificanceDefault);
     unsigned valid = 0;
-    for (const PeakResult& peak : frame.peaks) valid += peak.valid;
-    report.line("%s: sweep counts %llu in %zu bins, %u of %zu pairs with a peak", label,
-                static_cast<unsigned long long>(counts), frame.bins.size(), valid, frame.peaks.size());
-    solver = frame.solver;
+    unsigned weakest = 15;
+    for (const PeakResult& peak : peaks) {
+      valid += peak.valid;
+      if (peak.count) weakest = std::min(weakest, peak.significance);
+    }
+    report.line("%s: sweep counts %llu in %zu bins, %u of %zu pairs valid at z = %u, weakest observed significance %u",
+                label, static_cast<unsigned long long>(counts), frame.bins.size(), valid, peaks.size(),
+                kSignificanceDefault, weakest);
+    SolveOptions options;
+    options.nfov_max = run_config.nfov_max;
+    solver = solve_offsets(peaks, run_config.offsets, options);
     unsigned solved = 0;
     double apart = 0;
     for (unsigned m = 0; m < kModules; ++m) {
