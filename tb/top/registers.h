@@ -110,8 +110,9 @@ constexpr Register kSweepOriginLow{"sweep_origin_low", 0x05004};
 constexpr Register kSweepOriginHigh{"sweep_origin_high", 0x05005};
 constexpr Register kSweepControl{"sweep_control", 0x05006};  // bit 0 run
 constexpr Register kSweepAnalyse{"sweep_analyse", 0x05007};  // bit 0 the half
-// status: 0 running, 1 busy, 2 start refused, 3 analysing, 5:4 result (1 done, 2 not ready,
-// 3 incomplete), 6 converged, 26:16 sweeps of the last solve
+// status: 0 running, 1 busy, 2 start refused, 3 analysing, 6:4 result (1 done, 2 not ready,
+// 3 incomplete, 4 done on a flagged half), 7 converged, 8 invalid, 9 extended, 10 interrupted,
+// 11 exposure unequal, 28:16 sweeps of the last solve
 constexpr Register kSweepStatus{"sweep_status", 0x05008};
 constexpr Register kSweepAnalysedFrame{"sweep_analysed_frame", 0x05009};
 constexpr Register kSweepWritesIgnored{"sweep_writes_ignored", 0x0500A};
@@ -125,8 +126,12 @@ constexpr Register kSweepLineShortfalls{"sweep_line_shortfalls", 0x05011};
 constexpr Register kSweepStepSearches{"sweep_step_searches", 0x05012};
 constexpr Register kSweepQueuePeak{"sweep_queue_peak", 0x05013};
 constexpr Register kSweepFlushes{"sweep_flushes", 0x05014};
-// per pair p: peak (31 valid, 11 sign, 10:0 step), its count and delta; per module m: solved
-// offset, status, rounded delay, x low and high (2^-8 fine units), offset copy
+constexpr Register kSweepSignificance{"sweep_significance", 0x05015};
+constexpr Register kSweepReference{"sweep_reference", 0x05016};
+constexpr Register kSweepCycles{"sweep_cycles", 0x05017};
+// per pair p: peak (31 valid, 15:12 observed significance, 11 sign, 10:0 step), its count and
+// delta; per module m: solved offset, status, rounded delay, x low and high (2^-8 fine units),
+// offset in effect from the half's log
 constexpr uint32_t kPeakBase = 0x05100;
 constexpr uint32_t kPeakCountBase = 0x05180;
 constexpr uint32_t kPeakDeltaBase = 0x05200;

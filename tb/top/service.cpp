@@ -91,6 +91,7 @@ bool read_solution(const RegisterRead& read, unsigned pairs, HwSolution& solutio
                    const std::string& label) {
   bool ok = read(top::kSweepStatus.address, solution.status, "sweep status");
   ok &= read(top::kSweepAnalysedFrame.address, solution.frame, "analysed frame");
+  ok &= read(top::kSweepCycles.address, solution.cycles, "analysed cycles");
   solution.peaks.assign(pairs, HwPeak());
   for (unsigned pair = 0; pair < pairs && ok; ++pair) {
     uint32_t word = 0;
@@ -100,12 +101,13 @@ bool read_solution(const RegisterRead& read, unsigned pairs, HwSolution& solutio
           read(top::kPeakDeltaBase + pair, delta, "peak delta");
     HwPeak& peak = solution.peaks[pair];
     peak.valid = (word >> 31) & 1;
+    peak.significance = (word >> 12) & 15;
     peak.sign = (word >> 11) & 1;
     peak.step = word & 0x7FF;
     peak.count = count;
     peak.delta = static_cast<int32_t>(delta);
-    checks.check((word & 0x7FFFF000u) == 0, label + " pair " + std::to_string(pair) + " peak word " + hex(word) +
-                                                " has bits outside valid, sign and step");
+    checks.check((word & 0x7FFF0000u) == 0, label + " pair " + std::to_string(pair) + " peak word " + hex(word) +
+                                                " has bits outside valid, significance, sign and step");
   }
   for (unsigned m = 0; m < pet::kModules && ok; ++m) {
     uint32_t offset = 0;
@@ -117,13 +119,13 @@ bool read_solution(const RegisterRead& read, unsigned pairs, HwSolution& solutio
     ok &= read(top::kSolvedOffsetBase + m, offset, "solved offset") &&
           read(top::kModuleStatusBase + m, status, "module status") &&
           read(top::kRoundedDelayBase + m, rounded, "rounded delay") && read(top::kSolverXLowBase + m, low, "x low") &&
-          read(top::kSolverXHighBase + m, high, "x high") && read(top::kOffsetCopyBase + m, copy, "offset copy");
+          read(top::kSolverXHighBase + m, high, "x high") && read(top::kOffsetCopyBase + m, copy, "offset in effect");
     // the solved offset has the clinical offset register's format
     int32_t extended = static_cast<int16_t>(offset & 0xFFFF);
     checks.check(static_cast<uint32_t>(extended) == offset,
                  label + " module " + std::to_string(m) + " solved offset " + hex(offset) + " is not sign-extended");
     checks.check(static_cast<uint32_t>(static_cast<int32_t>(static_cast<int16_t>(copy & 0xFFFF))) == copy,
-                 label + " module " + std::to_string(m) + " offset copy " + hex(copy) + " is not sign-extended");
+                 label + " module " + std::to_string(m) + " offset in effect " + hex(copy) + " is not sign-extended");
     int32_t upper = static_cast<int32_t>(high);
     checks.check(upper >= -8 && upper <= 7, label + " module " + std::to_string(m) + " x high word " + hex(high) +
                                                 " is not a sign-extended 4-bit value");
@@ -131,16 +133,35 @@ bool read_solution(const RegisterRead& read, unsigned pairs, HwSolution& solutio
     solution.module_status[m] = status;
     solution.delay_rounded[m] = static_cast<int32_t>(rounded);
     solution.x[m] = static_cast<int64_t>(static_cast<uint64_t>(static_cast<int64_t>(upper)) << 32 | low);
-    solution.offset_copy[m] = static_cast<int32_t>(static_cast<int16_t>(copy & 0xFFFF));
+    solution.offset_in_effect[m] = static_cast<int32_t>(static_cast<int16_t>(copy & 0xFFFF));
   }
   solution.read = ok;
   checks.check(ok, label + ": peaks and solved offsets not read in full");
   return ok;
 }
 
-int compare_solution(const HwSolution& hardware, const pet::FrameResult& frame,
-                     const std::array<int16_t, pet::kModules>& offsets, const std::string& label,
+HwSolution expected_solution(const pet::Analysis& analysis, uint32_t frame) {
+  HwSolution solution;
+  const pet::SolverResult& solver = analysis.solver;
+  solution.read = true;
+  solution.status = analysis.status_word();
+  solution.frame = frame;
+  solution.cycles = analysis.cycles;
+  for (const pet::PeakResult& peak : analysis.peaks)
+    solution.peaks.push_back({peak.valid, peak.significance, peak.sign, peak.step, peak.count, peak.delta});
+  for (unsigned m = 0; m < pet::kModules; ++m) {
+    solution.offset_register[m] = solver.offset_register[m];
+    solution.module_status[m] = static_cast<uint32_t>(solver.status[m]);
+    solution.delay_rounded[m] = solver.delay_rounded[m];
+    solution.x[m] = solver.x[m];
+    solution.offset_in_effect[m] = solver.offset_in_effect[m];
+  }
+  return solution;
+}
+
+int compare_solution(const HwSolution& hardware, const pet::Analysis& model, const std::string& label,
                      const Checks& checks) {
+  HwSolution want = expected_solution(model, hardware.frame);
   int differ = 0;
   auto expect = [&](bool same, const std::string& what) {
     if (same) {
@@ -150,46 +171,52 @@ int compare_solution(const HwSolution& hardware, const pet::FrameResult& frame,
     if (differ++ < 12) checks.check(false, label + " " + what);
   };
 
-  const std::vector<pet::PeakResult>& model = frame.peaks;
-  expect(hardware.peaks.size() == model.size(),
-         std::to_string(hardware.peaks.size()) + " peaks read, model " + std::to_string(model.size()));
-  for (size_t pair = 0; pair < std::min(hardware.peaks.size(), model.size()); ++pair) {
+  expect((hardware.status & kAnalysisStatusMask) == want.status,
+         "status " + hex(hardware.status & kAnalysisStatusMask) + " (result " + std::to_string(hardware.result()) +
+             ", converged " + std::to_string(hardware.converged()) + " in " + std::to_string(hardware.sweeps()) +
+             " sweeps), model " + hex(want.status) + " (result " + std::to_string(want.result()) + ", converged " +
+             std::to_string(want.converged()) + " in " + std::to_string(want.sweeps()) + " sweeps)");
+  expect(hardware.cycles == want.cycles,
+         "whole step cycles " + std::to_string(hardware.cycles) + ", model " + std::to_string(want.cycles));
+  expect(hardware.peaks.size() == want.peaks.size(),
+         std::to_string(hardware.peaks.size()) + " peaks read, model " + std::to_string(want.peaks.size()));
+  for (size_t pair = 0; pair < std::min(hardware.peaks.size(), want.peaks.size()); ++pair) {
     const HwPeak& got = hardware.peaks[pair];
-    const pet::PeakResult& want = model[pair];
-    // a pair with no valid peak reads sign, step, count and delta as zero
-    bool same = got.valid == want.valid && got.sign == want.sign && got.step == want.step &&
-                got.count == want.count && got.delta == want.delta;
-    expect(same, "pair " + std::to_string(pair) + " peak valid " + std::to_string(got.valid) + " sign " +
-                     std::to_string(got.sign) + " step " + std::to_string(got.step) + " count " +
-                     std::to_string(got.count) + " delta " + std::to_string(got.delta) + ", model valid " +
-                     std::to_string(want.valid) + " sign " + std::to_string(want.sign) + " step " +
-                     std::to_string(want.step) + " count " + std::to_string(want.count) + " delta " +
-                     std::to_string(want.delta));
+    const HwPeak& peak = want.peaks[pair];
+    bool same = got.valid == peak.valid && got.significance == peak.significance && got.sign == peak.sign &&
+                got.step == peak.step && got.count == peak.count && got.delta == peak.delta;
+    auto text = [](const HwPeak& p) {
+      return "valid " + std::to_string(p.valid) + " z " + std::to_string(p.significance) + " sign " +
+             std::to_string(p.sign) + " step " + std::to_string(p.step) + " count " + std::to_string(p.count) +
+             " delta " + std::to_string(p.delta);
+    };
+    expect(same, "pair " + std::to_string(pair) + " peak " + text(got) + ", model " + text(peak));
   }
 
-  const pet::SolverResult& solver = frame.solver;
-  expect(hardware.converged() == solver.converged && hardware.sweeps() == solver.sweeps,
-         "solve converged " + std::to_string(hardware.converged()) + " in " + std::to_string(hardware.sweeps()) +
-             " sweeps, model " + std::to_string(solver.converged) + " in " + std::to_string(solver.sweeps));
   for (unsigned m = 0; m < pet::kModules; ++m) {
     std::string module = "module " + std::to_string(m);
-    expect(hardware.module_status[m] == static_cast<uint32_t>(solver.status[m]),
+    expect(hardware.module_status[m] == want.module_status[m],
            module + " status " + std::to_string(hardware.module_status[m]) + ", model " +
-               std::to_string(static_cast<unsigned>(solver.status[m])));
-    expect(hardware.x[m] == solver.x[m],
-           module + " x " + std::to_string(hardware.x[m]) + ", model " + std::to_string(solver.x[m]));
-    expect(hardware.delay_rounded[m] == solver.delay_rounded[m],
+               std::to_string(want.module_status[m]));
+    expect(hardware.x[m] == want.x[m], module + " x " + std::to_string(hardware.x[m]) + ", model " +
+                                           std::to_string(want.x[m]));
+    expect(hardware.delay_rounded[m] == want.delay_rounded[m],
            module + " rounded delay " + std::to_string(hardware.delay_rounded[m]) + ", model " +
-               std::to_string(solver.delay_rounded[m]));
-    expect(hardware.offset_register[m] == solver.offset_register[m],
+               std::to_string(want.delay_rounded[m]));
+    expect(hardware.offset_register[m] == want.offset_register[m],
            module + " solved offset " + std::to_string(hardware.offset_register[m]) + ", model " +
-               std::to_string(solver.offset_register[m]));
-    expect(hardware.offset_copy[m] == offsets[m], module + " offset copy " + std::to_string(hardware.offset_copy[m]) +
-                                                      ", written " + std::to_string(offsets[m]));
+               std::to_string(want.offset_register[m]));
+    expect(hardware.offset_in_effect[m] == want.offset_in_effect[m],
+           module + " offset in effect " + std::to_string(hardware.offset_in_effect[m]) + ", model " +
+               std::to_string(want.offset_in_effect[m]));
   }
   if (differ > 12) checks.check(false, label + ": " + std::to_string(differ) + " peak and solver words differ in all");
-  std::printf("%s: peaks and solver against the model, %d differ; solve %s in %u sweeps\n", label.c_str(), differ,
-              solver.converged ? "converged" : "not converged", solver.sweeps);
+  unsigned valid = 0;
+  for (const HwPeak& peak : want.peaks) valid += peak.valid;
+  std::printf("%s: peaks and solver against the model, %d differ; model result %u, %u of %zu pairs valid, "
+              "%u whole cycles, solve %s in %u sweeps\n",
+              label.c_str(), differ, want.result(), valid, want.peaks.size(), want.cycles,
+              want.converged() ? "converged" : "not converged", want.sweeps());
   return differ;
 }
 
@@ -266,16 +293,16 @@ std::vector<PromptPeak> prompt_peaks(const std::vector<pet::PromptEvent>& events
 void write_solution(const std::string& path, const HwSolution& solution) {
   std::ofstream file(path);
   if (!file) throw std::runtime_error("cannot write " + path);
-  file << "status " << hex(solution.status) << " frame " << solution.frame << '\n';
+  file << "status " << hex(solution.status) << " frame " << solution.frame << " cycles " << solution.cycles << '\n';
   for (size_t pair = 0; pair < solution.peaks.size(); ++pair) {
     const HwPeak& peak = solution.peaks[pair];
-    file << "pair " << pair << " valid " << peak.valid << " sign " << peak.sign << " step " << peak.step << " count "
-         << peak.count << " delta " << peak.delta << '\n';
+    file << "pair " << pair << " valid " << peak.valid << " significance " << peak.significance << " sign "
+         << peak.sign << " step " << peak.step << " count " << peak.count << " delta " << peak.delta << '\n';
   }
   for (unsigned m = 0; m < pet::kModules; ++m)
     file << "module " << m << " status " << solution.module_status[m] << " x " << solution.x[m] << " rounded "
-         << solution.delay_rounded[m] << " offset " << solution.offset_register[m] << " copy "
-         << solution.offset_copy[m] << '\n';
+         << solution.delay_rounded[m] << " offset " << solution.offset_register[m] << " in effect "
+         << solution.offset_in_effect[m] << '\n';
 }
 
 void write_solved_offsets(const std::string& path, const std::array<int32_t, pet::kModules>& registers) {

@@ -26,6 +26,7 @@ using RegisterRead = std::function<bool(uint32_t address, uint32_t& value, const
 // peak and solver results of the sweep unit, as read at the pins
 struct HwPeak {
   bool valid = false;
+  unsigned significance = 0;
   bool sign = false;
   unsigned step = 0;
   uint32_t count = 0;
@@ -36,24 +37,30 @@ struct HwSolution {
   bool read = false;
   uint32_t status = 0;          // sweep status word after the analysis
   uint32_t frame = 0;           // frame number of the analysed half
+  uint32_t cycles = 0;          // whole step cycles of the analysed frame
   std::vector<HwPeak> peaks;
   std::array<int32_t, pet::kModules> offset_register{};  // solved offset, sign-extended 16 bits
   std::array<uint32_t, pet::kModules> module_status{};
   std::array<int32_t, pet::kModules> delay_rounded{};
   std::array<int64_t, pet::kModules> x{};                // 36 bits, 2^-8 fine units
-  std::array<int32_t, pet::kModules> offset_copy{};
-  bool converged() const { return (status >> 6) & 1; }
-  unsigned sweeps() const { return (status >> 16) & 0x7FF; }
-  unsigned result() const { return (status >> 4) & 3; }
+  std::array<int32_t, pet::kModules> offset_in_effect{};  // from the half's log
+  bool converged() const { return (status >> 7) & 1; }
+  unsigned sweeps() const { return (status >> 16) & 0x1FFF; }
+  unsigned result() const { return (status >> 4) & 7; }
 };
+
+// the status word's analysis fields: result, converged, the four flags and the sweeps
+constexpr uint32_t kAnalysisStatusMask = 0x1FFF0000u | 0xFF0u;
 
 // the analysis of a half: its peaks and solved offsets read over Ethernet
 bool read_solution(const RegisterRead& read, unsigned pairs, HwSolution& solution, const Checks& checks,
                    const std::string& label);
 
-// every peak and solver word against the model's frame; returns the differing count
-int compare_solution(const HwSolution& hardware, const pet::FrameResult& frame,
-                     const std::array<int16_t, pet::kModules>& offsets, const std::string& label,
+// the words of the model's analysis, as the registers show them
+HwSolution expected_solution(const pet::Analysis& analysis, uint32_t frame);
+
+// every peak and solver word against the model's analysis; returns the differing count
+int compare_solution(const HwSolution& hardware, const pet::Analysis& model, const std::string& label,
                      const Checks& checks);
 
 // every bin of the used sweep range of one half, asked for pair by pair and sign by sign

@@ -1818,6 +1818,14 @@ void Run::configure_sweep() {
       tally_.check(value == setting.second, std::string(setting.first->name) + " reads " + std::to_string(value) +
                                                 ", " + std::to_string(setting.second) + " was written");
   }
+
+  // the analysis runs at the significance and reference of the board reset
+  uint32_t significance = 0;
+  uint32_t reference = 0;
+  if (device_->read(top::kSweepSignificance, significance))
+    tally_.check(significance == pet::kSignificanceDefault, "sweep significance reads " + std::to_string(significance));
+  if (device_->read(top::kSweepReference, reference))
+    tally_.check(reference == 0, "sweep reference module reads " + std::to_string(reference));
 }
 
 // The sweep is started before the streams and stopped after them, so that it takes exactly
@@ -1867,7 +1875,7 @@ void Run::analyse(HalfRecord& record) {
   bool done = false;
   while (bench_->now() - start < 20000 * kUs) {
     if (!device_->read(top::kSweepStatus, status)) return;
-    if (!(status & 8) && ((status >> 4) & 3)) {
+    if (!(status & 8) && ((status >> 4) & 7)) {
       done = true;
       break;
     }
@@ -1875,8 +1883,10 @@ void Run::analyse(HalfRecord& record) {
   }
   measured_["analysis_us"] = std::max(measured_["analysis_us"], (bench_->now() - start) / 1e6);
   tally_.check(done, label + ": analysis not finished after 20 ms, status " + hex(status));
-  tally_.check(((status >> 4) & 3) == 1, label + ": analysis result " + std::to_string((status >> 4) & 3) +
-                                              ", status " + hex(status));
+  // which of results 1 and 4 is right is checked against the model after the run
+  unsigned result = (status >> 4) & 7;
+  tally_.check(result == 1 || result == 4,
+               label + ": analysis result " + std::to_string(result) + ", status " + hex(status));
   uint32_t half = 0;
   if (device_->read(top::kSweepAnalyse, half)) tally_.check((half & 1) == static_cast<uint32_t>(record.half),
                                                              label + ": analysed half reads " + std::to_string(half));
@@ -1897,20 +1907,37 @@ void Run::compare_service(const pet::Model& model) {
   const std::vector<pet::FrameResult>& frames = model.frames();
   int compared = 0;
   bool recovery_checked = false;
+  int flagged_compared = 0;
   for (const HalfRecord& record : halves_) {
     std::string label = "frame " + std::to_string(record.frame);
-    if (record.frame >= frames.size() || (record.flags & 2)) continue;
+    if (record.frame >= frames.size()) continue;
+    const pet::FrameResult& frame = frames[record.frame];
+    bool invalid = record.flags & 2;
     tally_.check(record.sweep_read, label + ": sweep bins not read in full over Ethernet");
-    int differ = service::compare_sweep_bins(record.sweep_bins, frames[record.frame], pairs, config.sweep.count, label,
-                                             checks());
-    measured_["sweep_bins_differ"] += differ;
+    int differ = 0;
+    if (!invalid) {
+      differ = service::compare_sweep_bins(record.sweep_bins, frame, pairs, config.sweep.count, label, checks());
+      measured_["sweep_bins_differ"] += differ;
+    }
     tally_.check(record.analysed, label + ": no analysis read");
     if (record.analysed) {
-      differ = service::compare_solution(record.solution, frames[record.frame], config.offsets, label, checks());
+      // An invalid half holds what the sweep kept, so its analysis is predicted from the bins
+      // read at the pins. Every other half is predicted from the model's bins.
+      std::vector<std::pair<uint32_t, uint32_t>> bins(frame.bins.begin(), frame.bins.end());
+      if (invalid) bins.assign(record.sweep_bins.begin(), record.sweep_bins.end());
+      pet::HalfHeader header;
+      header.invalid = invalid;
+      header.extended = record.flags & 4;
+      header.end_coarse = static_cast<int64_t>(record.boundary);
+      pet::Analysis expected =
+          pet::analyse_half(bins, frame.log, header, pet::kSignificanceDefault, 0, config.nfov_max);
+      differ = service::compare_solution(record.solution, expected, label, checks());
       measured_["solution_words_differ"] += differ;
-      // the self-check has the model's frames, of which the first holds the data
-      int recovery_frame = self_check_.empty() ? options_.recovery_frame : std::min(options_.recovery_frame, 0);
+      flagged_compared += expected.flagged();
+      int recovery_frame = options_.recovery_frame;
       if (static_cast<int>(record.frame) == recovery_frame) {
+        tally_.check(!expected.flagged(), label + ": the recovery frame is flagged (result " +
+                                              std::to_string(static_cast<unsigned>(expected.code)) + ")");
         measured_["recovery_worst_steps"] =
             service::check_recovery(test_.config.gen, config, record.solution, options_.unsolved, label, checks());
         recovery_checked = true;
@@ -1921,6 +1948,7 @@ void Run::compare_service(const pet::Model& model) {
     ++compared;
   }
   measured_["sweep_frames_compared"] = compared;
+  measured_["sweep_frames_flagged"] = flagged_compared;
   tally_.check(compared > 0, "no sweep frame compared");
 
   // the sweep's loss counters, which restart at a core reset, stay at zero
@@ -2356,20 +2384,7 @@ void Run::fabricate() {
             record.sweep_bins[pet::service_bin(frames[i].parity, pair, sign != 0, step)] = 0;
       for (const auto& bin : frames[i].bins) record.sweep_bins[bin.first] = bin.second;
       record.sweep_read = true;
-      service::HwSolution& solution = record.solution;
-      const pet::SolverResult& solver = frames[i].solver;
-      solution.read = true;
-      solution.status = (1u << 4) | (solver.converged ? 1u << 6 : 0u) | (solver.sweeps << 16);
-      solution.frame = record.frame;
-      for (const pet::PeakResult& peak : frames[i].peaks)
-        solution.peaks.push_back({peak.valid, peak.sign, peak.step, peak.count, peak.delta});
-      for (unsigned m = 0; m < pet::kModules; ++m) {
-        solution.offset_register[m] = solver.offset_register[m];
-        solution.module_status[m] = static_cast<uint32_t>(solver.status[m]);
-        solution.delay_rounded[m] = solver.delay_rounded[m];
-        solution.x[m] = solver.x[m];
-        solution.offset_copy[m] = test_.config.model.offsets[m];
-      }
+      record.solution = service::expected_solution(frames[i].analysis, record.frame);
       record.analysed = true;
     }
     halves_.push_back(record);
@@ -2390,9 +2405,9 @@ void Run::fabricate() {
       break;
     }
   // and in the service image a sweep bin read over Ethernet, a peak, a solved delay and a
-  // delay two steps from its planted offset
+  // delay two steps from its planted offset, in the recovery frame
   for (HalfRecord& record : halves_)
-    if (!record.sweep_bins.empty()) {
+    if (!record.sweep_bins.empty() && static_cast<int>(record.frame) == std::max(options_.recovery_frame, 0)) {
       record.sweep_bins.rbegin()->second += 1;
       record.solution.peaks.at(3).step ^= 1;
       record.solution.x[5] += 1;
