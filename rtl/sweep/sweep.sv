@@ -15,6 +15,7 @@ module sweep
   input  logic             merged_flush,
 
   input  frame_bus_t       frame_bus,
+  input  logic [47:0]      boundary_coarse,
   input  logic [18:0]      frame_tag,
   input  logic             pending_fence_valid,
   input  logic             pending_fence_parity,
@@ -41,10 +42,8 @@ module sweep
   output logic             hist_data_ready,
   input  readout_word_t    hist_data,
 
-  // writes to the offset registers, seen on the register bus
-  input  logic             offset_write,
-  input  logic [19:0]      offset_address,
-  input  logic [31:0]      offset_wdata,
+  // offsets in effect in conditioning
+  input  logic [15:0]      offsets_in_effect [16],
 
   input  logic             reg_valid,
   input  logic             reg_write,
@@ -61,7 +60,6 @@ module sweep
   logic [31:0] dwell;
   logic [47:0] origin;
   logic        running;
-  logic [15:0] offsets [16];
 
   // input: every item is taken at once, except a flush while singles of the old generation remain
   logic         input_valid;
@@ -146,23 +144,34 @@ module sweep
   logic        fence_sent;
   logic        fence_pushed;
 
+  // retirements count a cycle late and the fence is offered from registers, which keeps the
+  // match decision off the output's ready. A late decrement only holds the fence longer.
+  logic [2:0] retired;
+  logic [2:0] retired_half;
+  logic [1:0] retiring [2];
+
+  always_comb
+    for (int h = 0; h < 2; h++)
+      retiring[h] = 2'(retired[2] && retired_half[2] == 1'(h)) + 2'(retired[1] && retired_half[1] == 1'(h))
+                    + 2'(retired[0] && retired_half[0] == 1'(h));
+
   always_ff @(posedge clock) begin
+    retired <= {retire_skip, retire_match, retire_emit};
+    retired_half <= {retire_skip_half, retire_match_half, retire_emit_half};
     if (reset) begin
+      retired <= '0;
       pending <= '{default: '0};
     end else begin
       for (int h = 0; h < 2; h++)
         pending[h] <= pending[h] + 11'(single_take && input_half == 1'(h))
-                      - 11'(retire_skip && retire_skip_half == 1'(h))
-                      - 11'(retire_match && retire_match_half == 1'(h))
-                      - 11'(retire_emit && retire_emit_half == 1'(h));
+                      - 11'(retiring[h]);
     end
   end
 
-  assign fence_valid = frame_bus.armed && crossed && !fence_sent
-                       && pending[frame_bus.parity_before] == '0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
+      fence_valid <= 1'b0;
       crossed <= 1'b0;
       fence_sent <= 1'b0;
       fence_pushed <= 1'b0;
@@ -172,6 +181,8 @@ module sweep
         crossed <= 1'b1;
       if (fence_valid && fence_ready)
         fence_sent <= 1'b1;
+      fence_valid <= frame_bus.armed && crossed && !fence_sent && !(fence_valid && fence_ready)
+                     && pending[frame_bus.parity_before] == '0;
       if (fence_issued)
         fence_pushed <= 1'b1;
       if (!frame_bus.armed) begin
@@ -199,12 +210,16 @@ module sweep
   // analysis and the shared readout port
   logic             analysis_start;
   logic             analysis_half;
+  logic [3:0]       significance;
+  logic [3:0]       reference;
+  logic             run_change;
   logic             analysis_busy;
-  logic             analysis_finished;
-  logic [1:0]       analysis_result;
+  logic [2:0]       analysis_result;
   logic             analysis_converged;
-  logic [10:0]      analysis_sweeps;
+  logic [12:0]      analysis_sweeps;
   logic [18:0]      analysis_frame;
+  logic [3:0]       analysis_flags;
+  logic [31:0]      analysis_cycles;
   logic             analysis_request_valid;
   logic             analysis_request_ready;
   readout_request_t analysis_request;
@@ -225,26 +240,19 @@ module sweep
   );
 
   sweep_analysis #(.NFOV_MAX(NFOV_MAX)) analysis (
-    .clock, .reset,
-    .start(analysis_start), .half(analysis_half), .start_delay, .step, .count, .offsets,
-    .busy(analysis_busy), .finished(analysis_finished), .result(analysis_result),
-    .converged(analysis_converged), .sweeps(analysis_sweeps), .frame(analysis_frame),
+    .clock, .reset, .board_reset,
+    .start_delay, .step, .count, .dwell, .origin, .running, .run_change,
+    .frame_armed(frame_bus.armed), .frame_parity(frame_bus.parity_before),
+    .frame_boundary(boundary_coarse), .offsets(offsets_in_effect),
+    .start(analysis_start), .half(analysis_half), .significance, .reference,
+    .busy(analysis_busy), .result(analysis_result), .converged(analysis_converged),
+    .sweeps(analysis_sweeps), .frame(analysis_frame), .flags(analysis_flags),
+    .cycles(analysis_cycles),
     .request_valid(analysis_request_valid), .request_ready(analysis_request_ready),
     .request(analysis_request), .data_valid(analysis_data_valid), .data_ready(analysis_data_ready),
     .data_word(hist_data), .request_done(analysis_done),
     .read_enable(analysis_read), .read_address(reg_addr[11:0]), .read_data(analysis_rdata)
   );
-
-  logic unused;
-  assign unused = analysis_finished;
-
-  // offset register copies
-  always_ff @(posedge clock) begin
-    if (board_reset)
-      offsets <= '{default: '0};
-    else if (offset_write && offset_address[19:8] == 12'h020 && offset_address[3:0] == 4'd0)
-      offsets[offset_address[7:4]] <= offset_wdata[15:0];
-  end
 
   // counters
   logic [31:0] swept_count;
@@ -255,6 +263,7 @@ module sweep
   logic [31:0] searches;
   logic [31:0] flushes;
   logic [9:0]  level_peak;
+  logic [5:0]  events;
   logic        level_clear;
 
   always_ff @(posedge clock) begin
@@ -266,15 +275,17 @@ module sweep
       searches <= '0;
       flushes <= '0;
       level_peak <= '0;
+      events <= '0;
       overflow <= 1'b0;
     end else begin
-      swept_count <= swept_count + 32'(swept);
-      dropped <= dropped + 32'(single_drop);
-      overflows <= overflows + 32'(window_overflow);
-      shortfalls <= shortfalls + 32'(line_shortfall);
-      searches <= searches + 32'(step_search);
-      flushes <= flushes + 32'(input_take && input_flush);
-      overflow <= single_drop || window_overflow || line_shortfall;
+      events <= {swept, single_drop, window_overflow, line_shortfall, step_search, input_take && input_flush};
+      swept_count <= swept_count + 32'(events[5]);
+      dropped <= dropped + 32'(events[4]);
+      overflows <= overflows + 32'(events[3]);
+      shortfalls <= shortfalls + 32'(events[2]);
+      searches <= searches + 32'(events[1]);
+      flushes <= flushes + 32'(events[0]);
+      overflow <= events[4] || events[3] || events[2];
       if (level_clear)
         level_peak <= live_level;
       else if (live_level > level_peak)
@@ -290,6 +301,7 @@ module sweep
   logic        start_refused;
   logic        settings_write;
   logic        analysis_page;
+  logic        write_ignored;
 
   assign offset = reg_addr[11:0];
   assign selected = reg_valid && (reg_addr[19:12] == BASE[19:12]);
@@ -307,8 +319,12 @@ module sweep
   logic        deciding;
   logic        settings_good;
 
+  assign write_ignored = (settings_write && (running || checking || !engine_idle))
+                         || (first && reg_write && offset == 12'h007 && analysis_busy);
   assign settings_good = count != '0 && count <= 12'd2048 && step != '0 && dwell != '0
                          && 33'(start_delay) + product <= 33'h1F_FFFF && engine_idle;
+
+  assign run_change = started || (first && reg_write && offset == 12'h006 && !reg_wdata[0] && running);
 
   always_ff @(posedge clock) begin
     started <= 1'b0;
@@ -321,22 +337,24 @@ module sweep
       dwell <= 32'd1250;
       origin <= '0;
       running <= 1'b0;
+      significance <= 4'd8;
+      reference <= 4'd0;
       ignored <= '0;
       start_refused <= 1'b0;
       checking <= 1'b0;
     end else begin
-      if (settings_write) begin
-        if (running || checking)
-          ignored <= ignored + 1'b1;
-        else
-          case (offset[2:0])
-            3'd0: start_delay <= reg_wdata[20:0];
-            3'd1: step <= reg_wdata[20:0];
-            3'd2: count <= reg_wdata[11:0];
-            3'd3: dwell <= reg_wdata;
-            3'd4: origin[31:0] <= reg_wdata;
-            default: origin[47:32] <= reg_wdata[15:0];
-          endcase
+      if (write_ignored)
+        ignored <= ignored + 1'b1;
+
+      if (settings_write && !running && !checking && engine_idle) begin
+        case (offset[2:0])
+          3'd0: start_delay <= reg_wdata[20:0];
+          3'd1: step <= reg_wdata[20:0];
+          3'd2: count <= reg_wdata[11:0];
+          3'd3: dwell <= reg_wdata;
+          3'd4: origin[31:0] <= reg_wdata;
+          default: origin[47:32] <= reg_wdata[15:0];
+        endcase
       end
 
       if (first && reg_write && offset == 12'h006) begin
@@ -367,10 +385,13 @@ module sweep
         end
       end
 
+      if (first && reg_write && offset == 12'h015)
+        significance <= reg_wdata[3:0];
+      if (first && reg_write && offset == 12'h016)
+        reference <= reg_wdata[3:0];
+
       if (first && reg_write && offset == 12'h007) begin
-        if (analysis_busy)
-          ignored <= ignored + 1'b1;
-        else begin
+        if (!analysis_busy) begin
           analysis_half <= reg_wdata[0];
           analysis_start <= 1'b1;
         end
@@ -381,31 +402,36 @@ module sweep
   logic [31:0] read_value;
 
   always_comb begin
-    case (offset)
-      12'h000: read_value = 32'(start_delay);
-      12'h001: read_value = 32'(step);
-      12'h002: read_value = 32'(count);
-      12'h003: read_value = dwell;
-      12'h004: read_value = origin[31:0];
-      12'h005: read_value = 32'(origin[47:32]);
-      12'h006: read_value = 32'(running);
-      12'h007: read_value = 32'(analysis_half);
-      12'h008: read_value = {5'd0, analysis_sweeps, 9'd0, analysis_converged, analysis_result,
-                             analysis_busy, start_refused, !engine_idle, running};
-      12'h009: read_value = 32'(analysis_frame);
-      12'h00A: read_value = ignored;
-      12'h00B: read_value = swept_count;
-      12'h00C: read_value = increments;
-      12'h00D: read_value = increments_dropped;
-      12'h00E: read_value = fences;
-      12'h00F: read_value = dropped;
-      12'h010: read_value = overflows;
-      12'h011: read_value = shortfalls;
-      12'h012: read_value = searches;
-      12'h013: read_value = 32'(level_peak);
-      12'h014: read_value = flushes;
-      default: read_value = '0;
-    endcase
+    read_value = '0;
+    if (offset[11:5] == '0)
+      case (offset[4:0])
+        5'h00: read_value = 32'(start_delay);
+        5'h01: read_value = 32'(step);
+        5'h02: read_value = 32'(count);
+        5'h03: read_value = dwell;
+        5'h04: read_value = origin[31:0];
+        5'h05: read_value = 32'(origin[47:32]);
+        5'h06: read_value = 32'(running);
+        5'h07: read_value = 32'(analysis_half);
+        5'h08: read_value = {3'd0, analysis_sweeps, 4'd0, analysis_flags, analysis_converged,
+                             analysis_result, analysis_busy, start_refused, !engine_idle, running};
+        5'h09: read_value = 32'(analysis_frame);
+        5'h0A: read_value = ignored;
+        5'h0B: read_value = swept_count;
+        5'h0C: read_value = increments;
+        5'h0D: read_value = increments_dropped;
+        5'h0E: read_value = fences;
+        5'h0F: read_value = dropped;
+        5'h10: read_value = overflows;
+        5'h11: read_value = shortfalls;
+        5'h12: read_value = searches;
+        5'h13: read_value = 32'(level_peak);
+        5'h14: read_value = flushes;
+        5'h15: read_value = 32'(significance);
+        5'h16: read_value = 32'(reference);
+        5'h17: read_value = analysis_cycles;
+        default: read_value = '0;
+      endcase
   end
 
   // answers come three cycles after the request, so that a peak store read has landed
