@@ -513,6 +513,7 @@ class Run {
   void run_sweep(bool run);
   void read_sweep(HalfRecord& record);
   void analyse(HalfRecord& record);
+  void read_analysis(HalfRecord& record);
   void watch_sweep();
   void compare_service(const pet::Model& model);
   void check_prompt_peaks();
@@ -1206,12 +1207,13 @@ void Run::poll_readout() {
               (bench_->now() - go_ps_) / 1e6, record.frame, record.flags, record.boundary, record.bins.size());
   halves_.push_back(std::move(record));
 
-  if (hold_acknowledge_) return;
-  if (options_.acknowledge_delay_us > 0 && !final_poll_) {
-    acknowledge_due_ps_ = bench_->now() + static_cast<int64_t>(options_.acknowledge_delay_us * kUs);
-    return;
-  }
-  acknowledge_half();
+  // The analysis words stay until the next analysis, so they are read after the acknowledge,
+  // which lets the next boundary commit without waiting for some 270 register reads.
+  bool acknowledge = !hold_acknowledge_ && !(options_.acknowledge_delay_us > 0 && !final_poll_);
+  if (acknowledge) acknowledge_half();
+  if (service_image()) read_analysis(halves_.back());
+  if (acknowledge || hold_acknowledge_) return;
+  acknowledge_due_ps_ = bench_->now() + static_cast<int64_t>(options_.acknowledge_delay_us * kUs);
 }
 
 void Run::acknowledge_half() {
@@ -1890,14 +1892,22 @@ void Run::analyse(HalfRecord& record) {
   uint32_t half = 0;
   if (device_->read(top::kSweepAnalyse, half)) tally_.check((half & 1) == static_cast<uint32_t>(record.half),
                                                              label + ": analysed half reads " + std::to_string(half));
+  record.analysed = done;
+}
+
+// the words of the last analysis
+void Run::read_analysis(HalfRecord& record) {
+  if (!record.analysed) return;
+  std::string label = "frame " + std::to_string(record.index);
   auto read = [this](uint32_t address, uint32_t& value, const std::string& what) {
     return device_->read(address, value, what);
   };
   unsigned pairs = pet::pair_count(test_.config.model.nfov_max);
-  record.analysed = service::read_solution(read, pairs, record.solution, checks(), label) && done;
+  record.analysed = service::read_solution(read, pairs, record.solution, checks(), label);
   tally_.check(record.solution.frame == (record.frame & 0x7FFFF),
                label + ": analysis reports frame " + std::to_string(record.solution.frame));
-  std::printf("%s analysed: status %s, %u sweeps\n", label.c_str(), hex(status).c_str(), record.solution.sweeps());
+  std::printf("%s analysed: status %s, %u sweeps\n", label.c_str(), hex(record.solution.status).c_str(),
+              record.solution.sweeps());
   service::write_solution(output_ + "/solution_" + std::to_string(record.index) + ".txt", record.solution);
 }
 
