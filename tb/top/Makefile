@@ -88,7 +88,8 @@ service-image:
 
 service-ci: service-image $(SIM)
 	@$(MAKE) --no-print-directory self-check SELF_CHECK_CASE=top_service_ci
-	@for fault in 'sweep bin 0x' ' peak valid ' ' x -*[0-9]*, model ' 'module 9 offset recovered'; do \
+	@for fault in 'sweep bin 0x' ' peak valid ' ' x -*[0-9]*, model ' 'module 9 offset recovered' \
+	  ' whole step cycles ' 'module 3 offset in effect ' ' status 0x.*(result 1'; do \
 	  grep -q "^FAIL.*$$fault" $(RUNS)/self_planted.log || { echo "planted service fault '$$fault' not caught"; exit 1; }; \
 	done
 	@$(MAKE) --no-print-directory run CASES="$(SERVICE_CI_CASES)" BINARY=$(SIM)

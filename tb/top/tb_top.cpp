@@ -1941,8 +1941,18 @@ void Run::compare_service(const pet::Model& model) {
       header.end_coarse = static_cast<int64_t>(record.boundary);
       pet::Analysis expected =
           pet::analyse_half(bins, frame.log, header, pet::kSignificanceDefault, 0, config.nfov_max);
+      int bins_differ = differ;
       differ = service::compare_solution(record.solution, expected, label, checks());
       measured_["solution_words_differ"] += differ;
+
+      // with bins that differ, the analysis is also held against the bins read at the pins,
+      // which tells a fault of the analysis from one of the sweep
+      if (bins_differ && !invalid) {
+        std::vector<std::pair<uint32_t, uint32_t>> read(record.sweep_bins.begin(), record.sweep_bins.end());
+        pet::Analysis own = pet::analyse_half(read, frame.log, header, pet::kSignificanceDefault, 0, config.nfov_max);
+        measured_["solution_words_differ_own_bins"] +=
+            service::compare_solution(record.solution, own, label + " (bins read at the pins)", checks());
+      }
       flagged_compared += expected.flagged();
       int recovery_frame = options_.recovery_frame;
       if (static_cast<int>(record.frame) == recovery_frame) {
@@ -2414,14 +2424,18 @@ void Run::fabricate() {
       record.bins.begin()->second += 1;
       break;
     }
-  // and in the service image a sweep bin read over Ethernet, a peak, a solved delay and a
-  // delay two steps from its planted offset, in the recovery frame
+  // and in the service image a sweep bin read over Ethernet, a peak, a solved delay, a delay
+  // two steps from its planted offset, the whole cycles, an offset in effect and the
+  // interrupted flag, in the recovery frame
   for (HalfRecord& record : halves_)
     if (!record.sweep_bins.empty() && static_cast<int>(record.frame) == std::max(options_.recovery_frame, 0)) {
       record.sweep_bins.rbegin()->second += 1;
       record.solution.peaks.at(3).step ^= 1;
       record.solution.x[5] += 1;
       record.solution.x[9] += 2 * static_cast<int64_t>(test_.config.model.sweep.step) * 256;
+      record.solution.cycles += 1;
+      record.solution.offset_in_effect[3] += 1;
+      record.solution.status ^= 1u << 10;
       break;
     }
 }
