@@ -37,7 +37,7 @@ pins:
 	cmp $(BUILD)/pins/pin_table.rst doc/pin_table.rst
 
 refmodel-test:
-	$(MAKE) -C refmodel test test-planted cases
+	$(MAKE) -C refmodel test test-planted cross cases
 
 model-test:
 	$(MAKE) -C tests/model test planted

@@ -1346,8 +1346,9 @@ void Model::State::finish() {
   if (config.image == Image::service) {
     for (FrameResult& result : frames) {
       result.log = half_log(result);
+      // the last frame never ends, whether its boundary is predicted or listed
       HalfHeader header;
-      header.end_coarse = result.end_coarse;
+      header.end_coarse = &result == &frames.back() ? INT64_MAX : result.end_coarse;
       result.analysis = analyse_half(result.bins, result.log, header, kSignificanceDefault, 0, config.nfov_max);
       result.peaks = result.analysis.peaks;
       result.solver = result.analysis.solver;
