@@ -693,6 +693,36 @@ bool test_exposure(bool planted, std::string& why) {
   return true;
 }
 
+// Half logs as the model predicts them: frame 0 keeps the board-reset log, every later frame
+// logs the run's settings, its start boundary and the offsets, and the last never ends.
+bool test_half_logs(bool planted, std::string& why) {
+  ModelConfig config;
+  config.image = Image::service;
+  config.sweep = {0, 16, 8, 1250, 0};
+  config.offsets[4] = -7;
+  config.boundaries = {20000, 30000, planted ? 50001 : 50000};
+  Model model(config);
+  std::vector<Step> steps;
+  for (int64_t coarse : {1000, 25000, 40000, 60000}) steps.push_back({coarse * 256, 0, false, 0});
+  run_steps(model, steps);
+  const std::vector<FrameResult>& frames = model.frames();
+  CHECK(frames.size() == 4);
+
+  const HalfLog& first = frames[0].log;
+  CHECK(first.interrupted && !first.has_start && first.settings == SweepSettings() && first.offsets[4] == 0);
+  CHECK(frames[0].analysis.code == AnalysisCode::flagged && frames[0].analysis.unequal);
+  CHECK(frames[0].solver.status[4] == SolveStatus::flagged && frames[0].solver.offset_register[4] == 0);
+
+  const HalfLog& second = frames[1].log;
+  CHECK(!second.interrupted && second.has_start && second.frame_start == 20000);
+  CHECK(second.settings == config.sweep && second.offsets[4] == -7);
+  CHECK(frames[1].analysis.code == AnalysisCode::done && frames[1].analysis.cycles == 1);
+  CHECK(frames[1].solver.status[4] == SolveStatus::no_pair && frames[1].solver.offset_register[4] == -7);
+  CHECK(frames[2].analysis.code == AnalysisCode::done && frames[2].analysis.cycles == 2);
+  CHECK(frames[3].analysis.code == AnalysisCode::flagged && frames[3].analysis.unequal);
+  return true;
+}
+
 // The integer solve against the double-precision least squares of the same pairs: on 3,000
 // random pair sets (nfov 1 to 5, 20 to 100% of the pairs valid, delays up to 3,000 fine units
 // and peak errors up to half of a 64-unit step) every solve converges, and both x / 256 and
@@ -1662,6 +1692,7 @@ int main(int argc, char** argv) {
       {"peak order and ties", test_peak_rules}, {"solver arithmetic and status", test_solver_rules},
       {"significance test", test_significance}, {"solver tree start and reference", test_solver_tree},
       {"solver offset change and flag", test_solver_marks}, {"exposure and result codes", test_exposure},
+      {"half logs of the model's frames", test_half_logs},
       {"integer solver against double", test_solver_against_double},
       {"injected lane events", test_lane_events}, {"link level path", test_link_path},
       {"link receiver", test_receiver},     {"generator framing", test_generator_framing},

@@ -25,7 +25,7 @@ it as the accuracy check.
 
 | Test | Result |
 |---|---|
-| `refmodel` unit tests | 31 passed, each failing on its planted input (`test-planted`: 0 passed, 31 failed) |
+| `refmodel` unit tests | 32 passed, each failing on its planted input (`test-planted`: 0 passed, 32 failed) |
 | significance test | 8 counts over an empty pair give exactly z = 8, 7 counts do not |
 | tree start | module 13 starts from module 8 of round 1, not from module 5 reached in the same round |
 | review chain at 30,000, 33,661 and 196,608 fine units | one sweep each, x exact |
@@ -130,8 +130,9 @@ the other cases holds exactly the model's bins.
   than the board-reset value, an offset change in mid-frame (status 5), a start or stop in
   an open half and results 2 and 3 have no top-level case. The model tests cover statuses
   3 to 6 except 3.
-- The half logs are predicted from the run's settings. The model does not follow a
-  settings write, an offset change or a run-bit change through the frames.
+- The half logs are predicted from the run's settings (unit test "half logs of the model's
+  frames"). The model does not follow a settings write, an offset change or a run-bit
+  change through the frames.
 - The statistics cases other than `stats_sweep` were not rerun.
 - Bits 3:0 of the sweep status (running, busy, refused, analysing) are not part of the
   comparison of an analysis, and only `NFOV_MAX = 3` with `nfov = 3` was run.
