@@ -113,6 +113,7 @@ struct Options {
   unsigned prompt_peak_step = 0;
   int recovery_frame = -1;         // the frame whose analysis must recover the planted offsets
   double acknowledge_delay_us = 0;  // a host slow to acknowledge a half it has read
+  double sweep_watch_us = 100;      // period of the sweep's loss and queue level log
   std::vector<unsigned> unsolved;  // modules that the case leaves without a valid pair
   struct Quiet {
     unsigned link;
@@ -176,6 +177,8 @@ void apply_option(Options& options, const std::string& key, const std::string& v
     options.offsets_from = value;
   } else if (key == "recovery_frame") {
     options.recovery_frame = std::stoi(value);
+  } else if (key == "sweep_watch_us") {
+    options.sweep_watch_us = std::stod(value);
   } else if (key == "acknowledge_delay_us") {
     options.acknowledge_delay_us = std::stod(value);
   } else if (key == "unsolved") {
@@ -510,6 +513,8 @@ class Run {
   void run_sweep(bool run);
   void read_sweep(HalfRecord& record);
   void analyse(HalfRecord& record);
+  void read_analysis(HalfRecord& record);
+  void watch_sweep();
   void compare_service(const pet::Model& model);
   void check_prompt_peaks();
 
@@ -539,6 +544,8 @@ class Run {
   int next_half_ = 0;
   bool hold_acknowledge_ = false;
   int64_t acknowledge_due_ps_ = -1;
+  int64_t last_watch_ps_ = 0;
+  uint32_t watched_drops_ = 0;
   std::set<int> drop_next_readout_;
   std::vector<HalfRecord> halves_;
   std::vector<pet::LaneEvent> events_;
@@ -1200,12 +1207,13 @@ void Run::poll_readout() {
               (bench_->now() - go_ps_) / 1e6, record.frame, record.flags, record.boundary, record.bins.size());
   halves_.push_back(std::move(record));
 
-  if (hold_acknowledge_) return;
-  if (options_.acknowledge_delay_us > 0 && !final_poll_) {
-    acknowledge_due_ps_ = bench_->now() + static_cast<int64_t>(options_.acknowledge_delay_us * kUs);
-    return;
-  }
-  acknowledge_half();
+  // The analysis words stay until the next analysis, so they are read after the acknowledge,
+  // which lets the next boundary commit without waiting for some 270 register reads.
+  bool acknowledge = !hold_acknowledge_ && !(options_.acknowledge_delay_us > 0 && !final_poll_);
+  if (acknowledge) acknowledge_half();
+  if (service_image()) read_analysis(halves_.back());
+  if (acknowledge || hold_acknowledge_) return;
+  acknowledge_due_ps_ = bench_->now() + static_cast<int64_t>(options_.acknowledge_delay_us * kUs);
 }
 
 void Run::acknowledge_half() {
@@ -1508,6 +1516,11 @@ void Run::run_traffic() {
       poll_books();
       drain_packets();
     }
+    if (service_image() && options_.sweep_watch_us > 0 &&
+        bench_->now() - last_watch_ps_ >= static_cast<int64_t>(options_.sweep_watch_us * kUs)) {
+      last_watch_ps_ = bench_->now();
+      watch_sweep();
+    }
     bench_->advance(kUs / 4);
     bool streams_done = true;
     for (unsigned link = 0; link < pet::kModules; ++link)
@@ -1807,6 +1820,14 @@ void Run::configure_sweep() {
       tally_.check(value == setting.second, std::string(setting.first->name) + " reads " + std::to_string(value) +
                                                 ", " + std::to_string(setting.second) + " was written");
   }
+
+  // the analysis runs at the significance and reference of the board reset
+  uint32_t significance = 0;
+  uint32_t reference = 0;
+  if (device_->read(top::kSweepSignificance, significance))
+    tally_.check(significance == pet::kSignificanceDefault, "sweep significance reads " + std::to_string(significance));
+  if (device_->read(top::kSweepReference, reference))
+    tally_.check(reference == 0, "sweep reference module reads " + std::to_string(reference));
 }
 
 // The sweep is started before the streams and stopped after them, so that it takes exactly
@@ -1834,6 +1855,19 @@ void Run::read_sweep(HalfRecord& record) {
                                                checks(), "frame " + std::to_string(record.index));
 }
 
+// the live queue's peak level since the last look, and any new drops, with the data time
+void Run::watch_sweep() {
+  uint32_t peak = 0;
+  uint32_t drops = 0;
+  if (!device_->read(top::kSweepQueuePeak, peak) || !device_->read(top::kSweepQueueDrops, drops)) return;
+  device_->write(top::kSweepQueuePeak, 0);
+  measured_["sweep_queue_peak_watched"] = std::max<double>(measured_["sweep_queue_peak_watched"], peak);
+  if (drops != watched_drops_ || peak >= 256)
+    std::printf("sweep watch at %.1f us: live queue peak %u, %u singles dropped\n", (bench_->now() - go_ps_) / 1e6,
+                peak, drops - watched_drops_);
+  watched_drops_ = drops;
+}
+
 // peaks and solved offsets of a readable half, before it is acknowledged
 void Run::analyse(HalfRecord& record) {
   std::string label = "frame " + std::to_string(record.index);
@@ -1843,7 +1877,7 @@ void Run::analyse(HalfRecord& record) {
   bool done = false;
   while (bench_->now() - start < 20000 * kUs) {
     if (!device_->read(top::kSweepStatus, status)) return;
-    if (!(status & 8) && ((status >> 4) & 3)) {
+    if (!(status & 8) && ((status >> 4) & 7)) {
       done = true;
       break;
     }
@@ -1851,19 +1885,29 @@ void Run::analyse(HalfRecord& record) {
   }
   measured_["analysis_us"] = std::max(measured_["analysis_us"], (bench_->now() - start) / 1e6);
   tally_.check(done, label + ": analysis not finished after 20 ms, status " + hex(status));
-  tally_.check(((status >> 4) & 3) == 1, label + ": analysis result " + std::to_string((status >> 4) & 3) +
-                                              ", status " + hex(status));
+  // which of results 1 and 4 is right is checked against the model after the run
+  unsigned result = (status >> 4) & 7;
+  tally_.check(result == 1 || result == 4,
+               label + ": analysis result " + std::to_string(result) + ", status " + hex(status));
   uint32_t half = 0;
   if (device_->read(top::kSweepAnalyse, half)) tally_.check((half & 1) == static_cast<uint32_t>(record.half),
                                                              label + ": analysed half reads " + std::to_string(half));
+  record.analysed = done;
+}
+
+// the words of the last analysis
+void Run::read_analysis(HalfRecord& record) {
+  if (!record.analysed) return;
+  std::string label = "frame " + std::to_string(record.index);
   auto read = [this](uint32_t address, uint32_t& value, const std::string& what) {
     return device_->read(address, value, what);
   };
   unsigned pairs = pet::pair_count(test_.config.model.nfov_max);
-  record.analysed = service::read_solution(read, pairs, record.solution, checks(), label) && done;
+  record.analysed = service::read_solution(read, pairs, record.solution, checks(), label);
   tally_.check(record.solution.frame == (record.frame & 0x7FFFF),
                label + ": analysis reports frame " + std::to_string(record.solution.frame));
-  std::printf("%s analysed: status %s, %u sweeps\n", label.c_str(), hex(status).c_str(), record.solution.sweeps());
+  std::printf("%s analysed: status %s, %u sweeps\n", label.c_str(), hex(record.solution.status).c_str(),
+              record.solution.sweeps());
   service::write_solution(output_ + "/solution_" + std::to_string(record.index) + ".txt", record.solution);
 }
 
@@ -1873,20 +1917,47 @@ void Run::compare_service(const pet::Model& model) {
   const std::vector<pet::FrameResult>& frames = model.frames();
   int compared = 0;
   bool recovery_checked = false;
+  int flagged_compared = 0;
   for (const HalfRecord& record : halves_) {
     std::string label = "frame " + std::to_string(record.frame);
-    if (record.frame >= frames.size() || (record.flags & 2)) continue;
+    if (record.frame >= frames.size()) continue;
+    const pet::FrameResult& frame = frames[record.frame];
+    bool invalid = record.flags & 2;
     tally_.check(record.sweep_read, label + ": sweep bins not read in full over Ethernet");
-    int differ = service::compare_sweep_bins(record.sweep_bins, frames[record.frame], pairs, config.sweep.count, label,
-                                             checks());
-    measured_["sweep_bins_differ"] += differ;
+    int differ = 0;
+    if (!invalid) {
+      differ = service::compare_sweep_bins(record.sweep_bins, frame, pairs, config.sweep.count, label, checks());
+      measured_["sweep_bins_differ"] += differ;
+    }
     tally_.check(record.analysed, label + ": no analysis read");
     if (record.analysed) {
-      differ = service::compare_solution(record.solution, frames[record.frame], config.offsets, label, checks());
+      // An invalid half holds what the sweep kept, so its analysis is predicted from the bins
+      // read at the pins. Every other half is predicted from the model's bins.
+      std::vector<std::pair<uint32_t, uint32_t>> bins(frame.bins.begin(), frame.bins.end());
+      if (invalid) bins.assign(record.sweep_bins.begin(), record.sweep_bins.end());
+      pet::HalfHeader header;
+      header.invalid = invalid;
+      header.extended = record.flags & 4;
+      header.end_coarse = static_cast<int64_t>(record.boundary);
+      pet::Analysis expected =
+          pet::analyse_half(bins, frame.log, header, pet::kSignificanceDefault, 0, config.nfov_max);
+      int bins_differ = differ;
+      differ = service::compare_solution(record.solution, expected, label, checks());
       measured_["solution_words_differ"] += differ;
-      // the self-check has the model's frames, of which the first holds the data
-      int recovery_frame = self_check_.empty() ? options_.recovery_frame : std::min(options_.recovery_frame, 0);
+
+      // with bins that differ, the analysis is also held against the bins read at the pins,
+      // which tells a fault of the analysis from one of the sweep
+      if (bins_differ && !invalid) {
+        std::vector<std::pair<uint32_t, uint32_t>> read(record.sweep_bins.begin(), record.sweep_bins.end());
+        pet::Analysis own = pet::analyse_half(read, frame.log, header, pet::kSignificanceDefault, 0, config.nfov_max);
+        measured_["solution_words_differ_own_bins"] +=
+            service::compare_solution(record.solution, own, label + " (bins read at the pins)", checks());
+      }
+      flagged_compared += expected.flagged();
+      int recovery_frame = options_.recovery_frame;
       if (static_cast<int>(record.frame) == recovery_frame) {
+        tally_.check(!expected.flagged(), label + ": the recovery frame is flagged (result " +
+                                              std::to_string(static_cast<unsigned>(expected.code)) + ")");
         measured_["recovery_worst_steps"] =
             service::check_recovery(test_.config.gen, config, record.solution, options_.unsolved, label, checks());
         recovery_checked = true;
@@ -1897,7 +1968,24 @@ void Run::compare_service(const pet::Model& model) {
     ++compared;
   }
   measured_["sweep_frames_compared"] = compared;
+  measured_["sweep_frames_flagged"] = flagged_compared;
   tally_.check(compared > 0, "no sweep frame compared");
+
+  // the sweep's loss counters, which restart at a core reset, stay at zero
+  if (self_check_.empty()) {
+    bool sram_reset = std::any_of(resets_.begin(), resets_.end(), [](const ResetRecord& r) { return r.domain == "sram"; });
+    for (const char* name : {"sweep_queue_drops", "sweep_window_overflows", "sweep_line_shortfalls",
+                             "sweep_increments_dropped"}) {
+      tally_.check(final_.count(name) != 0, std::string(name) + " was not read");
+      if (!final_.count(name)) continue;
+      measured_[name] = static_cast<double>(final_[name]);
+      if (!(sram_reset && std::string(name) == "sweep_increments_dropped"))
+        tally_.check(final_[name] == 0, std::string(name) + " " + std::to_string(final_[name]));
+    }
+    for (const char* name : {"sweep_writes_ignored", "sweep_step_searches", "sweep_queue_peak", "sweep_fences",
+                             "sweep_singles", "sweep_increments", "sweep_flushes"})
+      if (final_.count(name)) measured_[name] = static_cast<double>(final_[name]);
+  }
   tally_.check(options_.recovery_frame < 0 || recovery_checked,
                "frame " + std::to_string(options_.recovery_frame) + " was not analysed, so no offset was checked");
 
@@ -2151,14 +2239,8 @@ void Run::compare_counters(const pet::Model& model) {
   if (!sram_reset && final_.count("increments_dropped"))
     tally_.check(final_["increments_dropped"] == 0, "increments_dropped " + std::to_string(final_["increments_dropped"]));
   for (const char* name : {"hist_parity_errors", "hist_fence_violations", "estimator_overflows",
-                           "hist_parity_a", "hist_parity_b", "hist_protocol_a", "hist_protocol_b",
-                           "sweep_queue_drops", "sweep_window_overflows", "sweep_line_shortfalls"})
+                           "hist_parity_a", "hist_parity_b", "hist_protocol_a", "hist_protocol_b"})
     if (final_.count(name)) tally_.check(final_[name] == 0, std::string(name) + " " + std::to_string(final_[name]));
-  if (!sram_reset && final_.count("sweep_increments_dropped"))
-    tally_.check(final_["sweep_increments_dropped"] == 0,
-                 "sweep_increments_dropped " + std::to_string(final_["sweep_increments_dropped"]));
-  for (const char* name : {"sweep_writes_ignored", "sweep_step_searches", "sweep_queue_peak", "sweep_fences"})
-    if (final_.count(name)) measured_[name] = static_cast<double>(delta(name));
   for (const char* name : {"delay_occupancy_peak", "estimator_stalls"})
     if (final_.count(name)) measured_[name] = static_cast<double>(final_[name]);
   if (final_.count("lane_fifo_high_water")) measured_["lane_fifo_high_water"] = static_cast<double>(final_["lane_fifo_high_water"]);
@@ -2322,20 +2404,7 @@ void Run::fabricate() {
             record.sweep_bins[pet::service_bin(frames[i].parity, pair, sign != 0, step)] = 0;
       for (const auto& bin : frames[i].bins) record.sweep_bins[bin.first] = bin.second;
       record.sweep_read = true;
-      service::HwSolution& solution = record.solution;
-      const pet::SolverResult& solver = frames[i].solver;
-      solution.read = true;
-      solution.status = (1u << 4) | (solver.converged ? 1u << 6 : 0u) | (solver.sweeps << 16);
-      solution.frame = record.frame;
-      for (const pet::PeakResult& peak : frames[i].peaks)
-        solution.peaks.push_back({peak.valid, peak.sign, peak.step, peak.count, peak.delta});
-      for (unsigned m = 0; m < pet::kModules; ++m) {
-        solution.offset_register[m] = solver.offset_register[m];
-        solution.module_status[m] = static_cast<uint32_t>(solver.status[m]);
-        solution.delay_rounded[m] = solver.delay_rounded[m];
-        solution.x[m] = solver.x[m];
-        solution.offset_copy[m] = test_.config.model.offsets[m];
-      }
+      record.solution = service::expected_solution(frames[i].analysis, record.frame);
       record.analysed = true;
     }
     halves_.push_back(record);
@@ -2355,12 +2424,18 @@ void Run::fabricate() {
       record.bins.begin()->second += 1;
       break;
     }
-  // and in the service image a sweep bin read over Ethernet, a peak and a solved delay
+  // and in the service image a sweep bin read over Ethernet, a peak, a solved delay, a delay
+  // two steps from its planted offset, the whole cycles, an offset in effect and the
+  // interrupted flag, in the recovery frame
   for (HalfRecord& record : halves_)
-    if (!record.sweep_bins.empty()) {
+    if (!record.sweep_bins.empty() && static_cast<int>(record.frame) == std::max(options_.recovery_frame, 0)) {
       record.sweep_bins.rbegin()->second += 1;
       record.solution.peaks.at(3).step ^= 1;
       record.solution.x[5] += 1;
+      record.solution.x[9] += 2 * static_cast<int64_t>(test_.config.model.sweep.step) * 256;
+      record.solution.cycles += 1;
+      record.solution.offset_in_effect[3] += 1;
+      record.solution.status ^= 1u << 10;
       break;
     }
 }
