@@ -380,8 +380,8 @@ from the rules as the specification states them.
      - analysis testbench (``make -C tb/sweep test``): randoms-only pairs at distances 3
        to 5 and weak peaks at z 8, 4 and 0, word for word against
        ``tb/sweep/solver_reference.py``; odds by ``make -C tb/sweep odds``
-     - closed: analysis testbench passes; the model and the top-level service cases still
-       apply the old rule
+     - closed: analysis testbench passes, and the model and the top-level service cases
+       apply the same rule (``runs/2026-12-21-service-top.md``)
    * - R36
      - The peak finder compares raw counts of steps with unequal live time. With the
        default 20 ms frame and ``count`` x ``dwell`` = 15 ms (1,500 steps of 10 us),
@@ -492,7 +492,9 @@ from the rules as the specification states them.
      - The model carries the integer rules, so that the testbench compares the solver
        bit for bit, and keeps the double-precision solve as the accuracy check.
      - model unit test against the solver reference
-     - open
+     - closed: the model's integer solve equals the unit testbench's solver reference on
+       4,000 of 4,000 words (``make -C refmodel cross``), and the service cases compare
+       every solver word at the pins (``runs/2026-12-21-service-top.md``)
    * - R43
      - Module 0 is the only anchor. With link 0 down or module 0's pairs without a
        peak, the other 15 modules report not connected, although their pairs fix
