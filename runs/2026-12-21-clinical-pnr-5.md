@@ -33,6 +33,12 @@ stopped when the first iteration had not finished after the time given.
 | simulated annealing placer, committed regions | 1 | initial placement stopped at 86,500 of 96,593 cells for 10 min |
 | no regions at all | 3, 4 | iterating after 2 and 4 min (seed 4's second iteration took 347 s) |
 
+The service image of commit 968afc2 (`flow/synth.sh 1 3`, committed regions) ended on
+seeds 1 and 2 with `Unable to find legal placement for cell
+'link_bus[0].receiver.side.registers.timeout_written_LUT4_Z_6' of type 'TRELLIS_COMB'
+after 213988677 attempts`, a LUT in `links_left`, a region whose LUT sites are half free.
+A LUT has no control set, so the legaliser never drew a free site of the region for it.
+
 Only the runs without regions iterate on every seed tried, so the stall sits in the
 legaliser's handling of region-constrained cells, and the seed and the netlist decide
 whether a run falls into it. nextpnr 0.11.1 searches for a legal spot in a box around the
@@ -90,5 +96,8 @@ found to meet out of context.
 
 ## Not run
 
-`make pnr` as one target, seeds 1, 3 and 4 of the chosen netlist to the end, and the
-service image.
+`make pnr` as one target, seeds 1, 3 and 4 of the chosen netlist to the end, and a
+routed service image. The runs without regions (seeds 3 and 4) were left to route for
+their figures only; placed without the shell regions their estimates after placement
+were core 63.1 and 61.7 MHz, link_right 84.0, sram 97.3 and eth_tx 107.8 (seed 3), so the
+regions are kept.
