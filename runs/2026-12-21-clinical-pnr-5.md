@@ -33,7 +33,7 @@ stopped when the first iteration had not finished after the time given.
 | simulated annealing placer, committed regions | 1 | initial placement stopped at 86,500 of 96,593 cells for 10 min |
 | no regions at all | 3, 4 | iterating after 2 and 4 min (seed 4's second iteration took 347 s) |
 
-The service image of commit 968afc2 (`flow/synth.sh 1 3`, committed regions) ended on
+The service image of commit 95086c2 (`flow/synth.sh 1 3`, committed regions) ended on
 seeds 1 and 2 with `Unable to find legal placement for cell
 'link_bus[0].receiver.side.registers.timeout_written_LUT4_Z_6' of type 'TRELLIS_COMB'
 after 213988677 attempts`, a LUT in `links_left`, a region whose LUT sites are half free.
