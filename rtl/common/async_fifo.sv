@@ -11,6 +11,7 @@ module async_fifo #(
   output logic [DEPTH_LOG2:0] write_count,
   output logic                write_flushing,
   output logic                write_peer_reset,
+  output logic                write_flushing_next,
 
   input  logic                read_clock,
   input  logic                read_reset,
@@ -136,6 +137,8 @@ module async_fifo #(
   end
   assign write_flushing = write_reset || (write_state != WRITE_RUN);
   assign write_peer_reset = read_request_sync;
+  // the flushing flag of the next cycle, less a write reset that may arrive then
+  assign write_flushing_next = write_state_next != WRITE_RUN;
   assign write_last = 32'(write_part) == SPLIT - 1;
   assign write_room = write_open && !write_reset;
   assign write_ready = write_room && write_last;

@@ -115,10 +115,12 @@ module eth_unit
   logic             unused_response;
   logic [4:0]       unused_readout_count;
   logic             unused_readout_write_flushing;
+  logic             unused_readout_flushing_next;
   logic             unused_readout_read_flushing;
   logic             unused_readout_peer_reset;
   logic [5:0]       unused_receive_count;
   logic             unused_receive_write_flushing;
+  logic             unused_receive_flushing_next;
   logic             unused_receive_write_peer_reset;
   logic             unused_receive_read_flushing;
   logic             unused_receive_read_peer_reset;
@@ -183,7 +185,7 @@ module eth_unit
     .write_clock(eth_rx_clock), .write_reset(reset_eth_rx),
     .write_valid(mac_valid), .write_ready(mac_ready), .write_data(mac_word),
     .write_count(unused_receive_count), .write_flushing(unused_receive_write_flushing),
-    .write_peer_reset(unused_receive_write_peer_reset),
+    .write_peer_reset(unused_receive_write_peer_reset), .write_flushing_next(unused_receive_flushing_next),
     .read_clock(eth_tx_clock), .read_reset(tx_reset[TX_RECEIVE]),
     .read_valid(parser_valid), .read_ready(parser_ready), .read_pause(1'b0), .read_data(parser_word),
     .read_flushing(unused_receive_read_flushing), .read_peer_reset(unused_receive_read_peer_reset)
@@ -279,7 +281,7 @@ module eth_unit
     .write_clock(core_clock), .write_reset(reset_core),
     .write_valid(readout_data_valid), .write_ready(readout_data_ready), .write_data(readout_data),
     .write_count(unused_readout_count), .write_flushing(unused_readout_write_flushing),
-    .write_peer_reset(readout_reset),
+    .write_peer_reset(readout_reset), .write_flushing_next(unused_readout_flushing_next),
     .read_clock(eth_tx_clock), .read_reset(tx_reset[TX_READOUT_FIFO]),
     .read_valid(stream_valid), .read_ready(stream_ready), .read_pause(1'b0), .read_data(stream_word),
     .read_flushing(unused_readout_read_flushing), .read_peer_reset(unused_readout_peer_reset)

@@ -64,7 +64,8 @@ module hist_unit
   logic [7:0]    queue_valid;
   hist_cmd_t     queue_command [8];
   logic [7:0]    queue_pop;
-  logic [7:0]    queue_write_flushing;
+  logic [7:0]    queue_flushing_next;
+  logic          queue_flushing;
   logic [7:0]    queue_peer_reset;
 
   // port commands and readout data
@@ -134,6 +135,7 @@ module hist_unit
     logic [QUEUE_LOG2:0] unused_count;
     logic                read_flushing;
     logic                unused_read_peer_reset;
+    logic                unused_write_flushing;
     logic                queued_valid;
     logic                queued_pop;
     hist_cmd_t           queued_command;
@@ -145,8 +147,8 @@ module hist_unit
     async_fifo #(.WIDTH($bits(hist_cmd_t)), .DEPTH_LOG2(QUEUE_LOG2)) fifo (
       .write_clock(core_clock), .write_reset(reset_core),
       .write_valid(bank_valid[k]), .write_ready(bank_ready[k]), .write_data(bank_command[k]),
-      .write_count(unused_count), .write_flushing(queue_write_flushing[k]),
-      .write_peer_reset(queue_peer_reset[k]),
+      .write_count(unused_count), .write_flushing(unused_write_flushing),
+      .write_peer_reset(queue_peer_reset[k]), .write_flushing_next(queue_flushing_next[k]),
       .read_clock(sram_clock), .read_reset(port_reset_sram[k / 4]),
       .read_valid(queued_valid), .read_ready(queued_pop), .read_pause(1'b0),
       .read_data(queued_command),
@@ -221,13 +223,20 @@ module hist_unit
   end
 
   sync_bits sram_reset_sync (.clock(core_clock), .reset(1'b0), .data_in(reset_sram), .data_out(sram_reset_core));
-  assign sram_in_reset = sram_reset_core || |queue_peer_reset || |queue_write_flushing;
+
+  // the queues' flush states are registered from their next values, which leaves only
+  // register outputs in this OR and keeps it equal to the queues' own write_flushing
+  always_ff @(posedge core_clock)
+    queue_flushing <= |queue_flushing_next;
+
+  assign sram_in_reset = sram_reset_core || reset_core || |queue_peer_reset || queue_flushing;
 
   for (genvar p = 0; p < 2; p++) begin : port
     hist_cmd_t queue_head [4];
     logic      unused_read_flushing;
     logic      unused_read_peer_reset;
     logic      unused_write_peer_reset;
+    logic      unused_flushing_next;
     logic      write_flushing;
 
     for (genvar b = 0; b < 4; b++) begin : head
@@ -256,7 +265,7 @@ module hist_unit
       .write_clock(sram_clock), .write_reset(port_reset_sram[p]),
       .write_valid(fifo_valid[p]), .write_ready(fifo_ready[p]), .write_data(fifo_data[p]),
       .write_count(fifo_count[p]), .write_flushing(write_flushing),
-      .write_peer_reset(unused_write_peer_reset),
+      .write_peer_reset(unused_write_peer_reset), .write_flushing_next(unused_flushing_next),
       .read_clock(core_clock), .read_reset(reset_core),
       .read_valid(queue_out_valid[p]), .read_ready(queue_out_ready[p]), .read_pause(1'b0),
       .read_data(queue_out_data[p]),

@@ -40,6 +40,7 @@ module lane_fifo
     .write_count(write_count),
     .write_flushing(write_flushing),
     .write_peer_reset(),
+    .write_flushing_next(),
     .read_clock(read_clock),
     .read_reset(read_reset),
     .read_valid(fifo_valid),

@@ -237,6 +237,25 @@ module hist_tb;
     end
   endtask
 
+  // sram_in_reset comes from a register; it must equal the or of the queues' own flags
+  logic [7:0] queue_write_flushing;
+  int         reset_flag_mismatches = 0;
+  int         reset_flag_queue_cycles = 0;
+
+  for (genvar k = 0; k < 8; k++) begin : queue_flag
+    assign queue_write_flushing[k] = dut.queue[k].fifo.write_flushing;
+  end
+
+  always @(negedge core_clock) begin
+    if (sram_in_reset !== (dut.sram_reset_core || |dut.queue_peer_reset || |queue_write_flushing)) begin
+      if (reset_flag_mismatches < 5)
+        $display("FAIL at %0t ns: sram_in_reset %b against its combinational form", $time / 1000, sram_in_reset);
+      reset_flag_mismatches++;
+    end
+    if (|queue_write_flushing && !reset_core)
+      reset_flag_queue_cycles++;
+  end
+
   // estimator side: one command queue per bank, with the bin of each increment
   hist_cmd_t queue [8][0:1023];
   int        queue_bin [8][0:1023];
@@ -678,6 +697,10 @@ module hist_tb;
     check(table_stalls == 0, $sformatf("no increment waits for a table entry, %0d waited", table_stalls));
     check(turnarounds == 0, $sformatf("an idle cycle at every bus turnaround, %0d without", turnarounds));
     check(dut.error_core[1] == 0 && dut.error_core[3] == 0, "no increment behind a fence, no fence refused");
+
+    check(reset_flag_mismatches == 0 && reset_flag_queue_cycles > 0,
+          $sformatf("registered sram_in_reset equals its combinational form, %0d cycles differ, %0d cycles of queue flush",
+                    reset_flag_mismatches, reset_flag_queue_cycles));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
