@@ -139,3 +139,91 @@ TRELLIS_COMB (60%), 44,592 TRELLIS_FF, 85 DP16KD.
   misses by 1.3 MHz. The paths between clocks and at the pins were not looked at.
 - The merge's planted-fault script (`make -C tb/merge planted`) was not run in full. The
   two new faults were run by hand.
+
+# The sram reset flag after the fifth full place and route
+
+The fifth routed image (`runs/2026-12-21-clinical-pnr-5.md`, seed 2) reached 82.85 MHz on
+the core clock. Its worst path, 12.07 ns with 2.02 ns of logic, started at the write state
+of increment queue 5, ran through the OR of 26 register bits that forms `sram_in_reset`
+(eight write states of two bits, eight peer reset synchronizers, the core reset copy and
+the synchronized sram reset) and went on through the estimator output's queue flush,
+`room_next` and bank select into `staged_room`:
+
+```
+clk-to-q  0.40  0.40 Source histogram.queue[5].fifo.write_state_TRELLIS_FF_Q_1.Q
+routing   2.27  2.66 Net histogram.queue[5].fifo.write_state[1] (97,87) -> (52,87)
+logic     0.18  4.69 Source delayed_window.out.bank[0].queue.flush_LUT4_Z.F
+routing   1.19  5.88 Net sram_in_reset (50,87) -> (61,88)
+routing   2.90 10.64 Net delayed_window.out.room_next[7] (91,89) -> (31,89)
+setup     0.00 12.07 Source delayed_window.out.staged_room_TRELLIS_FF_Q.DI
+```
+
+## Change
+
+Each async FIFO now also gives `write_flushing_next`, which is true when its next write
+state is not the run state. The histogram unit ORs the eight into one register, so the
+sixteen state bits and their decode leave the path, and `sram_in_reset` is the OR of
+eleven register outputs: that register, the core reset copy, the synchronized sram reset
+and the eight peer reset synchronizers. A FIFO's own `write_flushing` is its write reset
+or a state other than run, so the register together with the reset copy gives exactly the
+old value in every cycle, and no port accepts or drops anything in a different cycle. The
+reset copy is kept as its own term, because loading it a cycle ahead would need the copy's
+input as a new port of the unit.
+
+The nine synchronizer outputs cannot be registered a cycle ahead. That would take the
+value of each first synchronizer stage into logic, which the crossing check rejects
+(`tools/crossings.py`, a first stage that feeds more than a second stage), and a second
+flip-flop loaded from a first stage may resolve a metastable value differently from the
+synchronizer's own second stage, so the two could disagree anyway. A flag one cycle late
+would not be safe either. In the first cycle in which a FIFO sees the peer reset, it can
+still take one item, because its room is registered, and the estimator today drops and
+counts its staged increment in that cycle. A late flag would instead push that increment
+into a bank queue, count it as taken and flush it a cycle later.
+
+## Checks
+
+`tb/hist` compares `sram_in_reset` with `sram_reset_core`, the peer reset bits and the
+eight FIFOs' `write_flushing` at every falling core clock edge, and fails unless the run
+also contains cycles of queue flush outside a core reset. With the FIFO output planted one
+cycle late in a copy of the RTL (`write_flushing_next` taken from the present state), the
+run fails with 7 differing cycles, each at the end of a flush, and the check of unknown
+control outputs after the resets fails as well (149 passed, 2 failed). The clean run passes
+151 checks.
+
+| Run | Command | Result |
+|---|---|---|
+| histogram unit | `make -C tb/hist test` | 151 passed, 0 failed |
+| histogram lint | `make -C tb/hist lint`, `make lint`, `make -C sim/link lint`, `make -C tb/eth lint` | clean |
+| estimator | the 31 runs of `make -C tb/estimator test`, three at a time | all pass |
+| four-state | `make -C tb/fourstate test` | 3,804 passed, 0 failed |
+| top_ci | `make -C tb/top case` | 15,780 passed, 0 failed |
+| top_reset_sram | same | 15,523 passed, 0 failed |
+| top_sram_reset_at_fence | same | 27,915 passed, 0 failed |
+| top_reset_core | same | 14,092 passed, 0 failed |
+
+## Timing
+
+Out of context the flag is an output port, which nextpnr does not time, so the unit runs
+only show that the rest of the unit is unharmed. The cone of `sram_in_reset` in the
+unit's netlist (`synth_ecp5 -nowidelut` of `hist_unit`, counted by walking the netlist
+back from the port) went from 3 LUT levels over 26 sources to 2 levels over 11.
+
+| Histogram unit (`make -C tb/hist timing-unit-seeds SEEDS="3 4"`) | Before (MHz) | After (MHz) |
+|---|---|---|
+| core, aim 120, seed 3 / 4 | 134.72 / 123.14 | 120.83 / 126.61 |
+| sram, aim 133, seed 3 / 4 | 135.14 / 133.53 | 135.63 / 142.71 |
+| LUT4 / flip-flops (yosys) | 5,493 / 6,172 | 5,510 / 6,181 |
+
+The "before" figures are those of the parent commit built from an exported copy of its
+RTL, and they repeat the earlier record's 134.7 and 123.1 MHz. The seed 3 core path after
+the change is the controller's swap state through `swap_ready` into the enables of the
+boundary registers (8.28 ns, 6.98 ns of routing), which does not involve the flag. The
+estimator RTL did not change, so it was not timed again.
+
+## Not run or still open
+
+- The full image was not placed and routed again, so the gain on the routed path is not
+  measured. Two LUT levels and the long route from a queue's write state leave the path,
+  and the estimator's part (flush, `room_next`, bank select, 7.4 ns of the 12.07 ns) is
+  unchanged.
+- The top-level testbench has no check of the flag against its combinational form.
