@@ -1525,6 +1525,7 @@ void Run::finish() {
   for (int i = 0; i < 6; ++i) measured_[std::string("lane_") + names[i] + "_errors"] = tb_lane_errors(i);
   measured_["sram_coherence_reads"] = tb_sram_coherence_reads();
   measured_["sram_timing_violations"] = tb_sram_timing_violations();
+  measured_["sram_reset_flag_errors"] = tb_sram_reset_flag_errors();
 
 }
 
@@ -2066,6 +2067,7 @@ void Run::fabricate() {
   }
   measured_["sram_coherence_reads"] = 0;
   measured_["sram_timing_violations"] = 0;
+  measured_["sram_reset_flag_errors"] = 0;
   if (self_check_ != "planted") return;
 
   // a lost packet, a wrong event, a wrong bin and a late packet
@@ -2142,6 +2144,8 @@ void Run::compare() {
                std::to_string(measured_["sram_coherence_reads"]) + " SRAM reads depended on a write still in flight");
   tally_.check(measured_["sram_timing_violations"] == 0,
                std::to_string(measured_["sram_timing_violations"]) + " setup or hold violations at the SRAM pins");
+  tally_.check(measured_["sram_reset_flag_errors"] == 0,
+               std::to_string(measured_["sram_reset_flag_errors"]) + " core cycles in which sram_in_reset differs from its terms");
   bool lane_reset = std::any_of(resets_.begin(), resets_.end(),
                                 [](const ResetRecord& r) { return r.domain == "link_right" || r.domain == "core"; });
   if (!lane_reset) {

@@ -135,6 +135,7 @@ module tb_top
   export "DPI-C" function tb_sram_dump;
   export "DPI-C" function tb_sram_coherence_reads;
   export "DPI-C" function tb_sram_timing_violations;
+  export "DPI-C" function tb_sram_reset_flag_errors;
   export "DPI-C" function tb_packets_drain;
   export "DPI-C" function tb_lane_errors;
   export "DPI-C" function tb_gain_backdoor;
@@ -230,6 +231,23 @@ module tb_top
 
   function int tb_sram_coherence_reads();
     return int'(sram_a.coherence_reads + sram_b.coherence_reads);
+  endfunction
+
+  // sram_in_reset comes from a register in the histogram unit; it must equal the or of its terms
+  int         sram_reset_flag_errors = 0;
+  logic [7:0] queue_write_flushing;
+
+  for (genvar k = 0; k < 8; k++) begin : queue_flag
+    assign queue_write_flushing[k] = dut.histogram.queue[k].fifo.write_flushing;
+  end
+
+  always @(negedge dut.core_clock)
+    if (dut.sram_in_reset !== (dut.histogram.sram_reset_core || |dut.histogram.queue_peer_reset
+                               || |queue_write_flushing))
+      sram_reset_flag_errors++;
+
+  function int tb_sram_reset_flag_errors();
+    return sram_reset_flag_errors;
   endfunction
 
   function int tb_sram_timing_violations();

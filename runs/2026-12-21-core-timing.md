@@ -188,7 +188,10 @@ also contains cycles of queue flush outside a core reset. With the FIFO output p
 cycle late in a copy of the RTL (`write_flushing_next` taken from the present state), the
 run fails with 7 differing cycles, each at the end of a flush, and the check of unknown
 control outputs after the resets fails as well (149 passed, 2 failed). The clean run passes
-151 checks.
+151 checks. The top-level testbench makes the same comparison in every core cycle and
+reports the count of differing cycles. On the planted copy `top_reset_sram` fails with 10
+cycles and `top_sram_reset_at_fence` with 3, and in both runs every other check passes, so
+only this comparison sees a flag that drops a cycle late.
 
 | Run | Command | Result |
 |---|---|---|
@@ -196,10 +199,10 @@ control outputs after the resets fails as well (149 passed, 2 failed). The clean
 | histogram lint | `make -C tb/hist lint`, `make lint`, `make -C sim/link lint`, `make -C tb/eth lint` | clean |
 | estimator | the 31 runs of `make -C tb/estimator test`, three at a time | all pass |
 | four-state | `make -C tb/fourstate test` | 3,804 passed, 0 failed |
-| top_ci | `make -C tb/top case` | 15,780 passed, 0 failed |
-| top_reset_sram | same | 15,523 passed, 0 failed |
-| top_sram_reset_at_fence | same | 27,915 passed, 0 failed |
-| top_reset_core | same | 14,092 passed, 0 failed |
+| top_ci | `make -C tb/top case` | 15,781 passed, 0 failed |
+| top_reset_sram | same | 15,524 passed, 0 failed |
+| top_sram_reset_at_fence | same | 27,916 passed, 0 failed |
+| top_reset_core | same | 14,093 passed, 0 failed |
 
 ## Timing
 
@@ -226,4 +229,5 @@ estimator RTL did not change, so it was not timed again.
   measured. Two LUT levels and the long route from a queue's write state leave the path,
   and the estimator's part (flush, `room_next`, bank select, 7.4 ns of the 12.07 ns) is
   unchanged.
-- The top-level testbench has no check of the flag against its combinational form.
+- The async FIFO's own testbench does not check `write_flushing_next`; it is checked only
+  through the histogram unit's eight increment queues.
