@@ -28,6 +28,7 @@ module tb_conditioning;
   logic [31:0]      reg_wdata;
   logic             reg_ready;
   logic [31:0]      reg_rdata;
+  logic [15:0]      offset_in_effect [LANES];
 
   conditioning_array #(.LANES(LANES)) dut (.*);
 
@@ -405,6 +406,11 @@ module tb_conditioning;
       reg_expect("offset", 20'h02000 + 20'(16 * lane), {{16{offset[lane][15]}}, offset[lane]});
       reg_expect("offset in effect", 20'h02000 + 20'(16 * lane) + 20'd1,
                  {{16{offset[lane][15]}}, offset[lane]});
+      if (offset_in_effect[lane] !== offset[lane]) begin
+        $display("offset in effect port of lane %0d is %h, expected %h", lane, offset_in_effect[lane],
+                 offset[lane]);
+        errors++;
+      end
     end
   endtask
 
