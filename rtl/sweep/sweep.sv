@@ -160,7 +160,8 @@ module sweep
     retired_half <= {retire_skip_half, retire_match_half, retire_emit_half};
     if (reset) begin
       retired <= '0;
-      pending <= '{default: '0};
+      for (int h = 0; h < 2; h++)
+        pending[h] <= '0;
     end else begin
       for (int h = 0; h < 2; h++)
         pending[h] <= pending[h] + 11'(single_take && input_half == 1'(h))

@@ -133,10 +133,12 @@ module sweep_analysis
 
     if (board_reset) begin
       armed_previous <= 1'b0;
-      offsets_previous <= '{default: '0};
+      for (int m = 0; m < 16; m++)
+        offsets_previous[m] <= '0;
       for (int h = 0; h < 2; h++) begin
-        log_word[h] <= '{21'd0, 21'd32, 12'd64, 32'd1250, 48'd0, 48'd0, 1'b0, 1'b1, 1'b0};
-        log_offset[h] <= '{default: '0};
+        log_word[h] <= {21'd0, 21'd32, 12'd64, 32'd1250, 48'd0, 48'd0, 1'b0, 1'b1, 1'b0};
+        for (int m = 0; m < 16; m++)
+          log_offset[h][m] <= '0;
         log_changed[h] <= '0;
       end
     end
@@ -208,6 +210,8 @@ module sweep_analysis
   logic [3:0]         observed_next;
   logic [3:0]         trial;
   logic [3:0]         trial_next;
+  logic [7:0]         trial_square;
+  logic [7:0]         pair_ends;
   logic [2:0]         trial_bit;
   logic               positive;
 
@@ -226,6 +230,8 @@ module sweep_analysis
   assign trial = observed | (4'd1 << trial_bit);
   assign observed_next = square_not_below ? trial : observed;
   assign trial_next = observed_next | (4'd1 << (trial_bit - 3'd1));
+  assign trial_square = square(trial_next);
+  assign pair_ends = pair_modules(pair);
 
   assign store_write = state == WRITE;
   assign store_written = '{positive && observed >= work_significance, observed, best.sign, best.step,
@@ -529,8 +535,8 @@ module sweep_analysis
               state <= WRITE;
             else begin
               multiplicand <= 57'(spread);
-              multiplier <= 48'(square(trial_next));
-              multiplier_bit <= square(trial_next)[7];
+              multiplier <= 48'(trial_square);
+              multiplier_bit <= trial_square[7];
               multiplier_bits <= 6'd8;
               multiply_busy <= 1'b1;
               multiply_fresh <= 1'b1;
@@ -538,8 +544,8 @@ module sweep_analysis
           end
         WRITE: begin
           pair_used[pair] <= positive && observed >= work_significance
-                             && !work_changed[pair_modules(pair)[7:4]]
-                             && !work_changed[pair_modules(pair)[3:0]];
+                             && !work_changed[pair_ends[7:4]]
+                             && !work_changed[pair_ends[3:0]];
           best <= '0;
           bin_sum <= '0;
           if (32'(pair) == PAIRS - 1) begin

@@ -161,7 +161,8 @@ module sweep_engine
   always_ff @(posedge clock) begin
     if (reset) begin
       generation_distance <= '0;
-      epoch_distance <= '{default: '0};
+      for (int e = 0; e < 3; e++)
+        epoch_distance[e] <= '0;
       epoch_last <= '0;
     end else begin
       generation_distance <= new_generation ? first_distance : grown_generation;
@@ -173,7 +174,8 @@ module sweep_engine
         else if (epoch_step == 4'd2)
           epoch_distance <= '{first_distance, first_distance, grown[0]};
         else if (epoch_step != 4'd0)
-          epoch_distance <= '{default: first_distance};
+          for (int e = 0; e < 3; e++)
+            epoch_distance[e] <= first_distance;
       end
     end
   end

@@ -8,7 +8,8 @@ PACKAGES := $(FIRST_PACKAGES) $(filter-out $(FIRST_PACKAGES),$(sort $(wildcard $
 SOURCES := $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard $(RTL_DIR)/*/*.sv))
 MODELS := $(wildcard $(ROOT)/sim/ecp5/*.v) $(ROOT)/sim/sram/zbt_sram.sv
 BENCH := $(ROOT)/tb/fourstate/tb_fourstate.sv
-IVERILOG := iverilog -g2012 -s tb_fourstate
+IMAGE ?= 0
+IVERILOG := iverilog -g2012 -s tb_fourstate -Ptb_fourstate.IMAGE=$(IMAGE)
 # +reset_ns, +settle_ns and +check_ns change the windows
 PLUSARGS ?=
 

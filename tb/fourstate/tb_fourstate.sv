@@ -1,5 +1,7 @@
 `timescale 1ps/1ps
-module tb_fourstate;
+module tb_fourstate #(
+  parameter int IMAGE = 0
+);
 
   // board
   logic        ref_clock = 1'b0;
@@ -31,7 +33,7 @@ module tb_fourstate;
     forever #4000 rgmii_rxc = ~rgmii_rxc;
   end
 
-  pet_top #(.IMAGE(0), .NFOV_MAX(3)) dut (
+  pet_top #(.IMAGE(IMAGE), .NFOV_MAX(3)) dut (
     .ref_clock, .board_reset_n, .link_in, .lane_out,
     .sram_a_clock, .sram_a_ce_n, .sram_a_we_n, .sram_a_oe_n, .sram_a_address, .sram_a_data,
     .sram_b_clock, .sram_b_ce_n, .sram_b_we_n, .sram_b_oe_n, .sram_b_address, .sram_b_data,

@@ -235,6 +235,7 @@ module tb_top
 
   // sram_in_reset comes from a register in the histogram unit; it must equal the or of its terms
   int         sram_reset_flag_errors = 0;
+`ifndef PET_NETLIST
   logic [7:0] queue_write_flushing;
 
   for (genvar k = 0; k < 8; k++) begin : queue_flag
@@ -245,6 +246,7 @@ module tb_top
     if (dut.sram_in_reset !== (dut.histogram.sram_reset_core || |dut.histogram.queue_peer_reset
                                || |queue_write_flushing))
       sram_reset_flag_errors++;
+`endif
 
   function int tb_sram_reset_flag_errors();
     return sram_reset_flag_errors;
