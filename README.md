@@ -56,67 +56,109 @@ working tree they come from. Figures without a record come from `make test`.
 
 ### Met
 
-- Reference model and generator: 23 unit tests, 13 model cases replayed with reported
-  events, 145 spec-based directed tests (`make test`).
+- Reference model and generator: unit tests, model cases replayed with reported events
+  and spec-based directed tests (`make test`). The model follows the specification's
+  integer offset solver and checks it against a double-precision solve.
 - Randoms estimate against the labelled random prompts at 64 M singles/s, tau 1 and
   4 ns, uncorrelated and with 20 to 30% of singles in true pairs: within 0.7 sigma in
   every case (`runs/2026-12-20-stats-long.md`, commit 3be6adf). The rule without the
   clear condition is 1.46% high on the same input.
-- Sweep recovers planted module offsets within one delay step (worst 0.35 step), and
-  hot-block bins are keyed by the pair's first module (same record).
-- Every clinical unit is written at full count and width with its own testbench: link
-  receivers, conditioning, monitors, merge, coincidence, delay line and estimator,
-  frame controller, histogram banks and SRAM ports, list-mode output, Ethernet.
-- Top-level testbench: all 22 cases pass against the model at the pins of the real
-  `pet_top`. Every list-mode event, every histogram bin, the per-half counts and the
-  counters are compared, the worst prompt latency is 14.75 us against 20 us, and lanes
-  leave the merge 1.903 to 1.911 us after their last frame at the timeout limit, against
-  2 us (`runs/2026-12-21-top-testbench.md`, RTL of commits 8bae9dc and a663fbf). The short case
-  `top_ci` and the comparison self-check run in `make test`.
-- Protocol models: the histogram model of the ten-cycle SRAM schedule and the merge
-  model of the rejoin rule at the root are clean, each under five minutes, and catch
-  their planted faults; the three faults the merge model found in the RTL are fixed,
-  each also a merge testbench case (`runs/2026-12-21-murphi.md`).
-- Netlist smoke test on the synthesized image: 886 checks, 17 of 17 packets (commit
-  1b36d0d, `make -C tb/top synth-netlist`).
-- Four-state Icarus run of `pet_top`: no unknown control output after reset (3,804
-  checks, `make test`).
-- Planted faults: three rows (coincidence, Ethernet receive parser, pin constraints),
-  each caught by its check in `make test`.
-- Area within budget: conditioning 5,485 LUTs, monitors 1,766, merge 5,801, list-mode
-  output 2,419, Ethernet 3,409, histogram unit 7,233
-  (`runs/2026-12-20-unit-area-timing-2.md`, unit sections of the specification).
-- The clinical image places and routes with the shell regions at 60% of the LUT sites;
-  sram, link_left, link_right and eth_rx meet their clocks on seed 3
-  (`runs/2026-12-21-clinical-pnr-4.md`, commit a663fbf).
+- The model's sweep recovers planted module offsets within one delay step on the
+  integer solver (worst 0.36 step in the long run, `runs/2026-12-21-service-top.md`).
+- Every unit of both images is written at full count and width with its own
+  testbench: link receivers, conditioning, monitors, merge, coincidence, delay line and
+  estimator, delay sweep with peak finder and offset solver, frame controller,
+  histogram banks and SRAM ports, list-mode output, Ethernet with PHY management.
+- Top-level testbench, clinical image: all 26 cases pass against the model at the pins
+  of the real `pet_top` (`make -C tb/top all` on commit 78ddfe5, whose RTL is that of
+  568411a). Every list-mode event, every histogram bin, the per-half counts, the
+  counters and the per-frame dead time are compared. The links send markers from their
+  first character, and no receiver relocks in the preamble. The worst prompt latency is
+  12.56 us against 20 us, and lanes leave the merge 1.910 to 1.919 us after their last
+  frame at the timeout limit, against 2 us. The short case `top_ci` and the comparison
+  self-check run in `make test`.
+- Full-length rates (`make rates`, `runs/2026-12-21-rates.md`, commit 9b60691): a whole
+  20 ms frame at 4 M singles/s on every link with true pairs loses no single (1,309,120
+  sent and merged), with a worst prompt latency of 9.75 us and lane FIFO high water of
+  15 to 40 of 256; trues only carry 31.7 M prompts/s on the list-mode lanes with none
+  lost (design review R11).
+- Settings written between a boundary's commit and its retire take effect from frame
+  F + A + 1, as `doc/interface.rst` states, and `top_write_while_armed` hits that window.
+- Link receivers wrap the delay line at both ends instead of relocking; the wander test
+  moves the phase across the whole tap range in both directions at the specification's
+  150 ps per ms (`make -C sim/link wander`).
+- Line coverage of the RTL on the top-level cases: 96.0% of 4,632 lines against 90%
+  (`runs/2026-12-21-coverage.md`, RTL of 889995a).
+- Netlist smoke test on the synthesized clinical image of commit 29081fb, whose netlist
+  equals that of d4d7536 cell for cell, with one gain table block of every module loaded
+  over Ethernet: 1,515 checks, 18 of 18 packets, the energy drops of every module equal
+  to the model (`make -C tb/top netlist`).
+- Four-state Icarus run of the clinical `pet_top`: no unknown control output after
+  reset (3,804 checks, `make test`).
+- Planted faults: rows 2, 3 and 5 of `tests/mutations/table.tsv` (Ethernet receive
+  parser, pin constraints, coincidence) are each caught by their check in `make test`;
+  rows 1 and 4 left the table because their line is gone or the mutant does not build.
+- Placement: with `dfflegalize -minsrst 8` the heap placer finished all twelve runs of
+  the netlist of commit 889995a, where seeds 1 and 2 had stalled before, and every clock
+  but the core met with positive hold on all four seeds of the committed regions
+  (`runs/2026-12-21-placement-flow.md`). Hold slack is reported per clock.
+- The clinical image of commit 29081fb routes on seed 4 with every clock met, setup and
+  hold: core 90.44 MHz, sram 111.87, eth_tx 152.14, eth_rx 204.42, link_left 147.84,
+  link_right 138.33, hold slack +0.342 ns or more, 61% of the LUT sites
+  (`runs/2026-12-21-clinical-pnr-6.md`). The clinical netlist of commit d4d7536 is the
+  same, cell for cell and net for net.
+- Top-level testbench, service image: all 10 service cases pass bit for bit against the
+  model at the pins, every sweep bin, peak word and solver word read over Ethernet
+  (`make -C tb/top IMAGE=1 service` on commit 968afc2): planted offsets recovered within
+  0.66 step, a lost link and its rejoin, each domain's reset alone with an access in the
+  first cycle after it, a settings write during a sweep, a host slow to acknowledge.
+  The service loop (`make -C tb/top service-loop`) writes the solved offsets into the
+  clinical image, whose prompt peaks then lie within one delay step of zero for every
+  pair, and fails as it must without them (`runs/2026-12-21-service-top.md`). The short
+  case `top_service_ci` runs in `make test`.
+- Both images lint, synthesize and pack in `make test`; every port has its pin and I/O
+  standard.
+- Area within budget: conditioning 5,485 LUTs, monitors 1,766, merge 5,896, list-mode
+  output 2,398, Ethernet 3,500, histogram unit 7,233 (`runs/2026-12-20-unit-area-timing-2.md`,
+  `runs/2026-12-21-core-timing.md`, `runs/2026-12-21-listmode-link-timing.md`,
+  `runs/2026-12-21-eth-timing.md`).
 
 ### Open
 
-- Timing closure of the full image on four seeds, the shell lock, the crossing list with
-  routed bounds, and the I/O budgets of the links, list-mode lanes and RGMII.
-- Service image (sweep, peak finder and offset solver in RTL).
+- Core clock closure of the clinical image and a placement flow that finishes on every
+  seed, then the service image's place and route and the shell lock.
+- The crossing list with routed bounds, and the I/O budgets of the links, list-mode
+  lanes and RGMII.
 - The known issues below.
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Full image misses two clocks | routed on seed 3: core 85.1 MHz against 90 and eth_tx 120.4 against 125 (`runs/2026-12-21-clinical-pnr-4.md`, commit a663fbf). The core path is the merged stream's ready, driven by the coincidence unit and the estimator into the merge root's pop in one cycle; the eth_tx path is the Ethernet receive parser. Seeds 1 and 2 stayed in the heap placer's analytical step for over 35 minutes and seed 4 was not run |
-| Static placer | its placements of the full image did not route within an hour, so `flow/pnr.sh` uses the heap placer |
-| Link receiver area 7,130 LUTs per side against 5,600 | shared phase engine, counter store and register bridge per side; the lane FIFO and decoder are the largest per-link parts |
+| Clinical closure on two seeds of four | every clock is met on seed 4 of commit 29081fb, with the core 0.054 ns inside its period on the frame controller's boundary compare (`runs/2026-12-21-clinical-pnr-6.md`); seeds 1, 2 and 3 stalled in the placer (next row), so the second seed that closure needs is missing. On the netlist of 568411a seed 2 reached core 82.85 MHz on the `sram_in_reset` OR, since cut (`runs/2026-12-21-clinical-pnr-5.md`) |
+| Placement stalls with the shell regions | on the netlist of 568411a the heap legaliser stalled in its first iteration on 17 of the 18 region-constrained runs tried (committed regions, wider link regions, list-mode lanes free, a larger Ethernet region, beta 0.7, `-minsrst 64`), while both runs without regions iterated; on commit 29081fb seeds 1 to 3 stalled again and seed 4 placed. The fix expected to hold is the shell lock (`runs/2026-12-21-clinical-pnr-5.md`, `-6.md`) |
+| Static placer | its placements of the full image do not route; its global placement has no term for regions (`runs/2026-12-21-placement-flow.md`) |
+| Lane timeout of a link ahead of the others | in `top_rate_relock` the lost link ran 3.46 us ahead of the slowest link and left the merge 4.41 us after its last frame, against 2 us; the loss item waits behind the link's own last singles, which wait for the slower lanes. The case keeps the check and fails 2 checks (`runs/2026-12-21-rates.md`) |
+| Service image not placed and routed | its netlist synthesizes and packs; with the committed regions seeds 1 and 2 ended in the heap legaliser, unable to place a LUT of `links_left` (`runs/2026-12-21-clinical-pnr-5.md`), so the shell placement of the two images is not compared |
+| Delay sweep area 9,778 LUT4 against 6,500 | the significance test's multiplier and compare (about 1,190), the logged offset copies (440), the offset-change compare (340) and the look-ahead that keeps the live queue from filling (325) (`runs/2026-12-21-service-unit.md`) |
+| Delay sweep out of context 95.2 and 96.3 MHz | meets 90 MHz, misses the 120 MHz aim (`runs/2026-12-21-service-unit.md`) |
+| Sweep loss with many true pairs | with two thirds of the singles in true pairs at `nfov = 5` and step 512, two of eight steady unit runs filled the live queue and lost 83 and 104 singles; the guarantee holds for a fifth in pairs (design review R34, `runs/2026-12-21-service-unit.md`) |
+| Frame after core resets in the service image | in `top_service_reset_core` frame 1 reads invalid although the core resets fall in frame 0; model and RTL agree on the bins, the cause is not found (`runs/2026-12-21-service-top.md`) |
+| Service analysis edges not covered | a commit of the analysed half during an analysis, an offset change in the 16 cycles after the start, status 3, results 2 and 3, a non-default z or reference module at the top level |
+| Link receiver area 7,256 LUTs per side against 5,600 | shared phase engine, counter store and register bridge per side; the gearbox grew by 27 LUTs per link for timing (`runs/2026-12-21-listmode-link-timing.md`) |
 | Coincidence uses 8 EBR against 4 | opener queue of 4,096 entries that holds openers through a large delay decrease (design review R29, R30) |
-| Estimator area 6,615 LUTs against 6,500 | look-ahead registers added for timing |
-| Out-of-context timing misses its third-faster aim | estimator 101.7 to 115.3 MHz (aim 120); merge 116.9 on one seed of four (aim 120); histogram unit sram clock 119.6 on one seed (aim 133) and core clock 114.3 on one seed (aim 120); every unit meets its real clock alone (`runs/2026-12-21-unit-timing-3.md`) |
-| Line coverage not measured again | the last figure, 96.2% of 4,029 lines, predates the rework |
+| Estimator area 7,085 LUTs against 6,500 | registered verdicts and look-ahead added for timing (`runs/2026-12-21-core-timing.md`) |
+| Out-of-context aims | estimator 116.1 MHz on one seed of three (aim 120); Ethernet eth_tx 155.5 and 164.6 on two seeds of four (aim 167), at exactly its 3,500 LUTs (`runs/2026-12-21-core-timing.md`, `runs/2026-12-21-eth-timing.md`) |
+| Hold slack method | nextpnr 0.11.1 prints hold only when violated; the summary derives hold from the routed arrivals and the Trellis hold times at zero clock skew |
 | Crossing list and interface budgets | `tools/crossings.py` exists and is tested, the committed list of crossings and the link, list-mode and RGMII budgets do not; the SRAM budget is in the specification |
-| Gain tables in the testbench | loaded through a testbench-only backdoor, because 32,768 single-register writes take about 15 minutes of simulation; one case loads two tables over Ethernet |
-| Netlist smoke test and multipliers | the smoke case loads no gain tables, so the multipliers are exercised only by their model test |
-| Link drift before the streams | the top-level testbench sends idle without markers before the streams, so the receivers cannot track drift there; a real link sends a marker at least every 692 ns |
-| Service image not built | the model has the sweep, peak finder and solver, the RTL does not |
-| Settings write between a commit and its retire | takes effect one frame later than the testbench assumes; no case hits it |
+| Link drift limit | 150 ps per ms, the rate at which the tracker keeps lock with markers 64 us apart; at 250 ps per ms one seed of three lost lock |
+| Gain tables in the testbench | loaded through a testbench-only backdoor in most cases, because 32,768 single-register writes take about 15 minutes of simulation; `top_gain_tables` and the netlist smoke case load them over Ethernet |
 | Estimator after start-up or a flush | openers whose delayed stream is not yet complete count as clear and empty, a small low bias that model and RTL share |
 | Lane FIFO flush ordering | clearing the write pointer before the read side acknowledges is a skew race that zero-delay simulation cannot show; argued, not tested |
 | DELAYF move rate | one move per two link cycles is assumed, not documented by the vendor tools here |
-| Phase range exhausted at the low end | the receiver drops lock and relocks (loss cause 3) instead of wrapping |
-| PHY management | MDC and MDIO are not driven, so the PHY runs on its strap defaults; the receive clock delay is not set or checked |
 | List-mode epoch skip | a lane reset in the two cycles while a packet's last bits are in the ODDRX2F can skip an epoch number; a wrong order would need seven such cuts in a row |
+| PHY management values | the PHY address, the delay register and its bits are parameters with assumed values, since no PHY part is fixed |
+| Planted-fault row 5 | was run once before its row was committed to the table |
+| Four-state run of the service image | Icarus 13 does not elaborate the sweep (whole unpacked-array assignments, an array slice, and an internal assertion in its elaborator), so the four-state run covers the clinical image only (`make -C tb/fourstate test IMAGE=1` shows it) |
+| Frame bus copies | the conditioning lanes' registered copies of the frame bus rely on a lane never running more than 262 us ahead of the merge output, which nothing shows for a lane outside the merge |
+| Model half logs | the model assumes the sweep ran from before frame 1 and that offsets never change, and does not follow settings writes, offset changes or run-bit changes through the frames |

@@ -4,7 +4,8 @@ Netlist: `flow/synth.sh 0 3` on the RTL of commit 29081fb, which adds to the fif
 netlist the histogram unit's `sram_in_reset` formed from register outputs (the OR of eleven
 registers, among them one register that takes the eight increment queues' next flush
 state, against a 26-term OR that reached into every queue's write state). Later commits
-change only the sweep RTL, which the clinical image does not contain, and testbenches.
+change only the sweep RTL, which the clinical image does not contain, and testbenches; the
+clinical netlist of commit d4d7536 has the same 84,955 cells with the same connections.
 Flow as committed (`flow/pnr.sh`: heap placer, shell regions of `flow/regions.py`),
 four seeds side by side with the CI run and simulations on the machine.
 
