@@ -77,6 +77,10 @@ working tree they come from. Figures without a record come from `make test`.
   12.56 us against 20 us, and lanes leave the merge 1.910 to 1.919 us after their last
   frame at the timeout limit, against 2 us. The short case `top_ci` and the comparison
   self-check run in `make test`.
+- Protocol models: the histogram model of the ten-cycle SRAM schedule and the merge
+  model of the rejoin rule at the root are clean, each under five minutes, and catch
+  their planted faults; the three faults the merge model found in the RTL are fixed,
+  each also a merge testbench case (`runs/2026-12-21-murphi.md`).
 - Full-length rates (`make rates`, `runs/2026-12-21-rates.md`, commit 9b60691): a whole
   20 ms frame at 4 M singles/s on every link with true pairs loses no single (1,309,120
   sent and merged), with a worst prompt latency of 9.75 us and lane FIFO high water of
