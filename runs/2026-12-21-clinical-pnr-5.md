@@ -83,7 +83,7 @@ value, so that no increment is offered in the cycle a queue starts to flush). Th
 paths are the gearbox's comma test after a realign (7.05 ns, 8 levels), the sram path the
 bank's half state after the reset release (8.90 ns).
 
-## Earlier runs of this session
+## Earlier runs of the same day
 
 Two seeds of an intermediate netlist (commit 1804ea8 with the merge spare, the coincidence
 flags, the first estimator change and the histogram free-entry choice, and the flow at
