@@ -65,6 +65,7 @@ rtl/eth/eth_rgmii.sv
 rtl/eth/eth_rx_mac.sv
 rtl/eth/eth_rx_parser.sv
 rtl/eth/eth_bridge.sv
+rtl/eth/eth_mdio.sv
 rtl/eth/eth_control.sv
 rtl/eth/eth_readout.sv
 rtl/eth/eth_tx_frame.sv

@@ -19,7 +19,7 @@ test: $(BUILD)/sim/Veth_tb mdio
 	$(BUILD)/sim/Veth_tb $(TEST)
 
 # phy management master alone against the clause 22 phy model
-MDIO_RTL ?= $(ROOT)/rtl/eth/eth_control.sv
+MDIO_RTL ?= $(ROOT)/rtl/eth/eth_mdio.sv
 MDIO_SOURCES = $(PACKAGES) $(MDIO_RTL) $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/sim/eth/mdio_phy.sv \
   $(ROOT)/tb/eth/mdio_tb.sv
 
@@ -38,8 +38,8 @@ mdio-planted:
 	@mkdir -p $(BUILD)/planted
 	@status=0; while IFS='|' read -r name test expression; do \
 	  case "$$name" in ''|'#'*) continue;; esac; \
-	  sed "$$expression" $(ROOT)/rtl/eth/eth_control.sv > $(BUILD)/planted/$$name.sv; \
-	  if cmp -s $(BUILD)/planted/$$name.sv $(ROOT)/rtl/eth/eth_control.sv; then \
+	  sed "$$expression" $(ROOT)/rtl/eth/eth_mdio.sv > $(BUILD)/planted/$$name.sv; \
+	  if cmp -s $(BUILD)/planted/$$name.sv $(ROOT)/rtl/eth/eth_mdio.sv; then \
 	    echo "$$name: the fault does not apply"; status=1; continue; fi; \
 	  $(MAKE) --no-print-directory mdio BUILD=$(BUILD)/planted/$$name MDIO_RTL=$(BUILD)/planted/$$name.sv \
 	    > $(BUILD)/planted/$$name.log 2>&1; \

@@ -5,5 +5,3 @@ lint_off -rule MULTIDRIVEN -file "*/rtl/eth/eth_rgmii.sv"
 lint_off -rule UNUSEDPARAM -file "*/sim/ecp5/*"
 // the fixed-value fields are checked a stage early from the decode, not from its register
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/eth/eth_rx_parser.sv" -match "*'at'*"
-// the phy management master shares the file of the register page that drives it
-lint_off -rule DECLFILENAME -file "*/rtl/eth/eth_control.sv" -match "*eth_mdio*"
