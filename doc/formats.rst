@@ -363,6 +363,10 @@ singles before the flush, and none of them is compared with a single after it. S
 that pass while the sweep is stopped are neither swept nor kept as earlier singles. The
 times are compared modulo 2^32, and ``c_a - origin`` is computed in 48 bits.
 
+The flush item and the item after it enter the sweep's input registers, and
+``merged_ready`` is then low until every live single of the old generation has been
+swept.
+
 Histogram increments and bin address
 ------------------------------------
 
@@ -389,6 +393,75 @@ recovered from the bank, ``g[8]`` and ``g[14]``.
 An SRAM word is 36 bits: ``[31:0]`` the count, saturating at 2^32 - 1, and ``[35:32]``
 even parity of bytes 3 to 0 of the count. A read with a parity mismatch is counted and
 its count is used as read.
+
+Besides the queues, three signals keep the fences of the estimator or sweep and of the
+histogram unit in step.
+
+============================  ==================  ==============================================
+Signal                        Driver              Meaning
+============================  ==================  ==============================================
+``frame_tag``                 frame controller    number of the frame that the next fence closes
+                                                  (19 bits), carried in the fence's ``addr``
+``fence_issued``              estimator or sweep  a pulse when the fence has entered every bank
+                                                  queue, or has been dropped with them in an
+                                                  sram reset
+``pending_fence_valid``,      histogram unit      the fence that the histogram unit has taken
+``pending_fence_parity``,                         and some bank has not yet drained. The
+``pending_fence_tag``                             estimator or sweep sends it again to every
+                                                  bank after a core reset and when an sram
+                                                  reset ends.
+============================  ==================  ==============================================
+
+The histogram unit takes a fence from ``fence_issued``, with ``parity_before`` and
+``frame_tag``, as well as from the queues, because a reset can flush the queues first.
+
+Histogram readout port
+----------------------
+
+The Ethernet unit, and in the service image the sweep's analysis, read and acknowledge a
+half through the readout port of the histogram unit. In the service image an arbiter
+passes one request at a time and hands its words to the requester. The Ethernet unit's
+requests cross from the eth_tx domain through a four-phase handshake, and its words
+return through the readout stream FIFO. A request (``readout_request_t``, valid/ready) is
+taken only while the histogram unit is idle, out of reset and owes no clear.
+
+=============  ====  ===========================================================
+Field          Bits  Meaning
+=============  ====  ===========================================================
+acknowledge    1     1 acknowledge of a half, 0 readout of bins
+half           1     half read or acknowledged
+tag            4     number of the request, returned in its first header word
+first          19    readout: first bin in the half
+count          9     readout: bins, 1 to 256
+frame          32    acknowledge: frame number acknowledged
+=============  ====  ===========================================================
+
+Every request is answered with three header words. A readout that finds the half
+complete is followed by ``count`` bin words, in bin order from ``first``. A word
+(``readout_word_t``, valid/ready) is 34 bits, ``kind`` in bits 33:32 and ``data`` in
+bits 31:0.
+
+======  ========================  ==========================================================
+Word    Kind                      Data
+======  ========================  ==========================================================
+1       1, header                 [31:28] tag of the request, [27:24] flags (0 complete,
+                                  1 invalid, 2 extended, 3 released), [23:16] zero,
+                                  [15:0] end boundary bits 47:32
+2       2, header continued       frame number held by the half in [18:0]
+3       2, header continued       end boundary bits 31:0
+4 on    0, bin                    count of the bin as read
+======  ========================  ==========================================================
+
+A half is complete for a readout from the time every bank has drained its fence until
+it is acknowledged. Released answers an acknowledge that names the frame of the half,
+when the half is complete or already released for that frame. Invalid and extended are
+the flags of the half. A bin word whose parity fails carries its count as read, and the
+error is counted as a readout parity error.
+
+A core or sram reset ends the words of a request early, and an Ethernet reset makes the
+histogram unit discard the rest of them. The Ethernet unit drops the words of an older
+request by their tag, and the sweep's analysis sends a request again when its bins stop
+short.
 
 Interfaces between clock domains
 --------------------------------
