@@ -839,9 +839,10 @@ waiting, plus the singles behind it in the live queue. With
 ``start + count x step <= 2^21`` (65.5 us) that is 65.5 us x 90 M/s + 512 = 6,410
 entries at the merge's highest output rate, against 8,191, a margin of 1.28.
 
-The sweep is therefore guaranteed without loss at 64 M singles/s for ``step`` up to 512
-fine units (16 ns), ``dwell`` of at least 1,250 coarse ticks (10 us) and
-``start + count x step`` up to 2^21 fine units, at any ``nfov`` up to 5. Larger steps
+The sweep is therefore guaranteed without loss at 64 M singles/s with up to a fifth of
+the singles in true pairs, for ``step`` up to 512 fine units (16 ns), ``dwell`` of at
+least 1,250 coarse ticks (10 us) and ``start + count x step`` up to 2^21 fine units, at
+any ``nfov`` up to 5. Larger steps
 and shorter dwells are accepted and run exactly while the load allows; every single
 or pair lost beyond them is counted (live queue full, window overflow, line
 shortfall), and each loss flags the frames taking data invalid, as an estimator overflow
