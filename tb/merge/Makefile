@@ -3,7 +3,7 @@ BUILD ?= $(ROOT)/build/merge
 SEEDS ?= 1 2 3 4
 CYCLES ?= 120000
 VERILATOR ?= verilator
-VFLAGS := --binary --timing --timescale 1ns/1ps -j 0 -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+VFLAGS := --binary --timing --timescale 1ns/1ps -j 3 -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
           -O2 -CFLAGS -O2 -Wno-lint -Wno-style -I$(ROOT)/tb/merge
 RTL_DIR ?= $(ROOT)/rtl
 RTL := $(RTL_DIR)/common/pet_pkg.sv $(addprefix $(RTL_DIR)/merge/,merge_pkg.sv merge_node.sv merge_lane.sv \

@@ -129,6 +129,10 @@ module tb_merge;
   task automatic generate_lane(input int lane);
     longint t;
     longint latency;
+    if (manual) begin
+      manual_lane(lane);
+      return;
+    end
     latency = lanes[lane].latency + lanes[lane].extra + (lane == slow_lane ? slow_extra : 0);
     if (lanes[lane].extra > 0)
       lanes[lane].extra -= 40;
@@ -175,6 +179,74 @@ module tb_merge;
       lanes[lane].quiet = 0;
       lanes[lane].last_time = t;
     end
+  endtask
+
+  // directed traffic of the late cases: every lane at 1 M singles/s with a marker after
+  // 512 ns without a frame, or one lane held in one of the modes below
+  typedef enum int {MANUAL_NORMAL, MANUAL_FROZEN, MANUAL_SLOW, MANUAL_SILENT} manual_mode_e;
+
+  bit           manual = 1'b0;
+  manual_mode_e manual_mode [LANES];
+
+  task automatic manual_lane(input int lane);
+    longint t;
+    if (!lanes[lane].up || manual_mode[lane] == MANUAL_SILENT)
+      return;
+    lanes[lane].quiet++;
+    unique case (manual_mode[lane])
+      // markers every 660 ns, each at the time of the one before
+      MANUAL_FROZEN: if (lanes[lane].quiet >= 59) begin
+        fifo[lane].push_back(make_item(lane, ITEM_MARKER, lanes[lane].last_time));
+        lanes[lane].quiet = 0;
+      end
+      // markers every 660 ns, 12.5 ns apart in data time
+      MANUAL_SLOW: if (lanes[lane].quiet >= 59) begin
+        lanes[lane].last_time += 400;
+        fifo[lane].push_back(make_item(lane, ITEM_MARKER, lanes[lane].last_time));
+        lanes[lane].quiet = 0;
+      end
+      default: begin
+        t = now - lanes[lane].latency - longint'(random_below(200));
+        if (t < lanes[lane].last_time)
+          t = lanes[lane].last_time;
+        if (lanes[lane].need_marker || lanes[lane].quiet >= 46) begin
+          t -= 300;
+          if (t < lanes[lane].last_time)
+            t = lanes[lane].last_time;
+          fifo[lane].push_back(make_item(lane, ITEM_MARKER, t));
+          lanes[lane].need_marker = 1'b0;
+          lanes[lane].quiet = 0;
+          lanes[lane].last_time = t;
+        end else if (random_below(90) == 0) begin
+          fifo[lane].push_back(make_item(lane, ITEM_SINGLE, t));
+          lanes[lane].quiet = 0;
+          lanes[lane].last_time = t;
+        end
+      end
+    endcase
+  endtask
+
+  // every lane up, in normal mode at the given base latency, continuing from the newest
+  // time any lane has sent, and every lane in the merge again
+  task automatic start_directed_traffic(input longint latency);
+    longint newest;
+    @(negedge clock);
+    manual = 1'b1;
+    newest = now - latency - 20000;
+    for (int l = 0; l < LANES; l++)
+      if (lanes[l].last_time > newest)
+        newest = lanes[l].last_time;
+    for (int l = 0; l < LANES; l++) begin
+      if (!lanes[l].up)
+        lanes[l].need_marker = 1'b1;
+      lanes[l].up = 1'b1;
+      lanes[l].rx_kept = 1'b0;
+      lanes[l].latency = latency + longint'(random_below(400));
+      lanes[l].last_time = newest;
+      manual_mode[l] = MANUAL_NORMAL;
+    end
+    for (int i = 0; i < 5000 && lane_in_merge != '1; i++) @(posedge clock);
+    check(lane_in_merge == '1, $sformatf("directed traffic: lanes %04x in the merge", lane_in_merge));
   endtask
 
   // stimulus, driven away from the clock edge
@@ -574,6 +646,7 @@ module tb_merge;
   typedef struct {
     event_type_e kind;
     int          lane;
+    int          cause;
     longint      t;
   } event_record_t;
 
@@ -593,6 +666,7 @@ module tb_merge;
       bus(1'b0, 12'h004, '0, word1);
       record.kind = event_type_e'(word0[31:30]);
       record.lane = int'(word0[29:26]);
+      record.cause = int'(word0[25:24]);
       record.t = longint'({word0[23:0], word1});
       if (record.kind == EVENT_LEAVE && word0[25:24] != LOSS_LATE_LANE) begin
         if (expected_cause[record.lane].size() == 0)
@@ -710,6 +784,8 @@ module tb_merge;
   `include "case_seed_at_unset.svh"
   `include "case_reset_at_seed.svh"
   `include "case_join_before_seed.svh"
+  `include "case_lag_frozen.svh"
+  `include "case_lead_timeout.svh"
 
   initial begin
     logic [31:0] value;
@@ -901,6 +977,12 @@ module tb_merge;
     case_reset_at_seed();
     read_events();
     case_join_before_seed();
+    read_events();
+    case_lag_frozen();
+    case_lead_timeout(3, 88);
+    case_lead_timeout(9, 188);
+    case_lead_timeout(14, 212);
+    read_events();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
