@@ -8,7 +8,7 @@ RTL := $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/eth/eth_pkg.sv \
        sweep_readout_arbiter.sv sweep_analysis.sv sweep.sv)
 SEEDS ?= $(shell seq 1 8)
 
-test: streams steady analysis solver
+test: streams steady analysis solver directed
 
 streams: $(BUILD)/Vsweep_tb
 	@cd $(BUILD) && status=0; \
@@ -40,6 +40,13 @@ steady: $(BUILD)/Vsweep_tb $(BUILD)/Vsweep_tb_nfov5
 	  else echo "steady $$run FAILED:"; grep -E 'FAIL|passed|peak' steady.$$name.log | head -n 20; status=1; fi; \
 	done; exit $$status
 
+# directed cases of the sweep rule, flushes, restarts and resets
+directed: $(BUILD)/Vdirected_tb
+	@cd $(BUILD) && timeout 300 ./Vdirected_tb > directed.log 2>&1; status=$$?; \
+	if [ $$status = 0 ] && grep -qxE '[0-9]+ passed, 0 failed' directed.log; then \
+	  grep -xE '[0-9]+ passed, [0-9]+ failed' directed.log; \
+	else echo "directed FAILED:"; grep -E 'FAIL|passed' directed.log | head -n 40; exit 1; fi
+
 # peak finder, exposure check and solver against solver_reference.py, word for word
 analysis: $(BUILD)/Vanalysis_tb $(BUILD)/analysis_cases.txt
 	@cd $(BUILD) && timeout 900 ./Vanalysis_tb +cases=analysis_cases.txt > analysis.log 2>&1; \
@@ -62,6 +69,11 @@ $(BUILD)/Vanalysis_tb: $(RTL) analysis_tb.sv
 	@mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --top-module analysis_tb --Mdir $(BUILD)/analysis_obj -o ../Vanalysis_tb \
 	  $(RTL) analysis_tb.sv > $(BUILD)/analysis_build.log 2>&1 || { tail -n 40 $(BUILD)/analysis_build.log; exit 1; }
+
+$(BUILD)/Vdirected_tb: $(RTL) directed_tb.sv
+	@mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) --top-module directed_tb --Mdir $(BUILD)/directed_obj -o ../Vdirected_tb \
+	  $(RTL) directed_tb.sv > $(BUILD)/directed_build.log 2>&1 || { tail -n 40 $(BUILD)/directed_build.log; exit 1; }
 
 $(BUILD)/Vsweep_tb: $(RTL) sweep_tb.sv
 	@mkdir -p $(BUILD)
@@ -101,4 +113,4 @@ area: $(RTL)
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: test streams steady analysis solver odds timing area clean
+.PHONY: test streams steady analysis solver directed odds timing area clean

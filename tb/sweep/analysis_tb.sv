@@ -287,6 +287,16 @@ module analysis_tb;
     end
   endtask
 
+  // peak, peak count and delta of every pair
+  task automatic read_peaks(output logic [31:0] words [3][128]);
+    logic [31:0] answer;
+    for (int w = 0; w < 3; w++)
+      for (int p = 0; p < 128; p++) begin
+        register(0, 20'h05100 + 20'h80 * 20'(w) + 20'(p), 0, answer);
+        words[w][p] = answer;
+      end
+  endtask
+
   initial begin
     logic [31:0] answer;
     string       path;
@@ -294,12 +304,17 @@ module analysis_tb;
     int          index;
     case_t       c;
     case_t       clean;
+    case_t       clean_expected;
     int unsigned clean_bins [int];
+    logic [31:0] power_up [3][128];
+    logic [31:0] peaks [3][128];
+    int          valid_peaks;
 
     if (!$value$plusargs("cases=%s", path)) path = "analysis_cases.txt";
     repeat (20) @(posedge clock);
     reset <= 0; board_reset <= 0;
     repeat (5) @(posedge clock);
+    read_peaks(power_up);
 
     // settings writes while running and while busy are ignored and counted
     register(1, 20'h05006, 32'd1, answer);
@@ -343,6 +358,7 @@ module analysis_tb;
     while (read_case(file, c)) begin
       if (index == 0) begin
         clean = c;
+        clean_expected = c;
         clean_bins = histogram_bins;
       end
       run_case(c, 1'(index));
@@ -378,6 +394,28 @@ module analysis_tb;
             $sformatf("bank %0d holds the pending fence after a core reset", b));
     bank_ready <= 8'hFF;
     repeat (10) @(posedge clock);
+
+    // the clean case once more, then a board reset: every peak word back at its power-up value
+    histogram_bins = clean_bins;
+    run_case(clean_expected, 1'(index + 1));
+    read_peaks(peaks);
+    valid_peaks = 0;
+    for (int p = 0; p < 128; p++)
+      valid_peaks += int'(peaks[0][p][31]);
+    check(valid_peaks > 0, "board reset: no valid peak before the reset");
+    @(posedge clock);
+    board_reset <= 1;
+    reset <= 1;
+    repeat (8) @(posedge clock);
+    board_reset <= 0;
+    reset <= 0;
+    repeat (5) @(posedge clock);
+    read_peaks(peaks);
+    for (int w = 0; w < 3; w++)
+      for (int p = 0; p < 128; p++)
+        check(peaks[w][p] == power_up[w][p] && !peaks[0][p][31],
+              $sformatf("board reset: %05h reads %h after %0d valid peaks, %h at power-up", 'h05100 + 'h80 * w + p,
+                        peaks[w][p], valid_peaks, power_up[w][p]));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
