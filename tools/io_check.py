@@ -113,19 +113,38 @@ def lpf_statements(path):
     return statements
 
 
+def has_reason(lines, line):
+    # a comment on the statement's own line, or a comment line right above it
+    own = lines[line - 1] if line <= len(lines) else ""
+    if re.search(r"(#|//)\s*\S", own):
+        return True
+    above = lines[line - 2].strip() if line >= 2 else ""
+    return bool(re.fullmatch(r"(#|//)\s*\S.*", above))
+
+
 def parse_lpf(paths):
     locates = {}
     buffers = {}
     frequencies = {}
     problems = []
     for path in paths:
-        for line, statement in lpf_statements(path):
+        statements = lpf_statements(path)
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+        for line, statement in statements:
             where = f"{path}:{line}"
             words = statement.split()
             command = words[0].upper()
             if command not in COMMANDS:
                 problems.append(f"{where}: unknown LPF command {words[0]}")
                 continue
+            # a BLOCK hides paths from timing, so it must name its net or path and say why
+            if command == "BLOCK":
+                if '"' not in statement:
+                    problems.append(f"{where}: blanket {statement} removes every such path from timing; "
+                                    "block named nets or paths instead")
+                elif not has_reason(lines, line):
+                    problems.append(f"{where}: {statement} without a written reason beside it")
             if command == "LOCATE":
                 match = re.fullmatch(r'LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"([^"]+)"', statement, re.I)
                 if not match:

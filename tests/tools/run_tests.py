@@ -114,6 +114,14 @@ def io_check_faults():
          r"bank 1: mixed VCCIO"),
         ("unknown.lpf", lambda text: text + "PROHIBIT SITE \"A2\";\n", r"unknown LPF command"),
         ("unterminated.lpf", lambda text: text + 'LOCATE COMP "led" SITE "B13"\n', r"without a closing semicolon"),
+        ("blanket_reset.lpf", lambda text: text + "BLOCK RESETPATHS; # resets are synchronized\n",
+         r"blanket BLOCK RESETPATHS"),
+        ("blanket_async.lpf", lambda text: text + "BLOCK ASYNCPATHS;\n", r"blanket BLOCK ASYNCPATHS"),
+        ("blanket_domains.lpf", lambda text: text + "# every crossing is synchronized\nBLOCK INTERCLOCKDOMAIN PATHS;\n",
+         r"blanket BLOCK INTERCLOCKDOMAIN PATHS"),
+        ("no_reason.lpf", lambda text: text.replace(
+            '# the led is a static status output with no timing relation to the clock\n', ''),
+         r'BLOCK NET "led" without a written reason'),
     ]
     for name, edit, saying in cases:
         fails("io_check.py", IO_NETLIST, variant(IO_PINS, folder, name, edit), IO_CLOCKS, saying=saying)
@@ -127,6 +135,20 @@ def io_check_faults():
     fails("io_check.py", two_tops, IO_PINS, IO_CLOCKS, saying=r"give --top")
     passes("io_check.py", two_tops, IO_PINS, IO_CLOCKS, "--top", "sensor_top")
     fails("io_check.py", IO_NETLIST, IO_PINS, "--package", "CABGA999", saying=r"no package CABGA999")
+
+
+@test
+def project_constraints_block_nothing_blindly():
+    sys.path.insert(0, TOOLS)
+    try:
+        import io_check
+    finally:
+        sys.path.pop(0)
+    constraints = os.path.join(ROOT, "constraints")
+    paths = [os.path.join(constraints, name) for name in sorted(os.listdir(constraints)) if name.endswith(".lpf")]
+    expect(paths, "no LPF file in constraints/")
+    problems = [problem for problem in io_check.parse_lpf(paths)[3] if "BLOCK" in problem]
+    expect(not problems, "\n".join(problems))
 
 
 # timing_summary

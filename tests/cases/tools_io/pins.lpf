@@ -1,4 +1,5 @@
-BLOCK RESETPATHS;
+# the led is a static status output with no timing relation to the clock
+BLOCK NET "led";
 LOCATE COMP "clock" SITE "A12";
 IOBUF PORT "clock" IO_TYPE=LVCMOS25;
 LOCATE COMP "link_in" SITE "C2";
