@@ -4,10 +4,10 @@ ABS_BUILD = $(abspath $(BUILD))
 export TMPDIR ?= /tmp
 
 .PHONY: test docs lint elaborate pins mutations refmodel-test model-test stats-short unit-tests tools-test \
-        synth pack pnr top-test model stats-long rates clean
+        synth pack sync-check pnr top-test model stats-long rates clean
 
 # the CI subset, run by .ci/run
-test: docs lint pins refmodel-test model-test stats-short unit-tests top-test tools-test mutations pack
+test: docs lint pins refmodel-test model-test stats-short unit-tests top-test tools-test mutations pack sync-check
 	@echo "test: every check passed"
 
 docs:
@@ -81,6 +81,20 @@ pack: synth
 	    --lpf constraints/pins.lpf --lpf constraints/clocks.lpf --pack-only --log $(BUILD)/synth/$$image/pack.log \
 	    || exit 1; \
 	done
+
+# every register takes another clock's signal or an asynchronous level only through a
+# synchronizer or a crossing structure; the SRAM read data is captured on the SRAM clock
+# under its interface budget
+sync-check: synth
+	status=0; for image in 0 1; do \
+	  name=$$([ $$image = 0 ] && echo clinical || echo service); \
+	  yosys -q -l $(BUILD)/synth/$$name/scopes.log -p "read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v \
+	    -v flow/ecp5_io_cells.v $$(sed 's|^|$(CURDIR)/|' flow/sources.f | tr '\n' ' ') --top pet_top -G IMAGE=$$image \
+	    -G NFOV_MAX=3 --keep-hierarchy; hierarchy -top pet_top; flatten -scopename; select -none; \
+	    delete t:\$$scopeinfo %n; write_json $(BUILD)/synth/$$name/scopes.json" || status=1; \
+	  python3 tools/sync_check.py $(BUILD)/synth/$$name/pet_top.json --scopes $(BUILD)/synth/$$name/scopes.json \
+	    --top pet_top --synchronous-pin 'sram_[ab]_data\[[0-9]+\]' || status=1; \
+	done; exit $$status
 
 # outside CI
 

@@ -151,6 +151,74 @@ def project_constraints_block_nothing_blindly():
     expect(not problems, "\n".join(problems))
 
 
+# sync_check
+
+SYNC = os.path.join(CASES, "tools_sync")
+SYNC_SOURCES = [os.path.join(ROOT, "rtl", "common", name) for name in ("sync_bits.sv", "reset_sync.sv",
+                                                                        "handshake_word.sv")]
+
+
+def synthesize_sync(folder, source):
+    cells = subprocess.run(["yosys-config", "--datdir"], stdout=subprocess.PIPE, text=True,
+                           check=True).stdout.strip() + "/ecp5/cells_bb.v"
+    netlist = os.path.join(folder, os.path.basename(source).replace(".sv", ".json"))
+    scopes = os.path.join(folder, os.path.basename(source).replace(".sv", "_scopes.json"))
+    script = (f"read_slang -v {cells} {' '.join(SYNC_SOURCES)} {source} --top sync_top --keep-hierarchy; "
+              f"hierarchy -top sync_top; design -save elaborated; flatten -scopename; select -none; "
+              f"delete t:$scopeinfo %n; write_json {scopes}; design -load elaborated; "
+              f"synth_ecp5 -top sync_top -nowidelut -json {netlist}")
+    result = subprocess.run(["yosys", "-q", "-l", os.path.join(folder, "yosys.log"), "-p", script],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
+    expect(result.returncode == 0, f"yosys failed on {source}:\n{result.stdout}")
+    return netlist, scopes
+
+
+@test
+def sync_check_passes():
+    netlist, scopes = synthesize_sync(scratch("sync_check_pass"), os.path.join(SYNC, "sync_top.sv"))
+    output = passes("sync_check.py", netlist, "--scopes", scopes)
+    expect("3 synchronizer first stages" in output, output)
+
+
+@test
+def sync_check_faults():
+    folder = scratch("sync_check")
+    source = os.path.join(SYNC, "sync_top.sv")
+    cases = [
+        ("lock_direct.sv", "assign lock_level = lock_synced;", "assign lock_level = locked;",
+         r"status \(sync_top\) on clock_a takes asynchronous pll\.LOCK through no synchronizer"),
+        ("register_direct.sv", "assign toggle_level = toggle_synced;", "assign toggle_level = toggle_b;",
+         r"status \(sync_top\) on clock_a takes clock clock_b through no synchronizer"),
+        ("pin_direct.sv", "assign pin_level = pin_synced;", "assign pin_level = level_in;",
+         r"status \(sync_top\) on clock_a takes asynchronous pin level_in through no synchronizer"),
+        ("held_bypass.sv", "status[6:3] <= count_a;", "status[6:3] <= count_b;",
+         r"status \(sync_top\) on clock_a takes clock clock_b through no synchronizer"),
+    ]
+    for name, old, new, saying in cases:
+        case = scratch(os.path.join("sync_check", name[:-3]))
+        netlist, scopes = synthesize_sync(case, variant(source, case, name, lambda text: text.replace(old, new)))
+        fails("sync_check.py", netlist, "--scopes", scopes, saying=saying)
+    inline = scratch(os.path.join("sync_check", "inline"))
+    netlist, scopes = synthesize_sync(inline, variant(source, inline, "inline.sv", lambda text: text.replace(
+        "assign lock_level = lock_synced;",
+        "(* async_reg = \"true\" *) logic [1:0] lock_stages;\n"
+        "  always_ff @(posedge clock_a) lock_stages <= {lock_stages[0], locked};\n"
+        "  assign lock_level = lock_stages[1];")))
+    passes("sync_check.py", netlist, "--scopes", scopes)
+    netlist, scopes = synthesize_sync(scratch(os.path.join("sync_check", "unchanged")), source)
+    fails("sync_check.py", netlist, "--scopes", os.path.join(folder, "missing.json"), saying=r"No such file")
+    fails("sync_check.py", netlist, "--scopes", IO_NETLIST, saying=r"no instance scopes")
+
+    def unknown_cell(data):
+        cells = data["modules"]["sync_top"]["cells"]
+        for cell in cells.values():
+            if cell["type"] == "LUT4":
+                cell["type"] = "FANCY_PRIMITIVE"
+
+    odd = json_variant(netlist, folder, "unknown.json", unknown_cell)
+    fails("sync_check.py", odd, "--scopes", scopes, saying=r"FANCY_PRIMITIVE is not modelled")
+
+
 # timing_summary
 
 TIMING = os.path.join(CASES, "tools_timing")
