@@ -6,8 +6,9 @@
 
 localparam longint CASE_LAG_LIMIT = 128000;
 
-// cycles allowed after the trail passes the limit: refresh of rx_newest, scan and leave
-localparam int CUT_CYCLES = 100;
+// cycles allowed after the trail passes the limit: the refresh of rx_newest (16), the scan
+// (16), the lane's next marker (59) and the leave
+localparam int CUT_CYCLES = 128;
 
 task automatic lag_case_lane(input int lane, input manual_mode_e mode, input string name);
   longint trail;
