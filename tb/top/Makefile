@@ -143,14 +143,24 @@ $(COVERAGE_SIM): $(PACKAGES) $(RTL) $(MODELS) $(BENCH) $(CPP) $(HEADERS) $(REFMO
 	  > $(BUILD)/coverage.log 2>&1 || { grep -E '%Error' $(BUILD)/coverage.log | head -n 30; exit 1; }
 
 # The target is met or missed on what the cases reach, so a failing case does not stop it,
-# but a case that leaves no coverage data fails the target.
+# but a case that leaves no coverage data fails the target. Every RTL file that the image
+# elaborates is counted, from the source attributes of the image's elaborated netlist, so a
+# file with procedural lines that left no coverage data fails the target too.
 COVERAGE_RUNS := $(BUILD)/coverage_runs
-coverage: $(COVERAGE_SIM)
+COVERAGE_CASES := $(if $(filter 1,$(IMAGE)),$(SERVICE_CASES),$(ALL_CASES))
+COVERAGE_DESIGN := $(BUILD)/coverage_design.json
+$(COVERAGE_DESIGN): $(PACKAGES) $(RTL)
+	@mkdir -p $(BUILD)
+	TMPDIR=/tmp yosys -q -l $(BUILD)/coverage_design.log -p "read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v \
+	  -v $(ROOT)/flow/ecp5_io_cells.v $$(sed 's|^rtl/|$(RTL_DIR)/|' $(ROOT)/flow/sources.f | tr '\n' ' ') \
+	  --top pet_top -G IMAGE=$(IMAGE) -G NFOV_MAX=$(NFOV_MAX); hierarchy -top pet_top; write_json $@"
+
+coverage: $(COVERAGE_SIM) $(COVERAGE_DESIGN)
 	rm -rf $(COVERAGE_RUNS)
-	-@$(MAKE) --no-print-directory run CASES="$(ALL_CASES)" BINARY=$(COVERAGE_SIM) RUNS=$(COVERAGE_RUNS)
+	-@$(MAKE) --no-print-directory run CASES="$(COVERAGE_CASES)" BINARY=$(COVERAGE_SIM) RUNS=$(COVERAGE_RUNS)
 	verilator_coverage --write-info $(BUILD)/coverage.info $(COVERAGE_RUNS)/*/coverage.dat
-	python3 $(ROOT)/tb/top/coverage_summary.py $(BUILD)/coverage.info $(RTL_DIR) 90 \
-	  --cases $(COVERAGE_RUNS) $(ALL_CASES) --uncovered $(BUILD)/coverage_uncovered.txt
+	python3 $(ROOT)/tb/top/coverage_summary.py $(BUILD)/coverage.info $(RTL_DIR) 90 --design $(COVERAGE_DESIGN) \
+	  --cases $(COVERAGE_RUNS) $(COVERAGE_CASES) --uncovered $(BUILD)/coverage_uncovered.txt
 
 # smoke test of a synthesized netlist: make netlist NETLIST=pet_top.json (or a Verilog netlist);
 # the ECP5 cells come from the yosys simulation library and sim/ecp5

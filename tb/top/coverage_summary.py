@@ -2,8 +2,12 @@
 """Line coverage of the RTL from a verilator_coverage info file, against a target."""
 
 import argparse
+import json
 import os
+import re
 import sys
+
+PROCEDURAL = re.compile(r"\b(always|always_ff|always_comb|always_latch|initial|function|task)\b")
 
 
 def fail(message):
@@ -27,6 +31,29 @@ def read_info(info, rtl):
     return files
 
 
+def design_files(design, rtl):
+    # every RTL file named in a source attribute of the elaborated netlist
+    with open(design) as handle:
+        modules = json.load(handle)["modules"]
+    found = set()
+    for module in modules.values():
+        groups = [module.get("attributes", {})]
+        for key in ("cells", "netnames", "memories"):
+            groups += [item.get("attributes", {}) for item in module.get(key, {}).values()]
+        for attributes in groups:
+            for place in str(attributes.get("src", "")).split("|"):
+                path = os.path.realpath(place.split(":")[0]) if place else ""
+                if path.startswith(rtl + os.sep):
+                    found.add(path)
+    return found
+
+
+def procedural(path):
+    with open(path) as handle:
+        text = re.sub(r"//.*", "", handle.read())
+    return bool(PROCEDURAL.search(text))
+
+
 def write_uncovered(path, files, rtl):
     with open(path, "w") as out:
         for source, lines in sorted(files.items()):
@@ -48,6 +75,8 @@ def main():
     parser.add_argument("--cases", nargs="+", metavar=("RUNS", "CASE"),
                         help="folder of the case runs, then every case that must have left coverage data")
     parser.add_argument("--uncovered", help="write every line never reached, with its text")
+    parser.add_argument("--design", help="elaborated netlist of the image (yosys JSON): every RTL file it "
+                        "names with procedural code must have coverage data")
     args = parser.parse_args()
     rtl = os.path.realpath(args.rtl)
 
@@ -65,6 +94,21 @@ def main():
     if not files:
         return fail(f"no RTL lines under {rtl} in {args.info}")
 
+    unmeasured = []
+    if args.design:
+        try:
+            expected = design_files(args.design, rtl)
+        except (OSError, ValueError, KeyError) as error:
+            return fail(f"{args.design}: {error}")
+        if not expected:
+            return fail(f"no RTL file under {rtl} named in {args.design}")
+        # Verilator counts no line of a package function, which it inlines into its callers
+        absent = sorted(path for path in expected
+                        if path not in files and procedural(path) and not path.endswith("_pkg.sv"))
+        unmeasured = sorted(path for path in expected if path not in files and path not in absent)
+    else:
+        absent = []
+
     total = hit = 0
     rows = []
     for path, lines in sorted(files.items()):
@@ -77,11 +121,16 @@ def main():
     if args.uncovered:
         write_uncovered(args.uncovered, files, rtl)
 
+    for path in unmeasured:
+        reason = "package, not measured" if path.endswith("_pkg.sv") else "no procedural line"
+        print(f"    {reason}  {os.path.relpath(path, os.path.dirname(rtl))}")
     percent = 100.0 * hit / total
     print(f"total {percent:.1f}% of {total} lines, target {args.target:.0f}%")
     for name in missing:
         print(f"coverage_summary: case {name} left no coverage data")
-    ok = percent >= args.target and not missing
+    for path in absent:
+        print(f"coverage_summary: {os.path.relpath(path, os.path.dirname(rtl))} is elaborated but left no coverage data")
+    ok = percent >= args.target and not missing and not absent
     print(f"{int(ok)} passed, {int(not ok)} failed")
     return 0 if ok else 1
 
