@@ -3,12 +3,15 @@ BUILD := build
 ABS_BUILD = $(abspath $(BUILD))
 export TMPDIR ?= /tmp
 
-.PHONY: test docs lint elaborate pins mutations refmodel-test model-test stats-short unit-tests tools-test \
-        synth pack sync-check pnr top-test model stats-long rates clean
+.PHONY: test checks docs lint elaborate pins mutations refmodel-test model-test stats-short unit-tests tools-test \
+        synth pack sync-check pnr top-test top-test-clinical top-test-service model stats-long rates clean
 
-# the CI subset, run by .ci/run
-test: docs lint pins refmodel-test model-test stats-short unit-tests top-test tools-test mutations pack sync-check
+# the CI subset, run by .ci/run; the checks run side by side, each one's output kept together
+test:
+	$(MAKE) --no-print-directory -j 6 --output-sync=recurse checks
 	@echo "test: every check passed"
+
+checks: docs lint pins refmodel-test model-test stats-short unit-tests top-test tools-test mutations pack sync-check
 
 docs:
 	python3 tools/doc_check.py doc/*.rst tb/top/README.rst tb/fourstate/README.rst sim/ecp5/README.rst
@@ -119,8 +122,12 @@ pnr: synth
 	    --title "clinical image, seed $$seed" || status=1; \
 	done; exit $$status
 
-top-test:
+top-test: top-test-clinical top-test-service
+
+top-test-clinical:
 	$(MAKE) -C tb/top ci
+
+top-test-service:
 	$(MAKE) -C tb/top IMAGE=1 service-ci
 
 model:
