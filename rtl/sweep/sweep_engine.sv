@@ -732,9 +732,10 @@ module sweep_engine
                 && accepted(current.module_id, slot_module[i], current.nfov);
 
   // the line counts as read to its end a cycle late, which only delays a match at the end of
-  // the line, where no later entry exists
+  // the line, where no later entry exists. A search moves the read pointer back, so the flag
+  // stays low until the first compare of the pointer that the search leaves.
   always_ff @(posedge clock)
-    line_read_out <= read_pointer == line_write && !single_take;
+    line_read_out <= read_pointer == line_write && !single_take && search_state == SEARCH_IDLE;
 
   assign all_entered = candidate_valid ? !candidate_due : (prefetch_in_flight == 0 && line_read_out);
   assign match = window_ready && all_entered && emit_free;
