@@ -722,9 +722,9 @@ Part               Function                                        Memory
 =================  ==============================================  ======================
 line               every single taken, ``{module, stamp}``         8,192 x 36, 16 EBR
 live queue         singles waiting to be swept, with coarse time,  512 x 72, 2 EBR
-                   half, ``nfov`` and generation
+                   half and ``nfov``
 step tracker       ``k`` and ``D_k`` of each live single           registers
-bounded queue      window bounds of the live singles decided       16 x 52, LUT RAM
+bounded queue      window bounds of the live singles decided       16 x 51, LUT RAM
 window             the earlier singles near the live single        16 slots, prefetch
                                                                    in LUT RAM
 match and emitter  accepted pairs, one increment per cycle         registers
@@ -770,8 +770,9 @@ per cycle in slot order while the next live single is prepared. An entry that mu
 while all 16 slots hold singles inside the live single's window is dropped and counted as
 a window overflow, one cycle after the window is first seen full.
 
-When a live single's step or generation differs from the window's, the window is emptied
-and the line is searched for the first entry after the new ``lower``. The search is a
+When a live single's step differs from the window's, or the window has been ended by a
+new generation, the window is emptied and the line is searched for the first entry after
+the new ``lower``. The search is a
 binary search over the entries that may still be needed, 13 probes of 3 cycles, and
 about 48 cycles with the refill of the window. The entries searched are those written
 since the later of the start of the generation and the first merged item of the
@@ -785,7 +786,9 @@ counts the same way.
 A flush starts a new generation. The input holds the flush item until every live single
 of the old generation has been swept, so that one generation is in the sweep at a time,
 and the line's entries before the flush are never searched again. The live singles of
-the old generation are eligible at once.
+the old generation are eligible at once. A new generation, from a flush or a start,
+begins only while the sweep holds no single, and it ends the window, so the first single
+of every generation searches the line.
 
 Throughput
 ~~~~~~~~~~

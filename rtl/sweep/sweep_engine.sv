@@ -58,7 +58,6 @@ module sweep_engine
   localparam int AHEAD_LOG2 = 12;
 
   typedef struct packed {
-    logic        generation;
     logic [2:0]  nfov;
     logic        half;
     logic [3:0]  module_id;
@@ -73,7 +72,6 @@ module sweep_engine
 
   // upper is the latest time inside the window, which is step long
   typedef struct packed {
-    logic        generation;
     logic [2:0]  nfov;
     logic        half;
     logic [3:0]  module_id;
@@ -87,14 +85,6 @@ module sweep_engine
     difference = reference - stamp;
     return !difference[31];
   endfunction
-
-  logic generation;
-
-  always_ff @(posedge clock)
-    if (reset)
-      generation <= 1'b0;
-    else if (new_generation)
-      generation <= !generation;
 
   // line and live queue
   entry_t line [0:LINE_DEPTH-1];
@@ -112,8 +102,8 @@ module sweep_engine
   always_ff @(posedge clock) begin
     if (single_take) begin
       line[line_write[LINE_LOG2-1:0]] <= '{single_module, item_stamp};
-      live[live_write[LIVE_LOG2-1:0]] <= '{generation ^ new_generation, single_nfov, single_half,
-                                          single_module, single_coarse_hi, item_stamp};
+      live[live_write[LIVE_LOG2-1:0]] <= '{single_nfov, single_half, single_module, single_coarse_hi,
+                                          item_stamp};
     end
   end
 
@@ -377,7 +367,6 @@ module sweep_engine
   end
 
   // decided single, then its bounds into the bounded queue
-  logic        decided_generation;
   logic [2:0]  decided_nfov;
   logic        decided_half;
   logic [3:0]  decided_module;
@@ -391,7 +380,6 @@ module sweep_engine
     else
       decided_valid <= head_pass;
     if (head_pass) begin
-      decided_generation <= head.generation;
       decided_nfov <= head.nfov;
       decided_half <= head.half;
       decided_module <= head.module_id;
@@ -411,7 +399,7 @@ module sweep_engine
 
   always_ff @(posedge clock)
     if (decided_valid)
-      bounded[bounded_write] <= '{decided_generation, decided_nfov, decided_half, decided_module, decided_k,
+      bounded[bounded_write] <= '{decided_nfov, decided_half, decided_module, decided_k,
                                  decided_stamp - 32'(decided_delay)};
 
   assign bounded_head = bounded[bounded_read];
@@ -493,20 +481,21 @@ module sweep_engine
   logic                    prefetch_pop;
   logic                    window_valid;
   logic [10:0]             window_k;
-  logic                    window_generation;
   logic                    window_current;
   logic                    search_needed;
   logic [POINTER_BITS-1:0] unread;
 
   // window_current (the window holds the current single's step) is kept as a register. A
   // search sets it, and a new current single takes the compare of the window with next.
+  // A new generation begins only with the engine idle, and it ends the window, so that the
+  // first single of every generation searches the line.
   always_ff @(posedge clock) begin
-    if (reset || search_needed)
+    if (reset || search_needed || new_generation)
       window_current <= 1'b0;
     else if (search_state == SEARCH_ISSUE && search_low == search_high)
       window_current <= 1'b1;
     else if (current_take)
-      window_current <= window_valid && window_k == next.k && window_generation == next.generation;
+      window_current <= window_valid && window_k == next.k;
   end
   assign search_needed = current_valid && !window_current && search_state == SEARCH_IDLE;
   assign prefetch_in_flight = 3'(prefetch_stage1) + 3'(prefetch_stage2);
@@ -569,7 +558,6 @@ module sweep_engine
             read_pointer <= search_low;
             window_valid <= 1'b1;
             window_k <= current.k;
-            window_generation <= current.generation;
             search_state <= SEARCH_IDLE;
           end else
             search_state <= SEARCH_WAIT;
@@ -584,6 +572,9 @@ module sweep_engine
         end
         default: search_state <= SEARCH_IDLE;
       endcase
+
+      if (new_generation)
+        window_valid <= 1'b0;
     end
   end
 
