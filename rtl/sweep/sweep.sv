@@ -63,6 +63,7 @@ module sweep
 
   // input: every item is taken at once, except a flush while singles of the old generation remain
   logic         input_valid;
+  logic         input_ready;
   logic         input_take;
   merged_item_t input_item;
   logic         input_flush;
@@ -81,9 +82,11 @@ module sweep
 
   estimator_skid #(.WIDTH($bits(merged_item_t) + 1)) input_skid (
     .clock, .reset,
-    .in_valid(merged_valid && !reset), .in_ready(merged_ready), .in_data({merged_item, merged_flush}),
+    .in_valid(merged_valid && !reset), .in_ready(input_ready), .in_data({merged_item, merged_flush}),
     .out_valid(input_valid), .out_ready(input_take), .out_data({input_item, input_flush})
   );
+
+  assign merged_ready = input_ready && !reset;
 
   always_comb begin
     input_before = frame_bus.armed && input_item.stamp - frame_bus.boundary >= 32'h8000_0000;
@@ -266,6 +269,7 @@ module sweep
   logic [9:0]  level_peak;
   logic [5:0]  events;
   logic        level_clear;
+  logic        write_ignored;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -278,6 +282,7 @@ module sweep
       level_peak <= '0;
       events <= '0;
       overflow <= 1'b0;
+      ignored <= '0;
     end else begin
       events <= {swept, single_drop, window_overflow, line_shortfall, step_search, input_take && input_flush};
       swept_count <= swept_count + 32'(events[5]);
@@ -287,6 +292,8 @@ module sweep
       searches <= searches + 32'(events[1]);
       flushes <= flushes + 32'(events[0]);
       overflow <= events[4] || events[3] || events[2];
+      if (write_ignored)
+        ignored <= ignored + 1'b1;
       if (level_clear)
         level_peak <= live_level;
       else if (live_level > level_peak)
@@ -302,7 +309,6 @@ module sweep
   logic        start_refused;
   logic        settings_write;
   logic        analysis_page;
-  logic        write_ignored;
 
   assign offset = reg_addr[11:0];
   assign selected = reg_valid && (reg_addr[19:12] == BASE[19:12]);
@@ -340,13 +346,9 @@ module sweep
       running <= 1'b0;
       significance <= 4'd8;
       reference <= 4'd0;
-      ignored <= '0;
       start_refused <= 1'b0;
       checking <= 1'b0;
     end else begin
-      if (write_ignored)
-        ignored <= ignored + 1'b1;
-
       if (settings_write && !running && !checking && engine_idle) begin
         case (offset[2:0])
           3'd0: start_delay <= reg_wdata[20:0];

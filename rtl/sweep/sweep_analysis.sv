@@ -337,7 +337,7 @@ module sweep_analysis
   logic unused;
   assign unused = ^data_word.data[23:19] ^ ^product[95:90];
 
-  assign data_ready = 1'b1;
+  assign data_ready = !reset;
   assign busy = state != IDLE;
 
   logic bin_taken;

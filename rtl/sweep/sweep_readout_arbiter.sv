@@ -28,21 +28,23 @@ module sweep_readout_arbiter
 );
 
   logic busy;
+  logic free;
   logic owner;
   logic last;
   logic pick;
 
   // a request at a time. The histogram unit is idle again once it takes requests and its
   // last word has gone
+  assign free = !busy && !reset;
   assign pick = (eth_request_valid && sweep_request_valid) ? !last : sweep_request_valid;
-  assign request_valid = !busy && (pick ? sweep_request_valid : eth_request_valid);
+  assign request_valid = free && (pick ? sweep_request_valid : eth_request_valid);
   assign request = pick ? sweep_request : eth_request;
-  assign eth_request_ready = !busy && !pick && request_ready;
-  assign sweep_request_ready = !busy && pick && request_ready;
+  assign eth_request_ready = free && !pick && request_ready;
+  assign sweep_request_ready = free && pick && request_ready;
 
   assign eth_data_valid = busy && !owner && data_valid;
   assign sweep_data_valid = busy && owner && data_valid;
-  assign data_ready = !busy || (owner ? sweep_data_ready : eth_data_ready);
+  assign data_ready = !reset && (!busy || (owner ? sweep_data_ready : eth_data_ready));
 
   always_ff @(posedge clock) begin
     sweep_done <= 1'b0;
