@@ -346,6 +346,7 @@ module sweep
       running <= 1'b0;
       significance <= 4'd8;
       reference <= 4'd0;
+      analysis_half <= 1'b0;
       start_refused <= 1'b0;
       checking <= 1'b0;
     end else begin

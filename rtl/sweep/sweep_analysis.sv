@@ -760,6 +760,7 @@ module sweep_analysis
   logic signed [28:0] solved_offset;
   logic               in_range;
   logic [2:0]         status;
+  peak_t              peak;
 
   assign read_x_scaled = (read_x + 36'sd128) >>> 8;
   assign rounded = word_connected ? read_x_scaled[27:0] : 28'sd0;
@@ -784,6 +785,8 @@ module sweep_analysis
   assign unused_reference = ^published_reference;
 
   // the banks hold no result until the first analysis after a board reset completes
+  assign peak = published_present ? store_word : '0;
+
   always_ff @(posedge clock) begin
     held_address <= read_address;
     read_x <= published_present ? x_value : '0;
@@ -796,12 +799,12 @@ module sweep_analysis
     case (word_address[11:4])
       8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17:
         read_data <= (word_address[7] || 32'(word_address[6:0]) >= PAIRS) ? '0
-                     : {store_word.valid, 15'd0, store_word.significance, store_word.sign, store_word.step};
+                     : {peak.valid, 15'd0, peak.significance, peak.sign, peak.step};
       8'h18, 8'h19, 8'h1A, 8'h1B, 8'h1C, 8'h1D, 8'h1E, 8'h1F:
-        read_data <= (32'(word_address[6:0]) >= PAIRS) ? '0 : store_word.count;
+        read_data <= (32'(word_address[6:0]) >= PAIRS) ? '0 : peak.count;
       8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26, 8'h27:
         read_data <= (word_address[7] || 32'(word_address[6:0]) >= PAIRS) ? '0
-                     : 32'($signed(store_word.delta));
+                     : 32'($signed(peak.delta));
       8'h30: read_data <= (status == 3'd0) ? 32'($signed(solved_offset[15:0])) : 32'($signed(word_offset));
       8'h31: read_data <= 32'(status);
       8'h32: read_data <= 32'(rounded);
