@@ -8,7 +8,7 @@ RTL := $(ROOT)/rtl/common/pet_pkg.sv $(ROOT)/rtl/eth/eth_pkg.sv \
        sweep_readout_arbiter.sv sweep_analysis.sv sweep.sv)
 SEEDS ?= $(shell seq 1 8)
 
-test: streams steady analysis solver
+test: streams steady analysis directed solver
 
 streams: $(BUILD)/Vsweep_tb
 	@cd $(BUILD) && status=0; \
@@ -48,6 +48,14 @@ analysis: $(BUILD)/Vanalysis_tb $(BUILD)/analysis_cases.txt
 	  grep -xE '[0-9]+ passed, [0-9]+ failed' analysis.log; \
 	else echo "analysis FAILED:"; grep -E 'FAIL|passed' analysis.log | head -n 40; exit 1; fi
 
+# directed cases: the first single of a new step, pairs across flushes and starts, readies
+# and counters in a core reset, result words at the board reset
+directed: $(BUILD)/Vdirected_tb
+	@cd $(BUILD) && timeout 900 ./Vdirected_tb > directed.log 2>&1; status=$$?; \
+	if [ $$status = 0 ] && grep -qxE '[0-9]+ passed, 0 failed' directed.log; then \
+	  grep -xE '[0-9]+ passed, [0-9]+ failed' directed.log; \
+	else echo "directed FAILED:"; grep -E 'FAIL|passed|reads' directed.log | head -n 40; exit 1; fi
+
 $(BUILD)/analysis_cases.txt: solver_reference.py
 	@mkdir -p $(BUILD)
 	python3 solver_reference.py --cases $@
@@ -62,6 +70,11 @@ $(BUILD)/Vanalysis_tb: $(RTL) analysis_tb.sv
 	@mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --top-module analysis_tb --Mdir $(BUILD)/analysis_obj -o ../Vanalysis_tb \
 	  $(RTL) analysis_tb.sv > $(BUILD)/analysis_build.log 2>&1 || { tail -n 40 $(BUILD)/analysis_build.log; exit 1; }
+
+$(BUILD)/Vdirected_tb: $(RTL) directed_tb.sv
+	@mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) --top-module directed_tb --Mdir $(BUILD)/directed_obj -o ../Vdirected_tb \
+	  $(RTL) directed_tb.sv > $(BUILD)/directed_build.log 2>&1 || { tail -n 40 $(BUILD)/directed_build.log; exit 1; }
 
 $(BUILD)/Vsweep_tb: $(RTL) sweep_tb.sv
 	@mkdir -p $(BUILD)
@@ -101,4 +114,4 @@ area: $(RTL)
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: test streams steady analysis solver odds timing area clean
+.PHONY: test streams steady analysis directed solver odds timing area clean
