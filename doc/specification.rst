@@ -772,16 +772,15 @@ a window overflow, one cycle after the window is first seen full.
 
 When a live single's step differs from the window's, or the window has been ended by a
 new generation, the window is emptied and the line is searched for the first entry after
-the new ``lower``. The search is a
-binary search over the entries that may still be needed, 13 probes of 3 cycles, and
-about 48 cycles with the refill of the window. The entries searched are those written
-since the later of the start of the generation and the first merged item of the
-epoch two before the present one, where an epoch is 2^28 fine units (8.4 ms) of merged
-time, and at most the last 8,191. The times searched are therefore within 25 ms of each
-other and compare correctly modulo 2^32. If the oldest retained entry is still after
-``lower`` although the generation started earlier, entries were overwritten and the
-search counts a line shortfall. A prefetch read of an entry that has been overwritten
-counts the same way.
+the new ``lower``. The search is a binary search over the entries that may still be
+needed, 13 probes of 3 cycles, and about 48 cycles with the refill of the window. The
+entries searched are those written since the later of the start of the generation and
+the first merged item of the epoch two before the present one, where an epoch is 2^28
+fine units (8.4 ms) of merged time, and at most the last 8,191. The times searched are
+therefore within 25 ms of each other and compare correctly modulo 2^32. If the oldest
+retained entry is still after ``lower`` although the generation started earlier, entries
+were overwritten and the search counts a line shortfall. A prefetch read of an entry
+that has been overwritten counts the same way.
 
 A flush starts a new generation. The input holds the flush item until every live single
 of the old generation has been swept, so that one generation is in the sweep at a time,
