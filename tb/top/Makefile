@@ -31,13 +31,14 @@ SIM := $(BUILD)/sim/Vtb_top
 COVERAGE_SIM := $(BUILD)/coverage/Vtb_top
 
 # short runs for CI, and the directed cases of the design review
-CI_CASES := top_ci
+CI_CASES := top_ci top_phy_reset_in_frame
 REVIEW_CASES := top_negative_offsets top_relock_slowest_lane top_closed_energy_window top_full_outage \
                 top_timeout_at_limit top_outage_across_frames top_register_write_mid_frame top_short_frames \
                 top_dropped_datagram top_reset_during_readout top_late_lane top_sram_reset_at_fence \
                 top_marker_order top_swap_wait top_hot_block top_reset_link_left top_reset_link_right \
                 top_reset_core top_reset_sram top_reset_eth top_gain_tables top_write_while_armed \
-                top_explicit_boundaries top_preamble_drift
+                top_explicit_boundaries top_preamble_drift top_register_decode top_error_led \
+                top_acknowledge_in_readout top_reset_core_after_commit top_lost_link_ahead top_frozen_lane
 ALL_CASES := $(CI_CASES) $(REVIEW_CASES)
 
 # service image (IMAGE=1): the short case, then every case; the loop case runs with service-loop

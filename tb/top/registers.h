@@ -80,6 +80,8 @@ constexpr Register kEventCount{"event_count", 0x03002};
 constexpr Register kEventWord0{"event_word0", 0x03003};
 constexpr Register kEventWord1{"event_word1", 0x03004};
 constexpr Register kEventsLost{"events_lost", 0x03005};
+constexpr Register kLateDrops{"late_drops", 0x03006};
+constexpr Register kOutOfMergeDrops{"out_of_merge_drops", 0x03007};
 
 // merge books: frames closed, then the dead time per module of the last closed frame
 constexpr Register kFramesClosed{"frames_closed", 0x03008};
@@ -96,6 +98,7 @@ constexpr uint32_t kCoincidenceHalfBase = 0x04010;
 constexpr uint32_t kEstimatorBase = 0x05000;
 constexpr Register kIncrements{"increments", 0x05008};
 constexpr Register kIncrementsDropped{"increments_dropped", 0x05009};
+constexpr Register kFlushDrops{"flush_drops", 0x0500B};
 constexpr Register kDelayOccupancyPeak{"delay_occupancy_peak", 0x0500C};
 constexpr Register kEstimatorStalls{"estimator_stalls", 0x0500D};
 constexpr Register kEstimatorFlushes{"estimator_flushes", 0x0500F};
@@ -159,9 +162,20 @@ constexpr uint32_t kLaneFifoHighWater = 8;
 
 // Ethernet unit
 constexpr Register kEthMacHigh{"eth_mac_high", 0x08000};
+constexpr Register kEthRxCrcErrors{"rx_crc_errors", 0x08005};
+constexpr Register kEthRxDrops{"rx_drops", 0x08006};
+
+// PHY management: address, register number, write data, then the command, whose read gives
+// the status (0 busy, 1 refused, 8 start-up done, 9 no PHY, 10 delay check failed)
+constexpr Register kMdioPhy{"mdio_phy", 0x08008};
+constexpr Register kMdioNumber{"mdio_number", 0x08009};
+constexpr Register kMdioData{"mdio_data", 0x0800A};
+constexpr Register kMdioCommand{"mdio_command", 0x0800B};
 
 // list-mode framer
 constexpr uint32_t kListBase = 0x07000;  // prompts in, dropped, packets, events, event and packet high water
+constexpr Register kPromptsDropped{"prompts_dropped", 0x07001};
+constexpr Register kLaneUnderruns{"lane_underruns", 0x07006};
 
 inline bool present(const Register& reg) { return reg.address != kMissing; }
 

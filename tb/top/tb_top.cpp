@@ -121,6 +121,21 @@ struct Options {
     double end_us;
   };
   std::vector<Quiet> quiet;
+  // directed checks at the pins, besides the comparison with the model
+  std::vector<std::string> directed;
+  bool traffic = true;
+  double phy_reset_hold_us = 0;
+  struct Freeze {
+    unsigned link;
+    double start_us;
+  };
+  std::vector<Freeze> freeze;
+  struct FrameLog {
+    uint32_t frame;
+    uint32_t flags;
+    int64_t start;
+  };
+  std::vector<FrameLog> frame_logs;
 };
 
 struct TopCase {
@@ -185,6 +200,27 @@ void apply_option(Options& options, const std::string& key, const std::string& v
     for (const std::string& word : split(value)) options.unsolved.push_back(static_cast<unsigned>(std::stoul(word)));
   } else if (key == "prompt_peak_step") {
     options.prompt_peak_step = static_cast<unsigned>(std::stoul(value));
+  } else if (key == "directed") {
+    for (const std::string& word : split(value)) {
+      if (word != "register_decode" && word != "phy_reset" && word != "sweep_board_reset")
+        throw std::runtime_error("unknown directed check " + word);
+      options.directed.push_back(word);
+    }
+  } else if (key == "traffic") {
+    if (value != "on" && value != "off") throw std::runtime_error("traffic = on|off");
+    options.traffic = value == "on";
+  } else if (key == "phy_reset_hold_us") {
+    options.phy_reset_hold_us = std::stod(value);
+  } else if (key == "freeze") {
+    std::vector<std::string> words = split(value);
+    if (words.size() != 2) throw std::runtime_error("freeze = LINK START_US");
+    options.freeze.push_back({static_cast<unsigned>(std::stoul(words[0])), std::stod(words[1])});
+  } else if (key == "frame_log") {
+    std::vector<std::string> words = split(value);
+    if (words.size() != 2 && words.size() != 3) throw std::runtime_error("frame_log = FRAME FLAGS [START]");
+    options.frame_logs.push_back({static_cast<uint32_t>(std::stoul(words[0], nullptr, 0)),
+                                  static_cast<uint32_t>(std::stoul(words[1], nullptr, 0)),
+                                  words.size() == 3 ? std::stoll(words[2], nullptr, 0) : -1});
   } else if (key == "expect") {
     std::vector<std::string> words = split(value);
     if (words.size() != 3) throw std::runtime_error("expect = NAME OP VALUE");
@@ -307,6 +343,9 @@ class Bench {
     uint8_t pulse = top_->frame_pulse;
     if (pulse && !last_pulse_) frame_pulses.push_back(now_);
     last_pulse_ = pulse;
+    uint8_t error = top_->error_led;
+    if (error != last_error_) (error ? error_rises : error_falls).push_back(now_);
+    last_error_ = error;
     uint16_t leds = top_->link_led;
     if (leds != last_leds_) {
       for (unsigned link = 0; link < 16; ++link)
@@ -318,6 +357,8 @@ class Bench {
   std::vector<int64_t> frame_pulses;
   std::array<std::vector<int64_t>, 16> led_rises;
   std::array<std::vector<int64_t>, 16> led_falls;
+  std::vector<int64_t> error_rises;
+  std::vector<int64_t> error_falls;
 
   double wall_seconds() const {
     return std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start_).count();
@@ -329,6 +370,7 @@ class Bench {
   int64_t now_ = 0;
   uint8_t last_pulse_ = 0;
   uint16_t last_leds_ = 0;
+  uint8_t last_error_ = 0;
   std::chrono::steady_clock::time_point wall_start_;
 
  public:
@@ -506,6 +548,25 @@ class Run {
   void check_preamble_joins(const pet::Model& model);
   bool in_loss_window(uint64_t coarse) const;
 
+  // directed checks
+  bool has_directed(const std::string& name) const {
+    return std::find(options_.directed.begin(), options_.directed.end(), name) != options_.directed.end();
+  }
+  bool board_reset(double low_us);
+  void freeze_streams();
+  void check_register_clamps();
+  void check_link_page();
+  void check_unused_addresses();
+  void check_phy_reset();
+  bool read_peak_words(std::vector<uint32_t>& words);
+  void check_sweep_board_reset();
+  void check_clean_start();
+  void check_error_led(bool lit);
+  void check_armed(const std::vector<std::string>& words);
+  void acknowledge_during_readout(HalfRecord& record);
+  void check_frame_log(uint32_t half, const uint32_t (&word)[6]);
+  void check_freeze();
+
   // service image
   bool service_image() const { return test_.config.model.image == pet::Image::service; }
   service::Checks checks();
@@ -579,6 +640,15 @@ class Run {
   int64_t last_poll_ps_ = 0;
   std::string packet_file_;
   service::HwSolution solution_;
+  int64_t board_release_ps_ = 0;
+  std::vector<uint32_t> power_up_peaks_;
+  struct Frozen {
+    unsigned link;
+    size_t first_char;
+    uint64_t coarse;
+  };
+  std::vector<Frozen> frozen_;
+  std::vector<int> frame_log_reads_;
 };
 
 void Run::prepare_streams() {
@@ -596,6 +666,7 @@ void Run::prepare_streams() {
     };
     quiet_span(run_.links[quiet.link].codes, index(quiet.start_us), index(quiet.end_us));
   }
+  freeze_streams();
   for (unsigned link = 0; link < pet::kModules; ++link) {
     const pet::LinkStream& stream = run_.links[link];
     sent_[link] = with_trailing_idles(stream.codes, pairs);
@@ -622,7 +693,9 @@ void Run::prepare_streams() {
 void Run::reset_board() {
   tb_sram_fill(options_.sram_seed);
   bench_->advance(2 * kUs);
+  if (options_.phy_reset_hold_us > 0) tb_phy_reset_hold(static_cast<int>(options_.phy_reset_hold_us * 1000));
   bench_->top()->board_reset_n = 1;
+  board_release_ps_ = bench_->now();
   bench_->advance(3 * kUs);
 
   // the first answer may take a while, the clocks lock after the reset
@@ -980,6 +1053,14 @@ void Run::perform(Action& action) {
     drop_next_readout_.insert(std::stoi(words[1]));
   } else if (verb == "hold_acknowledge" && words.size() == 2) {
     hold_acknowledge_ = words[1] == "on";
+  } else if (verb == "check_armed") {
+    check_armed(words);
+  } else if (verb == "clean_start" && words.size() == 1) {
+    check_clean_start();
+  } else if (verb == "error_led" && words.size() == 2 && (words[1] == "dark" || words[1] == "lit")) {
+    check_error_led(words[1] == "lit");
+  } else if (verb == "link_page" && words.size() == 1) {
+    check_link_page();
   } else {
     throw std::runtime_error("unknown action");
   }
@@ -1196,7 +1277,8 @@ void Run::poll_readout() {
   // a reset in the middle of the readout, then the half is read again
   auto action = options_.readout_actions.find(record.index);
   if (action != options_.readout_actions.end()) {
-    reset_during_readout(action->second, record);
+    if (action->second.size() == 1 && action->second[0] == "acknowledge") acknowledge_during_readout(record);
+    else reset_during_readout(action->second, record);
   }
 
   // the record of this frame is closed now, and is kept until the half is cleared
@@ -1296,6 +1378,7 @@ void Run::poll_boundaries() {
     bool ok = true;
     for (uint32_t i = 0; i < 6; ++i) ok &= device_->read(top::kFrameRecords + 8 * half + i, word[i], "frame record");
     if (!ok) return;
+    check_frame_log(half, word);
     if (!(word[5] & 4)) continue;
     int64_t finish = (static_cast<int64_t>(word[4] & 0xFFFF) << 32) | word[3];
     auto found = frame_finish_.find(word[0]);
@@ -2442,6 +2525,481 @@ void Run::fabricate() {
     }
 }
 
+// directed checks at the pins
+
+// A board reset of low_us, then the first answer over UDP; frames cut by the reset are
+// only counted.
+bool Run::board_reset(double low_us) {
+  eth_sim::EthHost& host = bench_->host;
+  host.broken_allowed_until_ps = bench_->now() + static_cast<int64_t>((low_us + 30) * kUs);
+  bench_->top()->board_reset_n = 0;
+  bench_->advance(static_cast<int64_t>(low_us * kUs));
+  bench_->top()->board_reset_n = 1;
+  board_release_ps_ = bench_->now();
+  bench_->advance(3 * kUs);
+  host.poll();
+  host.responses.clear();
+  uint32_t id = 0;
+  bool answered = false;
+  for (int attempt = 0; attempt < 20 && !answered; ++attempt) {
+    host.timeout_ps = 20 * kUs;
+    answered = host.register_read(top::kId.address, id);
+  }
+  host.timeout_ps = 200 * kUs;
+  tally_.check(answered, "no answer to the identification read after a board reset of " + std::to_string(low_us) + " us");
+  host.poll();
+  host.responses.clear();
+  return answered;
+}
+
+// From the idle after its first marker past the start to the end of the stream, the
+// concentrator holds its singles and repeats that marker every 660 ns (the marker frame and
+// 12 idle pairs). No single follows the marker, so the repeats are not older than the
+// link's newest time and are forwarded.
+void Run::freeze_streams() {
+  for (const Options::Freeze& freeze : options_.freeze) {
+    pet::LinkStream& stream = run_.links[freeze.link];
+    std::vector<uint16_t>& codes = stream.codes;
+    int64_t first = static_cast<int64_t>(
+        std::max(0.0, (freeze.start_us * kUs - static_cast<double>(stream.phase_ps)) / kCharPs));
+    const pet::TruthMarker* last = nullptr;
+    for (const pet::TruthMarker& marker : run_.markers)
+      if (marker.link == freeze.link && !marker.lost && marker.char_index >= first) {
+        last = &marker;
+        break;
+      }
+    int disparity = -1;
+    size_t at = codes.size();
+    for (size_t i = 0; i < codes.size() && last != nullptr; ++i) {
+      int before = disparity;
+      pet::Decoded decoded = pet::decode_8b10b(codes[i], disparity);
+      if (static_cast<int64_t>(i) >= last->char_index + pet::kMarkerChars && decoded.control &&
+          decoded.value == pet::kK28_5) {
+        at = i;
+        disparity = before;
+        break;
+      }
+    }
+    if (at == codes.size() || last == nullptr)
+      throw std::runtime_error("freeze: link " + std::to_string(freeze.link) + " has no marker and idle to freeze at");
+
+    std::array<uint8_t, pet::kMarkerPayloadBytes> payload = pet::marker_bytes(last->coarse);
+    std::vector<uint8_t> bytes(payload.begin(), payload.end());
+    uint16_t check = pet::crc16(bytes.data(), bytes.size());
+    bytes.push_back(static_cast<uint8_t>(check >> 8));
+    bytes.push_back(static_cast<uint8_t>(check));
+    size_t length = codes.size();
+    codes.resize(at);
+    while (codes.size() + 33 <= length) {
+      codes.push_back(pet::encode_8b10b(pet::kK28_2, true, disparity));
+      for (uint8_t byte : bytes) codes.push_back(pet::encode_8b10b(byte, false, disparity));
+      for (int pair = 0; pair < 12; ++pair) {
+        codes.push_back(pet::encode_8b10b(pet::kK28_5, true, disparity));
+        codes.push_back(pet::encode_8b10b(pet::kD16_2, false, disparity));
+      }
+    }
+
+    // singles held by the concentrator are never sent
+    for (pet::TruthSingle& single : run_.singles)
+      if (single.module == freeze.link && single.char_index >= static_cast<int64_t>(at))
+        single.status = pet::SingleStatus::queued;
+    frozen_.push_back({freeze.link, at, last->coarse});
+    std::printf("link %u frozen at coarse %" PRIu64 " from character %zu\n", freeze.link, last->coarse, at);
+  }
+}
+
+// A frozen lane must leave with loss cause 2 once another link's time passes its own by
+// more than lag_limit, within a scan and the receiver's latency, and the rest go on.
+void Run::check_freeze() {
+  const pet::ExtTime lag = test_.config.model.link.late_lane_fine;
+  const int64_t never = std::numeric_limits<int64_t>::max();
+  for (const Frozen& frozen : frozen_) {
+    std::string lane = "lane " + std::to_string(frozen.link);
+    int64_t freeze_ps = static_cast<int64_t>(stream_start(frozen.link)) + 2000 +
+                        static_cast<int64_t>(frozen.first_char) * kCharPs;
+    pet::ExtTime threshold = static_cast<pet::ExtTime>(frozen.coarse) * pet::kFinePerCoarse + lag;
+    auto pin_end = [&](unsigned link, int64_t char_index, unsigned chars) {
+      return static_cast<int64_t>(stream_start(link)) + 2000 + (char_index + chars) * kCharPs;
+    };
+    int64_t trigger = never;
+    for (const pet::TruthSingle& single : run_.singles)
+      if (single.module != frozen.link && single.status == pet::SingleStatus::sent && single.stamp > threshold)
+        trigger = std::min(trigger, pin_end(single.module, single.char_index, pet::kSingleChars));
+    for (const pet::TruthMarker& marker : run_.markers)
+      if (marker.link != frozen.link && !marker.lost &&
+          static_cast<pet::ExtTime>(marker.coarse) * pet::kFinePerCoarse > threshold)
+        trigger = std::min(trigger, pin_end(marker.link, marker.char_index, pet::kMarkerChars));
+    tally_.check(trigger != never, lane + ": no other link passes the frozen time by lag_limit, extend the case");
+    if (trigger == never) continue;
+
+    int late_leaves = 0;
+    for (const pet::LaneEvent& event : events_)
+      late_leaves += event.lane == frozen.link && event.type == pet::LaneEventType::leave &&
+                     event.cause == pet::LossCause::late_lane;
+    tally_.check(late_leaves > 0, lane + " never logged a leave with loss cause 2 after its time stood still");
+
+    int64_t fall = -1;
+    for (int64_t time : bench_->led_falls[frozen.link])
+      if (time >= freeze_ps) {
+        fall = time;
+        break;
+      }
+    double leave_us = fall < 0 ? 1e9 : (fall - trigger) / 1e6;
+    measured_["freeze_leave_us." + std::to_string(frozen.link)] = leave_us;
+    tally_.check(fall >= 0 && leave_us >= -0.2 && leave_us <= 2.0,
+                 lane + " left the merge " + (fall < 0 ? std::string("never") : std::to_string(leave_us) + " us") +
+                     " after another link passed its frozen time by lag_limit, expected within 2 us");
+
+    // every other lane stays in the merge until its stream ends
+    int64_t end = never;
+    for (unsigned link = 0; link < pet::kModules; ++link)
+      if (link != frozen.link) end = std::min<int64_t>(end, static_cast<int64_t>(tb_stream_time_ps(static_cast<int>(link), 1)));
+    for (unsigned link = 0; link < pet::kModules; ++link) {
+      if (link == frozen.link) continue;
+      for (int64_t time : bench_->led_falls[link])
+        tally_.check(time < freeze_ps || time > end - 5 * kUs,
+                     "lane " + std::to_string(link) + " left the merge " + std::to_string((time - freeze_ps) / 1e6) +
+                         " us after lane " + std::to_string(frozen.link) + " froze");
+    }
+    int packets = 0;
+    for (const HwPacket& packet : packets_)
+      packets += packet.end_ps >= freeze_ps + 10 * kUs && packet.end_ps <= end;
+    measured_["packets_after_freeze"] = packets;
+    std::printf("%s frozen at %.2f us, another link passed it by lag_limit at %.2f us, link_led fell at %s; %d "
+                "packets from 10 us after the freeze\n",
+                lane.c_str(), (freeze_ps - go_ps_) / 1e6, (trigger - go_ps_) / 1e6,
+                fall < 0 ? "never" : (std::to_string((fall - go_ps_) / 1e6) + " us").c_str(), packets);
+  }
+}
+
+// lane_timeout and the energy window written beyond their limits, before acquisition
+void Run::check_register_clamps() {
+  eth_sim::EthHost& host = bench_->host;
+  auto write = [&](uint32_t address, uint32_t value) {
+    eth_sim::Response response;
+    bool ok = host.register_write(address, value, &response) || (response.sequence != 0 && response.status == eth_sim::OK);
+    tally_.check(ok, "write of " + hex(value) + " to " + hex(address) + " not answered with status 0");
+  };
+  auto read = [&](uint32_t address) {
+    uint32_t value = 0xDEADBEEF;
+    device_->read(address, value, hex(address));
+    return value;
+  };
+
+  uint32_t timeout = static_cast<uint32_t>(std::lround(test_.config.model.link.timeout_chars * 20.0 / 8.0));
+  const std::pair<uint32_t, uint32_t> timeouts[] = {{256, 212}, {300, 212}, {343, 212}, {65536, 212}, {10, 88}};
+  for (uint32_t address : {top::kLaneTimeoutLeft.address, top::kLaneTimeoutRight.address}) {
+    for (const auto& entry : timeouts) {
+      write(address, entry.first);
+      uint32_t value = read(address);
+      tally_.check(value == entry.second, "lane_timeout at " + hex(address) + " reads " + std::to_string(value) +
+                                              " after a write of " + std::to_string(entry.first) + ", expected " +
+                                              std::to_string(entry.second));
+    }
+    write(address, timeout);
+  }
+
+  const pet::Settings& settings = test_.config.model.settings;
+  const std::pair<const top::Register*, uint32_t> window[] = {{&top::kEnergyLow, settings.energy_low},
+                                                              {&top::kEnergyHigh, settings.energy_high}};
+  for (const auto& entry : window) {
+    uint32_t in_force = top::kSettingsInForce + (entry.first->address - top::kTau.address);
+    for (uint32_t value : {1024u, 2000u, 0x200000u}) {
+      write(entry.first->address, value);
+      uint32_t pending = read(entry.first->address);
+      uint32_t now = read(in_force);
+      tally_.check(pending == 1023 && now == 1023, std::string(entry.first->name) + " reads " + std::to_string(pending) +
+                                                      " pending and " + std::to_string(now) + " in force after a write of " +
+                                                      hex(value) + ", expected 1023");
+    }
+    write(entry.first->address, entry.second);
+    tally_.check(read(in_force) == entry.second, std::string(entry.first->name) + " not restored");
+  }
+}
+
+// unused words of the link page, and the counter words' range beyond the sixteen links
+void Run::check_link_page() {
+  uint32_t left = 0;
+  uint32_t right = 0;
+  if (!device_->read(top::kLaneTimeoutLeft, left) || !device_->read(top::kLaneTimeoutRight, right)) return;
+  uint32_t probe = left == 200 ? 190 : 200;
+  for (uint32_t address : {0x01101u, 0x01140u, 0x0117Fu, 0x01181u, 0x011FFu, 0x01300u}) {
+    uint32_t value = 0;
+    if (device_->read(address, value, "unused link word"))
+      tally_.check(value == 0, "unused link word " + hex(address) + " reads " + std::to_string(value));
+    device_->write(address, probe, "unused link word");
+    uint32_t left_after = 0;
+    uint32_t right_after = 0;
+    if (!device_->read(top::kLaneTimeoutLeft, left_after) || !device_->read(top::kLaneTimeoutRight, right_after)) return;
+    tally_.check(left_after == left && right_after == right,
+                 "write of " + std::to_string(probe) + " to unused link word " + hex(address) +
+                     " changed lane_timeout to " + std::to_string(left_after) + " (links 0 to 7) and " +
+                     std::to_string(right_after) + " (links 8 to 15)");
+    if (left_after != left) device_->write(top::kLaneTimeoutLeft, left);
+    if (right_after != right) device_->write(top::kLaneTimeoutRight, right);
+  }
+  for (uint32_t address : {0x01200u, 0x01203u, 0x01283u, 0x01407u, 0x01A03u, 0x01F83u, 0x01FFFu}) {
+    uint32_t value = 0;
+    if (device_->read(address, value, "unused link word"))
+      tally_.check(value == 0, "unused link word " + hex(address) + " reads " + std::to_string(value));
+  }
+}
+
+// Reads of addresses no unit decodes; each must be answered, and so must the next request.
+void Run::check_unused_addresses() {
+  eth_sim::EthHost& host = bench_->host;
+  host.poll();
+  host.responses.clear();
+  host.timeout_ps = 50 * kUs;
+  for (uint32_t address : {0x00200u, 0x00FFFu, 0x18000u, 0x1FFFFu}) {
+    eth_sim::Response response;
+    uint32_t value = 0;
+    bool answered = host.register_read(address, value, &response) || response.opcode != 0;
+    tally_.check(answered && response.status == eth_sim::OK && value == 0,
+                 "read of unused address " + hex(address) +
+                     (answered ? " answered with status " + std::to_string(response.status) + " and " + hex(value)
+                               : std::string(" never answered")));
+    uint32_t id = 0;
+    bool later = host.register_read(top::kId.address, id);
+    tally_.check(later, "read of id after the read of " + hex(address) + " never answered");
+    host.poll();
+    host.responses.clear();
+  }
+  host.timeout_ps = 200 * kUs;
+}
+
+// The management status after each start-up, and the start-up after a board reset that
+// comes during a write frame.
+void Run::check_phy_reset() {
+  auto startup = [&](const std::string& when) {
+    uint32_t status = 0;
+    int64_t start = bench_->now();
+    while (bench_->now() - start < 3000 * kUs) {
+      if (!device_->read(top::kMdioCommand, status)) return status;
+      if (status & 0x300) break;
+      bench_->advance(20 * kUs);
+    }
+    std::printf("PHY start-up %s: status %s after %.1f us, delay register %s\n", when.c_str(), hex(status).c_str(),
+                (bench_->now() - board_release_ps_) / 1e6, hex(static_cast<uint32_t>(tb_phy_state(2))).c_str());
+    return status;
+  };
+
+  uint32_t status = startup("after the power-on reset");
+  tally_.check(status == 0x100, "PHY start-up after the power-on reset ends with status " + hex(status));
+  tally_.check((tb_phy_state(2) & 0x82) == 0x80, "PHY delay register " + hex(static_cast<uint32_t>(tb_phy_state(2))) +
+                                                    " after the power-on start-up");
+
+  // a write frame to a register without side effects
+  int resets = tb_phy_state(1);
+  device_->write(top::kMdioPhy, 0);
+  device_->write(top::kMdioNumber, 25);
+  device_->write(top::kMdioData, 0x5A3C);
+  int64_t sent = bench_->now();
+  device_->write(top::kMdioCommand, 2);
+  while (tb_mdio_frame_start_ps() < static_cast<double>(sent) && bench_->now() - sent < 20 * kUs)
+    bench_->advance(kUs / 10);
+  double frame_start = tb_mdio_frame_start_ps();
+  tally_.check(frame_start >= static_cast<double>(sent), "no management frame after the write command");
+  int64_t cut = static_cast<int64_t>(frame_start) + 10 * kUs;
+  if (bench_->now() < cut) bench_->advance(cut - bench_->now());
+  std::printf("board reset %.1f us into the write frame\n", (bench_->now() - frame_start) / 1e6);
+  if (!board_reset(2.0)) return;
+  tally_.check(tb_phy_state(1) == resets + 1, "phy_reset_n did not follow the board reset");
+
+  status = startup("after the board reset in a write frame");
+  tally_.check(status == 0x100, "PHY start-up after a board reset during a write frame ends with status " + hex(status) +
+                                    ", expected 0x100");
+  tally_.check((tb_phy_state(2) & 0x82) == 0x80,
+               "PHY delay register " + hex(static_cast<uint32_t>(tb_phy_state(2))) +
+                   " after that start-up, receive delay control not set or transmit delay control not cleared");
+  tally_.check(tb_phy_state(0) == 0, "the start-up ended while the PHY was still in its own reset");
+  measured_["phy_errors"] = tb_phy_state(5);
+}
+
+// peak, count and delta of every pair in use
+bool Run::read_peak_words(std::vector<uint32_t>& words) {
+  words.clear();
+  unsigned pairs = pet::pair_count(test_.config.model.nfov_max);
+  for (unsigned pair = 0; pair < pairs; ++pair)
+    for (uint32_t base : {top::kPeakBase, top::kPeakCountBase, top::kPeakDeltaBase}) {
+      uint32_t value = 0;
+      if (!device_->read(base + pair, value, "peak word")) return false;
+      words.push_back(value);
+    }
+  return true;
+}
+
+// the results of the last analysis return to their power-up values at a board reset
+void Run::check_sweep_board_reset() {
+  uint32_t status = 0;
+  std::vector<uint32_t> before;
+  if (!device_->read(top::kSweepStatus, status) || !read_peak_words(before)) return;
+  int valid = 0;
+  for (size_t i = 0; i < before.size(); i += 3) valid += before[i] >> 31;
+  tally_.check(((status >> 4) & 7) == 1 && valid > 0, "the last analysis has result " + std::to_string((status >> 4) & 7) +
+                                                          " and " + std::to_string(valid) +
+                                                          " valid peaks, the case needs result 1 with valid peaks");
+  if (!board_reset(2.0)) return;
+  std::vector<uint32_t> after;
+  if (!read_peak_words(after)) return;
+  int differ = 0;
+  int still_valid = 0;
+  const char* names[] = {"peak", "peak count", "peak delta"};
+  const uint32_t bases[] = {top::kPeakBase, top::kPeakCountBase, top::kPeakDeltaBase};
+  for (size_t i = 0; i < after.size() && i < power_up_peaks_.size(); ++i) {
+    still_valid += i % 3 == 0 && (after[i] >> 31);
+    if (after[i] != power_up_peaks_[i] && differ++ < 8)
+      tally_.check(false, std::string(names[i % 3]) + " word " + hex(bases[i % 3] + i / 3) + " reads " + hex(after[i]) +
+                              " after the board reset, " + hex(power_up_peaks_[i]) + " at power-up");
+  }
+  tally_.check(power_up_peaks_.size() == after.size(), "peak words not read at power-up");
+  tally_.check(differ == 0, std::to_string(differ) + " peak words differ from their power-up values after the board reset");
+  tally_.check(still_valid == 0, std::to_string(still_valid) + " peaks still valid after the board reset");
+}
+
+// every loss, drop, error and overflow count is zero, the links live and the halves cleared
+void Run::check_clean_start() {
+  std::vector<std::pair<std::string, uint32_t>> counts;
+  for (unsigned link = 0; link < pet::kModules; ++link)
+    for (unsigned index : {0u, 1u, 2u, 4u, 6u})
+      counts.push_back({std::string(top::kLinkCounters[index]) + "." + std::to_string(link), top::link_register(link, index)});
+  const top::Register* words[] = {&top::kEventsLost,        &top::kLateDrops,          &top::kOutOfMergeDrops,
+                                  &top::kIncrementsDropped, &top::kFlushDrops,         &top::kEstimatorOverflows,
+                                  &top::kHistParityA,       &top::kHistParityB,        &top::kHistProtocolA,
+                                  &top::kHistProtocolB,     &top::kHistParityErrors,   &top::kHistFenceViolations,
+                                  &top::kPromptsDropped,    &top::kLaneUnderruns,      &top::kEthRxCrcErrors,
+                                  &top::kEthRxDrops};
+  for (const top::Register* word : words) counts.push_back({word->name, word->address});
+  int nonzero = 0;
+  for (const auto& count : counts) {
+    uint32_t value = 0;
+    if (device_->read(count.second, value, count.first)) nonzero += value != 0;
+    if (value != 0) std::printf("at the start %s reads %u\n", count.first.c_str(), value);
+  }
+  uint32_t hist = 0;
+  device_->read(top::kHistStatus, hist);
+  uint16_t leds = bench_->top()->link_led;
+  tally_.check(nonzero == 0 && leds == 0xFFFF && (hist & 0x80),
+               "start not clean: " + std::to_string(nonzero) + " error counts not zero, link_led " + hex(leds) +
+                   ", histogram status " + hex(hist));
+  check_error_led(false);
+}
+
+void Run::check_error_led(bool lit) {
+  bool on = bench_->top()->error_led != 0;
+  int64_t first_rise = -1;
+  for (int64_t time : bench_->error_rises)
+    if (time > board_release_ps_) {
+      first_rise = time;
+      break;
+    }
+  if (lit) {
+    tally_.check(on, "error_led dark at " + std::to_string((bench_->now() - go_ps_) / 1e6) + " us after an error event");
+    return;
+  }
+  tally_.check(!on && first_rise < 0,
+               std::string("error_led ") + (on ? "lit" : "dark") + " at " + std::to_string((bench_->now() - go_ps_) / 1e6) +
+                   " us, lit since " + (first_rise < 0 ? std::string("never") :
+                   std::to_string((first_rise - board_release_ps_) / 1e6) + " us after the board reset") +
+                   ", with no error counted");
+  measured_["error_led_clean_rises"] = first_rise < 0 ? 0 : 1;
+}
+
+// the boundary written last is committed: armed, and scheduled at the value given
+void Run::check_armed(const std::vector<std::string>& words) {
+  uint32_t status = 0;
+  uint32_t low = 0;
+  uint32_t high = 0;
+  if (!device_->read(top::kFrameStatus, status) || !device_->read(top::kFrameStatus.address + 3, low, "scheduled") ||
+      !device_->read(top::kFrameStatus.address + 4, high, "scheduled"))
+    return;
+  int64_t scheduled = (static_cast<int64_t>(high & 0xFFFF) << 32) | low;
+  std::printf("frame status %s, scheduled boundary %" PRId64 "\n", hex(status).c_str(), scheduled);
+  tally_.check((status >> 1) & 1, "boundary not committed, frame status " + hex(status));
+  if (words.size() == 2)
+    tally_.check(scheduled == std::stoll(words[1], nullptr, 0), "scheduled boundary " + std::to_string(scheduled));
+}
+
+// An acknowledge of the half sent while a long readout of it runs must be refused as busy,
+// and the readout must go on to its end with the half still held.
+void Run::acknowledge_during_readout(HalfRecord& record) {
+  eth_sim::EthHost& host = bench_->host;
+  std::string label = "frame " + std::to_string(record.index);
+  const uint32_t count = 4000;
+  host.poll();
+  host.responses.clear();
+  uint16_t readout = host.sequence++;
+  host.send_request(eth_sim::READOUT, static_cast<uint8_t>(record.half), readout, 0, count);
+  std::vector<eth_sim::Response> datagrams;
+  eth_sim::Response response;
+  bool first = host.wait_response(response, 200 * kUs) && response.sequence == readout;
+  tally_.check(first, label + ": no first datagram of the readout of " + std::to_string(count) + " bins");
+  if (!first) return;
+  datagrams.push_back(response);
+
+  uint16_t number = host.sequence++;
+  host.send_request(eth_sim::ACKNOWLEDGE, static_cast<uint8_t>(record.half), number, record.frame, 0);
+  bool acknowledged = false;
+  unsigned acknowledge_status = 0;
+  uint32_t bins = static_cast<uint32_t>(response.bins.size());
+  bool stopped = response.status != eth_sim::OK;
+  while (!(acknowledged && (bins >= count || stopped))) {
+    if (!host.wait_response(response, 200 * kUs)) break;
+    if (response.sequence == number && response.opcode == (eth_sim::ACKNOWLEDGE | eth_sim::RESPONSE)) {
+      acknowledged = true;
+      acknowledge_status = response.status;
+    } else if (response.sequence == readout) {
+      bins += static_cast<uint32_t>(response.bins.size());
+      stopped |= response.status != eth_sim::OK;
+      datagrams.push_back(response);
+    }
+  }
+  tally_.check(acknowledged && acknowledge_status == 4,
+               label + ": acknowledge during the readout " +
+                   (acknowledged ? "answered with status " + std::to_string(acknowledge_status) : std::string("never answered")) +
+                   ", expected 4 (busy)");
+  int differ = 0;
+  for (const eth_sim::Response& datagram : datagrams) {
+    tally_.check(datagram.status == eth_sim::OK && (datagram.flags & 1) && datagram.frame == record.frame,
+                 label + ": readout datagram at bin " + std::to_string(datagram.argument0) + " status " +
+                     std::to_string(datagram.status) + " flags " + hex(datagram.flags));
+    for (size_t i = 0; i < datagram.bins.size(); ++i) {
+      uint32_t bin = (static_cast<uint32_t>(record.half) << 19) | (datagram.argument0 + static_cast<uint32_t>(i));
+      auto found = record.bins.find(bin);
+      differ += datagram.bins[i] != (found == record.bins.end() ? 0u : found->second);
+    }
+  }
+  tally_.check(bins == count && datagrams.size() == (count + 255) / 256,
+               label + ": readout of " + std::to_string(count) + " bins ended after " + std::to_string(datagrams.size()) +
+                   " datagrams and " + std::to_string(bins) + " bins");
+  tally_.check(differ == 0, label + ": " + std::to_string(differ) + " bins of the readout differ from the memory");
+  measured_["acknowledge_refused"] += acknowledged && acknowledge_status == 4;
+
+  std::vector<eth_sim::Response> header;
+  bool ok = host.readout(record.half, 0, 1, header);
+  tally_.check(ok && !header.empty() && header[0].status == eth_sim::OK && (header[0].flags & 1) &&
+                   header[0].frame == record.frame,
+               label + ": half " + std::to_string(record.half) + " no longer holds its frame after the refused acknowledge" +
+                   (ok && !header.empty() ? ", status " + std::to_string(header[0].status) + " flags " +
+                                                hex(header[0].flags) + " frame " + std::to_string(header[0].frame)
+                                          : std::string()));
+}
+
+// a half's log holding a frame named by frame_log must read the flags and start given
+void Run::check_frame_log(uint32_t half, const uint32_t (&word)[6]) {
+  frame_log_reads_.resize(options_.frame_logs.size());
+  for (size_t i = 0; i < options_.frame_logs.size(); ++i) {
+    const Options::FrameLog& expected = options_.frame_logs[i];
+    if (word[0] != expected.frame || half != (expected.frame & 1)) continue;
+    ++frame_log_reads_[i];
+    int64_t start = (static_cast<int64_t>(word[2] & 0xFFFF) << 32) | word[1];
+    tally_.check(word[5] == expected.flags && (expected.start < 0 || start == expected.start),
+                 "log of half " + std::to_string(half) + " reads frame " + std::to_string(word[0]) + " from " +
+                     std::to_string(start) + " with flags " + hex(word[5]) + ", expected flags " + hex(expected.flags) +
+                     (expected.start < 0 ? std::string() : " from " + std::to_string(expected.start)));
+  }
+}
+
 void Run::compare() {
   pet::ModelConfig config = test_.config.model;
   // boundaries in frame order, each from its frame's record; every committed one must be known
@@ -2500,6 +3058,10 @@ void Run::compare() {
   compare_frame_monitors(model);
   if (self_check_.empty()) compare_dead_time(model);
   measure_events(model);
+  if (self_check_.empty()) check_freeze();
+  for (size_t i = 0; i < options_.frame_logs.size() && self_check_.empty(); ++i)
+    tally_.check(i < frame_log_reads_.size() && frame_log_reads_[i] > 0,
+                 "the log of frame " + std::to_string(options_.frame_logs[i].frame) + " was never read");
 
   tally_.check(measured_["sram_coherence_reads"] == 0,
                std::to_string(measured_["sram_coherence_reads"]) + " SRAM reads depended on a write still in flight");
@@ -2530,12 +3092,19 @@ int Run::execute() {
       throw std::runtime_error("");
     }
     reset_board();
-    configure();
-    load_gains();
-    wait_initialized();
-    run_traffic();
-    finish();
-    compare();
+    if (has_directed("sweep_board_reset")) read_peak_words(power_up_peaks_);
+    if (has_directed("phy_reset")) check_phy_reset();
+    if (options_.traffic) {
+      configure();
+      if (has_directed("register_decode")) check_register_clamps();
+      load_gains();
+      wait_initialized();
+      run_traffic();
+      finish();
+      compare();
+    }
+    if (has_directed("register_decode")) check_unused_addresses();
+    if (has_directed("sweep_board_reset")) check_sweep_board_reset();
   } catch (const std::exception& error) {
     if (self_check_.empty() || std::strlen(error.what()) != 0) tally_.check(false, std::string("aborted: ") + error.what());
   }

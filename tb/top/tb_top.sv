@@ -54,11 +54,49 @@ module tb_top
 
   assign phy_mdio = phy_drive ? phy_out : 1'bz;
 
+  int          phy_reset_hold_ns = 0;
+  int          phy_resets;
+
   mdio_phy phy_management (
     .mdc(phy_mdc), .mdio(phy_mdio), .drive(phy_drive), .out(phy_out), .absent(1'b0), .silent_polls(16'd1),
-    .fixed_bits(16'd0), .frames(phy_frames), .reads(phy_reads), .writes(phy_writes), .errors(phy_errors),
+    .fixed_bits(16'd0), .reset_n(phy_reset_n), .reset_hold_ns(phy_reset_hold_ns), .resets(phy_resets),
+    .frames(phy_frames), .reads(phy_reads), .writes(phy_writes), .errors(phy_errors),
     .last_frame(phy_last_frame), .last_register(phy_last_register), .peek_register(5'd20), .peek_value(phy_delay)
   );
+
+  // a management frame starts at the first mdc rise after a quiet bus
+  realtime     mdc_last_rise = -1.0e9;
+  realtime     mdc_frame_start = -1.0;
+
+  always @(posedge phy_mdc) begin
+    if ($realtime - mdc_last_rise > 2.0e6)
+      mdc_frame_start = $realtime;
+    mdc_last_rise = $realtime;
+  end
+
+  export "DPI-C" function tb_phy_reset_hold;
+  export "DPI-C" function tb_phy_state;
+  export "DPI-C" function tb_mdio_frame_start_ps;
+
+  function void tb_phy_reset_hold(input int ns);
+    phy_reset_hold_ns = ns;
+  endfunction
+
+  // 0 in its own reset, 1 resets seen, 2 delay register, 3 phy_reset_n, 4 frames, 5 errors
+  function int tb_phy_state(input int which);
+    case (which)
+      0: return int'(phy_management.in_reset());
+      1: return phy_resets;
+      2: return int'(phy_delay);
+      3: return int'(phy_reset_n);
+      4: return phy_frames;
+      default: return phy_errors;
+    endcase
+  endfunction
+
+  function real tb_mdio_frame_start_ps();
+    return mdc_frame_start;
+  endfunction
 
   // a synthesized netlist has its parameters fixed
 `ifdef PET_NETLIST
