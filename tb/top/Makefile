@@ -45,7 +45,8 @@ ALL_CASES := $(CI_CASES) $(REVIEW_CASES)
 SERVICE_CI_CASES := top_service_ci
 SERVICE_CASES := top_service_ci top_service_recovery top_service_link_rejoin top_service_settings_write \
                  top_service_slow_ack top_service_reset_link_left top_service_reset_link_right \
-                 top_service_reset_core top_service_reset_sram top_service_reset_eth
+                 top_service_reset_core top_service_reset_sram top_service_reset_eth \
+                 top_service_core_after_commit top_service_board_reset
 
 ci: $(SIM) self-check
 	@$(MAKE) --no-print-directory run CASES="$(CI_CASES)" BINARY=$(SIM)
