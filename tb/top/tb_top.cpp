@@ -3059,9 +3059,23 @@ void Run::compare() {
   if (self_check_.empty()) compare_dead_time(model);
   measure_events(model);
   if (self_check_.empty()) check_freeze();
-  for (size_t i = 0; i < options_.frame_logs.size() && self_check_.empty(); ++i)
+  for (size_t i = 0; i < options_.frame_logs.size() && self_check_.empty(); ++i) {
+    const Options::FrameLog& log = options_.frame_logs[i];
     tally_.check(i < frame_log_reads_.size() && frame_log_reads_[i] > 0,
-                 "the log of frame " + std::to_string(options_.frame_logs[i].frame) + " was never read");
+                 "the log of frame " + std::to_string(log.frame) + " was never read");
+    // how long before a logged start each core reset came, at the pins
+    if (log.start < 0) continue;
+    int64_t origin_coarse = static_cast<int64_t>(test_.config.gen.time_origin_ns / 8.0);
+    int64_t start_ps = go_ps_ + (log.start - origin_coarse) * 8000;
+    for (const ResetRecord& reset : resets_) {
+      if (reset.domain != "core") continue;
+      double lead = (start_ps - reset.start_ps) / 1e6;
+      std::string name = "core_reset_lead_us.frame" + std::to_string(log.frame);
+      measured_[name + "_least"] = measured_.count(name + "_least") ? std::min(measured_[name + "_least"], lead) : lead;
+      measured_[name + "_most"] = std::max(measured_[name + "_most"], lead);
+      std::printf("core reset %.2f us before the start of frame %u\n", lead, log.frame);
+    }
+  }
 
   tally_.check(measured_["sram_coherence_reads"] == 0,
                std::to_string(measured_["sram_coherence_reads"]) + " SRAM reads depended on a write still in flight");
