@@ -176,10 +176,18 @@ the marker).
 
 A live lane whose ``rx_newest`` trails the newest ``rx_newest`` of any live lane by more
 than ``lag_limit`` (default 10 us, at most 12 us) is cut with loss cause 2 and rejoins at
-its first marker that no longer trails by that much. Both times are raw link times
-taken ahead of the lane FIFOs, and a lane counts as live for this rule only once it has
-been in the merge for a whole scan of the 16 lanes, because its ``rx_newest`` can lag its
-items by a handshake. The merge takes the valid bit of ``rx_newest`` as ``rx_valid``.
+its first marker that no longer trails by that much and is newer than the lane's item
+before it. Both times are raw link times taken ahead of the lane FIFOs, and a lane counts
+as live for this rule only once it has been in the merge for a whole scan of the 16
+lanes, because its ``rx_newest`` can lag its items by a handshake. The merge takes the
+valid bit of ``rx_newest`` as ``rx_valid``. A cut lane's items before the cut are merged and
+its later ones dropped. The leave time is one unit before the lane's first item newer
+than the last one merged or, when no item waits in the lane, the time of the last one
+merged, as for a lane whose time stands still. Only in that second case can a later item
+of the leave time be dropped.
+
+While a lane is in the merge, a marker whose time equals that of the lane's item before
+it is dropped, because it promises nothing new. A lane's join marker is always merged.
 
 When no lane is live or rejoining and the tree has drained, the merge becomes unset, and the first
 item after a lane seeds it again is preceded by a flush: coincidence closes any open window with the

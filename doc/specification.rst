@@ -1395,10 +1395,21 @@ more than ``lag_limit``. The scan visits one lane per cycle and holds that lane'
 ``rx_newest`` and valid bit a cycle ahead in a register per lane, which is cleared for
 every other lane, so that the selection is an OR of registers. Only a lane that has been
 live since its sample of the scan before is compared or counted, because a lane that has just rejoined can still show the
-time it had before its loss, and a rejoining lane is never cut. A late cut takes the
-lane's head back from the tree and waits until the head is strictly newer than the last
-item passed; the lane then leaves one unit before the head, so that the leave time
-separates its items.
+time it had before its loss, and a rejoining lane is never cut. While a late cut waits,
+the lane takes no item but a loss. The cut takes the lane's head back from the tree,
+unless the head has the time of the last item passed, in which case the head goes
+first. The lane then leaves one unit before a head that is strictly newer than the last
+item passed, or at its view once it has no head, so that the leave time separates the
+items passed from those dropped. A lane whose time stands still therefore leaves at its
+view as soon as its last head has gone. Its later items of the leave time are dropped,
+and the event log cannot tell them from those of that time passed before the cut, so
+the reference model stops with an error when a single or token follows another of the
+same time at such a leave. A lane cut for lag rejoins only at a marker that no longer
+trails and is newer than the item before it, so its join marker is newer than its leave.
+
+A marker whose time equals that of the item before it, taken while the lane is in the
+tree, promises nothing new and is dropped at the head. A lane that repeats its last
+marker's time therefore holds no head, and its view stays at that time.
 
 A loss item is acted on as it arrives at the lane, in the cycle it is accepted, so a
 lane leaves the tree (and ``link_led`` falls) one core cycle after conditioning presents
@@ -1449,11 +1460,11 @@ of the units they cover.
 The merge model (``merge.m``) has three lanes and every register of the RTL from the lane
 head to the root decision, cycle by cycle: lanes 0 and 1 meet in a first-level node with
 its registered pop, lane 2 passes a first-level node alone, and a two-deep node feeds the
-root. Times are 0 and 1, so keys run from 0 to 5. In any cycle a lane may take an item,
-be lost or be asked to leave by the late-lane rule, the output may stall and the core
-may be reset. The books take a waiting lane event in a cycle or let it wait, take
-nothing in a reset cycle, and wait for a marker to leave the root before they go on
-unless a core reset ends the wait, as the RTL does. The model checks the following.
+root. Times are 0 and 1, so keys run from 0 to 5. In any cycle a lane may take an item
+(none while a late cut waits), be lost or be asked to leave by the late-lane rule, the
+output may stall and the core may be reset. The books take a waiting lane event in a
+cycle or let it wait, take nothing in a reset cycle, and wait for a marker to leave the
+root before they go on unless a core reset ends the wait, as the RTL does. The model checks the following.
 
 =============  ===========================================================================
 Property       Check
@@ -1483,23 +1494,26 @@ leaves out part of the environment to stay below five minutes:
 =========  ==================================================  ==========  =====
 Scope      Covers                                              States      Time
 =========  ==================================================  ==========  =====
-rejoin     lag cuts, two items of a lane in flight; lane 1 is  2,802,138   68 s
+rejoin     lag cuts, two items of a lane in flight; lane 1 is  3,403,835   156 s
            never lost once in, no full outage, no core reset
-restart    full outages, seeds and unsets, core resets, the    601,376     42 s
+restart    full outages, seeds and unsets, core resets, the    601,376     60 s
            event log and the liveness property; one item of
            a lane in flight, no lag cuts
-output     output stalls, one item of a lane in flight; no     617,699     29 s
+output     output stalls, one item of a lane in flight; no     617,699     47 s
            lag cuts, lane 1 is never lost once in, no full
            outage, no core reset
 =========  ==================================================  ==========  =====
 
-The RTL passes all three scopes, with the figures above on four threads of a shared
+The RTL passes all three scopes, with the figures above on two threads of a shared
 machine. Without the three changes below the rejoin scope stops within a minute (1.3 to
 1.9 million states, as the threads' order falls) and the restart scope within a few
 seconds. The model leaves out frames and the arithmetic of the books
 (dead time, late counts, the boundary split, the start from the acquisition start), the
 late-lane scan (any live lane may be asked to leave at any time, which includes every
-order of the scan), tokens, ``rx_newest`` and the two middle tree levels. The root
+order of the scan), tokens, ``rx_newest`` and the two middle tree levels. A lane takes
+markers only while it is out, so the drop of a repeated marker in the tree is not
+modelled, and a marker that may not rejoin because it is not newer than the item before
+it is one case of a marker that still trails. The root
 decides at the head of the top node, as the RTL did before the root register was added
 for timing, so the root register and its hold after a loss are not modelled (the
 testbench checks that register against the live decision). The books take an event

@@ -147,7 +147,10 @@ struct LaneEntry {
   uint64_t id = 0;
   bool member = false;
   bool late = false;
+  bool tie = false;      // same 32-bit time as the lane's item before it
   uint32_t segment = 0;  // merge front generation, one more after every flush
+  // a marker that ties the item before it in the merge is dropped at the lane
+  bool repeat_marker() const { return tie && kind == ItemKind::marker; }
 };
 
 }  // namespace
@@ -878,6 +881,8 @@ void Model::State::run_links() {
     bool epoch_valid = false;
     ExtTime epoch_raw = 0;
     ExtTime last_time = 0;
+    bool have_previous = false;
+    uint32_t previous = 0;
     for (const FifoRecord& record : fifo[l]) {
       LaneEntry entry;
       entry.module = static_cast<uint8_t>(l);
@@ -905,6 +910,11 @@ void Model::State::run_links() {
         entry.time = last_time;
         entry.raw = last_time;
         epoch_valid = false;
+      }
+      if (entry.kind != ItemKind::loss) {
+        entry.tie = have_previous && low_time(entry.time) == previous;
+        have_previous = true;
+        previous = low_time(entry.time);
       }
       last_time = entry.time;
       lanes[l].push_back(entry);
@@ -977,9 +987,19 @@ void Model::State::run_links() {
       ExtTime watermark = 0;
       uint32_t segment = 0;
       for (LaneEntry& entry : lanes[l]) {
+        bool join_marker = false;
         for (;;) {
           const LaneEvent* event = next < events.size() ? &events[next].event : nullptr;
           bool out = event && (event->type == LaneEventType::leave || event->type == LaneEventType::flush);
+          if (state != dead && entry.repeat_marker() && !join_marker) break;
+          // A cut for lag at the lane's view passes the items taken before it and drops
+          // those after, so a run of equal times across the cut cannot be split from the
+          // log, and the model refuses it.
+          if (state == live && event && event->type == LaneEventType::leave &&
+              event->cause == LossCause::late_lane && entry.kind != ItemKind::loss && entry.tie &&
+              entry.time == event->time)
+            throw std::runtime_error("lane " + std::to_string(l) +
+                                     " is cut for lag inside a run of items of one time; membership is undecided");
           if (state == live) {
             if (out && entry.time > event->time) {
               leave(l, event->time);
@@ -1011,6 +1031,7 @@ void Model::State::run_links() {
                 entry.time == event->time) {
               ++next;
               state = joining;
+              join_marker = true;
               continue;
             }
             break;
@@ -1090,6 +1111,7 @@ void Model::State::run_links() {
       bool late_cut = false;
       bool rx_valid = false;
       ExtTime rx_newest = 0;
+      size_t join_index = SIZE_MAX;  // the marker that took the lane into the merge
     };
     std::array<Sim, kModules> sims;
     unsigned live_count = 0;
@@ -1152,8 +1174,9 @@ void Model::State::run_links() {
         if (entry.kind == ItemKind::marker) {
           bool found = false;
           ExtTime newest = newest_live_rx(found);
-          if (!(sim.late_cut && found && newest - entry.raw > late_limit)) {
+          if (!(sim.late_cut && (entry.tie || (found && newest - entry.raw > late_limit)))) {
             sim.late_cut = false;
+            sim.join_index = sim.head;
             emit_event(LaneEventType::join, l, entry.time, LossCause::timeout);
             if (!front_set) {
               front_set = true;
@@ -1181,12 +1204,21 @@ void Model::State::run_links() {
       --live_count;
       unset_front_if_empty();
     };
+    auto skip_repeats = [&](unsigned l) {
+      Sim& sim = sims[l];
+      while (sim.state != dead && sim.head < sim.arrived && sim.head != sim.join_index &&
+             lanes[l][sim.head].repeat_marker())
+        ++sim.head;
+    };
     auto pump = [&]() {
       for (;;) {
         bool progress = false;
         for (unsigned l = 0; l < kModules; ++l) {
           Sim& sim = sims[l];
+          skip_repeats(l);
           while (sim.state == joining && sim.head < sim.arrived) {
+            skip_repeats(l);
+            if (sim.head >= sim.arrived) break;
             LaneEntry& entry = lanes[l][sim.head];
             if (entry.kind == ItemKind::loss) {
               emit_event(LaneEventType::leave, l, sim.watermark, entry.cause);
@@ -1219,6 +1251,7 @@ void Model::State::run_links() {
           }
         }
         int candidate = -1;
+        for (unsigned l = 0; l < kModules; ++l) skip_repeats(l);
         for (unsigned l = 0; l < kModules; ++l) {
           const Sim& sim = sims[l];
           if (sim.state != live || sim.head >= sim.arrived) continue;

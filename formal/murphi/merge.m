@@ -735,7 +735,8 @@ ruleset ready: boolean; scan: boolean do
       go_live[l] := false;
       consume[l] := false;
       if lane[l].mode = LIVE then
-        if lane[l].cutting & lane[l].present & !taken[l] & !lane[l].tie & !lane[l].event_valid then
+        -- a late cut leaves before a newer head, or at the view once the head has gone
+        if lane[l].cutting & (!lane[l].present | !lane[l].tie) & !taken[l] & !lane[l].event_valid then
           go_out[l] := true;
           cut[l] := true;
         end;
@@ -903,9 +904,10 @@ end;
 -- environment
 
 ruleset l: lane_t do
+  -- a lane takes no item while a late cut waits
   ruleset t: time_t; k: kind_t do
     rule "send"
-      !lane[l].present & !lane[l].event_valid & pending[l] < (SCOPE = 1 ? 2 : 1)
+      !lane[l].present & !lane[l].event_valid & !lane[l].cutting & pending[l] < (SCOPE = 1 ? 2 : 1)
       & ((lane[l].mode = OUT) = (k = MARKER))
       & (lane[l].mode = OUT | t >= lane[l].time)
     ==>

@@ -1355,10 +1355,60 @@ bool test_estimator_reference(bool planted, std::string& why) {
 
 // late lane: cut when it trails the newest live lane by more than lag_limit,
 // back at its first marker that no longer does
+// a cut for lag at the lane's view inside a run of items of one time: the log cannot
+// tell which of them were merged, so the model refuses it
+bool test_cut_at_view(bool planted, std::string& why) {
+  LinkBuilder fast;
+  LinkBuilder trailing;
+  fast.idles(8);
+  trailing.idles(8);
+  fast.marker(100);
+  trailing.marker(100);
+  fast.idles(8);
+  trailing.idles(8);
+  trailing.single(100 * 256 + (planted ? 1 : 0));
+  for (unsigned slot = 1; slot < 8; ++slot) {
+    fast.idles(8);
+    trailing.idles(8);
+    fast.marker(100 + 20 * slot);
+    trailing.marker(160);
+  }
+  fast.idles(20);
+  trailing.idles(20);
+
+  auto event = [](LaneEventType type, unsigned lane, ExtTime time, LossCause cause) {
+    LaneEvent made;
+    made.type = type;
+    made.lane = lane;
+    made.time = time;
+    made.cause = cause;
+    return made;
+  };
+  const ExtTime view = 100 * 256;
+  std::vector<LaneEvent> events = {event(LaneEventType::join, 0, view, LossCause::timeout),
+                                   event(LaneEventType::complete, 0, view, LossCause::timeout),
+                                   event(LaneEventType::join, 1, view, LossCause::timeout),
+                                   event(LaneEventType::complete, 1, view, LossCause::timeout),
+                                   event(LaneEventType::leave, 1, view, LossCause::late_lane)};
+  ModelConfig config;
+  Model model(config);
+  model.add_link_stream(0, fast.codes, 0);
+  model.add_link_stream(1, trailing.codes, 0);
+  model.set_lane_events(events);
+  bool refused = false;
+  try {
+    model.finish();
+  } catch (const std::runtime_error&) {
+    refused = true;
+  }
+  CHECK(refused);
+  return true;
+}
+
 bool test_lag_limit(bool planted, std::string& why) {
   const uint64_t base = 10000;
   const uint64_t frozen = base + 200;
-  const uint64_t after = frozen + 1251;  // coarse, just past the cutting single
+  const uint64_t after = frozen + 1252;  // coarse, just past the cutting single
   LinkBuilder fast;
   LinkBuilder slow;
   fast.idles(8);
@@ -1373,10 +1423,14 @@ bool test_lag_limit(bool planted, std::string& why) {
     else if (slot == 15)
       fast.single(limit_time + (planted ? 1 : 0));  // trails by exactly the limit
     else if (slot == 16)
-      fast.single(limit_time + 1);
+      fast.single(limit_time + 256 + 1);  // trails slot 16's newer marker by one more than the limit
     else
       fast.marker(slot <= 20 ? after : after + 10);
-    uint64_t coarse = slot <= 2 ? base + 100 * slot : slot < 19 ? frozen : slot == 19 ? frozen + 1 : after;
+    uint64_t coarse = slot <= 2    ? base + 100 * slot
+                      : slot < 16  ? frozen
+                      : slot < 19  ? frozen + 1
+                      : slot == 19 ? frozen + 2
+                                   : after;
     slow.marker(coarse);
   }
   fast.idles(20);
@@ -1394,14 +1448,15 @@ bool test_lag_limit(bool planted, std::string& why) {
     if (event.lane == 1 && event.type != LaneEventType::flush) lane_one.push_back(event);
   CHECK(lane_one.size() == 5);
   CHECK(lane_one[2].type == LaneEventType::leave && lane_one[2].cause == LossCause::late_lane);
-  CHECK(lane_one[3].type == LaneEventType::join && lane_one[3].time == static_cast<ExtTime>((frozen + 1) * 256));
+  CHECK(lane_one[3].type == LaneEventType::join && lane_one[3].time == static_cast<ExtTime>((frozen + 2) * 256));
   CHECK(lane_one[4].type == LaneEventType::complete && lane_one[4].time == static_cast<ExtTime>(after * 256));
 
-  // lane 1 merged its markers of slots 0 to 16 (the marker ends before the
-  // cutting single), and from 20 on after the rejoin
+  // lane 1 merged its markers of slots 0 to 2 and 16 (the marker ends before the
+  // cutting single) and the completing one of slot 20; the markers that repeat the time
+  // of the one before are dropped at the lane
   unsigned merged = 0;
   for (const MergedRecord& record : model.merged()) merged += record.item.module == 1;
-  CHECK(merged == 17 + 5);
+  CHECK(merged == 3 + 1 + 1);
 
   // register limit
   ModelConfig high;
@@ -1698,7 +1753,7 @@ int main(int argc, char** argv) {
       {"link receiver", test_receiver},     {"generator framing", test_generator_framing},
       {"conditioning", test_conditioning},  {"estimator against the rules", test_estimator_reference},
       {"delayed key tie", test_delayed_tie}, {"delay change", test_delay_change},
-      {"late lane and lag limit", test_lag_limit}, {"markers close windows", test_marker_closes},
+      {"late lane and lag limit", test_lag_limit}, {"cut for lag at the view", test_cut_at_view}, {"markers close windows", test_marker_closes},
       {"flush at the merged level", test_flush_merged}, {"flush after a full outage", test_full_outage},
       {"injected flush event", test_flush_event}, {"settings schedule", test_settings_schedule},
   };

@@ -196,7 +196,8 @@ module merge_books
     for (int l = 0; l < LANES; l++)
       stamp_held[l] <= scan[l] ? event_stamp[l] : 32'd0;
 
-  // code 0 to 3 leave with that cause, 4 join, 5 join that seeds the front
+  // code 0 to 3 leave with that cause, 4 join, 5 join that seeds the front, 6 leave for
+  // lag at the lane's view
   logic [2:0]  fetched_code;
   logic [31:0] fetched_stamp;
   always_comb begin
@@ -328,7 +329,7 @@ module merge_books
   // a complete from the root is logged after the join of its lane and before anything
   // else; the lane raises nothing else in between
   always_ff @(posedge clock) begin
-    complete_ready <= complete_valid && !(event_valid[complete_lane] && event_code[complete_lane][2]) && !reset;
+    complete_ready <= complete_valid && !(event_valid[complete_lane] && event_code[complete_lane][2:1] == 2'b10) && !reset;
     scanned_event <= (scan & event_valid) != '0 && !reset;
     scanned_lane <= scan;
     scanned_code <= fetched_code;
@@ -468,12 +469,12 @@ module merge_books
           state <= BOOK_EXTEND;
         end else if (take) begin
           current_type <= EVENT_LEAVE;
-          if (scanned_code[2])
+          if (scanned_code[2:1] == 2'b10)
             current_type <= EVENT_JOIN;
-          current_seed <= scanned_code[2] && scanned_code[0];
+          current_seed <= scanned_code == 3'd5;
           current_second <= 1'b0;
-          current_cause <= scanned_code[2] ? 2'd0 : scanned_code[1:0];
-          // a lane cut for lag leaves just before its head
+          current_cause <= scanned_code[2:1] == 2'b10 ? 2'd0 : scanned_code[1:0];
+          // a lane cut for lag with a head leaves just before it
           current_stamp <= fetched_stamp - 32'(scanned_code == {1'b0, LOSS_LATE_LANE});
           for (int l = 0; l < LANES; l++)
             if (scanned_lane[l])

@@ -30,7 +30,8 @@ module merge_lane
   output logic        joining,
   output logic        rejoin_lost,
 
-  // code 0 to 3 leave with that cause, 4 join, 5 join that seeds the front
+  // code 0 to 3 leave with that cause, 4 join, 5 join that seeds the front, 6 leave for
+  // lag at the lane's view
   output logic        event_valid,
   output logic [2:0]  event_code,
   input  logic        event_taken,
@@ -55,19 +56,25 @@ module merge_lane
   logic [20:0] head_single;
   logic [23:0] head_epoch;
   logic       tie;
+  logic       repeat_marker;
   mode_e      mode;
   logic       late_cut;
   logic       cutting;
 
   logic event_free;
+  logic take;
   logic loss_in;
   logic load;
   logic head_marker;
+  logic drop_repeat;
 
+  // while a late cut waits the lane takes only a loss, so that the cut comes at the
+  // latest once the head has left
   assign event_free = !event_valid;
-  assign in_ready = !reset && event_free && (!head_present || head_pop);
-  assign loss_in = in_valid && in_ready && in_item.kind == ITEM_LOSS;
-  assign load = in_valid && in_ready && in_item.kind != ITEM_LOSS;
+  assign take = !reset && event_free && (!head_present || head_pop);
+  assign in_ready = take && (!cutting || in_item.kind == ITEM_LOSS);
+  assign loss_in = in_valid && take && in_item.kind == ITEM_LOSS;
+  assign load = in_valid && take && !cutting && in_item.kind != ITEM_LOSS;
   assign head_marker = head_present && head_kind == ITEM_MARKER;
 
   assign in_tree = mode != OUT;
@@ -80,17 +87,19 @@ module merge_lane
   // a rejoining lane sends its items like a live one, marked, and the root drops those
   // that would leave out of key order; a late cut takes the head back from the tree
   // before it decides, so that no take is in flight, and a head of the same time as the
-  // last one passed goes first
-  assign head_valid = mode != OUT && head_present && !(cutting && !tie);
+  // last one passed goes first. A marker of the same time as the item before it in the
+  // tree promises nothing new and is dropped at the head.
+  assign head_valid = mode != OUT && head_present && !repeat_marker && !(cutting && !tie);
+  assign drop_repeat = mode != OUT && head_present && repeat_marker;
 
-  // a lane cut for lag comes back only at a marker that no longer trails, and a lane
-  // joins only once the marker of its last join has reached the root; a grant seeds only
-  // while the request stands, because the unset flush can clear seed_allowed in the
-  // cycle between the request and its grant
+  // a lane cut for lag comes back only at a marker that no longer trails and is newer
+  // than the item before it, and a lane joins only once the marker of its last join has
+  // reached the root; a grant seeds only while the request stands, because the unset
+  // flush can clear seed_allowed in the cycle between the request and its grant
   logic marker_joins;
   logic join_held;
   assign trailing = late_cut && late;
-  assign marker_joins = head_marker && !trailing;
+  assign marker_joins = head_marker && !trailing && !(late_cut && tie);
   assign join_held = marker_in_flight;
   assign seed_request = mode == OUT && marker_joins && event_free && !front_valid && seed_allowed;
 
@@ -117,7 +126,8 @@ module merge_lane
       go_out = mode != OUT;
       raise_event = mode != OUT;
     end else if (mode == LIVE) begin
-      if (cutting && head_present && !head_pop && !tie && event_free) begin
+      // a late cut leaves before a newer head, or at the view once the head has gone
+      if (cutting && (!head_present || !tie) && !head_pop && event_free) begin
         go_out = 1'b1;
         cut = 1'b1;
         raise_event = 1'b1;
@@ -136,7 +146,8 @@ module merge_lane
   end
 
   assign joining = go_rejoin;
-  assign rejoin_lost = go_out && mode == REJOIN;
+  // only a loss takes a rejoining lane out
+  assign rejoin_lost = loss_in && mode == REJOIN;
 
   always_ff @(posedge clock) begin
     if (load) begin
@@ -147,7 +158,8 @@ module merge_lane
       head_single <= {in_item.crystal, in_item.energy};
       head_epoch <= in_item.epoch_hi;
       tie <= in_item.stamp == head_stamp;
-    end else if (head_pop || consume) begin
+      repeat_marker <= in_item.kind == ITEM_MARKER && mode != OUT && in_item.stamp == head_stamp;
+    end else if (head_pop || consume || drop_repeat) begin
       head_present <= 1'b0;
     end
     if (go_rejoin)
@@ -168,7 +180,7 @@ module merge_lane
       event_valid <= 1'b0;
     if (raise_event) begin
       event_valid <= 1'b1;
-      event_code <= next_join ? {2'b10, go_live} : {1'b0, next_cause};
+      event_code <= next_join ? {2'b10, go_live} : {cut && !head_present, next_cause};
     end
 
     dead_drop <= consume && head_kind == ITEM_SINGLE;

@@ -35,7 +35,7 @@ FAULTS = {
                        "if (1'b0 && root.rejoining && !head.first && root.module_id == head.module_id)"),
     'root_no_loss_hold': ('merge.sv', "assign blocked = (lost_any && root.rejoining) ||",
                           "assign blocked = (1'b0 && root.rejoining) ||"),
-    'complete_before_join': ('merge_books.sv', "complete_valid && !(event_valid[complete_lane] && event_code[complete_lane][2]) && !reset;",
+    'complete_before_join': ('merge_books.sv', "complete_valid && !(event_valid[complete_lane] && event_code[complete_lane][2:1] == 2'b10) && !reset;",
                              "complete_valid && !reset;"),
     'event_time_of_next_lane': ('merge_books.sv', "stamp_held[l] <= scan[l] ? event_stamp[l] : 32'd0;",
                                 "stamp_held[l] <= scan[(l + 1) % LANES] ? event_stamp[l] : 32'd0;"),
@@ -47,6 +47,8 @@ FAULTS = {
     'spare_not_drained': ('merge.sv', "merged <= spare_valid ? spare : out_item;", "merged <= out_item;"),
     'spare_on_every_emit': ('merge.sv', "    if (head_load)\n      spare_valid <= 1'b0;",
                             "    if (head_load && !emit)\n      spare_valid <= 1'b0;"),
+    'cut_waits_for_head': ('merge_lane.sv', "if (cutting && (!head_present || !tie) && !head_pop && event_free) begin",
+                           "if (cutting && head_present && !tie && !head_pop && event_free) begin"),
 }
 
 sources = ['merge_pkg.sv', 'merge_node.sv', 'merge_lane.sv', 'merge_lag.sv',

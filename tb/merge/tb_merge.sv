@@ -88,6 +88,8 @@ module tb_merge;
   } lane_model_t;
 
   lane_model_t lanes [LANES];
+  int          stuck_lane = -1;
+  bit          streaming = 1'b0;
   int          loss_causes [3] = '{0, 1, 3};
   lane_item_t  fifo [LANES][$];
   bit          running = 1'b1;
@@ -158,6 +160,11 @@ module tb_merge;
     end
     if (directed && lane != 2)
       return;
+    if (lane == stuck_lane) begin
+      if (cycle % 60 == 0)
+        fifo[lane].push_back(make_item(lane, ITEM_MARKER, lanes[lane].last_time));
+      return;
+    end
     t = now - latency - longint'(random_below(200));
     if (t < lanes[lane].last_time)
       t = lanes[lane].last_time;
@@ -170,7 +177,7 @@ module tb_merge;
       lanes[lane].need_marker = 1'b0;
       lanes[lane].quiet = 0;
       lanes[lane].last_time = t;
-    end else if ((running && random_below(22) == 0) || (directed && random_below(2) == 0)) begin
+    end else if (((running || streaming) && random_below(22) == 0) || (directed && random_below(2) == 0)) begin
       fifo[lane].push_back(make_item(lane, random_below(4) == 0 ? ITEM_TOKEN : ITEM_SINGLE, t));
       lanes[lane].quiet = 0;
       lanes[lane].last_time = t;
@@ -187,6 +194,7 @@ module tb_merge;
   int hazard_wait = 0;
   int hazards = 0;
   bit hold_output = 1'b0;
+  bit release_output = 1'b0;
   bit reset_held = 1'b0;
   int early_lane = 0;
   longint boundary_next;
@@ -251,6 +259,11 @@ module tb_merge;
             lanes[0].up = 1'b0;
             hazard_step = 3;
           end
+        end else if (dut.valid[1] && dut.node_item[1].module_id == 4'd0 && dut.node_item[1].first) begin
+          // the marker is next: a full spare is moved on first, so that the root takes the
+          // marker in the cycle the spare fills again
+          hold_output = !dut.spare_valid;
+          release_output = dut.spare_valid;
         end else begin
           hold_output = dut.marker_pending[0] && !(merged_valid && dut.root_valid);
         end
@@ -310,13 +323,18 @@ module tb_merge;
     for (int l = 0; l < LANES; l++) begin
       item_valid[l] = fifo[l].size() != 0;
       item[l] = fifo[l].size() != 0 ? fifo[l][0] : '0;
+      // lane 0 sends nothing after its join marker, and a link that stands still for
+      // longer than the lag limit is cut, so its link reports lane 2's time meanwhile
       if ((cycle + l) % 16 == 0)
-        lanes[l].rx_shown = lanes[l].last_time[31:0];
+        lanes[l].rx_shown = hazard_step != 0 && l == 0 ? lanes[2].last_time[31:0] : lanes[l].last_time[31:0];
       rx_valid[l] = lanes[l].up || lanes[l].rx_kept;
       rx_newest[l] = lanes[l].rx_shown;
     end
 
-    if (hold_output) begin
+    if (release_output) begin
+      merged_ready = 1'b1;
+      release_output = 1'b0;
+    end else if (hold_output) begin
       merged_ready = 1'b0;
     end else if (stall > 0) begin
       stall--;
@@ -710,6 +728,7 @@ module tb_merge;
   `include "case_seed_at_unset.svh"
   `include "case_reset_at_seed.svh"
   `include "case_join_before_seed.svh"
+  `include "case_stuck_lane.svh"
 
   initial begin
     logic [31:0] value;
@@ -901,6 +920,7 @@ module tb_merge;
     case_reset_at_seed();
     read_events();
     case_join_before_seed();
+    case_stuck_lane();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
