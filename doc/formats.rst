@@ -189,6 +189,12 @@ of the leave time be dropped.
 While a lane is in the merge, a marker whose time equals that of the lane's item before
 it is dropped, because it promises nothing new. A lane's join marker is always merged.
 
+A lane leaves the merge with the cause of its loss item, at the time of its last item.
+Its link is shown out of the merge (``link_led`` and the lane's live bit in the merge
+status) as soon as ``rx_valid`` falls, which the receiver clears at a timeout or a lock
+loss. The items that the link delivered before the loss still leave in key order,
+whether the lane is shown or not, and are merged as those of a live lane.
+
 When no lane is live or rejoining and the tree has drained, the merge becomes unset, and the first
 item after a lane seeds it again is preceded by a flush: coincidence closes any open window with the
 members it has, the list-mode framer closes its packet, the delay line drops its

@@ -190,11 +190,20 @@ pins. The receiver counts ``lane_timeout`` link cycles from the CRC verdict of t
 valid frame. Between the end of that frame at the pin and the fall of the live flag the
 delay line, the gearing, the gearbox, the decoder, the parser and the registered
 timeout compare add 61 ns beyond the setting (measured by the link testbench). The
-loss item then crosses the lane FIFO, passes conditioning and leaves the tree, which
-took 170 ns in the top-level testbench (2.031 to 2.036 us at a setting of 1.8 us, of
-which 69 ns were on the link side before the receiver's compare was moved to the CRC
-verdict). The register is therefore limited to 212 link cycles (1.696 us), so that the
-longest setting gives 1.696 + 0.061 + 0.170 = 1.93 us, 70 ns below the limit. A healthy
+receiver then writes a loss item into the lane FIFO and clears the valid bit of its
+``rx_newest``. The lane leaves the merge, so that ``link_led`` and its live bit in the
+merge status fall, at whichever comes first: the loss item crossing the lane FIFO and
+conditioning to the lane, or the cleared valid bit reaching the core through its
+handshake (at most 16 link cycles and the synchronizers, about 170 ns). The loss item
+queues behind the singles that the link delivered before the loss. Those are valid data
+and still leave the tree in key order, so a link that runs ahead of the others keeps
+them in the tree until the slower lanes have passed their times, and its loss item,
+which arrives behind them, then ends the lane's place in the tree and logs its leave.
+The valid bit is what bounds the leave for such a link. The loss item took 170 ns from
+the live flag to the lane in the top-level testbench (2.031 to 2.036 us at a setting of
+1.8 us, of which 69 ns were on the link side before the receiver's compare was moved to
+the CRC verdict). The register is therefore limited to 212 link cycles (1.696 us), so
+that the longest setting gives 1.696 + 0.061 + 0.170 = 1.93 us, 70 ns below the limit. A healthy
 link never goes more than 692 ns without a valid frame, so the default of 188 cycles
 (1.504 us) never fires on a healthy link. A setting below 88 cycles (704 ns) could time
 out a healthy link, so writes below it are stored as 88.
@@ -1412,8 +1421,12 @@ tree, promises nothing new and is dropped at the head. A lane that repeats its l
 marker's time therefore holds no head, and its view stays at that time.
 
 A loss item is acted on as it arrives at the lane, in the cycle it is accepted, so a
-lane leaves the tree (and ``link_led`` falls) one core cycle after conditioning presents
-the loss. Before that the loss waits only for a head that is being popped.
+lane leaves the tree one core cycle after conditioning presents the loss. Before that the
+loss waits only for a head that is being popped. ``link_led`` and the lane's live bit
+in the merge status also fall, a cycle after the valid bit of the lane's ``rx_newest``
+falls, while the lane still holds items ahead of its loss item (see *Lane timeout*).
+Conditioning's offset gate follows the lane's place in the tree, so a new offset never
+takes effect on those items.
 
 A dead interval runs from the lane's last passed item to the item that completes its
 rejoin. Every lane is dead from the acquisition start (registers 0x03009 and 0x0300A)

@@ -21,6 +21,7 @@ module merge
   output logic                      merged_flush,
 
   output logic [LANES-1:0]          lane_in_merge,
+  output logic [LANES-1:0]          link_in_merge,
   output logic                      frame_closed,
 
   input  logic                      reg_valid,
@@ -89,6 +90,16 @@ module merge
   end
 
   assign lane_in_merge = in_tree;
+
+  // A lost link is shown out of the merge as soon as its receiver reports the loss,
+  // while the items it delivered before still drain through the tree in key order and
+  // its loss item, behind them, takes the lane out.
+  logic [LANES-1:0] link_valid;
+
+  always_ff @(posedge clock)
+    link_valid <= reset ? '0 : rx_valid;
+
+  assign link_in_merge = in_tree & link_valid;
 
   // tree: the two lower levels carry at most a quarter of the rate and hold one item; the
   // first level tells its lanes of a pop a cycle late, which a lane at 5 M items/s allows;
@@ -412,7 +423,7 @@ module merge
     .flush_request(unset), .flush_stamp(last_stamp), .idle(events_idle),
     .reference_valid(epoch_valid), .reference_hi(epoch_hi), .reference_lo(epoch_lo),
     .out_fire(merged_valid && merged_ready), .out_stamp(merged.stamp), .out_hi(merged.coarse_hi),
-    .lane_live(live), .front_valid,
+    .lane_live(live & link_valid), .front_valid,
     .boundary_valid, .boundary, .lag_limit, .frame_closed,
     .reg_valid, .reg_write, .reg_address, .reg_wdata, .reg_ready, .reg_rdata
   );

@@ -240,6 +240,7 @@ module pet_top #(
   merged_item_t merged;
   logic         merged_flush;
   logic         merge_frame_closed;
+  logic [LINKS-1:0] link_in_merge;
   logic [31:0]      rx_newest_time [LINKS];
   logic [LINKS-1:0] rx_newest_valid;
 
@@ -253,13 +254,13 @@ module pet_top #(
     .frame_bus, .item_valid, .item_ready, .item,
     .rx_valid(rx_newest_valid), .rx_newest(rx_newest_time),
     .merged_valid, .merged_ready, .merged, .merged_flush,
-    .lane_in_merge, .frame_closed(merge_frame_closed),
+    .lane_in_merge, .link_in_merge, .frame_closed(merge_frame_closed),
     .reg_valid(target_valid[TARGET_MERGE]), .reg_write(target_write),
     .reg_address(target_address), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_MERGE]), .reg_rdata(target_rdata[TARGET_MERGE])
   );
 
-  assign link_led = lane_in_merge;
+  assign link_led = link_in_merge;
 
   // prompt coincidence
   logic        front_valid;

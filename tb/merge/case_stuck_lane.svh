@@ -1,12 +1,19 @@
 // A lane whose time stands still while it sends markers, each of the time of the one
 // before, trails the others more and more. It must be cut for lag at its view, and the
-// other lanes must go on.
+// other lanes must go on. A lost lane that runs ahead of the others must be shown out of
+// the merge as soon as its link reports the loss, while the singles it delivered before
+// still leave in key order behind the slower lanes.
 
 task automatic case_stuck_lane();
+  int          ahead;
   longint      stuck_time;
   int          singles_before;
+  int          queued;
+  int          emitted_before;
+  int          dead_before;
   int          waited;
   bit          found;
+  logic [31:0] status;
 
   // every lane up and sending singles
   @(negedge clock);
@@ -43,5 +50,35 @@ task automatic case_stuck_lane();
   read_events();
   check(lane_in_merge == '1, $sformatf("stuck lane: lanes %04x in the merge after the rejoin", lane_in_merge));
 
+  // lane 9 runs about 30,000 fine units ahead of every other lane, then its link is lost
+  @(negedge clock);
+  ahead = 9;
+  for (int l = 0; l < LANES; l++)
+    lanes[l].latency = l == ahead ? 0 : longint'(30000 + random_below(400));
+  repeat (2000) @(posedge clock);
+  check(lane_in_merge == '1, $sformatf("lane ahead: lanes %04x in the merge before the loss", lane_in_merge));
+  @(negedge clock);
+  queued = lanes[ahead].accepted - lanes[ahead].emitted - lanes[ahead].late - lanes[ahead].dead;
+  foreach (fifo[ahead][i])
+    if (fifo[ahead][i].kind == ITEM_SINGLE)
+      queued++;
+  emitted_before = lanes[ahead].emitted;
+  dead_before = lanes[ahead].dead + lanes[ahead].late;
+  fifo[ahead].push_back(make_item(ahead, ITEM_LOSS, lanes[ahead].last_time));
+  lanes[ahead].up = 1'b0;
+  lanes[ahead].rx_kept = 1'b0;
+  lanes[ahead].down_cycles = 1000000;
+  repeat (3) @(posedge clock);
+  check(queued > 0 && dut.in_tree[ahead], $sformatf("lane ahead: %0d singles ahead of the loss", queued));
+  check(!link_in_merge[ahead], "lane ahead: shown in the merge after its link reported the loss");
+  bus(1'b0, 12'h001, '0, status);
+  check(!status[16 + ahead], "lane ahead: live in the merge status after its link reported the loss");
+  for (waited = 0; waited < 2000 && dut.in_tree[ahead]; waited++) @(posedge clock);
+  check(!dut.in_tree[ahead], "lane ahead: never left the tree");
+  repeat (200) @(posedge clock);
+  check(lanes[ahead].emitted - emitted_before == queued && lanes[ahead].dead + lanes[ahead].late == dead_before,
+        $sformatf("lane ahead: %0d of %0d queued singles out, %0d dropped", lanes[ahead].emitted - emitted_before,
+                  queued, lanes[ahead].dead + lanes[ahead].late - dead_before));
+  $display("lane ahead: %0d singles drained in %0d cycles after the loss", queued, waited);
   streaming = 1'b0;
 endtask

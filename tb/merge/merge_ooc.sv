@@ -22,6 +22,7 @@ module merge_ooc
   output logic                      merged_flush,
 
   output logic [LANES-1:0]          lane_in_merge,
+  output logic [LANES-1:0]          link_in_merge,
   output logic                      frame_closed,
 
   input  logic                      reg_valid,
@@ -40,7 +41,7 @@ module merge_ooc
   merge #(.LANES(LANES)) unit (
     .clock, .reset, .board_reset, .frame_bus, .item_valid, .item_ready, .item,
     .rx_valid, .rx_newest, .merged_valid, .merged_ready(ready_kept), .merged, .merged_flush,
-    .lane_in_merge, .frame_closed,
+    .lane_in_merge, .link_in_merge, .frame_closed,
     .reg_valid, .reg_write, .reg_address, .reg_wdata, .reg_ready, .reg_rdata
   );
 

@@ -49,6 +49,7 @@ FAULTS = {
                             "    if (head_load && !emit)\n      spare_valid <= 1'b0;"),
     'cut_waits_for_head': ('merge_lane.sv', "if (cutting && (!head_present || !tie) && !head_pop && event_free) begin",
                            "if (cutting && head_present && !tie && !head_pop && event_free) begin"),
+    'led_follows_tree': ('merge.sv', "assign link_in_merge = in_tree & link_valid;", "assign link_in_merge = in_tree;"),
 }
 
 sources = ['merge_pkg.sv', 'merge_node.sv', 'merge_lane.sv', 'merge_lag.sv',

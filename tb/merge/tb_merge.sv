@@ -23,6 +23,7 @@ module tb_merge;
   merged_item_t     merged;
   logic             merged_flush;
   logic [LANES-1:0] lane_in_merge;
+  logic [LANES-1:0] link_in_merge;
   logic             frame_closed;
   logic             reg_valid = 1'b0;
   logic             reg_write = 1'b0;

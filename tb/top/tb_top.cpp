@@ -2300,15 +2300,22 @@ void Run::measure_events(const pet::Model& model) {
   measured_["frames_invalid"] = invalid;
 
   // cut to exclusion: from the end of the last frame before the quiet span to link_led
-  // falling; a span shorter than the timeout must leave the lane in the merge
+  // falling; a span in which the receiver does not time out must leave the lane in the
+  // merge. The frames cut at the edges of the span lengthen it, so the model's receiver
+  // decides, by whether the next lane FIFO item after the last frame is a loss.
   for (const Options::Quiet& quiet : options_.quiet) {
     if (!self_check_.empty()) break;
-    bool short_span = (quiet.end_us - quiet.start_us) * 1000 < test_.config.model.link.timeout_chars * 20.0;
     const pet::LinkStream& stream = run_.links[quiet.link];
     int64_t first = static_cast<int64_t>(std::max(0.0, (quiet.start_us * kUs - static_cast<double>(stream.phase_ps)) / kCharPs));
     int64_t last_frame = -1;
     for (const pet::FifoRecord& record : model.fifo_items()[quiet.link])
       if (record.char_index < first && record.item.kind != pet::FifoKind::loss) last_frame = record.char_index;
+    bool short_span = true;
+    for (const pet::FifoRecord& record : model.fifo_items()[quiet.link])
+      if (record.char_index > last_frame) {
+        short_span = record.item.kind != pet::FifoKind::loss;
+        break;
+      }
     double start = stream_start(quiet.link) + 2000;
     int64_t cut = static_cast<int64_t>(start) + (last_frame + 1) * kCharPs;
     int64_t fall = -1;
