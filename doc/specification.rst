@@ -191,19 +191,22 @@ valid frame. Between the end of that frame at the pin and the fall of the live f
 delay line, the gearing, the gearbox, the decoder, the parser and the registered
 timeout compare add 61 ns beyond the setting (measured by the link testbench). The
 receiver then writes a loss item into the lane FIFO and clears the valid bit of its
-``rx_newest``. The lane leaves the merge, so that ``link_led`` and its live bit in the
-merge status fall, at whichever comes first: the loss item crossing the lane FIFO and
-conditioning to the lane, or the cleared valid bit reaching the core through its
-handshake (at most 16 link cycles and the synchronizers, about 170 ns). The loss item
-queues behind the singles that the link delivered before the loss. Those are valid data
-and still leave the tree in key order, so a link that runs ahead of the others keeps
-them in the tree until the slower lanes have passed their times, and its loss item,
-which arrives behind them, then ends the lane's place in the tree and logs its leave.
-The valid bit is what bounds the leave for such a link. The loss item took 170 ns from
-the live flag to the lane in the top-level testbench (2.031 to 2.036 us at a setting of
-1.8 us, of which 69 ns were on the link side before the receiver's compare was moved to
-the CRC verdict). The register is therefore limited to 212 link cycles (1.696 us), so
-that the longest setting gives 1.696 + 0.061 + 0.170 = 1.93 us, 70 ns below the limit. A healthy
+``rx_newest``. The lane is shown out of the merge (``link_led`` and its live bit in the
+merge status fall) as soon as either reaches the merge: the loss item, across the lane
+FIFO and conditioning, or the cleared valid bit, through the handshake that refreshes
+``rx_newest`` at least every 16 link cycles, then its three-stage delivery and the
+merge's register, at most 0.18 us. The loss item queues behind the singles that the
+link delivered before the loss. Those are valid data and still leave the tree in key
+order, so a link that runs ahead of the others keeps them in the tree until the slower
+lanes have passed their times, and its loss item, arriving behind them, then ends the
+lane's place in the tree and logs its leave. For such a link the valid bit bounds the
+leave. The loss item took 170 ns from the live flag to the lane in the top-level
+testbench (2.031 to 2.036 us at a setting of 1.8 us, of which 69 ns were on the link
+side before the receiver's compare was moved to the CRC verdict). The register is
+therefore limited to 212 link cycles (1.696 us), so that the longest setting gives
+1.696 + 0.061 + 0.18 = 1.94 us, 60 ns below the limit. At that setting the top-level
+testbench shows lanes out 1.825 to 1.885 us after their last frame, and a link 3 us
+ahead of the others out 1.705 us after its last frame at the default setting. A healthy
 link never goes more than 692 ns without a valid frame, so the default of 188 cycles
 (1.504 us) never fires on a healthy link. A setting below 88 cycles (704 ns) could time
 out a healthy link, so writes below it are stored as 88.
