@@ -62,7 +62,6 @@ module merge_lane
   logic       cutting;
 
   logic event_free;
-  logic take;
   logic loss_in;
   logic load;
   logic head_marker;
@@ -71,10 +70,9 @@ module merge_lane
   // while a late cut waits the lane takes only a loss, so that the cut comes at the
   // latest once the head has left
   assign event_free = !event_valid;
-  assign take = !reset && event_free && (!head_present || head_pop);
-  assign in_ready = take && (!cutting || in_item.kind == ITEM_LOSS);
-  assign loss_in = in_valid && take && in_item.kind == ITEM_LOSS;
-  assign load = in_valid && take && !cutting && in_item.kind != ITEM_LOSS;
+  assign in_ready = !reset && event_free && (!head_present || head_pop) && (!cutting || in_item.kind == ITEM_LOSS);
+  assign loss_in = in_valid && in_ready && in_item.kind == ITEM_LOSS;
+  assign load = in_valid && in_ready && in_item.kind != ITEM_LOSS;
   assign head_marker = head_present && head_kind == ITEM_MARKER;
 
   assign in_tree = mode != OUT;
@@ -146,8 +144,7 @@ module merge_lane
   end
 
   assign joining = go_rejoin;
-  // only a loss takes a rejoining lane out
-  assign rejoin_lost = loss_in && mode == REJOIN;
+  assign rejoin_lost = go_out && mode == REJOIN;
 
   always_ff @(posedge clock) begin
     if (load) begin
