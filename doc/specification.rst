@@ -190,11 +190,23 @@ pins. The receiver counts ``lane_timeout`` link cycles from the CRC verdict of t
 valid frame. Between the end of that frame at the pin and the fall of the live flag the
 delay line, the gearing, the gearbox, the decoder, the parser and the registered
 timeout compare add 61 ns beyond the setting (measured by the link testbench). The
-loss item then crosses the lane FIFO, passes conditioning and leaves the tree, which
-took 170 ns in the top-level testbench (2.031 to 2.036 us at a setting of 1.8 us, of
-which 69 ns were on the link side before the receiver's compare was moved to the CRC
-verdict). The register is therefore limited to 212 link cycles (1.696 us), so that the
-longest setting gives 1.696 + 0.061 + 0.170 = 1.93 us, 70 ns below the limit. A healthy
+receiver then writes a loss item into the lane FIFO and clears the valid bit of its
+``rx_newest``. The lane is shown out of the merge (``link_led`` and its live bit in the
+merge status fall) as soon as either reaches the merge: the loss item, across the lane
+FIFO and conditioning, or the cleared valid bit, through the handshake that refreshes
+``rx_newest`` at least every 16 link cycles, then its three-stage delivery and the
+merge's register, at most 0.18 us. The loss item queues behind the singles that the
+link delivered before the loss. Those are valid data and still leave the tree in key
+order, so a link that runs ahead of the others keeps them in the tree until the slower
+lanes have passed their times, and its loss item, arriving behind them, then ends the
+lane's place in the tree and logs its leave. For such a link the valid bit bounds the
+leave. The loss item took 170 ns from the live flag to the lane in the top-level
+testbench (2.031 to 2.036 us at a setting of 1.8 us, of which 69 ns were on the link
+side before the receiver's compare was moved to the CRC verdict). The register is
+therefore limited to 212 link cycles (1.696 us), so that the longest setting gives
+1.696 + 0.061 + 0.18 = 1.94 us, 60 ns below the limit. At that setting the top-level
+testbench shows lanes out 1.825 to 1.885 us after their last frame, and a link 3 us
+ahead of the others out 1.705 us after its last frame at the default setting. A healthy
 link never goes more than 692 ns without a valid frame, so the default of 188 cycles
 (1.504 us) never fires on a healthy link. A setting below 88 cycles (704 ns) could time
 out a healthy link, so writes below it are stored as 88.
@@ -1398,14 +1410,29 @@ more than ``lag_limit``. The scan visits one lane per cycle and holds that lane'
 ``rx_newest`` and valid bit a cycle ahead in a register per lane, which is cleared for
 every other lane, so that the selection is an OR of registers. Only a lane that has been
 live since its sample of the scan before is compared or counted, because a lane that has just rejoined can still show the
-time it had before its loss, and a rejoining lane is never cut. A late cut takes the
-lane's head back from the tree and waits until the head is strictly newer than the last
-item passed; the lane then leaves one unit before the head, so that the leave time
-separates its items.
+time it had before its loss, and a rejoining lane is never cut. While a late cut waits,
+the lane takes no item but a loss. The cut takes the lane's head back from the tree,
+unless the head has the time of the last item passed, in which case the head goes
+first. The lane then leaves one unit before a head that is strictly newer than the last
+item passed, or at its view once it has no head, so that the leave time separates the
+items passed from those dropped. A lane whose time stands still therefore leaves at its
+view as soon as its last head has gone. Its later items of the leave time are dropped,
+and the event log cannot tell them from those of that time passed before the cut, so
+the reference model stops with an error when a single or token follows another of the
+same time at such a leave. A lane cut for lag rejoins only at a marker that no longer
+trails and is newer than the item before it, so its join marker is newer than its leave.
+
+A marker whose time equals that of the item before it, taken while the lane is in the
+tree, promises nothing new and is dropped at the head. A lane that repeats its last
+marker's time therefore holds no head, and its view stays at that time.
 
 A loss item is acted on as it arrives at the lane, in the cycle it is accepted, so a
-lane leaves the tree (and ``link_led`` falls) one core cycle after conditioning presents
-the loss. Before that the loss waits only for a head that is being popped.
+lane leaves the tree one core cycle after conditioning presents the loss. Before that the
+loss waits only for a head that is being popped. ``link_led`` and the lane's live bit
+in the merge status also fall, a cycle after the valid bit of the lane's ``rx_newest``
+falls, while the lane still holds items ahead of its loss item (see *Lane timeout*).
+Conditioning's offset gate follows the lane's place in the tree, so a new offset never
+takes effect on those items.
 
 A dead interval runs from the lane's last passed item to the item that completes its
 rejoin. Every lane is dead from the acquisition start (registers 0x03009 and 0x0300A)
@@ -1452,11 +1479,11 @@ of the units they cover.
 The merge model (``merge.m``) has three lanes and every register of the RTL from the lane
 head to the root decision, cycle by cycle: lanes 0 and 1 meet in a first-level node with
 its registered pop, lane 2 passes a first-level node alone, and a two-deep node feeds the
-root. Times are 0 and 1, so keys run from 0 to 5. In any cycle a lane may take an item,
-be lost or be asked to leave by the late-lane rule, the output may stall and the core
-may be reset. The books take a waiting lane event in a cycle or let it wait, take
-nothing in a reset cycle, and wait for a marker to leave the root before they go on
-unless a core reset ends the wait, as the RTL does. The model checks the following.
+root. Times are 0 and 1, so keys run from 0 to 5. In any cycle a lane may take an item
+(none while a late cut waits), be lost or be asked to leave by the late-lane rule, the
+output may stall and the core may be reset. The books take a waiting lane event in a
+cycle or let it wait, take nothing in a reset cycle, and wait for a marker to leave the
+root before they go on unless a core reset ends the wait, as the RTL does. The model checks the following.
 
 =============  ===========================================================================
 Property       Check
@@ -1486,23 +1513,26 @@ leaves out part of the environment to stay below five minutes:
 =========  ==================================================  ==========  =====
 Scope      Covers                                              States      Time
 =========  ==================================================  ==========  =====
-rejoin     lag cuts, two items of a lane in flight; lane 1 is  2,802,138   68 s
+rejoin     lag cuts, two items of a lane in flight; lane 1 is  3,403,835   156 s
            never lost once in, no full outage, no core reset
-restart    full outages, seeds and unsets, core resets, the    601,376     42 s
+restart    full outages, seeds and unsets, core resets, the    601,376     60 s
            event log and the liveness property; one item of
            a lane in flight, no lag cuts
-output     output stalls, one item of a lane in flight; no     617,699     29 s
+output     output stalls, one item of a lane in flight; no     617,699     47 s
            lag cuts, lane 1 is never lost once in, no full
            outage, no core reset
 =========  ==================================================  ==========  =====
 
-The RTL passes all three scopes, with the figures above on four threads of a shared
+The RTL passes all three scopes, with the figures above on two threads of a shared
 machine. Without the three changes below the rejoin scope stops within a minute (1.3 to
 1.9 million states, as the threads' order falls) and the restart scope within a few
 seconds. The model leaves out frames and the arithmetic of the books
 (dead time, late counts, the boundary split, the start from the acquisition start), the
 late-lane scan (any live lane may be asked to leave at any time, which includes every
-order of the scan), tokens, ``rx_newest`` and the two middle tree levels. The root
+order of the scan), tokens, ``rx_newest`` and the two middle tree levels. A lane takes
+markers only while it is out, so the drop of a repeated marker in the tree is not
+modelled, and a marker that may not rejoin because it is not newer than the item before
+it is one case of a marker that still trails. The root
 decides at the head of the top node, as the RTL did before the root register was added
 for timing, so the root register and its hold after a loss are not modelled (the
 testbench checks that register against the live decision). The books take an event
