@@ -2,8 +2,8 @@
 // 3.0 to 3.5 us ahead of every other lane, so its last singles wait in the merge for the
 // others. The lane is then lost: its last single enters the lane at cycle c0, and its
 // timeout loss (cause 0) follows after lane_timeout link cycles and the receiver's 61 ns,
-// with rx_valid low from then on. The lane must leave the merge (lane_in_merge, which
-// drives link_led) within 2 us of its last frame at the pins. 100 ns of that is held back
+// with rx_valid low from then on. The lane must be shown out of the merge (link_in_merge,
+// which drives link_led) within 2 us of its last frame at the pins. 100 ns of that is held back
 // for the lane FIFO crossing and conditioning, which lie ahead of the merge.
 
 localparam real CORE_NS = 1000.0 / 90.0;
@@ -58,7 +58,7 @@ task automatic case_lead_timeout(input int lane, input int timeout_cycles);
   left_cycle = -1;
   for (int i = 0; i < 2000 && left_cycle < 0; i++) begin
     @(posedge clock);
-    if (!lane_in_merge[lane])
+    if (!link_in_merge[lane])
       left_cycle = cycle;
   end
   check(left_cycle >= 0 && left_cycle <= limit_cycle,

@@ -997,13 +997,13 @@ module tb_merge;
     case_reset_at_seed();
     read_events();
     case_join_before_seed();
+    case_stuck_lane();
     read_events();
     case_lag_frozen();
     case_lead_timeout(3, 88);
     case_lead_timeout(9, 188);
     case_lead_timeout(14, 212);
     read_events();
-    case_stuck_lane();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
