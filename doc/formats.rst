@@ -440,13 +440,17 @@ Register bus
 The register bus runs in the core domain with 20-bit word addresses and 32-bit data.
 A request is held with ``reg_valid`` until the addressed unit answers with a one-cycle
 ``reg_ready``, carrying ``reg_rdata`` for a read. A unit answers every address of its
-own range, unused addresses reading zero.
+own range, unused addresses reading zero. The bus selects a unit only inside the range
+below and answers every other address itself with zero, so no access waits on a unit
+that does not decode it.
 
 =====================  =========================================
 Address                Unit
 =====================  =========================================
-0x00000 to 0x00FFF     control, frame controller, clock and reset
-0x01000 to 0x01FFF     link receivers (bridged to the link domains)
+0x00000 to 0x000FF     control, clock and reset
+0x00100 to 0x001FF     frame controller
+0x01000 to 0x010FF,    link receivers (bridged to the link domains)
+0x01100, 0x01180
 0x02000 to 0x02FFF     conditioning (time offsets)
 0x03000 to 0x03FFF     merge
 0x04000 to 0x04FFF     coincidence

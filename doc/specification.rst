@@ -1156,8 +1156,9 @@ Otherwise the boundary moves on by one frame length and the frame is flagged ext
 The gate drops after 2^16 quiet cycles. A committed boundary retires only after the
 estimator has passed it and the histogram unit has taken the fence, which also holds
 ``boundary_time`` and ``boundary_extended`` stable until the histogram unit has sampled
-them. Settings are clamped at the register: ``tau`` to 512 units, ``delay`` to
-1,600,000 units and ``nfov`` to ``NFOV_MAX``.
+them. Settings are clamped at the register, on the whole written word: ``tau`` to 512
+units, ``delay`` to 1,600,000 units, ``nfov`` to ``NFOV_MAX``, and ``e_low`` and
+``e_high`` to 1023.
 
 While ``acquire`` is low a setting is in force at once, and the first item after
 ``acquire`` is set starts frame 0, so frame 0 runs with the values written before

@@ -39,6 +39,7 @@ module frame_controller
 
   localparam logic [20:0] DELAY_LIMIT = 21'd1600000;
   localparam logic [9:0]  TAU_LIMIT = 10'd512;
+  localparam logic [9:0]  ENERGY_LIMIT = 10'd1023;
   localparam logic [55:0] ARM_WINDOW = 56'd1 << 30;
   localparam logic [55:0] COMMIT_MARGIN = 56'd1 << 23;
 
@@ -146,8 +147,8 @@ module frame_controller
         8'h03: written.tau = (reg_wdata > 32'(TAU_LIMIT)) ? TAU_LIMIT : reg_wdata[9:0];
         8'h04: written.delay = (reg_wdata > 32'(DELAY_LIMIT)) ? DELAY_LIMIT : reg_wdata[20:0];
         8'h05: written.nfov = (reg_wdata > 32'(NFOV_MAX)) ? 3'(NFOV_MAX) : reg_wdata[2:0];
-        8'h06: written.energy_low = reg_wdata[9:0];
-        8'h07: written.energy_high = reg_wdata[9:0];
+        8'h06: written.energy_low = (reg_wdata > 32'(ENERGY_LIMIT)) ? ENERGY_LIMIT : reg_wdata[9:0];
+        8'h07: written.energy_high = (reg_wdata > 32'(ENERGY_LIMIT)) ? ENERGY_LIMIT : reg_wdata[9:0];
         default: ;
       endcase
   end

@@ -21,7 +21,7 @@ module link_side
   input  logic              reg_timeout,
   input  logic [2:0]        reg_link,
   input  logic [3:0]        reg_index,
-  input  logic [7:0]        reg_wdata,
+  input  logic [31:0]       reg_wdata,
   output logic              reg_ready,
   output logic [31:0]       reg_rdata,
 

@@ -13,7 +13,7 @@ module link_registers #(
   input  logic                     reg_timeout,
   input  logic [2:0]               reg_link,
   input  logic [3:0]               reg_index,
-  input  logic [7:0]               reg_wdata,
+  input  logic [31:0]              reg_wdata,
   output logic                     reg_ready,
   output logic [31:0]              reg_rdata,
 
@@ -62,8 +62,8 @@ module link_registers #(
   logic [7:0] timeout_written;
 
   // a setting below the longest healthy gap between frames would time out a working link
-  assign timeout_written = (reg_wdata > TIMEOUT_LIMIT) ? TIMEOUT_LIMIT
-                         : (reg_wdata < TIMEOUT_FLOOR) ? TIMEOUT_FLOOR : reg_wdata;
+  assign timeout_written = (reg_wdata > 32'(TIMEOUT_LIMIT)) ? TIMEOUT_LIMIT
+                         : (reg_wdata < 32'(TIMEOUT_FLOOR)) ? TIMEOUT_FLOOR : reg_wdata[7:0];
 
   always_ff @(posedge core_clock) begin
     if (board_reset)

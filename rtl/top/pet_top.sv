@@ -142,14 +142,26 @@ module pet_top #(
   logic [TARGETS-1:0]  target_ready;
   logic [31:0]         target_rdata [TARGETS];
 
+  // An address that no unit answers is answered with zero by the fabric, so a unit is
+  // selected only within the range that it decodes in full.
+  logic link_page_used;
+
+  assign link_page_used = bus_address[11:9] == 3'd0 && (!bus_address[8] || bus_address[6:0] == 7'd0);
+
   always_comb begin
     target_select = '0;
-    if (bus_address[19:16] == 4'h1)
+    if (bus_address[19:15] == 5'b00010)
       target_select[TARGET_CONDITIONING] = 1'b1;
     else if (bus_address[19:16] == 4'h0)
       case (bus_address[15:12])
-        4'h0: target_select[bus_address[11:8] == 4'h0 ? TARGET_CONTROL : TARGET_FRAME] = 1'b1;
-        4'h1: target_select[bus_address[7] ? TARGET_LINK_RIGHT : TARGET_LINK_LEFT] = 1'b1;
+        4'h0:
+          if (bus_address[11:8] == 4'h0)
+            target_select[TARGET_CONTROL] = 1'b1;
+          else if (bus_address[11:8] == 4'h1)
+            target_select[TARGET_FRAME] = 1'b1;
+        4'h1:
+          if (link_page_used)
+            target_select[bus_address[7] ? TARGET_LINK_RIGHT : TARGET_LINK_LEFT] = 1'b1;
         4'h2: target_select[TARGET_CONDITIONING] = 1'b1;
         4'h3: target_select[TARGET_MERGE] = 1'b1;
         4'h4: target_select[TARGET_COINCIDENCE] = 1'b1;
@@ -199,7 +211,7 @@ module pet_top #(
       .board_reset(board_reset[COPY_LINK_LEFT + side]),
       .reg_valid(target_valid[TARGET]), .reg_write(target_write),
       .reg_timeout(target_address[8]), .reg_link(target_address[6:4]),
-      .reg_index(target_address[3:0]), .reg_wdata(target_wdata[7:0]),
+      .reg_index(target_address[3:0]), .reg_wdata(target_wdata),
       .reg_ready(target_ready[TARGET]),
       .reg_rdata(target_rdata[TARGET]),
       .lane_valid(lane_valid[FIRST +: SIDE_LINKS]), .lane_ready(lane_ready[FIRST +: SIDE_LINKS]),

@@ -116,7 +116,7 @@ module link_rx_tb #(
   logic        reg_timeout = 1'b0;
   logic [2:0]  reg_link = '0;
   logic [3:0]  reg_index = '0;
-  logic [7:0]  reg_wdata = '0;
+  logic [31:0] reg_wdata = '0;
   logic        reg_ready;
   logic [31:0] reg_rdata;
   bit          bus_busy = 1'b0;
@@ -132,7 +132,7 @@ module link_rx_tb #(
     reg_timeout = timeout;
     reg_link = 3'(link);
     reg_index = 4'(index);
-    reg_wdata = 8'(data);
+    reg_wdata = data;
     forever begin
       @(negedge core_clock);
       if (reg_ready === 1'b1)
@@ -1076,9 +1076,10 @@ module link_rx_tb #(
   // writes outside the range are clamped to it, and the setting reaches the link side
   task automatic timeout_settings();
     logic [31:0] value;
-    int          written [8];
+    int          written [13];
     int          expected;
-    written = '{255, TIMEOUT_LIMIT + 1, TIMEOUT_LIMIT, TIMEOUT_FLOOR, TIMEOUT_FLOOR - 1, 50, 1, 0};
+    written = '{255, TIMEOUT_LIMIT + 1, TIMEOUT_LIMIT, TIMEOUT_FLOOR, TIMEOUT_FLOOR - 1, 50, 1, 0,
+                256, 300, 343, 65536, 32'h200000};
     foreach (written[k]) begin
       expected = (written[k] > TIMEOUT_LIMIT) ? TIMEOUT_LIMIT : (written[k] < TIMEOUT_FLOOR) ? TIMEOUT_FLOOR : written[k];
       register_access(1'b1, 1'b1, 0, 0, written[k], value);

@@ -363,6 +363,7 @@ module frame_tb;
   initial begin
     logic [31:0] value;
     logic [31:0] status;
+    logic [31:0] energy_written [4] = '{1024, 2000, 32'h200000, 32'hFFFFFFFF};
     longint start;
     longint boundary;
     int fences_before;
@@ -425,6 +426,22 @@ module frame_tb;
     check(value == 90, $sformatf("tau in force reads %0d before the first item", value));
     read_register(8'h21, value);
     check(value == 20000, $sformatf("delay in force reads %0d before the first item", value));
+
+    // energy limits above 1023 are held at 1023, pending and in force
+    foreach (energy_written[k]) begin
+      write_register(8'h06, energy_written[k]);
+      write_register(8'h07, energy_written[k]);
+      read_register(8'h06, value);
+      check(value == 1023, $sformatf("e_low written %0h reads %0d", energy_written[k], value));
+      read_register(8'h07, value);
+      check(value == 1023, $sformatf("e_high written %0h reads %0d", energy_written[k], value));
+      read_register(8'h23, value);
+      check(value == 1023, $sformatf("e_low written %0h in force %0d", energy_written[k], value));
+      read_register(8'h24, value);
+      check(value == 1023, $sformatf("e_high written %0h in force %0d", energy_written[k], value));
+    end
+    write_register(8'h06, 300);
+    write_register(8'h07, 800);
 
     // once acquiring, a write waits for the next committed boundary even before frame 0
     @(negedge clock);
