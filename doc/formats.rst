@@ -404,6 +404,10 @@ lane FIFO (x16)         link_left/   core         async FIFO, Gray pointers, 256
 increment (x8)          core         sram         async FIFO, Gray pointers
 readout data (x2)       sram         core         async FIFO, Gray pointers
 swap status             sram         core         two-flop synchronizer (levels)
+sram reset state        sram         core         two-flop synchronizer (level)
+SRAM error counts (x4)  sram         core         two-flop synchronizer, Gray-coded counts
+PLL locks (x4)          PLL          core         two-flop synchronizer (levels)
+lane underrun (x4)      lane         core         two-flop synchronizer (levels)
 prompt packets          core         lane         one block RAM for four lanes, Gray pointers
                                                   per lane, cleared on either reset
 Ethernet receive        eth_rx       eth_tx       async FIFO, Gray pointers (frames)

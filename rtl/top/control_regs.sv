@@ -28,6 +28,10 @@ module control_regs #(
 
   logic [31:0] scratch;
   logic [$clog2(RESET_PULSE_CYCLES + 1) - 1:0] pulse_count [5];
+  logic [3:0]  locked_core;
+
+  // the lock outputs are asynchronous levels
+  sync_bits #(.WIDTH(4)) lock_sync (.clock, .reset(1'b0), .data_in(pll_locked), .data_out(locked_core));
 
   // this block sees only the board reset, so a core reset keeps the configuration
   always_ff @(posedge clock) begin
@@ -55,7 +59,7 @@ module control_regs #(
           ADDRESS_VERSION: reg_rdata <= VERSION;
           ADDRESS_CONTROL: reg_rdata <= {31'd0, acquire};
           ADDRESS_RESET: reg_rdata <= {27'd0, reset_request};
-          ADDRESS_STATUS: reg_rdata <= {28'd0, pll_locked};
+          ADDRESS_STATUS: reg_rdata <= {28'd0, locked_core};
           ADDRESS_SCRATCH: reg_rdata <= scratch;
           default: ;
         endcase
