@@ -92,7 +92,9 @@ core           Clears the datapath, the merge tree, the coincidence window, the 
                and the estimator queues (or the sweep's line, live queue, window and bank
                queues), and unsets the merge front. Configuration registers,
                gain tables and the swap state are kept. The receivers drop and count singles
-               while the lane FIFOs are held. The frame in progress is flagged invalid.
+               while the lane FIFOs are held. The frame in progress is flagged invalid,
+               and so is the next frame if its boundary is committed and an item at or
+               after that boundary has entered conditioning (*Frame controller*).
 sram           Clears the in-flight tables and flushes the increment and readout FIFOs. The
                swap state is kept. The pending parity fence is sent again to every bank
                before new increments, and an interrupted clear restarts from its first
@@ -1159,6 +1161,13 @@ estimator has passed it and the histogram unit has taken the fence, which also h
 them. Settings are clamped at the register, on the whole written word: ``tau`` to 512
 units, ``delay`` to 1,600,000 units, ``nfov`` to ``NFOV_MAX``, and ``e_low`` and
 ``e_high`` to 1023.
+
+A core reset or an estimator overflow flags the frame in progress invalid. Between a
+commit and its retire it flags the next frame as well, but only once an item at or after
+the committed boundary has entered a conditioning lane, because no item of that frame
+can be lost before. Each lane reports such an item in its first stage, with its
+corrected time, and in its last stage, where the gate may hold it at the commit, and the
+controller keeps the report until the next commit.
 
 While ``acquire`` is low a setting is in force at once, and the first item after
 ``acquire`` is set starts frame 0, so frame 0 runs with the values written before

@@ -22,6 +22,7 @@ module conditioning
   output logic [1:0]  single_outcome,
   output logic        single_half,
   output logic [15:0] offset_in_effect,
+  output logic        newer_taken,
 
   input  logic        config_valid,
   input  logic        config_write,
@@ -201,6 +202,17 @@ module conditioning
   end
 
   assign word_ready = !reset && move;
+
+  // An item at or after the armed boundary has entered the lane. Stage 4 is watched as well,
+  // because an item held there by the gate meets the commit already inside the lane.
+  logic [31:0] s1_stamp;
+
+  assign s1_stamp = (s1_kind == FIFO_MARKER) ? marker_time[31:0] : s1_payload[31:0] + {{16{offset[15]}}, offset};
+
+  always_ff @(posedge clock)
+    newer_taken <= frame_view.armed
+                   && ((s1_valid && s1_kind != FIFO_LOSS && !older_than(s1_stamp, frame_view.boundary))
+                       || (s4_valid && s4_kind != ITEM_LOSS && !use_older));
 
   always_ff @(posedge clock) begin
     if (reset) begin

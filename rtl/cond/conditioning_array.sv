@@ -22,6 +22,7 @@ module conditioning_array
   output logic [1:0]                single_outcome [LANES],
   output logic [LANES-1:0]          single_half,
   output logic [15:0]               offset_in_effect [LANES],
+  output logic                      newer_taken,
 
   input  logic                      reg_valid,
   input  logic                      reg_write,
@@ -88,6 +89,11 @@ module conditioning_array
     end
   end
 
+  logic [LANES-1:0] lane_newer_taken;
+
+  always_ff @(posedge clock)
+    newer_taken <= |lane_newer_taken;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     conditioning #(.MODULE_ID(4'(lane))) conditioning (
       .clock,
@@ -106,6 +112,7 @@ module conditioning_array
       .single_outcome(single_outcome[lane]),
       .single_half(single_half[lane]),
       .offset_in_effect(offset_in_effect[lane]),
+      .newer_taken(lane_newer_taken[lane]),
       .config_valid(config_valid[lane]),
       .config_write,
       .config_table,

@@ -22,6 +22,7 @@ module frame_controller
 
   input  logic         boundary_passed,
   input  logic         estimator_overflow,
+  input  logic         newer_taken,
 
   output frame_bus_t   frame_bus,
   output logic [55:0]  boundary_time,
@@ -101,6 +102,7 @@ module frame_controller
   logic [GATE_TIMEOUT_LOG2:0] quiet;
   logic            late_sticky;
   logic [47:0]     boundary_seen;
+  logic            newer_entered;
 
   logic [55:0] boundary_fine;
   logic [55:0] ahead;
@@ -169,6 +171,7 @@ module frame_controller
       first_seen <= 1'b0;
       quiet <= '0;
       late_sticky <= 1'b0;
+      newer_entered <= 1'b0;
       for (int h = 0; h < 2; h++) begin
         record_number[h] <= '0;
         record_start[h] <= '0;
@@ -258,6 +261,7 @@ module frame_controller
             record_invalid[!parity] <= 1'b0;
             record_closed[!parity] <= 1'b0;
             boundary_crossed <= 1'b0;
+            newer_entered <= 1'b0;
             state <= ARMED;
           end else if (too_close || quiet[GATE_TIMEOUT_LOG2]) begin
             // no swap in time: the frame goes on and the gate lets the stream pass
@@ -301,10 +305,14 @@ module frame_controller
         newer <= written;
       end
 
-      // a core reset or an estimator overflow marks every frame taking data
+      if (newer_taken)
+        newer_entered <= 1'b1;
+
+      // A core reset or an estimator overflow marks the frame in progress, and the next frame
+      // only once one of its items has reached conditioning, since until then none can be lost.
       if (first_seen && (core_in_reset || estimator_overflow)) begin
         record_invalid[parity] <= 1'b1;
-        if (armed)
+        if (armed && (newer_entered || newer_taken))
           record_invalid[!parity] <= 1'b1;
       end
 

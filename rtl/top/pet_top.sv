@@ -234,13 +234,14 @@ module pet_top #(
   logic [1:0]       single_outcome [LINKS];
   logic [LINKS-1:0] single_half;
   logic [15:0]      offset_in_effect [LINKS];
+  logic             newer_taken;
 
   conditioning_array conditioning (
     .clock(core_clock), .reset(core_reset[COPY_CONDITIONING]),
     .board_reset(board_reset[COPY_CONDITIONING]), .frame_bus, .acquire, .lane_in_merge,
     .word_valid(lane_valid), .word_ready(lane_ready), .word(lane_word),
     .item_valid, .item_ready, .item,
-    .single_seen, .single_outcome, .single_half, .offset_in_effect,
+    .single_seen, .single_outcome, .single_half, .offset_in_effect, .newer_taken,
     .reg_valid(target_valid[TARGET_CONDITIONING]), .reg_write(target_write),
     .reg_address(target_address), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_CONDITIONING]), .reg_rdata(target_rdata[TARGET_CONDITIONING])
@@ -374,7 +375,7 @@ module pet_top #(
     .clock(core_clock), .reset(board_reset[COPY_FRAME]),
     .core_in_reset(core_reset[COPY_FRAME]), .acquire, .swap_ready, .current_half,
     .merged_valid, .merged_ready, .merged_item(merged),
-    .boundary_passed, .estimator_overflow,
+    .boundary_passed, .estimator_overflow, .newer_taken,
     .frame_bus, .boundary_time, .boundary_extended, .frame_tag, .frame_pulse,
     .reg_valid(target_valid[TARGET_FRAME]), .reg_write(target_write),
     .reg_addr(target_address), .reg_wdata(target_wdata),

@@ -29,6 +29,7 @@ module tb_conditioning;
   logic             reg_ready;
   logic [31:0]      reg_rdata;
   logic [15:0]      offset_in_effect [LANES];
+  logic             newer_taken;
 
   conditioning_array #(.LANES(LANES)) dut (.*);
 

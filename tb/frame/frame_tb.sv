@@ -27,6 +27,7 @@ module frame_tb;
   merged_item_t merged_item;
   logic         boundary_passed = 0;
   logic         estimator_overflow = 0;
+  logic         newer_taken = 0;
   frame_bus_t   frame_bus;
   logic [55:0]  boundary_time;
   logic         boundary_extended;
@@ -701,6 +702,37 @@ module frame_tb;
     run_to(boundary - (64'd1 << 29), 5000000);
     idle(5);
     check(frame_bus.armed, "not armed within 2^30 of the newest time");
+
+    // while armed, a core reset or an overflow marks the next frame only once an item of it
+    // has reached conditioning
+    half_before = frame_bus.parity_before;
+    @(negedge clock);
+    core_in_reset = 1;
+    idle(3);
+    @(negedge clock);
+    core_in_reset = 0;
+    @(negedge clock);
+    estimator_overflow = 1;
+    @(negedge clock);
+    estimator_overflow = 0;
+    read_register(half_before ? 8'h1D : 8'h15, value);
+    check(value[1], $sformatf("armed: core reset did not mark the frame in progress (flags %0h)", value));
+    read_register(half_before ? 8'h15 : 8'h1D, value);
+    check(!value[1], $sformatf("armed: core reset marked the next frame before any of its items (flags %0h)", value));
+    @(negedge clock);
+    newer_taken = 1;
+    @(negedge clock);
+    newer_taken = 0;
+    idle(5);
+    read_register(half_before ? 8'h15 : 8'h1D, value);
+    check(!value[1], $sformatf("armed: an item of the next frame alone marked it (flags %0h)", value));
+    @(negedge clock);
+    core_in_reset = 1;
+    idle(3);
+    @(negedge clock);
+    core_in_reset = 0;
+    read_register(half_before ? 8'h15 : 8'h1D, value);
+    check(value[1], $sformatf("armed: core reset after an item of the next frame did not mark it (flags %0h)", value));
 
     // with acquisition stopped again a write is in force at once, armed or not
     @(negedge clock);
