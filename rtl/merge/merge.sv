@@ -22,6 +22,7 @@ module merge
 
   output logic [LANES-1:0]          lane_in_merge,
   output logic                      frame_closed,
+  output logic                      error_event,
 
   input  logic                      reg_valid,
   input  logic                      reg_write,
@@ -290,6 +291,10 @@ module merge
       late_step <= 1'b0;
     end
   end
+
+  // singles dropped as late or while their lane was out
+  always_ff @(posedge clock)
+    error_event <= !reset && (late_step || dead_drop != '0);
 
   // each lane's rejoin state, moved by its marked items at the root and by its loss
   for (genvar l = 0; l < LANES; l++) begin : rejoin_states

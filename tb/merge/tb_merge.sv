@@ -22,6 +22,7 @@ module tb_merge;
   logic             merged_ready;
   merged_item_t     merged;
   logic             merged_flush;
+  logic             error_event;
   logic [LANES-1:0] lane_in_merge;
   logic             frame_closed;
   logic             reg_valid = 1'b0;
