@@ -50,7 +50,9 @@ module sweep
   input  logic [19:0]      reg_addr,
   input  logic [31:0]      reg_wdata,
   output logic             reg_ready,
-  output logic [31:0]      reg_rdata
+  output logic [31:0]      reg_rdata,
+
+  output logic             error_event
 );
 
   // settings, kept through a core reset
@@ -266,6 +268,11 @@ module sweep
   logic [9:0]  level_peak;
   logic [5:0]  events;
   logic        level_clear;
+  logic        increments_dropped_seen;
+
+  // the output stage counts increments dropped during an sram reset one at a time
+  always_ff @(posedge clock)
+    increments_dropped_seen <= increments_dropped[0];
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -278,6 +285,7 @@ module sweep
       level_peak <= '0;
       events <= '0;
       overflow <= 1'b0;
+      error_event <= 1'b0;
     end else begin
       events <= {swept, single_drop, window_overflow, line_shortfall, step_search, input_take && input_flush};
       swept_count <= swept_count + 32'(events[5]);
@@ -287,6 +295,7 @@ module sweep
       searches <= searches + 32'(events[1]);
       flushes <= flushes + 32'(events[0]);
       overflow <= events[4] || events[3] || events[2];
+      error_event <= events[4] || events[3] || events[2] || increments_dropped[0] != increments_dropped_seen;
       if (level_clear)
         level_peak <= live_level;
       else if (live_level > level_peak)
