@@ -401,6 +401,8 @@ lane FIFO (x16)         link_left/   core         async FIFO, Gray pointers, 256
 ``rx_newest`` (x16)     link         core         four-phase handshake, 33 bits
 ``lane_timeout`` (x2)   core         link         four-phase handshake, 8 bits, sent
                                                   continuously
+link error events (x2)  link         core         four-phase handshake, 1 bit, held on the
+                                                  link side while the crossing is busy
 increment (x8)          core         sram         async FIFO, Gray pointers
 readout data (x2)       sram         core         async FIFO, Gray pointers
 swap status             sram         core         two-flop synchronizer (levels)

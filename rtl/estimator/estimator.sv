@@ -44,7 +44,9 @@ module estimator
   input  logic [19:0]  reg_addr,
   input  logic [31:0]  reg_wdata,
   output logic         reg_ready,
-  output logic [31:0]  reg_rdata
+  output logic [31:0]  reg_rdata,
+
+  output logic         error_event
 );
 
   logic                line_ready;
@@ -205,6 +207,15 @@ module estimator
   logic [DEPTH_LOG2:0] occupancy_peak;
   logic                generation_previous;
   logic                peak_clear;
+
+  // singles dropped at a flush or with the line full, and increments dropped during an sram
+  // reset, which the output stage counts one at a time
+  logic increments_dropped_seen;
+
+  always_ff @(posedge clock) begin
+    increments_dropped_seen <= increments_dropped[0];
+    error_event <= !reset && (dropped || line_overflow || increments_dropped[0] != increments_dropped_seen);
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin

@@ -55,7 +55,9 @@ module hist_unit
 
   // SRAM ports: access registers out, retimed read data in
   output access_t          port_access [2],
-  input  logic [35:0]      port_read_data [2]
+  input  logic [35:0]      port_read_data [2],
+
+  output logic             error_event
 );
 
   logic          keep_reset_sram;
@@ -330,6 +332,23 @@ module hist_unit
     for (int i = 0; i < 4; i++)
       for (int bit_index = 15; bit_index >= 0; bit_index--)
         error_core[i][bit_index] = ^(error_gray_core[16 * i +: 16] >> bit_index);
+
+  // SRAM parity and port errors and readout parity errors, as their counts move; a count
+  // that returns to zero is an sram reset, not an error
+  logic [63:0] error_gray_seen;
+  logic        readout_error_seen;
+  logic [3:0]  error_counted;
+
+  always_comb
+    for (int i = 0; i < 4; i++)
+      error_counted[i] = error_gray_core[16 * i +: 16] != error_gray_seen[16 * i +: 16]
+                         && error_gray_core[16 * i +: 16] != '0;
+
+  always_ff @(posedge core_clock) begin
+    error_gray_seen <= error_gray_core;
+    readout_error_seen <= readout_parity_errors[0];
+    error_event <= error_counted != '0 || readout_parity_errors[0] != readout_error_seen;
+  end
 
   hist_control controller (
     .clock(core_clock), .reset(reset_core), .keep_reset(board_reset_core),

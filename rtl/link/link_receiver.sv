@@ -25,7 +25,8 @@ module link_receiver #(
   input  logic [LINKS-1:0]  lane_ready,
   output logic [71:0]       lane_data [LINKS],
   output logic [LINKS-1:0]  rx_newest_update,
-  output logic [32:0]       rx_newest [LINKS]
+  output logic [32:0]       rx_newest [LINKS],
+  output logic              error_event
 );
 
   logic [3:0]       sampled [LINKS];

@@ -29,7 +29,8 @@ module link_side
   input  logic [LINKS-1:0]  lane_ready,
   output logic [71:0]       lane_data [LINKS],
   output logic [LINKS-1:0]  rx_newest_update,
-  output logic [32:0]       rx_newest [LINKS]
+  output logic [32:0]       rx_newest [LINKS],
+  output logic              error_event
 );
 
   logic [7:0]         lane_timeout;
@@ -85,11 +86,21 @@ module link_side
     .read_request(counter_read), .read_link(counter_link), .read_select(counter_select),
     .read_valid(counter_valid), .read_value(counter_value));
 
+  // CRC errors, code errors, losses and drops of any link light the error LED
+  logic link_error;
+
+  always_ff @(posedge clock) begin
+    link_error <= 1'b0;
+    for (int l = 0; l < LINKS; l++)
+      if (events[l][0] || events[l][1] || events[l][4] || events[l][6])
+        link_error <= 1'b1;
+  end
+
   link_registers #(.LINKS(LINKS)) registers (
     .core_clock, .core_reset(lane_core_reset[LINKS]), .board_reset,
     .reg_valid, .reg_write, .reg_timeout, .reg_link, .reg_index, .reg_wdata, .reg_ready, .reg_rdata,
     .link_clock(clock), .link_reset(link_reset[LINKS + 2]), .lane_timeout,
     .counter_read, .counter_link, .counter_select, .counter_valid, .counter_value,
-    .locked, .live, .tap, .fifo_level, .high_water, .high_water_clear);
+    .locked, .live, .tap, .fifo_level, .high_water, .high_water_clear, .link_error, .error_event);
 
 endmodule

@@ -26,7 +26,9 @@ module listmode_framer
   input  logic [REG_ADDR_BITS-1:0]  reg_address,
   input  logic [31:0]               reg_wdata,
   output logic                      reg_ready,
-  output logic [31:0]               reg_rdata
+  output logic [31:0]               reg_rdata,
+
+  output logic                      error_event
 );
 
   localparam int PACKET_DEPTH = 1 << PACKET_DEPTH_LOG2;
@@ -294,6 +296,7 @@ module listmode_framer
     if (reset) begin
       prompts_in         <= '0;
       prompts_dropped    <= '0;
+      error_event        <= 1'b0;
       packets_sent       <= '0;
       events_sent        <= '0;
       events_high_water  <= '0;
@@ -301,6 +304,7 @@ module listmode_framer
     end else begin
       if (in_prompt_valid) prompts_in <= prompts_in + 1'b1;
       if (drop_prompt) prompts_dropped <= prompts_dropped + 1'b1;
+      error_event <= drop_prompt;
       if (packet_pop) packets_sent <= packets_sent + 1'b1;
       if (event_pop && !discarding) events_sent <= events_sent + 1'b1;
       if (events_stored > events_high_water) events_high_water <= events_stored;

@@ -24,7 +24,8 @@ module listmode_output
   output logic                      reg_ready,
   output logic [31:0]               reg_rdata,
 
-  output logic [LANES-1:0]          lane_pins
+  output logic [LANES-1:0]          lane_pins,
+  output logic                      error_event
 );
 
   logic [LANES-1:0] lane_valid;
@@ -57,7 +58,8 @@ module listmode_output
     .reg_address,
     .reg_wdata,
     .reg_ready,
-    .reg_rdata
+    .reg_rdata,
+    .error_event
   );
 
   sync_bits #(.WIDTH(LANES)) underrun_sync (

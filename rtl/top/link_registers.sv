@@ -30,7 +30,9 @@ module link_registers #(
   input  logic [6:0]               tap [LINKS],
   input  logic [8:0]               fifo_level [LINKS],
   input  logic [8:0]               high_water [LINKS],
-  output logic [LINKS-1:0]         high_water_clear
+  output logic [LINKS-1:0]         high_water_clear,
+  input  logic                     link_error,
+  output logic                     error_event
 );
 
   localparam int STATUS = 7;
@@ -116,6 +118,20 @@ module link_registers #(
     .source_valid(1'b1), .source_ready(), .source_data(timeout_setting),
     .destination_clock(link_clock), .destination_reset(link_reset),
     .destination_valid(timeout_arrived), .destination_data(timeout_in));
+
+  // An error event waits on the link side until the core side has taken it, so events that
+  // come while the crossing is busy light the LED with the next transfer.
+  logic error_pending;
+  logic error_ready;
+
+  always_ff @(posedge link_clock)
+    error_pending <= !link_reset && (link_error || (error_pending && !error_ready));
+
+  handshake_word #(.WIDTH(1)) error_crossing (
+    .source_clock(link_clock), .source_reset(link_reset),
+    .source_valid(error_pending), .source_ready(error_ready), .source_data(1'b1),
+    .destination_clock(core_clock), .destination_reset(core_reset),
+    .destination_valid(error_event), .destination_data());
 
   // the link copy has no reset; no lane is live until long after the first refresh
   always_ff @(posedge link_clock)

@@ -195,6 +195,7 @@ module pet_top #(
   fifo_word_t       lane_word [LINKS];
   logic [LINKS-1:0] rx_newest_update;
   logic [32:0]      rx_newest [LINKS];
+  logic [1:0]       link_error_event;
 
   for (genvar side = 0; side < 2; side++) begin : link_bus
     localparam int FIRST = side * SIDE_LINKS;
@@ -215,7 +216,8 @@ module pet_top #(
       .reg_ready(target_ready[TARGET]),
       .reg_rdata(target_rdata[TARGET]),
       .lane_valid(lane_valid[FIRST +: SIDE_LINKS]), .lane_ready(lane_ready[FIRST +: SIDE_LINKS]),
-      .lane_data(data), .rx_newest_update(rx_newest_update[FIRST +: SIDE_LINKS]), .rx_newest(newest)
+      .lane_data(data), .rx_newest_update(rx_newest_update[FIRST +: SIDE_LINKS]), .rx_newest(newest),
+      .error_event(link_error_event[side])
     );
 
     for (genvar index = 0; index < SIDE_LINKS; index++) begin : slice
@@ -253,6 +255,7 @@ module pet_top #(
   merged_item_t merged;
   logic         merged_flush;
   logic         merge_frame_closed;
+  logic         merge_error_event;
   logic [31:0]      rx_newest_time [LINKS];
   logic [LINKS-1:0] rx_newest_valid;
 
@@ -266,7 +269,7 @@ module pet_top #(
     .frame_bus, .item_valid, .item_ready, .item,
     .rx_valid(rx_newest_valid), .rx_newest(rx_newest_time),
     .merged_valid, .merged_ready, .merged, .merged_flush,
-    .lane_in_merge, .frame_closed(merge_frame_closed),
+    .lane_in_merge, .frame_closed(merge_frame_closed), .error_event(merge_error_event),
     .reg_valid(target_valid[TARGET_MERGE]), .reg_write(target_write),
     .reg_address(target_address), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_MERGE]), .reg_rdata(target_rdata[TARGET_MERGE])
@@ -307,6 +310,8 @@ module pet_top #(
   );
 
   // list mode, on the right edge clock
+  logic listmode_error_event;
+
   listmode_output listmode (
     .core_clock, .reset_core(core_reset[COPY_LISTMODE]), .lane_clock(link_right_clock),
     .edge_clock(edge_clock_right), .reset_lane(link_right_reset[1]),
@@ -314,7 +319,7 @@ module pet_top #(
     .reg_valid(target_valid[TARGET_LISTMODE]), .reg_write(target_write),
     .reg_address(target_address), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_LISTMODE]), .reg_rdata(target_rdata[TARGET_LISTMODE]),
-    .lane_pins(lane_out)
+    .lane_pins(lane_out), .error_event(listmode_error_event)
   );
 
   // ethernet
@@ -369,6 +374,7 @@ module pet_top #(
   logic         fence_issued;
   logic         boundary_passed;
   logic         estimator_overflow;
+  logic         estimator_error_event;
 
   // the frame controller follows the histogram unit's swap state, which only the board reset clears
   frame_controller #(.NFOV_MAX(NFOV_MAX)) frames (
@@ -415,7 +421,8 @@ module pet_top #(
       .bank_valid, .bank_ready, .bank_command,
       .reg_valid(target_valid[TARGET_ESTIMATOR]), .reg_write(target_write),
       .reg_addr(target_address), .reg_wdata(target_wdata),
-      .reg_ready(target_ready[TARGET_ESTIMATOR]), .reg_rdata(target_rdata[TARGET_ESTIMATOR])
+      .reg_ready(target_ready[TARGET_ESTIMATOR]), .reg_rdata(target_rdata[TARGET_ESTIMATOR]),
+      .error_event(estimator_error_event)
     );
 
     assign hist_request_valid = readout_request_valid;
@@ -447,13 +454,15 @@ module pet_top #(
       .offsets_in_effect(offset_in_effect),
       .reg_valid(target_valid[TARGET_ESTIMATOR]), .reg_write(target_write),
       .reg_addr(target_address), .reg_wdata(target_wdata),
-      .reg_ready(target_ready[TARGET_ESTIMATOR]), .reg_rdata(target_rdata[TARGET_ESTIMATOR])
+      .reg_ready(target_ready[TARGET_ESTIMATOR]), .reg_rdata(target_rdata[TARGET_ESTIMATOR]),
+      .error_event(estimator_error_event)
     );
   end
 
   // histogram banks and sram ports
   hist_pkg::access_t port_access [2];
   logic [35:0]       port_read_data [2];
+  logic              histogram_error_event;
 
   // whole elements only, for simulators without member selects of unpacked struct arrays
   hist_pkg::access_t access_a;
@@ -475,7 +484,7 @@ module pet_top #(
     .reg_valid(target_valid[TARGET_HISTOGRAM]), .reg_write(target_write),
     .reg_addr(target_address), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_HISTOGRAM]), .reg_rdata(target_rdata[TARGET_HISTOGRAM]),
-    .port_access, .port_read_data
+    .port_access, .port_read_data, .error_event(histogram_error_event)
   );
 
   sram_interface sram_a (
@@ -496,13 +505,15 @@ module pet_top #(
     .sram_we_n(sram_b_we_n), .sram_oe_n(sram_b_oe_n), .sram_data(sram_b_data)
   );
 
-  // status pins
+  // status pins; the error LED holds any counted loss, overflow or parity error until the next
+  // board or core reset
   logic error_seen;
 
   always_ff @(posedge core_clock)
-    if (board_reset[COPY_STATUS])
+    if (board_reset[COPY_STATUS] || core_reset[COPY_STATUS])
       error_seen <= 1'b0;
-    else if (estimator_overflow || sram_in_reset)
+    else if (link_error_event != '0 || merge_error_event || listmode_error_event || estimator_error_event
+             || histogram_error_event)
       error_seen <= 1'b1;
 
   assign error_led = error_seen;

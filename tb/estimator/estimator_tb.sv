@@ -364,6 +364,7 @@ module estimator_tb;
   logic         fence_issued;
   logic         boundary_passed;
   logic         overflow;
+  logic         error_event;
   logic [7:0]   bank_valid;
   logic [7:0]   bank_ready = '1;
   hist_cmd_t    bank_command [0:7];

@@ -56,6 +56,7 @@ module hist_tb;
   logic [31:0]      reg_rdata;
   access_t          port_access [2];
   logic [35:0]      port_read_data [2];
+  logic             error_event;
 
   hist_unit #(.PAIRS(1)) dut (.*);
 

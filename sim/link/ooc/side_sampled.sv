@@ -24,7 +24,8 @@ module side_sampled #(
   input  logic [LINKS-1:0]  lane_ready,
   output logic [71:0]       lane_data [LINKS],
   output logic [LINKS-1:0]  rx_newest_update,
-  output logic [32:0]       rx_newest [LINKS]
+  output logic [32:0]       rx_newest [LINKS],
+  output logic              error_event
 );
 
   // fabric registers stand in for the IDDRX2F outputs, which need a pin, so that the paths
