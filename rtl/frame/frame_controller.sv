@@ -101,7 +101,6 @@ module frame_controller
   logic            first_seen;
   logic [GATE_TIMEOUT_LOG2:0] quiet;
   logic            late_sticky;
-  logic [47:0]     boundary_seen;
   logic            newer_entered;
 
   logic [55:0] boundary_fine;
@@ -111,12 +110,11 @@ module frame_controller
   logic        reached;
   logic        settled;
 
-  // the distance to the boundary is judged a cycle late, and not in the cycle after the
-  // boundary moves
+  // The distance to the boundary is judged a cycle late, and not in the cycle after the
+  // boundary moves. Whether it moved is registered where it is written, so the commit
+  // decision never waits on a compare of the boundary itself.
   assign boundary_fine = {next_boundary, 8'h00};
   assign ahead = boundary_fine - newest;
-
-  assign settled = boundary_seen == next_boundary;
 
   always_ff @(posedge clock) begin
     within_arm <= !ahead[55] && (ahead <= ARM_WINDOW);
@@ -204,34 +202,39 @@ module frame_controller
       if (!armed)
         parity <= current_seen;
 
+      settled <= 1'b1;
+
       // the first item with acquire set starts frame 0
       if (item_seen && acquire && !first_seen) begin
         first_seen <= 1'b1;
         record_start[parity] <= item_time[55:8];
         if (frame_length != 0) begin
           next_boundary <= item_time[55:8] + 48'(frame_length);
+          settled <= 1'b0;
           state <= WAIT;
         end
       end
 
       quiet <= item_seen ? '0 : (quiet[GATE_TIMEOUT_LOG2] ? quiet : quiet + 1'b1);
-      boundary_seen <= next_boundary;
 
       case (state)
         IDLE:
           if (explicit_valid && first_seen) begin
             next_boundary <= explicit_boundary;
+            settled <= explicit_boundary == next_boundary;
             explicit_valid <= 1'b0;
             state <= WAIT;
           end
         WAIT:
           if (explicit_valid) begin
             next_boundary <= explicit_boundary;
+            settled <= explicit_boundary == next_boundary;
             explicit_valid <= 1'b0;
           end else if (!settled) begin
           end else if (newest_valid && too_close) begin
             if (frame_length != 0) begin
               next_boundary <= next_boundary + 48'(frame_length);
+              settled <= 1'b0;
               record_extended[parity] <= 1'b1;
             end else begin
               late_sticky <= 1'b1;
@@ -245,6 +248,7 @@ module frame_controller
         GATE:
           if (explicit_valid) begin
             next_boundary <= explicit_boundary;
+            settled <= explicit_boundary == next_boundary;
             explicit_valid <= 1'b0;
             gate_active <= 1'b0;
             state <= WAIT;
@@ -285,10 +289,12 @@ module frame_controller
             record_closed[parity] <= 1'b1;
             if (explicit_valid) begin
               next_boundary <= explicit_boundary;
+              settled <= explicit_boundary == next_boundary;
               explicit_valid <= 1'b0;
               state <= WAIT;
             end else if (frame_length != 0) begin
               next_boundary <= next_boundary + 48'(frame_length);
+              settled <= 1'b0;
               state <= WAIT;
             end else
               state <= IDLE;

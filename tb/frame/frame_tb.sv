@@ -359,6 +359,22 @@ module frame_tb;
       pulse_length = 0;
     end
 
+  // the registered settled flag against the compare of the boundary with its value one
+  // cycle before, which it replaces
+  logic [47:0] boundary_before;
+  int          settled_faults = 0;
+  int          settled_checks = 0;
+
+  always @(posedge clock)
+    if (!reset) begin
+      if (dut.first_seen) begin
+        settled_checks++;
+        if (dut.settled !== (boundary_before == dut.next_boundary))
+          settled_faults++;
+      end
+      boundary_before <= dut.next_boundary;
+    end
+
   longint length_fine = 0;
 
   initial begin
@@ -752,6 +768,9 @@ module frame_tb;
           $sformatf("lane view differed on %0d stamps over %0d commits and %0d retires", view_faults,
                     view_commits, view_retires));
     check(disagreements == 0, $sformatf("halves disagreed on %0d cycles", disagreements));
+    check(settled_faults == 0 && settled_checks > 0,
+          $sformatf("settled differed from the boundary compare on %0d of %0d cycles", settled_faults,
+                    settled_checks));
     check(bad_commits == 0, $sformatf("%0d commits into a half not clear", bad_commits));
     check(fence_violations == 0, $sformatf("%0d fences refused", fence_violations));
     check(moved_boundaries == 0, $sformatf("boundary moved before %0d fences were taken",
