@@ -93,7 +93,7 @@ core           Clears the datapath, the merge tree, the coincidence window, the 
                queues), and unsets the merge front. Configuration registers,
                gain tables and the swap state are kept. The receivers drop and count singles
                while the lane FIFOs are held. The frame in progress is flagged invalid,
-               and so is the next frame if its boundary is committed and an item at or
+               and so is the next frame if its boundary is committed and a single at or
                after that boundary has entered conditioning (*Frame controller*).
 sram           Clears the in-flight tables and flushes the increment and readout FIFOs. The
                swap state is kept. The pending parity fence is sent again to every bank
@@ -1163,11 +1163,12 @@ units, ``delay`` to 1,600,000 units, ``nfov`` to ``NFOV_MAX``, and ``e_low`` and
 ``e_high`` to 1023.
 
 A core reset or an estimator overflow flags the frame in progress invalid. Between a
-commit and its retire it flags the next frame as well, but only once an item at or after
-the committed boundary has entered a conditioning lane, because no item of that frame
-can be lost before. Each lane reports such an item in its first stage, with its
+commit and its retire it flags the next frame as well, but only once a single at or after
+the committed boundary has entered a conditioning lane, because no single of that frame
+can be lost before. Each lane reports such a single in its first stage, with its
 corrected time, and in its last stage, where the gate may hold it at the commit, and the
-controller keeps the report until the next commit.
+controller keeps the report until the next commit. Markers carry no counts and are not
+reported.
 
 While ``acquire`` is low a setting is in force at once, and the first item after
 ``acquire`` is set starts frame 0, so frame 0 runs with the values written before

@@ -203,16 +203,19 @@ module conditioning
 
   assign word_ready = !reset && move;
 
-  // An item at or after the armed boundary has entered the lane. Stage 4 is watched as well,
-  // because an item held there by the gate meets the commit already inside the lane.
+  // A single at or after the armed boundary has entered the lane. The boundary is a whole
+  // coarse tick, so the coarse bits decide. Stage 4 is watched as well, because a single
+  // held there by the gate meets the commit already inside the lane.
   logic [31:0] s1_stamp;
+  logic [23:0] s1_ahead;
 
-  assign s1_stamp = (s1_kind == FIFO_MARKER) ? marker_time[31:0] : s1_payload[31:0] + {{16{offset[15]}}, offset};
+  assign s1_stamp = s1_payload[31:0] + {{16{offset[15]}}, offset};
+  assign s1_ahead = s1_stamp[31:8] - frame_view.boundary[31:8];
 
   always_ff @(posedge clock)
     newer_taken <= frame_view.armed
-                   && ((s1_valid && s1_kind != FIFO_LOSS && !older_than(s1_stamp, frame_view.boundary))
-                       || (s4_valid && s4_kind != ITEM_LOSS && !use_older));
+                   && ((s1_valid && s1_kind == FIFO_SINGLE && !s1_ahead[23])
+                       || (s4_valid && s4_kind == ITEM_SINGLE && !use_older));
 
   always_ff @(posedge clock) begin
     if (reset) begin

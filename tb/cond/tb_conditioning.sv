@@ -214,7 +214,42 @@ module tb_conditioning;
 
   always @(posedge clock) bus_seen <= frame_bus;
 
+  // the array reports every single at or after an armed boundary within a few cycles of
+  // its leaving a lane, and reports nothing while no lane has seen an armed bus
+  int       newer_exits;
+  int       newer_reports;
+  int       newer_pending = -1;
+  bit [3:0] armed_history;
+  logic [LANES-1:0] newer_exit;
+
+  always @(posedge clock) begin
+    armed_history <= {armed_history[2:0], bus_seen.armed};
+    if (!reset) begin
+      if (newer_taken) begin
+        newer_reports++;
+        newer_pending = -1;
+        if (armed_history == '0) begin
+          $display("newer_taken without an armed bus at cycle %0d", cycle);
+          errors++;
+        end
+      end
+      if (newer_exit != '0) begin
+        newer_exits += $countones(newer_exit);
+        if (newer_pending < 0) newer_pending = cycle;
+      end
+      if (newer_pending >= 0 && cycle - newer_pending > 4) begin
+        $display("single at or after the boundary left at cycle %0d with no newer_taken", newer_pending);
+        errors++;
+        newer_pending = -1;
+      end
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+    assign newer_exit[lane] = dut.lanes[lane].conditioning.s4_valid && dut.lanes[lane].conditioning.move
+                              && dut.lanes[lane].conditioning.s4_kind == ITEM_SINGLE && bus_seen.armed
+                              && !older_than(dut.lanes[lane].conditioning.s4_stamp, bus_seen.boundary);
+
     always @(negedge clock) begin
       if (reset) begin
         word_valid[lane] = 1'b0;
@@ -666,6 +701,12 @@ module tb_conditioning;
     directed_gate();
     directed_rate();
     for (int run = 0; run < runs; run++) random_run(run, seed);
+
+    if (newer_exits == 0 || newer_reports == 0) begin
+      $display("%0d singles of the armed frame left the lanes, %0d cycles reported", newer_exits, newer_reports);
+      errors++;
+    end
+    verdict("newer_taken reports the singles of the armed frame");
 
     $display("%0d passed, %0d failed", passed_count, failed_count);
     if (failed_count != 0) $fatal(1);
