@@ -202,6 +202,7 @@ module pet_top #(
     localparam int TARGET = TARGET_LINK_LEFT + side;
     logic [71:0] data [SIDE_LINKS];
     logic [32:0] newest [SIDE_LINKS];
+    logic        error_event;
 
     link_receiver #(.LINKS(SIDE_LINKS)) receiver (
       .clock(side == 0 ? link_left_clock : link_right_clock),
@@ -217,7 +218,7 @@ module pet_top #(
       .reg_rdata(target_rdata[TARGET]),
       .lane_valid(lane_valid[FIRST +: SIDE_LINKS]), .lane_ready(lane_ready[FIRST +: SIDE_LINKS]),
       .lane_data(data), .rx_newest_update(rx_newest_update[FIRST +: SIDE_LINKS]), .rx_newest(newest),
-      .error_event(link_error_event[side])
+      .error_event
     );
 
     for (genvar index = 0; index < SIDE_LINKS; index++) begin : slice
@@ -225,6 +226,8 @@ module pet_top #(
       assign rx_newest[FIRST + index] = newest[index];
     end
   end
+
+  assign link_error_event = {link_bus[1].error_event, link_bus[0].error_event};
 
   // conditioning
   frame_bus_t       frame_bus;
