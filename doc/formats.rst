@@ -488,9 +488,15 @@ lane FIFO (x16)         link_left/   core         async FIFO, Gray pointers, 256
 ``rx_newest`` (x16)     link         core         four-phase handshake, 33 bits
 ``lane_timeout`` (x2)   core         link         four-phase handshake, 8 bits, sent
                                                   continuously
+link error events (x2)  link         core         four-phase handshake, 1 bit, held on the
+                                                  link side while the crossing is busy
 increment (x8)          core         sram         async FIFO, Gray pointers
 readout data (x2)       sram         core         async FIFO, Gray pointers
 swap status             sram         core         two-flop synchronizer (levels)
+sram reset state        sram         core         two-flop synchronizer (level)
+SRAM error counts (x4)  sram         core         two-flop synchronizer, Gray-coded counts
+PLL locks (x4)          PLL          core         two-flop synchronizer (levels)
+lane underrun (x4)      lane         core         two-flop synchronizer (levels)
 prompt packets          core         lane         one block RAM for four lanes, Gray pointers
                                                   per lane, cleared on either reset
 Ethernet receive        eth_rx       eth_tx       async FIFO, Gray pointers (frames)
@@ -527,13 +533,17 @@ Register bus
 The register bus runs in the core domain with 20-bit word addresses and 32-bit data.
 A request is held with ``reg_valid`` until the addressed unit answers with a one-cycle
 ``reg_ready``, carrying ``reg_rdata`` for a read. A unit answers every address of its
-own range, unused addresses reading zero.
+own range, unused addresses reading zero. The bus selects a unit only inside the range
+below and answers every other address itself with zero, so no access waits on a unit
+that does not decode it.
 
 =====================  =========================================
 Address                Unit
 =====================  =========================================
-0x00000 to 0x00FFF     control, frame controller, clock and reset
-0x01000 to 0x01FFF     link receivers (bridged to the link domains)
+0x00000 to 0x000FF     control, clock and reset
+0x00100 to 0x001FF     frame controller
+0x01000 to 0x010FF,    link receivers (bridged to the link domains)
+0x01100, 0x01180
 0x02000 to 0x02FFF     conditioning (time offsets)
 0x03000 to 0x03FFF     merge
 0x04000 to 0x04FFF     coincidence

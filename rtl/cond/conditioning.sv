@@ -22,6 +22,7 @@ module conditioning
   output logic [1:0]  single_outcome,
   output logic        single_half,
   output logic [15:0] offset_in_effect,
+  output logic        newer_taken,
 
   input  logic        config_valid,
   input  logic        config_write,
@@ -201,6 +202,20 @@ module conditioning
   end
 
   assign word_ready = !reset && move;
+
+  // A single at or after the armed boundary has entered the lane. The boundary is a whole
+  // coarse tick, so the coarse bits decide. Stage 4 is watched as well, because a single
+  // held there by the gate meets the commit already inside the lane.
+  logic [31:0] s1_stamp;
+  logic [23:0] s1_ahead;
+
+  assign s1_stamp = s1_payload[31:0] + {{16{offset[15]}}, offset};
+  assign s1_ahead = s1_stamp[31:8] - frame_view.boundary[31:8];
+
+  always_ff @(posedge clock)
+    newer_taken <= frame_view.armed
+                   && ((s1_valid && s1_kind == FIFO_SINGLE && !s1_ahead[23])
+                       || (s4_valid && s4_kind == ITEM_SINGLE && !use_older));
 
   always_ff @(posedge clock) begin
     if (reset) begin

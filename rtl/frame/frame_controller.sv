@@ -22,6 +22,7 @@ module frame_controller
 
   input  logic         boundary_passed,
   input  logic         estimator_overflow,
+  input  logic         newer_taken,
 
   output frame_bus_t   frame_bus,
   output logic [55:0]  boundary_time,
@@ -39,6 +40,7 @@ module frame_controller
 
   localparam logic [20:0] DELAY_LIMIT = 21'd1600000;
   localparam logic [9:0]  TAU_LIMIT = 10'd512;
+  localparam logic [9:0]  ENERGY_LIMIT = 10'd1023;
   localparam logic [55:0] ARM_WINDOW = 56'd1 << 30;
   localparam logic [55:0] COMMIT_MARGIN = 56'd1 << 23;
 
@@ -99,7 +101,7 @@ module frame_controller
   logic            first_seen;
   logic [GATE_TIMEOUT_LOG2:0] quiet;
   logic            late_sticky;
-  logic [47:0]     boundary_seen;
+  logic            newer_entered;
 
   logic [55:0] boundary_fine;
   logic [55:0] ahead;
@@ -108,12 +110,11 @@ module frame_controller
   logic        reached;
   logic        settled;
 
-  // the distance to the boundary is judged a cycle late, and not in the cycle after the
-  // boundary moves
+  // The distance to the boundary is judged a cycle late, and not in the cycle after the
+  // boundary moves. Whether it moved is registered where it is written, so the commit
+  // decision never waits on a compare of the boundary itself.
   assign boundary_fine = {next_boundary, 8'h00};
   assign ahead = boundary_fine - newest;
-
-  assign settled = boundary_seen == next_boundary;
 
   always_ff @(posedge clock) begin
     within_arm <= !ahead[55] && (ahead <= ARM_WINDOW);
@@ -146,8 +147,8 @@ module frame_controller
         8'h03: written.tau = (reg_wdata > 32'(TAU_LIMIT)) ? TAU_LIMIT : reg_wdata[9:0];
         8'h04: written.delay = (reg_wdata > 32'(DELAY_LIMIT)) ? DELAY_LIMIT : reg_wdata[20:0];
         8'h05: written.nfov = (reg_wdata > 32'(NFOV_MAX)) ? 3'(NFOV_MAX) : reg_wdata[2:0];
-        8'h06: written.energy_low = reg_wdata[9:0];
-        8'h07: written.energy_high = reg_wdata[9:0];
+        8'h06: written.energy_low = (reg_wdata > 32'(ENERGY_LIMIT)) ? ENERGY_LIMIT : reg_wdata[9:0];
+        8'h07: written.energy_high = (reg_wdata > 32'(ENERGY_LIMIT)) ? ENERGY_LIMIT : reg_wdata[9:0];
         default: ;
       endcase
   end
@@ -168,6 +169,7 @@ module frame_controller
       first_seen <= 1'b0;
       quiet <= '0;
       late_sticky <= 1'b0;
+      newer_entered <= 1'b0;
       for (int h = 0; h < 2; h++) begin
         record_number[h] <= '0;
         record_start[h] <= '0;
@@ -200,34 +202,39 @@ module frame_controller
       if (!armed)
         parity <= current_seen;
 
+      settled <= 1'b1;
+
       // the first item with acquire set starts frame 0
       if (item_seen && acquire && !first_seen) begin
         first_seen <= 1'b1;
         record_start[parity] <= item_time[55:8];
         if (frame_length != 0) begin
           next_boundary <= item_time[55:8] + 48'(frame_length);
+          settled <= 1'b0;
           state <= WAIT;
         end
       end
 
       quiet <= item_seen ? '0 : (quiet[GATE_TIMEOUT_LOG2] ? quiet : quiet + 1'b1);
-      boundary_seen <= next_boundary;
 
       case (state)
         IDLE:
           if (explicit_valid && first_seen) begin
             next_boundary <= explicit_boundary;
+            settled <= explicit_boundary == next_boundary;
             explicit_valid <= 1'b0;
             state <= WAIT;
           end
         WAIT:
           if (explicit_valid) begin
             next_boundary <= explicit_boundary;
+            settled <= explicit_boundary == next_boundary;
             explicit_valid <= 1'b0;
           end else if (!settled) begin
           end else if (newest_valid && too_close) begin
             if (frame_length != 0) begin
               next_boundary <= next_boundary + 48'(frame_length);
+              settled <= 1'b0;
               record_extended[parity] <= 1'b1;
             end else begin
               late_sticky <= 1'b1;
@@ -241,6 +248,7 @@ module frame_controller
         GATE:
           if (explicit_valid) begin
             next_boundary <= explicit_boundary;
+            settled <= explicit_boundary == next_boundary;
             explicit_valid <= 1'b0;
             gate_active <= 1'b0;
             state <= WAIT;
@@ -257,6 +265,7 @@ module frame_controller
             record_invalid[!parity] <= 1'b0;
             record_closed[!parity] <= 1'b0;
             boundary_crossed <= 1'b0;
+            newer_entered <= 1'b0;
             state <= ARMED;
           end else if (too_close || quiet[GATE_TIMEOUT_LOG2]) begin
             // no swap in time: the frame goes on and the gate lets the stream pass
@@ -280,10 +289,12 @@ module frame_controller
             record_closed[parity] <= 1'b1;
             if (explicit_valid) begin
               next_boundary <= explicit_boundary;
+              settled <= explicit_boundary == next_boundary;
               explicit_valid <= 1'b0;
               state <= WAIT;
             end else if (frame_length != 0) begin
               next_boundary <= next_boundary + 48'(frame_length);
+              settled <= 1'b0;
               state <= WAIT;
             end else
               state <= IDLE;
@@ -300,10 +311,14 @@ module frame_controller
         newer <= written;
       end
 
-      // a core reset or an estimator overflow marks every frame taking data
+      if (newer_taken)
+        newer_entered <= 1'b1;
+
+      // A core reset or an estimator overflow marks the frame in progress, and the next frame
+      // only once one of its items has reached conditioning, since until then none can be lost.
       if (first_seen && (core_in_reset || estimator_overflow)) begin
         record_invalid[parity] <= 1'b1;
-        if (armed)
+        if (armed && (newer_entered || newer_taken))
           record_invalid[!parity] <= 1'b1;
       end
 

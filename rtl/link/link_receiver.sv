@@ -17,7 +17,7 @@ module link_receiver #(
   input  logic              reg_timeout,
   input  logic [2:0]        reg_link,
   input  logic [3:0]        reg_index,
-  input  logic [7:0]        reg_wdata,
+  input  logic [31:0]       reg_wdata,
   output logic              reg_ready,
   output logic [31:0]       reg_rdata,
 
@@ -25,7 +25,8 @@ module link_receiver #(
   input  logic [LINKS-1:0]  lane_ready,
   output logic [71:0]       lane_data [LINKS],
   output logic [LINKS-1:0]  rx_newest_update,
-  output logic [32:0]       rx_newest [LINKS]
+  output logic [32:0]       rx_newest [LINKS],
+  output logic              error_event
 );
 
   logic [3:0]       sampled [LINKS];

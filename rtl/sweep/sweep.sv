@@ -50,7 +50,9 @@ module sweep
   input  logic [19:0]      reg_addr,
   input  logic [31:0]      reg_wdata,
   output logic             reg_ready,
-  output logic [31:0]      reg_rdata
+  output logic [31:0]      reg_rdata,
+
+  output logic             error_event
 );
 
   // settings, kept through a core reset
@@ -270,6 +272,11 @@ module sweep
   logic [5:0]  events;
   logic        level_clear;
   logic        write_ignored;
+  logic        increments_dropped_seen;
+
+  // the output stage counts increments dropped during an sram reset one at a time
+  always_ff @(posedge clock)
+    increments_dropped_seen <= increments_dropped[0];
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -283,6 +290,7 @@ module sweep
       events <= '0;
       overflow <= 1'b0;
       ignored <= '0;
+      error_event <= 1'b0;
     end else begin
       events <= {swept, single_drop, window_overflow, line_shortfall, step_search, input_take && input_flush};
       swept_count <= swept_count + 32'(events[5]);
@@ -294,6 +302,7 @@ module sweep
       overflow <= events[4] || events[3] || events[2];
       if (write_ignored)
         ignored <= ignored + 1'b1;
+      error_event <= events[4] || events[3] || events[2] || increments_dropped[0] != increments_dropped_seen;
       if (level_clear)
         level_peak <= live_level;
       else if (live_level > level_peak)

@@ -142,14 +142,26 @@ module pet_top #(
   logic [TARGETS-1:0]  target_ready;
   logic [31:0]         target_rdata [TARGETS];
 
+  // An address that no unit answers is answered with zero by the fabric, so a unit is
+  // selected only within the range that it decodes in full.
+  logic link_page_used;
+
+  assign link_page_used = bus_address[11:9] == 3'd0 && (!bus_address[8] || bus_address[6:0] == 7'd0);
+
   always_comb begin
     target_select = '0;
-    if (bus_address[19:16] == 4'h1)
+    if (bus_address[19:15] == 5'b00010)
       target_select[TARGET_CONDITIONING] = 1'b1;
     else if (bus_address[19:16] == 4'h0)
       case (bus_address[15:12])
-        4'h0: target_select[bus_address[11:8] == 4'h0 ? TARGET_CONTROL : TARGET_FRAME] = 1'b1;
-        4'h1: target_select[bus_address[7] ? TARGET_LINK_RIGHT : TARGET_LINK_LEFT] = 1'b1;
+        4'h0:
+          if (bus_address[11:8] == 4'h0)
+            target_select[TARGET_CONTROL] = 1'b1;
+          else if (bus_address[11:8] == 4'h1)
+            target_select[TARGET_FRAME] = 1'b1;
+        4'h1:
+          if (link_page_used)
+            target_select[bus_address[7] ? TARGET_LINK_RIGHT : TARGET_LINK_LEFT] = 1'b1;
         4'h2: target_select[TARGET_CONDITIONING] = 1'b1;
         4'h3: target_select[TARGET_MERGE] = 1'b1;
         4'h4: target_select[TARGET_COINCIDENCE] = 1'b1;
@@ -183,12 +195,14 @@ module pet_top #(
   fifo_word_t       lane_word [LINKS];
   logic [LINKS-1:0] rx_newest_update;
   logic [32:0]      rx_newest [LINKS];
+  logic [1:0]       link_error_event;
 
   for (genvar side = 0; side < 2; side++) begin : link_bus
     localparam int FIRST = side * SIDE_LINKS;
     localparam int TARGET = TARGET_LINK_LEFT + side;
     logic [71:0] data [SIDE_LINKS];
     logic [32:0] newest [SIDE_LINKS];
+    logic        error_event;
 
     link_receiver #(.LINKS(SIDE_LINKS)) receiver (
       .clock(side == 0 ? link_left_clock : link_right_clock),
@@ -199,11 +213,12 @@ module pet_top #(
       .board_reset(board_reset[COPY_LINK_LEFT + side]),
       .reg_valid(target_valid[TARGET]), .reg_write(target_write),
       .reg_timeout(target_address[8]), .reg_link(target_address[6:4]),
-      .reg_index(target_address[3:0]), .reg_wdata(target_wdata[7:0]),
+      .reg_index(target_address[3:0]), .reg_wdata(target_wdata),
       .reg_ready(target_ready[TARGET]),
       .reg_rdata(target_rdata[TARGET]),
       .lane_valid(lane_valid[FIRST +: SIDE_LINKS]), .lane_ready(lane_ready[FIRST +: SIDE_LINKS]),
-      .lane_data(data), .rx_newest_update(rx_newest_update[FIRST +: SIDE_LINKS]), .rx_newest(newest)
+      .lane_data(data), .rx_newest_update(rx_newest_update[FIRST +: SIDE_LINKS]), .rx_newest(newest),
+      .error_event
     );
 
     for (genvar index = 0; index < SIDE_LINKS; index++) begin : slice
@@ -211,6 +226,8 @@ module pet_top #(
       assign rx_newest[FIRST + index] = newest[index];
     end
   end
+
+  assign link_error_event = {link_bus[1].error_event, link_bus[0].error_event};
 
   // conditioning
   frame_bus_t       frame_bus;
@@ -222,13 +239,14 @@ module pet_top #(
   logic [1:0]       single_outcome [LINKS];
   logic [LINKS-1:0] single_half;
   logic [15:0]      offset_in_effect [LINKS];
+  logic             newer_taken;
 
   conditioning_array conditioning (
     .clock(core_clock), .reset(core_reset[COPY_CONDITIONING]),
     .board_reset(board_reset[COPY_CONDITIONING]), .frame_bus, .acquire, .lane_in_merge,
     .word_valid(lane_valid), .word_ready(lane_ready), .word(lane_word),
     .item_valid, .item_ready, .item,
-    .single_seen, .single_outcome, .single_half, .offset_in_effect,
+    .single_seen, .single_outcome, .single_half, .offset_in_effect, .newer_taken,
     .reg_valid(target_valid[TARGET_CONDITIONING]), .reg_write(target_write),
     .reg_address(target_address), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_CONDITIONING]), .reg_rdata(target_rdata[TARGET_CONDITIONING])
@@ -241,6 +259,7 @@ module pet_top #(
   logic         merged_flush;
   logic         merge_frame_closed;
   logic [LINKS-1:0] link_in_merge;
+  logic         merge_error_event;
   logic [31:0]      rx_newest_time [LINKS];
   logic [LINKS-1:0] rx_newest_valid;
 
@@ -254,7 +273,7 @@ module pet_top #(
     .frame_bus, .item_valid, .item_ready, .item,
     .rx_valid(rx_newest_valid), .rx_newest(rx_newest_time),
     .merged_valid, .merged_ready, .merged, .merged_flush,
-    .lane_in_merge, .link_in_merge, .frame_closed(merge_frame_closed),
+    .lane_in_merge, .link_in_merge, .frame_closed(merge_frame_closed), .error_event(merge_error_event),
     .reg_valid(target_valid[TARGET_MERGE]), .reg_write(target_write),
     .reg_address(target_address), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_MERGE]), .reg_rdata(target_rdata[TARGET_MERGE])
@@ -295,6 +314,8 @@ module pet_top #(
   );
 
   // list mode, on the right edge clock
+  logic listmode_error_event;
+
   listmode_output listmode (
     .core_clock, .reset_core(core_reset[COPY_LISTMODE]), .lane_clock(link_right_clock),
     .edge_clock(edge_clock_right), .reset_lane(link_right_reset[1]),
@@ -302,7 +323,7 @@ module pet_top #(
     .reg_valid(target_valid[TARGET_LISTMODE]), .reg_write(target_write),
     .reg_address(target_address), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_LISTMODE]), .reg_rdata(target_rdata[TARGET_LISTMODE]),
-    .lane_pins(lane_out)
+    .lane_pins(lane_out), .error_event(listmode_error_event)
   );
 
   // ethernet
@@ -357,13 +378,14 @@ module pet_top #(
   logic         fence_issued;
   logic         boundary_passed;
   logic         estimator_overflow;
+  logic         estimator_error_event;
 
   // the frame controller follows the histogram unit's swap state, which only the board reset clears
   frame_controller #(.NFOV_MAX(NFOV_MAX)) frames (
     .clock(core_clock), .reset(board_reset[COPY_FRAME]),
     .core_in_reset(core_reset[COPY_FRAME]), .acquire, .swap_ready, .current_half,
     .merged_valid, .merged_ready, .merged_item(merged),
-    .boundary_passed, .estimator_overflow,
+    .boundary_passed, .estimator_overflow, .newer_taken,
     .frame_bus, .boundary_time, .boundary_extended, .frame_tag, .frame_pulse,
     .reg_valid(target_valid[TARGET_FRAME]), .reg_write(target_write),
     .reg_addr(target_address), .reg_wdata(target_wdata),
@@ -403,7 +425,8 @@ module pet_top #(
       .bank_valid, .bank_ready, .bank_command,
       .reg_valid(target_valid[TARGET_ESTIMATOR]), .reg_write(target_write),
       .reg_addr(target_address), .reg_wdata(target_wdata),
-      .reg_ready(target_ready[TARGET_ESTIMATOR]), .reg_rdata(target_rdata[TARGET_ESTIMATOR])
+      .reg_ready(target_ready[TARGET_ESTIMATOR]), .reg_rdata(target_rdata[TARGET_ESTIMATOR]),
+      .error_event(estimator_error_event)
     );
 
     assign hist_request_valid = readout_request_valid;
@@ -435,13 +458,15 @@ module pet_top #(
       .offsets_in_effect(offset_in_effect),
       .reg_valid(target_valid[TARGET_ESTIMATOR]), .reg_write(target_write),
       .reg_addr(target_address), .reg_wdata(target_wdata),
-      .reg_ready(target_ready[TARGET_ESTIMATOR]), .reg_rdata(target_rdata[TARGET_ESTIMATOR])
+      .reg_ready(target_ready[TARGET_ESTIMATOR]), .reg_rdata(target_rdata[TARGET_ESTIMATOR]),
+      .error_event(estimator_error_event)
     );
   end
 
   // histogram banks and sram ports
   hist_pkg::access_t port_access [2];
   logic [35:0]       port_read_data [2];
+  logic              histogram_error_event;
 
   // whole elements only, for simulators without member selects of unpacked struct arrays
   hist_pkg::access_t access_a;
@@ -463,7 +488,7 @@ module pet_top #(
     .reg_valid(target_valid[TARGET_HISTOGRAM]), .reg_write(target_write),
     .reg_addr(target_address), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_HISTOGRAM]), .reg_rdata(target_rdata[TARGET_HISTOGRAM]),
-    .port_access, .port_read_data
+    .port_access, .port_read_data, .error_event(histogram_error_event)
   );
 
   sram_interface sram_a (
@@ -484,13 +509,15 @@ module pet_top #(
     .sram_we_n(sram_b_we_n), .sram_oe_n(sram_b_oe_n), .sram_data(sram_b_data)
   );
 
-  // status pins
+  // status pins; the error LED holds any counted loss, overflow or parity error until the next
+  // board or core reset
   logic error_seen;
 
   always_ff @(posedge core_clock)
-    if (board_reset[COPY_STATUS])
+    if (board_reset[COPY_STATUS] || core_reset[COPY_STATUS])
       error_seen <= 1'b0;
-    else if (estimator_overflow || sram_in_reset)
+    else if (link_error_event != '0 || merge_error_event || listmode_error_event || estimator_error_event
+             || histogram_error_event)
       error_seen <= 1'b1;
 
   assign error_led = error_seen;

@@ -27,6 +27,7 @@ module frame_tb;
   merged_item_t merged_item;
   logic         boundary_passed = 0;
   logic         estimator_overflow = 0;
+  logic         newer_taken = 0;
   frame_bus_t   frame_bus;
   logic [55:0]  boundary_time;
   logic         boundary_extended;
@@ -358,11 +359,28 @@ module frame_tb;
       pulse_length = 0;
     end
 
+  // the registered settled flag against the compare of the boundary with its value one
+  // cycle before, which it replaces
+  logic [47:0] boundary_before;
+  int          settled_faults = 0;
+  int          settled_checks = 0;
+
+  always @(posedge clock)
+    if (!reset) begin
+      if (dut.first_seen) begin
+        settled_checks++;
+        if (dut.settled !== (boundary_before == dut.next_boundary))
+          settled_faults++;
+      end
+      boundary_before <= dut.next_boundary;
+    end
+
   longint length_fine = 0;
 
   initial begin
     logic [31:0] value;
     logic [31:0] status;
+    logic [31:0] energy_written [4] = '{1024, 2000, 32'h200000, 32'hFFFFFFFF};
     longint start;
     longint boundary;
     int fences_before;
@@ -425,6 +443,22 @@ module frame_tb;
     check(value == 90, $sformatf("tau in force reads %0d before the first item", value));
     read_register(8'h21, value);
     check(value == 20000, $sformatf("delay in force reads %0d before the first item", value));
+
+    // energy limits above 1023 are held at 1023, pending and in force
+    foreach (energy_written[k]) begin
+      write_register(8'h06, energy_written[k]);
+      write_register(8'h07, energy_written[k]);
+      read_register(8'h06, value);
+      check(value == 1023, $sformatf("e_low written %0h reads %0d", energy_written[k], value));
+      read_register(8'h07, value);
+      check(value == 1023, $sformatf("e_high written %0h reads %0d", energy_written[k], value));
+      read_register(8'h23, value);
+      check(value == 1023, $sformatf("e_low written %0h in force %0d", energy_written[k], value));
+      read_register(8'h24, value);
+      check(value == 1023, $sformatf("e_high written %0h in force %0d", energy_written[k], value));
+    end
+    write_register(8'h06, 300);
+    write_register(8'h07, 800);
 
     // once acquiring, a write waits for the next committed boundary even before frame 0
     @(negedge clock);
@@ -685,6 +719,37 @@ module frame_tb;
     idle(5);
     check(frame_bus.armed, "not armed within 2^30 of the newest time");
 
+    // while armed, a core reset or an overflow marks the next frame only once an item of it
+    // has reached conditioning
+    half_before = frame_bus.parity_before;
+    @(negedge clock);
+    core_in_reset = 1;
+    idle(3);
+    @(negedge clock);
+    core_in_reset = 0;
+    @(negedge clock);
+    estimator_overflow = 1;
+    @(negedge clock);
+    estimator_overflow = 0;
+    read_register(half_before ? 8'h1D : 8'h15, value);
+    check(value[1], $sformatf("armed: core reset did not mark the frame in progress (flags %0h)", value));
+    read_register(half_before ? 8'h15 : 8'h1D, value);
+    check(!value[1], $sformatf("armed: core reset marked the next frame before any of its items (flags %0h)", value));
+    @(negedge clock);
+    newer_taken = 1;
+    @(negedge clock);
+    newer_taken = 0;
+    idle(5);
+    read_register(half_before ? 8'h15 : 8'h1D, value);
+    check(!value[1], $sformatf("armed: an item of the next frame alone marked it (flags %0h)", value));
+    @(negedge clock);
+    core_in_reset = 1;
+    idle(3);
+    @(negedge clock);
+    core_in_reset = 0;
+    read_register(half_before ? 8'h15 : 8'h1D, value);
+    check(value[1], $sformatf("armed: core reset after an item of the next frame did not mark it (flags %0h)", value));
+
     // with acquisition stopped again a write is in force at once, armed or not
     @(negedge clock);
     acquire = 0;
@@ -703,6 +768,9 @@ module frame_tb;
           $sformatf("lane view differed on %0d stamps over %0d commits and %0d retires", view_faults,
                     view_commits, view_retires));
     check(disagreements == 0, $sformatf("halves disagreed on %0d cycles", disagreements));
+    check(settled_faults == 0 && settled_checks > 0,
+          $sformatf("settled differed from the boundary compare on %0d of %0d cycles", settled_faults,
+                    settled_checks));
     check(bad_commits == 0, $sformatf("%0d commits into a half not clear", bad_commits));
     check(fence_violations == 0, $sformatf("%0d fences refused", fence_violations));
     check(moved_boundaries == 0, $sformatf("boundary moved before %0d fences were taken",
