@@ -51,6 +51,7 @@ module eth_mdio #(
   // start-up sequence
   step_e                 step;
   logic                  step_issued;
+  logic                  step_finished;
   logic                  step_write;
   logic [4:0]            step_register;
   logic [15:0]           step_data;
@@ -153,6 +154,10 @@ module eth_mdio #(
 
   assign startup_done = step == STEP_DONE;
 
+  // Only a frame that the sequence issued answers a step. A frame that began before a reset
+  // ends after it, and its last 16 bits would otherwise pass for the identifier.
+  assign step_finished = finished && step_issued;
+
   // start-up: wait for the phy to answer, then set the rgmii delay controls and read them back
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -166,7 +171,7 @@ module eth_mdio #(
         step_issued <= 1'b1;
       else if (finished)
         step_issued <= 1'b0;
-      if (finished) begin
+      if (step_finished) begin
         case (step)
           STEP_POLL:
             if (shift[15:0] != 16'hFFFF && shift[15:0] != 16'h0000) begin

@@ -173,6 +173,7 @@ module mdio_tb;
     int earlier;
     int errors_before;
     bit refused;
+    int polls_before;
 
     why = "";
     cycles(20);
@@ -261,6 +262,22 @@ module mdio_tb;
     check(errors == errors_before && contention == 0, "bus errors after the reset");
     check(startup_done && !startup_delay_failed, "start-up after the reset");
     finish_test("reset_mid_frame");
+
+    // the frame that runs on through a reset is no answer to the identifier poll, which
+    // must still find the phy silent twice before the delay steps run
+    earlier = reads;
+    polls_before = phy.polls;
+    silent_polls = 16'(phy.polls + 2);
+    request(1'b1, 5'd25, 16'h4C1D);
+    cycles(60 * 2 * HALF);
+    pulse_reset(40);
+    wait_idle(20 * FRAME);
+    check(phy.polls == polls_before + 2, $sformatf("%0d silent polls after the reset, expected 2",
+                                                   phy.polls - polls_before));
+    check(reads == earlier + 5, $sformatf("%0d reads after the reset, expected 3 polls and 2 of the delay",
+                                          reads - earlier));
+    check(startup_done && !startup_no_phy && !startup_delay_failed, "start-up after the reset");
+    finish_test("reset_in_host_frame");
 
     // no phy on the bus: the start-up gives up after its polls
     absent = 1'b1;
