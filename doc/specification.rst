@@ -631,14 +631,15 @@ its first net.
 Ethernet
 --------
 
-The Ethernet unit answers ARP for its IPv4 address and serves one UDP port with
-register reads and writes, histogram readout and the readout acknowledge. It sends the
-UDP checksum as zero and ignores the checksum of received datagrams, since the frame
-check sequence covers both. One request is served at a time, one more may wait, and a
-third arriving meanwhile is dropped and counted. A register request repeating the
-sequence number, opcode, address and data of the last one that succeeded is answered
-from memory without a second bus access, so hosts must change the sequence number on
-every new request.
+The Ethernet unit answers ARP for its IPv4 address and serves one UDP port with register
+reads and writes, histogram readout and the readout acknowledge. It sends the UDP
+checksum as zero and ignores the checksum of received datagrams, since the frame check
+sequence covers both. One request is served at a time, one more may wait, and a third
+arriving meanwhile is dropped and counted. The unit itself refuses an acknowledge of the
+half that its readout in progress reads, so the histogram side never sees it and never
+clears a half under readout. A register request repeating the sequence number, opcode,
+address and data of the last one that succeeded is answered from memory without a second
+bus access, so hosts must change the sequence number on every new request.
 
 The transmitter reads the datagram buffer three cycles ahead of a payload word, through
 a register behind the buffer's own two. The block RAM is mapped without its output

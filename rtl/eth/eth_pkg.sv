@@ -29,6 +29,7 @@ package eth_pkg;
   localparam logic [7:0] STATUS_NOT_READY   = 8'd1;
   localparam logic [7:0] STATUS_BAD_REQUEST = 8'd2;
   localparam logic [7:0] STATUS_INCOMPLETE  = 8'd3;
+  localparam logic [7:0] STATUS_BUSY        = 8'd4;
 
   localparam int BINS_PER_HALF = 1 << 19;
 

@@ -82,6 +82,9 @@ module eth_readout
   logic        acknowledge_pending;
   logic        acknowledge_pending_half;
   logic [31:0] acknowledge_pending_frame;
+  logic        job_running;
+  logic        job_running_half;
+  logic        acknowledge_refused;
 
   buffer_e     buffer_state [2];
   logic        fill_select;
@@ -114,6 +117,14 @@ module eth_readout
     take_bin <= data_valid && data_ready && data_word.kind == READOUT_BIN;
     word_data <= data_word.data;
   end
+
+  // A job runs from its request until its last datagram, a short one included, has been
+  // sent, or until a new job replaces it. A new job that waits for the old buffers to drain
+  // already runs, and the old one no longer does.
+  assign job_running = job_pending || (fetch_active && fetch_left != 20'd0)
+                       || buffer_state[0] != EMPTY || buffer_state[1] != EMPTY;
+  assign job_running_half = job_pending ? job_pending_half : fetch_half;
+  assign acknowledge_refused = job_running && job_running_half == acknowledge_pending_half;
 
   assign counting = channel >= CHANNEL_HEADER || (channel == CHANNEL_IDLE && acknowledge_pending && request_valid);
 
@@ -177,11 +188,19 @@ module eth_readout
         silence <= silence + 1'b1;
       timed_out <= &silence && counting && !take;
 
-      // issue a request: a pending acknowledge first, then a new job, then the next chunk
+      // issue a request: a pending acknowledge first, then a new job, then the next chunk. An
+      // acknowledge of the half that a running job reads is answered here and never issued.
       fetch_bins <= (fetch_left > 20'd256) ? 9'd256 : fetch_left[8:0];
       fetch_more <= fetch_left != 20'd0;
       if (channel == CHANNEL_IDLE && !request_valid) begin
-        if (acknowledge_pending) begin
+        if (acknowledge_pending && acknowledge_refused) begin
+          acknowledge_done <= 1'b1;
+          acknowledge_status <= STATUS_BUSY;
+          acknowledge_pending <= 1'b0;
+          header_frame <= '0;
+          header_flags <= '0;
+          header_boundary <= '0;
+        end else if (acknowledge_pending) begin
           channel <= CHANNEL_ISSUE_ACKNOWLEDGE;
         end else if (job_pending && buffer_state[0] == EMPTY && buffer_state[1] == EMPTY) begin
           channel <= CHANNEL_START;

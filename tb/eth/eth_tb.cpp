@@ -19,6 +19,7 @@ constexpr int64_t CORE_PERIOD = 11111;
 constexpr int64_t RX_PERIOD = 7999;  // phy clock 125 ppm fast against eth_tx
 constexpr int64_t MICROSECOND = 1'000'000;
 
+constexpr uint8_t BUSY = 4;
 constexpr uint32_t REMOTE = 0x01234;
 constexpr uint32_t PAGE = 0x08000;
 
@@ -384,6 +385,54 @@ Result test_not_ready_and_acknowledge(Bench& b) {
   return r;
 }
 
+// an acknowledge of the half under readout is refused with status busy and reaches no
+// histogram side, and the readout goes on to its last bin; one of the other half is served
+Result test_acknowledge_during_readout(Bench& b) {
+  Result r;
+  EthHost& h = b.host;
+  b.load_half(0, true, 70, 0, 0x70);
+  b.load_half(1, false, 71, 0, 0);
+  uint32_t acknowledges = b.top()->acknowledges;
+  uint16_t job = h.sequence++;
+  h.send_request(READOUT, 0, job, 0, 4000);
+  Response response;
+  r.expect(h.wait_response(response, 100 * MICROSECOND) && response.sequence == job, "readout did not start");
+  std::vector<Response> datagrams = {response};
+
+  uint16_t refused = h.sequence++;
+  h.send_request(ACKNOWLEDGE, 0, refused, 70, 0);
+  uint16_t other = 0;
+  bool refusal_seen = false, other_seen = false;
+  while (r.ok && h.wait_response(response, 200 * MICROSECOND)) {
+    if (response.sequence == refused) {
+      refusal_seen = true;
+      r.expect(response.opcode == (ACKNOWLEDGE | RESPONSE) && response.status == BUSY,
+               "acknowledge during the readout answered with status " + std::to_string(response.status));
+      r.expect(response.frame == 0 && response.flags == 0 && response.boundary == 0, "refusal header");
+      other = h.sequence++;
+      h.send_request(ACKNOWLEDGE, 1, other, 71, 0);
+    } else if (other != 0 && response.sequence == other) {
+      other_seen = true;
+      r.expect(response.status == NOT_READY, "acknowledge of the other half " + std::to_string(response.status));
+    } else {
+      r.expect(response.sequence == job, "unexpected response");
+      datagrams.push_back(response);
+      if (response.status != OK) break;
+    }
+  }
+  r.expect(refusal_seen && other_seen, "acknowledges not answered");
+  r.expect(datagrams.size() == 16, "datagrams " + std::to_string(datagrams.size()));
+  check_datagrams(r, datagrams, 0, 70, 0, 4000, 0x01, 0x70);
+  r.expect(b.top()->acknowledges == acknowledges + 1, "acknowledges at the histogram side " +
+                                                          std::to_string(b.top()->acknowledges - acknowledges));
+  r.expect(b.top()->half_complete == 1, "the half under readout was released");
+
+  // once the last datagram has gone, the acknowledge is taken
+  r.expect(h.acknowledge(0, 70, response) && response.status == OK, "acknowledge after the readout");
+  r.expect(b.top()->half_complete == 0, "half not released after the readout");
+  return r;
+}
+
 Result test_bad_requests(Bench& b) {
   Result r;
   EthHost& h = b.host;
@@ -742,6 +791,7 @@ int main(int argc, char** argv) {
       {"crc_errors", test_crc_errors},
       {"requests_during_readout", test_requests_during_readout},
       {"not_ready_and_acknowledge", test_not_ready_and_acknowledge},
+      {"acknowledge_during_readout", test_acknowledge_during_readout},
       {"bad_requests", test_bad_requests},
       {"duplicate_write", test_duplicate_write},
       {"drops", test_drops},
