@@ -73,6 +73,7 @@ module eth_readout
   logic [19:0] fetch_left;
   logic [8:0]  fetch_bins;
   logic        fetch_more;
+  logic        chunks_left;
   logic        job_pending;
   logic        job_pending_half;
   logic [18:0] job_pending_first;
@@ -121,7 +122,7 @@ module eth_readout
   // A job runs from its request until its last datagram, a short one included, has been
   // sent, or until a new job replaces it. A new job that waits for the old buffers to drain
   // already runs, and the old one no longer does.
-  assign job_running = job_pending || (fetch_active && fetch_left != 20'd0)
+  assign job_running = job_pending || (fetch_active && chunks_left)
                        || buffer_state[0] != EMPTY || buffer_state[1] != EMPTY;
   assign job_running_half = job_pending ? job_pending_half : fetch_half;
   assign acknowledge_refused = job_running && job_running_half == acknowledge_pending_half;
@@ -165,6 +166,7 @@ module eth_readout
       timed_out <= 1'b0;
       request_valid <= 1'b0;
       fetch_active <= 1'b0;
+      chunks_left <= 1'b0;
       acknowledge_pending <= 1'b0;
       job_pending <= 1'b0;
       buffer_state[0] <= EMPTY;
@@ -197,9 +199,6 @@ module eth_readout
           acknowledge_done <= 1'b1;
           acknowledge_status <= STATUS_BUSY;
           acknowledge_pending <= 1'b0;
-          header_frame <= '0;
-          header_flags <= '0;
-          header_boundary <= '0;
         end else if (acknowledge_pending) begin
           channel <= CHANNEL_ISSUE_ACKNOWLEDGE;
         end else if (job_pending && buffer_state[0] == EMPTY && buffer_state[1] == EMPTY) begin
@@ -215,6 +214,7 @@ module eth_readout
         fetch_half <= job_pending_half;
         fetch_next <= {1'b0, job_pending_first};
         fetch_left <= job_pending_count;
+        chunks_left <= job_pending_count != 20'd0;
         fill_select <= 1'b0;
         send_select <= 1'b0;
         channel <= CHANNEL_IDLE;
@@ -259,6 +259,7 @@ module eth_readout
         bin_count[fill_select] <= fetch_bins;
         fetch_next <= fetch_next + {11'd0, fetch_bins};
         fetch_left <= fetch_left - {11'd0, fetch_bins};
+        chunks_left <= fetch_left > 20'd256;
       end
 
       // response: stale words from older requests are dropped by their tag
@@ -319,11 +320,17 @@ module eth_readout
           acknowledge_status <= STATUS_INCOMPLETE;
           channel <= CHANNEL_IDLE;
         end else begin
-          header_frame <= '0;
-          header_flags <= '0;
-          header_boundary <= '0;
           finish_chunk(STATUS_INCOMPLETE, 9'd0);
         end
+      end
+
+      // the header of a lost chunk or of a refusal reads zero; one clear term for all 84
+      // bits keeps it in the flip-flops' reset
+      if ((channel >= CHANNEL_HEADER && timed_out && !chunk_acknowledge)
+          || (channel == CHANNEL_IDLE && !request_valid && acknowledge_pending && acknowledge_refused)) begin
+        header_frame <= '0;
+        header_flags <= '0;
+        header_boundary <= '0;
       end
 
       // a new job stops the running one at once and starts when its chunk in flight has landed

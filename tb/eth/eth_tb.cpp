@@ -809,9 +809,11 @@ int main(int argc, char** argv) {
   for (const Test& test : tests) {
     if (!only.empty() && only != test.name) continue;
     size_t errors = bench.host.errors.size();
+    uint32_t flag_errors = bench.top()->chunk_flag_errors;
     Result result = test.run(bench);
     bench.host.settle();
     if (bench.host.errors.size() != errors) result.expect(false, "malformed frame: " + bench.host.errors[errors]);
+    if (bench.top()->chunk_flag_errors != flag_errors) result.expect(false, "readout chunk flag differs from its count");
     if (!bench.host.responses.empty()) result.expect(false, "unexpected response");
     bench.host.responses.clear();
     bench.host.arp_replies.clear();

@@ -39,6 +39,7 @@ module eth_tb
   output logic [1:0]  half_invalid,
   output logic [31:0] readout_requests,
   output logic [31:0] acknowledges,
+  output logic [31:0] chunk_flag_errors,
 
   // phy model
   output int          mdio_frames,
@@ -111,6 +112,11 @@ module eth_tb
   always_ff @(posedge eth_tx_clock)
     if (mdio_drive && phy_drive)
       mdio_contention <= mdio_contention + 1;
+
+  // the readout's registered flag of chunks still to issue against its count
+  always_ff @(posedge eth_tx_clock)
+    if (!reset_eth_tx && unit.readout.fetch_active && unit.readout.chunks_left != (unit.readout.fetch_left != 20'd0))
+      chunk_flag_errors <= chunk_flag_errors + 1'b1;
 
   // register space: 256 words, aliased over every address outside the ethernet page
   logic [31:0] space [256];
@@ -271,6 +277,7 @@ module eth_tb
     bus_reads = '0;
     readout_requests = '0;
     acknowledges = '0;
+    chunk_flag_errors = '0;
     half_complete = '0;
     being_read = '0;
     extra_flags[0] = '0;
