@@ -67,11 +67,17 @@ mutations:
 tools-test:
 	python3 tests/tools/run_tests.py --build $(ABS_BUILD)/tools/tests
 
-# both images side by side, then packing onto the device cells
+# the shell modules and both images side by side, then packing onto the device cells
 synth:
-	flow/synth.sh 0 3 $(BUILD)/synth/clinical & clinical=$$!; \
-	  flow/synth.sh 1 3 $(BUILD)/synth/service; service=$$?; \
-	  wait $$clinical; clinical=$$?; test $$clinical -eq 0 && test $$service -eq 0
+	flow/synth_shell.sh 3 $(BUILD)/synth/shell & shell=$$!; \
+	  flow/synth.sh 0 3 $(BUILD)/synth/clinical none & clinical=$$!; \
+	  flow/synth.sh 1 3 $(BUILD)/synth/service none; service=$$?; \
+	  wait $$clinical; clinical=$$?; wait $$shell; shell=$$?; \
+	  test $$shell -eq 0 && test $$clinical -eq 0 && test $$service -eq 0
+	for image in clinical service; do \
+	  python3 flow/stitch_shell.py $(BUILD)/synth/$$image/core.json $(BUILD)/synth/$$image/pet_top.json \
+	    $(BUILD)/synth/shell/module-*.json || exit 1; \
+	done
 
 pack: synth
 	for image in clinical service; do \
