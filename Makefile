@@ -4,7 +4,7 @@ ABS_BUILD = $(abspath $(BUILD))
 export TMPDIR ?= /tmp
 
 .PHONY: test docs lint elaborate pins mutations refmodel-test model-test stats-short unit-tests tools-test \
-        synth pack pnr top-test model stats-long rates clean
+        synth pack pnr pnr-service lock-check shell-lock top-test model stats-long rates clean
 
 # the CI subset, run by .ci/run
 test: docs lint pins refmodel-test model-test stats-short unit-tests top-test tools-test mutations pack
@@ -90,26 +90,57 @@ pack: synth
 
 # outside CI
 
-# full place and route on four seeds side by side; seed 1 is the committed one
+# full place and route on four seeds, the shell bound to the sites of flow/shell_lock.tsv;
+# seed 1 is the committed one. PNR_JOBS runs go side by side.
 SEEDS := 1 2 3 4
+PNR_JOBS := 4
 # the 250 MHz edge clocks reach only the I/O gearboxes, which nextpnr times against their
 # divided clocks, so they never have a line of their own
 CLOCKS := --clock core=90 --clock sram=100 --clock eth_tx=125 --clock eth_rx@rgmii_rxc=125 \
           --clock link_left=125 --clock link_right=125
 
-pnr: synth
+define place_and_route
 	mkdir -p $(BUILD)/pnr
-	for seed in $(SEEDS); do \
-	  flow/pnr.sh $(BUILD)/synth/clinical $$seed $(BUILD)/pnr/clinical-s$$seed > $(BUILD)/pnr/clinical-s$$seed.out 2>&1 & \
-	done; wait
+	printf '%s\n' $(SEEDS) | xargs -P $(PNR_JOBS) -I SEED \
+	  sh -c 'flow/pnr.sh $(BUILD)/synth/$(1) SEED $(BUILD)/pnr/$(1)-sSEED > $(BUILD)/pnr/$(1)-sSEED.out 2>&1' || true
 	status=0; for seed in $(SEEDS); do \
-	  python3 tools/timing_summary.py --report $(BUILD)/pnr/clinical-s$$seed/report.json \
-	    --log $(BUILD)/pnr/clinical-s$$seed/pnr.log --routed $(BUILD)/pnr/clinical-s$$seed/routed.json $(CLOCKS) \
-	    --title "Clinical image, seed $$seed" --output $(BUILD)/pnr/clinical-s$$seed/summary.md || status=1; \
-	  python3 tools/placement_png.py $(BUILD)/pnr/clinical-s$$seed/routed.json \
-	    $(BUILD)/pnr/clinical-s$$seed/placement.png --units flow/placement_units.txt \
-	    --title "clinical image, seed $$seed" || status=1; \
+	  python3 tools/timing_summary.py --report $(BUILD)/pnr/$(1)-s$$seed/report.json \
+	    --log $(BUILD)/pnr/$(1)-s$$seed/pnr.log --routed $(BUILD)/pnr/$(1)-s$$seed/routed.json $(CLOCKS) \
+	    --title "$(2) image, seed $$seed" --output $(BUILD)/pnr/$(1)-s$$seed/summary.md || status=1; \
+	  python3 tools/placement_png.py $(BUILD)/pnr/$(1)-s$$seed/routed.json \
+	    $(BUILD)/pnr/$(1)-s$$seed/placement.png --units flow/placement_units.txt \
+	    --title "$(1) image, seed $$seed" || status=1; \
 	done; exit $$status
+endef
+
+pnr: synth lock-check
+	$(call place_and_route,clinical,Clinical)
+
+pnr-service: synth lock-check
+	$(call place_and_route,service,Service)
+
+# both netlists against the committed shell lock, packed but not placed
+lock-check: synth
+	for image in clinical service; do \
+	  $(NEXTPNR) --json $(BUILD)/synth/$$image/pet_top.json --run flow/lock_check.py \
+	    --log $(BUILD)/synth/$$image/lock_check.log > /dev/null || exit 1; \
+	  grep -q '^shell lock ' $(BUILD)/synth/$$image/lock_check.log || exit 1; \
+	done
+
+# a new shell lock: the clinical image's shell alone placed into its regions on LOCK_SEED, its
+# sites kept for the shell cells of the full image, then both images checked against them
+LOCK_SEED := 1
+NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/pins.lpf --lpf constraints/clocks.lpf
+shell-lock: synth
+	mkdir -p $(BUILD)/synth/shell_only $(BUILD)/pnr
+	python3 flow/shell_only.py $(BUILD)/synth/clinical/pet_top.json $(BUILD)/synth/shell_only/pet_top.json
+	flow/pnr.sh $(BUILD)/synth/shell_only $(LOCK_SEED) $(BUILD)/pnr/shell regions > $(BUILD)/pnr/shell.out 2>&1
+	PET_SHELL_KEYS=$(BUILD)/synth/clinical/shell_keys.txt $(NEXTPNR) --json $(BUILD)/synth/clinical/pet_top.json \
+	  --run flow/shell_keys.py --log $(BUILD)/synth/clinical/shell_keys.log > /dev/null
+	python3 flow/make_lock.py $(BUILD)/pnr/shell/placed.json $(BUILD)/synth/clinical/shell_keys.txt \
+	  flow/shell_lock.tsv --source "the shell of the clinical image of commit $$(git describe --always --dirty), \
+	  placed alone into the regions of flow/shell.py on seed $(LOCK_SEED)"
+	$(MAKE) lock-check
 
 top-test:
 	$(MAKE) -C tb/top ci

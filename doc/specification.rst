@@ -16,8 +16,9 @@ Two images are built from one SystemVerilog source with the top-level parameter
 service image (``IMAGE = 1``) replaces it with a delay sweep that histograms
 coincidences against delay for each module pair, finds each pair's peak and derives
 the module time offsets that the clinical image loads. The shell (clocks, I/O cells,
-link receivers, list-mode serializers, SRAM ports and the RGMII layer) is the same in
-both images and is placed from one locked placement.
+link receivers, list-mode serializers, SRAM ports, the RGMII layer and the Ethernet
+unit's logic on its own clocks) is synthesized once for both images and is placed from
+one locked placement.
 
 The device is one LFE5U-85F-8 in the CABGA554 package. The data formats that cross
 unit boundaries are fixed in the chapter *Data formats and unit interfaces*

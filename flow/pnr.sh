@@ -1,20 +1,29 @@
 #!/usr/bin/env bash
-# usage: flow/pnr.sh SYNTH_DIRECTORY SEED OUTPUT_DIRECTORY
+# usage: flow/pnr.sh SYNTH_DIRECTORY SEED OUTPUT_DIRECTORY [lock|regions]
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 synth=$1
 seed=$2
 output=$3
+placement=${4:-lock}
 mkdir -p "$output"
+
+# the shell is bound to the sites of flow/shell_lock.tsv before placement (lock), or placed
+# into its regions for a new lock, which needs no routes (regions)
+results=(--report "$output/report.json" --detailed-timing-report --write "$output/routed.json"
+         --textcfg "$output/pet_top.config")
+if [ "$placement" = regions ]; then
+  results=(--no-route --write "$output/placed.json")
+fi
 
 # heap placer, because the static placer's placements of this image did not route
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$synth/pet_top.json" \
   --lpf "$root/constraints/pins.lpf" --lpf "$root/constraints/clocks.lpf" \
-  --pre-place "$root/flow/regions.py" \
+  --pre-place "$root/flow/$placement.py" \
   --placer heap --seed "$seed" \
-  --report "$output/report.json" --detailed-timing-report \
-  --write "$output/routed.json" --textcfg "$output/pet_top.config" \
-  --log "$output/pnr.log"
+  "${results[@]}" --log "$output/pnr.log"
 
-ecppack --compress "$output/pet_top.config" "$output/pet_top.bit"
+if [ "$placement" = lock ]; then
+  ecppack --compress "$output/pet_top.config" "$output/pet_top.bit"
+fi
