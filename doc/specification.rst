@@ -17,8 +17,8 @@ service image (``IMAGE = 1``) replaces it with a delay sweep that histograms
 coincidences against delay for each module pair, finds each pair's peak and derives
 the module time offsets that the clinical image loads. The shell (clocks, I/O cells,
 link receivers, list-mode serializers, SRAM ports, the RGMII layer and the Ethernet
-unit's logic on its own clocks) is synthesized once for both images and is placed from
-one locked placement.
+unit) is synthesized once for both images. Its logic on the link, SRAM and Ethernet
+clocks is placed from one locked placement, and its core clock logic with the core.
 
 The device is one LFE5U-85F-8 in the CABGA554 package. The data formats that cross
 unit boundaries are fixed in the chapter *Data formats and unit interfaces*

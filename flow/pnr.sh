@@ -13,7 +13,9 @@ mkdir -p "$output"
 results=(--report "$output/report.json" --detailed-timing-report --write "$output/routed.json"
          --textcfg "$output/pet_top.config")
 if [ "$placement" = regions ]; then
-  results=(--no-route --write "$output/placed.json")
+  # placed alone, the shell would spread over its whole regions and leave the core no free
+  # tile, so it is spread to a higher density than the default of 0.75
+  results=(--placer-heap-beta 0.9 --no-route --write "$output/placed.json")
 fi
 
 # heap placer, because the static placer's placements of this image did not route

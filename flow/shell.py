@@ -80,10 +80,8 @@ def clocks_reached(cell, depth=0):
 
 
 def core_side(cell):
-    # the Ethernet unit's core clock logic stays free, so that it can sit by the core logic it
+    # the shell units' core clock logic stays free, so that it can sit by the core logic it
     # meets within one cycle, while the other side of each crossing stays by the pins
-    if not cell.name.startswith("ethernet."):
-        return False
     clocks = clocks_reached(cell)
     return bool(clocks) and all(clock.endswith("core_clock") for clock in clocks)
 
