@@ -123,8 +123,8 @@ pnr-service: synth lock-check
 lock-check: synth
 	for image in clinical service; do \
 	  $(NEXTPNR) --json $(BUILD)/synth/$$image/pet_top.json --run flow/lock_check.py \
-	    --log $(BUILD)/synth/$$image/lock_check.log > /dev/null || exit 1; \
-	  grep -q '^shell lock ' $(BUILD)/synth/$$image/lock_check.log || exit 1; \
+	    > $(BUILD)/synth/$$image/lock_check.out 2>&1 || { grep -A 3 Error $(BUILD)/synth/$$image/lock_check.out; exit 1; }; \
+	  grep '^shell lock ' $(BUILD)/synth/$$image/lock_check.out || exit 1; \
 	done
 
 # a new shell lock: the clinical image's shell alone placed into its regions on LOCK_SEED, its
