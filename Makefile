@@ -94,7 +94,7 @@ pack: synth
 
 # every register takes another clock's signal or an asynchronous level only through a
 # synchronizer or a crossing structure; the SRAM read data is captured on the SRAM clock
-# under its interface budget
+# under its interface budget. The check reads the stitched image flattened.
 sync-check: synth
 	status=0; for image in 0 1; do \
 	  name=$$([ $$image = 0 ] && echo clinical || echo service); \
@@ -102,7 +102,9 @@ sync-check: synth
 	    -v flow/ecp5_io_cells.v $$(sed 's|^|$(CURDIR)/|' flow/sources.f | tr '\n' ' ') --top pet_top -G IMAGE=$$image \
 	    -G NFOV_MAX=3 --keep-hierarchy; hierarchy -top pet_top; flatten -scopename; select -none; \
 	    delete t:\$$scopeinfo %n; write_json $(BUILD)/synth/$$name/scopes.json" || status=1; \
-	  python3 tools/sync_check.py $(BUILD)/synth/$$name/pet_top.json --scopes $(BUILD)/synth/$$name/scopes.json \
+	  yosys -q -p "read_json $(BUILD)/synth/$$name/pet_top.json; hierarchy -top pet_top; flatten; \
+	    write_json $(BUILD)/synth/$$name/flat.json" || status=1; \
+	  python3 tools/sync_check.py $(BUILD)/synth/$$name/flat.json --scopes $(BUILD)/synth/$$name/scopes.json \
 	    --top pet_top --synchronous-pin 'sram_[ab]_data\[[0-9]+\]' || status=1; \
 	done; exit $$status
 
