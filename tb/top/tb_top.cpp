@@ -475,6 +475,24 @@ std::vector<uint16_t> with_trailing_idles(const std::vector<uint16_t>& codes, un
   return out;
 }
 
+// idle characters that the link format puts after every marker
+constexpr unsigned kMarkerIdles = 8;
+
+// every marker from character first on is followed by its idle characters, or by the end
+bool marker_idle_kept(const std::vector<uint16_t>& codes, size_t first) {
+  std::vector<pet::Decoded> decoded(codes.size());
+  int disparity = -1;
+  for (size_t i = 0; i < codes.size(); ++i) decoded[i] = pet::decode_8b10b(codes[i], disparity);
+  for (size_t i = first; i < codes.size(); ++i) {
+    if (!decoded[i].control || decoded[i].value != pet::kK28_2) continue;
+    for (size_t k = i + pet::kMarkerChars; k < std::min(codes.size(), i + pet::kMarkerChars + kMarkerIdles); ++k) {
+      bool comma = (k - i - pet::kMarkerChars) % 2 == 0;
+      if (decoded[k].control != comma || decoded[k].value != (comma ? pet::kK28_5 : pet::kD16_2)) return false;
+    }
+  }
+  return true;
+}
+
 // the concentrator sends idle only over [first, last), as when it stops sending frames but
 // keeps the line; the span grows by a character when needed to meet the disparity that follows
 void quiet_span(std::vector<uint16_t>& codes, size_t first, size_t last) {
@@ -2562,7 +2580,9 @@ bool Run::board_reset(double low_us) {
 // From the idle after its first marker past the start to the end of the stream, the
 // concentrator holds its singles and repeats that marker every 660 ns (the marker frame and
 // 12 idle pairs). No single follows the marker, so the repeats are not older than the
-// link's newest time and are forwarded.
+// link's newest time and are forwarded. The marker keeps its own 12 idle pairs ahead of the
+// first repeat, because the receiver moves its tap in the idle after every marker and takes
+// no frame there.
 void Run::freeze_streams() {
   for (const Options::Freeze& freeze : options_.freeze) {
     pet::LinkStream& stream = run_.links[freeze.link];
@@ -2595,16 +2615,23 @@ void Run::freeze_streams() {
     uint16_t check = pet::crc16(bytes.data(), bytes.size());
     bytes.push_back(static_cast<uint8_t>(check >> 8));
     bytes.push_back(static_cast<uint8_t>(check));
-    size_t length = codes.size();
-    codes.resize(at);
-    while (codes.size() + 33 <= length) {
-      codes.push_back(pet::encode_8b10b(pet::kK28_2, true, disparity));
-      for (uint8_t byte : bytes) codes.push_back(pet::encode_8b10b(byte, false, disparity));
+    auto idle = [&] {
       for (int pair = 0; pair < 12; ++pair) {
         codes.push_back(pet::encode_8b10b(pet::kK28_5, true, disparity));
         codes.push_back(pet::encode_8b10b(pet::kD16_2, false, disparity));
       }
+    };
+    size_t length = codes.size();
+    codes.resize(at);
+    idle();
+    while (codes.size() + 33 <= length) {
+      codes.push_back(pet::encode_8b10b(pet::kK28_2, true, disparity));
+      for (uint8_t byte : bytes) codes.push_back(pet::encode_8b10b(byte, false, disparity));
+      idle();
     }
+    tally_.check(marker_idle_kept(codes, static_cast<size_t>(last->char_index)),
+                 "frozen link " + std::to_string(freeze.link) + " sends a marker without " +
+                     std::to_string(kMarkerIdles) + " idle characters after it");
 
     // singles held by the concentrator are never sent
     for (pet::TruthSingle& single : run_.singles)
