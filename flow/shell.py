@@ -1,12 +1,14 @@
 # shell membership of the packed netlist, shared by flow/regions.py and flow/lock.py
 from nextpnrpy_ecp5 import PortType
 
+# sized for about 70% of their LUT sites, so that the shell placed alone packs densely by its
+# pins and leaves every other tile to the core
 regions = {
-    "links_left": (0, 2, 40, 47),
-    "links_right": (86, 2, 126, 47),
+    "links_left": (0, 2, 30, 47),
+    "links_right": (90, 2, 126, 47),
     "sram_left": (0, 48, 16, 95),
     "sram_right": (110, 48, 126, 95),
-    "ethernet_top": (41, 0, 85, 23),
+    "ethernet_top": (47, 0, 79, 23),
 }
 
 owners = [
