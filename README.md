@@ -24,13 +24,16 @@ ecppack, Verilator 5, Icarus Verilog, g++ and Python 3. Build output goes to `bu
 
 | Command | What it runs |
 |---|---|
-| `make test` | the CI subset (the test command of `.ci/run`) |
-| `make top-test` | the top-level testbench against the model, short case (part of `make test`) |
+| `make test` | the CI subset (the test command of `.ci/run`), its checks six at a time |
+| `make top-test` | the short top-level cases of both images against the model (part of `make test`) |
 | `make -C tb/top all` | every top-level case of the clinical image |
+| `make -C tb/top IMAGE=1 service` | every top-level case of the service image |
 | `make rates` | the full-length rate cases of the clinical image in Verilator (about 20 minutes) |
-| `make -C tb/top coverage` | line coverage of the RTL on the top-level cases |
+| `make -C tb/top coverage` | line coverage of the clinical image on its cases (`IMAGE=1` the service image) |
 | `make -C tb/top synth-netlist` | the smoke case on the synthesized clinical image |
-| `make pnr` | synthesis and full place and route on four seeds side by side |
+| `make sync-check` | every signal from another clock or an asynchronous level passes a synchronizer (part of `make test`) |
+| `make shell-lock` | a new shell lock: the clinical shell placed alone into its regions, its sites kept |
+| `make pnr`, `make pnr-service` | synthesis, the lock check and full place and route of one image on four seeds |
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
 | `make stats-long` | the long statistical checks of the reference model |
 
@@ -40,13 +43,13 @@ ecppack, Verilator 5, Icarus Verilog, g++ and Python 3. Build output goes to `bu
 |---|---|
 | `rtl/` | SystemVerilog of every unit and the top level `rtl/top/pet_top.sv` |
 | `constraints/` | pins and I/O types (generated), clock constraints |
-| `flow/` | synthesis and place-and-route scripts, shell regions, source list |
+| `flow/` | synthesis and place-and-route scripts, shell regions and shell lock (generated), source list |
 | `refmodel/` | bit-exact C++ reference model and singles generator |
 | `formal/murphi/` | protocol models of the merge lanes and the histogram pipeline |
 | `sim/` | behavioral models of the ECP5 primitives, SRAM, RGMII PHY, link driver and list-mode receiver |
 | `tb/` | unit testbenches and the top-level testbench (`tb/top`) |
 | `tests/` | statistical and directed checks of the model, flow-tool tests, test cases |
-| `tools/` | pin plan, timing summary, crossing trace, I/O check, placement picture, planted bugs |
+| `tools/` | pin plan, timing summary, crossing trace, synchronizer check, I/O check, placement picture, planted bugs |
 | `runs/` | records of the runs that decided something |
 
 ## Status
@@ -69,68 +72,78 @@ working tree they come from. Figures without a record come from `make test`.
   testbench: link receivers, conditioning, monitors, merge, coincidence, delay line and
   estimator, delay sweep with peak finder and offset solver, frame controller,
   histogram banks and SRAM ports, list-mode output, Ethernet with PHY management.
-- Top-level testbench, clinical image: all 26 cases pass against the model at the pins
-  of the real `pet_top` (`make -C tb/top all` on commit 78ddfe5, whose RTL is that of
-  568411a). Every list-mode event, every histogram bin, the per-half counts, the
-  counters and the per-frame dead time are compared. The links send markers from their
-  first character, and no receiver relocks in the preamble. The worst prompt latency is
-  12.56 us against 20 us, and lanes leave the merge 1.910 to 1.919 us after their last
-  frame at the timeout limit, against 2 us. The short case `top_ci` and the comparison
-  self-check run in `make test`.
+- Faults found at the pins of both images (register decode and clamps, a lane standing
+  still on repeated markers, a lost link ahead of the others, delay sweep counts after a
+  step search and across flushes, sweep readies and counters in reset, the sweep's
+  result words after the board reset, PHY start-up after a reset in a management frame,
+  `error_led`, an acknowledge during its half's readout, the next frame's flag after a
+  core reset, unsynchronized PLL locks, blanket BLOCK preferences) are mended, each with
+  a case that failed before its mend and passes on the RTL of commit 22f90f6
+  (`runs/2026-12-21-pin-faults.md`).
+- Top-level testbench, clinical image: all 31 cases pass against the model at the pins
+  of the real `pet_top` (coverage build of commit 6b6853f, RTL of 22f90f6, and
+  `top_frozen_lane` on its mended testbench of a2f30a5). Every list-mode event, every
+  histogram bin, the per-half counts, the counters and the per-frame dead time are
+  compared. The worst prompt latency is 12.44 us against 20 us, lanes leave the merge
+  1.825 to 1.885 us after their last frame at the timeout limit, and a lost link 3 us
+  ahead of the others leaves `link_led` after 1.365 us, against 2 us. `top_ci`,
+  `top_phy_reset_in_frame` and the comparison self-check run in `make test`.
+- Top-level testbench, service image: all 12 service cases pass bit for bit against the
+  model at the pins, every sweep bin, peak word and solver word read over Ethernet
+  (coverage build of commit 6b6853f, RTL of 22f90f6). The service loop
+  (`make -C tb/top service-loop`) writes the solved offsets into the clinical image,
+  whose prompt peaks then lie within one delay step of zero for every pair, and fails as
+  it must without them (on commit abc6337, `runs/2026-12-21-pin-faults.md`). The short case `top_service_ci` runs in
+  `make test`.
+- Line coverage on the top-level cases, each image on its own cases with every RTL file
+  it elaborates counted: clinical 96.3% of 4,858 lines, service 94.8% of 5,188 lines,
+  against 90% (`runs/2026-12-21-coverage-images.md`, RTL of 22f90f6).
 - Protocol models: the histogram model of the ten-cycle SRAM schedule and the merge
   model of the rejoin rule at the root are clean, each under five minutes, and catch
-  their planted faults; the three faults the merge model found in the RTL are fixed,
-  each also a merge testbench case (`runs/2026-12-21-murphi.md`).
-- Full-length rates (`make rates`, `runs/2026-12-21-rates.md`, commit 9b60691): a whole
-  20 ms frame at 4 M singles/s on every link with true pairs loses no single (1,309,120
-  sent and merged), with a worst prompt latency of 9.75 us and lane FIFO high water of
-  15 to 40 of 256; trues only carry 31.7 M prompts/s on the list-mode lanes with none
-  lost (design review R11).
+  their planted faults (`runs/2026-12-21-murphi.md`). The merge model follows the lag
+  cut at a lane's view and ran clean on its merge scopes (`runs/2026-12-21-pin-faults.md`).
+- Full-length rates (`make rates` on commit abc6337, RTL of 22f90f6,
+  `runs/2026-12-21-pin-faults.md`): a whole 20 ms frame at 4 M singles/s on every link
+  with true pairs loses no single (1,309,120 sent and merged), with a worst prompt
+  latency of 9.76 us and lane FIFO high water of 15 to 40 of 256; trues only carry
+  648,642 prompts in 20.66 ms on the list-mode lanes with none dropped; a link lost and
+  relocked leaves the merge 1.845 us after its last frame.
 - Settings written between a boundary's commit and its retire take effect from frame
   F + A + 1, as `doc/interface.rst` states, and `top_write_while_armed` hits that window.
 - Link receivers wrap the delay line at both ends instead of relocking; the wander test
   moves the phase across the whole tap range in both directions at the specification's
   150 ps per ms (`make -C sim/link wander`).
-- Line coverage of the RTL on the top-level cases: 96.0% of 4,632 lines against 90%
-  (`runs/2026-12-21-coverage.md`, RTL of 889995a).
-- Netlist smoke test on the synthesized clinical image of commit 29081fb, whose netlist
-  equals that of d4d7536 cell for cell, with one gain table block of every module loaded
-  over Ethernet: 1,515 checks, 18 of 18 packets, the energy drops of every module equal
-  to the model (`make -C tb/top netlist`).
+- Netlist smoke test on the synthesized and stitched clinical image of commit 6b6853f
+  (RTL of 22f90f6), with one gain table block of every module loaded over Ethernet:
+  1,515 checks, 18 of 18 packets, the energy drops of every module equal to the model
+  (`make -C tb/top netlist`).
 - Four-state Icarus run of the clinical `pet_top`: no unknown control output after
-  reset (3,804 checks, `make test`).
+  reset (3,804 checks, `make test` on commit abc6337).
+- Every signal that a register takes from another clock or as an asynchronous level
+  passes a synchronizer or a crossing structure, in both synthesized images
+  (`make sync-check`, 187 synchronizer first stages); the pin constraints carry no
+  blanket timing exception (`tools/io_check.py`). Both run in `make test`.
 - Planted faults: rows 2, 3 and 5 of `tests/mutations/table.tsv` (Ethernet receive
   parser, pin constraints, coincidence) are each caught by their check in `make test`;
   rows 1 and 4 left the table because their line is gone or the mutant does not build.
-- Placement: with `dfflegalize -minsrst 8` the heap placer finished all twelve runs of
-  the netlist of commit 889995a, where seeds 1 and 2 had stalled before, and every clock
-  but the core met with positive hold on all four seeds of the committed regions
-  (`runs/2026-12-21-placement-flow.md`). Hold slack is reported per clock.
-- The clinical image of commit 29081fb routes on seed 4 with every clock met, setup and
-  hold: core 90.44 MHz, sram 111.87, eth_tx 152.14, eth_rx 204.42, link_left 147.84,
-  link_right 138.33, hold slack +0.342 ns or more, 61% of the LUT sites
-  (`runs/2026-12-21-clinical-pnr-6.md`). The clinical netlist of commit d4d7536 is the
-  same, cell for cell and net for net.
-- Top-level testbench, service image: all 10 service cases pass bit for bit against the
-  model at the pins, every sweep bin, peak word and solver word read over Ethernet
-  (`make -C tb/top IMAGE=1 service` on commit 968afc2): planted offsets recovered within
-  0.66 step, a lost link and its rejoin, each domain's reset alone with an access in the
-  first cycle after it, a settings write during a sweep, a host slow to acknowledge.
-  The service loop (`make -C tb/top service-loop`) writes the solved offsets into the
-  clinical image, whose prompt peaks then lie within one delay step of zero for every
-  pair, and fails as it must without them (`runs/2026-12-21-service-top.md`). The short
-  case `top_service_ci` runs in `make test`.
 - Both images lint, synthesize and pack in `make test`; every port has its pin and I/O
   standard.
-- Area within budget: conditioning 5,485 LUTs, monitors 1,766, merge 5,896, list-mode
-  output 2,398, Ethernet 3,500, histogram unit 7,233 (`runs/2026-12-20-unit-area-timing-2.md`,
+- Shell placement shared by both images: the shell modules are synthesized apart and
+  stitched into both images, so both carry the same shell cells, and `flow/lock.py`
+  binds all 31,627 of them to the sites of `flow/shell_lock.tsv` before placement. Both
+  images pass the lock check and every locked run places on every seed tried, where the
+  shell regions stalled the heap legaliser (`runs/2026-12-21-shell-lock.md`,
+  `runs/2026-12-21-shell-lock-2.md`).
+- Area within budget on the records named, made before the mends of 22f90f6:
+  conditioning 5,485 LUTs, monitors 1,766, merge 5,896, list-mode output 2,398, Ethernet
+  3,500, histogram unit 7,233 (`runs/2026-12-20-unit-area-timing-2.md`,
   `runs/2026-12-21-core-timing.md`, `runs/2026-12-21-listmode-link-timing.md`,
   `runs/2026-12-21-eth-timing.md`).
 
 ### Open
 
-- Core clock closure of the clinical image and a placement flow that finishes on every
-  seed, then the service image's place and route and the shell lock.
+- Timing closure of both images around the shared shell: no placement of the released
+  netlist meets the core clock (known issues).
 - The crossing list with routed bounds, and the I/O budgets of the links, list-mode
   lanes and RGMII.
 - The known issues below.
@@ -139,16 +152,21 @@ working tree they come from. Figures without a record come from `make test`.
 
 | Item | Reason |
 |---|---|
-| Clinical closure on two seeds of four | every clock is met on seed 4 of commit 29081fb, with the core 0.054 ns inside its period on the frame controller's boundary compare (`runs/2026-12-21-clinical-pnr-6.md`); seeds 1, 2 and 3 stalled in the placer (next row), so the second seed that closure needs is missing. On the netlist of 568411a seed 2 reached core 82.85 MHz on the `sram_in_reset` OR, since cut (`runs/2026-12-21-clinical-pnr-5.md`) |
-| Placement stalls with the shell regions | on the netlist of 568411a the heap legaliser stalled in its first iteration on 17 of the 18 region-constrained runs tried (committed regions, wider link regions, list-mode lanes free, a larger Ethernet region, beta 0.7, `-minsrst 64`), while both runs without regions iterated; on commit 29081fb seeds 1 to 3 stalled again and seed 4 placed. The fix expected to hold is the shell lock (`runs/2026-12-21-clinical-pnr-5.md`, `-6.md`) |
+| Timing closure of both images | no placement of the released netlist (commit 6b6853f, RTL of 22f90f6) meets the core clock. Around the shell lock every run places, but the core is estimated at 38.6 to 47.7 MHz in both images after placement, against 90 (`runs/2026-12-21-shell-lock-2.md`): a shell placed alone cannot know where the core meets it, and its tiles are closed to core flip-flops of other control sets. The full image with the shell held in regions, which gave the only closure so far (seed 4 of the flat netlist of 29081fb, core 90.44 MHz, every clock met, `runs/2026-12-21-clinical-pnr-6.md`), stalls in nextpnr 0.11.1's heap legaliser on all 14 seeds of the released netlist. Three lock variants and the regions have missed, and the target stands |
+| Core clock around the lock | routed around the lock, clinical seeds 2, 3 and 4 meet every clock but the core, hold included (sram 118.78 to 125.90 MHz, eth_tx 162.55 to 165.32, eth_rx 194.33 to 209.51, link_left 164.50 to 171.44, link_right 145.20 to 147.45), and the core reaches 58.67 to 72.51 MHz. Its worst path on every seed is one ready chain from a merge lane through conditioning into a lane FIFO's read side (13.8 to 17.1 ns, most of it routing), because the FIFO's read side sits by its storage in the locked shell; the cut is a register between the lane FIFO and conditioning. Seed 1 and the service image were not routed to the end (`runs/2026-12-21-shell-lock-2.md`) |
+| Readout flag of the frame after a core reset | FLAG_ROW |
+| Frame cut by K28.1 or K28.2 | `link_parser` starts the new frame without counting the cut one as a CRC error, against the specification's *Link receiver*; seen on the parser alone in Icarus, not covered by a case |
+| Lag cut of a rejoining lane | a rejoining lane is never cut for lag, so a link that relocks and then stands still behind the front can still stop the merge; a mend would change the rejoin rule and the Murphi model |
+| Sweep settings write after a core reset | a write in the first cycle after a core reset is lost and counted as ignored, because the engine's idle flag reads busy for that cycle (seen in a unit simulation only) |
+| `frame_pulse` from a compare | the pin is driven by `pulse_count != 0`, not by a register, so it can glitch when the counter changes |
+| `error_led` event detection | increments dropped during an sram reset are seen from bit 0 of their counter, and SRAM errors from the synchronized Gray counts, so one error that wraps a 16-bit count to zero is missed |
+| Synchronizer check limits | registers are mapped to modules by name from a second, hierarchy-keeping elaboration; every register of `async_fifo` and `handshake_word` is accepted wherever it is read; Gray coding and handshakes are not verified, and memory write ports and DDR cells are not checked |
+| Shell lock upkeep | `flow/shell_lock.tsv` (3 MB) must be made again after any edit of the shell RTL (`make shell-lock`); the stitch checks port widths, not parameters, so a shell module that took `IMAGE` would get the clinical netlist; the lock check has not been seen to fail on renamed shell cells |
+| Service analysis edges not covered | a commit of the analysed half during an analysis, an offset change in the 16 cycles after the start, analysis results 2 and 3, module statuses 3 to 5, a non-default z or reference module at the top level (`runs/2026-12-21-coverage-images.md`) |
 | Static placer | its placements of the full image do not route; its global placement has no term for regions (`runs/2026-12-21-placement-flow.md`) |
-| Lane timeout of a link ahead of the others | in `top_rate_relock` the lost link ran 3.46 us ahead of the slowest link and left the merge 4.41 us after its last frame, against 2 us; the loss item waits behind the link's own last singles, which wait for the slower lanes. The case keeps the check and fails 2 checks (`runs/2026-12-21-rates.md`) |
-| Service image not placed and routed | its netlist synthesizes and packs; with the committed regions seeds 1 and 2 ended in the heap legaliser, unable to place a LUT of `links_left` (`runs/2026-12-21-clinical-pnr-5.md`), so the shell placement of the two images is not compared |
 | Delay sweep area 9,778 LUT4 against 6,500 | the significance test's multiplier and compare (about 1,190), the logged offset copies (440), the offset-change compare (340) and the look-ahead that keeps the live queue from filling (325) (`runs/2026-12-21-service-unit.md`) |
 | Delay sweep out of context 95.2 and 96.3 MHz | meets 90 MHz, misses the 120 MHz aim (`runs/2026-12-21-service-unit.md`) |
 | Sweep loss with many true pairs | with two thirds of the singles in true pairs at `nfov = 5` and step 512, two of eight steady unit runs filled the live queue and lost 83 and 104 singles; the guarantee holds for a fifth in pairs (design review R34, `runs/2026-12-21-service-unit.md`) |
-| Frame after core resets in the service image | in `top_service_reset_core` frame 1 reads invalid although the core resets fall in frame 0; model and RTL agree on the bins, the cause is not found (`runs/2026-12-21-service-top.md`) |
-| Service analysis edges not covered | a commit of the analysed half during an analysis, an offset change in the 16 cycles after the start, status 3, results 2 and 3, a non-default z or reference module at the top level |
 | Link receiver area 7,256 LUTs per side against 5,600 | shared phase engine, counter store and register bridge per side; the gearbox grew by 27 LUTs per link for timing (`runs/2026-12-21-listmode-link-timing.md`) |
 | Coincidence uses 8 EBR against 4 | opener queue of 4,096 entries that holds openers through a large delay decrease (design review R29, R30) |
 | Estimator area 7,085 LUTs against 6,500 | registered verdicts and look-ahead added for timing (`runs/2026-12-21-core-timing.md`) |
@@ -164,7 +182,7 @@ working tree they come from. Figures without a record come from `make test`.
 | PHY management values | the PHY address, the delay register and its bits are parameters with assumed values, since no PHY part is fixed |
 | Planted-fault row 5 | was run once before its row was committed to the table |
 | Four-state run of the service image | Icarus 13 does not elaborate the sweep (whole unpacked-array assignments, an array slice, and an internal assertion in its elaborator), so the four-state run covers the clinical image only (`make -C tb/fourstate test IMAGE=1` shows it) |
-| CI time | `.ci/run` took 25 min 33 s from a clean clone with an empty HOME on commit 9acf186, against the aim of about 20; the service image added its synthesis, pack, top-level build and short case, and the sweep unit tests |
+| CI time | `.ci/run` took 21 min 33 s from a clean clone with an empty HOME on commit abc6337, its checks six at a time, with four place-and-route runs on the machine beside it, against the aim of about 20 |
 | Repeated output stage | `rtl/sweep/sweep_output.sv` repeats the staged command, fence resend, bank queues and counters of `rtl/estimator/estimator_output.sv`; one shared module is due, after the clinical image's next routed run |
 | Frame bus copies | the conditioning lanes' registered copies of the frame bus rely on a lane never running more than 262 us ahead of the merge output, which nothing shows for a lane outside the merge |
 | Model half logs | the model assumes the sweep ran from before frame 1 and that offsets never change, and does not follow settings writes, offset changes or run-bit changes through the frames |

@@ -39,14 +39,30 @@ own branches and merged; the cases were then run on the merged tree.
 | `top_error_led` | `make -C tb/top case CASE=...` | lit 0.232 us after the board reset with nothing counted | 2,613 passed, 0 failed |
 | `top_acknowledge_in_readout` | `make -C tb/top case CASE=...` | status 0, readout ended after 1,024 of 4,000 bins | 6,488 passed: status 4, 4,000 bins, half held |
 | `top_reset_core_after_commit` | `make -C tb/top case CASE=...` | half 1 frame 1 flags 0x2 | 1,160 passed, frame 1 flags 0x0 |
-| `top_service_core_after_commit` | `make -C tb/top IMAGE=1 case CASE=...` | half 1 frame 1 flags 0x2 | SERVICE_AFTER_COMMIT |
-| `top_service_board_reset` | `make -C tb/top IMAGE=1 case CASE=...` | 147 peak words kept, 49 peaks still valid | SERVICE_BOARD_RESET |
+| `top_service_core_after_commit` | `make -C tb/top IMAGE=1 case CASE=...` | half 1 frame 1 flags 0x2 | 1,675 passed, frame 1 flags 0x0 |
+| `top_service_board_reset` | `make -C tb/top IMAGE=1 case CASE=...` | 147 peak words kept, 49 peaks still valid | 81,566 passed, 0 failed |
 | `tools/sync_check.py` | `make sync-check` | 4 problems, `control.reg_rdata` takes `LOCK` through no synchronizer | both images pass, 187 synchronizer first stages |
 | BLOCK preferences | `make tools-test`, `make pack` | `constraints/pins.lpf` lines 2 and 3 | pass |
+
+The merge's Murphi model follows the new cut rule and ran clean on its merge scopes (`make
+model`, two threads, on the merge branch before it was merged): rejoin 3,403,835 states in
+156 s, restart 601,376 in 60 s, output 617,699 in 47 s. The histogram model and the planted
+runs of the models were not run again.
 
 The unit cases of the merge and the sweep and the two flow checks run in `make test`, as do
 `top_ci` and `top_phy_reset_in_frame`. The other top-level cases run in `make -C tb/top
 all` and `make -C tb/top IMAGE=1 service`.
+
+## Whole suites on the mended RTL
+
+| Run | Commit | Result |
+|---|---|---|
+| `make -C tb/top coverage`, both images | 6b6853f | 31 clinical and 12 service cases pass (`top_frozen_lane` on its mended testbench of a2f30a5), `runs/2026-12-21-coverage-images.md` |
+| `make -C tb/top netlist` on the stitched clinical netlist | 6b6853f | 1,515 checks, 18 of 18 packets, one gain table block of every module loaded over Ethernet |
+| `make -C tb/top service-loop` | abc6337 | service run 90,262 checks, clinical run with the solved offsets 87,904 checks, and the run without them fails its peak check as it must |
+| `make test` | abc6337 | every check passed, four-state run 3,804 checks |
+| `.ci/run` from a clean clone, empty HOME | abc6337 | passed in 21 min 33 s |
+| `make rates` | abc6337 | all three pass: `top_rate_frame` 1,309,120 singles sent and merged, worst latency 9.76 us, lane FIFO high water 15 to 40 of 256; `top_rate_prompts` 648,642 prompts, none dropped, worst latency 10.52 us; `top_rate_relock` lane 9 out 1.845 us after its last frame, where it failed its 2 us check before the mends (4.41 us) |
 
 ## Testbench fault found on the way
 
@@ -57,6 +73,10 @@ rightly ignored it while the model counted it. The testbench now keeps the idle 
 any frozen span whose markers lack it (seen to fail on the old rewrite).
 
 ## Not run or open
+
+- A first `make rates` on the same commit overlapped stray simulations of an earlier,
+  stopped run that wrote into the same folder; its corrupted logs are not counted, and
+  the run in the table went to a folder of its own.
 
 - A frame cut by K28.1 or K28.2 counts no CRC error in `link_parser`, against the
   specification's rule (found by a document review and confirmed on the parser alone in
