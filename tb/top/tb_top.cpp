@@ -553,6 +553,7 @@ class Run {
 
   void compare_packets(const pet::Model& model);
   void compare_bins(const pet::Model& model);
+  void check_invalid_flags();
   void compare_counters(const pet::Model& model);
   void check_expectations();
   void measure_events(const pet::Model& model);
@@ -1850,6 +1851,34 @@ void Run::compare_packets(const pet::Model& model) {
               packets_.size(), expected.size(), matched, events, lost, mismatched, worst_latency, latency_checked);
 }
 
+// A core reset flags the header and the log of a frame by the same rule. The header alone
+// also takes an sram reset from the frame's start to its readout, any reset during its
+// readout, and a core reset after its end boundary, while the frame is drained or read.
+// The end is taken 2 us before the boundary's frame pulse, because the fence can reach the
+// histogram unit before a reset sent a little ahead of the pulse takes effect.
+void Run::check_invalid_flags() {
+  const std::vector<int64_t>& pulses = bench_->frame_pulses;
+  for (const HalfRecord& record : halves_) {
+    std::string label = "frame " + std::to_string(record.frame);
+    auto log = frame_flags_.find(record.frame);
+    tally_.check(log != frame_flags_.end(), label + " has no closed log record");
+    if (log == frame_flags_.end()) continue;
+    bool header_invalid = record.flags & 2;
+    bool log_invalid = log->second & 2;
+    int64_t start = record.frame == 0 ? 0 : record.frame <= pulses.size() ? pulses[record.frame - 1] : INT64_MAX;
+    int64_t end = record.frame < pulses.size() ? pulses[record.frame] : INT64_MAX;
+    bool header_only = record.reset_in_readout;
+    for (const ResetRecord& reset : resets_) {
+      bool before_readout = reset.start_ps <= record.ready_ps;
+      header_only |= reset.domain == "sram" && reset.start_ps >= start && before_readout;
+      header_only |= reset.domain == "core" && reset.start_ps + 2 * kUs >= end && before_readout;
+    }
+    tally_.check(header_invalid == log_invalid || (header_invalid && header_only),
+                 label + (header_invalid ? " header" : " log") + " flagged invalid, its " +
+                     (header_invalid ? "log" : "header") + " not");
+  }
+}
+
 void Run::compare_bins(const pet::Model& model) {
   const std::vector<pet::FrameResult>& frames = model.frames();
   int compared = 0;
@@ -3086,6 +3115,7 @@ void Run::compare() {
   check_preamble_joins(model);
   compare_packets(model);
   compare_bins(model);
+  if (self_check_.empty()) check_invalid_flags();
   if (service_image()) compare_service(model);
   if (options_.prompt_peak_step) check_prompt_peaks();
   if (self_check_.empty()) compare_counters(model);
