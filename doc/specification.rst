@@ -1295,6 +1295,10 @@ the host acknowledges the frame by number, and a bank reports its half clear onl
 its last clear write has landed. The swap state (current half, the fence or clear still
 owed, the per-bank half states and the last fence's frame number) is cleared only by the
 board reset, so a core or sram reset neither loses a fence nor blocks the next swap.
+A half is flagged invalid as *Resets* states. The frame that a committed boundary starts
+gets its half only at the fence, so a core reset before the fence is kept for it while
+the frame controller reports that a single of that frame has entered conditioning
+(``newer_exposed``), which is the condition of its own log.
 After the board reset both halves are cleared before the first increment, because the
 SRAM contents at power-up are random.
 

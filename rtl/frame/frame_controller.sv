@@ -27,6 +27,7 @@ module frame_controller
   output frame_bus_t   frame_bus,
   output logic [55:0]  boundary_time,
   output logic         boundary_extended,
+  output logic         newer_exposed,
   output logic [18:0]  frame_tag,
   output logic         frame_pulse,
 
@@ -318,7 +319,7 @@ module frame_controller
       // only once one of its items has reached conditioning, since until then none can be lost.
       if (first_seen && (core_in_reset || estimator_overflow)) begin
         record_invalid[parity] <= 1'b1;
-        if (armed && (newer_entered || newer_taken))
+        if (newer_exposed)
           record_invalid[!parity] <= 1'b1;
       end
 
@@ -333,6 +334,7 @@ module frame_controller
   end
 
   assign frame_pulse = pulse_count != 0;
+  assign newer_exposed = armed && (newer_entered || newer_taken);
 
   // frame bus
   always_comb begin

@@ -13,6 +13,7 @@ module hist_control
   input  logic [18:0]      fence_tag_in,
   input  logic [47:0]      boundary_time,
   input  logic             boundary_extended,
+  input  logic             newer_exposed,
 
   input  logic             sram_in_reset,
   input  logic [31:0]      bank_half,
@@ -67,6 +68,8 @@ module hist_control
   logic        extended [2];
   logic        sram_reset_seen;
   logic        reset_event;
+  logic        newer_lost;
+  logic        newer_hit;
   logic        all_ready;
   logic        all_idle;
   logic        all_initialized;
@@ -123,6 +126,12 @@ module hist_control
 
   assign reset_event = reset || (sram_in_reset && !sram_reset_seen);
 
+  // The frame that a committed boundary starts is taken at its fence, but a core reset before
+  // the fence loses its singles once the frame controller has seen one enter conditioning.
+  // The frame controller stays armed for a few cycles after the fence, so only the free state
+  // counts here.
+  assign newer_hit = newer_lost || (reset && newer_exposed && control == FREE);
+
   always_ff @(posedge clock) begin
     if (keep_reset) begin
       control <= FREE;
@@ -131,6 +140,7 @@ module hist_control
       fence_tag <= '0;
       clear_owed <= 1'b0;
       sram_reset_seen <= 1'b1;
+      newer_lost <= 1'b0;
       fence_violations <= '0;
       for (int h = 0; h < 2; h++) begin
         frame_tag[h] <= '0;
@@ -140,6 +150,7 @@ module hist_control
       end
     end else begin
       sram_reset_seen <= sram_in_reset;
+      newer_lost <= newer_hit;
 
       if (new_fence) begin
         if (control == FREE && new_parity == current) begin
@@ -150,8 +161,9 @@ module hist_control
           frame_tag[new_parity] <= new_tag;
           boundary[new_parity] <= new_boundary;
           extended[new_parity] <= new_extended;
-          invalid[!new_parity] <= 1'b0;
+          invalid[!new_parity] <= newer_hit;
           extended[!new_parity] <= 1'b0;
+          newer_lost <= 1'b0;
         end else begin
           fence_violations <= fence_violations + 32'd1;
         end

@@ -33,6 +33,7 @@ module hist_unit
   // frame controller
   input  logic [47:0]      boundary_time,
   input  logic             boundary_extended,
+  input  logic             newer_exposed,
   output logic             swap_ready,
   output logic             current_half,
 
@@ -353,6 +354,7 @@ module hist_unit
   hist_control controller (
     .clock(core_clock), .reset(reset_core), .keep_reset(board_reset_core),
     .fence_valid, .fence_parity, .fence_tag_in(fence_tag), .boundary_time, .boundary_extended,
+    .newer_exposed,
     .sram_in_reset, .bank_half, .bank_initialized,
     .pending_fence_valid, .pending_fence_parity, .pending_fence_tag, .swap_ready, .current_half,
     .request_valid(readout_request_valid), .request_ready(readout_request_ready), .request(readout_request),

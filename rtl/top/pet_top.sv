@@ -370,6 +370,7 @@ module pet_top #(
   logic         current_half;
   logic [55:0]  boundary_time;
   logic         boundary_extended;
+  logic         newer_exposed;
   logic [18:0]  frame_tag;
   logic         pending_fence_valid;
   logic         pending_fence_parity;
@@ -386,7 +387,7 @@ module pet_top #(
     .core_in_reset(core_reset[COPY_FRAME]), .acquire, .swap_ready, .current_half,
     .merged_valid, .merged_ready, .merged_item(merged),
     .boundary_passed, .estimator_overflow, .newer_taken,
-    .frame_bus, .boundary_time, .boundary_extended, .frame_tag, .frame_pulse,
+    .frame_bus, .boundary_time, .boundary_extended, .newer_exposed, .frame_tag, .frame_pulse,
     .reg_valid(target_valid[TARGET_FRAME]), .reg_write(target_write),
     .reg_addr(target_address), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_FRAME]), .reg_rdata(target_rdata[TARGET_FRAME])
@@ -481,7 +482,7 @@ module pet_top #(
     .fence_issued, .fence_issued_parity(frame_bus.parity_before), .fence_issued_tag(frame_tag),
     .bank_valid, .bank_ready, .bank_command,
     .pending_fence_valid, .pending_fence_parity, .pending_fence_tag, .sram_in_reset,
-    .boundary_time(boundary_time[55:8]), .boundary_extended, .swap_ready, .current_half,
+    .boundary_time(boundary_time[55:8]), .boundary_extended, .newer_exposed, .swap_ready, .current_half,
     .readout_request_valid(hist_request_valid), .readout_request_ready(hist_request_ready),
     .readout_request(hist_request), .readout_data_valid(hist_data_valid),
     .readout_data_ready(hist_data_ready), .readout_data, .readout_reset,

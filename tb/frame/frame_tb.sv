@@ -31,6 +31,7 @@ module frame_tb;
   frame_bus_t   frame_bus;
   logic [55:0]  boundary_time;
   logic         boundary_extended;
+  logic         newer_exposed;
   logic [18:0]  frame_tag;
   logic         frame_pulse;
   logic         reg_valid = 0;

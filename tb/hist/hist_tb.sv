@@ -39,6 +39,7 @@ module hist_tb;
   logic             sram_in_reset;
   logic [47:0]      boundary_time = '0;
   logic             boundary_extended = 1'b0;
+  logic             newer_exposed = 1'b0;
   logic             swap_ready;
   logic             current_half;
   logic             readout_request_valid = 1'b0;
