@@ -53,6 +53,29 @@ The unit cases of the merge and the sweep and the two flow checks run in `make t
 `top_ci` and `top_phy_reset_in_frame`. The other top-level cases run in `make -C tb/top
 all` and `make -C tb/top IMAGE=1 service`.
 
+## The readout flag after a core reset
+
+`top_reset_core` and `top_service_reset_core` read frame 1 flagged invalid after their
+core reset in frame 0. A trace showed that the cases raise further core resets (their
+`first_cycle core` action) and that most of them fall in frame 1, whose log record is
+flagged too, so header and log agree. The trace found the opposite case instead: a core
+reset between the live stream crossing a committed boundary and that boundary's fence
+reaching the histogram unit (about 1.4 us) flagged the frame in the log but not in the
+readout header. The frame controller now gives its decision (`newer_exposed`) to the
+histogram unit, which keeps such a reset for the new half until the fence. The testbench
+compares every header's invalid flag with its frame's log record.
+
+| Case | Before (22f90f6) | After (3a08c76) |
+|---|---|---|
+| `top_reset_core_at_crossing` | 34,771 passed, 1 failed: frame 1 log flagged, header not | 30,411 passed, 0 failed |
+| `top_reset_core`, `top_service_reset_core` | frame 1 flags 7 in header and log | the same, 14,097 and 42,424 passed |
+
+The figures of the other sections come from the RTL of 22f90f6; this mend changes the
+histogram unit and the frame controller by one register and a few gates and was run on
+the cases above, `top_ci`, `top_service_ci`, `top_reset_sram`, `top_sram_reset_at_fence`,
+`top_reset_during_readout`, `top_reset_core_after_commit` and the frame and histogram
+unit testbenches, not on the full case lists, the rates or the coverage.
+
 ## Whole suites on the mended RTL
 
 | Run | Commit | Result |
