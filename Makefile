@@ -116,7 +116,7 @@ SEEDS := 1 2 3 4
 PNR_JOBS := 4
 # the 250 MHz edge clocks reach only the I/O gearboxes, which nextpnr times against their
 # divided clocks, so they never have a line of their own
-CLOCKS := --clock core=90 --clock sram=100 --clock eth_tx=125 --clock eth_rx@rgmii_rxc=125 \
+CLOCKS := --clock core=90 --clock sram=100 --clock eth_tx=125 --clock eth_rx=125 \
           --clock link_left=125 --clock link_right=125
 
 define place_and_route

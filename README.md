@@ -84,9 +84,10 @@ working tree they come from. Figures without a record come from `make test`.
   (`top_reset_core_at_crossing`, commit 3a08c76); in `top_reset_core` and
   `top_service_reset_core` frame 1 is flagged because later core resets of those cases
   fall in it, as its log shows.
-- Top-level testbench, clinical image: all 31 cases pass against the model at the pins
-  of the real `pet_top` (coverage build of commit 6b6853f, RTL of 22f90f6, and
-  `top_frozen_lane` on its mended testbench of a2f30a5). Every list-mode event, every
+- Top-level testbench, clinical image: all 32 cases pass against the model at the pins
+  of the real `pet_top` (31 in the coverage build of commit 6b6853f, RTL of 22f90f6,
+  `top_frozen_lane` on its mended testbench of a2f30a5, and `top_reset_core_at_crossing`
+  on 3a08c76). Every list-mode event, every
   histogram bin, the per-half counts, the counters and the per-frame dead time are
   compared. The worst prompt latency is 12.44 us against 20 us, lanes leave the merge
   1.825 to 1.885 us after their last frame at the timeout limit, and a lost link 3 us
