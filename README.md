@@ -158,7 +158,7 @@ working tree they come from. Figures without a record come from `make test`.
 | Item | Reason |
 |---|---|
 | Timing closure of both images | no placement of the released netlist (commit 6b6853f, RTL of 22f90f6) meets the core clock. Around the shell lock every run places, but the core is estimated at 38.6 to 47.7 MHz in both images after placement, against 90 (`runs/2026-12-21-shell-lock-2.md`): a shell placed alone cannot know where the core meets it, and its tiles are closed to core flip-flops of other control sets. The full image with the shell held in regions, which gave the only closure so far (seed 4 of the flat netlist of 29081fb, core 90.44 MHz, every clock met, `runs/2026-12-21-clinical-pnr-6.md`), stalls in nextpnr 0.11.1's heap legaliser on all 14 seeds of the released netlist. Three lock variants and the regions have missed, and the target stands |
-| Core clock around the lock | routed around the lock, clinical seeds 2, 3 and 4 meet every clock but the core, hold included (sram 118.78 to 125.90 MHz, eth_tx 162.55 to 165.32, eth_rx 194.33 to 209.51, link_left 164.50 to 171.44, link_right 145.20 to 147.45), and the core reaches 58.67 to 72.51 MHz. Its worst path on every seed is one ready chain from a merge lane through conditioning into a lane FIFO's read side (13.8 to 17.1 ns, most of it routing), because the FIFO's read side sits by its storage in the locked shell; the cut is a register between the lane FIFO and conditioning. Seed 1 and the service image were not routed to the end (`runs/2026-12-21-shell-lock-2.md`) |
+| Core clock around the lock | routed around the lock, all four clinical seeds meet every clock but the core, hold included (sram 118.78 to 125.90 MHz, eth_tx 162.13 to 165.32, eth_rx 170.04 to 209.51, link_left 161.21 to 171.44, link_right 145.20 to 151.68), and the core reaches 58.67 to 72.51 MHz. Its worst path on every seed is one ready chain from a merge lane through conditioning into a lane FIFO's read side (13.8 to 17.1 ns, most of it routing), because the FIFO's read side sits by its storage in the locked shell; the cut is a register between the lane FIFO and conditioning. The service image was not routed to the end (`runs/2026-12-21-shell-lock-2.md`) |
 | Frame cut by K28.1 or K28.2 | `link_parser` starts the new frame without counting the cut one as a CRC error, against the specification's *Link receiver*; seen on the parser alone in Icarus, not covered by a case |
 | Lag cut of a rejoining lane | a rejoining lane is never cut for lag, so a link that relocks and then stands still behind the front can still stop the merge; a mend would change the rejoin rule and the Murphi model |
 | Sweep settings write after a core reset | a write in the first cycle after a core reset is lost and counted as ignored, because the engine's idle flag reads busy for that cycle (seen in a unit simulation only) |

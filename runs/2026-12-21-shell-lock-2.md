@@ -72,11 +72,12 @@ the shell was placed next to the core.
 
 ![clinical image, seed 3](2026-12-21-shell-lock-2.png)
 
-The other clinical seeds, routed the same way (seed 1 was still routing with 18,651 arcs
-left at 23:43, and the service runs were stopped after placement to free the machine):
+The other clinical seeds, routed the same way (the service runs were stopped after
+placement to free the machine):
 
 | Seed | Router1 (s) | core | sram | eth_tx | eth_rx | link_left | link_right | Hold (ns) | Core path |
 |---|---|---|---|---|---|---|---|---|---|
+| 1 | 6,940 | 65.89 | 123.76 | 162.13 | 170.04 | 161.21 | 151.68 | +0.342 | `core_reset[4]` to lane 0's FIFO `fetch_part` CE, 15.18 ns |
 | 2 | 3,496 | 72.51 | 122.77 | 165.32 | 195.35 | 164.96 | 147.45 | +0.342 | `core_reset[4]` to lane 0's FIFO storage CEB, 13.79 ns |
 | 3 | 3,375 | 58.67 | 118.78 | 164.28 | 209.51 | 171.44 | 147.41 | +0.342 | above, 17.05 ns |
 | 4 | 5,232 | 62.89 | 125.90 | 162.55 | 194.33 | 164.50 | 145.20 | +0.342 | `core_reset[4]` to lane 15's FIFO `fetch_active`, 15.90 ns |
