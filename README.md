@@ -186,7 +186,7 @@ working tree they come from. Figures without a record come from `make test`.
 | PHY management values | the PHY address, the delay register and its bits are parameters with assumed values, since no PHY part is fixed |
 | Planted-fault row 5 | was run once before its row was committed to the table |
 | Four-state run of the service image | Icarus 13 does not elaborate the sweep (whole unpacked-array assignments, an array slice, and an internal assertion in its elaborator), so the four-state run covers the clinical image only (`make -C tb/fourstate test IMAGE=1` shows it) |
-| CI time | `.ci/run` took 21 min 33 s from a clean clone with an empty HOME on commit abc6337, its checks six at a time, with four place-and-route runs on the machine beside it, against the aim of about 20 |
+| CI time | `.ci/run` took 17 min 25 s from a clean clone with an empty HOME on commit 095e5ee, its checks six at a time, and 21 min 33 s on abc6337 with four place-and-route runs beside it; the aim is about 20 |
 | Repeated output stage | `rtl/sweep/sweep_output.sv` repeats the staged command, fence resend, bank queues and counters of `rtl/estimator/estimator_output.sv`; one shared module is due, after the clinical image's next routed run |
 | Frame bus copies | the conditioning lanes' registered copies of the frame bus rely on a lane never running more than 262 us ahead of the merge output, which nothing shows for a lane outside the merge |
 | Model half logs | the model assumes the sweep ran from before frame 1 and that offsets never change, and does not follow settings writes, offset changes or run-bit changes through the frames |
