@@ -5,6 +5,8 @@ import json
 import re
 import sys
 
+from yosys_netlist import is_set, top_module
+
 DATABASE = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 
 # io types known to nextpnr-ecp5, with their bank voltage
@@ -36,12 +38,6 @@ class CheckError(Exception):
     pass
 
 
-def is_set(value):
-    # yosys writes integer attributes as binary strings
-    if isinstance(value, int):
-        return value != 0
-    return isinstance(value, str) and value.strip("01") == "" and "1" in value
-
 
 def strong_voltage(io_type, direction, side):
     if direction != "input":
@@ -54,21 +50,7 @@ def strong_voltage(io_type, direction, side):
 
 
 def load_ports(path, top):
-    try:
-        with open(path) as handle:
-            netlist = json.load(handle)
-    except (OSError, ValueError) as error:
-        raise CheckError(f"{path}: {error}")
-    modules = netlist.get("modules")
-    if not isinstance(modules, dict) or not modules:
-        raise CheckError(f"{path}: no modules")
-    if top is None:
-        tops = [name for name, module in modules.items() if is_set(module.get("attributes", {}).get("top"))]
-        if len(tops) != 1:
-            raise CheckError(f"{path}: {len(tops)} modules carry the top attribute, give --top")
-        top = tops[0]
-    if top not in modules:
-        raise CheckError(f"{path}: no module {top}")
+    modules, top = top_module(path, top, CheckError)
     ports = {}
     for name, port in modules[top].get("ports", {}).items():
         width = len(port["bits"])

@@ -6,6 +6,8 @@ import json
 import re
 import sys
 
+from yosys_netlist import is_set, top_module
+
 # modules whose first flip-flop may take a foreign level, if only flip-flops of the same clock
 # follow it
 SYNCHRONIZERS = ("sync_bits", "reset_sync")
@@ -25,11 +27,6 @@ DDR_INPUTS = re.compile(r"IDDR")
 class CheckError(Exception):
     pass
 
-
-def is_set(value):
-    if isinstance(value, int):
-        return value != 0
-    return isinstance(value, str) and value.strip("01") == "" and "1" in value
 
 
 def load_scopes(path):
@@ -66,21 +63,7 @@ def register_name(name):
 
 class Netlist:
     def __init__(self, path, top):
-        try:
-            with open(path) as handle:
-                data = json.load(handle)
-        except (OSError, ValueError) as error:
-            raise CheckError(f"{path}: {error}")
-        modules = data.get("modules")
-        if not isinstance(modules, dict) or not modules:
-            raise CheckError(f"{path}: no modules")
-        if top is None:
-            tops = [name for name, module in modules.items() if is_set(module.get("attributes", {}).get("top"))]
-            if len(tops) != 1:
-                raise CheckError(f"{path}: {len(tops)} modules carry the top attribute, give --top")
-            top = tops[0]
-        if top not in modules:
-            raise CheckError(f"{path}: no module {top}")
+        modules, top = top_module(path, top, CheckError)
         module = modules[top]
         self.top = top
         self.cells = module.get("cells", {})
