@@ -406,6 +406,12 @@ frame half are registered for the monitors, which keep every count. A reserved F
 kind is discarded, and a loss item passes with its cause. The offset in effect is the
 one latched when the lane was last out of the merge or acquisition was stopped.
 
+The lane FIFO sits with its receiver by the pins, so conditioning gives it a registered
+ready. A word taken in the cycle that the pipeline stops waits in a spare register at
+the input, and the ready stays low until the spare has moved on into the first stage.
+Each conditioning lane and each merge lane takes its own copy of the core reset, in the
+same cycle as the units' copies, because the two lanes meet within one cycle.
+
 The gain tables are kept through a core reset and start at zero after power-up, so a
 module whose table has not been loaded drops every single and sends tokens only.
 

@@ -80,8 +80,30 @@ module conditioning
     config_gain <= gain_table[config_index];
   end
 
+  // input spare
+  // The lane FIFO sits by the pins, so it reads on a registered ready. A word taken in the
+  // cycle that the pipeline stops waits in the spare, and the ready drops behind it.
+  logic       input_open;
+  logic       spare_valid;
+  fifo_word_t spare;
+  logic       taken;
+  logic       source_valid;
+  fifo_word_t source;
+
+  assign word_ready = input_open && !reset;
+  assign taken = word_valid && word_ready;
+  assign source_valid = spare_valid || taken;
+  assign source = spare_valid ? spare : word;
+
+  always_ff @(posedge clock) begin
+    if (reset) spare_valid <= 1'b0;
+    else spare_valid <= source_valid && !move;
+    if (!spare_valid) spare <= word;
+    input_open <= !reset && !(source_valid && !move);
+  end
+
   always_ff @(posedge clock)
-    if (move) gain_read <= gain_table[word.payload[54:44]];
+    if (move) gain_read <= gain_table[source.payload[54:44]];
 
   // stage 1: word fields, gain being read
   logic        s1_valid;
@@ -90,10 +112,10 @@ module conditioning
 
   always_ff @(posedge clock) begin
     if (reset) s1_valid <= 1'b0;
-    else if (move) s1_valid <= word_valid && word.kind != 2'd3;
+    else if (move) s1_valid <= source_valid && source.kind != 2'd3;
     if (move) begin
-      s1_kind    <= fifo_kind_e'(word.kind);
-      s1_payload <= word.payload;
+      s1_kind    <= fifo_kind_e'(source.kind);
+      s1_payload <= source.payload;
     end
   end
 
@@ -201,7 +223,6 @@ module conditioning
     dropped = s4_pileup || below_window || above_window;
   end
 
-  assign word_ready = !reset && move;
 
   // A single at or after the armed boundary has entered the lane. The boundary is a whole
   // coarse tick, so the coarse bits decide. Stage 4 is watched as well, because a single

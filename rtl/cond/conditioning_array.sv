@@ -4,7 +4,7 @@ module conditioning_array
   parameter int LANES = MODULES
 ) (
   input  logic                      clock,
-  input  logic                      reset,
+  input  logic [LANES-1:0]          lane_reset,
   input  logic                      board_reset,
   input  frame_bus_t                frame_bus,
   input  logic                      acquire,
@@ -97,7 +97,7 @@ module conditioning_array
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     conditioning #(.MODULE_ID(4'(lane))) conditioning (
       .clock,
-      .reset,
+      .reset(lane_reset[lane]),
       .board_reset,
       .frame_bus,
       .acquire,

@@ -5,6 +5,7 @@ module merge
 ) (
   input  logic                      clock,
   input  logic                      reset,
+  input  logic [LANES-1:0]          lane_reset,
   input  logic                      board_reset,
   input  frame_bus_t                frame_bus,
 
@@ -71,7 +72,7 @@ module merge
   // lanes
   for (genvar l = 0; l < LANES; l++) begin : lanes
     merge_lane #(.MODULE_ID(4'(l))) lane (
-      .clock, .reset,
+      .clock, .reset(lane_reset[l]),
       .in_valid(item_valid[l]), .in_ready(item_ready[l]), .in_item(item[l]),
       .late(late[l]), .cut_request(cut_request[l]),
       .front_valid(front_valid && !unset),

@@ -89,6 +89,11 @@ module pet_top #(
   localparam int COPY_STATUS = 13;
   localparam int CORE_COPIES = 14;
 
+  // the conditioning and merge lanes reach their lane FIFOs and each other within a cycle,
+  // so each lane takes copies of its own, loaded in the same cycle as the unit copies
+  logic [LINKS-1:0] conditioning_reset;
+  logic [LINKS-1:0] merge_lane_reset;
+
   logic [CORE_COPIES-1:0] core_reset;
   logic [CORE_COPIES-1:0] board_reset;
   logic [2:0]             sram_reset;
@@ -98,8 +103,15 @@ module pet_top #(
   logic                   eth_rx_reset;
 
   for (genvar copy = 0; copy < CORE_COPIES; copy++) begin : core_resets
-    reset_copy core (.clock(core_clock), .reset_in(reset_core), .reset_out(core_reset[copy]));
+    if (copy != COPY_CONDITIONING) begin : unit
+      reset_copy core (.clock(core_clock), .reset_in(reset_core), .reset_out(core_reset[copy]));
+    end
     reset_copy board (.clock(core_clock), .reset_in(board_reset_core), .reset_out(board_reset[copy]));
+  end
+
+  for (genvar lane = 0; lane < LINKS; lane++) begin : lane_resets
+    reset_copy conditioning (.clock(core_clock), .reset_in(reset_core), .reset_out(conditioning_reset[lane]));
+    reset_copy merge (.clock(core_clock), .reset_in(reset_core), .reset_out(merge_lane_reset[lane]));
   end
 
   for (genvar copy = 0; copy < 3; copy++) begin : sram_resets
@@ -242,7 +254,7 @@ module pet_top #(
   logic             newer_taken;
 
   conditioning_array conditioning (
-    .clock(core_clock), .reset(core_reset[COPY_CONDITIONING]),
+    .clock(core_clock), .lane_reset(conditioning_reset),
     .board_reset(board_reset[COPY_CONDITIONING]), .frame_bus, .acquire, .lane_in_merge,
     .word_valid(lane_valid), .word_ready(lane_ready), .word(lane_word),
     .item_valid, .item_ready, .item,
@@ -269,7 +281,7 @@ module pet_top #(
   end
 
   merge merge_tree (
-    .clock(core_clock), .reset(core_reset[COPY_MERGE]), .board_reset(board_reset[COPY_MERGE]),
+    .clock(core_clock), .reset(core_reset[COPY_MERGE]), .lane_reset(merge_lane_reset), .board_reset(board_reset[COPY_MERGE]),
     .frame_bus, .item_valid, .item_ready, .item,
     .rx_valid(rx_newest_valid), .rx_newest(rx_newest_time),
     .merged_valid, .merged_ready, .merged, .merged_flush,

@@ -30,6 +30,9 @@ module tb_conditioning;
   logic [31:0]      reg_rdata;
   logic [15:0]      offset_in_effect [LANES];
   logic             newer_taken;
+  logic [LANES-1:0] lane_reset;
+
+  assign lane_reset = {LANES{reset}};
 
   conditioning_array #(.LANES(LANES)) dut (.*);
 

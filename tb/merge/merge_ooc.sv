@@ -39,7 +39,7 @@ module merge_ooc
     ready_kept <= merged_ready;
 
   merge #(.LANES(LANES)) unit (
-    .clock, .reset, .board_reset, .frame_bus, .item_valid, .item_ready, .item,
+    .clock, .reset, .lane_reset({LANES{reset}}), .board_reset, .frame_bus, .item_valid, .item_ready, .item,
     .rx_valid, .rx_newest, .merged_valid, .merged_ready(ready_kept), .merged, .merged_flush,
     .lane_in_merge, .link_in_merge, .frame_closed,
     .reg_valid, .reg_write, .reg_address, .reg_wdata, .reg_ready, .reg_rdata

@@ -32,6 +32,9 @@ module tb_merge;
   logic [31:0]      reg_wdata = '0;
   logic             reg_ready;
   logic [31:0]      reg_rdata;
+  logic [LANES-1:0] lane_reset;
+
+  assign lane_reset = {LANES{reset}};
 
   merge dut (.*);
 
