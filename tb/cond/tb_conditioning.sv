@@ -31,8 +31,9 @@ module tb_conditioning;
   logic [15:0]      offset_in_effect [LANES];
   logic             newer_taken;
   logic [LANES-1:0] lane_reset;
+  logic [LANES-1:0] lane_reset_alone;
 
-  assign lane_reset = {LANES{reset}};
+  assign lane_reset = {LANES{reset}} | lane_reset_alone;
 
   conditioning_array #(.LANES(LANES)) dut (.*);
 
@@ -211,6 +212,20 @@ module tb_conditioning;
   bit   taken [LANES];
   event preload;
 
+  // lane resets and the registered ready
+  int reset_permille;
+  int lane_resets;
+  int resets_on_spare;
+  int first_cycle_offers;
+  int reset_cycles;
+  int reset_ready_errors;
+  int ready_errors;
+  int spare_cycles;
+  int probes;
+  int probe_errors;
+  bit spare_full [LANES];
+  bit ready_due [LANES];
+
   // the bus as the lanes must see it, one cycle late
   frame_bus_t bus_seen;
   int         view_errors;
@@ -224,6 +239,7 @@ module tb_conditioning;
   int       newer_pending = -1;
   bit [3:0] armed_history;
   logic [LANES-1:0] newer_exit;
+  logic [LANES-1:0] gate_hold;
 
   always @(posedge clock) begin
     armed_history <= {armed_history[2:0], bus_seen.armed};
@@ -253,8 +269,29 @@ module tb_conditioning;
                               && dut.lanes[lane].conditioning.s4_kind == ITEM_SINGLE && bus_seen.armed
                               && !older_than(dut.lanes[lane].conditioning.s4_stamp, bus_seen.boundary);
 
+    assign gate_hold[lane] = dut.lanes[lane].conditioning.s4_valid
+                             && dut.lanes[lane].conditioning.s4_kind != ITEM_LOSS && bus_seen.gate_active
+                             && !older_than(dut.lanes[lane].conditioning.s4_stamp, bus_seen.gate_stamp);
+
+    int reset_left = 0;
+    bit reset_ended;
+
     always @(negedge clock) begin
-      if (reset) begin
+      reset_ended = 1'b0;
+      if (lane_reset_alone[lane]) begin
+        reset_left--;
+        reset_ended = reset_left == 0;
+        if (reset_ended) lane_reset_alone[lane] = 1'b0;
+      end else if (reset_permille != 0 && !reset && word_valid[lane]
+                   && random_below(1000) < reset_permille) begin
+        lane_reset_alone[lane] = 1'b1;
+        reset_left = 1 + random_below(4);
+        lane_resets++;
+        if (spare_full[lane]) resets_on_spare++;
+      end
+
+      // lane_reset lags lane_reset_alone within this step, so both are read directly
+      if (reset || lane_reset_alone[lane]) begin
         word_valid[lane] = 1'b0;
         taken[lane] = 1'b0;
       end else begin
@@ -262,12 +299,68 @@ module tb_conditioning;
           word_valid[lane] = 1'b0;
           taken[lane] = 1'b0;
         end
-        if (!word_valid[lane] && stimulus[lane].size() != 0 && random_below(100) >= gap_percent) begin
+        if (!word_valid[lane] && stimulus[lane].size() != 0
+            && (reset_ended || random_below(100) >= gap_percent)) begin
           word[lane] = stimulus[lane].pop_front();
           word_valid[lane] = 1'b1;
+          if (reset_ended) first_cycle_offers++;
         end
         item_ready[lane] = random_below(100) >= stall_percent;
       end
+    end
+
+    // ready held while item_ready and word_valid toggle
+    always @(negedge clock) begin
+      logic settled;
+      logic driven;
+      #1;
+      settled = word_ready[lane];
+      driven = item_ready[lane];
+      item_ready[lane] = !driven;
+      #1;
+      if (word_ready[lane] !== settled) begin
+        if (probe_errors < 8) $display("lane %0d: word_ready follows item_ready at cycle %0d", lane, cycle);
+        probe_errors++;
+        errors++;
+      end
+      item_ready[lane] = driven;
+      driven = word_valid[lane];
+      word_valid[lane] = !driven;
+      #1;
+      if (word_ready[lane] !== settled) begin
+        if (probe_errors < 8) $display("lane %0d: word_ready follows word_valid at cycle %0d", lane, cycle);
+        probe_errors++;
+        errors++;
+      end
+      word_valid[lane] = driven;
+      if (item_valid[lane] === 1'b1 && !lane_reset[lane]) probes++;
+    end
+
+    // The spare fills when a word is taken in a cycle that the pipeline stops, and empties
+    // when the pipeline moves. The ready of each cycle follows from the spare and the reset
+    // at the edge before it, so it is low in the first cycle after a reset.
+    always @(posedge clock) begin
+      bit    stopped;
+      string spare_state;
+      if (lane_reset[lane]) begin
+        reset_cycles++;
+        if (word_ready[lane] !== 1'b0) begin
+          if (reset_ready_errors < 8) $display("lane %0d: word_ready high in reset at cycle %0d", lane, cycle);
+          reset_ready_errors++;
+          errors++;
+        end
+      end else if (word_ready[lane] !== ready_due[lane]) begin
+        spare_state = spare_full[lane] ? "full" : "empty";
+        if (ready_errors < 8) $display("lane %0d: word_ready %b at cycle %0d with the spare %s, expected %b",
+                                       lane, word_ready[lane], cycle, spare_state, ready_due[lane]);
+        ready_errors++;
+        errors++;
+      end
+      stopped = (item_valid[lane] && !item_ready[lane]) || gate_hold[lane];
+      spare_full[lane] = !lane_reset[lane] && stopped
+                         && (spare_full[lane] || (word_valid[lane] && word_ready[lane]));
+      ready_due[lane] = !lane_reset[lane] && !spare_full[lane];
+      if (spare_full[lane]) spare_cycles++;
     end
 
     always @(preload)
@@ -275,18 +368,26 @@ module tb_conditioning;
         dut.lanes[lane].conditioning.gain_table[crystal] = gain[lane][crystal];
 
     always @(posedge clock) begin
-      if (!reset && word_valid[lane] && word_ready[lane]) begin
+      if (lane_reset[lane]) begin
+        sent[lane].delete();
+        reports[lane].delete();
+        received[lane] = 0;
+        input_transfers[lane] = 0;
+        expect_counts[lane] = '0;
+        seen_counts[lane] = '0;
+      end
+      if (!lane_reset[lane] && word_valid[lane] && word_ready[lane]) begin
         taken[lane] = 1'b1;
         if (word[lane].kind != 2'd3) sent[lane].push_back(word[lane]);
         if (input_transfers[lane] == 0) first_transfer_cycle[lane] = cycle;
         last_transfer_cycle[lane] = cycle;
         input_transfers[lane]++;
       end
-      if (!reset && dut.lanes[lane].conditioning.held) held_cycles++;
+      if (!lane_reset[lane] && dut.lanes[lane].conditioning.held) held_cycles++;
 
       // every item leaves stage 4 against the bus of the cycle before, and never through
       // the gate of that bus
-      if (!reset && dut.lanes[lane].conditioning.s4_valid && dut.lanes[lane].conditioning.move) begin
+      if (!lane_reset[lane] && dut.lanes[lane].conditioning.s4_valid && dut.lanes[lane].conditioning.move) begin
         if (dut.lanes[lane].conditioning.frame_view !== bus_seen) begin
           if (view_errors < 8) $display("lane %0d: item at %h decided with bus %p, expected %p", lane,
                                         dut.lanes[lane].conditioning.s4_stamp,
@@ -301,7 +402,7 @@ module tb_conditioning;
           errors++;
         end
       end
-      if (!reset && single_seen[lane]) begin
+      if (!lane_reset[lane] && single_seen[lane]) begin
         reports[lane].push_back('{outcome: single_outcome[lane], half: single_half[lane]});
         seen_counts[lane].singles++;
         case (single_outcome[lane])
@@ -311,7 +412,7 @@ module tb_conditioning;
           default: ;
         endcase
       end
-      if (!reset && item_valid[lane] && item_ready[lane]) begin
+      if (!lane_reset[lane] && item_valid[lane] && item_ready[lane]) begin
         lane_item_t want;
         if (sent[lane].size() == 0) begin
           $display("lane %0d: unexpected item %p", lane, item[lane]);
@@ -589,7 +690,7 @@ module tb_conditioning;
     verdict("frame gate holds every timed item");
   endtask
 
-  // directed: one item per cycle
+  // directed: one word per cycle on every lane, markers, losses and reserved words included
   task automatic directed_rate();
     frame_bus = '0;
     frame_bus.newer.energy_high = 10'd1023;
@@ -598,21 +699,25 @@ module tb_conditioning;
     gap_percent = 0;
     stall_percent = 0;
     apply_reset();
-    for (int index = 0; index < 300; index++)
-      stimulus[0].push_back(single_word(0, index, 500, 32'(index * 7)));
+    for (int lane = 0; lane < LANES; lane++) make_stream(lane, 300, 48'(lane * 4096));
     wait_drained(4000);
-    if (last_transfer_cycle[0] - first_transfer_cycle[0] != 299) begin
-      $display("rate: 300 words took %0d cycles", last_transfer_cycle[0] - first_transfer_cycle[0] + 1);
-      errors++;
-    end
-    verdict("one item per cycle");
+    for (int lane = 0; lane < LANES; lane++)
+      if (input_transfers[lane] != 300 || last_transfer_cycle[lane] - first_transfer_cycle[lane] != 299) begin
+        $display("rate: lane %0d took %0d words in %0d cycles", lane, input_transfers[lane],
+                 last_transfer_cycle[lane] - first_transfer_cycle[lane] + 1);
+        errors++;
+      end
+    verdict("one word per cycle on every lane");
   endtask
 
   // random traffic on all lanes, with a frame gate and a boundary commit
-  task automatic random_run(int run, int seed);
+  task automatic random_run(int run, int seed, bit lane_resets_on);
     int gate_cycles;
     int start_cycle;
     bit gate_done;
+    int resets_before;
+    int spare_resets_before;
+    int offers_before;
     frame_bus = '0;
     frame_bus.parity_before = 1'(random_below(2));
     settings_before.energy_low = 10'(random_below(300));
@@ -622,7 +727,7 @@ module tb_conditioning;
     frame_bus.newer = settings_before;
     committed = 0;
     gap_percent = random_below(4) * 20;
-    stall_percent = random_below(4) * 20;
+    stall_percent = lane_resets_on ? 20 + random_below(3) * 20 : random_below(4) * 20;
     load_gains(0);
     write_gains(8);
     set_offsets(0);
@@ -630,6 +735,10 @@ module tb_conditioning;
     held_cycles = 0;
     items_before = 0;
     items_after = 0;
+    resets_before = lane_resets;
+    spare_resets_before = resets_on_spare;
+    offers_before = first_cycle_offers;
+    reset_permille = lane_resets_on ? 4 : 0;
     for (int lane = 0; lane < LANES; lane++)
       make_stream(lane, 1500, 48'h00A0_FFFF_FF00 + 48'(random_below(2000)));
     gate_cycles = 100 + random_below(200);
@@ -663,14 +772,24 @@ module tb_conditioning;
       end
     end
     wait_drained(40000);
+    reset_permille = 0;
     if (held_cycles == 0 || items_after == 0 || items_before == 0) begin
       $display("run %0d: gate held %0d lane cycles, %0d singles before and %0d after the boundary",
                run, held_cycles, items_before, items_after);
       errors++;
     end
+
+    // every lane reset must have met traffic, some of it with a word in the spare
+    if (lane_resets_on && (lane_resets - resets_before < LANES || resets_on_spare == spare_resets_before
+                  || first_cycle_offers - offers_before < LANES)) begin
+      $display("run %0d: %0d lane resets, %0d of them with a full spare, %0d words offered just after one",
+               run, lane_resets - resets_before, resets_on_spare - spare_resets_before,
+               first_cycle_offers - offers_before);
+      errors++;
+    end
     check_counters($sformatf("random seed %0d run %0d", seed, run));
-    verdict($sformatf("random seed %0d run %0d (gaps %0d%%, stalls %0d%%)", seed, run,
-                      gap_percent, stall_percent));
+    verdict($sformatf("random seed %0d run %0d (gaps %0d%%, stalls %0d%%, %0d lane resets)", seed, run,
+                      gap_percent, stall_percent, lane_resets - resets_before));
   endtask
 
   int seed;
@@ -680,6 +799,8 @@ module tb_conditioning;
     frame_bus = '0;
     acquire = 1'b0;
     lane_in_merge = '1;
+    lane_reset_alone = '0;
+    reset_permille = 0;
     word_valid = '0;
     item_ready = '1;
     for (int lane = 0; lane < LANES; lane++) word[lane] = '0;
@@ -703,13 +824,27 @@ module tb_conditioning;
     directed_offset();
     directed_gate();
     directed_rate();
-    for (int run = 0; run < runs; run++) random_run(run, seed);
+    for (int run = 0; run < runs; run++) random_run(run, seed, 1'b0);
+    for (int run = runs; run < runs + 2; run++) random_run(run, seed, 1'b1);
 
     if (newer_exits == 0 || newer_reports == 0) begin
       $display("%0d singles of the armed frame left the lanes, %0d cycles reported", newer_exits, newer_reports);
       errors++;
     end
     verdict("newer_taken reports the singles of the armed frame");
+
+    if (reset_ready_errors != 0 || reset_cycles == 0) begin
+      $display("word_ready high in %0d of %0d lane reset cycles", reset_ready_errors, reset_cycles);
+      errors++;
+    end
+    verdict("word_ready low while its lane is in reset");
+
+    if (ready_errors != 0 || probe_errors != 0 || spare_cycles == 0 || probes == 0) begin
+      $display("word_ready: %0d cycles off the spare, %0d moved within a cycle, spare full in %0d cycles, %0d probes",
+               ready_errors, probe_errors, spare_cycles, probes);
+      errors++;
+    end
+    verdict("word_ready registered and low while the spare is full");
 
     $display("%0d passed, %0d failed", passed_count, failed_count);
     if (failed_count != 0) $fatal(1);
