@@ -409,8 +409,16 @@ one latched when the lane was last out of the merge or acquisition was stopped.
 The lane FIFO sits with its receiver by the pins, so conditioning gives it a registered
 ready. A word taken in the cycle that the pipeline stops waits in a spare register at
 the input, and the ready stays low until the spare has moved on into the first stage.
-Each conditioning lane and each merge lane takes its own copy of the core reset, in the
-same cycle as the units' copies, because the two lanes meet within one cycle.
+The ready is also low while the lane is in reset and in the first cycle after it, so a
+word offered in that cycle is taken in the next. Each conditioning lane and each merge
+lane takes its own copy of the core reset, in the same cycle as the units' copies,
+because the two lanes meet within one cycle.
+
+The conditioning testbench predicts the ready of every cycle from the spare and the
+reset at the edge before, and toggles ``item_ready`` and ``word_valid`` within each
+cycle to show that the ready does not follow them. It also resets single lanes in
+mid-traffic, some with a word in the spare, and offers a word in the first cycle after
+each of these resets.
 
 The gain tables are kept through a core reset and start at zero after power-up, so a
 module whose table has not been loaded drops every single and sends tokens only.
