@@ -93,6 +93,17 @@ module hist_control
   logic             word_here;
   logic             word_current;
 
+  // output spare
+  // The Ethernet side's ready reaches only the output register and its spare. The engine
+  // pushes a word while the spare is empty, which is known at the clock edge before.
+  logic             room;
+  logic             push;
+  readout_word_t    push_word;
+  logic             spare_valid;
+  readout_word_t    spare_word;
+
+  assign room = !spare_valid;
+
   assign current_half = current;
   assign control_state = control;
   assign frame_invalid = {invalid[1], invalid[0]};
@@ -208,7 +219,7 @@ module hist_control
 
   always_comb begin
     port_ready = '0;
-    if (engine == ENGINE_BINS && word_here && (!word_current || discard || !data_valid || data_ready))
+    if (engine == ENGINE_BINS && word_here && (!word_current || discard || room))
       port_ready[bin_port] = 1'b1;
     // words of an abandoned chunk still waiting in the other port
     if (engine == ENGINE_BINS && port_valid[!bin_port] && other_word.tag != chunk)
@@ -230,10 +241,57 @@ module hist_control
   // the chunk tag is left alone by the core reset, so words of an older chunk never match
   initial chunk = '0;
 
-  always_ff @(posedge clock) begin
-    if (data_valid && data_ready)
-      data_valid <= 1'b0;
+  always_comb begin
+    push = 1'b0;
+    push_word = '0;
+    case (engine)
+      ENGINE_HEADER: begin
+        push = room;
+        push_word.kind = READOUT_HEADER;
+        push_word.data = {held.tag, flags, 8'd0, boundary[held.half][47:32]};
+      end
+      ENGINE_FRAME: begin
+        push = room;
+        push_word.kind = READOUT_HEADER_MORE;
+        push_word.data = {13'd0, frame_tag[held.half]};
+      end
+      ENGINE_BOUNDARY: begin
+        push = room;
+        push_word.kind = READOUT_HEADER_MORE;
+        push_word.data = boundary[held.half][31:0];
+      end
+      ENGINE_BINS: begin
+        push = port_ready[bin_port] && word_current && !discard;
+        push_word.kind = READOUT_BIN;
+        push_word.data = port_word.count;
+      end
+      default: ;
+    endcase
+  end
 
+  always_ff @(posedge clock) begin
+    if (!data_valid || data_ready) begin
+      data_valid <= spare_valid || push;
+      if (spare_valid)
+        data_word <= spare_word;
+      else if (push)
+        data_word <= push_word;
+      spare_valid <= 1'b0;
+    end else if (push) begin
+      spare_valid <= 1'b1;
+    end
+    if (!spare_valid)
+      spare_word <= push_word;
+
+    // an Ethernet reset leaves the chunk to be drained without sending it, and the ports
+    // drop their chunk in an sram reset
+    if (readout_reset || reset || sram_in_reset) begin
+      data_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
     case (engine)
       ENGINE_IDLE: begin
         discard <= 1'b0;
@@ -259,26 +317,15 @@ module hist_control
       end
 
       ENGINE_HEADER:
-        if (!data_valid || data_ready) begin
-          data_valid <= 1'b1;
-          data_word.kind <= READOUT_HEADER;
-          data_word.data <= {held.tag, flags, 8'd0, boundary[held.half][47:32]};
+        if (room)
           engine <= ENGINE_FRAME;
-        end
 
       ENGINE_FRAME:
-        if (!data_valid || data_ready) begin
-          data_valid <= 1'b1;
-          data_word.kind <= READOUT_HEADER_MORE;
-          data_word.data <= {13'd0, frame_tag[held.half]};
+        if (room)
           engine <= ENGINE_BOUNDARY;
-        end
 
       ENGINE_BOUNDARY:
-        if (!data_valid || data_ready) begin
-          data_valid <= 1'b1;
-          data_word.kind <= READOUT_HEADER_MORE;
-          data_word.data <= boundary[held.half][31:0];
+        if (room) begin
           command.clear <= 1'b0;
           command.half <= held.half;
           command.tag <= chunk;
@@ -311,11 +358,6 @@ module hist_control
 
       ENGINE_BINS:
         if (port_ready[bin_port] && word_current) begin
-          if (!discard) begin
-            data_valid <= 1'b1;
-            data_word.kind <= READOUT_BIN;
-            data_word.data <= port_word.count;
-          end
           position <= position_next;
           bin_port <= position_next[2] ^ position_next[8] ^ position_next[14];
           left <= left - 9'd1;
@@ -327,19 +369,14 @@ module hist_control
         engine <= ENGINE_IDLE;
     endcase
 
-    // an Ethernet reset leaves the chunk to be drained without sending it
     if (readout_reset) begin
       discard <= 1'b1;
-      data_valid <= 1'b0;
       if (engine == ENGINE_HEADER || engine == ENGINE_FRAME || engine == ENGINE_BOUNDARY)
         engine <= ENGINE_IDLE;
     end
 
-    // the ports drop their chunk in an sram reset
-    if (reset || sram_in_reset) begin
+    if (reset || sram_in_reset)
       engine <= ENGINE_IDLE;
-      data_valid <= 1'b0;
-    end
   end
 
   always_comb

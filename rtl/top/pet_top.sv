@@ -148,8 +148,8 @@ module pet_top #(
   logic [31:0]         bus_rdata;
   logic [TARGETS-1:0]  target_select;
   logic [TARGETS-1:0]  target_valid;
-  logic                target_write;
-  logic [19:0]         target_address;
+  logic [TARGETS-1:0] target_write;
+  logic [19:0]         target_address [TARGETS];
   logic [31:0]         target_wdata;
   logic [TARGETS-1:0]  target_ready;
   logic [31:0]         target_rdata [TARGETS];
@@ -195,8 +195,8 @@ module pet_top #(
 
   control_regs #(.IMAGE(IMAGE), .NFOV_MAX(NFOV_MAX)) control (
     .clock(core_clock), .board_reset(board_reset[COPY_CONTROL]),
-    .reg_valid(target_valid[TARGET_CONTROL]), .reg_write(target_write),
-    .reg_address(target_address[7:0]), .reg_wdata(target_wdata),
+    .reg_valid(target_valid[TARGET_CONTROL]), .reg_write(target_write[TARGET_CONTROL]),
+    .reg_address(target_address[TARGET_CONTROL][7:0]), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_CONTROL]), .reg_rdata(target_rdata[TARGET_CONTROL]),
     .pll_locked, .acquire, .reset_request
   );
@@ -223,9 +223,9 @@ module pet_top #(
       .pins(link_in[FIRST +: SIDE_LINKS]),
       .core_clock, .core_reset(core_reset[COPY_LINK_LEFT + side]),
       .board_reset(board_reset[COPY_LINK_LEFT + side]),
-      .reg_valid(target_valid[TARGET]), .reg_write(target_write),
-      .reg_timeout(target_address[8]), .reg_link(target_address[6:4]),
-      .reg_index(target_address[3:0]), .reg_wdata(target_wdata),
+      .reg_valid(target_valid[TARGET]), .reg_write(target_write[TARGET]),
+      .reg_timeout(target_address[TARGET][8]), .reg_link(target_address[TARGET][6:4]),
+      .reg_index(target_address[TARGET][3:0]), .reg_wdata(target_wdata),
       .reg_ready(target_ready[TARGET]),
       .reg_rdata(target_rdata[TARGET]),
       .lane_valid(lane_valid[FIRST +: SIDE_LINKS]), .lane_ready(lane_ready[FIRST +: SIDE_LINKS]),
@@ -259,8 +259,8 @@ module pet_top #(
     .word_valid(lane_valid), .word_ready(lane_ready), .word(lane_word),
     .item_valid, .item_ready, .item,
     .single_seen, .single_outcome, .single_half, .offset_in_effect, .newer_taken,
-    .reg_valid(target_valid[TARGET_CONDITIONING]), .reg_write(target_write),
-    .reg_address(target_address), .reg_wdata(target_wdata),
+    .reg_valid(target_valid[TARGET_CONDITIONING]), .reg_write(target_write[TARGET_CONDITIONING]),
+    .reg_address(target_address[TARGET_CONDITIONING]), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_CONDITIONING]), .reg_rdata(target_rdata[TARGET_CONDITIONING])
   );
 
@@ -286,8 +286,8 @@ module pet_top #(
     .rx_valid(rx_newest_valid), .rx_newest(rx_newest_time),
     .merged_valid, .merged_ready, .merged, .merged_flush,
     .lane_in_merge, .link_in_merge, .frame_closed(merge_frame_closed), .error_event(merge_error_event),
-    .reg_valid(target_valid[TARGET_MERGE]), .reg_write(target_write),
-    .reg_address(target_address), .reg_wdata(target_wdata),
+    .reg_valid(target_valid[TARGET_MERGE]), .reg_write(target_write[TARGET_MERGE]),
+    .reg_address(target_address[TARGET_MERGE]), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_MERGE]), .reg_rdata(target_rdata[TARGET_MERGE])
   );
 
@@ -320,8 +320,8 @@ module pet_top #(
     .opener_valid, .opener_ready, .opener, .opener_segment,
     .front_valid, .front_stamp, .front_module, .front_coarse_hi, .front_segment,
     .prompt_valid, .prompt, .passed_valid, .passed_coarse,
-    .reg_valid(target_valid[TARGET_COINCIDENCE]), .reg_write(target_write),
-    .reg_address(target_address), .reg_wdata(target_wdata),
+    .reg_valid(target_valid[TARGET_COINCIDENCE]), .reg_write(target_write[TARGET_COINCIDENCE]),
+    .reg_address(target_address[TARGET_COINCIDENCE]), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_COINCIDENCE]), .reg_rdata(target_rdata[TARGET_COINCIDENCE])
   );
 
@@ -332,8 +332,8 @@ module pet_top #(
     .core_clock, .reset_core(core_reset[COPY_LISTMODE]), .lane_clock(link_right_clock),
     .edge_clock(edge_clock_right), .reset_lane(link_right_reset[1]),
     .prompt_valid, .prompt, .passed_valid, .passed_coarse,
-    .reg_valid(target_valid[TARGET_LISTMODE]), .reg_write(target_write),
-    .reg_address(target_address), .reg_wdata(target_wdata),
+    .reg_valid(target_valid[TARGET_LISTMODE]), .reg_write(target_write[TARGET_LISTMODE]),
+    .reg_address(target_address[TARGET_LISTMODE]), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_LISTMODE]), .reg_rdata(target_rdata[TARGET_LISTMODE]),
     .lane_pins(lane_out), .error_event(listmode_error_event)
   );
@@ -400,8 +400,8 @@ module pet_top #(
     .merged_valid, .merged_ready, .merged_item(merged),
     .boundary_passed, .estimator_overflow, .newer_taken,
     .frame_bus, .boundary_time, .boundary_extended, .newer_exposed, .frame_tag, .frame_pulse,
-    .reg_valid(target_valid[TARGET_FRAME]), .reg_write(target_write),
-    .reg_addr(target_address), .reg_wdata(target_wdata),
+    .reg_valid(target_valid[TARGET_FRAME]), .reg_write(target_write[TARGET_FRAME]),
+    .reg_addr(target_address[TARGET_FRAME]), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_FRAME]), .reg_rdata(target_rdata[TARGET_FRAME])
   );
 
@@ -409,8 +409,8 @@ module pet_top #(
   monitors monitors (
     .clock(core_clock), .reset(core_reset[COPY_MONITORS]), .frame_bus, .frame_tag,
     .single_seen, .single_outcome, .single_half,
-    .reg_valid(target_valid[TARGET_MONITORS]), .reg_write(target_write),
-    .reg_address(target_address), .reg_wdata(target_wdata),
+    .reg_valid(target_valid[TARGET_MONITORS]), .reg_write(target_write[TARGET_MONITORS]),
+    .reg_address(target_address[TARGET_MONITORS]), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_MONITORS]), .reg_rdata(target_rdata[TARGET_MONITORS])
   );
 
@@ -436,8 +436,8 @@ module pet_top #(
       .pending_fence_valid, .pending_fence_parity, .pending_fence_tag, .sram_in_reset,
       .fence_issued, .boundary_passed, .overflow(estimator_overflow),
       .bank_valid, .bank_ready, .bank_command,
-      .reg_valid(target_valid[TARGET_ESTIMATOR]), .reg_write(target_write),
-      .reg_addr(target_address), .reg_wdata(target_wdata),
+      .reg_valid(target_valid[TARGET_ESTIMATOR]), .reg_write(target_write[TARGET_ESTIMATOR]),
+      .reg_addr(target_address[TARGET_ESTIMATOR]), .reg_wdata(target_wdata),
       .reg_ready(target_ready[TARGET_ESTIMATOR]), .reg_rdata(target_rdata[TARGET_ESTIMATOR]),
       .error_event(estimator_error_event)
     );
@@ -469,8 +469,8 @@ module pet_top #(
       .hist_request_valid, .hist_request_ready, .hist_request,
       .hist_data_valid, .hist_data_ready, .hist_data(readout_data),
       .offsets_in_effect(offset_in_effect),
-      .reg_valid(target_valid[TARGET_ESTIMATOR]), .reg_write(target_write),
-      .reg_addr(target_address), .reg_wdata(target_wdata),
+      .reg_valid(target_valid[TARGET_ESTIMATOR]), .reg_write(target_write[TARGET_ESTIMATOR]),
+      .reg_addr(target_address[TARGET_ESTIMATOR]), .reg_wdata(target_wdata),
       .reg_ready(target_ready[TARGET_ESTIMATOR]), .reg_rdata(target_rdata[TARGET_ESTIMATOR]),
       .error_event(estimator_error_event)
     );
@@ -498,8 +498,8 @@ module pet_top #(
     .readout_request_valid(hist_request_valid), .readout_request_ready(hist_request_ready),
     .readout_request(hist_request), .readout_data_valid(hist_data_valid),
     .readout_data_ready(hist_data_ready), .readout_data, .readout_reset,
-    .reg_valid(target_valid[TARGET_HISTOGRAM]), .reg_write(target_write),
-    .reg_addr(target_address), .reg_wdata(target_wdata),
+    .reg_valid(target_valid[TARGET_HISTOGRAM]), .reg_write(target_write[TARGET_HISTOGRAM]),
+    .reg_addr(target_address[TARGET_HISTOGRAM]), .reg_wdata(target_wdata),
     .reg_ready(target_ready[TARGET_HISTOGRAM]), .reg_rdata(target_rdata[TARGET_HISTOGRAM]),
     .port_access, .port_read_data, .error_event(histogram_error_event)
   );

@@ -13,8 +13,8 @@ module register_fabric #(
 
   input  logic [TARGETS-1:0]  target_select,
   output logic [TARGETS-1:0]  target_valid,
-  output logic                target_write,
-  output logic [19:0]         target_address,
+  output logic [TARGETS-1:0]  target_write,
+  output logic [19:0]         target_address [TARGETS],
   output logic [31:0]         target_wdata,
   input  logic [TARGETS-1:0]  target_ready,
   input  logic [31:0]         target_rdata [TARGETS]
@@ -40,6 +40,17 @@ module register_fabric #(
         answer = answer | target_rdata[target];
   end
 
+  // Every target takes its own copy of the address, so that its decode starts next to it
+  // and is not shared with the decode of a target elsewhere on the die. The copies are kept,
+  // because merged into one they would span the die again.
+  for (genvar target = 0; target < TARGETS; target++) begin : copies
+    (* keep *) always_ff @(posedge clock)
+      if (state == IDLE && master_valid && !reset) begin
+        target_write[target] <= master_write;
+        target_address[target] <= master_address;
+      end
+  end
+
   // the master holds its request until ready and drops it in the cycle after, which REST skips
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -52,8 +63,6 @@ module register_fabric #(
         IDLE: begin
           if (master_valid) begin
             target_valid <= target_select;
-            target_write <= master_write;
-            target_address <= master_address;
             target_wdata <= master_wdata;
             unmapped <= target_select == '0;
             state <= REQUEST;
