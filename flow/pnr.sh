@@ -18,12 +18,16 @@ if [ "$placement" = regions ]; then
   results=(--placer-heap-beta 0.9 --no-route --write "$output/placed.json")
 fi
 
-# heap placer, because the static placer's placements of this image did not route
+# heap placer, because the static placer's placements of this image did not route. The
+# legaliser's limit of attempts per cell is meant to be the square of the cell count over 8,
+# but the product overflows at this size and leaves the floor of 10,000, which a free core
+# cell inside the locked shell can exceed; 0 removes the limit. A cell placed within the
+# limit is placed alike.
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$synth/pet_top.json" \
   --lpf "$root/constraints/pins.lpf" --lpf "$root/constraints/clocks.lpf" \
   --pre-place "$root/flow/$placement.py" \
-  --placer heap --seed "$seed" \
+  --placer heap --placer-heap-cell-placement-timeout 0 --seed "$seed" \
   "${results[@]}" --log "$output/pnr.log"
 
 if [ "$placement" = lock ]; then
