@@ -499,13 +499,22 @@ module coincidence
   logic        outcome_seen;
   logic        armed_previous;
 
-  assign outcome_seen = close_empty || close_prompt || close_reject || close_multiple;
-  assign outcome_index = {closed_half, close_reject ? 2'd3 : close_multiple ? 2'd2
-                                       : close_prompt ? 2'd1 : 2'd0};
+  // The counts are taken a cycle after the close, so that the words' read, increment and
+  // write start from registers beside them. A half is marked clear only at an armed edge,
+  // when no close of that half can be in this stage, so the order against the mark is kept.
+  logic opener_counted;
+  logic opener_half;
 
   always_ff @(posedge clock) begin
-    if (closed_valid)
-      half_openers[closed_half] <= (openers_clear[closed_half] ? 32'd0 : half_openers[closed_half])
+    opener_counted <= closed_valid && !reset;
+    opener_half <= closed_half;
+    outcome_seen <= (close_empty || close_prompt || close_reject || close_multiple) && !reset;
+    outcome_index <= {closed_half, close_reject ? 2'd3 : close_multiple ? 2'd2 : close_prompt ? 2'd1 : 2'd0};
+  end
+
+  always_ff @(posedge clock) begin
+    if (opener_counted)
+      half_openers[opener_half] <= (openers_clear[opener_half] ? 32'd0 : half_openers[opener_half])
                                    + 1'b1;
     if (outcome_seen)
       half_outcomes[outcome_index] <= (outcomes_clear[outcome_index] ? 32'd0
@@ -520,8 +529,8 @@ module coincidence
       armed_previous <= 1'b0;
     end else begin
       armed_previous <= frame_bus.armed;
-      if (closed_valid)
-        openers_clear[closed_half] <= 1'b0;
+      if (opener_counted)
+        openers_clear[opener_half] <= 1'b0;
       if (outcome_seen)
         outcomes_clear[outcome_index] <= 1'b0;
       if (frame_bus.armed && !armed_previous) begin

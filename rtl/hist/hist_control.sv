@@ -85,6 +85,7 @@ module hist_control
   readout_request_t held;
   logic [3:0]       flags;
   logic [3:0]       chunk;
+  logic             advance;
   logic [18:0]      position;
   logic [8:0]       left;
   logic [1:0]       sent;
@@ -240,6 +241,7 @@ module hist_control
 
   // the chunk tag is left alone by the core reset, so words of an older chunk never match
   initial chunk = '0;
+  initial advance = 1'b0;
 
   always_comb begin
     push = 1'b0;
@@ -291,7 +293,13 @@ module hist_control
     end
   end
 
+  // the chunk tag moves in the cycle after the request is taken, so that its enable starts
+  // from a register; no state before ENGINE_BOUNDARY reads it
   always_ff @(posedge clock) begin
+    if (advance)
+      chunk <= chunk + 4'd1;
+    advance <= 1'b0;
+
     case (engine)
       ENGINE_IDLE: begin
         discard <= 1'b0;
@@ -310,8 +318,7 @@ module hist_control
                                   && (acknowledge_accept
                                       || ((control == CLEARING_OPEN || control == FREE)
                                           && request.frame == {13'd0, frame_tag[request.half]}));
-          if (!request.acknowledge)
-            chunk <= chunk + 4'd1;
+          advance <= !request.acknowledge;
           engine <= ENGINE_HEADER;
         end
       end
