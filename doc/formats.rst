@@ -535,7 +535,8 @@ A request is held with ``reg_valid`` until the addressed unit answers with a one
 ``reg_ready``, carrying ``reg_rdata`` for a read. A unit answers every address of its
 own range, unused addresses reading zero. The bus selects a unit only inside the range
 below and answers every other address itself with zero, so no access waits on a unit
-that does not decode it.
+that does not decode it. Each unit receives its own registered copy of the address and
+the write flag, so that its decode starts next to it.
 
 =====================  =========================================
 Address                Unit

@@ -423,9 +423,10 @@ each of these resets.
 The gain tables are kept through a core reset and start at zero after power-up, so a
 module whose table has not been loaded drops every single and sends tokens only.
 
-The sixteen lanes take 5,485 LUTs, 32 EBR (the gain tables) and 16 multipliers out of
-context, against a budget of 7,200 LUTs, 32 EBR and 32 multipliers, and close at 134 to
-149 MHz on four seeds. Before the counts moved to the monitors they took 9,565 LUTs.
+The sixteen lanes take 6,407 LUTs, 32 EBR (the gain tables) and 16 multipliers out of
+context with the input spare, against a budget of 7,200 LUTs, 32 EBR and 32 multipliers,
+and close at 144.9 and 145.1 MHz on two seeds. Before the counts moved to the monitors
+they took 9,565 LUTs.
 
 Monitors
 --------
@@ -545,7 +546,8 @@ after 8,300 iterations.
 
 The outcome counters are kept per frame half as well, in LUT RAM, for the monitors. An
 opener counts in the half of its own frame, and a half is cleared when a boundary
-commits into it.
+commits into it. A count is written one cycle after its window closes, from registers
+next to the LUT RAM.
 
 List-mode framer
 ----------------
@@ -1301,7 +1303,10 @@ waits for a free read slot, which limits a port to one readout read in two cycle
 two in each round of four consecutive read slots. That is 20 M words/s per device
 against the 13.75 M/s of a 110 MB/s readout. The port of the next bin in the merge is kept in a register, and
 fences entering the increment queues are registered once more before the controller
-sees them. None of these stages changes the protocol or the read latency.
+sees them. The readout words leave the controller through an output register with a
+spare as well, so the Ethernet unit's ready reaches only those two registers, and the
+chunk tag of a request moves in the cycle after the request is taken. None of these
+stages changes the protocol or the read latency.
 
 A bank that takes a fence drains its old-parity entries and then reports ready. The old
 half opens for readout when all eight banks are ready. The clear pass starts only after
