@@ -196,9 +196,14 @@ module listmode_lane_fifo #(
         read_pointer[lane] <= '0;
         read_gray[lane] <= '0;
       end
-    end else if (fetch) begin
-      read_pointer[visit] <= read_pointer[visit] + 1'b1;
-      read_gray[visit] <= to_gray(read_pointer[visit] + 1'b1);
+    end else begin
+      // every lane increments its own pointer, so that the visit's multiplexer stays out of
+      // the increment
+      for (int lane = 0; lane < LANES; lane++)
+        if (fetch && visit == LANE_BITS'(lane)) begin
+          read_pointer[lane] <= read_pointer[lane] + 1'b1;
+          read_gray[lane] <= to_gray(read_pointer[lane] + 1'b1);
+        end
     end
 
     for (int lane = 0; lane < LANES; lane++)

@@ -209,7 +209,6 @@ module sweep_analysis
   logic [3:0]         observed;
   logic [3:0]         observed_next;
   logic [3:0]         trial;
-  logic [3:0]         trial_next;
   logic [7:0]         trial_square;
   logic [7:0]         pair_ends;
   logic [2:0]         trial_bit;
@@ -229,8 +228,19 @@ module sweep_analysis
 
   assign trial = observed | (4'd1 << trial_bit);
   assign observed_next = square_not_below ? trial : observed;
-  assign trial_next = observed_next | (4'd1 << (trial_bit - 3'd1));
-  assign trial_square = square(trial_next);
+
+  // both squares that the next trial can need are registered while the product settles,
+  // since observed and trial_bit hold still for the whole multiply, and the compare only
+  // selects one of them
+  logic [7:0] square_taken;
+  logic [7:0] square_kept;
+
+  always_ff @(posedge clock) begin
+    square_taken <= square(trial | (4'd1 << (trial_bit - 3'd1)));
+    square_kept <= square(observed | (4'd1 << (trial_bit - 3'd1)));
+  end
+
+  assign trial_square = square_not_below ? square_taken : square_kept;
   assign pair_ends = pair_modules(pair);
 
   assign store_write = state == WRITE;

@@ -62,6 +62,19 @@ module analysis_tb;
     end
   endtask
 
+  // the significance compare loads the square of its next trial from two squares registered
+  // during the multiply; it must equal the square taken from that cycle's trial
+  int squares_loaded = 0;
+
+  always @(posedge clock)
+    if (dut.analysis.state.name() == "COMPARE" && !dut.analysis.multiply_busy
+        && dut.analysis.multiply_settled && dut.analysis.trial_bit != 3'd0) begin
+      automatic logic [3:0] next_trial = dut.analysis.observed_next | (4'd1 << (dut.analysis.trial_bit - 3'd1));
+      squares_loaded++;
+      check(dut.analysis.trial_square == 8'(next_trial * next_trial),
+            $sformatf("trial square %0d, next trial %0d", dut.analysis.trial_square, next_trial));
+    end
+
   task automatic register(input bit write, input logic [19:0] address, input logic [31:0] data,
                           output logic [31:0] answer);
     @(posedge clock);
@@ -417,6 +430,7 @@ module analysis_tb;
               $sformatf("board reset: %05h reads %h after %0d valid peaks, %h at power-up", 'h05100 + 'h80 * w + p,
                         peaks[w][p], valid_peaks, power_up[w][p]));
 
+    check(squares_loaded > 0, "no significance compare loaded a square");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
