@@ -104,6 +104,12 @@ module frame_controller
   logic            late_sticky;
   logic            newer_entered;
 
+  logic        start_pending;
+  logic [47:0] start_boundary;
+  logic [47:0] start_sum;
+
+  assign start_sum = item_time[55:8] + 48'(frame_length);
+
   logic [55:0] boundary_fine;
   logic [55:0] ahead;
   logic        within_arm;
@@ -168,6 +174,7 @@ module frame_controller
       gate_active <= 1'b0;
       frame_number <= '0;
       first_seen <= 1'b0;
+      start_pending <= 1'b0;
       quiet <= '0;
       late_sticky <= 1'b0;
       newer_entered <= 1'b0;
@@ -205,15 +212,20 @@ module frame_controller
 
       settled <= 1'b1;
 
-      // the first item with acquire set starts frame 0
+      // The first item with acquire set starts frame 0. Its boundary is summed into a
+      // register beside the item and scheduled a cycle later, because the handshake that
+      // takes the item comes late in the cycle.
+      start_pending <= 1'b0;
       if (item_seen && acquire && !first_seen) begin
         first_seen <= 1'b1;
         record_start[parity] <= item_time[55:8];
-        if (frame_length != 0) begin
-          next_boundary <= item_time[55:8] + 48'(frame_length);
-          settled <= 1'b0;
-          state <= WAIT;
-        end
+        start_pending <= frame_length != 0;
+        start_boundary <= start_sum;
+      end
+      if (start_pending) begin
+        next_boundary <= start_boundary;
+        settled <= 1'b0;
+        state <= WAIT;
       end
 
       quiet <= item_seen ? '0 : (quiet[GATE_TIMEOUT_LOG2] ? quiet : quiet + 1'b1);
