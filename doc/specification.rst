@@ -87,8 +87,9 @@ Reset          Effect
 link_left,     The eight receivers lose lock and clear their counters and FIFO high-water
 link_right     marks. ``lane_timeout`` is kept (its master copy is in the core domain).
                The core side of each lane FIFO inserts a loss item, so each lane leaves
-               the merge and books dead time. The lanes rejoin at their first marker
-               after relock, without any other reset.
+               the merge and books dead time. Items that conditioning has already taken,
+               its input spare included, pass ahead of the loss item. The lanes rejoin at
+               their first marker after relock, without any other reset.
 core           Clears the datapath, the merge tree, the coincidence window, the delay line
                and the estimator queues (or the sweep's line, live queue, window and bank
                queues), and unsets the merge front. Configuration registers,

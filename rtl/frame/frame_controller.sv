@@ -76,8 +76,16 @@ module frame_controller
   logic [55:0] item_time;
   logic        item_seen;
 
-  assign item_time = {merged_item.coarse_hi, merged_item.stamp};
-  assign item_seen = merged_valid && merged_ready;
+  // The stream is observed a cycle late, from registers, because the handshake that takes
+  // an item comes late in the cycle from the far side of the die. The boundary schedule
+  // judges distances of milliseconds, and the first item keeps its own acquire bit.
+  logic item_acquire;
+
+  always_ff @(posedge clock) begin
+    item_seen <= merged_valid && merged_ready && !reset;
+    item_time <= {merged_item.coarse_hi, merged_item.stamp};
+    item_acquire <= acquire;
+  end
 
   always_ff @(posedge clock) begin
     if (reset)
@@ -212,11 +220,9 @@ module frame_controller
 
       settled <= 1'b1;
 
-      // The first item with acquire set starts frame 0. Its boundary is summed into a
-      // register beside the item and scheduled a cycle later, because the handshake that
-      // takes the item comes late in the cycle.
+      // the first item with acquire set starts frame 0, its boundary scheduled a cycle later
       start_pending <= 1'b0;
-      if (item_seen && acquire && !first_seen) begin
+      if (item_seen && item_acquire && !first_seen) begin
         first_seen <= 1'b1;
         record_start[parity] <= item_time[55:8];
         start_pending <= frame_length != 0;

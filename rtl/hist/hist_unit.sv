@@ -12,6 +12,7 @@ module hist_unit
 ) (
   input  logic             core_clock,
   input  logic             reset_core,
+  input  logic             reset_control,
   input  logic             board_reset_core,
   input  logic             sram_clock,
   input  logic             reset_sram,
@@ -351,11 +352,20 @@ module hist_unit
     error_event <= error_counted != '0 || readout_parity_errors[0] != readout_error_seen;
   end
 
+  // The controller takes its own copy of the core reset, and sees the sram reset a cycle
+  // late from a register beside it, because the flags behind it sit with the ports at both
+  // SRAM sides. A readout request taken in the first cycle of an sram reset then fares like
+  // one taken just before it: nothing is delivered, and its datagram reports status 3.
+  logic sram_in_reset_late;
+
+  always_ff @(posedge core_clock)
+    sram_in_reset_late <= sram_in_reset;
+
   hist_control controller (
-    .clock(core_clock), .reset(reset_core), .keep_reset(board_reset_core),
+    .clock(core_clock), .reset(reset_control), .keep_reset(board_reset_core),
     .fence_valid, .fence_parity, .fence_tag_in(fence_tag), .boundary_time, .boundary_extended,
     .newer_exposed,
-    .sram_in_reset, .bank_half, .bank_initialized,
+    .sram_in_reset(sram_in_reset_late), .bank_half, .bank_initialized,
     .pending_fence_valid, .pending_fence_parity, .pending_fence_tag, .swap_ready, .current_half,
     .request_valid(readout_request_valid), .request_ready(readout_request_ready), .request(readout_request),
     .data_valid(readout_data_valid), .data_ready(readout_data_ready), .data_word(readout_data),

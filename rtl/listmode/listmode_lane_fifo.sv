@@ -158,9 +158,10 @@ module listmode_lane_fifo #(
   logic [LANE_BITS-1:0] fetched_lane;
 
   logic [POINTER_BITS-1:0] visited_pointer;
+  logic [LANES-1:0]        fetch_taken;
 
-  // the emptiness test is registered; it may lag a fetch by a cycle, but a lane is visited
-  // again only LANES cycles later
+  // the emptiness test is registered; it may lag a fetch by two cycles, but a lane is
+  // visited again only LANES cycles later
   always_ff @(posedge read_clock)
     for (int lane = 0; lane < LANES; lane++)
       has_words[lane] <= !read_stop && read_gray[lane] != write_gray_at_read[lane];
@@ -197,14 +198,18 @@ module listmode_lane_fifo #(
         read_gray[lane] <= '0;
       end
     end else begin
-      // every lane increments its own pointer, so that the visit's multiplexer stays out of
-      // the increment
+      // A lane's pointer moves in the cycle after its fetch, from a register beside it. The
+      // lane is visited again only LANES cycles later, so its next fetch reads the moved
+      // pointer, and the other side only sees the lane a cycle fuller.
       for (int lane = 0; lane < LANES; lane++)
-        if (fetch && visit == LANE_BITS'(lane)) begin
+        if (fetch_taken[lane]) begin
           read_pointer[lane] <= read_pointer[lane] + 1'b1;
           read_gray[lane] <= to_gray(read_pointer[lane] + 1'b1);
         end
     end
+
+    for (int lane = 0; lane < LANES; lane++)
+      fetch_taken[lane] <= fetch && visit == LANE_BITS'(lane);
 
     for (int lane = 0; lane < LANES; lane++)
       if (fetched && fetched_lane == LANE_BITS'(lane))

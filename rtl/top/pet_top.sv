@@ -87,7 +87,8 @@ module pet_top #(
   localparam int COPY_HISTOGRAM = 11;
   localparam int COPY_CONTROL = 12;
   localparam int COPY_STATUS = 13;
-  localparam int CORE_COPIES = 14;
+  localparam int COPY_HIST_CONTROL = 14;
+  localparam int CORE_COPIES = 15;
 
   // the conditioning and merge lanes reach their lane FIFOs and each other within a cycle,
   // so each lane takes copies of its own, loaded in the same cycle as the unit copies
@@ -489,7 +490,7 @@ module pet_top #(
   assign access_b = port_access[1];
 
   hist_unit #(.NFOV_MAX(NFOV_MAX)) histogram (
-    .core_clock, .reset_core(core_reset[COPY_HISTOGRAM]),
+    .core_clock, .reset_core(core_reset[COPY_HISTOGRAM]), .reset_control(core_reset[COPY_HIST_CONTROL]),
     .board_reset_core(board_reset[COPY_HISTOGRAM]), .sram_clock, .reset_sram(sram_reset[0]),
     .fence_issued, .fence_issued_parity(frame_bus.parity_before), .fence_issued_tag(frame_tag),
     .bank_valid, .bank_ready, .bank_command,

@@ -58,6 +58,10 @@ module hist_tb;
   access_t          port_access [2];
   logic [35:0]      port_read_data [2];
   logic             error_event;
+  logic reset_control;
+
+  assign reset_control = reset_core;
+
 
   hist_unit #(.PAIRS(1)) dut (.*);
 
