@@ -1185,6 +1185,8 @@ multiplexer of the sweep registers about 400, and the ten 32-bit counters 320.
 Frame controller
 ----------------
 
+The controller observes the merged stream one cycle late, from registers, so the newest
+time and the first item of frame 0 are taken a cycle after the item leaves the merge.
 A boundary is armed only within 2^30 units of the newest time, and commits only when the
 histogram unit reports the next half free (``swap_ready``), its ``current_half`` agrees
 with the frame bus, and the newest time is at least 2^23 units before the boundary.
@@ -1306,8 +1308,10 @@ against the 13.75 M/s of a 110 MB/s readout. The port of the next bin in the mer
 fences entering the increment queues are registered once more before the controller
 sees them. The readout words leave the controller through an output register with a
 spare as well, so the Ethernet unit's ready reaches only those two registers, and the
-chunk tag of a request moves in the cycle after the request is taken. None of these
-stages changes the protocol or the read latency.
+chunk tag of a request moves in the cycle after the request is taken. The controller
+sees the sram reset one cycle late, from a register, so a readout request taken in the
+first cycle of an sram reset fares like one taken just before it. None of these stages
+changes the protocol or the read latency.
 
 A bank that takes a fence drains its old-parity entries and then reports ready. The old
 half opens for readout when all eight banks are ready. The clear pass starts only after
