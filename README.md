@@ -84,33 +84,31 @@ working tree they come from. Figures without a record come from `make test`.
   (`top_reset_core_at_crossing`, commit 3a08c76); in `top_reset_core` and
   `top_service_reset_core` frame 1 is flagged because later core resets of those cases
   fall in it, as its log shows.
-- Top-level testbench, clinical image: all 32 cases pass against the model at the pins
-  of the real `pet_top` (31 in the coverage build of commit 6b6853f, RTL of 22f90f6,
-  `top_frozen_lane` on its mended testbench of a2f30a5, and `top_reset_core_at_crossing`
-  on 3a08c76). Every list-mode event, every
-  histogram bin, the per-half counts, the counters and the per-frame dead time are
-  compared. The worst prompt latency is 12.44 us against 20 us, lanes leave the merge
-  1.825 to 1.885 us after their last frame at the timeout limit, and a lost link 3 us
-  ahead of the others leaves `link_led` after 1.365 us, against 2 us. `top_ci`,
-  `top_phy_reset_in_frame` and the comparison self-check run in `make test`.
+- Top-level testbench, clinical image: all 33 cases pass against the model at the pins
+  of the real `pet_top` (coverage build of commit 15343de, `runs/2026-12-22-signoff.md`).
+  Every list-mode event, every histogram bin, the per-half counts, the counters and the
+  per-frame dead time are compared. The worst prompt latency is 12.44 us against 20 us,
+  lanes leave the merge 1.825 to 1.885 us after their last frame at the timeout limit,
+  and a lost link 3 us ahead of the others leaves `link_led` after 1.365 us, against
+  2 us. `top_ci`, `top_phy_reset_in_frame` and the comparison self-check run in
+  `make test`.
 - Top-level testbench, service image: all 12 service cases pass bit for bit against the
   model at the pins, every sweep bin, peak word and solver word read over Ethernet
-  (coverage build of commit 6b6853f, RTL of 22f90f6). The service loop
+  (coverage build of commit 15343de, `runs/2026-12-22-signoff.md`). The service loop
   (`make -C tb/top service-loop`) writes the solved offsets into the clinical image,
   whose prompt peaks then lie within one delay step of zero for every pair, and fails as
   it must without them (on commit abc6337, `runs/2026-12-21-pin-faults.md`). The short case `top_service_ci` runs in
   `make test`.
 - Line coverage on the top-level cases, each image on its own cases with every RTL file
-  it elaborates counted: clinical 96.3% of 4,858 lines, service 94.8% of 5,188 lines,
-  against 90% (`runs/2026-12-21-coverage-images.md`, RTL of 22f90f6).
+  it elaborates counted: clinical 96.4% of 4,911 lines, service 94.9% of 5,245 lines,
+  against 90% (`runs/2026-12-22-signoff.md`, commit 15343de).
 - Protocol models: the histogram model of the ten-cycle SRAM schedule and the merge
   model of the rejoin rule at the root are clean, each under five minutes, and catch
   their planted faults (`runs/2026-12-21-murphi.md`). The merge model follows the lag
   cut at a lane's view and ran clean on its merge scopes (`runs/2026-12-21-pin-faults.md`).
-- Full-length rates (`make rates` on commit abc6337, RTL of 22f90f6,
-  `runs/2026-12-21-pin-faults.md`): a whole 20 ms frame at 4 M singles/s on every link
-  with true pairs loses no single (1,309,120 sent and merged), with a worst prompt
-  latency of 9.76 us and lane FIFO high water of 15 to 40 of 256; trues only carry
+- Full-length rates (`make rates` on commit 15343de, `runs/2026-12-22-signoff.md`): a
+  whole 20 ms frame at 4 M singles/s on every link with true pairs loses no single
+  (1,309,120 sent and merged), with a worst prompt latency of 9.76 us; trues only carry
   648,642 prompts in 20.66 ms on the list-mode lanes with none dropped; a link lost and
   relocked leaves the merge 1.845 us after its last frame.
 - Settings written between a boundary's commit and its retire take effect from frame
@@ -118,12 +116,12 @@ working tree they come from. Figures without a record come from `make test`.
 - Link receivers wrap the delay line at both ends instead of relocking; the wander test
   moves the phase across the whole tap range in both directions at the specification's
   150 ps per ms (`make -C sim/link wander`).
-- Netlist smoke test on the synthesized and stitched clinical image of commit 6b6853f
-  (RTL of 22f90f6), with one gain table block of every module loaded over Ethernet:
-  1,515 checks, 18 of 18 packets, the energy drops of every module equal to the model
-  (`make -C tb/top netlist`).
+- Netlist smoke test on the synthesized and stitched clinical image of commit 15343de,
+  with one gain table block of every module loaded over Ethernet: 1,515 checks, 18 of
+  18 packets, the energy drops of every module equal to the model (`make -C tb/top
+  netlist`, `runs/2026-12-22-signoff.md`).
 - Four-state Icarus run of the clinical `pet_top`: no unknown control output after
-  reset (3,804 checks, `make test` on commit abc6337).
+  reset (`make test`, in CI).
 - Every signal that a register takes from another clock or as an asynchronous level
   passes a synchronizer or a crossing structure, in both synthesized images
   (`make sync-check`, 187 synchronizer first stages); the pin constraints carry no
@@ -138,10 +136,13 @@ working tree they come from. Figures without a record come from `make test`.
   binds all 31,627 of them to the sites of `flow/shell_lock.tsv` before placement. Both
   images pass the lock check and every locked run places on every seed tried, where the
   shell regions stalled the heap legaliser (`runs/2026-12-21-shell-lock.md`,
-  `runs/2026-12-21-shell-lock-2.md`).
-- Area within budget on the records named, made before the mends of 22f90f6:
-  conditioning 5,485 LUTs, monitors 1,766, merge 5,896, list-mode output 2,398, Ethernet
-  3,500, histogram unit 7,233 (`runs/2026-12-20-unit-area-timing-2.md`,
+  `runs/2026-12-21-shell-lock-2.md`; the service image since the heap legaliser's attempt
+  limit is removed, `runs/2026-12-22-core-cuts.md`). The shell RTL has not changed since
+  the lock was made.
+- Area within budget on the records named: conditioning 6,407 LUTs with its input spare,
+  out of context at 144.9 and 145.1 MHz (RTL of 089b68e, `runs/2026-12-22-core-cuts.md`); made
+  before the mends of 22f90f6 and the core cuts: monitors 1,766, merge 5,896, list-mode
+  output 2,398, Ethernet 3,500, histogram unit 7,233 (`runs/2026-12-20-unit-area-timing-2.md`,
   `runs/2026-12-21-core-timing.md`, `runs/2026-12-21-listmode-link-timing.md`,
   `runs/2026-12-21-eth-timing.md`).
 
@@ -157,8 +158,10 @@ working tree they come from. Figures without a record come from `make test`.
 
 | Item | Reason |
 |---|---|
-| Timing closure of both images | no placement of the released netlist (commit 6b6853f, RTL of 22f90f6) meets the core clock. Around the shell lock every run places, but the core is estimated at 38.6 to 47.7 MHz in both images after placement, against 90 (`runs/2026-12-21-shell-lock-2.md`): a shell placed alone cannot know where the core meets it, and its tiles are closed to core flip-flops of other control sets. The full image with the shell held in regions, which gave the only closure so far (seed 4 of the flat netlist of 29081fb, core 90.44 MHz, every clock met, `runs/2026-12-21-clinical-pnr-6.md`), stalls in nextpnr 0.11.1's heap legaliser on all 14 seeds of the released netlist. Three lock variants and the regions have missed, and the target stands |
-| Core clock around the lock | routed around the lock, all four clinical seeds meet every clock but the core, hold included (sram 118.78 to 125.90 MHz, eth_tx 162.13 to 165.32, eth_rx 170.04 to 209.51, link_left 161.21 to 171.44, link_right 145.20 to 151.68), and the core reaches 58.67 to 72.51 MHz. Its worst path on every seed is one ready chain from a merge lane through conditioning into a lane FIFO's read side (13.8 to 17.1 ns, most of it routing), because the FIFO's read side sits by its storage in the locked shell; the cut is a register between the lane FIFO and conditioning. The service image was not routed to the end (`runs/2026-12-21-shell-lock-2.md`) |
+| Timing closure of both images | no placement of the released netlist (commit 15343de) meets the core clock. Around the shell lock every run places, and five rounds of register cuts at the long hops raised the routed clinical core from 58.67 to 72.51 MHz to 79.62 to 88.18 MHz on the four seeds (best 89.07, seed 2 of an earlier round), against 90, with every other clock and hold met on all four (`runs/2026-12-22-core-cuts.md`). The one service seed routed on a netlist with the analysis cut reaches 74.21 MHz, every other clock met. Each round moves the worst path into another unit, 75 to 80% of it routing, because the core is placed around a shell placed alone. The full image with the shell held in regions, which gave the only closure so far (seed 4 of the flat netlist of 29081fb, core 90.44 MHz, every clock met, `runs/2026-12-21-clinical-pnr-6.md`), stalls in nextpnr 0.11.1's heap legaliser on all 14 seeds of an earlier released netlist. Lock variants, the regions and the cuts have missed, and the target stands |
+| Worst core paths of the last round | clinical: the handshake between a conditioning lane and its merge lane, which the placer pulls into the link regions by its receiver's newest time (11.3 and 11.5 ns), stage 4 of a conditioning lane, the frame bus view through the energy window into the item register's clear (11.8 ns), and on the committed seed the histogram unit's one core reset copy, placed across the die, through its queue flags into the estimator output's queue room (12.6 ns). A registered ready at the conditioning output would cost about 1,100 LUTs, which the unit's budget (7,200, now 6,407) does not hold. Service: the merge books' join bookkeeping (13.5 ns), and on earlier netlists the delay sweep analysis's solver lookups (14.3 ns) |
+| link_right around the lock | the list-mode crossing's read side missed on one seed of each of three rounds (108.51 to 119.39 MHz, against 125); after the last round's pointer cut it met on all four seeds (132.86 to 157.13 MHz), which is too few runs to call it closed |
+| Service place and route time | on three of four seeds the router still had 43,778 to 146,174 overused arcs after 3,000 s and was stopped; the service image's congestion is well above the clinical image's |
 | Frame cut by K28.1 or K28.2 | `link_parser` starts the new frame without counting the cut one as a CRC error, against the specification's *Link receiver*; seen on the parser alone in Icarus, not covered by a case |
 | Lag cut of a rejoining lane | a rejoining lane is never cut for lag, so a link that relocks and then stands still behind the front can still stop the merge; a mend would change the rejoin rule and the Murphi model |
 | Sweep settings write after a core reset | a write in the first cycle after a core reset is lost and counted as ignored, because the engine's idle flag reads busy for that cycle (seen in a unit simulation only) |
@@ -167,6 +170,7 @@ working tree they come from. Figures without a record come from `make test`.
 | Synchronizer check limits | registers are mapped to modules by name from a second, hierarchy-keeping elaboration; every register of `async_fifo` and `handshake_word` is accepted wherever it is read; Gray coding and handshakes are not verified, and memory write ports and DDR cells are not checked |
 | Shell lock upkeep | `flow/shell_lock.tsv` (3 MB) must be made again after any edit of the shell RTL (`make shell-lock`); the stitch checks port widths, not parameters, so a shell module that took `IMAGE` would get the clinical netlist; the lock check has not been seen to fail on renamed shell cells |
 | Service analysis edges not covered | a commit of the analysed half during an analysis, an offset change in the 16 cycles after the start, analysis results 2 and 3, module statuses 3 to 5, a non-default z or reference module at the top level (`runs/2026-12-21-coverage-images.md`) |
+| Service case margins | `top_service_reset_link_left` runs 5.1 ms instead of 4.1 ms since commit 000904d, because the conditioning spare changed which singles its link resets lose and frame 0's solve then delayed the clear past the last boundary the data could close; the other 4.1 ms service cases had 123 to 391 us of the same margin on commit 93d6def, and the case's last two resets wait on the analysis time (`runs/2026-12-22-service-reset-link-left.md`) |
 | Static placer | its placements of the full image do not route; its global placement has no term for regions (`runs/2026-12-21-placement-flow.md`) |
 | Delay sweep area 9,778 LUT4 against 6,500 | the significance test's multiplier and compare (about 1,190), the logged offset copies (440), the offset-change compare (340) and the look-ahead that keeps the live queue from filling (325) (`runs/2026-12-21-service-unit.md`) |
 | Delay sweep out of context 95.2 and 96.3 MHz | meets 90 MHz, misses the 120 MHz aim (`runs/2026-12-21-service-unit.md`) |
@@ -186,7 +190,7 @@ working tree they come from. Figures without a record come from `make test`.
 | PHY management values | the PHY address, the delay register and its bits are parameters with assumed values, since no PHY part is fixed |
 | Planted-fault row 5 | was run once before its row was committed to the table |
 | Four-state run of the service image | Icarus 13 does not elaborate the sweep (whole unpacked-array assignments, an array slice, and an internal assertion in its elaborator), so the four-state run covers the clinical image only (`make -C tb/fourstate test IMAGE=1` shows it) |
-| CI time | `.ci/run` took 17 min 25 s from a clean clone with an empty HOME on commit 095e5ee, its checks six at a time, and 21 min 33 s on abc6337 with four place-and-route runs beside it; the aim is about 20 |
+| CI time | `.ci/run` took 9 min 38 s from a clean clone with an empty HOME on commit 60684b0, its checks six at a time, with place and route beside it; the aim is about 20 |
 | Repeated output stage | `rtl/sweep/sweep_output.sv` repeats the staged command, fence resend, bank queues and counters of `rtl/estimator/estimator_output.sv`; one shared module is due, after the clinical image's next routed run |
 | Frame bus copies | the conditioning lanes' registered copies of the frame bus rely on a lane never running more than 262 us ahead of the merge output, which nothing shows for a lane outside the merge |
 | Model half logs | the model assumes the sweep ran from before frame 1 and that offsets never change, and does not follow settings writes, offset changes or run-bit changes through the frames |
