@@ -2,7 +2,9 @@
 
 Place and route: nextpnr-ecp5 0.11.1, heap placer, `flow/pnr.sh` with the shell bound to
 the sites of `flow/shell_lock.tsv` of commit ffce99c, seeds 1 to 4 of both images side by
-side, up to 16 jobs on 15 cores. The shell RTL did not change, so every netlist below
+side, up to 16 jobs on 15 cores. Step E was run with the same script into folders of its
+own (`flow/pnr.sh build/synth/clinical SEED build/pnr/E-clinical-sSEED`), because the runs
+of step D still used the usual ones. The shell RTL did not change, so every netlist below
 passes the lock check with all 31,627 shell cells bound. Each step changed only core RTL,
 found from the worst core path of each routed seed of the step before (the log's critical
 path report, read with its tile coordinates). Figures are MHz after routing.
@@ -41,7 +43,7 @@ on step C on seed 4 (112.44 MHz), both on the list-mode crossing's read-pointer 
 behind the lane multiplexer (8.4 ns), and on step D on seed 1 (108.51 MHz), on the
 crossing's fetch into the pointer enables (9.2 ns). Hold met on every routed seed
 (+0.327 ns or more). From step B on, sram, eth_tx, eth_rx and link_left met on every seed
-(at least 112.08, 157.36, 167.62 and 159.44 MHz).
+(at least 112.08, 157.36, 160.77 and 156.74 MHz).
 Seed 2 of step C was stopped while routing (33,716 overused arcs after 1,951 s) when
 step D started.
 
@@ -97,9 +99,9 @@ conditioning.lanes[0].conditioning.item (35,56) -> merge lane 0 in_ready (18,11)
   -> item register clear (29,74)                                   11.34 ns, 9.76 ns routing
 ```
 
-The merge lanes (red below) lie in the upper link regions, where their receivers' newest
-times come from, and the conditioning lanes (orange) below them, so the two halves of
-one handshake are 50 tiles apart.
+The merge lanes (red below) lie in the upper link regions, probably drawn there by their
+receivers' newest times, and the conditioning lanes (orange) below them, so the two
+halves of one handshake are 50 tiles apart.
 
 ![clinical image, seed 4, step E](2026-12-22-core-cuts.png)
 
