@@ -87,13 +87,14 @@ module pet_top #(
   localparam int COPY_HISTOGRAM = 11;
   localparam int COPY_CONTROL = 12;
   localparam int COPY_STATUS = 13;
-  localparam int COPY_HIST_CONTROL = 14;
-  localparam int CORE_COPIES = 15;
+  localparam int CORE_COPIES = 14;
 
   // the conditioning and merge lanes reach their lane FIFOs and each other within a cycle,
-  // so each lane takes copies of its own, loaded in the same cycle as the unit copies
+  // so each lane takes copies of its own, loaded in the same cycle as the unit copies, and
+  // so does the histogram controller, whose unit spans both SRAM sides
   logic [LINKS-1:0] conditioning_reset;
   logic [LINKS-1:0] merge_lane_reset;
+  logic             hist_control_reset;
 
   logic [CORE_COPIES-1:0] core_reset;
   logic [CORE_COPIES-1:0] board_reset;
@@ -114,6 +115,8 @@ module pet_top #(
     reset_copy conditioning (.clock(core_clock), .reset_in(reset_core), .reset_out(conditioning_reset[lane]));
     reset_copy merge (.clock(core_clock), .reset_in(reset_core), .reset_out(merge_lane_reset[lane]));
   end
+
+  reset_copy hist_control_copy (.clock(core_clock), .reset_in(reset_core), .reset_out(hist_control_reset));
 
   for (genvar copy = 0; copy < 3; copy++) begin : sram_resets
     reset_copy sram (.clock(sram_clock), .reset_in(reset_sram), .reset_out(sram_reset[copy]));
@@ -490,7 +493,7 @@ module pet_top #(
   assign access_b = port_access[1];
 
   hist_unit #(.NFOV_MAX(NFOV_MAX)) histogram (
-    .core_clock, .reset_core(core_reset[COPY_HISTOGRAM]), .reset_control(core_reset[COPY_HIST_CONTROL]),
+    .core_clock, .reset_core(core_reset[COPY_HISTOGRAM]), .reset_control(hist_control_reset),
     .board_reset_core(board_reset[COPY_HISTOGRAM]), .sram_clock, .reset_sram(sram_reset[0]),
     .fence_issued, .fence_issued_parity(frame_bus.parity_before), .fence_issued_tag(frame_tag),
     .bank_valid, .bank_ready, .bank_command,
