@@ -158,8 +158,8 @@ working tree they come from. Figures without a record come from `make test`.
 
 | Item | Reason |
 |---|---|
-| Timing closure of both images | no placement of the released netlist (commit 15343de) meets the core clock. Around the shell lock every run places, and five rounds of register cuts at the long hops raised the routed clinical core from 58.67 to 72.51 MHz to 79.62 to 88.18 MHz on the four seeds (best 89.07, seed 2 of an earlier round), against 90, with every other clock and hold met on all four (`runs/2026-12-22-core-cuts.md`). The one service seed routed on a netlist with the analysis cut reaches 74.21 MHz, every other clock met. Each round moves the worst path into another unit, 75 to 80% of it routing, because the core is placed around a shell placed alone. The full image with the shell held in regions, which gave the only closure so far (seed 4 of the flat netlist of 29081fb, core 90.44 MHz, every clock met, `runs/2026-12-21-clinical-pnr-6.md`), stalls in nextpnr 0.11.1's heap legaliser on all 14 seeds of an earlier released netlist. Lock variants, the regions and the cuts have missed, and the target stands |
-| Worst core paths of the last round | clinical: the handshake between a conditioning lane and its merge lane, which the placer pulls into the link regions by its receiver's newest time (11.3 and 11.5 ns), stage 4 of a conditioning lane, the frame bus view through the energy window into the item register's clear (11.8 ns), and on the committed seed the histogram unit's one core reset copy, placed across the die, through its queue flags into the estimator output's queue room (12.6 ns). A registered ready at the conditioning output would cost about 1,100 LUTs, which the unit's budget (7,200, now 6,407) does not hold. Service: the merge books' join bookkeeping (13.5 ns), and on earlier netlists the delay sweep analysis's solver lookups (14.3 ns) |
+| Timing closure of both images | no placement of the released netlist meets the core clock (figures from the netlist of commit 15343de; the later commit only drops one unloaded board reset copy). Around the shell lock every run places, and five rounds of register cuts at the long hops raised the routed clinical core from 58.67 to 72.51 MHz to 79.62 to 88.18 MHz on the four seeds (best 89.07, seed 2 of an earlier round), against 90, with every other clock and hold met on all four (`runs/2026-12-22-core-cuts.md`). The one service seed routed on a netlist with the analysis cut reaches 74.21 MHz, every other clock met. Each round moves the worst path into another unit, 75 to 80% of it routing, because the core is placed around a shell placed alone. The full image with the shell held in regions, which gave the only closure so far (seed 4 of the flat netlist of 29081fb, core 90.44 MHz, every clock met, `runs/2026-12-21-clinical-pnr-6.md`), stalls in nextpnr 0.11.1's heap legaliser on all 14 seeds of an earlier released netlist. Lock variants, the regions and the cuts have missed, and the target stands |
+| Worst core paths of the last round | clinical: the handshake between a conditioning lane and its merge lane, whose merge lanes the placer put into the link regions, probably drawn by their receivers' newest times (11.3 and 11.5 ns), stage 4 of a conditioning lane, the frame bus view through the energy window into the item register's clear (11.8 ns), and on the committed seed the histogram unit's one core reset copy, placed across the die, through its queue flags into the estimator output's queue room (12.6 ns). A registered ready at the conditioning output would cost about 1,100 LUTs, which the unit's budget (7,200, now 6,407) does not hold. Service: the merge books' join bookkeeping (13.5 ns), and on earlier netlists the delay sweep analysis's solver lookups (14.3 ns) |
 | link_right around the lock | the list-mode crossing's read side missed on one seed of each of three rounds (108.51 to 119.39 MHz, against 125); after the last round's pointer cut it met on all four seeds (132.86 to 157.13 MHz), which is too few runs to call it closed |
 | Service place and route time | on three of four seeds the router still had 43,778 to 146,174 overused arcs after 3,000 s and was stopped; the service image's congestion is well above the clinical image's |
 | Frame cut by K28.1 or K28.2 | `link_parser` starts the new frame without counting the cut one as a CRC error, against the specification's *Link receiver*; seen on the parser alone in Icarus, not covered by a case |
@@ -170,6 +170,7 @@ working tree they come from. Figures without a record come from `make test`.
 | Synchronizer check limits | registers are mapped to modules by name from a second, hierarchy-keeping elaboration; every register of `async_fifo` and `handshake_word` is accepted wherever it is read; Gray coding and handshakes are not verified, and memory write ports and DDR cells are not checked |
 | Shell lock upkeep | `flow/shell_lock.tsv` (3 MB) must be made again after any edit of the shell RTL (`make shell-lock`); the stitch checks port widths, not parameters, so a shell module that took `IMAGE` would get the clinical netlist; the lock check has not been seen to fail on renamed shell cells |
 | Service analysis edges not covered | a commit of the analysed half during an analysis, an offset change in the 16 cycles after the start, analysis results 2 and 3, module statuses 3 to 5, a non-default z or reference module at the top level (`runs/2026-12-21-coverage-images.md`) |
+| Frame start stage | the frame controller sums the first boundary into a register and schedules it a cycle later, a cut made while the merged stream's handshake was still combinational; since the stream is observed from registers this stage is no longer needed, but the simpler form has not been placed and routed |
 | Service case margins | `top_service_reset_link_left` runs 5.1 ms instead of 4.1 ms since commit 000904d, because the conditioning spare changed which singles its link resets lose and frame 0's solve then delayed the clear past the last boundary the data could close; the other 4.1 ms service cases had 123 to 391 us of the same margin on commit 93d6def, and the case's last two resets wait on the analysis time (`runs/2026-12-22-service-reset-link-left.md`) |
 | Static placer | its placements of the full image do not route; its global placement has no term for regions (`runs/2026-12-21-placement-flow.md`) |
 | Delay sweep area 9,778 LUT4 against 6,500 | the significance test's multiplier and compare (about 1,190), the logged offset copies (440), the offset-change compare (340) and the look-ahead that keeps the live queue from filling (325) (`runs/2026-12-21-service-unit.md`) |
