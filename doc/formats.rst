@@ -508,7 +508,9 @@ register bus            core         link, sram   four-phase handshake
 Streams inside one domain use ``valid`` and ``ready``: a transfer happens on a rising
 edge with both high, and ``valid`` and the data hold while ``ready`` is low. Every
 reset is synchronous and active high (``reset_<domain>``), and a port whose logic is in
-reset keeps ``ready`` low.
+reset keeps ``ready`` low. The histogram unit, which spans the die, takes its core reset
+as a vector of copies, all loaded in the same cycle, one for each group of its logic
+(*Histogram banks* in the specification).
 
 Frame bus
 ---------

@@ -1313,6 +1313,15 @@ sees the sram reset one cycle late, from a register, so a readout request taken 
 first cycle of an sram reset fares like one taken just before it. None of these stages
 changes the protocol or the read latency.
 
+The unit spans both SRAM sides, so its core logic takes twelve copies of the core reset,
+each loaded from the domain reset in the same cycle as the other units' copies. There is
+one for the write side of each increment queue, one for the core side of each port (the
+command crossing, the readout queue and its output register), one for the controller and
+its registers, and one for the core reset term of ``sram_in_reset``. That flag stays an
+OR of register outputs and is not registered itself, because an increment offered in the
+first cycle of a queue flush must be dropped and counted, and a flag one cycle late would
+let it into a bank queue instead.
+
 A bank that takes a fence drains its old-parity entries and then reports ready. The old
 half opens for readout when all eight banks are ready. The clear pass starts only after
 the host acknowledges the frame by number, and a bank reports its half clear only after

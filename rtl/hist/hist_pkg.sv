@@ -18,6 +18,13 @@ package hist_pkg;
   localparam int READ_LATENCY = ROUND;
   localparam int RETURN_DELAY = 2;
 
+  // copies of the core reset, each loaded from the domain reset beside its own loads
+  localparam int RESET_QUEUE = 0;
+  localparam int RESET_PORT = 8;
+  localparam int RESET_FLAG = 10;
+  localparam int RESET_CONTROL = 11;
+  localparam int RESET_COPIES = 12;
+
   // cycles a written entry stays in the table, for the read that was issued one
   // round before its write and still returns the old count
   localparam int HOLD = READ_LATENCY - WRITE_PHASE;

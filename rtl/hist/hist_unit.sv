@@ -11,8 +11,7 @@ module hist_unit
   parameter int          PAIRS = 8 + 16 * NFOV_MAX
 ) (
   input  logic             core_clock,
-  input  logic             reset_core,
-  input  logic             reset_control,
+  input  logic [RESET_COPIES-1:0] reset_core,
   input  logic             board_reset_core,
   input  logic             sram_clock,
   input  logic             reset_sram,
@@ -149,7 +148,7 @@ module hist_unit
     hist_cmd_t           spare_command;
 
     async_fifo #(.WIDTH($bits(hist_cmd_t)), .DEPTH_LOG2(QUEUE_LOG2)) fifo (
-      .write_clock(core_clock), .write_reset(reset_core),
+      .write_clock(core_clock), .write_reset(reset_core[RESET_QUEUE + k]),
       .write_valid(bank_valid[k]), .write_ready(bank_ready[k]), .write_data(bank_command[k]),
       .write_count(unused_count), .write_flushing(unused_write_flushing),
       .write_peer_reset(queue_peer_reset[k]), .write_flushing_next(queue_flushing_next[k]),
@@ -233,7 +232,7 @@ module hist_unit
   always_ff @(posedge core_clock)
     queue_flushing <= |queue_flushing_next;
 
-  assign sram_in_reset = sram_reset_core || reset_core || |queue_peer_reset || queue_flushing;
+  assign sram_in_reset = sram_reset_core || reset_core[RESET_FLAG] || |queue_peer_reset || queue_flushing;
 
   for (genvar p = 0; p < 2; p++) begin : port
     hist_cmd_t queue_head [4];
@@ -248,7 +247,7 @@ module hist_unit
     end
 
     handshake_word #(.WIDTH($bits(port_command_t))) command_crossing (
-      .source_clock(core_clock), .source_reset(reset_core),
+      .source_clock(core_clock), .source_reset(reset_core[RESET_PORT + p]),
       .source_valid(command_valid[p]), .source_ready(command_ready[p]), .source_data(command),
       .destination_clock(sram_clock), .destination_reset(port_reset_sram[p]),
       .destination_valid(port_command_valid[p]), .destination_data(port_command[p])
@@ -270,7 +269,7 @@ module hist_unit
       .write_valid(fifo_valid[p]), .write_ready(fifo_ready[p]), .write_data(fifo_data[p]),
       .write_count(fifo_count[p]), .write_flushing(write_flushing),
       .write_peer_reset(unused_write_peer_reset), .write_flushing_next(unused_flushing_next),
-      .read_clock(core_clock), .read_reset(reset_core),
+      .read_clock(core_clock), .read_reset(reset_core[RESET_PORT + p]),
       .read_valid(queue_out_valid[p]), .read_ready(queue_out_ready[p]), .read_pause(1'b0),
       .read_data(queue_out_data[p]),
       .read_flushing(unused_read_flushing), .read_peer_reset(unused_read_peer_reset)
@@ -301,7 +300,7 @@ module hist_unit
         spare_data <= queue_out_data[p];
         spare_valid <= 1'b1;
       end
-      if (reset_core) begin
+      if (reset_core[RESET_PORT + p]) begin
         head_valid <= 1'b0;
         spare_valid <= 1'b0;
       end
@@ -362,7 +361,7 @@ module hist_unit
     sram_in_reset_late <= sram_in_reset;
 
   hist_control controller (
-    .clock(core_clock), .reset(reset_control), .keep_reset(board_reset_core),
+    .clock(core_clock), .reset(reset_core[RESET_CONTROL]), .keep_reset(board_reset_core),
     .fence_valid, .fence_parity, .fence_tag_in(fence_tag), .boundary_time, .boundary_extended,
     .newer_exposed,
     .sram_in_reset(sram_in_reset_late), .bank_half, .bank_initialized,
@@ -378,7 +377,7 @@ module hist_unit
   // registers
   always_ff @(posedge core_clock) begin
     reg_ready <= 1'b0;
-    if (reg_valid && !reg_ready && !reset_core && reg_addr[19:12] == BASE[19:12]) begin
+    if (reg_valid && !reg_ready && !reset_core[RESET_CONTROL] && reg_addr[19:12] == BASE[19:12]) begin
       reg_ready <= 1'b1;
       case (reg_addr[11:0])
         12'h000: reg_rdata <= {24'd0, &bank_initialized, pending_fence_valid, clear_owed, swap_ready,

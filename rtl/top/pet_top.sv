@@ -91,10 +91,10 @@ module pet_top #(
 
   // the conditioning and merge lanes reach their lane FIFOs and each other within a cycle,
   // so each lane takes copies of its own, loaded in the same cycle as the unit copies, and
-  // so does the histogram controller, whose unit spans both SRAM sides
-  logic [LINKS-1:0] conditioning_reset;
-  logic [LINKS-1:0] merge_lane_reset;
-  logic             hist_control_reset;
+  // so do the parts of the histogram unit, which spans both SRAM sides
+  logic [LINKS-1:0]                  conditioning_reset;
+  logic [LINKS-1:0]                  merge_lane_reset;
+  logic [hist_pkg::RESET_COPIES-1:0] histogram_reset;
 
   logic [CORE_COPIES-1:0] core_reset;
   logic [CORE_COPIES-1:0] board_reset;
@@ -105,7 +105,7 @@ module pet_top #(
   logic                   eth_rx_reset;
 
   for (genvar copy = 0; copy < CORE_COPIES; copy++) begin : core_resets
-    if (copy != COPY_CONDITIONING) begin : unit
+    if (copy != COPY_CONDITIONING && copy != COPY_HISTOGRAM) begin : unit
       reset_copy core (.clock(core_clock), .reset_in(reset_core), .reset_out(core_reset[copy]));
     end
     reset_copy board (.clock(core_clock), .reset_in(board_reset_core), .reset_out(board_reset[copy]));
@@ -116,7 +116,9 @@ module pet_top #(
     reset_copy merge (.clock(core_clock), .reset_in(reset_core), .reset_out(merge_lane_reset[lane]));
   end
 
-  reset_copy hist_control_copy (.clock(core_clock), .reset_in(reset_core), .reset_out(hist_control_reset));
+  for (genvar copy = 0; copy < hist_pkg::RESET_COPIES; copy++) begin : histogram_resets
+    reset_copy histogram (.clock(core_clock), .reset_in(reset_core), .reset_out(histogram_reset[copy]));
+  end
 
   for (genvar copy = 0; copy < 3; copy++) begin : sram_resets
     reset_copy sram (.clock(sram_clock), .reset_in(reset_sram), .reset_out(sram_reset[copy]));
@@ -493,7 +495,7 @@ module pet_top #(
   assign access_b = port_access[1];
 
   hist_unit #(.NFOV_MAX(NFOV_MAX)) histogram (
-    .core_clock, .reset_core(core_reset[COPY_HISTOGRAM]), .reset_control(hist_control_reset),
+    .core_clock, .reset_core(histogram_reset),
     .board_reset_core(board_reset[COPY_HISTOGRAM]), .sram_clock, .reset_sram(sram_reset[0]),
     .fence_issued, .fence_issued_parity(frame_bus.parity_before), .fence_issued_tag(frame_tag),
     .bank_valid, .bank_ready, .bank_command,

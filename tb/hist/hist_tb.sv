@@ -58,12 +58,12 @@ module hist_tb;
   access_t          port_access [2];
   logic [35:0]      port_read_data [2];
   logic             error_event;
-  logic reset_control;
+  // every copy of the core reset follows the one reset of this testbench
+  logic [RESET_COPIES-1:0] reset_copies;
 
-  assign reset_control = reset_core;
+  assign reset_copies = {RESET_COPIES{reset_core}};
 
-
-  hist_unit #(.PAIRS(1)) dut (.*);
+  hist_unit #(.PAIRS(1)) dut (.*, .reset_core(reset_copies));
 
   // two SRAM devices behind their pins
   wire [18:0] sram_address [2];
@@ -252,7 +252,10 @@ module hist_tb;
     assign queue_write_flushing[k] = dut.queue[k].fifo.write_flushing;
   end
 
+  // sampled just after the falling edge, so that a reset this testbench raises on that edge
+  // is seen in its first cycle, where a reset copy out of step would show
   always @(negedge core_clock) begin
+    #100;
     if (sram_in_reset !== (dut.sram_reset_core || |dut.queue_peer_reset || |queue_write_flushing)) begin
       if (reset_flag_mismatches < 5)
         $display("FAIL at %0t ns: sram_in_reset %b against its combinational form", $time / 1000, sram_in_reset);
