@@ -112,12 +112,6 @@ module frame_controller
   logic            late_sticky;
   logic            newer_entered;
 
-  logic        start_pending;
-  logic [47:0] start_boundary;
-  logic [47:0] start_sum;
-
-  assign start_sum = item_time[55:8] + 48'(frame_length);
-
   logic [55:0] boundary_fine;
   logic [55:0] ahead;
   logic        within_arm;
@@ -182,7 +176,6 @@ module frame_controller
       gate_active <= 1'b0;
       frame_number <= '0;
       first_seen <= 1'b0;
-      start_pending <= 1'b0;
       quiet <= '0;
       late_sticky <= 1'b0;
       newer_entered <= 1'b0;
@@ -220,18 +213,15 @@ module frame_controller
 
       settled <= 1'b1;
 
-      // the first item with acquire set starts frame 0, its boundary scheduled a cycle later
-      start_pending <= 1'b0;
+      // the first item with acquire set starts frame 0
       if (item_seen && item_acquire && !first_seen) begin
         first_seen <= 1'b1;
         record_start[parity] <= item_time[55:8];
-        start_pending <= frame_length != 0;
-        start_boundary <= start_sum;
-      end
-      if (start_pending) begin
-        next_boundary <= start_boundary;
-        settled <= 1'b0;
-        state <= WAIT;
+        if (frame_length != 0) begin
+          next_boundary <= item_time[55:8] + 48'(frame_length);
+          settled <= 1'b0;
+          state <= WAIT;
+        end
       end
 
       quiet <= item_seen ? '0 : (quiet[GATE_TIMEOUT_LOG2] ? quiet : quiet + 1'b1);
