@@ -287,6 +287,108 @@ module directed_tb;
     end
   endtask
 
+  // settings widths and board reset values, 0x05000 to 0x05005
+  localparam logic [31:0] SETTING_MASK [6] = '{32'h001F_FFFF, 32'h001F_FFFF, 32'h0000_0FFF, 32'hFFFF_FFFF,
+                                               32'hFFFF_FFFF, 32'h0000_FFFF};
+  localparam logic [31:0] SETTING_DEFAULT [6] = '{32'd0, 32'd32, 32'd64, 32'd1250, 32'd0, 32'd0};
+
+  // a register access and a flush offered in the first cycle after a reset of `length` cycles,
+  // with the sweep stopped and empty; `setting` 0 to 5 writes 0x05000 + setting, 6 reads 0x05008
+  task automatic access_after_reset(input bit board, input int length, input int setting, input int round);
+    string       name;
+    logic [31:0] answer, previous, value;
+    bit          write;
+    int          flush_wait;
+    write = setting < 6;
+    if (write)
+      name = $sformatf("write of %05h", 20'h05000 + 20'(setting));
+    else
+      name = "read of 05008";
+    if (board)
+      name = $sformatf("%0d-cycle board reset, %s in the first cycle after it", length, name);
+    else
+      name = $sformatf("%0d-cycle core reset, %s in the first cycle after it", length, name);
+
+    previous = '0;
+    value = '0;
+    if (write) begin
+      register(0, 20'h05000 + 20'(setting), 0, answer);
+      previous = board ? SETTING_DEFAULT[setting] : answer;
+      value = previous ^ (SETTING_MASK[setting] & (32'hCBB + 32'(round) * 32'h0101_0111));
+    end
+
+    // reset, then the accesses in the cycle after its last
+    @(posedge clock);
+    reset <= 1;
+    board_reset <= board;
+    repeat (length) @(posedge clock);
+    reset <= 0;
+    board_reset <= 0;
+    reg_valid <= 1;
+    reg_write <= write;
+    reg_addr <= write ? 20'h05000 + 20'(setting) : 20'h05008;
+    reg_wdata <= value;
+    merged_item <= '0;
+    merged_item.stamp <= 32'h0100_0000 + 32'(round);
+    merged_flush <= 1;
+    merged_valid <= 1;
+
+    flush_wait = 0;
+    while (1) begin
+      @(negedge clock);
+      if (merged_ready || flush_wait == 100)
+        break;
+      flush_wait++;
+    end
+    @(posedge clock);
+    merged_valid <= 0;
+    merged_flush <= 0;
+    check(flush_wait == 0, $sformatf("%s: flush taken %0d cycles late", name, flush_wait));
+
+    while (!reg_ready)
+      @(posedge clock);
+    answer = reg_rdata;
+    reg_valid <= 0;
+    if (!write)
+      check(!answer[1], $sformatf("%s: status %h reads busy", name, answer));
+    repeat (4) @(posedge clock);
+
+    // the setting written, nothing ignored, the flush counted
+    if (write) begin
+      register(0, 20'h05000 + 20'(setting), 0, answer);
+      check(answer == value, $sformatf("%s: reads %h, written %h, %h previous", name, answer, value, previous));
+    end
+    register(0, 20'h0500A, 0, answer);
+    check(answer == 0, $sformatf("%s: 0x0500A reads %0d", name, answer));
+    register(0, 20'h05014, 0, answer);
+    check(answer == 1, $sformatf("%s: 0x05014 reads %0d flushes", name, answer));
+    register(0, 20'h05008, 0, answer);
+    check(answer[1:0] == 2'b00, $sformatf("%s: status %h afterwards", name, answer));
+  endtask
+
+  // every setting and the status, after core resets of several lengths and a board reset,
+  // on a sweep that has run and stopped
+  task automatic case_access_after_reset();
+    int lengths [7] = '{1, 2, 3, 5, 12, 27, 40};
+    int round = 0;
+    board_restart();
+    configure(1, 60, 2, 1, 0);
+    run(1, "access after a reset");
+    send(64'h0010_00C6, 5, 1);
+    send(64'h0010_0121, 11, 1);
+    send(64'h0010_0400, 0, 0);
+    run(0, "access after a reset");
+    settle();
+    for (int setting = 0; setting <= 6; setting++) begin
+      foreach (lengths[i]) begin
+        access_after_reset(0, lengths[(i + setting) % 7], setting, round);
+        round++;
+      end
+      access_after_reset(1, lengths[(3 * setting + 1) % 7], setting, round);
+      round++;
+    end
+  endtask
+
   initial begin
     repeat (20) @(posedge clock);
     reset <= 0;
@@ -301,6 +403,7 @@ module directed_tb;
     case_counters_at_reset();
     held_reset(0, "core reset");
     held_reset(1, "board reset");
+    case_access_after_reset();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
