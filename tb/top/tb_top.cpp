@@ -75,6 +75,17 @@ std::string hex(uint64_t value) {
   return text;
 }
 
+// a control character by its name, K28.5 for example
+uint8_t control_character(const std::string& name) {
+  unsigned x = 0;
+  unsigned y = 0;
+  char extra = 0;
+  if (std::sscanf(name.c_str(), "K%u.%u%c", &x, &y, &extra) != 2 || x > 31 || y > 7 ||
+      !pet::valid_control(static_cast<uint8_t>(x | y << 5)))
+    throw std::runtime_error("not a control character: " + name);
+  return static_cast<uint8_t>(x | y << 5);
+}
+
 // test settings
 
 struct Action {
@@ -130,6 +141,13 @@ struct Options {
     double start_us;
   };
   std::vector<Freeze> freeze;
+  struct Cut {
+    unsigned link;
+    std::string name;
+    uint8_t by;
+    unsigned count;
+  };
+  std::vector<Cut> cuts;
   struct FrameLog {
     uint32_t frame;
     uint32_t flags;
@@ -215,6 +233,12 @@ void apply_option(Options& options, const std::string& key, const std::string& v
     std::vector<std::string> words = split(value);
     if (words.size() != 2) throw std::runtime_error("freeze = LINK START_US");
     options.freeze.push_back({static_cast<unsigned>(std::stoul(words[0])), std::stod(words[1])});
+  } else if (key == "cut") {
+    std::vector<std::string> words = split(value);
+    if (words.size() != 3) throw std::runtime_error("cut = LINK CHARACTER COUNT");
+    unsigned link = static_cast<unsigned>(std::stoul(words[0]));
+    if (link >= pet::kModules) throw std::runtime_error("cut: no link " + words[0]);
+    options.cuts.push_back({link, words[1], control_character(words[1]), static_cast<unsigned>(std::stoul(words[2]))});
   } else if (key == "frame_log") {
     std::vector<std::string> words = split(value);
     if (words.size() != 2 && words.size() != 3) throw std::runtime_error("frame_log = FRAME FLAGS [START]");
@@ -493,6 +517,26 @@ bool marker_idle_kept(const std::vector<uint16_t>& codes, size_t first) {
   return true;
 }
 
+// frames that a control character cuts, with the characters of a frame counted as the model
+// counts them
+unsigned cut_frames_in(const std::vector<uint16_t>& codes) {
+  unsigned cuts = 0;
+  unsigned remaining = 0;
+  int disparity = -1;
+  for (uint16_t code : codes) {
+    pet::Decoded decoded = pet::decode_8b10b(code, disparity);
+    if (decoded.status == pet::DecodeStatus::ok && decoded.control) {
+      cuts += remaining > 0;
+      remaining = decoded.value == pet::kK28_1 ? pet::kSingleChars - 1
+                : decoded.value == pet::kK28_2 ? pet::kMarkerChars - 1
+                                               : 0;
+    } else if (remaining > 0) {
+      --remaining;
+    }
+  }
+  return cuts;
+}
+
 // the concentrator sends idle only over [first, last), as when it stops sending frames but
 // keeps the line; the span grows by a character when needed to meet the disparity that follows
 void quiet_span(std::vector<uint16_t>& codes, size_t first, size_t last) {
@@ -573,6 +617,8 @@ class Run {
   }
   bool board_reset(double low_us);
   void freeze_streams();
+  void cut_frames(unsigned pairs);
+  void check_cut_frames(const pet::Model& model);
   void check_register_clamps();
   void check_link_page();
   void check_unused_addresses();
@@ -667,6 +713,13 @@ class Run {
     uint64_t coarse;
   };
   std::vector<Frozen> frozen_;
+  struct CutFrames {
+    unsigned total = 0;
+    unsigned present = 0;  // cut already in the stream as generated
+    std::map<std::string, unsigned> by;
+    std::vector<unsigned> bytes;
+  };
+  std::array<CutFrames, pet::kModules> cuts_;
   std::vector<int> frame_log_reads_;
 };
 
@@ -686,6 +739,7 @@ void Run::prepare_streams() {
     quiet_span(run_.links[quiet.link].codes, index(quiet.start_us), index(quiet.end_us));
   }
   freeze_streams();
+  cut_frames(pairs);
   for (unsigned link = 0; link < pet::kModules; ++link) {
     const pet::LinkStream& stream = run_.links[link];
     sent_[link] = with_trailing_idles(stream.codes, pairs);
@@ -2671,6 +2725,157 @@ void Run::freeze_streams() {
   }
 }
 
+// A frame of a single is cut after 1 to 7 payload bytes by the start of that frame sent
+// whole, by a marker or by another control character followed by idle, so the receiver
+// sees one cut frame and then the single once. The cut takes the place of idle characters
+// and no character of the stream moves, so every index of the truth still holds.
+void Run::cut_frames(unsigned pairs) {
+  for (const Options::Cut& cut : options_.cuts)
+    cuts_[cut.link].present = cut_frames_in(with_trailing_idles(run_.links[cut.link].codes, pairs));
+  for (const Options::Cut& cut : options_.cuts) {
+    pet::LinkStream& stream = run_.links[cut.link];
+    std::vector<uint16_t>& codes = stream.codes;
+    std::string link = "link " + std::to_string(cut.link);
+    bool frame_start = cut.by == pet::kK28_1 || cut.by == pet::kK28_2;
+
+    // decoded characters, the disparity ahead of each, and the characters that a cut must
+    // leave alone: markers with their idle, and earlier cuts
+    std::vector<pet::Decoded> decoded;
+    std::vector<int> disparity;
+    std::vector<bool> kept(codes.size(), false);
+    uint64_t errors = 0;
+    auto scan = [&] {
+      decoded.assign(codes.size(), {});
+      disparity.assign(codes.size() + 1, -1);
+      errors = 0;
+      int running = -1;
+      for (size_t i = 0; i < codes.size(); ++i) {
+        disparity[i] = running;
+        decoded[i] = pet::decode_8b10b(codes[i], running);
+        errors += decoded[i].status != pet::DecodeStatus::ok;
+      }
+      disparity[codes.size()] = running;
+      for (size_t i = 0; i < codes.size(); ++i)
+        if (decoded[i].control && decoded[i].value == pet::kK28_2)
+          for (size_t k = i; k < std::min(codes.size(), i + pet::kMarkerChars + kMarkerIdles); ++k) kept[k] = true;
+    };
+    auto is = [&](size_t i, uint8_t value, bool control) {
+      return i < codes.size() && decoded[i].status == pet::DecodeStatus::ok && decoded[i].control == control &&
+             decoded[i].value == value;
+    };
+    auto idle = [&](size_t first, size_t last) {
+      for (size_t i = first; i < last; ++i)
+        if (kept[i] || !(is(i, pet::kK28_5, true) || is(i, pet::kD16_2, false))) return false;
+      return true;
+    };
+    scan();
+    uint64_t errors_before = errors;
+
+    auto index = [&](double us) {
+      return static_cast<size_t>(std::max(0.0, (us * kUs - static_cast<double>(stream.phase_ps)) / kCharPs));
+    };
+    size_t first = index(5);
+    size_t last = std::min(codes.size(), index(test_.config.gen.duration_ns / 1000 - 5));
+    unsigned made = 0;
+    for (unsigned k = 0; k < cut.count; ++k) {
+      bool done = false;
+      for (size_t f = first + (last - first) * (2 * k + 1) / (2 * cut.count); f < last && !done; ++f) {
+        // the frame whose bytes the cut frame carries
+        size_t single = f;
+        if (cut.by == pet::kK28_2) {
+          if (!is(f, pet::kK28_2, true)) continue;
+          while (single < std::min(last, f + 64) && !is(single, pet::kK28_1, true)) ++single;
+        }
+        if (single + pet::kSingleChars > codes.size() || !is(single, pet::kK28_1, true)) continue;
+
+        // payload bytes 1 to 7 in turn, and for a cut by another character 0 to 3 idle
+        // characters after it, until the disparity meets that of the frame that follows
+        for (unsigned attempt = 0; attempt < pet::kSinglePayloadBytes && !done; ++attempt) {
+          unsigned bytes = 1 + (cuts_[cut.link].total + attempt) % pet::kSinglePayloadBytes;
+          for (unsigned fill = frame_start ? 0 : 1; fill <= (frame_start ? 0u : 4u) && !done; ++fill) {
+            if (f < bytes + 1 + fill) continue;
+            size_t p = f - bytes - 1 - fill;
+            if (p < first || !idle(p, f)) continue;
+            int running = disparity[p];
+            std::vector<uint16_t> text;
+            text.push_back(pet::encode_8b10b(pet::kK28_1, true, running));
+            for (unsigned b = 1; b <= bytes; ++b) text.push_back(pet::encode_8b10b(decoded[single + b].value, false, running));
+            for (unsigned j = 0; j < fill; ++j) {
+              bool control = j == 0 || (cut.by == pet::kK28_5) == (j % 2 == 0);
+              uint8_t value = j == 0 ? cut.by : control ? pet::kK28_5 : pet::kD16_2;
+              text.push_back(pet::encode_8b10b(value, control, running));
+            }
+            if (running != disparity[f]) continue;
+            std::copy(text.begin(), text.end(), codes.begin() + static_cast<long>(p));
+            scan();
+            for (size_t i = p; i < f; ++i) kept[i] = true;
+            ++cuts_[cut.link].total;
+            ++cuts_[cut.link].by[cut.name];
+            cuts_[cut.link].bytes.push_back(bytes);
+            done = true;
+          }
+        }
+      }
+      made += done;
+    }
+    tally_.check(made == cut.count, link + ": room for " + std::to_string(made) + " of " +
+                                        std::to_string(cut.count) + " frames cut by " + cut.name);
+    tally_.check(errors == errors_before, link + ": the cuts add " + std::to_string(errors - errors_before) +
+                                              " code or disparity errors");
+    tally_.check(marker_idle_kept(codes, 0), link + ": a cut takes the idle characters after a marker");
+    tally_.check(cut_frames_in(with_trailing_idles(codes, pairs)) == cuts_[cut.link].present + cuts_[cut.link].total,
+                 link + ": the stream does not hold the frames cut");
+  }
+  for (unsigned link = 0; link < pet::kModules; ++link) {
+    const CutFrames& cuts = cuts_[link];
+    if (cuts.total == 0) continue;
+    std::string text;
+    for (const auto& entry : cuts.by) text += ", " + std::to_string(entry.second) + " by " + entry.first;
+    if (cuts.present) text += ", " + std::to_string(cuts.present) + " already in the stream";
+    text += ", after payload bytes";
+    for (unsigned bytes : cuts.bytes) text += " " + std::to_string(bytes);
+    std::printf("link %u: %u frames cut%s\n", link, cuts.total, text.c_str());
+    measured_["cut_frames." + std::to_string(link)] = cuts.total;
+  }
+}
+
+// every cut frame is one CRC error, and each single on the link reaches conditioning once
+void Run::check_cut_frames(const pet::Model& model) {
+  auto delta = [&](const std::string& name) -> int64_t {
+    if (!final_.count(name)) return -1;
+    return static_cast<int64_t>(final_[name]) - static_cast<int64_t>(baseline_.count(name) ? baseline_[name] : 0);
+  };
+  bool link_reset = std::any_of(resets_.begin(), resets_.end(), [](const ResetRecord& r) {
+    return r.domain == "link_left" || r.domain == "link_right";
+  });
+  for (unsigned link = 0; link < pet::kModules; ++link) {
+    const CutFrames& cuts = cuts_[link];
+    if (cuts.total == 0) continue;
+    const pet::LinkMonitors& m = model.links()[link];
+    std::string l = std::to_string(link);
+    unsigned all = cuts.total + cuts.present;
+    std::string kinds;
+    for (const auto& entry : cuts.by) kinds += (kinds.empty() ? "" : ", ") + std::to_string(entry.second) + " by " + entry.first;
+    if (cuts.present) kinds += ", " + std::to_string(cuts.present) + " already in the stream";
+    tally_.check(m.framing_errors == all, "link " + l + ": the model finds " + std::to_string(m.framing_errors) +
+                                              " cut frames, the stream holds " + std::to_string(all));
+    tally_.check(m.singles == singles_sent_[link], "link " + l + ": the model forwards " + std::to_string(m.singles) +
+                                                       " singles of " + std::to_string(singles_sent_[link]) + " sent");
+    if (link_reset) {
+      tally_.note("link " + l + ": cut frames not counted across a link reset");
+      continue;
+    }
+    int64_t crc = delta("link.crc_errors." + l);
+    tally_.check(crc == static_cast<int64_t>(all + m.crc_errors),
+                 "link " + l + " counts " + std::to_string(crc) + " CRC errors for " + std::to_string(all) +
+                     " cut frames (" + kinds + ") and " + std::to_string(m.crc_errors) + " bad CRCs");
+    int64_t singles = delta("singles_in." + l);
+    tally_.check(singles == static_cast<int64_t>(singles_sent_[link]),
+                 "link " + l + ": " + std::to_string(singles) + " singles into conditioning, " +
+                     std::to_string(singles_sent_[link]) + " sent");
+  }
+}
+
 // A frozen lane must leave with loss cause 2 once another link's time passes its own by
 // more than lag_limit, within a scan and the receiver's latency, and the rest go on.
 void Run::check_freeze() {
@@ -3119,6 +3324,7 @@ void Run::compare() {
   if (service_image()) compare_service(model);
   if (options_.prompt_peak_step) check_prompt_peaks();
   if (self_check_.empty()) compare_counters(model);
+  if (self_check_.empty()) check_cut_frames(model);
   compare_frame_monitors(model);
   if (self_check_.empty()) compare_dead_time(model);
   measure_events(model);
