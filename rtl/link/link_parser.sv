@@ -69,8 +69,10 @@ module link_parser
       frame_valid <= 1'b0;
       frame_crc_error <= 1'b0;
 
-      // a K character inside a frame cuts it short; a frame start restarts at once
+      // a K character inside a frame cuts it short, and the cut frame counts as a CRC
+      // error; a frame start restarts at once
       if (start) begin
+        frame_crc_error <= in_frame;
         in_frame <= 1'b1;
         frame_marker <= char_marker_start;
         remaining <= char_marker_start ? 4'd8 : 4'd9;

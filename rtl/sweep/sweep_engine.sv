@@ -821,10 +821,11 @@ module sweep_engine
     end
   end
 
-  // idle is registered, and a single taken in this cycle clears it for the next
+  // idle is registered, and a single taken in this cycle clears it for the next; an
+  // engine in reset holds nothing, so it reads idle from the reset on
   always_ff @(posedge clock)
-    idle <= !reset && !single_take && live_head == live_write && !live_stage1 && !live_stage2
-            && !decided_valid && bounded_count == '0 && track_state == TRACK_RUN && !next_valid
-            && !current_valid && pending_mask == '0 && !pick_valid && !increment_valid;
+    idle <= reset || (!single_take && live_head == live_write && !live_stage1 && !live_stage2
+                      && !decided_valid && bounded_count == '0 && track_state == TRACK_RUN && !next_valid
+                      && !current_valid && pending_mask == '0 && !pick_valid && !increment_valid);
 
 endmodule
