@@ -399,13 +399,17 @@ Singles conditioning
 --------------------
 
 Conditioning corrects one lane item per core cycle. The gain table read, the multiply
-and the energy window take one pipeline stage each. The energy window and the frame
-gate are applied as the item enters the output register, using the setting selected by
-the item's corrected time from the lane's copy of the frame bus, which is registered one
-cycle behind the bus (see *Frame controller*). At the same moment the single's outcome and
-frame half are registered for the monitors, which keep every count. A reserved FIFO
-kind is discarded, and a loss item passes with its cause. The offset in effect is the
-one latched when the lane was last out of the merge or acquisition was stopped.
+and the energy window take one pipeline stage each. The energy window and the frame gate
+are applied as the item enters the output register, using the setting selected by the
+item's corrected time from the lane's copy of the frame bus, which is registered one
+cycle behind the bus (see *Frame controller*). The two time compares, against the
+boundary and against the gate, are registered a cycle ahead from the bus itself and the
+stamp that the last stage will hold, so they give exactly the decision of the copy. They
+compare the coarse bits only, which is exact because the frame controller sends whole
+coarse ticks. At the same moment the single's outcome and frame half are registered for
+the monitors, which keep every count. A reserved FIFO kind is discarded, and a loss item
+passes with its cause. The offset in effect is the one latched when the lane was last
+out of the merge or acquisition was stopped.
 
 The lane FIFO sits with its receiver by the pins, so conditioning gives it a registered
 ready. A word taken in the cycle that the pipeline stops waits in a spare register at
@@ -417,17 +421,19 @@ because the two lanes meet within one cycle.
 
 The conditioning testbench predicts the ready of every cycle from the spare and the
 reset at the edge before, and toggles ``item_ready`` and ``word_valid`` within each
-cycle to show that the ready does not follow them. It also resets single lanes in
-mid-traffic, some with a word in the spare, and offers a word in the first cycle after
-each of these resets.
+cycle to show that the ready does not follow them. In every cycle it also recomputes the
+full 32-bit compares of the last stage's stamp against the boundary and the gate of the
+lane's copy of the bus, and checks that the registered decisions equal them. It also
+resets single lanes in mid-traffic, some with a word in the spare, and offers a word in
+the first cycle after each of these resets.
 
 The gain tables are kept through a core reset and start at zero after power-up, so a
 module whose table has not been loaded drops every single and sends tokens only.
 
-The sixteen lanes take 6,407 LUTs, 32 EBR (the gain tables) and 16 multipliers out of
-context with the input spare, against a budget of 7,200 LUTs, 32 EBR and 32 multipliers,
-and close at 144.9 and 145.1 MHz on two seeds. Before the counts moved to the monitors
-they took 9,565 LUTs.
+The sixteen lanes take 6,948 LUTs (3,108 logic and 3,840 in carry chains), 32 EBR (the
+gain tables) and 16 multipliers out of context, against a budget of 7,200 LUTs, 32 EBR
+and 32 multipliers, and close at 130.9 and 129.4 MHz on two seeds. Before the counts
+moved to the monitors they took 9,565 LUTs.
 
 Monitors
 --------

@@ -32,12 +32,6 @@ module conditioning
   output logic [17:0] config_rdata
 );
 
-  function automatic logic older_than(input logic [31:0] stamp, input logic [31:0] reference);
-    logic [31:0] difference;
-    difference = stamp - reference;
-    return difference[31];
-  endfunction
-
   logic move;
 
   // The frame bus spans the die, so every lane decides its items against its own copy
@@ -202,27 +196,45 @@ module conditioning
     end
   end
 
-  // frame gate and energy window, decided as the item enters the output register
+  // frame decisions for the item that stage 4 will hold
+  // Both are registered a cycle ahead from the bus and the stamp of that item, which is
+  // the frame view and the stamp of the next cycle, so the 32-bit compares stay out of
+  // the paths into move and the item register. The frame controller sends whole coarse
+  // ticks for the boundary and the gate, so the coarse bits decide.
+  logic [23:0] moved_to_boundary;
+  logic [23:0] kept_to_boundary;
+  logic [23:0] moved_to_gate;
+  logic [23:0] kept_to_gate;
+  logic        use_older;
+  logic        gate_reached;
+
+  assign moved_to_boundary = s3_stamp[31:8] - frame_bus.boundary[31:8];
+  assign kept_to_boundary  = s4_stamp[31:8] - frame_bus.boundary[31:8];
+  assign moved_to_gate     = s3_stamp[31:8] - frame_bus.gate_stamp[31:8];
+  assign kept_to_gate      = s4_stamp[31:8] - frame_bus.gate_stamp[31:8];
+
+  always_ff @(posedge clock) begin
+    use_older    <= frame_bus.armed && (move ? moved_to_boundary[23] : kept_to_boundary[23]);
+    gate_reached <= frame_bus.gate_active && !(move ? moved_to_gate[23] : kept_to_gate[23]);
+  end
+
+  // frame gate and energy window, applied as the item enters the output register
   logic held;
   logic output_free;
-  logic use_older;
   logic below_window;
   logic above_window;
   logic dropped;
 
   always_comb begin
-    held = s4_valid && s4_kind != ITEM_LOSS && frame_view.gate_active
-           && !older_than(s4_stamp, frame_view.gate_stamp);
+    held = s4_valid && s4_kind != ITEM_LOSS && gate_reached;
     output_free = !item_valid || item_ready;
     move = output_free && !held;
-    use_older = frame_view.armed && older_than(s4_stamp, frame_view.boundary);
     below_window = use_older ? s4_energy < frame_view.older.energy_low
                              : s4_energy < frame_view.newer.energy_low;
     above_window = use_older ? s4_energy > frame_view.older.energy_high
                              : s4_energy > frame_view.newer.energy_high;
     dropped = s4_pileup || below_window || above_window;
   end
-
 
   // A single at or after the armed boundary has entered the lane. The boundary is a whole
   // coarse tick, so the coarse bits decide. Stage 4 is watched as well, because a single

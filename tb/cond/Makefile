@@ -25,6 +25,12 @@ clean:
 
 .PHONY: test clean
 
+# each planted fault must make the testbench fail
+planted:
+	BUILD=$(BUILD) python3 planted.py
+
+.PHONY: planted
+
 # out-of-context timing of the sixteen lanes, four seeds side by side
 FREQ ?= 120
 OOC := $(BUILD)/ooc

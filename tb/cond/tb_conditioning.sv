@@ -232,6 +232,13 @@ module tb_conditioning;
 
   always @(posedge clock) bus_seen <= frame_bus;
 
+  // registered frame decisions against the compares they replace
+  int decision_checks;
+  int decision_errors;
+  int older_cycles;
+  int reached_cycles;
+  int held_bus_changes;
+
   // the array reports every single at or after an armed boundary within a few cycles of
   // its leaving a lane, and reports nothing while no lane has seen an armed bus
   int       newer_exits;
@@ -272,6 +279,30 @@ module tb_conditioning;
     assign gate_hold[lane] = dut.lanes[lane].conditioning.s4_valid
                              && dut.lanes[lane].conditioning.s4_kind != ITEM_LOSS && bus_seen.gate_active
                              && !older_than(dut.lanes[lane].conditioning.s4_stamp, bus_seen.gate_stamp);
+
+    // Stage 4 takes its boundary and gate decisions from registers loaded a cycle early.
+    // Each must equal the full compare of its stamp against the bus the lane sees.
+    always @(posedge clock) begin
+      logic [31:0] stamp;
+      logic        older_due;
+      logic        reached_due;
+      stamp = dut.lanes[lane].conditioning.s4_stamp;
+      older_due = bus_seen.armed && older_than(stamp, bus_seen.boundary);
+      reached_due = bus_seen.gate_active && !older_than(stamp, bus_seen.gate_stamp);
+      decision_checks++;
+      if (older_due) older_cycles++;
+      if (reached_due) reached_cycles++;
+      if (!dut.lanes[lane].conditioning.move && frame_bus != bus_seen) held_bus_changes++;
+      if (dut.lanes[lane].conditioning.use_older !== older_due
+          || dut.lanes[lane].conditioning.gate_reached !== reached_due) begin
+        if (decision_errors < 8)
+          $display("lane %0d: stamp %h at cycle %0d has use_older %b and gate_reached %b, expected %b and %b",
+                   lane, stamp, cycle, dut.lanes[lane].conditioning.use_older,
+                   dut.lanes[lane].conditioning.gate_reached, older_due, reached_due);
+        decision_errors++;
+        errors++;
+      end
+    end
 
     int reset_left = 0;
     bit reset_ended;
@@ -660,21 +691,21 @@ module tb_conditioning;
     set_offsets(1);
     apply_reset();
     frame_bus.gate_active = 1'b1;
-    frame_bus.gate_stamp = 32'd2000;
+    frame_bus.gate_stamp = 32'd2048;
     stimulus[2].push_back(single_word(0, 1, 500, 32'd1000));
     stimulus[2].push_back(marker_word(48'd8));
     stimulus[2].push_back(single_word(0, 2, 500, 32'd3000));
-    stimulus[4].push_back(single_word(0, 1, 500, 32'd1999));
-    stimulus[4].push_back(single_word(1, 3, 500, 32'd2000));
+    stimulus[4].push_back(single_word(0, 1, 500, 32'd2047));
+    stimulus[4].push_back(single_word(1, 3, 500, 32'd2048));
     stimulus[4].push_back(loss_word(1));
-    stimulus[5].push_back(single_word(0, 1, 700, 32'd2001));
+    stimulus[5].push_back(single_word(0, 1, 700, 32'd2049));
     repeat (40) @(negedge clock);
     if (received[2] != 1 || received[4] != 1 || received[5] != 0) begin
       $display("gate: %0d, %0d and %0d items passed, expected 1, 1 and 0", received[2],
                received[4], received[5]);
       errors++;
     end
-    boundary = 32'd2000;
+    boundary = 32'd2048;
     frame_bus.older = settings_before;
     frame_bus.newer = settings_after;
     frame_bus.boundary = boundary;
@@ -758,7 +789,7 @@ module tb_conditioning;
               if (older_than(newest, corrected_stamp(lane, sent[lane][index])))
                 newest = corrected_stamp(lane, sent[lane][index]);
         frame_bus.gate_active = 1'b1;
-        frame_bus.gate_stamp = newest + 32'(random_below(4000));
+        frame_bus.gate_stamp = (newest + 32'd256 + 32'(random_below(4000))) & ~32'hFF;
       end
       if (cycle - start_cycle == 200 + gate_cycles) begin
         boundary = frame_bus.gate_stamp;
@@ -832,6 +863,14 @@ module tb_conditioning;
       errors++;
     end
     verdict("newer_taken reports the singles of the armed frame");
+
+    if (decision_errors != 0 || decision_checks == 0 || older_cycles == 0 || reached_cycles == 0
+        || held_bus_changes == 0) begin
+      $display("frame decisions: %0d of %0d lane cycles differ, boundary before in %0d, gate reached in %0d, bus moved under a held stage 4 in %0d",
+               decision_errors, decision_checks, older_cycles, reached_cycles, held_bus_changes);
+      errors++;
+    end
+    verdict("registered frame decisions equal the compares they replace");
 
     if (reset_ready_errors != 0 || reset_cycles == 0) begin
       $display("word_ready high in %0d of %0d lane reset cycles", reset_ready_errors, reset_cycles);
