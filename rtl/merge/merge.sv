@@ -154,7 +154,7 @@ module merge
 
   merge_lag #(.LANES(LANES)) lag (
     .clock, .reset,
-    .rx_valid, .rx_newest, .live, .lag_limit,
+    .rx_valid, .rx_newest, .in_tree, .lag_limit,
     .late, .cut_request
   );
 

@@ -8,7 +8,7 @@ module merge_lag
 
   input  logic [LANES-1:0] rx_valid,
   input  logic [31:0]      rx_newest [LANES],
-  input  logic [LANES-1:0] live,
+  input  logic [LANES-1:0] in_tree,
   input  logic [18:0]      lag_limit,
 
   output logic [LANES-1:0] late,
@@ -22,8 +22,9 @@ module merge_lag
   endfunction
 
   // rx_newest moves slowly and is refreshed only every 16 link cycles, so one lane per
-  // cycle is enough: each scan finds the newest time of the live lanes and tests every
-  // lane against the newest of the scan before, in coarse ticks
+  // cycle is enough: each scan finds the newest time of the lanes in the tree, live or
+  // rejoining, and tests every lane against the newest of the scan before, in coarse
+  // ticks
   logic [LANES-1:0] scan;
   logic [LANES-1:0] sample_lane;
   logic             sample_valid;
@@ -33,7 +34,7 @@ module merge_lag
   logic [23:0]      running_newest;
   logic             bound_valid;
   logic [23:0]      bound;
-  logic [LANES-1:0] live_before;
+  logic [LANES-1:0] in_tree_before;
   logic             trailing;
   logic             scanned_valid;
   logic             scanned_fresh;
@@ -58,21 +59,21 @@ module merge_lag
     scanned_fresh = 1'b0;
     scanned = '0;
     for (int l = 0; l < LANES; l++) begin
-      scanned_fresh = scanned_fresh | (scan[l] & live[l] & live_before[l]);
+      scanned_fresh = scanned_fresh | (scan[l] & in_tree[l] & in_tree_before[l]);
       scanned = scanned | newest_held[l];
     end
   end
 
-  // A lane is fresh when it has been live since its sample of the scan before, so its
-  // rx_newest was taken at least one scan after it joined; a lane that has just joined
-  // may still show the time it had before its loss.
+  // A lane is fresh when it has been in the tree since its sample of the scan before, so
+  // its rx_newest was taken at least one scan after it joined; a lane that has just
+  // joined may still show the time it had before its loss.
   always_ff @(posedge clock) begin
     scan <= scan_next;
     sample_valid <= scanned_valid;
     sample_fresh <= scanned_fresh;
     sample <= scanned;
     sample_lane <= scan;
-    live_before <= live & (live_before | scan);
+    in_tree_before <= in_tree & (in_tree_before | scan);
 
     if (sample_valid && sample_fresh && (!running_valid || older(running_newest, sample))) begin
       running_valid <= 1'b1;
@@ -87,14 +88,14 @@ module merge_lag
 
     // a lane that leaves is no longer asked to
     late <= (late & ~sample_lane) | ({LANES{trailing}} & sample_lane);
-    cut_request <= ((cut_request & ~sample_lane) | ({LANES{trailing && sample_fresh}} & sample_lane)) & live;
+    cut_request <= ((cut_request & ~sample_lane) | ({LANES{trailing && sample_fresh}} & sample_lane)) & in_tree;
 
     if (reset) begin
       sample_lane <= '0;
       sample_valid <= 1'b0;
       running_valid <= 1'b0;
       bound_valid <= 1'b0;
-      live_before <= '0;
+      in_tree_before <= '0;
       late <= '0;
       cut_request <= '0;
     end

@@ -123,7 +123,7 @@ module merge_lane
     if (loss_in) begin
       go_out = mode != OUT;
       raise_event = mode != OUT;
-    end else if (mode == LIVE) begin
+    end else if (mode != OUT) begin
       // a late cut leaves before a newer head, or at the view once the head has gone
       if (cutting && (!head_present || !tie) && !head_pop && event_free) begin
         go_out = 1'b1;
@@ -159,10 +159,15 @@ module merge_lane
     end else if (head_pop || consume || drop_repeat) begin
       head_present <= 1'b0;
     end
-    if (go_rejoin)
+    // A late cut waits until the join marker has left, as for a head of the time before
+    // it, because the root follows the rejoin by that marker and the lane joins again
+    // only once it has arrived.
+    if (go_rejoin) begin
       head_first <= 1'b1;
+      tie <= 1'b1;
+    end
 
-    cutting <= mode == LIVE && cut_request && !cut;
+    cutting <= in_tree && cut_request && !cut;
 
     if (go_out) begin
       mode <= OUT;

@@ -626,6 +626,7 @@ module tb_merge;
     return 1'b0;
   endfunction
   int cuts = 0;
+  int rejoining_cuts = 0;
 
   logic [LANES-1:0] cut_now;
   for (genvar l = 0; l < LANES; l++) begin : watch
@@ -633,22 +634,24 @@ module tb_merge;
   end
 
   // the bound comes from the scan before, so a lane that set it may have left since
-  int live_seen [LANES];
+  int in_tree_seen [LANES];
 
   always @(posedge clock) begin
     for (int k = 0; k < LANES; k++)
-      if (dut.live[k])
-        live_seen[k] = cycle;
+      if (dut.in_tree[k])
+        in_tree_seen[k] = cycle;
     for (int l = 0; l < LANES; l++)
       if (cut_now[l] && !reset && lanes[l].up && !loss_waiting(l)) begin
         longint newest;
         newest = lanes[l].last_time;
         for (int k = 0; k < LANES; k++)
-          if (cycle - live_seen[k] <= 2 * LANES + 4 && lanes[k].last_time > newest)
+          if (cycle - in_tree_seen[k] <= 2 * LANES + 4 && lanes[k].last_time > newest)
             newest = lanes[k].last_time;
         check(newest - lanes[l].last_time > LAG_LIMIT - LAG_SLACK,
               $sformatf("lane %0d cut for lag while it trails by %0d", l, newest - lanes[l].last_time));
         cuts++;
+        if (!dut.live[l])
+          rejoining_cuts++;
       end
   end
 
@@ -808,6 +811,7 @@ module tb_merge;
   `include "case_reset_at_seed.svh"
   `include "case_join_before_seed.svh"
   `include "case_lag_frozen.svh"
+  `include "case_rejoin_behind.svh"
   `include "case_lead_timeout.svh"
   `include "case_stuck_lane.svh"
 
@@ -827,7 +831,7 @@ module tb_merge;
                    last_time: 0, quiet: 0, need_marker: 1'b1, next_id: 0, last_emitted_id: -1,
                    accepted: 0, emitted: 0, late: 0, dead: 0, before_loss: 0, rx_kept: 1'b0, rx_shown: '0};
       lane_state[l] = 0;
-      live_seen[l] = -1000;
+      in_tree_seen[l] = -1000;
       if (lanes[l].latency > lanes[slowest_lane].latency)
         slowest_lane = l;
     end
@@ -992,8 +996,8 @@ module tb_merge;
       $display("seed %0d: %0d cycles, %0d singles out, %0d late, %0d dead, %0d frames, %0d resets, %0d flushes",
                seed, cycle, singles_out, late_singles, dead_singles, frames.size(), resets, flushes);
       $display("events: %0d leave, %0d join, %0d complete, %0d flush", kinds[0], kinds[1], kinds[2], kinds[3]);
-      $display("leave causes: %0d timeout, %0d link reset, %0d code errors; %0d cuts for lag", causes_seen[0],
-               causes_seen[1], causes_seen[3], cuts);
+      $display("leave causes: %0d timeout, %0d link reset, %0d code errors; %0d cuts for lag, %0d of them rejoining",
+               causes_seen[0], causes_seen[1], causes_seen[3], cuts, rejoining_cuts);
       $display("root decisions on rejoining items checked: %0d, %0d right after a loss of their lane", decisions,
                hazards);
     end
@@ -1004,6 +1008,7 @@ module tb_merge;
     case_stuck_lane();
     read_events();
     case_lag_frozen();
+    case_rejoin_behind();
     case_lead_timeout(3, 88);
     case_lead_timeout(9, 188);
     case_lead_timeout(14, 212);
