@@ -16,8 +16,9 @@ task automatic case_reset_at_seed();
   end
   for (int i = 0; i < 5000 && (dut.in_tree != 16'h0020 || !dut.events_idle); i++) @(posedge clock);
 
-  // lane 5's last marker stays in the held output register, so that the root cannot
-  // pass the seed's marker on; then lane 5 leaves and the merge becomes unset
+  // lane 5's last two markers stay in the held output register and its spare, so that
+  // the root cannot pass the seed's marker on; then lane 5 leaves and the merge becomes
+  // unset
   @(negedge clock);
   lanes[5].up = 1'b0;
   for (int i = 0; i < 5000 && !(dut.tree_empty && !merged_valid && fifo[5].size() == 0); i++) @(posedge clock);
@@ -25,8 +26,10 @@ task automatic case_reset_at_seed();
   hold_output = 1'b1;
   lanes[5].last_time += 100;
   fifo[5].push_back(make_item(5, ITEM_MARKER, lanes[5].last_time));
-  for (int i = 0; i < 5000 && !(merged_valid && merged.module_id == 4'd5 && merged.stamp == lanes[5].last_time[31:0]
-                                 && dut.tree_empty); i++)
+  lanes[5].last_time += 100;
+  fifo[5].push_back(make_item(5, ITEM_MARKER, lanes[5].last_time));
+  for (int i = 0; i < 5000 && !(dut.spare_valid && dut.spare.module_id == 4'd5
+                                 && dut.spare.stamp == lanes[5].last_time[31:0] && dut.tree_empty); i++)
     @(posedge clock);
   @(negedge clock);
   fifo[5].push_back(make_item(5, ITEM_LOSS, lanes[5].last_time));
@@ -39,7 +42,8 @@ task automatic case_reset_at_seed();
   fifo[0].push_back(make_item(0, ITEM_MARKER, lanes[0].last_time));
   for (int i = 0; i < 5000 && (!dut.live[0] || dut.event_valid[0]); i++) @(posedge clock);
   repeat (8) @(posedge clock);
-  check(merged_valid && !dut.events_idle && dut.front_valid, "reset at seed: the books are not waiting on the seed");
+  check(dut.spare_valid && dut.root_valid && !dut.epoch_valid && !dut.events_idle && dut.front_valid,
+        "reset at seed: the books are not waiting on the seed's marker");
 
   // core reset with the marker in the merge, then every lane relocks
   @(negedge clock);
