@@ -148,6 +148,12 @@ struct Options {
     unsigned count;
   };
   std::vector<Cut> cuts;
+  struct RejoinFrozen {
+    unsigned link;
+    double start_us;
+    double gap_us;
+  };
+  std::vector<RejoinFrozen> rejoin_frozen;
   struct FrameLog {
     uint32_t frame;
     uint32_t flags;
@@ -239,6 +245,11 @@ void apply_option(Options& options, const std::string& key, const std::string& v
     unsigned link = static_cast<unsigned>(std::stoul(words[0]));
     if (link >= pet::kModules) throw std::runtime_error("cut: no link " + words[0]);
     options.cuts.push_back({link, words[1], control_character(words[1]), static_cast<unsigned>(std::stoul(words[2]))});
+  } else if (key == "rejoin_frozen") {
+    std::vector<std::string> words = split(value);
+    if (words.size() != 3) throw std::runtime_error("rejoin_frozen = LINK START_US GAP_US");
+    options.rejoin_frozen.push_back(
+        {static_cast<unsigned>(std::stoul(words[0])), std::stod(words[1]), std::stod(words[2])});
   } else if (key == "frame_log") {
     std::vector<std::string> words = split(value);
     if (words.size() != 2 && words.size() != 3) throw std::runtime_error("frame_log = FRAME FLAGS [START]");
@@ -619,6 +630,7 @@ class Run {
   void freeze_streams();
   void cut_frames(unsigned pairs);
   void check_cut_frames(const pet::Model& model);
+  void rejoin_frozen_streams();
   void check_register_clamps();
   void check_link_page();
   void check_unused_addresses();
@@ -631,6 +643,7 @@ class Run {
   void acknowledge_during_readout(HalfRecord& record);
   void check_frame_log(uint32_t half, const uint32_t (&word)[6]);
   void check_freeze();
+  void check_rejoin_frozen();
 
   // service image
   bool service_image() const { return test_.config.model.image == pet::Image::service; }
@@ -720,6 +733,13 @@ class Run {
     std::vector<unsigned> bytes;
   };
   std::array<CutFrames, pet::kModules> cuts_;
+  struct Rejoining {
+    unsigned link;
+    size_t quiet_char;
+    size_t resume_char;
+    uint64_t coarse;
+  };
+  std::vector<Rejoining> rejoining_;
   std::vector<int> frame_log_reads_;
 };
 
@@ -739,6 +759,7 @@ void Run::prepare_streams() {
     quiet_span(run_.links[quiet.link].codes, index(quiet.start_us), index(quiet.end_us));
   }
   freeze_streams();
+  rejoin_frozen_streams();
   cut_frames(pairs);
   for (unsigned link = 0; link < pet::kModules; ++link) {
     const pet::LinkStream& stream = run_.links[link];
@@ -2940,6 +2961,192 @@ void Run::check_freeze() {
   }
 }
 
+// From the idle after its first marker past the start, the concentrator holds its singles
+// and keeps the line in idle for the gap, so that the lane times out with its lock kept.
+// It then sends nothing but that marker again, after every marker gap without a frame, to
+// the end of the stream. The receiver takes the first of these as the lane's rejoin point,
+// although its time trails every other link.
+void Run::rejoin_frozen_streams() {
+  for (const Options::RejoinFrozen& rejoin : options_.rejoin_frozen) {
+    std::string name = "rejoin_frozen: link " + std::to_string(rejoin.link);
+    pet::LinkStream& stream = run_.links[rejoin.link];
+    std::vector<uint16_t>& codes = stream.codes;
+    int64_t first = static_cast<int64_t>(
+        std::max(0.0, (rejoin.start_us * kUs - static_cast<double>(stream.phase_ps)) / kCharPs));
+    const pet::TruthMarker* last = nullptr;
+    for (const pet::TruthMarker& marker : run_.markers)
+      if (marker.link == rejoin.link && !marker.lost && marker.char_index >= first) {
+        last = &marker;
+        break;
+      }
+    if (last == nullptr) throw std::runtime_error(name + " has no marker after " + std::to_string(rejoin.start_us) + " us");
+
+    // a marker is always followed by its own idle, where the gap starts
+    size_t quiet = static_cast<size_t>(last->char_index) + pet::kMarkerChars;
+    if (quiet >= codes.size()) throw std::runtime_error(name + " ends at its last marker");
+    int disparity = -1;
+    for (size_t i = 0; i < quiet; ++i) pet::decode_8b10b(codes[i], disparity);
+    uint64_t coarse = last->coarse;
+
+    std::array<uint8_t, pet::kMarkerPayloadBytes> payload = pet::marker_bytes(coarse);
+    std::vector<uint8_t> bytes(payload.begin(), payload.end());
+    uint16_t check = pet::crc16(bytes.data(), bytes.size());
+    bytes.push_back(static_cast<uint8_t>(check >> 8));
+    bytes.push_back(static_cast<uint8_t>(check));
+    auto idle = [&](size_t pairs) {
+      for (size_t pair = 0; pair < pairs; ++pair) {
+        codes.push_back(pet::encode_8b10b(pet::kK28_5, true, disparity));
+        codes.push_back(pet::encode_8b10b(pet::kD16_2, false, disparity));
+      }
+    };
+    auto pairs_of = [](double ps) { return static_cast<size_t>(std::ceil(ps / (2.0 * kCharPs))); };
+    size_t gap_pairs = pairs_of(rejoin.gap_us * kUs);
+    size_t marker_pairs = pairs_of(test_.config.gen.marker_gap_ns * 1000);
+
+    size_t length = codes.size();
+    codes.resize(quiet);
+    idle(gap_pairs);
+    size_t resume = codes.size();
+    while (codes.size() + pet::kMarkerChars + 2 * marker_pairs <= length) {
+      codes.push_back(pet::encode_8b10b(pet::kK28_2, true, disparity));
+      for (uint8_t byte : bytes) codes.push_back(pet::encode_8b10b(byte, false, disparity));
+      idle(marker_pairs);
+    }
+    if (codes.size() == resume) throw std::runtime_error(name + " ends within its gap");
+    tally_.check(marker_idle_kept(codes, resume),
+                 name + " sends a marker without " + std::to_string(kMarkerIdles) + " idle characters after it");
+
+    // frames after the last marker are held by the concentrator and never sent
+    for (pet::TruthSingle& single : run_.singles)
+      if (single.module == rejoin.link && single.char_index >= static_cast<int64_t>(quiet))
+        single.status = pet::SingleStatus::queued;
+    for (pet::TruthMarker& marker : run_.markers)
+      if (marker.link == rejoin.link && marker.char_index >= static_cast<int64_t>(quiet)) marker.lost = true;
+    rejoining_.push_back({rejoin.link, quiet, resume, coarse});
+    std::printf("link %u idle from character %zu, then markers at coarse %" PRIu64 " from character %zu\n",
+                rejoin.link, quiet, coarse, resume);
+  }
+}
+
+// The link times out in its gap, within 2 us of its last frame. From its first marker after
+// the gap the lane trails the others by more than lag_limit, so it must be out of the merge
+// within lag_limit and 2 us (scan, receiver and delivery, as for a frozen lane), after a
+// leave with loss cause 2 if it joined. A lane cut for lag does not rejoin while its markers
+// still trail. No other lane may leave, and packets must go on leaving after the rejoin.
+void Run::check_rejoin_frozen() {
+  const double lag_us = test_.config.model.link.late_lane_fine / (32.0 * 1000);
+  const int64_t never = std::numeric_limits<int64_t>::max();
+  auto pin_end = [&](unsigned link, int64_t char_index, unsigned chars) {
+    return static_cast<int64_t>(stream_start(link)) + 2000 + (char_index + chars) * kCharPs;
+  };
+  for (const Rejoining& rejoining : rejoining_) {
+    unsigned link = rejoining.link;
+    std::string lane = "lane " + std::to_string(link);
+    std::string suffix = "." + std::to_string(link);
+    int64_t quiet_ps = pin_end(link, static_cast<int64_t>(rejoining.quiet_char), 0);
+    int64_t resume_ps = pin_end(link, static_cast<int64_t>(rejoining.resume_char), pet::kMarkerChars);
+    int64_t end = never;
+    for (unsigned other = 0; other < pet::kModules; ++other)
+      if (other != link) end = std::min<int64_t>(end, static_cast<int64_t>(tb_stream_time_ps(static_cast<int>(other), 1)));
+    int64_t window_end = end - 5 * kUs;
+
+    // timeout in the gap
+    int64_t timeout = -1;
+    for (int64_t time : bench_->led_falls[link])
+      if (time >= quiet_ps) {
+        timeout = time;
+        break;
+      }
+    double timeout_us = timeout < 0 ? 1e9 : (timeout - quiet_ps) / 1e6;
+    measured_["rejoin_timeout_us" + suffix] = timeout_us;
+    tally_.check(timeout >= 0 && timeout_us <= 2.0 && timeout < resume_ps,
+                 lane + " left the merge " + (timeout < 0 ? std::string("never") : std::to_string(timeout_us) + " us") +
+                     " after its last frame before the gap, expected within 2 us and before its markers resume");
+    if (timeout >= 0) measured_["rejoin_margin_us"] = (resume_ps - timeout) / 1e6 - lag_us;
+
+    // how far the rejoin marker trails the newest time of the other links at the pins
+    pet::ExtTime frozen = static_cast<pet::ExtTime>(rejoining.coarse) * pet::kFinePerCoarse;
+    pet::ExtTime newest = frozen;
+    for (const pet::TruthSingle& single : run_.singles)
+      if (single.module != link && single.status == pet::SingleStatus::sent &&
+          pin_end(single.module, single.char_index, pet::kSingleChars) <= resume_ps)
+        newest = std::max(newest, single.stamp);
+    for (const pet::TruthMarker& marker : run_.markers)
+      if (marker.link != link && !marker.lost && pin_end(marker.link, marker.char_index, pet::kMarkerChars) <= resume_ps)
+        newest = std::max(newest, static_cast<pet::ExtTime>(marker.coarse) * pet::kFinePerCoarse);
+    measured_["rejoin_trail_us"] = static_cast<double>(newest - frozen) / (32.0 * 1000);
+
+    // the lane in the merge after its markers resume, by link_led to the end of the window
+    std::vector<std::pair<int64_t, bool>> changes;
+    for (int64_t time : bench_->led_rises[link])
+      if (timeout >= 0 && time > timeout && time <= window_end) changes.push_back({time, true});
+    for (int64_t time : bench_->led_falls[link])
+      if (timeout >= 0 && time > timeout && time <= window_end) changes.push_back({time, false});
+    std::sort(changes.begin(), changes.end());
+    bool shown = timeout < 0;
+    int64_t out_since = timeout;
+    for (const auto& change : changes) {
+      shown = change.second;
+      if (!shown) out_since = change.first;
+    }
+    double held_us = shown ? 1e9 : std::max(0.0, (out_since - resume_ps) / 1e6);
+    std::string held =
+        shown ? std::string("to the end") : "until " + std::to_string(held_us) + " us after its rejoin marker";
+    measured_["rejoin_held_us" + suffix] = held_us;
+    tally_.check(held_us <= lag_us + 2.0, lane + " showed in the merge " + held + ", expected out within " +
+                                              std::to_string(lag_us + 2.0) + " us (lag_limit and 2 us) and to stay out");
+
+    // the log: the timeout, and after a join a leave with loss cause 2
+    bool left = false;
+    bool joined = false;
+    pet::LossCause left_cause = pet::LossCause::timeout;
+    int cut_cause = -1;
+    for (const pet::LaneEvent& event : events_) {
+      if (event.lane != link || event.type == pet::LaneEventType::flush) continue;
+      if (!left) {
+        left = event.type == pet::LaneEventType::leave;
+        left_cause = event.cause;
+      } else if (!joined) {
+        joined = event.type == pet::LaneEventType::join;
+      } else if (event.type == pet::LaneEventType::leave) {
+        cut_cause = static_cast<int>(event.cause);
+        break;
+      }
+    }
+    tally_.check(left && left_cause == pet::LossCause::timeout,
+                 lane + (left ? " first left with loss cause " + std::to_string(static_cast<int>(left_cause)) +
+                                    ", expected 0 (timeout)"
+                              : std::string(" never logged its timeout")));
+    measured_["rejoin_joined" + suffix] = joined;
+    if (joined)
+      tally_.check(cut_cause == static_cast<int>(pet::LossCause::late_lane),
+                   lane + " joined behind the others and " +
+                       (cut_cause < 0 ? std::string("never left") : "left with loss cause " + std::to_string(cut_cause)) +
+                       ", expected a leave with loss cause 2");
+
+    // every other lane stays in the merge until its stream ends
+    for (unsigned other = 0; other < pet::kModules; ++other) {
+      if (other == link) continue;
+      for (int64_t time : bench_->led_falls[other])
+        tally_.check(time < quiet_ps || time > window_end,
+                     "lane " + std::to_string(other) + " left the merge " + std::to_string((time - quiet_ps) / 1e6) +
+                         " us after lane " + std::to_string(link) + " went idle");
+    }
+
+    // list mode in the 40 us after the rejoin marker
+    int64_t count_end = resume_ps + 40 * kUs;
+    tally_.check(count_end <= window_end, lane + ": the other streams end " + std::to_string((end - resume_ps) / 1e6) +
+                                              " us after the rejoin marker, extend the case");
+    int packets = 0;
+    for (const HwPacket& packet : packets_) packets += packet.end_ps >= resume_ps && packet.end_ps <= count_end;
+    measured_["packets_after_rejoin"] = packets;
+    std::printf("%s idle at %.2f us, timed out at %.2f us, markers at coarse %" PRIu64 " from %.2f us, %.2f us "
+                "behind the others; in the merge %s; %d packets in the 40 us after the rejoin marker\n",
+                lane.c_str(), (quiet_ps - go_ps_) / 1e6, timeout < 0 ? -1.0 : (timeout - go_ps_) / 1e6,
+                rejoining.coarse, (resume_ps - go_ps_) / 1e6, measured_["rejoin_trail_us"], held.c_str(), packets);
+  }
+}
+
 // lane_timeout and the energy window written beyond their limits, before acquisition
 void Run::check_register_clamps() {
   eth_sim::EthHost& host = bench_->host;
@@ -3329,6 +3536,7 @@ void Run::compare() {
   if (self_check_.empty()) compare_dead_time(model);
   measure_events(model);
   if (self_check_.empty()) check_freeze();
+  if (self_check_.empty()) check_rejoin_frozen();
   for (size_t i = 0; i < options_.frame_logs.size() && self_check_.empty(); ++i) {
     const Options::FrameLog& log = options_.frame_logs[i];
     tally_.check(i < frame_log_reads_.size() && frame_log_reads_[i] > 0,
