@@ -39,7 +39,7 @@ REVIEW_CASES := top_negative_offsets top_relock_slowest_lane top_closed_energy_w
                 top_reset_core top_reset_sram top_reset_eth top_gain_tables top_write_while_armed \
                 top_explicit_boundaries top_preamble_drift top_register_decode top_error_led \
                 top_acknowledge_in_readout top_reset_core_after_commit top_lost_link_ahead top_frozen_lane \
-                top_reset_core_at_crossing top_cut_frames
+                top_reset_core_at_crossing top_cut_frames top_rejoin_frozen
 ALL_CASES := $(CI_CASES) $(REVIEW_CASES)
 
 # service image (IMAGE=1): the short case, then every case; the loop case runs with service-loop
