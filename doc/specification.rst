@@ -208,9 +208,7 @@ leave. The loss item took 170 ns from the live flag to the lane in the top-level
 testbench (2.031 to 2.036 us at a setting of 1.8 us, of which 69 ns were on the link
 side before the receiver's compare was moved to the CRC verdict). The register is
 therefore limited to 212 link cycles (1.696 us), so that the longest setting gives
-1.696 + 0.061 + 0.18 = 1.94 us, 60 ns below the limit. At that setting the top-level
-testbench shows lanes out 1.825 to 1.885 us after their last frame, and a link 3 us
-ahead of the others out 1.705 us after its last frame at the default setting. A healthy
+1.696 + 0.061 + 0.18 = 1.94 us, 60 ns below the limit. A healthy
 link never goes more than 692 ns without a valid frame, so the default of 188 cycles
 (1.504 us) never fires on a healthy link. A setting below 88 cycles (704 ns) could time
 out a healthy link, so writes below it are stored as 88.
