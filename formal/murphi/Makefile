@@ -7,7 +7,7 @@ THREADS ?= 4
 MODELS := $(basename $(wildcard *.m))
 
 # the merge model runs once per scope (SCOPE in merge.m)
-SCOPES := merge_restart merge_output
+SCOPES := merge_restart merge_output merge_cut
 
 all: $(addprefix $(BUILD)/,$(addsuffix .log,$(MODELS) $(SCOPES)))
 
@@ -18,6 +18,10 @@ $(BUILD)/merge_restart.m: merge.m
 $(BUILD)/merge_output.m: merge.m
 	@mkdir -p $(BUILD)
 	sed 's/^  SCOPE: 1;/  SCOPE: 3;/' $< > $@
+
+$(BUILD)/merge_cut.m: merge.m
+	@mkdir -p $(BUILD)
+	sed 's/^  SCOPE: 1;/  SCOPE: 4;/' $< > $@
 
 $(BUILD)/%.c: %.m
 	@mkdir -p $(BUILD)
@@ -39,7 +43,10 @@ $(BUILD)/%.log: $(BUILD)/%.exe
 # changes that remove the counterexamples of the RTL (PROPOSED), so that those do not
 # mask the fault; every run must stop on the property named with its fault. Fault 0
 # leaves the books as the RTL has them, which only the liveness property catches. A lane
-# needs two items in flight to join twice, so fault 1 runs in the rejoin scope.
+# needs two items in flight to join twice, so fault 1 runs in the rejoin scope, and the
+# cut of a rejoining lane for lag happens only in the cut scope, where fault 10 runs.
+# A safety fault runs on one thread, so that the first error found is the one on the
+# shortest trace; fault 0 needs the whole state space and runs on THREADS.
 PROPOSED := -e 's/SEED_CHECKED: false/SEED_CHECKED: true/' -e 's/BOOKS_RESET: false/BOOKS_RESET: true/' \
             -e 's/RESET_FLUSH_FRONT: false/RESET_FLUSH_FRONT: true/'
 FAULTS := 1:1:one.join.marker.per.lane \
@@ -48,9 +55,11 @@ FAULTS := 1:1:one.join.marker.per.lane \
           4:2:item.of.a.lost.rejoin.emitted \
           5:2:root.stalls \
           6:2:would.not.leave.behind.the.output \
-          7:2:root.follows.the.rejoin \
+          7:2:one.join.marker.per.lane \
           8:2:complete.reaches.a.lane.in.a.later.rejoin \
           9:2:rejoining.lane.passed.by.a.newer.item \
+          10:4:one.join.marker.per.lane \
+          11:2:root.follows.the.rejoin \
           0:2:every.lane.can.be.live.again
 PLANTED_TIMEOUT ?= 900
 
@@ -60,8 +69,8 @@ planted:
 	  fault=$${entry%%:*}; rest=$${entry#*:}; scope=$${rest%%:*}; expect=$${rest#*:}; \
 	  name=$(BUILD)/planted/merge_fault$$fault; \
 	  sed $(PROPOSED) -e "s/^  SCOPE: 1;/  SCOPE: $$scope;/" -e "s/^  FAULT: 0;/  FAULT: $$fault;/" merge.m > $$name.m; \
-	  if [ $$fault = 0 ]; then sed -i 's/BOOKS_RESET: true/BOOKS_RESET: false/' $$name.m; fi; \
-	  $(RUMUR) --threads $(THREADS) --output $$name.c $$name.m > /dev/null && \
+	  threads=1; if [ $$fault = 0 ]; then sed -i 's/BOOKS_RESET: true/BOOKS_RESET: false/' $$name.m; threads=$(THREADS); fi; \
+	  $(RUMUR) --threads $$threads --output $$name.c $$name.m > /dev/null && \
 	  $(CC) -std=c11 -O2 -mcx16 -o $$name.exe $$name.c -lpthread || { echo "fault $$fault: does not build"; status=1; continue; }; \
 	  timeout $(PLANTED_TIMEOUT) $$name.exe > $$name.log 2>&1; \
 	  if grep -q "No error found" $$name.log; then echo "fault $$fault: NOT caught"; status=1; \

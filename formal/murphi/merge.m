@@ -8,13 +8,16 @@ const
   INF: KMAX + 1;
   STALL_LIMIT: 4;
 
-  -- 1 rejoin: lag cuts, never a full outage or a core reset, lane 1 stays once in
+  -- 1 rejoin: lag cuts of live lanes, never a full outage or a core reset, lane 1 stays
+  --   once in
   -- 2 restart: full outages, seeds, core resets, the event log and the liveness
   --   property, no lag cuts
   -- 3 output: output stalls, no lag cuts, never a full outage or a core reset, lane 1
   --   stays once in
+  -- 4 cut: as 1, and lag cuts of rejoining lanes too
   -- a lane has at most two items between its input and the root in scope 1, one in
-  -- the others
+  -- the others; scopes 1 and 4 are one scope split in two, because together they run
+  -- past five minutes
   SCOPE: 1;
 
   -- planted faults, selected by make planted; 0 is the RTL, and 6 is the old rule,
@@ -29,6 +32,8 @@ const
   FAULT_MARKER_KEPT: 7;
   FAULT_ANY_COMPLETE: 8;
   FAULT_REJOIN_NO_VIEW: 9;
+  FAULT_CUT_TAKES_MARKER: 10;
+  FAULT_COMPLETE_KEPT: 11;
 
   -- true is the RTL, and each false brings back one counterexample: a grant is a seed
   -- only while its request stands, a core reset ends the books' wait for a marker, and
@@ -501,12 +506,12 @@ begin
     if lane[l].mode != OUT | !lane[l].late_cut then
       lane[l].late := false;
     end;
-    if lane[l].mode != LIVE then
+    if lane[l].mode = OUT then
       lane[l].cut_request := false;
       lane[l].cutting := false;
     end;
     if !lane[l].event_valid then undefine lane[l].event; end;
-    if lane[l].mode != LIVE | !lane[l].present then lane[l].tie := false; end;
+    if lane[l].mode = OUT | !lane[l].present then lane[l].tie := false; end;
 
     -- the root's record of a lane is read only for marked items
     if lane[l].mode != REJOIN & !marker_pending[l] & !tree_marked(l) then
@@ -734,7 +739,7 @@ ruleset ready: boolean; scan: boolean do
       go_rejoin[l] := false;
       go_live[l] := false;
       consume[l] := false;
-      if lane[l].mode = LIVE then
+      if lane[l].mode != OUT then
         -- a late cut leaves before a newer head, or at the view once the head has gone
         if lane[l].cutting & (!lane[l].present | !lane[l].tie) & !taken[l] & !lane[l].event_valid then
           go_out[l] := true;
@@ -776,7 +781,11 @@ ruleset ready: boolean; scan: boolean do
     if pop then
       if emit then emit_item(root); else drop_item(root); end;
       if root.rejoining then
-        if completes then root_state[m] := DONE; else root_state[m] := lane_state; end;
+        if completes & FAULT != FAULT_COMPLETE_KEPT then
+          root_state[m] := DONE;
+        else
+          root_state[m] := lane_state;
+        end;
         if root.first & FAULT != FAULT_MARKER_KEPT then
           marker_pending[m] := false;
           abandon_pending[m] := false;
@@ -844,8 +853,12 @@ ruleset ready: boolean; scan: boolean do
         lane[l].present := false;
         pending[l] := pending[l] - 1;
       end;
-      if go_rejoin[l] then lane[l].first := true; end;
-      lane[l].cutting := lane[l].mode = LIVE & lane[l].cut_request & !cut[l];
+      -- a join marker goes first on a late cut, as a head of the time before it does
+      if go_rejoin[l] then
+        lane[l].first := true;
+        lane[l].tie := FAULT != FAULT_CUT_TAKES_MARKER;
+      end;
+      lane[l].cutting := lane[l].mode != OUT & lane[l].cut_request & !cut[l];
       if go_out[l] then
         if lane[l].mode = REJOIN then rejoin_lost(l); end;
         lane[l].mode := OUT;
@@ -936,9 +949,10 @@ ruleset l: lane_t do
     tidy();
   end;
 
-  -- the lag rule asks a live lane to leave
+  -- the lag rule asks a lane in the merge, live or rejoining, to leave
   rule "lag"
-    SCOPE = 1 & l != 1 & lane[l].mode = LIVE & !lane[l].cut_request
+    ((SCOPE = 1 & lane[l].mode = LIVE) | (SCOPE = 4 & lane[l].mode != OUT)) & l != 1
+    & !lane[l].cut_request
     & exists o: lane_t do o != l & lane[o].mode != OUT endexists
   ==>
   begin
@@ -979,7 +993,7 @@ invariant "every item is emitted or dropped exactly once"
 invariant "one join marker per lane between the lane and the root"
   forall l: lane_t do
     markers_in_flight(l) <= 1
-    & (markers_in_flight(l) = 1 -> marker_pending[l])
+    & ((markers_in_flight(l) = 1) = marker_pending[l])
     & (abandon_pending[l] -> marker_pending[l])
   endforall;
 
