@@ -994,8 +994,8 @@ void Model::State::run_links() {
           if (state != dead && entry.repeat_marker() && !join_marker) break;
           // A cut for lag at the lane's view passes the items taken before it and drops
           // those after, so a run of equal times across the cut cannot be split from the
-          // log, and the model refuses it.
-          if (state == live && event && event->type == LaneEventType::leave &&
+          // log, and the model refuses it. A rejoining lane's join marker always passes.
+          if (state != dead && !join_marker && event && event->type == LaneEventType::leave &&
               event->cause == LossCause::late_lane && entry.kind != ItemKind::loss && entry.tie &&
               entry.time == event->time)
             throw std::runtime_error("lane " + std::to_string(l) +
@@ -1070,6 +1070,13 @@ void Model::State::run_links() {
         }
         if (entry.kind != ItemKind::loss) last_at_end[l] = entry.time;
       }
+      // A lane cut for lag at its view that then only repeats that time has no item
+      // after its leave, which is logged all the same.
+      if (state != dead && next < events.size() && events[next].event.type == LaneEventType::leave) {
+        leave(l, events[next].event.time);
+        ++next;
+        state = dead;
+      }
       in_at_end[l] = state != dead;
     }
 
@@ -1122,11 +1129,12 @@ void Model::State::run_links() {
     uint32_t segment = 0;
     const int64_t late_limit = config.link.late_lane_fine;
 
-    auto newest_live_rx = [&](bool& found) {
+    // the lag rule compares the lanes in the merge, live or rejoining
+    auto newest_rx = [&](bool& found) {
       ExtTime newest = INT64_MIN;
       found = false;
       for (unsigned l = 0; l < kModules; ++l)
-        if (sims[l].state == live && sims[l].rx_valid) {
+        if (sims[l].state != dead && sims[l].rx_valid) {
           newest = std::max(newest, sims[l].rx_newest);
           found = true;
         }
@@ -1173,7 +1181,7 @@ void Model::State::run_links() {
         LaneEntry& entry = lanes[l][sim.head];
         if (entry.kind == ItemKind::marker) {
           bool found = false;
-          ExtTime newest = newest_live_rx(found);
+          ExtTime newest = newest_rx(found);
           if (!(sim.late_cut && (entry.tie || (found && newest - entry.raw > late_limit)))) {
             sim.late_cut = false;
             sim.join_index = sim.head;
@@ -1200,8 +1208,8 @@ void Model::State::run_links() {
       Sim& sim = sims[l];
       emit_event(LaneEventType::leave, l, sim.watermark, cause);
       leave(l, sim.watermark);
+      if (sim.state == live) --live_count;
       sim.state = dead;
-      --live_count;
       unset_front_if_empty();
     };
     auto skip_repeats = [&](unsigned l) {
@@ -1300,10 +1308,10 @@ void Model::State::run_links() {
       if (sim.state == dead) handle_dead(l);
       if (entry.kind != ItemKind::loss) {
         bool found = false;
-        ExtTime newest = newest_live_rx(found);
+        ExtTime newest = newest_rx(found);
         for (unsigned other = 0; other < kModules && found; ++other) {
           Sim& trailing = sims[other];
-          if (trailing.state == live && trailing.rx_valid && newest - trailing.rx_newest > late_limit) {
+          if (trailing.state != dead && trailing.rx_valid && newest - trailing.rx_newest > late_limit) {
             cut(other, LossCause::late_lane);
             trailing.late_cut = true;
             trailing.head = trailing.arrived;

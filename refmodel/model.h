@@ -64,7 +64,9 @@ std::vector<FrameChange> settings_schedule(const Settings& start, const std::vec
 
 // Lane state events as the hardware reports them. Times are extended fine times
 // of the lane's own (corrected) items.
-//   leave: the lane's items after its last item with time <= time are excluded
+//   leave: the lane's items after its last item with time <= time are excluded; a
+//          leave between a join and its complete (a loss, or a cut for lag) drops the
+//          items from the join marker up to it as late
 //   join: the lane's marker with this time starts its rejoin
 //   complete: the lane's first item at or after this time completes the rejoin;
 //             items from the join marker up to it are dropped as late
