@@ -174,17 +174,19 @@ an item of time ``t``, ``coarse_hi`` is that marker's bits 47:24, plus one when
 ``t[31:8]`` is below the marker's corrected coarse bits 23:0 (the low half wrapped since
 the marker).
 
-A live lane whose ``rx_newest`` trails the newest ``rx_newest`` of any live lane by more
-than ``lag_limit`` (default 10 us, at most 12 us) is cut with loss cause 2 and rejoins at
-its first marker that no longer trails by that much and is newer than the lane's item
-before it. Both times are raw link times taken ahead of the lane FIFOs, and a lane counts
-as live for this rule only once it has been in the merge for a whole scan of the 16
-lanes, because its ``rx_newest`` can lag its items by a handshake. The merge takes the
-valid bit of ``rx_newest`` as ``rx_valid``. A cut lane's items before the cut are merged and
-its later ones dropped. The leave time is one unit before the lane's first item newer
-than the last one merged or, when no item waits in the lane, the time of the last one
-merged, as for a lane whose time stands still. Only in that second case can a later item
-of the leave time be dropped.
+A lane in the merge, live or rejoining, whose ``rx_newest`` trails the newest
+``rx_newest`` of the lanes in the merge by more than ``lag_limit`` (default 10 us, at most
+12 us) is cut with loss cause 2 and rejoins at its first marker that no longer trails by
+that much and is newer than the lane's item before it. Both times are raw link times
+taken ahead of the lane FIFOs, and a lane counts for this rule only once it has been in
+the merge for a whole scan of the 16 lanes, because its ``rx_newest`` can lag its items by
+a handshake. The merge takes the valid bit of ``rx_newest`` as ``rx_valid``. A cut lane's
+items before the cut are merged and its later ones dropped. A lane cut before its rejoin
+completes has the items of that rejoin dropped as late instead, as when it is lost, and
+its join marker always passes before the cut. The leave time is one unit before the
+lane's first item newer than the last one passed or, when no item waits in the lane, the
+time of the last one passed, as for a lane whose time stands still. Only in that second
+case can a later item of the leave time be dropped.
 
 While a lane is in the merge, a marker whose time equals that of the lane's item before
 it is dropped, because it promises nothing new. A lane's join marker is always merged.

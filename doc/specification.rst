@@ -1433,7 +1433,8 @@ as late if it is a single. The first marked item that does not completes the rej
 root logs the complete and tells the lane, which then sends its items unmarked. A
 lane's dropped items are always a prefix of its items after the join, because every
 item that enters the tree after the lane's watermark is in place is ordered against it.
-A lane that is lost before its rejoin completes has its marked items dropped as late.
+A lane that is lost or cut for lag before its rejoin completes has its marked items
+dropped as late.
 The root follows each lane's rejoin by its marked items, and a lane joins again only
 after the join marker of its previous rejoin has reached the root, so that at most one
 rejoin per lane is in the tree.
@@ -1446,15 +1447,19 @@ are idle, and the registered grant comes a cycle later. The lane goes live on th
 only if its request still stands, because the flush request of an unset can clear the
 idle flag in between. It then asks again once the flush has been logged.
 
-A live lane is cut for lag when its ``rx_newest`` trails the newest of the live lanes by
-more than ``lag_limit``. The scan visits one lane per cycle and holds that lane's
-``rx_newest`` and valid bit a cycle ahead in a register per lane, which is cleared for
-every other lane, so that the selection is an OR of registers. Only a lane that has been
-live since its sample of the scan before is compared or counted, because a lane that has just rejoined can still show the
-time it had before its loss, and a rejoining lane is never cut. While a late cut waits,
-the lane takes no item but a loss. The cut takes the lane's head back from the tree,
-unless the head has the time of the last item passed, in which case the head goes
-first. The lane then leaves one unit before a head that is strictly newer than the last
+A lane in the tree, live or rejoining, is cut for lag when its ``rx_newest`` trails the
+newest of the lanes in the tree by more than ``lag_limit``. A rejoining lane holds the
+tree with its view as a live lane does, so it is compared, counted and cut in the same
+way, and its cut abandons the rejoin as a loss does. The scan visits one lane per cycle
+and holds that lane's ``rx_newest`` and valid bit a cycle ahead in a register per lane,
+which is cleared for every other lane, so that the selection is an OR of registers. Only
+a lane that has been in the tree since its sample of the scan before is compared or
+counted, because a lane that has just joined can still show the time it had before its
+loss. While a late cut waits, the lane takes no item but a loss. The cut takes the
+lane's head back from the tree, unless the head has the time of the last item passed or
+is a join marker, in which case the head goes first. A join marker must reach the root,
+because the root follows the rejoin by it and the lane joins again only after it has
+arrived. The lane then leaves one unit before a head that is strictly newer than the last
 item passed, or at its view once it has no head, so that the leave time separates the
 items passed from those dropped. A lane whose time stands still therefore leaves at its
 view as soon as its last head has gone. Its later items of the leave time are dropped,
@@ -1548,29 +1553,36 @@ Deadlock       The root takes an item within 4 cycles while the nodes hold one t
                every state every lane can be live again (a Rumur liveness property).
 =============  ===========================================================================
 
-The model runs in three scopes (``SCOPE``), each one run of ``make model``. Each scope
+The model runs in four scopes (``SCOPE``), each one run of ``make model``. Each scope
 leaves out part of the environment to stay below five minutes:
 
-=========  ==================================================  ==========  =====
+=========  ==================================================  ==========  ============
 Scope      Covers                                              States      Time
-=========  ==================================================  ==========  =====
-rejoin     lag cuts, two items of a lane in flight; lane 1 is  3,403,835   156 s
-           never lost once in, no full outage, no core reset
-restart    full outages, seeds and unsets, core resets, the    601,376     60 s
+=========  ==================================================  ==========  ============
+rejoin     lag cuts of live lanes, two items of a lane in      3,329,213   129 to 149 s
+           flight; lane 1 is never lost once in, no full
+           outage, no core reset
+cut        lag cuts of live and rejoining lanes, one item of   2,146,951   80 to 98 s
+           a lane in flight; lane 1 is never lost once in,
+           no full outage, no core reset
+restart    full outages, seeds and unsets, core resets, the    602,751     68 to 70 s
            event log and the liveness property; one item of
            a lane in flight, no lag cuts
-output     output stalls, one item of a lane in flight; no     617,699     47 s
+output     output stalls, one item of a lane in flight; no     614,805     34 to 37 s
            lag cuts, lane 1 is never lost once in, no full
            outage, no core reset
-=========  ==================================================  ==========  =====
+=========  ==================================================  ==========  ============
 
-The RTL passes all three scopes, with the figures above on two threads of a shared
-machine. Without the three changes below the rejoin scope stops within a minute (1.3 to
-1.9 million states, as the threads' order falls) and the restart scope within a few
+The RTL passes all four scopes, with the figures above from two runs on three threads
+of a shared machine. The rejoin and cut scopes are one scope split in two: with lag
+cuts of rejoining lanes and two items of a lane in flight together, the model is also
+clean (11,580,484 states), but it takes 459 s. Without the three changes below the
+rejoin scope stops within a minute (1.3 to 1.9 million states, as the threads' order
+falls) and the restart scope within a few
 seconds. The model leaves out frames and the arithmetic of the books
 (dead time, late counts, the boundary split, the start from the acquisition start), the
-late-lane scan (any live lane may be asked to leave at any time, which includes every
-order of the scan), tokens, ``rx_newest`` and the two middle tree levels. A lane takes
+late-lane scan (any lane in the merge may be asked to leave at any time, which
+includes every order of the scan), tokens, ``rx_newest`` and the two middle tree levels. A lane takes
 markers only while it is out, so the drop of a repeated marker in the tree is not
 modelled, and a marker that may not rejoin because it is not newer than the item before
 it is one case of a marker that still trails. The root
@@ -1616,7 +1628,9 @@ RTL:
 
 Each property was seen to fail on a fault planted in the model (``make planted`` in
 ``formal/murphi``, on the restart scope except the first fault, which needs two items
-of a lane in flight and runs on the rejoin scope):
+of a lane in flight and runs on the rejoin scope, and the late cut's, which runs on the
+cut scope). Every fault but the last runs on one thread, so that the first error found
+lies on the shortest trace:
 
 ======================================================  ==================================
 Fault                                                   Property that fails
@@ -1627,9 +1641,11 @@ the top node loses its second item                      exactly once
 a loss does not abandon a rejoin at the root            item of a lost rejoin emitted
 a node waits for both heads instead of a watermark      root stalls with the oldest item
 marked items dropped behind the tree front (old rule)   drop only behind the output
-the marker flag is never cleared                        root follows the rejoin
+the marker flag is never cleared                        one join marker per lane
+a complete leaves the root's record of a rejoin open    root follows the rejoin
 a complete reaches every rejoining lane                 complete only to its rejoin
 a rejoining lane without a head shows no watermark      rejoining lane passed by newer item
+a late cut takes a waiting join marker back             one join marker per lane
 the books keep their wait through a core reset          every lane can be live again
 ======================================================  ==================================
 
