@@ -321,7 +321,8 @@ module sweep
 
   assign offset = reg_addr[11:0];
   assign selected = reg_valid && (reg_addr[19:12] == BASE[19:12]);
-  assign first = selected && !reg_ready && wait_count == 2'd0;
+  // the engine reads idle through a core reset, so no access is taken while the unit is in it
+  assign first = selected && !reg_ready && wait_count == 2'd0 && !reset;
   assign settings_write = first && reg_write && offset <= 12'h005;
   assign analysis_page = offset[11:8] != 4'h0;
   assign analysis_read = selected && analysis_page;
@@ -338,7 +339,7 @@ module sweep
   assign write_ignored = (settings_write && (running || checking || !engine_idle))
                          || (first && reg_write && offset == 12'h007 && analysis_busy);
   assign settings_good = count != '0 && count <= 12'd2048 && step != '0 && dwell != '0
-                         && 33'(start_delay) + product <= 33'h1F_FFFF && engine_idle;
+                         && 33'(start_delay) + product <= 33'h1F_FFFF && engine_idle && !reset;
 
   assign run_change = started || (first && reg_write && offset == 12'h006 && !reg_wdata[0] && running);
 
