@@ -35,10 +35,15 @@ row's status is *open* until that test exists and passes.
      - The lane re-enters at its first marker and sends its items marked. The root
        drops a marked single that would leave behind the last key emitted and counts it
        as late, and the rejoin completes at the first marked item that leaves in order.
-     - ``formal/murphi/merge.m``; top-level test ``relock_slowest_lane``
-     - closed: top-level test passes (``runs/2026-12-21-top-testbench.md``); the merge
-       model of the rejoin rule at the root is clean in all three scopes after the
-       three faults it found were fixed
+       A rejoining lane is compared and cut for lag like a live lane, so a lane that
+       rejoins behind the output and stands still leaves with cause 2 instead of holding
+       the tree; its cut drops the rejoin as late once a join marker at its head has left.
+     - ``formal/murphi/merge.m``; top-level tests ``relock_slowest_lane`` and
+       ``rejoin_frozen``
+     - closed: top-level tests pass (``runs/2026-12-21-top-testbench.md``,
+       ``runs/2026-12-22-signoff-2.md``); the merge model of the rejoin rule at the root
+       is clean in all four scopes, the cuts of rejoining lanes in the fourth
+       (``runs/2026-12-22-rejoin-cut-frames.md``)
    * - R3
      - 64 M/s with 4 M true pairs/s, tau 4 ns: the estimator counts true pairs inside
        the delayed interval and is 12% high.
@@ -102,8 +107,8 @@ row's status is *open* until that test exists and passes.
        lane live, and the first lane to join seeds it.
      - ``formal/murphi/merge.m``; top-level test ``full_outage``
      - closed: top-level test passes (``runs/2026-12-21-top-testbench.md``); the merge
-       model of the rejoin rule at the root is clean in all three scopes after the
-       three faults it found were fixed
+       model of the rejoin rule at the root is clean in all four scopes after the
+       three faults it found were fixed (``runs/2026-12-22-rejoin-cut-frames.md``)
    * - R10
      - SRAM A pins in bank 4 lie about 110 tiles from its bank-6 pins.
      - moderate

@@ -175,9 +175,9 @@ an item of time ``t``, ``coarse_hi`` is that marker's bits 47:24, plus one when
 the marker).
 
 A lane in the merge, live or rejoining, whose ``rx_newest`` trails the newest
-``rx_newest`` of the lanes in the merge by more than ``lag_limit`` (default 10 us, at most
-12 us) is cut with loss cause 2 and rejoins at its first marker that no longer trails by
-that much and is newer than the lane's item before it. Both times are raw link times
+``rx_newest`` of the lanes in the merge by more than ``lag_limit`` is cut with loss
+cause 2 and rejoins at its first marker that no longer trails by that much and is newer
+than the lane's item before it. Both times are raw link times
 taken ahead of the lane FIFOs, and a lane counts for this rule only once it has been in
 the merge for a whole scan of the 16 lanes, because its ``rx_newest`` can lag its items by
 a handshake. The merge takes the valid bit of ``rx_newest`` as ``rx_valid``. A cut lane's

@@ -331,8 +331,8 @@ in a count per link and counter, as wide as 16 cycles can need:
 Counter            Bits   Most events in 16 cycles
 =================  =====  =======================================================
 code errors        5      16, one a cycle
-CRC errors         3      5, since cut frames are at least 4 cycles apart and a
-                          CRC verdict at least 3 cycles from a cut
+CRC errors         3      7, since each character (2.5 cycles) ends at most one
+                          frame, by its CRC verdict or by cutting it
 losses             2      2, since a forwarded marker (a whole frame) lies
                           between two losses
 others             1      1, since each comes at most once a frame (18 cycles)
@@ -1590,9 +1590,8 @@ The RTL passes all four scopes, with the figures above from two runs on three th
 of a shared machine. The rejoin and cut scopes are one scope split in two: with lag
 cuts of rejoining lanes and two items of a lane in flight together, the model is also
 clean (11,580,484 states), but it takes 459 s. Without the three changes below the
-rejoin scope stops within a minute (1.3 to 1.9 million states, as the threads' order
-falls) and the restart scope within a few
-seconds. The model leaves out frames and the arithmetic of the books
+rejoin scope stops within a minute (0.3 to 1.2 million states in four runs on three
+threads, as the threads' order falls) and the restart scope within a second. The model leaves out frames and the arithmetic of the books
 (dead time, late counts, the boundary split, the start from the acquisition start), the
 late-lane scan (any lane in the merge may be asked to leave at any time, which
 includes every order of the scan), tokens, ``rx_newest`` and the two middle tree levels. A lane takes

@@ -21,7 +21,7 @@ module link_counters #(
   // a row holds four counters of one link, counters 0 to 3 or 4 to 6, and the sweep folds one
   // row per cycle through four adders, so every counter is visited exactly every 16 cycles.
   // Events wait meanwhile in a count per link and counter, as wide as 16 cycles need: code
-  // errors come at most one a cycle, CRC errors at least 3 cycles apart, losses two at most
+  // errors come at most one a cycle, CRC errors one a character (2.5 cycles), losses two at most
   // (a rejoin, a whole frame, lies between two), and the others at most one a frame (18 cycles).
   function automatic int pending_width(input int counter);
     case (counter)
