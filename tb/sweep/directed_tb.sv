@@ -389,6 +389,220 @@ module directed_tb;
     end
   endtask
 
+  // an access offered from cycle `offset` of a core reset of `length` cycles, negative before
+  // it, and held to the last cycle of the reset or, with `hold`, until answered. Outputs are
+  // sampled at the falling edge, so each count belongs to the cycle that the unit saw.
+  task automatic access_around_reset(input int length, input int offset, input bit hold, input bit write,
+                                     input logic [19:0] address, input logic [31:0] data,
+                                     output int ready_in_reset, output int answer_cycle);
+    bit drop;
+    drop = 0;
+    ready_in_reset = 0;
+    answer_cycle = -1;
+    for (int cycle = offset < 0 ? offset : 0; cycle < length + 40; cycle++) begin
+      @(posedge clock);
+      reset <= cycle >= 0 && cycle < length;
+      if (cycle == offset) begin
+        reg_valid <= 1;
+        reg_write <= write;
+        reg_addr <= address;
+        reg_wdata <= data;
+      end
+      if (drop || (!hold && cycle == length))
+        reg_valid <= 0;
+      @(negedge clock);
+      if (reg_ready && cycle < length)
+        ready_in_reset++;
+      else if (reg_ready && answer_cycle < 0) begin
+        answer_cycle = cycle;
+        drop = 1;
+      end
+    end
+    @(posedge clock);
+    reg_valid <= 0;
+    reset <= 0;
+    repeat (2) @(posedge clock);
+  endtask
+
+  task automatic core_reset();
+    @(posedge clock);
+    reset <= 1;
+    repeat (8) @(posedge clock);
+    reset <= 0;
+    repeat (2) @(posedge clock);
+  endtask
+
+  // 0 to 5 settings, 6 start, 7 analysis start, 8 level clear
+  localparam logic [19:0] ACCESS_ADDRESS [9] = '{20'h05000, 20'h05001, 20'h05002, 20'h05003, 20'h05004,
+                                                 20'h05005, 20'h05006, 20'h05007, 20'h05013};
+
+  int access_latency [9] = '{default: -1};
+
+  function automatic string reset_offset_name(input int length, input int offset);
+    string place;
+    if (offset < 0)
+      place = "one cycle before";
+    else if (offset == 0)
+      place = "in the first cycle of";
+    else
+      place = "in the second cycle of";
+    return $sformatf("%s a %0d-cycle core reset", place, length);
+  endfunction
+
+  // an access offered in a core reset and withdrawn at its end leaves no trace, and is taken
+  // when offered again; held, it is taken in the first cycle after the reset and answered as
+  // fast as out of reset. One offered in the cycle before the reset is taken there.
+  task automatic access_in_reset(input int kind, input int length, input int offset, input bit hold, input int round);
+    string       name, ending;
+    logic [19:0] address;
+    logic [31:0] answer, previous, value, status, half;
+    int          ready_in_reset, answer_cycle;
+    address = ACCESS_ADDRESS[kind];
+    ending = "withdrawn at its end";
+    if (hold)
+      ending = "held";
+    name = $sformatf("write of %05h %s, %s", address, reset_offset_name(length, offset), ending);
+
+    // stopped and idle, no analysis, settings a start accepts
+    core_reset();
+    configure(1, 60, 2, 1, 0);
+    previous = '0;
+    if (kind < 6) begin
+      register(0, address, 0, previous);
+      value = previous ^ (SETTING_MASK[kind] & (32'h0A5C + 32'(round) * 32'h0103_0207));
+    end else
+      value = kind == 6 ? 32'd1 : '0;
+    register(0, 20'h05008, 0, status);
+    register(0, 20'h05007, 0, half);
+    if (kind == 7)
+      value = 32'(!half[0]);
+
+    access_around_reset(length, offset, hold, 1, address, value, ready_in_reset, answer_cycle);
+    check(ready_in_reset == 0, $sformatf("%s: reg_ready high in %0d reset cycles", name, ready_in_reset));
+
+    // offered before the reset: taken there, and its answer lost
+    if (offset < 0) begin
+      check(answer_cycle < 0, $sformatf("%s: answered in cycle %0d after the reset", name, answer_cycle - length));
+      if (kind < 6) begin
+        register(0, address, 0, answer);
+        check(answer == value, $sformatf("%s: reads %h, written %h, %h previous", name, answer, value, previous));
+      end
+      register(0, 20'h0500A, 0, answer);
+      check(answer == 0, $sformatf("%s: 0x0500A reads %0d", name, answer));
+      register(0, 20'h05008, 0, answer);
+      check(!answer[0], $sformatf("%s: status %h", name, answer));
+      return;
+    end
+
+    // withdrawn: nothing taken, then the same access offered again out of reset
+    if (!hold) begin
+      check(answer_cycle < 0, $sformatf("%s: answered in cycle %0d after the reset", name, answer_cycle - length));
+      if (kind < 6) begin
+        register(0, address, 0, answer);
+        check(answer == previous, $sformatf("%s: reads %h after the reset, %h before, %h written", name, answer,
+                                            previous, value));
+      end
+      register(0, 20'h05008, 0, answer);
+      check(answer[0] == 0 && answer[3] == 0 && answer[6:4] == status[6:4],
+            $sformatf("%s: status %h after the reset, %h before", name, answer, status));
+      register(0, 20'h05007, 0, answer);
+      check(answer == half, $sformatf("%s: 0x05007 reads %0d after the reset, %0d before", name, answer, half));
+      register(0, 20'h0500A, 0, answer);
+      check(answer == 0, $sformatf("%s: 0x0500A reads %0d after the reset", name, answer));
+
+      access_around_reset(0, 0, 1, 1, address, value, ready_in_reset, answer_cycle);
+      check(answer_cycle >= 0, $sformatf("%s: no answer when offered again", name));
+      access_latency[kind] = answer_cycle;
+    end else
+      check(answer_cycle >= 0 && answer_cycle - length == access_latency[kind],
+            $sformatf("%s: answered in cycle %0d after the reset, out of reset in cycle %0d", name,
+                      answer_cycle - length, access_latency[kind]));
+
+    // taken once
+    if (kind < 6) begin
+      register(0, address, 0, answer);
+      check(answer == value, $sformatf("%s: reads %h when taken, written %h", name, answer, value));
+    end
+    register(0, 20'h05008, 0, answer);
+    if (kind == 6)
+      check(answer[0] && !answer[2], $sformatf("%s: status %h when the start is taken", name, answer));
+    else if (kind == 7)
+      check(!answer[0] && answer[3], $sformatf("%s: status %h when the analysis start is taken", name, answer));
+    else
+      check(!answer[0] && !answer[3], $sformatf("%s: status %h when taken", name, answer));
+    register(0, 20'h05007, 0, answer);
+    check(answer == (kind == 7 ? value : half),
+          $sformatf("%s: 0x05007 reads %0d when taken, %0d before", name, answer, half));
+    register(0, 20'h0500A, 0, answer);
+    check(answer == 0, $sformatf("%s: 0x0500A reads %0d when taken", name, answer));
+    if (kind == 6) begin
+      run(0, name);
+      settle();
+    end
+  endtask
+
+  // a start taken before a core reset, with its check decided in the reset or after it. No
+  // outcome is specified for a start decided in a reset, so only consistency is checked. The
+  // start ends refused or running, and a sweep that reads running sweeps the next singles.
+  task automatic start_across_reset(input int length, input int offset, input int round);
+    string       name;
+    logic [31:0] answer, status;
+    int          ready_in_reset, answer_cycle;
+    longint      base;
+    name = $sformatf("start %0d cycles before a %0d-cycle core reset", -offset, length);
+    base = 64'h0100_0000 + longint'(round) * 64'h0002_0000;
+
+    core_reset();
+    configure(1, 60, 2, 1, 0);
+    access_around_reset(length, offset, 0, 1, 20'h05006, 32'd1, ready_in_reset, answer_cycle);
+    check(ready_in_reset == 0, $sformatf("%s: reg_ready high in %0d reset cycles", name, ready_in_reset));
+    repeat (20) @(posedge clock);
+
+    register(0, 20'h05008, 0, status);
+    register(0, 20'h05006, 0, answer);
+    check(answer[0] == status[0], $sformatf("%s: run bit %0d, status %h", name, answer[0], status));
+    check(status[0] != status[2], $sformatf("%s: status %h, neither running nor refused", name, status));
+    if (status[0]) begin
+      send(base + 'hC6, 5, 1);
+      send(base + 'h121, 11, 1);
+      send(base + 'h400, 0, 0);
+      settle();
+      register(0, 20'h0500B, 0, answer);
+      check(answer == 2, $sformatf("%s: running, %0d of 2 singles swept", name, answer));
+      run(0, name);
+      settle();
+    end
+  endtask
+
+  task automatic case_access_in_reset();
+    int lengths [3] = '{1, 3, 16};
+    int start_lengths [5] = '{1, 3, 12, 13, 40};
+    int start_offsets [4] = '{-1, -6, -13, -14};
+    int round = 0;
+    logic [31:0] answer;
+    board_restart();
+
+    // an analysis first, so that 0x05007 holds a half
+    register(1, 20'h05007, 32'd1, answer);
+    for (int kind = 0; kind < 9; kind++)
+      foreach (lengths[i])
+        for (int offset = -1; offset <= 1; offset++)
+          for (int hold = 0; hold <= 1; hold++) begin
+            if (offset >= lengths[i] || (offset < 0 && (hold || kind == 6)))
+              continue;
+            access_in_reset(kind, lengths[i], offset, 1'(hold), round);
+            round++;
+          end
+
+    // the check decides 13 cycles after the start is taken
+    foreach (start_lengths[i])
+      foreach (start_offsets[j]) begin
+        start_across_reset(start_lengths[i], start_offsets[j], round);
+        round++;
+      end
+    core_reset();
+  endtask
+
   initial begin
     repeat (20) @(posedge clock);
     reset <= 0;
@@ -404,6 +618,7 @@ module directed_tb;
     held_reset(0, "core reset");
     held_reset(1, "board reset");
     case_access_after_reset();
+    case_access_in_reset();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
