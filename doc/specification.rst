@@ -938,7 +938,7 @@ Start, stop and resets
 A start checks the settings and is refused when ``count`` is 0 or above 2,048, ``step``
 or ``dwell`` is 0, or ``start + (count - 1) x step`` exceeds 2^21 - 1 (the product is
 formed by shift and add over 11 cycles). A start is also refused while singles of the
-previous run are still being swept. An accepted start begins a new generation with an
+previous run are still being swept, and when its check ends during a core reset. An accepted start begins a new generation with an
 empty line and takes singles from the next merged item on. A stop takes no singles from
 the next merged item on and sweeps those already taken. The step tracker starts again
 at every start. A settings write is ignored and counted while the sweep runs, while it
