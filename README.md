@@ -83,9 +83,16 @@ working tree they come from. Figures without a record come from `make test`.
   frame controller's log for a core reset between a boundary's crossing and its fence
   (`top_reset_core_at_crossing`, commit 3a08c76); in `top_reset_core` and
   `top_service_reset_core` frame 1 is flagged because later core resets of those cases
-  fall in it, as its log shows.
-- Top-level testbench, clinical image: all 33 cases pass against the model at the pins
-  of the real `pet_top` (coverage build of commit 15343de, `runs/2026-12-22-signoff.md`).
+  fall in it, as its log shows. A lost link that rejoins behind the others with its time
+  standing still is cut for lag like a live lane (`top_rejoin_frozen`), the delay sweep
+  takes a settings write or flush in the first cycle after a reset and no register access
+  during a core reset (sweep directed testbench), and a frame cut by the start of the
+  next counts as a CRC error (`top_cut_frames`); each case failed before its mend and
+  passes on the RTL of commit f92d37b, the sweep's on that of 5e8e3c8
+  (`runs/2026-12-22-rejoin-cut-frames.md`).
+- Top-level testbench, clinical image: all 35 cases pass against the model at the pins
+  of the real `pet_top` (coverage build of the RTL of commit f92d37b,
+  `runs/2026-12-22-signoff-2.md`).
   Every list-mode event, every histogram bin, the per-half counts, the counters and the
   per-frame dead time are compared. The worst prompt latency is 12.44 us against 20 us,
   lanes leave the merge 1.825 to 1.885 us after their last frame at the timeout limit,
@@ -94,19 +101,22 @@ working tree they come from. Figures without a record come from `make test`.
   `make test`.
 - Top-level testbench, service image: all 12 service cases pass bit for bit against the
   model at the pins, every sweep bin, peak word and solver word read over Ethernet
-  (coverage build of commit 15343de, `runs/2026-12-22-signoff.md`). The service loop
+  (coverage build of the RTL of commit 5e8e3c8, `runs/2026-12-22-signoff-2.md`). The service loop
   (`make -C tb/top service-loop`) writes the solved offsets into the clinical image,
   whose prompt peaks then lie within one delay step of zero for every pair, and fails as
   it must without them (on commit abc6337, `runs/2026-12-21-pin-faults.md`). The short case `top_service_ci` runs in
   `make test`.
 - Line coverage on the top-level cases, each image on its own cases with every RTL file
-  it elaborates counted: clinical 96.4% of 4,911 lines, service 94.9% of 5,245 lines,
-  against 90% (`runs/2026-12-22-signoff.md`, commit 15343de).
+  it elaborates counted: clinical 96.5% of 4,906 lines, service 94.8% of 5,239 lines,
+  against 90% (RTL of commits f92d37b and 5e8e3c8, `runs/2026-12-22-signoff-2.md`).
 - Protocol models: the histogram model of the ten-cycle SRAM schedule and the merge
   model of the rejoin rule at the root are clean, each under five minutes, and catch
   their planted faults (`runs/2026-12-21-murphi.md`). The merge model follows the lag
-  cut at a lane's view and ran clean on its merge scopes (`runs/2026-12-21-pin-faults.md`).
-- Full-length rates (`make rates` on commit 15343de, `runs/2026-12-22-signoff.md`): a
+  cut at a lane's view and ran clean on its merge scopes (`runs/2026-12-21-pin-faults.md`);
+  with the lag cut of rejoining lanes in a fourth scope, all four scopes and the
+  histogram model run clean (`make model`, models of commit 66792b7), and the merge model's 12 planted
+  faults and the histogram model's 23 are caught (`runs/2026-12-22-rejoin-cut-frames.md`, `runs/2026-12-22-signoff-2.md`).
+- Full-length rates (`make rates` on the RTL of commit f92d37b, `runs/2026-12-22-signoff-2.md`): a
   whole 20 ms frame at 4 M singles/s on every link with true pairs loses no single
   (1,309,120 sent and merged), with a worst prompt latency of 9.76 us; trues only carry
   648,642 prompts in 20.66 ms on the list-mode lanes with none dropped; a link lost and
@@ -116,12 +126,12 @@ working tree they come from. Figures without a record come from `make test`.
 - Link receivers wrap the delay line at both ends instead of relocking; the wander test
   moves the phase across the whole tap range in both directions at the specification's
   150 ps per ms (`make -C sim/link wander`).
-- Netlist smoke test on the synthesized and stitched clinical image of commit 15343de,
-  with one gain table block of every module loaded over Ethernet: 1,515 checks, 18 of
-  18 packets, the energy drops of every module equal to the model (`make -C tb/top
-  netlist`, `runs/2026-12-22-signoff.md`).
+- Netlist smoke test on the synthesized and stitched clinical image of the RTL of
+  commit f92d37b, with one gain table block of every module loaded over Ethernet: 1,515
+  checks, 18 of 18 packets (`make -C tb/top synth-netlist`,
+  `runs/2026-12-22-signoff-2.md`).
 - Four-state Icarus run of the clinical `pet_top`: no unknown control output after
-  reset (`make test`, in CI).
+  reset, 3,804 checks (`make test`, in CI).
 - Every signal that a register takes from another clock or as an asynchronous level
   passes a synchronizer or a crossing structure, in both synthesized images
   (`make sync-check`, 187 synchronizer first stages); the pin constraints carry no
@@ -133,23 +143,27 @@ working tree they come from. Figures without a record come from `make test`.
   standard.
 - Shell placement shared by both images: the shell modules are synthesized apart and
   stitched into both images, so both carry the same shell cells, and `flow/lock.py`
-  binds all 31,627 of them to the sites of `flow/shell_lock.tsv` before placement. Both
+  binds all 31,688 of them to the sites of `flow/shell_lock.tsv` before placement. Both
   images pass the lock check and every locked run places on every seed tried, where the
   shell regions stalled the heap legaliser (`runs/2026-12-21-shell-lock.md`,
   `runs/2026-12-21-shell-lock-2.md`; the service image since the heap legaliser's attempt
-  limit is removed, `runs/2026-12-22-core-cuts.md`). The shell RTL has not changed since
-  the lock was made.
-- Area within budget on the records named: conditioning 6,407 LUTs with its input spare,
-  out of context at 144.9 and 145.1 MHz (RTL of 089b68e, `runs/2026-12-22-core-cuts.md`); made
-  before the mends of 22f90f6 and the core cuts: monitors 1,766, merge 5,896, list-mode
+  limit is removed, `runs/2026-12-22-core-cuts.md`). The lock was made again from the
+  shell of commit 39ae571, after the link parser's mend, and the shell RTL has not changed
+  since.
+- Area within budget on the records named: conditioning 6,948 LUTs with its input spare
+  and its registered frame decisions, out of context at 130.9 and 129.4 MHz (RTL of
+  39ae571, `runs/2026-12-22-layout.md`), merge 5,997 LUTs at 122.9 to 130.1 MHz (RTL of
+  f0c6bd1, `runs/2026-12-22-rejoin-cut-frames.md`); made
+  before the mends of 22f90f6 and the core cuts: monitors 1,766, list-mode
   output 2,398, Ethernet 3,500, histogram unit 7,233 (`runs/2026-12-20-unit-area-timing-2.md`,
   `runs/2026-12-21-core-timing.md`, `runs/2026-12-21-listmode-link-timing.md`,
   `runs/2026-12-21-eth-timing.md`).
 
 ### Open
 
-- Timing closure of both images around the shared shell: no placement of the released
-  netlist meets the core clock (known issues).
+- Timing closure of both images around the shared shell: the committed clinical seed
+  misses the core clock, though seed 4 meets every clock, and no service seed meets it
+  (known issues).
 - The crossing list with routed bounds, and the I/O budgets of the links, list-mode
   lanes and RGMII.
 - The known issues below.
@@ -158,19 +172,15 @@ working tree they come from. Figures without a record come from `make test`.
 
 | Item | Reason |
 |---|---|
-| Timing closure of both images | no placement of the released netlist meets the core clock (figures from the netlist of commit 15343de; the later commit only drops one unloaded board reset copy). Around the shell lock every run places, and five rounds of register cuts at the long hops raised the routed clinical core from 58.67 to 72.51 MHz to 79.62 to 88.18 MHz on the four seeds (best 89.07, seed 2 of an earlier round), against 90, with every other clock and hold met on all four (`runs/2026-12-22-core-cuts.md`). The one service seed routed on a netlist with the analysis cut reaches 74.21 MHz, every other clock met. Each round moves the worst path into another unit, 75 to 80% of it routing, because the core is placed around a shell placed alone. The full image with the shell held in regions, which gave the only closure so far (seed 4 of the flat netlist of 29081fb, core 90.44 MHz, every clock met, `runs/2026-12-21-clinical-pnr-6.md`), stalls in nextpnr 0.11.1's heap legaliser on all 14 seeds of an earlier released netlist. Lock variants, the regions and the cuts have missed, and the target stands |
-| Worst core paths of the last round | clinical: the handshake between a conditioning lane and its merge lane, whose merge lanes the placer put into the link regions, probably drawn by their receivers' newest times (11.3 and 11.5 ns), stage 4 of a conditioning lane, the frame bus view through the energy window into the item register's clear (11.8 ns), and on the committed seed the histogram unit's one core reset copy, placed across the die, through its queue flags into the estimator output's queue room (12.6 ns). A registered ready at the conditioning output would cost about 1,100 LUTs, which the unit's budget (7,200, now 6,407) does not hold. Service: the merge books' join bookkeeping (13.5 ns), and on earlier netlists the delay sweep analysis's solver lookups (14.3 ns) |
-| link_right around the lock | the list-mode crossing's read side missed on one seed of each of three rounds (108.51 to 119.39 MHz, against 125); after the last round's pointer cut it met on all four seeds (132.86 to 157.13 MHz), which is too few runs to call it closed |
-| Service place and route time | on three of four seeds the router still had 43,778 to 146,174 overused arcs after 3,000 s and was stopped; the service image's congestion is well above the clinical image's |
-| Frame cut by K28.1 or K28.2 | `link_parser` starts the new frame without counting the cut one as a CRC error, against the specification's *Link receiver*; seen on the parser alone in Icarus, not covered by a case |
-| Lag cut of a rejoining lane | a rejoining lane is never cut for lag, so a link that relocks and then stands still behind the front can still stop the merge; a mend would change the rejoin rule and the Murphi model |
-| Sweep settings write after a core reset | a write in the first cycle after a core reset is lost and counted as ignored, because the engine's idle flag reads busy for that cycle (seen in a unit simulation only) |
+| Timing closure of both images | on the clinical netlist of the RTL of commit f92d37b, which 5e8e3c8 leaves the same (`runs/2026-12-22-layout.md`), seed 4 meets every clock, hold included, with the core at 91.93 MHz, but the committed seed 1 reaches 82.22 MHz and seeds 2 and 3 73.05 and 88.75 MHz against 90, every other clock and hold met on each, so the release rule (the committed seed and one of three others) is not met. The service image (netlist of 5e8e3c8) reaches 67.88, 67.65, 61.82 and 63.33 MHz on seeds 1 to 4, every other clock and hold met on each routed seed; the netlist before the sweep's reset mend (f868981) gave 65.90 to 73.63 MHz on all four. Every run places around the shell lock; earlier rounds of register cuts and their figures are in `runs/2026-12-22-core-cuts.md`, and the one earlier closure, with the shell held in regions instead of locked (`runs/2026-12-21-clinical-pnr-6.md`), stalls nextpnr 0.11.1's heap legaliser on later netlists. The target stands |
+| Worst core paths of the last round | clinical seeds 1 to 3: a conditioning lane's energy window into its item register's clear (12.16, 13.69 and 11.27 ns, 76 to 83% of it routing), with the compare and clear logic placed far from the lane; the next cut is to decide the window a cycle ahead, as the frame boundary and gate now are. Seed 4: the frame controller's next boundary into the merge books' boundary enable (10.88 ns). Merge lane readies built only from the lane's registers, which would make the conditioning handshake one hop, were written and left out, because the merge testbench failed on all four seeds and one seed lost two singles that were not explained. Service: on every seed the delay sweep analysis's tree search, `module_id` through its partner's pair and level lookups into the state register (13.58 to 16.18 ns on both netlists, 11.4 to 14.2 ns of it routing); registering the partner lookups ahead of the state decision was not tried |
+| link_right around the lock | the list-mode crossing's read side missed on one seed of each of three earlier rounds (108.51 to 119.39 MHz, against 125); since its pointer cut it has met on every seed, clinical 156.35 to 160.88 MHz and service 148.04 to 155.64 MHz on the netlist of 5e8e3c8 and 128.47 to 153.73 MHz on that of f868981 (`runs/2026-12-22-layout.md`), whose least margin was 0.216 ns |
+| Service place and route time | every seed of both service netlists routes, but router1 takes 4,842 to 11,188 s against 2,003 to 3,574 s for the clinical image, at 67.7% of the LUT and carry halves against 64.0% (`runs/2026-12-22-layout.md`) |
 | `frame_pulse` from a compare | the pin is driven by `pulse_count != 0`, not by a register, so it can glitch when the counter changes |
 | `error_led` event detection | increments dropped during an sram reset are seen from bit 0 of their counter, and SRAM errors from the synchronized Gray counts, so one error that wraps a 16-bit count to zero is missed |
 | Synchronizer check limits | registers are mapped to modules by name from a second, hierarchy-keeping elaboration; every register of `async_fifo` and `handshake_word` is accepted wherever it is read; Gray coding and handshakes are not verified, and memory write ports and DDR cells are not checked |
 | Shell lock upkeep | `flow/shell_lock.tsv` (3 MB) must be made again after any edit of the shell RTL (`make shell-lock`); the stitch checks port widths, not parameters, so a shell module that took `IMAGE` would get the clinical netlist; the lock check has not been seen to fail on renamed shell cells |
 | Service analysis edges not covered | a commit of the analysed half during an analysis, an offset change in the 16 cycles after the start, analysis results 2 and 3, module statuses 3 to 5, a non-default z or reference module at the top level (`runs/2026-12-21-coverage-images.md`) |
-| Frame start stage | the frame controller sums the first boundary into a register and schedules it a cycle later, a cut made while the merged stream's handshake was still combinational; since the stream is observed from registers this stage is no longer needed, but the simpler form has not been placed and routed |
 | Service case margins | `top_service_reset_link_left` runs 5.1 ms instead of 4.1 ms since commit 000904d, because the conditioning spare changed which singles its link resets lose and frame 0's solve then delayed the clear past the last boundary the data could close; the other 4.1 ms service cases had 123 to 391 us of the same margin on commit 93d6def, and the case's last two resets wait on the analysis time (`runs/2026-12-22-service-reset-link-left.md`) |
 | Static placer | its placements of the full image do not route; its global placement has no term for regions (`runs/2026-12-21-placement-flow.md`) |
 | Delay sweep area 9,778 LUT4 against 6,500 | the significance test's multiplier and compare (about 1,190), the logged offset copies (440), the offset-change compare (340) and the look-ahead that keeps the live queue from filling (325) (`runs/2026-12-21-service-unit.md`) |
@@ -191,7 +201,12 @@ working tree they come from. Figures without a record come from `make test`.
 | PHY management values | the PHY address, the delay register and its bits are parameters with assumed values, since no PHY part is fixed |
 | Planted-fault row 5 | was run once before its row was committed to the table |
 | Four-state run of the service image | Icarus 13 does not elaborate the sweep (whole unpacked-array assignments, an array slice, and an internal assertion in its elaborator), so the four-state run covers the clinical image only (`make -C tb/fourstate test IMAGE=1` shows it) |
-| CI time | `.ci/run` took 9 min 38 s from a clean clone with an empty HOME on commit 60684b0, its checks six at a time, with place and route beside it; the aim is about 20 |
+| CI time | `.ci/run` took 10 min 52 s from a clean clone with an empty HOME on commit dfdfa8c, its checks six at a time, with four place-and-route runs beside it; the aim is about 20 |
 | Repeated output stage | `rtl/sweep/sweep_output.sv` repeats the staged command, fence resend, bank queues and counters of `rtl/estimator/estimator_output.sv`; one shared module is due, after the clinical image's next routed run |
 | Frame bus copies | the conditioning lanes' registered copies of the frame bus rely on a lane never running more than 262 us ahead of the merge output, which nothing shows for a lane outside the merge |
+| Conditioning gate compare twice | the frame bus's gate stamp and boundary carry the same value, but each lane decides them a cycle ahead in two separate pairs of subtractors; the registered decisions added 512 carry LUTs over the sixteen lanes, part of which one shared compare would save; the unit takes 6,948 of its 7,200 LUTs |
+| Sweep analysis start at a core reset | an analysis start taken in the cycle before a core reset sets 0x05007 to its half, but the analysis, already in reset, never runs and the result does not turn to 3 (incomplete); the write itself is never answered. Seen in the sweep directed testbench, not mended |
+| Model lag cut timing | the reference model predicts a lag cut at once, while the RTL waits for the lane's fresh sample, so only a run replayed from the RTL's log matches bit for bit, and the top-level cases replay it; replaying a log, the model does not apply a flush at the very end of the log, and it refuses a cut at a lane's view that falls inside a run of one time, live or rejoining, so a rejoin whose join marker is followed by singles of its time and then cut at the view is not checked at the top level (`runs/2026-12-22-rejoin-cut-frames.md`) |
+| Reset copy depth | the link receivers take a second reset copy inside the unit for their link and core sides, and the histogram unit for its SRAM ports, so they leave a reset one cycle after the units fed straight from the top level's copies; every interface keeps ready low in reset and the reset cases pass, but no case checks that cycle alone |
+| Unit planted faults outside CI | the planted-fault targets of the conditioning and merge testbenches (`make -C tb/cond planted`, `make -C tb/merge planted`) are run by hand, not in `make test`; their last run, on the RTL of f868981, caught every fault (`runs/2026-12-22-signoff-2.md`) |
 | Model half logs | the model assumes the sweep ran from before frame 1 and that offsets never change, and does not follow settings writes, offset changes or run-bit changes through the frames |
