@@ -172,7 +172,7 @@ working tree they come from. Figures without a record come from `make test`.
 
 | Item | Reason |
 |---|---|
-| Timing closure of both images | on the clinical netlist of the RTL of commit f92d37b, which 5e8e3c8 leaves the same (`runs/2026-12-22-layout.md`), seed 4 meets every clock, hold included, with the core at 91.93 MHz, but the committed seed 1 reaches 82.22 MHz and seeds 2 and 3 73.05 and 88.75 MHz against 90, every other clock and hold met on each, so the release rule (the committed seed and one of three others) is not met. The service image (netlist of 5e8e3c8) reaches 67.88, 67.65, 61.82 and 63.33 MHz on seeds 1 to 4, every other clock and hold met on each routed seed; the netlist before the sweep's reset mend (f868981) gave 65.90 to 73.63 MHz on all four. Every run places around the shell lock; earlier rounds of register cuts and their figures are in `runs/2026-12-22-core-cuts.md`, and the one earlier closure, with the shell held in regions instead of locked (`runs/2026-12-21-clinical-pnr-6.md`), stalls nextpnr 0.11.1's heap legaliser on later netlists. The target stands |
+| Timing closure of both images | on the clinical netlist of the RTL of commit f92d37b, which 5e8e3c8 leaves the same (`runs/2026-12-22-layout.md`), seed 4 meets every clock, hold included, with the core at 91.93 MHz, but the committed seed 1 reaches 82.22 MHz and seeds 2 and 3 73.05 and 88.75 MHz against 90, every other clock and hold met on each, so the release rule (the committed seed and one of three others) is not met. The service image (netlist of 5e8e3c8) reaches 67.88, 67.65, 61.82 and 63.33 MHz on seeds 1 to 4, every other clock and hold met on each routed seed; the netlist before the sweep's reset mend (f868981) gave 65.90 to 73.63 MHz on all four. Every figure is from a full placement, and no ECO was used. Every run places around the shell lock; earlier rounds of register cuts and their figures are in `runs/2026-12-22-core-cuts.md`, and the one earlier closure, with the shell held in regions instead of locked (`runs/2026-12-21-clinical-pnr-6.md`), stalls nextpnr 0.11.1's heap legaliser on later netlists. The target stands |
 | Worst core paths of the last round | clinical seeds 1 to 3: a conditioning lane's energy window into its item register's clear (12.16, 13.69 and 11.27 ns, 76 to 83% of it routing), with the compare and clear logic placed far from the lane; the next cut is to decide the window a cycle ahead, as the frame boundary and gate now are. Seed 4: the frame controller's next boundary into the merge books' boundary enable (10.88 ns). Merge lane readies built only from the lane's registers, which would make the conditioning handshake one hop, were written and left out, because the merge testbench failed on all four seeds and one seed lost two singles that were not explained. Service: on every seed the delay sweep analysis's tree search, `module_id` through its partner's pair and level lookups into the state register (13.58 to 16.18 ns on both netlists, 11.4 to 14.2 ns of it routing); registering the partner lookups ahead of the state decision was not tried |
 | link_right around the lock | the list-mode crossing's read side missed on one seed of each of three earlier rounds (108.51 to 119.39 MHz, against 125); since its pointer cut it has met on every seed, clinical 156.35 to 160.88 MHz and service 148.04 to 155.64 MHz on the netlist of 5e8e3c8 and 128.47 to 153.73 MHz on that of f868981 (`runs/2026-12-22-layout.md`), whose least margin was 0.216 ns |
 | Service place and route time | every seed of both service netlists routes, but router1 takes 4,842 to 11,188 s against 2,003 to 3,574 s for the clinical image, at 67.7% of the LUT and carry halves against 64.0% (`runs/2026-12-22-layout.md`) |
