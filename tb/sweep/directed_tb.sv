@@ -541,9 +541,9 @@ module directed_tb;
     end
   endtask
 
-  // a start taken before a core reset, with its check decided in the reset or after it. No
-  // outcome is specified for a start decided in a reset, so only consistency is checked. The
-  // start ends refused or running, and a sweep that reads running sweeps the next singles.
+  // a start taken before a core reset, with its check decided in the reset or after it. One
+  // decided in the reset is refused; any start ends refused or running, and a sweep that reads
+  // running sweeps the next singles.
   task automatic start_across_reset(input int length, input int offset, input int round);
     string       name;
     logic [31:0] answer, status;
@@ -562,6 +562,8 @@ module directed_tb;
     register(0, 20'h05006, 0, answer);
     check(answer[0] == status[0], $sformatf("%s: run bit %0d, status %h", name, answer[0], status));
     check(status[0] != status[2], $sformatf("%s: status %h, neither running nor refused", name, status));
+    if (offset + 13 >= 0 && offset + 13 < length)
+      check(status[2], $sformatf("%s: status %h, decided in the reset and not refused", name, status));
     if (status[0]) begin
       send(base + 'hC6, 5, 1);
       send(base + 'h121, 11, 1);

@@ -25,7 +25,7 @@ The parser mend is in the shell, so the shell lock was made again (be1e5b4).
 | `top_rejoin_frozen` (seeds 53, 54; link 5 idle for 17 us, then its last marker every 512 ns) | 1,278 and 1,270 passed, 8 failed each: lane 5 stays in the merge to the end and leaves with cause 0, 1 packet in the 40 us after the rejoin, worst latency 61.0 and 59.8 us, 124 and 114 prompts over 20 us | passes in the coverage build of the sign-off (`runs/2026-12-22-signoff-2.md`) |
 | `top_cut_frames` (27 cuts: 13 by K28.1, 7 by K28.2, 7 by other characters) | 1,817 passed, 10 failed, for example link 3 counts 0 CRC errors for 7 frames cut by K28.1 | 1,827 passed, 0 failed |
 | sweep directed testbench, write, flush and status read in the first cycle after resets of 1 to 40 cycles and a board reset (56 rounds) | 257 passed, 96 failed: each of the 48 writes lost, 0x0500A reads 1 | 353 passed, 0 failed |
-| sweep directed testbench, each settings write, a start, an analysis start and a level clear offered the cycle before, the first and the second cycle of core resets of 1, 3 and 16 cycles, then offered again; starts taken 1 to 14 cycles before resets of 1 to 40 cycles | 1,292 passed, 55 failed (30 settings writes, 10 starts, 15 analysis starts taken in the reset) | 1,307 passed, 0 failed |
+| sweep directed testbench, each settings write, a start, an analysis start and a level clear offered the cycle before, the first and the second cycle of core resets of 1, 3 and 16 cycles, then offered again; starts taken 1 to 14 cycles before resets of 1 to 40 cycles | 1,292 passed, 65 failed (30 settings writes, 10 starts, 15 analysis starts taken in the reset, 10 starts decided in the reset and not refused) | 1,317 passed, 0 failed |
 | merge testbench, a lane rejoining 16 us behind the output and repeating its marker time, once with the output held | 12 failures on seeds 1 to 3, lane never cut | seeds 1 to 4 pass (620,806 to 651,175 checks), the lane leaves 24 to 30 cycles after its join |
 
 The new checks were each seen to fail on a bad input: the rejoin case on a gap that ends
@@ -35,11 +35,11 @@ planted copies (a port refusing for a cycle after a reset, a status busy for eig
 the merge testbench on three planted faults (only live lanes cut, a cut that takes a join
 marker back, a cut without the fresh sample), 26 of 26 planted faults caught.
 
-The checks of a start decided across a core reset ask only that the run bit and the
-status agree and that a running sweep counts the singles sent after the reset, so they
-pass on the RTL before 5e8e3c8 too, where such a start ran; they were seen to fail on
-two planted copies (a start neither refused nor run, a sweep running while its engine
-takes no single).
+A start whose check is decided inside a core reset must read refused; every start taken
+across a reset must also leave the run bit and the status in agreement, and a running
+sweep must count the singles sent after the reset. Those two consistency checks pass on
+the RTL before 5e8e3c8 too and were seen to fail on two planted copies (a start neither
+refused nor run, a sweep running while its engine takes no single).
 
 ## Merge model
 
