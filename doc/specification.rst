@@ -938,8 +938,9 @@ Start, stop and resets
 A start checks the settings and is refused when ``count`` is 0 or above 2,048, ``step``
 or ``dwell`` is 0, or ``start + (count - 1) x step`` exceeds 2^21 - 1 (the product is
 formed by shift and add over 11 cycles). A start is also refused while singles of the
-previous run are still being swept, and when its check ends during a core reset. An accepted start begins a new generation with an
-empty line and takes singles from the next merged item on. A stop takes no singles from
+previous run are still being swept, and when its check ends during a core reset. An
+accepted start begins a new generation with an empty line and takes singles from the next
+merged item on. A stop takes no singles from
 the next merged item on and sweeps those already taken. The step tracker starts again
 at every start. A settings write is ignored and counted while the sweep runs, while it
 is busy with singles taken before a stop, and while a start is being checked, so the
@@ -1591,7 +1592,8 @@ of a shared machine. The rejoin and cut scopes are one scope split in two: with 
 cuts of rejoining lanes and two items of a lane in flight together, the model is also
 clean (11,580,484 states), but it takes 459 s. Without the three changes below the
 rejoin scope stops within a minute (0.3 to 1.2 million states in four runs on three
-threads, as the threads' order falls) and the restart scope within a second. The model leaves out frames and the arithmetic of the books
+threads, as the threads' order falls) and the restart scope within a second. The model
+leaves out frames and the arithmetic of the books
 (dead time, late counts, the boundary split, the start from the acquisition start), the
 late-lane scan (any lane in the merge may be asked to leave at any time, which
 includes every order of the scan), tokens, ``rx_newest`` and the two middle tree levels. A lane takes
