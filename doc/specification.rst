@@ -1558,7 +1558,9 @@ Ownership      At most one join marker of a lane is between the lane and the roo
                the root's marker flag is set exactly while one is. The root's record of a
                rejoin agrees with the lane's mode, a complete reaches only the rejoin it
                completed, and a lane is in the merge only while the front is set. The
-               event log takes every lane through leave, join and complete in turn.
+               event log takes every lane through leave, join and complete in turn,
+               except that a rejoin lost or cut for lag before it completes is followed
+               by its leave and has no complete.
 Rejoin         Once a rejoining lane's join marker has left the root, nothing newer than
                the lane's next item leaves, so its first item newer than the last key
                emitted at that moment completes the rejoin.

@@ -668,7 +668,8 @@ module tb_merge;
     reg_valid = 1'b0;
   endtask
 
-  // lane events: per lane leave, join, complete in turn, and every time near the scanner's
+  // lane events: per lane leave, join, complete in turn, except that a rejoin lost or cut for
+  // lag before it completes is followed by its leave; every time near the scanner's
   typedef struct {
     event_type_e kind;
     int          lane;
