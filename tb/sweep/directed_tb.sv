@@ -277,10 +277,7 @@ module directed_tb;
     settle();
     register(0, 20'h0500B, 0, answer);
     check(answer != 0, "counters at a core reset: no single swept before the reset");
-    @(posedge clock);
-    reset <= 1;
-    repeat (8) @(posedge clock);
-    reset <= 0;
+    core_reset();
     for (int address = 'h0500A; address <= 'h05014; address++) begin
       register(0, 20'(address), 0, answer);
       check(answer == 0, $sformatf("counters at a core reset: %05h reads %0d after the reset", address, answer));
@@ -541,6 +538,9 @@ module directed_tb;
     end
   endtask
 
+  // the start's check is decided this many cycles after the start is taken
+  localparam int START_DECIDE_CYCLES = 13;
+
   // a start taken before a core reset, with its check decided in the reset or after it. One
   // decided in the reset is refused; any start ends refused or running, and a sweep that reads
   // running sweeps the next singles.
@@ -562,7 +562,7 @@ module directed_tb;
     register(0, 20'h05006, 0, answer);
     check(answer[0] == status[0], $sformatf("%s: run bit %0d, status %h", name, answer[0], status));
     check(status[0] != status[2], $sformatf("%s: status %h, neither running nor refused", name, status));
-    if (offset + 13 >= 0 && offset + 13 < length)
+    if (offset + START_DECIDE_CYCLES >= 0 && offset + START_DECIDE_CYCLES < length)
       check(status[2], $sformatf("%s: status %h, decided in the reset and not refused", name, status));
     if (status[0]) begin
       send(base + 'hC6, 5, 1);
@@ -579,7 +579,7 @@ module directed_tb;
   task automatic case_access_in_reset();
     int lengths [3] = '{1, 3, 16};
     int start_lengths [5] = '{1, 3, 12, 13, 40};
-    int start_offsets [4] = '{-1, -6, -13, -14};
+    int start_offsets [4] = '{-1, -6, -START_DECIDE_CYCLES, -START_DECIDE_CYCLES - 1};
     int round = 0;
     logic [31:0] answer;
     board_restart();
@@ -596,7 +596,7 @@ module directed_tb;
             round++;
           end
 
-    // the check decides 13 cycles after the start is taken
+    // starts whose check is decided before, at the start of, inside and after the reset
     foreach (start_lengths[i])
       foreach (start_offsets[j]) begin
         start_across_reset(start_lengths[i], start_offsets[j], round);
