@@ -31,7 +31,7 @@ SIM := $(BUILD)/sim/Vtb_top
 COVERAGE_SIM := $(BUILD)/coverage/Vtb_top
 
 # short runs for CI, and the directed cases of the design review
-CI_CASES := top_ci top_phy_reset_in_frame
+CI_CASES := top_ci top_phy_reset_in_frame top_eth_registers
 REVIEW_CASES := top_negative_offsets top_relock_slowest_lane top_closed_energy_window top_full_outage \
                 top_timeout_at_limit top_outage_across_frames top_register_write_mid_frame top_short_frames \
                 top_dropped_datagram top_reset_during_readout top_late_lane top_sram_reset_at_fence \

@@ -162,6 +162,7 @@ constexpr uint32_t kLaneFifoHighWater = 8;
 
 // Ethernet unit
 constexpr Register kEthMacHigh{"eth_mac_high", 0x08000};
+constexpr Register kEthPort{"udp_port", 0x08003};
 constexpr Register kEthRxCrcErrors{"rx_crc_errors", 0x08005};
 constexpr Register kEthRxDrops{"rx_drops", 0x08006};
 
@@ -171,6 +172,7 @@ constexpr Register kMdioPhy{"mdio_phy", 0x08008};
 constexpr Register kMdioNumber{"mdio_number", 0x08009};
 constexpr Register kMdioData{"mdio_data", 0x0800A};
 constexpr Register kMdioCommand{"mdio_command", 0x0800B};
+constexpr Register kMdioRead{"mdio_read", 0x0800C};
 
 // list-mode framer
 constexpr uint32_t kListBase = 0x07000;  // prompts in, dropped, packets, events, event and packet high water

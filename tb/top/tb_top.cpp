@@ -226,7 +226,7 @@ void apply_option(Options& options, const std::string& key, const std::string& v
     options.prompt_peak_step = static_cast<unsigned>(std::stoul(value));
   } else if (key == "directed") {
     for (const std::string& word : split(value)) {
-      if (word != "register_decode" && word != "phy_reset" && word != "sweep_board_reset")
+      if (word != "register_decode" && word != "phy_reset" && word != "eth_registers" && word != "sweep_board_reset")
         throw std::runtime_error("unknown directed check " + word);
       options.directed.push_back(word);
     }
@@ -635,6 +635,8 @@ class Run {
   void check_link_page();
   void check_unused_addresses();
   void check_phy_reset();
+  uint32_t wait_phy_startup(const std::string& when);
+  void check_eth_registers();
   bool read_peak_words(std::vector<uint32_t>& words);
   void check_sweep_board_reset();
   void check_clean_start();
@@ -3243,23 +3245,25 @@ void Run::check_unused_addresses() {
   host.timeout_ps = 200 * kUs;
 }
 
+// the management status once the PHY start-up has ended (start-up done or no PHY), or
+// after 3 ms
+uint32_t Run::wait_phy_startup(const std::string& when) {
+  uint32_t status = 0;
+  int64_t start = bench_->now();
+  while (bench_->now() - start < 3000 * kUs) {
+    if (!device_->read(top::kMdioCommand, status)) return status;
+    if (status & 0x300) break;
+    bench_->advance(20 * kUs);
+  }
+  std::printf("PHY start-up %s: status %s after %.1f us, delay register %s\n", when.c_str(), hex(status).c_str(),
+              (bench_->now() - board_release_ps_) / 1e6, hex(static_cast<uint32_t>(tb_phy_state(2))).c_str());
+  return status;
+}
+
 // The management status after each start-up, and the start-up after a board reset that
 // comes during a write frame.
 void Run::check_phy_reset() {
-  auto startup = [&](const std::string& when) {
-    uint32_t status = 0;
-    int64_t start = bench_->now();
-    while (bench_->now() - start < 3000 * kUs) {
-      if (!device_->read(top::kMdioCommand, status)) return status;
-      if (status & 0x300) break;
-      bench_->advance(20 * kUs);
-    }
-    std::printf("PHY start-up %s: status %s after %.1f us, delay register %s\n", when.c_str(), hex(status).c_str(),
-                (bench_->now() - board_release_ps_) / 1e6, hex(static_cast<uint32_t>(tb_phy_state(2))).c_str());
-    return status;
-  };
-
-  uint32_t status = startup("after the power-on reset");
+  uint32_t status = wait_phy_startup("after the power-on reset");
   tally_.check(status == 0x100, "PHY start-up after the power-on reset ends with status " + hex(status));
   tally_.check((tb_phy_state(2) & 0x82) == 0x80, "PHY delay register " + hex(static_cast<uint32_t>(tb_phy_state(2))) +
                                                     " after the power-on start-up");
@@ -3281,7 +3285,7 @@ void Run::check_phy_reset() {
   if (!board_reset(2.0)) return;
   tally_.check(tb_phy_state(1) == resets + 1, "phy_reset_n did not follow the board reset");
 
-  status = startup("after the board reset in a write frame");
+  status = wait_phy_startup("after the board reset in a write frame");
   tally_.check(status == 0x100, "PHY start-up after a board reset during a write frame ends with status " + hex(status) +
                                     ", expected 0x100");
   tally_.check((tb_phy_state(2) & 0x82) == 0x80,
@@ -3289,6 +3293,65 @@ void Run::check_phy_reset() {
                    " after that start-up, receive delay control not set or transmit delay control not cleared");
   tally_.check(tb_phy_state(0) == 0, "the start-up ended while the PHY was still in its own reset");
   measured_["phy_errors"] = tb_phy_state(5);
+}
+
+// Every register of the Ethernet page read back alone after the PHY start-up: the bits
+// outside each field read zero, a write sets the field alone, and the words past the last
+// register read zero and change nothing when written.
+void Run::check_eth_registers() {
+  auto read = [&](const top::Register& reg) {
+    uint32_t value = 0xDEADBEEF;
+    device_->read(reg, value);
+    return value;
+  };
+  uint32_t status = wait_phy_startup("before the register checks");
+  tally_.check(status == 0x100, "mdio_command reads " + hex(status) + " after the start-up, expected 0x100");
+
+  // the MAC's high half and the port keep their value in the field, so that the host still
+  // reaches the unit after each write
+  for (const top::Register* reg : {&top::kEthMacHigh, &top::kEthPort}) {
+    uint32_t value = read(*reg);
+    tally_.check(value >> 16 == 0, std::string(reg->name) + " reads " + hex(value) + ", expected bits 31:16 zero");
+    device_->write(*reg, value | 0xFFFF0000);
+    uint32_t after = read(*reg);
+    tally_.check(after == (value & 0xFFFF), std::string(reg->name) + " reads " + hex(after) + " after a write of " +
+                                                hex(value | 0xFFFF0000) + ", expected " + hex(value & 0xFFFF));
+  }
+
+  const std::pair<const top::Register*, uint32_t> fields[] = {
+      {&top::kMdioPhy, 0x1F}, {&top::kMdioNumber, 0x1F}, {&top::kMdioData, 0xFFFF}};
+  for (const auto& [reg, mask] : fields) {
+    for (uint32_t value : {0xFFFFFFFFu, ~mask, 0xA5A5A5A5u, 0x5A5A5A5Au, 0u}) {
+      device_->write(*reg, value);
+      uint32_t after = read(*reg);
+      tally_.check(after == (value & mask), std::string(reg->name) + " reads " + hex(after) + " after a write of " +
+                                                hex(value) + ", expected " + hex(value & mask));
+    }
+  }
+  uint32_t data = read(top::kMdioRead);
+  tally_.check(data >> 16 == 0, "mdio_read reads " + hex(data) + ", expected bits 31:16 zero");
+
+  // the words past the last register, read and then written with every bit set
+  device_->write(top::kMdioPhy, 0x15);
+  device_->write(top::kMdioNumber, 0x0A);
+  device_->write(top::kMdioData, 0x5A3C);
+  uint32_t mac_high = read(top::kEthMacHigh);
+  uint32_t port = read(top::kEthPort);
+  for (uint32_t address : {0x0800Du, 0x0800Eu, 0x0800Fu, 0x08010u, 0x08019u, 0x08100u, 0x08FFFu}) {
+    uint32_t value = 0xDEADBEEF;
+    if (device_->read(address, value, "unused Ethernet word"))
+      tally_.check(value == 0, "unused Ethernet word " + hex(address) + " reads " + hex(value));
+    device_->write(address, 0xFFFFFFFF, "unused Ethernet word");
+  }
+  const std::pair<const top::Register*, uint32_t> kept[] = {{&top::kMdioPhy, 0x15},  {&top::kMdioNumber, 0x0A},
+                                                            {&top::kMdioData, 0x5A3C}, {&top::kEthMacHigh, mac_high},
+                                                            {&top::kEthPort, port},    {&top::kMdioCommand, 0x100}};
+  for (const auto& [reg, value] : kept) {
+    uint32_t after = read(*reg);
+    tally_.check(after == value, std::string(reg->name) + " reads " + hex(after) +
+                                     " after writes to the unused Ethernet words, expected " + hex(value));
+  }
+  for (const top::Register* reg : {&top::kMdioPhy, &top::kMdioNumber, &top::kMdioData}) device_->write(*reg, 0);
 }
 
 // peak, count and delta of every pair in use
@@ -3586,6 +3649,7 @@ int Run::execute() {
     reset_board();
     if (has_directed("sweep_board_reset")) read_peak_words(power_up_peaks_);
     if (has_directed("phy_reset")) check_phy_reset();
+    if (has_directed("eth_registers")) check_eth_registers();
     if (options_.traffic) {
       configure();
       if (has_directed("register_decode")) check_register_clamps();

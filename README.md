@@ -97,8 +97,8 @@ working tree they come from. Figures without a record come from `make test`.
   per-frame dead time are compared. The worst prompt latency is 12.44 us against 20 us,
   lanes leave the merge 1.825 to 1.885 us after their last frame at the timeout limit,
   and a lost link 3 us ahead of the others leaves `link_led` after 1.365 us, against
-  2 us. `top_ci`, `top_phy_reset_in_frame` and the comparison self-check run in
-  `make test`.
+  2 us. `top_ci`, `top_phy_reset_in_frame`, `top_eth_registers` and the comparison
+  self-check run in `make test`.
 - Top-level testbench, service image: all 12 service cases pass bit for bit against the
   model at the pins, every sweep bin, peak word and solver word read over Ethernet
   (coverage build of the RTL of commit 5e8e3c8, `runs/2026-12-22-signoff-2.md`). The service loop
@@ -106,6 +106,11 @@ working tree they come from. Figures without a record come from `make test`.
   whose prompt peaks then lie within one delay step of zero for every pair, and fails as
   it must without them (on commit abc6337, `runs/2026-12-21-pin-faults.md`). The short case `top_service_ci` runs in
   `make test`.
+- Ethernet registers at the pins of the clinical image: the bits outside each field read
+  zero, a write sets the field alone, and the page's unused words read zero and ignore
+  writes (`top_eth_registers`, in `make test`). The case fails on each of ten one-line
+  faults planted in the Ethernet unit's read decode, the zero fill of `mdio_number`
+  among them (RTL of commit 296166c, `runs/2026-12-23-eth-registers.md`).
 - Line coverage on the top-level cases, each image on its own cases with every RTL file
   it elaborates counted: clinical 96.5% of 4,906 lines, service 94.8% of 5,239 lines,
   against 90% (RTL of commits f92d37b and 5e8e3c8, `runs/2026-12-22-signoff-2.md`).
