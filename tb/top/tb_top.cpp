@@ -445,6 +445,19 @@ class Device {
 
   bool read(const top::Register& reg, uint32_t& value) { return available(reg) && read(reg.address, value, reg.name); }
 
+  // the word read, or 0xDEADBEEF when the read failed, which the tally has already counted
+  uint32_t value(uint32_t address, const std::string& what) {
+    uint32_t word = 0xDEADBEEF;
+    read(address, word, what);
+    return word;
+  }
+
+  uint32_t value(const top::Register& reg) {
+    uint32_t word = 0xDEADBEEF;
+    read(reg, word);
+    return word;
+  }
+
   int reads = 0;
   int writes = 0;
 
@@ -3157,11 +3170,7 @@ void Run::check_register_clamps() {
     bool ok = host.register_write(address, value, &response) || (response.sequence != 0 && response.status == eth_sim::OK);
     tally_.check(ok, "write of " + hex(value) + " to " + hex(address) + " not answered with status 0");
   };
-  auto read = [&](uint32_t address) {
-    uint32_t value = 0xDEADBEEF;
-    device_->read(address, value, hex(address));
-    return value;
-  };
+  auto read = [&](uint32_t address) { return device_->value(address, hex(address)); };
 
   uint32_t timeout = static_cast<uint32_t>(std::lround(test_.config.model.link.timeout_chars * 20.0 / 8.0));
   const std::pair<uint32_t, uint32_t> timeouts[] = {{256, 212}, {300, 212}, {343, 212}, {65536, 212}, {10, 88}};
@@ -3299,11 +3308,7 @@ void Run::check_phy_reset() {
 // outside each field read zero, a write sets the field alone, and the words past the last
 // register read zero and change nothing when written.
 void Run::check_eth_registers() {
-  auto read = [&](const top::Register& reg) {
-    uint32_t value = 0xDEADBEEF;
-    device_->read(reg, value);
-    return value;
-  };
+  auto read = [&](const top::Register& reg) { return device_->value(reg); };
   uint32_t status = wait_phy_startup("before the register checks");
   tally_.check(status == 0x100, "mdio_command reads " + hex(status) + " after the start-up, expected 0x100");
 
